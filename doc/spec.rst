@@ -1,0 +1,727 @@
+==========================
+Parrot-RBF Specification
+==========================
+
+1 Design
+========
+
+Parrot-RBF is the receive micro-beamformer of one 512-element sub-array of a 4,096-element
+matrix-array ultrasound probe ASIC, and the chip carries eight of them. The front end delivers
+one-bit sigma-delta bitstreams, one tick per element every eight core cycles. Parrot-RBF keeps
+the last 256 ticks of every element, delays each element separately for each beam, sums each
+8 x 8 patch into ternary beam sums and decimates every beam by 8 to 16-bit samples. Eight
+tiles (``rbf_tile``, instances ``u_tile_0`` to ``u_tile_7``) each serve one patch and form
+eight beams, so the block delivers 64 beam streams on one sample bus at one sample per cycle.
+The configuration of every beam and the start of every receive line arrive as packets on a
+command stream in a clock domain of its own.
+
+The block is built in ASAP7 at 1.125 GHz as one hardened tile placed eight times under the
+top level ``rbf_top``. The top holds the 16 delay memories, the feeders that write them, the
+sequencer, the command receiver and the output merge. The ports, the packet format, the
+register map and the reset outcomes seen at the ports are given in the Parrot-RBF Interface
+datasheet. This document gives the architecture, the arithmetic and the physical plan, and
+derives the main sizes and margins.
+
+The main figures are listed below.
+
+======================== =====================================================================
+Item                     Value
+======================== =====================================================================
+core clock               ``core_clk``, 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C
+command clock            ``cmd_clk``, 4.0 ns (250 MHz), asynchronous to ``core_clk``
+tick rate                140.625 MHz per element (one tick every 8 cycles, 7.11 ns)
+delay memory             256 ticks per element (1.82 us), 16 macros of 128 x 64 bits
+legal delay              12 to 240 ticks (85 ns to 1.71 us), spread over the beams of one
+                         element at most 56 ticks
+beams                    8 per tile, 64 streams in all
+decimation               8 (CIC by 4, halfband by 2), one sample per block of 8 ticks
+sample                   16-bit two's complement, 2 fractional bits, magnitude at most 19,456
+stream rate              17.58 MS/s per stream, 1 sample per cycle on the sample bus
+cells                    26,000 per tile and 16,000 at the top (estimates), about 224,000 in all
+tile outline             about 100 x 83 um
+die                      about 250 x 375 um
+======================== =====================================================================
+
+2 Architecture and data flow
+============================
+
+Data flows from south to north along a vertical spine. The element bus enters at the south
+edge, and the sample bus and the command stream use the north edge. The top is arranged in four
+rows. Every row holds two tiles, one on each side of the spine, the two SRAM pairs of their
+patches, their two feeders and the spine registers facing the tiles. The units are listed
+below in the order of the data flow.
+
+================== ======= ===================================================================
+Unit               Level   Function
+================== ======= ===================================================================
+element input      top     registers ``elem_data``, ``elem_patch`` and ``elem_line`` at the
+                           south edge and finds tick 0
+sequencer          top     owns all timing: frame count, block number, line starts and
+                           register writes, sent north on ``seq_`` and ``cfg_``
+row pipeline       top     one register stage per row for the element bus, ``seq_`` and
+                           ``cfg_``, so every row sees them in the same order, one cycle apart
+feeder             top     one per patch; gathers 4 ticks of its 64 elements and writes them
+                           into the patch's two macros with a nibble mask
+delay memory       top     ``rbf_delay_ram`` around ``fakeregfile_128x64``, two per patch
+spine registers    top     falling-edge flops at the macro inputs, rising-edge register on
+                           the read data
+delay evaluator    tile    per beam, the delay of every element from the active parameters;
+                           one element per cycle for all beams; read address and step flags
+extractor          tile    a 128-tick window per element and a funnel shifter per beam that
+                           takes the beam's 8 ticks
+compensation       tile    zeroes the repeated tick of a delay step and carries its
+                           correction (section 6)
+accumulators       tile    8 beams x 8 ticks, 8-bit sums of the 64 ternary values
+CIC                tile    third order, decimation 4, 14 bits, one datapath for all beams
+halfband           tile    7 taps, decimation 2, one round-half-up to 16 bits
+tile output        tile    beam b of the last block in its own slot of the frame
+merge              top     OR chain with one register stage per row, running north
+command receiver   top     ``cmd_clk`` domain at the north end: bursts, CRC-8, packets
+packet FIFO        top     4 entries with Gray pointers from ``cmd_clk`` to ``core_clk``
+================== ======= ===================================================================
+
+A frame is 64 core cycles, in which a tile evaluates the 64 elements of its patch for all
+beams and finishes one block of 8 ticks for every beam. The sequencer runs frames freely from
+reset and never realigns them. Frame k of a row reads block B = 8k (mod 256), and each row's
+frames start one cycle after the row below.
+
+3 Pipeline
+==========
+
+3.1 Element bus and feeders
+---------------------------
+
+The front end presents the patches 0 to 7 in turn, one per cycle. From tick 0 (the first
+patch-0 beat after the design is ready) the beat in cycle c is patch c mod 8 of tick c div 8,
+so tick t of patch p enters in cycle 8t + p and a group of four ticks (group g, ticks 4g to
+4g + 3) takes the 32 cycles 32g to 32g + 31. The input stage registers the bus at the south
+edge and the row pipeline carries it north, one stage per row.
+
+Each feeder holds a double buffer of two halves of 64 x 4 bits. While one half gathers group g
+from its patch's beats, the other half writes group g - 1 into the macros. Half-frames are the
+32-cycle halves of a row's frames, and half-frame 2k is the first half of frame k. Group g is
+written during half-frame g + 1, so the sequencer fixes the frame phase against the element
+bus such that the last beat of group g reaches the feeder before the first write edge of
+half-frame g + 1, and the last write of group g ends before group g + 2 starts to gather into
+the same half.
+
+3.2 Tile frame
+--------------
+
+The tile numbers the cycles of a frame from frame cycle 0, the cycle in which ``seq_frame`` = 1
+at its input pin. The events for element e of the frame's block are listed below. The read
+timing is fixed, and the top relies on it.
+
+============== ===============================================================================
+Frame cycle    Event
+============== ===============================================================================
+e              the delay evaluator starts element e for all beams
+e + 2          ``rd_addr_0`` and ``rd_addr_1`` leave the tile's output register
+e + 2          the spine's falling-edge flops capture the read address, next to the macro
+e + 3          both macros read on the rising edge that starts the cycle, and the write port
+               writes two elements of the feeder's group (section 4.3)
+e + 4          the spine's data register holds the two words, valid at the tile pins
+e + 5          the tile's input register holds the words; the extractor starts
+e + 5 onwards  funnel shift (two stages), compensation, accumulation of element e
+============== ===============================================================================
+
+The round trip from the tile's address register to its input register is 3 cycles, half of
+the 6 cycles that the architecture allows. The evaluator passes each beam's 7-bit window
+offset and step flag down a delay line that matches the round trip, so they meet the data in
+the extractor.
+
+The extractor keeps the 128-tick window in a register duplicated for the two halves of the
+beams, to halve its fan-out. Each beam's funnel shifter takes 8 consecutive ticks at the beam's
+offset, in two register stages (a coarse shift by 64, 32 and 16, then the fine shift). Only 8
+ticks are needed, because the repeated tick of a step is the block's first tick.
+
+The accumulators update in one cycle. The value of element 0 loads them and every later element
+adds to them. After element 63 the sums of the block move to an output buffer, so the next
+frame's element 0 can load without a gap. The CIC and the halfband take the buffered sums one
+at a time, with per-beam state in one shared datapath, and finish every beam within the next
+frame.
+
+3.3 Output slots and merge
+--------------------------
+
+The tile emits beam b of its last finished block in frame cycle (8b + ``seq_slot`` +
+OUT_OFFSET) mod 64 of its own frame, where ``seq_slot`` is the tile's index and OUT_OFFSET is a
+constant of the tile, stated in ``rbf_tile``. The merge is an OR chain with exactly one register
+stage per row running north, like ``seq_``. A row's frames start one cycle after the row
+below, and its samples pass one merge stage fewer to the north end, so the two delays cancel
+and every tile keeps its own slot at the output with no FIFO. The bus therefore carries, for
+every block, beam 0 of tiles 0 to 7, then beam 1 of tiles 0 to 7, and so on to beam 7, one
+sample per cycle with no gap between blocks or lines.
+
+4 Delay memory
+==============
+
+4.1 Organisation
+----------------
+
+Every patch has two macros (``u_ram_p<p>_m<m>``, m = 0 and 1), each 128 words of 64 bits, so a
+patch stores 256 ticks for each of its 64 elements. The mapping from tick to bit is given
+below for tick t (kept mod 256) of element e.
+
+================ ==============================================================================
+Item             Mapping
+================ ==============================================================================
+word             w = t[7:6], four words of 64 ticks per element
+bit              t[5:0] of word w
+macro            (w + e) mod 2
+address          {e[5:0], w[1]}
+group            g = t div 4, nibble g[3:0] of word g[5:4]
+================ ==============================================================================
+
+Words w and w + 1 of one element always sit in different macros, so a window of two
+consecutive words (128 ticks) takes one read from each macro in one cycle.
+
+4.2 Writes
+----------
+
+A feeder writes one group of four ticks per element. The write data is the 4-bit nibble
+replicated 16 times across the 64-bit word, and the bit mask selects nibble g[3:0], so one
+write changes exactly four ticks of one element and keeps the other 60. The macro takes bits
+whose mask bit is 1.
+
+4.3 Write order
+---------------
+
+At the macro edge that reads element e (frame cycle e + 3), the write port writes element
+j = ((e mod 32) + 16) mod 32 of one macro and element 32 + (j xor 1) of the other. The two
+elements differ in parity, so each lands in a different macro, and every macro writes exactly
+once per cycle, which keeps the write port fully busy. Over the 32 edges of a half-frame the
+feeder writes all 64 elements of its group.
+
+The write never meets the read. The addresses of both ports hold the element number in their
+upper six bits, so a collision needs the written element to equal e. Element j differs from e
+in bit 4 for e < 32 and lies below 32 for e >= 32. Element 32 + (j xor 1) lies at or above 32
+and, for e >= 32, differs from e in both bit 4 and bit 0. The project's macro model stops the
+simulation if one address is ever read and written in one cycle.
+
+4.4 Clear
+---------
+
+After a core reset the feeders write 0x5555_5555_5555_5555 with all mask bits set to all 128
+addresses of all 16 macros, one address per cycle, in 128 cycles. The design is ready at most
+160 cycles after ``core_rst_n`` rises, and the element bus is ignored until then. A cleared word
+reads as ticks 1, 0, 1, 0, ..., that is values +1 and -1 alternating at half the tick rate, with
+a mean of zero. The CIC's transfer function ((1 - z^-4) / (1 - z^-1))^3 has a triple zero at
+z = -1, so the cleared ticks give no output once the CIC holds 10 of them (the sum of
+1 3 6 10 12 12 10 6 3 1 with alternating signs is 0). A line that reads cleared ticks at its
+start therefore shows only the filters' start-up transient in its first few samples, which the
+reference model reproduces, and not a full-scale offset.
+
+4.5 Legal delay range
+---------------------
+
+The write schedule bounds the delay from both sides. Frame k reads the ticks
+B + j - n_eff (B = 8k, j = 0 to 7) of each element.
+
+The lower bound comes from the write lag. By the first read of frame k, every group up to
+2k - 2 has been written, because group 2k - 2 is written during half-frame 2k - 1, the second
+half of frame k - 1. Group 2k - 1 is written during the first half of frame k, and for
+elements 0 to 15 it lands after their read. The newest tick read is 8k + 7 - n_eff, which must lie
+in group 2k - 2 or earlier, so n_eff >= 12.
+
+The upper bound comes from the overwrite. Tick T shares its position with tick T + 256, which
+belongs to group T div 4 + 64 and is written during half-frame T div 4 + 65. The oldest tick
+read by frame k is 8k - n_eff, and it is safe from overwrite if that half-frame falls after
+frame k, so n_eff <= 252. The specification takes 240 ticks, 12 ticks inside this limit.
+
+Outside 12 to 240 the beam reads ticks that are not yet written or already replaced. Its
+samples are unspecified, never unknown, and no other beam and no timing is affected.
+
+5 Delay law
+===========
+
+5.1 Parameters and formats
+--------------------------
+
+Every beam has six 16-bit parameters, in three banks (pending, armed, active). The formats are
+listed below. All arithmetic is exact integer arithmetic in units of 2^-16 tick, with no
+rounding except the floor that gives the tick count.
+
+====== ========================================= ==============================================
+Param  Format                                    Use
+====== ========================================= ==============================================
+C      unsigned 8.8 ticks                        C_acc (unsigned 8.16, 24 bits) loads C << 8
+                                                 at the line start
+C_INC  unsigned 0.16 ticks per block             C_acc += C_INC every block, mod 2^24
+SX     signed 6.10 ticks per pitch               steering along x
+SY     signed 6.10 ticks per pitch               steering along y
+F      signed 3.13 ticks per pitch²              F_acc (signed 3.21, 24 bits) loads F << 8 at
+                                                 the line start
+F_INC  signed, 2^-21 ticks per pitch² per block  F_acc += F_INC (sign-extended) every block,
+                                                 mod 2^24
+====== ========================================= ==============================================
+
+5.2 Delay of an element
+-----------------------
+
+Element e (0 to 63) has the doubled coordinates X = 2 (e mod 8) - 7 and Y = 2 (e div 8) - 7,
+odd integers from -7 to 7 (the pitch coordinates are X/2 and Y/2), and R = X² + Y². Block m of
+a line (m = 0, 1, ...) uses::
+
+    C_acc = (C << 8) + m C_INC  (mod 2^24)
+    F_acc = (F << 8) + m F_INC  (mod 2^24, as signed)
+    F16   = F_acc >> 8          (arithmetic, floor)
+    D     = C_acc + 32 X SX + 32 Y SY + 2 R F16
+    n     = D >> 16             (floor)
+    n_eff = n + w
+
+The factors follow from the formats. X SX / 2 in units of 2^-10 tick is 32 X SX in units of
+2^-16, and R F16 / 4 in units of 2^-13 tick is 2 R F16 in units of 2^-16. C_acc lies below 2^24, and
+32 X SX, 32 Y SY and 2 R F16 each within ±2^23, so D lies between -2^25 and 2^26 and 27 bits
+signed hold it. Line-relative output
+tick s = 8m + j (j = 0 to 7) reads element tick B0 + 8m + j - n_eff.
+
+5.3 Line start
+--------------
+
+Frames run freely, so a line cannot start at an arbitrary tick. When the sequencer sees
+``elem_line`` on the patch-0 beat of tick tL while a line is armed, the line's first block
+boundary is B0 = tL rounded up to a multiple of 8, and w = B0 - tL (0 to 7) ticks have been
+waited. The frame of block B0 carries ``seq_start`` = 1 and ``seq_wait`` = w, and every tile adds
+w to every delay of the line. Output tick s = 0 therefore reads tick tL - n, so a line's delays
+count from the marked tick whatever its phase against the frames. The line start copies the
+armed bank into the active bank, reloads C_acc and F_acc, and clears the filters and the
+compensation carries.
+
+5.4 Read window
+---------------
+
+For each element the tile reads the two words w0 = ((B - nmax) >> 6) mod 4 and w0 + 1, where
+B = B0 + 8m (mod 256) and nmax is the largest n_eff of the element over the beams. Beam b takes
+the 8 ticks at offset o = (B - n_eff - 64 w0) mod 128 of the window {word w0 + 1, word w0}.
+The offset is o = (nmax - n_eff) + ((B - nmax) mod 64), at most (nmax - n_eff) + 63, and the
+beam needs ticks o to o + 7 inside the 128-tick window. The exact limit is therefore
+nmax - n_eff <= 57. The specification takes a spread of 56 ticks per element, a multiple of
+the block. A beam more than 56 ticks below the element's largest delay has unspecified
+samples, and the other beams are not affected.
+
+5.5 Steps
+---------
+
+For m >= 1, a step of element e in beam b is n_eff(m) = n_eff(m - 1) + 1, where n_eff(m - 1)
+uses block m - 1's accumulators (w cancels). A step repeats one tick, and section 6 corrects
+it. Any other change (a rise of 2 or more, or a fall) is plain delayed reading with no
+correction. There is no step at m = 0. C_INC alone moves the delay by less than one tick per
+block. F_INC adds at most 2 x 98 x 128 units of 2^-16 per block at the corners (0.38 tick), so
+combined with a large C_INC a corner element can rise by 2 in one block. Such a rise is
+legal and is read as plain delay.
+
+6 Compensation
+==============
+
+A step repeats the block's first tick. Left alone, the repeated tick adds a full-scale value
+to the sum, which the decimator turns into a step error. The compensation replaces it with
+zero and carries the ideal value, the mean of its two neighbours, to a later sample.
+
+Tick bits map to values s = +1 (bit 1) and s = -1 (bit 0). Each element and beam has a carry q
+in {-1, 0, +1}, cleared at the line start. For block m with ticks s_0 to s_7 the rule is:
+
+::
+
+    start = 0
+    if step:  v_0 = 0 ; q = clamp(q + (s_0 + s_1) / 2, -1, +1) ; start = 1
+    for j = start .. 7:
+        if q != 0 and s_j == -q:  v_j = 0 ; q = 0
+        else:                     v_j = s_j
+
+(s_0 + s_1) / 2 is exact (-1, 0 or +1). The carry is released by zeroing the element's next
+sample of the opposite sign, which moves the running sum by q. The running sum of v therefore
+follows the interpolated stream (the stream with the inserted tick set to the mean of its
+neighbours) with a difference of exactly q, which is at most one unit. The clamp drops one unit
+only when a second step meets a carry of the same sign before an opposite sample. The
+examples below show the rule for one block.
+
+========== ======================= ========== ======================= ==========
+Step       s_0 .. s_7              q before   v_0 .. v_7              q after
+========== ======================= ========== ======================= ==========
+yes        + + + - + - + +         0          0 + + 0 + - + +         0
+yes        + - - + + - + +         0          0 - - + + - + +         0
+yes        + + + + + + + +         0          0 + + + + + + +         +1
+no         + + - - + + + +         +1         + + 0 - + + + +         0
+yes        + + + + + + + +         +1         0 + + + + + + +         +1
+========== ======================= ========== ======================= ==========
+
+The state is 2 bits per element and beam, 64 x 8 x 2 = 1,024 bits per tile, read and written
+once per frame in element order. A step needs n_eff(m - 1), which the tile either keeps per
+element and beam or evaluates again from the previous block's accumulators.
+
+7 Arithmetic formats
+====================
+
+7.1 Method
+----------
+
+Every word length in the signal chain is set from the extreme values that the signal can
+reach at that point, so no stage can saturate, and quantization happens once, at the last
+stage. This follows Field Programmable Gate Arrays (FPGA) versus Digital Signal Processors
+(DSP), section "Arithmétique à précision limitée": its subsection "Quantification des
+signaux" chooses the integer bits from the extremal values at each point of the system, so
+that no overflow can occur, and recommends a single rounding per cell, because rounding keeps
+the error within half an LSB where truncation biases it by up to one LSB. Formats below are
+given as [total bits, fractional bits], the notation of the same section.
+
+The formats are listed below.
+
+=============== =========== ================= ==============================================
+Signal          Format      Range             Reason
+=============== =========== ================= ==============================================
+v               [2 0]       -1 to +1          ternary value after compensation
+A (accumulator) [8 0]       -64 to +64        64 ternary values
+CIC state       [14 0]      wraps             8 + 3 log2(4) bits, exact under wrap-around
+c (CIC output)  [14 0]      -4,096 to +4,096  gain (R M)^N = 4^3 = 64
+coefficients    [12 11]     -96 to 1,024      halfband taps in units of 2^-11
+halfband sum    [25 11]     ±9,961,472        4,096 x 2,432
+y (sample)      [16 2]      ±19,456           one round-half-up
+=============== =========== ================= ==============================================
+
+7.2 Accumulator
+---------------
+
+A beam sum adds 64 values of -1, 0 or +1, so it lies in -64 to +64. Seven bits hold -64 to
++63 only, so the accumulator has 8 bits.
+
+7.3 CIC
+-------
+
+The CIC has order N = 3, decimation R = 4 and delay M = 1. Its integrators run every tick
+(I1 += A, I2 += I1, I3 += I2, each with the new value of the stage before), and the combs run at
+s = 4i + 3 (c[i] = comb3(comb2(comb1(I3))), combK(x) = x - x_prev). Its impulse response is
+g = 1 3 6 10 12 12 10 6 3 1 and its DC gain (R M)^N = 64, so the magnitude of c is at most 64 x 64 = 4,096, which
+needs 8 + 3 log2(4) = 14 bits. The integrators grow without bound, but in two's complement
+every stage computes mod 2^14, and the combs take differences mod 2^14 again. Because the final
+value lies inside the 14-bit range, the wrap-around result is exact, and no stage needs more bits
+or any truncation. The state (three integrators and three comb delays) is cleared at the line
+start, so c[i] = sum over k = 0 to 9 of g_k A[s - k] with A = 0 before the line.
+
+7.4 Halfband
+------------
+
+The halfband has 7 taps and decimates by 2. Taps ±2 are zero, as in every halfband, the
+centre tap is h0 = 1/2, and h1 + h3 = 1/4 gives a DC gain of 1. Its one free coefficient was
+chosen by minimax over the passband [0, 0.25 pi] and the stopband [0.75 pi, pi] at the
+halfband's input rate, which the halfband's symmetry makes one and the same error. The minimax
+optimum is h1 = 0.29674 with an error of 1.425%. Quantized to 12 bits with 11 fractional bits
+the taps are::
+
+    h = (-96, 0, 608, 1024, 608, 0, -96) x 2^-11
+
+with an error of 1.45% (-36.8 dB) in both bands. Coefficient rounding changes the frequency
+response slightly and adds no noise, and the integer taps are the real coefficients scaled by
+2^11 (same article, section "Arithmétique à précision limitée", subsection "Arrondi des
+coefficients"). The worst-case gain, the sum of the taps' magnitudes, is 2,432 / 2,048 =
+1.1875.
+
+Block m produces c[2m] and c[2m + 1], and its output is::
+
+    acc  = -96 c[2m+1] + 608 c[2m-1] + 1024 c[2m-2] + 608 c[2m-3] - 96 c[2m-5]
+    y[m] = (acc + 256) >> 9       (arithmetic shift)
+
+with c[i] = 0 for i < 0. The shift by 9 drops 9 of acc's 11 fractional bits and keeps 2, and
+the added 256 makes it the single round-half-up of the chain. The sum acc reaches at most
+4,096 x 2,432 = 9,961,472 in magnitude and needs 25 bits, and y reaches at most
+4,096 x 1.1875 x 4 = 19,456, which fits 16 bits. A constant
+c = 4,096 gives y = 16,384 once settled, 4,096 with 2 fractional bits. The halfband keeps
+c[2m - 5] to c[2m + 1], seven 14-bit values per beam.
+
+8 Configuration and lines
+=========================
+
+Configuration packets are checked with CRC-8 in the ``cmd_clk`` domain and crossed whole, as one
+entry of a 4-entry asynchronous FIFO, so a packet lands completely or not at all. The
+sequencer takes the entries at the south end and issues one register write per cycle into the
+pending banks. A line command copies every pending bank into its armed bank, and the line start
+copies the armed bank into the active bank. A running line therefore uses one parameter set
+from its first block to its last, and the next line's parameters can be written while it runs.
+Between seeing ``elem_line`` and issuing ``seq_start`` the sequencer takes no FIFO entry, and all
+timing starts at the south end, so every row starts the same line. The packet format, the drop
+rules and the register map are given in the Parrot-RBF Interface datasheet, sections 6 to 8.
+
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile outline follows from the cell estimate. At about 0.166 um² per cell on average (a mix
+of flops and small gates in ASAP7), 26,000 cells take about 4,320 um². At 52% utilization the
+core is about 8,300 um², and with an aspect of 1.2:1 (width across the spine to height along
+it) the outline is about 100 um wide and 83 um high. The outline is derived again from the
+first synthesis.
+
+The tile's own floorplan follows its data. The port registers lie along the edge that faces
+the spine, with the ``rd_data`` pins lined up with the SRAM pins. The delay evaluator and the
+window registers lie behind them, the extractor at the centre, the accumulators next to it,
+and the CIC, the halfband and the parameter banks on the far side. All pins, the clock
+included, are on the spine-facing edge (east on the master). The east column places the same
+tile mirrored (MY).
+
+9.2 Top
+-------
+
+The top has two columns of four tiles, the west column in R0 and the east column in MY, with
+channels of at most 12 um between tiles. The spine runs between the columns and is about
+50 um wide. In each row it holds the west SRAM pair (R0, pins facing west), a 6 um centre
+channel for the clock trunk and the north-south buses, the east SRAM pair (MY, pins facing
+east), and a strip of feeder and spine logic between each pair and its tile. A macro is
+8.36 x 33.6 um. The row pitch is about 95 um (an 83 um tile and a 12 um channel), so four rows
+and the end stages give a die of about 250 x 375 um. The south end of the spine holds the
+element input stage and the sequencer, beside the clock pin. The north end holds the command
+receiver, the packet FIFO and the output stage.
+
+The pins are placed by edge as listed below.
+
+================================= ==========================================================
+Edge                              Pins
+================================= ==========================================================
+south                             ``elem_*``, ``core_clk`` (centre), ``core_rst_n``
+north                             ``smp_*``, ``cmd_*``, ``cmd_clk``, ``cmd_rst_n``
+tile, spine-facing edge           every tile pin
+================================= ==========================================================
+
+The routing and power layers of both levels are listed below.
+
+========== ============ =======================================================================
+Level      Routing      Power
+========== ============ =======================================================================
+rbf_tile   M1 to M6     M1 and M2 rails, M5 and M6 straps, power pins on M6
+rbf_top    M1 to M7     M5 straps over the SRAMs (pins on M4), M7 to the tiles' M6, M8 and M9
+                        mesh, fed at bump sites on M9
+========== ============ =======================================================================
+
+10 Clocking
+===========
+
+10.1 Core clock tree
+--------------------
+
+``core_clk`` enters at the south centre. A trunk of placed buffers runs up the spine's centre
+channel to the spine's midpoint, between rows 1 and 2, and splits there into two equal
+branches, each of which splits again into two equal branches to the row taps. This vertical
+H-tree gives every row tap the same delay. A single trunk with one tap per row would cost about
+45 ps per row on M7 at SS, so row 3 would be 135 ps later than row 0, beyond the skew limit.
+
+Each row tap feeds the clock pins of both tiles and a local tree for the row's feeders, spine
+registers and SRAM clock pins (``rclk`` and ``wclk`` of four macros). The local trees are delayed
+to match the tile's internal insertion. The element input stage and the output stage have
+branches of their own, delayed to the port registers' target of section 13.2. The insertion
+budget is listed below.
+
+============================================ ==========
+Part                                         Budget
+============================================ ==========
+clock pin to a tile's clock pin              350 ps
+inside the tile                              200 ps
+margin                                       45 ps
+total, the specification's insertion limit   595 ps
+============================================ ==========
+
+The skew over every flop and SRAM clock pin of both levels stays within 100 ps, split into
+40 ps inside a tile and 60 ps between rows, tiles and the spine. A tile's port registers and
+the spine registers facing them stay within 20 ps of each other at every corner, so the about
+1,500 boundary bits need few hold buffers, and those that remain are counted in the top's size.
+
+10.2 SRAM inputs
+----------------
+
+Every SRAM input (addresses, enables, write data and mask, 144 pins per macro and 2,304 in
+all) is launched by a falling-edge flop next to the macro. The launch is half a period
+(444 ps) before the macro's rising edge, which leaves about 444 - 50 ps against the macro's
+50 ps hold with no delay cell, and still about 300 ps for the flop, the short wire and the
+50 ps setup. A rising-edge launch would need about five hold buffers on each of the 2,304
+pins. The read data (218 ps after ``rclk`` in the macro's model) is captured by a rising-edge
+register in the spine one cycle later. The macro figures come from a typical-only abstract
+model and are estimates.
+
+10.3 Command clock and crossings
+--------------------------------
+
+``cmd_clk`` enters at the north edge and clocks only the command receiver and the write side of
+the packet FIFO. The only signals that cross between the clocks are the FIFO's Gray pointers,
+each through a two-flop synchronizer (``rbf_sync``), the FIFO's entry data, which is stable
+while its pointer crosses, and the resets of each domain into the other. Every crossing is
+bounded in the constraints by a maximum delay of one ``core_clk`` period, with no hold check.
+
+10.4 Scan and clock gating
+--------------------------
+
+Every flop except the reset synchronizers' is a scan flop, because ASAP7 scan flops have no
+asynchronous reset. There are 20 chains: two per tile, three on ``core_clk`` at the top and one
+on ``cmd_clk``, each on one clock. The chains are stitched by location after the first
+placement, with the falling-edge flops at the head of their chains. In shift mode both clocks
+run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` replaces each reset
+synchronizer's output with its raw pin.
+
+Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``) serve
+the feeder buffers, whose bits are written once every 32 cycles, the parameter banks, and the
+per-beam filter state where it is idle. Every gate's enable includes the synchronized reset, so
+the gated flops take their reset.
+
+11 Resets
+=========
+
+Each reset is asserted asynchronously and released through its own two-flop synchronizer
+(``rbf_reset_sync``). All other flops reset synchronously or not at all. The core reset is
+pipelined north with the row stages as ``seq_reset``, so row 3's tiles see it a few cycles after
+the synchronizer. Each side of the packet FIFO is cleared by its own reset or by the other's,
+which crosses through a synchronizer.
+
+Each reset must be held low for at least 20 ns, 23 ``core_clk`` cycles or 5 ``cmd_clk`` cycles.
+The longest chain that a reset must clear is the core reset into the command side: up to one
+``cmd_clk`` period (4 ns) until a ``cmd_clk`` edge samples it, two periods through the synchronizer
+(8 ns) and one more edge to clear the FIFO's write side (4 ns), 16 ns in all. The core domain's
+own chain is shorter: the synchronizer asserts at once, and the reset reaches every tile flop
+through the row pipeline and the tile's port register within about 8 cycles (7 ns). The
+20 ns minimum covers the longest chain with one ``cmd_clk`` period to spare.
+
+What a reset of one domain alone does is listed below.
+
+=============== ==================================================================================
+Reset           Effect
+=============== ==================================================================================
+``core_rst_n``  stops every line, resets every register of every bank, the armed flag, the
+                sequencer, the filters, the carries and the sample bus (0 until a line starts);
+                clears the packet FIFO on both sides; after release clears the 16 macros in 128
+                cycles and is ready within 160 cycles, ignoring the element bus until then
+``cmd_rst_n``   clears the command receiver and the packet FIFO on both sides, so packets in
+                flight are lost; an entry that the sequencer has already taken is applied whole;
+                the banks, any running line, the memories and both buses are not affected
+=============== ==================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. A burst that starts within
+4 ``cmd_clk`` cycles after ``cmd_rst_n`` rises is dropped whole, and packets are dropped while the
+command side sees the core reset.
+
+12 Power and IR drop
+====================
+
+Each macro's Liberty charges 1.345 pJ on each edge of ``rclk`` and ``wclk``. Both clocks run at
+1.125 GHz, so the macro draws 4 x 1.345 pJ x 1.125 GHz = 6.05 mW, and sign-off adds 2 mW per
+macro, about 8 mW in all. The 16 macros draw about 129 mW, and each spine row (four macros,
+two feeders and the spine registers) about 33 mW in about 50 x 95 um, far above the tiles'
+average density. The logic's own power is measured from the workload run at sign-off.
+
+The static drop limit of 2% per rail is shared between the levels, because their drops add.
+The tile gets 0.5% (3.5 mV at 0.7 V) and the top 1.5% (10.5 mV). The top is fed at the chip's
+bump sites over the block, on M9, and not along whole straps. The sites lie on a grid of 50 um
+across (at x = 25, 75, 125, 175 and 225 um, the middle column over the spine's centre line)
+and 47.5 um along the spine (two per row, over the SRAM pairs), and each site feeds VDD and
+VSS on their own nearest M9 straps. The straps and sites over the spine are sized for its
+33 mW per row, not for the tile average.
+
+13 Timing budgets
+=================
+
+13.1 Logic per stage
+--------------------
+
+The logic that fits in one register stage at SS is derived below.
+
+=============================================== ==========
+Item                                            ps
+=============================================== ==========
+period                                          888.8
+setup uncertainty                               -25
+skew inside a tile                              -40
+clock OCV, 5% of the unshared clock path        -10
+scan flop clock to output (SDFHx1, derated)     -90
+setup                                           -25
+left for logic and wire                         698.8
+after the 5% data derate                        665
+budget per stage inside a tile                  650
+=============================================== ==========
+
+Between the levels the skew is 100 ps, which leaves about 608 ps after the derate, so every
+path between a tile and the spine goes register to register with no logic.
+
+13.2 Element bus and sample bus
+-------------------------------
+
+The front-end and link blocks launch and capture at 595 ps of insertion. The constraints count
+every port delay from the mean clock arrival L at this block's port registers, at every corner,
+so they match the chip exactly when L = 595 ps. Let d = 595 - L. The port registers are
+therefore balanced close to the neighbours, at a mean of 580 ps at SS with every port register
+within 15 ps of it, so none exceeds the 595 ps limit and d = 15 ps.
+
+The windows that follow are listed below (888.8 ps period, 25 ps setup and 8 ps hold
+uncertainty).
+
+================ ========== ================================= ============== ==============
+Port group       Outside    Inside window                     At d = 0       At d = 15 ps
+================ ========== ================================= ============== ==============
+``elem_*``       355 ps     888.8 - 25 - 355 - d, pin to      508.8 ps       493.8 ps
+                            register, setup included
+``smp_*``        445 ps     888.8 - 25 - 445 + d, register    418.8 ps       433.8 ps
+                            clock to pin
+``cmd_*``        1.8 ns     4,000 - 100 - 1,800, pin to       2.1 ns         2.1 ns
+                            register
+================ ========== ================================= ============== ==============
+
+On the element bus d helps hold, and the input registers sit directly behind the pins. On the
+sample bus hold binds. Data launched at L must not reach the link block before its capture at
+595 ps plus 8 ps, with nothing assumed outside the pin, so the path from the output register's
+clock to the pin must take at least d + 8 = 23 ps at the target. A flop's clock to output at FF
+and the wire to the north pins give this with no or a few delay cells. With the port registers
+at the tile's 550 ps, the same path would need 53 ps, and at the skew window's floor of 495 ps
+108 ps. This is why the port registers are balanced to the neighbours and not only held under
+the limit. Because the constraints count from L, they must tighten the sample-bus hold requirement by d
+(an output ``-min`` of -d) and the element-bus setup window by d (an input ``-max`` of 355 + d),
+so that sign-off checks the chip's real windows. Both stay within the specification's port
+limits.
+
+13.3 Other boundaries
+---------------------
+
+The tile ports are registered on both sides with no logic, so a tile-to-spine path is one
+wire of at most a channel's width plus the spine strip, well inside the period. The packet FIFO's
+crossings are bounded by one ``core_clk`` period. The SRAM paths are given in section 10.2.
+
+14 Sizes and margins
+====================
+
+The main sizes and margins are collected below, each with the section that derives it.
+
+=================================== =============================== ============== =========
+Item                                Size or margin                  Limit          Section
+=================================== =============================== ============== =========
+minimum delay                       12 ticks                        write lag      4.5
+maximum delay                       240 ticks                       252 ticks      4.5
+beam spread per element             56 ticks                        57 ticks       5.4
+read round trip                     3 cycles                        6 cycles       3.2
+accumulator                         8 bits, ±64                     ±127           7.2
+CIC                                 14 bits, ±4,096                 ±8,191         7.3
+halfband coefficients               12 bits, 11 fractional          \-             7.4
+halfband error                      1.45% (-36.8 dB)                \-             7.4
+sample                              ±19,456                         ±32,767        7.4
+compensation state                  1,024 bits per tile             \-             6
+clock insertion                     350 + 200 ps                    595 ps         10.1
+clock skew                          40 + 60 ps                      100 ps         10.1
+logic per stage                     650 ps                          665 ps         13.1
+element bus window                  493.8 ps                        \-             13.2
+sample bus window                   433.8 ps                        \-             13.2
+SRAM input hold                     about 390 ps                    50 ps          10.2
+reset pulse                         20 ns                           16 ns          11
+IR drop, tile and top               0.5% and 1.5%                   2%             12
+macro power                         about 8 mW each                 \-             12
+tile outline                        about 100 x 83 um               52%, 1.2:1     9.1
+=================================== =============================== ============== =========
+
+15 Reference model
+==================
+
+The reference model (``model/rbf_model.py``, Python 3, standard library only) is bit-exact at
+the tile output and the sample bus. It implements sections 4 to 7 from tick bits to samples,
+the bus order of section 3.3, CRC-8 and the packet builders, and tells for each beam and block
+whether the delays are legal (a beam's samples are unspecified from its first illegal block
+on, because its carries and filters keep the effect). It holds no timing beyond ticks and
+blocks. ``python3 model/test_model.py`` runs its own checks: the CRC-8 check value, the CIC
+impulse response, the halfband's DC gain and rounding, the full-scale bounds, the compensation
+cases of section 6, the delay law at the element corners and the legal range.
+
+The figures of sections 9 to 13 are derived here and are measured by sign-off and by the
+project's own scripts, as recorded in the run records. Figures that rest on the macro's
+typical-only abstract model are estimates.
