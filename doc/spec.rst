@@ -115,7 +115,6 @@ timing is fixed, and the top relies on it.
 ============== ===============================================================================
 Frame cycle    Event
 ============== ===============================================================================
-e              the delay evaluator starts element e for all beams
 e + 2          ``rd_addr_0`` and ``rd_addr_1`` leave the tile's output register
 e + 2          the spine's falling-edge flops capture the read address, next to the macro
 e + 3          both macros read on the rising edge that starts the cycle, and the write port
@@ -125,8 +124,10 @@ e + 5          the tile's input register holds the words; the extractor starts
 e + 5 onwards  funnel shift (two stages), compensation, accumulation of element e
 ============== ===============================================================================
 
-The round trip from the tile's address register to its input register is 3 cycles, half of
-the 6 cycles that the architecture allows. The evaluator passes each beam's 7-bit window
+The delay evaluator serves one element per cycle for all beams, early enough that element
+e's address leaves in frame cycle e + 2. The round trip from the tile's address register to
+its input register is 3 cycles, half of the 6 cycles that the architecture allows. The
+evaluator passes each beam's 7-bit window
 offset and step flag down a delay line that matches the round trip, so they meet the data in
 the extractor.
 
@@ -391,11 +392,11 @@ A beam sum adds 64 values of -1, 0 or +1, so it lies in -64 to +64. Seven bits h
 The CIC has order N = 3, decimation R = 4 and delay M = 1. Its integrators run every tick
 (I1 += A, I2 += I1, I3 += I2, each with the new value of the stage before), and the combs run at
 s = 4i + 3 (c[i] = comb3(comb2(comb1(I3))), combK(x) = x - x_prev). Its impulse response is
-g = 1 3 6 10 12 12 10 6 3 1 and its DC gain (R M)^N = 64, so the magnitude of c is at most 64 x 64 = 4,096, which
-needs 8 + 3 log2(4) = 14 bits. The integrators grow without bound, but in two's complement
-every stage computes mod 2^14, and the combs take differences mod 2^14 again. Because the final
-value lies inside the 14-bit range, the wrap-around result is exact, and no stage needs more bits
-or any truncation. The state (three integrators and three comb delays) is cleared at the line
+g = 1 3 6 10 12 12 10 6 3 1 and its DC gain (R M)^N = 64, so the magnitude of c is at most
+64 x 64 = 4,096. A 13-bit word ends at +4,095, so c needs 8 + 3 log2(4) = 14 bits. The
+integrators grow without bound, but in two's complement every stage computes mod 2^14, and the
+combs take differences mod 2^14 again. Because the final value lies inside the 14-bit range,
+the wrap-around result is exact, and no stage needs more bits or any truncation. The state (three integrators and three comb delays) is cleared at the line
 start, so c[i] = sum over k = 0 to 9 of g_k A[s - k] with A = 0 before the line.
 
 7.4 Halfband
@@ -668,10 +669,10 @@ clock to the pin must take at least d + 8 = 23 ps at the target. A flop's clock 
 and the wire to the north pins give this with no or a few delay cells. With the port registers
 at the tile's 550 ps, the same path would need 53 ps, and at the skew window's floor of 495 ps
 108 ps. This is why the port registers are balanced to the neighbours and not only held under
-the limit. Because the constraints count from L, they must tighten the sample-bus hold requirement by d
-(an output ``-min`` of -d) and the element-bus setup window by d (an input ``-max`` of 355 + d),
-so that sign-off checks the chip's real windows. Both stay within the specification's port
-limits.
+the limit. Because the constraints count from L, they must tighten the sample-bus hold
+requirement by d (an output ``-min`` of -d) and the element-bus setup window by d (an input
+``-max`` of 355 + d), so that sign-off checks the chip's real windows. Both stay within the
+specification's port limits.
 
 13.3 Other boundaries
 ---------------------
