@@ -396,8 +396,9 @@ g = 1 3 6 10 12 12 10 6 3 1 and its DC gain (R M)^N = 64, so the magnitude of c 
 64 x 64 = 4,096. A 13-bit word ends at +4,095, so c needs 8 + 3 log2(4) = 14 bits. The
 integrators grow without bound, but in two's complement every stage computes mod 2^14, and the
 combs take differences mod 2^14 again. Because the final value lies inside the 14-bit range,
-the wrap-around result is exact, and no stage needs more bits or any truncation. The state (three integrators and three comb delays) is cleared at the line
-start, so c[i] = sum over k = 0 to 9 of g_k A[s - k] with A = 0 before the line.
+the wrap-around result is exact, and no stage needs more bits or any truncation. The state
+(three integrators and three comb delays) is cleared at the line start, so
+c[i] = sum over k = 0 to 9 of g_k A[s - k] with A = 0 before the line.
 
 7.4 Halfband
 ------------
