@@ -1,0 +1,119 @@
+# ==================================================================
+# rbf_tile.sdc
+# Patch tile constraints, modes func and shift
+# ==================================================================
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------
+# Mode and options
+# ------------------------------------------------------------------
+
+# SIGNOFF_MODE picks the mode (func by default). SDC_NO_DRIVERS = 1
+# leaves out the driving cells, for the timing views of the tile.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+set drivers 1
+if {[info exists ::env(SDC_NO_DRIVERS)]} { set drivers [expr {!$::env(SDC_NO_DRIVERS)}] }
+if {[info exists ::SDC_NO_DRIVERS]} { set drivers [expr {!$::SDC_NO_DRIVERS}] }
+
+switch -- $mode {
+    func    { set core_period 888.8 }
+    shift   { set core_period 5000.0 }
+    default { error "rbf_tile.sdc: unknown mode '$mode'" }
+}
+
+# ------------------------------------------------------------------
+# core_clk
+# ------------------------------------------------------------------
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold   8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks core_clk]
+}
+
+# ------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    # shift: every flop loads its scan input, clock gates held open
+    set_case_analysis 1 [get_ports scan_en]
+    # shift: test functions on
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # func: test functions off
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en stays free in func, so the shift paths get their setup and
+    # hold checks, and their repair, together with the capture paths.
+}
+
+# ------------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------------
+
+set spine_inputs  [get_ports {seq_* cfg_* rd_data_*}]
+set spine_outputs [get_ports {rd_en rd_addr_* out_*}]
+set test_inputs   [get_ports {scan_en test_mode scan_in*}]
+set test_outputs  [get_ports {scan_out*}]
+
+# ------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------
+
+# Spine flops drive the data pins, a leaf of the row's clock tree the
+# clock pin. Loads are a spine register input and its wire.
+if {$drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $spine_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $test_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
+}
+set_load 3.0 [all_outputs]
+set_load 1.0 [all_inputs]
+
+# ------------------------------------------------------------------
+# Derates and design rules
+# ------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+set_max_transition 250 [current_design]
+set_max_fanout      32 [current_design]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+# Every tile port meets a spine register across the channel, with no
+# logic on either side. The spine side needs about 200 ps at SS (its
+# clock-to-output or setup, and up to 60 um of M4/M5 with one repeater),
+# the tile side about 80 ps (port buffer and wire to the port register).
+# The cycle less 25 ps uncertainty and 20 ps port skew leaves
+# 888.8 - 45 - 280 = 563.8 ps over both, shared evenly, so the spine
+# side gets 200 + 282 = 482 ps in both directions. -min is 0, since the
+# spine register may be clocked with the tile's own registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set spine_ps 200.0
+set tile_ps  80.0
+set skew_ps  20.0
+set boundary [expr {$spine_ps + 0.5 * ($core_period - 25.0 - $skew_ps - $spine_ps - $tile_ps)}]
+
+set_input_delay  {*}$outside -max $boundary $spine_inputs
+set_input_delay  {*}$outside -min 0         $spine_inputs
+set_output_delay {*}$outside -max $boundary $spine_outputs
+set_output_delay {*}$outside -min 0         $spine_outputs
+
+# Test pins come from the top's pins over its scan_en tree, which the
+# same figure covers.
+set_input_delay  {*}$outside -max $boundary $test_inputs
+set_input_delay  {*}$outside -min 0         $test_inputs
+set_output_delay {*}$outside -max $boundary $test_outputs
+set_output_delay {*}$outside -min 0         $test_outputs

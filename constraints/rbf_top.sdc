@@ -1,0 +1,175 @@
+# ==================================================================
+# rbf_top.sdc
+# Beamformer top constraints, modes func and shift
+# ==================================================================
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------
+# Mode and options
+# ------------------------------------------------------------------
+
+# SIGNOFF_MODE picks the mode (func by default). SDC_NO_DRIVERS = 1
+# leaves out the driving cells.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+set drivers 1
+if {[info exists ::env(SDC_NO_DRIVERS)]} { set drivers [expr {!$::env(SDC_NO_DRIVERS)}] }
+if {[info exists ::SDC_NO_DRIVERS]} { set drivers [expr {!$::SDC_NO_DRIVERS}] }
+
+switch -- $mode {
+    func    { set core_period 888.8  ; set command_period 4000.0 }
+    shift   { set core_period 5000.0 ; set command_period 5000.0 }
+    default { error "rbf_top.sdc: unknown mode '$mode'" }
+}
+
+# ------------------------------------------------------------------
+# core_clk
+# ------------------------------------------------------------------
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold   8 [get_clocks core_clk]
+
+# ------------------------------------------------------------------
+# cmd_clk
+# ------------------------------------------------------------------
+
+create_clock -name cmd_clk -period $command_period [get_ports cmd_clk]
+set_clock_uncertainty -setup 100 [get_clocks cmd_clk]
+set_clock_uncertainty -hold  100 [get_clocks cmd_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {core_clk cmd_clk}]
+}
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# The two clocks are asynchronous. Every path between them ends in a
+# synchronizer or leaves the packet FIFO behind a Gray pointer, so it is
+# bounded to one core_clk period without clock latency, and has no hold
+# check.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cmd_clk] -to [get_clocks core_clk]
+# Same bound from core_clk into cmd_clk.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cmd_clk]
+# No hold check from cmd_clk into core_clk.
+set_false_path -hold -from [get_clocks cmd_clk] -to [get_clocks core_clk]
+# No hold check from core_clk into cmd_clk.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cmd_clk]
+
+# ------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    # shift: every flop loads its scan input, clock gates held open
+    set_case_analysis 1 [get_ports scan_en]
+    # shift: reset synchronizers bypassed
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # func: reset synchronizers in use
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en stays free in func, so the shift paths get their setup and
+    # hold checks, and their repair, together with the capture paths.
+}
+
+# ------------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------------
+
+set element_inputs [get_ports {elem_*}]
+set command_inputs [get_ports {cmd_valid cmd_data*}]
+set sample_outputs [get_ports {smp_*}]
+set reset_inputs   [get_ports {core_rst_n cmd_rst_n}]
+set test_inputs    [get_ports {scan_en test_mode}]
+
+# Scan chain 19 runs on cmd_clk, chains 0 to 18 on core_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set command_scan_in  [get_ports {scan_in[19]}]
+set command_scan_out [get_ports {scan_out[19]}]
+
+# ------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------
+
+if {$drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y \
+        [concat $element_inputs $command_inputs $reset_inputs $test_inputs $core_scan_in $command_scan_in]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk cmd_clk}]
+}
+set_load 5.0 [all_outputs]
+set_load 1.0 [all_inputs]
+
+# ------------------------------------------------------------------
+# Derates and design rules
+# ------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The delay memory has a typical view only, so it gets twice the
+# derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+set_max_transition 250 [current_design]
+set_max_fanout      32 [current_design]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside    [at_mean_arrival core_clk]
+set command_outside [at_mean_arrival cmd_clk]
+
+# Element bus: the front end's 355 ps.
+set_input_delay  {*}$core_outside -max 355 $element_inputs
+set_input_delay  {*}$core_outside -min 0   $element_inputs
+
+# Sample bus: the link block across the die takes 445 ps.
+set_output_delay {*}$core_outside -max 445 $sample_outputs
+set_output_delay {*}$core_outside -min 0   $sample_outputs
+
+# Command stream: 1.8 ns of the cable-link controller's cycle.
+set_input_delay  {*}$command_outside -max 1800 $command_inputs
+set_input_delay  {*}$command_outside -min 0    $command_inputs
+
+# Test pins get a third of the cycle outside, enough for the tester's
+# pad and wire. scan_en and test_mode are timed on core_clk alone; the
+# crossing bound above covers their paths into cmd_clk.
+set test_budget [expr {$core_period / 3.0}]
+set command_test_budget [expr {$command_period / 3.0}]
+set_input_delay  {*}$core_outside -max $test_budget $test_inputs
+set_input_delay  {*}$core_outside -min 0            $test_inputs
+set_input_delay  {*}$core_outside -max $test_budget $core_scan_in
+set_input_delay  {*}$core_outside -min 0            $core_scan_in
+set_output_delay {*}$core_outside -max $test_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0            $core_scan_out
+set_input_delay  {*}$command_outside -max $command_test_budget $command_scan_in
+set_input_delay  {*}$command_outside -min 0                    $command_scan_in
+set_output_delay {*}$command_outside -max $command_test_budget $command_scan_out
+set_output_delay {*}$command_outside -min 0                    $command_scan_out
+
+# Resets are asserted asynchronously and released through the reset
+# synchronizers. Each pin is bounded to one core_clk period without
+# clock latency, and has no hold check.
+set_input_delay {*}$core_outside    0 [get_ports core_rst_n]
+set_input_delay {*}$command_outside 0 [get_ports cmd_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# Same bound on cmd_rst_n.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports cmd_rst_n]
+# No hold check on core_rst_n.
+set_false_path -hold -from [get_ports core_rst_n]
+# No hold check on cmd_rst_n.
+set_false_path -hold -from [get_ports cmd_rst_n]
