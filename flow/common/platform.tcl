@@ -1,0 +1,65 @@
+# ==================================================================
+# platform.tcl
+# ASAP7 files, corners and barred cells
+# ==================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+# ------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------
+
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
+set rc_file   $platform_dir/setRC.tcl
+
+# ------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------
+
+# LVT first: its library sets the units (ps, fF). No RVT.
+set flavours {LVT SLVT}
+set slow_libs {}
+set fast_libs {}
+foreach flavour $flavours {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        lappend slow_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*]]
+        lappend fast_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavour}_FF_nldm_*.lib*]] 0]
+    }
+}
+set macro_lib $lib_dir/fakeregfile_128x64.lib
+
+# ------------------------------------------------------------------
+# Barred cells
+# ------------------------------------------------------------------
+
+# DFFHQx4 and DFFLQx4 have no scan twin; the flops with set and clear
+# have none either. Latches and clock gates come only where the RTL
+# places them. The fractional sizes stay barred as in the platform,
+# since their pins crowd the tracks.
+set dont_use_cells {
+    DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+    DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_*
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+
+# Synthesis maps to the x1 flops of each edge, whose scan twins
+# (SDFHx1, SDFLx1) replace them after the floorplan.
+set synthesis_dont_use [concat $dont_use_cells {
+    DFFHQNx2_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*
+    DFFLQNx2_ASAP7_75t_* DFFLQNx3_ASAP7_75t_*
+    SDF*_ASAP7_75t_*
+}]
+
+# ------------------------------------------------------------------
+# Special cells
+# ------------------------------------------------------------------
+
+set tap_cell      TAPCELL_ASAP7_75t_L
+set tie_low_cell  TIELOx1_ASAP7_75t_L
+set scan_swaps    {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+                   DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFLQNx1_ASAP7_75t_SL SDFLx1_ASAP7_75t_SL}

@@ -1,0 +1,75 @@
+# ==================================================================
+# settings.tcl
+# Patch tile layout settings by stage
+# ==================================================================
+
+set design       rbf_tile
+set sdc_file     constraints/rbf_tile.sdc
+set thread_count 6
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Core sized from the scan netlist's cells at 52%, 1.2 wide (across
+# the spine, x) to 1 high (along it, y).
+set core_utilisation 0.52
+set aspect_ratio     1.2
+
+# Die steps: 0.432 um is a whole number of sites (0.054) and M5 tracks
+# (0.048), 2.16 um of row pairs (0.54) and M4 tracks (0.048), so that
+# the mirrored copy in the east column keeps its rails and pins on track.
+set die_step_x  0.432
+set die_step_y  2.16
+set core_margin 1.08
+set site        asap7sc7p5t
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# Every pin on the east edge (the spine side of the master), on M4.
+set pin_side       east
+set pin_layer      M4
+set pin_length     0.192
+set pin_pitch      0.192
+set read_pin_pitch 0.144
+set group_gap      0.96
+
+# ------------------------------------------------------------------
+# Rows, taps and power grid
+# ------------------------------------------------------------------
+
+set tap_distance     25
+set rail_width       0.018
+set rail_pitch       0.54
+set strap_m5_width   0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch   5.4
+set strap_m5_offset  0.300
+set strap_m6_width   0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch   5.4
+set strap_m6_offset  0.513
+set power_pin_layer  M6
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+set signal_layers M2-M6
+set clock_layers  M4-M6
+set top_layer     M6
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density 0.62
+set place_seed    1
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_band 2.16
