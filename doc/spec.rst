@@ -470,7 +470,10 @@ channels of at most 12 um between tiles. The spine runs between the columns and 
 50 um wide. In each row it holds the west SRAM pair (R0, pins facing west), a 6 um centre
 channel for the clock trunk and the north-south buses, the east SRAM pair (MY, pins facing
 east), and a strip of feeder and spine logic between each pair and its tile. A macro is
-8.36 x 33.6 um. The row pitch is about 95 um (an 83 um tile and a 12 um channel), so four rows
+8.36 um wide and 33.6 um high with all its pins on M4 along one long edge, so the two macros of
+a pair are stacked along the spine (67.2 um in a row) with their pins towards the tile. The two
+pairs and the centre channel take about 23 um of the spine's width, which leaves about 13 um
+for each strip. The row pitch is about 95 um (an 83 um tile and a 12 um channel), so four rows
 and the end stages give a die of about 250 x 375 um. The south end of the spine holds the
 element input stage and the sequencer, beside the clock pin. The north end holds the command
 receiver, the packet FIFO and the output stage.
