@@ -1,0 +1,148 @@
+// ==================================================================
+// rbf_delay_eval.sv
+// Per-beam whole-tick delays and their largest value
+// ==================================================================
+
+module rbf_delay_eval #(
+    parameter int BEAMS = 8,
+    parameter bit GATED = 1'b0
+) (
+    input  logic                   clock,
+    // Only the gated variant uses reset, test_mode and stage_enable.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic                   reset,
+    input  logic                   test_mode,
+    input  logic [4:0]             stage_enable,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  logic signed [3:0]      element_x,
+    input  logic signed [3:0]      element_y,
+    input  logic [6:0]             element_radius,
+
+    input  logic [BEAMS-1:0][15:0] steer_x,
+    input  logic [BEAMS-1:0][15:0] steer_y,
+    input  logic [BEAMS-1:0][15:0] focus,
+    input  logic [BEAMS-1:0][23:0] base,
+    input  logic [BEAMS-1:0]       focus_hold,
+    input  logic [BEAMS-1:0]       base_hold,
+
+    output logic [BEAMS-1:0][7:0]  delay,
+    output logic [BEAMS-1:0]       step_allowed,
+    output logic [7:0]             delay_max
+);
+
+    function automatic logic [7:0] larger(logic [7:0] first, logic [7:0] second);
+        return (first > second) ? first : second;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Stage clocks
+    // ------------------------------------------------------------------
+
+    logic [4:0] stage_clock;
+
+    for (genvar stage = 0; stage < 5; stage++) begin : g_stage
+        if (GATED) begin : g_gate
+            rbf_clock_gate u_stage_gate (
+                .ENA  (stage_enable[stage] | reset),
+                .SE   (test_mode),
+                .CLK  (clock),
+                .GCLK (stage_clock[stage])
+            );
+        end else begin : g_free
+            assign stage_clock[stage] = clock;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Beams
+    // ------------------------------------------------------------------
+
+    logic [7:0] candidate [8];
+
+    for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
+
+        logic signed [19:0] product_x;
+        logic signed [19:0] product_y;
+        logic signed [22:0] product_radius;
+        logic               allowed_1;
+        // The fraction bits only carry into the whole ticks.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic signed [26:0] sum;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic signed [10:0] whole;
+        logic               allowed_2;
+        logic               in_range;
+        logic [7:0]         delay_3;
+        logic [7:0]         delay_4;
+        logic               allowed_3;
+        logic               allowed_4;
+
+        // Steering and focus products
+        always_ff @(posedge stage_clock[0]) begin
+            product_x      <= element_x * $signed(steer_x[beam]);
+            product_y      <= element_y * $signed(steer_y[beam]);
+            product_radius <= $signed({1'b0, element_radius}) * $signed(focus[beam]);
+            allowed_1      <= !focus_hold[beam];
+        end
+
+        // Delay in 2^-16 tick
+        assign sum = $signed({3'd0, base[beam]})
+                   + ((27'(product_x) + 27'(product_y)) <<< 5)
+                   + (27'(product_radius) <<< 1);
+
+        always_ff @(posedge stage_clock[1]) begin
+            whole     <= sum[26:16];
+            allowed_2 <= allowed_1 && !base_hold[beam];
+        end
+
+        // Range check and delay line
+        assign in_range = whole >= 11'sd5 && whole <= 11'sd240;
+
+        assign candidate[beam] = in_range ? whole[7:0] : 8'd0;
+
+        always_ff @(posedge stage_clock[2]) begin
+            delay_3   <= whole[7:0];
+            allowed_3 <= allowed_2;
+        end
+
+        always_ff @(posedge stage_clock[3]) begin
+            delay_4   <= delay_3;
+            allowed_4 <= allowed_3;
+        end
+
+        always_ff @(posedge stage_clock[4]) begin
+            delay[beam]        <= delay_4;
+            step_allowed[beam] <= allowed_4;
+        end
+
+    end
+
+    for (genvar beam = BEAMS; beam < 8; beam++) begin : g_absent
+        assign candidate[beam] = 8'd0;
+    end
+
+    // ------------------------------------------------------------------
+    // Largest delay, one tree level per stage
+    // ------------------------------------------------------------------
+
+    logic [7:0] pair_max [4];
+    logic [7:0] quad_max [2];
+
+    always_ff @(posedge stage_clock[2]) begin
+        for (int index = 0; index < 4; index++) begin
+            pair_max[index] <= larger(candidate[2 * index], candidate[2 * index + 1]);
+        end
+    end
+
+    always_ff @(posedge stage_clock[3]) begin
+        for (int index = 0; index < 2; index++) begin
+            quad_max[index] <= larger(pair_max[2 * index], pair_max[2 * index + 1]);
+        end
+    end
+
+    always_ff @(posedge stage_clock[4]) begin
+        delay_max <= larger(quad_max[0], quad_max[1]);
+    end
+
+endmodule

@@ -1,0 +1,107 @@
+// ==================================================================
+// rbf_read_control.sv
+// Window read addresses and per-beam offsets and step data
+// ==================================================================
+
+module rbf_read_control #(
+    parameter int BEAMS = 8
+) (
+    input  logic                   clock,
+
+    input  logic [5:0]             element,
+    input  logic                   active,
+    input  logic                   use_start,
+    input  logic [4:0]             block,
+    input  logic [2:0]             wait_ticks,
+
+    input  logic [BEAMS-1:0][7:0]  current_delay,
+    input  logic [BEAMS-1:0]       current_allowed,
+    input  logic [7:0]             current_max,
+    input  logic [BEAMS-1:0][7:0]  start_delay,
+    input  logic [7:0]             start_max,
+
+    output logic                   read_enable,
+    output logic [6:0]             read_address_0,
+    output logic [6:0]             read_address_1,
+
+    output logic [BEAMS-1:0][6:0]  offset,
+    output logic [BEAMS-1:0][1:0]  delay_low,
+    output logic [BEAMS-1:0]       step_allowed
+);
+
+    // ------------------------------------------------------------------
+    // Window words
+    // ------------------------------------------------------------------
+
+    // Word w of element e sits in macro (w + e) mod 2 at address {e, w[1]},
+    // so each macro reads whichever of w0 and w0 + 1 it holds.
+    // Only the word bits of the window start and the address bit of the
+    // second word are used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] window_start;
+    logic [1:0] second_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0] base;
+    logic [1:0] first_word;
+    logic       first_in_macro_1;
+
+    assign base             = {block, 3'd0} - {5'd0, wait_ticks};
+    assign window_start     = base - (use_start ? start_max : current_max);
+    assign first_word       = window_start[7:6];
+    assign second_word      = first_word + 2'd1;
+    assign first_in_macro_1 = first_word[0] ^ element[0];
+
+    assign read_enable    = active;
+    assign read_address_0 = {element, first_in_macro_1 ? second_word[1] : first_word[1]};
+    assign read_address_1 = {element, first_in_macro_1 ? first_word[1] : second_word[1]};
+
+    // ------------------------------------------------------------------
+    // Chosen delays
+    // ------------------------------------------------------------------
+
+    logic [BEAMS-1:0][7:0] chosen_delay;
+    logic [BEAMS-1:0]      chosen_allowed;
+    logic [7:0]            chosen_base;
+    logic                  chosen_parity;
+
+    always_ff @(posedge clock) begin
+        chosen_delay   <= use_start ? start_delay : current_delay;
+        chosen_allowed <= use_start ? '0 : current_allowed;
+        chosen_base    <= base;
+        chosen_parity  <= element[0];
+    end
+
+    // ------------------------------------------------------------------
+    // Offsets in the raw window {rd_data_1, rd_data_0}
+    // ------------------------------------------------------------------
+
+    // Tick t of element e lies at raw bit {t[6] ^ e[0], t[5:0]}, whichever
+    // words were read, so the offset needs no window word.
+    localparam int DEPTH = 5;
+
+    logic [BEAMS-1:0][6:0] offset_line [3];
+    logic [BEAMS-1:0][1:0] low_line    [DEPTH];
+    logic [BEAMS-1:0]      allowed_line [DEPTH];
+
+    always_ff @(posedge clock) begin
+        for (int beam = 0; beam < BEAMS; beam++) begin
+            offset_line[0][beam] <= 7'(chosen_base - chosen_delay[beam]) ^ {chosen_parity, 6'd0};
+            low_line[0][beam]    <= chosen_delay[beam][1:0];
+        end
+        allowed_line[0] <= chosen_allowed;
+
+        for (int stage = 1; stage < 3; stage++) begin
+            offset_line[stage] <= offset_line[stage - 1];
+        end
+
+        for (int stage = 1; stage < DEPTH; stage++) begin
+            low_line[stage]     <= low_line[stage - 1];
+            allowed_line[stage] <= allowed_line[stage - 1];
+        end
+    end
+
+    assign offset       = offset_line[2];
+    assign delay_low    = low_line[DEPTH - 1];
+    assign step_allowed = allowed_line[DEPTH - 1];
+
+endmodule

@@ -1,0 +1,218 @@
+// ==================================================================
+// rbf_tile_config.sv
+// Parameter banks and delay-law accumulators of the tile
+// ==================================================================
+
+module rbf_tile_config #(
+    parameter int BEAMS = 8
+) (
+    input  logic                   clock,
+    input  logic                   reset,
+    input  logic                   test_mode,
+
+    input  logic                   write_enable,
+    input  logic [5:0]             write_address,
+    input  logic [15:0]            write_data,
+    input  logic                   arm,
+    input  logic                   line_start,
+    input  logic                   advance_focus,
+    input  logic                   advance_base,
+
+    output logic [BEAMS-1:0][15:0] armed_base,
+    output logic [BEAMS-1:0][15:0] armed_steer_x,
+    output logic [BEAMS-1:0][15:0] armed_steer_y,
+    output logic [BEAMS-1:0][15:0] armed_focus,
+    output logic [BEAMS-1:0][15:0] active_steer_x,
+    output logic [BEAMS-1:0][15:0] active_steer_y,
+    output logic [BEAMS-1:0][23:0] base_accumulator,
+    output logic [BEAMS-1:0][15:0] focus_accumulator,
+    output logic [BEAMS-1:0]       base_hold,
+    output logic [BEAMS-1:0]       focus_hold
+);
+
+    // ------------------------------------------------------------------
+    // Register numbers
+    // ------------------------------------------------------------------
+
+    localparam int PARAMS      = 6;
+    localparam int PARAM_BASE  = 0;
+    localparam int PARAM_BASE_STEP  = 1;
+    localparam int PARAM_STEER_X    = 2;
+    localparam int PARAM_STEER_Y    = 3;
+    localparam int PARAM_FOCUS      = 4;
+    localparam int PARAM_FOCUS_STEP = 5;
+
+    for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
+
+        logic [PARAMS-1:0][15:0] pending;
+        logic [PARAMS-1:0][15:0] armed;
+        logic [15:0]             active_base_step;
+        logic [15:0]             active_steer_x_value;
+        logic [15:0]             active_steer_y_value;
+        logic [15:0]             active_focus_step;
+        logic [23:0]             base_value;
+        logic [23:0]             focus_value;
+        logic                    base_wrap;
+        logic                    focus_wrap;
+        logic                    base_hold_value;
+        logic                    focus_hold_value;
+
+        // ------------------------------------------------------------------
+        // Pending bank, one gate per register
+        // ------------------------------------------------------------------
+
+        for (genvar param = 0; param < PARAMS; param++) begin : g_pending
+            logic        write_here;
+            logic        pending_clock;
+            logic [15:0] value;
+
+            assign write_here = write_enable && write_address == 6'(beam * 8 + param);
+
+            rbf_clock_gate u_pending_gate (
+                .ENA  (write_here | reset),
+                .SE   (test_mode),
+                .CLK  (clock),
+                .GCLK (pending_clock)
+            );
+
+            always_ff @(posedge pending_clock) begin
+                if (reset) begin
+                    value <= '0;
+                end else begin
+                    value <= write_data;
+                end
+            end
+
+            assign pending[param] = value;
+        end
+
+        // ------------------------------------------------------------------
+        // Armed bank
+        // ------------------------------------------------------------------
+
+        logic armed_clock;
+
+        rbf_clock_gate u_armed_gate (
+            .ENA  (arm | reset),
+            .SE   (test_mode),
+            .CLK  (clock),
+            .GCLK (armed_clock)
+        );
+
+        always_ff @(posedge armed_clock) begin
+            if (reset) begin
+                armed <= '0;
+            end else begin
+                armed <= pending;
+            end
+        end
+
+        // ------------------------------------------------------------------
+        // Active bank
+        // ------------------------------------------------------------------
+
+        // C and F live on in their accumulators, so only the slopes and
+        // increments are copied.
+        logic active_clock;
+
+        rbf_clock_gate u_active_gate (
+            .ENA  (line_start | reset),
+            .SE   (test_mode),
+            .CLK  (clock),
+            .GCLK (active_clock)
+        );
+
+        always_ff @(posedge active_clock) begin
+            if (reset) begin
+                active_base_step     <= '0;
+                active_steer_x_value <= '0;
+                active_steer_y_value <= '0;
+                active_focus_step    <= '0;
+            end else begin
+                active_base_step     <= armed[PARAM_BASE_STEP];
+                active_steer_x_value <= armed[PARAM_STEER_X];
+                active_steer_y_value <= armed[PARAM_STEER_Y];
+                active_focus_step    <= armed[PARAM_FOCUS_STEP];
+            end
+        end
+
+        // ------------------------------------------------------------------
+        // Focus accumulator
+        // ------------------------------------------------------------------
+
+        // A wrap of F_acc moves every delay by at least two ticks, so the
+        // block is marked as holding no step.
+        logic        focus_clock;
+        logic [23:0] focus_sum;
+
+        assign focus_sum  = focus_value + {{8{active_focus_step[15]}}, active_focus_step};
+        assign focus_wrap = (focus_value[23] == active_focus_step[15]) && (focus_sum[23] != focus_value[23]);
+
+        rbf_clock_gate u_focus_gate (
+            .ENA  (line_start | advance_focus | reset),
+            .SE   (test_mode),
+            .CLK  (clock),
+            .GCLK (focus_clock)
+        );
+
+        always_ff @(posedge focus_clock) begin
+            if (reset) begin
+                focus_value      <= '0;
+                focus_hold_value <= 1'b1;
+            end else if (line_start) begin
+                focus_value      <= {armed[PARAM_FOCUS], 8'd0};
+                focus_hold_value <= 1'b1;
+            end else begin
+                focus_value      <= focus_sum;
+                focus_hold_value <= focus_wrap;
+            end
+        end
+
+        // ------------------------------------------------------------------
+        // Base accumulator
+        // ------------------------------------------------------------------
+
+        logic        base_clock;
+        logic [24:0] base_sum;
+
+        assign base_sum  = {1'b0, base_value} + {9'd0, active_base_step};
+        assign base_wrap = base_sum[24];
+
+        rbf_clock_gate u_base_gate (
+            .ENA  (line_start | advance_base | reset),
+            .SE   (test_mode),
+            .CLK  (clock),
+            .GCLK (base_clock)
+        );
+
+        always_ff @(posedge base_clock) begin
+            if (reset) begin
+                base_value      <= '0;
+                base_hold_value <= 1'b1;
+            end else if (line_start) begin
+                base_value      <= {armed[PARAM_BASE], 8'd0};
+                base_hold_value <= 1'b1;
+            end else begin
+                base_value      <= base_sum[23:0];
+                base_hold_value <= base_wrap;
+            end
+        end
+
+        // ------------------------------------------------------------------
+        // Outputs
+        // ------------------------------------------------------------------
+
+        assign active_steer_x[beam]    = active_steer_x_value;
+        assign active_steer_y[beam]    = active_steer_y_value;
+        assign base_hold[beam]         = base_hold_value;
+        assign focus_hold[beam]        = focus_hold_value;
+        assign armed_base[beam]        = armed[PARAM_BASE];
+        assign armed_steer_x[beam]     = armed[PARAM_STEER_X];
+        assign armed_steer_y[beam]     = armed[PARAM_STEER_Y];
+        assign armed_focus[beam]       = armed[PARAM_FOCUS];
+        assign base_accumulator[beam]  = base_value;
+        assign focus_accumulator[beam] = focus_value[23:8];
+
+    end
+
+endmodule
