@@ -40,12 +40,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------
 
 if {$mode eq "shift"} {
-    # shift: every flop loads its scan input, clock gates held open
+    # shift: every flop loads its scan input
     set_case_analysis 1 [get_ports scan_en]
-    # shift: test functions on
+    # shift: clock gates held open by their test enable
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # func: test functions off
+    # func: clock gates follow their enables
     set_case_analysis 0 [get_ports test_mode]
     # scan_en stays free in func, so the shift paths get their setup and
     # hold checks, and their repair, together with the capture paths.
