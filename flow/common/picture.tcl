@@ -9,7 +9,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible true
-save_image -width 1200 $::env(PICTURE)
+# Supply wires hidden, so that the cells and pins show.
+save_image -width 1200 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE)
