@@ -12,12 +12,10 @@ module rbf_delay_eval #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic                   reset,
     input  logic                   test_mode,
-    input  logic [4:0]             stage_enable,
+    input  logic [5:0]             stage_enable,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    input  logic signed [3:0]      element_x,
-    input  logic signed [3:0]      element_y,
-    input  logic [6:0]             element_radius,
+    input  logic [5:0]             element,
 
     input  logic [BEAMS-1:0][15:0] steer_x,
     input  logic [BEAMS-1:0][15:0] steer_y,
@@ -39,9 +37,9 @@ module rbf_delay_eval #(
     // Stage clocks
     // ------------------------------------------------------------------
 
-    logic [4:0] stage_clock;
+    logic [5:0] stage_clock;
 
-    for (genvar stage = 0; stage < 5; stage++) begin : g_stage
+    for (genvar stage = 0; stage < 6; stage++) begin : g_stage
         if (GATED) begin : g_gate
             rbf_clock_gate u_stage_gate (
                 .ENA  (stage_enable[stage] | reset),
@@ -55,12 +53,48 @@ module rbf_delay_eval #(
     end
 
     // ------------------------------------------------------------------
+    // Element coordinates
+    // ------------------------------------------------------------------
+
+    // X = 2 * column - 7 and Y = 2 * row - 7 are odd, and R = X^2 + Y^2
+    // is 8k + 2, so only column, row and k are stored. Each half of the
+    // beams has its own copy, to keep the load off the products.
+    localparam int HALVES = 2;
+
+    logic [2:0] column [HALVES];
+    logic [2:0] row    [HALVES];
+    logic [3:0] ring   [HALVES];
+
+    function automatic logic [3:0] square_eighths(logic [2:0] place);
+        case (place)
+            3'd0, 3'd7: return 4'd6;
+            3'd1, 3'd6: return 4'd3;
+            3'd2, 3'd5: return 4'd1;
+            default:    return 4'd0;
+        endcase
+    endfunction
+
+    always_ff @(posedge stage_clock[0]) begin
+        for (int half = 0; half < HALVES; half++) begin
+            column[half] <= element[2:0];
+            row[half]    <= element[5:3];
+            ring[half]   <= square_eighths(element[2:0]) + square_eighths(element[5:3]);
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Beams
     // ------------------------------------------------------------------
 
     logic [7:0] candidate [8];
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
+
+        localparam int HALF = (2 * beam) / BEAMS;
+
+        logic signed [3:0]  element_x;
+        logic signed [3:0]  element_y;
+        logic signed [7:0]  element_radius;
 
         logic signed [19:0] product_x;
         logic signed [19:0] product_y;
@@ -79,10 +113,14 @@ module rbf_delay_eval #(
         logic               allowed_4;
 
         // Steering and focus products
-        always_ff @(posedge stage_clock[0]) begin
+        assign element_x      = {~column[HALF][2], column[HALF][1:0], 1'b1};
+        assign element_y      = {~row[HALF][2], row[HALF][1:0], 1'b1};
+        assign element_radius = {1'b0, ring[HALF], 3'b010};
+
+        always_ff @(posedge stage_clock[1]) begin
             product_x      <= element_x * $signed(steer_x[beam]);
             product_y      <= element_y * $signed(steer_y[beam]);
-            product_radius <= $signed({1'b0, element_radius}) * $signed(focus[beam]);
+            product_radius <= element_radius * $signed(focus[beam]);
             allowed_1      <= !focus_hold[beam];
         end
 
@@ -91,7 +129,7 @@ module rbf_delay_eval #(
                    + ((27'(product_x) + 27'(product_y)) <<< 5)
                    + (27'(product_radius) <<< 1);
 
-        always_ff @(posedge stage_clock[1]) begin
+        always_ff @(posedge stage_clock[2]) begin
             whole     <= sum[26:16];
             allowed_2 <= allowed_1 && !base_hold[beam];
         end
@@ -101,17 +139,17 @@ module rbf_delay_eval #(
 
         assign candidate[beam] = in_range ? whole[7:0] : 8'd0;
 
-        always_ff @(posedge stage_clock[2]) begin
+        always_ff @(posedge stage_clock[3]) begin
             delay_3   <= whole[7:0];
             allowed_3 <= allowed_2;
         end
 
-        always_ff @(posedge stage_clock[3]) begin
+        always_ff @(posedge stage_clock[4]) begin
             delay_4   <= delay_3;
             allowed_4 <= allowed_3;
         end
 
-        always_ff @(posedge stage_clock[4]) begin
+        always_ff @(posedge stage_clock[5]) begin
             delay[beam]        <= delay_4;
             step_allowed[beam] <= allowed_4;
         end
@@ -129,19 +167,19 @@ module rbf_delay_eval #(
     logic [7:0] pair_max [4];
     logic [7:0] quad_max [2];
 
-    always_ff @(posedge stage_clock[2]) begin
+    always_ff @(posedge stage_clock[3]) begin
         for (int index = 0; index < 4; index++) begin
             pair_max[index] <= larger(candidate[2 * index], candidate[2 * index + 1]);
         end
     end
 
-    always_ff @(posedge stage_clock[3]) begin
+    always_ff @(posedge stage_clock[4]) begin
         for (int index = 0; index < 2; index++) begin
             quad_max[index] <= larger(pair_max[2 * index], pair_max[2 * index + 1]);
         end
     end
 
-    always_ff @(posedge stage_clock[4]) begin
+    always_ff @(posedge stage_clock[5]) begin
         delay_max <= larger(quad_max[0], quad_max[1]);
     end
 

@@ -158,30 +158,22 @@ module rbf_tile #(
     );
 
     // ------------------------------------------------------------------
-    // Element coordinates
+    // Evaluation order
     // ------------------------------------------------------------------
 
-    // Element e is evaluated from frame cycle e - 4, five stages ahead of
-    // its read in cycle e + 1.
+    // Element e enters the evaluator in frame cycle e - 5, six stages
+    // ahead of its read in cycle e + 1.
     localparam int START_ELEMENTS = 6;
 
-    logic [5:0]        coordinate_element;
-    logic signed [3:0] column_x;
-    logic signed [3:0] row_y;
-    logic signed [3:0] element_x;
-    logic signed [3:0] element_y;
-    logic [6:0]        element_radius;
-    logic [4:0]        start_window;
+    logic [5:0] evaluate_element;
+    logic       evaluate_start;
+    logic [4:0] start_window;
 
-    assign coordinate_element = frame_cycle + 6'd5;
-    assign column_x           = {~coordinate_element[2], coordinate_element[1:0], 1'b1};
-    assign row_y              = {~coordinate_element[5], coordinate_element[4:3], 1'b1};
+    assign evaluate_element = frame_cycle + 6'd5;
+    assign evaluate_start   = 32'(evaluate_element) < START_ELEMENTS;
 
     always_ff @(posedge core_clk) begin
-        element_x      <= column_x;
-        element_y      <= row_y;
-        element_radius <= 7'(column_x * column_x) + 7'(row_y * row_y);
-        start_window   <= {start_window[3:0], 32'(coordinate_element) < START_ELEMENTS};
+        start_window <= {start_window[3:0], evaluate_start};
     end
 
     // ------------------------------------------------------------------
@@ -209,10 +201,8 @@ module rbf_tile #(
         .clock          (core_clk),
         .reset          (reset),
         .test_mode      (test_mode),
-        .stage_enable   (5'b11111),
-        .element_x      (element_x),
-        .element_y      (element_y),
-        .element_radius (element_radius),
+        .stage_enable   (6'b111111),
+        .element        (evaluate_element),
         .steer_x        (active_steer_x),
         .steer_y        (active_steer_y),
         .focus          (focus_accumulator),
@@ -232,10 +222,8 @@ module rbf_tile #(
         .clock          (core_clk),
         .reset          (reset),
         .test_mode      (test_mode),
-        .stage_enable   (start_window),
-        .element_x      (element_x),
-        .element_y      (element_y),
-        .element_radius (element_radius),
+        .stage_enable   ({start_window, evaluate_start}),
+        .element        (evaluate_element),
         .steer_x        (armed_steer_x),
         .steer_y        (armed_steer_y),
         .focus          (armed_focus),

@@ -99,12 +99,11 @@ module rbf_tile_config #(
             .GCLK (armed_clock)
         );
 
+        // Reset reaches the later banks through the earlier ones: the gates
+        // stay open during reset, and every stage copies the cleared bank
+        // before it, well within the shortest reset.
         always_ff @(posedge armed_clock) begin
-            if (reset) begin
-                armed <= '0;
-            end else begin
-                armed <= pending;
-            end
+            armed <= pending;
         end
 
         // ------------------------------------------------------------------
@@ -123,17 +122,10 @@ module rbf_tile_config #(
         );
 
         always_ff @(posedge active_clock) begin
-            if (reset) begin
-                active_base_step     <= '0;
-                active_steer_x_value <= '0;
-                active_steer_y_value <= '0;
-                active_focus_step    <= '0;
-            end else begin
-                active_base_step     <= armed[PARAM_BASE_STEP];
-                active_steer_x_value <= armed[PARAM_STEER_X];
-                active_steer_y_value <= armed[PARAM_STEER_Y];
-                active_focus_step    <= armed[PARAM_FOCUS_STEP];
-            end
+            active_base_step     <= armed[PARAM_BASE_STEP];
+            active_steer_x_value <= armed[PARAM_STEER_X];
+            active_steer_y_value <= armed[PARAM_STEER_Y];
+            active_focus_step    <= armed[PARAM_FOCUS_STEP];
         end
 
         // ------------------------------------------------------------------
@@ -156,10 +148,7 @@ module rbf_tile_config #(
         );
 
         always_ff @(posedge focus_clock) begin
-            if (reset) begin
-                focus_value      <= '0;
-                focus_hold_value <= 1'b1;
-            end else if (line_start) begin
+            if (line_start || reset) begin
                 focus_value      <= {armed[PARAM_FOCUS], 8'd0};
                 focus_hold_value <= 1'b1;
             end else begin
@@ -186,10 +175,7 @@ module rbf_tile_config #(
         );
 
         always_ff @(posedge base_clock) begin
-            if (reset) begin
-                base_value      <= '0;
-                base_hold_value <= 1'b1;
-            end else if (line_start) begin
+            if (line_start || reset) begin
                 base_value      <= {armed[PARAM_BASE], 8'd0};
                 base_hold_value <= 1'b1;
             end else begin
