@@ -24,7 +24,6 @@ set micron [$block getDbUnitsPerMicron]
 # before placement.
 set swap_area {}
 foreach {plain scan} $scan_swaps {
-    set plain_master [[ord::get_db] findMaster $plain]
     set scan_master  [[ord::get_db] findMaster $scan]
     dict set swap_area $plain [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
 }
