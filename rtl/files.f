@@ -1,0 +1,15 @@
+rtl/common/rbf_clock_gate.sv
+rtl/common/rbf_sync.sv
+rtl/common/rbf_reset_sync.sv
+rtl/common/rbf_delay_ram.sv
+rtl/top/rbf_elem_input.sv
+rtl/top/rbf_sequencer.sv
+rtl/top/rbf_spine_row.sv
+rtl/top/rbf_feeder.sv
+rtl/top/rbf_merge_stage.sv
+rtl/top/rbf_sample_output.sv
+rtl/top/rbf_crc8.sv
+rtl/top/rbf_cmd_receiver.sv
+rtl/top/rbf_packet_fifo.sv
+rtl/top/rbf_top.sv
+rtl/sim/fakeregfile_128x64.sv

@@ -1,0 +1,238 @@
+// ==================================================================
+// rbf_sequencer.sv
+// Frame, line and configuration sequencer at the south end
+// ==================================================================
+module rbf_sequencer (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        gate_test,
+
+  // Element input stage
+  input  logic [63:0] elem_data,
+  input  logic [2:0]  elem_patch,
+  input  logic        elem_line,
+
+  // Packet FIFO read side
+  input  logic        entry_valid,
+  input  logic [80:0] entry_data,
+  output logic        entry_take,
+
+  // Spine bus, registered
+  output logic [63:0] elem_data_out,
+  output logic        beat_valid,
+  output logic [5:0]  beat_count,
+  output logic        write_enable,
+  output logic        write_clear,
+  output logic [10:0] write_index,
+  output logic        seq_frame,
+  output logic [4:0]  seq_block,
+  output logic        seq_start,
+  output logic [2:0]  seq_wait,
+  output logic [7:0]  seq_arm,
+  output logic [7:0]  cfg_write,
+  output logic [5:0]  cfg_addr,
+  output logic [15:0] cfg_data
+);
+
+  // Frame k starts in the cycle in which the patch-0 beat of tick 8k
+  // stands at the same spine stage. The feeder buffers then hold
+  // group g from half-frame g + 1 to its last write.
+  localparam logic [10:0] FRAME_PHASE = 11'd0;
+
+  // Group 0 is written from frame cycle 33 (slot 0 of half-frame 1,
+  // read from the buffer two cycles ahead of the macro edge).
+  localparam logic [10:0] WRITE_LAG = 11'd33;
+
+  // ------------------------------------------------------------------
+  // Memory clear and ready
+  // ------------------------------------------------------------------
+
+  logic [6:0] clear_address;
+  logic       ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      clear_address <= 7'd0;
+      ready <= 1'b0;
+    end else if (!ready) begin
+      clear_address <= clear_address + 7'd1;
+      ready <= &clear_address;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Tick count and frames
+  // ------------------------------------------------------------------
+
+  // count is the cycle of the beat in the input stage since tick 0;
+  // it stays at zero until the first patch-0 beat after ready.
+  logic [10:0] count;
+  logic        started;
+  logic        tick_zero;
+  logic        beat_now;
+  logic [10:0] frame_cycle;
+  logic        frame_now;
+  logic        writing;
+  logic        write_now;
+
+  assign tick_zero = ready && !started && elem_patch == 3'd0;
+  assign beat_now = started || tick_zero;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      started <= 1'b0;
+      count <= 11'd0;
+    end else if (beat_now) begin
+      started <= 1'b1;
+      count <= count + 11'd1;
+    end
+  end
+
+  assign frame_cycle = count - FRAME_PHASE;
+  assign frame_now = beat_now && frame_cycle[5:0] == 6'd0;
+  assign write_now = writing || (started && frame_cycle == WRITE_LAG);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      writing <= 1'b0;
+    end else if (write_now) begin
+      writing <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Line start
+  // ------------------------------------------------------------------
+
+  logic       armed;
+  logic       line_pending;
+  logic [2:0] line_wait;
+  logic       line_now;
+  logic       start_now;
+  logic       stall;
+
+  assign line_now = beat_now && count[2:0] == 3'd0 && elem_line && armed;
+  assign start_now = frame_now && (line_pending || line_now);
+
+  // No entry is taken or issued from elem_line to seq_start
+  assign stall = line_pending || line_now;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      line_pending <= 1'b0;
+    end else if (start_now) begin
+      line_pending <= 1'b0;
+    end else if (line_now) begin
+      line_pending <= 1'b1;
+    end
+  end
+
+  // Ticks from elem_line to the next block boundary
+  always_ff @(posedge clock) begin
+    if (line_now) begin
+      line_wait <= 3'd0 - count[5:3];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Packet entries
+  // ------------------------------------------------------------------
+
+  logic        busy;
+  logic [1:0]  word;
+  logic        take_now;
+  logic        issue_now;
+  logic        issue_line;
+  logic        issue_write;
+  logic        entry_clock;
+  logic        entry_line;
+  logic [7:0]  entry_mask;
+  logic [5:0]  entry_address;
+  logic [1:0]  entry_last;
+  logic [63:0] entry_payload;
+
+  assign take_now = entry_valid && !busy && !stall;
+  assign issue_now = busy && !stall;
+  assign issue_line = issue_now && entry_line;
+  assign issue_write = issue_now && !entry_line;
+
+  // The entry is copied when taken, so a FIFO reset that follows
+  // cannot split it.
+  rbf_clock_gate u_entry_gate (
+    .ENA  (take_now),
+    .SE   (gate_test),
+    .CLK  (clock),
+    .GCLK (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    {entry_line, entry_mask, entry_address, entry_last, entry_payload} <= entry_data;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else if (take_now) begin
+      busy <= 1'b1;
+    end else if (issue_line || (issue_write && word == entry_last)) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_now) begin
+      word <= 2'd0;
+    end else if (issue_write) begin
+      word <= word + 2'd1;
+    end
+  end
+
+  // A line command issued together with an elem_line would race the
+  // line start, so it waits for seq_start and arms the next line.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else if (issue_line) begin
+      armed <= 1'b1;
+    end else if (line_now) begin
+      armed <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output registers
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    elem_data_out <= elem_data;
+    beat_count <= count[5:0];
+    write_index <= ready ? frame_cycle - WRITE_LAG : {4'd0, clear_address};
+    seq_block <= frame_cycle[10:6];
+    seq_wait <= line_pending ? line_wait : 3'd0;
+    cfg_addr <= entry_address + {4'd0, word};
+    cfg_data <= entry_payload[16*word +: 16];
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_take <= 1'b0;
+      beat_valid <= 1'b0;
+      write_enable <= 1'b0;
+      write_clear <= 1'b0;
+      seq_frame <= 1'b0;
+      seq_start <= 1'b0;
+      seq_arm <= 8'd0;
+      cfg_write <= 8'd0;
+    end else begin
+      entry_take <= take_now;
+      beat_valid <= beat_now;
+      write_enable <= !ready || write_now;
+      write_clear <= !ready;
+      seq_frame <= frame_now;
+      seq_start <= start_now;
+      seq_arm <= issue_line ? entry_mask : 8'd0;
+      cfg_write <= issue_write ? entry_mask : 8'd0;
+    end
+  end
+
+endmodule
