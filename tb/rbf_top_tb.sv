@@ -233,6 +233,9 @@ module rbf_top_tb;
 
   int errors;
   int core_cycle;
+  bit stimulus_ready = 1'b0;
+  bit running;
+  bit trace;
 
   task automatic fail(input string what);
     errors++;
@@ -289,9 +292,6 @@ module rbf_top_tb;
   realtime reset_assert_time;
   realtime reset_release_time;
   int      ev_ptr;
-  bit      stimulus_ready = 1'b0;
-
-  bit trace;
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -430,7 +430,6 @@ module rbf_top_tb;
   int  out_ptr;
   int  run_ptr;
   bit  checking;
-  bit  running;
   bit  draining;
   int  checked;
   bit  main_bad [0:FORK_MAX-1];

@@ -40,11 +40,25 @@ def name_of(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split() if not word.startswith("+verilator"))
 
 
+# Behavioural model of the kit's clock gate, for simulation only: the latch is open
+# while CLK is low, so GCLK carries the enable sampled before the rising edge.
+CLOCK_GATE = """`timescale 1ns/1ps
+module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic open_enable;
+  always_latch if (!CLK) open_enable = ENA | SE;
+  assign GCLK = CLK & open_enable;
+endmodule
+"""
+
+
 def build(files, jobs):
+    os.makedirs(os.path.join(ROOT, BUILD), exist_ok=True)
+    cells = os.path.join(BUILD, "kit_cells.sv")
+    with open(os.path.join(ROOT, cells), "w") as out:
+        out.write(CLOCK_GATE)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps",
                "--top-module", "rbf_top_tb", "-Mdir", os.path.join(BUILD, "obj"), "-j", str(jobs),
-               "-f", files, "tb/rbf_top_tb.sv"]
-    os.makedirs(BUILD, exist_ok=True)
+               "-f", files, cells, "tb/rbf_top_tb.sv"]
     with open(os.path.join(BUILD, "build.log"), "w") as log:
         done = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if done.returncode:
