@@ -2,6 +2,17 @@ rtl/common/rbf_clock_gate.sv
 rtl/common/rbf_sync.sv
 rtl/common/rbf_reset_sync.sv
 rtl/common/rbf_delay_ram.sv
+rtl/tile/rbf_tile_config.sv
+rtl/tile/rbf_delay_eval.sv
+rtl/tile/rbf_read_control.sv
+rtl/tile/rbf_funnel.sv
+rtl/tile/rbf_extractor.sv
+rtl/tile/rbf_compensate.sv
+rtl/tile/rbf_accumulate.sv
+rtl/tile/rbf_cic.sv
+rtl/tile/rbf_halfband.sv
+rtl/tile/rbf_tile_output.sv
+rtl/tile/rbf_tile.sv
 rtl/top/rbf_elem_input.sv
 rtl/top/rbf_sequencer.sv
 rtl/top/rbf_spine_row.sv
@@ -12,4 +23,5 @@ rtl/top/rbf_crc8.sv
 rtl/top/rbf_cmd_receiver.sv
 rtl/top/rbf_packet_fifo.sv
 rtl/top/rbf_top.sv
+
 rtl/sim/fakeregfile_128x64.sv
