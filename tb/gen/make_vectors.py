@@ -159,6 +159,9 @@ def workload(table):
         rel = configure(sc, shadow, 0, 8 * previous + 220, bank)
         assert rel < 8 * tick - 160
         sc.send(0, 8 * tick - 160, [line_command()])
+        # marks off patch 0 while armed are ignored too
+        sc.mark(0, tick - 5, patch=3)
+        sc.mark(0, tick - 2, patch=7)
         sc.mark(0, tick)
     sc.figure_frames = 64
     sc.finish(744 + 8 * 20)
@@ -394,6 +397,7 @@ def line_phase(table):
             for b in range(8):
                 bank[tile][b][0] = (bank[tile][b][0] + 0x0300 * (1 if phase % 2 else -1)) & 0xFFFF
         sc.send(0, 8 * (tick + phase) + 100, shadow.to(bank) + [line_command()])
+        sc.mark(0, tick + 48 + (phase + 1) % 8 - 3, patch=1 + phase % 7)
         tick += 48
     tick += 8
     sc.mark(0, tick)
