@@ -536,14 +536,23 @@ module rbf_top_tb;
     int main_count;
     int alt_count;
     int both_count;
+    string outcomes;
+    outcomes = "";
     main_count = 0;
     alt_count  = 0;
     both_count = 0;
     for (int f = 1; f < FORK_MAX; f++) begin
       if (!fork_seen[f]) continue;
-      if (!main_bad[f] && !alt_bad[f]) both_count++;
-      else if (!main_bad[f]) main_count++;
-      else alt_count++;
+      if (!main_bad[f] && !alt_bad[f]) begin
+        both_count++;
+        outcomes = {outcomes, "="};
+      end else if (!main_bad[f]) begin
+        main_count++;
+        outcomes = {outcomes, "1"};
+      end else begin
+        alt_count++;
+        outcomes = {outcomes, "2"};
+      end
     end
     if (ev_ptr != ev_total || grp_ptr != grp_total || grp_active)
       fail($sformatf("stimulus not finished: %0d of %0d core events, %0d of %0d command groups",
@@ -553,8 +562,8 @@ module rbf_top_tb;
     $display("test %s: %0d samples checked in %0d segments, %0d core cycles", test_name, checked,
              segment_total, core_cycle);
     if (main_count + alt_count + both_count > 0)
-      $display("test %s: forks with the first outcome %0d, the second %0d, both alike %0d",
-               test_name, main_count, alt_count, both_count);
+      $display("test %s: forks with the first outcome %0d, the second %0d, both alike %0d (%s)",
+               test_name, main_count, alt_count, both_count, outcomes);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

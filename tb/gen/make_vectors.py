@@ -356,8 +356,19 @@ def commands(table):
         rel = sc.send_vectors(0, rel, vectors)
     rel = sc.send(0, rel + 8, [line_command()])
     third = max(rel // 8 + 13, second + 8 * 6)
+    third += (1 - third) % 8
     sc.mark(0, third)
-    sc.finish(tl.ceil8(third) + 8 * 8)
+
+    # seven packets while the sequencer waits for the line start: the FIFO holds four
+    increments = [line_command() for _ in range(4)]
+    increments += [write(0xFF, 8 * beam + 1, [value])
+                   for beam, value in ((1, 0x8000), (2, 0xA400), (3, 0xC000))]
+    sc.send(0, 8 * third + 4, increments)
+    sc.fifo_window(0, 8 * third, 8 * third + 160)
+    rel = sc.send(0, 8 * third + 300, [line_command()])
+    fourth = max(rel // 8 + 13, third + 8 * 6)
+    sc.mark(0, fourth)
+    sc.finish(tl.ceil8(fourth) + 8 * 8)
     return sc
 
 

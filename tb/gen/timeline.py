@@ -115,7 +115,7 @@ class Scenario:
         self.groups = []         # {"anchor": (...), "vectors": [(rst_n, valid, data)], "notes": [...]}
         self.end_tick = None
         self.figure_frames = 0
-        self.legal_exempt = set()
+        self.fifo_windows = []
 
     # stimulus builders
 
@@ -145,6 +145,10 @@ class Scenario:
             vectors.append((1, 0, 0))
         self.groups.append({"anchor": (anchor, seg, rel), "vectors": vectors})
         return rel + int(CMD_NS / CORE_NS * (len(vectors) + 2)) + 1
+
+    def fifo_window(self, seg, rel_low, rel_high):
+        """Packets past the FIFO's depth in this window may find it full."""
+        self.fifo_windows.append((seg, rel_low, rel_high))
 
     def finish(self, end_tick):
         self.end_tick = end_tick
@@ -309,6 +313,7 @@ class Scenario:
         """Assign every passing packet to a segment, as sure or as a fork."""
         self.forks = []
         delivered = [[] for _ in self.segments]
+        in_window = [0] * len(self.fifo_windows)
         for packet in self.packets:
             if not packet["ok"]:
                 continue
@@ -326,6 +331,12 @@ class Scenario:
                 if t <= release + CORE_RELEASE_HI:
                     status = "fork"
                     packet["fork_reason"] = "CRC word %.1f ns after core release" % (t - release)
+            for index, (ws, low, high) in enumerate(self.fifo_windows):
+                if ws == seg and self.beat_time(ws, low) <= t <= self.beat_time(ws, high):
+                    in_window[index] += 1
+                    if in_window[index] > 4:
+                        status = "fork"
+                        packet["fork_reason"] = "packet %d while no entry is taken" % in_window[index]
             if packet.get("cut"):
                 status = "fork"
                 packet["fork_reason"] = "cmd_rst_n right after the CRC word"
