@@ -4,18 +4,18 @@
 // ==================================================================
 
 module rbf_delay_eval #(
-    parameter int BEAMS = 8,
-    parameter bit GATED = 1'b0
+    parameter int BEAMS      = 8,
+    parameter bit LINE_START = 1'b0
 ) (
     input  logic                   clock,
-    // Only the gated variant uses reset, test_mode and stage_enable.
+    // Only the line-start variant uses reset, test_mode and stage_enable,
+    // and it reads no row from the element number.
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic                   reset,
     input  logic                   test_mode,
     input  logic [5:0]             stage_enable,
-    /* verilator lint_on UNUSEDSIGNAL */
-
     input  logic [5:0]             element,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic [BEAMS-1:0][15:0] steer_x,
     input  logic [BEAMS-1:0][15:0] steer_y,
@@ -39,8 +39,10 @@ module rbf_delay_eval #(
 
     logic [5:0] stage_clock;
 
+    // The line-start variant works out elements 0 to 5, all in row 0, and
+    // its stages are clocked only while they hold one of them.
     for (genvar stage = 0; stage < 6; stage++) begin : g_stage
-        if (GATED) begin : g_gate
+        if (LINE_START) begin : g_gate
             rbf_clock_gate u_stage_gate (
                 .ENA  (stage_enable[stage] | reset),
                 .SE   (test_mode),
@@ -74,11 +76,20 @@ module rbf_delay_eval #(
         endcase
     endfunction
 
-    always_ff @(posedge stage_clock[0]) begin
-        for (int half = 0; half < HALVES; half++) begin
-            column[half] <= element[2:0];
-            row[half]    <= element[5:3];
-            ring[half]   <= square_eighths(element[2:0]) + square_eighths(element[5:3]);
+    for (genvar half = 0; half < HALVES; half++) begin : g_half
+        if (LINE_START) begin : g_first_row
+            always_ff @(posedge stage_clock[0]) begin
+                column[half] <= element[2:0];
+                ring[half]   <= square_eighths(element[2:0]) + square_eighths(3'd0);
+            end
+
+            assign row[half] = 3'd0;
+        end else begin : g_all_rows
+            always_ff @(posedge stage_clock[0]) begin
+                column[half] <= element[2:0];
+                row[half]    <= element[5:3];
+                ring[half]   <= square_eighths(element[2:0]) + square_eighths(element[5:3]);
+            end
         end
     end
 
@@ -95,7 +106,6 @@ module rbf_delay_eval #(
         logic signed [3:0]  element_x;
         logic signed [3:0]  element_y;
         logic signed [7:0]  element_radius;
-
         logic signed [19:0] product_x;
         logic signed [19:0] product_y;
         logic signed [22:0] product_radius;
@@ -134,9 +144,10 @@ module rbf_delay_eval #(
             allowed_2 <= allowed_1 && !base_hold[beam];
         end
 
-        // Range check and delay line
-        assign in_range = whole >= 11'sd5 && whole <= 11'sd240;
-
+        // A delay outside 5 to 240 ticks is illegal whatever the wait, so it
+        // is kept out of the largest delay and cannot move the window of the
+        // legal beams.
+        assign in_range        = whole >= 11'sd5 && whole <= 11'sd240;
         assign candidate[beam] = in_range ? whole[7:0] : 8'd0;
 
         always_ff @(posedge stage_clock[3]) begin

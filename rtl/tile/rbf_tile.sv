@@ -44,9 +44,9 @@ module rbf_tile #(
     // Output timing
     // ------------------------------------------------------------------
 
-    // Beam b of a block leaves in frame cycle (8b + seq_slot + OUT_OFFSET)
-    // mod 64 two frames after the frame that read it, the earliest slot at
-    // which every beam's sample is ready.
+    // Beam b of a block leaves 128 + 8b + seq_slot + OUT_OFFSET cycles after
+    // the seq_frame of the frame that read it. 8 is the smallest offset at
+    // which beam 0 of slot 0 has left the halfband.
     localparam int OUT_OFFSET = 8;
 
     // ------------------------------------------------------------------
@@ -182,7 +182,8 @@ module rbf_tile #(
 
     // A line start is seen in frame cycle 1, after elements 0 to 5 have
     // entered the evaluator. A second evaluator works those elements out
-    // from the armed bank at block 0 in every frame, clocked only for them.
+    // from the armed bank at block 0 in every frame, clocked only for them,
+    // so seq_arm must come 6 cycles or more before the line's seq_frame.
     logic [BEAMS-1:0][23:0] armed_base_wide;
     logic [BEAMS-1:0][7:0]  current_delay;
     logic [BEAMS-1:0]       current_allowed;
@@ -195,8 +196,8 @@ module rbf_tile #(
     end
 
     rbf_delay_eval #(
-        .BEAMS (BEAMS),
-        .GATED (1'b0)
+        .BEAMS      (BEAMS),
+        .LINE_START (1'b0)
     ) u_current_eval (
         .clock          (core_clk),
         .reset          (reset),
@@ -214,10 +215,11 @@ module rbf_tile #(
         .delay_max      (current_max)
     );
 
+    // Block 0 has no step, so the step flags of this one go unread.
     /* verilator lint_off PINCONNECTEMPTY */
     rbf_delay_eval #(
-        .BEAMS (BEAMS),
-        .GATED (1'b1)
+        .BEAMS      (BEAMS),
+        .LINE_START (1'b1)
     ) u_start_eval (
         .clock          (core_clk),
         .reset          (reset),
@@ -280,6 +282,8 @@ module rbf_tile #(
     // Element flags, read stage to accumulators
     // ------------------------------------------------------------------
 
+    // {first block, line running}; stage 5 meets the compensation in cycle
+    // e + 7 and stage 6 the accumulators in cycle e + 8.
     logic [1:0] element_flags [7];
 
     always_ff @(posedge core_clk) begin

@@ -34,8 +34,9 @@ module rbf_tile_config #(
     // Register numbers
     // ------------------------------------------------------------------
 
-    localparam int PARAMS      = 6;
-    localparam int PARAM_BASE  = 0;
+    // C, C_INC, SX, SY, F and F_INC; addresses 6 and 7 hold nothing
+    localparam int PARAMS           = 6;
+    localparam int PARAM_BASE       = 0;
     localparam int PARAM_BASE_STEP  = 1;
     localparam int PARAM_STEER_X    = 2;
     localparam int PARAM_STEER_Y    = 3;
@@ -132,8 +133,9 @@ module rbf_tile_config #(
         // Focus accumulator
         // ------------------------------------------------------------------
 
-        // A wrap of F_acc moves every delay by at least two ticks, so the
-        // block is marked as holding no step.
+        // A wrap of either accumulator moves every delay of the beam by three
+        // ticks or more, never by one, so the block is marked as holding no
+        // step, which the compensation could not tell from two delay bits.
         logic        focus_clock;
         logic [23:0] focus_sum;
 
