@@ -100,10 +100,17 @@ edge and the row pipeline carries it north, one stage per row.
 Each feeder holds a double buffer of two halves of 64 x 4 bits. While one half gathers group g
 from its patch's beats, the other half writes group g - 1 into the macros. Half-frames are the
 32-cycle halves of a row's frames, and half-frame 2k is the first half of frame k. Group g is
-written during half-frame g + 1, so the sequencer fixes the frame phase against the element
-bus such that the last beat of group g reaches the feeder before the first write edge of
-half-frame g + 1, and the last write of group g ends before group g + 2 starts to gather into
-the same half.
+written during half-frame g + 1, so the frame phase against the element bus must let the last
+beat of group g reach the feeder before the first write edge of half-frame g + 1, and let the
+last write of group g end before group g + 2 starts to gather into the same half.
+
+The sequencer starts frame k in the cycle in which the patch-0 beat of tick 8k stands in the
+input stage, and the frame signals travel north in the same stages as the beats. The frame
+phase is therefore zero: in every row, frame k starts with the patch-0 beat of tick 8k, and at
+a tile of row r frame cycle 0 comes 3 + r cycles after that beat was at the south pins. Group
+g has then fully arrived when half-frame g + 1 begins. The feeder reads each write from its
+buffer two cycles ahead of the macro edge, so the first write of group 0 leaves the buffer in
+frame cycle 33 of frame 0.
 
 3.2 Tile frame
 --------------
@@ -124,8 +131,12 @@ e + 5          the tile's input register holds the words; the extractor starts
 e + 5 onwards  funnel shift (two stages), compensation, accumulation of element e
 ============== ===============================================================================
 
-The delay evaluator serves one element per cycle for all beams, early enough that element
-e's address leaves in frame cycle e + 2. The round trip from the tile's address register to
+The delay evaluator serves one element per cycle for all beams. Element e enters it in frame
+cycle e - 5 (cycle e + 59 of the frame before), and the read control forms its addresses in
+cycle e + 1, so they leave in cycle e + 2. The tile sees ``seq_start`` in frame cycle 1, after
+elements 0 to 5 have entered the evaluator, so a second evaluator works these six elements out
+from the armed bank at block 0 in every frame, and the first frame of a line takes them from
+it. The round trip from the tile's address register to
 its input register is 3 cycles, half of the 6 cycles that the architecture allows. The
 evaluator passes each beam's 7-bit window
 offset and step flag down a delay line that matches the round trip, so they meet the data in
@@ -136,8 +147,9 @@ beams, to halve its fan-out. Each beam's funnel shifter takes 8 consecutive tick
 offset, in two register stages (a coarse shift by 64, 32 and 16, then the fine shift). Only 8
 ticks are needed, because the repeated tick of a step is the block's first tick.
 
-The accumulators update in one cycle. The value of element 0 loads them and every later element
-adds to them. After element 63 the sums of the block move to an output buffer, so the next
+The accumulators update in one cycle. Element e is added in frame cycle e + 8 (element 63 in
+cycle 7 of the next frame). The value of element 0 loads them and every later element adds to
+them. After element 63 the sums of the block move to an output buffer, so the next
 frame's element 0 can load without a gap. The CIC and the halfband take the buffered sums one
 at a time, with per-beam state in one shared datapath, and finish every beam within the next
 frame.
@@ -147,12 +159,38 @@ frame.
 
 The tile emits beam b of its last finished block in frame cycle (8b + ``seq_slot`` +
 OUT_OFFSET) mod 64 of its own frame, where ``seq_slot`` is the tile's index and OUT_OFFSET is a
-constant of the tile, stated in ``rbf_tile``. The merge is an OR chain with exactly one register
-stage per row running north, like ``seq_``. A row's frames start one cycle after the row
-below, and its samples pass one merge stage fewer to the north end, so the two delays cancel
-and every tile keeps its own slot at the output with no FIFO. The bus therefore carries, for
+constant of the tile. ``rbf_tile`` sets OUT_OFFSET = 8. The block read in frame k leaves in
+frame k + 2, from frame cycle 8 + ``seq_slot`` (beam 0) to frame cycle ``seq_slot`` of frame
+k + 3 (beam 7), the earliest slots at which every beam's sample is ready.
+
+The merge is an OR chain with exactly one register stage per row running north, like
+``seq_``. A row's frames start one cycle after the row below, and its samples pass one merge
+stage fewer to the north end, so the two delays cancel and every tile keeps its own slot at
+the output with no FIFO. The bus therefore carries, for
 every block, beam 0 of tiles 0 to 7, then beam 1 of tiles 0 to 7, and so on to beam 7, one
-sample per cycle with no gap between blocks or lines.
+sample per cycle with no gap between blocks or lines. Row r holds tiles 2r (west) and 2r + 1
+(east).
+
+The path from the element bus to the sample bus is listed below for block m of a line whose
+first block boundary is B0, counted in cycles from the one in which the patch-0 beat of tick
+B0 + 8m is at the south pins.
+
+============================ ==========================================================
+Cycles                       Step
+============================ ==========================================================
+0                            patch-0 beat at the south pins
+1                            input stage; the sequencer decides frame and line start
+2                            ``seq_`` leaves the sequencer
+3 + r                        frame cycle 0 at the tiles of row r
+3 + r + 128 + 8b + t + 8     tile t emits beam b (frame k + 2)
+6 - r more                   port register, merge stages of rows r to 3, output stage
+145 + 8b + t                 sample of tile t, beam b on the sample bus
+============================ ==========================================================
+
+The row terms cancel, so the bus carries block m's 64 samples in cycles 145 to 208 after the
+beat, and the first sample of a line appears 145 cycles after the patch-0 beat of tick B0.
+A directed simulation of the RTL (a line marked on the patch-0 beat of tick 56) gave the
+same 145 cycles.
 
 4 Delay memory
 ==============
@@ -205,7 +243,8 @@ simulation if one address is ever read and written in one cycle.
 
 After a core reset the feeders write 0x5555_5555_5555_5555 with all mask bits set to all 128
 addresses of all 16 macros, one address per cycle, in 128 cycles. The design is ready at most
-160 cycles after ``core_rst_n`` rises, and the element bus is ignored until then. A cleared word
+160 cycles after ``core_rst_n`` rises (in the RTL the first beat that can be tick 0 is the one
+sampled at the 131st rising edge), and the element bus is ignored until then. A cleared word
 reads as ticks 1, 0, 1, 0, ..., that is values +1 and -1 alternating at half the tick rate, with
 a mean of zero. The CIC's transfer function ((1 - z^-4) / (1 - z^-1))^3 has a triple zero at
 z = -1, so the cleared ticks give no output once the CIC holds 10 of them (the sum of
@@ -570,18 +609,23 @@ the gated flops take their reset.
 =========
 
 Each reset is asserted asynchronously and released through its own two-flop synchronizer
-(``rbf_reset_sync``). All other flops reset synchronously or not at all. The core reset is
-pipelined north with the row stages as ``seq_reset``, so row 3's tiles see it a few cycles after
-the synchronizer. Each side of the packet FIFO is cleared by its own reset or by the other's,
-which crosses through a synchronizer.
+(``rbf_reset_sync``), followed by one distribution register. All other flops reset
+synchronously or not at all. The core reset is pipelined north with the row stages as
+``seq_reset``. The read side of the packet FIFO sits at the north end and takes row 3's copy.
+Each side of the FIFO is cleared by its own reset or by the other's, which crosses through a
+two-flop synchronizer (``rbf_sync``).
 
 Each reset must be held low for at least 20 ns, 23 ``core_clk`` cycles or 5 ``cmd_clk`` cycles.
-The longest chain that a reset must clear is the core reset into the command side: up to one
-``cmd_clk`` period (4 ns) until a ``cmd_clk`` edge samples it, two periods through the synchronizer
-(8 ns) and one more edge to clear the FIFO's write side (4 ns), 16 ns in all. The core domain's
-own chain is shorter: the synchronizer asserts at once, and the reset reaches every tile flop
-through the row pipeline and the tile's port register within about 8 cycles (7 ns). The
-20 ns minimum covers the longest chain with one ``cmd_clk`` period to spare.
+The longest chain that a reset must clear is the core reset into the command side. The
+synchronizer asserts at once, and the distribution register and the four row stages take
+5 cycles (4.4 ns) to the FIFO's read side. Up to one ``cmd_clk`` period (4 ns) passes until a
+``cmd_clk`` edge samples it, a second edge passes it through the synchronizer, and a third clears
+the FIFO's write side (8 ns more), 16.4 ns in all. The other chains are shorter. The core reset
+reaches the last tile flops after the distribution register, four row stages, the tile's port
+register and one edge (7 cycles, 6.2 ns). The command reset reaches its distribution register
+at the first ``cmd_clk`` edge and clears the receiver at the second (8 ns), and the FIFO's read
+side three ``core_clk`` edges after the first. The 20 ns
+minimum covers the longest chain with 3.6 ns to spare.
 
 What a reset of one domain alone does is listed below.
 
