@@ -24,13 +24,18 @@ module rbf_compensate (
     // Delays move by -1 to +2 ticks per block unless an accumulator wraps,
     // and a wrap blocks the step upstream, so two delay bits find a step.
     logic [3:0] history [64];
+    logic [3:0] oldest;
     logic       carry_up;
     logic       carry_down;
     logic [1:0] last_low;
 
-    assign carry_up   = !first_block && history[63][3];
-    assign carry_down = !first_block && history[63][2];
-    assign last_low   = history[63][1:0];
+    // Every stage holds the complement of the one before, so the kit's
+    // QN-only flops chain without inverters. After 63 such stages the
+    // entry is read back inverted.
+    assign oldest     = ~history[63];
+    assign carry_up   = !first_block && oldest[3];
+    assign carry_down = !first_block && oldest[2];
+    assign last_low   = oldest[1:0];
 
     // ------------------------------------------------------------------
     // Step
@@ -68,7 +73,7 @@ module rbf_compensate (
     always_ff @(posedge clock) begin
         history[0] <= {stepped_up && opposite == 8'd0, stepped_down && opposite == 8'd0, delay_low};
         for (int index = 1; index < 64; index++) begin
-            history[index] <= history[index - 1];
+            history[index] <= ~history[index - 1];
         end
         value_zero <= zero;
         value_sign <= ticks;

@@ -35,8 +35,9 @@ module rbf_read_control #(
 
     // Word w of element e sits in macro (w + e) mod 2 at address {e, w[1]},
     // so each macro reads whichever of w0 and w0 + 1 it holds.
+
     // Only the word bits of the window start and the address bit of the
-    // second word are used.
+    // second word are read.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] window_start;
     logic [1:0] second_word;
@@ -76,12 +77,17 @@ module rbf_read_control #(
     // ------------------------------------------------------------------
 
     // Tick t of element e lies at raw bit {t[6] ^ e[0], t[5:0]}, whichever
-    // words were read, so the offset needs no window word.
-    localparam int DEPTH = 5;
+    // words were read, so the offset needs no window word. Offsets meet the
+    // window registers in cycle e + 5, step data the compensation in e + 7.
+    // Each stage of these lines holds the complement of the one before, so
+    // the kit's QN-only flops chain without inverters; both depths are odd,
+    // so the last stage is true again.
+    localparam int OFFSET_DEPTH = 3;
+    localparam int STEP_DEPTH   = 5;
 
-    logic [BEAMS-1:0][6:0] offset_line [3];
-    logic [BEAMS-1:0][1:0] low_line    [DEPTH];
-    logic [BEAMS-1:0]      allowed_line [DEPTH];
+    logic [BEAMS-1:0][6:0] offset_line  [OFFSET_DEPTH];
+    logic [BEAMS-1:0][1:0] low_line     [STEP_DEPTH];
+    logic [BEAMS-1:0]      allowed_line [STEP_DEPTH];
 
     always_ff @(posedge clock) begin
         for (int beam = 0; beam < BEAMS; beam++) begin
@@ -90,18 +96,18 @@ module rbf_read_control #(
         end
         allowed_line[0] <= chosen_allowed;
 
-        for (int stage = 1; stage < 3; stage++) begin
-            offset_line[stage] <= offset_line[stage - 1];
+        for (int stage = 1; stage < OFFSET_DEPTH; stage++) begin
+            offset_line[stage] <= ~offset_line[stage - 1];
         end
 
-        for (int stage = 1; stage < DEPTH; stage++) begin
-            low_line[stage]     <= low_line[stage - 1];
-            allowed_line[stage] <= allowed_line[stage - 1];
+        for (int stage = 1; stage < STEP_DEPTH; stage++) begin
+            low_line[stage]     <= ~low_line[stage - 1];
+            allowed_line[stage] <= ~allowed_line[stage - 1];
         end
     end
 
-    assign offset       = offset_line[2];
-    assign delay_low    = low_line[DEPTH - 1];
-    assign step_allowed = allowed_line[DEPTH - 1];
+    assign offset       = offset_line[OFFSET_DEPTH - 1];
+    assign delay_low    = low_line[STEP_DEPTH - 1];
+    assign step_allowed = allowed_line[STEP_DEPTH - 1];
 
 endmodule

@@ -47,6 +47,7 @@ module rbf_tile_config #(
 
         logic [PARAMS-1:0][15:0] pending;
         logic [PARAMS-1:0][15:0] armed;
+        logic [PARAMS-1:0][15:0] armed_inverted;
         logic [15:0]             active_base_step;
         logic [15:0]             active_steer_x_value;
         logic [15:0]             active_steer_y_value;
@@ -102,10 +103,14 @@ module rbf_tile_config #(
 
         // Reset reaches the later banks through the earlier ones: the gates
         // stay open during reset, and every stage copies the cleared bank
-        // before it, well within the shortest reset.
+        // before it, well within the shortest reset. The armed bank is held
+        // inverted, so that the kit's QN-only flops pass it on without
+        // inverters.
         always_ff @(posedge armed_clock) begin
-            armed <= pending;
+            armed_inverted <= ~pending;
         end
+
+        assign armed = ~armed_inverted;
 
         // ------------------------------------------------------------------
         // Active bank
