@@ -337,8 +337,9 @@ the 8 ticks at offset o = (B - n_eff - 64 w0) mod 128 of the window {word w0 + 1
 The offset is o = (nmax - n_eff) + ((B - nmax) mod 64), at most (nmax - n_eff) + 63, and the
 beam needs ticks o to o + 7 inside the 128-tick window. The exact limit is therefore
 nmax - n_eff <= 57. The specification takes a spread of 56 ticks per element, a multiple of
-the block. A beam more than 56 ticks below the element's largest delay has unspecified
-samples, and the other beams are not affected.
+the block. A beam more than 56 ticks below the element's largest legal delay has unspecified
+samples, and the other beams are not affected. A beam whose delay lies outside 12 to 240 must
+not move the window of the others, so it is left out of nmax.
 
 5.5 Steps
 ---------

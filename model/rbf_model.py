@@ -125,19 +125,21 @@ def delays(regs_beam, m, w):
     return result
 
 
+def in_range(n_eff):
+    return DELAY_MIN <= n_eff <= DELAY_MAX
+
+
 def block_legal(regs_tile, m, w):
-    """Per beam: every element in 12..240 and within 56 of the element's largest."""
+    """Per beam: every element in 12..240 and within 56 of the element's largest legal delay."""
     table = [delays(regs_tile[b], m, w) for b in range(BEAMS)]
-    legal = []
-    for b in range(BEAMS):
-        ok = True
-        for element in range(ELEMENTS):
-            largest = max(table[k][element] for k in range(BEAMS))
-            n_eff = table[b][element]
-            if not DELAY_MIN <= n_eff <= DELAY_MAX or largest - n_eff > SPREAD_MAX:
-                ok = False
-                break
-        legal.append(ok)
+    legal = [True] * BEAMS
+    for element in range(ELEMENTS):
+        column = [table[b][element] for b in range(BEAMS)]
+        # a beam out of range never narrows the window of the others
+        largest = max([n for n in column if in_range(n)], default=None)
+        for b, n_eff in enumerate(column):
+            if not in_range(n_eff) or largest - n_eff > SPREAD_MAX:
+                legal[b] = False
     return legal
 
 
@@ -212,7 +214,7 @@ def halfband(c, m):
 def read_tick(ticks, patch, element, t, n_eff):
     # Outside the legal range the hardware's sample is unspecified, so the
     # model reads as if the delay were clamped, only to stay defined.
-    if not DELAY_MIN <= n_eff <= DELAY_MAX:
+    if not in_range(n_eff):
         t -= clamp(n_eff, DELAY_MIN, DELAY_MAX) - n_eff
     return tick_bit(ticks, patch, element, t)
 

@@ -161,6 +161,14 @@ def test_legal_spread():
     assert model.block_legal(regs, 0, 0) == [True, False] + [True] * 6
 
 
+def test_legal_spread_ignores_out_of_range():
+    # beam 0 beyond 240 is unspecified but leaves beam 1's window alone
+    regs = [regs_of(c=250 << 8), regs_of(c=150 << 8)] + [regs_of(c=180 << 8)] * 6
+    assert model.block_legal(regs, 0, 0) == [False] + [True] * 7
+    regs[0] = regs_of(c=5 << 8)
+    assert model.block_legal(regs, 0, 0) == [False] + [True] * 7
+
+
 def test_legal_sticky():
     # beam 0 starts at 10 ticks and rises 0.5 tick per block
     regs = [regs_of(c=10 << 8, c_inc=1 << 15)] + [regs_of(c=40 << 8)] * 7
