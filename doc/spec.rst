@@ -261,8 +261,8 @@ B + j - n_eff (B = 8k, j = 0 to 7) of each element.
 The lower bound comes from the write lag. By the first read of frame k, every group up to
 2k - 2 has been written, because group 2k - 2 is written during half-frame 2k - 1, the second
 half of frame k - 1. Group 2k - 1 is written during the first half of frame k, and for
-elements 0 to 15 it lands after their read. The newest tick read is 8k + 7 - n_eff, which must lie
-in group 2k - 2 or earlier, so n_eff >= 12.
+elements 0 to 15 it lands after their read. The newest tick read is 8k + 7 - n_eff, which must
+lie in group 2k - 2 or earlier, so n_eff >= 12.
 
 The upper bound comes from the overwrite. Tick T shares its position with tick T + 256, which
 belongs to group T div 4 + 64 and is written during half-frame T div 4 + 65. The oldest tick
@@ -311,10 +311,10 @@ a line (m = 0, 1, ...) uses::
     n_eff = n + w
 
 The factors follow from the formats. X SX / 2 in units of 2^-10 tick is 32 X SX in units of
-2^-16, and R F16 / 4 in units of 2^-13 tick is 2 R F16 in units of 2^-16. C_acc lies below 2^24, and
-32 X SX, 32 Y SY and 2 R F16 each within ±2^23, so D lies between -2^25 and 2^26 and 27 bits
-signed hold it. Line-relative output
-tick s = 8m + j (j = 0 to 7) reads element tick B0 + 8m + j - n_eff.
+2^-16, and R F16 / 4 in units of 2^-13 tick is 2 R F16 in units of 2^-16. C_acc lies below
+2^24, and 32 X SX, 32 Y SY and 2 R F16 each lie within ±2^23, so D lies between -2^25 and 2^26
+and 27 bits signed hold it. Line-relative output tick s = 8m + j (j = 0 to 7) reads element
+tick B0 + 8m + j - n_eff.
 
 5.3 Line start
 --------------
@@ -332,14 +332,15 @@ compensation carries.
 ---------------
 
 For each element the tile reads the two words w0 = ((B - nmax) >> 6) mod 4 and w0 + 1, where
-B = B0 + 8m (mod 256) and nmax is the largest n_eff of the element over the beams. Beam b takes
+B = B0 + 8m (mod 256) and nmax is the largest n_eff of the element over the beams whose delay
+lies in 12 to 240. Beam b takes
 the 8 ticks at offset o = (B - n_eff - 64 w0) mod 128 of the window {word w0 + 1, word w0}.
 The offset is o = (nmax - n_eff) + ((B - nmax) mod 64), at most (nmax - n_eff) + 63, and the
 beam needs ticks o to o + 7 inside the 128-tick window. The exact limit is therefore
 nmax - n_eff <= 57. The specification takes a spread of 56 ticks per element, a multiple of
 the block. A beam more than 56 ticks below the element's largest legal delay has unspecified
-samples, and the other beams are not affected. A beam whose delay lies outside 12 to 240 must
-not move the window of the others, so it is left out of nmax.
+samples, and the other beams are not affected. A beam whose delay lies outside 12 to 240 is
+left out of nmax, so that it cannot move the window of the others.
 
 5.5 Steps
 ---------
@@ -387,9 +388,12 @@ no         + + - - + + + +         +1         + + 0 - + + + +         0
 yes        + + + + + + + +         +1         0 + + + + + + +         +1
 ========== ======================= ========== ======================= ==========
 
-The state is 2 bits per element and beam, 64 x 8 x 2 = 1,024 bits per tile, read and written
-once per frame in element order. A step needs n_eff(m - 1), which the tile either keeps per
-element and beam or evaluates again from the previous block's accumulators.
+The carry takes 2 bits per element and beam. A step also needs n_eff(m - 1). Within one line
+a delay moves by -1 to +2 ticks per block unless an accumulator wraps (section 5.5), so the two
+low bits of the previous block's delay find a step as a rise of 1 mod 4, and the evaluator
+blocks the step in a block where an accumulator wraps. The state is therefore 4 bits per
+element and beam, 64 x 8 x 4 = 2,048 bits per tile, read and written once per frame in element
+order.
 
 7 Arithmetic formats
 ====================
@@ -747,7 +751,7 @@ CIC                                 14 bits, ±4,096                 ±8,191    
 halfband coefficients               12 bits, 11 fractional          \-             7.4
 halfband error                      1.45% (-36.8 dB)                \-             7.4
 sample                              ±19,456                         ±32,767        7.4
-compensation state                  1,024 bits per tile             \-             6
+compensation state                  2,048 bits per tile             \-             6
 clock insertion                     350 + 200 ps                    595 ps         10.1
 clock skew                          40 + 60 ps                      100 ps         10.1
 logic per stage                     650 ps                          665 ps         13.1
