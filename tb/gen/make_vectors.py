@@ -305,9 +305,10 @@ def commands(table):
     def sx_write(beam, value):
         return write(0xFF, 8 * beam + 2, [value])
 
-    bad_crc = sx_write(0, 0x0100)
+    # values differ from the pending bank, so a packet that landed would show
+    bad_crc = sx_write(0, 0x0355)
     bad_crc.words[-1] ^= 0x01
-    high_byte = sx_write(1, 0x0100)
+    high_byte = sx_write(1, 0xFCAB)
     high_byte.words[-1] |= 0x0100
     rel = sc.send(0, rel, [bad_crc])
     rel = sc.send(0, rel, [high_byte])
@@ -317,15 +318,15 @@ def commands(table):
         for tile in range(8):
             shadow.bank[tile][beam][2] = value
     # no idle cycle between two packets: one burst of six words, dropped
-    rel = sc.send(0, rel, [raw(sx_write(5, 0x0100).words + write(0xFF, 0x2B, [0x0100]).words)])
+    rel = sc.send(0, rel, [raw(sx_write(5, 0x02F0).words + write(0xFF, 0x2B, [0x0133]).words)])
     # seven words, a write of five payload words
     rel = sc.send(0, rel, [raw(with_crc([0x3FF0, 1, 2, 3, 4, 5]))])
     # a write without payload, and a single word
     rel = sc.send(0, rel, [raw(with_crc([0x3FF8]))])
     rel = sc.send(0, rel, [raw([0x7FC0])])
     # reserved kinds with a good CRC
-    rel = sc.send(0, rel, [raw(with_crc([0xBFF2, 0x0100]))])
-    rel = sc.send(0, rel, [raw(with_crc([0xFFF2, 0x0100]))])
+    rel = sc.send(0, rel, [raw(with_crc([0xBFF2, 0x0277]))])
+    rel = sc.send(0, rel, [raw(with_crc([0xFFF2, 0xFD99]))])
     # a line command with payload is dropped, so the next mark is ignored
     rel = sc.send(0, rel, [raw(with_crc([0x7FC0, 0x0000]))])
     ignored = rel // 8 + 13

@@ -547,6 +547,32 @@ class Scenario:
             self.segment_table.append((base, len(main), len(main) if least is None else least))
             self.expected += main
         self.alternates.sort()
+        self.check_drops_visible()
+
+    def check_drops_visible(self):
+        """A dropped write must change the stream if it had landed, or it tests nothing."""
+        for packet in self.packets:
+            words = packet["words"]
+            if packet["ok"] or not 3 <= len(words) <= 6 or (words[0] >> 14) & 1:
+                continue
+            seg = self.seg_at(packet["crc_time"])
+            landed = {"ok": True, "kind": 0, "mask": (words[0] >> 6) & 0xFF,
+                      "addr": words[0] & 0x3F, "payload": words[1:-1][:4],
+                      "crc_time": packet["crc_time"], "arrival": packet["crc_time"],
+                      "status": "sure", "seg": seg}
+            saved = self.delivered[seg]
+            order = sorted(saved + [landed], key=lambda p: p["arrival"])
+            self.delivered[seg] = order
+            try:
+                changed = self.stream_of(seg, self.run_segment(seg, set()))
+            except AssertionError:
+                # out of the legal range had it landed: taken as visible
+                changed = None
+            finally:
+                self.delivered[seg] = saved
+            main = self.stream_of(seg, self.run_segment(seg, set()))
+            assert changed != main, "%s: a dropped write (%s) would change nothing had it landed" \
+                % (self.name, packet["why"])
 
     def fork_in_segment(self, fork, seg):
         for packet in self.delivered[seg]:
