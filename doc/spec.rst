@@ -605,7 +605,8 @@ placement, with the falling-edge flops at the head of their chains. In shift mod
 run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` replaces each reset
 synchronizer's output with its raw pin.
 
-Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``) serve
+Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``, whose test enable is held open by
+the test pins in scan) serve
 the feeder buffers, whose bits are written once every 32 cycles, the parameter banks, and the
 per-beam filter state where it is idle. Every gate's enable includes the synchronized reset, so
 the gated flops take their reset.
@@ -629,8 +630,8 @@ the FIFO's write side (8 ns more), 16.4 ns in all. The other chains are shorter.
 reaches the last tile flops after the distribution register, four row stages, the tile's port
 register and one edge (7 cycles, 6.2 ns). The command reset reaches its distribution register
 at the first ``cmd_clk`` edge and clears the receiver at the second (8 ns), and the FIFO's read
-side three ``core_clk`` edges after the first. The 20 ns
-minimum covers the longest chain with 3.6 ns to spare.
+side three ``core_clk`` edges after the first. The 20 ns minimum covers the longest chain with
+3.6 ns to spare.
 
 What a reset of one domain alone does is listed below.
 
