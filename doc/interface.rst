@@ -1,0 +1,516 @@
+===============================
+Parrot-RBF Interface Datasheet
+===============================
+
+1 Design
+========
+
+Parrot-RBF is the receive micro-beamformer of one 512-element sub-array. The top level
+``rbf_top`` takes one 8 x 8 patch of sigma-delta ticks per core cycle on the element bus,
+keeps the last 256 ticks of every element in 16 delay memories, and holds eight tiles
+(``rbf_tile``, instances ``u_tile_0`` to ``u_tile_7``). Tile t serves patch t and forms eight
+beams. Every beam gives one 16-bit sample per block of 8 ticks, and the top merges the 64
+streams onto one sample bus at one sample per cycle. Delay parameters and line commands arrive
+as packets on the command stream.
+
+The block has two clocks. ``core_clk`` (888.8 ps, 1.125 GHz) clocks the element bus, the
+sample bus and all processing. ``cmd_clk`` (4.0 ns, 250 MHz) is asynchronous to it and clocks
+the command stream only. Every port is sampled or driven on the rising edge of its clock. Edge
+N after a reset pin rises or falls is the Nth rising edge of that domain's clock after the
+change, and a value sampled on edge N is the one present at the pin just before it. The
+specification derives the delay law, the filters and the sample format.
+
+2 Top-level ports
+=================
+
+The ports of ``rbf_top`` are listed below. The reset column gives the value that an output
+takes during its domain's reset (section 9) and holds until it is first driven otherwise.
+
+============== ==== ===== ======== ===== ==================================================
+Port           Dir  Width Clock    Reset Meaning
+============== ==== ===== ======== ===== ==================================================
+core_clk       in   1     \-       \-    core clock, pin at the south centre
+core_rst_n     in   1     async    \-    core reset, active low
+cmd_clk        in   1     \-       \-    command clock, north edge
+cmd_rst_n      in   1     async    \-    command reset, active low
+elem_data      in   64    core_clk \-    one tick of the 64 elements of a patch, bit e is
+                                         element e
+elem_patch     in   3     core_clk \-    patch index of this beat
+elem_line      in   1     core_clk \-    first tick of a receive line, read on patch-0
+                                         beats only
+cmd_valid      in   1     cmd_clk  \-    command word valid
+cmd_data       in   16    cmd_clk  \-    command word
+smp_valid      out  1     core_clk 0     sample valid
+smp_tag        out  6     core_clk 0     stream tag {tile[2:0], beam[2:0]}
+smp_data       out  16    core_clk 0     sample, two's complement with 2 fractional bits
+scan_en        in   1     \-       \-    scan shift enable, 0 in function
+test_mode      in   1     \-       \-    test mode, 0 in function
+scan_in        in   20    \-       \-    scan chain inputs (section 10)
+scan_out       out  20    \-       \-    scan chain outputs (section 10)
+============== ==== ===== ======== ===== ==================================================
+
+The element bus and ``core_rst_n`` enter on the south edge. The sample bus, the command stream,
+``cmd_clk`` and ``cmd_rst_n`` use the north edge.
+
+3 Tile ports
+============
+
+3.1 Port list
+-------------
+
+The ports of ``rbf_tile`` are listed below. Every tile port is clocked by ``core_clk`` and is
+registered inside the tile with no logic between the pin and its register. The top registers
+every signal on its side of the boundary too.
+
+============ ==== ===== ===== ============================================================
+Port         Dir  Width Reset Meaning
+============ ==== ===== ===== ============================================================
+core_clk     in   1     \-    core clock
+seq_reset    in   1     \-    synchronous reset, active high (the core reset, pipelined
+                              north)
+seq_frame    in   1     \-    1 in frame cycle 0 of every 64-cycle frame
+seq_block    in   5     \-    block B[7:3] that this frame reads, valid with
+                              ``seq_frame``
+seq_arm      in   1     \-    one-cycle pulse that copies the pending bank into the armed
+                              bank, all beams
+seq_start    in   1     \-    with ``seq_frame``, this frame reads block 0 of a new line
+seq_wait     in   3     \-    ticks waited from ``elem_line`` to the block boundary, valid
+                              with ``seq_start``
+seq_slot     in   3     \-    tile index 0 to 7, tied at the top
+cfg_write    in   1     \-    write ``cfg_data`` to pending register ``cfg_addr``
+cfg_addr     in   6     \-    register address {beam[2:0], param[2:0]}
+cfg_data     in   16    \-    register value
+rd_en        out  1     0     read enable for both macros of the patch, 1 while a line
+                              runs
+rd_addr_0    out  7     \-    read address for macro 0 of the pair
+rd_addr_1    out  7     \-    read address for macro 1 of the pair
+rd_data_0    in   64    \-    word read from macro 0, from the top's data register
+rd_data_1    in   64    \-    word read from macro 1
+out_valid    out  1     0     one sample every 8 cycles while a line runs
+out_beam     out  3     0     beam of the sample
+out_data     out  16    0     sample, in the format of ``smp_data``
+scan_en      in   1     \-    scan shift enable
+test_mode    in   1     \-    test mode
+scan_in      in   2     \-    tile scan chain inputs
+scan_out     out  2     \-    tile scan chain outputs
+============ ==== ===== ===== ============================================================
+
+The read addresses are not reset and are used only while ``rd_en`` = 1. The top applies the
+tile mask of every packet before ``cfg_write`` and ``seq_arm`` reach the tile, so a tile sees
+only the writes and line commands meant for it.
+
+3.2 Frames and line starts
+--------------------------
+
+Frame cycle 0 is the cycle in which ``seq_frame`` is 1 at the tile's input pin. Frames repeat
+every 64 cycles from tick 0 on (section 4), and in frame cycle e the tile evaluates element e
+for all eight beams. ``seq_block`` names the block of 8 ticks that the frame reads, counted
+mod 32. A frame with ``seq_start`` = 1 reads block 0 of a new line. The tile then copies the
+armed bank into the active bank, reloads both accumulators of the delay law, clears its filters
+and compensation carries, and adds ``seq_wait`` to every delay of the line.
+
+The tile works out elements 0 to 5 of a line's first block from the armed bank before the
+line start reaches it. ``seq_arm`` must therefore reach the tile 6 cycles or more before the
+``seq_frame`` that carries ``seq_start``.
+
+3.3 Read port timing
+--------------------
+
+The read timing below is fixed, and the top relies on it. Cycle numbers are frame cycles of
+the tile, for element e of the frame's block.
+
+========= ===================================================================================
+Cycle     Event
+========= ===================================================================================
+e + 2     ``rd_addr_0`` and ``rd_addr_1`` leave the tile's output register, and the top
+          captures them on the falling edge, next to the macro
+e + 3     the macros read on the rising edge that starts this cycle
+e + 4     the top's data register holds the words, ``rd_data_*`` valid at the tile pins
+e + 5     the tile's input register holds the words
+========= ===================================================================================
+
+The round trip from the tile's address register to its input register is therefore 3 cycles.
+
+3.4 Output timing
+-----------------
+
+The tile emits beam b of its last finished block in frame cycle (8b + ``seq_slot`` +
+OUT_OFFSET) mod 64, once per frame for each of the eight beams, with OUT_OFFSET = 8. The block
+read in the frame whose ``seq_frame`` is in cycle 0 leaves ``out_valid`` in the cycles
+136 + 8b + ``seq_slot``. ``out_valid`` is 0 in every other cycle and while no line has
+started since reset, and ``out_beam`` and ``out_data`` are 0 whenever ``out_valid`` is 0.
+
+4 Element bus
+=============
+
+4.1 Patch rotation
+------------------
+
+The front end presents the patches in the order 0, 1, 2, ..., 7, 0, 1, ... with one patch per
+core cycle, so every element gets one tick every 8 cycles (140.625 MHz). ``elem_data`` bit e
+is element e of the patch.
+
+4.2 Tick 0
+----------
+
+After a core reset the design clears its delay memories and becomes ready on edge 131 after
+``core_rst_n`` rises, within the limit of 160 cycles. A release that meets the setup window of
+a clock edge can add one cycle. Tick 0 is the first beat with ``elem_patch`` = 0 sampled on
+that edge or later, and every beat before it is ignored. From tick 0 on, the beat in cycle c
+(c = 0 at tick 0) is taken as patch c mod 8 of tick c div 8. The design follows its own count
+and reads ``elem_patch`` only to find tick 0. A front end that breaks the order gets undefined
+samples, with no other effect. Tick numbers are kept mod 256.
+
+4.3 Line marks
+--------------
+
+``elem_line`` = 1 marks the first tick of a receive line. It is read on the beats that the
+design counts as patch 0 and ignored on every other beat and before tick 0. Section 8 gives
+what a mark starts.
+
+5 Sample bus
+============
+
+For every block of the running line the bus carries 64 samples, one per cycle with
+``smp_valid`` = 1, in the order listed below. Cycle k (k = 0 to 63) of a block carries tile
+k mod 8 and beam k div 8.
+
+======== =========================== ====================================
+Cycle k  ``smp_tag``                 Sample
+======== =========================== ====================================
+0 to 7   {0, 0} to {7, 0}            beam 0 of tiles 0 to 7
+8 to 15  {0, 1} to {7, 1}            beam 1 of tiles 0 to 7
+...      ...                         ...
+56 to 63 {0, 7} to {7, 7}            beam 7 of tiles 0 to 7
+======== =========================== ====================================
+
+Blocks follow each other with no bubble, within a line and from one line to the next. The
+bus therefore carries 1,000 samples per 1,000 cycles while lines run, the figure that the
+testbench reports as ``samples_per_kcycle``, and each of the 64 streams runs at
+1.125 GHz / 64 = 17.58 MS/s. While no sample is emitted, ``smp_valid``, ``smp_tag`` and
+``smp_data`` are all 0.
+
+``smp_data`` is sample y[m] of block m of the line, and its magnitude never exceeds 19,456.
+Cycle k = 0 of block m is sampled at the north pins on edge Q + 145 + 64m, where Q is the
+edge on which the element pins sample the patch-0 beat of tick B0, the line's first block
+boundary (section 8). The first sample of a line therefore leaves 145 cycles (129 ns) after
+tick B0 enters.
+
+6 Command stream
+================
+
+6.1 Bursts
+----------
+
+Words arrive on ``cmd_data`` in cycles of ``cmd_clk`` with ``cmd_valid`` = 1. A burst is a run
+of consecutive valid cycles, and bursts are separated by at least one idle cycle. A burst is
+taken as a packet only if the receiver sampled an idle cycle, out of reset, just before its
+first word. The receiver checks a packet when it samples the idle cycle that ends it.
+
+6.2 Packet format
+-----------------
+
+A packet is a header, 0 to 4 payload words and a CRC word, 2 to 6 words in all. The header
+fields are listed below.
+
+======= ========= ==========================================================================
+Bits    Field     Values
+======= ========= ==========================================================================
+15:14   kind      00 write, 01 line command, 10 and 11 reserved
+13:6    tile mask bit t selects tile t
+5:0     address   start register address {beam[2:0], param[2:0]}
+======= ========= ==========================================================================
+
+A write carries 1 to 4 payload words, which go to the addresses a, a + 1, ... (mod 64), where a
+is the header's address. A line command carries no payload, and its address field is not used.
+Bits 7:0 of the CRC word hold the CRC-8 of the header and payload words, and bits 15:8 are 0.
+
+6.3 CRC-8
+---------
+
+The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07) with initial value 0x00, no reflection and
+no final XOR. The 16-bit words are fed in order, each most significant bit first. This is the
+common CRC-8 whose check value over the ASCII string "123456789" is 0xF4.
+
+The example below writes SX of beam 2 in tile 3 to +0.40 ticks per pitch (410 in 6.10 format,
+address 0x12). The CRC column gives the register after each word.
+
+====== ========= ======= ===============================================
+Word   Value     CRC     Content
+====== ========= ======= ===============================================
+0      0x0212    0x54    write, tile mask 0x08, address 0x12
+1      0x019A    0x82    payload, SX = 410
+2      0x0082    \-      CRC word
+====== ========= ======= ===============================================
+
+A line command to all tiles is the two words 0x7FC0 and 0x002F.
+
+6.4 Drop rules
+--------------
+
+A packet is delivered only if it meets every rule below. Anything else is dropped whole and
+leaves no trace at the ports or registers.
+
+* The receiver sampled an idle cycle, out of reset, just before the first word.
+* The burst started on edge 5 or later after ``cmd_rst_n`` rose.
+* The kind is 00 (write) or 01 (line command).
+* A write has 1 to 4 payload words, and a line command has none.
+* Bits 15:8 of the CRC word are 0, and bits 7:0 equal the CRC-8 of the words before it.
+* The packet FIFO has a free entry, as the command side sees it, when the packet is checked.
+* The command side does not see the core domain in reset (section 9).
+
+6.5 Delivery
+------------
+
+A packet that passes is pushed whole, as one entry, into a packet FIFO of 4 entries that
+crosses into ``core_clk`` with Gray-coded pointers. The sequencer at the south end takes the
+entries in order and copies each one as it takes it. A write entry becomes one register write
+per core cycle, payload word by payload word, each applied only in the tiles whose mask bit is
+set. A line command arms the next line (section 8). Writes to the reserved addresses (param 6
+and 7) are ignored, and no register can be read back.
+
+7 Registers
+===========
+
+7.1 Register map
+----------------
+
+Every tile holds eight parameter sets, one per beam, and every set has six registers of 16
+bits. The address is {beam[2:0], param[2:0]}, that is 8b + p for param p of beam b. The
+addresses of every beam are listed below.
+
+====== ====== ====== ====== ====== ====== ====== ==========
+Beam   C      C_INC  SX     SY     F      F_INC  Reserved
+====== ====== ====== ====== ====== ====== ====== ==========
+0      0x00   0x01   0x02   0x03   0x04   0x05   0x06, 0x07
+1      0x08   0x09   0x0A   0x0B   0x0C   0x0D   0x0E, 0x0F
+2      0x10   0x11   0x12   0x13   0x14   0x15   0x16, 0x17
+3      0x18   0x19   0x1A   0x1B   0x1C   0x1D   0x1E, 0x1F
+4      0x20   0x21   0x22   0x23   0x24   0x25   0x26, 0x27
+5      0x28   0x29   0x2A   0x2B   0x2C   0x2D   0x2E, 0x2F
+6      0x30   0x31   0x32   0x33   0x34   0x35   0x36, 0x37
+7      0x38   0x39   0x3A   0x3B   0x3C   0x3D   0x3E, 0x3F
+====== ====== ====== ====== ====== ====== ====== ==========
+
+The parameters are listed below, with their effect once they are in the active bank. Every
+register of every bank resets to 0. The specification derives the delay of each element from
+them (section 5, Delay law) and gives the legal delay range (section 4.5, Legal delay range).
+
+===== ====== ================================= ==============================================
+Param Name   Format                            Effect
+===== ====== ================================= ==============================================
+0     C      unsigned 8.8 ticks                base delay, loaded into the C accumulator at
+                                               the line start
+1     C_INC  unsigned 0.16 ticks per block     added to the C accumulator for every block
+                                               after block 0
+2     SX     signed 6.10 ticks per pitch       steering slope along x, every block
+3     SY     signed 6.10 ticks per pitch       steering slope along y, every block
+4     F      signed 3.13 ticks per pitch²      focus coefficient, loaded into the F
+                                               accumulator at the line start
+5     F_INC  signed, 2^-21 ticks per pitch²    added to the F accumulator for every block
+             per block                         after block 0
+6, 7  \-     \-                                reserved, writes ignored
+===== ====== ================================= ==============================================
+
+7.2 Banks
+---------
+
+Each register exists in three banks, which the table below describes.
+
+========= ======================================== ==========================================
+Bank      Written by                               Used by
+========= ======================================== ==========================================
+pending   a register write                         the next line command
+armed     a line command, all 48 registers, in     the next line start
+          the tiles of its mask
+active    the line start, all 48 registers         the running line, from block 0 to its end
+========= ======================================== ==========================================
+
+A write therefore never changes the running line or a line that is armed. It takes effect in
+the first line whose line command is delivered after it.
+
+8 Line commands and line start
+==============================
+
+8.1 Normal operation
+--------------------
+
+The controller writes the next line's parameters and then sends a line command. The line
+command copies the pending banks into the armed banks of the tiles in its mask and sets the
+sequencer's armed flag, which is one flag for all tiles. A tile outside the mask keeps its
+armed bank and starts the line with it. The line starts at the next ``elem_line`` that the
+sequencer sees while armed.
+
+The sequencer sees ``elem_line`` one cycle after the element pins sample it. When it sees the
+mark on the patch-0 beat of tick tL while armed, it rounds tL up to the next multiple of 8,
+the line's first block boundary B0, and computes the ticks waited w = B0 - tL (0 to 7). Frames
+run freely and are never realigned. The frame that reads block B0 carries ``seq_start`` = 1
+with ``seq_wait`` = w, and the armed flag clears. The tiles add w to every delay of the line,
+so the line's delays count from the marked tick tL in every tile and on every line, whatever
+the phase of the mark. The examples below show the rule.
+
+====== ====== ====
+tL     B0     w
+====== ====== ====
+8      8      0
+9      16     7
+13     16     3
+15     16     1
+====== ====== ====
+
+A line runs from block B0 until the next line starts or the core is reset. Its samples leave
+on the sample bus as section 5 gives, and the next line's block 0 follows its last block with
+no gap.
+
+8.2 Timing of a line command
+----------------------------
+
+The command side pushes a packet two ``cmd_clk`` cycles after it samples the CRC word, and the
+sequencer takes the entry a few core cycles after the push. With the FIFO otherwise empty, a
+line command whose CRC word is sampled 20 ns or more before the element pins sample the marked
+beat arms this line. One whose CRC word is sampled less than 10 ns before that beat, or later,
+arms the next line. In between, the phase of the two clocks decides. Either way the sequencer
+decides once, so every tile starts the same line, and each tile runs it with one complete
+parameter set.
+
+8.3 Special cases
+-----------------
+
+From the cycle in which the sequencer sees an armed mark until it issues ``seq_start``, at most
+56 cycles later, it takes no entry from the FIFO and pauses a write entry that it is applying.
+A line command that has not armed the sequencer by the mark therefore arms the next line. A
+second line command while armed copies the pending banks into the armed banks again, and the
+armed flag stays set, so the line runs with the parameters complete at the later command. An
+``elem_line`` seen while not armed, including a second mark before the line's ``seq_start``,
+is ignored, and the running line goes on.
+
+9 Reset
+=======
+
+9.1 Reset pins
+--------------
+
+Both resets are active low, asserted asynchronously and released inside the block through
+two-flop reset synchronizers. Each must be held low for at least 20 ns (23 ``core_clk`` or
+5 ``cmd_clk`` cycles) with both clocks running, as the specification derives (section 11,
+Resets). The outcome of a shorter pulse is not specified. The resets may be asserted and
+released in any order and at any time.
+
+9.2 Core reset alone
+--------------------
+
+A core reset stops every line and resets every register of every bank, the armed flag, the
+sequencer, the filters and the compensation carries. ``smp_valid``, ``smp_tag`` and
+``smp_data`` are 0 from edge 10 after ``core_rst_n`` falls, and a sample already in the merge
+chain can still leave before that edge. The reset also clears the packet FIFO on both sides,
+because the command side sees the core reset through a synchronizer, so packets in the FIFO or
+checked while the command side sees the reset are lost. After the release the design clears
+the delay memories and becomes ready for the element bus (section 4.2).
+
+9.3 Command reset alone
+-----------------------
+
+A command reset clears the command receiver and the packet FIFO on both sides. A packet that
+is being received, or that sits in the FIFO, is lost. An entry that the sequencer has already
+taken is applied whole. The registers, the armed flag, any running line, the delay memories
+and both core buses are not affected.
+
+9.4 Both resets
+---------------
+
+Both resets together clear everything listed in sections 9.2 and 9.3. Each port accepts
+transfers again as section 9.5 gives for its own domain, and packets are also dropped while
+the command side still sees the core reset.
+
+9.5 Ports after reset
+---------------------
+
+The table below gives when each port accepts a transfer again and the outcome of an access on
+the first edge after each reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 38 32
+
+   * - Reset
+     - Port
+     - Accepts transfers again
+     - Access on edge 1 after release
+   * - ``core_rst_n``
+     - element bus
+     - from tick 0, the first patch-0 beat sampled on edge 131 or later
+     - the beat is ignored
+   * - ``core_rst_n``
+     - command stream
+     - packets whose CRC word is sampled on ``cmd_clk`` edge 3 or later; on edge 2 the phase
+       of the clocks decides
+     - a packet whose CRC word is sampled on ``cmd_clk`` edge 1 is dropped
+   * - ``core_rst_n``
+     - sample bus
+     - from the first block of the first line
+     - ``smp_valid`` is 0
+   * - ``cmd_rst_n``
+     - command stream
+     - bursts whose first word is sampled on edge 5 or later, after an idle cycle
+     - a burst that starts on edge 1 to 4 is dropped whole
+   * - ``cmd_rst_n``
+     - element bus, sample bus
+     - not affected
+     - not affected
+
+10 Scan
+=======
+
+In shift mode both clocks run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and
+``test_mode`` = 1 replaces each reset synchronizer's output by its raw pin. Every flop except
+those of the reset synchronizers is on a chain, and the chains are assigned as listed below.
+Until the chains are stitched after the first placement, ``scan_out`` is tied low in the RTL.
+
+============ ==============================================================
+Chain        Contents
+============ ==============================================================
+0 to 15      chain i is chain i mod 2 of tile i div 2
+16 to 18     top-level ``core_clk`` flops
+19           top-level ``cmd_clk`` flops
+============ ==============================================================
+
+11 Requests that meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one register, memory
+address or other resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - A write packet and a line command in flight
+     - They are applied in the order sent. A write sent before the line command is in the
+       armed bank, and one sent after it is not.
+   * - A line command arriving around ``elem_line``
+     - It arms this line or the next as section 8.2 gives, and the outcome is the same in every
+       tile.
+   * - A write to a register of the running line
+     - It lands in the pending bank and never affects the running line.
+   * - A write while a line is armed
+     - It lands in the pending bank and never affects the armed line.
+   * - Two line commands before ``elem_line``
+     - The line runs with the pending banks as they were at the second command.
+   * - ``elem_line`` while not armed
+     - It is ignored, and a running line goes on.
+   * - A packet into a full FIFO
+     - The packet is dropped whole.
+   * - A write to a reserved address
+     - It is ignored.
+   * - A write and a line start in one cycle
+     - The write is paused until ``seq_start`` has been issued, so it lands in the pending bank.
+   * - One macro address read and written in one cycle
+     - Never happens. In the cycle that reads element e, the feeder writes elements
+       j = ((e mod 32) + 16) mod 32 and 32 + (j xor 1), which are always other addresses.
+   * - A core reset while a packet crosses
+     - The packet is lost. No bank is left half written, because the reset clears every bank.
+   * - A command reset while a packet crosses
+     - The packet is lost if it is still in the FIFO, and applied whole if the sequencer has
+       already taken it.
