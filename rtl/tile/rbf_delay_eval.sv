@@ -13,7 +13,7 @@ module rbf_delay_eval #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic                   reset,
     input  logic                   test_mode,
-    input  logic [5:0]             stage_enable,
+    input  logic [4:0]             stage_enable,
     input  logic [5:0]             element,
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -37,11 +37,11 @@ module rbf_delay_eval #(
     // Stage clocks
     // ------------------------------------------------------------------
 
-    logic [5:0] stage_clock;
+    logic [4:0] stage_clock;
 
-    // The line-start variant works out elements 0 to 5, all in row 0, and
+    // The line-start variant works out elements 0 to 4, all in row 0, and
     // its stages are clocked only while they hold one of them.
-    for (genvar stage = 0; stage < 6; stage++) begin : g_stage
+    for (genvar stage = 0; stage < 5; stage++) begin : g_stage
         if (LINE_START) begin : g_gate
             rbf_clock_gate u_stage_gate (
                 .ENA  (stage_enable[stage] | reset),
@@ -118,9 +118,7 @@ module rbf_delay_eval #(
         logic               allowed_2;
         logic               in_range;
         logic [7:0]         delay_3;
-        logic [7:0]         delay_4;
         logic               allowed_3;
-        logic               allowed_4;
 
         // Steering and focus products
         assign element_x      = {~column[HALF][2], column[HALF][1:0], 1'b1};
@@ -156,13 +154,8 @@ module rbf_delay_eval #(
         end
 
         always_ff @(posedge stage_clock[4]) begin
-            delay_4   <= delay_3;
-            allowed_4 <= allowed_3;
-        end
-
-        always_ff @(posedge stage_clock[5]) begin
-            delay[beam]        <= delay_4;
-            step_allowed[beam] <= allowed_4;
+            delay[beam]        <= delay_3;
+            step_allowed[beam] <= allowed_3;
         end
 
     end
@@ -172,11 +165,10 @@ module rbf_delay_eval #(
     end
 
     // ------------------------------------------------------------------
-    // Largest delay, one tree level per stage
+    // Largest delay, pairs with the range check, then the rest
     // ------------------------------------------------------------------
 
     logic [7:0] pair_max [4];
-    logic [7:0] quad_max [2];
 
     always_ff @(posedge stage_clock[3]) begin
         for (int index = 0; index < 4; index++) begin
@@ -185,13 +177,7 @@ module rbf_delay_eval #(
     end
 
     always_ff @(posedge stage_clock[4]) begin
-        for (int index = 0; index < 2; index++) begin
-            quad_max[index] <= larger(pair_max[2 * index], pair_max[2 * index + 1]);
-        end
-    end
-
-    always_ff @(posedge stage_clock[5]) begin
-        delay_max <= larger(quad_max[0], quad_max[1]);
+        delay_max <= larger(larger(pair_max[0], pair_max[1]), larger(pair_max[2], pair_max[3]));
     end
 
 endmodule

@@ -130,8 +130,8 @@ module rbf_tile #(
     logic [BEAMS-1:0]       base_hold;
     logic [BEAMS-1:0]       focus_hold;
 
-    // The evaluator takes F in frame cycle e - 4 and C in e - 3 for
-    // element e, so the next block's values are set after cycles 59 and 60.
+    // The evaluator takes F in frame cycle e - 3 and C in e - 2 for
+    // element e, so the next block's values are set after cycles 60 and 61.
     rbf_tile_config #(
         .BEAMS (BEAMS)
     ) u_config (
@@ -143,8 +143,8 @@ module rbf_tile #(
         .write_data        (data_q),
         .arm               (arm_q),
         .line_start        (line_start),
-        .advance_focus     (frame_cycle == 6'd59),
-        .advance_base      (frame_cycle == 6'd60),
+        .advance_focus     (frame_cycle == 6'd60),
+        .advance_base      (frame_cycle == 6'd61),
         .armed_base        (armed_base),
         .armed_steer_x     (armed_steer_x),
         .armed_steer_y     (armed_steer_y),
@@ -161,29 +161,29 @@ module rbf_tile #(
     // Evaluation order
     // ------------------------------------------------------------------
 
-    // Element e enters the evaluator in frame cycle e - 5, six stages
+    // Element e enters the evaluator in frame cycle e - 4, five stages
     // ahead of its read in cycle e + 1.
-    localparam int START_ELEMENTS = 6;
+    localparam int START_ELEMENTS = 5;
 
     logic [5:0] evaluate_element;
     logic       evaluate_start;
-    logic [4:0] start_window;
+    logic [3:0] start_window;
 
-    assign evaluate_element = frame_cycle + 6'd5;
+    assign evaluate_element = frame_cycle + 6'd4;
     assign evaluate_start   = 32'(evaluate_element) < START_ELEMENTS;
 
     always_ff @(posedge core_clk) begin
-        start_window <= {start_window[3:0], evaluate_start};
+        start_window <= {start_window[2:0], evaluate_start};
     end
 
     // ------------------------------------------------------------------
     // Delay evaluation
     // ------------------------------------------------------------------
 
-    // A line start is seen in frame cycle 1, after elements 0 to 5 have
+    // A line start is seen in frame cycle 1, after elements 0 to 4 have
     // entered the evaluator. A second evaluator works those elements out
     // from the armed bank at block 0 in every frame, clocked only for them,
-    // so seq_arm must come 6 cycles or more before the line's seq_frame.
+    // so seq_arm must come 5 cycles or more before the line's seq_frame.
     logic [BEAMS-1:0][23:0] armed_base_wide;
     logic [BEAMS-1:0][7:0]  current_delay;
     logic [BEAMS-1:0]       current_allowed;
@@ -202,7 +202,7 @@ module rbf_tile #(
         .clock          (core_clk),
         .reset          (reset),
         .test_mode      (test_mode),
-        .stage_enable   (6'b111111),
+        .stage_enable   (5'b11111),
         .element        (evaluate_element),
         .steer_x        (active_steer_x),
         .steer_y        (active_steer_y),
