@@ -43,6 +43,7 @@ module rbf_cic #(
     logic [13:0] new_3;
     logic        integrator_clear;
 
+    // A line's first tick reads cleared integrators
     assign integrator_clear = sample_first && sample_tick == 3'd0;
     assign input_value      = {{6{sample[7]}}, sample};
 
@@ -85,6 +86,7 @@ module rbf_cic #(
     logic [13:0] difference_3;
     logic        comb_clear;
 
+    // A line's first tick 3 reads cleared combs
     assign comb_clear = integrated_first && !integrated_odd;
 
     assign previous_1 = comb_clear ? 14'd0 : comb_1[integrated_beam];

@@ -38,14 +38,12 @@ module rbf_halfband #(
     logic [13:0] tap_2;
     logic [13:0] tap_3;
     logic [13:0] tap_5;
-    logic        history_clear;
 
-    assign history_clear = cic_first;
-
-    assign tap_1 = history_clear ? 14'd0 : history_1[cic_beam];
-    assign tap_2 = history_clear ? 14'd0 : history_2[cic_beam];
-    assign tap_3 = history_clear ? 14'd0 : history_3[cic_beam];
-    assign tap_5 = history_clear ? 14'd0 : history_5[cic_beam];
+    // Block 0 of a line reads a cleared history
+    assign tap_1 = cic_first ? 14'd0 : history_1[cic_beam];
+    assign tap_2 = cic_first ? 14'd0 : history_2[cic_beam];
+    assign tap_3 = cic_first ? 14'd0 : history_3[cic_beam];
+    assign tap_5 = cic_first ? 14'd0 : history_5[cic_beam];
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
         logic        held_clock;
