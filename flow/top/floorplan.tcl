@@ -129,7 +129,26 @@ foreach inst [$block getInsts] {
     incr rams
 }
 if {$rams != 4 * $rows} { error "floorplan.tcl: $rams SRAM macros, not [expr {4 * $rows}]" }
+
+# Every read data bit must leave its macro on the M4 track of the
+# tile pin that takes it.
+proc iterm_centre_y {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set misaligned 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ram_master} continue
+    regexp {u_ram_p(\d+)_m(\d+)} [$inst getName] -> patch macro
+    set tile [dict get $tiles $patch]
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set offset [expr {[iterm_centre_y $inst "rdata_out\[$bit\]"] - [iterm_centre_y $tile "rd_data_$macro\[$bit\]"]}]
+        if {$offset != 0} { incr misaligned }
+    }
+}
+puts $placement "\nread data pins off their tile pin's track: $misaligned"
 close $placement
+if {$misaligned} { error "floorplan.tcl: $misaligned read data pins off their tile pin's track" }
 
 # ------------------------------------------------------------------
 # Keep-outs

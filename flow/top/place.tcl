@@ -15,11 +15,60 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------
-# Global placement
+# Feeder strips
+# ------------------------------------------------------------------
+
+# A patch's feeder and the launch and capture flops of its two macros
+# are fenced into the strip between its SRAM pair and its tile. Left
+# free, the placer drew the feeders one row towards the die's middle,
+# along the element bus. The fences are drawn here, after the scan
+# swap, because a swapped flop is a new instance outside any group.
+set block [ord::get_db_block]
+set tile_boxes {}
+set ram_boxes  {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $tile_master && [regexp {u_tile_(\d+)$} [$inst getName] -> patch]} {
+        dict set tile_boxes $patch [$inst getBBox]
+    } elseif {$master eq $ram_master && [regexp {u_ram_p(\d+)_m} [$inst getName] -> patch]} {
+        dict set ram_boxes $patch [$inst getBBox]
+    }
+}
+
+set strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set name [$inst getName]
+    if {![regexp {^g_feeder\\?\[(\d+)\\?\]\.} $name -> patch] &&
+        ![regexp {^u_ram_p(\d+)_m\d+\.} $name -> patch]} continue
+    if {![dict exists $strips $patch]} {
+        set tile_box [dict get $tile_boxes $patch]
+        set ram_box  [dict get $ram_boxes $patch]
+        if {[$tile_box xMax] <= [$ram_box xMin]} {
+            set x0 [$tile_box xMax]
+            set x1 [$ram_box xMin]
+        } else {
+            set x0 [$ram_box xMax]
+            set x1 [$tile_box xMin]
+        }
+        set region [odb::dbRegion_create $block strip_$patch]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x0 [$tile_box yMin] $x1 [$tile_box yMax]
+        dict set strips $patch [odb::dbGroup_create $region strip_$patch]
+    }
+    [dict get $strips $patch] addInst $inst
+}
+if {[dict size $strips] != [dict size $tile_boxes]} {
+    error "place.tcl: feeders of [dict size $strips] patches found for [dict size $tile_boxes] tiles"
+}
+
+# ------------------------------------------------------------------
+# Global placement and scan chains
 # ------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+source flow/top/scan_stitch.tcl
 write_db $build_dir/3_1_global.odb
 
 # ------------------------------------------------------------------
@@ -45,6 +94,18 @@ estimate_parasitics -placement
 set stage 3_place
 source flow/common/report.tcl
 
+# In func mode scan_en keeps its test budget and reaches the SE pins of
+# the falling-edge flops in half a cycle, so those paths are listed
+# apart from the paths that start at a register.
+set register_report [open $build_dir/reports/$stage.setup_from_registers.txt w]
+foreach group {core_clk cmd_clk} {
+    set ends [find_timing_paths -path_delay max -from [all_registers -clock_pins] -path_group $group -group_path_count 1]
+    puts $register_report [format "%-10s %10.1f" $group [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+close $register_report
+report_checks -path_delay max -from [all_registers -clock_pins] -group_path_count 5 \
+    -fields {slew cap fanout} -digits 1 >> $build_dir/reports/$stage.setup_from_registers.txt
+
 # ------------------------------------------------------------------
 # Utilisation of the free core
 # ------------------------------------------------------------------
@@ -52,6 +113,8 @@ source flow/common/report.tcl
 # The common report counts the tiles and macros into the core. Here
 # the cells are counted against the core less the keep-outs, over the
 # whole core and over the spine alone.
+set micron [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
 set spine_west [$core xMin]
 set spine_east [$core xMax]
 foreach inst [$block getInsts] {
@@ -92,3 +155,53 @@ foreach {region corners} $regions {
         [expr {$free / $scale}] [expr {$cells / $scale}] [expr {100.0 * $cells / $free}]]
 }
 close $utilisation
+
+# ------------------------------------------------------------------
+# Static drop estimate
+# ------------------------------------------------------------------
+
+# Each SRAM draws the 8 mW that sign-off charges it, each tile the
+# assumed figure below, and the top's cells their own power at the
+# default activity. Every bump site of the floorplan feeds its two
+# straps as a point.
+set tile_power_estimate 0.030
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_power_activity -global -activity 0.2
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $ram_master} { set_pdnsim_inst_power -inst [$inst getName] -power 0.008 }
+    if {$master eq $tile_master} { set_pdnsim_inst_power -inst [$inst getName] -power $tile_power_estimate }
+}
+
+# Supply of the slow views, which analyze_power_grid also takes.
+set supply 0.63
+set sites [open $build_dir/reports/bump_sites.txt]
+gets $sites
+set feeds {VDD {} VSS {}}
+while {[gets $sites line] >= 0 && [llength $line] == 5} {
+    lassign $line site x y vdd_x vss_x
+    dict lappend feeds VDD "$vdd_x, $y, 1, $supply"
+    dict lappend feeds VSS "$vss_x, $y, 1, 0"
+}
+close $sites
+
+set drop_report [open $build_dir/reports/$stage.ir_estimate.txt w]
+puts $drop_report [format "%-6s %10s %10s %10s" net supply_v worst_mv percent]
+foreach net {VDD VSS} {
+    set sources [open $build_dir/reports/$net.vsrc w]
+    puts $sources [join [dict get $feeds $net] \n]
+    close $sources
+    analyze_power_grid -net $net -vsrc $build_dir/reports/$net.vsrc -voltage_file $build_dir/reports/$net.voltage.csv
+    set worst 0.0
+    set voltages [open $build_dir/reports/$net.voltage.csv]
+    gets $voltages
+    while {[gets $voltages line] >= 0} {
+        set volts [lindex [split $line ,] end]
+        set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+        set worst [expr {max($worst, $drop)}]
+    }
+    close $voltages
+    puts $drop_report [format "%-6s %10.3f %10.2f %10.2f" $net $supply [expr {1000 * $worst}] [expr {100 * $worst / $supply}]]
+}
+close $drop_report

@@ -58,20 +58,25 @@ set strap_m5_pitch   2.16
 set strap_m5_offset  0.300
 set strap_m6_width   0.288
 set strap_m6_spacing 0.096
-set strap_m6_pitch   4.32
+set strap_m6_pitch   2.16
 set strap_m6_offset  1.504
 set strap_m7_width   0.544
 set strap_m7_spacing 0.256
-set strap_m7_pitch   5.4
+set strap_m7_pitch   3.24
 set strap_m7_offset  1.0
-set strap_m8_width   1.6
+set strap_m8_width   2.0
 set strap_m8_spacing 1.0
-set strap_m8_pitch   12.5
+set strap_m8_pitch   6.25
 set strap_m8_offset  2.0
-set strap_m9_width   1.6
+set strap_m9_width   2.0
 set strap_m9_spacing 1.0
-set strap_m9_pitch   12.5
-set ram_strap_pitch  1.08
+set strap_m9_pitch   6.25
+set ram_strap_pitch  0.54
+
+# The grid was sized by an estimate of static drop with point sources
+# at the bump sites, 8 mW per SRAM and 30 mW per tile: M8/M9 density
+# moved it most, then the M6 and M7 pitches and the straps over the
+# SRAMs (3.6% with pitches of 12.5, 5.4, 4.32 and 1.08 um, 1.5% here).
 
 # Cut pitches that keep pdngen's via arrays to the deck's spacing.
 set cut_pitch_m6_m7  0.078
@@ -83,8 +88,8 @@ set m9_resistance    8.9e-3
 
 # Bump sites on M9: columns 50 um apart about the spine's centre line,
 # two per row at a quarter of the row pitch either side of the row's
-# middle, over the SRAM pairs. Four M9 pairs run per bump column, one
-# of them centred under it.
+# middle, over the SRAM pairs. Eight M9 pairs run per bump column,
+# one of them centred under it.
 set bump_pitch_x     50.0
 
 # ------------------------------------------------------------------
@@ -101,3 +106,13 @@ set top_layer     M7
 
 set place_density 0.60
 set place_seed    1
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# Chains 0 to 15 run through the tiles; the top's own flops take the
+# last four, each chain on one clock.
+set scan_band       2.16
+set top_chains      {scan_in[16] core_clk scan_in[17] core_clk scan_in[18] core_clk scan_in[19] cmd_clk}
+set chain_end_avoid *first_stage*
