@@ -135,10 +135,10 @@ The round trip from the tile's address register to its input register is therefo
 -----------------
 
 The tile emits beam b of its last finished block in frame cycle (8b + ``seq_slot`` +
-OUT_OFFSET) mod 64, once per frame for each of the eight beams, with OUT_OFFSET = 8. The block
-read in the frame whose ``seq_frame`` is in cycle 0 leaves ``out_valid`` in the cycles
-136 + 8b + ``seq_slot``. ``out_valid`` is 0 in every other cycle and while no line has
-started since reset, and ``out_beam`` and ``out_data`` are 0 whenever ``out_valid`` is 0.
+OUT_OFFSET) mod 64, once per frame for each of the eight beams, with OUT_OFFSET = 8. Beam b
+of a block therefore leaves 136 + 8b + ``seq_slot`` cycles after the ``seq_frame`` of the
+frame that read it. ``out_valid`` is 0 in every other cycle and while no line has started
+since reset, and ``out_beam`` and ``out_data`` are 0 whenever ``out_valid`` is 0.
 
 4 Element bus
 =============
