@@ -11,11 +11,15 @@ read_lef $macro_lef
 read_lef $::env(TILE_LEF)
 read_def $::env(DEF)
 
-# The M5 to M9 grid covers the spine from above, and display controls
-# need the GUI, so the supply wires are dropped from this session.
+# The M5 to M9 grid and its M9 pins cover the spine from above, and
+# display controls need the GUI, so the supply wires and pins are
+# dropped from this session.
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    }
 }
 
 gui::set_display_controls "Layers/*" visible true
