@@ -35,6 +35,17 @@ set tile_height [um [$tile_cell getHeight]]
 set ram_width   [um [$ram_cell getWidth]]
 set ram_height  [um [$ram_cell getHeight]]
 
+# Every tile origin must fall on the die steps, or the mirrored column
+# loses its rails and pin tracks.
+proc off_step {value step} {
+    set steps [expr {$value / $step}]
+    return [expr {abs($steps - round($steps)) > 1e-6}]
+}
+if {[off_step $tile_width $die_step_x] || [off_step $die_margin $die_step_x] ||
+    [off_step $tile_height $die_step_y] || [off_step $row_channel $die_step_y] || [off_step $die_margin $die_step_y]} {
+    error "floorplan.tcl: tile $tile_width x $tile_height, margin $die_margin or channel $row_channel off the die steps"
+}
+
 # The spine is rounded up to the die step, and the rounding goes to
 # the centre channel.
 set spine_width    [snap_up [expr {2 * ($spine_strip + $ram_width) + $centre_channel}] $die_step_x]

@@ -16,7 +16,7 @@ TILE_LEF     ?= $(TOP_DIR)/tile_abstract/rbf_tile.lef
 TOP_STAGE_ENV = BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
 TOP_COMMON    = flow/top/settings.tcl flow/common/setup.tcl flow/common/platform.tcl constraints/rbf_top.sdc
 
-.PHONY: tile-abstract floorplan-top scan-top place-top picture-top check-floorplan-top
+.PHONY: tile-abstract floorplan-top scan-top place-top picture-top
 tile-abstract:  $(TILE_LEF)
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 scan-top:       $(TOP_DIR)/2_scan.odb
