@@ -28,6 +28,8 @@ add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing $strap_m7_spa
     -pitch $strap_m7_pitch -offset $strap_m7_offset
 add_pdn_stripe -grid top -layer M8 -width $strap_m8_width -spacing $strap_m8_spacing \
     -pitch $strap_m8_pitch -offset $strap_m8_offset
+# The M9 pairs are laid out from the spine's centre line, where the
+# middle bump column stands.
 set pair_centre [expr {$strap_m9_width + $strap_m9_spacing / 2.0}]
 set strap_m9_offset [expr {fmod($spine_centre - $die_margin - $pair_centre, $strap_m9_pitch)}]
 add_pdn_stripe -grid top -layer M9 -width $strap_m9_width -spacing $strap_m9_spacing \
