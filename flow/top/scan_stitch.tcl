@@ -6,8 +6,11 @@
 # The tiles' chains run through their own scan pins, which the netlist
 # joins to the top's ports. The top's own scan flops go to the ports
 # of $top_chains, each chain on one clock. Per clock they are ordered
-# as in the tile: falling-edge flops first, then in bands of
-# $scan_band um, west to east and back in turn. QN feeds the next SI.
+# in bands of $scan_band um, west to east and back in turn, with the
+# falling-edge flops first. These run south to north and the others
+# back north to south, so that the half-cycle hop from the last falling
+# edge flop to the first rising-edge one stays short. QN feeds the
+# next SI.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -44,6 +47,7 @@ foreach inst [$block getInsts] {
     set band [expr {int($y / ($scan_band * $micron))}]
     set along [expr {$band % 2 ? -$x : $x}]
     set edge [expr {[string match SDFL* $name] ? 0 : 1}]
+    if {$edge == 1} { set band [expr {-$band}] }
     dict lappend flops $clock [list $edge $band $along $inst]
 }
 

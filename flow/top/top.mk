@@ -39,7 +39,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TOP_COMMON)
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/top/scan.tcl flow/common/scan_swap.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
-$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/top/place.tcl flow/common/report.tcl
+$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/report.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
