@@ -25,10 +25,12 @@ set rc_file   $platform_dir/setRC.tcl
 set flavours {LVT SLVT}
 set slow_libs {}
 set fast_libs {}
+set typical_libs {}
 foreach flavour $flavours {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
         lappend slow_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*]]
         lappend fast_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavour}_FF_nldm_*.lib*]] 0]
+        lappend typical_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavour}_TT_nldm_*.lib*]] 0]
     }
 }
 set macro_lib $lib_dir/fakeregfile_128x64.lib

@@ -73,3 +73,23 @@ set place_seed    1
 # ------------------------------------------------------------------
 
 set scan_band 2.16
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The tree is priced on M5, its main layer, and built of strong SLVT
+# buffers, to keep the insertion inside the tile near 200 ps at SS.
+# The skew bound leaves part of the 40 ps budget to routing.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_max_skew    25
+set clock_max_slew    60
+set gated_min_sinks   4
+
+# Margins that the repair behind the tree aims for, in ps: the setup
+# margin covers the wire that routing adds, the hold margin the gap
+# between the flow's estimate and extracted wires at FF.
+set cts_setup_margin 15
+set cts_hold_margin  4
