@@ -52,11 +52,12 @@ vt-mix-top: $(TOP_NETLIST)
 
 TILE_STAGE_ENV = BUILD_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST)
 
-.PHONY: floorplan-tile scan-tile place-tile picture-tile check-floorplan-tile
+.PHONY: floorplan-tile scan-tile place-tile picture-tile check-floorplan-tile cts-tile
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 scan-tile:      $(TILE_DIR)/2_scan.odb
 place-tile:     $(TILE_DIR)/3_place.def
 picture-tile:   $(TILE_DIR)/3_place.png
+cts-tile:       $(TILE_DIR)/4_cts.odb
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl \
                              flow/tile/settings.tcl flow/common/setup.tcl flow/common/platform.tcl constraints/rbf_tile.sdc
@@ -72,6 +73,10 @@ $(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/common/
 $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.def flow/common/picture.tcl
 	DEF=$< PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/3_place_picture.log 2>&1
 	@test -s $@
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.def flow/tile/cts.tcl flow/tile/settings.tcl flow/common/corners.tcl \
+                      flow/common/report.tcl flow/common/clock_report.tcl constraints/rbf_tile.sdc
+	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/cts.tcl > $(@D)/4_cts.log 2>&1 || (tail -30 $(@D)/4_cts.log; exit 1)
 
 check-floorplan-tile: $(TILE_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/tile/settings.tcl
