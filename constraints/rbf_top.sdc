@@ -72,8 +72,10 @@ if {$mode eq "shift"} {
 } else {
     # func: reset synchronizers in use
     set_case_analysis 0 [get_ports test_mode]
-    # scan_en stays free in func, so the shift paths get their setup and
-    # hold checks, and their repair, together with the capture paths.
+    # func: scan_en is tied low by the chip in functional operation. Left
+    # free, its 296 ps budget would reach the falling-edge SRAM launch flops
+    # with half a cycle; the shift paths are timed in the shift mode.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------
@@ -133,13 +135,18 @@ source /opt/signoff/sdc.tcl
 set core_outside    [at_mean_arrival core_clk]
 set command_outside [at_mean_arrival cmd_clk]
 
+# The neighbours launch and capture at 595 ps of insertion, and the port
+# registers are balanced to a mean of 580 ps, so both bus budgets are
+# tightened by the difference.
+set neighbour_offset 15
+
 # Element bus: the front end's 355 ps.
-set_input_delay  {*}$core_outside -max 355 $element_inputs
-set_input_delay  {*}$core_outside -min 0   $element_inputs
+set_input_delay  {*}$core_outside -max [expr {355 + $neighbour_offset}] $element_inputs
+set_input_delay  {*}$core_outside -min 0 $element_inputs
 
 # Sample bus: the link block across the die takes 445 ps.
 set_output_delay {*}$core_outside -max 445 $sample_outputs
-set_output_delay {*}$core_outside -min 0   $sample_outputs
+set_output_delay {*}$core_outside -min [expr {-$neighbour_offset}] $sample_outputs
 
 # Command stream: 1.8 ns of the cable-link controller's cycle.
 set_input_delay  {*}$command_outside -max 1800 $command_inputs
