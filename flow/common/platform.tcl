@@ -16,6 +16,7 @@ set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
 set rc_file   $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------
 # Timing views

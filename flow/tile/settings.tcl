@@ -80,11 +80,12 @@ set scan_band 2.16
 
 # The tree is priced on M5, its main layer, and built of strong SLVT
 # buffers, to keep the insertion inside the tile near 200 ps at SS.
-# The skew bound leaves part of the 40 ps budget to routing.
+# The skew bound leaves most of the 40 ps budget to routing and to
+# the derates, and keeps the hold repair small.
 set clock_wire_layer  M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set clock_max_skew    25
+set clock_max_skew    15
 set clock_max_slew    60
 set gated_min_sinks   4
 
@@ -92,4 +93,28 @@ set gated_min_sinks   4
 # margin covers the wire that routing adds, the hold margin the gap
 # between the flow's estimate and extracted wires at FF.
 set cts_setup_margin 15
-set cts_hold_margin  4
+set cts_hold_margin  2
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# Capacity kept back on each layer for the detailed router, chosen
+# from the first congestion map.
+set route_adjustments {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25}
+set grt_setup_margin  15
+set grt_hold_margin   2
+
+# ------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------
+
+# Decap cells carry M1 inside, so they go in before detailed routing,
+# where the supply sags most; plain fillers close the rows after it.
+# The capacitance of each decap (fF) is an estimate from its gate
+# area, since the cells have no timing view.
+set decap_cells      {DECAPx10_ASAP7_75t_L 2.0 DECAPx6_ASAP7_75t_L 1.2 DECAPx4_ASAP7_75t_L 0.8
+                      DECAPx2_ASAP7_75t_L 0.4}
+set decap_target_ff  400
+set filler_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route_threads    6
