@@ -51,13 +51,27 @@ vt-mix-top: $(TOP_NETLIST)
 # ------------------------------------------------------------------
 
 TILE_STAGE_ENV = BUILD_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST)
+TILE_FINAL     = $(TILE_DIR)/final
 
-.PHONY: floorplan-tile scan-tile place-tile picture-tile check-floorplan-tile cts-tile
-floorplan-tile: $(TILE_DIR)/2_floorplan.odb
-scan-tile:      $(TILE_DIR)/2_scan.odb
-place-tile:     $(TILE_DIR)/3_place.def
-picture-tile:   $(TILE_DIR)/3_place.png
-cts-tile:       $(TILE_DIR)/4_cts.odb
+KLAYOUT     = klayout
+PYTHON     ?= python3
+ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS    = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: floorplan-tile scan-tile place-tile picture-tile check-floorplan-tile cts-tile grt-tile \
+        route-tile final-tile timing-tile picture-final-tile
+floorplan-tile:     $(TILE_DIR)/2_floorplan.odb
+scan-tile:          $(TILE_DIR)/2_scan.odb
+place-tile:         $(TILE_DIR)/3_place.def
+picture-tile:       $(TILE_DIR)/3_place.png
+cts-tile:           $(TILE_DIR)/4_cts.odb
+grt-tile:           $(TILE_DIR)/5_1_grt.odb
+route-tile:         $(TILE_DIR)/5_2_route.odb
+final-tile:         $(TILE_FINAL)/rbf_tile.gds
+timing-tile:        $(TILE_TIMING)
+picture-final-tile: $(TILE_FINAL)/rbf_tile.png
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl \
                              flow/tile/settings.tcl flow/common/setup.tcl flow/common/platform.tcl constraints/rbf_tile.sdc
@@ -77,6 +91,39 @@ $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.def flow/common/picture.tcl
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.def flow/tile/cts.tcl flow/tile/settings.tcl flow/common/corners.tcl \
                       flow/common/report.tcl flow/common/clock_report.tcl constraints/rbf_tile.sdc
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/cts.tcl > $(@D)/4_cts.log 2>&1 || (tail -30 $(@D)/4_cts.log; exit 1)
+
+TILE_STAGE_DEPS = flow/tile/settings.tcl flow/common/corners.tcl flow/common/platform.tcl constraints/rbf_tile.sdc
+
+$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_cts.odb flow/tile/grt.tcl $(TILE_STAGE_DEPS)
+	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/grt.tcl > $(@D)/5_1_grt.log 2>&1 || (tail -30 $(@D)/5_1_grt.log; exit 1)
+
+$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb flow/tile/route.tcl $(TILE_STAGE_DEPS)
+	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/route.tcl > $(@D)/5_2_route.log 2>&1 || (tail -30 $(@D)/5_2_route.log; exit 1)
+	@grep 'Number of violations' $(@D)/5_2_route.log | tail -1 | grep -q '= 0\.$$' || \
+	    (echo "router violations left: see $(@D)/reports/5_2_route.drc.rpt"; exit 1)
+
+$(TILE_FINAL)/rbf_tile.def: $(TILE_DIR)/5_2_route.odb flow/tile/final.tcl $(TILE_STAGE_DEPS)
+	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/final.tcl > $(TILE_DIR)/6_final.log 2>&1 || (tail -30 $(TILE_DIR)/6_final.log; exit 1)
+
+# The GDS merge reads the DEF with a technology file whose LEF paths
+# count from the DEF's folder, or the vias are lost with a warning.
+$(TILE_FINAL)/rbf_tile.gds: $(TILE_FINAL)/rbf_tile.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	    --output $(@D)/rbf_tile.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(@D)
+	$(KLAYOUT) -zz -rd design_name=rbf_tile -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(@D)/rbf_tile.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/6_gds.log 2>&1 || (tail -20 $(TILE_DIR)/6_gds.log; exit 1)
+	@! grep -q ERROR $(TILE_DIR)/6_gds.log
+
+TILE_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast typical,$(TILE_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
+
+$(TILE_DIR)/reports/timing/%.summary.txt: $(TILE_FINAL)/rbf_tile.def flow/tile/timing.tcl constraints/rbf_tile.sdc
+	SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	    $(TILE_STAGE_ENV) $(LAYOUT) flow/tile/timing.tcl > $(TILE_DIR)/timing_$*.log 2>&1 || (tail -30 $(TILE_DIR)/timing_$*.log; exit 1)
+
+$(TILE_FINAL)/rbf_tile.png: $(TILE_FINAL)/rbf_tile.def flow/common/picture.tcl
+	DEF=$< PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(TILE_DIR)/6_picture.log 2>&1
+	@test -s $@
 
 check-floorplan-tile: $(TILE_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/tile/settings.tcl
