@@ -1,0 +1,46 @@
+# ==================================================================
+# views.tcl
+# Patch tile abstract and timing view of one corner
+# ==================================================================
+
+# CORNER (slow, fast or typical) comes from the environment. Each
+# corner is written in a session of its own, because with several
+# loaded every view takes the slow corner's clock to output. The
+# constraints leave out the driving cells, which the model would
+# otherwise count into every arc.
+source flow/tile/settings.tcl
+source flow/common/platform.tcl
+set_thread_count $thread_count
+
+set corner $::env(CORNER)
+switch -- $corner {
+    slow    { set libs $slow_libs;    set suffix SS }
+    fast    { set libs $fast_libs;    set suffix FF }
+    typical { set libs $typical_libs; set suffix TT }
+    default { error "views.tcl: unknown corner '$corner'" }
+}
+foreach lib $libs { read_liberty $lib }
+
+set build_dir $::env(BUILD_DIR)
+set view_dir  $build_dir/views
+file mkdir $view_dir
+read_db $build_dir/6_final.odb
+read_spef $build_dir/final/rbf_tile.spef
+
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE   func
+set ::SDC_NO_DRIVERS 1
+source $sdc_file
+read_spef $build_dir/final/rbf_tile.spef
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+write_timing_model -library_name rbf_tile_$suffix -cell_name $design $view_dir/${design}_$suffix.lib
+
+# Every layer that the tile uses is blocked over its outline, so the
+# top joins the tile at its pins alone.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
