@@ -52,6 +52,8 @@ vt-mix-top: $(TOP_NETLIST)
 
 TILE_STAGE_ENV = BUILD_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST)
 TILE_FINAL     = $(TILE_DIR)/final
+TILE_TIMING    = $(foreach mode,func shift,$(foreach corner,slow fast typical,$(TILE_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
+TILE_VIEWS     = $(TILE_DIR)/views/rbf_tile_SS.lib $(TILE_DIR)/views/rbf_tile_FF.lib $(TILE_DIR)/views/rbf_tile_TT.lib
 
 KLAYOUT     = klayout
 PYTHON     ?= python3
@@ -61,7 +63,7 @@ LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS    = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: floorplan-tile scan-tile place-tile picture-tile check-floorplan-tile cts-tile grt-tile \
-        route-tile final-tile timing-tile picture-final-tile
+        route-tile final-tile timing-tile views-tile picture-final-tile
 floorplan-tile:     $(TILE_DIR)/2_floorplan.odb
 scan-tile:          $(TILE_DIR)/2_scan.odb
 place-tile:         $(TILE_DIR)/3_place.def
@@ -71,6 +73,7 @@ grt-tile:           $(TILE_DIR)/5_1_grt.odb
 route-tile:         $(TILE_DIR)/5_2_route.odb
 final-tile:         $(TILE_FINAL)/rbf_tile.gds
 timing-tile:        $(TILE_TIMING)
+views-tile:         $(TILE_VIEWS) $(TILE_DIR)/views/rbf_tile.lef
 picture-final-tile: $(TILE_FINAL)/rbf_tile.png
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl \
@@ -115,11 +118,21 @@ $(TILE_FINAL)/rbf_tile.gds: $(TILE_FINAL)/rbf_tile.def
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/6_gds.log 2>&1 || (tail -20 $(TILE_DIR)/6_gds.log; exit 1)
 	@! grep -q ERROR $(TILE_DIR)/6_gds.log
 
-TILE_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast typical,$(TILE_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
-
 $(TILE_DIR)/reports/timing/%.summary.txt: $(TILE_FINAL)/rbf_tile.def flow/tile/timing.tcl constraints/rbf_tile.sdc
 	SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	    $(TILE_STAGE_ENV) $(LAYOUT) flow/tile/timing.tcl > $(TILE_DIR)/timing_$*.log 2>&1 || (tail -30 $(TILE_DIR)/timing_$*.log; exit 1)
+
+# Each corner's view is written in a session of its own.
+$(TILE_DIR)/views/rbf_tile_SS.lib: $(TILE_FINAL)/rbf_tile.def flow/tile/views.tcl constraints/rbf_tile.sdc
+	CORNER=slow $(TILE_STAGE_ENV) $(LAYOUT) flow/tile/views.tcl > $(TILE_DIR)/views_slow.log 2>&1 || (tail -30 $(TILE_DIR)/views_slow.log; exit 1)
+
+$(TILE_DIR)/views/rbf_tile_FF.lib: $(TILE_FINAL)/rbf_tile.def flow/tile/views.tcl constraints/rbf_tile.sdc
+	CORNER=fast $(TILE_STAGE_ENV) $(LAYOUT) flow/tile/views.tcl > $(TILE_DIR)/views_fast.log 2>&1 || (tail -30 $(TILE_DIR)/views_fast.log; exit 1)
+
+$(TILE_DIR)/views/rbf_tile_TT.lib: $(TILE_FINAL)/rbf_tile.def flow/tile/views.tcl constraints/rbf_tile.sdc
+	CORNER=typical $(TILE_STAGE_ENV) $(LAYOUT) flow/tile/views.tcl > $(TILE_DIR)/views_typical.log 2>&1 || (tail -30 $(TILE_DIR)/views_typical.log; exit 1)
+
+$(TILE_DIR)/views/rbf_tile.lef: $(TILE_DIR)/views/rbf_tile_SS.lib
 
 $(TILE_FINAL)/rbf_tile.png: $(TILE_FINAL)/rbf_tile.def flow/common/picture.tcl
 	DEF=$< PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(TILE_DIR)/6_picture.log 2>&1
