@@ -16,6 +16,7 @@ set core   [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($micron * $micron)}]
 set cells 0
 set taps 0
+set fill 0
 set flops 0
 set cell_area 0.0
 set tap_area 0.0
@@ -25,6 +26,10 @@ foreach inst [$block getInsts] {
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         incr taps
         set tap_area [expr {$tap_area + $area}]
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill
         continue
     }
     incr cells
@@ -40,6 +45,7 @@ puts $summary [format "%-24s %12.1f" hold_wns_ps [sta::time_sta_ui [sta::worst_s
 puts $summary [format "%-24s %12d" cells $cells]
 puts $summary [format "%-24s %12d" flops $flops]
 puts $summary [format "%-24s %12d" taps_and_endcaps $taps]
+puts $summary [format "%-24s %12d" fillers_and_decaps $fill]
 puts $summary [format "%-24s %12.1f" cell_area_um2 $cell_area]
 puts $summary [format "%-24s %12.1f" core_area_um2 $core_area]
 puts $summary [format "%-24s %12.2f" utilisation_cells_pct [expr {100.0 * $cell_area / $core_area}]]

@@ -18,6 +18,7 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
 source flow/common/scan_stitch.tcl
+source flow/tile/scan_ports.tcl
 write_db $build_dir/3_1_global.odb
 
 # ------------------------------------------------------------------

@@ -73,6 +73,7 @@ set place_seed    1
 # ------------------------------------------------------------------
 
 set scan_band 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -117,4 +118,8 @@ set decap_cells      {DECAPx10_ASAP7_75t_L 2.0 DECAPx6_ASAP7_75t_L 1.2 DECAPx4_A
                       DECAPx2_ASAP7_75t_L 0.4}
 set decap_target_ff  400
 set filler_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set route_threads    6
+
+# Margins of the repair on extracted wires, in ps: a round runs only
+# where an end misses them.
+set eco_setup_margin 5
+set eco_hold_margin  5

@@ -20,7 +20,7 @@ switch -- $corner {
 foreach lib $libs { read_liberty $lib }
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/6_final.odb
+read_db $build_dir/6_eco.odb
 read_spef $build_dir/final/rbf_tile.spef
 set ::clock_tree_built 1
 source $sdc_file

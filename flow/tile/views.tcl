@@ -24,7 +24,7 @@ foreach lib $libs { read_liberty $lib }
 set build_dir $::env(BUILD_DIR)
 set view_dir  $build_dir/views
 file mkdir $view_dir
-read_db $build_dir/6_final.odb
+read_db $build_dir/6_eco.odb
 read_spef $build_dir/final/rbf_tile.spef
 
 set ::clock_tree_built 1
