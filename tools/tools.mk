@@ -63,7 +63,7 @@ LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS    = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: floorplan-tile scan-tile place-tile picture-tile check-floorplan-tile cts-tile grt-tile \
-        route-tile final-tile timing-tile views-tile picture-final-tile
+        route-tile final-tile eco-tile gds-tile timing-tile views-tile picture-final-tile tile
 floorplan-tile:     $(TILE_DIR)/2_floorplan.odb
 scan-tile:          $(TILE_DIR)/2_scan.odb
 place-tile:         $(TILE_DIR)/3_place.def
@@ -71,10 +71,13 @@ picture-tile:       $(TILE_DIR)/3_place.png
 cts-tile:           $(TILE_DIR)/4_cts.odb
 grt-tile:           $(TILE_DIR)/5_1_grt.odb
 route-tile:         $(TILE_DIR)/5_2_route.odb
-final-tile:         $(TILE_FINAL)/rbf_tile.gds
+final-tile:         $(TILE_DIR)/6_final.odb
+eco-tile:           $(TILE_FINAL)/rbf_tile.def
+gds-tile:           $(TILE_FINAL)/rbf_tile.gds
 timing-tile:        $(TILE_TIMING)
 views-tile:         $(TILE_VIEWS) $(TILE_DIR)/views/rbf_tile.lef
 picture-final-tile: $(TILE_FINAL)/rbf_tile.png
+tile:               gds-tile views-tile timing-tile picture-final-tile
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl \
                              flow/tile/settings.tcl flow/common/setup.tcl flow/common/platform.tcl constraints/rbf_tile.sdc
@@ -105,8 +108,14 @@ $(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb flow/tile/route.tcl $(TILE_ST
 	@grep 'Number of violations' $(@D)/5_2_route.log | tail -1 | grep -q '= 0\.$$' || \
 	    (echo "router violations left: see $(@D)/reports/5_2_route.drc.rpt"; exit 1)
 
-$(TILE_FINAL)/rbf_tile.def: $(TILE_DIR)/5_2_route.odb flow/tile/final.tcl $(TILE_STAGE_DEPS)
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_2_route.odb flow/tile/final.tcl $(TILE_STAGE_DEPS)
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/final.tcl > $(TILE_DIR)/6_final.log 2>&1 || (tail -30 $(TILE_DIR)/6_final.log; exit 1)
+
+# The repair on extracted wires writes the hand-off DEF, netlist and
+# parasitics, from the routed database as it is where every end meets.
+$(TILE_FINAL)/rbf_tile.def: $(TILE_DIR)/6_final.odb flow/tile/eco.tcl flow/common/report.tcl $(TILE_STAGE_DEPS)
+	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/eco.tcl > $(TILE_DIR)/6_eco.log 2>&1 || (tail -30 $(TILE_DIR)/6_eco.log; exit 1)
+	@grep '^eco:' $(TILE_DIR)/6_eco.log
 
 # The GDS merge reads the DEF with a technology file whose LEF paths
 # count from the DEF's folder, or the vias are lost with a warning.
