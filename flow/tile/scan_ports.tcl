@@ -14,7 +14,7 @@ while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isSequential] || [$master getType] ne "CORE"} continue
+        if {[$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
         if {![regexp {^(BUF|INV|TIE|HB)} [$master getName]]} continue
         set outputs [lmap iterm [$inst getITerms] {
             expr {[$iterm isOutputSignal] ? $iterm : [continue]}
