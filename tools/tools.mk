@@ -87,7 +87,8 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/p
 $(TILE_DIR)/2_scan.odb: $(TILE_DIR)/2_floorplan.odb flow/tile/scan.tcl flow/common/scan_swap.tcl
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
-$(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl
+$(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/tile/scan_ports.tcl flow/tile/settings.tcl \
+                         flow/common/scan_stitch.tcl flow/common/report.tcl
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 
 $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.def flow/common/picture.tcl
