@@ -30,10 +30,33 @@ module fakeregfile_128x64 (
     end
   end
 
-  // One address read and written in one cycle has no defined result
+  // One address read and written in one cycle has no defined result.
+  // Collisions are judged once both ports have been idle for sixteen
+  // cycles, as every reset leaves them, so that a random or all-ones
+  // start state before reset is not taken for one.
+  int idle_cycles;
+  bit judging;
+
+  initial begin
+    idle_cycles = 0;
+    judging = 1'b0;
+  end
+
   always @(posedge rclk) begin
-    assert (!(ren_in && wen_in && raddr_in == waddr_in))
-      else $error("fakeregfile_128x64: address %0d read and written in one cycle", raddr_in);
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      idle_cycles <= idle_cycles + 1;
+    end else begin
+      idle_cycles <= 0;
+    end
+
+    if (idle_cycles >= 16) begin
+      judging <= 1'b1;
+    end
+
+    if (judging) begin
+      assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
+        else $error("fakeregfile_128x64: address %0d read and written in one cycle", raddr_in);
+    end
   end
 
 endmodule
