@@ -114,7 +114,7 @@ module rbf_sequencer (
   assign line_now = beat_now && count[2:0] == 3'd0 && elem_line && armed;
   assign start_now = frame_now && (line_pending || line_now);
 
-  // No entry is taken or issued from elem_line to seq_start
+  // No entry is taken from elem_line to seq_start
   assign stall = line_pending || line_now;
 
   always_ff @(posedge clock) begin
@@ -138,61 +138,60 @@ module rbf_sequencer (
   // Packet entries
   // ------------------------------------------------------------------
 
+  // A line command acts when it is taken. A write entry is copied and
+  // then issued one word per cycle, so a FIFO reset that follows the
+  // take cannot split it.
   logic        busy;
   logic [1:0]  word;
   logic        take_now;
-  logic        issue_now;
-  logic        issue_line;
-  logic        issue_write;
+  logic        take_line;
+  logic        take_write;
   logic        entry_clock;
-  logic        entry_line;
   logic [7:0]  entry_mask;
   logic [5:0]  entry_address;
   logic [1:0]  entry_last;
   logic [63:0] entry_payload;
 
-  assign take_now = entry_valid && !busy && !stall;
-  assign issue_now = busy && !stall;
-  assign issue_line = issue_now && entry_line;
-  assign issue_write = issue_now && !entry_line;
+  // The FIFO sees the take one cycle later, so the entry still shows
+  // as valid in the cycle after it is taken.
+  assign take_now = entry_valid && !busy && !entry_take && !stall;
+  assign take_line = take_now && entry_data[80];
+  assign take_write = take_now && !entry_data[80];
 
-  // The entry is copied when taken, so a FIFO reset that follows
-  // cannot split it.
   rbf_clock_gate u_entry_gate (
-    .ENA  (take_now),
+    .ENA  (take_write),
     .SE   (gate_test),
     .CLK  (clock),
     .GCLK (entry_clock)
   );
 
   always_ff @(posedge entry_clock) begin
-    {entry_line, entry_mask, entry_address, entry_last, entry_payload} <= entry_data;
+    {entry_mask, entry_address, entry_last, entry_payload} <= entry_data[79:0];
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       busy <= 1'b0;
-    end else if (take_now) begin
+    end else if (take_write) begin
       busy <= 1'b1;
-    end else if (issue_line || (issue_write && word == entry_last)) begin
+    end else if (busy && word == entry_last) begin
       busy <= 1'b0;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (take_now) begin
+    if (take_write) begin
       word <= 2'd0;
-    end else if (issue_write) begin
+    end else if (busy) begin
       word <= word + 2'd1;
     end
   end
 
-  // A line command issued together with an elem_line would race the
-  // line start, so it waits for seq_start and arms the next line.
+  // A mark seen while armed blocks the take, so the two never meet
   always_ff @(posedge clock) begin
     if (reset) begin
       armed <= 1'b0;
-    end else if (issue_line) begin
+    end else if (take_line) begin
       armed <= 1'b1;
     end else if (line_now) begin
       armed <= 1'b0;
@@ -230,8 +229,8 @@ module rbf_sequencer (
       write_clear <= !ready;
       seq_frame <= frame_now;
       seq_start <= start_now;
-      seq_arm <= issue_line ? entry_mask : 8'd0;
-      cfg_write <= issue_write ? entry_mask : 8'd0;
+      seq_arm <= take_line ? entry_data[79:72] : 8'd0;
+      cfg_write <= busy ? entry_mask : 8'd0;
     end
   end
 
