@@ -67,7 +67,7 @@ module rbf_feeder #(
   // ------------------------------------------------------------------
 
   // Slot i of group g writes element j = (i + 16) mod 32 and element
-  // 32 + (j xor 1); word g[5:4] of element e sits in macro
+  // 32 + (j xor 1). Word g[5:4] of element e sits in macro
   // (word + e) mod 2 at address {e, word[1]}.
   logic [4:0] slot;
   logic [5:0] group;

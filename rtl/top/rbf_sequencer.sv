@@ -35,8 +35,9 @@ module rbf_sequencer (
 );
 
   // Frame k starts in the cycle in which the patch-0 beat of tick 8k
-  // stands at the same spine stage. The feeder buffers then hold
-  // group g from half-frame g + 1 to its last write.
+  // stands at the same spine stage. The feeders then write group g
+  // between its last tick and the first tick of group g + 2, and a mark
+  // on tick 8k starts its line in frame k itself.
   localparam logic [10:0] FRAME_PHASE = 11'd0;
 
   // Group 0 is written from frame cycle 33 (slot 0 of half-frame 1,

@@ -3,8 +3,7 @@
 // Row register stage of the northbound spine bus
 // ==================================================================
 module rbf_spine_row #(
-  parameter int ROW = 0,
-  localparam int TILES = 8 - 2 * ROW
+  parameter int ROW = 0
 ) (
   input  logic             clock,
 
@@ -20,8 +19,8 @@ module rbf_spine_row #(
   input  logic [4:0]       block_in,
   input  logic             start_in,
   input  logic [2:0]       wait_in,
-  input  logic [TILES-1:0] arm_in,
-  input  logic [TILES-1:0] cfg_write_in,
+  input  logic [7-2*ROW:0] arm_in,
+  input  logic [7-2*ROW:0] cfg_write_in,
   input  logic [5:0]       cfg_addr_in,
   input  logic [15:0]      cfg_data_in,
 
@@ -37,8 +36,8 @@ module rbf_spine_row #(
   output logic [4:0]       block_q,
   output logic             start_q,
   output logic [2:0]       wait_q,
-  output logic [TILES-1:0] arm_q,
-  output logic [TILES-1:0] cfg_write_q,
+  output logic [7-2*ROW:0] arm_q,
+  output logic [7-2*ROW:0] cfg_write_q,
   output logic [5:0]       cfg_addr_q,
   output logic [15:0]      cfg_data_q
 );
