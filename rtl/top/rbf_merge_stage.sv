@@ -35,8 +35,8 @@ module rbf_merge_stage #(
   logic        east_valid_q;
   logic [2:0]  east_beam_q;
   logic [15:0] east_data_q;
-  logic [21:0] west_sample;
-  logic [21:0] east_sample;
+  logic [2:0]  west_tile;
+  logic [2:0]  east_tile;
 
   // Port registers facing the tiles
   always_ff @(posedge clock) begin
@@ -48,13 +48,15 @@ module rbf_merge_stage #(
     east_data_q <= east_data;
   end
 
-  // Slots never overlap, so the chain is a plain OR
-  assign west_sample = west_valid_q ? {WEST_TILE, west_beam_q, west_data_q} : 22'd0;
-  assign east_sample = east_valid_q ? {EAST_TILE, east_beam_q, east_data_q} : 22'd0;
+  // Slots never overlap and the tiles hold beam and data at zero
+  // between samples, so the chain is a plain OR.
+  assign west_tile = west_valid_q ? WEST_TILE : 3'd0;
+  assign east_tile = east_valid_q ? EAST_TILE : 3'd0;
 
   always_ff @(posedge clock) begin
     chain_valid <= chain_valid_in | west_valid_q | east_valid_q;
-    {chain_tag, chain_data} <= {chain_tag_in, chain_data_in} | west_sample | east_sample;
+    chain_tag <= chain_tag_in | {west_tile, west_beam_q} | {east_tile, east_beam_q};
+    chain_data <= chain_data_in | west_data_q | east_data_q;
   end
 
 endmodule
