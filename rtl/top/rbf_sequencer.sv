@@ -28,7 +28,7 @@ module rbf_sequencer (
   output logic [4:0]  seq_block,
   output logic        seq_start,
   output logic [2:0]  seq_wait,
-  output logic [7:0]  seq_arm,
+  output logic        seq_arm,
   output logic [7:0]  cfg_write,
   output logic [5:0]  cfg_addr,
   output logic [15:0] cfg_data
@@ -139,9 +139,9 @@ module rbf_sequencer (
   // Packet entries
   // ------------------------------------------------------------------
 
-  // A line command acts when it is taken. A write entry is copied and
-  // then issued one word per cycle, so a FIFO reset that follows the
-  // take cannot split it.
+  // A line command acts on every tile when it is taken. A write entry
+  // is copied and then issued one word per cycle, so a FIFO reset that
+  // follows the take cannot split it.
   logic        busy;
   logic [1:0]  word;
   logic        take_now;
@@ -221,7 +221,7 @@ module rbf_sequencer (
       write_clear <= 1'b0;
       seq_frame <= 1'b0;
       seq_start <= 1'b0;
-      seq_arm <= 8'd0;
+      seq_arm <= 1'b0;
       cfg_write <= 8'd0;
     end else begin
       entry_take <= take_now;
@@ -230,7 +230,7 @@ module rbf_sequencer (
       write_clear <= !ready;
       seq_frame <= frame_now;
       seq_start <= start_now;
-      seq_arm <= take_line ? entry_data[79:72] : 8'd0;
+      seq_arm <= take_line;
       cfg_write <= busy ? entry_mask : 8'd0;
     end
   end

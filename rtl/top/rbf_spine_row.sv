@@ -19,7 +19,7 @@ module rbf_spine_row #(
   input  logic [4:0]       block_in,
   input  logic             start_in,
   input  logic [2:0]       wait_in,
-  input  logic [7-2*ROW:0] arm_in,
+  input  logic             arm_in,
   input  logic [7-2*ROW:0] cfg_write_in,
   input  logic [5:0]       cfg_addr_in,
   input  logic [15:0]      cfg_data_in,
@@ -36,7 +36,7 @@ module rbf_spine_row #(
   output logic [4:0]       block_q,
   output logic             start_q,
   output logic [2:0]       wait_q,
-  output logic [7-2*ROW:0] arm_q,
+  output logic             arm_q,
   output logic [7-2*ROW:0] cfg_write_q,
   output logic [5:0]       cfg_addr_q,
   output logic [15:0]      cfg_data_q

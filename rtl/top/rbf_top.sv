@@ -103,20 +103,16 @@ module rbf_top (
   logic [4:0]  bus_block        [5];
   logic        bus_start        [5];
   logic [2:0]  bus_wait         [5];
+  logic        bus_arm          [5];
   logic [5:0]  bus_cfg_addr     [5];
   logic [15:0] bus_cfg_data     [5];
 
-  // Per-tile arm and write bits, one register per row for the tiles
-  // of that row and above
-  logic [7:0]  sequencer_arm;
+  // Per-tile write bits, one register per row for the tiles of that
+  // row and above
   logic [7:0]  sequencer_cfg_write;
-  logic [7:0]  row_0_arm;
   logic [7:0]  row_0_cfg_write;
-  logic [5:0]  row_1_arm;
   logic [5:0]  row_1_cfg_write;
-  logic [3:0]  row_2_arm;
   logic [3:0]  row_2_cfg_write;
-  logic [1:0]  row_3_arm;
   logic [1:0]  row_3_cfg_write;
 
   assign bus_reset[0] = core_reset;
@@ -141,7 +137,7 @@ module rbf_top (
     .seq_block     (bus_block[0]),
     .seq_start     (bus_start[0]),
     .seq_wait      (bus_wait[0]),
-    .seq_arm       (sequencer_arm),
+    .seq_arm       (bus_arm[0]),
     .cfg_write     (sequencer_cfg_write),
     .cfg_addr      (bus_cfg_addr[0]),
     .cfg_data      (bus_cfg_data[0])
@@ -164,7 +160,7 @@ module rbf_top (
     .block_in        (bus_block[0]),
     .start_in        (bus_start[0]),
     .wait_in         (bus_wait[0]),
-    .arm_in          (sequencer_arm),
+    .arm_in          (bus_arm[0]),
     .cfg_write_in    (sequencer_cfg_write),
     .cfg_addr_in     (bus_cfg_addr[0]),
     .cfg_data_in     (bus_cfg_data[0]),
@@ -179,7 +175,7 @@ module rbf_top (
     .block_q         (bus_block[1]),
     .start_q         (bus_start[1]),
     .wait_q          (bus_wait[1]),
-    .arm_q           (row_0_arm),
+    .arm_q           (bus_arm[1]),
     .cfg_write_q     (row_0_cfg_write),
     .cfg_addr_q      (bus_cfg_addr[1]),
     .cfg_data_q      (bus_cfg_data[1])
@@ -198,7 +194,7 @@ module rbf_top (
     .block_in        (bus_block[1]),
     .start_in        (bus_start[1]),
     .wait_in         (bus_wait[1]),
-    .arm_in          (row_0_arm[7:2]),
+    .arm_in          (bus_arm[1]),
     .cfg_write_in    (row_0_cfg_write[7:2]),
     .cfg_addr_in     (bus_cfg_addr[1]),
     .cfg_data_in     (bus_cfg_data[1]),
@@ -213,7 +209,7 @@ module rbf_top (
     .block_q         (bus_block[2]),
     .start_q         (bus_start[2]),
     .wait_q          (bus_wait[2]),
-    .arm_q           (row_1_arm),
+    .arm_q           (bus_arm[2]),
     .cfg_write_q     (row_1_cfg_write),
     .cfg_addr_q      (bus_cfg_addr[2]),
     .cfg_data_q      (bus_cfg_data[2])
@@ -232,7 +228,7 @@ module rbf_top (
     .block_in        (bus_block[2]),
     .start_in        (bus_start[2]),
     .wait_in         (bus_wait[2]),
-    .arm_in          (row_1_arm[5:2]),
+    .arm_in          (bus_arm[2]),
     .cfg_write_in    (row_1_cfg_write[5:2]),
     .cfg_addr_in     (bus_cfg_addr[2]),
     .cfg_data_in     (bus_cfg_data[2]),
@@ -247,7 +243,7 @@ module rbf_top (
     .block_q         (bus_block[3]),
     .start_q         (bus_start[3]),
     .wait_q          (bus_wait[3]),
-    .arm_q           (row_2_arm),
+    .arm_q           (bus_arm[3]),
     .cfg_write_q     (row_2_cfg_write),
     .cfg_addr_q      (bus_cfg_addr[3]),
     .cfg_data_q      (bus_cfg_data[3])
@@ -266,7 +262,7 @@ module rbf_top (
     .block_in        (bus_block[3]),
     .start_in        (bus_start[3]),
     .wait_in         (bus_wait[3]),
-    .arm_in          (row_2_arm[3:2]),
+    .arm_in          (bus_arm[3]),
     .cfg_write_in    (row_2_cfg_write[3:2]),
     .cfg_addr_in     (bus_cfg_addr[3]),
     .cfg_data_in     (bus_cfg_data[3]),
@@ -281,7 +277,7 @@ module rbf_top (
     .block_q         (bus_block[4]),
     .start_q         (bus_start[4]),
     .wait_q          (bus_wait[4]),
-    .arm_q           (row_3_arm),
+    .arm_q           (bus_arm[4]),
     .cfg_write_q     (row_3_cfg_write),
     .cfg_addr_q      (bus_cfg_addr[4]),
     .cfg_data_q      (bus_cfg_data[4])
@@ -534,7 +530,7 @@ module rbf_top (
     .seq_reset (bus_reset[1]),
     .seq_frame (bus_frame[1]),
     .seq_block (bus_block[1]),
-    .seq_arm   (row_0_arm[0]),
+    .seq_arm   (bus_arm[1]),
     .seq_start (bus_start[1]),
     .seq_wait  (bus_wait[1]),
     .seq_slot  (3'd0),
@@ -560,7 +556,7 @@ module rbf_top (
     .seq_reset (bus_reset[1]),
     .seq_frame (bus_frame[1]),
     .seq_block (bus_block[1]),
-    .seq_arm   (row_0_arm[1]),
+    .seq_arm   (bus_arm[1]),
     .seq_start (bus_start[1]),
     .seq_wait  (bus_wait[1]),
     .seq_slot  (3'd1),
@@ -586,7 +582,7 @@ module rbf_top (
     .seq_reset (bus_reset[2]),
     .seq_frame (bus_frame[2]),
     .seq_block (bus_block[2]),
-    .seq_arm   (row_1_arm[0]),
+    .seq_arm   (bus_arm[2]),
     .seq_start (bus_start[2]),
     .seq_wait  (bus_wait[2]),
     .seq_slot  (3'd2),
@@ -612,7 +608,7 @@ module rbf_top (
     .seq_reset (bus_reset[2]),
     .seq_frame (bus_frame[2]),
     .seq_block (bus_block[2]),
-    .seq_arm   (row_1_arm[1]),
+    .seq_arm   (bus_arm[2]),
     .seq_start (bus_start[2]),
     .seq_wait  (bus_wait[2]),
     .seq_slot  (3'd3),
@@ -638,7 +634,7 @@ module rbf_top (
     .seq_reset (bus_reset[3]),
     .seq_frame (bus_frame[3]),
     .seq_block (bus_block[3]),
-    .seq_arm   (row_2_arm[0]),
+    .seq_arm   (bus_arm[3]),
     .seq_start (bus_start[3]),
     .seq_wait  (bus_wait[3]),
     .seq_slot  (3'd4),
@@ -664,7 +660,7 @@ module rbf_top (
     .seq_reset (bus_reset[3]),
     .seq_frame (bus_frame[3]),
     .seq_block (bus_block[3]),
-    .seq_arm   (row_2_arm[1]),
+    .seq_arm   (bus_arm[3]),
     .seq_start (bus_start[3]),
     .seq_wait  (bus_wait[3]),
     .seq_slot  (3'd5),
@@ -690,7 +686,7 @@ module rbf_top (
     .seq_reset (bus_reset[4]),
     .seq_frame (bus_frame[4]),
     .seq_block (bus_block[4]),
-    .seq_arm   (row_3_arm[0]),
+    .seq_arm   (bus_arm[4]),
     .seq_start (bus_start[4]),
     .seq_wait  (bus_wait[4]),
     .seq_slot  (3'd6),
@@ -716,7 +712,7 @@ module rbf_top (
     .seq_reset (bus_reset[4]),
     .seq_frame (bus_frame[4]),
     .seq_block (bus_block[4]),
-    .seq_arm   (row_3_arm[1]),
+    .seq_arm   (bus_arm[4]),
     .seq_start (bus_start[4]),
     .seq_wait  (bus_wait[4]),
     .seq_slot  (3'd7),
