@@ -53,7 +53,9 @@ module rbf_top (
     .reset_n_sync (cmd_reset_n_sync)
   );
 
-  // Reset distribution registers
+  // Reset distribution registers. The command one also holds the
+  // receiver in reset up to cmd_clk edge 3 after cmd_rst_n rises, so
+  // a burst that starts by edge 4 has no idle before it and drops.
   always_ff @(posedge core_clk) begin
     core_reset <= ~core_reset_n_sync;
   end
