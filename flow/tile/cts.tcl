@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
     incr mended
 }
 puts "cts: $mended gated clocks given a buffer of their own"
+
+source flow/tile/scan_restitch.tcl
 write_db $build_dir/4_1_cts.odb
 
 # ------------------------------------------------------------------

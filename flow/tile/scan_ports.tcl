@@ -4,43 +4,9 @@
 # ==================================================================
 
 # Timing-driven placement buffers the tie-off of the unstitched SI
-# pins. Once the chains are stitched those buffers drive nothing, so
-# every buffer, inverter and tie cell without a load goes, until none
-# is left.
+# pins. Once the chains are stitched those buffers drive nothing.
 set block [ord::get_db_block]
-set removed 0
-set changed 1
-while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
-        if {![regexp {^(BUF|INV|TIE|HB)} [$master getName]]} continue
-        set outputs [lmap iterm [$inst getITerms] {
-            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-        }]
-        set used 0
-        foreach iterm $outputs {
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
-        }
-        if {$used} continue
-        foreach iterm $outputs {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        }
-        odb::dbInst_destroy $inst
-        incr removed
-        set changed 1
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
-}
-puts "scan_ports: $removed cells without a load removed"
+source flow/tile/dead_cells.tcl
 
 # The last flop of a chain also feeds its own logic, so each scan
 # output gets a buffer of its own next to its pin.

@@ -74,6 +74,7 @@ set place_seed    1
 
 set scan_band 2.16
 set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_leaf_band  5.4
 
 # ------------------------------------------------------------------
 # Clock tree
