@@ -41,6 +41,7 @@ proc port_registers {block skip} {
                     dict set found [$inst getName] 1
                     continue
                 }
+                if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
                 set next {}
                 foreach other [$inst getITerms] {
                     if {[$other isOutputSignal] == $input && [[$other getMTerm] getSigType] eq "SIGNAL"} {

@@ -33,12 +33,14 @@ source flow/common/report.tcl
 
 global_route -start_incremental
 repair_design
+
 # Setup repair runs only on a miss of the margin, because on a met
 # design it trades the slack that detailed routing needs for area.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $grt_setup_margin} {
     repair_timing -setup -setup_margin $grt_setup_margin
 }
 repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
 

@@ -101,9 +101,14 @@ set cts_hold_margin  2
 # Global route
 # ------------------------------------------------------------------
 
-# Capacity kept back on each layer for the detailed router, chosen
-# from the first congestion map.
+# Capacity kept back on each layer for the detailed router. The first
+# congestion map used under a fifth of every layer, and its tightest
+# gcells lay at the east-edge pins, so M2 keeps the most back for pin
+# access and the upper layers the stock share.
 set route_adjustments {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25}
+
+# Setup slack that the repair on the global routes keeps in hand for
+# the detailed route.
 set grt_setup_margin  15
 set grt_hold_margin   2
 
@@ -112,15 +117,16 @@ set grt_hold_margin   2
 # ------------------------------------------------------------------
 
 # Decap cells carry M1 inside, so they go in before detailed routing,
-# where the supply sags most; plain fillers close the rows after it.
-# The capacitance of each decap (fF) is an estimate from its gate
-# area, since the cells have no timing view.
+# where the supply sags most. Plain fillers close the rows after it.
+# The decaps have no timing view, so their values (fF) only weigh the
+# sizes against each other.
 set decap_cells      {DECAPx10_ASAP7_75t_L 2.0 DECAPx6_ASAP7_75t_L 1.2 DECAPx4_ASAP7_75t_L 0.8
                       DECAPx2_ASAP7_75t_L 0.4}
 set decap_target_ff  400
 set filler_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Margins of the repair on extracted wires, in ps: a round runs only
-# where an end misses them.
+# Margins of the repair on extracted wires, in ps. A round runs only
+# where an end misses them. Hold keeps 5 ps because hold inside a
+# block reads 4 to 6 ps worse when the top is timed flat.
 set eco_setup_margin 5
 set eco_hold_margin  5
