@@ -129,7 +129,8 @@ $(TILE_FINAL)/rbf_tile.gds: $(TILE_FINAL)/rbf_tile.def
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/6_gds.log 2>&1 || (tail -20 $(TILE_DIR)/6_gds.log; exit 1)
 	@! grep -q ERROR $(TILE_DIR)/6_gds.log
 
-$(TILE_DIR)/reports/timing/%.summary.txt: $(TILE_FINAL)/rbf_tile.def flow/tile/timing.tcl constraints/rbf_tile.sdc
+$(TILE_DIR)/reports/timing/%.summary.txt: $(TILE_FINAL)/rbf_tile.def flow/tile/timing.tcl flow/common/clock_report.tcl \
+                                     constraints/rbf_tile.sdc
 	SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	    $(TILE_STAGE_ENV) $(LAYOUT) flow/tile/timing.tcl > $(TILE_DIR)/timing_$*.log 2>&1 || (tail -30 $(TILE_DIR)/timing_$*.log; exit 1)
 
