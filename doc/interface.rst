@@ -73,7 +73,7 @@ seq_block    in   5     \-    block B[7:3] that this frame reads, valid with
                               ``seq_frame``
 seq_arm      in   1     \-    one-cycle pulse that copies the pending bank into the armed
                               bank, all beams
-seq_start    in   1     \-    with ``seq_frame``, this frame reads block 0 of a new line
+seq_start    in   1     \-    in frame cycle 48, the next frame reads block 0 of a new line
 seq_wait     in   3     \-    ticks waited from ``elem_line`` to the block boundary, valid
                               with ``seq_start``
 seq_slot     in   3     \-    tile index 0 to 7, tied at the top
@@ -105,13 +105,17 @@ only the writes and line commands meant for it.
 Frame cycle 0 is the cycle in which ``seq_frame`` is 1 at the tile's input pin. Frames repeat
 every 64 cycles from tick 0 on (section 4), and in frame cycle e the tile evaluates element e
 for all eight beams. ``seq_block`` names the block of 8 ticks that the frame reads, counted
-mod 32. A frame with ``seq_start`` = 1 reads block 0 of a new line. The tile then copies the
-armed bank into the active bank, reloads both accumulators of the delay law, clears its filters
-and compensation carries, and adds ``seq_wait`` to every delay of the line.
+mod 32.
 
-The tile works out elements 0 to 5 of a line's first block from the armed bank before the
-line start reaches it. ``seq_arm`` must therefore reach the tile 6 cycles or more before the
-``seq_frame`` that carries ``seq_start``.
+A line is announced ahead. ``seq_start`` = 1 in frame cycle 48 (16 cycles before the next
+``seq_frame``) says that the next frame reads block 0 of a new line, and ``seq_wait`` gives its
+wait. The tile copies the armed bank into the active bank and reloads both accumulators of the
+delay law at the end of frame cycles 60 and 61, and from element 0 of the next frame on it
+reads for the new line, adds ``seq_wait`` to every delay and clears its filters and compensation
+carries. A ``seq_start`` in any other frame cycle is ignored, and the top gives one only after
+the tile has seen a ``seq_frame`` since ``seq_reset``. A ``seq_arm`` that reaches the tile by
+frame cycle 58 of the announcing frame is in the line's parameters, and one from cycle 59 on
+is not.
 
 3.3 Read port timing
 --------------------
@@ -165,8 +169,9 @@ samples, with no other effect. Tick numbers are kept mod 256.
 --------------
 
 ``elem_line`` = 1 marks the first tick of a receive line. It is read on the beats that the
-design counts as patch 0 and ignored on every other beat and before tick 0. Section 8 gives
-what a mark starts.
+design counts as patch 0 and ignored on every other beat and before tick 0. A mark on tick 0
+itself is ignored too, because the line would have to be announced before the first frame.
+Section 8 gives what a mark starts.
 
 5 Sample bus
 ============
@@ -191,9 +196,9 @@ testbench reports as ``samples_per_kcycle``, and each of the 64 streams runs at
 ``smp_data`` are all 0.
 
 ``smp_data`` is sample y[m] of block m of the line, and its magnitude never exceeds 19,456.
-Cycle k = 0 of block m is sampled at the north pins on edge Q + 145 + 64m, where Q is the
+Cycle k = 0 of block m is sampled at the north pins on edge Q + 169 + 64m, where Q is the
 edge on which the element pins sample the patch-0 beat of tick B0, the line's first block
-boundary (section 8). The first sample of a line therefore leaves 145 cycles (129 ns) after
+boundary (section 8). The first sample of a line therefore leaves 169 cycles (150 ns) after
 tick B0 enters.
 
 6 Command stream
@@ -344,8 +349,10 @@ sequencer sees while armed.
 The sequencer sees ``elem_line`` one cycle after the element pins sample it. When it sees the
 mark on the patch-0 beat of tick tL while armed, it rounds tL up to the next multiple of 8,
 the line's first block boundary B0, and computes the ticks waited w = B0 - tL (0 to 7). Frames
-run freely and are never realigned. The frame that reads block B0 carries ``seq_start`` = 1
-with ``seq_wait`` = w, and the armed flag clears. The tiles add w to every delay of the line,
+run freely and are never realigned, and the frame that reads block B starts 24 cycles after
+the sequencer sees the patch-0 beat of tick B. The sequencer announces the line to the tiles
+16 cycles before the frame that reads block B0, with ``seq_wait`` = w, and the armed flag
+clears when it sees the mark. The tiles add w to every delay of the line,
 so the line's delays count from the marked tick tL in every tile and on every line, whatever
 the phase of the mark. The examples below show the rule.
 
@@ -376,9 +383,11 @@ parameter set.
 8.3 Special cases
 -----------------
 
-From the cycle in which the sequencer sees an armed mark until it issues ``seq_start``, at most
-56 cycles later, it takes no entry from the FIFO and pauses a write entry that it is applying.
-A line command that has not armed the sequencer by the mark therefore arms the next line. A
+From the cycle in which the sequencer sees an armed mark until 10 cycles after it issues
+``seq_start``, 19 to 75 cycles in all, it takes no entry from the FIFO. A write entry that it
+has already taken goes on into the pending banks. A line command that has not armed the
+sequencer by the mark therefore arms the next line, and the tiles copy the armed banks of this
+line before any later line command reaches them. A
 second line command while armed copies the pending banks into the armed banks again, and the
 armed flag stays set, so the line runs with the parameters complete at the later command. An
 ``elem_line`` seen while not armed, including a second mark before the line's ``seq_start``,
@@ -505,7 +514,8 @@ address or other resource.
    * - A write to a reserved address
      - It is ignored.
    * - A write and a line start in one cycle
-     - The write is paused until ``seq_start`` has been issued, so it lands in the pending bank.
+     - The write lands in the pending bank, like every write, and the line runs on the armed
+       bank.
    * - One macro address read and written in one cycle
      - Never happens. In the cycle that reads element e, the feeder writes elements
        j = ((e mod 32) + 16) mod 32 and 32 + (j xor 1), which are always other addresses.

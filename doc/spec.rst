@@ -98,19 +98,22 @@ so tick t of patch p enters in cycle 8t + p and a group of four ticks (group g, 
 edge and the row pipeline carries it north, one stage per row.
 
 Each feeder holds a double buffer of two halves of 64 x 4 bits. While one half gathers group g
-from its patch's beats, the other half writes group g - 1 into the macros. Half-frames are the
-32-cycle halves of a row's frames, and half-frame 2k is the first half of frame k. Group g is
-written during half-frame g + 1, so the frame phase against the element bus must let the last
-beat of group g reach the feeder before the first write edge of half-frame g + 1, and let the
-last write of group g end before group g + 2 starts to gather into the same half.
+from its patch's beats, the other half writes group g - 1 into the macros. The writes of a group
+take 32 consecutive cycles, and they must start after the last beat of the group has reached the
+feeder and end before group g + 2 starts to gather into the same half. Counted in beats, the
+first write of group g must therefore leave the buffer 32 or 33 cycles after the group's first
+beat, and the design takes 33.
 
-The sequencer starts frame k in the cycle in which the patch-0 beat of tick 8k stands in the
-input stage, and the frame signals travel north in the same stages as the beats. The frame
-phase is therefore zero: in every row, frame k starts with the patch-0 beat of tick 8k, and at
-a tile of row r frame cycle 0 comes 3 + r cycles after that beat was at the south pins. Group
-g has then fully arrived when half-frame g + 1 begins. The feeder reads each write from its
-buffer two cycles ahead of the macro edge, so the first write of group 0 leaves the buffer in
-frame cycle 33 of frame 0.
+The sequencer starts frame k 24 cycles after the cycle in which the patch-0 beat of tick 8k
+stands in the input stage (the frame phase, ``FRAME_PHASE`` = 24), and the frame signals travel
+north in the same stages as the beats. At a tile of row r frame cycle 0 of frame k therefore
+comes 27 + r cycles after that beat was at the south pins. The phase lets the sequencer announce
+a line 16 cycles ahead of its first frame even when the mark falls on the block's first tick
+(section 5.3). The write schedule follows from the phase. Write w of the schedule (group
+w div 32, slot w mod 32) leaves the buffer in frame cycle w + 9 (``WRITE_LAG`` = 9, so that
+FRAME_PHASE + WRITE_LAG = 33) and reaches the macros two cycles later. Group g is therefore
+written at the 32 macro edges from frame cycle 32g + 11 to 32g + 42, counted from frame 0, and
+the first write of group 0 leaves the buffer in frame cycle 9 of frame 0.
 
 3.2 Tile frame
 --------------
@@ -132,11 +135,24 @@ e + 5 onwards  funnel shift (two stages), compensation, accumulation of element 
 ============== ===============================================================================
 
 The delay evaluator serves one element per cycle for all beams. Element e enters it in frame
-cycle e - 5 (cycle e + 59 of the frame before), and the read control forms its addresses in
-cycle e + 1, so they leave in cycle e + 2. The tile sees ``seq_start`` in frame cycle 1, after
-elements 0 to 5 have entered the evaluator, so a second evaluator works these six elements out
-from the armed bank at block 0 in every frame, and the first frame of a line takes them from
-it. The round trip from the tile's address register to
+cycle e - 4 (cycle e + 60 of the frame before), and the read control forms its addresses in
+cycle e + 1, so they leave in cycle e + 2. Element 0 of a frame is therefore evaluated while
+the frame before is still being read, and a line must be known before its first frame begins.
+The sequencer announces it with ``seq_start`` in frame cycle 48 of the frame before
+(``START_LEAD`` = 16 cycles ahead), and each part of the tile changes over to the new line at
+the first element that it handles for the line, as listed below.
+
+============== ===============================================================================
+Frame cycle    Change at the announced line
+============== ===============================================================================
+48             ``seq_start`` and ``seq_wait`` at the tile pins (frame before the line)
+60             the armed bank is copied into the active bank and F_acc is loaded
+61             C_acc is loaded
+1              the line's first frame: ``seq_wait`` and the read enable apply from element 0,
+               and the first-block flag travels with every element down to the filters
+============== ===============================================================================
+
+The round trip from the tile's address register to
 its input register is 3 cycles, half of the 6 cycles that the architecture allows. The
 evaluator passes each beam's 7-bit window
 offset and step flag down a delay line that matches the round trip, so they meet the data in
@@ -179,18 +195,18 @@ B0 + 8m is at the south pins.
 Cycles                       Step
 ============================ ==========================================================
 0                            patch-0 beat at the south pins
-1                            input stage; the sequencer decides frame and line start
-2                            ``seq_`` leaves the sequencer
-3 + r                        frame cycle 0 at the tiles of row r
-3 + r + 128 + 8b + t + 8     tile t emits beam b (frame k + 2)
+1                            input stage; the sequencer sees the beat and any mark
+25                           the sequencer starts frame k (frame phase 24)
+26                           ``seq_`` leaves the sequencer
+27 + r                       frame cycle 0 at the tiles of row r
+27 + r + 128 + 8b + t + 8    tile t emits beam b (frame k + 2)
 6 - r more                   port register, merge stages of rows r to 3, output stage
-145 + 8b + t                 sample of tile t, beam b on the sample bus
+169 + 8b + t                 sample of tile t, beam b on the sample bus
 ============================ ==========================================================
 
-The row terms cancel, so the bus carries block m's 64 samples in cycles 145 to 208 after the
-beat, and the first sample of a line appears 145 cycles after the patch-0 beat of tick B0.
-A directed simulation of the RTL (a line marked on the patch-0 beat of tick 56) gave the
-same 145 cycles.
+The row terms cancel, so the bus carries block m's 64 samples in cycles 169 to 232 after the
+beat, and the first sample of a line appears 169 cycles after the patch-0 beat of tick B0.
+A simulation of the RTL (a line marked on tick 89, so B0 = 96) gave the same 169 cycles.
 
 4 Delay memory
 ==============
@@ -229,8 +245,8 @@ whose mask bit is 1.
 At the macro edge that reads element e (frame cycle e + 3), the write port writes element
 j = ((e mod 32) + 16) mod 32 of one macro and element 32 + (j xor 1) of the other. The two
 elements differ in parity, so each lands in a different macro, and every macro writes exactly
-once per cycle, which keeps the write port fully busy. Over the 32 edges of a half-frame the
-feeder writes all 64 elements of its group.
+once per cycle, which keeps the write port fully busy. Over the 32 edges that write a group
+(section 3.1) the feeder writes all 64 of its elements.
 
 The write never meets the read. The addresses of both ports hold the element number in their
 upper six bits, so a collision needs the written element to equal e. Element j differs from e
@@ -258,16 +274,20 @@ reference model reproduces, and not a full-scale offset.
 The write schedule bounds the delay from both sides. Frame k reads the ticks
 B + j - n_eff (B = 8k, j = 0 to 7) of each element.
 
-The lower bound comes from the write lag. By the first read of frame k, every group up to
-2k - 2 has been written, because group 2k - 2 is written during half-frame 2k - 1, the second
-half of frame k - 1. Group 2k - 1 is written during the first half of frame k, and for
-elements 0 to 15 it lands after their read. The newest tick read is 8k + 7 - n_eff, which must
-lie in group 2k - 2 or earlier, so n_eff >= 12.
+The lower bound comes from the write lag. Group g is written at the edges from frame cycle
+32g + 11 to 32g + 42 (section 3.1), so counted in frame k, group 2k - 2 is written from cycle
+-53 to -22, before any read of the frame, and group 2k - 1 from cycle -21 to 10. In this order
+each element of group 2k - 1 is written before its own read in frame k, but no element of
+group 2k is. The newest tick read is 8k + 7 - n_eff, which must lie in group 2k - 1 or earlier,
+so n_eff >= 8. The specification takes 12 ticks, the bound with whole groups, 4 ticks inside
+this limit.
 
 The upper bound comes from the overwrite. Tick T shares its position with tick T + 256, which
-belongs to group T div 4 + 64 and is written during half-frame T div 4 + 65. The oldest tick
-read by frame k is 8k - n_eff, and it is safe from overwrite if that half-frame falls after
-frame k, so n_eff <= 252. The specification takes 240 ticks, 12 ticks inside this limit.
+belongs to group T div 4 + 64. The oldest tick read by frame k is 8k - n_eff. For
+n_eff <= 248 its replacement lies in group 2k + 2 or later, written from frame cycle 75 of
+frame k on, after the frame's last read in cycle 66. For n_eff = 249 to 252 it lies in group
+2k + 1, written from cycle 43, which reaches the highest elements before their reads, so
+n_eff <= 248. The specification takes 240 ticks, 8 ticks inside this limit.
 
 Outside 12 to 240 the beam reads ticks that are not yet written or already replaced. Its
 samples are unspecified, never unknown, and no other beam and no timing is affected.
@@ -322,8 +342,11 @@ tick B0 + 8m + j - n_eff.
 Frames run freely, so a line cannot start at an arbitrary tick. When the sequencer sees
 ``elem_line`` on the patch-0 beat of tick tL while a line is armed, the line's first block
 boundary is B0 = tL rounded up to a multiple of 8, and w = B0 - tL (0 to 7) ticks have been
-waited. The frame of block B0 carries ``seq_start`` = 1 and ``seq_wait`` = w, and every tile adds
-w to every delay of the line. Output tick s = 0 therefore reads tick tL - n, so a line's delays
+waited. The sequencer gives ``seq_start`` = 1 and ``seq_wait`` = w in frame cycle 48 of the
+frame before the one of block B0, and every tile adds w to every delay of the line. The mark is
+seen at the latest 24 cycles before the frame of block B0 (section 3.1), so the announcement is
+always in time. A mark on tick 0 is not taken, because no frame precedes block 0 to announce
+it. Output tick s = 0 therefore reads tick tL - n, so a line's delays
 count from the marked tick whatever its phase against the frames. The line start copies the
 armed bank into the active bank, reloads C_acc and F_acc, and clears the filters and the
 compensation carries.
@@ -483,8 +506,9 @@ sequencer takes the entries at the south end and issues one register write per c
 pending banks. A line command copies every pending bank into its armed bank, and the line start
 copies the armed bank into the active bank. A running line therefore uses one parameter set
 from its first block to its last, and the next line's parameters can be written while it runs.
-Between seeing ``elem_line`` and issuing ``seq_start`` the sequencer takes no FIFO entry, and all
-timing starts at the south end, so every row starts the same line. The packet format, the drop
+From seeing ``elem_line`` until the tiles have copied the armed bank into the active bank, 10
+cycles after ``seq_start``, the sequencer takes no FIFO entry, and all timing starts at the south
+end, so every row starts the same line with one complete parameter set. The packet format, the drop
 rules and the register map are given in the Parrot-RBF Interface datasheet, sections 6 to 8.
 
 9 Floorplan
@@ -743,8 +767,8 @@ The main sizes and margins are collected below, each with the section that deriv
 =================================== =============================== ============== =========
 Item                                Size or margin                  Limit          Section
 =================================== =============================== ============== =========
-minimum delay                       12 ticks                        write lag      4.5
-maximum delay                       240 ticks                       252 ticks      4.5
+minimum delay                       12 ticks                        8 ticks        4.5
+maximum delay                       240 ticks                       248 ticks      4.5
 beam spread per element             56 ticks                        57 ticks       5.4
 read round trip                     3 cycles                        6 cycles       3.2
 accumulator                         8 bits, ±64                     ±127           7.2

@@ -4,18 +4,10 @@
 // ==================================================================
 
 module rbf_delay_eval #(
-    parameter int BEAMS      = 8,
-    parameter bit LINE_START = 1'b0
+    parameter int BEAMS = 8
 ) (
     input  logic                   clock,
-    // Only the line-start variant uses reset, test_mode and stage_enable,
-    // and it reads no row from the element number.
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic                   reset,
-    input  logic                   test_mode,
-    input  logic [4:0]             stage_enable,
     input  logic [5:0]             element,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic [BEAMS-1:0][15:0] steer_x,
     input  logic [BEAMS-1:0][15:0] steer_y,
@@ -32,27 +24,6 @@ module rbf_delay_eval #(
     function automatic logic [7:0] larger(logic [7:0] first, logic [7:0] second);
         return (first > second) ? first : second;
     endfunction
-
-    // ------------------------------------------------------------------
-    // Stage clocks
-    // ------------------------------------------------------------------
-
-    logic [4:0] stage_clock;
-
-    // The line-start variant works out elements 0 to 4, all in row 0, and
-    // its stages are clocked only while they hold one of them.
-    for (genvar stage = 0; stage < 5; stage++) begin : g_stage
-        if (LINE_START) begin : g_gate
-            rbf_clock_gate u_stage_gate (
-                .ENA  (stage_enable[stage] | reset),
-                .SE   (test_mode),
-                .CLK  (clock),
-                .GCLK (stage_clock[stage])
-            );
-        end else begin : g_free
-            assign stage_clock[stage] = clock;
-        end
-    end
 
     // ------------------------------------------------------------------
     // Element coordinates
@@ -77,19 +48,10 @@ module rbf_delay_eval #(
     endfunction
 
     for (genvar half = 0; half < HALVES; half++) begin : g_half
-        if (LINE_START) begin : g_first_row
-            always_ff @(posedge stage_clock[0]) begin
-                column[half] <= element[2:0];
-                ring[half]   <= square_eighths(element[2:0]) + square_eighths(3'd0);
-            end
-
-            assign row[half] = 3'd0;
-        end else begin : g_all_rows
-            always_ff @(posedge stage_clock[0]) begin
-                column[half] <= element[2:0];
-                row[half]    <= element[5:3];
-                ring[half]   <= square_eighths(element[2:0]) + square_eighths(element[5:3]);
-            end
+        always_ff @(posedge clock) begin
+            column[half] <= element[2:0];
+            row[half]    <= element[5:3];
+            ring[half]   <= square_eighths(element[2:0]) + square_eighths(element[5:3]);
         end
     end
 
@@ -125,7 +87,7 @@ module rbf_delay_eval #(
         assign element_y      = {~row[HALF][2], row[HALF][1:0], 1'b1};
         assign element_radius = {1'b0, ring[HALF], 3'b010};
 
-        always_ff @(posedge stage_clock[1]) begin
+        always_ff @(posedge clock) begin
             product_x      <= element_x * $signed(steer_x[beam]);
             product_y      <= element_y * $signed(steer_y[beam]);
             product_radius <= element_radius * $signed(focus[beam]);
@@ -137,7 +99,7 @@ module rbf_delay_eval #(
                    + ((27'(product_x) + 27'(product_y)) <<< 5)
                    + (27'(product_radius) <<< 1);
 
-        always_ff @(posedge stage_clock[2]) begin
+        always_ff @(posedge clock) begin
             whole     <= sum[26:16];
             allowed_2 <= allowed_1 && !base_hold[beam];
         end
@@ -148,12 +110,12 @@ module rbf_delay_eval #(
         assign in_range        = whole >= 11'sd5 && whole <= 11'sd240;
         assign candidate[beam] = in_range ? whole[7:0] : 8'd0;
 
-        always_ff @(posedge stage_clock[3]) begin
+        always_ff @(posedge clock) begin
             delay_3   <= whole[7:0];
             allowed_3 <= allowed_2;
         end
 
-        always_ff @(posedge stage_clock[4]) begin
+        always_ff @(posedge clock) begin
             delay[beam]        <= delay_3;
             step_allowed[beam] <= allowed_3;
         end
@@ -170,13 +132,13 @@ module rbf_delay_eval #(
 
     logic [7:0] pair_max [4];
 
-    always_ff @(posedge stage_clock[3]) begin
+    always_ff @(posedge clock) begin
         for (int index = 0; index < 4; index++) begin
             pair_max[index] <= larger(candidate[2 * index], candidate[2 * index + 1]);
         end
     end
 
-    always_ff @(posedge stage_clock[4]) begin
+    always_ff @(posedge clock) begin
         delay_max <= larger(larger(pair_max[0], pair_max[1]), larger(pair_max[2], pair_max[3]));
     end
 

@@ -10,15 +10,12 @@ module rbf_read_control #(
 
     input  logic [5:0]             element,
     input  logic                   active,
-    input  logic                   use_start,
     input  logic [4:0]             block,
     input  logic [2:0]             wait_ticks,
 
-    input  logic [BEAMS-1:0][7:0]  current_delay,
-    input  logic [BEAMS-1:0]       current_allowed,
-    input  logic [7:0]             current_max,
-    input  logic [BEAMS-1:0][7:0]  start_delay,
-    input  logic [7:0]             start_max,
+    input  logic [BEAMS-1:0][7:0]  delay,
+    input  logic [BEAMS-1:0]       step_allowed_in,
+    input  logic [7:0]             delay_max,
 
     output logic                   read_enable,
     output logic [6:0]             read_address_0,
@@ -47,7 +44,7 @@ module rbf_read_control #(
     logic       first_in_macro_1;
 
     assign base             = {block, 3'd0} - {5'd0, wait_ticks};
-    assign window_start     = base - (use_start ? start_max : current_max);
+    assign window_start     = base - delay_max;
     assign first_word       = window_start[7:6];
     assign second_word      = first_word + 2'd1;
     assign first_in_macro_1 = first_word[0] ^ element[0];
@@ -57,19 +54,19 @@ module rbf_read_control #(
     assign read_address_1 = {element, first_in_macro_1 ? first_word[1] : second_word[1]};
 
     // ------------------------------------------------------------------
-    // Chosen delays
+    // Delays at the address stage
     // ------------------------------------------------------------------
 
-    logic [BEAMS-1:0][7:0] chosen_delay;
-    logic [BEAMS-1:0]      chosen_allowed;
-    logic [7:0]            chosen_base;
-    logic                  chosen_parity;
+    logic [BEAMS-1:0][7:0] held_delay;
+    logic [BEAMS-1:0]      held_allowed;
+    logic [7:0]            held_base;
+    logic                  held_parity;
 
     always_ff @(posedge clock) begin
-        chosen_delay   <= use_start ? start_delay : current_delay;
-        chosen_allowed <= use_start ? '0 : current_allowed;
-        chosen_base    <= base;
-        chosen_parity  <= element[0];
+        held_delay   <= delay;
+        held_allowed <= step_allowed_in;
+        held_base    <= base;
+        held_parity  <= element[0];
     end
 
     // ------------------------------------------------------------------
@@ -91,10 +88,10 @@ module rbf_read_control #(
 
     always_ff @(posedge clock) begin
         for (int beam = 0; beam < BEAMS; beam++) begin
-            offset_line[0][beam] <= 7'(chosen_base - chosen_delay[beam]) ^ {chosen_parity, 6'd0};
-            low_line[0][beam]    <= chosen_delay[beam][1:0];
+            offset_line[0][beam] <= 7'(held_base - held_delay[beam]) ^ {held_parity, 6'd0};
+            low_line[0][beam]    <= held_delay[beam][1:0];
         end
-        allowed_line[0] <= chosen_allowed;
+        allowed_line[0] <= held_allowed;
 
         for (int stage = 1; stage < OFFSET_DEPTH; stage++) begin
             offset_line[stage] <= ~offset_line[stage - 1];

@@ -86,43 +86,82 @@ module rbf_tile #(
     // ------------------------------------------------------------------
 
     // frame_q is 1 in frame cycle 1, so the count is set to 2 after it.
+    // seq_start announces a line START_LEAD cycles before the frame of its
+    // first block, and the line takes over at element 0 of that frame. The
+    // announcement must come before the loads of cycle 60; one in any other
+    // cycle is ignored.
+    localparam int START_LEAD = 16;
+
     logic [5:0] frame_cycle;
     logic       running;
+    logic       line_next;
+    logic [2:0] wait_next;
     logic       starting;
     logic [4:0] block_held;
     logic [2:0] wait_held;
     logic       line_start;
+    logic       announced;
 
-    assign line_start = frame_q && start_q;
+    assign line_start = frame_q && line_next;
+    assign announced  = start_q && frame_cycle == 6'(64 - START_LEAD + 1);
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
             frame_cycle <= '0;
             running     <= 1'b0;
+            line_next   <= 1'b0;
             starting    <= 1'b0;
             block_held  <= '0;
             wait_held   <= '0;
         end else begin
             frame_cycle <= frame_q ? 6'd2 : frame_cycle + 6'd1;
+            if (announced) begin
+                line_next <= 1'b1;
+            end else if (frame_q) begin
+                line_next <= 1'b0;
+            end
             if (line_start) begin
                 running   <= 1'b1;
-                wait_held <= wait_q;
+                wait_held <= wait_next;
             end
             if (frame_q) begin
-                starting   <= start_q;
+                starting   <= line_next;
                 block_held <= block_q;
             end
         end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (announced) begin
+            wait_next <= wait_q;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Block strobes
+    // ------------------------------------------------------------------
+
+    // The evaluator takes F in frame cycle e - 3 and C in e - 2 for
+    // element e, so the next block's values are set after cycles 60 and
+    // 61, and an announced line loads its own in their place. Each strobe
+    // is registered, one cycle ahead, to keep the decode off the
+    // accumulator adds.
+    logic advance_focus;
+    logic advance_base;
+    logic load_focus;
+    logic load_base;
+
+    always_ff @(posedge core_clk) begin
+        advance_focus <= frame_cycle == 6'd59;
+        advance_base  <= frame_cycle == 6'd60;
+        load_focus    <= line_next && frame_cycle == 6'd59;
+        load_base     <= line_next && frame_cycle == 6'd60;
     end
 
     // ------------------------------------------------------------------
     // Parameter banks
     // ------------------------------------------------------------------
 
-    logic [BEAMS-1:0][15:0] armed_base;
-    logic [BEAMS-1:0][15:0] armed_steer_x;
-    logic [BEAMS-1:0][15:0] armed_steer_y;
-    logic [BEAMS-1:0][15:0] armed_focus;
     logic [BEAMS-1:0][15:0] active_steer_x;
     logic [BEAMS-1:0][15:0] active_steer_y;
     logic [BEAMS-1:0][23:0] base_accumulator;
@@ -130,8 +169,6 @@ module rbf_tile #(
     logic [BEAMS-1:0]       base_hold;
     logic [BEAMS-1:0]       focus_hold;
 
-    // The evaluator takes F in frame cycle e - 3 and C in e - 2 for
-    // element e, so the next block's values are set after cycles 60 and 61.
     rbf_tile_config #(
         .BEAMS (BEAMS)
     ) u_config (
@@ -142,13 +179,10 @@ module rbf_tile #(
         .write_address     (address_q),
         .write_data        (data_q),
         .arm               (arm_q),
-        .line_start        (line_start),
-        .advance_focus     (frame_cycle == 6'd60),
-        .advance_base      (frame_cycle == 6'd61),
-        .armed_base        (armed_base),
-        .armed_steer_x     (armed_steer_x),
-        .armed_steer_y     (armed_steer_y),
-        .armed_focus       (armed_focus),
+        .load_focus        (load_focus),
+        .load_base         (load_base),
+        .advance_focus     (advance_focus),
+        .advance_base      (advance_base),
         .active_steer_x    (active_steer_x),
         .active_steer_y    (active_steer_y),
         .base_accumulator  (base_accumulator),
@@ -158,85 +192,33 @@ module rbf_tile #(
     );
 
     // ------------------------------------------------------------------
-    // Evaluation order
+    // Delay evaluation
     // ------------------------------------------------------------------
 
     // Element e enters the evaluator in frame cycle e - 4, five stages
     // ahead of its read in cycle e + 1.
-    localparam int START_ELEMENTS = 5;
-
-    logic [5:0] evaluate_element;
-    logic       evaluate_start;
-    logic [3:0] start_window;
+    logic [5:0]             evaluate_element;
+    logic [BEAMS-1:0][7:0]  delay;
+    logic [BEAMS-1:0]       delay_allowed;
+    logic [7:0]             delay_max;
 
     assign evaluate_element = frame_cycle + 6'd4;
-    assign evaluate_start   = 32'(evaluate_element) < START_ELEMENTS;
-
-    always_ff @(posedge core_clk) begin
-        start_window <= {start_window[2:0], evaluate_start};
-    end
-
-    // ------------------------------------------------------------------
-    // Delay evaluation
-    // ------------------------------------------------------------------
-
-    // A line start is seen in frame cycle 1, after elements 0 to 4 have
-    // entered the evaluator. A second evaluator works those elements out
-    // from the armed bank at block 0 in every frame, clocked only for them,
-    // so seq_arm must come 5 cycles or more before the line's seq_frame.
-    logic [BEAMS-1:0][23:0] armed_base_wide;
-    logic [BEAMS-1:0][7:0]  current_delay;
-    logic [BEAMS-1:0]       current_allowed;
-    logic [7:0]             current_max;
-    logic [BEAMS-1:0][7:0]  start_delay;
-    logic [7:0]             start_max;
-
-    for (genvar beam = 0; beam < BEAMS; beam++) begin : g_armed_base
-        assign armed_base_wide[beam] = {armed_base[beam], 8'd0};
-    end
 
     rbf_delay_eval #(
-        .BEAMS      (BEAMS),
-        .LINE_START (1'b0)
-    ) u_current_eval (
-        .clock          (core_clk),
-        .reset          (reset),
-        .test_mode      (test_mode),
-        .stage_enable   (5'b11111),
-        .element        (evaluate_element),
-        .steer_x        (active_steer_x),
-        .steer_y        (active_steer_y),
-        .focus          (focus_accumulator),
-        .base           (base_accumulator),
-        .focus_hold     (focus_hold),
-        .base_hold      (base_hold),
-        .delay          (current_delay),
-        .step_allowed   (current_allowed),
-        .delay_max      (current_max)
+        .BEAMS (BEAMS)
+    ) u_delay_eval (
+        .clock        (core_clk),
+        .element      (evaluate_element),
+        .steer_x      (active_steer_x),
+        .steer_y      (active_steer_y),
+        .focus        (focus_accumulator),
+        .base         (base_accumulator),
+        .focus_hold   (focus_hold),
+        .base_hold    (base_hold),
+        .delay        (delay),
+        .step_allowed (delay_allowed),
+        .delay_max    (delay_max)
     );
-
-    // Block 0 has no step, so the step flags of this one go unread.
-    /* verilator lint_off PINCONNECTEMPTY */
-    rbf_delay_eval #(
-        .BEAMS      (BEAMS),
-        .LINE_START (1'b1)
-    ) u_start_eval (
-        .clock          (core_clk),
-        .reset          (reset),
-        .test_mode      (test_mode),
-        .stage_enable   ({start_window, evaluate_start}),
-        .element        (evaluate_element),
-        .steer_x        (armed_steer_x),
-        .steer_y        (armed_steer_y),
-        .focus          (armed_focus),
-        .base           (armed_base_wide),
-        .focus_hold     ({BEAMS{1'b1}}),
-        .base_hold      ({BEAMS{1'b1}}),
-        .delay          (start_delay),
-        .step_allowed   (),
-        .delay_max      (start_max)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------
     // Read control
@@ -253,7 +235,7 @@ module rbf_tile #(
     logic [BEAMS-1:0]       step_allowed;
 
     assign read_element = frame_cycle - 6'd1;
-    assign frame_starts = frame_q ? start_q : starting;
+    assign frame_starts = frame_q ? line_next : starting;
     assign read_active  = running || line_start;
 
     rbf_read_control #(
@@ -262,14 +244,11 @@ module rbf_tile #(
         .clock           (core_clk),
         .element         (read_element),
         .active          (read_active),
-        .use_start       (frame_starts && 32'(read_element) < START_ELEMENTS),
         .block           (frame_q ? block_q : block_held),
-        .wait_ticks      (line_start ? wait_q : wait_held),
-        .current_delay   (current_delay),
-        .current_allowed (current_allowed),
-        .current_max     (current_max),
-        .start_delay     (start_delay),
-        .start_max       (start_max),
+        .wait_ticks      (line_start ? wait_next : wait_held),
+        .delay           (delay),
+        .step_allowed_in (delay_allowed),
+        .delay_max       (delay_max),
         .read_enable     (read_enable_next),
         .read_address_0  (read_address_0_next),
         .read_address_1  (read_address_1_next),

@@ -14,14 +14,11 @@ module rbf_tile_config #(
     input  logic [5:0]             write_address,
     input  logic [15:0]            write_data,
     input  logic                   arm,
-    input  logic                   line_start,
+    input  logic                   load_focus,
+    input  logic                   load_base,
     input  logic                   advance_focus,
     input  logic                   advance_base,
 
-    output logic [BEAMS-1:0][15:0] armed_base,
-    output logic [BEAMS-1:0][15:0] armed_steer_x,
-    output logic [BEAMS-1:0][15:0] armed_steer_y,
-    output logic [BEAMS-1:0][15:0] armed_focus,
     output logic [BEAMS-1:0][15:0] active_steer_x,
     output logic [BEAMS-1:0][15:0] active_steer_y,
     output logic [BEAMS-1:0][23:0] base_accumulator,
@@ -117,11 +114,11 @@ module rbf_tile_config #(
         // ------------------------------------------------------------------
 
         // C and F live on in their accumulators, so only the slopes and
-        // increments are copied.
+        // increments are copied, together with the reload of F.
         logic active_clock;
 
         rbf_clock_gate u_active_gate (
-            .ENA  (line_start | reset),
+            .ENA  (load_focus | reset),
             .SE   (test_mode),
             .CLK  (clock),
             .GCLK (active_clock)
@@ -148,14 +145,14 @@ module rbf_tile_config #(
         assign focus_wrap = (focus_value[23] == active_focus_step[15]) && (focus_sum[23] != focus_value[23]);
 
         rbf_clock_gate u_focus_gate (
-            .ENA  (line_start | advance_focus | reset),
+            .ENA  (load_focus | advance_focus | reset),
             .SE   (test_mode),
             .CLK  (clock),
             .GCLK (focus_clock)
         );
 
         always_ff @(posedge focus_clock) begin
-            if (line_start || reset) begin
+            if (load_focus || reset) begin
                 focus_value      <= {armed[PARAM_FOCUS], 8'd0};
                 focus_hold_value <= 1'b1;
             end else begin
@@ -175,14 +172,14 @@ module rbf_tile_config #(
         assign base_wrap = base_sum[24];
 
         rbf_clock_gate u_base_gate (
-            .ENA  (line_start | advance_base | reset),
+            .ENA  (load_base | advance_base | reset),
             .SE   (test_mode),
             .CLK  (clock),
             .GCLK (base_clock)
         );
 
         always_ff @(posedge base_clock) begin
-            if (line_start || reset) begin
+            if (load_base || reset) begin
                 base_value      <= {armed[PARAM_BASE], 8'd0};
                 base_hold_value <= 1'b1;
             end else begin
@@ -199,10 +196,6 @@ module rbf_tile_config #(
         assign active_steer_y[beam]    = active_steer_y_value;
         assign base_hold[beam]         = base_hold_value;
         assign focus_hold[beam]        = focus_hold_value;
-        assign armed_base[beam]        = armed[PARAM_BASE];
-        assign armed_steer_x[beam]     = armed[PARAM_STEER_X];
-        assign armed_steer_y[beam]     = armed[PARAM_STEER_Y];
-        assign armed_focus[beam]       = armed[PARAM_FOCUS];
         assign base_accumulator[beam]  = base_value;
         assign focus_accumulator[beam] = focus_value[23:8];
 

@@ -66,10 +66,10 @@ module rbf_feeder #(
   // Write selection
   // ------------------------------------------------------------------
 
-  // Slot i of group g writes element j = (i + 16) mod 32 and element
+  // Each write of group g takes element j = write_index[4:0] and element
   // 32 + (j xor 1). Word g[5:4] of element e sits in macro
   // (word + e) mod 2 at address {e, word[1]}.
-  logic [4:0] slot;
+  logic [4:0] element;
   logic [5:0] group;
   logic       half_select;
   logic [5:0] low_element;
@@ -80,12 +80,12 @@ module rbf_feeder #(
   logic [6:0] low_address;
   logic [6:0] high_address;
 
-  assign slot = write_index[4:0];
+  assign element = write_index[4:0];
   assign group = write_index[10:5];
   assign half_select = group[0];
-  assign low_element = {1'b0, ~slot[4], slot[3:0]};
-  assign high_element = {1'b1, ~slot[4], slot[3:1], ~slot[0]};
-  assign swap = group[4] ^ slot[0];
+  assign low_element = {1'b0, element};
+  assign high_element = {1'b1, element[4:1], ~element[0]};
+  assign swap = group[4] ^ element[0];
   assign low_address = {low_element, group[5]};
   assign high_address = {high_element, group[5]};
 

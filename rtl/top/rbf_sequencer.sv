@@ -34,15 +34,25 @@ module rbf_sequencer (
   output logic [15:0] cfg_data
 );
 
-  // Frame k starts in the cycle in which the patch-0 beat of tick 8k
-  // stands at the same spine stage. The feeders then write group g
-  // between its last tick and the first tick of group g + 2, and a mark
-  // on tick 8k starts its line in frame k itself.
-  localparam logic [10:0] FRAME_PHASE = 11'd0;
+  // Frame k starts 24 cycles after the patch-0 beat of tick 8k stands
+  // at the same spine stage, so that a mark on tick 8k is seen 24 cycles
+  // before frame k and can be announced START_LEAD cycles ahead of it.
+  localparam logic [10:0] FRAME_PHASE = 11'd24;
+  localparam int          START_LEAD  = 16;
+  localparam logic [5:0]  ANNOUNCE    = 6'(64 - START_LEAD);
 
-  // Group 0 is written from frame cycle 33 (slot 0 of half-frame 1,
-  // read from the buffer two cycles ahead of the macro edge).
-  localparam logic [10:0] WRITE_LAG = 11'd33;
+  // A line command taken from frame cycle 59 on reaches the tiles' armed
+  // banks after they have copied them into the active banks in cycle 60.
+  localparam logic [5:0]  LAST_HELD   = 6'd58;
+
+  // Write w of the schedule (group w[10:5], slot w[4:0]) leaves the
+  // buffer in frame cycle w + WRITE_LAG and reaches the macros with the
+  // read of element w + WRITE_LAG - 1. FRAME_PHASE + WRITE_LAG = 33 puts
+  // it after the last tick of its group and before the first tick of the
+  // group that reuses its half. The slot writes element
+  // (read element + 16) mod 32, ELEMENT_OFFSET after the slot.
+  localparam logic [10:0] WRITE_LAG      = 11'd9;
+  localparam logic [4:0]  ELEMENT_OFFSET = 5'(WRITE_LAG + 11'd15);
 
   // ------------------------------------------------------------------
   // Memory clear and ready
@@ -89,7 +99,10 @@ module rbf_sequencer (
     end
   end
 
+  logic [10:0] write_slot;
+
   assign frame_cycle = count - FRAME_PHASE;
+  assign write_slot = frame_cycle - WRITE_LAG;
   assign frame_now = beat_now && frame_cycle[5:0] == 6'd0;
   assign write_now = writing || (started && frame_cycle == WRITE_LAG);
 
@@ -107,16 +120,23 @@ module rbf_sequencer (
 
   logic       armed;
   logic       line_pending;
+  logic       line_held;
   logic [2:0] line_wait;
   logic       line_now;
   logic       start_now;
   logic       stall;
 
-  assign line_now = beat_now && count[2:0] == 3'd0 && elem_line && armed;
-  assign start_now = frame_now && (line_pending || line_now);
+  // A mark on tick 0 is not taken: its block starts before the first
+  // frame, so no frame could announce it.
+  assign line_now = started && count[2:0] == 3'd0 && elem_line && armed;
 
-  // No entry is taken from elem_line to seq_start
-  assign stall = line_pending || line_now;
+  // Every mark that starts block 8k is seen by frame cycle 40 of frame
+  // k - 1, so the first announcement cycle after the mark is its own.
+  assign start_now = line_pending && frame_cycle[5:0] == ANNOUNCE;
+
+  // No entry is taken from the mark until the tiles hold the line's
+  // parameters in their active banks.
+  assign stall = line_now || line_pending || line_held;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -125,6 +145,16 @@ module rbf_sequencer (
       line_pending <= 1'b0;
     end else if (line_now) begin
       line_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      line_held <= 1'b0;
+    end else if (start_now) begin
+      line_held <= 1'b1;
+    end else if (frame_cycle[5:0] == LAST_HELD) begin
+      line_held <= 1'b0;
     end
   end
 
@@ -206,9 +236,9 @@ module rbf_sequencer (
   always_ff @(posedge clock) begin
     elem_data_out <= elem_data;
     beat_count <= count[5:0];
-    write_index <= ready ? frame_cycle - WRITE_LAG : {4'd0, clear_address};
+    write_index <= ready ? {write_slot[10:5], write_slot[4:0] + ELEMENT_OFFSET} : {4'd0, clear_address};
     seq_block <= frame_cycle[10:6];
-    seq_wait <= line_pending ? line_wait : 3'd0;
+    seq_wait <= start_now ? line_wait : 3'd0;
     cfg_addr <= entry_address + {4'd0, word};
     cfg_data <= entry_payload[16*word +: 16];
   end
