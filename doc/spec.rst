@@ -629,11 +629,11 @@ placement, with the falling-edge flops at the head of their chains. In shift mod
 run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` replaces each reset
 synchronizer's output with its raw pin.
 
-Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``, whose test enable is held open by
-the test pins in scan) serve
-the feeder buffers, whose bits are written once every 32 cycles, the parameter banks, and the
-per-beam filter state where it is idle. Every gate's enable includes the synchronized reset, so
-the gated flops take their reset.
+Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``) serve the feeder buffers, whose bits are written once every 32 cycles, the parameter banks, and the
+per-beam filter state where it is idle. Every gate's test enable is ``scan_en``, at the top and
+in the tiles, so the gates are open while the chains shift and ``test_mode`` does nothing but
+bypass the reset synchronizers. Every gate's enable includes the synchronized reset, so the
+gated flops take their reset.
 
 11 Resets
 =========

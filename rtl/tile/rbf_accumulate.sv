@@ -8,7 +8,7 @@ module rbf_accumulate #(
 ) (
     input  logic                  clock,
     input  logic                  reset,
-    input  logic                  test_mode,
+    input  logic                  gate_test,
 
     input  logic [BEAMS-1:0][7:0] value_zero,
     input  logic [BEAMS-1:0][7:0] value_sign,
@@ -57,7 +57,7 @@ module rbf_accumulate #(
 
         rbf_clock_gate u_buffer_gate (
             .ENA  (last_element | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (buffer_clock)
         );

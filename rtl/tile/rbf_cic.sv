@@ -8,7 +8,7 @@ module rbf_cic #(
 ) (
     input  logic        clock,
     input  logic        reset,
-    input  logic        test_mode,
+    input  logic        gate_test,
 
     input  logic [7:0]  sample,
     input  logic [2:0]  sample_beam,
@@ -122,7 +122,7 @@ module rbf_cic #(
 
         rbf_clock_gate u_integrator_gate (
             .ENA  ((sample_valid && sample_beam == 3'(beam)) | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (integrator_clock)
         );
@@ -135,7 +135,7 @@ module rbf_cic #(
 
         rbf_clock_gate u_comb_gate (
             .ENA  ((integrated_valid && integrated_beam == 3'(beam)) | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (comb_clock)
         );

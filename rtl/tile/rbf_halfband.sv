@@ -8,7 +8,7 @@ module rbf_halfband #(
 ) (
     input  logic        clock,
     input  logic        reset,
-    input  logic        test_mode,
+    input  logic        gate_test,
 
     input  logic [13:0] cic,
     input  logic [2:0]  cic_beam,
@@ -56,7 +56,7 @@ module rbf_halfband #(
 
         rbf_clock_gate u_held_gate (
             .ENA  ((cic_valid && !cic_odd && cic_beam == 3'(beam)) | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (held_clock)
         );
@@ -67,7 +67,7 @@ module rbf_halfband #(
 
         rbf_clock_gate u_history_gate (
             .ENA  ((cic_valid && cic_odd && cic_beam == 3'(beam)) | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (history_clock)
         );

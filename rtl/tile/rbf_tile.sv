@@ -30,13 +30,14 @@ module rbf_tile #(
     output logic [2:0]   out_beam,
     output logic [15:0]  out_data,
 
-    // scan_en and scan_in reach the flops only when the chains are
-    // stitched, after placement.
-    /* verilator lint_off UNUSEDSIGNAL */
+    // scan_in reaches the flops only when the chains are stitched, after
+    // placement. The tile has no reset synchronizer, so test_mode drives
+    // nothing here.
     input  logic         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]   scan_in,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic         test_mode,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [1:0]   scan_out
 );
 
@@ -174,7 +175,7 @@ module rbf_tile #(
     ) u_config (
         .clock             (core_clk),
         .reset             (reset),
-        .test_mode         (test_mode),
+        .gate_test         (scan_en),
         .write_enable      (write_q),
         .write_address     (address_q),
         .write_data        (data_q),
@@ -318,7 +319,7 @@ module rbf_tile #(
     ) u_accumulate (
         .clock         (core_clk),
         .reset         (reset),
-        .test_mode     (test_mode),
+        .gate_test     (scan_en),
         .value_zero    (value_zero),
         .value_sign    (value_sign),
         .first_element (frame_cycle == 6'd8),
@@ -354,7 +355,7 @@ module rbf_tile #(
     ) u_cic (
         .clock         (core_clk),
         .reset         (reset),
-        .test_mode     (test_mode),
+        .gate_test     (scan_en),
         .sample        (sample),
         .sample_beam   (sample_beam),
         .sample_tick   (sample_tick),
@@ -374,7 +375,7 @@ module rbf_tile #(
     ) u_halfband (
         .clock         (core_clk),
         .reset         (reset),
-        .test_mode     (test_mode),
+        .gate_test     (scan_en),
         .cic           (cic),
         .cic_beam      (cic_beam),
         .cic_odd       (cic_odd),
@@ -401,7 +402,7 @@ module rbf_tile #(
     ) u_output (
         .clock         (core_clk),
         .reset         (reset),
-        .test_mode     (test_mode),
+        .gate_test     (scan_en),
         .sample        (filtered),
         .sample_beam   (filtered_beam),
         .sample_valid  (filtered_valid),

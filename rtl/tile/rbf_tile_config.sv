@@ -8,7 +8,7 @@ module rbf_tile_config #(
 ) (
     input  logic                   clock,
     input  logic                   reset,
-    input  logic                   test_mode,
+    input  logic                   gate_test,
 
     input  logic                   write_enable,
     input  logic [5:0]             write_address,
@@ -69,7 +69,7 @@ module rbf_tile_config #(
 
             rbf_clock_gate u_pending_gate (
                 .ENA  (write_here | reset),
-                .SE   (test_mode),
+                .SE   (gate_test),
                 .CLK  (clock),
                 .GCLK (pending_clock)
             );
@@ -93,7 +93,7 @@ module rbf_tile_config #(
 
         rbf_clock_gate u_armed_gate (
             .ENA  (arm | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (armed_clock)
         );
@@ -119,7 +119,7 @@ module rbf_tile_config #(
 
         rbf_clock_gate u_active_gate (
             .ENA  (load_focus | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (active_clock)
         );
@@ -146,7 +146,7 @@ module rbf_tile_config #(
 
         rbf_clock_gate u_focus_gate (
             .ENA  (load_focus | advance_focus | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (focus_clock)
         );
@@ -173,7 +173,7 @@ module rbf_tile_config #(
 
         rbf_clock_gate u_base_gate (
             .ENA  (load_base | advance_base | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (base_clock)
         );

@@ -9,7 +9,7 @@ module rbf_tile_output #(
 ) (
     input  logic        clock,
     input  logic        reset,
-    input  logic        test_mode,
+    input  logic        gate_test,
 
     input  logic [15:0] sample,
     input  logic [2:0]  sample_beam,
@@ -38,7 +38,7 @@ module rbf_tile_output #(
 
         rbf_clock_gate u_bank_gate (
             .ENA  ((sample_valid && sample_beam == 3'(beam)) | reset),
-            .SE   (test_mode),
+            .SE   (gate_test),
             .CLK  (clock),
             .GCLK (bank_clock)
         );

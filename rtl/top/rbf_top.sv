@@ -37,7 +37,6 @@ module rbf_top (
   logic cmd_reset_n_sync;
   logic core_reset;
   logic cmd_reset;
-  logic gate_test;
 
   rbf_reset_sync u_core_reset_sync (
     .clock        (core_clk),
@@ -63,8 +62,6 @@ module rbf_top (
   always_ff @(posedge cmd_clk) begin
     cmd_reset <= ~cmd_reset_n_sync;
   end
-
-  assign gate_test = scan_en | test_mode;
 
   // Top chains are stitched after placement
   logic [3:0] unused_scan_in;
@@ -122,7 +119,7 @@ module rbf_top (
   rbf_sequencer u_sequencer (
     .clock         (core_clk),
     .reset         (core_reset),
-    .gate_test     (gate_test),
+    .gate_test     (scan_en),
     .elem_data     (input_data),
     .elem_patch    (input_patch),
     .elem_line     (input_line),
@@ -300,7 +297,7 @@ module rbf_top (
   for (genvar patch = 0; patch < 8; patch++) begin : g_feeder
     rbf_feeder #(.PATCH(patch)) u_feeder (
       .clock               (core_clk),
-      .gate_test           (gate_test),
+      .gate_test           (scan_en),
       .elem_data           (bus_elem_data[patch / 2 + 1]),
       .beat_valid          (bus_beat_valid[patch / 2 + 1]),
       .beat_count          (bus_beat_count[patch / 2 + 1]),
@@ -794,7 +791,7 @@ module rbf_top (
 
   // The read side sits at the north end and takes row 3's reset
   rbf_packet_fifo u_packet_fifo (
-    .gate_test        (gate_test),
+    .gate_test        (scan_en),
     .write_clock      (cmd_clk),
     .write_side_reset (cmd_reset),
     .push             (push),
