@@ -15,6 +15,8 @@ module rbf_delay_eval #(
     input  logic [BEAMS-1:0][23:0] base,
     input  logic [BEAMS-1:0]       focus_hold,
     input  logic [BEAMS-1:0]       base_hold,
+    input  logic [7:0]             range_low,
+    input  logic [7:0]             range_high,
 
     output logic [BEAMS-1:0][7:0]  delay,
     output logic [BEAMS-1:0]       step_allowed,
@@ -104,10 +106,10 @@ module rbf_delay_eval #(
             allowed_2 <= allowed_1 && !base_hold[beam];
         end
 
-        // A delay outside 5 to 240 ticks is illegal whatever the wait, so it
-        // is kept out of the largest delay and cannot move the window of the
-        // legal beams.
-        assign in_range        = whole >= 11'sd5 && whole <= 11'sd240;
+        // A beam whose delay with the wait added lies outside 12 to 240 ticks
+        // is kept out of the largest delay, so that it cannot move the window
+        // of the legal beams. The limits come with the wait already taken off.
+        assign in_range        = whole[10:8] == 3'd0 && whole[7:0] >= range_low && whole[7:0] <= range_high;
         assign candidate[beam] = in_range ? whole[7:0] : 8'd0;
 
         always_ff @(posedge clock) begin

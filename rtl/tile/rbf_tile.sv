@@ -151,12 +151,34 @@ module rbf_tile #(
     logic advance_base;
     logic load_focus;
     logic load_base;
+    logic load_range;
 
     always_ff @(posedge core_clk) begin
         advance_focus <= frame_cycle == 6'd59;
         advance_base  <= frame_cycle == 6'd60;
         load_focus    <= line_next && frame_cycle == 6'd59;
         load_base     <= line_next && frame_cycle == 6'd60;
+        load_range    <= line_next && frame_cycle == 6'd61;
+    end
+
+    // ------------------------------------------------------------------
+    // Legal delay range
+    // ------------------------------------------------------------------
+
+    // n_eff = n + w must lie in 12 to 240, so the evaluator compares n
+    // with limits less the line's wait. It checks element e in cycle
+    // e - 1, so the limits change after cycle 62.
+    logic [7:0] range_low;
+    logic [7:0] range_high;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            range_low  <= 8'd12;
+            range_high <= 8'd240;
+        end else if (load_range) begin
+            range_low  <= 8'd12 - {5'd0, wait_next};
+            range_high <= 8'd240 - {5'd0, wait_next};
+        end
     end
 
     // ------------------------------------------------------------------
@@ -216,6 +238,8 @@ module rbf_tile #(
         .base         (base_accumulator),
         .focus_hold   (focus_hold),
         .base_hold    (base_hold),
+        .range_low    (range_low),
+        .range_high   (range_high),
         .delay        (delay),
         .step_allowed (delay_allowed),
         .delay_max    (delay_max)
