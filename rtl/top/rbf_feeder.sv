@@ -66,7 +66,20 @@ module rbf_feeder #(
   // Write selection
   // ------------------------------------------------------------------
 
-  // Each write of group g takes element j = write_index[4:0] and element
+  // The write controls arrive a cycle ahead and are registered here, so
+  // that the buffer selects start at a flop of this feeder and not at the
+  // row stage that serves both feeders of the row.
+  logic        select_enable;
+  logic        select_clear;
+  logic [10:0] select_index;
+
+  always_ff @(posedge clock) begin
+    select_enable <= write_enable;
+    select_clear <= write_clear;
+    select_index <= write_index;
+  end
+
+  // Each write of group g takes element j = select_index[4:0] and element
   // 32 + (j xor 1). Word g[5:4] of element e sits in macro
   // (word + e) mod 2 at address {e, word[1]}.
   logic [4:0] element;
@@ -80,8 +93,8 @@ module rbf_feeder #(
   logic [6:0] low_address;
   logic [6:0] high_address;
 
-  assign element = write_index[4:0];
-  assign group = write_index[10:5];
+  assign element = select_index[4:0];
+  assign group = select_index[10:5];
   assign half_select = group[0];
   assign low_element = {1'b0, element};
   assign high_element = {1'b1, element[4:1], ~element[0]};
@@ -101,15 +114,15 @@ module rbf_feeder #(
   // ------------------------------------------------------------------
 
   always_ff @(posedge clock) begin
-    ram_write_enable <= write_enable;
-    ram_clear <= write_clear;
+    ram_write_enable <= select_enable;
+    ram_clear <= select_clear;
   end
 
   always_ff @(posedge clock) begin
-    if (write_clear) begin
+    if (select_clear) begin
       ram_write_mask <= 16'hffff;
-      ram_write_address_0 <= write_index[6:0];
-      ram_write_address_1 <= write_index[6:0];
+      ram_write_address_0 <= select_index[6:0];
+      ram_write_address_1 <= select_index[6:0];
       ram_write_nibble_0 <= 4'b0101;
       ram_write_nibble_1 <= 4'b0101;
     end else if (swap) begin

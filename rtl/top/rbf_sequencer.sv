@@ -50,7 +50,9 @@ module rbf_sequencer (
   // read of element w + WRITE_LAG - 1. FRAME_PHASE + WRITE_LAG = 33 puts
   // it after the last tick of its group and before the first tick of the
   // group that reuses its half. The slot writes element
-  // (read element + 16) mod 32, ELEMENT_OFFSET after the slot.
+  // (read element + 16) mod 32, ELEMENT_OFFSET after the slot. The write
+  // controls go out one cycle ahead, because the feeders register them
+  // once more before they select from their buffers.
   localparam logic [10:0] WRITE_LAG      = 11'd9;
   localparam logic [4:0]  ELEMENT_OFFSET = 5'(WRITE_LAG + 11'd15);
 
@@ -102,9 +104,9 @@ module rbf_sequencer (
   logic [10:0] write_slot;
 
   assign frame_cycle = count - FRAME_PHASE;
-  assign write_slot = frame_cycle - WRITE_LAG;
+  assign write_slot = frame_cycle - WRITE_LAG + 11'd1;
   assign frame_now = beat_now && frame_cycle[5:0] == 6'd0;
-  assign write_now = writing || (started && frame_cycle == WRITE_LAG);
+  assign write_now = writing || (started && frame_cycle == WRITE_LAG - 11'd1);
 
   always_ff @(posedge clock) begin
     if (reset) begin
