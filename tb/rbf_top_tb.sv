@@ -92,6 +92,7 @@ module rbf_top_tb;
   int segment_total;
   int table_ticks;
   int sample_total;
+  int period_fs;
 
   int seg_offset [0:SEG_MAX-1];
   int seg_first  [0:SEG_MAX-1];
@@ -162,6 +163,7 @@ module rbf_top_tb;
             7: cmd_phase     = b / 1000.0;
             8: table_ticks   = b;
             9: sample_total  = b;
+            10: period_fs    = b;
             default: ;
           endcase
         end
@@ -223,6 +225,13 @@ module rbf_top_tb;
     end
     if (segment_total == 0 || sample_total == 0) begin
       $display("BENCH FAIL: no scenario data for test %s", test_name);
+      $finish;
+    end
+    // Command timing is planned against core_clk edges, so the vectors hold only for the
+    // period they were made for.
+    if (period_fs != $rtoi(core_period * 1.0e6 + 0.5)) begin
+      $display("BENCH FAIL: period %0.4f ns, the vectors of %s were made for %0d fs", core_period,
+               test_name, period_fs);
       $finish;
     end
   endtask
@@ -293,10 +302,26 @@ module rbf_top_tb;
   realtime reset_release_time;
   int      ev_ptr;
 
+  // Rising edges since core_rst_n last fell, and since it rose again
+  int fall_edges = -1;
+  int rise_edges = -1;
+
+  always @(negedge core_rst_n) begin
+    if (stimulus_ready) begin
+      fall_edges = 0;
+      rise_edges = 0;
+    end
+  end
+
   always @(posedge core_clk) begin
     core_cycle++;
+    if (fall_edges >= 0) fall_edges++;
+    if (rise_edges >= 0 && core_rst_n) rise_edges++;
     if (trace && elem_line && elem_patch == 3'd0)
       $display("trace %0.3f core %0d mark", $realtime, core_cycle);
+    if (trace && smp_valid && fall_edges > 0 && rise_edges == 0)
+      $display("trace %0.3f core %0d sample on edge %0d after core_rst_n fell", $realtime,
+               core_cycle, fall_edges);
     if (trace && smp_valid && !running)
       $display("trace %0.3f core %0d first sample", $realtime, core_cycle);
   end
@@ -507,6 +532,12 @@ module rbf_top_tb;
       fail($sformatf("unknown value on the sample bus: valid %b tag %h data %h", smp_valid, smp_tag, smp_data));
       return;
     end
+    // The bus is driven 0 from edge 10 after core_rst_n falls until a line starts, and no
+    // line starts before the design is ready. What is seen now is sampled on edge
+    // fall_edges + 1, so a sample may still be sampled on edge 10.
+    if (smp_valid && fall_edges >= 10 && rise_edges < 131)
+      fail($sformatf("sample (tag %h, data %h) sampled on edge %0d after core_rst_n fell",
+                     smp_tag, smp_data, fall_edges + 1));
     if (smp_valid) begin
       if (!running && !draining) begin
         running = 1'b1;

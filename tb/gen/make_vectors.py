@@ -533,7 +533,8 @@ def reset_cross(table):
         sc.mark(seg, line)
         if k == 24:
             break
-        reset = 8 * tl.ceil8(line) + 64 + 448 + 3
+        # every phase of the reset against the output slots
+        reset = 8 * tl.ceil8(line) + 64 + 448 + 3 + k % 8
         # SX of beam 0, sent so that its CRC word meets the reset in cycle k
         sc.send(seg, reset - 36 + k, [write(0xFF, 0x02, [0x0400])])
         seg = sc.core_reset(seg, reset, table_offset=(31 * k) % tl.TABLE_TICKS)

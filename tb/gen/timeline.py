@@ -16,7 +16,8 @@ import rbf_model as model
 # Bench constants (the testbench reads them from the stimulus file)
 # ----------------------------------------------------------------------------
 
-CORE_NS = 0.8889
+# core_clk period of the design description, which the bench is run with
+CORE_NS = 0.8888
 CMD_NS = 4.0
 CMD_PHASE_NS = 1.371
 START_N = 168
@@ -50,6 +51,7 @@ CFG_SEGMENTS = 6
 CFG_CMD_PHASE_PS = 7
 CFG_TABLE_TICKS = 8
 CFG_SAMPLES = 9
+CFG_CORE_PERIOD_FS = 10
 
 ANCHOR_CORE = 0
 ANCHOR_RELEASE = 1
@@ -599,7 +601,8 @@ class Scenario:
                   (CFG_MAX_CYCLES, self.max_cycles()), (CFG_FIGURE_FRAMES, self.figure_frames),
                   (CFG_SEGMENTS, len(self.segments)),
                   (CFG_CMD_PHASE_PS, round(CMD_PHASE_NS * 1000)),
-                  (CFG_TABLE_TICKS, TABLE_TICKS), (CFG_SAMPLES, len(self.expected))]
+                  (CFG_TABLE_TICKS, TABLE_TICKS), (CFG_SAMPLES, len(self.expected)),
+                  (CFG_CORE_PERIOD_FS, round(CORE_NS * 1e6))]
         for key, value in config:
             lines.append(record(REC_CONFIG, key, value))
         for s, (first, count, least) in enumerate(self.segment_table):
