@@ -20,6 +20,8 @@ module rbf_accumulate #(
     input  logic [5:0]            sample_index,
     output logic [7:0]            sample,
     output logic [2:0]            sample_beam,
+    output logic [7:0]            sample_select,
+    output logic [7:0]            sample_read,
     output logic [2:0]            sample_tick,
     output logic                  sample_valid,
     output logic                  sample_first,
@@ -95,9 +97,18 @@ module rbf_accumulate #(
     // Read, tick-major, one beam per cycle
     // ------------------------------------------------------------------
 
+    // The beam also leaves one-hot, and a second copy is zero on a line's
+    // first tick, so that the CIC reads its state without a decode. The
+    // integrators of a line's first tick read as cleared.
+    logic [7:0] beam_bit;
+
+    assign beam_bit = 8'd1 << sample_index[2:0];
+
     always_ff @(posedge clock) begin
         sample        <= buffer[sample_index[2:0]][sample_index[5:3]];
         sample_beam   <= sample_index[2:0];
+        sample_select <= beam_bit;
+        sample_read   <= (buffer_first && sample_index[5:3] == 3'd0) ? 8'd0 : beam_bit;
         sample_tick   <= sample_index[5:3];
         sample_valid  <= 32'(sample_index[2:0]) < BEAMS;
         sample_first  <= buffer_first;

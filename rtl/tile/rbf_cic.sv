@@ -12,6 +12,8 @@ module rbf_cic #(
 
     input  logic [7:0]  sample,
     input  logic [2:0]  sample_beam,
+    input  logic [7:0]  sample_select,
+    input  logic [7:0]  sample_read,
     input  logic [2:0]  sample_tick,
     input  logic        sample_valid,
     input  logic        sample_first,
@@ -19,9 +21,10 @@ module rbf_cic #(
 
     output logic [13:0] result,
     output logic [2:0]  result_beam,
+    output logic [7:0]  result_select,
+    output logic [7:0]  result_read,
     output logic        result_odd,
     output logic        result_valid,
-    output logic        result_first,
     output logic        result_active
 );
 
@@ -41,15 +44,21 @@ module rbf_cic #(
     logic [13:0] new_1;
     logic [13:0] new_2;
     logic [13:0] new_3;
-    logic        integrator_clear;
 
-    // A line's first tick reads cleared integrators
-    assign integrator_clear = sample_first && sample_tick == 3'd0;
-    assign input_value      = {{6{sample[7]}}, sample};
+    // sample_read is zero on a line's first tick, which reads cleared
+    // integrators
+    assign input_value = {{6{sample[7]}}, sample};
 
-    assign old_1 = integrator_clear ? 14'd0 : integrator_1[sample_beam];
-    assign old_2 = integrator_clear ? 14'd0 : integrator_2[sample_beam];
-    assign old_3 = integrator_clear ? 14'd0 : integrator_3[sample_beam];
+    always_comb begin
+        old_1 = '0;
+        old_2 = '0;
+        old_3 = '0;
+        for (int beam = 0; beam < 8; beam++) begin
+            old_1 |= sample_read[beam] ? integrator_1[beam] : 14'd0;
+            old_2 |= sample_read[beam] ? integrator_2[beam] : 14'd0;
+            old_3 |= sample_read[beam] ? integrator_3[beam] : 14'd0;
+        end
+    end
 
     assign new_1 = old_1 + input_value;
     assign new_2 = old_2 + old_1 + input_value;
@@ -57,6 +66,8 @@ module rbf_cic #(
 
     logic [13:0] integrated;
     logic [2:0]  integrated_beam;
+    logic [7:0]  integrated_select;
+    logic [7:0]  integrated_read;
     logic        integrated_odd;
     logic        integrated_valid;
     logic        integrated_first;
@@ -65,6 +76,8 @@ module rbf_cic #(
     always_ff @(posedge clock) begin
         integrated        <= new_3;
         integrated_beam   <= sample_beam;
+        integrated_select <= sample_select;
+        integrated_read   <= (sample_first && sample_tick != 3'd7) ? 8'd0 : sample_select;
         integrated_odd    <= sample_tick == 3'd7;
         integrated_valid  <= sample_valid && sample_tick[1:0] == 2'd3;
         integrated_first  <= sample_first;
@@ -84,14 +97,19 @@ module rbf_cic #(
     logic [13:0] difference_1;
     logic [13:0] difference_2;
     logic [13:0] difference_3;
-    logic        comb_clear;
 
-    // A line's first tick 3 reads cleared combs
-    assign comb_clear = integrated_first && !integrated_odd;
-
-    assign previous_1 = comb_clear ? 14'd0 : comb_1[integrated_beam];
-    assign previous_2 = comb_clear ? 14'd0 : comb_2[integrated_beam];
-    assign previous_3 = comb_clear ? 14'd0 : comb_3[integrated_beam];
+    // integrated_read is zero on a line's first tick 3, which reads
+    // cleared combs
+    always_comb begin
+        previous_1 = '0;
+        previous_2 = '0;
+        previous_3 = '0;
+        for (int beam = 0; beam < 8; beam++) begin
+            previous_1 |= integrated_read[beam] ? comb_1[beam] : 14'd0;
+            previous_2 |= integrated_read[beam] ? comb_2[beam] : 14'd0;
+            previous_3 |= integrated_read[beam] ? comb_3[beam] : 14'd0;
+        end
+    end
 
     assign difference_1 = integrated - previous_1;
     assign difference_2 = integrated - previous_1 - previous_2;
@@ -100,9 +118,10 @@ module rbf_cic #(
     always_ff @(posedge clock) begin
         result        <= difference_3;
         result_beam   <= integrated_beam;
+        result_select <= integrated_select;
+        result_read   <= integrated_first ? 8'd0 : integrated_select;
         result_odd    <= integrated_odd;
         result_valid  <= integrated_valid;
-        result_first  <= integrated_first;
         result_active <= integrated_active;
     end
 
@@ -121,7 +140,7 @@ module rbf_cic #(
         logic [13:0] delayed_3;
 
         rbf_clock_gate u_integrator_gate (
-            .ENA  ((sample_valid && sample_beam == 3'(beam)) | reset),
+            .ENA  ((sample_valid && sample_select[beam]) | reset),
             .SE   (gate_test),
             .CLK  (clock),
             .GCLK (integrator_clock)
@@ -134,7 +153,7 @@ module rbf_cic #(
         end
 
         rbf_clock_gate u_comb_gate (
-            .ENA  ((integrated_valid && integrated_beam == 3'(beam)) | reset),
+            .ENA  ((integrated_valid && integrated_select[beam]) | reset),
             .SE   (gate_test),
             .CLK  (clock),
             .GCLK (comb_clock)

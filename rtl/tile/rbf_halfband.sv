@@ -12,9 +12,10 @@ module rbf_halfband #(
 
     input  logic [13:0] cic,
     input  logic [2:0]  cic_beam,
+    input  logic [7:0]  cic_select,
+    input  logic [7:0]  cic_read,
     input  logic        cic_odd,
     input  logic        cic_valid,
-    input  logic        cic_first,
     input  logic        cic_active,
 
     output logic [15:0] result,
@@ -39,11 +40,19 @@ module rbf_halfband #(
     logic [13:0] tap_3;
     logic [13:0] tap_5;
 
-    // Block 0 of a line reads a cleared history
-    assign tap_1 = cic_first ? 14'd0 : history_1[cic_beam];
-    assign tap_2 = cic_first ? 14'd0 : history_2[cic_beam];
-    assign tap_3 = cic_first ? 14'd0 : history_3[cic_beam];
-    assign tap_5 = cic_first ? 14'd0 : history_5[cic_beam];
+    // cic_read is zero in block 0 of a line, which reads a cleared history
+    always_comb begin
+        tap_1 = '0;
+        tap_2 = '0;
+        tap_3 = '0;
+        tap_5 = '0;
+        for (int beam = 0; beam < 8; beam++) begin
+            tap_1 |= cic_read[beam] ? history_1[beam] : 14'd0;
+            tap_2 |= cic_read[beam] ? history_2[beam] : 14'd0;
+            tap_3 |= cic_read[beam] ? history_3[beam] : 14'd0;
+            tap_5 |= cic_read[beam] ? history_5[beam] : 14'd0;
+        end
+    end
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
         logic        held_clock;
@@ -55,7 +64,7 @@ module rbf_halfband #(
         logic [13:0] value_5;
 
         rbf_clock_gate u_held_gate (
-            .ENA  ((cic_valid && !cic_odd && cic_beam == 3'(beam)) | reset),
+            .ENA  ((cic_valid && !cic_odd && cic_select[beam]) | reset),
             .SE   (gate_test),
             .CLK  (clock),
             .GCLK (held_clock)
@@ -66,7 +75,7 @@ module rbf_halfband #(
         end
 
         rbf_clock_gate u_history_gate (
-            .ENA  ((cic_valid && cic_odd && cic_beam == 3'(beam)) | reset),
+            .ENA  ((cic_valid && cic_odd && cic_select[beam]) | reset),
             .SE   (gate_test),
             .CLK  (clock),
             .GCLK (history_clock)

@@ -333,6 +333,8 @@ module rbf_tile #(
 
     logic [7:0] sample;
     logic [2:0] sample_beam;
+    logic [7:0] sample_select;
+    logic [7:0] sample_read;
     logic [2:0] sample_tick;
     logic       sample_valid;
     logic       sample_first;
@@ -353,6 +355,8 @@ module rbf_tile #(
         .sample_index  (frame_cycle - 6'd8),
         .sample        (sample),
         .sample_beam   (sample_beam),
+        .sample_select (sample_select),
+        .sample_read   (sample_read),
         .sample_tick   (sample_tick),
         .sample_valid  (sample_valid),
         .sample_first  (sample_first),
@@ -365,9 +369,10 @@ module rbf_tile #(
 
     logic [13:0] cic;
     logic [2:0]  cic_beam;
+    logic [7:0]  cic_select;
+    logic [7:0]  cic_read;
     logic        cic_odd;
     logic        cic_valid;
-    logic        cic_first;
     logic        cic_active;
     logic [15:0] filtered;
     logic [2:0]  filtered_beam;
@@ -382,15 +387,18 @@ module rbf_tile #(
         .gate_test     (scan_en),
         .sample        (sample),
         .sample_beam   (sample_beam),
+        .sample_select (sample_select),
+        .sample_read   (sample_read),
         .sample_tick   (sample_tick),
         .sample_valid  (sample_valid),
         .sample_first  (sample_first),
         .sample_active (sample_active),
         .result        (cic),
         .result_beam   (cic_beam),
+        .result_select (cic_select),
+        .result_read   (cic_read),
         .result_odd    (cic_odd),
         .result_valid  (cic_valid),
-        .result_first  (cic_first),
         .result_active (cic_active)
     );
 
@@ -402,9 +410,10 @@ module rbf_tile #(
         .gate_test     (scan_en),
         .cic           (cic),
         .cic_beam      (cic_beam),
+        .cic_select    (cic_select),
+        .cic_read      (cic_read),
         .cic_odd       (cic_odd),
         .cic_valid     (cic_valid),
-        .cic_first     (cic_first),
         .cic_active    (cic_active),
         .result        (filtered),
         .result_beam   (filtered_beam),
