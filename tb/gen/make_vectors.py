@@ -168,22 +168,45 @@ def workload(table):
     return sc
 
 
+def race_bank(rng, previous):
+    """A new set for every beam, each C at least 3 ticks from the set before."""
+    while True:
+        bank = random_bank(rng, 40, 120, 12, tiles_differ=False, c_inc=0xC000, focus=0.0,
+                           f_inc=0)
+        if previous is None or all(abs(bank[0][b][0] - previous[0][b][0]) >= 3 * 256
+                                   for b in range(model.BEAMS)):
+            return bank
+
+
 def line_race(table):
     sc = Scenario("line_race", table, 37)
+    sc.quiet_fifo = True
     rng = random.Random(202)
     shadow = Shadow()
-    rel = configure(sc, shadow, 0, -140, random_bank(rng, 40, 120, 6, c_inc=0xC000))
-    sc.send(0, rel + 4, [line_command()])
-    clean = (rel + 4 + 130) // 8 + 1
-    for k in range(65):
-        clean += (k % 8 - clean) % 8
+    bank = race_bank(rng, None)
+    rel = configure(sc, shadow, 0, -140, bank)
+    rel = sc.send(0, rel + 4, [line_command()])
+
+    # (phase of the clean mark, line command against the racing mark in cycles): a racing
+    # mark on every tick phase, then a sweep over the last cycles before a mark on a block
+    # boundary, where the tiles must take this line's set or none of it
+    races = [(k % 8, -62 + k) for k in range(64)]
+    races += [(5, offset) for offset in range(-44, -8)]
+    clean = rel // 8 + 14
+    for phase, offset in races + [(0, None)]:
+        clean += (phase - clean) % 8
         sc.mark(0, clean)
-        if k == 64:
+        if offset is None:
             break
-        race = clean + 11
-        sc.send(0, 8 * race - 62 + k, [line_command()])
+        # every racing line runs on a new set, so a block 0 that mixes two sets matches
+        # neither outcome
+        bank = race_bank(rng, bank)
+        rel = configure(sc, shadow, 0, max(rel, 8 * clean - 120), bank)
+        race = clean + 43
+        assert rel + 40 <= 8 * race + offset, "writes run into the racing line command"
+        sc.send(0, 8 * race + offset, [line_command()])
         sc.mark(0, race)
-        sc.send(0, 8 * race + 8, [line_command()])
+        rel = sc.send(0, 8 * race + 8, [line_command()])
         clean = race + 16
     sc.finish(tl.ceil8(clean) + 8 * 3)
     return sc
@@ -369,7 +392,35 @@ def commands(table):
     rel = sc.send(0, 8 * third + 300, [line_command()])
     fourth = max(rel // 8 + 13, third + 8 * 6)
     sc.mark(0, fourth)
-    sc.finish(tl.ceil8(fourth) + 8 * 8)
+
+    # A full FIFO, once with the write pointer on each entry: while the sequencer holds its
+    # takes for a line start (w = 7, the longest hold), a write and three line commands fill
+    # it, and the line commands arm the next line with the write. A write to a reserved
+    # address moves the pointer on by one entry between the fills.
+    rel = sc.send(0, 8 * fourth + 100, [line_command()])
+    mark = max(rel // 8 + 13, fourth + 8 * 6)
+    sc.core_timeline()
+    for fill in range(4):
+        mark += (1 - mark) % 8
+        sc.mark(0, mark)
+        beam = 4 + fill
+        value = (shadow.bank[0][beam][0] + 0x0500) & 0xFFFF
+        for tile in range(8):
+            shadow.bank[tile][beam][0] = value
+        # the write's CRC word 2 to 6 ns before the marked beat, so that it is taken only
+        # after the hold has begun
+        beat = sc.beat_time(0, 8 * mark)
+        anchor = 8 * mark - 40
+        while sc.sample_time(0, anchor + 1, 2) <= beat - 2.0:
+            anchor += 1
+        assert beat - 6.0 < sc.sample_time(0, anchor, 2) <= beat - 2.0
+        assert rel + 8 <= anchor, "the fill meets the packets before it"
+        packets = [write(0xFF, 8 * beam, [value])] + [line_command() for _ in range(3)]
+        rel = sc.send(0, anchor, packets)
+        rel = sc.send(0, max(rel, 8 * mark + 200), [write(0xFF, 0x06, [0x1234])])
+        mark = max(rel // 8 + 13, mark + 8 * 6)
+    sc.mark(0, mark)
+    sc.finish(tl.ceil8(mark) + 8 * 8)
     return sc
 
 

@@ -24,10 +24,12 @@ START_N = 168
 TABLE_TICKS = 389
 
 # Windows in ns that bound what the specification leaves to the implementation
-ARRIVE_LO = 2.0         # CRC word to the sequencer, at the earliest
 ARRIVE_HI = 80.0        # CRC word to the sequencer, at the latest (includes a line-start stall)
 ARRIVE_NOMINAL = 25.0
-MARK_SEEN = 10.0        # elem_line beat to the sequencer
+
+# Line command against the marked beat, as the pins sample both (the specification's figures)
+ARM_LATE_NS = 10.0      # CRC word sampled later than this before the beat: the next line
+ARM_EARLY_NS = 20.0     # this far before, with the FIFO otherwise empty: this line
 CORE_RELEASE_LO = 4.0   # CRC words up to the first cmd_clk edge after core release are dropped
 CORE_RELEASE_HI = 24.0  # and from 24 ns after release on they are delivered
 CMD_RESET_TAKEN = 30.0  # an entry older than this when cmd_rst_n falls was taken
@@ -118,6 +120,8 @@ class Scenario:
         self.end_tick = None
         self.figure_frames = 0
         self.fifo_windows = []
+        # set where every line command meets an empty FIFO and an idle sequencer
+        self.quiet_fifo = False
 
     # stimulus builders
 
@@ -147,6 +151,20 @@ class Scenario:
             vectors.append((1, 0, 0))
         self.groups.append({"anchor": (anchor, seg, rel), "vectors": vectors})
         return rel + int(CMD_NS / CORE_NS * (len(vectors) + 2)) + 1
+
+    def sample_time(self, seg, rel, index):
+        """Time at which vector index of a group anchored at rel is sampled, with no group
+        still running at the anchor."""
+        self.core_timeline()
+        info = self.core[seg]
+        j = 0
+        while True:
+            t = CMD_PHASE_NS + 2.0 + CMD_NS * j
+            if t > self.cmd_init_ns and t >= (info["first"] - 1) * CORE_NS \
+                    and math.floor(t / CORE_NS + 0.5) - info["base"] >= rel:
+                break
+            j += 1
+        return CMD_PHASE_NS + CMD_NS * (j + index + 1)
 
     def fifo_window(self, seg, rel_low, rel_high):
         """Packets past the FIFO's depth in this window may find it full."""
@@ -375,17 +393,20 @@ class Scenario:
         for packet in self.delivered[seg]:
             if packet["kind"] != 1:
                 continue
-            lo = packet["arrival"] + ARRIVE_LO
             hi = packet["arrival"] + ARRIVE_HI
             nominal = packet["arrival"] + ARRIVE_NOMINAL
             first_sure = len(marks)
             ambiguous = None
             for index, tick in enumerate(marks):
                 seen = self.beat_time(seg, 8 * tick)
-                if hi < seen:
+                if self.quiet_fifo:
+                    early = packet["arrival"] <= seen - ARM_EARLY_NS
+                else:
+                    early = hi < seen
+                if early:
                     first_sure = index
                     break
-                if lo <= seen + MARK_SEEN:
+                if packet["arrival"] <= seen - ARM_LATE_NS:
                     assert ambiguous is None, "%s: a line command near two marks" % self.name
                     ambiguous = index
             packet["slot_sure"] = first_sure
