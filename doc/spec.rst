@@ -100,9 +100,9 @@ edge and the row pipeline carries it north, one stage per row.
 Each feeder holds a double buffer of two halves of 64 x 4 bits. While one half gathers group g
 from its patch's beats, the other half writes group g - 1 into the macros. The writes of a group
 take 32 consecutive cycles, and they must start after the last beat of the group has reached the
-feeder and end before group g + 2 starts to gather into the same half. Counted in beats, the
-first write of group g must therefore leave the buffer 32 or 33 cycles after the group's first
-beat, and the design takes 33.
+feeder and end before group g + 2 starts to gather into the same half. The first write of
+group g must therefore leave the buffer 32 or 33 cycles after the patch-0 beat of the group's
+first tick, and the design takes 33.
 
 The sequencer starts frame k 24 cycles after the cycle in which the patch-0 beat of tick 8k
 stands in the input stage (the frame phase, ``FRAME_PHASE`` = 24), and the frame signals travel
@@ -148,6 +148,7 @@ Frame cycle    Change at the announced line
 48             ``seq_start`` and ``seq_wait`` at the tile pins (frame before the line)
 60             the armed bank is copied into the active bank and F_acc is loaded
 61             C_acc is loaded
+62             the legal-range limits of the read window take the line's wait (section 5.4)
 1              the line's first frame: ``seq_wait`` and the read enable apply from element 0,
                and the first-block flag travels with every element down to the filters
 ============== ===============================================================================
@@ -343,13 +344,13 @@ Frames run freely, so a line cannot start at an arbitrary tick. When the sequenc
 ``elem_line`` on the patch-0 beat of tick tL while a line is armed, the line's first block
 boundary is B0 = tL rounded up to a multiple of 8, and w = B0 - tL (0 to 7) ticks have been
 waited. The sequencer gives ``seq_start`` = 1 and ``seq_wait`` = w in frame cycle 48 of the
-frame before the one of block B0, and every tile adds w to every delay of the line. The mark is
-seen at the latest 24 cycles before the frame of block B0 (section 3.1), so the announcement is
+frame before the one of block B0, and every tile adds w to every delay of the line. Output
+tick s = 0 therefore reads tick tL - n, so a line's delays count from the marked tick whatever
+its phase against the frames. The line start copies the armed bank into the active bank,
+reloads C_acc and F_acc, and clears the filters and the compensation carries. The mark is seen
+at the latest 24 cycles before the frame of block B0 (section 3.1), so the announcement is
 always in time. A mark on tick 0 is not taken, because no frame precedes block 0 to announce
-it. Output tick s = 0 therefore reads tick tL - n, so a line's delays
-count from the marked tick whatever its phase against the frames. The line start copies the
-armed bank into the active bank, reloads C_acc and F_acc, and clears the filters and the
-compensation carries.
+it.
 
 5.4 Read window
 ---------------
@@ -506,10 +507,11 @@ sequencer takes the entries at the south end and issues one register write per c
 pending banks. A line command copies every pending bank into its armed bank, and the line start
 copies the armed bank into the active bank. A running line therefore uses one parameter set
 from its first block to its last, and the next line's parameters can be written while it runs.
-From seeing ``elem_line`` until the tiles have copied the armed bank into the active bank, 10
-cycles after ``seq_start``, the sequencer takes no FIFO entry, and all timing starts at the south
-end, so every row starts the same line with one complete parameter set. The packet format, the drop
-rules and the register map are given in the Parrot-RBF Interface datasheet, sections 6 to 8.
+From seeing ``elem_line`` until the tiles have copied the armed bank into the active bank,
+10 cycles after ``seq_start``, the sequencer takes no FIFO entry, and all timing starts at the
+south end, so every row starts the same line with one complete parameter set. The packet
+format, the drop rules and the register map are given in the Parrot-RBF Interface datasheet,
+sections 6 to 8.
 
 9 Floorplan
 ===========
@@ -629,8 +631,9 @@ placement, with the falling-edge flops at the head of their chains. In shift mod
 run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` replaces each reset
 synchronizer's output with its raw pin.
 
-Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``) serve the feeder buffers, whose bits are written once every 32 cycles, the parameter banks, and the
-per-beam filter state where it is idle. Every gate's test enable is ``scan_en``, at the top and
+Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``) serve the feeder buffers, whose
+bits are written once every 32 cycles, the parameter banks, and the per-beam filter state where
+it is idle. Every gate's test enable is ``scan_en``, at the top and
 in the tiles, so the gates are open while the chains shift and ``test_mode`` does nothing but
 bypass the reset synchronizers. Every gate's enable includes the synchronized reset, so the
 gated flops take their reset.
