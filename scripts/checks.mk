@@ -1,0 +1,104 @@
+# ==================================================================
+# checks.mk
+# Scan flush, reset X-check and flat timing targets
+# ==================================================================
+#
+# Included from the repository's Makefile after tools/tools.mk, whose
+# SIM runs the four-state simulations. Every check reads the views
+# that the flow left and fails with a message where one is missing.
+
+PYTHON        ?= python3
+STA           ?= sta
+CHECK_THREADS ?= 2
+CHECKS_DIR    ?= build/checks
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+
+CHECK_TILE_DIR     ?= build/tile
+CHECK_TOP_DIR      ?= build/top
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_DIR)/final/rbf_tile.v
+CHECK_TILE_SPEF    ?= $(CHECK_TILE_DIR)/final/rbf_tile.spef
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP_DIR)/final/rbf_top.v
+CHECK_TOP_SPEF     ?= $(CHECK_TOP_DIR)/final/rbf_top.spef
+CHECK_RTL_LIST     ?= rtl/files.f
+
+# Zero-delay models of every cell in the timing views, the delay
+# memory reading zeros
+CELL_MODELS    = $(CHECKS_DIR)/cells/asap7_cells.v
+CELL_LIBRARIES = $(filter-out %fakeregfile_128x64.lib,$(shell tclsh flow/common/libraries.tcl))
+
+$(CELL_MODELS): scripts/cell_models.py flow/common/platform.tcl flow/common/libraries.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --output $@ --memory fakeregfile_128x64 $(CELL_LIBRARIES)
+
+# ------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------
+
+# SCAN_SIMULATOR = verilator runs the same bench two-state.
+SCAN_SIMULATOR ?= $(SIM)
+chain_report    = $(if $(wildcard $(1)/reports/scan_chains.txt),--chain-report $(1)/reports/scan_chains.txt)
+
+.PHONY: scan-flush-tile scan-flush-top
+scan-flush-tile: $(CELL_MODELS)
+	$(PYTHON) scripts/scan_flush.py --netlist $(CHECK_TILE_NETLIST) --cells $(CELL_MODELS) \
+	    --work $(CHECKS_DIR)/scan_flush_tile --threads $(CHECK_THREADS) --simulator "$(SCAN_SIMULATOR)" \
+	    $(call chain_report,$(CHECK_TILE_DIR))
+
+scan-flush-top: $(CELL_MODELS)
+	$(PYTHON) scripts/scan_flush.py --netlist $(CHECK_TOP_NETLIST) --block $(CHECK_TILE_NETLIST) --cells $(CELL_MODELS) \
+	    --work $(CHECKS_DIR)/scan_flush_top --threads $(CHECK_THREADS) --simulator "$(SCAN_SIMULATOR)" \
+	    $(call chain_report,$(CHECK_TOP_DIR))
+
+# ------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------
+
+.PHONY: reset-xcheck
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --simulator "$(SIM)" --files $(CHECK_RTL_LIST) --work $(CHECKS_DIR)/reset_xcheck
+
+# ------------------------------------------------------------------
+# Flat timing and clock insertion
+# ------------------------------------------------------------------
+
+# One timer session for each mode and corner: setup at slow, hold at
+# fast, insertion and skew at all three in the func mode.
+FLAT_DIR  = $(CHECKS_DIR)/flat
+FLAT_RUNS = func_slow func_fast func_typical shift_slow shift_fast
+FLAT_ENV  = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+            FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+            FLAT_OUT=$(FLAT_DIR) FLAT_BOUNDARY=$(FLAT_DIR)/boundary_registers.txt
+
+.PHONY: flat-timing
+flat-timing: $(CELL_MODELS)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/boundary_registers.txt
+	@# Without the netlists the list is not written, and every session
+	@# then names the input that is missing.
+	-$(PYTHON) scripts/boundary_registers.py --top $(CHECK_TOP_NETLIST) --tile $(CHECK_TILE_NETLIST) \
+	    --cells $(CELL_MODELS) --output $(FLAT_DIR)/boundary_registers.txt > $(FLAT_DIR)/boundary_registers.log
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	    MODE=$${run%_*} CORNER=$${run#*_} $(FLAT_ENV) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) \
+	        -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1; \
+	    grep -q '^flat timing: PASS' $(FLAT_DIR)/$$run.log || status=1; \
+	    grep '^flat timing: [A-Z]' $(FLAT_DIR)/$$run.log || echo "flat timing: FAIL: $$run ended without a result, see $(FLAT_DIR)/$$run.log"; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# All of the above
+# ------------------------------------------------------------------
+
+OWN_CHECKS = scan-flush-tile scan-flush-top reset-xcheck flat-timing
+
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

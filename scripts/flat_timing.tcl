@@ -1,0 +1,287 @@
+# ==================================================================
+# flat_timing.tcl
+# Flat timing and clock insertion through both levels
+# ==================================================================
+
+# Run in sta from the repository's root, one mode and corner a session:
+#   MODE=func|shift CORNER=slow|fast|typical sta -exit scripts/flat_timing.tcl
+# Inputs come from FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_TILE_NETLIST,
+# FLAT_TILE_SPEF and FLAT_OUT, with the final views as defaults.
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+proc progress {message} {
+    puts [format "flat timing: %s %s" [clock format [clock seconds] -format %H:%M:%S] $message]
+}
+
+proc finish {status message} {
+    puts "flat timing: $message"
+    if {[info exists ::report]} {
+        puts $::report "flat timing: $message"
+        close $::report
+    }
+    exit $status
+}
+
+set mode         [setting MODE func]
+set corner       [setting CORNER slow]
+set top_netlist  [setting FLAT_TOP_NETLIST build/top/final/rbf_top.v]
+set top_spef     [setting FLAT_TOP_SPEF build/top/final/rbf_top.spef]
+set tile_netlist [setting FLAT_TILE_NETLIST build/tile/final/rbf_tile.v]
+set tile_spef    [setting FLAT_TILE_SPEF build/tile/final/rbf_tile.spef]
+set out_dir      [setting FLAT_OUT build/checks/flat]
+set boundary_file [setting FLAT_BOUNDARY $out_dir/boundary_registers.txt]
+
+set insertion_limit  595.0
+set skew_limit       100.0
+set port_skew_target  20.0
+set tiles            8
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+
+if {$mode ni {func shift} || $corner ni {slow fast typical}} {
+    finish 1 "FAIL: MODE must be func or shift and CORNER slow, fast or typical (got $mode, $corner)"
+}
+
+# FLAT_TOP_SPEF=none times a top that has no extraction yet, such as
+# the placed one; the result is then a trial and never passes.
+set trial [expr {$top_spef eq "none"}]
+set inputs [list $top_netlist $tile_netlist $tile_spef]
+if {!$trial} { lappend inputs $top_spef }
+foreach path $inputs {
+    if {![file isfile $path]} {
+        finish 1 "FAIL: $mode $corner: missing input $path (the routed views of both levels are needed)"
+    }
+}
+
+file mkdir $out_dir
+set report [open $out_dir/${mode}_$corner.txt w]
+foreach path $inputs {
+    puts $report [format "input  %-40s %s" $path [clock format [file mtime $path] -format "%Y-%m-%d %H:%M" -gmt 1]]
+}
+
+# ------------------------------------------------------------------
+# Libraries and netlists
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+set libraries [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
+foreach library $libraries { read_liberty $library }
+read_liberty $macro_lib
+
+read_verilog $tile_netlist
+read_verilog $top_netlist
+if {![link_design rbf_top]} { finish 1 "FAIL: $mode $corner: rbf_top does not link" }
+
+for {set tile 0} {$tile < $tiles} {incr tile} {
+    set instance [get_cells -quiet u_tile_$tile]
+    if {$instance eq "" || [get_property $instance ref_name] ne "rbf_tile"} {
+        finish 1 "FAIL: $mode $corner: u_tile_$tile is not an instance of rbf_tile"
+    }
+}
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+for {set tile 0} {$tile < $tiles} {incr tile} {
+    read_spef -path u_tile_$tile $tile_spef
+}
+if {!$trial} { read_spef $top_spef }
+
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+source constraints/rbf_top.sdc
+set core_period [get_property [get_clocks core_clk] period]
+
+# ------------------------------------------------------------------
+# Slack, overall and across the tile edge
+# ------------------------------------------------------------------
+
+set boundary {}
+for {set tile 0} {$tile < $tiles} {incr tile} {
+    foreach pin [get_pins u_tile_$tile/*] {
+        if {[get_property $pin name] ni {core_clk}} { lappend boundary $pin }
+    }
+}
+
+proc slack_figures {delay args} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set slack [expr {[$end slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    set total 0.0
+    set failing 0
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+                     -slack_max 0 {*}$args] {
+        set total [expr {$total + [$end slack] * 1e12}]
+        incr failing
+    }
+    return [list $worst $total $failing]
+}
+
+progress "linked and annotated, $mode $corner"
+set check [expr {$corner eq "fast" ? "hold" : "setup"}]
+set delay [expr {$check eq "hold" ? "min" : "max"}]
+lassign [slack_figures $delay] worst total failing
+lassign [slack_figures $delay -through $boundary] cross_worst cross_total cross_failing
+
+proc shown {value} { expr {$value eq "" ? "none" : [format %.1f $value]} }
+
+puts $report ""
+puts $report [format "%-5s %-10s %10s %10s %9s" $check paths "WNS ps" "TNS ps" failing]
+puts $report [format "%-5s %-10s %10s %10.1f %9d" $check all [shown $worst] $total $failing]
+puts $report [format "%-5s %-10s %10s %10.1f %9d" $check crossing [shown $cross_worst] $cross_total $cross_failing]
+
+set failures {}
+if {$worst ne "" && $worst < 0} { lappend failures "$check WNS [shown $worst] ps" }
+if {$cross_worst ne "" && $cross_worst < 0} { lappend failures "$check WNS across the tile edge [shown $cross_worst] ps" }
+
+progress "slack done"
+sta::redirect_string_begin
+report_checks -path_delay $delay -through $boundary -format full_clock -digits 1
+set worst_path [sta::redirect_string_end]
+puts $report "\nworst $check path across the tile edge\n$worst_path"
+
+# ------------------------------------------------------------------
+# Clock insertion and skew
+# ------------------------------------------------------------------
+
+# Insertion is read without the derates, as the tree's own delay from
+# the core_clk pin to each sink's active edge. The shift mode holds
+# scan_en at 1, and OpenSTA then passes no clock through a clock gate,
+# so the tree is measured in the func mode alone.
+proc insertion {pin period} {
+    set cell [get_property [$pin instance] ref_name]
+    if {[regexp {^(SDFL|DFFL)} $cell]} {
+        return [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
+set clock_figures {}
+set port_figures {}
+if {$mode eq "func"} {
+    unset_timing_derate
+
+    set flops {}
+    set macros {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set cell [get_property [$pin instance] ref_name]
+        if {[string match ICG* $cell]} continue
+        set time [insertion $pin $core_period]
+        if {$time eq "" || $time > 1e20} continue
+        if {[string match fakeregfile* $cell]} { lappend macros $time } else { lappend flops $time }
+    }
+    progress "insertion done"
+    if {![llength $flops]} { finish 1 "FAIL: $mode $corner: no clocked flop found" }
+
+    set all [concat $flops $macros]
+    set maximum [tcl::mathfunc::max {*}$all]
+    set minimum [tcl::mathfunc::min {*}$all]
+    set skew [expr {$maximum - $minimum}]
+    set flop_max [tcl::mathfunc::max {*}$flops]
+    set flop_min [tcl::mathfunc::min {*}$flops]
+    set macro_text "none"
+    if {[llength $macros]} {
+        set macro_text [format "%.1f to %.1f ps (estimate)" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    }
+    puts $report ""
+    puts $report "clock insertion from core_clk, no derate"
+    puts $report [format "  flops          %6d   %7.1f to %7.1f ps" [llength $flops] $flop_min $flop_max]
+    puts $report [format "  SRAM clock pins %5d   %s" [llength $macros] $macro_text]
+    puts $report [format "  all sinks      %6d   max %7.1f ps (limit %.0f), skew %6.1f ps (limit %.0f)" \
+                      [llength $all] $maximum $insertion_limit $skew $skew_limit]
+    if {[llength $macros]} {
+        puts $report "  figures that include SRAM clock pins rest on the typical-only SRAM view and are estimates"
+    }
+    set clock_figures [format "insertion %.1f ps, skew %.1f ps%s" $maximum $skew [expr {[llength $macros] ? " (SRAM pins est.)" : ""}]]
+    if {$maximum > $insertion_limit} { lappend failures [format "insertion %.1f ps over %.0f" $maximum $insertion_limit] }
+    if {$skew > $skew_limit} { lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit] }
+
+    # --------------------------------------------------------------
+    # Tile port registers against the spine registers facing them
+    # --------------------------------------------------------------
+
+    # The registers on both sides of each tile pin come from the list
+    # that boundary_registers.py writes from the two netlists.
+    if {![file isfile $boundary_file]} {
+        finish 1 "FAIL: $mode $corner: missing input $boundary_file (written by scripts/boundary_registers.py)"
+    }
+    set facing_lists {}
+    set listing [open $boundary_file]
+    while {[gets $listing line] >= 0} {
+        if {[llength $line] == 3} { dict lappend facing_lists [lindex $line 0] [lindex $line 1] [lindex $line 2] }
+    }
+    close $listing
+    puts $report ""
+    puts $report [format "%-9s %6s %6s %8s %8s %8s  %s" tile inside facing "min ps" "max ps" "spread" "falling-edge facing"]
+    set port_worst 0.0
+    for {set tile 0} {$tile < $tiles} {incr tile} {
+        if {![dict exists $facing_lists u_tile_$tile]} {
+            finish 1 "FAIL: $mode $corner: $boundary_file lists no registers of u_tile_$tile"
+        }
+        set times {}
+        set falling {}
+        set counts {0 0}
+        foreach {side name} [dict get $facing_lists u_tile_$tile] {
+            set index [expr {$side eq "inside" ? 0 : 1}]
+            set cell [get_cells -quiet [string map {\\ \\\\ [ \\[ ] \\]} $name]]
+            if {$cell eq ""} { finish 1 "FAIL: $mode $corner: boundary register $name not in the design" }
+            set ref [get_property $cell ref_name]
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+            if {$clock_pin eq ""} { finish 1 "FAIL: $mode $corner: boundary register $name has no clock pin" }
+            set time [insertion $clock_pin $core_period]
+            if {[regexp {^(SDFL|DFFL)} $ref]} {
+                lappend falling $time
+                continue
+            }
+            lappend times $time
+            lset counts $index [expr {[lindex $counts $index] + 1}]
+        }
+        if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+            finish 1 "FAIL: $mode $corner: no port registers found on both sides of u_tile_$tile"
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set spread [expr {$high - $low}]
+        if {$spread > $port_worst} { set port_worst $spread }
+        set falling_text "none"
+        if {[llength $falling]} {
+            set falling_text [format "%d, %.1f to %.1f ps" [llength $falling] [tcl::mathfunc::min {*}$falling] [tcl::mathfunc::max {*}$falling]]
+        }
+        puts $report [format "u_tile_%-2d %6d %6d %8.1f %8.1f %8.1f  %s" $tile [lindex $counts 0] [lindex $counts 1] \
+                          $low $high $spread $falling_text]
+    }
+    set port_figures [format "port spread %.1f ps" $port_worst]
+    if {$port_worst > $port_skew_target} {
+        lappend failures [format "port register spread %.1f ps over %.0f" $port_worst $port_skew_target]
+    }
+}
+
+# ------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------
+
+set summary [format "%s %s: %s WNS %s TNS %.1f ps (crossing WNS %s TNS %.1f ps)" $mode $corner $check \
+                 [shown $worst] $total [shown $cross_worst] $cross_total]
+foreach figure [list $clock_figures $port_figures] {
+    if {$figure ne ""} { append summary ", $figure" }
+}
+if {[llength $failures]} {
+    finish 1 "FAIL: $summary; [join $failures {; }]"
+}
+if {$trial} {
+    finish 2 "TRIAL: $summary; the top has no extracted parasitics"
+}
+finish 0 "PASS: $summary"
