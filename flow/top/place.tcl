@@ -23,6 +23,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # free, the placer drew the feeders one row towards the die's middle,
 # along the element bus. The fences are drawn here, after the scan
 # swap, because a swapped flop is a new instance outside any group.
+# The placer keeps every other cell out of a fenced strip, so the
+# unnamed cells that a strip's members alone reach (the inverters on
+# the flops' QN, the feeders' logic) are drawn into its group as well.
+# Left out, they went to the centre channel, and about 5,000 nets
+# crossed the SRAM columns.
 set block [ord::get_db_block]
 set tile_boxes {}
 set ram_boxes  {}
@@ -61,6 +66,36 @@ foreach inst [$block getInsts] {
 if {[dict size $strips] != [dict size $tile_boxes]} {
     error "place.tcl: feeders of [dict size $strips] patches found for [dict size $tile_boxes] tiles"
 }
+
+# A cell joins a strip when every grouped cell on its nets is of that
+# strip; nets of more than $strip_join_fanout pins are not counted.
+proc strip_of {inst} {
+    set votes {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $::strip_join_fanout} continue
+        foreach other [$net getITerms] {
+            set group [[$other getInst] getGroup]
+            if {$group ne "NULL"} { dict set votes [$group getName] $group }
+        }
+    }
+    return [expr {[dict size $votes] == 1 ? [lindex [dict values $votes] 0] : "NULL"}]
+}
+
+set joined 0
+for {set pass 0} {$pass < $strip_join_passes} {incr pass} {
+    set additions {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[[$inst getMaster] isSequential]} continue
+        set group [strip_of $inst]
+        if {$group ne "NULL"} { lappend additions [list $group $inst] }
+    }
+    foreach item $additions { [lindex $item 0] addInst [lindex $item 1] }
+    incr joined [llength $additions]
+}
+puts "place: $joined unnamed cells joined the feeder strips"
 
 # ------------------------------------------------------------------
 # Global placement and scan chains

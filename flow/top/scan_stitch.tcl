@@ -5,12 +5,15 @@
 
 # The tiles' chains run through their own scan pins, which the netlist
 # joins to the top's ports. The top's own scan flops go to the ports
-# of $top_chains, each chain on one clock. Per clock they are ordered
-# in bands of $scan_band um, west to east and back in turn, with the
-# falling-edge flops first. These run south to north and the others
-# back north to south, so that the half-cycle hop from the last falling
-# edge flop to the first rising-edge one stays short. QN feeds the
-# next SI.
+# of $top_chains, each chain on one clock. Per clock the spine is cut
+# into three columns at the SRAM columns' centre lines, and each
+# column is walked along the spine in bands of $scan_band um, across
+# the column and back in turn. The falling-edge flops come first and
+# run west, centre, east; the others come back east, centre, west, so
+# that the half-cycle hop from the last falling-edge flop to the first
+# rising-edge one stays short. QN feeds the next SI. Bands across the
+# whole spine crossed the SRAM columns about 4,000 times, more than the
+# M6 tracks above the macros hold.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -38,17 +41,30 @@ proc clock_root {iterm} {
     return ""
 }
 
+set ram_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ram_master} continue
+    set box [$inst getBBox]
+    lappend ram_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set ram_centres [lsort -integer -unique $ram_centres]
+if {[llength $ram_centres] != 2} { error "scan_stitch.tcl: SRAM columns at [llength $ram_centres] places, not 2" }
+lassign $ram_centres west_cut east_cut
+
 set flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![string match SDF* $name]} continue
     set clock [clock_root [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
+    set column [expr {$x < $west_cut ? 0 : ($x < $east_cut ? 1 : 2)}]
     set band [expr {int($y / ($scan_band * $micron))}]
     set along [expr {$band % 2 ? -$x : $x}]
     set edge [expr {[string match SDFL* $name] ? 0 : 1}]
-    if {$edge == 1} { set band [expr {-$band}] }
-    dict lappend flops $clock [list $edge $band $along $inst]
+    set northward [expr {($column % 2 == 0) == ($edge == 0)}]
+    if {!$northward} { set band [expr {-$band}] }
+    if {$edge == 1} { set column [expr {2 - $column}] }
+    dict lappend flops $clock [list $edge $column $band $along $inst]
 }
 
 set clocks [lsort -unique [dict values $top_chains]]
@@ -77,6 +93,7 @@ set report [open $build_dir/reports/scan_chains.txt w]
 set stitched 0
 foreach clock $clocks {
     set members [dict get $flops $clock]
+    set members [lsort -integer -index 3 $members]
     set members [lsort -integer -index 2 $members]
     set members [lsort -integer -index 1 $members]
     set members [lsort -integer -index 0 $members]
@@ -89,7 +106,7 @@ foreach clock $clocks {
     set first 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        set chain_flops [lmap member [lrange $members $first $last] {lindex $member 3}]
+        set chain_flops [lmap member [lrange $members $first $last] {lindex $member 4}]
 
         # A chain must not end on a synchronizer's first stage, whose
         # output may be metastable in functional mode.

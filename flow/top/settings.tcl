@@ -5,7 +5,7 @@
 
 set design       rbf_top
 set sdc_file     constraints/rbf_top.sdc
-set thread_count 4
+set thread_count 5
 set tile_master  rbf_tile
 set ram_master   fakeregfile_128x64
 
@@ -106,6 +106,85 @@ set top_layer     M7
 
 set place_density 0.60
 set place_seed    1
+
+# Unnamed cells follow their feeder strip over this many passes, by
+# nets of at most this many pins.
+set strip_join_passes 2
+set strip_join_fanout 16
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The trunk and the H-tree are placed by script in the spine's centre
+# channel, from the core_clk pin to the midpoint between rows 1 and 2
+# and on to the four row taps. Wire delay along them is small against
+# the buffers', so the stages stand far apart.
+set clock_wire_layer  M5
+set trunk_layer       M7
+set feed_layers       M6-M7
+set trunk_buffer      BUFx16f_ASAP7_75t_SL
+set trunk_step        40.0
+set tile_feed_buffer  BUFx12f_ASAP7_75t_SL
+set delay_buffer      BUFx2_ASAP7_75t_SL
+set ram_clock_buffer  BUFx6f_ASAP7_75t_SL
+
+# The local trees take the tile's own cells, so that the local trees
+# and the tile's tree track one another across the corners.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_max_skew    15
+set clock_max_slew    60
+
+# Arrival targets at SS, without derates, in ps. Tile clock pins come
+# at 390, so that the tile's earliest registers (about 125 ps inside)
+# stay within 100 ps of the element and sample bus registers, which
+# stand at the bus budgets' 580; they are aimed 5 ps under it, which
+# leaves the routed tree room below the 595 ps limit. The spine
+# registers of a row follow the tile pins by the tile's own insertion,
+# as its slow view gives it.
+set tile_pin_target      390
+set port_register_target 575
+
+# The delay cells are freed for hold repair at the top alone. Every
+# cmd_clk path between registers carries 100 ps of hold uncertainty,
+# which took about 4,000 plain buffers, and the spine has room for
+# the longer cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Margins that the repair behind the tree aims for, in ps.
+set cts_setup_margin 15
+set cts_hold_margin  5
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# Capacity kept back on each layer for the detailed router. M2 keeps
+# the most for pin access; M4, where the SRAM pins stand, a little
+# more than the layers above. M6 is the only horizontal layer across
+# the SRAMs, and the first map overflowed it at their edges alone, so
+# it keeps back the least. The next map's last overflow was on M3 in
+# the centre channel, which carries the buses along the spine.
+set route_adjustments {M2 0.40 M3 0.25 M4 0.30 M5 0.25 M6 0.15 M7 0.25}
+
+# Rounds against overflow; the default ends early and left about ten
+# gcell edges one track over in the centre channel.
+set grt_iterations 100
+
+# Margins of the repair on the global routes, in ps.
+set grt_setup_margin 10
+set grt_hold_margin  3
+
+# ------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------
+
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Margins of the repair on extracted wires, in ps.
+set eco_setup_margin 5
+set eco_hold_margin  3
 
 # ------------------------------------------------------------------
 # Scan
