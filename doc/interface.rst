@@ -373,12 +373,13 @@ no gap.
 ----------------------------
 
 The command side pushes a packet two ``cmd_clk`` cycles after it samples the CRC word, and the
-sequencer takes the entry a few core cycles after the push. With the FIFO otherwise empty, a
-line command whose CRC word is sampled 20 ns or more before the element pins sample the marked
-beat arms this line. One whose CRC word is sampled less than 10 ns before that beat, or later,
-arms the next line. In between, the phase of the two clocks decides. Either way the sequencer
-decides once, so every tile starts the same line, and each tile runs it with one complete
-parameter set.
+sequencer takes the entry a few core cycles after the push. A line command counts for a mark
+only if the sequencer took it two cycles or more before it sees the mark. With the FIFO
+otherwise empty, a line command whose CRC word is sampled 20 ns or more before the element pins
+sample the marked beat arms this line. One whose CRC word is sampled less than 10 ns before that
+beat, or later, arms the next line. In between, the phase of the two clocks decides. Either
+way the sequencer decides once, so every tile starts the same line, and each tile runs it with
+one complete parameter set.
 
 8.3 Special cases
 -----------------

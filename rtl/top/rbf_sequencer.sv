@@ -121,6 +121,7 @@ module rbf_sequencer (
   // ------------------------------------------------------------------
 
   logic       armed;
+  logic       armed_before;
   logic       line_pending;
   logic       line_held;
   logic [2:0] line_wait;
@@ -129,8 +130,11 @@ module rbf_sequencer (
   logic       stall;
 
   // A mark on tick 0 is not taken: its block starts before the first
-  // frame, so no frame could announce it.
-  assign line_now = started && count[2:0] == 3'd0 && elem_line && armed;
+  // frame, so no frame could announce it. A line command arms the mark
+  // only if it was taken two cycles or more before it: one cycle left
+  // a CRC word sampled 9.8 ns before the beat arming this line, where
+  // less than 10 ns must arm the next.
+  assign line_now = started && count[2:0] == 3'd0 && elem_line && armed && armed_before;
 
   // Every mark that starts block 8k is seen by frame cycle 40 of frame
   // k - 1, so the first announcement cycle after the mark is its own.
@@ -221,6 +225,14 @@ module rbf_sequencer (
   end
 
   // A mark seen while armed blocks the take, so the two never meet
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed_before <= 1'b0;
+    end else begin
+      armed_before <= armed;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       armed <= 1'b0;
