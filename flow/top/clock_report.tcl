@@ -40,8 +40,13 @@ proc spread {values} {
         [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 
+# With both corners loaded the latest arrival is the slow corner's and
+# the earliest the fast one's; a session of one corner names its own.
+if {![info exists clock_corners]} {
+    set clock_corners [list max slow $::env(TILE_LIB) min fast $::env(TILE_LIB_FAST)]
+}
 set report [open $build_dir/reports/$stage.clock_tree.txt w]
-foreach {side corner tile_lib} [list max slow $::env(TILE_LIB) min fast $::env(TILE_LIB_FAST)] {
+foreach {side corner tile_lib} $clock_corners {
     puts $report "corner $corner, core_clk arrivals in ps without derates"
     puts $report [format "%-28s %6s %7s %7s %7s %7s" group count min mean max spread]
 

@@ -5,6 +5,7 @@
 
 source flow/top/settings.tcl
 source flow/common/setup.tcl
+set macro_lef $::env(RAM_LEF)
 
 read_liberty $macro_lib
 if {[info exists ::env(TILE_LIB)] && $::env(TILE_LIB) ne ""} { read_liberty $::env(TILE_LIB) }

@@ -7,7 +7,7 @@ source flow/common/platform.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
+read_lef $::env(RAM_LEF)
 read_lef $::env(TILE_LEF)
 read_def $::env(DEF)
 

@@ -29,6 +29,10 @@ set site           asap7sc7p5t
 set spine_strip    13.5
 set centre_channel 6.0
 
+# The SRAM's M4 supply stripes start this far in from its pin edge in
+# the layout's copy of its abstract.
+set ram_stripe_start 0.144
+
 # Keep-outs around the macros and tiles, where no cell is placed.
 set ram_halo       1.08
 set tile_halo      1.08
@@ -150,7 +154,10 @@ set port_register_target 575
 # cmd_clk path between registers carries 100 ps of hold uncertainty,
 # which took about 4,000 plain buffers, and the spine has room for
 # the longer cells.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# HB4xp67 stays barred: the router reached its input pin only with a
+# corner spacing marker on M1 inside the cell, the last marker of two
+# otherwise clean routes.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 
 # Margins that the repair behind the tree aims for, in ps.
 set cts_setup_margin 15

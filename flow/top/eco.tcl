@@ -1,0 +1,97 @@
+# ==================================================================
+# eco.tcl
+# Beamformer top repair on extracted wires and hand-off files
+# ==================================================================
+
+source flow/top/settings.tcl
+source flow/top/views.tcl
+source flow/top/clock_sinks.tcl
+
+read_db $build_dir/6_final.odb
+source $rc_file
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+source $sdc_file
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+
+# ------------------------------------------------------------------
+# Timing on extracted wires, both modes
+# ------------------------------------------------------------------
+
+proc mode_slacks {mode} {
+    set ::SIGNOFF_MODE $mode
+    source $::sdc_file
+    extract_parasitics -for_timing -ext_model_file $::rcx_rules
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set before {}
+foreach mode {func shift} {
+    lassign [mode_slacks $mode] setup hold
+    dict set before $mode [list $setup $hold]
+    puts [format "eco: before, %s setup %.1f ps, hold %.1f ps" $mode $setup $hold]
+}
+
+# ------------------------------------------------------------------
+# Repair rounds, only where an end misses
+# ------------------------------------------------------------------
+
+# The fillers go for the rounds and come back after them. Each round
+# routes the changed nets again and extracts afresh. Shift is repaired
+# for hold alone, since its 5 ns cycle leaves setup far in hand.
+set route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+set repaired 0
+foreach mode {func shift} {
+    lassign [dict get $before $mode] setup hold
+    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} continue
+    if {!$repaired} { remove_fillers }
+    set ::SIGNOFF_MODE $mode
+    source $sdc_file
+    repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+        -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args
+    set repaired 1
+}
+if {$repaired} {
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+} else {
+    puts "eco: every end meets its margin in both modes, the database is kept as routed"
+}
+foreach mode {func shift} {
+    lassign [mode_slacks $mode] setup hold
+    puts [format "eco: after, %s setup %.1f ps, hold %.1f ps" $mode $setup $hold]
+}
+set wiring_faults [check_wiring]
+if {$wiring_faults} { error "eco.tcl: $wiring_faults wiring faults" }
+
+# ------------------------------------------------------------------
+# Hand-off database, DEF, netlist and parasitics
+# ------------------------------------------------------------------
+
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $build_dir/6_eco.odb
+write_def $final_dir/rbf_top.def
+
+# Taps and fillers have no function and no timing view.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend physical_only [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_only $final_dir/rbf_top.v
+
+# The database is written first, because extraction drops the
+# router's patches.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $final_dir/rbf_top.spef
+
+set ::SIGNOFF_MODE func
+source $sdc_file
+read_spef $final_dir/rbf_top.spef
+set stage 6_eco
+source flow/common/report.tcl
+source flow/top/clock_report.tcl

@@ -1,0 +1,58 @@
+# ==================================================================
+# timing.tcl
+# Beamformer top timing on extracted wires, one corner and mode
+# ==================================================================
+
+# CORNER (slow or fast) and SIGNOFF_MODE (func or shift) come from the
+# environment; each pair runs in a session of its own, with the tile's
+# view of that corner.
+source flow/top/settings.tcl
+source flow/common/platform.tcl
+source flow/top/clock_sinks.tcl
+set_thread_count $thread_count
+
+set corner $::env(CORNER)
+set mode   $::env(SIGNOFF_MODE)
+switch -- $corner {
+    slow    { set libs $slow_libs ; set tile_lib $::env(TILE_LIB) }
+    fast    { set libs $fast_libs ; set tile_lib $::env(TILE_LIB_FAST) }
+    default { error "timing.tcl: unknown corner '$corner'" }
+}
+foreach lib $libs { read_liberty $lib }
+read_liberty $macro_lib
+read_liberty $tile_lib
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/6_eco.odb
+read_spef $build_dir/final/rbf_top.spef
+set ::clock_tree_built 1
+source $sdc_file
+
+# The SDC's loads come after the first reading of the wires.
+read_spef $build_dir/final/rbf_top.spef
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+file mkdir $build_dir/reports/timing
+set stage timing/${mode}_$corner
+set prefix $build_dir/reports/$stage
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.hold_paths.txt
+report_checks -path_delay max -group_path_count 50 -format end > $prefix.setup_ends.txt
+report_checks -path_delay min -group_path_count 50 -format end > $prefix.hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
+
+set summary [open $prefix.summary.txt w]
+puts $summary [format "%-16s %s" mode $mode]
+puts $summary [format "%-16s %s" corner $corner]
+puts $summary [format "%-16s %10.1f" setup_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-16s %10.1f" setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-16s %10.1f" hold_wns_ps  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "%-16s %10.1f" hold_tns_ps  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $summary
+
+# Clock figures without derates, for this corner alone.
+set clock_corners [list max $corner $tile_lib]
+source flow/top/clock_report.tcl
