@@ -32,7 +32,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
     remove_fillers
     repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -extract_args [list -ext_model_file $rcx_rules] \
-        -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
     filler_placement $filler_cells
     global_connect
     check_placement -verbose

@@ -57,9 +57,12 @@ set power_pin_layer  M6
 # Routing layers
 # ------------------------------------------------------------------
 
-set signal_layers M2-M6
-set clock_layers  M4-M6
-set top_layer     M6
+# M1 carries only the cells' own pins: routed M1 next to a pin's V0
+# breaks the via's width rule.
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set bottom_layer    M2
+set top_layer       M6
 
 # ------------------------------------------------------------------
 # Placement
