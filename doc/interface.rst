@@ -96,8 +96,8 @@ scan_out     out  2     \-    tile scan chain outputs
 ============ ==== ===== ===== ============================================================
 
 The read addresses are not reset and are used only while ``rd_en`` = 1. The top applies the
-tile mask of every packet before ``cfg_write`` and ``seq_arm`` reach the tile, so a tile sees
-only the writes and line commands meant for it.
+tile mask of every write packet before ``cfg_write`` reaches the tile, so a tile sees only the
+writes meant for it. ``seq_arm`` reaches every tile.
 
 3.2 Frames and line starts
 --------------------------
@@ -227,7 +227,8 @@ Bits    Field     Values
 ======= ========= ==========================================================================
 
 A write carries 1 to 4 payload words, which go to the addresses a, a + 1, ... (mod 64), where a
-is the header's address. A line command carries no payload, and its address field is not used.
+is the header's address. A line command carries no payload, and its tile mask and address
+fields are not used.
 Bits 7:0 of the CRC word hold the CRC-8 of the header and payload words, and bits 15:8 are 0.
 
 6.3 CRC-8
@@ -327,7 +328,7 @@ Bank      Written by                               Used by
 ========= ======================================== ==========================================
 pending   a register write                         the next line command
 armed     a line command, all 48 registers, in     the next line start
-          the tiles of its mask
+          every tile
 active    the line start, all 48 registers         the running line, from block 0 to its end
 ========= ======================================== ==========================================
 
@@ -341,9 +342,9 @@ the first line whose line command is delivered after it.
 --------------------
 
 The controller writes the next line's parameters and then sends a line command. The line
-command copies the pending banks into the armed banks of the tiles in its mask and sets the
-sequencer's armed flag, which is one flag for all tiles. A tile outside the mask keeps its
-armed bank and starts the line with it. The line starts at the next ``elem_line`` that the
+command copies the pending banks into the armed banks of every tile and sets the
+sequencer's armed flag, which is one flag for all tiles, because a line always starts in every
+tile at once. The line starts at the next ``elem_line`` that the
 sequencer sees while armed.
 
 The sequencer sees ``elem_line`` one cycle after the element pins sample it. When it sees the
