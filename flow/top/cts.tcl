@@ -360,11 +360,12 @@ for {set row 0} {$row < $rows} {incr row} {
 # Trunk: the tile pins to their target.
 set all_patches [dict keys $tiles]
 set before [tile_pin_mean $all_patches]
-while {[tile_pin_mean $all_patches] < $tile_pin_target - $stage_delay / 2} {
+set tile_aim [expr {$tile_pin_target - $clock_route_allowance}]
+while {[tile_pin_mean $all_patches] < $tile_aim - $stage_delay / 2} {
     delay_ahead [$block findInst clk_trunk_0]
 }
 set tile_arrival [tile_pin_mean $all_patches]
-puts [format "cts: tile pins from %.1f to %.1f ps at SS, target %.1f" $before $tile_arrival $tile_pin_target]
+puts [format "cts: tile pins from %.1f to %.1f ps at SS, aimed at %.1f" $before $tile_arrival $tile_aim]
 
 dict for {row item} $matched {
     lassign $item facing inside row_stages tile_stages
@@ -375,17 +376,18 @@ dict for {row item} $matched {
 }
 
 # Bus registers to the target of the bus budgets.
+set port_aim [expr {$port_register_target - $clock_route_allowance}]
 foreach group {south north} {
     set insts [lmap iterm [dict get $port_sinks $group] {$iterm getInst}]
     set root [$block findInst clk_port_$group]
     set stages 0
     while {1} {
         set arrival [sink_mean $insts]
-        if {$arrival > $port_register_target - $stage_delay / 2} break
+        if {$arrival > $port_aim - $stage_delay / 2} break
         delay_ahead $root
         incr stages
     }
-    puts $delay_report [format "%-10s %10s %10s %10.1f %10.1f %8d %8s" port_$group - - $port_register_target \
+    puts $delay_report [format "%-10s %10s %10s %10.1f %10.1f %8d %8s" port_$group - - $port_aim \
         [sink_mean $insts] $stages -]
 }
 puts $delay_report [format "\nstage delay %.1f ps, %d delay buffers" $stage_delay $delay_count]

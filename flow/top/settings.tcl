@@ -141,14 +141,16 @@ set clock_max_skew    15
 set clock_max_slew    60
 
 # Arrival targets at SS, without derates, in ps. Tile clock pins come
-# at 390, so that the tile's earliest registers (about 125 ps inside)
+# at 390, so that the tile's earliest registers (about 135 ps inside)
 # stay within 100 ps of the element and sample bus registers, which
-# stand at the bus budgets' 580; they are aimed 5 ps under it, which
-# leaves the routed tree room below the 595 ps limit. The spine
-# registers of a row follow the tile pins by the tile's own insertion,
-# as its slow view gives it.
-set tile_pin_target      390
-set port_register_target 575
+# stand at the bus budgets' 580. The spine registers of a row follow
+# the tile pins by the tile's own insertion, as its slow view gives it.
+# The tree is aimed short of both by what the routed wires added to it
+# in the first routed run (tile pins 385 to 406 ps, sample bus
+# registers 577 to 595), so that the 595 ps limit keeps some room.
+set tile_pin_target       390
+set port_register_target  580
+set clock_route_allowance 15
 
 # The delay cells are freed for hold repair at the top alone. Every
 # cmd_clk path between registers carries 100 ps of hold uncertainty,
@@ -192,6 +194,19 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Margins of the repair on extracted wires, in ps.
 set eco_setup_margin 5
 set eco_hold_margin  3
+
+# ------------------------------------------------------------------
+# Static drop
+# ------------------------------------------------------------------
+
+# Typical corner, as sign-off reads power. Each SRAM draws the 8 mW
+# that sign-off charges it (its Liberty's 6 mW and the 2 mW added),
+# each tile 17 mW, the workload figure of its own sign-off run (16.9),
+# and the top's cells their power at the activity below.
+set ir_supply    0.70
+set ram_power    0.008
+set tile_power   0.017
+set ir_activity  0.2
 
 # ------------------------------------------------------------------
 # Scan

@@ -15,6 +15,7 @@ TILE_SOURCE    ?= $(TILE_DIR)/2_floorplan.odb
 TILE_ABSTRACT  ?= $(TOP_DIR)/tile_abstract/rbf_tile.lef
 TILE_LEF       ?= $(TILE_VIEWS_DIR)/rbf_tile.lef
 TILE_LIB_FAST  ?= $(TILE_VIEWS_DIR)/rbf_tile_FF.lib
+TILE_LIB_TYPICAL ?= $(TILE_VIEWS_DIR)/rbf_tile_TT.lib
 TILE_GDS       ?= $(TILE_DIR)/final/rbf_tile.gds
 RAM_LEF_IN     ?= $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 RAM_LEF        ?= $(TOP_DIR)/macro/fakeregfile_128x64.lef
@@ -102,15 +103,17 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_STAGE_
 TOP_FINAL  = $(TOP_DIR)/final
 TOP_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
 
-.PHONY: final-top eco-top gds-top timing-top picture-final-top top
+.PHONY: final-top eco-top gds-top timing-top ir-top picture-final-top top
 final-top:         $(TOP_DIR)/6_final.odb
 eco-top:           $(TOP_FINAL)/rbf_top.def
 gds-top:           $(TOP_FINAL)/rbf_top.gds
 timing-top:        $(TOP_TIMING)
+ir-top:            $(TOP_DIR)/reports/ir.txt
 picture-final-top: $(TOP_FINAL)/rbf_top.png
-top:               gds-top timing-top picture-final-top
+top:               gds-top timing-top ir-top picture-final-top
 
-$(TOP_DIR)/6_final.odb $(TOP_FINAL)/rbf_top.def $(TOP_TIMING) $(TOP_FINAL)/rbf_top.png: TOOL_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/6_final.odb $(TOP_FINAL)/rbf_top.def $(TOP_TIMING) $(TOP_DIR)/reports/ir.txt \
+$(TOP_FINAL)/rbf_top.png: TOOL_THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/top/final.tcl $(TOP_STAGE_DEPS)
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/final.tcl > $(TOP_DIR)/6_final.log 2>&1 || (tail -30 $(TOP_DIR)/6_final.log; exit 1)
@@ -141,3 +144,7 @@ $(TOP_DIR)/reports/timing/%.summary.txt: $(TOP_FINAL)/rbf_top.def flow/top/timin
 $(TOP_FINAL)/rbf_top.png: $(TOP_FINAL)/rbf_top.def flow/top/picture.tcl
 	DEF=$< PICTURE=$@ TILE_LEF=$(TILE_LEF) RAM_LEF=$(RAM_LEF) $(PICTURE) flow/top/picture.tcl > $(TOP_DIR)/6_picture.log 2>&1
 	@test -s $@
+
+$(TOP_DIR)/reports/ir.txt: $(TOP_FINAL)/rbf_top.def flow/top/ir.tcl flow/top/settings.tcl constraints/rbf_top.sdc $(TILE_LIB_TYPICAL)
+	TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL) $(TOP_STAGE_ENV) $(LAYOUT) flow/top/ir.tcl > $(TOP_DIR)/ir.log 2>&1 || (tail -30 $(TOP_DIR)/ir.log; exit 1)
+	@cat $@
