@@ -152,13 +152,19 @@ sta::redirect_string_begin
 report_checks -path_delay $delay -through $boundary -format full_clock -digits 1
 set worst_path [sta::redirect_string_end]
 puts $report "\nworst $check path across the tile edge\n$worst_path"
+sta::redirect_string_begin
+report_checks -path_delay $delay -format full_clock -digits 1
+set worst_path [sta::redirect_string_end]
+puts $report "worst $check path\n$worst_path"
 
 # ------------------------------------------------------------------
 # Clock insertion and skew
 # ------------------------------------------------------------------
 
-# Insertion is read without the derates, as the tree's own delay from
-# the core_clk pin to each sink's active edge. The shift mode holds
+# Insertion is read without the derates, as the tree's delay to each
+# sink's active edge. Arrivals include the delay of the SDC's driving
+# cell into the core_clk pin, and the limit is judged with it; the
+# figure from the pin itself is listed too. The shift mode holds
 # scan_en at 1, and OpenSTA then passes no clock through a clock gate,
 # so the tree is measured in the func mode alone.
 proc insertion {pin period} {
@@ -169,10 +175,21 @@ proc insertion {pin period} {
     return [get_property $pin arrival_max_rise]
 }
 
+proc drive_delay {} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -path_group core_clk -format full_clock -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^\s*([-0-9.]+)\s+[-0-9.]+\s+\^ core_clk \(in\)} $text -> delay]} {
+        finish 1 "FAIL: $::mode $::corner: no core_clk pin arrival found in a core_clk path"
+    }
+    return $delay
+}
+
 set clock_figures {}
 set port_figures {}
 if {$mode eq "func"} {
     unset_timing_derate
+    set drive_delay [drive_delay]
 
     set flops {}
     set macros {}
@@ -197,15 +214,16 @@ if {$mode eq "func"} {
         set macro_text [format "%.1f to %.1f ps (estimate)" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
     }
     puts $report ""
-    puts $report "clock insertion from core_clk, no derate"
+    puts $report [format "clock insertion, no derate, with the SDC's clock driver (%.1f ps into the core_clk pin)" $drive_delay]
     puts $report [format "  flops          %6d   %7.1f to %7.1f ps" [llength $flops] $flop_min $flop_max]
     puts $report [format "  SRAM clock pins %5d   %s" [llength $macros] $macro_text]
-    puts $report [format "  all sinks      %6d   max %7.1f ps (limit %.0f), skew %6.1f ps (limit %.0f)" \
-                      [llength $all] $maximum $insertion_limit $skew $skew_limit]
+    puts $report [format "  all sinks      %6d   max %7.1f ps (limit %.0f), %.1f ps from the pin, skew %6.1f ps (limit %.0f)" \
+                      [llength $all] $maximum $insertion_limit [expr {$maximum - $drive_delay}] $skew $skew_limit]
     if {[llength $macros]} {
         puts $report "  figures that include SRAM clock pins rest on the typical-only SRAM view and are estimates"
     }
-    set clock_figures [format "insertion %.1f ps, skew %.1f ps%s" $maximum $skew [expr {[llength $macros] ? " (SRAM pins est.)" : ""}]]
+    set clock_figures [format "insertion %.1f ps (%.1f from the pin), skew %.1f ps%s" $maximum \
+                           [expr {$maximum - $drive_delay}] $skew [expr {[llength $macros] ? " (SRAM pins est.)" : ""}]]
     if {$maximum > $insertion_limit} { lappend failures [format "insertion %.1f ps over %.0f" $maximum $insertion_limit] }
     if {$skew > $skew_limit} { lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit] }
 
@@ -270,11 +288,28 @@ if {$mode eq "func"} {
 }
 
 # ------------------------------------------------------------------
+# Registers left without a clock
+# ------------------------------------------------------------------
+
+set registers [llength [all_registers -edge_triggered]]
+set clocked 0
+foreach clock {core_clk cmd_clk} {
+    incr clocked [llength [all_registers -edge_triggered -clock $clock]]
+}
+set unclocked [expr {$registers - $clocked}]
+puts $report ""
+puts $report [format "registers %d, clocked %d, without a clock %d" $registers $clocked $unclocked]
+if {$unclocked && $mode eq "shift"} {
+    puts $report "  in shift the clock gates' enables are held at 1, through which OpenSTA passes no clock"
+}
+
+# ------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------
 
 set summary [format "%s %s: %s WNS %s TNS %.1f ps (crossing WNS %s TNS %.1f ps)" $mode $corner $check \
                  [shown $worst] $total [shown $cross_worst] $cross_total]
+if {$unclocked} { set port_figures [string trimleft "$port_figures, $unclocked registers without a clock" ", "] }
 foreach figure [list $clock_figures $port_figures] {
     if {$figure ne ""} { append summary ", $figure" }
 }
