@@ -47,7 +47,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ------------------------------------------------------------------
 
 # Dense M5 straps across the macro's M4 supply pins, for its 8 mW.
-define_pdn_grid -macro -name sram -cells $ram_master -voltage_domains CORE -halo $ram_halo
+define_pdn_grid -macro -name sram -cells $ram_master -voltage_domains CORE -halo $ram_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
     -pitch $ram_strap_pitch -offset $strap_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}

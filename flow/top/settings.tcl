@@ -58,7 +58,7 @@ set rail_width       0.018
 set rail_pitch       0.54
 set strap_m5_width   0.12
 set strap_m5_spacing 0.072
-set strap_m5_pitch   2.16
+set strap_m5_pitch   1.08
 set strap_m5_offset  0.300
 set strap_m6_width   0.288
 set strap_m6_spacing 0.096
@@ -76,11 +76,18 @@ set strap_m9_width   2.0
 set strap_m9_spacing 1.0
 set strap_m9_pitch   6.25
 set ram_strap_pitch  0.54
+set ram_grid_halo    0.54
 
 # The grid was sized by an estimate of static drop with point sources
 # at the bump sites, 8 mW per SRAM and 30 mW per tile: M8/M9 density
 # moved it most, then the M6 and M7 pitches and the straps over the
 # SRAMs (3.6% with pitches of 12.5, 5.4, 4.32 and 1.08 um, 1.5% here).
+# On the routed top, at the typical corner with 17 mW per tile, VDD
+# dropped 1.51% and VSS 1.68%, worst at the clock cells of the centre
+# channel and on the VSS rails just above and below each SRAM pair,
+# which had no via up because the SRAM grid's halo ended the M5 straps
+# short of them. Half the M5 pitch and half the SRAM grid's halo gave
+# 1.17% and 1.32% on the same layout.
 
 # Cut pitches that keep pdngen's via arrays to the deck's spacing.
 set cut_pitch_m6_m7  0.078
