@@ -2,10 +2,16 @@ include = "signoff/rbf_top.limits.toml"
 design = "signoff/designs/rbf_top.json"
 patience = 3
 
+[vars]
+synth = "build/synth/rbf_top"
+final = "build/top/final"
+tile = "build/tile"
+ram = "build/top/macro"
+
 [files]
-synth = "build/synth/rbf_top/rbf_top.v"
-def = "build/top/final/rbf_top.def"
-gds = "build/top/final/rbf_top.gds"
+synth = "$synth/rbf_top.v"
+def = "$final/rbf_top.def"
+gds = "$final/rbf_top.gds"
 
 [[mode]]
 name = "func"
@@ -15,17 +21,81 @@ sdc = ["constraints/rbf_top.sdc"]
 name = "shift"
 sdc = ["constraints/rbf_top.sdc"]
 
+# The kit's abstract starts its M4 supply stripes 24 nm from the signal
+# pins; the layout uses a copy whose stripes start inside the macro's
+# own M4 obstruction (flow/top/ram_lef.tcl).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$ram/fakeregfile_128x64.lef"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rbf_tile"
-lef = "build/tile/views/rbf_tile.lef"
-gds = "build/tile/final/rbf_tile.gds"
-lib = { slow = "build/tile/views/rbf_tile_SS.lib", fast = "build/tile/views/rbf_tile_FF.lib", typical = "build/tile/views/rbf_tile_TT.lib" }
+lef = "$tile/views/rbf_tile.lef"
+gds = "$tile/final/rbf_tile.gds"
+lib = { slow = "$tile/views/rbf_tile_SS.lib", fast = "$tile/views/rbf_tile_FF.lib", typical = "$tile/views/rbf_tile_TT.lib" }
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["cmd_rst_n", "core_rst_n"]
-reason = "asynchronous reset pins"
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Power comes in at the chip's bumps over the block, on M9 (flow/top/pdn.tcl
+# places them and writes this list to its bump report).
+[power]
+sources.VDD = [["M9", 33.124, 21.600], ["M9", 83.124, 21.600], ["M9", 133.124, 21.600], ["M9", 183.124, 21.600], ["M9", 233.124, 21.600], ["M9", 33.124, 71.280], ["M9", 83.124, 71.280], ["M9", 133.124, 71.280], ["M9", 183.124, 71.280], ["M9", 233.124, 71.280], ["M9", 33.124, 120.960], ["M9", 83.124, 120.960], ["M9", 133.124, 120.960], ["M9", 183.124, 120.960], ["M9", 233.124, 120.960], ["M9", 33.124, 170.640], ["M9", 83.124, 170.640], ["M9", 133.124, 170.640], ["M9", 183.124, 170.640], ["M9", 233.124, 170.640], ["M9", 33.124, 220.320], ["M9", 83.124, 220.320], ["M9", 133.124, 220.320], ["M9", 183.124, 220.320], ["M9", 233.124, 220.320], ["M9", 33.124, 270.000], ["M9", 83.124, 270.000], ["M9", 133.124, 270.000], ["M9", 183.124, 270.000], ["M9", 233.124, 270.000], ["M9", 33.124, 319.680], ["M9", 83.124, 319.680], ["M9", 133.124, 319.680], ["M9", 183.124, 319.680], ["M9", 233.124, 319.680], ["M9", 33.124, 369.360], ["M9", 83.124, 369.360], ["M9", 133.124, 369.360], ["M9", 183.124, 369.360], ["M9", 233.124, 369.360]]
+sources.VSS = [["M9", 30.124, 21.600], ["M9", 80.124, 21.600], ["M9", 130.124, 21.600], ["M9", 180.124, 21.600], ["M9", 230.124, 21.600], ["M9", 30.124, 71.280], ["M9", 80.124, 71.280], ["M9", 130.124, 71.280], ["M9", 180.124, 71.280], ["M9", 230.124, 71.280], ["M9", 30.124, 120.960], ["M9", 80.124, 120.960], ["M9", 130.124, 120.960], ["M9", 180.124, 120.960], ["M9", 230.124, 120.960], ["M9", 30.124, 170.640], ["M9", 80.124, 170.640], ["M9", 130.124, 170.640], ["M9", 180.124, 170.640], ["M9", 230.124, 170.640], ["M9", 30.124, 220.320], ["M9", 80.124, 220.320], ["M9", 130.124, 220.320], ["M9", 180.124, 220.320], ["M9", 230.124, 220.320], ["M9", 30.124, 270.000], ["M9", 80.124, 270.000], ["M9", 130.124, 270.000], ["M9", 180.124, 270.000], ["M9", 230.124, 270.000], ["M9", 30.124, 319.680], ["M9", 80.124, 319.680], ["M9", 130.124, 319.680], ["M9", 180.124, 319.680], ["M9", 230.124, 319.680], ["M9", 30.124, 369.360], ["M9", 80.124, 369.360], ["M9", 130.124, 369.360], ["M9", 180.124, 369.360], ["M9", 230.124, 369.360]]
+
+# Port budgets beside the specification's: drivers and loads of every
+# port, the test pins (a third of the period outside), and the bus
+# budgets again in the shift mode.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cmd_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in[19]"
+modes = ["func"]
+input_ns = [0.0, 1.333]
+
+[[timing.port]]
+name = "scan_out[19]"
+modes = ["func"]
+output_ns = [0.0, 1.333]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.296]
+output_ns = [0.0, 0.296]
+
+[[timing.port]]
+name = "elem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.666]
+output_ns = [0.0, 1.666]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
