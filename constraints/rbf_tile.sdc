@@ -40,16 +40,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------
 
 if {$mode eq "shift"} {
-    # shift: every flop loads its scan input
+    # shift: every flop loads its scan input, clock gates held open
     set_case_analysis 1 [get_ports scan_en]
-    # shift: clock gates held open by their test enable
-    set_case_analysis 1 [get_ports test_mode]
-} else {
-    # func: clock gates follow their enables
-    set_case_analysis 0 [get_ports test_mode]
-    # scan_en stays free in func, so the shift paths get their setup and
-    # hold checks, and their repair, together with the capture paths.
 }
+
+# func: scan_en stays free, so the shift paths get their setup and hold
+# checks, and their repair, together with the capture paths. The tile
+# has no falling-edge flop, so its full-cycle budget is easy to meet.
 
 # ------------------------------------------------------------------
 # Port groups
@@ -57,7 +54,7 @@ if {$mode eq "shift"} {
 
 set spine_inputs  [get_ports {seq_* cfg_* rd_data_*}]
 set spine_outputs [get_ports {rd_en rd_addr_* out_*}]
-set test_inputs   [get_ports {scan_en test_mode scan_in*}]
+set test_inputs   [get_ports {scan_en scan_in*}]
 set test_outputs  [get_ports {scan_out*}]
 
 # ------------------------------------------------------------------

@@ -90,7 +90,6 @@ out_valid    out  1     0     one sample every 8 cycles while a line runs
 out_beam     out  3     0     beam of the sample
 out_data     out  16    0     sample, in the format of ``smp_data``
 scan_en      in   1     \-    scan shift enable, also the test enable of every clock gate
-test_mode    in   1     \-    test mode, not used inside the tile
 scan_in      in   2     \-    tile scan chain inputs
 scan_out     out  2     \-    tile scan chain outputs
 ============ ==== ===== ===== ============================================================

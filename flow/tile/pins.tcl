@@ -12,7 +12,7 @@
 # flow along the spine.
 set south_groups {{rd_addr_1*} {rd_addr_0*} {rd_en} {cfg_data*} {cfg_addr*} {cfg_write}
                   {seq_slot*} {seq_wait*} {seq_start} {seq_arm} {seq_block*} {seq_frame} {seq_reset}}
-set north_groups {{out_valid} {out_beam*} {out_data*} {scan_en} {test_mode} {scan_in*} {scan_out*}}
+set north_groups {{out_valid} {out_beam*} {out_data*} {scan_en} {scan_in*} {scan_out*}}
 
 set track_offset 0.012
 set track_pitch  0.048

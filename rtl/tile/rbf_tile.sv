@@ -31,12 +31,11 @@ module rbf_tile #(
     output logic [15:0]  out_data,
 
     // scan_in reaches the flops only when the chains are stitched, after
-    // placement. The tile has no reset synchronizer, so test_mode drives
-    // nothing here.
+    // placement. The tile has no reset synchronizer, so it takes no
+    // test_mode.
     input  logic         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]   scan_in,
-    input  logic         test_mode,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [1:0]   scan_out
 );

@@ -545,7 +545,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[0]),
     .out_data  (tile_out_data[0]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[1:0]),
     .scan_out  (scan_out[1:0])
   );
@@ -571,7 +570,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[1]),
     .out_data  (tile_out_data[1]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[3:2]),
     .scan_out  (scan_out[3:2])
   );
@@ -597,7 +595,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[2]),
     .out_data  (tile_out_data[2]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[5:4]),
     .scan_out  (scan_out[5:4])
   );
@@ -623,7 +620,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[3]),
     .out_data  (tile_out_data[3]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[7:6]),
     .scan_out  (scan_out[7:6])
   );
@@ -649,7 +645,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[4]),
     .out_data  (tile_out_data[4]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[9:8]),
     .scan_out  (scan_out[9:8])
   );
@@ -675,7 +670,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[5]),
     .out_data  (tile_out_data[5]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[11:10]),
     .scan_out  (scan_out[11:10])
   );
@@ -701,7 +695,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[6]),
     .out_data  (tile_out_data[6]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[13:12]),
     .scan_out  (scan_out[13:12])
   );
@@ -727,7 +720,6 @@ module rbf_top (
     .out_beam  (tile_out_beam[7]),
     .out_data  (tile_out_data[7]),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in[15:14]),
     .scan_out  (scan_out[15:14])
   );
