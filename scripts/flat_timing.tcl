@@ -124,7 +124,9 @@ proc slack_figures {delay args} {
     set failing 0
     foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
                      -slack_max 0 {*}$args] {
-        set total [expr {$total + [$end slack] * 1e12}]
+        set slack [expr {[$end slack] * 1e12}]
+        set total [expr {$total + $slack}]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
         incr failing
     }
     return [list $worst $total $failing]

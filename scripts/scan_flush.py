@@ -15,7 +15,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 WINDOW = 160
-PERIOD = 5.0
 
 
 def fail(message):
@@ -33,16 +32,14 @@ class Level:
         self.cells = cells
         self.blocks = blocks
         self.sinks = {}
-        self.drivers = {}
         for cell, name, pins in module.instances:
             if not pins:
                 continue
             if cell in cells:
                 inputs = cells[cell]["inputs"]
-                outputs = cells[cell]["outputs"]
             elif cell in blocks:
-                inputs = [port for port in blocks[cell].module.ports if blocks[cell].module.directions[port] == "input"]
-                outputs = [port for port in blocks[cell].module.ports if blocks[cell].module.directions[port] == "output"]
+                block = blocks[cell].module
+                inputs = [port for port in block.ports if block.directions[port] == "input"]
             else:
                 fail("%s: no model of cell %s (instance %s)" % (module.name, cell, name))
             for pin, nets in pins.items():
@@ -51,8 +48,6 @@ class Level:
                     base = pin_bit.split("[")[0]
                     if base in inputs:
                         self.sinks.setdefault(net, []).append((cell, name, pin_bit, pins))
-                    elif base in outputs:
-                        self.drivers[net] = (cell, name, pin_bit)
         for left, right in module.assigns:
             self.sinks.setdefault(right, []).append(("assign", left, "A", {"Y": [left]}))
         self.outputs = set()
