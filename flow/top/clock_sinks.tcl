@@ -120,3 +120,70 @@ proc mean {values} {
     if {![llength $values]} { return 0.0 }
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# ------------------------------------------------------------------
+# Delays to targets
+# ------------------------------------------------------------------
+
+# Needs $tiles, $block, $delay_buffer, $delay_count, $delay_limit,
+# $stage_delay and $clock_estimate (-placement or -global_routing).
+proc delay_ahead {inst} {
+    if {$::delay_count >= $::delay_limit} { error "clock_sinks.tcl: over $::delay_limit delay buffers, ahead of [$inst getName]" }
+    set box [[$inst findITerm A] getBBox]
+    set name "[$inst getName]_delay"
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $::delay_buffer -load_pins [sta_pin $inst A] \
+        -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]] \
+        -buffer_name $name -net_name $name]
+    $inst setDoNotTouch $held
+    incr ::delay_count
+    estimate_parasitics $::clock_estimate
+}
+
+proc tile_pin_mean {patches} {
+    return [mean [lmap patch $patches {clock_arrival [dict get $::tiles $patch] core_clk max}]]
+}
+
+proc sink_mean {insts} {
+    return [mean [lmap inst $insts {clock_arrival $inst CLK max}]]
+}
+
+# The spine registers that face a row's tiles are matched to the
+# tiles' own port registers, which the tile's slow view places at the
+# middle of its earliest and latest clock paths. Where the row tree
+# comes early, delay buffers go in ahead of its root; where it comes
+# late, ahead of each of the row's two tile feeds. Returns the facing
+# registers, the tile's insertion and the stages on either side.
+proc match_row {row} {
+    set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
+    set facing {}
+    foreach patch $patches {
+        lappend facing {*}[boundary_registers [dict get $::tiles $patch] {core_clk scan_en test_mode}]
+    }
+    set facing [lsort -unique $facing]
+    set slew [clock_slew [dict get $::tiles [lindex $patches 0]] core_clk max]
+    set paths [liberty_tree_paths $::env(TILE_LIB) $slew]
+    set inside [expr {([dict get $paths min] + [dict get $paths max]) / 2.0}]
+    set root [$::block findInst clk_local_$row]
+    set feeds [lmap patch $patches {$::block findInst clk_tile_$patch}]
+    set row_stages 0
+    set tile_stages 0
+    while {$row_stages + $tile_stages < 20} {
+        set gap [expr {[sink_mean $facing] - [tile_pin_mean $patches] - $inside}]
+        if {abs($gap) <= $::stage_delay / 2} break
+        if {$gap < 0} {
+            set before [sink_mean $facing]
+            delay_ahead $root
+            set ::stage_delay [expr {[sink_mean $facing] - $before}]
+            incr row_stages
+        } else {
+            set before [tile_pin_mean $patches]
+            foreach feed $feeds { delay_ahead $feed }
+            set ::stage_delay [expr {[tile_pin_mean $patches] - $before}]
+            incr tile_stages
+        }
+    }
+    return [list $facing $inside $row_stages $tile_stages]
+}

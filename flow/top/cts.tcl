@@ -6,6 +6,7 @@
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/clock_sinks.tcl
+source flow/top/groups.tcl
 
 read_db $build_dir/3_place.odb
 read_sdc $sdc_file
@@ -288,80 +289,33 @@ foreach iterm $ram_pins {
 # ------------------------------------------------------------------
 
 # Arrivals are read at SS without derates. Delay buffers go in ahead
-# of a root, one at a time, until its sinks come within half a stage
-# of the target.
+# of a root, one at a time. The rows are matched to within half a
+# stage; the trunk and the bus registers stop short of their aim
+# rather than pass it, since the 595 ps limit lies just beyond.
 set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late  -cell_delay 1.0
 set_timing_derate -early -net_delay  1.0
 set_timing_derate -late  -net_delay  1.0
 estimate_parasitics -placement
 
-set delay_count 0
-set delay_limit 80
-proc delay_ahead {inst} {
-    if {$::delay_count >= $::delay_limit} { error "cts.tcl: over $::delay_limit delay buffers, ahead of [$inst getName]" }
-    set box [[$inst findITerm A] getBBox]
-    set name "[$inst getName]_delay"
-    insert_buffer -buffer_cell $::delay_buffer -load_pins [sta_pin $inst A] \
-        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name $name -net_name $name
-    incr ::delay_count
-    estimate_parasitics -placement
-}
+set clock_estimate -placement
+set delay_count    0
+set delay_limit    80
 
-proc tile_pin_mean {patches} {
-    return [mean [lmap patch $patches {clock_arrival [dict get $::tiles $patch] core_clk max}]]
-}
-
-proc sink_mean {insts} {
-    return [mean [lmap inst $insts {clock_arrival $inst CLK max}]]
-}
-
-# Rows first, since the trunk delay shifts every row alike. The spine
-# registers that face a row's tiles are matched to the tiles' own port
-# registers, which the tile's slow view places at the middle of its
-# earliest and latest clock paths. Where the row tree comes late, the
-# delay goes ahead of the row's two tile feeds instead.
+# Rows first, since the trunk delay shifts every row alike.
 set delay_report [open $build_dir/reports/4_cts.delays.txt w]
 puts $delay_report [format "%-10s %10s %10s %10s %10s %8s %8s" root tile_pin_ps inside_ps target_ps reached_ps row_stages tile_stages]
 set stage_delay 15.0
 set matched {}
 for {set row 0} {$row < $rows} {incr row} {
-    set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
-    set facing {}
-    foreach patch $patches {
-        lappend facing {*}[boundary_registers [dict get $tiles $patch] {core_clk scan_en test_mode}]
-    }
-    set facing [lsort -unique $facing]
-    set slew [clock_slew [dict get $tiles [lindex $patches 0]] core_clk max]
-    set paths [liberty_tree_paths $::env(TILE_LIB) $slew]
-    set inside [expr {([dict get $paths min] + [dict get $paths max]) / 2.0}]
-    set root [$block findInst clk_local_$row]
-    set feeds [lmap patch $patches {$block findInst clk_tile_$patch}]
-    set row_stages 0
-    set tile_stages 0
-    while {$row_stages + $tile_stages < 20} {
-        set gap [expr {[sink_mean $facing] - [tile_pin_mean $patches] - $inside}]
-        if {abs($gap) <= $stage_delay / 2} break
-        if {$gap < 0} {
-            set before [sink_mean $facing]
-            delay_ahead $root
-            set stage_delay [expr {[sink_mean $facing] - $before}]
-            incr row_stages
-        } else {
-            set before [tile_pin_mean $patches]
-            foreach feed $feeds { delay_ahead $feed }
-            set stage_delay [expr {[tile_pin_mean $patches] - $before}]
-            incr tile_stages
-        }
-    }
-    dict set matched $row [list $facing $inside $row_stages $tile_stages]
+    dict set matched $row [match_row $row]
 }
 
 # Trunk: the tile pins to their target.
 set all_patches [dict keys $tiles]
 set before [tile_pin_mean $all_patches]
 set tile_aim [expr {$tile_pin_target - $clock_route_allowance}]
-while {[tile_pin_mean $all_patches] < $tile_aim - $stage_delay / 2} {
+while {[tile_pin_mean $all_patches] + $stage_delay <= $tile_aim} {
     delay_ahead [$block findInst clk_trunk_0]
 }
 set tile_arrival [tile_pin_mean $all_patches]
@@ -383,7 +337,7 @@ foreach group {south north} {
     set stages 0
     while {1} {
         set arrival [sink_mean $insts]
-        if {$arrival > $port_aim - $stage_delay / 2} break
+        if {$arrival + $stage_delay > $port_aim} break
         delay_ahead $root
         incr stages
     }
@@ -433,6 +387,7 @@ source $sdc_file
 # Detailed placement
 # ------------------------------------------------------------------
 
+puts "cts: [join_groups $block $strip_join_passes $strip_join_fanout] repair cells joined the fenced groups"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,6 +6,7 @@
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/clock_sinks.tcl
+source flow/top/groups.tcl
 
 read_db $build_dir/4_cts.odb
 source $rc_file
@@ -34,7 +35,45 @@ source flow/common/report.tcl
 # ------------------------------------------------------------------
 
 global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Rows matched again on the global routes
+# ------------------------------------------------------------------
+
+# The rows were matched to the tiles on placement estimates, and
+# routed they drifted apart by up to 18 ps. Each row is matched again
+# here with the same delay buffers, at SS without derates.
+set block [ord::get_db_block]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master && [regexp {u_tile_(\d+)$} [$inst getName] -> patch]} {
+        dict set tiles $patch $inst
+    }
+}
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late  -cell_delay 1.0
+set_timing_derate -early -net_delay  1.0
+set_timing_derate -late  -net_delay  1.0
+set clock_estimate -global_routing
+set delay_count    0
+set delay_limit    16
+set stage_delay    15.0
+set delay_report [open $build_dir/reports/5_1_grt.delays.txt w]
+puts $delay_report [format "%-10s %10s %10s %10s %8s %8s" root tile_pin_ps inside_ps reached_ps row_stages tile_stages]
+for {set row 0} {$row < $rows} {incr row} {
+    lassign [match_row $row] facing inside row_stages tile_stages
+    set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
+    puts $delay_report [format "%-10s %10.1f %10.1f %10.1f %8d %8d" row_$row [tile_pin_mean $patches] $inside \
+        [sink_mean $facing] $row_stages $tile_stages]
+}
+close $delay_report
+foreach inst [$block getInsts] {
+    if {[string match clk_*_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+source $sdc_file
+
 repair_design
+estimate_parasitics -global_routing
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $grt_setup_margin} {
     repair_timing -setup -setup_margin $grt_setup_margin
 }
@@ -47,6 +86,7 @@ repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
 set ::SIGNOFF_MODE func
 source $sdc_file
 
+puts "grt: [join_groups $block $strip_join_passes $strip_join_fanout] repair cells joined the fenced groups"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
 

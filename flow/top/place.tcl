@@ -67,35 +67,74 @@ if {[dict size $strips] != [dict size $tile_boxes]} {
     error "place.tcl: feeders of [dict size $strips] patches found for [dict size $tile_boxes] tiles"
 }
 
-# A cell joins a strip when every grouped cell on its nets is of that
-# strip; nets of more than $strip_join_fanout pins are not counted.
-proc strip_of {inst} {
-    set votes {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > $::strip_join_fanout} continue
-        foreach other [$net getITerms] {
-            set group [[$other getInst] getGroup]
-            if {$group ne "NULL"} { dict set votes [$group getName] $group }
+# ------------------------------------------------------------------
+# Command side at the north end
+# ------------------------------------------------------------------
+
+# The command receiver and the packet FIFO are fenced into the north
+# end of the spine: the channel below the top row and the centre
+# channel beside its SRAM pairs, above the row's clock tap, whose
+# cells keep the channel below it. Left free, they settled in the die's
+# middle, between the command pins and the sequencer, and took the
+# command clock's tree there.
+set top_row [expr {[dict size $tile_boxes] - 2}]
+set north_box [dict get $tile_boxes $top_row]
+set below_box [dict get $tile_boxes [expr {$top_row - 2}]]
+set west_ram  [dict get $ram_boxes $top_row]
+set east_ram  [dict get $ram_boxes [expr {$top_row + 1}]]
+set halo [expr {round($ram_halo * [$block getDbUnitsPerMicron])}]
+set north_region [odb::dbRegion_create $block command_side]
+$north_region setRegionType EXCLUSIVE
+odb::dbBox_create $north_region [$north_box xMax] [$below_box yMax] \
+    [[dict get $tile_boxes [expr {$top_row + 1}]] xMin] [$north_box yMin]
+set tap_box [[[$block findInst u_tile_$top_row] findITerm core_clk] getBBox]
+set tap_clear [expr {[$tap_box yMax] + round($command_tap_clearance * [$block getDbUnitsPerMicron])}]
+odb::dbBox_create $north_region [expr {[$west_ram xMax] + $halo}] $tap_clear \
+    [expr {[$east_ram xMin] - $halo}] [[$block getCoreArea] yMax]
+set command_side [odb::dbGroup_create $north_region command_side]
+set command_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {![regexp {^u_(cmd_receiver|packet_fifo)\.} [$inst getName]]} continue
+    $command_side addInst $inst
+    incr command_cells
+}
+if {!$command_cells} { error "place.tcl: no command receiver or packet FIFO cells found" }
+
+# The sequencer and the element input stage are fenced into the south
+# end in the same way: under the bottom row's SRAM pairs, between the
+# strips, and up the centre channel to below that row's clock tap.
+# Stretched between the south and the fenced command side, the
+# sequencer's own paths missed setup by 386 ps on the global routes.
+set ram_bottom [[$block getCoreArea] yMax]
+foreach patch {0 1} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $ram_master && [regexp "^u_ram_p${patch}_m" [$inst getName]]} {
+            set ram_bottom [expr {min($ram_bottom, [[$inst getBBox] yMin])}]
         }
     }
-    return [expr {[dict size $votes] == 1 ? [lindex [dict values $votes] 0] : "NULL"}]
 }
+set west_ram [dict get $ram_boxes 0]
+set east_ram [dict get $ram_boxes 1]
+set south_region [odb::dbRegion_create $block sequencer_side]
+$south_region setRegionType EXCLUSIVE
+odb::dbBox_create $south_region [$west_ram xMin] [[$block getCoreArea] yMin] [$east_ram xMax] [expr {$ram_bottom - $halo}]
+set tap_box [[[$block findInst u_tile_0] findITerm core_clk] getBBox]
+odb::dbBox_create $south_region [expr {[$west_ram xMax] + $halo}] [expr {$ram_bottom - $halo}] [expr {[$east_ram xMin] - $halo}] \
+    [expr {[$tap_box yMin] - round($command_tap_clearance * [$block getDbUnitsPerMicron])}]
+set sequencer_side [odb::dbGroup_create $south_region sequencer_side]
+set sequencer_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {![regexp {^u_(sequencer|elem_input)\.} [$inst getName]]} continue
+    $sequencer_side addInst $inst
+    incr sequencer_cells
+}
+if {!$sequencer_cells} { error "place.tcl: no sequencer or element input cells found" }
 
-set joined 0
-for {set pass 0} {$pass < $strip_join_passes} {incr pass} {
-    set additions {}
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-        if {[[$inst getMaster] isSequential]} continue
-        set group [strip_of $inst]
-        if {$group ne "NULL"} { lappend additions [list $group $inst] }
-    }
-    foreach item $additions { [lindex $item 0] addInst [lindex $item 1] }
-    incr joined [llength $additions]
-}
-puts "place: $joined unnamed cells joined the feeder strips"
+source flow/top/groups.tcl
+set joined [join_groups $block $strip_join_passes $strip_join_fanout]
+puts "place: $command_cells command side and $sequencer_cells sequencer side cells fenced, $joined unnamed cells joined the fenced groups"
 
 # ------------------------------------------------------------------
 # Global placement and scan chains

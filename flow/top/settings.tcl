@@ -118,7 +118,12 @@ set top_layer     M7
 set place_density 0.60
 set place_seed    1
 
-# Unnamed cells follow their feeder strip over this many passes, by
+# The command side's fence starts this far above the top row's clock
+# tap, and the sequencer side's ends this far below the bottom row's,
+# in um.
+set command_tap_clearance 4.0
+
+# Unnamed cells follow their fenced group over this many passes, by
 # nets of at most this many pins.
 set strip_join_passes 2
 set strip_join_fanout 16

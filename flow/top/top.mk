@@ -54,7 +54,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(RAM_LEF) $(
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/top/scan.tcl flow/common/scan_swap.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
-$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/report.tcl
+$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/top/place.tcl flow/top/groups.tcl flow/top/scan_stitch.tcl flow/common/report.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
@@ -73,7 +73,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 
 $(TOP_DIR)/4_cts.odb: TOOL_THREADS = $(TOP_THREADS)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def flow/top/cts.tcl flow/top/clock_sinks.tcl flow/top/clock_report.tcl \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def flow/top/cts.tcl flow/top/groups.tcl flow/top/clock_sinks.tcl flow/top/clock_report.tcl \
                       flow/common/report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/cts.tcl > $(@D)/4_cts.log 2>&1 || (tail -30 $(@D)/4_cts.log; exit 1)
 
@@ -82,7 +82,7 @@ grt-top: $(TOP_DIR)/5_1_grt.odb
 
 $(TOP_DIR)/5_1_grt.odb: TOOL_THREADS = $(TOP_THREADS)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/top/grt.tcl flow/top/clock_sinks.tcl flow/top/clock_report.tcl \
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/top/grt.tcl flow/top/groups.tcl flow/top/clock_sinks.tcl flow/top/clock_report.tcl \
                         flow/common/report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/grt.tcl > $(@D)/5_1_grt.log 2>&1 || (tail -30 $(@D)/5_1_grt.log; exit 1)
 
