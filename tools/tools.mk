@@ -88,8 +88,9 @@ $(TILE_DIR)/2_scan.odb: $(TILE_DIR)/2_floorplan.odb flow/tile/scan.tcl flow/comm
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
 $(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/tile/scan_ports.tcl flow/tile/dead_cells.tcl flow/tile/settings.tcl \
-                         flow/common/scan_stitch.tcl flow/common/report.tcl
+                         flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/guards.tcl
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
+	$(UNMATCHED_CONSTRAINTS) $(@D)/3_place.log
 
 $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.def flow/common/picture.tcl
 	DEF=$< PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/3_place_picture.log 2>&1
@@ -185,6 +186,10 @@ eqcheck-tile: $(TILE_NETLIST)
 	    "threads: $(TOOL_THREADS)" \
 	    "budget_wall_s: 1800" > $(TILE_EQ_DIR)/job.yaml
 	cd $$(realpath $(TILE_EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# A constraint that names nothing is only a warning to the timer; the
+# placement stages fail on it here.
+UNMATCHED_CONSTRAINTS = ! grep -E 'STA-03(4[0-9]|6[0-9])|STA-047[0-9]'
 
 comma := ,
 space := $(subst ,, )
