@@ -10,6 +10,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 
 .DEFAULT_GOAL := test
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 include flow/top/top.mk

@@ -43,3 +43,4 @@ write_verilog $build_dir/3_place.v
 estimate_parasitics -placement
 set stage 3_place
 source flow/common/report.tcl
+source flow/common/guards.tcl

@@ -145,12 +145,16 @@ global_placement -timing_driven -routability_driven \
 source flow/top/scan_stitch.tcl
 write_db $build_dir/3_1_global.odb
 
+# Every port gets a buffer of its own; the scan ports joined a chain's
+# first flop or a tile's scan pin directly.
+buffer_ports
+
 # ------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 write_db $build_dir/3_2_repair.odb
 
 # ------------------------------------------------------------------
@@ -279,3 +283,4 @@ foreach net {VDD VSS} {
     puts $drop_report [format "%-6s %10.3f %10.2f %10.2f" $net $supply [expr {1000 * $worst}] [expr {100 * $worst / $supply}]]
 }
 close $drop_report
+source flow/common/guards.tcl
