@@ -93,12 +93,14 @@ flat-timing: $(CELL_MODELS)
 # All of the above
 # ------------------------------------------------------------------
 
-OWN_CHECKS = scan-flush-tile scan-flush-top reset-xcheck flat-timing
+# Every check runs, and the target fails if any of them did.
+OWN_CHECKS    = scan-flush-tile scan-flush-top reset-xcheck flat-timing
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks
 own-checks:
 	@status=0; \
 	for target in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
