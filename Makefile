@@ -14,6 +14,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/top/top.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------
 # Tests
@@ -46,7 +47,7 @@ LEVELS = rbf_tile rbf_top
 
 signoff-quick: designs
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	        --out build/signoff/quick-$$level || exit 1; \
 	done
 
