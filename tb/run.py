@@ -14,7 +14,6 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join("build", "tb")
-BINARY = os.path.join(BUILD, "obj", "Vrbf_top_tb")
 
 
 def period():
@@ -51,6 +50,10 @@ endmodule
 """
 
 
+def binary():
+    return os.path.join(BUILD, "obj", "Vrbf_top_tb")
+
+
 def build(files, jobs):
     os.makedirs(os.path.join(ROOT, BUILD), exist_ok=True)
     cells = os.path.join(BUILD, "kit_cells.sv")
@@ -69,7 +72,7 @@ def build(files, jobs):
 def run_one(plusargs, clock):
     name = name_of(plusargs)
     log_path = os.path.join(BUILD, "run_%s.log" % name.replace("=", "_").replace(",", "_"))
-    command = [BINARY] + plusargs.split() + ["+period_ns=%s" % clock]
+    command = [binary()] + plusargs.split() + ["+period_ns=%s" % clock]
     start = time.time()
     done = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                           text=True, timeout=600)
@@ -86,12 +89,15 @@ def run_one(plusargs, clock):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("--files", default="rtl/files.f", help="file list of the design")
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--build", default=BUILD, help="build and log folder")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("only", nargs="*", help="test names to run")
     options = parser.parse_args()
+    BUILD = options.build
 
     if not options.no_build:
         build(options.files, options.jobs)
