@@ -33,6 +33,10 @@ module rbf_top_tb;
   localparam int EV_LINE  = 0;
   localparam int EV_RESET = 1;
 
+  // Expected value of a sample that the specification leaves unspecified: a beam out of the
+  // legal delay range. No sample can take it, since every magnitude is at most 19,456.
+  localparam logic [15:0] UNSPECIFIED = 16'h8000;
+
   // ==========================================================================
   // Clocks and the design
   // ==========================================================================
@@ -457,6 +461,7 @@ module rbf_top_tb;
   bit  checking;
   bit  draining;
   int  checked;
+  int  unspecified;
   bit  main_bad [0:FORK_MAX-1];
   bit  alt_bad  [0:FORK_MAX-1];
   bit  fork_seen [0:FORK_MAX-1];
@@ -510,7 +515,9 @@ module rbf_top_tb;
       fail($sformatf("tag %h, expected %h at %s", smp_tag, tag, where));
 
     skip_runs(index);
-    if (run_ptr < run_total && run_first[run_ptr] <= index) begin
+    if (want === UNSPECIFIED) begin
+      unspecified++;
+    end else if (run_ptr < run_total && run_first[run_ptr] <= index) begin
       fork_id = run_fork[run_ptr];
       other = alternate[run_alt[run_ptr] + index - run_first[run_ptr]];
       fork_seen[fork_id] = 1'b1;
@@ -592,6 +599,8 @@ module rbf_top_tb;
       fail("throughput window not reached");
     $display("test %s: %0d samples checked in %0d segments, %0d core cycles", test_name, checked,
              segment_total, core_cycle);
+    if (unspecified > 0)
+      $display("test %s: %0d of them unspecified, tag only", test_name, unspecified);
     if (main_count + alt_count + both_count > 0)
       $display("test %s: forks with the first outcome %0d, the second %0d, both alike %0d (%s)",
                test_name, main_count, alt_count, both_count, outcomes);
@@ -629,6 +638,7 @@ module rbf_top_tb;
     running    = 1'b0;
     draining   = 1'b0;
     checked    = 0;
+    unspecified = 0;
     first_valid_cycle = -1;
     figure_count = 0;
     figure_done  = 1'b0;

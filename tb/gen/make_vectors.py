@@ -269,9 +269,28 @@ def extremes(bank, m, w):
     return low, high, spread
 
 
+def beam_bank(c_values, sx_values):
+    beams = [regs(c, 0, sx) for c, sx in zip(c_values, sx_values)]
+    return [[list(r) for r in beams] for _ in range(model.TILES)]
+
+
+def misses_window(boundary, n_max, n_eff):
+    """The beam's 8 ticks are not all in the 128-tick window that n_max chooses."""
+    first_word = ((boundary - n_max) >> 6) % 4
+    return (boundary - n_eff - 64 * first_word) % 256 > 120
+
+
 def delay_limits(table):
     sc = Scenario("delay_limits", table, 113)
+    sc.illegal_beams = True
     shadow = Shadow()
+
+    # Beam 0 at 236 ticks with the rest at 180 (w = 0), then the same beam at 243 with the
+    # rest near 115 (w = 7), so that the limits of one wait, applied to the other line, move
+    # the window off the legal beams. The last line has every delay below 12 before the wait.
+    far = beam_bank([236.5] + [180.5] * 7, [0.0] * 8)
+    beyond = beam_bank([236.5] + [100.5 + 1.5 * b for b in range(1, 8)], [0.0] + [0.5] * 7)
+    short = beam_bank([5.5 + 0.75 * b for b in range(8)], [0.0] * 8)
     plans = [
         # largest legal increment: a one-tick step in almost every block
         (exact_bank([30 + 3 * b for b in range(8)], sx=0.5, c_inc=0xFFFF), 1, 14),
@@ -283,6 +302,11 @@ def delay_limits(table):
         (exact_bank([15.5 + 8 * b for b in range(8)], sx=1.0), 0, 10),
         # longest delay 240 and a beam spread of 56
         (exact_bank([180.5 + 8 * b for b in range(8)], sx=1.0), 0, 12),
+        # limits of each wait, lines back to back
+        (far, 0, 8),
+        (beyond, 1, 10),
+        (far, 0, 8),
+        (short, 1, 12),
     ]
     low, high, spread = extremes(plans[3][0], 0, 0)
     assert (low, spread) == (12, 56), (low, high, spread)
@@ -299,6 +323,7 @@ def delay_limits(table):
     rel = -140
     tick = None
     length = 0
+    starts = []
     for bank, phase, blocks in plans:
         rel = configure(sc, shadow, 0, rel, bank)
         rel = sc.send(0, rel + 4, [line_command()])
@@ -308,9 +333,31 @@ def delay_limits(table):
         length = blocks
         start = 8 * (start // 8 + 1) - (8 - phase) % 8
         sc.mark(0, start)
+        starts.append(start)
         tick = start
         rel = 8 * tick + 100
     sc.finish(tl.ceil8(tick) + 8 * 12)
+
+    # the window choice decides the legal beams' ticks
+    first = len(plans) - 4
+    bounds = [tl.ceil8(t) for t in starts[first:]] + [tl.ceil8(tick) + 8 * 12]
+    waits = [tl.ceil8(t) - t for t in starts[first:]]
+    assert waits == [0, 7, 0, 7], waits
+    for index in (0, 2):
+        # last block of a line at 236 and 180: with beam 0 out of the window choice, it misses
+        last = bounds[index + 1] - 8
+        assert model.delays(far[0][0], 0, 0)[0] == 236 and model.delays(far[0][1], 0, 0)[0] == 180
+        assert misses_window(last % 256, 180, 236), last
+    for m in range((bounds[2] - bounds[1]) // 8):
+        # beam 0 at 243 is out of range, and if it chose the window every other beam would miss
+        table = [model.delays(beyond[0][b], m, 7) for b in range(8)]
+        assert all(n == 243 for n in table[0])
+        assert model.block_legal(beyond[0], m, 7) == [False] + [True] * 7
+        for b in range(1, 8):
+            assert all(misses_window((bounds[1] + 8 * m) % 256, 243, n) for n in table[b])
+    for b in range(8):
+        n_eff = model.delays(short[0][b], 0, 7)
+        assert all(12 <= n <= 18 for n in n_eff), n_eff
     return sc
 
 

@@ -60,6 +60,10 @@ ANCHOR_RELEASE = 1
 
 DONT_CARE = 0xFF
 
+# Expected value of a sample that the specification leaves unspecified (a beam out of the
+# legal delay range). No sample reaches it, because every magnitude is at most 19,456.
+UNSPECIFIED = 0x8000
+
 
 def ceil8(value):
     return -(-value // 8) * 8
@@ -122,6 +126,8 @@ class Scenario:
         self.fifo_windows = []
         # set where every line command meets an empty FIFO and an idle sequencer
         self.quiet_fifo = False
+        # set where a line may hold beams out of the legal range, whose samples are not compared
+        self.illegal_beams = False
 
     # stimulus builders
 
@@ -493,21 +499,26 @@ class Scenario:
             ticks = self._ticks[seg]
             if len(ticks[0]) < need:
                 ticks = self._ticks[seg] = self.ticks_of(seg, need + 512)
-            self.check_legal(bank, w, blocks, seg, tick)
+            legal = self.check_legal(bank, w, blocks, seg, tick)
             stream = model.bus_stream(ticks, [{"tick": tick, "regs": bank, "blocks": blocks}])
+            cached = []
             for k, (tag, data) in enumerate(stream):
                 slot = k % 64
                 assert tag == ((slot % 8) << 3) | (slot // 8), "bus order"
-            cached = [data for _, data in stream]
+                cached.append(data if legal[slot % 8][k // 64][slot // 8] else UNSPECIFIED)
             self._cache[key] = cached
         return cached[:64 * blocks]
 
     def check_legal(self, bank, w, blocks, seg, tick):
+        """[tile][m][beam]: the beam's sample of block m is specified."""
+        result = []
         for tile in range(model.TILES):
             legal = model.line_legal(bank[tile], w, blocks)
-            if not all(legal[-1]):
+            if not all(legal[-1]) and not self.illegal_beams:
                 raise AssertionError("%s: line at tick %d of segment %d leaves the legal range "
                                      "in tile %d (%s)" % (self.name, tick, seg, tile, legal[-1]))
+            result.append(legal)
+        return result
 
     def stream_of(self, seg, started):
         end = self.segment_end(seg, started)
@@ -672,6 +683,9 @@ class Scenario:
                  "%d dropped, %d forks"
                  % (self.name, len(self.segments), len(self.expected), self.max_cycles(),
                     accepted, len(dropped), len(self.forks))]
+        unspecified = self.expected.count(UNSPECIFIED)
+        if unspecified:
+            lines.append("  %d samples of beams out of the legal range, not compared" % unspecified)
         for s, starts in enumerate(self.starts):
             lines.append("  segment %d: lines at ticks %s" % (s, starts))
         reasons = {}
