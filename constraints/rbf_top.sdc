@@ -161,6 +161,12 @@ set_input_delay  {*}$core_outside -max $test_budget $test_inputs
 set_input_delay  {*}$core_outside -min 0            $test_inputs
 set_input_delay  {*}$core_outside -max $test_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0            $core_scan_in
+if {$mode eq "func"} {
+    # func: with scan_en tied low no scan input is sampled, and the shift
+    # mode times them. The falling-edge flops that head the chains would
+    # otherwise give the test budget half a cycle. Hold stays checked.
+    set_false_path -setup -from $core_scan_in
+}
 set_output_delay {*}$core_outside -max $test_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0            $core_scan_out
 set_input_delay  {*}$command_outside -max $command_test_budget $command_scan_in
