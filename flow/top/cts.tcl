@@ -372,7 +372,7 @@ source $sdc_file
 set_signoff_parts -noise_cures 0
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 

@@ -49,7 +49,8 @@ foreach mode {func shift} {
     set ::SIGNOFF_MODE $mode
     source $sdc_file
     repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-        -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args
+        -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args \
+        -design_args [list -slew_margin $slew_margin]
     set repaired 1
 }
 if {$repaired} {

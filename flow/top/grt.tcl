@@ -72,11 +72,9 @@ foreach inst [$block getInsts] {
 }
 source $sdc_file
 
-repair_design
+repair_design -slew_margin $slew_margin
 estimate_parasitics -global_routing
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $grt_setup_margin} {
-    repair_timing -setup -setup_margin $grt_setup_margin
-}
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
 
 # Shift paths are not timed in func, where scan_en is tied low.

@@ -124,9 +124,11 @@ set place_seed    1
 set command_tap_clearance 4.0
 
 # Unnamed cells follow their fenced group over this many passes, by
-# nets of at most this many pins.
+# nets of at most this many pins. The limit admits a clock tree's leaf
+# nets: with 16, the leaf buffers of the sequencer's registers stood
+# outside its fence, and repair buffered their long wires 80 ps late.
 set strip_join_passes 2
-set strip_join_fanout 16
+set strip_join_fanout 64
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -152,16 +154,20 @@ set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t
 set clock_max_skew    15
 set clock_max_slew    60
 
-# Arrival targets at SS, without derates, in ps. Tile clock pins come
-# at 390, so that the tile's earliest registers (about 135 ps inside)
-# stay within 100 ps of the element and sample bus registers, which
-# stand at the bus budgets' 580. The spine registers of a row follow
-# the tile pins by the tile's own insertion, as its slow view gives it.
-# The tree is aimed short of both by what the routed wires added to it
-# in the first routed run (tile pins 385 to 406 ps, sample bus
-# registers 577 to 595), so that the 595 ps limit keeps some room.
-set tile_pin_target       390
-set port_register_target  580
+# Arrival targets at SS, without derates, in ps. Sign-off holds the
+# element and sample bus registers within 44 ps (5% of the period) of
+# the mean arrival of all the top's registers, so the tile clock pins
+# come at 400, which puts the spine registers (the tile's own
+# insertion, as its slow view gives it, behind them) and that mean
+# near 550, and the tile's latest registers under the 595 ps limit.
+# The bus registers are aimed 10 ps under the bus budgets' 580 for the
+# same reason. With the pins at 390 and the bus registers at 580 the
+# sample bus registers stood 49 ps after the mean; with the pins at
+# 410 the tile's latest registers reached 595. The tree is aimed
+# short of both by what routing added to it in the first routed run
+# (tile pins 385 to 406 ps, sample bus registers 577 to 595).
+set tile_pin_target       400
+set port_register_target  570
 set clock_route_allowance 15
 
 # The delay cells are freed for hold repair at the top alone. Every
@@ -172,6 +178,11 @@ set clock_route_allowance 15
 # corner spacing marker on M1 inside the cell, the last marker of two
 # otherwise clean routes.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+
+# Share of the slew limit kept in hand by every repair, in percent:
+# sign-off read 251 ps against the 250 ps limit on three nets that
+# the repair had left at 250.
+set slew_margin 4
 
 # Margins that the repair behind the tree aims for, in ps.
 set cts_setup_margin 15
