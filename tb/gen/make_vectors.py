@@ -280,17 +280,26 @@ def misses_window(boundary, n_max, n_eff):
     return (boundary - n_eff - 64 * first_word) % 256 > 120
 
 
+def far_bank(beam, top):
+    """One beam at top ticks, the others 56 below it (wait 0)."""
+    c_values = [top - 56 + 0.5] * 8
+    c_values[beam] = top + 0.5
+    return beam_bank(c_values, [0.0] * 8)
+
+
+def beyond_bank(beam, top):
+    """One beam at top ticks with the wait of 7 (out of range), the others near 105."""
+    c_values = [95.5 + 1.5 * k for k in range(8)]
+    sx_values = [0.5] * 8
+    c_values[beam] = top - 7 + 0.5
+    sx_values[beam] = 0.0
+    return beam_bank(c_values, sx_values)
+
+
 def delay_limits(table):
     sc = Scenario("delay_limits", table, 113)
     sc.illegal_beams = True
     shadow = Shadow()
-
-    # Beam 0 at 236 ticks with the rest at 180 (w = 0), then the same beam at 243 with the
-    # rest near 115 (w = 7), so that the limits of one wait, applied to the other line, move
-    # the window off the legal beams. The last line has every delay below 12 before the wait.
-    far = beam_bank([236.5] + [180.5] * 7, [0.0] * 8)
-    beyond = beam_bank([236.5] + [100.5 + 1.5 * b for b in range(1, 8)], [0.0] + [0.5] * 7)
-    short = beam_bank([5.5 + 0.75 * b for b in range(8)], [0.0] * 8)
     plans = [
         # largest legal increment: a one-tick step in almost every block
         (exact_bank([30 + 3 * b for b in range(8)], sx=0.5, c_inc=0xFFFF), 1, 14),
@@ -302,11 +311,6 @@ def delay_limits(table):
         (exact_bank([15.5 + 8 * b for b in range(8)], sx=1.0), 0, 10),
         # longest delay 240 and a beam spread of 56
         (exact_bank([180.5 + 8 * b for b in range(8)], sx=1.0), 0, 12),
-        # limits of each wait, lines back to back
-        (far, 0, 8),
-        (beyond, 1, 10),
-        (far, 0, 8),
-        (short, 1, 12),
     ]
     low, high, spread = extremes(plans[3][0], 0, 0)
     assert (low, spread) == (12, 56), (low, high, spread)
@@ -320,11 +324,25 @@ def delay_limits(table):
     else:
         raise AssertionError("no rise of 2")
 
+    # Limits of each wait, on lines back to back. With wait 0 one beam lies at 234 to 240
+    # ticks and the rest 56 below it. With wait 7 the same beam lies at 241 to 247, out of
+    # range, and the rest near 110. Limits of one wait applied to the other line move the
+    # window off the legal beams. Every beam takes each part once, and the last line has
+    # every delay below 12 before the wait.
+    tops = []
+    for beam in range(8):
+        top = 240 - 2 * (beam % 4)
+        plans.append((far_bank(beam, top), 0, 8))
+        plans.append((beyond_bank(beam, top + 7), 1, 8))
+        tops += [("far", beam, top), ("beyond", beam, top + 7)]
+    plans.append((beam_bank([5.5 + 0.75 * b for b in range(8)], [0.0] * 8), 1, 12))
+    tops.append(("short", None, None))
+
     rel = -140
     tick = None
     length = 0
     starts = []
-    for bank, phase, blocks in plans:
+    for index, (bank, phase, blocks) in enumerate(plans):
         rel = configure(sc, shadow, 0, rel, bank)
         rel = sc.send(0, rel + 4, [line_command()])
         start = rel // 8 + 13
@@ -332,32 +350,47 @@ def delay_limits(table):
             start = max(start, tl.ceil8(tick) + 8 * length - 8)
         length = blocks
         start = 8 * (start // 8 + 1) - (8 - phase) % 8
+        part = index - (len(plans) - len(tops)) - 1
+        if part >= 0 and tops[part][0] == "far":
+            # the last block of a far line must need the far beam in the window choice
+            _, _, top = tops[part]
+            while not misses_window((tl.ceil8(start) - 8) % 256, top - 56, top):
+                start += 8
         sc.mark(0, start)
         starts.append(start)
         tick = start
         rel = 8 * tick + 100
     sc.finish(tl.ceil8(tick) + 8 * 12)
 
-    # the window choice decides the legal beams' ticks
-    first = len(plans) - 4
+    # checks on the plans: the window choice decides the legal beams' ticks
+    first = len(plans) - len(tops)
     bounds = [tl.ceil8(t) for t in starts[first:]] + [tl.ceil8(tick) + 8 * 12]
-    waits = [tl.ceil8(t) - t for t in starts[first:]]
-    assert waits == [0, 7, 0, 7], waits
-    for index in (0, 2):
-        # last block of a line at 236 and 180: with beam 0 out of the window choice, it misses
-        last = bounds[index + 1] - 8
-        assert model.delays(far[0][0], 0, 0)[0] == 236 and model.delays(far[0][1], 0, 0)[0] == 180
-        assert misses_window(last % 256, 180, 236), last
-    for m in range((bounds[2] - bounds[1]) // 8):
-        # beam 0 at 243 is out of range, and if it chose the window every other beam would miss
-        table = [model.delays(beyond[0][b], m, 7) for b in range(8)]
-        assert all(n == 243 for n in table[0])
-        assert model.block_legal(beyond[0], m, 7) == [False] + [True] * 7
-        for b in range(1, 8):
-            assert all(misses_window((bounds[1] + 8 * m) % 256, 243, n) for n in table[b])
-    for b in range(8):
-        n_eff = model.delays(short[0][b], 0, 7)
-        assert all(12 <= n <= 18 for n in n_eff), n_eff
+    for part, (kind, beam, top) in enumerate(tops):
+        bank = plans[first + part][0][0]
+        wait = tl.ceil8(starts[first + part]) - starts[first + part]
+        blocks = (bounds[part + 1] - bounds[part]) // 8
+        table = [model.delays(bank[b], 0, wait) for b in range(8)]
+        if kind == "far":
+            assert wait == 0 and all(n == top for n in table[beam])
+            assert all(all(n == top - 56 for n in table[b]) for b in range(8) if b != beam)
+            assert all(model.line_legal(bank, wait, blocks)[-1])
+            # out of range had the limits been lowered by the next line's wait of 7
+            assert top > model.DELAY_MAX - 7
+            assert misses_window((bounds[part + 1] - 8) % 256, top - 56, top)
+        elif kind == "beyond":
+            # out of range, and in range had the limits not been lowered by the wait
+            assert wait == 7 and all(n == top for n in table[beam]) and top > model.DELAY_MAX
+            assert top - wait <= model.DELAY_MAX
+            for m in range(blocks):
+                legal = model.block_legal(bank, m, wait)
+                assert legal == [b != beam for b in range(8)], legal
+                for b in range(8):
+                    if b != beam:
+                        assert all(misses_window((bounds[part] + 8 * m) % 256, top, n)
+                                   for n in model.delays(bank[b], m, wait))
+        else:
+            assert wait == 7
+            assert all(all(12 <= n <= 18 for n in row) for row in table), table
     return sc
 
 
