@@ -372,7 +372,10 @@ source $sdc_file
 set_signoff_parts -noise_cures 0
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin -case_ports
+source $sdc_file
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 

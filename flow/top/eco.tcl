@@ -50,7 +50,7 @@ foreach mode {func shift} {
     source $sdc_file
     repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args \
-        -design_args [list -slew_margin $slew_margin]
+        -design_args [list -slew_margin $slew_margin -case_ports]
     set repaired 1
 }
 if {$repaired} {

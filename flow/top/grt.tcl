@@ -72,7 +72,9 @@ foreach inst [$block getInsts] {
 }
 source $sdc_file
 
-repair_design -slew_margin $slew_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin -case_ports
+source $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only

@@ -154,7 +154,9 @@ buffer_ports
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin -case_ports
+read_sdc $sdc_file
 write_db $build_dir/3_2_repair.odb
 
 # ------------------------------------------------------------------
