@@ -12,6 +12,10 @@ SIGNOFF_JOBS ?= 8
 .DEFAULT_GOAL := test
 .DELETE_ON_ERROR:
 
+# The top is synthesized and placed against the routed tile's views, so
+# the tile's slow Liberty is a prerequisite of the top's synthesis.
+TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
+
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
