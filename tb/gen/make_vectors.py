@@ -327,8 +327,9 @@ def delay_limits(table):
     # Limits of each wait, on lines back to back. With wait 0 one beam lies at 234 to 240
     # ticks and the rest 56 below it. With wait 7 the same beam lies at 241 to 247, out of
     # range, and the rest near 110. Limits of one wait applied to the other line move the
-    # window off the legal beams. Every beam takes each part once, and the last line has
-    # every delay below 12 before the wait.
+    # window off the legal beams. Every beam takes each part once. Then every delay lies
+    # below 12 before the wait of 7, and a line with wait 0 follows at once, so that a lower
+    # limit of 12 taken early leaves every beam of the short line's last elements out.
     tops = []
     for beam in range(8):
         top = 240 - 2 * (beam % 4)
@@ -336,7 +337,8 @@ def delay_limits(table):
         plans.append((beyond_bank(beam, top + 7), 1, 8))
         tops += [("far", beam, top), ("beyond", beam, top + 7)]
     plans.append((beam_bank([5.5 + 0.75 * b for b in range(8)], [0.0] * 8), 1, 12))
-    tops.append(("short", None, None))
+    plans.append((exact_bank([60 + 4 * b for b in range(8)], sx=0.5), 0, 6))
+    tops += [("short", None, 18), ("after", None, None)]
 
     rel = -140
     tick = None
@@ -355,6 +357,11 @@ def delay_limits(table):
             # the last block of a far line must need the far beam in the window choice
             _, _, top = tops[part]
             while not misses_window((tl.ceil8(start) - 8) % 256, top - 56, top):
+                start += 8
+        if part >= 0 and tops[part][0] == "short":
+            # and the short line's last block must need its beams in it: with none of them,
+            # the window would start at the boundary less the wait
+            while not misses_window((tl.ceil8(start) - 8) % 256, 7, tops[part][2]):
                 start += 8
         sc.mark(0, start)
         starts.append(start)
@@ -388,9 +395,12 @@ def delay_limits(table):
                     if b != beam:
                         assert all(misses_window((bounds[part] + 8 * m) % 256, top, n)
                                    for n in model.delays(bank[b], m, wait))
-        else:
+        elif kind == "short":
             assert wait == 7
-            assert all(all(12 <= n <= 18 for n in row) for row in table), table
+            assert all(all(12 <= n <= top for n in row) for row in table), table
+            assert misses_window((bounds[part + 1] - 8) % 256, 7, top)
+        else:
+            assert wait == 0 and all(model.line_legal(bank, wait, blocks)[-1])
     return sc
 
 
