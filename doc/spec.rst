@@ -37,9 +37,11 @@ beams                    8 per tile, 64 streams in all
 decimation               8 (CIC by 4, halfband by 2), one sample per block of 8 ticks
 sample                   16-bit two's complement, 2 fractional bits, magnitude at most 19,456
 stream rate              17.58 MS/s per stream, 1 sample per cycle on the sample bus
-cells                    26,000 per tile and 16,000 at the top (estimates), about 224,000 in all
-tile outline             about 100 x 83 um
-die                      about 250 x 375 um
+cells                    21,400 per tile and 14,300 at the top in synthesis, about 186,000 in
+                         all; 24,300 and 23,400 once placed, routed and repaired, about
+                         218,000 in all
+tile outline             105.8 x 88.6 um
+die                      266.1 x 391.0 um
 ======================== =====================================================================
 
 2 Architecture and data flow
@@ -522,8 +524,11 @@ sections 6 to 8.
 The tile outline follows from the cell estimate. At about 0.166 um² per cell on average (a mix
 of flops and small gates in ASAP7), 26,000 cells take about 4,320 um². At 52% utilization the
 core is about 8,300 um², and with an aspect of 1.2:1 (width across the spine to height along
-it) the outline is about 100 um wide and 83 um high. The outline is derived again from the
-first synthesis.
+it) the outline is about 100 um wide and 83 um high. The floorplan script derives the outline
+again from the synthesized netlist's cell area, with every flop priced as its scan twin. With
+eight beams the tile synthesizes to 21,400 cells (4,630 um² as scan flops), which gives a die of
+105.8 x 88.6 um. The count is below the 26,000 estimate with eight beams, so eight beams are
+kept and this is the planned size.
 
 The tile's own floorplan follows its data. The port registers lie along the edge that faces
 the spine, with the ``rd_data`` pins lined up with the SRAM pins. The delay evaluator and the
@@ -544,7 +549,9 @@ east), and a strip of feeder and spine logic between each pair and its tile. A m
 a pair are stacked along the spine (67.2 um in a row) with their pins towards the tile. The two
 pairs and the centre channel take about 23 um of the spine's width, which leaves about 13 um
 for each strip. The row pitch is about 95 um (an 83 um tile and a 12 um channel), so four rows
-and the end stages give a die of about 250 x 375 um. The south end of the spine holds the
+and the end stages give a die of about 250 x 375 um. With the tile's synthesized outline of
+105.8 x 88.6 um and 10.8 um row channels the floorplan script derives a die of
+266.1 x 391.0 um. The south end of the spine holds the
 element input stage and the sequencer, beside the clock pin. The north end holds the command
 receiver, the packet FIFO and the output stage.
 
@@ -690,9 +697,10 @@ average density. The logic's own power is measured from the workload run at sign
 The static drop limit of 2% per rail is shared between the levels, because their drops add.
 The tile gets 0.5% (3.5 mV at 0.7 V) and the top 1.5% (10.5 mV). The top is fed at the chip's
 bump sites over the block, on M9, and not along whole straps. The sites lie on a grid of 50 um
-across (at x = 25, 75, 125, 175 and 225 um, the middle column over the spine's centre line)
-and 47.5 um along the spine (two per row, over the SRAM pairs), and each site feeds VDD and
-VSS on their own nearest M9 straps. The straps and sites over the spine are sized for its
+across (five columns, the middle one over the spine's centre line, at x = 33.6, 83.6, 133.6,
+183.6 and 233.6 um on the 266.1 um die) and about 50 um along the spine (two per row, a quarter
+of the row pitch either side of the row's middle), and each site feeds VDD and VSS on their own
+nearest M9 straps. The straps and sites over the spine are sized for its
 33 mW per row, not for the tile average.
 
 13 Timing budgets
@@ -789,7 +797,7 @@ SRAM input hold                     about 390 ps                    50 ps       
 reset pulse                         20 ns                           16 ns          11
 IR drop, tile and top               0.5% and 1.5%                   2%             12
 macro power                         about 8 mW each                 \-             12
-tile outline                        about 100 x 83 um               52%, 1.2:1     9.1
+tile outline                        105.8 x 88.6 um                 52%, 1.2:1     9.1
 =================================== =============================== ============== =========
 
 15 Reference model
