@@ -6,6 +6,7 @@ patience = 3
 synth = "build/synth/rbf_top"
 final = "build/top/final"
 tile = "build/tile"
+tile_report = "build/signoff/rbf_tile/report.json"
 ram = "build/top/macro"
 
 [files]
@@ -33,6 +34,7 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 name = "rbf_tile"
 lef = "$tile/views/rbf_tile.lef"
 gds = "$tile/final/rbf_tile.gds"
+report = "$tile_report"
 lib = { slow = "$tile/views/rbf_tile_SS.lib", fast = "$tile/views/rbf_tile_FF.lib", typical = "$tile/views/rbf_tile_TT.lib" }
 
 [[inserted]]
@@ -44,8 +46,8 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 # Power comes in at the chip's bumps over the block, on M9 (flow/top/pdn.tcl
 # places them and writes this list to its bump report).
 [power]
-sources.VDD = [["M9", 33.124, 21.600], ["M9", 83.124, 21.600], ["M9", 133.124, 21.600], ["M9", 183.124, 21.600], ["M9", 233.124, 21.600], ["M9", 33.124, 71.280], ["M9", 83.124, 71.280], ["M9", 133.124, 71.280], ["M9", 183.124, 71.280], ["M9", 233.124, 71.280], ["M9", 33.124, 120.960], ["M9", 83.124, 120.960], ["M9", 133.124, 120.960], ["M9", 183.124, 120.960], ["M9", 233.124, 120.960], ["M9", 33.124, 170.640], ["M9", 83.124, 170.640], ["M9", 133.124, 170.640], ["M9", 183.124, 170.640], ["M9", 233.124, 170.640], ["M9", 33.124, 220.320], ["M9", 83.124, 220.320], ["M9", 133.124, 220.320], ["M9", 183.124, 220.320], ["M9", 233.124, 220.320], ["M9", 33.124, 270.000], ["M9", 83.124, 270.000], ["M9", 133.124, 270.000], ["M9", 183.124, 270.000], ["M9", 233.124, 270.000], ["M9", 33.124, 319.680], ["M9", 83.124, 319.680], ["M9", 133.124, 319.680], ["M9", 183.124, 319.680], ["M9", 233.124, 319.680], ["M9", 33.124, 369.360], ["M9", 83.124, 369.360], ["M9", 133.124, 369.360], ["M9", 183.124, 369.360], ["M9", 233.124, 369.360]]
-sources.VSS = [["M9", 30.124, 21.600], ["M9", 80.124, 21.600], ["M9", 130.124, 21.600], ["M9", 180.124, 21.600], ["M9", 230.124, 21.600], ["M9", 30.124, 71.280], ["M9", 80.124, 71.280], ["M9", 130.124, 71.280], ["M9", 180.124, 71.280], ["M9", 230.124, 71.280], ["M9", 30.124, 120.960], ["M9", 80.124, 120.960], ["M9", 130.124, 120.960], ["M9", 180.124, 120.960], ["M9", 230.124, 120.960], ["M9", 30.124, 170.640], ["M9", 80.124, 170.640], ["M9", 130.124, 170.640], ["M9", 180.124, 170.640], ["M9", 230.124, 170.640], ["M9", 30.124, 220.320], ["M9", 80.124, 220.320], ["M9", 130.124, 220.320], ["M9", 180.124, 220.320], ["M9", 230.124, 220.320], ["M9", 30.124, 270.000], ["M9", 80.124, 270.000], ["M9", 130.124, 270.000], ["M9", 180.124, 270.000], ["M9", 230.124, 270.000], ["M9", 30.124, 319.680], ["M9", 80.124, 319.680], ["M9", 130.124, 319.680], ["M9", 180.124, 319.680], ["M9", 230.124, 319.680], ["M9", 30.124, 369.360], ["M9", 80.124, 369.360], ["M9", 130.124, 369.360], ["M9", 180.124, 369.360], ["M9", 230.124, 369.360]]
+sources.VDD = [["M9", 33.556, 21.600], ["M9", 83.556, 21.600], ["M9", 133.556, 21.600], ["M9", 183.556, 21.600], ["M9", 233.556, 21.600], ["M9", 33.556, 71.280], ["M9", 83.556, 71.280], ["M9", 133.556, 71.280], ["M9", 183.556, 71.280], ["M9", 233.556, 71.280], ["M9", 33.556, 120.960], ["M9", 83.556, 120.960], ["M9", 133.556, 120.960], ["M9", 183.556, 120.960], ["M9", 233.556, 120.960], ["M9", 33.556, 170.640], ["M9", 83.556, 170.640], ["M9", 133.556, 170.640], ["M9", 183.556, 170.640], ["M9", 233.556, 170.640], ["M9", 33.556, 220.320], ["M9", 83.556, 220.320], ["M9", 133.556, 220.320], ["M9", 183.556, 220.320], ["M9", 233.556, 220.320], ["M9", 33.556, 270.000], ["M9", 83.556, 270.000], ["M9", 133.556, 270.000], ["M9", 183.556, 270.000], ["M9", 233.556, 270.000], ["M9", 33.556, 319.680], ["M9", 83.556, 319.680], ["M9", 133.556, 319.680], ["M9", 183.556, 319.680], ["M9", 233.556, 319.680], ["M9", 33.556, 369.360], ["M9", 83.556, 369.360], ["M9", 133.556, 369.360], ["M9", 183.556, 369.360], ["M9", 233.556, 369.360]]
+sources.VSS = [["M9", 30.556, 21.600], ["M9", 80.556, 21.600], ["M9", 130.556, 21.600], ["M9", 180.556, 21.600], ["M9", 230.556, 21.600], ["M9", 30.556, 71.280], ["M9", 80.556, 71.280], ["M9", 130.556, 71.280], ["M9", 180.556, 71.280], ["M9", 230.556, 71.280], ["M9", 30.556, 120.960], ["M9", 80.556, 120.960], ["M9", 130.556, 120.960], ["M9", 180.556, 120.960], ["M9", 230.556, 120.960], ["M9", 30.556, 170.640], ["M9", 80.556, 170.640], ["M9", 130.556, 170.640], ["M9", 180.556, 170.640], ["M9", 230.556, 170.640], ["M9", 30.556, 220.320], ["M9", 80.556, 220.320], ["M9", 130.556, 220.320], ["M9", 180.556, 220.320], ["M9", 230.556, 220.320], ["M9", 30.556, 270.000], ["M9", 80.556, 270.000], ["M9", 130.556, 270.000], ["M9", 180.556, 270.000], ["M9", 230.556, 270.000], ["M9", 30.556, 319.680], ["M9", 80.556, 319.680], ["M9", 130.556, 319.680], ["M9", 180.556, 319.680], ["M9", 230.556, 319.680], ["M9", 30.556, 369.360], ["M9", 80.556, 369.360], ["M9", 130.556, 369.360], ["M9", 180.556, 369.360], ["M9", 230.556, 369.360]]
 
 # Port budgets beside the specification's: drivers and loads of every
 # port, the test pins (a third of the period outside), and the bus
