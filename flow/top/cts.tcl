@@ -99,14 +99,15 @@ set placed_cells {}
 set placed_nets  {}
 
 # One buffer centred on (x, y), fed by the net given; returns the net
-# that it drives.
+# that it drives. The net takes a suffix, because a netlist reader
+# refuses a cell and a net of one name.
 proc clock_cell {name master x y input} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     set cell [$inst getMaster]
     $inst setLocation [expr {[dbu $x] - [$cell getWidth] / 2}] [expr {[dbu $y] - [$cell getHeight] / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     lappend ::placed_cells $inst

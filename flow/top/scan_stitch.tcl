@@ -156,5 +156,8 @@ set tie_net [$block findNet scan_tie_low]
 if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
     foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
     odb::dbNet_destroy $tie_net
+} elseif {$tie_net ne "NULL"} {
+    # The tie cell and its net share a name, which a netlist reader refuses.
+    $tie_net rename scan_tie_low_net
 }
 puts "scan_stitch: $stitched flops in [dict size $top_chains] chains"

@@ -149,3 +149,24 @@ $(TOP_FINAL)/rbf_top.png: $(TOP_FINAL)/rbf_top.def flow/top/picture.tcl
 $(TOP_DIR)/reports/ir.txt: $(TOP_FINAL)/rbf_top.def flow/top/ir.tcl flow/top/settings.tcl constraints/rbf_top.sdc $(TILE_LIB_TYPICAL)
 	TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL) $(TOP_STAGE_ENV) $(LAYOUT) flow/top/ir.tcl > $(TOP_DIR)/ir.log 2>&1 || (tail -30 $(TOP_DIR)/ir.log; exit 1)
 	@cat $@
+
+# ------------------------------------------------------------------
+# Views for the chip
+# ------------------------------------------------------------------
+
+TOP_VIEWS = $(foreach corner,SS FF TT,$(TOP_DIR)/views/rbf_top_$(corner).lib)
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS) $(TOP_DIR)/views/rbf_top.lef
+
+# Each corner's view is written in a session of its own.
+$(TOP_DIR)/views/rbf_top_SS.lib: $(TOP_FINAL)/rbf_top.def flow/top/chip_views.tcl constraints/rbf_top.sdc
+	CORNER=slow $(TOP_STAGE_ENV) TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL) $(LAYOUT) flow/top/chip_views.tcl > $(TOP_DIR)/chip_views_slow.log 2>&1 || (tail -30 $(TOP_DIR)/chip_views_slow.log; exit 1)
+
+$(TOP_DIR)/views/rbf_top_FF.lib: $(TOP_FINAL)/rbf_top.def flow/top/chip_views.tcl constraints/rbf_top.sdc
+	CORNER=fast $(TOP_STAGE_ENV) TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL) $(LAYOUT) flow/top/chip_views.tcl > $(TOP_DIR)/chip_views_fast.log 2>&1 || (tail -30 $(TOP_DIR)/chip_views_fast.log; exit 1)
+
+$(TOP_DIR)/views/rbf_top_TT.lib: $(TOP_FINAL)/rbf_top.def flow/top/chip_views.tcl constraints/rbf_top.sdc
+	CORNER=typical $(TOP_STAGE_ENV) TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL) $(LAYOUT) flow/top/chip_views.tcl > $(TOP_DIR)/chip_views_typical.log 2>&1 || (tail -30 $(TOP_DIR)/chip_views_typical.log; exit 1)
+
+$(TOP_DIR)/views/rbf_top.lef: $(TOP_DIR)/views/rbf_top_SS.lib
