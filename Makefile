@@ -61,13 +61,33 @@ early-tile: $(TILE_DIR)/3_place.def
 early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early-rbf_top
 
-signoff-tile:
+# The top's run takes the tile's report as the evidence for its level,
+# so the tile runs first, on the same views.
+signoff-tile: tile
 	$(SIGNOFF) run signoff/rbf_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top:
+signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-tile signoff-top
+signoff: signoff-top
+	$(MAKE) own-checks vt-mix-tile vt-mix-top check-floorplan-tile
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+.PHONY: handoff
+
+handoff: tile top views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rbf_tile $(HANDOFF)/rbf_top
+	cp $(TILE_DIR)/final/rbf_tile.gds $(TILE_DIR)/final/rbf_tile.v $(TILE_DIR)/final/rbf_tile.spef \
+	    $(TILE_DIR)/views/rbf_tile.lef $(TILE_DIR)/views/rbf_tile_*.lib constraints/rbf_tile.sdc $(HANDOFF)/rbf_tile/
+	cp $(TOP_DIR)/final/rbf_top.gds $(TOP_DIR)/final/rbf_top.v $(TOP_DIR)/final/rbf_top.spef \
+	    $(TOP_DIR)/views/rbf_top.lef $(TOP_DIR)/views/rbf_top_*.lib constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
+	ls -l $(HANDOFF)/*
 
 # ------------------------------------------------------------------
 # Continuous integration
