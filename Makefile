@@ -58,8 +58,8 @@ signoff-quick: designs
 early-tile: $(TILE_DIR)/3_place.def
 	$(SIGNOFF) run signoff/rbf_tile.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early-rbf_tile
 
-early-top: $(TOP_DIR)/3_place.def
-	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early-rbf_top
+early-top: views-tile $(TOP_DIR)/3_place.def
+	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/3_place.def --out build/signoff/early-rbf_top
 
 # The top's run takes the tile's report as the evidence for its level,
 # so the tile runs first, on the same views.
