@@ -50,7 +50,8 @@ vt-mix-top: $(TOP_NETLIST)
 # Tile layout
 # ------------------------------------------------------------------
 
-TILE_STAGE_ENV = BUILD_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST)
+TOOL_HOOKS     = tools/hooks.tcl
+TILE_STAGE_ENV = BUILD_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST) TOOL_HOOKS=$(TOOL_HOOKS)
 TILE_FINAL     = $(TILE_DIR)/final
 TILE_TIMING    = $(foreach mode,func shift,$(foreach corner,slow fast typical,$(TILE_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
 TILE_VIEWS     = $(TILE_DIR)/views/rbf_tile_SS.lib $(TILE_DIR)/views/rbf_tile_FF.lib $(TILE_DIR)/views/rbf_tile_TT.lib
@@ -160,32 +161,53 @@ check-floorplan-tile: $(TILE_DIR)/3_place.def
 
 # The checker refuses linked paths and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level below.
-TILE_EQ_DIR = $(SYNTH_DIR)/rbf_tile/equivalence
+TILE_EQ_DIR         = $(SYNTH_DIR)/rbf_tile/equivalence
+TILE_PLACED_EQ_DIR  = build/eq-placed
+TILE_PLACED_NETLIST = $(TILE_DIR)/3_place.v
 
-.PHONY: eqcheck-tile
+# Job lines of both tile checks
+TILE_EQ_JOB = \
+    "input_paths:" \
+    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+    "verilog_design1_top: 'rbf_tile'" \
+    "verilog_design2_top: 'rbf_tile'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(TOOL_LIBS)))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['core_clk']" \
+    "reset: {seq_reset: 1}" \
+    "reset_cycles: 2" \
+    "hints: ['inputs/stages']" \
+    "threads: $(TOOL_THREADS)" \
+    "budget_wall_s: 1800"
+
+# Reference, stages and job into $(1), then the check; only exit 0 passes
+define tile_eqcheck
+	$(SYNTH) ref --top rbf_tile $(foreach lib,$(TOOL_LIBS),--lib $(lib)) $(2) \
+	    -o $(1)/inputs/reference.v $(RTL_SOURCES)
+	rm -rf $(1)/inputs/stages && cp -r $(SYNTH_DIR)/rbf_tile/stages $(1)/inputs/stages
+	printf '%s\n' $(TILE_EQ_JOB) $(3) > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+.PHONY: eqcheck-tile eqcheck-tile-placed
 eqcheck-tile: $(TILE_NETLIST)
 	@mkdir -p $(TILE_EQ_DIR)/inputs
-	$(SYNTH) ref --top rbf_tile $(foreach lib,$(TOOL_LIBS),--lib $(lib)) \
-	    -o $(TILE_EQ_DIR)/inputs/reference.v $(RTL_SOURCES)
 	cp $(TILE_NETLIST) $(TILE_EQ_DIR)/inputs/netlist.v
-	rm -rf $(TILE_EQ_DIR)/inputs/stages && cp -r $(SYNTH_DIR)/rbf_tile/stages $(TILE_EQ_DIR)/inputs/stages
-	printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
-	    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
-	    "verilog_design1_top: 'rbf_tile'" \
-	    "verilog_design2_top: 'rbf_tile'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(TOOL_LIBS)))]" \
-	    "mode: replace" \
-	    "golden_x: free" \
-	    "coarse_cells: true" \
-	    "clock: ['core_clk']" \
-	    "reset: {seq_reset: 1}" \
-	    "reset_cycles: 2" \
-	    "hints: ['inputs/stages']" \
-	    "threads: $(TOOL_THREADS)" \
-	    "budget_wall_s: 1800" > $(TILE_EQ_DIR)/job.yaml
-	cd $$(realpath $(TILE_EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	$(call tile_eqcheck,$(TILE_EQ_DIR))
+
+# Placed netlist in functional mode. The stitched chains drive scan_out,
+# which the RTL ties low, so the port is taken off the reference and
+# turned into an internal net of the netlist's copy; scan_en is held low.
+eqcheck-tile-placed: $(TILE_DIR)/3_place.def
+	@mkdir -p $(TILE_PLACED_EQ_DIR)/inputs
+	sed -e '/^module rbf_tile\b/,/);/{/^ *scan_out,$$/d;}' \
+	    -e 's/^ *output\( *\[[0-9:]*\]\)\? scan_out;/ wire\1 scan_out;/' \
+	    $(TILE_PLACED_NETLIST) > $(TILE_PLACED_EQ_DIR)/inputs/netlist.v
+	! grep -qE '^ *output.* scan_out;' $(TILE_PLACED_EQ_DIR)/inputs/netlist.v
+	$(call tile_eqcheck,$(TILE_PLACED_EQ_DIR),--remove-port scan_out,"constants: {scan_en: 0}")
 
 # A constraint that names nothing is only a warning to the timer; the
 # placement stages fail on it here.
