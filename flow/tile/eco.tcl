@@ -5,6 +5,7 @@
 
 source flow/tile/settings.tcl
 source flow/common/corners.tcl
+source $::env(TOOL_HOOKS)
 
 read_db $build_dir/6_final.odb
 source $rc_file
@@ -30,7 +31,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack
 # routes the changed nets again and extracts afresh.
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
     remove_fillers
-    repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    repair_on_routes -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -extract_args [list -ext_model_file $rcx_rules] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
     filler_placement $filler_cells
@@ -42,7 +43,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
 } else {
     puts "eco: every end meets its margin, the database is kept as routed"
 }
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 if {$wiring_faults} { error "eco.tcl: $wiring_faults wiring faults" }
 
 # ------------------------------------------------------------------

@@ -7,6 +7,7 @@ source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/clock_sinks.tcl
 source flow/top/groups.tcl
+source $::env(TOOL_HOOKS)
 
 read_db $build_dir/3_place.odb
 read_sdc $sdc_file
@@ -200,9 +201,9 @@ set tap_nets [lmap net [dict values $taps] {$net getName}]
 foreach net $placed_nets {
     set name [$net getName]
     if {$name in $tap_nets} {
-        set_net_routing -layers $feed_layers $name
+        keep_net_on_layers $feed_layers $name
     } elseif {[regexp {^clk_(trunk|branch|row)_} $name]} {
-        set_net_routing -layers $trunk_layer $name
+        keep_net_on_layers $trunk_layer $name
     }
 }
 global_connect
@@ -370,7 +371,7 @@ source $sdc_file
 
 # Sign-off counts no crosstalk, and the router's cures for nets into
 # and over the tiles took 6,500 buffers at the global route.
-set_signoff_parts -noise_cures 0
+repair_without_noise_cures
 
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]

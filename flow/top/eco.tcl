@@ -6,6 +6,7 @@
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/clock_sinks.tcl
+source $::env(TOOL_HOOKS)
 
 read_db $build_dir/6_final.odb
 source $rc_file
@@ -23,19 +24,24 @@ proc mode_slacks {mode} {
     set ::SIGNOFF_MODE $mode
     source $::sdc_file
     extract_parasitics -for_timing -ext_model_file $::rcx_rules
-    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+                [sta::max_slew_violation_count]]
 }
 
 set before {}
 foreach mode {func shift} {
-    lassign [mode_slacks $mode] setup hold
-    dict set before $mode [list $setup $hold]
-    puts [format "eco: before, %s setup %.1f ps, hold %.1f ps" $mode $setup $hold]
+    lassign [mode_slacks $mode] setup hold slews
+    dict set before $mode [list $setup $hold $slews]
+    puts [format "eco: before, %s setup %.1f ps, hold %.1f ps, %d slews over" $mode $setup $hold $slews]
 }
 
 # ------------------------------------------------------------------
-# Repair rounds, only where an end misses
+# Repair rounds, only where an end or a slew misses
 # ------------------------------------------------------------------
+
+# A slew over the limit on extracted wires also starts a round: the
+# repairs before routing judge slews on estimated wires, and sign-off
+# read 259.5 ps against 250 on one net that they had passed.
 
 # The fillers go for the rounds and come back after them. Each round
 # routes the changed nets again and extracts afresh. Shift is repaired
@@ -43,12 +49,12 @@ foreach mode {func shift} {
 set route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
 set repaired 0
 foreach mode {func shift} {
-    lassign [dict get $before $mode] setup hold
-    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} continue
+    lassign [dict get $before $mode] setup hold slews
+    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0} continue
     if {!$repaired} { remove_fillers }
     set ::SIGNOFF_MODE $mode
     source $sdc_file
-    repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    repair_on_routes -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args \
         -design_args [list -slew_margin $slew_margin -case_ports]
     set repaired 1
@@ -61,10 +67,10 @@ if {$repaired} {
     puts "eco: every end meets its margin in both modes, the database is kept as routed"
 }
 foreach mode {func shift} {
-    lassign [mode_slacks $mode] setup hold
-    puts [format "eco: after, %s setup %.1f ps, hold %.1f ps" $mode $setup $hold]
+    lassign [mode_slacks $mode] setup hold slews
+    puts [format "eco: after, %s setup %.1f ps, hold %.1f ps, %d slews over" $mode $setup $hold $slews]
 }
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 if {$wiring_faults} { error "eco.tcl: $wiring_faults wiring faults" }
 
 # ------------------------------------------------------------------

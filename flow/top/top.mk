@@ -23,7 +23,7 @@ ifeq ($(strip $(TILE_LIB)),)
 TILE_LIB        = $(TILE_VIEWS_DIR)/rbf_tile_SS.lib
 endif
 
-TOP_STAGE_ENV = BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+TOP_STAGE_ENV = BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) TOOL_HOOKS=$(TOOL_HOOKS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
                 TILE_LIB_FAST=$(TILE_LIB_FAST) RAM_LEF=$(RAM_LEF)
 TOP_COMMON    = flow/top/settings.tcl flow/common/setup.tcl flow/common/platform.tcl constraints/rbf_top.sdc
 
