@@ -165,8 +165,9 @@ puts $report "worst $check path\n$worst_path"
 
 # Insertion is read without the derates, as the tree's delay to each
 # sink's active edge. Arrivals include the delay of the SDC's driving
-# cell into the core_clk pin, and the limit is judged with it; the
-# figure from the pin itself is listed too. The shift mode holds
+# cell into the core_clk pin. The limit counts from the block's clock
+# pin, so it is judged on the arrival less that delay; the driver's
+# slew at the pin still shapes every later stage. The shift mode holds
 # scan_en at 1, and OpenSTA then passes no clock through a clock gate,
 # so the tree is measured in the func mode alone.
 proc insertion {pin period} {
@@ -226,7 +227,8 @@ if {$mode eq "func"} {
     }
     set clock_figures [format "insertion %.1f ps (%.1f from the pin), skew %.1f ps%s" $maximum \
                            [expr {$maximum - $drive_delay}] $skew [expr {[llength $macros] ? " (SRAM pins est.)" : ""}]]
-    if {$maximum > $insertion_limit} { lappend failures [format "insertion %.1f ps over %.0f" $maximum $insertion_limit] }
+    set from_pin [expr {$maximum - $drive_delay}]
+    if {$from_pin > $insertion_limit} { lappend failures [format "insertion %.1f ps from the pin over %.0f" $from_pin $insertion_limit] }
     if {$skew > $skew_limit} { lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit] }
 
     # --------------------------------------------------------------

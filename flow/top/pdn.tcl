@@ -97,6 +97,11 @@ proc nearest {values target} {
     return $best
 }
 
+# A bump's pad lies on its strap over about 12 um, and M9 is thin
+# enough that the pad's length counts: each bump feeds its strap at
+# three points along the pad, not at its centre alone.
+set bump_contact_offsets {-6.0 0.0 6.0}
+
 set bumps [open $build_dir/reports/bump_sites.txt w]
 puts $bumps [format "%-6s %10s %10s %10s %10s" site x_um y_um vdd_x_um vss_x_um]
 set vdd_straps [strap_centres $block VDD M9]
@@ -109,8 +114,10 @@ foreach site $bump_sites {
     set vdd_x [nearest $vdd_straps $x]
     set vss_x [nearest $vss_straps $x]
     puts $bumps [format "%-6d %10.3f %10.3f %10.3f %10.3f" $index $x $y $vdd_x $vss_x]
-    lappend vdd_sources [format {["M9", %.3f, %.3f]} $vdd_x $y]
-    lappend vss_sources [format {["M9", %.3f, %.3f]} $vss_x $y]
+    foreach offset $bump_contact_offsets {
+        lappend vdd_sources [format {["M9", %.3f, %.3f]} $vdd_x [expr {$y + $offset}]]
+        lappend vss_sources [format {["M9", %.3f, %.3f]} $vss_x [expr {$y + $offset}]]
+    }
     incr index
 }
 puts $bumps ""

@@ -181,11 +181,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 
 # Share of the slew limit kept in hand by every repair, in percent:
 # sign-off read 251 ps against the 250 ps limit on three nets that
-# the repair had left at 250. The electrical repairs lift the case
+# the repair had left at 250, and later 259.5 ps on a net that the
+# flow's own extraction read under 240. The electrical repairs lift the case
 # analysis of scan_en and test_mode, which both modes hold, because
 # the timer gives their nets no slew while sign-off reads up to 354 ps
 # on them and on the gates behind them.
-set slew_margin 4
+set slew_margin 10
 
 # Margins that the repair behind the tree aims for, in ps.
 set cts_setup_margin 15
