@@ -46,3 +46,10 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# The tile alone, for what only its own pins show: rd_en and out_valid
+# from their stated reset edge on.
+[[extra_bench]]
+top = "rbf_tile_tb"
+files = ["tb/rbf_tile_tb.sv"]
+plusargs = ["+wait=3 +slot=5 +reset_phase=20", "+wait=0 +slot=0 +reset_phase=50"]
