@@ -218,9 +218,12 @@ set grt_hold_margin  3
 
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Margins of the repair on extracted wires, in ps.
+# Margins of the repair on extracted wires, in ps. The hold margin
+# covers what flat timing reads worse than the tile's Liberty view:
+# a tile output into the merge register held by +3 ps at the top and
+# missed by 1.8 ps with the tile's own netlist and wires.
 set eco_setup_margin 5
-set eco_hold_margin  3
+set eco_hold_margin  8
 
 # ------------------------------------------------------------------
 # Static drop
