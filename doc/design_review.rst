@@ -85,8 +85,9 @@ or check that covers it. Bench runs are named by their plusargs.
        never opens, so its flops keep X and drive X read addresses.
      - medium
      - Every clock-gate enable includes the synchronized reset.
-     - ``+test=reset_both`` from a random start state. Planned: the four-state reset
-       simulation, with no control output unknown after reset.
+     - ``+test=reset_both`` from a random start state, and the four-state reset simulation
+       (``make reset-xcheck``), which fails on a copy whose configuration gate misses the
+       reset.
    * - DR-8
      - A line starts right after the clear with delays near 200 ticks. Blocks 0 to 24 read
        cleared words of zeros, every accumulator sits at -64 and the CIC gives -4096 for
@@ -108,8 +109,8 @@ or check that covers it. Bench runs are named by their plusargs.
        so row 3 is clocked about 135 ps after row 0, beyond the 100 ps skew limit.
      - high
      - A vertical H-tree from the spine's midpoint with equal branches to the four row taps.
-     - Sign-off ``clocks`` at both levels. Planned: the flat insertion and skew script over
-       both levels at every corner.
+     - Sign-off ``clocks`` at both levels, and the flat insertion and skew script over both
+       levels at SS, FF and TT (``make flat-timing``).
    * - DR-11
      - At SS a scan flop's clock-to-output, setup, uncertainty, 40 ps of tile skew and OCV
        leave about 660 ps of logic per stage, not 700. Paths between levels, with 100 ps of
@@ -126,8 +127,9 @@ or check that covers it. Bench runs are named by their plusargs.
      - medium
      - A tile's port registers and the spine registers facing them stay within 20 ps of each
        other at every corner. The remaining hold buffers are counted in the top's size.
-     - Sign-off ``slack`` (hold at FF) at both levels. Planned: flat hold timing at FF across
-       both levels, and the top's cell count at the first full pass.
+     - Sign-off ``slack`` (hold at FF) at both levels, flat hold timing at FF across both
+       levels (``make flat-timing``), and the top's cell count in the run records. The
+       20 ps spread between port registers is not met (see the README).
    * - SR-1
      - Reads take one element per cycle and the writes two, so a fixed lead of 32 elements
        cannot hold. With writes of elements 32 + 2n and 33 + 2n in cycle n, cycle 32 reads
@@ -157,9 +159,10 @@ or check that covers it. Bench runs are named by their plusargs.
        boundary registers are balanced towards the neighbours, at a mean of 580 ps. The
        15 ps that remain are taken from both budgets, as the specification derives
        (section 13.2, Element bus and sample bus).
-     - Sign-off port budgets (``timing``) at SS and FF. Planned: the top's port delays
+     - Sign-off port budgets (``sdc`` and ``slack``) at SS and FF, with the top's port delays
        tightened by the 15 ps of balance (input ``-max`` 370 ps, output ``-min`` of
-       -15 ps), and the port registers' mean arrival in the flat insertion script.
+       -15 ps). The bus registers sit at about 557 ps at SS, not 580, so the true windows are
+       tighter than the constraints by up to about 30 ps (see the README).
    * - SR-4
      - Line N is armed and the controller sends line N+1's parameters before ``elem_line``.
        They reach tiles 0 to 3 first, so line N runs with N+1's delays in half the tiles, and
