@@ -161,8 +161,8 @@ or check that covers it. Bench runs are named by their plusargs.
        (section 13.2, Element bus and sample bus).
      - Sign-off port budgets (``sdc`` and ``slack``) at SS and FF, with the top's port delays
        tightened by the 15 ps of balance (input ``-max`` 370 ps, output ``-min`` of
-       -15 ps). The bus registers sit at about 557 ps at SS, not 580, so the true windows are
-       tighter than the constraints by up to about 30 ps (see the README).
+       -15 ps), and the top's clock report: at SS the element-bus registers are clocked at
+       584 to 587 ps and the sample-bus registers at 579 to 580 ps.
    * - SR-4
      - Line N is armed and the controller sends line N+1's parameters before ``elem_line``.
        They reach tiles 0 to 3 first, so line N runs with N+1's delays in half the tiles, and
