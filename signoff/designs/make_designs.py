@@ -35,7 +35,10 @@ def bench_runs():
 
 
 def bench_files():
-    return sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb").glob("*.sv"))
+    bench = ROOT / "tb" / "rbf_top_tb.sv"
+    if not bench.is_file():
+        sys.exit("make_designs: tb/rbf_top_tb.sv does not exist")
+    return [str(bench.relative_to(ROOT))]
 
 
 # Descriptions
