@@ -1,6 +1,6 @@
-==========================================
+=================================================
 Run 01: first synthesis and placement of the tile
-==========================================
+=================================================
 
 The first synthesis of ``rbf_tile`` with eight beams gave 31,601 cells, 9,779 of them
 registers, 8.7% SLVT, on the RTL between commits 61fa28c and 44e9d9e. Placement at 44e9d9e on

@@ -1,6 +1,6 @@
-==============================================
+===========================================================
 Run 02: clock tree, routing and first sign-offs of the tile
-==============================================
+===========================================================
 
 The tile was taken from placement to GDS and signed off several times on the RTL of run 01.
 Each row below changed one thing after reading the reports.

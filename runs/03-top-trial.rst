@@ -1,6 +1,6 @@
-===================================
+==================================
 Run 03: first placement of the top
-===================================
+==================================
 
 The top was placed on a floorplan derived from the tile's abstract (113.2 x 95.0 um at the
 time), with a die of 280.8 x 416.9 um, a 50.1 um spine and 10.8 um row channels.

@@ -1,6 +1,6 @@
-=========================================
+=============================================
 Run 04: line-start announcement and tile trim
-=========================================
+=============================================
 
 A line command taken one cycle before a mark on a block boundary armed the tile too late for
 the second evaluator, which needed the armed bank five cycles before the line's first frame.

@@ -1,6 +1,6 @@
-===================================
+====================================
 Run 05: tile sign-off at RTL f287860
-===================================
+====================================
 
 The tile was rebuilt from synthesis to GDS at commit f287860 (``make tile``) after the
 ``test_mode`` port, which drove nothing once the clock gates took ``scan_en``, was removed:
@@ -31,7 +31,7 @@ placed and routed cells         24,262 and 1,284 taps
 die                             105.8 x 88.6 um
 utilisation                     56.2% (51.9% at the floorplan)
 power (workload, TT)            16.8 mW
-static IR drop                  0.34% (limit 0.5%)
+static IR drop                  0.42% (limit 0.5%)
 router violations               0
 =============================== =======================
 
