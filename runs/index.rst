@@ -21,3 +21,5 @@ Run  Commit    Level   Stage reached        WNS (ps)  TNS (ps)   Hold (ps)  Over
 ==== ========= ======= ==================== ========= ========== ========== ========== ======= =================
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
+
+The RTL is frozen at commit f287860, the RTL of runs 05 and 07.
