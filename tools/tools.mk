@@ -229,3 +229,9 @@ SIM_SEED  ?= 1
 .PHONY: sim
 sim:
 	$(SIM) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+
+# Tool-neutral names for the equivalence targets, which the
+# repository's Makefile calls.
+.PHONY: equivalence-tile equivalence-tile-placed
+equivalence-tile:        eqcheck-tile
+equivalence-tile-placed: eqcheck-tile-placed
