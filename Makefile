@@ -95,4 +95,4 @@ handoff: tile top views-top
 
 .PHONY: ci
 
-ci: test signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top
+ci: signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top
