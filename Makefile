@@ -70,7 +70,7 @@ signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top
-	$(MAKE) own-checks vt-mix-tile vt-mix-top check-floorplan-tile
+	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile
 
 # ------------------------------------------------------------------
 # Hand-off views

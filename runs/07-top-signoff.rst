@@ -62,3 +62,15 @@ top: one macro's ``ren_in`` stuck at 1                  the extra reads are neve
 top: reset left out of one armed bank's gate enable     every line needs a line command, which copies the
                                                         pending bank into the armed bank first
 ======================================================= =====================================================
+
+``make signoff`` on a clean clone of commit 7a46382 rebuilt both levels from RTL to GDS and
+repeated both verdicts in 59 minutes on 4 to 6 threads, with every recorded figure within 2%
+of ``signoff.csv``::
+
+    SIGNOFF PASS rbf_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+             levels, goals, faults
+    SIGNOFF PASS rbf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock was not applicable there because the clone had no copy of the locked limits beside
+it; CI compares them. The own checks then gave the same figures as above, and the flat timing
+check failed on the port-register spread alone.
