@@ -24,3 +24,11 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# ------------------------------------------------------------------
+# Outline at 52% utilization and 1.2:1
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max = 9400

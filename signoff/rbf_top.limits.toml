@@ -64,3 +64,11 @@ output_ns = [0.0, 0.445]
 figure = "samples_per_kcycle_at_8_beams"
 value = "bench_samples_per_kcycle * 8 / bench_beams"
 min = 999.9
+
+# ------------------------------------------------------------------
+# Outline from eight tiles, the spine and channels of 12 um at most
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max = 105000
