@@ -247,13 +247,15 @@ if {$mode eq "func"} {
     }
     close $listing
     puts $report ""
-    puts $report [format "%-9s %6s %6s %8s %8s %8s  %s" tile inside facing "min ps" "max ps" "spread" "falling-edge facing"]
+    puts $report [format "%-9s %6s %6s %8s %8s %8s %17s %17s  %s" tile inside facing "min ps" "max ps" "spread" \
+                      "inside ps" "facing ps" "falling-edge facing"]
     set port_worst 0.0
     for {set tile 0} {$tile < $tiles} {incr tile} {
         if {![dict exists $facing_lists u_tile_$tile]} {
             finish 1 "FAIL: $mode $corner: $boundary_file lists no registers of u_tile_$tile"
         }
         set times {}
+        set side_times {inside {} facing {}}
         set falling {}
         set counts {0 0}
         foreach {side name} [dict get $facing_lists u_tile_$tile] {
@@ -269,6 +271,7 @@ if {$mode eq "func"} {
                 continue
             }
             lappend times $time
+            dict lappend side_times $side $time
             lset counts $index [expr {[lindex $counts $index] + 1}]
         }
         if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
@@ -282,8 +285,13 @@ if {$mode eq "func"} {
         if {[llength $falling]} {
             set falling_text [format "%d, %.1f to %.1f ps" [llength $falling] [tcl::mathfunc::min {*}$falling] [tcl::mathfunc::max {*}$falling]]
         }
-        puts $report [format "u_tile_%-2d %6d %6d %8.1f %8.1f %8.1f  %s" $tile [lindex $counts 0] [lindex $counts 1] \
-                          $low $high $spread $falling_text]
+        set side_ranges {}
+        foreach side {inside facing} {
+            set values [dict get $side_times $side]
+            lappend side_ranges [format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+        puts $report [format "u_tile_%-2d %6d %6d %8.1f %8.1f %8.1f %17s %17s  %s" $tile [lindex $counts 0] [lindex $counts 1] \
+                          $low $high $spread {*}$side_ranges $falling_text]
     }
     set port_figures [format "port spread %.1f ps" $port_worst]
     if {$port_worst > $port_skew_target} {
