@@ -70,7 +70,7 @@ signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top
-	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile
+	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top check-floorplan-bad-top
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -95,4 +95,4 @@ handoff: tile top views-top
 
 .PHONY: ci
 
-ci: signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top
+ci: signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top

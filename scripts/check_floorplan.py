@@ -3,14 +3,10 @@
 # check_floorplan.py
 # Placed DEF against the floorplan and scan targets
 # ==================================================================
-"""Hold a placed DEF to the flow's floorplan and scan settings.
+"""Hold a placed DEF of the tile or the top to the floorplan and scan targets.
 
-Checks the core's utilisation and aspect ratio, that every cell lies in the
-core and outside placement blockages, that signal pins sit on the pin edge and
-layer and power pins on their layer, that no wire or pin is above the top
-routing layer, that no macro is present where none is planned, and that the
-scan chains run from each scan_in bit to its scan_out bit through every scan
-flop. Exit 1 on any fault, also when a file can't be read.
+The level follows from the design named in the settings. Exit 1 on any
+fault, also when a file can't be read.
 """
 
 import argparse
@@ -22,6 +18,30 @@ import sys
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 REPEATERS = ("BUF", "INV", "HB")
+CLOCK_REPEATERS = ("BUF", "INV", "HB", "CKINV")
+
+# Top targets of the specification
+TILE_ROWS        = 4
+TILE_COLUMNS     = 2
+RAMS_PER_TILE    = 2
+CHANNEL_LIMIT    = 12.0
+TOP_ROUTING      = "M7"
+TOP_SUPPLY       = ("M8", "M9")
+TILE_ROUTING     = "M6"
+CHAIN_COUNT      = 20
+CHAINS_PER_TILE  = 2
+TOP_CHAINS       = {"core_clk": 3, "cmd_clk": 1}
+SOUTH_PORTS      = ("elem_*", "core_clk", "core_rst_n")
+NORTH_PORTS      = ("smp_*", "cmd_*")
+CLOCK_PIN        = "core_clk"
+
+# Orientations of the floorplan by column (0 west, 1 east) and, for
+# the SRAMs, by macro. Macro 0 of each pair is flipped so that bit 0
+# of both macros sits nearest the tile's middle.
+TILE_ORIENT = {0: "N", 1: "FN"}
+RAM_ORIENT  = {(0, 0): "FS", (0, 1): "N", (1, 0): "S", (1, 1): "FN"}
+TILE_FACING = {0: "east", 1: "west"}
+RAM_FACING  = {0: "west", 1: "east"}
 
 
 def read_settings(path):
@@ -35,19 +55,39 @@ def read_settings(path):
 
 
 def read_cell_sizes(lef_paths):
-    sizes, classes = {}, {}
+    sizes, classes, blocks = {}, {}, {}
     for path in lef_paths:
         with open(path, encoding="utf-8") as handle:
             macro = None
+            pin = None
+            use = "SIGNAL"
+            layer = None
             for line in handle:
                 words = line.split()
+                if not words:
+                    continue
                 if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
+                    macro, pin, layer = words[1], None, None
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif macro and len(words) >= 2 and words[0] == "CLASS":
                     classes[macro] = words[1]
-    return sizes, classes
+                    if words[1] == "BLOCK":
+                        blocks[macro] = {"pins": [], "layers": set()}
+                elif macro in blocks:
+                    if words[0] == "PIN" and len(words) >= 2:
+                        pin, use, layer = words[1], "SIGNAL", None
+                    elif words[0] == "OBS":
+                        pin, layer = None, None
+                    elif words[0] == "USE" and len(words) >= 2:
+                        use = words[1]
+                    elif words[0] == "LAYER" and len(words) >= 2:
+                        layer = words[1]
+                        blocks[macro]["layers"].add(layer)
+                    elif words[0] == "RECT" and pin and len(words) >= 5:
+                        rect = tuple(float(value) for value in words[1:5])
+                        blocks[macro]["pins"].append((pin, use, layer, rect))
+    return sizes, classes, blocks
 
 
 def statements(text, section):
@@ -89,8 +129,10 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
         special = "+ SPECIAL" in statement or re.search(r"\+\s+USE\s+(POWER|GROUND)", statement) is not None
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
         design["pins"].append({
             "name": words[1], "special": special,
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "reach": max(abs(int(value)) for value in layer.groups()[1:]) if layer else 0,
             "x": int(place.group(2)) if place else None, "y": int(place.group(3)) if place else None})
@@ -118,6 +160,11 @@ def read_def(path):
 
 def layer_index(name):
     return LAYER_ORDER.index(name) if name in LAYER_ORDER else -1
+
+
+def upper_layer(span):
+    """The upper end of a layer range such as M2-M7."""
+    return span.split("-")[-1]
 
 
 def check(design, settings, sizes, classes, want_chains):
@@ -232,6 +279,26 @@ def check(design, settings, sizes, classes, want_chains):
 
 
 def check_chains(design):
+    faults, chains, seen = trace_chains(design, set())
+    if not chains:
+        return faults
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    lengths = []
+    for chain in chains:
+        lengths.append(len(chain["flops"]))
+        print(f"chain {chain['input']} -> {chain['output']}: {len(chain['flops'])} flops")
+    missing = sum(1 for name, master in masters.items() if master.startswith("SDF") and name not in seen)
+    if missing:
+        faults.append(f"{missing} scan flops in no chain")
+    if lengths and max(lengths) - min(lengths) > max(1, max(lengths) // 100):
+        faults.append(f"chains unbalanced: {min(lengths)} to {max(lengths)} flops")
+    return faults
+
+
+def trace_chains(design, blocks):
+    """Follows each scan_in port through scan flops and block scan pins
+    to its scan_out port. Returns the faults, the chains and the flops
+    that were met."""
     faults = []
     masters = {component["name"]: component["master"] for component in design["components"]}
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
@@ -245,46 +312,50 @@ def check_chains(design):
                 port_net[pin] = name
                 continue
             net_of[(instance, pin)] = name
-            if pin == "SI":
-                readers.setdefault(name, []).append(instance)
+            if pin == "SI" or (masters.get(instance) in blocks and pin.startswith("scan_in")):
+                readers.setdefault(name, []).append((instance, pin))
             elif pin == "A" and masters.get(instance, "").startswith(REPEATERS):
                 repeaters.setdefault(name, []).append(instance)
     inputs = sorted((port for port in port_net if port.startswith("scan_in")), key=natural)
     if not inputs:
-        return ["no scan_in port is connected: the chains are not stitched"]
+        return ["no scan_in port is connected: the chains are not stitched"], [], set()
     seen = set()
-    lengths = []
+    stages = set()
+    chains = []
     for port in inputs:
         output = port.replace("scan_in", "scan_out")
         net = port_net[port]
-        length = 0
+        chain = {"input": port, "output": output, "flops": [], "blocks": [], "complete": False}
         while True:
             tree = repeater_tree(net, design, repeaters, net_of)
-            flops = [flop for branch in tree for flop in readers.get(branch, []) if flop in scan_flops]
+            hits = [hit for branch in tree for hit in readers.get(branch, [])
+                    if hit[1] != "SI" or hit[0] in scan_flops]
             ports = [pin for branch in tree for instance, pin in design["nets"][branch]["pins"] if instance == "PIN"]
-            if output in ports and not flops:
+            if output in ports and not hits:
+                chain["complete"] = True
                 break
-            if len(flops) != 1:
-                faults.append(f"chain from {port} stops at net {net} after {length} flops ({len(flops)} SI readers)")
+            if len(hits) != 1:
+                faults.append(f"chain from {port} stops at net {net} after {len(chain['flops'])} flops "
+                              f"({len(hits)} SI readers)")
                 break
-            flop = flops[0]
-            if flop in seen:
-                faults.append(f"chain from {port} meets {flop} a second time")
+            instance, pin = hits[0]
+            if (instance, pin) in stages:
+                faults.append(f"chain from {port} meets {instance} a second time")
                 break
-            seen.add(flop)
-            length += 1
-            net = net_of.get((flop, "QN"))
+            stages.add((instance, pin))
+            if pin == "SI":
+                seen.add(instance)
+                chain["flops"].append(instance)
+                following = (instance, "QN")
+            else:
+                chain["blocks"].append((instance, pin))
+                following = (instance, pin.replace("scan_in", "scan_out"))
+            net = net_of.get(following)
             if net is None:
-                faults.append(f"chain from {port} ends at {flop}, whose QN drives nothing")
+                faults.append(f"chain from {port} ends at {instance}, whose {following[1]} drives nothing")
                 break
-        lengths.append(length)
-        print(f"chain {port} -> {output}: {length} flops")
-    missing = len(scan_flops - seen)
-    if missing:
-        faults.append(f"{missing} scan flops in no chain")
-    if lengths and max(lengths) - min(lengths) > max(1, max(lengths) // 100):
-        faults.append(f"chains unbalanced: {min(lengths)} to {max(lengths)} flops")
-    return faults
+        chains.append(chain)
+    return faults, chains, seen
 
 
 def repeater_tree(net, design, repeaters, net_of):
@@ -302,10 +373,446 @@ def natural(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
+# ------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------
+
+def um(value, micron):
+    return value / micron
+
+
+def block_box(component, sizes, micron):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"],
+            component["x"] + round(width * micron), component["y"] + round(height * micron)]
+
+
+def placed_side(side, orient):
+    """Where an edge of the master lands in the given orientation."""
+    swap = {"west": "east", "east": "west", "north": "south", "south": "north"}
+    if orient not in ("N", "S", "FN", "FS"):
+        return None
+    if side in ("west", "east") and orient in ("FN", "S"):
+        return swap[side]
+    if side in ("north", "south") and orient in ("FS", "S"):
+        return swap[side]
+    return side
+
+
+def master_pin_side(block, size):
+    """The one edge of the master that carries every signal pin, or None."""
+    width, height = size
+    sides = set()
+    for _, use, _, (x0, y0, x1, y1) in block["pins"]:
+        if use in ("POWER", "GROUND"):
+            continue
+        touching = [side for side, hit in (("west", x0 <= 1e-3), ("east", x1 >= width - 1e-3),
+                                           ("south", y0 <= 1e-3), ("north", y1 >= height - 1e-3)) if hit]
+        sides.add(touching[0] if len(touching) == 1 else "inside")
+    return sides.pop() if len(sides) == 1 else None
+
+
+def matches(name, patterns):
+    return any(name.startswith(pattern[:-1]) if pattern.endswith("*") else name == pattern for pattern in patterns)
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]
+
+
+def check_top(design, settings, tile_settings, sizes, classes, blocks, want_chains):
+    faults = []
+    micron = design["micron"]
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    margin = round(float(settings["die_margin"]) * micron)
+    core = [die_x0 + margin, die_y0 + margin, die_x1 - margin, die_y1 - margin]
+    centre_x = (die_x0 + die_x1) / 2.0
+    tile_master = settings["tile_master"]
+    ram_master = settings["ram_master"]
+    print(f"die {um(die_x1 - die_x0, micron):.3f} x {um(die_y1 - die_y0, micron):.3f} um, "
+          f"core margin {um(margin, micron):.3f} um")
+    for master in (tile_master, ram_master):
+        if master not in sizes or master not in blocks:
+            raise ValueError(f"no abstract of {master} among the LEF files")
+
+    # tiles and SRAMs by patch
+    tiles, rams = {}, {}
+    for component in design["components"]:
+        master = component["master"]
+        if master not in sizes:
+            faults.append(f"cell {component['name']} of unknown master {master}")
+            continue
+        if classes.get(master) != "BLOCK":
+            continue
+        tile = re.fullmatch(r"u_tile_(\d+)", component["name"])
+        ram = re.match(r"u_ram_p(\d+)_m(\d+)\b", component["name"])
+        if master == tile_master and tile:
+            tiles[int(tile.group(1))] = component
+        elif master == ram_master and ram:
+            rams[(int(ram.group(1)), int(ram.group(2)))] = component
+        else:
+            faults.append(f"macro {component['name']} ({master}) where the plan has none")
+    patches = range(TILE_ROWS * TILE_COLUMNS)
+    if sorted(tiles) != list(patches):
+        faults.append(f"tiles {sorted(tiles)}, not u_tile_0 to u_tile_{patches[-1]}")
+    wanted_rams = [(patch, macro) for patch in patches for macro in range(RAMS_PER_TILE)]
+    if sorted(rams) != wanted_rams:
+        faults.append(f"{len(rams)} SRAMs of {ram_master}, not {len(wanted_rams)} (u_ram_p0_m0 to "
+                      f"u_ram_p{patches[-1]}_m{RAMS_PER_TILE - 1})")
+    for component in list(tiles.values()) + list(rams.values()):
+        if component["status"] == "UNPLACED":
+            faults.append(f"{component['name']} unplaced")
+    boxes = {component["name"]: block_box(component, sizes, micron)
+             for component in list(tiles.values()) + list(rams.values())}
+
+    # tile columns and rows
+    tile_side = master_pin_side(blocks[tile_master], sizes[tile_master])
+    ram_side = master_pin_side(blocks[ram_master], sizes[ram_master])
+    if tile_side is None or ram_side is None:
+        faults.append(f"pins of {tile_master} or {ram_master} not on one edge of the master")
+    for patch, component in sorted(tiles.items()):
+        column, row = patch % TILE_COLUMNS, patch // TILE_COLUMNS
+        box = boxes[component["name"]]
+        facing = placed_side(tile_side, component["orient"]) if tile_side else None
+        print(f"tile {component['name']:10s} row {row} {('west', 'east')[column]} column, {component['orient']:2s} "
+              f"at ({um(box[0], micron):.3f}, {um(box[1], micron):.3f}), pins facing {facing}")
+        if component["orient"] != TILE_ORIENT[column]:
+            faults.append(f"{component['name']} in {component['orient']}, not {TILE_ORIENT[column]}")
+        if facing != TILE_FACING[column]:
+            faults.append(f"{component['name']} pins facing {facing}, not {TILE_FACING[column]} to the spine")
+        if (column == 0 and box[2] > centre_x) or (column == 1 and box[0] < centre_x):
+            faults.append(f"{component['name']} not in the {('west', 'east')[column]} column")
+    for column in range(TILE_COLUMNS):
+        members = [tiles[patch] for patch in patches if patch in tiles and patch % TILE_COLUMNS == column]
+        places = sorted({component["x"] for component in members})
+        if len(places) > 1:
+            faults.append(f"{('west', 'east')[column]} column not aligned: x from {um(places[0], micron):.3f} "
+                          f"to {um(places[-1], micron):.3f} um")
+    previous = None
+    for row in range(TILE_ROWS):
+        members = [tiles[patch] for patch in range(row * TILE_COLUMNS, (row + 1) * TILE_COLUMNS) if patch in tiles]
+        heights = sorted({component["y"] for component in members})
+        if len(heights) > 1:
+            faults.append(f"row {row} not aligned: " +
+                          ", ".join(f"{component['name']} at y {um(component['y'], micron):.3f}"
+                                    for component in members))
+        if previous is not None and heights and heights[0] <= previous:
+            faults.append(f"row {row} not north of row {row - 1}: rows out of patch order")
+        previous = heights[-1] if heights else previous
+
+    # channels between tiles
+    print(f"channels, limit {CHANNEL_LIMIT:.1f} um:")
+    for column in range(TILE_COLUMNS):
+        members = sorted(((boxes[tiles[patch]["name"]], tiles[patch]["name"]) for patch in patches
+                          if patch in tiles and patch % TILE_COLUMNS == column), key=lambda member: member[0][1])
+        gaps = []
+        for (lower, lower_name), (upper, upper_name) in zip(members, members[1:]):
+            gap = um(upper[1] - lower[3], micron)
+            gaps.append(f"{gap:.3f}")
+            if gap < 0:
+                faults.append(f"{upper_name} overlaps {lower_name} by {-gap:.3f} um")
+            elif gap > CHANNEL_LIMIT:
+                faults.append(f"channel between {lower_name} and {upper_name} {gap:.3f} um, above "
+                              f"{CHANNEL_LIMIT:.1f} um")
+        print(f"  {('west', 'east')[column]} column between rows: {', '.join(gaps)} um")
+    strip = round(float(settings["spine_strip"]) * micron)
+    spine_west = max((boxes[tiles[patch]["name"]][2] for patch in tiles if patch % 2 == 0), default=None)
+    spine_east = min((boxes[tiles[patch]["name"]][0] for patch in tiles if patch % 2 == 1), default=None)
+    for patch, component in sorted(tiles.items()):
+        pair = [boxes[rams[(patch, macro)]["name"]] for macro in range(RAMS_PER_TILE) if (patch, macro) in rams]
+        if not pair:
+            continue
+        box = boxes[component["name"]]
+        if patch % 2 == 0:
+            to_ram = min(ram[0] for ram in pair) - box[2]
+        else:
+            to_ram = box[0] - max(ram[2] for ram in pair)
+        channel = um(to_ram - strip, micron)
+        print(f"  {component['name']} to the spine strip {channel:.3f} um (tile to its SRAM pair "
+              f"{um(to_ram, micron):.3f} um, strip {um(strip, micron):.3f} um)")
+        if channel < 0:
+            faults.append(f"{component['name']} reaches {-channel:.3f} um into its spine strip")
+        elif channel > CHANNEL_LIMIT:
+            faults.append(f"channel between {component['name']} and the spine {channel:.3f} um, above "
+                          f"{CHANNEL_LIMIT:.1f} um")
+
+    # SRAMs in the spine
+    for (patch, macro), component in sorted(rams.items()):
+        column = patch % 2
+        box = boxes[component["name"]]
+        facing = placed_side(ram_side, component["orient"]) if ram_side else None
+        wanted = RAM_ORIENT[(column, macro)]
+        print(f"SRAM {component['name']:22s} {component['orient']:2s} at ({um(box[0], micron):.3f}, "
+              f"{um(box[1], micron):.3f}), pins facing {facing}")
+        if component["orient"] != wanted:
+            faults.append(f"{component['name']} in {component['orient']}, not {wanted}")
+        if facing != RAM_FACING[column]:
+            faults.append(f"{component['name']} pins facing {facing}, not {RAM_FACING[column]} to its tile")
+        if spine_west is not None and spine_east is not None and (box[0] < spine_west or box[2] > spine_east):
+            faults.append(f"{component['name']} outside the spine")
+        if (column == 0 and box[2] > centre_x) or (column == 1 and box[0] < centre_x):
+            faults.append(f"{component['name']} not in the spine's {('west', 'east')[column]} half")
+        if patch in tiles:
+            tile = boxes[tiles[patch]["name"]]
+            if box[1] < tile[1] or box[3] > tile[3]:
+                faults.append(f"{component['name']} outside the row of u_tile_{patch}")
+        if macro > 0 and (patch, macro - 1) in rams and box[1] < boxes[rams[(patch, macro - 1)]["name"]][3]:
+            faults.append(f"{component['name']} not north of macro {macro - 1}")
+    west_pairs = [boxes[component["name"]] for (patch, _), component in rams.items() if patch % 2 == 0]
+    east_pairs = [boxes[component["name"]] for (patch, _), component in rams.items() if patch % 2 == 1]
+    if spine_west is not None and spine_east is not None and west_pairs and east_pairs:
+        print(f"spine {um(spine_east - spine_west, micron):.3f} um wide, centre channel "
+              f"{um(min(box[0] for box in east_pairs) - max(box[2] for box in west_pairs), micron):.3f} um")
+
+    # keep-outs
+    halos = {tile_master: round(float(settings["tile_halo"]) * micron),
+             ram_master: round(float(settings["ram_halo"]) * micron)}
+    kept = {tile_master: 0, ram_master: 0}
+    for component in list(tiles.values()) + list(rams.values()):
+        box = boxes[component["name"]]
+        halo = halos[component["master"]]
+        wanted = [max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
+                  min(box[2] + halo, core[2]), min(box[3] + halo, core[3])]
+        if any(blockage[0] <= wanted[0] + 1 and blockage[1] <= wanted[1] + 1 and
+               blockage[2] >= wanted[2] - 1 and blockage[3] >= wanted[3] - 1 for blockage in design["blockages"]):
+            kept[component["master"]] += 1
+        else:
+            faults.append(f"no placement blockage covers {component['name']} and its "
+                          f"{um(halo, micron):.3f} um halo")
+    outside = blocked = covering = unplaced = 0
+    block_boxes = list(boxes.values())
+    for component in design["components"]:
+        master = component["master"]
+        if master not in sizes or classes.get(master) == "BLOCK":
+            continue
+        if component["status"] == "UNPLACED":
+            unplaced += 1
+            continue
+        box = block_box(component, sizes, micron)
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] + 1 or box[3] > core[3] + 1:
+            outside += 1
+        if any(overlaps(box, other) for other in block_boxes):
+            covering += 1
+        if any(overlaps(box, blockage) for blockage in design["blockages"]):
+            blocked += 1
+    print(f"keep-outs {len(design['blockages'])}: tiles with {um(halos[tile_master], micron):.3f} um halo "
+          f"{kept[tile_master]} of {len(tiles)}, SRAMs with {um(halos[ram_master], micron):.3f} um halo "
+          f"{kept[ram_master]} of {len(rams)}")
+    print(f"standard cells {sum(1 for c in design['components'] if classes.get(c['master']) != 'BLOCK')}, "
+          f"unplaced {unplaced}, outside the core {outside}, over a tile or SRAM {covering}, in keep-outs {blocked}")
+    if unplaced or outside or covering or blocked:
+        faults.append(f"{unplaced} unplaced cells, {outside} outside the core, {covering} over a tile or SRAM, "
+                      f"{blocked} in keep-outs")
+
+    # pins by edge
+    pin_layer = settings["pin_layer"]
+    power_layer = settings["power_pin_layer"]
+    pin_pitch = float(settings["pin_pitch"])
+    wrong = []
+    counts = {"south": 0, "north": 0}
+    groups = {pattern: [0, 0] for pattern in SOUTH_PORTS + NORTH_PORTS}
+    clock = None
+    for pin in design["pins"]:
+        if pin["x"] is None:
+            wrong.append(f"{pin['name']} unplaced")
+            continue
+        if pin["special"]:
+            if pin["layer"] != power_layer or power_layer not in TOP_SUPPLY:
+                wrong.append(f"{pin['name']} on {pin['layer']}, not {power_layer} of {'-'.join(TOP_SUPPLY)}")
+            continue
+        distance = {"east": abs(pin["x"] - die_x1), "west": abs(pin["x"] - die_x0),
+                    "north": abs(pin["y"] - die_y1), "south": abs(pin["y"] - die_y0)}
+        edges = {side for side, value in distance.items() if value <= pin["reach"] + 1}
+        if matches(pin["name"], SOUTH_PORTS):
+            allowed = {"south"}
+        elif matches(pin["name"], NORTH_PORTS):
+            allowed = {"north"}
+        else:
+            allowed = {"south", "north"}
+        for pattern in groups:
+            if matches(pin["name"], (pattern,)):
+                groups[pattern][0] += 1
+                groups[pattern][1] += bool(edges & allowed)
+        for side in edges & set(counts):
+            counts[side] += 1
+        if not edges & allowed:
+            wrong.append(f"{pin['name']} on the {'/'.join(sorted(edges)) or 'no'} edge, not the "
+                         f"{'/'.join(sorted(allowed))}")
+        elif pin["layer"] != pin_layer:
+            wrong.append(f"{pin['name']} on {pin['layer']}, not {pin_layer}")
+        if pin["name"] == CLOCK_PIN:
+            clock = pin
+    signal_pins = sum(1 for pin in design["pins"] if not pin["special"])
+    power_pins = sum(1 for pin in design["pins"] if pin["special"])
+    print(f"signal pins {signal_pins} (south {counts['south']}, north {counts['north']}), power pins {power_pins} "
+          f"on {power_layer}, off their edge or layer {pin_layer}: {len(wrong)}")
+    print("  " + ", ".join(f"{pattern} {good} of {total} on the {'south' if pattern in SOUTH_PORTS else 'north'}"
+                           for pattern, (total, good) in groups.items()))
+    for pattern, (total, _) in groups.items():
+        if not total:
+            wrong.append(f"{pattern} missing")
+    if clock is None:
+        wrong.append(f"{CLOCK_PIN} missing")
+    elif clock["x"] is not None:
+        offset = um(clock["x"] - centre_x, micron)
+        print(f"  {CLOCK_PIN} at x {um(clock['x'], micron):.3f} um, {offset:+.3f} um from the centre "
+              f"(allowed {pin_pitch:.3f})")
+        if abs(offset) > pin_pitch:
+            wrong.append(f"{CLOCK_PIN} {offset:+.3f} um from the south centre")
+    faults.extend(f"pin {text}" for text in wrong[:10])
+    if len(wrong) > 10:
+        faults.append(f"and {len(wrong) - 10} more pins")
+
+    # routing layers
+    for name, level, limit in (("top", settings, TOP_ROUTING), ("tile", tile_settings, TILE_ROUTING)):
+        layers = {key: upper_layer(level[key]) for key in ("top_layer", "signal_layers", "clock_layers")}
+        print(f"{name} settings: top layer {layers['top_layer']}, signals to {layers['signal_layers']}, "
+              f"clocks to {layers['clock_layers']} (limit {limit})")
+        for key, layer in layers.items():
+            if layer_index(layer) < 0 or layer_index(layer) > layer_index(limit):
+                faults.append(f"{name} settings: {key} reaches {layer}, above {limit}")
+    top = settings["top_layer"]
+    limit = min(layer_index(top), layer_index(TOP_ROUTING))
+    above = sorted({layer for net in design["nets"].values() for layer in net["layers"] if layer_index(layer) > limit} |
+                   {pin["layer"] for pin in design["pins"] if not pin["special"] and pin["layer"] and
+                    layer_index(pin["layer"]) > limit}, key=layer_index)
+    routed = sum(1 for net in design["nets"].values() if net["layers"])
+    print(f"signal nets {len(design['nets'])}, routed {routed}, wires or pins above {TOP_ROUTING}: "
+          f"{', '.join(above) if above else 'none'}")
+    if above:
+        faults.append(f"signal wires or pins on {', '.join(above)}, above {TOP_ROUTING}")
+    supply = sorted(design["special_layers"], key=layer_index)
+    print(f"supply layers {', '.join(supply) if supply else 'none'}")
+    for layer in TOP_SUPPLY:
+        if layer not in design["special_layers"]:
+            faults.append(f"no supply wire on {layer}")
+    if any(layer_index(layer) > layer_index(TOP_SUPPLY[-1]) for layer in supply):
+        faults.append(f"supply above {TOP_SUPPLY[-1]}")
+    tile_layers = sorted((layer for layer in blocks[tile_master]["layers"] if layer_index(layer) >= 0),
+                         key=layer_index)
+    tile_limit = min(layer_index(tile_settings["top_layer"]), layer_index(TILE_ROUTING))
+    print(f"tile abstract layers {', '.join(tile_layers)} (limit {TILE_ROUTING})")
+    if any(layer_index(layer) > tile_limit for layer in tile_layers):
+        faults.append(f"tile abstract uses {tile_layers[-1]}, above {LAYER_ORDER[tile_limit]}")
+
+    # scan chains
+    if want_chains:
+        faults.extend(check_top_chains(design, {tile_master}))
+    return faults
+
+
+def clock_root(flop, design, net_of, drivers):
+    """The port behind a flop's clock pin, through buffers, inverters
+    and clock gates."""
+    net = net_of.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [pin for instance, pin in design["nets"][net]["pins"] if instance == "PIN"]
+        if ports:
+            return ports[0]
+        stage = drivers.get(net)
+        if stage is None:
+            return None
+        instance, master = stage
+        if master.startswith("ICG"):
+            net = net_of.get((instance, "CLK"))
+        elif master.startswith(CLOCK_REPEATERS):
+            net = net_of.get((instance, "A"))
+        else:
+            return None
+    return None
+
+
+def check_top_chains(design, blocks):
+    faults, chains, seen = trace_chains(design, blocks)
+    ports = {pin["name"] for pin in design["pins"]}
+    for kind in ("scan_in", "scan_out"):
+        present = sorted((name for name in ports if name.startswith(kind + "[")), key=natural)
+        wanted = [f"{kind}[{index}]" for index in range(CHAIN_COUNT)]
+        print(f"{kind} ports {len(present)} (wanted {CHAIN_COUNT})")
+        if present != wanted:
+            faults.append(f"{kind} ports {len(present)}, not {kind}[0] to {kind}[{CHAIN_COUNT - 1}]: missing "
+                          f"{', '.join(sorted(set(wanted) - set(present), key=natural)) or 'none'}, extra "
+                          f"{', '.join(sorted(set(present) - set(wanted), key=natural)) or 'none'}")
+    if not chains:
+        return faults
+
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    net_of = {}
+    drivers = {}
+    for name, net in design["nets"].items():
+        for instance, pin in net["pins"]:
+            if instance == "PIN":
+                continue
+            net_of[(instance, pin)] = name
+            if pin in ("Y", "GCLK"):
+                drivers[name] = (instance, masters.get(instance, ""))
+    by_tile = {}
+    by_clock = {}
+    for chain in chains:
+        if not chain["complete"]:
+            continue
+        if chain["blocks"]:
+            stages = ", ".join(f"{instance} ({pin} to {pin.replace('scan_in', 'scan_out')})"
+                               for instance, pin in chain["blocks"])
+            print(f"chain {chain['input']} -> {chain['output']}: through {stages}, {len(chain['flops'])} top flops")
+            if len(chain["blocks"]) != 1 or chain["flops"]:
+                faults.append(f"chain from {chain['input']} runs through {len(chain['blocks'])} tiles and "
+                              f"{len(chain['flops'])} top flops, not one tile alone")
+            for instance, _ in chain["blocks"]:
+                by_tile.setdefault(instance, []).append(chain["input"])
+            continue
+        clocks = {clock_root(flop, design, net_of, drivers) for flop in chain["flops"]}
+        edges = ["L" if masters[flop].startswith("SDFL") else "H" for flop in chain["flops"]]
+        falling = edges.count("L")
+        head = "".join(edges) == "L" * falling + "H" * (len(edges) - falling)
+        clock = clocks.pop() if len(clocks) == 1 else None
+        print(f"chain {chain['input']} -> {chain['output']}: {len(chain['flops'])} top flops on "
+              f"{clock or 'several clocks'}, {falling} falling-edge flops"
+              f"{' at the head' if head else ' not all at the head'}")
+        if not chain["flops"]:
+            faults.append(f"chain from {chain['input']} has no flop")
+        if clock is None:
+            faults.append(f"chain from {chain['input']} not on one clock")
+        if not head:
+            faults.append(f"chain from {chain['input']}: a falling-edge flop behind a rising-edge one")
+        by_clock.setdefault(clock, []).append(len(chain["flops"]))
+
+    complete = sum(1 for chain in chains if chain["complete"])
+    tile_chains = sum(len(inputs) for inputs in by_tile.values())
+    per_tile = ", ".join(f"{name} {len(by_tile[name])}" for name in sorted(by_tile, key=natural))
+    print(f"chains complete {complete} of {CHAIN_COUNT}: through tiles {tile_chains} ({per_tile}), "
+          f"top {', '.join(f'{clock} {len(lengths)}' for clock, lengths in by_clock.items())}")
+    if complete != CHAIN_COUNT:
+        faults.append(f"{complete} complete chains, not {CHAIN_COUNT}")
+    tile_count = TILE_ROWS * TILE_COLUMNS
+    if len(by_tile) != tile_count or any(len(inputs) != CHAINS_PER_TILE for inputs in by_tile.values()):
+        faults.append(f"chains through {len(by_tile)} tiles, not {CHAINS_PER_TILE} through each of {tile_count}")
+    for clock, wanted in TOP_CHAINS.items():
+        lengths = by_clock.get(clock, [])
+        if len(lengths) != wanted:
+            faults.append(f"{len(lengths)} top chains on {clock}, not {wanted}")
+        if lengths and max(lengths) - min(lengths) > max(1, max(lengths) // 100):
+            faults.append(f"chains on {clock} unbalanced: {min(lengths)} to {max(lengths)} flops")
+    for clock in by_clock:
+        if clock not in TOP_CHAINS:
+            faults.append(f"top chain on {clock or 'no single clock'}, which has none planned")
+    missing = sum(1 for name, master in masters.items() if master.startswith("SDF") and name not in seen)
+    print(f"top scan flops {sum(1 for master in masters.values() if master.startswith('SDF'))}, in no chain {missing}")
+    if missing:
+        faults.append(f"{missing} scan flops in no chain")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--tile-settings", help="the tile's settings, for the top")
+    parser.add_argument("--lef", action="append", default=[], help="abstracts of the tile and the SRAM, for the top")
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
     args = parser.parse_args()
 
@@ -314,11 +821,20 @@ def main():
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
         lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
         lefs.append(os.path.join(platform, "fakeregfile_128x64.lef"))
-        sizes, classes = read_cell_sizes(lefs)
+        sizes, classes, blocks = read_cell_sizes(lefs + args.lef)
         design = read_def(args.def_file)
-        faults = check(design, settings, sizes, classes, not args.no_chains)
+        level = settings["design"]
+        if level == "rbf_tile":
+            faults = check(design, settings, sizes, classes, not args.no_chains)
+        elif level == "rbf_top":
+            if not args.tile_settings:
+                raise ValueError("the top's check needs --tile-settings")
+            tile_settings = read_settings(args.tile_settings)
+            faults = check_top(design, settings, tile_settings, sizes, classes, blocks, not args.no_chains)
+        else:
+            raise ValueError(f"no floorplan targets for design {level}")
     except (OSError, KeyError, ValueError) as error:
-        print(f"check_floorplan: FAIL could not check: {error!r}")
+        print(f"check_floorplan: FAIL could not check: {type(error).__name__}: {error}")
         return 1
     if faults:
         for fault in faults:

@@ -90,6 +90,52 @@ flat-timing: $(CELL_MODELS)
 	exit $$status
 
 # ------------------------------------------------------------------
+# Floorplan and scan targets of the placed top
+# ------------------------------------------------------------------
+
+FLOORPLAN_TOP_DIR   = $(CHECKS_DIR)/floorplan_top
+FLOORPLAN_TOP_DEF   = $(CHECK_TOP_DIR)/3_place.def
+FLOORPLAN_TOP_ARGS  = --settings flow/top/settings.tcl --tile-settings flow/tile/settings.tcl \
+                      --lef $(CHECK_TILE_DIR)/views/rbf_tile.lef --lef $(CHECK_TOP_DIR)/macro/fakeregfile_128x64.lef
+FLOORPLAN_TOP_CASES = $(sort $(wildcard tests/cases/floorplan/*.case))
+
+.PHONY: check-floorplan-top check-floorplan-bad-top
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_TOP_ARGS)
+
+# Each case edits a copy of the placed DEF. It passes only when the
+# check fails on the copy with every fault that the case expects, so a
+# check that stops early on an unreadable file does not count.
+check-floorplan-bad-top:
+	@mkdir -p $(FLOORPLAN_TOP_DIR)
+	@test -n "$(FLOORPLAN_TOP_CASES)" || (echo "check-floorplan-bad-top: FAIL no cases in tests/cases/floorplan"; exit 1)
+	@status=0; \
+	for case in $(FLOORPLAN_TOP_CASES); do \
+	    name=$$(basename $$case .case); \
+	    copy=$(FLOORPLAN_TOP_DIR)/$$name.def; \
+	    log=$(FLOORPLAN_TOP_DIR)/$$name.log; \
+	    sed -n 's/^expect  *//p' $$case > $(FLOORPLAN_TOP_DIR)/$$name.expect; \
+	    if [ ! -s $(FLOORPLAN_TOP_DIR)/$$name.expect ]; then \
+	        echo "$$name: FAIL the case expects no fault"; status=1; continue; \
+	    fi; \
+	    if ! $(PYTHON) tests/cases/floorplan/edit_def.py --def $(FLOORPLAN_TOP_DEF) --case $$case --output $$copy; then \
+	        status=1; continue; \
+	    fi; \
+	    if $(PYTHON) scripts/check_floorplan.py --def $$copy $(FLOORPLAN_TOP_ARGS) > $$log 2>&1; then \
+	        echo "$$name: FAIL the check passed, see $$log"; status=1; continue; \
+	    fi; \
+	    grep '^check_floorplan: FAIL' $$log; \
+	    result=PASS; \
+	    while read -r expected; do \
+	        grep '^check_floorplan: FAIL' $$log | grep -q -F -- "$$expected" || \
+	            { echo "$$name: no fault '$$expected'"; result=FAIL; status=1; }; \
+	    done < $(FLOORPLAN_TOP_DIR)/$$name.expect; \
+	    echo "$$name: $$result, the check failed on the bad copy"; \
+	    rm -f $$copy; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # All of the above
 # ------------------------------------------------------------------
 
