@@ -1,6 +1,6 @@
 # ==================================================================
 # checks.mk
-# Scan flush, reset X-check and flat timing targets
+# Scan flush, reset X-check, flat timing, cell classes
 # ==================================================================
 #
 # Included from the repository's Makefile after tools/tools.mk, whose
@@ -134,6 +134,49 @@ check-floorplan-bad-top:
 	    rm -f $$copy; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Cell classes
+# ------------------------------------------------------------------
+
+# Each cell of a routed DEF takes a class by its name and master, and
+# a cell that no rule names fails the check. The stage table reads the
+# top's stage databases as the flow left them, each written out as DEF
+# afresh, because a make rule on a database would rebuild the flow.
+CELL_CLASSES_DIR   = $(CHECKS_DIR)/cell_classes
+CELL_CLASS_STAGES  = $(CELL_CLASSES_DIR)/stages
+CHECK_TILE_SYNTH  ?= build/synth/rbf_tile/rbf_tile.v
+CHECK_TOP_SYNTH   ?= build/synth/rbf_top/rbf_top.v
+CELL_CLASS_BLOCKS  = --block rbf_tile --block fakeregfile_128x64
+
+# Columns of the stage table; the placement stage wrote its own DEF.
+CELL_CLASS_COLUMNS = 3_1_global=$(CELL_CLASS_STAGES)/3_1_global.def 3_place=$(CHECK_TOP_DIR)/3_place.def \
+                     4_1_cts=$(CELL_CLASS_STAGES)/4_1_cts.def 4_cts=$(CELL_CLASS_STAGES)/4_cts.def \
+                     5_1_grt=$(CELL_CLASS_STAGES)/5_1_grt.def 6_final=$(CELL_CLASS_STAGES)/6_final.def \
+                     final=$(CHECK_TOP_DIR)/final/rbf_top.def
+
+.PHONY: cell-classes-top cell-classes-tile cell-classes-stages-top
+cell-classes-top:
+	@mkdir -p $(CELL_CLASSES_DIR)
+	$(PYTHON) scripts/cell_classes.py --netlist $(CHECK_TOP_SYNTH) $(CELL_CLASS_BLOCKS) \
+	    --output $(CELL_CLASSES_DIR)/rbf_top.txt routed=$(CHECK_TOP_DIR)/final/rbf_top.def
+
+cell-classes-tile:
+	@mkdir -p $(CELL_CLASSES_DIR)
+	$(PYTHON) scripts/cell_classes.py --netlist $(CHECK_TILE_SYNTH) \
+	    --output $(CELL_CLASSES_DIR)/rbf_tile.txt routed=$(CHECK_TILE_DIR)/final/rbf_tile.def
+
+cell-classes-stages-top: TOOL_THREADS = $(CHECK_THREADS)
+cell-classes-stages-top:
+	@mkdir -p $(CELL_CLASS_STAGES)
+	@for stage in 3_1_global 4_1_cts 4_cts 5_1_grt 6_final; do \
+	    rm -f $(CELL_CLASS_STAGES)/$$stage.def; \
+	    DATABASE=$(CHECK_TOP_DIR)/$$stage.odb DEF=$(CELL_CLASS_STAGES)/$$stage.def \
+	        $(LAYOUT) scripts/database_def.tcl > $(CELL_CLASS_STAGES)/$$stage.log 2>&1 || \
+	        { tail -5 $(CELL_CLASS_STAGES)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/cell_classes.py --netlist $(CHECK_TOP_SYNTH) $(CELL_CLASS_BLOCKS) \
+	    --output $(CELL_CLASSES_DIR)/rbf_top_stages.txt $(CELL_CLASS_COLUMNS)
 
 # ------------------------------------------------------------------
 # All of the above
