@@ -70,7 +70,8 @@ FLAT_DIR  = $(CHECKS_DIR)/flat
 FLAT_RUNS = func_slow func_fast func_typical shift_slow shift_fast
 FLAT_ENV  = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
             FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
-            FLAT_OUT=$(FLAT_DIR) FLAT_BOUNDARY=$(FLAT_DIR)/boundary_registers.txt
+            FLAT_OUT=$(FLAT_DIR) FLAT_BOUNDARY=$(FLAT_DIR)/boundary_registers.txt \
+            FLAT_BOUNDARY_SPEF=$(FLAT_DIR)/boundary.spef
 
 .PHONY: flat-timing
 flat-timing: $(CELL_MODELS)
@@ -80,6 +81,8 @@ flat-timing: $(CELL_MODELS)
 	@# then names the input that is missing.
 	-$(PYTHON) scripts/boundary_registers.py --top $(CHECK_TOP_NETLIST) --tile $(CHECK_TILE_NETLIST) \
 	    --cells $(CELL_MODELS) --output $(FLAT_DIR)/boundary_registers.txt > $(FLAT_DIR)/boundary_registers.log
+	@rm -f $(FLAT_DIR)/boundary.spef
+	-$(PYTHON) scripts/stitch_spef.py --top $(CHECK_TOP_SPEF) --tile $(CHECK_TILE_SPEF) --output $(FLAT_DIR)/boundary.spef
 	@status=0; \
 	for run in $(FLAT_RUNS); do \
 	    MODE=$${run%_*} CORNER=$${run#*_} $(FLAT_ENV) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) \

@@ -34,6 +34,7 @@ set tile_netlist [setting FLAT_TILE_NETLIST build/tile/final/rbf_tile.v]
 set tile_spef    [setting FLAT_TILE_SPEF build/tile/final/rbf_tile.spef]
 set out_dir      [setting FLAT_OUT build/checks/flat]
 set boundary_file [setting FLAT_BOUNDARY $out_dir/boundary_registers.txt]
+set boundary_spef [setting FLAT_BOUNDARY_SPEF $out_dir/boundary.spef]
 
 set insertion_limit  595.0
 set skew_limit       100.0
@@ -52,7 +53,7 @@ if {$mode ni {func shift} || $corner ni {slow fast typical}} {
 # the placed one; the result is then a trial and never passes.
 set trial [expr {$top_spef eq "none"}]
 set inputs [list $top_netlist $tile_netlist $tile_spef]
-if {!$trial} { lappend inputs $top_spef }
+if {!$trial} { lappend inputs $top_spef $boundary_spef }
 foreach path $inputs {
     if {![file isfile $path]} {
         finish 1 "FAIL: $mode $corner: missing input $path (the routed views of both levels are needed)"
@@ -92,7 +93,35 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
 for {set tile 0} {$tile < $tiles} {incr tile} {
     read_spef -path u_tile_$tile $tile_spef
 }
-if {!$trial} { read_spef $top_spef }
+if {!$trial} {
+    read_spef $top_spef
+    read_spef $boundary_spef
+}
+
+# Each level's SPEF ends a net that crosses the tile edge at the tile
+# pin, and the timer annotates neither part of it; the nets written by
+# scripts/stitch_spef.py from both carry the whole wire. A driver left
+# without parasitics passes only where its net has no load.
+if {!$trial} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        finish 1 "FAIL: $mode $corner: the parasitic annotation report was not understood"
+    }
+    set loaded 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        set pin [get_pins -quiet [string map {\\ \\\\ [ \\[ ] \\]} $name]]
+        if {$pin eq ""} { finish 1 "FAIL: $mode $corner: unannotated driver $name not found" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr loaded }
+    }
+    if {$partial || $loaded} {
+        finish 1 "FAIL: $mode $corner: $partial partially annotated nets and $loaded loaded nets without parasitics"
+    }
+    puts $report "parasitics: every loaded net annotated"
+}
 
 # ------------------------------------------------------------------
 # Constraints
