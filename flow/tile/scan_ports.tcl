@@ -6,7 +6,7 @@
 # Timing-driven placement buffers the tie-off of the unstitched SI
 # pins. Once the chains are stitched those buffers drive nothing.
 set block [ord::get_db_block]
-source flow/tile/dead_cells.tcl
+source flow/common/dead_cells.tcl
 
 # The last flop of a chain also feeds its own logic, so each scan
 # output gets a buffer of its own next to its pin.

@@ -39,6 +39,34 @@ read_spef $build_dir/final/rbf_tile.spef
 
 write_timing_model -library_name rbf_tile_$suffix -cell_name $design $view_dir/${design}_$suffix.lib
 
+# ------------------------------------------------------------------
+# Port register insertion by clock pin slew
+# ------------------------------------------------------------------
+
+# The top builds the trees of the spine registers that face a tile to
+# this figure, which the Liberty view does not carry. Arrivals are
+# without derates and count from the core_clk pin.
+set stage views_$suffix
+source flow/common/clock_report.tcl
+unset_timing_derate
+set port_clock_pins {}
+foreach name $port_cells {
+    set pin [get_pins -quiet "[string map {\\ \\\\ [ \\[ ] \\]} $name]/CLK"]
+    if {$pin eq "" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend port_clock_pins $pin
+}
+set table [open $view_dir/${design}_${suffix}_port_clock.txt w]
+puts $table "# Written by flow/tile/views.tcl: port register clock arrival at $::env(CORNER), in ps"
+puts $table [format "# %d port registers" [llength $port_clock_pins]]
+puts $table [format "%-8s %8s %8s %8s" slew mean min max]
+foreach slew {5 10 20 40 60 80} {
+    set_input_transition $slew [get_ports core_clk]
+    set times [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]
+    puts $table [format "%-8.1f %8.2f %8.2f %8.2f" $slew [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+close $table
+
 # Every layer that the tile uses is blocked over its outline, so the
 # top joins the tile at its pins alone.
 if {$corner eq "slow"} {

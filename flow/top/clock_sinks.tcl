@@ -150,29 +150,73 @@ proc sink_mean {insts} {
     return [mean [lmap inst $insts {clock_arrival $inst CLK max}]]
 }
 
-# The spine registers that face a row's tiles are matched to the
-# tiles' own port registers, which the tile's slow view places at the
-# middle of its earliest and latest clock paths. Where the row tree
-# comes early, delay buffers go in ahead of its root; where it comes
-# late, ahead of each of the row's two tile feeds. Returns the facing
-# registers, the tile's insertion and the stages on either side.
-proc match_row {row} {
-    set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
+# ------------------------------------------------------------------
+# Tile port registers from the tile's port clock table
+# ------------------------------------------------------------------
+
+# The tile's views stage writes the mean arrival of its port registers
+# from its clock pin, by the pin's slew, at SS without derates.
+proc tile_port_insertion {slew} {
+    if {![info exists ::tile_port_table]} {
+        set handle [open $::env(TILE_PORT_CLOCK)]
+        set slews {}
+        set means {}
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\s*#} $line] || ![regexp {^\s*([0-9.]+)\s+([0-9.]+)} $line -> x y]} continue
+            lappend slews $x
+            lappend means $y
+        }
+        close $handle
+        if {[llength $slews] < 2} { error "clock_sinks.tcl: no slew table in $::env(TILE_PORT_CLOCK)" }
+        set ::tile_port_table [list $slews $means]
+    }
+    lassign $::tile_port_table slews means
+    return [interpolate $slews $means $slew]
+}
+
+# Clock arrival of a tile's port registers, from its clock pin.
+proc tile_port_arrival {patch} {
+    set tile [dict get $::tiles $patch]
+    return [expr {[clock_arrival $tile core_clk max] + [tile_port_insertion [clock_slew $tile core_clk max]]}]
+}
+
+proc facing_registers {row} {
     set facing {}
-    foreach patch $patches {
+    foreach patch [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
         lappend facing {*}[boundary_registers [dict get $::tiles $patch] {core_clk scan_en test_mode}]
     }
-    set facing [lsort -unique $facing]
-    set slew [clock_slew [dict get $::tiles [lindex $patches 0]] core_clk max]
-    set paths [liberty_tree_paths $::env(TILE_LIB) $slew]
-    set inside [expr {([dict get $paths min] + [dict get $paths max]) / 2.0}]
-    set root [$::block findInst clk_local_$row]
+    return [lsort -unique $facing]
+}
+
+# ------------------------------------------------------------------
+# Facing trees matched to the tiles
+# ------------------------------------------------------------------
+
+# The spine registers that face a row's tiles have a tree of their own
+# (clk_facing_ROW), matched to the tiles' port registers. Whole delay
+# stages go in ahead of the facing root where the tree is early, or
+# ahead of both tile feeds where it is late, until the gap is within
+# half a stage or has changed sign. The facing root and then each tile feed are then sized
+# to the master that leaves the least gap, which matches in steps of a
+# few ps. Returns the facing registers and the stages and gaps.
+proc match_row {row} {
+    set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
+    set facing [facing_registers $row]
+    set root [$::block findInst clk_facing_$row]
     set feeds [lmap patch $patches {$::block findInst clk_tile_$patch}]
     set row_stages 0
     set tile_stages 0
+    set first_sign 0
     while {$row_stages + $tile_stages < 20} {
-        set gap [expr {[sink_mean $facing] - [tile_pin_mean $patches] - $inside}]
+        set target [mean [lmap patch $patches {tile_port_arrival $patch}]]
+        set gap [expr {[sink_mean $facing] - $target}]
         if {abs($gap) <= $::stage_delay / 2} break
+
+        # Stages go on one side only: a stage placed on the routes can
+        # overshoot, and the sizing below takes what is left.
+        set sign [expr {$gap < 0 ? -1 : 1}]
+        if {$first_sign == 0} { set first_sign $sign }
+        if {$sign != $first_sign} break
         if {$gap < 0} {
             set before [sink_mean $facing]
             delay_ahead $root
@@ -185,5 +229,35 @@ proc match_row {row} {
             incr tile_stages
         }
     }
-    return [list $facing $inside $row_stages $tile_stages]
+    size_to_gap $root $::facing_root_sizes \
+        [list apply {{facing patches} {expr {[sink_mean $facing] - [mean [lmap patch $patches {tile_port_arrival $patch}]]}}} \
+            $facing $patches]
+    set gaps {}
+    foreach patch $patches feed $feeds {
+        lappend gaps [size_to_gap $feed $::tile_feed_sizes \
+            [list apply {{facing patch} {expr {[sink_mean $facing] - [tile_port_arrival $patch]}}} $facing $patch]]
+    }
+    return [list $facing $row_stages $tile_stages $gaps]
+}
+
+# Sizes a clock buffer to the master among those given that brings the
+# gap nearest zero, and returns that gap.
+proc size_to_gap {inst masters gap_command} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set best_master [[$inst getMaster] getName]
+    set best_gap [{*}$gap_command]
+    foreach name $masters {
+        $inst swapMaster [$::db findMaster $name]
+        set gap [{*}$gap_command]
+        puts [format "clock_sinks: %s as %s leaves %.1f ps" [$inst getName] $name $gap]
+        if {abs($gap) < abs($best_gap)} {
+            set best_gap $gap
+            set best_master $name
+        }
+    }
+    $inst swapMaster [$::db findMaster $best_master]
+    estimate_parasitics $::clock_estimate
+    $inst setDoNotTouch $held
+    return [{*}$gap_command]
 }

@@ -67,8 +67,16 @@ proc nearest_row {y} {
     return $best
 }
 
-set row_sinks   {}
-set port_sinks  {south {} north {}}
+# The spine registers that face a row's tiles go on that row's facing
+# tree, wherever they are placed.
+set facing_row {}
+for {set row 0} {$row < $rows} {incr row} {
+    foreach inst [facing_registers $row] { dict set facing_row [$inst getName] $row }
+}
+
+set row_sinks    {}
+set facing_sinks {}
+set port_sinks   {south {} north {}}
 set ram_pins    {}
 set tile_pins   {}
 foreach iterm [$clock_net getITerms] {
@@ -82,15 +90,17 @@ foreach iterm [$clock_net getITerms] {
         dict set tile_pins $patch $iterm
     } elseif {[dict exists $port_group [$inst getName]]} {
         dict lappend port_sinks [dict get $port_group [$inst getName]] $iterm
+    } elseif {[dict exists $facing_row [$inst getName]]} {
+        dict lappend facing_sinks [dict get $facing_row [$inst getName]] $iterm
     } else {
         lassign [$inst getLocation] x y
         dict lappend row_sinks [nearest_row [um $y]] $iterm
     }
     $iterm disconnect
 }
-puts [format "cts: %d row sinks, %d element and %d sample registers, %d SRAM clock pins, %d tile pins" \
-    [llength [concat {*}[dict values $row_sinks]]] [llength [dict get $port_sinks south]] \
-    [llength [dict get $port_sinks north]] [llength $ram_pins] [dict size $tile_pins]]
+puts [format "cts: %d row sinks, %d facing sinks, %d element and %d sample registers, %d SRAM clock pins, %d tile pins" \
+    [llength [concat {*}[dict values $row_sinks]]] [llength [concat {*}[dict values $facing_sinks]]] \
+    [llength [dict get $port_sinks south]] [llength [dict get $port_sinks north]] [llength $ram_pins] [dict size $tile_pins]]
 
 # ------------------------------------------------------------------
 # Placed clock cells
@@ -195,6 +205,15 @@ foreach {group row} {south 0 north 3} {
     dict set port_roots $group $root
 }
 
+set facing_roots {}
+for {set row 0} {$row < $rows} {incr row} {
+    set sinks [dict get $facing_sinks $row]
+    lassign [centroid $sinks] x y
+    set root [clock_cell clk_facing_$row $clock_root_buffer $x $y [dict get $taps $row]]
+    foreach iterm $sinks { $iterm connect $root }
+    dict set facing_roots $row $root
+}
+
 # The vertical runs keep to M7. A tap's own net runs across to the
 # tile feeds and the roots, so it may take M6 too.
 set tap_nets [lmap net [dict values $taps] {$net getName}]
@@ -232,13 +251,20 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -clk_nets $tree_nets
 
+# The facing trees set the spread across the tile edge, so they are
+# built on their own to a tighter skew.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $facing_max_skew -max_slew $clock_max_slew \
+    -clk_nets [lmap net [dict values $facing_roots] {$net getName}]
+
 # ------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------
 
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the
-# net that feeds the nearest ungated leaf buffer of its row, so that
-# it sits at the leaf's level. Hung on a leaf net itself, its 25 fF
+# net that feeds the nearest ungated leaf buffer of its row's facing
+# tree, which also clocks its read registers, so that it sits at the
+# leaf's level. Hung on a leaf net itself, its 25 fF
 # held that leaf up to 70 ps late.
 proc ungated_leaves {root} {
     set leaves {}
@@ -267,7 +293,8 @@ foreach iterm $ram_pins {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 1e30
-    foreach leaf [ungated_leaves [dict get $local_roots [nearest_row [um $y]]]] {
+    regexp {u_ram_p(\d+)_m(\d+)} [$inst getName] -> patch macro
+    foreach leaf [ungated_leaves [dict get $facing_roots [expr {$patch / 2}]]] {
         lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
@@ -277,7 +304,6 @@ foreach iterm $ram_pins {
     }
     set leaf_buffer [[$best getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
-    regexp {u_ram_p(\d+)_m(\d+)} [$inst getName] -> patch macro
     set name clk_ram_p${patch}_m${macro}_[[$iterm getMTerm] getName]
     set side [expr {[um $x] < $centre_x ? -1 : 1}]
     set net [clock_cell $name $ram_clock_buffer [expr {[um $x] + $side * 1.5}] [um $y] $parent]
@@ -306,7 +332,7 @@ set delay_limit    80
 
 # Rows first, since the trunk delay shifts every row alike.
 set delay_report [open $build_dir/reports/4_cts.delays.txt w]
-puts $delay_report [format "%-10s %10s %10s %10s %10s %8s %8s" root tile_pin_ps inside_ps target_ps reached_ps row_stages tile_stages]
+puts $delay_report [format "%-10s %10s %10s %10s %8s %8s  %s" root tile_pin_ps target_ps reached_ps row_stages tile_stages "gaps ps"]
 set stage_delay 15.0
 set matched {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -324,11 +350,25 @@ set tile_arrival [tile_pin_mean $all_patches]
 puts [format "cts: tile pins from %.1f to %.1f ps at SS, aimed at %.1f" $before $tile_arrival $tile_aim]
 
 dict for {row item} $matched {
-    lassign $item facing inside row_stages tile_stages
+    lassign $item facing row_stages tile_stages gaps
     set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
-    set pin_arrival [tile_pin_mean $patches]
-    puts $delay_report [format "%-10s %10.1f %10.1f %10.1f %10.1f %8d %8d" row_$row $pin_arrival $inside \
-        [expr {$pin_arrival + $inside}] [sink_mean $facing] $row_stages $tile_stages]
+    set target [mean [lmap patch $patches {tile_port_arrival $patch}]]
+    puts $delay_report [format "%-10s %10.1f %10.1f %10.1f %8d %8d  %s" facing_$row [tile_pin_mean $patches] $target \
+        [sink_mean $facing] $row_stages $tile_stages [lmap gap $gaps {format %.1f $gap}]]
+}
+
+# The rest of each row's registers to the level of its facing tree,
+# in whole stages and never past it.
+dict for {row item} $matched {
+    set facing [lindex $item 0]
+    set root [$block findInst clk_local_$row]
+    set insts [lmap iterm [dict get $row_sinks $row] {$iterm getInst}]
+    set stages 0
+    while {[sink_mean $insts] + $stage_delay <= [sink_mean $facing]} {
+        delay_ahead $root
+        incr stages
+    }
+    puts $delay_report [format "%-10s %10s %10.1f %10.1f %8d %8s" local_$row - [sink_mean $facing] [sink_mean $insts] $stages -]
 }
 
 # Bus registers to the target of the bus budgets.
@@ -356,6 +396,12 @@ foreach inst [$block getInsts] {
     }
 }
 write_db $build_dir/4_1_cts.odb
+
+# ------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------
+
+source flow/top/scan_restitch.tcl
 
 # ------------------------------------------------------------------
 # Constraints behind the tree

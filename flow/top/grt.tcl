@@ -37,12 +37,13 @@ source flow/common/report.tcl
 global_route -start_incremental
 
 # ------------------------------------------------------------------
-# Rows matched again on the global routes
+# Facing trees matched again on the global routes
 # ------------------------------------------------------------------
 
-# The rows were matched to the tiles on placement estimates, and
-# routed they drifted apart by up to 18 ps. Each row is matched again
-# here with the same delay buffers, at SS without derates.
+# The facing trees were matched to the tiles on placement estimates,
+# and routed they drift by a few ps. Each is matched again here with
+# the same delay stages and sizes, at SS without derates.
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set tiles {}
 foreach inst [$block getInsts] {
@@ -59,12 +60,13 @@ set delay_count    0
 set delay_limit    16
 set stage_delay    15.0
 set delay_report [open $build_dir/reports/5_1_grt.delays.txt w]
-puts $delay_report [format "%-10s %10s %10s %10s %8s %8s" root tile_pin_ps inside_ps reached_ps row_stages tile_stages]
+puts $delay_report [format "%-10s %10s %10s %10s %8s %8s  %s" root tile_pin_ps target_ps reached_ps row_stages tile_stages "gaps ps"]
 for {set row 0} {$row < $rows} {incr row} {
-    lassign [match_row $row] facing inside row_stages tile_stages
+    lassign [match_row $row] facing row_stages tile_stages gaps
     set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
-    puts $delay_report [format "%-10s %10.1f %10.1f %10.1f %8d %8d" row_$row [tile_pin_mean $patches] $inside \
-        [sink_mean $facing] $row_stages $tile_stages]
+    puts $delay_report [format "%-10s %10.1f %10.1f %10.1f %8d %8d  %s" facing_$row [tile_pin_mean $patches] \
+        [mean [lmap patch $patches {tile_port_arrival $patch}]] [sink_mean $facing] $row_stages $tile_stages \
+        [lmap gap $gaps {format %.1f $gap}]]
 }
 close $delay_report
 foreach inst [$block getInsts] {

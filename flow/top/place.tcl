@@ -140,8 +140,13 @@ puts "place: $command_cells command side and $sequencer_cells sequencer side cel
 # Global placement and scan chains
 # ------------------------------------------------------------------
 
+# The shared tie-off of the SI pins gives way to the chains after
+# global placement. Buffered by the timing-driven placer, it left 245
+# buffers without a load.
+set_dont_touch [get_nets scan_tie_low]
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+unset_dont_touch [get_nets scan_tie_low]
 source flow/top/scan_stitch.tcl
 write_db $build_dir/3_1_global.odb
 

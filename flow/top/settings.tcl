@@ -154,6 +154,15 @@ set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t
 set clock_max_skew    15
 set clock_max_slew    60
 
+# The facing trees take the tighter skew, and their roots and the tile
+# feeds are sized from these lists to match a row to its tiles in
+# steps finer than a delay stage.
+set facing_max_skew   5
+set facing_root_sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                       BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set tile_feed_sizes   {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                       BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
 # Arrival targets at SS, without derates, in ps. Sign-off holds the
 # element and sample bus registers within 44 ps (5% of the period) of
 # the mean arrival of all the top's registers, so the tile clock pins
@@ -247,3 +256,7 @@ set ir_activity  0.2
 set scan_band       2.16
 set top_chains      {scan_in[16] core_clk scan_in[17] core_clk scan_in[18] core_clk scan_in[19] cmd_clk}
 set chain_end_avoid *first_stage*
+
+# After the tree the chains are ordered by clock leaf, in bands of one
+# channel's height across the spine.
+set scan_leaf_band  10.8

@@ -22,9 +22,10 @@ RAM_LEF        ?= $(TOP_DIR)/macro/fakeregfile_128x64.lef
 ifeq ($(strip $(TILE_LIB)),)
 TILE_LIB        = $(TILE_VIEWS_DIR)/rbf_tile_SS.lib
 endif
+TILE_PORT_CLOCK ?= $(basename $(TILE_LIB))_port_clock.txt
 
 TOP_STAGE_ENV = BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) TOOL_HOOKS=$(TOOL_HOOKS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
-                TILE_LIB_FAST=$(TILE_LIB_FAST) RAM_LEF=$(RAM_LEF)
+                TILE_LIB_FAST=$(TILE_LIB_FAST) TILE_PORT_CLOCK=$(TILE_PORT_CLOCK) RAM_LEF=$(RAM_LEF)
 TOP_COMMON    = flow/top/settings.tcl flow/common/setup.tcl flow/common/platform.tcl constraints/rbf_top.sdc
 
 .PHONY: tile-abstract floorplan-top scan-top place-top picture-top
@@ -54,7 +55,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(RAM_LEF) $(
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/top/scan.tcl flow/common/scan_swap.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
-$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/common/guards.tcl flow/top/place.tcl flow/top/groups.tcl flow/top/scan_stitch.tcl flow/common/report.tcl
+$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/common/guards.tcl flow/top/place.tcl flow/top/groups.tcl flow/top/scan_stitch.tcl flow/top/scan_clock.tcl flow/common/report.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 	$(UNMATCHED_CONSTRAINTS) $(@D)/3_place.log
 
@@ -67,7 +68,11 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
 # ------------------------------------------------------------------
 
 TOP_STAGE_DEPS = flow/top/settings.tcl flow/top/views.tcl flow/common/corners.tcl flow/common/platform.tcl \
-                 constraints/rbf_top.sdc $(TILE_LIB) $(TILE_LIB_FAST)
+                 constraints/rbf_top.sdc $(TILE_LIB) $(TILE_LIB_FAST) $(TILE_PORT_CLOCK)
+
+# The tile's slow views stage writes its port clock table too.
+$(TILE_PORT_CLOCK): $(TILE_LIB)
+	@test -s $@ || (echo "$@ is missing: the tile's views stage writes it"; exit 1)
 
 .PHONY: cts-top
 cts-top: $(TOP_DIR)/4_cts.odb
@@ -75,6 +80,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/4_cts.odb: TOOL_THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def flow/top/cts.tcl flow/top/groups.tcl flow/top/clock_sinks.tcl flow/top/clock_report.tcl \
+                      flow/top/scan_restitch.tcl flow/top/scan_clock.tcl flow/common/scan_order.tcl flow/common/dead_cells.tcl \
                       flow/common/report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/cts.tcl > $(@D)/4_cts.log 2>&1 || (tail -30 $(@D)/4_cts.log; exit 1)
 
