@@ -110,9 +110,12 @@ if {!$trial} {
         finish 1 "FAIL: $mode $corner: the parasitic annotation report was not understood"
     }
     set loaded 0
+    set listing 0
     foreach line [split $annotation \n] {
-        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
-        set pin [get_pins -quiet [string map {\\ \\\\ [ \\[ ] \\]} $name]]
+        if {[regexp {^Found \d+ unannotated drivers} $line]} { set listing 1; continue }
+        if {[regexp {^Found} $line]} { set listing 0; continue }
+        if {!$listing || ![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
         if {$pin eq ""} { finish 1 "FAIL: $mode $corner: unannotated driver $name not found" }
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr loaded }
