@@ -88,7 +88,7 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/p
 $(TILE_DIR)/2_scan.odb: $(TILE_DIR)/2_floorplan.odb flow/tile/scan.tcl flow/common/scan_swap.tcl
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
-$(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/tile/scan_ports.tcl flow/tile/dead_cells.tcl flow/tile/settings.tcl \
+$(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/tile/scan_ports.tcl flow/common/dead_cells.tcl flow/tile/settings.tcl \
                          flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/guards.tcl
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 	$(UNMATCHED_CONSTRAINTS) $(@D)/3_place.log
@@ -97,7 +97,7 @@ $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.def flow/common/picture.tcl
 	DEF=$< PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/3_place_picture.log 2>&1
 	@test -s $@
 
-$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.def flow/tile/cts.tcl flow/tile/scan_restitch.tcl flow/tile/dead_cells.tcl \
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.def flow/tile/cts.tcl flow/tile/scan_restitch.tcl flow/common/scan_order.tcl flow/common/dead_cells.tcl \
                       flow/tile/settings.tcl flow/common/corners.tcl \
                       flow/common/report.tcl flow/common/clock_report.tcl constraints/rbf_tile.sdc
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/cts.tcl > $(@D)/4_cts.log 2>&1 || (tail -30 $(@D)/4_cts.log; exit 1)
