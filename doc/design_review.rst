@@ -8,9 +8,9 @@ Parrot-RBF Design Review
 The plan of Parrot-RBF was reviewed before design work from the requirements and the plan
 alone. Every finding is a concrete case worked through the plan step by step, with its budget
 recomputed where it had one, and only faults that could be shown are kept. A second reading
-of the plan added four cases (SR-1 to SR-4). Every finding below held for the plan and has
-been fixed in the design that the specification describes. Later changes to the architecture
-are reviewed the same way and added here.
+of the plan added four cases (SR-1 to SR-4). Every finding of section 2 held for the plan and
+has been fixed in the design that the specification describes. Later changes to the
+architecture are reviewed the same way and added here.
 
 2 Findings
 ==========
@@ -172,3 +172,137 @@ or check that covers it. Bench runs are named by their plusargs.
        the armed bank into the active bank. A second line command while armed copies again.
      - ``+test=param_bank``, with writes after a line command, two line commands before a mark
        and a write that meets the mark.
+
+3 Third review: entry stage
+===========================
+
+The entry stage was added after the RTL freeze, between the packet FIFO's read side and the
+sequencer, because the one-cycle path between them missed setup on the top's global routes by
+146 ps. It was reviewed against the command, bank, line-start and reset rules of the
+specification and the datasheet, with DR-1, DR-2, DR-6 and SR-4 in view. Each case was worked
+cycle by cycle and run in a short simulation of the command path (receiver, FIFO, entry stage
+and sequencer with their resets), and the timing case was read from the top's flow on the
+changed RTL. Cycle numbers below are ``core_clk`` cycles of that simulation. The bench runs
+were repeated on the changed RTL, and all eleven pass.
+
+The findings are listed below in the format of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - TR-1
+     - The top's flow on the changed RTL places the stage's valid flop, load gate and clock
+       gate at 42 to 47 um from the south edge, against the sequencer's cells (3 to
+       42 um), and its data flops at 104 to 117 um, while the FIFO's read pointers sit at
+       290 um. The path from the read pointer through the FIFO's valid compare and the
+       stage's load gate to the clock gate's enable therefore still crosses about 245 um
+       in one cycle. The gate's clock arrives 172 ps before the launching flop's and the
+       gate needs 54 ps of setup, so the global route misses by 159.7 ps on the gate's
+       enable and by 25.3 ps on the valid flop, where the frozen RTL missed by 146 ps. The
+       registered take still runs from the south end to the read pointer in one cycle, with
+       more than 50 ps in hand.
+     - high
+     - Fixed in the flow. The miss came from the repair of slew and setup, which drove the
+       long wire from the FIFO's compare with a delay cell (HB1xp67, 40 fF at a 746 ps slew,
+       305 ps). The delay cells now serve hold repair alone, and on this RTL the global route
+       meets setup (+51.7 ps at SS, run 08). The specification no longer says that the stage
+       sits halfway down the spine.
+     - The top's setup report after global routing, and sign-off ``slack`` at SS.
+   * - TR-2
+     - The sequencer takes entry E in cycle T. The stage loaded E again at the end of T and
+       shows it in T + 1, when the registered take holds the sequencer off and keeps the
+       stage from loading. The FIFO moves on at the end of T + 1, the stage is empty in
+       T + 2 and shows the next entry from T + 3. Correct, no entry is taken twice or
+       skipped. A copy of the stage that also loads in the take's return cycle takes an
+       entry twice and loses the one behind it (from a line command, a write, a line
+       command and a write queued in a hold it takes the first line command twice and loses
+       the second), and all eleven bench runs still pass on that copy.
+     - medium (test gap)
+     - None in the RTL. A bench case is needed in which a repeated or lost entry changes
+       what the tiles run, for example distinct banks written between line commands that
+       wait behind one hold.
+     - No bench run. The simulation of the command path counts every take.
+   * - TR-3
+     - A line command, a four-word write, a line command and a one-word write wait through a
+       line-start hold. They are taken in cycles 635, 638, 643 and 657, in order, each once.
+       The third waits for the write's last word (cycle 643), so its copy to the armed bank
+       follows that word. Five line commands pushed during a hold that outlasts them give
+       four takes, because the fifth finds the FIFO full. Correct, takes are three cycles
+       apart at the least and the stage adds no capacity, as the specification states.
+     - none
+     - None needed.
+     - ``+test=commands`` (seven packets during a hold, a full FIFO with the write pointer
+       on each entry).
+   * - TR-4
+     - A line command just before the deadline. The command side pushes 8 ns after the CRC
+       word, the pointer crosses in two core edges and the stage takes one more, so the
+       earliest take is in the third core cycle after the push, and a take two cycles before
+       the mark arms it. The mark is sampled on a core edge, so the phase of the clocks adds
+       no spread beyond their trees' difference, and a line command arms the mark exactly
+       when its CRC word is sampled more than 8 + 4 x 0.8888 = 11.56 ns before the beat. A
+       late synchronizer adds one cycle and a write taken at the end of a hold as the line
+       command is pushed adds two, 14.2 ns in all. Over 2,400 leads and four clock phases
+       the mark was armed from 11.58 ns on and never at 11.47 ns or less, and with the write
+       ahead a lead of 12.44 ns still missed it. Correct. The specification's 11.55 and
+       14.3 ns and the datasheet's 10 and 20 ns hold, and every tile starts the same line.
+     - none
+     - None needed.
+     - ``+test=line_race`` checks the datasheet's 10 and 20 ns and accepts either line in
+       between. No bench run checks the 11.55 or 14.3 ns figures.
+   * - TR-5
+     - A write queued behind a line command during a line-start hold. The line command is
+       taken in the first cycle after the hold, the write three cycles later, and its first
+       word reaches the pending bank after the tiles have copied the pending bank into the
+       armed bank. A write ahead of a line command holds the take until its last word has
+       been issued. Correct, the write is in the armed bank only when it was sent before
+       the line command (SR-4, DR-2).
+     - none
+     - None needed.
+     - ``+test=param_bank`` (writes after a line command, two line commands, a write that
+       meets the mark) and ``+test=commands`` (a write and three line commands in a hold).
+   * - TR-6
+     - A four-word write waits in the stage through a hold that ends with its take in
+       cycle 635, and ``cmd_rst_n`` falls so that the FIFO's read side enters reset in one
+       of the cycles 632 to 640 (160 runs over 40 clock phases). With the reset from
+       cycle 635 the sequencer takes the write in the reset's first cycle and issues all
+       four words, and with the reset from 634 or earlier the write is lost whole. No run
+       split the write or took it twice. Correct, as the specification's reset section
+       states (DR-6).
+     - none
+     - None needed.
+     - No bench run puts a command reset on an entry that waits in the stage.
+       ``+test=commands`` and ``+test=reset_cmd`` put ``cmd_rst_n`` on a packet's words
+       and the cycles after them, where the read side's reset and the pointer cross
+       together.
+   * - TR-7
+     - ``core_rst_n`` falls around the take of a four-word write (33 delays at three clock
+       phases). The sequencer enters reset four cycles before the FIFO's read side and the
+       stage, which go on showing the entry, but its registered take stays 0, so nothing is
+       taken. After release it leaves reset four
+       cycles before the stage, and the stage showed no entry in the cycles after release.
+       Correct, a packet is applied whole or the reset clears every bank.
+     - none
+     - None needed.
+     - ``+test=reset_core`` (a line command in the first ``cmd_clk`` cycle after release),
+       ``+test=reset_cross`` (a write's CRC word in each of 24 cycles around the reset),
+       ``+test=reset_both`` and ``+test=cleared_memory``.
+   * - TR-8
+     - The stage's data flops sit behind a clock gate whose enable is the load and whose
+       test enable is ``scan_en``. The enable has no reset term and the data flops no reset,
+       so they hold X after power-up until the first load, but they are read only behind
+       the stage's valid flop, which resets. In shift mode ``scan_en`` opens the gate, and
+       the placed netlist has the stage's flops on a chain with ``scan_en`` on SE. The
+       specification's scan and clock-gating section says that every gate's enable
+       includes the synchronized reset, which holds neither for this gate nor for the
+       FIFO's entry gates and the sequencer's entry copy.
+     - low
+     - The specification should state that a gate whose flops are read only behind a
+       reset valid flag has no reset term.
+     - ``make reset-xcheck`` (passes with the stage: no unknown output and no gate with an
+       unknown enable), and the scan flush of the top, which this review did not run.

@@ -372,9 +372,11 @@ no gap.
 8.2 Timing of a line command
 ----------------------------
 
-The command side pushes a packet two ``cmd_clk`` cycles after it samples the CRC word, and the
-sequencer takes the entry a few core cycles after the push. A line command counts for a mark
-only if the sequencer took it two cycles or more before it sees the mark. With the FIFO
+The command side pushes a packet two ``cmd_clk`` cycles after it samples the CRC word. The
+entry then crosses into ``core_clk`` and passes one register stage on its way south, and the
+sequencer takes it in the third core cycle after the push at the earliest. After a take the
+sequencer takes the next entry three cycles later at the earliest. A line command counts for a
+mark only if the sequencer took it two cycles or more before it sees the mark. With the FIFO
 otherwise empty, a line command whose CRC word is sampled 20 ns or more before the element pins
 sample the marked beat arms this line. One whose CRC word is sampled less than 10 ns before that
 beat, or later, arms the next line. In between, the phase of the two clocks decides. Either

@@ -80,6 +80,8 @@ tile output        tile    beam b of the last block in its own slot of the frame
 merge              top     OR chain with one register stage per row, running north
 command receiver   top     ``cmd_clk`` domain at the north end: bursts, CRC-8, packets
 packet FIFO        top     4 entries with Gray pointers from ``cmd_clk`` to ``core_clk``
+entry stage        top     one register stage between the FIFO and the sequencer that carries
+                           the FIFO's head entry south to the sequencer
 ================== ======= ===================================================================
 
 A frame is 64 core cycles, in which a tile evaluates the 64 elements of its patch for all
@@ -515,6 +517,28 @@ south end, so every row starts the same line with one complete parameter set. Th
 format, the drop rules and the register map are given in the Parrot-RBF Interface datasheet,
 sections 6 to 8.
 
+The FIFO's read side at the north end and the sequencer at the south end lie about 390 um
+apart, and a one-cycle path from the read multiplexer to the take logic missed setup on the
+top's global routes. The entry stage (``rbf_entry_stage``) therefore registers the FIFO's head
+entry between them, and the sequencer sees an entry one cycle after the read side shows
+it. The sequencer's take is registered and reaches the FIFO and the stage in the cycle after
+the take. The FIFO still shows the taken entry in that cycle and moves to the next one at its
+end, and the stage does not load it, so the taken entry is visible in the take's own cycle and
+the next one, in which the sequencer holds off, and the stage is empty in the cycle after. The
+following entry is visible from the third cycle after the take at the earliest. No entry is
+taken twice, and none is skipped, because the FIFO moves on only for a take. The stage holds a
+copy of the head entry and no entry of its own, so the FIFO still holds 4 packets.
+
+A line command arms a mark only if the sequencer took it two cycles or more before it sees the
+mark. The command side pushes a packet 8 ns after it samples the CRC word, the write pointer
+takes two ``core_clk`` edges to cross and the entry stage one more, so the sequencer takes an
+entry in the third core cycle after the push at the earliest. A line command whose CRC word is
+sampled 8 ns + 4 x 888.8 ps = 11.55 ns or less before the element pins sample the marked beat
+therefore never arms that mark, 1.5 ns beyond the datasheet's 10 ns. With the FIFO otherwise
+empty, the crossing takes at most one more cycle, and an earlier write still being issued holds
+the take for at most two, so a line command whose CRC word is sampled 14.3 ns or more before the
+beat arms it, inside the datasheet's 20 ns.
+
 9 Floorplan
 ===========
 
@@ -553,7 +577,9 @@ and the end stages give a die of about 250 x 375 um. With the tile's synthesized
 105.8 x 88.6 um and 10.8 um row channels the floorplan script derives a die of
 266.1 x 391.0 um. The south end of the spine holds the
 element input stage and the sequencer, beside the clock pin. The north end holds the command
-receiver, the packet FIFO and the output stage.
+receiver, the packet FIFO and the output stage. The entry stage belongs to neither end. Placement puts its data registers about a third of
+the way up the spine and its valid register and clock gate beside the sequencer, and both of
+its paths meet timing on the global routes.
 
 The pins are placed by edge as listed below.
 
@@ -625,8 +651,9 @@ model and are estimates.
 ``cmd_clk`` enters at the north edge and clocks only the command receiver and the write side of
 the packet FIFO. The only signals that cross between the clocks are the FIFO's Gray pointers,
 each through a two-flop synchronizer (``rbf_sync``), the FIFO's entry data, which is stable
-while its pointer crosses, and the resets of each domain into the other. Every crossing is
-bounded in the constraints by a maximum delay of one ``core_clk`` period, with no hold check.
+while its pointer crosses and is loaded into the entry stage only while the synchronized pointer
+shows it, and the resets of each domain into the other. Every crossing is bounded in the
+constraints by a maximum delay of one ``core_clk`` period, with no hold check.
 
 10.4 Scan and clock gating
 --------------------------
@@ -651,9 +678,12 @@ gated flops take their reset.
 Each reset is asserted asynchronously and released through its own two-flop synchronizer
 (``rbf_reset_sync``), followed by one distribution register. All other flops reset
 synchronously or not at all. The core reset is pipelined north with the row stages as
-``seq_reset``. The read side of the packet FIFO sits at the north end and takes row 3's copy.
-Each side of the FIFO is cleared by its own reset or by the other's, which crosses through a
-two-flop synchronizer (``rbf_sync``).
+``seq_reset``. The read side of the packet FIFO sits at the north end and takes row 3's copy,
+and so does the entry stage. Each side of the FIFO is cleared by its own reset or by the
+other's, which crosses through a two-flop synchronizer (``rbf_sync``). The entry stage loads
+only what the read side shows, so it is also empty from the cycle after a command reset
+reaches the read side. In the first cycle of that reset the sequencer can still take the entry
+that the stage shows, and that entry counts as taken.
 
 Each reset must be held low for at least 20 ns, 23 ``core_clk`` cycles or 5 ``cmd_clk`` cycles.
 The longest chain that a reset must clear is the core reset into the command side. The
@@ -674,11 +704,13 @@ Reset           Effect
 =============== ==================================================================================
 ``core_rst_n``  stops every line, resets every register of every bank, the armed flag, the
                 sequencer, the filters, the carries and the sample bus (0 until a line starts);
-                clears the packet FIFO on both sides; after release clears the 16 macros in 128
-                cycles and is ready within 160 cycles, ignoring the element bus until then
-``cmd_rst_n``   clears the command receiver and the packet FIFO on both sides, so packets in
-                flight are lost; an entry that the sequencer has already taken is applied whole;
-                the banks, any running line, the memories and both buses are not affected
+                clears the packet FIFO on both sides and the entry stage; after release clears
+                the 16 macros in 128 cycles and is ready within 160 cycles, ignoring the element
+                bus until then
+``cmd_rst_n``   clears the command receiver, the packet FIFO on both sides and the entry stage,
+                so packets in flight are lost; an entry that the sequencer has already taken is
+                applied whole; the banks, any running line, the memories and both buses are not
+                affected
 =============== ==================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A burst that starts within
@@ -768,7 +800,10 @@ specification's port limits.
 
 The tile ports are registered on both sides with no logic, so a tile-to-spine path is one
 wire of at most a channel's width plus the spine strip, well inside the period. The packet FIFO's
-crossings are bounded by one ``core_clk`` period. The SRAM paths are given in section 10.2.
+crossings are bounded by one ``core_clk`` period. The entry stage splits the path from the FIFO's
+read multiplexer to the sequencer's take logic into two paths (section 8). The registered take runs back north to the entry stage and to the FIFO's read
+pointer, with one gate before the stage and the pointer's increment before the FIFO. The SRAM
+paths are given in section 10.2.
 
 14 Sizes and margins
 ====================

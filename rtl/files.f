@@ -22,6 +22,7 @@ rtl/top/rbf_sample_output.sv
 rtl/top/rbf_crc8.sv
 rtl/top/rbf_cmd_receiver.sv
 rtl/top/rbf_packet_fifo.sv
+rtl/top/rbf_entry_stage.sv
 rtl/top/rbf_top.sv
 
 rtl/sim/fakeregfile_128x64.sv

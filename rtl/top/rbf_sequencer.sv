@@ -12,7 +12,7 @@ module rbf_sequencer (
   input  logic [2:0]  elem_patch,
   input  logic        elem_line,
 
-  // Packet FIFO read side
+  // Packet entries through the entry stage
   input  logic        entry_valid,
   input  logic [80:0] entry_data,
   output logic        entry_take,
@@ -131,9 +131,9 @@ module rbf_sequencer (
 
   // A mark on tick 0 is not taken: its block starts before the first
   // frame, so no frame could announce it. A line command arms the mark
-  // only if it was taken two cycles or more before it: one cycle left
-  // a CRC word sampled 9.8 ns before the beat arming this line, where
-  // less than 10 ns must arm the next.
+  // only if it was taken two cycles or more before it. Behind the
+  // entry stage this keeps a CRC word sampled 11.5 ns or less before
+  // the beat off this line, where less than 10 ns must arm the next.
   assign line_now = started && count[2:0] == 3'd0 && elem_line && armed && armed_before;
 
   // Every mark that starts block 8k is seen by frame cycle 40 of frame
@@ -189,8 +189,9 @@ module rbf_sequencer (
   logic [1:0]  entry_last;
   logic [63:0] entry_payload;
 
-  // The FIFO sees the take one cycle later, so the entry still shows
-  // as valid in the cycle after it is taken.
+  // The entry stage and the FIFO see the take one cycle later, so the
+  // entry still shows as valid in the cycle after it is taken. The
+  // stage shows nothing in the cycle after that.
   assign take_now = entry_valid && !busy && !entry_take && !stall;
   assign take_line = take_now && entry_data[80];
   assign take_write = take_now && !entry_data[80];

@@ -771,6 +771,8 @@ module rbf_top (
 
   logic        push;
   logic [80:0] push_data;
+  logic        fifo_valid;
+  logic [80:0] fifo_data;
 
   rbf_cmd_receiver u_cmd_receiver (
     .clock     (cmd_clk),
@@ -790,9 +792,24 @@ module rbf_top (
     .push_data        (push_data),
     .read_clock       (core_clk),
     .read_side_reset  (bus_reset[4]),
-    .entry_valid      (entry_valid),
-    .entry_data       (entry_data),
+    .entry_valid      (fifo_valid),
+    .entry_data       (fifo_data),
     .entry_take       (entry_take)
+  );
+
+  // The entry stage goes halfway down the spine, outside the fences of
+  // the command side and the sequencer, so that no one-cycle path from
+  // the FIFO's read mux to the take logic crosses the whole die. It
+  // takes the read side's reset.
+  rbf_entry_stage u_entry_stage (
+    .clock       (core_clk),
+    .reset       (bus_reset[4]),
+    .gate_test   (scan_en),
+    .fifo_valid  (fifo_valid),
+    .fifo_data   (fifo_data),
+    .entry_take  (entry_take),
+    .entry_valid (entry_valid),
+    .entry_data  (entry_data)
   );
 
 endmodule
