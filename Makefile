@@ -76,18 +76,101 @@ signoff: signoff-top
 # Hand-off views
 # ------------------------------------------------------------------
 
-HANDOFF = build/handoff
+HANDOFF          = build/handoff
+HANDOFF_WORK     = build/handoff-work
+HANDOFF_RUN     ?= unrecorded
+HANDOFF_THREADS ?= 2
+HANDOFF_TIMER    = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_LAYOUT   = klayout -b
+HANDOFF_CORNERS  = slow:SS fast:FF typical:TT
 
-.PHONY: handoff
+# The top's sessions read the memory's copy of the abstract and the
+# tile's views, the build's for writing and the hand-off's for reading.
+HANDOFF_TOP_ENV  = RAM_LEF=$(RAM_LEF) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+                   TILE_LIB_FAST=$(TILE_LIB_FAST) TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL)
+HANDOFF_READ_ENV = RAM_LEF=$(RAM_LEF) TILE_LEF=$(HANDOFF)/rbf_tile/rbf_tile.lef \
+                   TILE_LIB=$(HANDOFF)/rbf_tile/rbf_tile_SS.lib TILE_LIB_FAST=$(HANDOFF)/rbf_tile/rbf_tile_FF.lib \
+                   TILE_LIB_TYPICAL=$(HANDOFF)/rbf_tile/rbf_tile_TT.lib
+
+.PHONY: handoff handoff-readback
+
+# Written constraints of both modes and the netlist with supply pins of
+# level $(1), from its final folder $(2), with the environment $(3)
+define handoff_level
+	for mode in func shift; do \
+	    DESIGN=$(1) MODE=$$mode SDC=constraints/$(1).sdc DEF=$(2)/$(1).def SPEF=$(2)/$(1).spef \
+	        OUT=$(HANDOFF)/$(1) WORK=$(HANDOFF_WORK)/views $(3) $(HANDOFF_TIMER) flow/handoff/constraints.tcl \
+	        > $(HANDOFF_WORK)/views/$(1)_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views/$(1)_$$mode.log; exit 1; }; \
+	    grep '^constraints:' $(HANDOFF_WORK)/views/$(1)_$$mode.log; \
+	done
+	DESIGN=$(1) DEF=$(2)/$(1).def NETLIST=$(HANDOFF)/$(1)/$(1)_supply.v $(3) $(HANDOFF_TIMER) flow/handoff/supply_netlist.tcl \
+	    > $(HANDOFF_WORK)/views/$(1)_supply.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views/$(1)_supply.log; exit 1; }
+endef
 
 handoff: tile top views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rbf_tile $(HANDOFF)/rbf_top
-	cp $(TILE_DIR)/final/rbf_tile.gds $(TILE_DIR)/final/rbf_tile.v $(TILE_DIR)/final/rbf_tile.spef \
-	    $(TILE_DIR)/views/rbf_tile.lef $(TILE_DIR)/views/rbf_tile_*.lib constraints/rbf_tile.sdc $(HANDOFF)/rbf_tile/
-	cp $(TOP_DIR)/final/rbf_top.gds $(TOP_DIR)/final/rbf_top.v $(TOP_DIR)/final/rbf_top.spef \
-	    $(TOP_DIR)/views/rbf_top.lef $(TOP_DIR)/views/rbf_top_*.lib constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
-	ls -l $(HANDOFF)/*
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)/views
+	mkdir -p $(HANDOFF)/rbf_tile $(HANDOFF)/rbf_top $(HANDOFF_WORK)/views
+	cp $(TILE_FINAL)/rbf_tile.gds $(TILE_FINAL)/rbf_tile.v $(TILE_FINAL)/rbf_tile.spef \
+	    $(TILE_DIR)/views/rbf_tile.lef $(TILE_VIEWS) constraints/rbf_tile.sdc $(HANDOFF)/rbf_tile/
+	cp $(TOP_FINAL)/rbf_top.gds $(TOP_FINAL)/rbf_top.v $(TOP_FINAL)/rbf_top.spef \
+	    $(TOP_DIR)/views/rbf_top.lef $(TOP_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
+	$(call handoff_level,rbf_tile,$(TILE_FINAL),)
+	$(call handoff_level,rbf_top,$(TOP_FINAL),$(HANDOFF_TOP_ENV))
+	$(PYTHON) scripts/handoff_manifest.py --run '$(HANDOFF_RUN)' $(HANDOFF)
+	cat $(HANDOFF)/manifest.rst
+
+# ------------------------------------------------------------------
+# Hand-off read back
+# ------------------------------------------------------------------
+
+# The sign-off reports whose slacks stand beside the read-back ones
+HANDOFF_SIGNOFF_TILE ?= build/signoff/rbf_tile/report.json
+HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top/report.json
+HANDOFF_READBACK      = $(HANDOFF_WORK)/readback
+HANDOFF_FIGURES       = $(HANDOFF_READBACK)/figures.tsv
+
+# Read-back session of level $(1) into log $(2), with the environment $(3)
+handoff_read = DESIGN=$(1) FIGURES=$(HANDOFF_FIGURES) WORK=$(HANDOFF_READBACK) $(3) $(HANDOFF_TIMER) flow/handoff/readback.tcl \
+    > $(HANDOFF_READBACK)/$(2).log 2>&1 || { grep -E '^readback|^Error' $(HANDOFF_READBACK)/$(2).log; exit 1; }; \
+    grep -E '^readback: (rbf|.* times )' $(HANDOFF_READBACK)/$(2).log
+
+handoff-readback:
+	@test -s $(HANDOFF)/manifest.rst || { echo "handoff-readback: no hand-off in $(HANDOFF), run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_READBACK)
+	mkdir -p $(HANDOFF_READBACK)
+
+	$(HANDOFF_LAYOUT) -r flow/handoff/layout_readback.py -rd design=rbf_tile \
+	    -rd gds=$(HANDOFF)/rbf_tile/rbf_tile.gds -rd lef=$(HANDOFF)/rbf_tile/rbf_tile.lef
+	$(HANDOFF_LAYOUT) -r flow/handoff/layout_readback.py -rd design=rbf_top -rd empty=fakeregfile_128x64 \
+	    -rd gds=$(HANDOFF)/rbf_top/rbf_top.gds -rd lef=$(HANDOFF)/rbf_top/rbf_top.lef
+
+	for level in rbf_tile rbf_top; do \
+	    for pair in $(HANDOFF_CORNERS); do \
+	        corner=$${pair%%:*}; suffix=$${pair##*:}; dir=$(HANDOFF)/$$level; \
+	        $(call handoff_read,$$level,$${level}_$$suffix,VIEW=timing CORNERS=$$corner LEF=$$dir/$$level.lef \
+	            LIB=$$dir/$${level}_$$suffix.lib SDC=$$dir/$${level}_$${suffix}_func.sdc); \
+	    done; \
+	done
+
+	for level in rbf_tile rbf_top; do \
+	    dir=$(HANDOFF)/$$level; \
+	    for mode in func shift; do \
+	        $(call handoff_read,$$level,$${level}_$$mode,VIEW=netlist MODE=$$mode NETLIST=$$dir/$$level.v \
+	            SPEF=$$dir/$$level.spef SDC=$$dir/$${level}_$$mode.sdc $(HANDOFF_READ_ENV)); \
+	    done; \
+	    $(call handoff_read,$$level,$${level}_supply,VIEW=netlist MODE=func NETLIST=$$dir/$${level}_supply.v \
+	        SPEF=$$dir/$$level.spef SDC=$$dir/$${level}_func.sdc $(HANDOFF_READ_ENV)); \
+	done
+
+	# A copy of the top's SS constraints with smp_valid renamed must be refused.
+	sed 's/{smp_valid}/{smp_valid_renamed}/' $(HANDOFF)/rbf_top/rbf_top_SS_func.sdc > $(HANDOFF_READBACK)/renamed_port.sdc
+	! DESIGN=rbf_top VIEW=timing CORNERS=slow LEF=$(HANDOFF)/rbf_top/rbf_top.lef LIB=$(HANDOFF)/rbf_top/rbf_top_SS.lib \
+	    SDC=$(HANDOFF_READBACK)/renamed_port.sdc FIGURES=$(HANDOFF_READBACK)/renamed_port.tsv WORK=$(HANDOFF_READBACK) \
+	    $(HANDOFF_TIMER) flow/handoff/readback.tcl > $(HANDOFF_READBACK)/renamed_port.log 2>&1
+	grep "^readback: FAIL constraints renamed_port.sdc: .*port 'smp_valid_renamed' not found" $(HANDOFF_READBACK)/renamed_port.log
+
+	$(PYTHON) scripts/handoff_timing.py $(HANDOFF_FIGURES) --output $(HANDOFF_READBACK)/timing.txt \
+	    --signoff rbf_tile $(HANDOFF_SIGNOFF_TILE) --signoff rbf_top $(HANDOFF_SIGNOFF_TOP)
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,113 @@
+==========================
+Parrot-RBF Hand-off Views
+==========================
+
+1 Views
+=======
+
+Both levels, the tile ``rbf_tile`` and the top ``rbf_top``, are delivered as the same set of
+views, each level in a folder of its own. ``make handoff`` collects them from the routed
+layouts and writes a manifest beside them. The chip needs only the top's views, and the tile's
+serve checks inside the block.
+
+The views of one level are listed below, with ``L`` for the level's name.
+
+======================= =========================================================== ============
+File                    Content                                                     Mode
+======================= =========================================================== ============
+``L.gds``               layout, the top's with the tiles merged in                  all
+``L.lef``               abstract: outline, pins, obstructions and supply pins       all
+``L_SS.lib`` and so on  timing view of one corner                                   func
+``L.v``                 routed netlist without supply pins                          all
+``L_supply.v``          routed netlist with ``VDD`` and ``VSS`` on every cell       all
+``L.spef``              parasitics of the routed netlist                            all
+``L.sdc``               source constraints, as signed off                           func, shift
+``L_func.sdc``          written constraints for the netlist                         func
+``L_shift.sdc``         written constraints for the netlist                         shift
+``L_SS_func.sdc`` ...   written constraints for the timing view of that corner      func
+``manifest.rst``        one row per view, with corner, mode, commit and run         \-
+======================= =========================================================== ============
+
+2 Corners
+=========
+
+Each timing view and each view's constraints belong to one of the corners below. Setup is
+judged at SS and hold at FF, and TT serves power and static drop.
+
+====== ======== ============= ===============================
+Corner Supply   Temperature   Use
+====== ======== ============= ===============================
+SS     0.63 V   100 °C        setup
+FF     0.77 V   0 °C          hold
+TT     0.70 V   25 °C         power, static drop
+====== ======== ============= ===============================
+
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. It is the extraction
+that the final stage of the flow writes, after the last repair.
+
+3 Constraints
+=============
+
+The source constraints select the mode from the environment and take their port budgets from
+a helper of the sign-off command, which a chip team does not have. They are delivered for
+reference only. The written constraints are plain SDC that sources nothing: the timer reads
+the source constraints on the routed layout, with the clock tree built and all three corners
+loaded, and writes out what it holds. Each file states its units (ps and fF) in its first
+command.
+
+The written constraints for the netlist keep every command of the mode: clocks, uncertainty,
+propagated clocks, case analysis, port delays, loads, driving cells, derates, design rules and
+exceptions. Each port delay counts from the clock arrival at a ``-reference_pin``, the
+register nearest the mean arrival of the block's registers at every corner, so the budgets
+move with the tree as in sign-off. They are read with the netlist and its SPEF.
+
+A timing view holds the insertion of the block's tree in its arcs and has no inner pins. Its
+constraints therefore count each port delay from the clock at the block's clock pin, at that
+corner alone. An input's delay is moved later and an output's earlier by the reference pin's
+arrival, late for ``-max`` and early for ``-min``. The arrivals used are listed in each file's
+heading. The memory's own derate is left out, because the memory lies inside the top's view.
+The timing views are written in the functional mode, with ``scan_en`` and ``test_mode`` held at
+0 at the top, so the shift mode is timed on the netlist alone.
+
+4 Netlists
+==========
+
+The two netlists of a level list the same instances. Taps, decaps and fillers have no function
+and no timing view, so they appear in the GDS alone. The netlist with supply pins connects
+``VDD`` and ``VSS`` of the tiles and the memories too. The memory's Liberty declares no supply
+pins, so a timer reports those two pins of each memory as unmatched when it links that netlist.
+
+5 Delay memory
+==============
+
+The delay memory is the kit's abstract macro, with a typical view alone. Every timing view and
+the abstract of the top rest on it, and its GDS cells are empty, so the real memory must be
+placed in the same outline, with the same pins, when the chip is assembled. The manifest marks
+each view that rests on the abstract memory, and every figure taken from them is an estimate.
+
+6 Read back
+===========
+
+``make handoff-readback`` reads every view of the last ``make handoff`` back once. It fails on
+any warning or error while a view is read, and on any object that a constraint names and the
+views lack. The checks are listed below.
+
+==================================== ============================================================
+Views                                Check
+==================================== ============================================================
+GDS with the LEF                     one top cell named as the level, inside the LEF's outline, no
+                                     empty cell but the memory's
+LEF, timing view and its constraints the same signal pins in both views, the corner's supply and
+                                     temperature, every constraint resolved on one instance of the
+                                     block, port slacks
+Netlists, SPEF and constraints       links, every loaded net annotated at every corner, every
+                                     constraint resolved, port slacks and the slacks of all ends
+==================================== ============================================================
+
+The port slacks are tabulated beside the output and overall slacks of the sign-off run, whose
+reports are given by ``HANDOFF_SIGNOFF_TILE`` and ``HANDOFF_SIGNOFF_TOP``. Sign-off extracts
+its own parasitics, so the port slacks agree within a few ps, and a path along long wires can
+differ by more. In the shift mode the
+open timer passes no rising edge through a clock gate whose test enable is held at 1, so the
+registers behind the gates are timed apart from sign-off there. Each run also reads a copy of
+the top's SS constraints with the port ``smp_valid`` renamed, which must be refused.
