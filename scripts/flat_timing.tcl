@@ -228,12 +228,16 @@ if {$mode eq "func"} {
 
     set flops {}
     set macros {}
+    set latest ""
+    set earliest ""
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set cell [get_property [$pin instance] ref_name]
         if {[string match ICG* $cell]} continue
         set time [insertion $pin $core_period]
         if {$time eq "" || $time > 1e20} continue
         if {[string match fakeregfile* $cell]} { lappend macros $time } else { lappend flops $time }
+        if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time [get_full_name $pin]] }
+        if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time [get_full_name $pin]] }
     }
     progress "insertion done"
     if {![llength $flops]} { finish 1 "FAIL: $mode $corner: no clocked flop found" }
@@ -254,6 +258,8 @@ if {$mode eq "func"} {
     puts $report [format "  SRAM clock pins %5d   %s" [llength $macros] $macro_text]
     puts $report [format "  all sinks      %6d   max %7.1f ps (limit %.0f), %.1f ps from the pin, skew %6.1f ps (limit %.0f)" \
                       [llength $all] $maximum $insertion_limit [expr {$maximum - $drive_delay}] $skew $skew_limit]
+    puts $report [format "  latest         %7.1f ps  %s" {*}$latest]
+    puts $report [format "  earliest       %7.1f ps  %s" {*}$earliest]
     if {[llength $macros]} {
         puts $report "  figures that include SRAM clock pins rest on the typical-only SRAM view and are estimates"
     }
