@@ -613,11 +613,20 @@ branches, each of which splits again into two equal branches to the row taps. Th
 H-tree gives every row tap the same delay. A single trunk with one tap per row would cost about
 45 ps per row on M7 at SS, so row 3 would be 135 ps later than row 0, beyond the skew limit.
 
-Each row tap feeds the clock pins of both tiles and a local tree for the row's feeders, spine
-registers and SRAM clock pins (``rclk`` and ``wclk`` of four macros). The local trees are delayed
-to match the tile's internal insertion. The element input stage and the output stage have
-branches of their own, delayed to the port registers' target of section 13.2. The insertion
-budget is listed below.
+Each row tap feeds the clock pins of both tiles, a facing tree and a local tree. The facing tree
+clocks every spine register that faces one of the row's two tiles across its pins (the SRAM read
+registers, the row's parameter registers and the merge stage's registers) and the row's SRAM clock
+pins (``rclk`` and ``wclk`` of four macros), wherever those registers are placed. The local tree
+clocks the rest of the row's feeders and spine registers. The facing tree is matched to the
+mean arrival of the tiles' own port registers, which the tile's views stage gives as a table of
+the tile clock pin's slew. Whole delay stages of about 15 ps go in ahead of the facing root or
+ahead of the tile feeds, the facing root and each tile feed are then sized to the master that
+leaves the least gap, and every leaf buffer of the facing tree is sized to the tree's mean. The
+match is made on placement estimates behind the tree and again on the global routes. The local
+trees are delayed in whole stages to the level of their facing tree. The element input stage and
+the output stage have branches of their own, delayed to the port registers' target of section
+13.2. The trunk is aimed 27 ps short of the tile pins' target of 400 ps at SS, which is what the
+routes add to it. The insertion budget is listed below.
 
 ============================================ ==========
 Part                                         Budget

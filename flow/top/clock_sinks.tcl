@@ -189,21 +189,87 @@ proc facing_registers {row} {
 }
 
 # ------------------------------------------------------------------
+# Leaves of a tree
+# ------------------------------------------------------------------
+
+# Nets of a tree that clock registers directly, below any buffer and
+# above any clock gate.
+proc ungated_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+# Leaves of a facing tree brought to the tree's mean arrival: a leaf
+# more than half a stage early gets a delay stage, and every leaf
+# buffer is then sized to the master that leaves it nearest the mean.
+# The tree builder left the leaves of one facing tree up to 19 ps
+# apart on the routes, each within 1 ps. Returns the spread of the
+# leaves' mean arrivals before and after.
+proc balance_leaves {root} {
+    set leaves {}
+    set all_sinks {}
+    foreach net [ungated_leaves [[$root findITerm Y] getNet]] {
+        set driver [[$net getFirstOutput] getInst]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && [$master getType] ne "BLOCK"} { lappend sinks [$iterm getInst] }
+        }
+        if {$driver eq $root || ![llength $sinks]} continue
+        lappend leaves [list $driver $sinks]
+        lappend all_sinks {*}$sinks
+    }
+    set before [leaf_spread $leaves]
+    set target [sink_mean $all_sinks]
+    foreach leaf $leaves {
+        lassign $leaf driver sinks
+        if {[sink_mean $sinks] - $target < -$::stage_delay / 2} { delay_ahead $driver }
+        size_to_gap $driver $::tile_feed_sizes \
+            [list apply {{sinks target} {expr {[sink_mean $sinks] - $target}}} $sinks $target]
+    }
+    return [list $before [leaf_spread $leaves]]
+}
+
+proc leaf_spread {leaves} {
+    set means [lmap leaf $leaves {sink_mean [lindex $leaf 1]}]
+    return [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+}
+
+# ------------------------------------------------------------------
 # Facing trees matched to the tiles
 # ------------------------------------------------------------------
 
 # The spine registers that face a row's tiles have a tree of their own
-# (clk_facing_ROW), matched to the tiles' port registers. Whole delay
-# stages go in ahead of the facing root where the tree is early, or
-# ahead of both tile feeds where it is late, until the gap is within
-# half a stage or has changed sign. The facing root and then each tile feed are then sized
-# to the master that leaves the least gap, which matches in steps of a
+# (clk_facing_ROW), matched to the tiles' port registers. Its leaves
+# are first brought together, then whole delay stages go in ahead of
+# the facing root where the tree is early, or ahead of both tile feeds
+# where it is late, until the gap is within half a stage or has
+# changed sign. The facing root and then each tile feed are sized to
+# the master that leaves the least gap, which matches in steps of a
 # few ps. Returns the facing registers and the stages and gaps.
 proc match_row {row} {
     set patches [list [expr {2 * $row}] [expr {2 * $row + 1}]]
     set facing [facing_registers $row]
     set root [$::block findInst clk_facing_$row]
     set feeds [lmap patch $patches {$::block findInst clk_tile_$patch}]
+    lassign [balance_leaves $root] leaves_before leaves_after
+    puts [format "clock_sinks: facing tree %d leaves from %.1f to %.1f ps apart" $row $leaves_before $leaves_after]
     set row_stages 0
     set tile_stages 0
     set first_sign 0
@@ -250,7 +316,6 @@ proc size_to_gap {inst masters gap_command} {
     foreach name $masters {
         $inst swapMaster [$::db findMaster $name]
         set gap [{*}$gap_command]
-        puts [format "clock_sinks: %s as %s leaves %.1f ps" [$inst getName] $name $gap]
         if {abs($gap) < abs($best_gap)} {
             set best_gap $gap
             set best_master $name
@@ -259,5 +324,7 @@ proc size_to_gap {inst masters gap_command} {
     $inst swapMaster [$::db findMaster $best_master]
     estimate_parasitics $::clock_estimate
     $inst setDoNotTouch $held
-    return [{*}$gap_command]
+    set gap [{*}$gap_command]
+    puts [format "clock_sinks: %s as %s, %.1f ps off" [$inst getName] $best_master $gap]
+    return $gap
 }

@@ -14,7 +14,6 @@ read_sdc $sdc_file
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db     [ord::get_db]
@@ -266,26 +265,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # tree, which also clocks its read registers, so that it sits at the
 # leaf's level. Hung on a leaf net itself, its 25 fF
 # held that leaf up to 70 ps late.
-proc ungated_leaves {root} {
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]]} {
-                lappend nets [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                incr registers
-            }
-        }
-        if {$registers} { lappend leaves $net }
-    }
-    return $leaves
-}
-
 foreach iterm $ram_pins {
     set inst [$iterm getInst]
     set box [$iterm getBBox]
@@ -328,7 +307,7 @@ estimate_parasitics -placement
 
 set clock_estimate -placement
 set delay_count    0
-set delay_limit    80
+set delay_limit    140
 
 # Rows first, since the trunk delay shifts every row alike.
 set delay_report [open $build_dir/reports/4_cts.delays.txt w]
@@ -342,7 +321,7 @@ for {set row 0} {$row < $rows} {incr row} {
 # Trunk: the tile pins to their target.
 set all_patches [dict keys $tiles]
 set before [tile_pin_mean $all_patches]
-set tile_aim [expr {$tile_pin_target - $clock_route_allowance}]
+set tile_aim [expr {$tile_pin_target - $tile_route_allowance}]
 while {[tile_pin_mean $all_patches] + $stage_delay <= $tile_aim} {
     delay_ahead [$block findInst clk_trunk_0]
 }
@@ -425,6 +404,10 @@ repair_design -slew_margin $slew_margin -case_ports
 source $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# The delay cells serve hold repair alone. Free for the repairs of
+# slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
 
 # Shift paths are not timed in func, where scan_en is tied low.

@@ -14,7 +14,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 source $sdc_file
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # ------------------------------------------------------------------
 # Global route
@@ -57,7 +56,7 @@ set_timing_derate -early -net_delay  1.0
 set_timing_derate -late  -net_delay  1.0
 set clock_estimate -global_routing
 set delay_count    0
-set delay_limit    16
+set delay_limit    48
 set stage_delay    15.0
 set delay_report [open $build_dir/reports/5_1_grt.delays.txt w]
 puts $delay_report [format "%-10s %10s %10s %10s %8s %8s  %s" root tile_pin_ps target_ps reached_ps row_stages tile_stages "gaps ps"]
@@ -79,6 +78,10 @@ repair_design -slew_margin $slew_margin -case_ports
 source $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin
+
+# The delay cells serve hold repair alone. Free for the repairs of
+# slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
 
 # Shift paths are not timed in func, where scan_en is tied low.

@@ -160,8 +160,8 @@ set clock_max_slew    60
 set facing_max_skew   5
 set facing_root_sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
                        BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set tile_feed_sizes   {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-                       BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set tile_feed_sizes   {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                       BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # Arrival targets at SS, without derates, in ps. Sign-off holds the
 # element and sample bus registers within 44 ps (5% of the period) of
@@ -172,11 +172,14 @@ set tile_feed_sizes   {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75
 # The bus registers are aimed 10 ps under the bus budgets' 580 for the
 # same reason. With the pins at 390 and the bus registers at 580 the
 # sample bus registers stood 49 ps after the mean; with the pins at
-# 410 the tile's latest registers reached 595. The tree is aimed
-# short of both by what routing added to it in the first routed run
-# (tile pins 385 to 406 ps, sample bus registers 577 to 595).
+# 410 the tile's latest registers reached 595. The tree is aimed short
+# of both by what routing adds to it. With the facing trees the tile
+# pins came 26 ps after their aim on the routes (385 aimed, 405 to 416
+# routed), and a falling-edge feeder register on row 1's tree then
+# reached 607 ps from the pin; the bus registers came 7 to 19 ps after.
 set tile_pin_target       400
 set port_register_target  570
+set tile_route_allowance  27
 set clock_route_allowance 15
 
 # The delay cells are freed for hold repair at the top alone. Every
@@ -228,11 +231,12 @@ set grt_hold_margin  3
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Margins of the repair on extracted wires, in ps. The hold margin
-# covers what flat timing reads worse than the tile's Liberty view:
-# a tile output into the merge register held by +3 ps at the top and
-# missed by 1.8 ps with the tile's own netlist and wires.
+# covers the 1.1 ps by which the tile's view reads hold on its outputs
+# better than its netlist does in flat timing (the view lumps its clock
+# pin's wire at the pin) and the 1.7 ps by which sign-off read the top's
+# hold below the flow's in run 07.
 set eco_setup_margin 5
-set eco_hold_margin  8
+set eco_hold_margin  5
 
 # ------------------------------------------------------------------
 # Static drop
