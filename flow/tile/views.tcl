@@ -39,6 +39,12 @@ read_spef $build_dir/final/rbf_tile.spef
 
 write_timing_model -library_name rbf_tile_$suffix -cell_name $design $view_dir/${design}_$suffix.lib
 
+# Every layer that the tile uses is blocked over its outline, so the
+# top joins the tile at its pins alone.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+
 # ------------------------------------------------------------------
 # Port register insertion by clock pin slew
 # ------------------------------------------------------------------
@@ -46,6 +52,8 @@ write_timing_model -library_name rbf_tile_$suffix -cell_name $design $view_dir/$
 # The top builds the trees of the spine registers that face a tile to
 # this figure, which the Liberty view does not carry. Arrivals are
 # without derates and count from the core_clk pin.
+# The clock report below takes $corner for its own loop.
+set view_corner $corner
 set stage views_$suffix
 source flow/common/clock_report.tcl
 unset_timing_derate
@@ -56,7 +64,7 @@ foreach name $port_cells {
     lappend port_clock_pins $pin
 }
 set table [open $view_dir/${design}_${suffix}_port_clock.txt w]
-puts $table "# Written by flow/tile/views.tcl: port register clock arrival at $::env(CORNER), in ps"
+puts $table "# Written by flow/tile/views.tcl: port register clock arrival at $view_corner, in ps"
 puts $table [format "# %d port registers" [llength $port_clock_pins]]
 puts $table [format "%-8s %8s %8s %8s" slew mean min max]
 foreach slew {5 10 20 40 60 80} {
@@ -66,9 +74,3 @@ foreach slew {5 10 20 40 60 80} {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 close $table
-
-# Every layer that the tile uses is blocked over its outline, so the
-# top joins the tile at its pins alone.
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-}
