@@ -173,13 +173,13 @@ set tile_feed_sizes   {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75
 # same reason. With the pins at 390 and the bus registers at 580 the
 # sample bus registers stood 49 ps after the mean; with the pins at
 # 410 the tile's latest registers reached 595. The tree is aimed short
-# of both by what routing adds to it. With the facing trees the tile
-# pins came 26 ps after their aim on the routes (385 aimed, 405 to 416
-# routed), and a falling-edge feeder register on row 1's tree then
-# reached 607 ps from the pin; the bus registers came 7 to 19 ps after.
+# of both by what routing adds to it, about 10 ps at the tile pins and
+# 7 to 19 ps at the bus registers. Aimed 27 ps short, the tile pins came
+# at 375 to 396 ps on the routes, the top's registers a mean 48 ps before
+# the sample bus registers, and sign-off's 44 ps port skew failed.
 set tile_pin_target       400
 set port_register_target  570
-set tile_route_allowance  27
+set tile_route_allowance  15
 set clock_route_allowance 15
 
 # The delay cells are freed for hold repair at the top alone. Every
