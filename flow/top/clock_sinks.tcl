@@ -278,6 +278,11 @@ proc match_row {row} {
         set gap [expr {[sink_mean $facing] - $target}]
         if {abs($gap) <= $::stage_delay / 2} break
 
+        # A tile stage moves the tiles' latest registers, which the
+        # insertion limit binds, so a late facing tree within a whole
+        # stage is left to the sizing.
+        if {$gap > 0 && $gap <= $::stage_delay} break
+
         # Stages go on one side only: a stage placed on the routes can
         # overshoot, and the sizing below takes what is left.
         set sign [expr {$gap < 0 ? -1 : 1}]

@@ -212,13 +212,13 @@ set cts_hold_margin  5
 # the most for pin access; M4, where the SRAM pins stand, a little
 # more than the layers above. M6 is the only horizontal layer across
 # the SRAMs, and the first map overflowed it at their edges alone, so
-# it keeps back the least. The vertical layers then overflowed in the
-# centre channel and over row 0's SRAM pairs, where the buses from the
-# south end turn north: M3 has only the channel's width there, and M5
-# and M7 run over the macros, where no pin needs the tracks kept back.
-# Each keeps back as little as M6, which took the overflow from 137 to
-# 30 tracks, and the detailed router still ends without a violation.
-set route_adjustments {M2 0.40 M3 0.15 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
+# it keeps back the least. The vertical layers overflow by about 100
+# tracks in the centre channel and over row 0's SRAM pairs, where the
+# buses from the south end turn north. Keeping back 0.15 on M3, M5 and
+# M7 took that to 30 tracks, but one rebuild then left a V6 cut spacing
+# violation at the same spot that the detailed router could not clear,
+# so they keep back 0.25, with which every build routed clean.
+set route_adjustments {M2 0.40 M3 0.25 M4 0.30 M5 0.25 M6 0.15 M7 0.25}
 
 # Rounds against overflow; the default ends early and left about ten
 # gcell edges one track over in the centre channel.
