@@ -8,41 +8,54 @@ Parrot-RBF Integration Notes
 Parrot-RBF is hardened at two levels. The tile ``rbf_tile`` is placed eight times, in two
 columns of four with the east column mirrored, beside a spine of 16 delay memories
 (``fakeregfile_128x64``) and their feeders. The top ``rbf_top`` is the block that the chip
-places, once for every 512 elements. The element bus and ``core_rst_n`` enter on the south
-edge with the ``core_clk`` pin at its centre. The sample bus, the command stream, ``cmd_clk``
-and ``cmd_rst_n`` use the north edge. The tiles route on M1 to M6 and the top on M1 to M7, and
-M8 and M9 carry power. The ports, the protocols and the reset outcomes are given in the
-Parrot-RBF Interface datasheet.
+places, once for every 512 elements, on an outline of 266.112 x 390.960 um. The element bus
+and ``core_rst_n`` enter on the south edge with the ``core_clk`` pin at its centre. The sample
+bus, the command stream, ``cmd_clk`` and ``cmd_rst_n`` use the north edge. The tiles route on
+M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the protocols and the
+reset outcomes are given in the Parrot-RBF Interface datasheet.
+
+Each figure below names the run that produced it. Run 09 is the clean rebuild and sign-off of
+the closing commit, and its tile is the same as that of run 05. A figure that rests on the
+delay memory's typical-only model is an estimate and is marked so.
 
 2 Hand-off views
 ================
 
-The views below are delivered for both levels, built from a clean checkout.
+The chip needs only the top's views, and the tile's views serve checks inside the block. The
+Parrot-RBF Hand-off Views datasheet lists every file with its corner, mode and run, and the
+read-back check that is run on them. The views of the top are summarized below.
 
-============== =================== =================== =========================================
-View           ``rbf_tile``        ``rbf_top``         Notes
-============== =================== =================== =========================================
-GDS            yes                 yes                 the top's GDS contains the tiles
-LEF            yes                 yes                 outline, pins, obstructions, power pins
-Liberty        SS, FF              SS, FF              one file per corner, each written in a
-                                                       session of its own
-Netlist        yes                 yes                 after routing, scan chains stitched
-SPEF           yes                 yes                 one set of extraction rules for ASAP7
-SDC            yes                 yes                 one file per level, a variable selects
-                                                       ``func`` or ``shift``
-============== =================== =================== =========================================
+============== =============================================================================
+View           Content
+============== =============================================================================
+GDS            the top with the tiles merged in; the delay memory cells are empty
+LEF            outline, signal pins on M5, supply pins on M9, every layer blocked (section 6)
+Liberty        one timing view at each of SS, FF and TT, in the ``func`` mode
+netlist        the routed netlist, once without and once with supply pins on every cell
+SPEF           one extraction, which serves every corner
+SDC            the source constraints of both modes, for reference; written constraints for
+               the netlist in each mode; written constraints for each corner's timing view
+============== =============================================================================
 
-The slow corner is SS at 0.63 V and 100 °C, and hold is also checked at FF. The chip needs only
-the top's views, and the tile's serve checks inside the block. The timing views are written
-from the SDC without its driving cells, so that the chip's own drivers are not counted twice.
+The corners are listed below. Setup is judged at SS and hold at FF, and TT serves power and
+static drop.
 
-The delay memory is the kit's abstract macro. Its LEF and Liberty are used in every step, but
-its GDS cell is empty, so the real memory must be placed in the same outline, with the same
-pins, when the chip is assembled. Every figure that rests on the abstract memory (its timing,
-its power and the drop around it) is an estimate.
+====== ======== ============= ==========================
+Corner Supply   Temperature   Use
+====== ======== ============= ==========================
+SS     0.63 V   100 °C        setup
+FF     0.77 V   0 °C          hold
+TT     0.70 V   25 °C         power, static drop
+====== ======== ============= ==========================
 
-3 Clocks and resets at the pins
-===============================
+Run 09 wrote the top's LEF and its three timing views. The collected hand-off, with the
+written constraints and the netlist with supply pins, is a separate build step and was not
+part of run 09. The written constraints source nothing and contain no driving cells, so the
+chip's own drivers are not counted twice. The timing views hold ``scan_en`` and ``test_mode``
+at 0, so the shift mode is timed on the netlist alone.
+
+3 Clocks
+========
 
 The clocks are listed below.
 
@@ -53,68 +66,331 @@ core_clk   888.8 ps  25 ps setup, 8 ps hold  in phase with the front-end and lin
 cmd_clk    4.0 ns    100 ps                  asynchronous to ``core_clk``
 ========== ========= ======================= ===============================================
 
-The insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin is at most 595 ps
-through both levels, and the skew over all of them is within 100 ps. The front-end and link
-blocks are balanced to 595 ps, so the chip's clock tree must deliver ``core_clk`` to the pins
-of all three blocks at the same time. This block's element bus and sample bus registers are
-balanced towards the neighbours, at a mean of 580 ps at SS with every one of them within
-15 ps of it. The ``cmd_clk`` pin needs no relation to ``core_clk``.
+The front-end and link blocks are balanced to 595 ps of insertion at SS, the specification's
+limit, so the chip's tree must deliver ``core_clk`` to the clock pins of the three blocks at
+the same time. The insertion of this block from its ``core_clk`` pin to every flop and memory
+clock pin of both levels is listed below, as the project's flat timing measured it. The flat
+timing did not run on the layout of run 09 (section 12), so the figures at SS and FF come from
+the last trial build of run 08, whose clock tree the closing commit keeps, and the figure at TT
+from the layout of run 07. They count from the pin, without derates and without the driver
+that the constraints place in front of the pin. They include the memories' clock pins, so
+they are estimates.
+
+====== ========== ============== ============== ========== =====================
+Corner Run        Latest sink    Earliest sink  Skew       Specification's limit
+====== ========== ============== ============== ========== =====================
+SS     08         574.0 ps       489.9 ps       84.1 ps    595 ps, skew 100 ps
+FF     08         359.3 ps       319.8 ps       39.4 ps    skew 100 ps
+TT     07         443.4 ps       376.3 ps       67.0 ps    skew 100 ps
+====== ========== ============== ============== ========== =====================
+
+At SS the latest sink is a falling-edge register at a delay memory's inputs, 21.0 ps inside
+the limit, and the earliest is a feeder register. The flow's own report of run 09, which
+places the tiles' registers by their timing views, gives the same picture: the top's
+registers and the tiles' registers span 71.0 ps at SS and 39.7 ps at FF.
+
+``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
+section 5.2 gives.
+
+4 Resets and test pins
+======================
 
 Both resets are asserted asynchronously and released through synchronizers inside the block,
-so their edges need no timing relation to either clock. Each must stay low for at least 20 ns
-with both clocks running. ``test_mode`` and ``scan_en`` must be held at 0 in function.
+so their edges need no timing relation to either clock. The constraints bound each reset pin
+to one ``core_clk`` period with no hold check. Each reset must stay low for at least 20 ns
+with both clocks running.
 
-4 Bus timing windows
-====================
+``scan_en`` and ``test_mode`` must be held at 0 in function. ``scan_en`` is the shift enable
+of every scan flop and the test enable of every clock gate at both levels, so every gate is
+open while it is 1. ``test_mode`` = 1 replaces the output of each of the two reset
+synchronizers with its raw pin. The chains are described in section 9.
 
-The element bus and the sample bus are timed against the neighbours' 595 ps insertion. The
-constraints count every port delay from the mean clock arrival L at this block's port
-registers, so they match the chip exactly when L = 595 ps. Every picosecond of d = 595 - L
-comes out of the element bus's setup window and adds to the sample bus's hold requirement. The
-specification derives the windows (section 13.2, Element bus and sample bus). The figures at
-the pins are listed below for the port registers' target of d = 15 ps.
+5 Pins and port timing
+======================
 
-============ ========= ============================================== =======================
-Port group   Outside   Inside, for setup                              Inside, for hold
-============ ========= ============================================== =======================
-``elem_*``   355 ps    493.8 ps from the pin to the port register,    met by a direct path
-                       setup included
-``smp_*``    445 ps    433.8 ps from the port register's clock to     at least 23 ps
-                       the pin
-``cmd_*``    1.8 ns    2.1 ns from the pin to the port register       \-
-============ ========= ============================================== =======================
+5.1 Pin positions
+-----------------
 
-The chip must hold the front end's launch and the link's capture at 595 ps at SS, and at the
-matching figure at FF. A neighbour whose insertion differs from that figure changes both
-windows by the difference. The command stream is timed against ``cmd_clk`` as it reaches this
-block's pin.
+Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge. Pins stand 0.384 um
+apart within a group and 1.536 um apart between groups, and both clock pins lie on the
+spine's centre line. The pin centres are listed below, from the routed layout of run 09.
 
-5 Power
+================================ ======= ========================================================
+Pins                             Edge    x (um)
+================================ ======= ========================================================
+``core_clk``                     south   133.068
+``elem_data[31:0]``              south   131.532 (bit 0) down to 119.628 (bit 31)
+``elem_data[63:32]``             south   134.604 (bit 32) up to 146.508 (bit 63)
+``elem_patch[2:0]``              south   148.044 (bit 0) up to 148.812 (bit 2)
+``elem_line``                    south   149.196
+``core_rst_n``                   south   118.092
+``scan_en``                      south   117.708
+``test_mode``                    south   117.324
+``scan_in[18:0]``                south   150.732 (bit 0) up to 157.644 (bit 18)
+``cmd_clk``                      north   133.068
+``smp_valid``                    north   131.532
+``smp_tag[5:0]``                 north   131.148 (bit 0) down to 129.228 (bit 5)
+``smp_data[15:0]``               north   128.844 (bit 0) down to 123.084 (bit 15)
+``cmd_valid``                    north   134.604
+``cmd_data[15:0]``               north   134.988 (bit 0) up to 140.748 (bit 15)
+``cmd_rst_n``                    north   141.132
+``scan_in[19]``                  north   142.668
+``scan_out[19:0]``               north   121.548 (bit 0) down to 114.252 (bit 19)
+================================ ======= ========================================================
+
+5.2 Port timing
+---------------
+
+The constraints give each port group the specification's delay outside the block, as listed
+below. Each delay counts from the clock's arrival at a reference register, the one of the
+top's own registers that lies nearest their mean arrival at each corner, so the budgets move
+with the tree.
+
+================================== ================== ============ ====================
+Port group                         Max                Min          Clock
+================================== ================== ============ ====================
+``elem_*`` (input)                 355 + 15 ps        0            ``core_clk``
+``smp_*`` (output)                 445 ps             -15 ps       ``core_clk``
+``cmd_valid``, ``cmd_data``        1.8 ns             0            ``cmd_clk``
+``scan_in[18:0]``, ``scan_en``,    a third of the     0            ``core_clk``
+``test_mode`` (input),             period
+``scan_out[18:0]`` (output)
+``scan_in[19]``, ``scan_out[19]``  a third of the     0            ``cmd_clk``
+                                   period
+================================== ================== ============ ====================
+
+The 15 ps stand for the distance from the reference register to the neighbours' 595 ps,
+which the constraints take to be 15 ps, as if the reference sat at 580 ps. In run 09 sign-off
+read the reference at 522.4 ps at SS with the constraints' driver, about 499.1 ps from the pin,
+so the neighbours launch and capture 95.9 ps after it, not 15 ps. A later launch by the front
+end takes from the element bus's setup slack and adds to its hold slack. A later capture by
+the link block adds to the sample bus's setup slack and takes from its hold slack. The
+sign-off slacks of run 09 therefore bound the insertion that the neighbours may have, from
+their own clock pins, as listed below in ps. The driver's delay is taken off as the flat
+timing measured it (23.3 ps at SS and 12.9 ps at FF in run 08, 15.0 ps at TT in run 07).
+
+====== ============ ================ ================ ==============
+Corner Reference,   Element bus      Sample bus       Neighbours'
+       from pin     setup / hold     setup / hold     insertion
+====== ============ ================ ================ ==============
+SS     499.1        +134.6 / +76.2   +249.4 / +118.8  422.9 to 632.9
+FF     328.4        +305.3 / +24.1   +332.0 / +51.3   304.3 to 394.7
+TT     388.9        +247.3 / +42.1   +301.2 / +77.1   346.8 to 481.0
+====== ============ ================ ================ ==============
+
+The lower bound is the later of the reference less the element bus's hold slack and the
+reference less the sample bus's setup slack. The upper bound is the earlier of the reference
+plus 15 ps plus the element bus's setup slack and the reference plus 15 ps plus the sample
+bus's hold slack. At SS the neighbours' 595 ps lies inside the window. At the chip the element
+bus keeps 53.7 ps of setup slack there and the sample bus 37.9 ps of hold slack, where
+sign-off read 134.6 ps and 118.8 ps. The specification gives no insertion for the neighbours
+at FF and TT, and the chip must keep them inside these windows there too.
+
+The bus registers stand close together, as listed below for run 09. The arrivals are the
+flow's own, with the constraints' driver and without derates, on the same basis as the
+reference's 522.4 ps at SS.
+
+========================== ======= ============== ==============
+Registers                  Count   SS             FF
+========================== ======= ============== ==============
+element bus inputs         68      575.5 to 577.7 368.0 to 370.2
+sample bus outputs         23      581.9 to 582.4 371.0 to 371.6
+========================== ======= ============== ==============
+
+Sign-off holds every port register within 5% of the period (44.4 ps) of the mean arrival of
+the top's registers. In run 09 the sample bus registers stood 47.5 ps after it at SS, as
+sign-off read them, and this check failed (section 12).
+
+The command stream counts from a ``cmd_clk`` reference register that sign-off read at
+186.0 ps at SS, 116.3 ps at FF and 140.2 ps at TT, driver included. Its setup slack at SS is
++1,694 ps, and its hold slack is +110.6 ps at SS, +12.7 ps at FF and +47.7 ps at TT
+(run 09). A cable-link controller that is timed against ``cmd_clk`` at this block's pin must
+therefore hold ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion
+less that slack, at most 103.6 ps at FF and 75.4 ps at SS.
+
+6 Abstract and blockages
+========================
+
+The top's LEF is a block of 266.112 x 390.960 um. It blocks every routing layer from M1 to M9,
+and the threshold-voltage layers, over the whole outline, so the chip routes nothing across
+the block. The chip joins it at its signal pins on M5 (section 5.1) and at its supply pins on
+M9 (section 7). The tile's LEF, which the top's own flow uses, blocks M1 to M6 over the tile.
+
+7 Power
 =======
 
-The block has one supply, ``VDD``, and its ground ``VSS``. The tile's power pins are on M6,
-and the top joins them from its M7 straps under a mesh on M8 and M9. The top is fed at the
-chip's bump sites on M9 over the block, on the grid that the specification states (section 12,
-Power and IR drop), and not along whole straps. Each delay memory draws about 8 mW, 6.05 mW
-from its own Liberty at 1.125 GHz and 2 mW that sign-off adds. The 16 macros draw about
-129 mW, and each spine row about 33 mW in about 50 x 95 um, so the bumps and straps over the
-spine are sized for that column. The static drop limit of 2% per rail is shared as 0.5%
-inside the tile and 1.5% at the top. The logic's own power is measured at sign-off from the
-workload run.
+7.1 Supply pins and grid
+------------------------
 
-6 Scan
+The block has one supply, ``VDD``, and its ground ``VSS``. Its supply pins are straps on M9,
+2.0 um wide and running from y = 2.151 to 388.809 um: 41 of ``VDD`` and 42 of
+``VSS``, each net at a pitch of 6.25 um. The block carries its own grid below them, as listed
+below, so the chip provides no grid over the block.
+
+========== ============================================================================
+Layer      Content
+========== ============================================================================
+M1, M2     rails along the rows of the spine and the channels
+M5         straps at 1.08 um pitch, and at 0.54 um over the delay memories, whose supply
+           pins are on M4
+M6         straps at 2.16 um pitch, and the tiles' own supply pins
+M7         straps at 3.24 um pitch, which join the tiles' M6
+M8         horizontal straps at 6.25 um pitch
+M9         vertical straps at 6.25 um pitch, the block's supply pins
+========== ============================================================================
+
+7.2 Bump sites
+--------------
+
+The block is fed at the chip's bump sites over it, and not along whole straps. The static
+drop analysis of sign-off assumed the 40 sites listed below: five columns 50 um apart, the
+middle one on the spine's centre line, and two rows for each row of tiles, a quarter of the
+row pitch either side of the row's middle. Each site feeds the nearest ``VDD`` strap and the
+nearest ``VSS`` strap on M9, at three points 6 um apart along a pad of about 12 um, with
+ideal supplies at those points. The chip must land a bump on each site with both nets, or give
+the block the same or a stiffer supply.
+
+============== ==========================================================================
+Item           Positions (um)
+============== ==========================================================================
+site x         33.056, 83.056, 133.056, 183.056, 233.056
+site y         21.600, 71.280, 120.960, 170.640, 220.320, 270.000, 319.680, 369.360
+``VDD`` strap  the strap centred 0.500 um east of the site
+``VSS`` strap  the strap centred 2.500 um west of the site
+============== ==========================================================================
+
+The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top,
+with the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
+counted. The figures of run 09 are listed below. They count 8 mW for each delay memory (its
+Liberty's energy and the specification's 2 mW), so they are estimates.
+
+========== ============================ ============================ ==========
+Level      ``VDD``                      ``VSS``                      Limit
+========== ============================ ============================ ==========
+tile       0.42% (2.92 mV)              0.42% (2.97 mV)              0.5%
+top        0.74% (5.19 mV)              0.85% (5.93 mV)              1.5%
+========== ============================ ============================ ==========
+
+7.3 Power
+---------
+
+Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
+workload run annotated on every pin, 85,642 at the top and 101,331 in the tile. The activity
+comes from a simulation without cell delays, so glitch power is left out. The top's sign-off
+counts each tile with the figure of the tile's own run, and each delay memory with the energy
+of its typical-only Liberty and the specification's 2 mW, so every figure that includes the
+memories is an estimate. The figures of run 09 are listed below.
+
+================================ ========== ======================================================
+Part                             Power      Split
+================================ ========== ======================================================
+one tile                         16.84 mW   internal 11.86, switching 4.87, leakage 0.11 mW; clock
+                                            4.00, sequential 9.28, combinational 3.56 mW
+eight tiles                      134.75 mW  \-
+top's own cells                  16.81 mW   clock 5.51, sequential 7.30, combinational 4.00 mW
+16 delay memories (estimate)     131.10 mW  99.10 mW from their Liberty and 32.00 mW from the
+                                            specification's 2 mW each, about 8.2 mW per memory
+top without its tiles (estimate) 147.91 mW  \-
+block (estimate)                 282.66 mW  internal 107.07, switching 6.69 and leakage 2.16 mW
+                                            for the top's cells and the memories' Liberty energy
+================================ ========== ======================================================
+
+The memories draw nearly half of the block's power, about 33 mW in each row of the spine, and
+the spine's straps and bump sites are sized for that column.
+
+8 Delay memory
+==============
+
+The delay memory is the kit's abstract macro. Its GDS cell is empty, its Liberty has a typical
+view alone, and the constraints derate it by 10% where the cells get 5%. The chip must place
+the real memory in the same outline, with the same pins, when it is assembled.
+
+The layout routes to a copy of the memory's LEF, not to the kit's. The kit's LEF starts the
+M4 supply stripes 24 nm from the signal pins on the pin edge, where wide M4 needs 72 nm, so no
+wire can reach those pins cleanly, and the first route left about 1,900 spacing markers there.
+The copy starts every M4 supply stripe 0.144 um in from that edge, inside the macro's own M4
+obstruction, and keeps pins, obstructions and outline as they are. The top's M5 straps reach
+the memory's supply through vias onto those stripes. The real memory's supply geometry is
+therefore not known here, and the vias and the spacing at its pins must be checked again
+with its real layout.
+
+9 Scan
 ======
 
-The block has 20 scan chains, 16 in the tiles and 4 at the top, whose assignment the
-Parrot-RBF Interface datasheet gives (section 10, Scan). Scan shift runs both clocks at 5.0 ns
-(200 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` = 1 bypasses the reset
-synchronizers, so the reset pins act directly, and every clock gate passes the clock. The
-falling-edge flops next to the macros stand at the head of their chains, and every chain runs
-on one clock. The chains are stitched by location after the first placement, and the delivered
-netlist holds them.
+The block has 20 scan chains, each on one clock, as listed below from the stitched layout of
+run 09. Scan shift runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode``
+= 1. Every flop of both levels is a scan flop except the four flops of the two reset
+synchronizers, which ``test_mode`` bypasses.
 
-7 Sign-off status
-=================
+============ ============================= ========== ============ ===============================
+Chain        Ports                         Clock      Flops        Contents
+============ ============================= ========== ============ ===============================
+0 to 15      ``scan_in[i]``,               core_clk   4,493 or     chain i mod 2 of tile i div 2
+             ``scan_out[i]``                          4,494
+16           ``scan_in[16]``,              core_clk   2,435        the 592 falling-edge flops at
+             ``scan_out[16]``                                      the memories' inputs first,
+                                                                   then rising-edge flops
+17, 18       ``scan_in[17]``, ``[18]``,    core_clk   2,435 each   rising-edge flops of the top
+             ``scan_out[17]``, ``[18]``
+19           ``scan_in[19]``,              cmd_clk    465          the command receiver and the
+             ``scan_out[19]``                                      packet FIFO's write side
+============ ============================= ========== ============ ===============================
 
-The block is handed off when both levels pass sign-off with their targets unchanged. Sign-off
-status is kept in the README and runs/.
+The tile's two chains run through its own scan pins, which the top joins to its ports. The top's
+chains are ordered by clock leaf after the tree is built, falling-edge flops first, so that the
+half-cycle hop from the last falling-edge flop to the first rising-edge one is short. Each scan
+flop passes its inverted output to the next flop's scan input, so a chain inverts its data once
+for every flop. The project's scan shift simulation passed a pattern through every chain of the
+routed netlists of run 07, and the shift mode is signed off at 5.0 ns with the scan budgets of
+section 5.2.
+
+10 Accuracy of the tile's timing view
+=====================================
+
+The top's flow and its sign-off time the tiles by the tile's Liberty views, and the project's
+flat timing reads both levels as netlists with their parasitics. On the tile's outputs the FF
+view reads hold up to 1.1 ps better than the netlist does in flat timing, because the view
+lumps the wire of the tile's clock pin at the pin (run 08). The top's repair on extracted
+wires keeps 5 ps of hold in hand for this, and for the 1.7 ps by which sign-off read the top's
+hold below the flow's in run 07. Flat hold across the tile edge at FF was +21.6 ps in the last
+trial build of run 08, and the top's own hold at FF was +4.5 ps in the sign-off of run 09. A
+chip team that times the block by the top's own views should keep a similar margin
+on hold, because the top's views were not compared with its netlist in this way.
+
+11 What was not checked
+=======================
+
+The checks below were not made, or were made only in part.
+
+* DRC ran on 216 of the top die's 1,080 windows and on 36 of the tile's 99, as sign-off
+  samples them (run 09). Markers of the rules that stock blocks break too were not judged.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device, and it traced the tiles and the memories to their pins only.
+* The delay memory has an empty GDS cell and a typical-only model. Its timing, power and the
+  drop around it are estimates, and its real layout was never routed to (section 8).
+* No crosstalk was analysed. The router's own cures against crosstalk were turned off, because
+  no limit asks for them.
+* The kit has no antenna rules, so no antenna check was made.
+* Power was measured at TT alone, without glitch power, and the static drop was analysed with
+  ideal supplies at the bump sites. Dynamic drop and electromigration were not analysed.
+* Equivalence was proved with ``scan_en`` = 0, without the scan outputs. The chains were
+  checked by simulation of a shift through every chain.
+* The crossings between the clocks were checked for their structure. Gray coding, pulse widths
+  and the stability of the FIFO's data were left to the testbench.
+* ASAP7 has one set of extraction rules, so one extraction serves every corner.
+* The flat timing, the scan shift simulation and the four-state reset simulation did not run
+  on the layout of run 09, because the build stopped at the top's failed sign-off. The latest
+  flat timing is that of the trial builds of run 08, and the latest scan shift and four-state
+  reset simulations are those of run 07.
+
+12 Sign-off status
+==================
+
+In run 09 the tile passed sign-off, and the top failed two checks of its sign-off. The sample
+bus registers stood 47.5 ps after the mean arrival of the top's registers at SS, where 44.4 ps
+is allowed, and 23 of the 94 port registers were over. Four figures of the top (cell area,
+excepted endpoints, setup slack and wire length) differed from those recorded for run 07,
+because the layout has changed since then. The top met setup by +73.7 ps at SS and hold by
++4.5 ps at FF, and its static drop, DRC, LVS and the testbench runs passed. The block is
+therefore not signed off. The README and the run records keep the current status and the open
+items.

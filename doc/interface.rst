@@ -98,6 +98,12 @@ The read addresses are not reset and are used only while ``rd_en`` = 1. The top 
 tile mask of every write packet before ``cfg_write`` reaches the tile, so a tile sees only the
 writes meant for it. ``seq_arm`` reaches every tile.
 
+``seq_reset`` is sampled like every other input. If edge k is the first edge that samples
+``seq_reset`` = 1, edge k + 1 drives ``rd_en``, ``out_valid``, ``out_beam`` and ``out_data``
+to 0, and they stay 0 until a line starts. A ``cfg_write`` sampled on an edge that also samples
+``seq_reset`` = 1 is lost, and one sampled on the first edge with ``seq_reset`` = 0 is
+written.
+
 3.2 Frames and line starts
 --------------------------
 
@@ -381,17 +387,21 @@ otherwise empty, a line command whose CRC word is sampled 20 ns or more before t
 sample the marked beat arms this line. One whose CRC word is sampled less than 10 ns before that
 beat, or later, arms the next line. In between, the phase of the two clocks decides. Either
 way the sequencer decides once, so every tile starts the same line, and each tile runs it with
-one complete parameter set.
+one complete parameter set. The same bounds hold for a second line command while a line is
+armed (section 8.3). It either gives the marked line its parameters or arms the line after it.
 
 8.3 Special cases
 -----------------
 
-From the cycle in which the sequencer sees an armed mark until 10 cycles after it issues
-``seq_start``, 19 to 75 cycles in all, it takes no entry from the FIFO. A write entry that it
-has already taken goes on into the pending banks. A line command that has not armed the
-sequencer by the mark therefore arms the next line, and the tiles copy the armed banks of this
-line before any later line command reaches them. A
-second line command while armed copies the pending banks into the armed banks again, and the
+From the cycle in which the sequencer sees an armed mark, it takes no entry from the FIFO for
+8w + 19 cycles, where w is the line's wait (19 to 75 cycles). The hold ends when the tiles have
+copied the armed banks into the active banks. A write entry that the sequencer has already
+taken goes on into the pending banks. A line command that has not armed the sequencer by the
+mark therefore arms the next line, and it reaches the armed banks only after the tiles have
+copied them for this line. Packets that arrive during the hold wait in the FIFO and are taken
+in the order sent once it ends, so a long hold can fill the FIFO (section 11).
+
+A second line command while armed copies the pending banks into the armed banks again, and the
 armed flag stays set, so the line runs with the parameters complete at the later command. An
 ``elem_line`` seen while not armed, including a second mark before the line's ``seq_start``,
 is ignored, and the running line goes on.
@@ -412,20 +422,37 @@ released in any order and at any time.
 --------------------
 
 A core reset stops every line and resets every register of every bank, the armed flag, the
-sequencer, the filters and the compensation carries. ``smp_valid``, ``smp_tag`` and
-``smp_data`` are 0 from edge 10 after ``core_rst_n`` falls, and a sample already in the merge
-chain can still leave before that edge. The reset also clears the packet FIFO on both sides,
-because the command side sees the core reset through a synchronizer, so packets in the FIFO or
-checked while the command side sees the reset are lost. After the release the design clears
-the delay memories and becomes ready for the element bus (section 4.2).
+sequencer, the filters and the compensation carries. Edge 10 after ``core_rst_n`` falls drives
+``smp_valid``, ``smp_tag`` and ``smp_data`` to 0, so the pins read 0 from edge 11 on. A sample
+already in the merge chain can still leave on the edges before, with its tag and data intact.
+The reset also clears the packet FIFO on both sides, because the command side sees the core
+reset through a synchronizer, so packets in the FIFO or checked while the command side sees the
+reset are lost. A write that is being issued into the pending banks ends with them, because the
+reset clears every bank. After the release the design clears the delay memories and becomes
+ready for the element bus (section 4.2).
 
 9.3 Command reset alone
 -----------------------
 
-A command reset clears the command receiver and the packet FIFO on both sides. A packet that
-is being received, or that sits in the FIFO, is lost. An entry that the sequencer has already
-taken is applied whole. The registers, the armed flag, any running line, the delay memories
-and both core buses are not affected.
+A command reset clears the command receiver and the packet FIFO on both sides. The registers,
+the armed flag, any running line, the delay memories and both core buses are not affected. A
+packet is applied whole or lost whole, never in part. Which of the two depends on the first
+``cmd_clk`` edge that samples ``cmd_rst_n`` = 0, against edge N that samples the packet's CRC
+word, as listed below.
+
+================================= =========================================================
+First edge with ``cmd_rst_n`` = 0 Packet
+================================= =========================================================
+N + 1 or earlier                  lost, and so is a packet whose burst the reset cuts
+N + 2                             applied or lost, as the phase of the clocks decides
+N + 3 or later                    applied, unless it still waits in the FIFO (below)
+================================= =========================================================
+
+A packet waits in the FIFO while an earlier packet waits, while the sequencer holds its takes
+for a line start (section 8.3) and while it issues an earlier write. A packet that still waits
+when the reset reaches the FIFO's core side, two or three core cycles after that first edge, is
+lost. With none of these, the sequencer takes a packet in the third or fourth core cycle after
+the push, before the reset can reach it.
 
 9.4 Both resets
 ---------------
@@ -510,10 +537,19 @@ address or other resource.
      - It lands in the pending bank and never affects the armed line.
    * - Two line commands before ``elem_line``
      - The line runs with the pending banks as they were at the second command.
+   * - A second line command arriving around ``elem_line`` while armed
+     - It gives the marked line its parameters or arms the next line, with the bounds of
+       section 8.2, and the outcome is the same in every tile.
+   * - A packet during a line-start hold
+     - It waits in the FIFO and is taken after the hold, in the order sent. A line command
+       among them arms the next line.
    * - ``elem_line`` while not armed
      - It is ignored, and a running line goes on.
    * - A packet into a full FIFO
-     - The packet is dropped whole.
+     - The packet is dropped whole. The FIFO fills only during a line-start hold, with four
+       packets. Its core side frees an entry when the sequencer takes a packet after the hold,
+       and the command side sees the free entry 5 to 17 ns later, so a packet checked in that
+       interval is kept or dropped.
    * - A write to a reserved address
      - It is ignored.
    * - A write and a line start in one cycle
@@ -524,6 +560,12 @@ address or other resource.
        j = ((e mod 32) + 16) mod 32 and 32 + (j xor 1), which are always other addresses.
    * - A core reset while a packet crosses
      - The packet is lost. No bank is left half written, because the reset clears every bank.
+   * - A core reset while a line runs
+     - The line stops, and the sample bus is driven to 0 by edge 10 after ``core_rst_n`` falls
+       (section 9.2). An armed line is forgotten, and the next line needs a new line command.
    * - A command reset while a packet crosses
-     - The packet is lost if it is still in the FIFO, and applied whole if the sequencer has
-       already taken it.
+     - The packet is applied whole or lost whole, as section 9.3 gives for the first
+       ``cmd_clk`` edge that samples the reset.
+   * - A command reset while a line is armed or runs
+     - The armed flag, the armed banks and the running line are kept, so the armed line starts
+       at the next mark.

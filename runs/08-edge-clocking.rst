@@ -104,16 +104,34 @@ stitching, is gone (312 cells).
 The global route of topf6 ended with 137 tracks of overflow on about 100 gcell edges, every
 one in the centre channel and over the SRAM pairs of row 0 at 30 to 40 um from the south edge,
 where the buses from the element input stage and the sequencer turn north, and all of them on
-the vertical layers. M3 has only the channel's width there, and M5 and M7 run over the macros,
-where no pin needs the tracks that the global route kept back. With those three layers keeping
-back 0.15 of their tracks, as M6 does, the overflow fell to 30 tracks and the detailed router
-still ended without a violation (topf8).
+the vertical layers. M3 has only the channel's width there, and M5 and M7 run over the macros.
+With those three layers keeping back 0.15 of their tracks, as M6 does, the overflow fell to 30
+tracks and the detailed router still ended without a violation (topf8).
+
+Clean rebuilds
+==============
+
+The first clean rebuild of 4b2ad24, which carried that setting, passed the tile's sign-off and
+failed the top's on two checks::
+
+    fail port_skew/func/SS/core_clk: 0.04753 ns (at most 0.04444),
+         u_sample_output.smp_data[12]$_DFF_P_/CLK at 0.57, mean 0.5224; 23 of 94 port registers over
+    fail setup_slack_ns: 0.073743, recorded as 0.11595 (within 0.0178)
+
+The trunk, aimed 27 ps short of the tile pins, had brought them to 375 to 396 ps, and the top's
+registers to a mean of 522 ps, so the sample bus registers stood 48 ps after it. The routes had
+added only about 10 ps to the tile pins, where topf2 had seen 26, because the facing trees no
+longer took tile stages on the global routes. The trunk is aimed 15 ps short again. The record
+check compares with ``runs/signoff.csv``, which still held run 07's figures.
+
+The next rebuild (daf9dec) stopped in detailed routing with one V6 cut spacing violation at the
+overflow spot, which 20 rounds did not clear, so the three layers keep back 0.25 again. In that
+build, as in every trial, row 0's facing tree came 8 to 9 ps late on the global routes, and the
+match delayed both tiles by a whole stage. A late facing tree within one stage is now left to
+the sizing, since a tile stage moves the tiles' latest registers, which the insertion limit binds.
 
 Left open
 =========
 
-The global route still ends with about 30 tracks of overflow at that spot, which the detailed
-router clears. The first clean rebuild of the closing commit (d6970e6) stopped at the top's
-floorplan: the tile's views stage had stopped writing the LEF, because the clock report that it
-now sources takes the variable that names the corner. The trial builds had read the LEF of an
-earlier build. The LEF is now written ahead of that report. 
+The global route ends with about 100 tracks of overflow at row 0's centre channel, which the
+detailed router clears.
