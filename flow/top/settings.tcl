@@ -176,10 +176,15 @@ set tile_feed_sizes   {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75
 # of both by what routing adds to it, about 10 ps at the tile pins and
 # 7 to 19 ps at the bus registers. Aimed 27 ps short, the tile pins came
 # at 375 to 396 ps on the routes, the top's registers a mean 48 ps before
-# the sample bus registers, and sign-off's 44 ps port skew failed.
+# the sample bus registers, and sign-off's 44 ps port skew failed. Aimed
+# 15 ps short, with the bus registers at 570, the falling-edge SRAM
+# control registers of row 0 reached 593.8 ps from the pin (their fall
+# through the tree takes about 45 ps more than the rise), so both are
+# aimed 7 ps earlier, which keeps the bus registers' place against the
+# mean.
 set tile_pin_target       400
-set port_register_target  570
-set tile_route_allowance  15
+set port_register_target  563
+set tile_route_allowance  22
 set clock_route_allowance 15
 
 # The delay cells are freed for hold repair at the top alone. Every
