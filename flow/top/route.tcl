@@ -14,5 +14,5 @@ source $sdc_file
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/reports/5_2_route.drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 write_db $build_dir/5_2_route.odb

@@ -111,6 +111,11 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set top_layer     M7
 
+# Wires start on M2, as in the tile. A wire of the detailed router on
+# M1 over a cell's pin broke V0.M1.AUX.3 (a V0 as wide as its M1) in
+# sign-off's DRC of one rebuild.
+set bottom_layer  M2
+
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
