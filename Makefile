@@ -24,7 +24,7 @@ include scripts/checks.mk
 # Tests
 # ------------------------------------------------------------------
 
-.PHONY: test model-test bench vectors designs
+.PHONY: test model-test bench vectors designs mutant-proofs
 
 test: model-test bench
 
@@ -40,6 +40,11 @@ vectors:
 designs:
 	$(PYTHON) signoff/designs/make_designs.py
 	git diff --exit-code -- signoff/designs
+
+# Formal proofs that tile mutants the benches cannot reach are equal at
+# the tile's pins, each beside a variant that must be told apart
+mutant-proofs:
+	$(PYTHON) tests/cases/mutant_proof/prove.py --out build/mutant_proof --jobs 3
 
 # ------------------------------------------------------------------
 # Sign-off, early and quick checks
@@ -70,7 +75,7 @@ signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top
-	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top check-floorplan-bad-top
+	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top check-floorplan-bad-top mutant-proofs
 
 # ------------------------------------------------------------------
 # Hand-off views
