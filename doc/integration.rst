@@ -15,7 +15,7 @@ M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the prot
 reset outcomes are given in the Parrot-RBF Interface datasheet.
 
 Each figure below names the run that produced it. Run 09 is the clean rebuild and sign-off of
-the closing commit, and its tile is the same as that of run 05. A figure that rests on the
+the closing commit, from a fresh copy of the repository, under the release bars. A figure that rests on the
 delay memory's typical-only model is an estimate and is marked so.
 
 2 Hand-off views
@@ -69,25 +69,24 @@ cmd_clk    4.0 ns    100 ps                  asynchronous to ``core_clk``
 The front-end and link blocks are balanced to 595 ps of insertion at SS, the specification's
 limit, so the chip's tree must deliver ``core_clk`` to the clock pins of the three blocks at
 the same time. The insertion of this block from its ``core_clk`` pin to every flop and memory
-clock pin of both levels is listed below, as the project's flat timing measured it. The flat
-timing did not run on the layout of run 09 (section 12), so the figures at SS and FF come from
-the last trial build of run 08, whose clock tree the closing commit keeps, and the figure at TT
-from the layout of run 07. They count from the pin, without derates and without the driver
-that the constraints place in front of the pin. They include the memories' clock pins, so
-they are estimates.
+clock pin of both levels is listed below, as the project's flat timing of run 09 measured it.
+The figures count from the pin, without derates and without the driver that the constraints
+place in front of the pin. They include the memories' clock pins, so they are estimates.
 
 ====== ========== ============== ============== ========== =====================
 Corner Run        Latest sink    Earliest sink  Skew       Specification's limit
 ====== ========== ============== ============== ========== =====================
-SS     08         574.0 ps       489.9 ps       84.1 ps    595 ps, skew 100 ps
-FF     08         359.3 ps       319.8 ps       39.4 ps    skew 100 ps
-TT     07         443.4 ps       376.3 ps       67.0 ps    skew 100 ps
+SS     09         588.5 ps       513.2 ps       75.3 ps    595 ps, skew 100 ps
+FF     09         369.2 ps       332.9 ps       36.3 ps    skew 100 ps
+TT     09         444.5 ps       395.2 ps       49.3 ps    skew 100 ps
 ====== ========== ============== ============== ========== =====================
 
-At SS the latest sink is a falling-edge register at a delay memory's inputs, 21.0 ps inside
-the limit, and the earliest is a feeder register. The flow's own report of run 09, which
-places the tiles' registers by their timing views, gives the same picture: the top's
-registers and the tiles' registers span 71.0 ps at SS and 39.7 ps at FF.
+At SS the latest sink is a falling-edge register at a delay memory's inputs, 6.5 ps inside
+the limit, and the earliest is a feeder register. The registers at each tile's ports arrive
+within 14.7 ps of one another at SS, 15.8 ps at FF and 13.5 ps at TT in the same run. The
+flow's own report of run 09, which places the tiles' registers by their timing views, gives
+the same picture: the top's registers and the tiles' registers span 47.4 ps at SS and
+33.4 ps at FF.
 
 ``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
 section 5.2 gives.
@@ -159,54 +158,67 @@ Port group                         Max                Min          Clock
                                    period
 ================================== ================== ============ ====================
 
-The 15 ps stand for the distance from the reference register to the neighbours' 595 ps,
-which the constraints take to be 15 ps, as if the reference sat at 580 ps. In run 09 sign-off
-read the reference at 522.4 ps at SS with the constraints' driver, about 499.1 ps from the pin,
-so the neighbours launch and capture 95.9 ps after it, not 15 ps. A later launch by the front
-end takes from the element bus's setup slack and adds to its hold slack. A later capture by
-the link block adds to the sample bus's setup slack and takes from its hold slack. The
-sign-off slacks of run 09 therefore bound the insertion that the neighbours may have, from
-their own clock pins, as listed below in ps. The driver's delay is taken off as the flat
-timing measured it (23.3 ps at SS and 12.9 ps at FF in run 08, 15.0 ps at TT in run 07).
+The constraints count these delays from the register nearest the mean arrival of the top's
+registers, which is the sign-off command's reference. They tighten the element bus's input
+delay and the sample bus's hold by 15 ps for the neighbours' 595 ps, as if the reference sat at
+580 ps. In run 09 sign-off read the reference at 548.7 ps at SS with the constraints' driver,
+that is 526.0 ps from the clock pin. The neighbours therefore launch and capture 69.0 ps after
+the reference, not 15 ps, and sign-off checks both buses against a neighbour offset 54.0 ps
+smaller than the real one. A later launch by the front end takes from the element bus's setup
+slack and adds to its hold slack. A later capture by the link block adds to the sample bus's
+setup slack and takes from its hold slack. The sign-off slacks of run 09 therefore bound the
+insertion that the neighbours may have, from their own clock pins, as listed below in ps. The
+driver's delay is taken off as the flat timing of run 09 measured it, 22.7 ps at SS, 12.5 ps
+at FF and 16.1 ps at TT.
 
 ====== ============ ================ ================ ==============
 Corner Reference,   Element bus      Sample bus       Neighbours'
        from pin     setup / hold     setup / hold     insertion
 ====== ============ ================ ================ ==============
-SS     499.1        +134.6 / +76.2   +249.4 / +118.8  422.9 to 632.9
-FF     328.4        +305.3 / +24.1   +332.0 / +51.3   304.3 to 394.7
-TT     388.9        +247.3 / +42.1   +301.2 / +77.1   346.8 to 481.0
+SS     526.0        +144.0 / +28.2   +261.6 / +104.6  497.8 to 645.6
+FF     344.7        +311.4 / +5.1    +344.2 / +42.6   339.6 to 402.3
+TT     407.5        +253.4 / +16.7   +313.3 / +66.4   390.8 to 488.9
 ====== ============ ================ ================ ==============
 
 The lower bound is the later of the reference less the element bus's hold slack and the
 reference less the sample bus's setup slack. The upper bound is the earlier of the reference
 plus 15 ps plus the element bus's setup slack and the reference plus 15 ps plus the sample
-bus's hold slack. At SS the neighbours' 595 ps lies inside the window. At the chip the element
-bus keeps 53.7 ps of setup slack there and the sample bus 37.9 ps of hold slack, where
-sign-off read 134.6 ps and 118.8 ps. The specification gives no insertion for the neighbours
-at FF and TT, and the chip must keep them inside these windows there too.
+bus's hold slack. At SS the neighbours' 595 ps lies inside the window. With the neighbours at
+595 ps, the chip's setup and hold slacks on the buses at SS are those listed below, in ps.
 
-The bus registers stand close together, as listed below for run 09. The arrivals are the
-flow's own, with the constraints' driver and without derates, on the same basis as the
-reference's 522.4 ps at SS.
+============ ============================ ============ ============
+Bus          Slack                        Sign-off     At the chip
+============ ============================ ============ ============
+element bus  setup                        +144.0       +90.0
+element bus  hold                         +28.2        +97.2
+sample bus   setup                        +261.6       +330.6
+sample bus   hold                         +104.6       +50.6
+============ ============================ ============ ============
+
+The specification gives no insertion for the neighbours at FF and TT, and the chip must keep
+them inside the windows above there too.
+
+The bus registers stand close together, as listed below for run 09. The arrivals are
+sign-off's, with the constraints' driver and without derates, on the same basis as the
+reference's 548.7 ps at SS.
 
 ========================== ======= ============== ==============
 Registers                  Count   SS             FF
 ========================== ======= ============== ==============
-element bus inputs         68      575.5 to 577.7 368.0 to 370.2
-sample bus outputs         23      581.9 to 582.4 371.0 to 371.6
+element bus inputs         68      558.6 to 561.2 360.1 to 362.8
+sample bus outputs         23      561.9 to 562.5 361.4 to 362.0
 ========================== ======= ============== ==============
 
 Sign-off holds every port register within 5% of the period (44.4 ps) of the mean arrival of
-the top's registers. In run 09 the sample bus registers stood 47.5 ps after it at SS, as
-sign-off read them, and this check failed (section 12).
+the top's registers. In run 09 the 94 port registers stood within 13.7 ps of it at SS,
+8.9 ps at TT and 6.7 ps at FF.
 
 The command stream counts from a ``cmd_clk`` reference register that sign-off read at
-186.0 ps at SS, 116.3 ps at FF and 140.2 ps at TT, driver included. Its setup slack at SS is
-+1,694 ps, and its hold slack is +110.6 ps at SS, +12.7 ps at FF and +47.7 ps at TT
+185.8 ps at SS, 116.3 ps at FF and 140.1 ps at TT, driver included. Its setup slack at SS is
++1,695 ps, and its hold slack is +107.3 ps at SS, +11.4 ps at FF and +46.3 ps at TT
 (run 09). A cable-link controller that is timed against ``cmd_clk`` at this block's pin must
 therefore hold ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion
-less that slack, at most 103.6 ps at FF and 75.4 ps at SS.
+less that slack, at most 104.9 ps at FF and 78.5 ps at SS.
 
 6 Abstract and blockages
 ========================
@@ -261,8 +273,8 @@ site y         21.600, 71.280, 120.960, 170.640, 220.320, 270.000, 319.680, 369.
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top,
 with the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures of run 09 are listed below. They count 8 mW for each delay memory (its
-Liberty's energy and the specification's 2 mW), so they are estimates.
+counted. The figures of run 09 are listed below. They count about 8.2 mW for each delay memory
+(its Liberty's energy and the specification's 2 mW), so they are estimates.
 
 ========== ============================ ============================ ==========
 Level      ``VDD``                      ``VSS``                      Limit
@@ -275,7 +287,8 @@ top        0.74% (5.19 mV)              0.85% (5.93 mV)              1.5%
 ---------
 
 Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
-workload run annotated on every pin, 85,642 at the top and 101,331 in the tile. The activity
+workload run annotated on every pin, 85,350 at the top and 101,331 in the tile (100% at both
+levels, run 09). The activity
 comes from a simulation without cell delays, so glitch power is left out. The top's sign-off
 counts each tile with the figure of the tile's own run, and each delay memory with the energy
 of its typical-only Liberty and the specification's 2 mW, so every figure that includes the
@@ -287,11 +300,11 @@ Part                             Power      Split
 one tile                         16.84 mW   internal 11.86, switching 4.87, leakage 0.11 mW; clock
                                             4.00, sequential 9.28, combinational 3.56 mW
 eight tiles                      134.75 mW  \-
-top's own cells                  16.81 mW   clock 5.51, sequential 7.30, combinational 4.00 mW
-16 delay memories (estimate)     131.10 mW  99.10 mW from their Liberty and 32.00 mW from the
+top's own cells                  16.83 mW   clock 5.49, sequential 7.30, combinational 4.04 mW
+16 delay memories (estimate)     131.11 mW  99.11 mW from their Liberty and 32.00 mW from the
                                             specification's 2 mW each, about 8.2 mW per memory
-top without its tiles (estimate) 147.91 mW  \-
-block (estimate)                 282.66 mW  internal 107.07, switching 6.69 and leakage 2.16 mW
+top without its tiles (estimate) 147.93 mW  \-
+block (estimate)                 282.69 mW  internal 107.00, switching 6.78 and leakage 2.16 mW
                                             for the top's cells and the memories' Liberty energy
 ================================ ========== ======================================================
 
@@ -341,7 +354,7 @@ chains are ordered by clock leaf after the tree is built, falling-edge flops fir
 half-cycle hop from the last falling-edge flop to the first rising-edge one is short. Each scan
 flop passes its inverted output to the next flop's scan input, so a chain inverts its data once
 for every flop. The project's scan shift simulation passed a pattern through every chain of the
-routed netlists of run 07, and the shift mode is signed off at 5.0 ns with the scan budgets of
+routed netlists of run 09, and the shift mode is signed off at 5.0 ns with the scan budgets of
 section 5.2.
 
 10 Accuracy of the tile's timing view
@@ -352,10 +365,9 @@ flat timing reads both levels as netlists with their parasitics. On the tile's o
 view reads hold up to 1.1 ps better than the netlist does in flat timing, because the view
 lumps the wire of the tile's clock pin at the pin (run 08). The top's repair on extracted
 wires keeps 5 ps of hold in hand for this, and for the 1.7 ps by which sign-off read the top's
-hold below the flow's in run 07. Flat hold across the tile edge at FF was +21.6 ps in the last
-trial build of run 08, and the top's own hold at FF was +4.5 ps in the sign-off of run 09. A
-chip team that times the block by the top's own views should keep a similar margin
-on hold, because the top's views were not compared with its netlist in this way.
+hold below the flow's in run 07. Flat hold across the tile edge at FF was +35.0 ps in run 09,
+and the top's own hold at FF was +4.2 ps in the sign-off of run 09. A chip team that times the
+block by the top's own views should keep a similar margin on hold, because the top's views were not compared with its netlist in this way.
 
 11 What was not checked
 =======================
@@ -378,19 +390,15 @@ The checks below were not made, or were made only in part.
 * The crossings between the clocks were checked for their structure. Gray coding, pulse widths
   and the stability of the FIFO's data were left to the testbench.
 * ASAP7 has one set of extraction rules, so one extraction serves every corner.
-* The flat timing, the scan shift simulation and the four-state reset simulation did not run
-  on the layout of run 09, because the build stopped at the top's failed sign-off. The latest
-  flat timing is that of the trial builds of run 08, and the latest scan shift and four-state
-  reset simulations are those of run 07.
 
 12 Sign-off status
 ==================
 
-In run 09 the tile passed sign-off, and the top failed two checks of its sign-off. The sample
-bus registers stood 47.5 ps after the mean arrival of the top's registers at SS, where 44.4 ps
-is allowed, and 23 of the 94 port registers were over. Four figures of the top (cell area,
-excepted endpoints, setup slack and wire length) differed from those recorded for run 07,
-because the layout has changed since then. The top met setup by +73.7 ps at SS and hold by
-+4.5 ps at FF, and its static drop, DRC, LVS and the testbench runs passed. The block is
-therefore not signed off. The README and the run records keep the current status and the open
-items.
+In run 09 the tile and the top both passed sign-off under the release bars, the top with the
+tile's report as its lower level. The top met setup by +76.2 ps at SS and hold by +4.2 ps at
+FF, and the tile met setup by +39.8 ps and hold by +6.9 ps. The scan shift simulation of both
+routed netlists, the four-state reset simulation of the RTL, the flat timing at SS, FF and TT
+and the floorplan checks of both levels passed on run 09. The build of run 09 still ended in an
+error, because one bad-input case of the top's floorplan check names a cell that the build of
+run 09 no longer contains, so that case could not be made. The README and the run records keep
+the current status and the open items.

@@ -601,6 +601,31 @@ rbf_top    M1 to M7     M5 straps over the SRAMs (pins on M4), M7 to the tiles' 
                         mesh, fed at bump sites on M9
 ========== ============ =======================================================================
 
+9.3 Cell counts
+---------------
+
+The requirements estimate 26,000 cells per tile, 16,000 at the top and about 225,000 in all,
+macros aside. The locked limits plan twice the estimates (52,000 and 32,000) as the basis of the
+size check's bar, because synthesis settings alone move a count by half. The measured counts are
+listed below (run 09).
+
+=============== =========== ============ ==================== =============================
+Level           Estimate    Synthesized  Placed and routed    Routed, in all
+=============== =========== ============ ==================== =============================
+rbf_tile        26,000      21,368       24,262               8 x 24,262
+rbf_top         16,000      14,420       21,285               21,285
+block           225,000     \-           \-                   215,381
+=============== =========== ============ ==================== =============================
+
+Routed counts leave out taps, end caps, fill and the macros. The tile grows by 13% from
+synthesis, mostly in its clock tree, hold buffers and repeaters. The top grows by about half,
+and lies 33% over its estimate, for three reasons. Hold buffers take 3,462 cells, about
+2,700 of them on the 465 ``cmd_clk`` flops, because the command clock's 100 ps of uncertainty
+holds every hop of their scan chain and every path between them. Repeaters on the spine's long
+nets take 2,133, the one-cycle hops between rows and the buses along the spine. The clock tree
+takes 1,034. The top's chains are ordered by clock leaf after the tree, as the tile's are, and
+no buffer is left without a load; together these took 2,600 cells out of run 07's top.
+
 10 Clocking
 ===========
 

@@ -6,20 +6,37 @@ Every run that decided something is listed below, with the commit it ran on. A r
 each, with the report lines, the cause and the fix, is in the file of the same number.
 ``signoff.csv`` holds the figures of the last recorded sign-off of each level.
 
-==== ========= ======= ==================== ========= ========== ========== ========== ======= =================
-Run  Commit    Level   Stage reached        WNS (ps)  TNS (ps)   Hold (ps)  Overflow   DRC     Area, cells
-==== ========= ======= ==================== ========= ========== ========== ========== ======= =================
-01   44e9d9e   tile    placement            +25.3     0          -4.1 (a)   \-         \-      30,536 cells
-02   326ada3   tile    sign-off (b)         +47.5     0          +4.9       0          0       26,115 synth
-03   0fa6bc2   top     placement            -302.8    -135,586   -68.1 (a)  \-         \-      16,327 cells
-04   61c8d6a   tile    synthesis            met       \-         \-         \-         \-      21,290 synth
-05   f287860   tile    sign-off, PASS       +39.8     0          +6.9       0          0       24,262 cells,
-                                                                                               5,032 um²
-06   17a1571   top     sign-off (b)         +116      0          +1.6       0          0       23,821 cells
-07   5b9357f   top     sign-off, PASS       +115.9    0          +6.3       0          0       24,150 cells,
-                                                                                               4,418 um²
-==== ========= ======= ==================== ========= ========== ========== ========== ======= =================
+The routed figures are setup WNS and TNS at SS and hold WNS at FF after the repair on extracted
+wires, or sign-off's where the stage reached is a sign-off. The global-route figures are the
+flow's after the repair on the global routes, from which detailed routing starts. Overflow is
+the global route's, in tracks; DRC is the detailed router's count.
+
+==== ========= ===== ==================== ================ ================ ======== === =================
+Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Overflow DRC Area, cells
+                                          SS, hold FF (ps) / TNS SS, hold
+                                                           FF (ps)
+==== ========= ===== ==================== ================ ================ ======== === =================
+01   44e9d9e   tile  placement            +25.3 / 0,       \-               \-       \-  30,536 cells
+                                          -4.1 (a)
+02   326ada3   tile  sign-off (b)         +47.5 / 0, +4.9  \-               0        0   26,115 synth
+03   0fa6bc2   top   placement            -302.8 /         \-               \-       \-  16,327 cells
+                                          -135,586,
+                                          -68.1 (a)
+04   61c8d6a   tile  synthesis            met              \-               \-       \-  21,290 synth
+05   f287860   tile  sign-off, PASS       +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,
+                                                                                         5,032 um²
+06   17a1571   top   sign-off (b)         +116 / 0, +1.6   -216 / \-, \-    \-       0   23,821 cells
+07   5b9357f   top   sign-off, PASS       +115.9 / 0, +6.3 -146.0 / -649.7, 125      0   24,150 cells,
+                                                           +2.0                          4,418 um²
+08   d6970e6   top   trial builds (c)     +60.9 / 0, +5.2  +56.1 / 0, -0.3  137      0   21,472 cells
+09   ba71d08   tile  sign-off, release,   +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,
+                     PASS                                                                5,032 um²
+09   ba71d08   top   sign-off, release,   +76.2 / 0, +4.2  +56.7 / 0, -5.1  109      0   21,285 cells,
+                     PASS                                                                4,226 um²
+==== ========= ===== ==================== ================ ================ ======== === =================
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
+(c) The last of the trial builds of the record (topf6); the record lists each.
 
-The RTL is frozen at commit f287860, the RTL of runs 05 and 07.
+The RTL was frozen at commit f287860 for runs 05 to 07, and is frozen again at commit bef4e95,
+which adds the entry stage of the design review's section 3.
