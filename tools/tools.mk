@@ -40,6 +40,21 @@ $(TOP_NETLIST): tools/synth.tcl flow/common/platform.tcl constraints/rbf_top.sdc
 	$(SYNTH) tools/synth.tcl rbf_top $(@D) $(RTL_LIST) $(TILE_LIB) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
+# Release 1.1: the top again from the ECO's patched copy of the RTL,
+# as the reference of the ECO'd netlist
+ECO_DIR     ?= build/eco
+ECO_DESIGN   = $(ECO_DIR)/designs/rbf_top.json
+ECO_FILES    = $(ECO_DIR)/files.f
+ECO_NETLIST  = $(ECO_DIR)/synth/rbf_top/rbf_top.v
+
+.PHONY: synth-eco
+synth-eco: $(ECO_NETLIST)
+
+$(ECO_NETLIST): tools/synth.tcl flow/common/platform.tcl constraints/rbf_top.sdc $(ECO_FILES) $(TILE_LIB)
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl rbf_top $(@D) $(ECO_FILES) $(TILE_LIB) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
 vt-mix-tile: $(TILE_NETLIST)
 	python3 scripts/vt_mix.py $<
 
@@ -229,6 +244,33 @@ SIM_SEED  ?= 1
 .PHONY: sim
 sim:
 	$(SIM) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+
+# ------------------------------------------------------------------
+# Four-state runs of the top-level testbench
+# ------------------------------------------------------------------
+
+# Every run of tb/runs.txt, one build for each option set; at most
+# BENCH4_JOBS runs of one thread each, builds on two threads each.
+BENCH4_DIR     ?= build/bench4
+BENCH4_JOBS    ?= 3
+BENCH4_TIMEOUT ?= 300
+BENCH4         = $(PYTHON) tools/bench_4state.py --jobs $(BENCH4_JOBS) --build-threads 2 --timeout $(BENCH4_TIMEOUT)
+
+.PHONY: bench-4state bench-4state-bad
+bench-4state:
+	$(BENCH4) --work $(BENCH4_DIR)/runs
+
+# A copy of the vectors with bit 0 of the workload run's sample 1000
+# flipped; the run must fail on exactly that sample.
+BENCH4_BAD = $(BENCH4_DIR)/bad
+bench-4state-bad:
+	rm -rf $(BENCH4_BAD) && mkdir -p $(BENCH4_BAD)/tb
+	cp -r tb/vectors $(BENCH4_BAD)/tb/vectors
+	$(PYTHON) -c 'import sys; p = sys.argv[1]; lines = open(p).read().split("\n"); \
+	    lines[1001] = "%04X" % (int(lines[1001], 16) ^ 1); open(p, "w").write("\n".join(lines))' \
+	    $(BENCH4_BAD)/tb/vectors/workload_exp.hex
+	! $(BENCH4) --work $(BENCH4_BAD)/runs --vectors-root $(BENCH4_BAD) --only workload | tee $(BENCH4_BAD)/verdicts.txt
+	grep -q '^test=workload .* FAIL .*BENCH FAIL: data .* at segment 0 sample 1000 ' $(BENCH4_BAD)/verdicts.txt
 
 # Tool-neutral names for the equivalence targets, which the
 # repository's Makefile calls.
