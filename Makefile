@@ -19,6 +19,7 @@ TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include flow/eco/eco.mk
 
 # ------------------------------------------------------------------
 # Tests
