@@ -5,6 +5,7 @@
 
 module halfband_held #(
     parameter int MINIMUM_RESET = 8,
+    parameter int WITNESS_START = 0,
     parameter bit LEMMAS        = 1'b1,
     parameter int BEAM          = 5
 ) (
@@ -60,7 +61,8 @@ module halfband_held #(
     logic [15:0] mutant_out_data;
 
     tile_pair #(
-        .MINIMUM_RESET (MINIMUM_RESET)
+        .MINIMUM_RESET (MINIMUM_RESET),
+        .WITNESS_START (WITNESS_START)
     ) pair (
         .clock            (clock),
         .seq_reset        (seq_reset),

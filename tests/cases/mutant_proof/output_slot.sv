@@ -5,6 +5,7 @@
 
 module output_slot #(
     parameter int MINIMUM_RESET = 8,
+    parameter int WITNESS_START = 0,
     parameter bit LEMMAS        = 1'b1
 ) (
     input  logic        clock,
@@ -40,7 +41,8 @@ module output_slot #(
     logic [15:0] mutant_out_data;
 
     tile_pair #(
-        .MINIMUM_RESET (MINIMUM_RESET)
+        .MINIMUM_RESET (MINIMUM_RESET),
+        .WITNESS_START (WITNESS_START)
     ) pair (
         .clock            (clock),
         .seq_reset        (seq_reset),

@@ -10,13 +10,16 @@ import concurrent.futures
 import json
 import os
 import re
+import shutil
+import signal
 import subprocess
 import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
-TIMEOUT_S = 1200
+TIMEOUT_S = 600
+DEPTH = 400
 
 
 # ------------------------------------------------------------------
@@ -79,18 +82,21 @@ HALFBAND_HELD = {
 }
 
 # A variant that is expected to differ must fail on an output assertion,
-# not on a lemma.
+# not on a lemma, within its BMC depth. The witness is the cycle of the
+# line's seq_start, 48 cycles after the frame that follows the first
+# reset. Counterexamples were found at steps 208, 4 and 312.
 VARIANTS = [
     dict(OUTPUT_SLOT, name="emit_index_bit1",
          what="position[4] stuck at 0 in the emit's bank flag index (sign-off survivor)",
          old=OUTPUT_EMIT, new="&& bank_valid[{beam[2], 1'b0, beam[0]}];", expect="equal"),
     dict(OUTPUT_SLOT, name="emit_index_bit0",
          what="position[3] stuck at 1 in the same index, one beam later",
-         old=OUTPUT_EMIT, new="&& bank_valid[{beam[2:1], 1'b1}];", expect="differs"),
+         old=OUTPUT_EMIT, new="&& bank_valid[{beam[2:1], 1'b1}];", expect="differs",
+         depth=400, witness=56),
     dict(OUTPUT_SLOT, name="emit_index_bit1_short_reset",
          what="the survivor again, with one-cycle resets allowed",
          old=OUTPUT_EMIT, new="&& bank_valid[{beam[2], 1'b0, beam[0]}];", expect="differs",
-         parameters={"MINIMUM_RESET": 1, "LEMMAS": 0}),
+         depth=24, parameters={"MINIMUM_RESET": 1, "LEMMAS": 0}),
     dict(HALFBAND_HELD, name="held_gate_odd",
          what="'!cic_odd' stuck at 1 in beam 5's held gate (sign-off survivor)",
          old=HELD_GATE, new=".ENA  ((cic_valid && (beam == 5 || !cic_odd) && cic_select[beam]) | reset),",
@@ -98,7 +104,7 @@ VARIANTS = [
     dict(HALFBAND_HELD, name="held_gate_valid",
          what="'cic_valid' stuck at 1 in beam 5's held gate",
          old=HELD_GATE, new=".ENA  (((beam == 5 || cic_valid) && !cic_odd && cic_select[beam]) | reset),",
-         expect="differs"),
+         expect="differs", depth=400, witness=56),
 ]
 
 
@@ -151,17 +157,24 @@ def elaborate_script(variant, work, source, copy):
         ]
         if name == "gold":
             lines.append("design -stash gold")
+    # The harness is read from a copy in the work folder, by its bare
+    # name, because its names carry the path and change the order in the
+    # model, and with it the solver's run time, from one checkout to the next.
+    harness = ["tile_protocol.sv", "tile_pair.sv", variant["harness"]]
+    for name in harness:
+        shutil.copy(os.path.join(HERE, name), os.path.join(work, name))
     lines += [
         "design -copy-from gold -as rbf_tile_gold rbf_tile_gold",
-        "read_verilog -formal -sv %s %s %s" % (os.path.join(HERE, "tile_protocol.sv"),
-                                               os.path.join(HERE, "tile_pair.sv"),
-                                               os.path.join(HERE, variant["harness"])),
+        "read_verilog -formal -sv %s" % " ".join(harness),
     ]
     # The lemmas speak of the tiles' inner state, which a differing
     # variant need not share, so such a variant is judged on its outputs.
+    # The witness line narrows the search and is never part of a proof.
     parameters = dict(variant.get("parameters", {}))
     if variant["expect"] == "differs":
         parameters["LEMMAS"] = 0
+        if "witness" in variant:
+            parameters["WITNESS_START"] = variant["witness"]
     for key, value in parameters.items():
         lines.append("chparam -set %s %d %s" % (key, value, top))
     lines += [
@@ -298,14 +311,22 @@ class Netlist:
 # ------------------------------------------------------------------
 
 # opt -fast merges flops of both tiles that have the same inputs, which
-# starts both tiles from one common state.
+# starts both tiles from one common state. A variant that must differ is
+# searched by BMC to its depth, so that it ends on a counterexample or on
+# a bound well before its budget.
 def proof_config(variant, netlist):
+    if variant["expect"] == "differs":
+        options = ["mode bmc", "depth %d" % variant.get("depth", DEPTH)]
+        engine = "abc bmc3"
+    else:
+        options = ["mode prove"]
+        engine = "abc pdr"
     return "\n".join([
         "[options]",
-        "mode prove",
+        *options,
         "",
         "[engines]",
-        "abc pdr",
+        engine,
         "",
         "[script]",
         "read_json %s" % netlist,
@@ -315,27 +336,46 @@ def proof_config(variant, netlist):
     ])
 
 
-def failed_line(log):
-    match = re.search(r"failed assertion .* at (\S+):(\d+)\.", log)
+def failed_line(log, work):
+    match = re.search(r"failed assertion .* at (\S+):(\d+)\.\S* step (\d+)", log)
     if not match:
-        return None
-    with open(match.group(1)) as handle:
-        return handle.read().splitlines()[int(match.group(2)) - 1].strip()
+        return None, None
+    with open(os.path.join(work, match.group(1))) as handle:
+        return handle.read().splitlines()[int(match.group(2)) - 1].strip(), int(match.group(3))
+
+
+def tool(command, work, log, deadline):
+    remaining = deadline - time.time()
+    if remaining <= 0:
+        raise subprocess.TimeoutExpired(command, 0)
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            process.wait(timeout=remaining)
+        except subprocess.TimeoutExpired:
+            # The solvers run as children of sby, so the whole group goes
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise
+    with open(log) as handle:
+        return process.returncode, handle.read()
 
 
 def run(variant, out):
     work = os.path.join(out, variant["name"])
-    os.makedirs(work, exist_ok=True)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    budget = variant.get("budget", TIMEOUT_S)
     start = time.time()
+    deadline = start + budget
     try:
         source, copy = mutate(variant, work)
         script = os.path.join(work, "elaborate.ys")
         with open(script, "w") as handle:
             handle.write(elaborate_script(variant, work, source, copy))
-        with open(os.path.join(work, "elaborate.log"), "w") as log:
-            done = subprocess.run(["yosys", "-q", "-s", script], cwd=work, stdout=log,
-                                  stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-        if done.returncode:
+        code, _ = tool(["yosys", "-q", "-s", script], work, os.path.join(work, "elaborate.log"), deadline)
+        if code:
             return variant, "error", "elaboration failed, see %s/elaborate.log" % work, time.time() - start
 
         netlist = Netlist(os.path.join(work, "miter.json"), variant["top"])
@@ -351,23 +391,29 @@ def run(variant, out):
         config = os.path.join(work, "proof.sby")
         with open(config, "w") as handle:
             handle.write(proof_config(variant, ready))
-        done = subprocess.run(["sby", "-f", "-d", os.path.join(work, "proof"), config], cwd=work,
-                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=TIMEOUT_S)
-        with open(os.path.join(work, "proof.log"), "w") as log:
-            log.write(done.stdout)
+        code, log = tool(["sby", "-f", "-d", os.path.join(work, "proof"), config], work,
+                         os.path.join(work, "proof.log"), deadline)
     except subprocess.TimeoutExpired:
-        return variant, "error", "time-out after %d s" % TIMEOUT_S, time.time() - start
+        return variant, "error", "time-out after %d s" % budget, time.time() - start
     except (RuntimeError, OSError, KeyError) as error:
         return variant, "error", str(error), time.time() - start
 
     seconds = time.time() - start
     detail = "%d clock gates, %d shared bits" % (gates, shared)
-    if "DONE (PASS" in done.stdout:
-        return variant, "equal", detail, seconds
-    if "DONE (FAIL" in done.stdout:
-        line = failed_line(done.stdout)
+    if "DONE (PASS" in log:
+        if variant["expect"] == "differs":
+            return variant, "bounded", "%s: no counterexample in %d steps" % (detail, variant.get("depth", DEPTH)), seconds
+        return variant, "equal", "%s: proved for every depth" % detail, seconds
+    if "DONE (FAIL" in log:
+        line, step = failed_line(log, work)
+        trace = os.path.join(work, "proof", "engine_0", "trace.vcd")
+        if os.path.exists(trace):
+            shutil.copy(trace, os.path.join(work, "counterexample.vcd"))
         if line and "gold_out_" in line:
-            return variant, "differs", "%s: %s" % (detail, line), seconds
+            if variant["expect"] == "differs" and "witness" in variant:
+                detail += ", line started in cycle %d" % variant["witness"]
+            return variant, "differs", "%s: counterexample at step %d in %s/counterexample.vcd: %s" % (
+                detail, step, variant["name"], line), seconds
         return variant, "error", "a lemma failed: %s" % line, seconds
     return variant, "error", "no verdict, see %s/proof.log" % work, seconds
 
@@ -376,10 +422,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutant_proof"))
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--expect", action="append", default=[], metavar="NAME=VERDICT",
+                        help="expect another verdict of a variant, to see the check fail")
     parser.add_argument("only", nargs="*", help="variant names")
     options = parser.parse_args()
 
-    selected = [v for v in VARIANTS if not options.only or v["name"] in options.only]
+    expected = dict(item.split("=", 1) for item in options.expect)
+    selected = [dict(v, expect=expected.get(v["name"], v["expect"])) for v in VARIANTS
+                if not options.only or v["name"] in options.only]
     if not selected:
         sys.exit("prove.py: no variant named %s" % " ".join(options.only))
     options.out = os.path.abspath(options.out)
@@ -392,8 +442,9 @@ def main():
     for variant, verdict, detail, seconds in results:
         ok = verdict == variant["expect"]
         misses += not ok
-        print("%-4s %-28s %-8s expected %-8s %6.1f s  %s" % ("PASS" if ok else "FAIL", variant["name"], verdict,
-                                                           variant["expect"], seconds, variant["what"]))
+        print("%-4s %-28s %-8s expected %-8s %6.1f s of %d  %s" % (
+            "PASS" if ok else "FAIL", variant["name"], verdict, variant["expect"], seconds,
+            variant.get("budget", TIMEOUT_S), variant["what"]))
         print("     %s" % detail)
     print("mutant proofs: %d of %d as expected" % (len(results) - misses, len(results)))
     sys.exit(1 if misses else 0)

@@ -7,7 +7,8 @@
 // prove.py writes. The slot is any constant, scan is off, and the pin
 // protocol of tile_protocol.sv holds.
 module tile_pair #(
-    parameter int MINIMUM_RESET = 8
+    parameter int MINIMUM_RESET = 8,
+    parameter int WITNESS_START = 0
 ) (
     input  logic        clock,
     input  logic        seq_reset,
@@ -37,6 +38,39 @@ module tile_pair #(
     (* anyconst *) logic [2:0] seq_slot;
 
     // ------------------------------------------------------------------
+    // Witness line
+    // ------------------------------------------------------------------
+
+    // A variant that must differ can be searched along one legal line
+    // instead of every pin sequence: the first reset, frames from the
+    // cycle after it, no arm and no configuration write, and seq_start in
+    // cycle WITNESS_START. The control logic is then the same constant in
+    // every BMC step, which keeps a deep search short. The data pins stay
+    // free, and the protocol below still checks the line.
+    logic [9:0]  step = 10'd0;
+    logic        witness;
+    logic        pin_reset;
+    logic        pin_frame;
+    logic [4:0]  pin_block;
+    logic        pin_arm;
+    logic        pin_start;
+    logic [2:0]  pin_wait;
+    logic        pin_write;
+
+    always @(posedge clock) begin
+        if (step != 10'h3FF) step <= step + 10'd1;
+    end
+
+    assign witness   = WITNESS_START != 0;
+    assign pin_reset = witness ? step < 10'(MINIMUM_RESET) : seq_reset;
+    assign pin_frame = witness ? step >= 10'(MINIMUM_RESET) && step[5:0] == 6'(MINIMUM_RESET) : seq_frame;
+    assign pin_block = witness ? 5'd0 : seq_block;
+    assign pin_arm   = witness ? 1'b0 : seq_arm;
+    assign pin_start = witness ? step == 10'(WITNESS_START) : seq_start;
+    assign pin_wait  = witness ? 3'd0 : seq_wait;
+    assign pin_write = witness ? 1'b0 : cfg_write;
+
+    // ------------------------------------------------------------------
     // Pin protocol
     // ------------------------------------------------------------------
 
@@ -44,9 +78,9 @@ module tile_pair #(
         .MINIMUM_RESET (MINIMUM_RESET)
     ) u_protocol (
         .clock       (clock),
-        .seq_reset   (seq_reset),
-        .seq_frame   (seq_frame),
-        .seq_start   (seq_start),
+        .seq_reset   (pin_reset),
+        .seq_frame   (pin_frame),
+        .seq_start   (pin_start),
         .judged      (judged),
         .framed      (framed),
         .aligned     (aligned),
@@ -70,14 +104,14 @@ module tile_pair #(
 
     rbf_tile_gold gold (
         .core_clk  (clock),
-        .seq_reset (seq_reset),
-        .seq_frame (seq_frame),
-        .seq_block (seq_block),
-        .seq_arm   (seq_arm),
-        .seq_start (seq_start),
-        .seq_wait  (seq_wait),
+        .seq_reset (pin_reset),
+        .seq_frame (pin_frame),
+        .seq_block (pin_block),
+        .seq_arm   (pin_arm),
+        .seq_start (pin_start),
+        .seq_wait  (pin_wait),
         .seq_slot  (seq_slot),
-        .cfg_write (cfg_write),
+        .cfg_write (pin_write),
         .cfg_addr  (cfg_addr),
         .cfg_data  (cfg_data),
         .rd_en     (gold_rd_en),
@@ -95,14 +129,14 @@ module tile_pair #(
 
     rbf_tile_mutant mutant (
         .core_clk  (clock),
-        .seq_reset (seq_reset),
-        .seq_frame (seq_frame),
-        .seq_block (seq_block),
-        .seq_arm   (seq_arm),
-        .seq_start (seq_start),
-        .seq_wait  (seq_wait),
+        .seq_reset (pin_reset),
+        .seq_frame (pin_frame),
+        .seq_block (pin_block),
+        .seq_arm   (pin_arm),
+        .seq_start (pin_start),
+        .seq_wait  (pin_wait),
         .seq_slot  (seq_slot),
-        .cfg_write (cfg_write),
+        .cfg_write (pin_write),
         .cfg_addr  (cfg_addr),
         .cfg_data  (cfg_data),
         .rd_en     (mutant_rd_en),
