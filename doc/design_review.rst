@@ -227,7 +227,12 @@ The findings are listed below in the format of section 2.
      - None in the RTL. A bench case is needed in which a repeated or lost entry changes
        what the tiles run, for example distinct banks written between line commands that
        wait behind one hold.
-     - No bench run. The simulation of the command path counts every take.
+     - ``+test=entry_queue``: four entries wait behind each of four line-start holds, line
+       commands and writes of registers that no later write touches, so every lost entry
+       but a line command with another one behind it changes a later line. The faulty copy
+       of the stage loses the first queue's second line command and fails this run alone
+       (sign-off fault ``entry_stage_reload``). A repeated entry shows only through the
+       entry that it displaces.
    * - TR-3
      - A line command, a four-word write, a line command and a one-word write wait through a
        line-start hold. They are taken in cycles 635, 638, 643 and 657, in order, each once.
@@ -276,10 +281,13 @@ The findings are listed below in the format of section 2.
        states (DR-6).
      - none
      - None needed.
-     - No bench run puts a command reset on an entry that waits in the stage.
-       ``+test=commands`` and ``+test=reset_cmd`` put ``cmd_rst_n`` on a packet's words
-       and the cycles after them, where the read side's reset and the pointer cross
-       together.
+     - ``+test=reset_cmd``: a four-word write waits in the stage through a hold (w = 7),
+       and ``cmd_rst_n`` is first sampled from 30 ns before its take to 8 ns after, in
+       eleven lines. The write must be lost when the read side's reset can come before the
+       take cycle, applied when it comes in the take cycle or later, and either, but whole,
+       in between (4.4 to 1.8 ns before the take). Each cut form of the write differs from
+       both outcomes. A stage that keeps its entry through the reset fails this run alone.
+       ``+test=commands`` puts ``cmd_rst_n`` on a packet's words and the cycles after them.
    * - TR-7
      - ``core_rst_n`` falls around the take of a four-word write (33 delays at three clock
        phases). The sequencer enters reset four cycles before the FIFO's read side and the

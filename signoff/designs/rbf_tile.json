@@ -64,7 +64,8 @@
       "+test=reset_core",
       "+test=reset_cmd",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_cross"
+      "+test=reset_cross",
+      "+test=entry_queue"
     ],
     "instance": "dut.u_tile_0"
   },

@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_cmd",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_cross"
+      "+test=reset_cross",
+      "+test=entry_queue"
     ]
   },
   "spec": "doc/spec.rst",

@@ -595,6 +595,42 @@ def reset_core(table):
     return sc
 
 
+def queue_value(rng, old, low, high, apart):
+    """A value in low..high at least apart from old."""
+    while True:
+        value = rng.randint(low, high)
+        if abs(value - old) >= apart:
+            return value
+
+
+def queue_write(rng, shadow, beam, words):
+    """A write to every tile of C (one word) or C to SY (four words) of one beam."""
+    current = shadow.bank[0][beam]
+    values = [queue_value(rng, current[0], 85 * 256, 120 * 256, 3 * 256)]
+    if words == 4:
+        values.append(rng.randrange(0, 0x6001))
+        for old in current[2:4]:
+            values.append(queue_value(rng, model.signed(old, 16), -820, 820, 200) & 0xFFFF)
+    for tile in range(model.TILES):
+        shadow.bank[tile][beam][:words] = values
+    return write(0xFF, 8 * beam, values)
+
+
+def queue_sx(rng, shadow, beam):
+    """A one-word write of SX to every tile."""
+    value = queue_value(rng, model.signed(shadow.bank[0][beam][2], 16), -820, 820, 300) & 0xFFFF
+    for tile in range(model.TILES):
+        shadow.bank[tile][beam][2] = value
+    return write(0xFF, 8 * beam + 2, [value])
+
+
+def queue_bank(rng):
+    """Every tile alike, with room for the writes of queue_write and queue_sx."""
+    beams = [regs(rng.uniform(85, 120), rng.randrange(0, 0x6001), rng.uniform(-0.8, 0.8),
+                  rng.uniform(-0.8, 0.8)) for _ in range(model.BEAMS)]
+    return [[list(r) for r in beams] for _ in range(model.TILES)]
+
+
 def reset_cmd(table):
     sc = Scenario("reset_cmd", table, 53)
     rng = random.Random(909)
@@ -624,7 +660,45 @@ def reset_cmd(table):
     rel = sc.send(0, 8 * second + 100, [line_command()])
     third = max(rel // 8 + 13, second + 8 * 8)
     sc.mark(0, third)
-    sc.finish(tl.ceil8(third) + 8 * 8)
+
+    # A four-word write waits in the entry stage through a line-start hold (wait 7), and
+    # cmd_rst_n is first sampled at these offsets in ns from the write's take. From about
+    # -4.4 ns the write is lost, from -1.8 ns it is taken and applied, and in between either
+    # whole outcome is right. The next line command then arms the write or its loss.
+    rng = random.Random(919)
+    rel = configure(sc, shadow, 0, 8 * third + 100, queue_bank(rng))
+    rel = sc.send(0, rel + 4, [line_command()])
+    mark = max(rel // 8 + 13, third + 8 * 8)
+    offsets = [-30.0, -8.0, -4.8, -4.0, -3.2, -2.4, -1.6, -0.8, 0.0, 3.0, 8.0]
+    sc.core_timeline()
+    for index, offset in enumerate(offsets):
+        mark += (1 - mark) % 8
+        # move the mark by whole blocks until a cmd_clk edge falls within 0.45 ns of the offset
+        while True:
+            take = sc.take_time(0, mark)
+            edge = take + offset - tl.CMD_PHASE_NS
+            if abs(edge - tl.CMD_NS * round(edge / tl.CMD_NS)) <= 0.45:
+                break
+            mark += 8
+        sc.mark(0, mark)
+        sc.hold(0, mark)
+        packet = queue_write(rng, shadow, index % model.BEAMS, 4)
+        beat = sc.beat_time(0, 8 * mark)
+        anchor = 8 * mark - 40
+        while sc.sample_time(0, anchor + 1, 5) <= beat - 2.0:
+            anchor += 1
+        assert beat - 6.0 < sc.sample_time(0, anchor, 5) <= beat - 2.0
+        assert rel + 8 <= anchor, "the write meets the packets before it"
+        sc.send(0, anchor, [packet])
+        reset = anchor
+        while sc.sample_time(0, reset, 0) < take + offset - 0.5:
+            reset += 1
+        assert abs(sc.sample_time(0, reset, 0) - take - offset) <= 0.5
+        rel = sc.send_vectors(0, reset, [(0, 0, 0)] * 5 + [(1, 0, 0)] * 6)
+        rel = sc.send(0, rel + 4, [line_command()])
+        mark = max(rel // 8 + 13, mark + 8 * 5)
+    sc.mark(0, mark)
+    sc.finish(tl.ceil8(mark) + 8 * 6)
     return sc
 
 
@@ -683,8 +757,52 @@ def reset_cross(table):
     return sc
 
 
+def entry_queue(table):
+    sc = Scenario("entry_queue", table, 263)
+    rng = random.Random(1313)
+    shadow = Shadow()
+    rel = configure(sc, shadow, 0, -140, queue_bank(rng))
+    rel = sc.send(0, rel + 4, [line_command()])
+
+    # Four entries wait behind each line-start hold, the first one's CRC word 2 to 6 ns before
+    # the marked beat. Every mark has the wait of 7, the longest hold (75 cycles). Each write
+    # changes registers that no later write of the run touches, so an entry lost or taken in
+    # the wrong place changes a later line, and only a line command followed by another line
+    # command in its own queue can go without a trace.
+    queues = [
+        lambda: [line_command(), queue_write(rng, shadow, 0, 4), line_command(),
+                 queue_write(rng, shadow, 3, 1)],
+        lambda: [queue_write(rng, shadow, 4, 1), line_command(), queue_write(rng, shadow, 1, 4),
+                 line_command()],
+        lambda: [queue_write(rng, shadow, 2, 4), line_command(), queue_write(rng, shadow, 5, 1),
+                 line_command()],
+        lambda: [queue_write(rng, shadow, 6, 1), queue_write(rng, shadow, 7, 1),
+                 queue_sx(rng, shadow, 3), line_command()],
+    ]
+    mark = rel // 8 + 13
+    mark += (1 - mark) % 8
+    sc.core_timeline()
+    for queue in queues:
+        sc.mark(0, mark)
+        packets = queue()
+        beat = sc.beat_time(0, 8 * mark)
+        crc = len(packets[0].words) - 1
+        anchor = 8 * mark - 40
+        while sc.sample_time(0, anchor + 1, crc) <= beat - 2.0:
+            anchor += 1
+        assert beat - 6.0 < sc.sample_time(0, anchor, crc) <= beat - 2.0
+        assert rel + 8 <= anchor, "the queue meets the packets before it"
+        rel = sc.send(0, anchor, packets)
+        sc.queue_windows.append((0, sc.sample_time(0, anchor, 0), beat + 60.0))
+        mark += 48
+        assert rel // 8 + 13 <= mark
+    sc.mark(0, mark)
+    sc.finish(tl.ceil8(mark) + 8 * 6)
+    return sc
+
+
 SCENARIOS = [workload, line_race, param_bank, delay_limits, commands, cleared_memory,
-             line_phase, reset_core, reset_cmd, reset_both, reset_cross]
+             line_phase, reset_core, reset_cmd, reset_both, reset_cross, entry_queue]
 
 
 def main():

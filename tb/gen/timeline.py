@@ -128,6 +128,11 @@ class Scenario:
         self.quiet_fifo = False
         # set where a line may hold beams out of the legal range, whose samples are not compared
         self.illegal_beams = False
+        # (seg, from ns, to ns): CRC words of entries that wait behind one line-start hold
+        self.queue_windows = []
+        self.queue_report = []
+        # (seg, tick): marks whose line-start hold keeps one write waiting in the entry stage
+        self.holds = []
 
     # stimulus builders
 
@@ -175,6 +180,18 @@ class Scenario:
     def fifo_window(self, seg, rel_low, rel_high):
         """Packets past the FIFO's depth in this window may find it full."""
         self.fifo_windows.append((seg, rel_low, rel_high))
+
+    def hold(self, seg, tick):
+        """The write sent around this mark waits in the entry stage until the hold ends."""
+        self.holds.append((seg, tick))
+
+    def take_time(self, seg, tick):
+        """Start of the core cycle in which the sequencer takes the first entry after the
+        hold of the mark at tick: it sees the mark in the cycle after the pins sample it and
+        takes nothing for 8w + 19 cycles from that cycle."""
+        self.core_timeline()
+        wait = ceil8(tick) - tick
+        return self.beat_time(seg, 8 * tick) + (8 * wait + 19) * CORE_NS
 
     def finish(self, end_tick):
         self.end_tick = end_tick
@@ -366,10 +383,16 @@ class Scenario:
             if packet.get("cut"):
                 status = "fork"
                 packet["fork_reason"] = "cmd_rst_n right after the CRC word"
+            held = self.held_take(seg, t)
             for reset in self.cmd_resets:
-                if 0 <= reset - t < CMD_RESET_TAKEN:
+                if held is not None:
+                    status = self.held_fate(packet, held, reset + CMD_NS / 2, status)
+                elif 0 <= reset - t < CMD_RESET_TAKEN:
                     status = "fork"
                     packet["fork_reason"] = "cmd_rst_n %.1f ns after the CRC word" % (reset - t)
+            if status == "lost":
+                packet["ok"] = False
+                continue
             packet["seg"] = seg
             packet["status"] = status
             packet["arrival"] = arrival
@@ -377,6 +400,64 @@ class Scenario:
                 packet["fork"] = self.new_fork("delivery", packet["fork_reason"])
             delivered[seg].append(packet)
         self.delivered = delivered
+
+    def held_take(self, seg, crc_time):
+        """Take time of a packet that waits behind a declared hold, else None."""
+        for hold_seg, tick in self.holds:
+            beat = self.beat_time(hold_seg, 8 * tick)
+            take = self.take_time(hold_seg, tick)
+            if hold_seg == seg and beat - 10.0 < crc_time and crc_time + 8.0 + 4 * CORE_NS < take:
+                return take
+        return None
+
+    def held_fate(self, packet, take, first_edge, status):
+        """The read side enters reset on the second or third core edge after the first cmd_clk
+        edge that samples cmd_rst_n = 0. An entry still waiting in the cycle before its take
+        is lost, and one shown in the reset's first cycle is taken and applied whole."""
+        if first_edge < packet["crc_time"] or first_edge > take + 40.0:
+            return status
+        first_core = (math.floor(first_edge / CORE_NS + 0.5) + 0.5) * CORE_NS
+        if first_core <= first_edge:
+            first_core += CORE_NS
+        early = first_core + CORE_NS
+        late = first_core + 2 * CORE_NS
+        packet["held"] = first_edge - take
+        if late <= take - CORE_NS + 1e-6:
+            packet["why"] = "waits in the entry stage when cmd_rst_n reaches the FIFO"
+            return "lost"
+        if early >= take - 1e-6:
+            return status
+        packet["fork_reason"] = "cmd_rst_n first sampled %.2f ns from the take of a waiting write" \
+            % (first_edge - take)
+        return "fork"
+
+    def check_held_whole(self):
+        """A write that waits through a hold and meets cmd_rst_n lands whole or not at all, so
+        each of its cut forms must differ from both outcomes."""
+        for seg in range(len(self.segments)):
+            saved = self.delivered[seg]
+            held = [p for p in self.packets if "held" in p and self.seg_at(p["crc_time"]) == seg]
+            for packet in held:
+                kept = list(saved)
+                if not packet["ok"]:
+                    kept.append(dict(packet, ok=True, status="sure"))
+                    kept.sort(key=lambda p: p["crc_time"])
+                index = next(k for k, p in enumerate(kept) if p["crc_time"] == packet["crc_time"])
+                whole = kept[index]
+                self.delivered[seg] = kept
+                applied = self.stream_of(seg, self.run_segment(seg, set()))
+                self.delivered[seg] = kept[:index] + kept[index + 1:]
+                lost = self.stream_of(seg, self.run_segment(seg, set()))
+                assert applied != lost, "%s: a waiting write changes nothing" % self.name
+                for words in range(1, len(whole["payload"])):
+                    cut = dict(whole, payload=whole["payload"][:words])
+                    self.delivered[seg] = kept[:index] + [cut] + kept[index + 1:]
+                    split = self.stream_of(seg, self.run_segment(seg, set()))
+                    assert split != applied and split != lost, \
+                        "%s: a write cut after %d words looks whole" % (self.name, words)
+                self.delivered[seg] = saved
+                fate = "lost" if not packet["ok"] else packet["status"]
+                self.held_report.append((packet["held"], fate))
 
     def new_fork(self, kind, note):
         self.forks.append({"kind": kind, "note": note})
@@ -582,6 +663,9 @@ class Scenario:
             self.expected += main
         self.alternates.sort()
         self.check_drops_visible()
+        self.check_queues_visible()
+        self.held_report = []
+        self.check_held_whole()
 
     def check_drops_visible(self):
         """A dropped write must change the stream if it had landed, or it tests nothing."""
@@ -607,6 +691,31 @@ class Scenario:
             main = self.stream_of(seg, self.run_segment(seg, set()))
             assert changed != main, "%s: a dropped write (%s) would change nothing had it landed" \
                 % (self.name, packet["why"])
+
+    def check_queues_visible(self):
+        """Every entry of a queue but a line command with another one behind it must change
+        the stream if it is lost, or a lost entry can pass unseen."""
+        for seg, low, high in self.queue_windows:
+            saved = self.delivered[seg]
+            queue = [p for p in saved if low <= p["crc_time"] <= high]
+            assert len(queue) == 4 and all(p["status"] == "sure" for p in queue), \
+                "%s: a queue of %d entries" % (self.name, len(queue))
+            main = self.stream_of(seg, self.run_segment(seg, set()))
+            lost = []
+            repeated = []
+            for index, packet in enumerate(queue):
+                others = [p for p in saved if p is not packet]
+                self.delivered[seg] = others
+                lost.append(self.stream_of(seg, self.run_segment(seg, set())) != main)
+                if index + 1 < len(queue):
+                    after = saved.index(queue[index + 1]) + 1
+                    self.delivered[seg] = saved[:after] + [packet] + saved[after:]
+                    repeated.append(self.stream_of(seg, self.run_segment(seg, set())) != main)
+                self.delivered[seg] = saved
+                hidden = packet["kind"] == 1 and any(p["kind"] == 1 for p in queue[index + 1:])
+                assert lost[-1] or hidden, "%s: entry %d of a queue is not missed if lost" \
+                    % (self.name, index)
+            self.queue_report.append((lost, repeated))
 
     def fork_in_segment(self, fork, seg):
         for packet in self.delivered[seg]:
@@ -693,6 +802,13 @@ class Scenario:
             reasons[why] = reasons.get(why, 0) + 1
         for why, count in sorted(reasons.items()):
             lines.append("  dropped: %s x%d" % (why, count))
+        for offset, fate in self.held_report:
+            lines.append("  waiting write, cmd_rst_n first sampled %+.2f ns from its take: %s"
+                         % (offset, fate))
+        for lost, repeated in self.queue_report:
+            lines.append("  queue: entries missed if lost %s, if taken again after the next %s"
+                         % ("".join("x" if v else "." for v in lost),
+                            "".join("x" if v else "." for v in repeated)))
         for f, fork in enumerate(self.forks, 1):
             lines.append("  fork %d (%s): %s, %d samples differ"
                          % (f, fork["kind"], fork["note"], fork.get("samples", 0)))
