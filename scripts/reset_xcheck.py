@@ -60,7 +60,7 @@ def main():
 
     # Runs, one per release phase
     failures = []
-    totals = {"cycles": 0, "unknown": 0, "gates": 0}
+    totals = {"cycles": 0, "unknown": 0, "gates": 0, "samples": 0}
     for offset in arguments.offsets:
         log_path = os.path.join(arguments.work, "run_%g.log" % offset)
         command = shlex.split(arguments.simulator) + [
@@ -73,15 +73,16 @@ def main():
                 fail("cannot run %s: %s" % (command[0], error))
         with open(log_path) as log:
             text = log.read()
-        result = re.search(r"XCHECK cycles (\d+) unknown (\d+) first (-?\d+)", text)
+        result = re.search(r"XCHECK cycles (\d+) unknown (\d+) first (-?\d+) samples (\d+)", text)
         if done.returncode or not result:
             print(text[-3000:])
             fail("the simulation at offset %g ps exited %d without its result, see %s"
                  % (offset, done.returncode, log_path))
-        cycles, unknown, first = (int(value) for value in result.groups())
+        cycles, unknown, first, samples = (int(value) for value in result.groups())
         gates = sorted(set(re.findall(r"GATE UNKNOWN (\S+)", text)))
         totals["cycles"] += cycles
         totals["unknown"] += unknown
+        totals["samples"] += samples
         totals["gates"] += len(gates)
         for line in re.findall(r"UNKNOWN cycle .*", text)[:6]:
             print("  offset %g ps: %s" % (offset, line))
@@ -92,9 +93,11 @@ def main():
                             % (offset, unknown, cycles, first))
         if gates:
             failures.append("offset %g ps: %d clock gates with an unknown enable" % (offset, len(gates)))
+        if not samples:
+            failures.append("offset %g ps: no sample on the bus, so the line command was dropped" % offset)
 
-    summary = "%d release phases, %d cycles checked, %d with an unknown output, %d gates with an unknown enable" % (
-        len(arguments.offsets), totals["cycles"], totals["unknown"], totals["gates"])
+    summary = "%d release phases, %d cycles checked, %d with an unknown output, %d gates with an unknown enable, " \
+        "%d samples" % (len(arguments.offsets), totals["cycles"], totals["unknown"], totals["gates"], totals["samples"])
     if failures:
         for failure in failures:
             print("  " + failure)

@@ -123,7 +123,13 @@ module reset_xcheck_tb;
 
   int unknown_cycles;
   int first_unknown;
+  int samples = 0;
   bit released = 1'b0;
+
+  // The line must run, or its outputs go unchecked
+  always @(posedge core_clk) begin
+    if (released && smp_valid === 1'b1) samples++;
+  end
 
   task automatic report_unknown(int cycle);
     if (unknown_cycles < 6) begin
@@ -160,7 +166,8 @@ module reset_xcheck_tb;
       end
     end
 
-    $display("XCHECK cycles %0d unknown %0d first %0d", CHECK_CYCLES, unknown_cycles, first_unknown);
+    $display("XCHECK cycles %0d unknown %0d first %0d samples %0d", CHECK_CYCLES, unknown_cycles,
+             first_unknown, samples);
     $finish;
   end
 
