@@ -13,3 +13,14 @@ ram = "build/top/macro"
 synth = "$synth/rbf_top.v"
 def = "$final/rbf_top.def"
 gds = "$final/rbf_top.gds"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# An entry stage that also loads in the take's return cycle takes an
+# entry twice and lets the FIFO skip the one behind it (design review,
+# TR-2). Only the queued entries of the entry_queue run show it.
+[[fault]]
+patch = "tests/faults/entry_stage_reload.patch"
+fails = "bench:run/test=entry_queue"
