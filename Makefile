@@ -75,8 +75,11 @@ signoff-tile: tile
 signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
+# Release 1.0's own checks, then the release 1.1 ECO on its top with
+# the ECO's sign-off and the same checks on the ECO'd top
 signoff: signoff-top
-	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top check-floorplan-bad-top mutant-proofs
+	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top check-floorplan-bad-top \
+	    mutant-proofs signoff-eco eco-checks
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -113,15 +116,16 @@ define handoff_level
 	    > $(HANDOFF_WORK)/views/$(1)_supply.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views/$(1)_supply.log; exit 1; }
 endef
 
-handoff: tile top views-top
+# Release 1.1 hands off the ECO'd top beside release 1.0's tile.
+handoff: tile eco-top views-eco
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)/views
 	mkdir -p $(HANDOFF)/rbf_tile $(HANDOFF)/rbf_top $(HANDOFF_WORK)/views
 	cp $(TILE_FINAL)/rbf_tile.gds $(TILE_FINAL)/rbf_tile.v $(TILE_FINAL)/rbf_tile.spef \
 	    $(TILE_DIR)/views/rbf_tile.lef $(TILE_VIEWS) constraints/rbf_tile.sdc $(HANDOFF)/rbf_tile/
-	cp $(TOP_FINAL)/rbf_top.gds $(TOP_FINAL)/rbf_top.v $(TOP_FINAL)/rbf_top.spef \
-	    $(TOP_DIR)/views/rbf_top.lef $(TOP_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
+	cp $(ECO_FINAL)/rbf_top.gds $(ECO_FINAL)/rbf_top.v $(ECO_FINAL)/rbf_top.spef \
+	    $(ECO_TOP)/views/rbf_top.lef $(ECO_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
 	$(call handoff_level,rbf_tile,$(TILE_FINAL),)
-	$(call handoff_level,rbf_top,$(TOP_FINAL),$(HANDOFF_TOP_ENV))
+	$(call handoff_level,rbf_top,$(ECO_FINAL),$(HANDOFF_TOP_ENV))
 	$(PYTHON) scripts/handoff_manifest.py --run '$(HANDOFF_RUN)' $(HANDOFF)
 	cat $(HANDOFF)/manifest.rst
 
@@ -131,7 +135,7 @@ handoff: tile top views-top
 
 # The sign-off reports whose slacks stand beside the read-back ones
 HANDOFF_SIGNOFF_TILE ?= build/signoff/rbf_tile/report.json
-HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top/report.json
+HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top_eco/report.json
 HANDOFF_READBACK      = $(HANDOFF_WORK)/readback
 HANDOFF_FIGURES       = $(HANDOFF_READBACK)/figures.tsv
 

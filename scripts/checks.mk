@@ -56,9 +56,11 @@ scan-flush-top: $(CELL_MODELS)
 # Four-state reset simulation
 # ------------------------------------------------------------------
 
+RESET_XCHECK ?= scripts/reset_xcheck.py
+
 .PHONY: reset-xcheck
 reset-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py --simulator "$(SIM)" --files $(CHECK_RTL_LIST) --work $(CHECKS_DIR)/reset_xcheck
+	$(PYTHON) $(RESET_XCHECK) --simulator "$(SIM)" --files $(CHECK_RTL_LIST) --work $(CHECKS_DIR)/reset_xcheck
 
 # ------------------------------------------------------------------
 # Flat timing and clock insertion

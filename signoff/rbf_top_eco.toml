@@ -18,20 +18,18 @@ synth = "$synth/rbf_top.v"
 def = "$final/rbf_top.def"
 gds = "$final/rbf_top.gds"
 
-# The ECO starts from the released top's routed DEF. Each inverter it
-# adds takes the place of fillers, which are named here.
+# The ECO starts from the released top's routed DEF. Its inverters
+# take the place of fillers, which sign-off does not count as cells.
 [frozen]
 start = "build/top/final/rbf_top.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_1104_2610", "FILLER_1104_2612", "FILLER_1104_2630", "FILLER_1104_2632", "FILLER_1104_2634", "FILLER_1104_2636"]
-reason = "the fillers that make room for the ECO's inverters in row 1104, beside the comparator"
 
 # Targets of the change, from its gate count: the comparator inverts
-# four bits of the CRC, which takes at most one inverter a bit (and one
-# filler to close its span) and two nets a bit; no start cell moves.
+# four bits of the CRC, which takes at most one inverter and two nets a
+# bit, and no start cell moves.
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 4
 
 [[goal]]
 figure = "nets_rerouted"

@@ -12,8 +12,8 @@ ECO_SRC     = $(ECO_DIR)/src
 ECO_TOP     = $(ECO_DIR)/top
 ECO_FINAL   = $(ECO_TOP)/final
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED  = rtl model tb
-ECO_INPUTS  = $(shell find $(ECO_COPIED) signoff/designs/make_designs.py -type f -not -path 'tb/vectors/*')
+ECO_COPIED  = rtl model tb scripts
+ECO_INPUTS  = $(shell find $(ECO_COPIED) signoff/designs/make_designs.py -type f -not -path 'tb/vectors/*' -not -path '*/__pycache__/*')
 
 # ------------------------------------------------------------------
 # Patched copy
@@ -102,7 +102,9 @@ signoff-eco: eco-top views-eco $(ECO_NETLIST) $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rbf_top_eco.toml -j $(SIGNOFF_JOBS)
 
 # The released top's checks, on the ECO'd database, its patched RTL
-# and its routed DEF in place of the placed one
+# and its routed DEF in place of the placed one. The reset X-check's
+# line command carries the new CRC in the copy.
 eco-checks: eco-top $(ECO_FILES)
 	$(MAKE) --no-print-directory -k CHECK_TOP_DIR=$(ECO_TOP) CHECKS_DIR=build/checks-eco CHECK_RTL_LIST=$(ECO_FILES) \
+	    RESET_XCHECK=$(ECO_SRC)/scripts/reset_xcheck.py \
 	    FLOORPLAN_TOP_DEF=$(ECO_FINAL)/rbf_top.def own-checks check-floorplan-top check-floorplan-bad-top
