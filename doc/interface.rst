@@ -234,27 +234,30 @@ Bits    Field     Values
 A write carries 1 to 4 payload words, which go to the addresses a, a + 1, ... (mod 64), where a
 is the header's address. A line command carries no payload, and its tile mask and address
 fields are not used.
-Bits 7:0 of the CRC word hold the CRC-8 of the header and payload words, and bits 15:8 are 0.
+Bits 7:0 of the CRC word hold the CRC-8 of the header and payload words (section 6.3), and bits
+15:8 are 0.
 
 6.3 CRC-8
 ---------
 
-The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07) with initial value 0x00, no reflection and
-no final XOR. The 16-bit words are fed in order, each most significant bit first. This is the
-common CRC-8 whose check value over the ASCII string "123456789" is 0xF4.
+The CRC is the CRC-8 of ITU-T I.432.1: the polynomial x^8 + x^2 + x + 1 (0x07) with initial
+value 0x00, no reflection and a final XOR of 0x55. The 16-bit words are fed in order, each most
+significant bit first. Its check value over the ASCII string "123456789" is 0xA1. Release 1.0
+took the plain CRC-8 without the final XOR (check value 0xF4), and from release 1.1 on a packet
+that carries the plain CRC-8 is dropped like any other CRC error.
 
 The example below writes SX of beam 2 in tile 3 to +0.40 ticks per pitch (410 in 6.10 format,
-address 0x12). The CRC column gives the register after each word.
+address 0x12). The CRC column gives the register after each word, before the final XOR.
 
 ====== ========= ======= ===============================================
 Word   Value     CRC     Content
 ====== ========= ======= ===============================================
 0      0x0212    0x54    write, tile mask 0x08, address 0x12
 1      0x019A    0x82    payload, SX = 410
-2      0x0082    \-      CRC word
+2      0x00D7    \-      CRC word, 0x82 XOR 0x55
 ====== ========= ======= ===============================================
 
-A line command to all tiles is the two words 0x7FC0 and 0x002F.
+A line command to all tiles is the two words 0x7FC0 and 0x007A.
 
 6.4 Drop rules
 --------------
@@ -266,7 +269,8 @@ leaves no trace at the ports or registers.
 * The burst started on edge 5 or later after ``cmd_rst_n`` rose.
 * The kind is 00 (write) or 01 (line command).
 * A write has 1 to 4 payload words, and a line command has none.
-* Bits 15:8 of the CRC word are 0, and bits 7:0 equal the CRC-8 of the words before it.
+* Bits 15:8 of the CRC word are 0, and bits 7:0 equal the CRC-8 of the words before it
+  (section 6.3), final XOR included.
 * The packet FIFO has a free entry, as the command side sees it, when the packet is checked.
 * The command side does not see the core domain in reset (section 9).
 
@@ -569,3 +573,17 @@ address or other resource.
    * - A command reset while a line is armed or runs
      - The armed flag, the armed banks and the running line are kept, so the armed line starts
        at the next mark.
+
+12 Releases
+===========
+
+The releases of the block are listed below. Release 1.1 was made as an ECO on the routed top of
+release 1.0, and its ports, registers, timing and reset behaviour are those of release 1.0.
+
+======= =====================================================================================
+Release Change
+======= =====================================================================================
+1.0     First release.
+1.1     The CRC word carries the CRC-8 of ITU-T I.432.1, with a final XOR of 0x55 (section
+        6.3). A packet with the plain CRC-8 of release 1.0 is dropped.
+======= =====================================================================================
