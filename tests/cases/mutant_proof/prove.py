@@ -344,6 +344,21 @@ def failed_line(log, work):
         return handle.read().splitlines()[int(match.group(2)) - 1].strip(), int(match.group(3))
 
 
+# sby starts every engine in a process group of its own, so a time-out
+# ends every process of the session that the tool was started in.
+def stop_session(session):
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open("/proc/%s/stat" % entry) as handle:
+                fields = handle.read().rsplit(")", 1)[1].split()
+            if int(fields[3]) == session:
+                os.kill(int(entry), signal.SIGKILL)
+        except (OSError, IndexError, ValueError):
+            pass
+
+
 def tool(command, work, log, deadline):
     remaining = deadline - time.time()
     if remaining <= 0:
@@ -354,8 +369,7 @@ def tool(command, work, log, deadline):
         try:
             process.wait(timeout=remaining)
         except subprocess.TimeoutExpired:
-            # The solvers run as children of sby, so the whole group goes
-            os.killpg(process.pid, signal.SIGKILL)
+            stop_session(process.pid)
             process.wait()
             raise
     with open(log) as handle:
