@@ -24,3 +24,10 @@ gds = "$final/rbf_top.gds"
 [[fault]]
 patch = "tests/faults/entry_stage_reload.patch"
 fails = "bench:run/test=entry_queue"
+
+# A delay memory read through the clear after reset meets the clear's
+# write at one address, which the memory's rules leave undefined; the
+# mutant with a read enable stuck at 1 survived runs 07 and 09.
+[[fault]]
+patch = "tests/faults/ram_read_during_clear.patch"
+fails = "bench:run/test=cleared_memory"

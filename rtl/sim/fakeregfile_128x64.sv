@@ -31,9 +31,10 @@ module fakeregfile_128x64 (
   end
 
   // One address read and written in one cycle has no defined result.
-  // Collisions are judged once both ports have been idle for sixteen
-  // cycles, as every reset leaves them, so that a random or all-ones
-  // start state before reset is not taken for one.
+  // Collisions are judged once the write port has been idle for sixteen
+  // cycles, as every reset leaves it, so that a random or all-ones start
+  // state before reset is not taken for one. The read port need not be
+  // idle too, or a read enable that never falls would go unjudged.
   int idle_cycles;
   bit judging;
 
@@ -43,7 +44,7 @@ module fakeregfile_128x64 (
   end
 
   always @(posedge rclk) begin
-    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+    if (wen_in === 1'b0) begin
       idle_cycles <= idle_cycles + 1;
     end else begin
       idle_cycles <= 0;
