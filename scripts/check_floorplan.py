@@ -17,7 +17,7 @@ import sys
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
-REPEATERS = ("BUF", "INV", "HB")
+REPEATERS = ("BUF", "INV", "HB", "CKINV")
 CLOCK_REPEATERS = ("BUF", "INV", "HB", "CKINV")
 
 # Top targets of the specification
