@@ -188,4 +188,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state eco-bench signoff-quick signoff-quick-eco place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top

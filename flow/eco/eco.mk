@@ -97,7 +97,12 @@ $(ECO_TOP)/views/rbf_top.lef: $(ECO_TOP)/views/rbf_top_SS.lib
 # Sign-off and own checks of the ECO'd top
 # ------------------------------------------------------------------
 
-.PHONY: signoff-eco eco-checks
+.PHONY: signoff-eco signoff-quick-eco eco-checks
+
+# Lock, design description and bench of the patched copy, for CI
+signoff-quick-eco: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/rbf_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/quick-rbf_top_eco
+
 signoff-eco: eco-top views-eco $(ECO_NETLIST) $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rbf_top_eco.toml -j $(SIGNOFF_JOBS)
 
