@@ -53,8 +53,10 @@ or check that covers it. Bench runs are named by their plusargs.
      - medium
      - The project's own two-port, bit-masked model with the Liberty's pin names. The write
        order keeps every write off the address being read (SR-1).
-     - The memory model's assertion against a same-address read and write, in every bench run.
-       ``+test=cleared_memory``, and sign-off ``gatesim`` with the project's model.
+     - The memory model's assertion against a same-address read and write, judged once the
+       write port has idled for 16 cycles, in every bench run. ``+test=cleared_memory``,
+       sign-off ``gatesim`` with the project's model, and the sign-off fault
+       ``ram_read_during_clear``, a read enable held on through the clear.
    * - DR-4
      - With one slot counter and one OR stage per row, tile 1 (row 0, slot 1, four stages)
        and tile 2 (row 1, slot 2, three stages) both reach the sample bus in cycle 5.
