@@ -75,11 +75,11 @@ signoff-tile: tile
 signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
-# Release 1.0's own checks, then the release 1.1 ECO on its top with
-# the ECO's sign-off and the same checks on the ECO'd top
-signoff: signoff-top
+# Both tops are signed off after the tile, the release 1.1 ECO beside
+# release 1.0's top; the own checks of both follow.
+signoff: signoff-top signoff-eco
 	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top check-floorplan-bad-top \
-	    mutant-proofs signoff-eco eco-checks
+	    mutant-proofs eco-checks
 
 # ------------------------------------------------------------------
 # Hand-off views

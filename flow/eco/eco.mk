@@ -103,7 +103,9 @@ $(ECO_TOP)/views/rbf_top.lef: $(ECO_TOP)/views/rbf_top_SS.lib
 signoff-quick-eco: $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rbf_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/quick-rbf_top_eco
 
-signoff-eco: eco-top views-eco $(ECO_NETLIST) $(ECO_DESIGN)
+# The tile's report is the evidence for the level below, as it is for
+# release 1.0's top.
+signoff-eco: signoff-tile eco-top views-eco $(ECO_NETLIST) $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rbf_top_eco.toml -j $(SIGNOFF_JOBS)
 
 # The released top's checks, on the ECO'd database, its patched RTL
