@@ -316,3 +316,52 @@ The findings are listed below in the format of section 2.
        reset valid flag has no reset term.
      - ``make reset-xcheck`` (passes with the stage: no unknown output and no gate with an
        unknown enable), and the scan flush of the top, which this review did not run.
+
+4 Release 1.1: CRC of the cable link
+====================================
+
+Release 1.1 checks the CRC word against the CRC-8 of ITU-T I.432.1, with a final XOR of 0x55
+(Parrot-RBF Interface datasheet, section 6.3). The change was made as an ECO on the routed top
+of release 1.0, and its patch goes onto a copy of release 1.0's sources. The cases below were
+worked through the patched receiver and the ECO'd netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Cover
+   * - ER-1
+     - A packet that carries the plain CRC-8 of release 1.0 must be dropped whole. The old
+       and the new CRC differ in bits 0, 2, 4 and 6 of every CRC word, so no packet passes
+       both rules.
+     - high
+     - The comparator takes the CRC register XORed with 0x55.
+     - The CRC phase of ``+test=commands`` in the patched copy: plain CRC-8 writes of one to
+       four words and line commands, the old datasheet examples among them, each between two
+       good packets. A receiver that accepts both CRCs passes the eleven other runs and fails
+       this one.
+   * - ER-2
+     - A single-bit error anywhere in the CRC word must still drop the packet: bits 7:0
+       through the new comparison, bits 15:8 through the zero check of release 1.0.
+     - medium
+     - None needed beyond ER-1.
+     - The same phase flips each of the 16 bits of the CRC word once.
+   * - ER-3
+     - The CRC register's next state shares the XOR of three of the inverted bits with the
+       comparator, so the ECO must invert those bits at the comparator's input alone.
+     - high
+     - The ECO inverts bits 2, 4 and 6 by an inverter in front of the comparator's loads,
+       and bit 0 by swapping the two polarities of the word bit at its comparator cell.
+     - Sign-off ``equiv`` against the patched RTL's netlist and ``rtl`` against the patched
+       RTL, on the ECO'd netlist.
+   * - ER-4
+     - The four-state reset check sends a line command. With the old CRC word the patched
+       receiver drops it, no line runs and the outputs are judged only while idle.
+     - medium
+     - The check's line command carries the new CRC word in the patched copy, and a phase in
+       which no sample reaches the bus fails.
+     - ``make reset-xcheck`` on both releases (796 samples each).
