@@ -24,7 +24,7 @@ eco-source: $(ECO_DESIGN)
 
 # The copy's vectors and design descriptions are written afresh from
 # its own model and run list.
-$(ECO_DESIGN) $(ECO_FILES): $(ECO_PATCHES) $(ECO_INPUTS) scripts/eco_design.py
+$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_INPUTS) scripts/eco_design.py
 	@test -n "$(ECO_PATCHES)" || (echo "eco-source: no patch in eco/"; exit 1)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/signoff/designs
@@ -35,6 +35,10 @@ $(ECO_DESIGN) $(ECO_FILES): $(ECO_PATCHES) $(ECO_INPUTS) scripts/eco_design.py
 	done
 	cd $(ECO_SRC) && $(PYTHON) tb/gen/make_vectors.py > vectors.log && $(PYTHON) signoff/designs/make_designs.py
 	$(PYTHON) scripts/eco_design.py --copy $(ECO_SRC) --design $(ECO_DESIGN) --files $(ECO_FILES)
+
+# The design description's rule writes the file list beside it.
+$(ECO_FILES): $(ECO_DESIGN)
+	@test -s $@ || (echo "$@ is missing: the patched copy's rule writes it"; exit 1)
 
 # The copy's model test and every bench run, from the copy's root
 eco-bench: $(ECO_DESIGN)
