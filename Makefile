@@ -75,11 +75,12 @@ signoff-tile: tile
 signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
-# Both tops are signed off after the tile, the release 1.1 ECO beside
-# release 1.0's top; the own checks of both follow.
-signoff: signoff-top signoff-eco
-	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top check-floorplan-bad-top \
-	    mutant-proofs eco-checks
+# Release 1.0's top is signed off after the tile, then the release 1.1
+# ECO beside the own checks of both. Two top sign-offs side by side
+# went over the machine's 47 GB and one was killed (run 11).
+signoff: signoff-top
+	$(MAKE) -k signoff-eco own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
+	    check-floorplan-bad-top mutant-proofs eco-checks
 
 # ------------------------------------------------------------------
 # Hand-off views
