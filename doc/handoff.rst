@@ -8,7 +8,8 @@ Parrot-RBF Hand-off Views
 Both levels, the tile ``rbf_tile`` and the top ``rbf_top``, are delivered as the same set of
 views, each level in a folder of its own. ``make handoff`` collects them from the routed
 layouts and writes a manifest beside them. The chip needs only the top's views, and the tile's
-serve checks inside the block.
+serve checks inside the block. From release 1.1 on, the top's views are those of the ECO'd top
+(``build/eco/top``), and the tile's are release 1.0's, which the ECO leaves untouched.
 
 The views of one level are listed below, with ``L`` for the level's name.
 

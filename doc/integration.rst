@@ -14,9 +14,17 @@ bus, the command stream, ``cmd_clk`` and ``cmd_rst_n`` use the north edge. The t
 M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the protocols and the
 reset outcomes are given in the Parrot-RBF Interface datasheet.
 
+These notes describe release 1.1. It differs from release 1.0 only in the CRC that the command
+receiver checks (Parrot-RBF Interface datasheet, sections 6.3 and 12), a change made as an ECO
+on release 1.0's routed top: three inverters and one pin swap beside the comparator, with eight
+nets routed again. The outline, pins, clock tree, placement of every other cell, tile views,
+timing and power of release 1.0 are kept, so the figures of run 09 stand for release 1.1 where
+run 11 repeated them unchanged.
+
 Each figure below names the run that produced it. Run 09 is the clean rebuild and sign-off of
-the closing commit, from a fresh copy of the repository, under the release bars. A figure that rests on the
-delay memory's typical-only model is an estimate and is marked so.
+release 1.0, and run 11 that of release 1.1, each from a fresh copy of the repository, under
+the release bars. A figure that rests on the delay memory's typical-only model is an estimate
+and is marked so.
 
 2 Hand-off views
 ================
@@ -48,9 +56,9 @@ FF     0.77 V   0 °C          hold
 TT     0.70 V   25 °C         power, static drop
 ====== ======== ============= ==========================
 
-Run 09 wrote the top's LEF and its three timing views. The collected hand-off, with the
-written constraints and the netlist with supply pins, is a separate build step and was not
-part of run 09. The written constraints source nothing and contain no driving cells, so the
+Run 11 wrote the ECO'd top's LEF and its three timing views, as run 09 did for release 1.0.
+The collected hand-off, with the written constraints and the netlist with supply pins, is a
+separate build step, made and read back on the build of run 11. The written constraints source nothing and contain no driving cells, so the
 chip's own drivers are not counted twice. The timing views hold ``scan_en`` and ``test_mode``
 at 0, so the shift mode is timed on the netlist alone.
 
@@ -394,11 +402,11 @@ The checks below were not made, or were made only in part.
 12 Sign-off status
 ==================
 
-In run 09 the tile and the top both passed sign-off under the release bars, the top with the
-tile's report as its lower level. The top met setup by +76.2 ps at SS and hold by +4.2 ps at
-FF, and the tile met setup by +39.8 ps and hold by +6.9 ps. The scan shift simulation of both
-routed netlists, the four-state reset simulation of the RTL, the flat timing at SS, FF and TT
-and the floorplan checks of both levels passed on run 09. The build of run 09 still ended in an
-error, because one bad-input case of the top's floorplan check names a cell that the build of
-run 09 no longer contains, so that case could not be made. The README and the run records keep
-the current status and the open items.
+In run 11 the tile, release 1.0's top and the ECO'd top of release 1.1 all passed sign-off
+under the release bars, each top with the tile's report as its lower level, and the ECO'd top
+also against its frozen start (pins, pin order, outline, clock tree and placement). The top met
+setup by +76.2 ps at SS and hold by +4.2 ps at FF, before and after the ECO, and the tile met
+setup by +39.8 ps and hold by +6.9 ps. The scan shift simulation of the routed netlists, the
+four-state reset simulation, the flat timing at SS, FF and TT and the floorplan checks passed
+on release 1.0's top and on the ECO'd top in run 11. The README and the run records keep the
+current status and the open items.

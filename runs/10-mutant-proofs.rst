@@ -66,7 +66,9 @@ The two top mutants that runs 07 and 09 argued were looked at again.
   both ports had idled for 16 cycles, which a stuck read enable never does. The model now
   counts the write port alone (commit 50d99f0), all twelve runs pass, and sign-off's fault
   ``ram_read_during_clear`` (read enable held on through the clear) fails ``cleared_memory``
-  and every other run that resets the core: ``PASS faults 2 of 2``.
+  and every other run that resets the core: ``PASS faults 2 of 2``. Sign-off's mutant check
+  simulates the memory model without its assertions, and the colliding read is never used,
+  so run 11 still lists the mutant as a survivor (``survivor 20 (all)``).
 - The reset left out of beam 5's armed-bank gate in tile 1 is not seen at the top's pins by
   any argument found: after every reset a line command's ``seq_arm`` rewrites the armed bank
   before the first ``seq_start``. The step that the argument lacks is that a line start

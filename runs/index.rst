@@ -33,10 +33,23 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                5,032 um²
 09   ba71d08   top   sign-off, release,   +76.2 / 0, +4.2  +56.7 / 0, -5.1  109      0   21,285 cells,
                      PASS                                                                4,226 um²
+10   1fb35bb   tile  mutant proofs (d)    \-               \-               \-       \-  \-
+11   ced40be   tile  sign-off, release,   +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,
+                     PASS                                                                5,032 um²
+11   ced40be   top   sign-off, release,   +76.2 / 0, +4.2  +56.7 / 0, -5.1  109      0   21,285 cells,
+                     PASS (e)                                                            4,226 um²
+11   ced40be   top   ECO, sign-off,       +76.2 / 0, +4.2  \-               \-       0   21,288 cells,
+                     release, PASS                                                       4,226 um²
 ==== ========= ===== ==================== ================ ================ ======== === =================
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
 (c) The last of the trial builds of the record (topf6); the record lists each.
+(d) A repeat of run 09's build on another machine failed in the mutant proofs; the record
+gives the cause, the fix and three repeats of the proofs. (e) Killed for memory beside the
+ECO's sign-off and run again on the same build.
 
 The RTL was frozen at commit f287860 for runs 05 to 07, and is frozen again at commit bef4e95,
 which adds the entry stage of the design review's section 3.
+
+Release 1.1 (run 11) is an ECO on the routed top of release 1.0. Its RTL change stands in
+the patch in ``eco/``, and release 1.0's RTL stays frozen.
