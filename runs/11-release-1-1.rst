@@ -29,6 +29,21 @@ swapped for XNORs; the inverters go in front of the comparator's loads alone (de
 ER-3). The router finished with 0 violations and the wiring check with 0 faults. The same lines
 came from the working build, so the rebuild of release 1.0 gave the same database.
 
+Bench of the patched copy
+=========================
+
+All twelve runs pass on the patched copy. Its CRC error cases are the last phase of
+``+test=commands``, whose first 4,800 samples are those of release 1.0's run. On scratch
+copies, not committed, the phase failed as it should. With release 1.0's receiver every run
+fails, since every packet now carries the new CRC::
+
+    BENCH FAIL: data ffd0, expected 0000 at segment 0 sample 0 (block 0 of the segment, tile 0, beam 0) (test commands, core cycle 8253, time 7335.266 ns)
+
+With a receiver that accepts both CRCs the other eleven runs pass and ``commands`` fails at the
+first line after the plain-CRC writes::
+
+    BENCH FAIL: data ffe1, expected ffe9 at segment 0 sample 5696 (block 89 of the segment, tile 0, beam 0) (test commands, core cycle 6333, time 5628.770 ns)
+
 Sign-off
 ========
 
