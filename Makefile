@@ -19,7 +19,6 @@ TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
-include flow/eco/eco.mk
 
 # ------------------------------------------------------------------
 # Tests
@@ -75,12 +74,10 @@ signoff-tile: tile
 signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
-# Release 1.0's top is signed off after the tile, then the release 1.1
-# ECO beside the own checks of both. Two top sign-offs side by side
-# went over the machine's 47 GB and one was killed (run 11).
+# Both levels are signed off, then the own checks run on the same build.
 signoff: signoff-top
-	$(MAKE) -k signoff-eco own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
-	    check-floorplan-bad-top mutant-proofs eco-checks
+	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
+	    check-floorplan-bad-top mutant-proofs
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -117,16 +114,15 @@ define handoff_level
 	    > $(HANDOFF_WORK)/views/$(1)_supply.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views/$(1)_supply.log; exit 1; }
 endef
 
-# Release 1.1 hands off the ECO'd top beside release 1.0's tile.
-handoff: tile eco-top views-eco
+handoff: tile top views-top
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)/views
 	mkdir -p $(HANDOFF)/rbf_tile $(HANDOFF)/rbf_top $(HANDOFF_WORK)/views
 	cp $(TILE_FINAL)/rbf_tile.gds $(TILE_FINAL)/rbf_tile.v $(TILE_FINAL)/rbf_tile.spef \
 	    $(TILE_DIR)/views/rbf_tile.lef $(TILE_VIEWS) constraints/rbf_tile.sdc $(HANDOFF)/rbf_tile/
-	cp $(ECO_FINAL)/rbf_top.gds $(ECO_FINAL)/rbf_top.v $(ECO_FINAL)/rbf_top.spef \
-	    $(ECO_TOP)/views/rbf_top.lef $(ECO_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
+	cp $(TOP_FINAL)/rbf_top.gds $(TOP_FINAL)/rbf_top.v $(TOP_FINAL)/rbf_top.spef \
+	    $(TOP_DIR)/views/rbf_top.lef $(TOP_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
 	$(call handoff_level,rbf_tile,$(TILE_FINAL),)
-	$(call handoff_level,rbf_top,$(ECO_FINAL),$(HANDOFF_TOP_ENV))
+	$(call handoff_level,rbf_top,$(TOP_FINAL),$(HANDOFF_TOP_ENV))
 	$(PYTHON) scripts/handoff_manifest.py --run '$(HANDOFF_RUN)' $(HANDOFF)
 	cat $(HANDOFF)/manifest.rst
 
@@ -136,7 +132,7 @@ handoff: tile eco-top views-eco
 
 # The sign-off reports whose slacks stand beside the read-back ones
 HANDOFF_SIGNOFF_TILE ?= build/signoff/rbf_tile/report.json
-HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top_eco/report.json
+HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top/report.json
 HANDOFF_READBACK      = $(HANDOFF_WORK)/readback
 HANDOFF_FIGURES       = $(HANDOFF_READBACK)/figures.tsv
 
@@ -189,4 +185,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state eco-bench signoff-quick signoff-quick-eco place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top

@@ -26,6 +26,8 @@ PARAM_F_INC = 5
 KIND_WRITE = 0
 KIND_LINE = 1
 
+CRC_XOR = 0x55
+
 
 # ----------------------------------------------------------------------------
 # Integer helpers
@@ -58,6 +60,11 @@ def crc8(words, width=16):
     return crc
 
 
+def packet_crc(words, width=16):
+    """CRC-8 of ITU-T I.432.1: the plain CRC-8 with a final XOR of 0x55."""
+    return crc8(words, width) ^ CRC_XOR
+
+
 def header(kind, mask, addr):
     return ((kind & 3) << 14) | ((mask & 0xFF) << 6) | (addr & 0x3F)
 
@@ -67,13 +74,13 @@ def packet_write(mask, addr, values):
     if not 1 <= len(values) <= 4:
         raise ValueError("a write packet carries 1 to 4 payload words")
     words = [header(KIND_WRITE, mask, addr)] + [v & 0xFFFF for v in values]
-    return words + [crc8(words)]
+    return words + [packet_crc(words)]
 
 
 def packet_line(mask=0xFF):
     """Line command: header and CRC word."""
     words = [header(KIND_LINE, mask, 0)]
-    return words + [crc8(words)]
+    return words + [packet_crc(words)]
 
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,11 @@ def test_crc8_check_value():
     assert model.crc8(b"123456789", width=8) == 0xF4
 
 
+def test_packet_crc_check_value():
+    assert model.packet_crc(b"123456789", width=8) == 0xA1
+    assert model.packet_crc([0x3132, 0x3334, 0x3536, 0x3738]) == model.crc8(b"12345678", width=8) ^ 0x55
+
+
 def test_crc8_single_bit():
     assert model.crc8([0x0000]) == 0x00
     assert model.crc8([0x0001]) == 0x07
@@ -45,22 +50,39 @@ def test_crc8_words_equal_bytes():
     assert model.crc8(words) == model.crc8(data, width=8)
 
 
-def test_crc8_remainder_zero():
+def test_crc8_remainder():
     packet = model.packet_write(0x5A, 0x13, [0x1234, 0xFFFF, 0x0000])
     data = []
     for word in packet[:-1]:
         data += [word >> 8, word & 0xFF]
-    assert model.crc8(data + [packet[-1]], width=8) == 0
+    assert model.crc8(data + [model.crc8(data, width=8)], width=8) == 0
+
+    # the final XOR leaves the remainder of 0x55 alone, the same for every packet
+    residue = model.crc8([0x55], width=8)
+    assert residue != 0
+    assert model.crc8(data + [packet[-1]], width=8) == residue
+    line = model.packet_line(0x21)
+    assert model.crc8([line[0] >> 8, line[0] & 0xFF, line[1]], width=8) == residue
 
 
 def test_packet_layout():
     packet = model.packet_write(0x05, 0x3A, [0x0001, 0x8002])
     assert packet[:3] == [0x017A, 0x0001, 0x8002]
-    assert packet[3] == model.crc8(packet[:3])
+    assert packet[3] == model.packet_crc(packet[:3]) == model.crc8(packet[:3]) ^ 0x55
     assert packet[3] >> 8 == 0
     line = model.packet_line()
     assert line[0] == 0x7FC0 and len(line) == 2
     assert model.packet_line(0x01)[0] == 0x4040
+
+
+def test_datasheet_examples():
+    # SX of beam 2 in tile 3 set to +0.40 ticks per pitch, and a line command to all tiles
+    sx_write = model.packet_write(0x08, 0x12, [410])
+    assert sx_write == [0x0212, 0x019A, 0x00D7]
+    assert model.crc8(sx_write[:1]) == 0x54 and model.crc8(sx_write[:2]) == 0x82
+    line = model.packet_line()
+    assert line == [0x7FC0, 0x007A]
+    assert model.crc8(line[:1]) == 0x2F
 
 
 def test_packet_payload_limits():

@@ -29,19 +29,3 @@ rbf_top,setup_slack_ns,0.076331
 rbf_top,synth_cells,14420
 rbf_top,timed_endpoints,38545
 rbf_top,wire_length_um,283950
-rbf_top_eco,bench_beams,8
-rbf_top_eco,bench_samples_per_kcycle,1000
-rbf_top_eco,cell_area_um2,4225.81
-rbf_top_eco,core_area_um2,101219
-rbf_top_eco,die_area_um2,104039
-rbf_top_eco,excepted_endpoints,403
-rbf_top_eco,exceptions,13
-rbf_top_eco,hold_slack_ns,0.004184
-rbf_top_eco,max_delays_ns,5.8888
-rbf_top_eco,period_ns,0.8888
-rbf_top_eco,power_mw,282.686
-rbf_top_eco,samples_per_kcycle_at_8_beams,1000
-rbf_top_eco,setup_slack_ns,0.076166
-rbf_top_eco,synth_cells,14422
-rbf_top_eco,timed_endpoints,38545
-rbf_top_eco,wire_length_um,284204

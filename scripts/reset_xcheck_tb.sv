@@ -93,7 +93,7 @@ module reset_xcheck_tb;
     cmd_valid = 1'b1;
     cmd_data = 16'h7FC0;
     @(negedge cmd_clk);
-    cmd_data = 16'h002F;
+    cmd_data = 16'h007A;
     @(negedge cmd_clk);
     cmd_valid = 1'b0;
     cmd_data = '0;

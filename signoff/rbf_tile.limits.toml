@@ -32,3 +32,11 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "die_area_um2"
 max = 9400
+
+# ------------------------------------------------------------------
+# Power at TT on the workload, release 1.2
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max = 13.5

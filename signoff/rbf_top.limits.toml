@@ -72,3 +72,12 @@ min = 999.9
 [[goal]]
 figure = "die_area_um2"
 max = 105000
+
+# ------------------------------------------------------------------
+# Block power at TT on the workload, release 1.2: eight tiles at
+# 13.5 mW, the top's own cells and the memories' estimate
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max = 256.0

@@ -83,6 +83,7 @@ module rbf_top_tb;
   // ==========================================================================
 
   string       test_name;
+  string       vector_dir;
   logic [63:0] stim      [0:STIM_MAX-1];
   logic [63:0] table_rom [0:TABLE_MAX-1];
   logic [15:0] expected  [0:EXP_MAX-1];
@@ -136,12 +137,12 @@ module rbf_top_tb;
     logic [31:0] b;
 
     for (int i = 0; i < STIM_MAX; i++) stim[i] = {8'hFF, 56'd0};
-    path = {"tb/vectors/", test_name, "_stim.hex"};
+    path = {vector_dir, test_name, "_stim.hex"};
     $readmemh(path, stim);
-    $readmemh("tb/vectors/ticks.hex", table_rom);
-    path = {"tb/vectors/", test_name, "_exp.hex"};
+    $readmemh({vector_dir, "ticks.hex"}, table_rom);
+    path = {vector_dir, test_name, "_exp.hex"};
     $readmemh(path, expected);
-    path = {"tb/vectors/", test_name, "_alt.hex"};
+    path = {vector_dir, test_name, "_alt.hex"};
     $readmemh(path, alternate);
 
     ev_total  = 0;
@@ -657,6 +658,8 @@ module rbf_top_tb;
     if ($value$plusargs("period_ns=%f", core_period)) ;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    // Sign-off runs the patched copy's bench from the project's root.
+    if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "tb/vectors/";
     load_scenario();
     reset_record_time  = 0.0;
     reset_assert_time  = 0.0;

@@ -112,7 +112,8 @@ module rbf_cmd_receiver (
   logic crc_good;
 
   assign burst_end = collecting && !valid_q;
-  assign crc_good = last_word == {8'd0, crc};
+  // The link appends the CRC with a final XOR of 0x55 (ITU-T I.432.1).
+  assign crc_good = last_word == {8'd0, crc ^ 8'h55};
 
   always_comb begin
     case (header[15:14])

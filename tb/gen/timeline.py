@@ -104,7 +104,7 @@ def raw(words, note=""):
 
 
 def with_crc(words):
-    return list(words) + [model.crc8(words)]
+    return list(words) + [model.packet_crc(words)]
 
 
 # ----------------------------------------------------------------------------
@@ -338,7 +338,7 @@ class Scenario:
             result["why"] = "line command with payload"
         elif words[-1] >> 8:
             result["why"] = "CRC word high byte"
-        elif words[-1] != model.crc8(words[:-1]):
+        elif words[-1] != model.packet_crc(words[:-1]):
             result["why"] = "CRC"
         else:
             result["ok"] = True
