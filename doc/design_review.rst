@@ -365,3 +365,125 @@ worked through the patched receiver and the ECO'd netlist.
      - The check's line command carries the new CRC word in the patched copy, and a phase in
        which no sample reaches the bus fails.
      - ``make reset-xcheck`` on both releases (796 samples each).
+
+5 Release 1.2: element history
+==============================
+
+Release 1.2 moves the compensation's element history, 4 bits per element and beam, out of a
+64-stage shift register that is clocked in every cycle and into 8 columns of 8 stages behind
+8 clock gates, read through a one-hot multiplexer by a rotating column pointer. The change was
+reviewed against the tile frame, the steps, the compensation, the tile floorplan, the scan and
+clock-gating rules and the resets of the specification, and against the tile's RTL. Each case
+was worked through cycle by cycle. The setup and hold figures below were read from the routed
+tile of release 1.1 with extracted wires (setup at SS, hold at FF), and the power figures from
+the per-instance table of the tile's power check on release 1.1. Nothing of the new design was
+built or simulated.
+
+The following cases hold as planned. An entry written in cycle t is read in cycle t + 64,
+because its column shifts on the edges that end cycles t + 8 to t + 56 and reaches stage 7
+before cycle t + 64. A step is found against the entry read from stage 7 while the new entry
+goes into stage 0 of the same column, so a read never meets the write. The pointer runs free
+of ``frame_cycle``, so a frame mark does not change the column that is read. In shift mode
+``scan_en`` opens every column gate, and the 8 pointer flops are scan flops. History reads of
+inactive blocks never reach the pins, because ``out_valid`` and ``out_data`` need a bank filled
+by an active block, and a line start reads the CIC and halfband state as cleared. After
+power-up the history holds X in both designs until a line's first block has rewritten it. The
+power estimate was recomputed. The plan's own figures give 16.84 - 3.17 - 0.79 = 12.9 mW. The
+per-instance table gives about 12.4 mW (12.3 to 12.9 mW), because the 2,048 history flops are
+44% of the 4,659 flops on the ungated clock, whose leaf buffers draw 3.17 of the tree's
+3.94 mW, and not the 23% of all flops that the plan counts. The estimate is therefore plausible
+and meets the 13.5 mW goal. The findings are listed below in the format of section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Cover
+   * - HR-1
+     - The plan claims that history reads that differ from the old design's are never used.
+       They are. Reset is released at cycle 0 with the pointer on column 0. In cycle 56 the new
+       design reads the entry written in the last reset cycle and the old one the entry of
+       cycle -8, with ``first_block`` = 0 in every idle cycle. These values enter the
+       accumulators, the block buffer, the CIC integrators and the halfband state, and
+       vanish only at the pins. A block with ``first_block`` = 0 and a running line reads
+       entries from its line's first block. The first block needs a ``seq_frame`` after
+       reset and a ``seq_start``, so its entries are written 70 cycles or more after release
+       at the tile and more than 160 cycles after release at the top. With two ``seq_frame`` marks less than 64 cycles
+       apart, which the interface does not allow, the first block is cut short and the next
+       block reads entries from the reset.
+     - low
+     - The plan should claim equal pins, not equal state, given frames every 64 cycles and a
+       ``seq_start`` only after a frame since reset. The history's own property is that
+       ``oldest`` in cycle t equals ``entry`` of cycle t - 64 when reset is 0 in cycles
+       t - 64 to t - 1.
+     - A formal proof of that property under ``tests/cases/history/`` (one bit wide, with a
+       one-hot pointer after any reset) and a unit testbench there against a 64-stage
+       reference, with resets of 1, 23 and 70 cycles. ``+test=reset_core``,
+       ``+test=reset_both``, ``+test=cleared_memory`` and the four-state reset check.
+   * - HR-2
+     - The plan's timing argument cites the tile's +39.8 ps, which is set in the delay
+       evaluator. The paths through the new multiplexer start from a slack of +176.2 ps
+       (``history[63]`` to ``history[0]`` of beam 0, where the carry bits are formed) and
+       +210.0 ps (to ``value_zero``). The pointer's select drives 33 loads across all eight
+       beams and needs a buffer stage (40 to 60 ps). The AND-OR adds two levels (about 95 ps
+       at SS) and ``entry`` now loads 8 head flops (15 to 25 ps). The carry path is left
+       with about -14 to +26 ps.
+     - medium
+     - Two pointer copies, one per beam half, keep the select local (8 flops, 2.9 um²).
+       The plan should state a budget of 130 ps for the multiplexer and check it at
+       placement. The fallback of a registered read one cycle ahead (column s(t) is stable
+       from cycle t - 7) costs 32 flops and 11.7 um², which the outline cannot take
+       (HR-5).
+     - Sign-off ``slack`` (setup at SS) on the tile, and the tile's placed setup report for
+       paths from the pointer.
+   * - HR-3
+     - Each column gate clocks 256 flops spread over all eight beams. The largest gate of
+       release 1.1 clocks 96 flops of one beam through two buffer levels. In the released
+       tree at SS the history flops are the earliest sinks (145.9 ps) and the gated filter
+       branches the latest (187.3 ps rising, 190.8 ps falling), against the 200 ps budget
+       inside the tile and its 40 ps of skew. Eight deeper gated branches that span the
+       tile move 2,048 sinks from the early end to beyond the late end.
+     - medium
+     - Two gates per column, one per beam half (16 ``rbf_clock_gate`` on the 8 column
+       enables, 128 local flops each, 2.1 um² more). The gated branches' latency must be
+       checked after the clock tree against the free branches.
+     - Sign-off ``clocks`` on the tile and the flat insertion and skew script
+       (``make flat-timing``) at SS, FF and TT.
+   * - HR-4
+     - The head stage takes ``entry[1:0]`` straight from ``low_line`` through one inverter.
+       At FF this path has +13.9 ps of hold (``low_line[4][13]`` to beam 6's
+       ``history[0][1]``, clocks at 96.8 and 116.1 ps). A head on a gated branch 9 to 23 ps
+       later leaves about -10 to +5 ps. Scan chains stitched by location also hop between
+       the column clocks and the free clock.
+     - low
+     - None in the RTL. Hold repair adds about 16 delay cells, one on each delay bit ahead of
+       its 8-way fanout, which the placed cell count must hold.
+     - Sign-off ``slack`` (hold at FF) in ``func`` and ``shift``, and the scan flush.
+   * - HR-5
+     - The floorplan script keeps the released die of 105.840 x 88.560 um for cell areas
+       from 4,638.75 to 4,677.56 um². Above it the die becomes 106.272 x 88.560 um, which is
+       9,411.4 um² against the tile's die-area goal of 9,400 um². The plan's additions come
+       to 20.8 to 27.2 um² (an 8-way AND-OR of two AO222x2, AO22x1 and OR3x1 at 0.57 um² a
+       bit for 32 bits, 8 ICGx1, 8 pointer flops at the SDFHx1 area, 16 small gates). With
+       HR-2 and HR-3 the cell area comes to 4,666 to 4,672 um², 5 to 11 um² below the edge. A multiplexer
+       mapped to AND2 and OR trees (0.99 um² a bit) adds 38 um² and crosses it, and so does
+       16 columns of 4 (about 52 um²).
+     - medium
+     - The plan should give the window and the die-area goal, write the multiplexer as an
+       explicit AND-OR of the one-hot pointer, and drop 16 columns. If the window is
+       missed, 4 columns of 16 (about 14 um², about 13.0 mW) fit with 23 um² to spare.
+     - The floorplan's outline report after the first synthesis, and the sign-off goal
+       ``die_area_um2``.
+   * - HR-6
+     - ``WIDTH`` is fixed at 32, while ``BEAMS`` may be 6 to 8. ``COLUMNS`` and ``ROWS`` are
+       free, while the delay must be exactly 64 cycles and ``oldest`` = ~stage 7 is right
+       only for an even ``ROWS``. The other tile modules call the test enable
+       ``gate_test``.
+     - low
+     - ``WIDTH`` = 4 x ``BEAMS`` and ``ROWS`` = 64 / ``COLUMNS``, with an elaboration check
+       that ``ROWS`` is even. The test enable is named ``gate_test``.
+     - The unit testbench under ``tests/cases/history/`` at widths 24 and 32.
