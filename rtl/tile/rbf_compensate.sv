@@ -11,6 +11,9 @@ module rbf_compensate (
     input  logic       step_allowed,
     input  logic       first_block,
 
+    input  logic [3:0] oldest,
+    output logic [3:0] entry,
+
     output logic [7:0] value_zero,
     output logic [7:0] value_sign
 );
@@ -19,20 +22,14 @@ module rbf_compensate (
     // Element history
     // ------------------------------------------------------------------
 
-    // One entry per element, {carry up, carry down, delay[1:0]} of the
-    // element's last block, read and rewritten once per 64-cycle frame.
-    // Delays move by -1 to +2 ticks per block unless an accumulator wraps,
-    // and a wrap blocks the step upstream, so two delay bits find a step.
-    logic [3:0] history [64];
-    logic [3:0] oldest;
+    // oldest is {carry up, carry down, delay[1:0]} of the element's last
+    // block. Delays move by -1 to +2 ticks per block unless an accumulator
+    // wraps, and a wrap blocks the step upstream, so two delay bits find
+    // a step.
     logic       carry_up;
     logic       carry_down;
     logic [1:0] last_low;
 
-    // Every stage holds the complement of the one before, so the kit's
-    // QN-only flops chain without inverters. After 63 such stages the
-    // entry is read back inverted.
-    assign oldest     = ~history[63];
     assign carry_up   = !first_block && oldest[3];
     assign carry_down = !first_block && oldest[2];
     assign last_low   = oldest[1:0];
@@ -70,11 +67,9 @@ module rbf_compensate (
         zero[0] = released[0] || step;
     end
 
+    assign entry = {stepped_up && opposite == 8'd0, stepped_down && opposite == 8'd0, delay_low};
+
     always_ff @(posedge clock) begin
-        history[0] <= {stepped_up && opposite == 8'd0, stepped_down && opposite == 8'd0, delay_low};
-        for (int index = 1; index < 64; index++) begin
-            history[index] <= ~history[index - 1];
-        end
         value_zero <= zero;
         value_sign <= ticks;
     end

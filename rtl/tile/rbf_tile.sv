@@ -314,6 +314,19 @@ module rbf_tile #(
         .ticks              (ticks)
     );
 
+    logic [BEAMS-1:0][3:0] history_entry;
+    logic [BEAMS-1:0][3:0] history_oldest;
+
+    rbf_history #(
+        .WIDTH (4 * BEAMS)
+    ) u_history (
+        .clock     (core_clk),
+        .reset     (reset),
+        .gate_test (scan_en),
+        .entry     (history_entry),
+        .oldest    (history_oldest)
+    );
+
     for (genvar beam = 0; beam < BEAMS; beam++) begin : g_compensate
         rbf_compensate u_compensate (
             .clock        (core_clk),
@@ -321,6 +334,8 @@ module rbf_tile #(
             .delay_low    (delay_low[beam]),
             .step_allowed (step_allowed[beam]),
             .first_block  (element_flags[5][1]),
+            .oldest       (history_oldest[beam]),
+            .entry        (history_entry[beam]),
             .value_zero   (value_zero[beam]),
             .value_sign   (value_sign[beam])
         );

@@ -7,6 +7,7 @@
     "rtl/tile/rbf_read_control.sv",
     "rtl/tile/rbf_funnel.sv",
     "rtl/tile/rbf_extractor.sv",
+    "rtl/tile/rbf_history.sv",
     "rtl/tile/rbf_compensate.sv",
     "rtl/tile/rbf_accumulate.sv",
     "rtl/tile/rbf_cic.sv",
