@@ -423,6 +423,21 @@ blocks the step in a block where an accumulator wraps. The state is therefore 4 
 element and beam, 64 x 8 x 4 = 2,048 bits per tile, read and written once per frame in element
 order.
 
+Every beam handles the same element in the same cycle, so the tile keeps the state of all
+beams in one history of 64 entries of 32 bits, arranged as 8 columns of 8 stages. A one-hot
+column pointer advances every cycle and opens one column's clock gate. In that cycle the
+column's last stage is read, and at the end of the cycle the column shifts: the new entry
+enters stage 0, and every other stage takes the complement of the stage before it, so that
+the ASAP7 scan flops, which have only an inverted output, chain without inverters. An entry
+comes back from its column 64 cycles after it was written, when the pointer has passed the
+column eight times, and each history flop is clocked once in eight cycles.
+
+The pointer runs free of the frame count and is reset with the tile, while the history is
+not reset. Reset opens every column gate, so the entries read in the 64 cycles after a reset
+are not those that a plain 64-stage shift would give. They are never used for a line's
+output. A line's first block ignores the history and rewrites every entry, and a line can
+start no earlier than a frame mark and an announced start after the reset (section 3.2).
+
 7 Arithmetic formats
 ====================
 
@@ -550,9 +565,10 @@ of flops and small gates in ASAP7), 26,000 cells take about 4,320 um². At 52% u
 core is about 8,300 um², and with an aspect of 1.2:1 (width across the spine to height along
 it) the outline is about 100 um wide and 83 um high. The floorplan script derives the outline
 again from the synthesized netlist's cell area, with every flop priced as its scan twin. With
-eight beams the tile synthesizes to 21,400 cells (4,630 um² as scan flops), which gives a die of
-105.8 x 88.6 um. The count is below the 26,000 estimate with eight beams, so eight beams are
-kept and this is the planned size.
+eight beams the tile synthesizes to 21,585 cells (4,672.6 um² as scan flops), which gives a die
+of 105.84 x 88.56 um. The die is rounded to 0.432 um across and 2.16 um along the spine, so it
+stays the same for cell areas from 4,638.75 to 4,677.56 um². The count is below the 26,000
+estimate with eight beams, so eight beams are kept and this is the planned size.
 
 The tile's own floorplan follows its data. The port registers lie along the edge that faces
 the spine, with the ``rd_data`` pins lined up with the SRAM pins. The delay evaluator and the
@@ -700,8 +716,9 @@ run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` repl
 synchronizer's output with its raw pin.
 
 Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``) serve the feeder buffers, whose
-bits are written once every 32 cycles, the parameter banks, and the per-beam filter state where
-it is idle. Every gate's test enable is ``scan_en``, at the top and
+bits are written once every 32 cycles, the parameter banks, the per-beam filter state where
+it is idle, and the columns of the element history (section 6), each written once in eight
+cycles. Every gate's test enable is ``scan_en``, at the top and
 in the tiles, so the gates are open while the chains shift and ``test_mode`` does nothing but
 bypass the reset synchronizers. Every gate's enable includes the synchronized reset, so the
 gated flops take their reset.
