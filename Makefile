@@ -24,15 +24,23 @@ include scripts/checks.mk
 # Tests
 # ------------------------------------------------------------------
 
-.PHONY: test model-test bench vectors designs mutant-proofs
+.PHONY: test model-test bench history history-bad vectors designs mutant-proofs
 
-test: model-test bench
+test: model-test bench history
 
 model-test:
 	$(PYTHON) model/test_model.py
 
 bench:
 	$(PYTHON) tb/run.py
+
+# The element history's unit bench and proof, and the same on broken
+# copies, each of which must fail
+history:
+	$(PYTHON) tests/cases/history/run.py --out build/history
+
+history-bad:
+	$(PYTHON) tests/cases/history/run.py --bad --out build/history-bad
 
 vectors:
 	$(PYTHON) tb/gen/make_vectors.py
@@ -185,4 +193,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state history-bad signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top

@@ -11,10 +11,12 @@ import json
 import os
 import re
 import shutil
-import signal
 import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from sessions import stop_session  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
@@ -342,21 +344,6 @@ def failed_line(log, work):
         return None, None
     with open(os.path.join(work, match.group(1))) as handle:
         return handle.read().splitlines()[int(match.group(2)) - 1].strip(), int(match.group(3))
-
-
-# sby starts every engine in a process group of its own, so a time-out
-# ends every process of the session that the tool was started in.
-def stop_session(session):
-    for entry in os.listdir("/proc"):
-        if not entry.isdigit():
-            continue
-        try:
-            with open("/proc/%s/stat" % entry) as handle:
-                fields = handle.read().rsplit(")", 1)[1].split()
-            if int(fields[3]) == session:
-                os.kill(int(entry), signal.SIGKILL)
-        except (OSError, IndexError, ValueError):
-            pass
 
 
 def tool(command, work, log, deadline):
