@@ -128,25 +128,110 @@ set_max_transition 250 [current_design]
 set_max_fanout      32 [current_design]
 
 # ------------------------------------------------------------------
-# Port budgets
+# Reference registers
 # ------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
 set core_outside    [at_mean_arrival core_clk]
 set command_outside [at_mean_arrival cmd_clk]
 
-# The neighbours launch and capture at 595 ps of insertion, and the port
-# registers are balanced to a mean of 580 ps, so both bus budgets are
-# tightened by the difference.
-set neighbour_offset 15
+# ------------------------------------------------------------------
+# Neighbour clock
+# ------------------------------------------------------------------
+
+# The front-end and link blocks launch and capture at their own
+# insertion from their clock pins, which the chip's tree reaches with
+# this block's core_clk pin. The budgets count from the reference
+# register, so the element bus setup and the sample bus hold move by
+# the neighbours' insertion less the reference's arrival from the pin.
+set neighbour_insertion {SS 595.0 FF 373.3 TT 449.4}
+
+namespace eval ::neighbour_clock {
+    # Scene names; some timers list the scenes as objects.
+    proc scenes {} {
+        lmap scene [sta::scenes] { expr {[regexp {^_[0-9a-f]+_p_} $scene] ? [$scene name] : $scene} }
+    }
+
+    # SS, FF or TT by the scene's name, or in a session of one corner by
+    # SIGNOFF_CORNER or the names of its libraries
+    proc corner {scene} {
+        set names [list $scene]
+        if {[llength [scenes]] == 1} {
+            if {[info exists ::env(SIGNOFF_CORNER)]} { lappend names $::env(SIGNOFF_CORNER) }
+            lappend names {*}[lmap library [get_libs *] { get_name $library }]
+        }
+        foreach name $names {
+            foreach {corner pattern} {SS {^(slow|ss)$|_SS(_|$)} FF {^(fast|ff)$|_FF(_|$)} TT {^(typical|tt)$|_TT(_|$)}} {
+                if {[regexp -nocase $pattern $name]} { return $corner }
+            }
+        }
+        error "rbf_top.sdc: scene '$scene' is not one of the SS, FF and TT corners"
+    }
+
+    # Rising core_clk arrival, midway between early and late as sign-off
+    # takes it for the reference
+    proc arrival {scene pin} {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+        if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+            error "rbf_top.sdc: no rising core_clk arrival at [get_full_name $pin] in scene $scene"
+        }
+        return [expr {($early + $late) / 2.0}]
+    }
+
+    # {corner offset} for each scene. The driver's delay is in the
+    # arrivals at the core_clk net's loads, so the reference's arrival
+    # counts from the earliest of them.
+    proc offsets {reference insertion} {
+        set loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+        if {![llength $loads]} { error "rbf_top.sdc: the core_clk net drives no pin" }
+        set found {}
+        foreach scene [scenes] {
+            set corner [corner $scene]
+            set pin_arrival [tcl::mathfunc::min {*}[lmap load $loads { arrival $scene $load }]]
+            set from_pin [expr {[arrival $scene $reference] - $pin_arrival}]
+            dict set found $corner [expr {[dict get $insertion $corner] - $from_pin}]
+        }
+        return $found
+    }
+}
+
+# Before the tree the clocks are ideal and only setup is repaired. Both
+# buses then take 69 ps, the offset at SS on the routed tree of run 09.
+set element_offset 69.0
+set sample_offset  69.0
+
+if {[dict exists $core_outside -reference_pin]} {
+    set neighbour_offset [::neighbour_clock::offsets [dict get $core_outside -reference_pin] $neighbour_insertion]
+
+    # With several corners loaded one delay serves them all, so the
+    # element bus takes the SS offset, where setup is judged, and the
+    # sample bus the FF offset, where hold is judged.
+    if {[dict size $neighbour_offset] == 1} {
+        set element_offset [lindex [dict values $neighbour_offset] 0]
+        set sample_offset  $element_offset
+    } elseif {[dict exists $neighbour_offset SS] && [dict exists $neighbour_offset FF]} {
+        set element_offset [dict get $neighbour_offset SS]
+        set sample_offset  [dict get $neighbour_offset FF]
+    } else {
+        error "rbf_top.sdc: several corners loaded without both SS and FF"
+    }
+}
+
+# ------------------------------------------------------------------
+# Port delays
+# ------------------------------------------------------------------
+
+# The element bus -min of 0 and the sample bus -max of 445 ps stay put.
+# Both are harsher than the chip's window, and the specification's port
+# limits ask for them.
 
 # Element bus: the front end's 355 ps.
-set_input_delay  {*}$core_outside -max [expr {355 + $neighbour_offset}] $element_inputs
+set_input_delay  {*}$core_outside -max [expr {355 + $element_offset}] $element_inputs
 set_input_delay  {*}$core_outside -min 0 $element_inputs
 
 # Sample bus: the link block across the die takes 445 ps.
 set_output_delay {*}$core_outside -max 445 $sample_outputs
-set_output_delay {*}$core_outside -min [expr {-$neighbour_offset}] $sample_outputs
+set_output_delay {*}$core_outside -min [expr {-$sample_offset}] $sample_outputs
 
 # Command stream: 1.8 ns of the cable-link controller's cycle.
 set_input_delay  {*}$command_outside -max 1800 $command_inputs

@@ -683,6 +683,22 @@ The skew over every flop and SRAM clock pin of both levels stays within 100 ps, 
 the spine registers facing them stay within 20 ps of each other at every corner, so the about
 1,500 boundary bits need few hold buffers, and those that remain are counted in the top's size.
 
+The front-end and link blocks are balanced to 595 ps of insertion at SS, and the chip's
+tree reaches their clock pins at the same time as this block's ``core_clk`` pin. The
+specification gives no insertion for them at FF and TT. There the 595 ps is scaled by the
+ratio of this block's latest sink at that corner to its latest sink at SS, both counted from
+the ``core_clk`` pin in the flat timing of run 11, and rounded to 0.1 ps. The constraints take
+the neighbours' launch and capture on the element bus and the sample bus at these insertions
+(section 13.2). The figures are listed below.
+
+====== ==================== ============ =====================
+Corner Latest sink, run 11  Ratio to SS  Neighbours' insertion
+====== ==================== ============ =====================
+SS     588.5 ps             1            595.0 ps
+FF     369.2 ps             0.6274       373.3 ps
+TT     444.5 ps             0.7553       449.4 ps
+====== ==================== ============ =====================
+
 10.2 SRAM inputs
 ----------------
 
@@ -814,37 +830,39 @@ path between a tile and the spine goes register to register with no logic.
 13.2 Element bus and sample bus
 -------------------------------
 
-The front-end and link blocks launch and capture at 595 ps of insertion. The constraints count
-every port delay from the mean clock arrival L at this block's port registers, at every corner,
-so they match the chip exactly when L = 595 ps. Let d = 595 - L. The port registers are
-therefore balanced close to the neighbours, at a mean of 580 ps at SS with every port register
-within 15 ps of it, so none exceeds the 595 ps limit and d = 15 ps.
+The front-end and link blocks launch and capture at their own insertion N, 595 ps at SS and the
+figures of section 10.1 at FF and TT. The constraints count every port delay from sign-off's
+reference, the top register nearest the mean clock arrival of the top's registers, which the
+clock reaches R after this block's pin. Let d = N - R. The constraints compute d at every
+corner from the layout, as the insertion N less the reference's arrival counted from the first
+buffer on the ``core_clk`` net, and take 69 ps, the figure at SS of the layout of run 11
+(R = 526.0 ps), until the clock tree is built. In a session with several corners loaded the
+element bus takes d at SS, where its setup is judged, and the sample bus d at FF, where its hold
+is judged.
 
 The windows that follow are listed below (888.8 ps period, 25 ps setup and 8 ps hold
 uncertainty).
 
 ================ ========== ================================= ============== ==============
-Port group       Outside    Inside window                     At d = 0       At d = 15 ps
+Port group       Outside    Inside window                     At d = 0       At d = 69 ps
 ================ ========== ================================= ============== ==============
-``elem_*``       355 ps     888.8 - 25 - 355 - d, pin to      508.8 ps       493.8 ps
+``elem_*``       355 ps     888.8 - 25 - 355 - d, pin to      508.8 ps       439.8 ps
                             register, setup included
-``smp_*``        445 ps     888.8 - 25 - 445 + d, register    418.8 ps       433.8 ps
+``smp_*``        445 ps     888.8 - 25 - 445 + d, register    418.8 ps       487.8 ps
                             clock to pin
 ``cmd_*``        1.8 ns     4,000 - 100 - 1,800, pin to       2.1 ns         2.1 ns
                             register
 ================ ========== ================================= ============== ==============
 
-On the element bus d helps hold, and the input registers sit directly behind the pins. On the
-sample bus hold binds. Data launched at L must not reach the link block before its capture at
-595 ps plus 8 ps, with nothing assumed outside the pin, so the path from the output register's
-clock to the pin must take at least d + 8 = 23 ps at the target. A flop's clock to output at FF
-and the wire to the north pins give this with no or a few delay cells. With the port registers
-at the tile's 550 ps, the same path would need 53 ps, and at the skew window's floor of 495 ps
-108 ps. This is why the port registers are balanced to the neighbours and not only held under
-the limit. Because the constraints count from L, they must tighten the sample-bus hold
-requirement by d (an output ``-min`` of -d) and the element-bus setup window by d (an input
-``-max`` of 355 + d), so that sign-off checks the chip's real windows. Both stay within the
-specification's port limits.
+The constraints therefore tighten the element bus's setup window by d (an input ``-max`` of
+355 + d) and the sample bus's hold requirement by d (an output ``-min`` of -d), so that sign-off
+checks the chip's windows. The element bus's hold (``-min`` 0) and the sample bus's setup
+(``-max`` 445 ps) are left as the specification's port limits give them, which is harsher than
+the chip by d. On the sample bus hold binds. Data launched at R must not reach the link block
+before its capture at N plus 8 ps, so the path from the output register's clock to the pin must
+take at least d + 8 ps, 77 ps at SS, and hold repair adds delay cells where it falls short. The
+port registers sit within 5% of the period of the mean arrival at every corner, as sign-off
+requires.
 
 13.3 Other boundaries
 ---------------------
@@ -877,8 +895,8 @@ compensation state                  2,048 bits per tile             \-          
 clock insertion                     350 + 200 ps                    595 ps         10.1
 clock skew                          40 + 60 ps                      100 ps         10.1
 logic per stage                     650 ps                          665 ps         13.1
-element bus window                  493.8 ps                        \-             13.2
-sample bus window                   433.8 ps                        \-             13.2
+element bus window                  439.8 ps                        \-             13.2
+sample bus window                   487.8 ps                        \-             13.2
 SRAM input hold                     about 390 ps                    50 ps          10.2
 reset pulse                         20 ns                           16 ns          11
 IR drop, tile and top               0.5% and 1.5%                   2%             12

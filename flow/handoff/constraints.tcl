@@ -127,6 +127,17 @@ foreach corner $view_corners {
         foreach side $sides {
             set shift [dict get $arrivals $pin $side]
             set moved [expr {$direction eq "input" ? $delay + $shift : $delay - $shift}]
+
+            # Neighbour offset of this corner, where the session took SS's
+            # for the element bus and FF's for the sample bus
+            if {[info exists ::neighbour_offset]} {
+                set offset [dict get $::neighbour_offset $suffix]
+                if {$direction eq "input" && $side eq "max" && [string match *elem_* $objects]} {
+                    set moved [expr {$moved + $offset - $::element_offset}]
+                } elseif {$direction eq "output" && $side eq "min" && [string match *smp_* $objects]} {
+                    set moved [expr {$moved - ($offset - $::sample_offset)}]
+                }
+            }
             lappend view_lines [format "%s %.4f %s-%s %s" $command $moved $options $side $objects]
         }
     }
@@ -135,6 +146,9 @@ foreach corner $view_corners {
         "written by the timer from [file tail $::env(SDC)], mode func. Port delays count" \
         "from the clock at the block's clock pin, at this corner alone." \
     ]
+    if {[info exists ::neighbour_offset]} {
+        lappend heading [format "Neighbours' offset from the reference %.2f" [dict get $::neighbour_offset $suffix]]
+    }
     dict for {pin times} $arrivals {
         lappend heading [format "Reference %s at %.2f (early) and %.2f (late)" $pin [dict get $times min] [dict get $times max]]
     }

@@ -20,8 +20,12 @@ unset_dont_use $hold_cells
 # Timing on extracted wires, both modes
 # ------------------------------------------------------------------
 
+# The port budgets' neighbour offset is read from the tree's arrivals,
+# so the constraints are read again on the extracted wires.
 proc mode_slacks {mode} {
     set ::SIGNOFF_MODE $mode
+    source $::sdc_file
+    extract_parasitics -for_timing -ext_model_file $::rcx_rules
     source $::sdc_file
     extract_parasitics -for_timing -ext_model_file $::rcx_rules
     return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \

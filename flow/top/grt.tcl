@@ -25,6 +25,10 @@ foreach {layer share} $route_adjustments {
 }
 global_route -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt -congestion_iterations $grt_iterations -verbose
 
+# The port budgets' neighbour offset is read from the tree's arrivals,
+# so the constraints are read again once the wires are estimated.
+estimate_parasitics -global_routing
+source $sdc_file
 estimate_parasitics -global_routing
 set stage 5_1_grt_first
 source flow/common/report.tcl
