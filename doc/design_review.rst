@@ -433,11 +433,10 @@ and meets the 13.5 mW goal. The findings are listed below in the format of secti
        at SS) and ``entry`` now loads 8 head flops (15 to 25 ps). The carry path is left
        with about -14 to +26 ps.
      - medium
-     - Two pointer copies, one per beam half, keep the select local (8 flops, 2.9 um²).
-       The plan should state a budget of 130 ps for the multiplexer and check it at
-       placement. The fallback of a registered read one cycle ahead (column s(t) is stable
-       from cycle t - 7) costs 32 flops and 11.7 um², which the outline cannot take
-       (HR-5).
+     - None taken. The trial layout (run 13) met setup by +42.0 ps at SS after routing,
+       with every worst path still in the delay evaluator, so one pointer serves both beam
+       halves. Two copies (8 flops, 2.9 um²) and a read registered one cycle ahead (32
+       flops, 11.7 um²) stay the fallbacks.
      - Sign-off ``slack`` (setup at SS) on the tile, and the tile's placed setup report for
        paths from the pointer.
    * - HR-3
@@ -448,9 +447,9 @@ and meets the 13.5 mW goal. The findings are listed below in the format of secti
        inside the tile and its 40 ps of skew. Eight deeper gated branches that span the
        tile move 2,048 sinks from the early end to beyond the late end.
      - medium
-     - Two gates per column, one per beam half (16 ``rbf_clock_gate`` on the 8 column
-       enables, 128 local flops each, 2.1 um² more). The gated branches' latency must be
-       checked after the clock tree against the free branches.
+     - None taken. In the trial layout (run 13) the tree's latest sink was 163.4 ps and
+       its skew 39.2 ps at SS, against 166.6 and 38.4 ps on release 1.1's tile, so one gate
+       per column is kept. Two gates per column (2.1 um² more) stay the fallback.
      - Sign-off ``clocks`` on the tile and the flat insertion and skew script
        (``make flat-timing``) at SS, FF and TT.
    * - HR-4
@@ -460,8 +459,8 @@ and meets the 13.5 mW goal. The findings are listed below in the format of secti
        later leaves about -10 to +5 ps. Scan chains stitched by location also hop between
        the column clocks and the free clock.
      - low
-     - None in the RTL. Hold repair adds about 16 delay cells, one on each delay bit ahead of
-       its 8-way fanout, which the placed cell count must hold.
+     - None in the RTL. Hold repair mends it: the tile's hold at FF is +6.9 ps in sign-off
+       (run 14), as on release 1.1.
      - Sign-off ``slack`` (hold at FF) in ``func`` and ``shift``, and the scan flush.
    * - HR-5
      - The floorplan script keeps the released die of 105.840 x 88.560 um for cell areas
@@ -473,9 +472,10 @@ and meets the 13.5 mW goal. The findings are listed below in the format of secti
        mapped to AND2 and OR trees (0.99 um² a bit) adds 38 um² and crosses it, and so does
        16 columns of 4 (about 52 um²).
      - medium
-     - The plan should give the window and the die-area goal, write the multiplexer as an
-       explicit AND-OR of the one-hot pointer, and drop 16 columns. If the window is
-       missed, 4 columns of 16 (about 14 um², about 13.0 mW) fit with 23 um² to spare.
+     - The specification (section 9.1) gives the window, and the multiplexer is an explicit
+       AND-OR of the one-hot pointer. The tile synthesizes to 4,672.6 um², 5.0 um² inside
+       the window, and keeps the released die. Four columns of 16 (about 14 um²) stay the
+       fallback.
      - The floorplan's outline report after the first synthesis, and the sign-off goal
        ``die_area_um2``.
    * - HR-6
@@ -484,6 +484,15 @@ and meets the 13.5 mW goal. The findings are listed below in the format of secti
        only for an even ``ROWS``. The other tile modules call the test enable
        ``gate_test``.
      - low
-     - ``WIDTH`` = 4 x ``BEAMS`` and ``ROWS`` = 64 / ``COLUMNS``, with an elaboration check
-       that ``ROWS`` is even. The test enable is named ``gate_test``.
-     - The unit testbench under ``tests/cases/history/`` at widths 24 and 32.
+     - The tile sets ``WIDTH`` to 4 x ``BEAMS``. The read takes the last stage inverted
+       for an even ``ROWS`` and as it is for an odd one, and the tile uses 8 x 8. The test
+       enable is named ``gate_test``.
+     - The unit testbench under ``tests/cases/history/`` at 8 x 8 (width 32) and 4 x 2
+       (width 5), and its proof at both.
+
+The plan was taken with the changes above. A trial layout of the new tile (run 13) and the
+tile's sign-off (run 14) gave 12.71 mW at TT on the workload, against 16.84 mW, with setup
++47.2 ps at SS and hold +6.9 ps at FF. The history's own property of HR-1 is proved for all
+inputs in ``tests/cases/history/``. The proof and the bench pass a copy whose gates leave the
+reset out of their enable, so the rule that every gate's enable includes the reset is not
+checked there.
