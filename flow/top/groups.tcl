@@ -10,6 +10,23 @@
 # than the fanout given are not counted. Returns the cells joined.
 proc group_of {inst fanout} {
     set votes {}
+
+    # A clock buffer joins only the group of every cell it drives. Voted
+    # in by its driver alone, a leaf of row 3's facing tree went into a
+    # feeder strip 90 um from its registers, which then saw 98 ps of
+    # clock slew at TT.
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            set group [[$other getInst] getGroup]
+            if {$group eq "NULL"} { return "NULL" }
+            dict set votes [$group getName] $group
+        }
+        return [expr {[dict size $votes] == 1 ? [lindex [dict values $votes] 0] : "NULL"}]
+    }
+
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set net [$iterm getNet]
