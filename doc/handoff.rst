@@ -8,8 +8,8 @@ Parrot-RBF Hand-off Views
 Both levels, the tile ``rbf_tile`` and the top ``rbf_top``, are delivered as the same set of
 views, each level in a folder of its own. ``make handoff`` collects them from the routed
 layouts and writes a manifest beside them. The chip needs only the top's views, and the tile's
-serve checks inside the block. From release 1.1 on, the top's views are those of the ECO'd top
-(``build/eco/top``), and the tile's are release 1.0's, which the ECO leaves untouched.
+serve checks inside the block. Release 1.2 rebuilt both levels from its RTL, so both sets of
+views are new. Release 1.1's views were those of an ECO on the routed top of release 1.0.
 
 The views of one level are listed below, with ``L`` for the level's name.
 
@@ -65,8 +65,10 @@ move with the tree as in sign-off. They are read with the netlist and its SPEF.
 A timing view holds the insertion of the block's tree in its arcs and has no inner pins. Its
 constraints therefore count each port delay from the clock at the block's clock pin, at that
 corner alone. An input's delay is moved later and an output's earlier by the reference pin's
-arrival, late for ``-max`` and early for ``-min``. The arrivals used are listed in each file's
-heading. The memory's own derate is left out, because the memory lies inside the top's view.
+arrival, late for ``-max`` and early for ``-min``. The top's element bus ``-max`` and sample bus
+``-min`` also take the neighbours' offset of that corner, where the session with three corners
+loaded holds the offset at SS for the first and at FF for the second (specification, section
+13.2). The arrivals and the offset used are listed in each file's heading. The memory's own derate is left out, because the memory lies inside the top's view.
 The timing views are written in the functional mode, with ``scan_en`` and ``test_mode`` held at
 0 at the top, so the shift mode is timed on the netlist alone.
 

@@ -579,6 +579,8 @@ address or other resource.
 
 The releases of the block are listed below. Release 1.1 was made as an ECO on the routed top of
 release 1.0, and its ports, registers, timing and reset behaviour are those of release 1.0.
+Release 1.2 was built again from its RTL at both levels. Its ports, registers, command set,
+timing windows and reset behaviour are those of release 1.1.
 
 ======= =====================================================================================
 Release Change
@@ -586,4 +588,9 @@ Release Change
 1.0     First release.
 1.1     The CRC word carries the CRC-8 of ITU-T I.432.1, with a final XOR of 0x55 (section
         6.3). A packet with the plain CRC-8 of release 1.0 is dropped.
+1.2     Lower power. Each tile's element history is clocked only where it is written, which
+        takes the block from 282.7 to 249.6 mW at TT on the workload (estimates, since the
+        memories' figures rest on their typical-only model). The chip's clock and bus
+        windows are as before. The block's constraints now hold the neighbours' launch and
+        capture at their own insertion at every corner.
 ======= =====================================================================================

@@ -11,11 +11,11 @@ wires, or sign-off's where the stage reached is a sign-off. The global-route fig
 flow's after the repair on the global routes, from which detailed routing starts. Overflow is
 the global route's, in tracks; DRC is the detailed router's count.
 
-==== ========= ===== ==================== ================ ================ ======== === =================
-Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Overflow DRC Area, cells
-                                          SS, hold FF (ps) / TNS SS, hold
+==== ========= ===== ==================== ================ ================ ======== === ================= ======
+Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Overflow DRC Area, cells       Power,
+                                          SS, hold FF (ps) / TNS SS, hold                                  mW
                                                            FF (ps)
-==== ========= ===== ==================== ================ ================ ======== === =================
+==== ========= ===== ==================== ================ ================ ======== === ================= ======
 01   44e9d9e   tile  placement            +25.3 / 0,       \-               \-       \-  30,536 cells
                                           -4.1 (a)
 02   326ada3   tile  sign-off (b)         +47.5 / 0, +4.9  \-               0        0   26,115 synth
@@ -23,33 +23,47 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                                           -135,586,
                                           -68.1 (a)
 04   61c8d6a   tile  synthesis            met              \-               \-       \-  21,290 synth
-05   f287860   tile  sign-off, PASS       +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,
+05   f287860   tile  sign-off, PASS       +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,     16.84
                                                                                          5,032 um²
 06   17a1571   top   sign-off (b)         +116 / 0, +1.6   -216 / \-, \-    \-       0   23,821 cells
 07   5b9357f   top   sign-off, PASS       +115.9 / 0, +6.3 -146.0 / -649.7, 125      0   24,150 cells,
                                                            +2.0                          4,418 um²
 08   d6970e6   top   trial builds (c)     +60.9 / 0, +5.2  +56.1 / 0, -0.3  137      0   21,472 cells
-09   ba71d08   tile  sign-off, release,   +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,
+09   ba71d08   tile  sign-off, release,   +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,     16.84
                      PASS                                                                5,032 um²
-09   ba71d08   top   sign-off, release,   +76.2 / 0, +4.2  +56.7 / 0, -5.1  109      0   21,285 cells,
+09   ba71d08   top   sign-off, release,   +76.2 / 0, +4.2  +56.7 / 0, -5.1  109      0   21,285 cells,     282.7
                      PASS                                                                4,226 um²
 10   1fb35bb   tile  mutant proofs (d)    \-               \-               \-       \-  \-
-11   ced40be   tile  sign-off, release,   +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,
+11   ced40be   tile  sign-off, release,   +39.8 / 0, +6.9  +30.0 / 0, +2.5  0        0   24,262 cells,     16.84
                      PASS                                                                5,032 um²
-11   ced40be   top   sign-off, release,   +76.2 / 0, +4.2  +56.7 / 0, -5.1  109      0   21,285 cells,
+11   ced40be   top   sign-off, release,   +76.2 / 0, +4.2  +56.7 / 0, -5.1  109      0   21,285 cells,     282.7
                      PASS (e)                                                            4,226 um²
-11   ced40be   top   ECO, sign-off,       +76.2 / 0, +4.2  \-               \-       0   21,288 cells,
+11   ced40be   top   ECO, sign-off,       +76.2 / 0, +4.2  \-               \-       0   21,288 cells,     282.7
                      release, PASS                                                       4,226 um²
-==== ========= ===== ==================== ================ ================ ======== === =================
+12   761acd5   tile  power check          \-               \-               \-       \-  24,262 cells      16.84
+12   761acd5   top   power check          \-               \-               \-       \-  21,285 cells      282.7
+13   f339a59   tile  trial layout (f)     +42.0 / 0, +7.3  +30.4 / 0, +2.1  6        0   24,623 cells      12.71
+14   f339a59   tile  sign-off (b)         +47.2 / 0, +6.9  +30.4 / 0, +2.1  6        0   24,623 cells,     12.71
+                                                                                         5,090 um²
+15   6c27f62   top   sign-off (b)         +83.1 / 0, +4.2  \-               \-       0   21,034 cells,     249.6
+                                                                                         4,225 um²
+==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
 (c) The last of the trial builds of the record (topf6); the record lists each.
 (d) A repeat of run 09's build on another machine failed in the mutant proofs; the record
 gives the cause, the fix and three repeats of the proofs. (e) Killed for memory beside the
-ECO's sign-off and run again on the same build.
+ECO's sign-off and run again on the same build. (f) The RTL of f339a59 in a scratch clone of
+f1f0185; the flow's figures, not sign-off's.
+
+The power is the sign-off's power check at TT on the workload run. A top's figure is the
+block's, with its eight tiles and the memories' estimate, and rests on the memories'
+typical-only model.
 
 The RTL was frozen at commit f287860 for runs 05 to 07, and is frozen again at commit bef4e95,
 which adds the entry stage of the design review's section 3.
 
-Release 1.1 (run 11) is an ECO on the routed top of release 1.0. Its RTL change stands in
-the patch in ``eco/``, and release 1.0's RTL stays frozen.
+Release 1.1 (run 11) is an ECO on the routed top of release 1.0. Its RTL change stood in a
+patch in ``eco/``, and release 1.0's RTL stayed frozen. Release 1.2 folds that patch into the
+sources and changes the tile's element history for power (runs 12 to 15), with the reason in
+the README's RTL freeze section.

@@ -15,17 +15,17 @@ rbf_tile,timed_endpoints,45375
 rbf_tile,wire_length_um,115660
 rbf_top,bench_beams,8
 rbf_top,bench_samples_per_kcycle,1000
-rbf_top,cell_area_um2,4227.72
+rbf_top,cell_area_um2,4222.31
 rbf_top,core_area_um2,101219
 rbf_top,die_area_um2,104039
 rbf_top,excepted_endpoints,403
 rbf_top,exceptions,13
-rbf_top,hold_slack_ns,0.002791
+rbf_top,hold_slack_ns,0.004086
 rbf_top,max_delays_ns,5.8888
 rbf_top,period_ns,0.8888
-rbf_top,power_mw,282.596
+rbf_top,power_mw,249.526
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.076331
-rbf_top,synth_cells,14420
+rbf_top,setup_slack_ns,0.079249
+rbf_top,synth_cells,14414
 rbf_top,timed_endpoints,38545
-rbf_top,wire_length_um,283950
+rbf_top,wire_length_um,282508
