@@ -24,7 +24,7 @@ include scripts/checks.mk
 # Tests
 # ------------------------------------------------------------------
 
-.PHONY: test model-test bench history history-bad vectors designs mutant-proofs
+.PHONY: test model-test bench history history-bad tile-reset vectors designs mutant-proofs
 
 test: model-test bench history
 
@@ -41,6 +41,11 @@ history:
 
 history-bad:
 	$(PYTHON) tests/cases/history/run.py --bad --out build/history-bad
+
+# The tile's bench must fail on a read enable kept through reset, a
+# mutant that the top's bench cannot see
+tile-reset:
+	$(PYTHON) tests/cases/tile_reset/run.py --out build/tile_reset
 
 vectors:
 	$(PYTHON) tb/gen/make_vectors.py
@@ -193,4 +198,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state history-bad signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state history-bad tile-reset signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
