@@ -589,7 +589,7 @@ Release Change
 1.1     The CRC word carries the CRC-8 of ITU-T I.432.1, with a final XOR of 0x55 (section
         6.3). A packet with the plain CRC-8 of release 1.0 is dropped.
 1.2     Lower power. Each tile's element history is clocked only where it is written, which
-        takes the block from 282.7 to 249.6 mW at TT on the workload (estimates, since the
+        takes the block from 282.7 to 249.5 mW at TT on the workload (estimates, since the
         memories' figures rest on their typical-only model). The chip's clock and bus
         windows are as before. The block's constraints now hold the neighbours' launch and
         capture at their own insertion at every corner.

@@ -47,6 +47,10 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                                                                                          5,090 um²
 15   6c27f62   top   sign-off (b)         +83.1 / 0, +4.2  \-               \-       0   21,034 cells,     249.6
                                                                                          4,225 um²
+16   71516a5   tile  sign-off, release,   +47.2 / 0, +6.9  +30.4 / 0, +2.1  6        0   24,623 cells,     12.71
+                     PASS                                                                5,090 um²
+16   71516a5   top   sign-off, release,   +79.2 / 0, +4.1  -14.5 / -25.3,   76       0   21,021 cells,     249.5
+                     PASS                                  -1.7                          4,222 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
