@@ -3,8 +3,7 @@
 # Top-level modes, macros, crossings, power and ports
 # ==================================================================
 #
-# Shared by the release 1.0 top and the release 1.1 ECO, which differ
-# in their design, files and frozen start alone.
+# rbf_top.toml adds the design, the files and the faults.
 include = "signoff/rbf_top.limits.toml"
 
 [[mode]]
