@@ -796,10 +796,10 @@ average density. The logic's own power is measured from the workload run at sign
 The static drop limit of 2% per rail is shared between the levels, because their drops add.
 The tile gets 0.5% (3.5 mV at 0.7 V) and the top 1.5% (10.5 mV). The top is fed at the chip's
 bump sites over the block, on M9, and not along whole straps. The sites lie on a grid of 50 um
-across (five columns, the middle one over the spine's centre line, at x = 33.6, 83.6, 133.6,
-183.6 and 233.6 um on the 266.1 um die) and about 50 um along the spine (two per row, a quarter
-of the row pitch either side of the row's middle), and each site feeds VDD and VSS on their own
-nearest M9 straps. The straps and sites over the spine are sized for its
+across (five columns, the middle one over the spine's centre line, at x = 33.056, 83.056,
+133.056, 183.056 and 233.056 um on the 266.112 um die) and about 50 um along the spine (two
+per row, a quarter of the row pitch either side of the row's middle), and each site feeds VDD
+and VSS on their own nearest M9 straps. The straps and sites over the spine are sized for its
 33 mW per row, not for the tile average.
 
 13 Timing budgets
