@@ -24,7 +24,7 @@ include scripts/checks.mk
 # Tests
 # ------------------------------------------------------------------
 
-.PHONY: test model-test bench history history-bad tile-reset vectors designs mutant-proofs
+.PHONY: test model-test bench history history-bad tile-reset gate-reset gate-reset-bad vectors designs mutant-proofs
 
 test: model-test bench history
 
@@ -41,6 +41,14 @@ history:
 
 history-bad:
 	$(PYTHON) tests/cases/history/run.py --bad --out build/history-bad
+
+# Every clock gate of the tile opens in reset, proved on the RTL, and
+# the proof must fail where the history's gates leave the reset out
+gate-reset:
+	$(PYTHON) scripts/gate_reset_check.py --out build/checks/gate_reset
+
+gate-reset-bad:
+	$(PYTHON) scripts/gate_reset_check.py --mutant --out build/checks/gate_reset_bad
 
 # The tile's bench must fail on a read enable kept through reset, a
 # mutant that the top's bench cannot see
@@ -90,7 +98,7 @@ signoff-top: signoff-tile top views-top
 # Both levels are signed off, then the own checks run on the same build.
 signoff: signoff-top
 	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
-	    check-floorplan-bad-top mutant-proofs
+	    check-floorplan-bad-top mutant-proofs gate-reset gate-reset-bad
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -198,4 +206,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state history-bad tile-reset signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state history-bad tile-reset gate-reset gate-reset-bad signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top

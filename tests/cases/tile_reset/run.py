@@ -17,6 +17,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from rtl_copy import changed_copy  # noqa: E402
+
 RUNS = ["+wait=3 +slot=5 +reset_phase=20", "+wait=0 +slot=0 +reset_phase=50"]
 PERIOD = "+period_ns=0.8888"
 ORIGINAL = "rd_en     <= !reset && read_enable_next;"
@@ -64,15 +67,9 @@ def main():
 
     trees = [("design", ROOT, True)]
     for index, (name, line) in enumerate(MUTANTS):
-        copy = os.path.join(out, "mutant_%d" % index)
-        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-        tile = os.path.join(copy, "rtl", "tile", "rbf_tile.sv")
-        with open(tile) as handle:
-            text = handle.read()
-        if text.count(ORIGINAL) != 1:
+        copy = changed_copy(os.path.join(out, "mutant_%d" % index), "rtl/tile/rbf_tile.sv", ORIGINAL, line)
+        if copy is None:
             sys.exit("tile reset: FAIL: the read enable's register is not found once in rbf_tile.sv")
-        with open(tile, "w") as handle:
-            handle.write(text.replace(ORIGINAL, line))
         trees.append((name, copy, False))
 
     failed = 0
