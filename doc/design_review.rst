@@ -494,5 +494,5 @@ The plan was taken with the changes above. A trial layout of the new tile (run 1
 tile's sign-off (run 14) gave 12.71 mW at TT on the workload, against 16.84 mW, with setup
 +47.2 ps at SS and hold +6.9 ps at FF. The history's own property of HR-1 is proved for all
 inputs in ``tests/cases/history/``. The proof and the bench pass a copy whose gates leave the
-reset out of their enable, so the rule that every gate's enable includes the reset is not
-checked there.
+reset out of their enable, so the rule that every gate's enable includes the reset is proved
+apart, for every clock gate of the tile's RTL, by ``make gate-reset``.
