@@ -496,3 +496,160 @@ tile's sign-off (run 14) gave 12.71 mW at TT on the workload, against 16.84 mW, 
 inputs in ``tests/cases/history/``. The proof and the bench pass a copy whose gates leave the
 reset out of their enable, so the rule that every gate's enable includes the reset is proved
 apart, for every clock gate of the tile's RTL, by ``make gate-reset``.
+
+6 Release 1.3: tile mask of the line command
+============================================
+
+Release 1.3 makes a line command copy the pending bank into the armed bank only in the tiles
+whose mask bit is set, as an ECO on the routed top with the tile unchanged. In the cycle of
+``seq_arm`` the sequencer puts the command's mask (``entry_data[79:72]``) on ``cfg_write``, and
+the top gates each tile's pins as ``seq_arm`` = ``bus_arm`` AND the tile's bit and ``cfg_write``
+= the bit AND NOT ``bus_arm``. The change was reviewed against the Parrot-RBF Interface
+datasheet (sections 3.1, 6.2, 6.5, 7.2, 8, 9 and 11), the specification (sections 8, 11 and
+13), the RTL of the sequencer, the spine rows, the top and the tile's configuration, and the
+records of the surviving mutant (runs 10 and 16). Each case was worked cycle by cycle and then
+run on a copy of the RTL with the two changes: the twelve bench runs, the four-state reset
+check, and a short directed simulation that reads every tile's banks. Nothing was synthesized,
+laid out, timed or proved, and the scan flush was not run.
+
+The following cases hold as planned. With mask 0xFF every tile pin carries release 1.2's value
+in every cycle. A line command is taken only while ``busy`` is 0, so release 1.2 drove
+``cfg_write`` to 0 in the arm cycle, and the gate now turns the mask's ones into that 0, while
+``seq_arm`` passes as before. In every other cycle ``bus_arm`` is 0 and both pins are
+unchanged. All twelve runs, whose line commands carry 0xFF, pass on the copy. A mask travels in
+the row register that carries its arm pulse, and takes are three cycles apart at the least, so
+two pulses and their masks never meet in any row. After a core reset the directed simulation
+wrote C of beam 0 to 0x1000 + t in each tile t, and a line command with mask 0x0F left the
+armed C at 0x1000 to 0x1003 in tiles 0 to 3 and at 0 in tiles 4 to 7. New values 0x2000 + t, a
+line command with mask 0x33, a write of 0x3000 to tiles 0 and 2, a line command with mask 0x0F
+and one with mask 0x00 then left 0x3000, 0x2001, 0x3000, 0x2003, 0x2004, 0x2005, 0 and 0, after
+3, 3, 2, 2, 1, 1, 0 and 0 arm pulses at the tile pins since the reset. The next mark loaded
+these values into the C accumulators of all eight tiles, and a later line command with mask
+0x00, sent after new writes, started the following line on the same banks. No tile pin saw
+``seq_arm`` and ``cfg_write`` in one cycle. Write words leave the sequencer one cycle before
+the arm at the latest and four cycles after it at the earliest, so the bits that ride with the
+arm are the mask alone and never a write once the gate clears them. Without the gate every line
+command writes the sequencer's stale ``cfg_data`` into the pending register after the last
+write's last word, and ``param_bank``, ``delay_limits``, ``commands``, ``line_phase`` and
+``entry_queue`` fail, so the gate is covered already.
+
+The mask does not move the arm pulse, so the take rules around a mark and the hold of the
+datasheet's section 8.3 are those of release 1.2, and ``+test=line_race`` passes. A second line
+command taken one cycle before the sequencer sees an armed mark in cycle M reaches the armed
+banks of its own tiles from cycle M + 6 in row 3, long before the copy at the end of the hold.
+A line command is one FIFO entry with its mask, so a command reset applies or loses it whole
+and keeps every armed bank. A core reset clears ``seq_arm`` and ``cfg_write`` on the
+sequencer's first reset edge, the rows carry the zeros north with ``seq_reset``, and every
+armed bank read 0 afterwards. A line command with mask 0x7D then left tiles 1 and 7 on that
+bank. While the sequencer is in reset and the entry stage still shows an entry (TR-7),
+``take_line`` can be 1, but the new AND term takes the D input of ``seq_arm``, which holds NOT
+``reset``, so no mask leaves the sequencer then. The gates hold no state and need no reset. In
+shift mode the tile's ``arm_q`` and ``write_q`` are scan flops that take the chain, not the
+pins. The four-state reset check passes on the copy with line commands of mask 0xFF, 0xFD and
+0x00. The findings are listed below in the format of section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Cover
+   * - TM-1
+     - Up to release 1.2 the datasheet says that a line command's mask field is not used, so a
+       controller may send it as 0 (0x4000 0x000E). Release 1.2 copies the pending banks in
+       every tile. Under the plan no tile copies them, and every tile runs the bank it armed
+       last. After a core reset that is the reset bank, whose delays equal the wait w (0 to
+       7 ticks) for every element, below the legal 12 ticks, so every sample is unspecified.
+       The claim that 0xFF behaves as release 1.2 holds exactly, but only for 0xFF.
+     - medium
+     - The release table and section 6.2 state that from release 1.3 the mask selects the
+       tiles and that a line command for every tile carries 0xFF, and the integration notes
+       ask for the link controller's mask to be confirmed. Giving 0x00 the meaning of every
+       tile would keep such controllers working, at the cost of the planned restart on kept
+       banks.
+     - The phase of TM-3, with a line command of mask 0x00 after writes, and the twelve runs
+       unchanged on the patched copy.
+   * - TM-2
+     - The plan rewrites the datasheet's sections 6.2, 7.2 and 8.1 only. Other statements
+       become false: ``seq_arm`` reaches every tile (section 3.1), a write takes effect in the
+       first line whose line command is delivered after it (7.2), a second line command
+       makes the line run with the parameters complete at it (8.3 and 11), and a line command
+       copies every pending bank (specification, section 8). With a line command of mask
+       0x33, a write to tile 4, a line command of mask 0x0F and a mark, tile 4 runs the first
+       copy without the write.
+     - medium
+     - The datasheet's sections 3.1, 6.2, 7.2, 8.1, 8.3, 9.2, 11 and 12 and the specification's
+       sections 8, 13.1 and 13.3 are rewritten for an armed bank per tile, with the rule that
+       a tile left out of every line command since a core reset gives unspecified samples.
+     - The documents of the patch, read against the phase of TM-3.
+   * - TM-3
+     - The bench cannot see the mask. All twelve runs pass on a copy whose tiles take
+       ``seq_arm`` without the mask, which is release 1.2's arm, because every good line
+       command carries 0xFF. The bench already has twelve runs, the most that sign-off's
+       bench takes, and it sees a tile's banks only through samples, which are unspecified
+       while the tile holds the reset bank. The vector generator keeps one armed bank for all
+       tiles, copies it from the pending banks at every line command and drops it at every
+       line start, so it cannot predict a kept bank.
+     - medium (test gap)
+     - The generator keeps an armed bank for each tile, which lasts across line starts and
+       clears at each core reset. A phase of an existing run first arms every tile with a
+       legal bank of its own (mask 0xFF) and then uses masks whose outcome differs in every
+       tile.
+     - A phase of ``+test=param_bank``: writes to every tile, mask 0xFF, a mark. New C in
+       every tile, mask 0x33, a write to tiles 0 and 4 (mask 0x11), mask 0x0F, a mark, after
+       which tiles 0 to 3 run the second copy (tile 0 with the write), tiles 4 and 5 the
+       first without it and tiles 6 and 7 the first line's bank. New writes, mask 0x00, a
+       mark, which repeats the second line's banks. The phase must fail on the copy above,
+       with one tile's arm gate stuck open and with one bit of the sequencer's mask stuck
+       at 1.
+   * - TM-4
+     - The plan expects release 1.2's survivor, the reset left out of ``u_armed_gate`` of beam
+       5 in tile 1, to become visible, since tile 1 outside a mask must run with zeros. No
+       bench run can see it. A line command copies the whole bank, so the mutant differs only
+       while no line command has included tile 1 since the core reset, and then the design
+       runs the reset bank, whose samples are unspecified in every beam (TM-1). On the copy
+       with the mutant, beam 5 kept C = 0x1234 and SX = 0x0155 through a core reset and a line
+       command of mask 0x7D, against 0 in the design. The model finds these values legal and
+       the reset bank illegal at every wait.
+     - low
+     - None in the RTL. The survivor stays argued, now on the unspecified samples of a tile
+       that no line command has armed since the reset. The four-state reset check sends its
+       line command with mask 0x00 (0x4000 0x000E), so that every tile runs its banks as the
+       reset left them.
+     - ``make reset-xcheck``. With mask 0xFF it already fails the mutant in release 1.2
+       through bit 0 of tile 1's read addresses, unknown from the release until the line
+       starts (881 of 2,100 cycles), but not at the block's pins. With mask 0xFD it also
+       shows ``smp_data`` unknown in 33 samples of tile 1 in a release phase, with mask 0x00
+       it fails in all 2,100 cycles, and with either mask it passes the patched design.
+       ``make gate-reset`` proves the tile's gates apart.
+   * - TM-5
+     - The plan calls the change a metal-only ECO on the routed top. The routed top of
+       release 1.2 (run 16) holds no spare cells, so on that database the 28 cells go in
+       place of fillers, as the three cells of release 1.1's ECO did (run 11), and the change
+       reaches the base layers.
+     - low
+     - The plan names its database. On release 1.2's top the change is an ECO with cells in
+       place of fillers. On a top rebuilt with spare cells first, the ECO starts from that
+       database, and the spares within reach must hold 8 AO21 beside the sequencer's
+       ``cfg_write`` registers, 2 AND2 at each tile's pins and an inverter in each row. The
+       frozen check's targets (cells added, none moved) follow from the final gate count.
+     - The ECO configuration's ``frozen`` check.
+   * - TM-6
+     - The gates break the rule that every path between a tile and the spine goes register
+       to register with no logic (specification, sections 13.1 and 13.3, and the datasheet's
+       section 3.1). In the routed top each tile's ``seq_arm`` and ``cfg_write`` come from the
+       row register's QN through an inverter and repeaters. An AND2x2 adds about 37 to 52 ps
+       at SS (20 ps input slew, 5.8 to 11.5 fF) and the inverter of ``cfg_write``'s gate about
+       20 ps, against the 608 ps that the specification leaves between the levels for a path
+       that is otherwise a wire, an inverter and repeaters. By this estimate setup keeps room
+       and hold gains, so the rule is broken but not the timing.
+     - low
+     - The rule is amended with the gate level and its delay. The gates can use the QN
+       outputs: ``seq_arm`` as a NOR2 of the arm's and the bit's QN, ``cfg_write`` as a NOR2
+       of the bit's QN and the existing arm inverter's output, 16 NOR2 in all, in place of
+       the inverters.
+     - Sign-off ``slack`` (setup at SS, hold at FF) on the ECO'd top, and ``make
+       flat-timing`` across the boundary.
