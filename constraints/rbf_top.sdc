@@ -144,6 +144,12 @@ set command_outside [at_mean_arrival cmd_clk]
 # this block's core_clk pin. The budgets count from the reference
 # register, so the element bus setup and the sample bus hold move by
 # the neighbours' insertion less the reference's arrival from the pin.
+# The offset is measured on the built tree, not given as a virtual
+# clock at the neighbours' insertion: the reference's arrival holds the
+# clock driver's delay and its early and late spread, which a source
+# latency never gets (that form read the element bus 61 ps easier at SS
+# and the sample bus hold 12 ps harder at FF), and a session with three
+# corners loaded can give a latency only one value.
 set neighbour_insertion {SS 595.0 FF 373.3 TT 449.4}
 
 namespace eval ::neighbour_clock {
