@@ -42,8 +42,11 @@ history:
 history-bad:
 	$(PYTHON) tests/cases/history/run.py --bad --out build/history-bad
 
-# Every clock gate of the tile opens in reset, proved on the RTL, and
-# the proof must fail where the history's gates leave the reset out
+# Every clock gate of the tile, and every gate of the top whose flops
+# take the reset, opens in reset, proved on the RTL; the top's other
+# gates are proved data only. The check must fail on a tile copy whose
+# history gates leave the reset out, and on a top copy whose sequencer
+# entry fields and FIFO entries take a reset that their gates leave out.
 gate-reset:
 	$(PYTHON) scripts/gate_reset_check.py --out build/checks/gate_reset
 
