@@ -40,6 +40,21 @@ $(TOP_NETLIST): tools/synth.tcl flow/common/platform.tcl constraints/rbf_top.sdc
 	$(SYNTH) tools/synth.tcl rbf_top $(@D) $(RTL_LIST) $(TILE_LIB) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
+# Release 1.3: the top again from the ECO's patched copy of the RTL,
+# as the reference of the ECO'd netlist
+ECO_DIR     ?= build/eco
+ECO_DESIGN   = $(ECO_DIR)/designs/rbf_top.json
+ECO_FILES    = $(ECO_DIR)/files.f
+ECO_NETLIST  = $(ECO_DIR)/synth/rbf_top/rbf_top.v
+
+.PHONY: synth-eco
+synth-eco: $(ECO_NETLIST)
+
+$(ECO_NETLIST): tools/synth.tcl flow/common/platform.tcl constraints/rbf_top.sdc $(ECO_FILES) $(TILE_LIB)
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl rbf_top $(@D) $(ECO_FILES) $(TILE_LIB) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
 vt-mix-tile: $(TILE_NETLIST)
 	python3 scripts/vt_mix.py $<
 
@@ -88,7 +103,7 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/p
 $(TILE_DIR)/2_scan.odb: $(TILE_DIR)/2_floorplan.odb flow/tile/scan.tcl flow/common/scan_swap.tcl
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
-$(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/tile/scan_ports.tcl flow/common/dead_cells.tcl flow/tile/settings.tcl \
+$(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/tile/scan_ports.tcl flow/common/dead_cells.tcl flow/common/spares.tcl flow/tile/settings.tcl \
                          flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/guards.tcl
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 	$(UNMATCHED_CONSTRAINTS) $(@D)/3_place.log
