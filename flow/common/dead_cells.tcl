@@ -4,7 +4,8 @@
 # ==================================================================
 
 # Every buffer, inverter and tie cell whose outputs reach nothing goes,
-# until none is left, and so do the signal nets left empty.
+# until none is left, and so do the signal nets left empty. Spare cells
+# are kept from optimization, and stay.
 set block [ord::get_db_block]
 set removed 0
 set changed 1
@@ -12,6 +13,7 @@ while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$inst isDoNotTouch]} continue
         if {[$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
         if {![regexp {^(BUF|INV|TIE|HB)} [$master getName]]} continue
         set outputs [lmap iterm [$inst getITerms] {

@@ -66,3 +66,24 @@ set tap_cell      TAPCELL_ASAP7_75t_L
 set tie_low_cell  TIELOx1_ASAP7_75t_L
 set scan_swaps    {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
                    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFLQNx1_ASAP7_75t_SL SDFLx1_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# One group: the functions that both netlists use most, in small
+# drives of the low Vt, 20 cells and three tie cells (2.25 um2). The
+# platform's fractional sizes stay barred here too.
+set spare_cells {
+    INVx1_ASAP7_75t_L    2   BUFx2_ASAP7_75t_L    2
+    NAND2x1_ASAP7_75t_L  2   NOR2x1_ASAP7_75t_L   2
+    AND2x2_ASAP7_75t_L   2   OR2x2_ASAP7_75t_L    2
+    AO21x1_ASAP7_75t_L   2   AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1   AO22x1_ASAP7_75t_L   1
+    XOR2x1_ASAP7_75t_L   1   XNOR2x1_ASAP7_75t_L  1
+    DFFHQNx1_ASAP7_75t_L 1
+}
+set spare_tie_cell   $tie_low_cell
+set spare_tie_fanout 16
+set spare_row_width  3.24
+

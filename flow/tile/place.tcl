@@ -22,6 +22,27 @@ source flow/tile/scan_ports.tcl
 write_db $build_dir/3_1_global.odb
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# A regular grid over the core, each group centred on its point. The
+# legaliser below moves the groups and their neighbours into rows.
+source flow/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set core_width  [expr {double([$core dx]) / $micron}]
+set core_height [expr {double([$core dy]) / $micron}]
+set spare_sites {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set x [expr {double([$core xMin]) / $micron + ($column + 0.5) * $core_width / $spare_columns - $spare_row_width / 2}]
+        set y [expr {double([$core yMin]) / $micron + ($row + 0.5) * $core_height / $spare_rows - 0.405}]
+        lappend spare_sites [list spare_c${column}r${row} $x $y]
+    }
+}
+place_spares $spare_sites core_clk
+
+# ------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------
 
@@ -36,6 +57,7 @@ write_db $build_dir/3_2_repair.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+fix_spares
 write_db  $build_dir/3_place.odb
 write_def $build_dir/3_place.def
 write_verilog $build_dir/3_place.v

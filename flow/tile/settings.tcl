@@ -72,6 +72,17 @@ set place_density 0.62
 set place_seed    1
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# A grid of 4 by 3 groups, symmetric across the tile so that the
+# mirrored copy in the east column has the same grid, leaves no cell
+# more than 19.4 um from a group's centre.
+set spare_columns    4
+set spare_rows       3
+set spare_reach      20.0
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 

@@ -150,6 +150,100 @@ unset_dont_touch [get_nets scan_tie_low]
 source flow/top/scan_stitch.tcl
 write_db $build_dir/3_1_global.odb
 
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Groups stand where a late change of the data flow would need gates:
+# in each feeder strip at its tile's control pins, under the SRAM pairs
+# beside the sequencer and the element input stage, at the command
+# receiver and the packet FIFO, and at each output merge stage. None
+# goes into the centre channel of row 0, where the buses from the south
+# end turn north and the global route is fullest. A group inside a
+# fence joins the fence's group.
+source flow/common/spares.tcl
+
+# The centre of the cell nearest to the centroid of the cells whose
+# names match, so that a group stands among them even where they
+# straddle two fence boxes
+proc cell_centre {block pattern} {
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || ![regexp $pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {![llength $centres]} { error "place.tcl: no cells match $pattern" }
+    set x [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres]}]
+    set best [lindex $centres 0]
+    foreach centre $centres {
+        lassign $centre cx cy
+        if {abs($cx - $x) + abs($cy - $y) < abs([lindex $best 0] - $x) + abs([lindex $best 1] - $y)} { set best $centre }
+    }
+    return $best
+}
+
+proc fence_at {block x y} {
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [$block findGroup [$region getName]]
+            }
+        }
+    }
+    return ""
+}
+
+# A site of group NAME centred on (X, Y) in database units, its flop
+# on the clock of port CLOCK
+proc spare_site {block name x y {clock core_clk}} {
+    global spare_row_width micron
+    set left   [expr {double($x) / $micron - $spare_row_width / 2}]
+    set bottom [expr {double($y) / $micron - 0.405}]
+    return [list $name $left $bottom [fence_at $block $x $y] $clock]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set spare_sites {}
+
+# Feeder strips, at the height of each tile's arm and write pins
+foreach patch [lsort -integer [dict keys $strips]] {
+    set tile [$block findInst u_tile_$patch]
+    set pin_y [expr {([[[$tile findITerm seq_arm] getBBox] yMin] + [[[$tile findITerm cfg_write] getBBox] yMax]) / 2}]
+    set ram_box [dict get $ram_boxes $patch]
+    set tile_box [dict get $tile_boxes $patch]
+    set strip_x [expr {([$tile_box xMax] <= [$ram_box xMin] ? [$tile_box xMax] + [$ram_box xMin] : [$ram_box xMax] + [$tile_box xMin]) / 2}]
+    lappend spare_sites [spare_site $block spare_strip_$patch $strip_x $pin_y]
+}
+
+# South end, two groups a side under the bottom SRAM pairs, clear of
+# the centre channel
+set band_y [expr {([[$block getCoreArea] yMin] + $ram_bottom - $halo) / 2}]
+set centre_x [expr {([[dict get $ram_boxes 0] xMax] + [[dict get $ram_boxes 1] xMin]) / 2}]
+set step [expr {round(($spare_row_width + $spare_gap) * $micron)}]
+set offset [expr {round(($centre_channel / 2 + $spare_gap) * $micron) + $step / 2}]
+foreach {side sign} {west -1 east 1} {
+    foreach index {0 1} {
+        set x [expr {$centre_x + $sign * ($offset + $index * $step)}]
+        lappend spare_sites [spare_site $block spare_south_${side}_$index $x $band_y]
+    }
+}
+
+# North end, at the command receiver, whose flop is on cmd_clk, and
+# at the packet FIFO
+lassign [cell_centre $block {^u_cmd_receiver\.}] x y
+lappend spare_sites [spare_site $block spare_receiver $x $y cmd_clk]
+lassign [cell_centre $block {^u_packet_fifo\.}] x y
+lappend spare_sites [spare_site $block spare_fifo $x $y]
+
+# Output merge stages
+for {set stage 0} {$stage < $rows} {incr stage} {
+    lassign [cell_centre $block "^g_merge\\\\?\\\[$stage\\\\?\\\]\\."] x y
+    lappend spare_sites [spare_site $block spare_merge_$stage $x $y]
+}
+place_spares $spare_sites core_clk
+
 # Every port gets a buffer of its own; the scan ports joined a chain's
 # first flop or a tile's scan pin directly.
 buffer_ports
@@ -171,6 +265,7 @@ write_db $build_dir/3_2_repair.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+fix_spares
 write_db  $build_dir/3_place.odb
 write_def $build_dir/3_place.def
 write_verilog $build_dir/3_place.v

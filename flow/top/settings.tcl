@@ -135,6 +135,10 @@ set command_tap_clearance 4.0
 set strip_join_passes 2
 set strip_join_fanout 64
 
+# Spare groups under the south SRAM pairs stand this far apart and
+# this far outside the centre channel, in um.
+set spare_gap 1.0
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
