@@ -262,6 +262,11 @@ write_db $build_dir/3_2_repair.odb
 # Detailed placement
 # ------------------------------------------------------------------
 
+# The port and repair buffers join their fenced groups before they are
+# legalised. Left out, the element bus buffers were pushed out of the
+# sequencer's fence to the centre channel 40 um north of their pins,
+# and each bit ran up the channel and back down to its input register.
+puts "place: [join_groups $block $strip_join_passes $strip_join_fanout] port and repair buffers joined the fenced groups"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
