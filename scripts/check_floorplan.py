@@ -11,6 +11,7 @@ fault, also when a file can't be read.
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -34,6 +35,8 @@ TOP_CHAINS       = {"core_clk": 3, "cmd_clk": 1}
 SOUTH_PORTS      = ("elem_*", "core_clk", "core_rst_n")
 NORTH_PORTS      = ("smp_*", "cmd_*")
 CLOCK_PIN        = "core_clk"
+# The command receiver's spare flop is on its own clock
+SPARE_CLOCKS     = {"spare_receiver": "cmd_clk"}
 
 # Orientations of the floorplan by column (0 west, 1 east) and, for
 # the SRAMs, by macro. Macro 0 of each pair is flipped so that bit 0
@@ -55,19 +58,28 @@ def read_settings(path):
 
 
 def read_cell_sizes(lef_paths):
-    sizes, classes, blocks = {}, {}, {}
+    """Size and class of every macro, the pins and layers of each block,
+    and the direction and use of every macro's pins."""
+    sizes, classes, blocks, pins = {}, {}, {}, {}
     for path in lef_paths:
         with open(path, encoding="utf-8") as handle:
             macro = None
             pin = None
             use = "SIGNAL"
             layer = None
+            port = None
             for line in handle:
                 words = line.split()
                 if not words:
                     continue
+                if macro and words[0] == "PIN" and len(words) >= 2:
+                    port = pins.setdefault(macro, {}).setdefault(words[1], {"direction": None, "use": "SIGNAL"})
+                elif words[0] == "OBS" or (words[0] == "END" and len(words) >= 2):
+                    port = None
+                elif port is not None and words[0] in ("DIRECTION", "USE") and len(words) >= 2:
+                    port[words[0].lower()] = words[1]
                 if len(words) >= 2 and words[0] == "MACRO":
-                    macro, pin, layer = words[1], None, None
+                    macro, pin, layer, port = words[1], None, None, None
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif macro and len(words) >= 2 and words[0] == "CLASS":
@@ -87,7 +99,7 @@ def read_cell_sizes(lef_paths):
                     elif words[0] == "RECT" and pin and len(words) >= 5:
                         rect = tuple(float(value) for value in words[1:5])
                         blocks[macro]["pins"].append((pin, use, layer, rect))
-    return sizes, classes, blocks
+    return sizes, classes, blocks, pins
 
 
 def statements(text, section):
@@ -167,7 +179,7 @@ def upper_layer(span):
     return span.split("-")[-1]
 
 
-def check(design, settings, sizes, classes, want_chains):
+def check(design, settings, sizes, classes, plan, want_chains):
     faults = []
     micron = design["micron"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
@@ -273,15 +285,22 @@ def check(design, settings, sizes, classes, want_chains):
         faults.append(f"wires or pins on {', '.join(above)}, above {top}")
 
     # scan chains
+    seen = None
     if want_chains:
-        faults.extend(check_chains(design))
+        chain_faults, seen = check_chains(design)
+        faults.extend(chain_faults)
+
+    # spare cells
+    spares, spare_faults = check_spares(design, settings, plan, seen)
+    faults.extend(spare_faults)
+    faults.extend(check_tile_spares(design, settings, sizes, classes, spares))
     return faults
 
 
 def check_chains(design):
     faults, chains, seen = trace_chains(design, set())
     if not chains:
-        return faults
+        return faults, seen
     masters = {component["name"]: component["master"] for component in design["components"]}
     lengths = []
     for chain in chains:
@@ -292,7 +311,7 @@ def check_chains(design):
         faults.append(f"{missing} scan flops in no chain")
     if lengths and max(lengths) - min(lengths) > max(1, max(lengths) // 100):
         faults.append(f"chains unbalanced: {min(lengths)} to {max(lengths)} flops")
-    return faults
+    return faults, seen
 
 
 def trace_chains(design, blocks):
@@ -422,7 +441,7 @@ def overlaps(box, other):
     return box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]
 
 
-def check_top(design, settings, tile_settings, sizes, classes, blocks, want_chains):
+def check_top(design, settings, tile_settings, sizes, classes, blocks, plan, want_chains):
     faults = []
     micron = design["micron"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
@@ -698,15 +717,38 @@ def check_top(design, settings, tile_settings, sizes, classes, blocks, want_chai
         faults.append(f"tile abstract uses {tile_layers[-1]}, above {LAYER_ORDER[tile_limit]}")
 
     # scan chains
+    seen = None
     if want_chains:
-        faults.extend(check_top_chains(design, {tile_master}))
+        chain_faults, seen = check_top_chains(design, {tile_master})
+        faults.extend(chain_faults)
+
+    # spare cells
+    spares, spare_faults = check_spares(design, settings, plan, seen)
+    faults.extend(spare_faults)
+    faults.extend(check_top_spares(design, settings, sizes, blocks, core, tiles, rams, boxes, spares))
     return faults
 
 
-def clock_root(flop, design, net_of, drivers):
+def connections(design):
+    """The net on each cell pin, and the cell that drives each net
+    through a Y or GCLK pin."""
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    net_of = {}
+    drivers = {}
+    for name, net in design["nets"].items():
+        for instance, pin in net["pins"]:
+            if instance == "PIN":
+                continue
+            net_of[(instance, pin)] = name
+            if pin in ("Y", "GCLK"):
+                drivers[name] = (instance, masters.get(instance, ""))
+    return net_of, drivers
+
+
+def clock_root(flop, design, net_of, drivers, pin="CLK"):
     """The port behind a flop's clock pin, through buffers, inverters
     and clock gates."""
-    net = net_of.get((flop, "CLK"))
+    net = net_of.get((flop, pin))
     for _ in range(64):
         if net is None:
             return None
@@ -738,18 +780,10 @@ def check_top_chains(design, blocks):
                           f"{', '.join(sorted(set(wanted) - set(present), key=natural)) or 'none'}, extra "
                           f"{', '.join(sorted(set(present) - set(wanted), key=natural)) or 'none'}")
     if not chains:
-        return faults
+        return faults, seen
 
     masters = {component["name"]: component["master"] for component in design["components"]}
-    net_of = {}
-    drivers = {}
-    for name, net in design["nets"].items():
-        for instance, pin in net["pins"]:
-            if instance == "PIN":
-                continue
-            net_of[(instance, pin)] = name
-            if pin in ("Y", "GCLK"):
-                drivers[name] = (instance, masters.get(instance, ""))
+    net_of, drivers = connections(design)
     by_tile = {}
     by_clock = {}
     for chain in chains:
@@ -804,6 +838,334 @@ def check_top_chains(design, blocks):
     print(f"top scan flops {sum(1 for master in masters.values() if master.startswith('SDF'))}, in no chain {missing}")
     if missing:
         faults.append(f"{missing} scan flops in no chain")
+    return faults, seen
+
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+PLATFORM = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow", "common", "platform.tcl")
+SPARE_PREFIX = "spare_"
+SOUTH_SPARES = [f"spare_south_{side}_{index}" for side in ("west", "east") for index in range(2)]
+NORTH_SPARES = ["spare_receiver", "spare_fifo"]
+
+# A strip group is centred between its tile's seq_arm and cfg_write
+# pins, so its centre may stand half their spacing from seq_arm, and
+# this many rows more for the legaliser's moves.
+STRIP_SLACK_ROWS = 2
+
+
+def read_tcl(path):
+    """Words of each plain set command of a Tcl file, with braced values
+    over several lines, [list ...] values and $name and $::env(NAME)
+    replaced. A value built by any other command is left out."""
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read().replace("\\\n", " ")
+    values = {}
+
+    def replace(word):
+        def value(match):
+            if match.group(1):
+                return os.environ[match.group(1)]
+            return " ".join(values[match.group(2)])
+        return re.sub(r"\$(?:::env\((\w+)\)|\{?(\w+)\}?)", value, word)
+
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^{}]*\}|\[list\s[^\[\]]*\]|[^\s\[{]\S*)[ \t]*$", text, re.M):
+        name, value = match.groups()
+        if value.startswith("{"):
+            words = value[1:-1].split()
+        elif value.startswith("[list"):
+            words = value[len("[list"):-1].split()
+        else:
+            words = [value]
+        values[name] = [replace(word) for word in words]
+    return values
+
+
+def data_inputs(master, pins):
+    if master not in pins:
+        raise ValueError(f"no pins of {master} among the LEF files")
+    return [name for name, pin in pins[master].items() if pin["direction"] == "INPUT" and pin["use"] == "SIGNAL"]
+
+
+def spare_plan(platform, pins):
+    """One group's cells by master, its tie cells and their fanout, from
+    the platform's spare section."""
+    words = platform["spare_cells"]
+    cells = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    fanout = int(platform["spare_tie_fanout"][0])
+    inputs = sum(count * len(data_inputs(master, pins)) for master, count in cells.items())
+    return {"cells": cells, "tie": platform["spare_tie_cell"][0], "ties": -(-inputs // fanout),
+            "fanout": fanout, "pins": pins}
+
+
+def spare_groups(settings):
+    """Names of the level's spare groups, as its placement draws them."""
+    level = settings["design"]
+    if level == "rbf_tile":
+        return [f"spare_c{column}r{row}" for row in range(int(settings["spare_rows"]))
+                for column in range(int(settings["spare_columns"]))]
+    if level == "rbf_top":
+        rows = int(settings["rows"])
+        return ([f"spare_strip_{patch}" for patch in range(rows * TILE_COLUMNS)] + SOUTH_SPARES + NORTH_SPARES +
+                [f"spare_merge_{stage}" for stage in range(rows)])
+    raise ValueError(f"no spare groups planned for design {level}")
+
+
+def spare_group_of(name, groups):
+    """The group of a spare cell and whether it is a tie cell, or None."""
+    for pattern, tie in ((r"(.+)_tie_\d+", True), (r"(.+)_\d+", False)):
+        match = re.fullmatch(pattern, name)
+        if match and match.group(1) in groups:
+            return match.group(1), tie
+    return None, False
+
+
+def read_spares(design, groups, pins):
+    """Every cell named as a spare, with the nets on its pins and the
+    loads of its outputs."""
+    net_of, _ = connections(design)
+    spares = []
+    for component in design["components"]:
+        name = component["name"]
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        group, tie = spare_group_of(name, groups)
+        master = component["master"]
+        if master not in pins:
+            raise ValueError(f"no pins of {master} among the LEF files")
+        spare = {"component": component, "name": name, "master": master, "group": group, "tie": tie,
+                 "inputs": {}, "clocks": {}, "outputs": {}, "loads": {}}
+        for pin, view in pins[master].items():
+            if view["use"] in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((name, pin))
+            if view["direction"] == "OUTPUT":
+                spare["outputs"][pin] = net
+                loads = [end for end in design["nets"][net]["pins"] if end != (name, pin)] if net else []
+                if loads:
+                    spare["loads"][net] = loads
+            elif view["use"] == "CLOCK":
+                spare["clocks"][pin] = net
+            else:
+                spare["inputs"][pin] = net
+        spare["used"] = not tie and bool(spare["loads"])
+        spares.append(spare)
+    return spares
+
+
+def check_spares(design, settings, plan, chain_flops):
+    """Spare groups, their cells and their connections against the plan.
+    Returns the spares by group and the faults."""
+    faults = []
+    groups = spare_groups(settings)
+    spares = read_spares(design, groups, plan["pins"])
+    net_of, drivers = connections(design)
+    by_group = {group: [] for group in groups}
+    strays = {}
+    for spare in spares:
+        if spare["group"] is None:
+            strays.setdefault(re.sub(r"(_tie)?_\d+$", "", spare["name"]), []).append(spare["name"])
+        else:
+            by_group[spare["group"]].append(spare)
+    for _, names in sorted(strays.items()):
+        faults.append(f"{len(names)} spare cells of no planned group: {', '.join(sorted(names, key=natural)[:3])}"
+                      f"{' ...' if len(names) > 3 else ''}")
+    cell_count = sum(plan["cells"].values())
+    found = sum(1 for members in by_group.values() if members)
+    print(f"spares: {found} of {len(groups)} groups, {len(spares)} cells (planned {len(groups)} groups of "
+          f"{cell_count} cells and {plan['ties']} {plan['tie']}), {sum(spare['used'] for spare in spares)} used")
+
+    for group, members in by_group.items():
+        if not members:
+            faults.append(f"spare group {group} missing")
+            continue
+
+        # cells by master
+        counts = {}
+        for spare in members:
+            if not spare["tie"]:
+                counts[spare["master"]] = counts.get(spare["master"], 0) + 1
+        ties = [spare for spare in members if spare["tie"]]
+        differences = [f"{master} {counts.get(master, 0)} of {count}" for master, count in plan["cells"].items()
+                       if counts.get(master, 0) != count]
+        differences += [f"{master} {count} of 0" for master, count in counts.items() if master not in plan["cells"]]
+        wrong_ties = sorted({spare["master"] for spare in ties} - {plan["tie"]})
+        if differences:
+            faults.append(f"spare group {group}: {', '.join(differences)}")
+        if len(ties) != plan["ties"] or wrong_ties:
+            faults.append(f"spare group {group}: {len(ties)} tie cells, not {plan['ties']} {plan['tie']}"
+                          + (f" ({', '.join(wrong_ties)} among them)" if wrong_ties else ""))
+
+        # tie nets reach their own group alone
+        tie_nets = set()
+        for tie in ties:
+            # tie cell GROUP_tie_K drives net GROUP_low_K
+            expected = re.sub(r"_tie_(\d+)$", r"_low_\1", tie["name"])
+            for pin, net in tie["outputs"].items():
+                if net != expected:
+                    faults.append(f"spare tie {tie['name']} {pin} on {net or 'no net'}, not net {expected}")
+                    continue
+                tie_nets.add(net)
+                outsiders = [f"{instance} {name}" for instance, name in tie["loads"].get(net, [])
+                             if spare_group_of(instance, groups)[0] != group]
+                if outsiders:
+                    faults.append(f"spare tie net {net} reaches {', '.join(outsiders[:3])}, outside {group}")
+                if len(tie["loads"].get(net, [])) > plan["fanout"]:
+                    faults.append(f"spare tie net {net} has {len(tie['loads'][net])} loads, above {plan['fanout']}")
+
+        # inputs tied, clocks on the tree, outputs open
+        for spare in members:
+            if spare["tie"]:
+                continue
+            for pin, net in spare["inputs"].items():
+                if net is None:
+                    faults.append(f"spare {spare['name']} input {pin} on no net")
+                elif not spare["used"] and net not in tie_nets:
+                    faults.append(f"spare {spare['name']} input {pin} on {net}, not a tie net of {group}")
+            clock = SPARE_CLOCKS.get(group, CLOCK_PIN)
+            for pin, net in spare["clocks"].items():
+                root = clock_root(spare["name"], design, net_of, drivers, pin)
+                if root != clock:
+                    faults.append(f"spare {spare['name']} clock {pin} on {net or 'no net'}, not on the "
+                                  f"{clock} tree")
+            if spare["used"]:
+                print(f"spare used: {spare['name']} ({spare['master']}) drives {', '.join(sorted(spare['loads']))}")
+            if chain_flops is not None and spare["name"] in chain_flops:
+                faults.append(f"spare {spare['name']} ({spare['master']}) on a scan chain")
+    if chain_flops is None:
+        print("spares on scan chains: not checked before the chains are stitched")
+    return by_group, faults
+
+
+def spare_box(members, sizes, micron):
+    boxes = [block_box(spare["component"], sizes, micron) for spare in members]
+    return [min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)]
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+
+
+def check_tile_spares(design, settings, sizes, classes, by_group):
+    """No logic cell further than the reach from a group's centre."""
+    micron = design["micron"]
+    reach = float(settings["spare_reach"])
+    centres = {group: centre(spare_box(members, sizes, micron)) for group, members in by_group.items() if members}
+    if not centres:
+        return []
+    names = {spare["name"] for members in by_group.values() for spare in members}
+    for group, (x, y) in centres.items():
+        print(f"  {group} centre ({um(x, micron):.3f}, {um(y, micron):.3f}) um")
+    worst = (0.0, None, None)
+    far = 0
+    logic = 0
+    for component in design["components"]:
+        master = component["master"]
+        if (classes.get(master) != "CORE" or master.startswith(PHYSICAL + ("TIE",)) or component["name"] in names
+                or component["status"] == "UNPLACED"):
+            continue
+        logic += 1
+        x, y = centre(block_box(component, sizes, micron))
+        distance, group = min((math.hypot(x - gx, y - gy) / micron, group) for group, (gx, gy) in centres.items())
+        if distance > reach:
+            far += 1
+        if distance > worst[0]:
+            worst = (distance, component, group)
+    distance, component, group = worst
+    print(f"spare reach: {logic} logic cells, the furthest {component['name'] if component else 'none'} "
+          f"{distance:.3f} um from {group} (limit {reach:.1f} um)")
+    if far:
+        x, y = centre(block_box(component, sizes, micron))
+        return [f"{far} logic cells more than {reach:.1f} um from the nearest spare group, the furthest "
+                f"{component['name']} at ({um(x, micron):.3f}, {um(y, micron):.3f}) {distance:.3f} um from {group}"]
+    return []
+
+
+def block_pin(component, block, size, name, micron):
+    """Centre of a block's pin as placed, or None."""
+    rects = [rect for pin, _, _, rect in block["pins"] if pin == name]
+    if not rects or component["orient"] not in ("N", "S", "FN", "FS"):
+        return None
+    x = (rects[0][0] + rects[0][2]) / 2.0
+    y = (rects[0][1] + rects[0][3]) / 2.0
+    if component["orient"] in ("FN", "S"):
+        x = size[0] - x
+    if component["orient"] in ("FS", "S"):
+        y = size[1] - y
+    return component["x"] + x * micron, component["y"] + y * micron
+
+
+def inside(box, area):
+    return box[0] >= area[0] and box[1] >= area[1] and box[2] <= area[2] and box[3] <= area[3]
+
+
+def check_top_spares(design, settings, sizes, blocks, core, tiles, rams, boxes, by_group):
+    """Strip groups at their tile's control pins, south groups under the
+    SRAM pairs beside the centre channel, and none in row 0's channel."""
+    faults = []
+    micron = design["micron"]
+    tile_master = settings["tile_master"]
+    row_height = sizes[settings["site"]][1] if settings.get("site") in sizes else 0.27
+    places = {group: spare_box(members, sizes, micron) for group, members in by_group.items() if members}
+    row_rams = [(patch, macro) for patch in (0, 1) for macro in range(RAMS_PER_TILE)]
+    if not all(key in rams for key in row_rams) or not all(patch in tiles for patch in range(TILE_ROWS * TILE_COLUMNS)):
+        return ["spare places not checked: tiles or row 0's SRAMs missing"]
+
+    # feeder strips
+    for patch, tile in sorted(tiles.items()):
+        group = f"spare_strip_{patch}"
+        if group not in places:
+            continue
+        box = places[group]
+        tile_box = boxes[tile["name"]]
+        pair = [boxes[rams[(patch, macro)]["name"]] for macro in range(RAMS_PER_TILE) if (patch, macro) in rams]
+        if not pair:
+            continue
+        if tile_box[2] <= min(ram[0] for ram in pair):
+            strip = [tile_box[2], tile_box[1], min(ram[0] for ram in pair), tile_box[3]]
+        else:
+            strip = [max(ram[2] for ram in pair), tile_box[1], tile_box[0], tile_box[3]]
+        arm = block_pin(tile, blocks[tile_master], sizes[tile_master], "seq_arm", micron)
+        write = block_pin(tile, blocks[tile_master], sizes[tile_master], "cfg_write", micron)
+        if arm is None or write is None:
+            faults.append(f"{group}: no seq_arm or cfg_write pin of {tile['name']} to measure from")
+            continue
+        limit = abs(um(write[1] - arm[1], micron)) / 2 + STRIP_SLACK_ROWS * row_height
+        distance = abs(um(centre(box)[1] - arm[1], micron))
+        print(f"{group} at ({um(centre(box)[0], micron):.3f}, {um(centre(box)[1], micron):.3f}) um, "
+              f"{distance:.3f} um from the seq_arm pin of {tile['name']} (limit {limit:.3f})")
+        if not inside(box, strip):
+            faults.append(f"{group} outside the feeder strip of {tile['name']}")
+        if distance > limit:
+            faults.append(f"{group} {distance:.3f} um from the seq_arm pin of {tile['name']}, above {limit:.3f} um")
+
+    # south end and row 0's centre channel
+    west = [boxes[rams[(0, macro)]["name"]] for macro in range(RAMS_PER_TILE)]
+    east = [boxes[rams[(1, macro)]["name"]] for macro in range(RAMS_PER_TILE)]
+    halo = round(float(settings["ram_halo"]) * micron)
+    band = [min(box[0] for box in west), core[1], max(box[2] for box in east),
+            min(box[1] for box in west + east) - halo]
+    channel = [max(box[2] for box in west), core[1], min(box[0] for box in east),
+               max(boxes[tiles[patch]["name"]][3] for patch in (0, 1))]
+    print(f"row 0 centre channel x {um(channel[0], micron):.3f} to {um(channel[2], micron):.3f} um up to "
+          f"y {um(channel[3], micron):.3f} um, south band below y {um(band[3], micron):.3f} um")
+    for group in SOUTH_SPARES:
+        if group not in places:
+            continue
+        box = places[group]
+        print(f"{group} at ({um(centre(box)[0], micron):.3f}, {um(centre(box)[1], micron):.3f}) um")
+        if not inside(box, band):
+            faults.append(f"{group} outside the sequencer side's band under the SRAM pairs")
+        if ("_west_" in group and box[2] > channel[0]) or ("_east_" in group and box[0] < channel[2]):
+            faults.append(f"{group} not clear of the centre channel on its own side")
+    for group, box in places.items():
+        if group not in SOUTH_SPARES and not group.startswith("spare_strip_"):
+            print(f"{group} at ({um(centre(box)[0], micron):.3f}, {um(centre(box)[1], micron):.3f}) um")
+        if overlaps(box, channel):
+            faults.append(f"{group} in row 0's centre channel")
     return faults
 
 
@@ -814,6 +1176,7 @@ def main():
     parser.add_argument("--tile-settings", help="the tile's settings, for the top")
     parser.add_argument("--lef", action="append", default=[], help="abstracts of the tile and the SRAM, for the top")
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
+    parser.add_argument("--platform", default=PLATFORM, help="platform settings with the spare groups' cells")
     args = parser.parse_args()
 
     try:
@@ -821,16 +1184,17 @@ def main():
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
         lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
         lefs.append(os.path.join(platform, "fakeregfile_128x64.lef"))
-        sizes, classes, blocks = read_cell_sizes(lefs + args.lef)
+        sizes, classes, blocks, pins = read_cell_sizes(lefs + args.lef)
+        plan = spare_plan(read_tcl(args.platform), pins)
         design = read_def(args.def_file)
         level = settings["design"]
         if level == "rbf_tile":
-            faults = check(design, settings, sizes, classes, not args.no_chains)
+            faults = check(design, settings, sizes, classes, plan, not args.no_chains)
         elif level == "rbf_top":
             if not args.tile_settings:
                 raise ValueError("the top's check needs --tile-settings")
             tile_settings = read_settings(args.tile_settings)
-            faults = check_top(design, settings, tile_settings, sizes, classes, blocks, not args.no_chains)
+            faults = check_top(design, settings, tile_settings, sizes, classes, blocks, plan, not args.no_chains)
         else:
             raise ValueError(f"no floorplan targets for design {level}")
     except (OSError, KeyError, ValueError) as error:

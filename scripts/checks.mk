@@ -95,38 +95,44 @@ flat-timing: $(CELL_MODELS)
 	exit $$status
 
 # ------------------------------------------------------------------
-# Floorplan and scan targets of the placed top
+# Floorplan, scan and spare targets of the placed levels
 # ------------------------------------------------------------------
 
-FLOORPLAN_TOP_DIR   = $(CHECKS_DIR)/floorplan_top
-FLOORPLAN_TOP_DEF   = $(CHECK_TOP_DIR)/3_place.def
-FLOORPLAN_TOP_ARGS  = --settings flow/top/settings.tcl --tile-settings flow/tile/settings.tcl \
-                      --lef $(CHECK_TILE_DIR)/views/rbf_tile.lef --lef $(CHECK_TOP_DIR)/macro/fakeregfile_128x64.lef
-FLOORPLAN_TOP_CASES = $(sort $(wildcard tests/cases/floorplan/*.case))
+# check-floorplan-tile, on the tile's own placement, stands beside the
+# layout's targets.
+FLOORPLAN_TOP_DIR    = $(CHECKS_DIR)/floorplan_top
+FLOORPLAN_TOP_DEF    = $(CHECK_TOP_DIR)/3_place.def
+FLOORPLAN_TOP_ARGS   = --settings flow/top/settings.tcl --tile-settings flow/tile/settings.tcl \
+                       --lef $(CHECK_TILE_DIR)/views/rbf_tile.lef --lef $(CHECK_TOP_DIR)/macro/fakeregfile_128x64.lef
+FLOORPLAN_TILE_DIR   = $(CHECKS_DIR)/floorplan_tile
+FLOORPLAN_TILE_DEF   = $(CHECK_TILE_DIR)/3_place.def
+FLOORPLAN_TILE_ARGS  = --settings flow/tile/settings.tcl
+FLOORPLAN_EDIT       = tests/cases/floorplan/edit_def.py
 
-.PHONY: check-floorplan-top check-floorplan-bad-top
+.PHONY: check-floorplan-top check-floorplan-bad-top check-floorplan-bad-tile
 check-floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_TOP_ARGS)
 
-# Each case edits a copy of the placed DEF. It passes only when the
-# check fails on the copy with every fault that the case expects, so a
-# check that stops early on an unreadable file does not count.
-check-floorplan-bad-top:
-	@mkdir -p $(FLOORPLAN_TOP_DIR)
-	@test -n "$(FLOORPLAN_TOP_CASES)" || (echo "check-floorplan-bad-top: FAIL no cases in tests/cases/floorplan"; exit 1)
+# Each case of folder $(1) edits a copy of placed DEF $(2), which is
+# checked with arguments $(3) in folder $(4). A case passes only when
+# the check fails on the copy with every fault that the case expects,
+# so a check that stops early on an unreadable file does not count.
+define floorplan_bad_cases
+	@mkdir -p $(4)
+	@test -n "$(wildcard $(1)/*.case)" || (echo "$@: FAIL no cases in $(1)"; exit 1)
 	@status=0; \
-	for case in $(FLOORPLAN_TOP_CASES); do \
+	for case in $(sort $(wildcard $(1)/*.case)); do \
 	    name=$$(basename $$case .case); \
-	    copy=$(FLOORPLAN_TOP_DIR)/$$name.def; \
-	    log=$(FLOORPLAN_TOP_DIR)/$$name.log; \
-	    sed -n 's/^expect  *//p' $$case > $(FLOORPLAN_TOP_DIR)/$$name.expect; \
-	    if [ ! -s $(FLOORPLAN_TOP_DIR)/$$name.expect ]; then \
+	    copy=$(4)/$$name.def; \
+	    log=$(4)/$$name.log; \
+	    sed -n 's/^expect  *//p' $$case > $(4)/$$name.expect; \
+	    if [ ! -s $(4)/$$name.expect ]; then \
 	        echo "$$name: FAIL the case expects no fault"; status=1; continue; \
 	    fi; \
-	    if ! $(PYTHON) tests/cases/floorplan/edit_def.py --def $(FLOORPLAN_TOP_DEF) --case $$case --output $$copy; then \
+	    if ! $(PYTHON) $(FLOORPLAN_EDIT) --def $(2) --case $$case --output $$copy; then \
 	        status=1; continue; \
 	    fi; \
-	    if $(PYTHON) scripts/check_floorplan.py --def $$copy $(FLOORPLAN_TOP_ARGS) > $$log 2>&1; then \
+	    if $(PYTHON) scripts/check_floorplan.py --def $$copy $(3) > $$log 2>&1; then \
 	        echo "$$name: FAIL the check passed, see $$log"; status=1; continue; \
 	    fi; \
 	    grep '^check_floorplan: FAIL' $$log; \
@@ -134,11 +140,18 @@ check-floorplan-bad-top:
 	    while read -r expected; do \
 	        grep '^check_floorplan: FAIL' $$log | grep -q -F -- "$$expected" || \
 	            { echo "$$name: no fault '$$expected'"; result=FAIL; status=1; }; \
-	    done < $(FLOORPLAN_TOP_DIR)/$$name.expect; \
+	    done < $(4)/$$name.expect; \
 	    echo "$$name: $$result, the check failed on the bad copy"; \
 	    rm -f $$copy; \
 	done; \
 	exit $$status
+endef
+
+check-floorplan-bad-top:
+	$(call floorplan_bad_cases,tests/cases/floorplan,$(FLOORPLAN_TOP_DEF),$(FLOORPLAN_TOP_ARGS),$(FLOORPLAN_TOP_DIR))
+
+check-floorplan-bad-tile:
+	$(call floorplan_bad_cases,tests/cases/floorplan_tile,$(FLOORPLAN_TILE_DEF),$(FLOORPLAN_TILE_ARGS),$(FLOORPLAN_TILE_DIR))
 
 # ------------------------------------------------------------------
 # Cell classes

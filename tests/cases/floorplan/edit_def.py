@@ -9,6 +9,7 @@ Exit 1 when an edit finds nothing, or more than one place, to change.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -45,6 +46,50 @@ def component_line(lines, name):
     return index, pattern.match(lines[index])
 
 
+def components_matching(lines, pattern):
+    """Indices of the components whose names match a glob pattern."""
+    start, end = section(lines, "COMPONENTS")
+    found = [index for index in range(start + 1, end)
+             if re.match(r"^\s*- ", lines[index]) and fnmatch.fnmatchcase(lines[index].split()[1], pattern)]
+    if not found:
+        raise CaseError(f"component {pattern}: no match")
+    return found
+
+
+def set_count(lines, name, change):
+    start, _ = section(lines, name)
+    count = int(lines[start].split()[1])
+    lines[start] = f"{name} {count + change} ;\n"
+
+
+def disconnect(lines, instance, pin):
+    """Takes a cell pin off its net; a pin on no net is left as it is."""
+    start, end = section(lines, "NETS")
+    reference = re.compile(r"\( %s %s \) ?" % (re.escape(instance), re.escape(pin)))
+    found = [index for index in range(start, end) if reference.search(lines[index])]
+    if len(found) > 1:
+        raise CaseError(f"pin {instance} {pin} on {len(found)} nets")
+    for index in found:
+        lines[index] = reference.sub("", lines[index])
+
+
+def net_on(lines, instance, pin):
+    start, end = section(lines, "NETS")
+    reference = "( %s %s )" % (instance, pin)
+    index = only([index for index in range(start, end) if reference in lines[index]], f"net of {instance} {pin}")
+    while not re.match(r"^\s*- ", lines[index]):
+        index -= 1
+    return lines[index].split()[1]
+
+
+def connect(lines, net, instance, pin):
+    start, end = section(lines, "NETS")
+    head = only([index for index in range(start, end) if re.match(r"^\s*- %s( |$)" % re.escape(net), lines[index])],
+                f"net {net}")
+    lines[head] = re.sub(r"^(\s*- %s)" % re.escape(net), lambda match: f"{match.group(1)} ( {instance} {pin} )",
+                         lines[head].rstrip("\n")) + "\n"
+
+
 def pin_place_line(lines, name):
     start, end = section(lines, "PINS")
     head = only([index for index in range(start, end) if re.match(r"^\s*- %s \+ NET" % re.escape(name), lines[index])],
@@ -61,11 +106,40 @@ def apply(lines, words, micron, die):
     # components
     if operation in ("move", "place"):
         name, x, y = arguments[0], float(arguments[1]), float(arguments[2])
-        index, match = component_line(lines, name)
-        new_x, new_y = round(x * micron), round(y * micron)
-        if operation == "move":
-            new_x, new_y = int(match.group(2)) + new_x, int(match.group(3)) + new_y
-        lines[index] = f"{match.group(1)}{new_x} {new_y}{match.group(4)}{match.group(5)}{match.group(6)}\n"
+        names = [lines[index].split()[1] for index in components_matching(lines, name)] if "*" in name else [name]
+        for name in names:
+            index, match = component_line(lines, name)
+            new_x, new_y = round(x * micron), round(y * micron)
+            if operation == "move":
+                new_x, new_y = int(match.group(2)) + new_x, int(match.group(3)) + new_y
+            lines[index] = f"{match.group(1)}{new_x} {new_y}{match.group(4)}{match.group(5)}{match.group(6)}\n"
+    elif operation == "drop":
+        found = components_matching(lines, arguments[0])
+        names = [lines[index].split()[1] for index in found]
+        for index in reversed(found):
+            del lines[index:statement_end(lines, index) + 1]
+        set_count(lines, "COMPONENTS", -len(names))
+        start, end = section(lines, "NETS")
+        for name in names:
+            reference = re.compile(r"\( %s \S+ \) ?" % re.escape(name))
+            for index in range(start, end):
+                lines[index] = reference.sub("", lines[index])
+    elif operation == "master":
+        name, master = arguments
+        index, _ = component_line(lines, name)
+        words = lines[index].split(" ")
+        position = words.index(name) + 1
+        words[position] = master
+        lines[index] = " ".join(words)
+    elif operation == "rename":
+        prefix, replacement = arguments
+        pattern = re.compile(r"(?<=[\s(])%s" % re.escape(prefix))
+        changed = 0
+        for index, line in enumerate(lines):
+            lines[index], count = pattern.subn(replacement, line)
+            changed += count
+        if not changed:
+            raise CaseError(f"rename {prefix}: no match")
     elif operation == "orient":
         name, orient = arguments
         index, match = component_line(lines, name)
@@ -94,6 +168,21 @@ def apply(lines, words, micron, die):
             lines[index] = lines[index].replace(reference, "")
 
     # nets
+    elif operation == "reconnect":
+        instance, pin, net = arguments
+        disconnect(lines, instance, pin)
+        if net != "-":
+            connect(lines, net, instance, pin)
+    elif operation == "splice":
+        instance, pin, cell, cell_input, cell_output = arguments
+        net = net_on(lines, instance, pin)
+        disconnect(lines, instance, pin)
+        disconnect(lines, cell, cell_input)
+        connect(lines, net, cell, cell_input)
+        disconnect(lines, cell, cell_output)
+        _, end = section(lines, "NETS")
+        lines.insert(end, f"    - {cell}_{cell_output} ( {cell} {cell_output} ) ( {instance} {pin} ) + USE SIGNAL ;\n")
+        set_count(lines, "NETS", 1)
     elif operation == "route":
         name, layer = arguments
         start, end = section(lines, "NETS")
