@@ -19,6 +19,7 @@ TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include flow/eco/eco.mk
 
 # ------------------------------------------------------------------
 # Tests
@@ -98,10 +99,14 @@ signoff-tile: tile
 signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
-# Both levels are signed off, then the own checks run on the same build.
+# Both levels are signed off, then the ECO'd top, then the own checks
+# run on the same build, the ECO'd top's included. One top sign-off
+# runs at a time, since two side by side went over the machine's 47 GB
+# (run 11).
 signoff: signoff-top
-	$(MAKE) -k own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
-	    check-floorplan-bad-top mutant-proofs gate-reset gate-reset-bad
+	$(MAKE) -k signoff-eco own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
+	    check-floorplan-bad-top check-floorplan-bad-tile mutant-proofs gate-reset gate-reset-bad \
+	    eco-checks eco-gate-reset
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -209,4 +214,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state history-bad tile-reset gate-reset gate-reset-bad signoff-quick place-tile check-floorplan-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state history-bad tile-reset gate-reset gate-reset-bad signoff-quick signoff-quick-eco place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
