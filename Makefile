@@ -130,8 +130,9 @@ HANDOFF_READ_ENV = RAM_LEF=$(RAM_LEF) TILE_LEF=$(HANDOFF)/rbf_tile/rbf_tile.lef 
 
 .PHONY: handoff handoff-readback
 
-# Written constraints of both modes and the netlist with supply pins of
-# level $(1), from its final folder $(2), with the environment $(3)
+# Written constraints of both modes, the netlist with supply pins and
+# the spare cell list of level $(1), from its final folder $(2), with
+# the environment $(3)
 define handoff_level
 	for mode in func shift; do \
 	    DESIGN=$(1) MODE=$$mode SDC=constraints/$(1).sdc DEF=$(2)/$(1).def SPEF=$(2)/$(1).spef \
@@ -141,17 +142,20 @@ define handoff_level
 	done
 	DESIGN=$(1) DEF=$(2)/$(1).def NETLIST=$(HANDOFF)/$(1)/$(1)_supply.v $(3) $(HANDOFF_TIMER) flow/handoff/supply_netlist.tcl \
 	    > $(HANDOFF_WORK)/views/$(1)_supply.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views/$(1)_supply.log; exit 1; }
+	$(PYTHON) scripts/spare_list.py --def $(2)/$(1).def --settings flow/$(subst rbf_,,$(1))/settings.tcl \
+	    --output $(HANDOFF)/$(1)/$(1)_spares.txt
 endef
 
-handoff: tile top views-top
+# Release 1.3 hands off the tile and the ECO'd top.
+handoff: tile eco-top views-eco
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)/views
 	mkdir -p $(HANDOFF)/rbf_tile $(HANDOFF)/rbf_top $(HANDOFF_WORK)/views
 	cp $(TILE_FINAL)/rbf_tile.gds $(TILE_FINAL)/rbf_tile.v $(TILE_FINAL)/rbf_tile.spef \
 	    $(TILE_DIR)/views/rbf_tile.lef $(TILE_VIEWS) constraints/rbf_tile.sdc $(HANDOFF)/rbf_tile/
-	cp $(TOP_FINAL)/rbf_top.gds $(TOP_FINAL)/rbf_top.v $(TOP_FINAL)/rbf_top.spef \
-	    $(TOP_DIR)/views/rbf_top.lef $(TOP_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
+	cp $(ECO_FINAL)/rbf_top.gds $(ECO_FINAL)/rbf_top.v $(ECO_FINAL)/rbf_top.spef \
+	    $(ECO_TOP)/views/rbf_top.lef $(ECO_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
 	$(call handoff_level,rbf_tile,$(TILE_FINAL),)
-	$(call handoff_level,rbf_top,$(TOP_FINAL),$(HANDOFF_TOP_ENV))
+	$(call handoff_level,rbf_top,$(ECO_FINAL),$(HANDOFF_TOP_ENV))
 	$(PYTHON) scripts/handoff_manifest.py --run '$(HANDOFF_RUN)' $(HANDOFF)
 	cat $(HANDOFF)/manifest.rst
 
@@ -161,7 +165,7 @@ handoff: tile top views-top
 
 # The sign-off reports whose slacks stand beside the read-back ones
 HANDOFF_SIGNOFF_TILE ?= build/signoff/rbf_tile/report.json
-HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top/report.json
+HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top_eco/report.json
 HANDOFF_READBACK      = $(HANDOFF_WORK)/readback
 HANDOFF_FIGURES       = $(HANDOFF_READBACK)/figures.tsv
 

@@ -26,6 +26,7 @@ File                    Content                                                 
 ``L_func.sdc``          written constraints for the netlist                         func
 ``L_shift.sdc``         written constraints for the netlist                         shift
 ``L_SS_func.sdc`` ...   written constraints for the timing view of that corner      func
+``L_spares.txt``        spare cells, their places and whether a change used them    all
 ``manifest.rst``        one row per view, with corner, mode, commit and run         \-
 ======================= =========================================================== ============
 
@@ -114,3 +115,70 @@ differ by more. In the shift mode the
 open timer passes no rising edge through a clock gate whose test enable is held at 1, so the
 registers behind the gates are timed apart from sign-off there. Each run also reads a copy of
 the top's SS constraints with the port ``smp_valid`` renamed, which must be refused.
+
+7 Spare cells
+=============
+
+Both levels carry groups of spare cells for metal-only changes. Every group holds the cells
+below in a block about 3.2 um wide, with three ``TIELOx1`` cells whose nets hold each data
+input low, at most 16 inputs to a tie cell. The outputs are open. The flop's clock pin is on
+the ``core_clk`` tree and its D pin is tied, so the timer sees no unclocked register. No
+spare is on a scan chain, and every spare is fixed in place.
+
+One group contains the cells below, all of the LVT library.
+
+====================================== ========
+Cells                                  Count
+====================================== ========
+``INVx1``, ``BUFx2``                   2 each
+``NAND2x1``, ``NOR2x1``                2 each
+``AND2x2``, ``OR2x2``, ``AO21x1``      2 each
+``AOI21x1``, ``OAI21x1``, ``AO22x1``   1 each
+``XOR2x1``, ``XNOR2x1``                1 each
+``DFFHQNx1``                           1
+``TIELOx1``                            3
+====================================== ========
+
+The groups stand where a late change of the data flow would need gates, as listed below.
+
+========= ====================================== ===================================================
+Level     Groups                                 Place
+========= ====================================== ===================================================
+rbf_tile  ``spare_c<column>r<row>``, 12          a grid of 4 by 3 over the core, no logic cell more
+                                                 than 20 um from a group's centre
+rbf_top   ``spare_strip_<patch>``, 8             in each feeder strip, between the tile's ``seq_arm``
+                                                 and ``cfg_write`` pins
+rbf_top   ``spare_south_<side>_<n>``, 4          under row 0's SRAM pairs, two on each side of the
+                                                 centre channel, beside the sequencer
+rbf_top   ``spare_receiver``, ``spare_fifo``     at the command receiver and the packet FIFO
+rbf_top   ``spare_merge_<stage>``, 4             at each output merge stage
+========= ====================================== ===================================================
+
+No group stands in row 0's centre channel, where the buses from the south end turn north. The
+tile's spares serve a change inside the tile, which changes all eight instances and the
+tile's views, so a change of the top takes the top's spares. Every spare flop is clocked by
+``core_clk``, those of the command side included, so a change in the ``cmd_clk`` domain finds
+logic cells there but no flop.
+
+``make handoff`` writes the list of each level as ``L_spares.txt``, a heading line that starts
+with ``#`` and then one line per cell in the columns below.
+
+============ ==================================================================================
+Column       Content
+============ ==================================================================================
+instance     ``<group>_<index>``, or ``<group>_tie_<index>`` for a tie cell
+cell         the cell's master
+x_um, y_um   lower left corner of the placed cell, in um
+orient       orientation as placed
+group        the group that the cell belongs to
+state        ``free``, ``used`` (an output drives a load) or ``tie``
+drives       the nets that a used cell or a tie cell drives, otherwise ``-``
+============ ==================================================================================
+
+For each gate of a change, the free cell of that function nearest to its drivers and loads is
+taken from the list. Each input that the gate needs is taken off its tie net and connected to
+the functional net, the inputs left over stay on the tie net, and the output is routed to the
+loads. A flop needs only D and QN, because its clock pin is already on the tree, behind a leaf
+buffer of the routed layout. Cells must never be moved, since the change keeps every base
+layer. The list written from the changed layout must show each cell taken as used, with the
+nets that it drives.

@@ -44,6 +44,7 @@ def views(level):
         rows.append((f"{level}_{mode}.sdc", "all", mode, "written constraints, for the netlist"))
     for suffix, corner in CORNERS.items():
         rows.append((f"{level}_{suffix}_func.sdc", corner, "func", f"written constraints, for {level}_{suffix}.lib"))
+    rows.append((f"{level}_spares.txt", "all", "all", "spare cells for metal-only changes"))
     return rows
 
 
