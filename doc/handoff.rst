@@ -122,8 +122,8 @@ the top's SS constraints with the port ``smp_valid`` renamed, which must be refu
 Both levels carry groups of spare cells for metal-only changes. Every group holds the cells
 below in a block about 3.2 um wide, with three ``TIELOx1`` cells whose nets hold each data
 input low, at most 16 inputs to a tie cell. The outputs are open. The flop's clock pin is on
-the ``core_clk`` tree and its D pin is tied, so the timer sees no unclocked register. No
-spare is on a scan chain, and every spare is fixed in place.
+the clock tree and its D pin is tied, so the timer sees no unclocked register. No spare is on
+a scan chain, and every spare is fixed in place.
 
 One group contains the cells below, all of the LVT library.
 
@@ -156,9 +156,9 @@ rbf_top   ``spare_merge_<stage>``, 4             at each output merge stage
 
 No group stands in row 0's centre channel, where the buses from the south end turn north. The
 tile's spares serve a change inside the tile, which changes all eight instances and the
-tile's views, so a change of the top takes the top's spares. Every spare flop is clocked by
-``core_clk``, those of the command side included, so a change in the ``cmd_clk`` domain finds
-logic cells there but no flop.
+tile's views, so a change of the top takes the top's spares. The flop of ``spare_receiver``
+is clocked by ``cmd_clk`` and every other spare flop by ``core_clk``, so a change in the
+command clock's domain has one spare flop, at the command receiver.
 
 ``make handoff`` writes the list of each level as ``L_spares.txt``, a heading line that starts
 with ``#`` and then one line per cell in the columns below.
