@@ -642,6 +642,93 @@ nets take 2,133, the one-cycle hops between rows and the buses along the spine. 
 takes 1,034. The top's chains are ordered by clock leaf after the tree, as the tile's are, and
 no buffer is left without a load; together these took 2,600 cells out of run 07's top.
 
+9.4 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a late change of the logic costs metal masks
+only. A group takes its functions from the synthesized netlists' own mix. Leaving out flops,
+clock gates and ties, the two netlists hold 6,689 inverters and buffers, 2,944 AND and OR
+gates of two to five inputs, about 5,780 AND-OR and OR-AND gates, 1,200 NAND, NOR, AOI and OAI
+gates, 371 XOR and XNOR gates and 2,035 full adders and majority gates. The group below keeps
+the simplest member of each family in a small drive of the low Vt, which every path of the
+netlists already uses, so the SLVT share does not grow. The kit has no 2:1 multiplexer, and
+the AO22 serves as one with an inverter. A full adder or a wide AND-OR gate is built from
+several cells of a group.
+
+=============== ===== =================================== ==========
+Cell            Count Serves                              Width (um)
+=============== ===== =================================== ==========
+INVx1           2     polarity, with any gate             0.162
+BUFx2           2     a repeater on a longer net          0.270
+NAND2x1         2     NAND, NOR, AOI and OAI logic        0.324
+NOR2x1          2     NAND, NOR, AOI and OAI logic        0.324
+AND2x2          2     AND and OR gates, cascaded          0.324
+OR2x2           2     AND and OR gates, cascaded          0.324
+AO21x1          2     AND-OR logic, enables and holds     0.324
+AOI21x1         1     AND-OR-invert logic                 0.432
+OAI21x1         1     OR-AND-invert logic                 0.432
+AO22x1          1     a 2:1 multiplexer with an inverter  0.486
+XOR2x1          1     adders, parity and CRC bits         0.648
+XNOR2x1         1     adders, parity and CRC bits         0.648
+DFFHQNx1        1     a register stage                    1.080
+TIELOx1         3     the group's inputs                  0.162
+=============== ===== =================================== ==========
+
+A group has 20 cells and three tie cells, 8.3 um of row (2.25 um²), drawn in rows of at most
+3.24 um. Its 42 data inputs are tied low, at most 16 to a tie cell, which keeps each tie net
+inside the constraints' fanout limit of 32, and its outputs are left open. The cells and tie
+nets are kept from optimization, and every spare is fixed in place once the legalizer has
+placed it. The spares are placed after global placement, so the floorplan's 52% from the
+synthesized area (section 9.1) and the die do not change.
+
+The group's flop is on the clock tree (``core_clk``, and ``cmd_clk`` in the group at the
+command receiver), and its D input is tied. A flop with a tied clock pin is a register that
+the timer counts as unclocked, which the placement guards and the sign-off's constraint check
+refuse. On the tree it is timed like any other register, and a change that uses it needs no
+new clock wiring. It adds one sink per group, 12 to a tile's 9,007 and 18 to the top's
+clock trees. The spare flops hold no function state and are on no scan chain.
+
+The tile has a grid of 4 by 3 groups, each centred on a point of a 25.92 by 28.8 um grid over
+the 103.68 by 86.4 um core. The grid is symmetric about the tile's vertical centre line, so the
+mirrored copy in the east column has the same grid. No point of the core is more than
+(12.96² + 14.4²)^½ = 19.4 um from a group's centre. The 12 groups take 276 cells and 26.9 um²
+(0.58% of the synthesized cell area).
+
+The top's 18 groups stand where the data flow would need new gates. There is one group in each
+feeder strip at its tile's ``seq_arm`` and ``cfg_write`` pins, on both sides of the spine in
+every row (8). Two groups stand on each side under the bottom SRAM pairs, beside the sequencer
+and the element input stage, clear of the centre channel (4). One stands at the command
+receiver and one at the packet FIFO (2), and one at each output merge stage (4). No group
+stands in row 0's centre channel, where the buses from the south end turn north and the global
+route is fullest. The 18 groups take 414 cells and 40.4 um².
+
+9.5 Release 1.3 change on spare cells
+-------------------------------------
+
+From release 1.3 a line command arms only the tiles in its mask (interface datasheet, section
+8.1). The sequencer's write bits carry the line command's mask in the cycle of its arm pulse,
+and they travel up the spine with it, one register per row, so no register is added. The
+logic of the change, as it is built on the spares of the routed top, is listed below.
+
+=========================== ======= ===== ====================================================
+Function                    Cell    Count Inputs
+=========================== ======= ===== ====================================================
+sequencer write bit i       AO21    8     next state of ``seq_arm``, of ``entry_mask[i]`` and
+                                          of ``cfg_write[i]``
+tile t's ``seq_arm``        NOR2    8     inverted outputs of the row's ``arm_q`` and of the
+                                          tile's ``cfg_write_q`` bit
+tile t's ``cfg_write``      NOR2    8     inverted output of the tile's ``cfg_write_q`` bit,
+                                          and the row's arm net
+=========================== ======= ===== ====================================================
+
+The sequencer's AO21 ORs the take of a line command into each write bit's next state, because
+a take never meets a write entry in progress. The two NOR2 at each tile take the row
+registers' QN outputs, so one gate stands between the spine's registers and each tile pin.
+The 24 gates route again at most 117 nets. That is 24 output nets, the 37 nets that their
+inputs join (17 at the sequencer, 12 row register outputs and 8 arm nets at the tile pins),
+the 8 write nets that lose their tile pin, and at most two tie nets per gate (48). The
+change adds, removes, moves and resizes no cell.
+
 10 Clocking
 ===========
 
@@ -736,8 +823,12 @@ bits are written once every 32 cycles, the parameter banks, the per-beam filter 
 it is idle, and the columns of the element history (section 6), each written once in eight
 cycles. Every gate's test enable is ``scan_en``, at the top and
 in the tiles, so the gates are open while the chains shift and ``test_mode`` does nothing but
-bypass the reset synchronizers. Every gate's enable includes the synchronized reset, so the
-gated flops take their reset.
+bypass the reset synchronizers. In the tile every gate's enable includes the synchronized
+reset, so the gated flops take their reset. The top's gates serve flops that hold data and
+take no reset (the feeder buffers, the packet FIFO's entries, the entry stage's data and the
+sequencer's entry fields), and their enables leave the reset out. The four-state reset
+simulation finds no control output unknown after reset. A gate at the top whose flops take a
+reset must include it in its enable.
 
 11 Resets
 =========
