@@ -106,7 +106,7 @@ signoff-top: signoff-tile top views-top
 signoff: signoff-top
 	$(MAKE) -k signoff-eco own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
 	    check-floorplan-bad-top check-floorplan-bad-tile mutant-proofs gate-reset gate-reset-bad \
-	    eco-checks eco-gate-reset
+	    eco-checks eco-gate-reset eco-reset-mutant
 
 # ------------------------------------------------------------------
 # Hand-off views

@@ -124,3 +124,23 @@ eco-checks: eco-top $(ECO_FILES)
 eco-gate-reset: $(ECO_DESIGN)
 	$(PYTHON) scripts/gate_reset_check.py --root $(ECO_SRC) --out build/checks/gate_reset_eco
 
+# ------------------------------------------------------------------
+# Reset X-check on the armed-bank gate mutant
+# ------------------------------------------------------------------
+
+# The copy's reset X-check must fail on its RTL with the reset left
+# out of every armed-bank clock gate. Its line command of mask 0 arms
+# no tile, so the unknown banks must reach the outputs in every cycle
+# checked. A pass, or a failure of any other kind, fails the target.
+ECO_MUTANT_DIR = $(ECO_DIR)/reset_mutant
+
+.PHONY: eco-reset-mutant
+eco-reset-mutant: $(ECO_FILES)
+	rm -rf $(ECO_MUTANT_DIR)
+	mkdir -p $(ECO_MUTANT_DIR)
+	sed '/u_armed_gate/,/GCLK/s/(arm | reset)/(arm)/' $(ECO_SRC)/rtl/tile/rbf_tile_config.sv > $(ECO_MUTANT_DIR)/rbf_tile_config.sv
+	! cmp -s $(ECO_SRC)/rtl/tile/rbf_tile_config.sv $(ECO_MUTANT_DIR)/rbf_tile_config.sv
+	! $(PYTHON) $(ECO_SRC)/scripts/reset_xcheck.py --simulator "$(SIM)" --files $(ECO_FILES) \
+	    --replace $(ECO_SRC)/rtl/tile/rbf_tile_config.sv=$(ECO_MUTANT_DIR)/rbf_tile_config.sv \
+	    --work $(ECO_MUTANT_DIR)/xcheck > $(ECO_MUTANT_DIR)/xcheck.log
+	grep -E ' ([0-9]+) cycles checked, \1 with an unknown output' $(ECO_MUTANT_DIR)/xcheck.log
