@@ -9,10 +9,12 @@
 
 # Each function of the patch and the spare cells that can take it, in
 # order of preference, each pin with the input that it takes. Pins left
-# out stay on their tie nets, and an AOI21 or an AO22 with two pins on
-# one input stands in for a NOR2 or an AO21.
+# out stay on their tie nets: a NOR2 with one input low is an inverter
+# and an AO21 with B low an AND2, and an AO22 with two pins on one
+# input stands in for an AO21.
 set eco_functions {
-    NOR2 {NOR2x1_ASAP7_75t_L  {A 0 B 1}          AOI21x1_ASAP7_75t_L {A1 0 A2 0 B 1}}
+    INV  {INVx1_ASAP7_75t_L   {A 0}              NOR2x1_ASAP7_75t_L  {A 0}}
+    AND2 {AND2x2_ASAP7_75t_L  {A 0 B 1}          AO21x1_ASAP7_75t_L  {A1 0 A2 1}}
     AO21 {AO21x1_ASAP7_75t_L  {A1 0 A2 1 B 2}    AO22x1_ASAP7_75t_L  {A1 0 A2 1 B1 2 B2 2}}
 }
 

@@ -80,13 +80,17 @@ set report_lines {}
 
 # Gate NAME of FUNCTION on the nearest free spare to the pins that it
 # joins: INPUTS (nets, in the function's pin order) and LOADS (input
-# pins that leave their nets for the gate's output). Returns the
-# output net.
-proc spare_gate {name function inputs loads} {
+# pins that leave their nets for the gate's output), or to the pins in
+# AT. Returns the output net.
+proc spare_gate {name function inputs loads {at {}}} {
     global spares touched used report_lines eco_functions eco_reach micron block
     set points {}
-    foreach net $inputs { lappend points [centre [driver $net]] }
-    foreach iterm $loads { lappend points [centre $iterm] }
+    if {[llength $at]} {
+        foreach iterm $at { lappend points [centre $iterm] }
+    } else {
+        foreach net $inputs { lappend points [centre [driver $net]] }
+        foreach iterm $loads { lappend points [centre $iterm] }
+    }
     set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 
@@ -161,16 +165,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # Each tile's arm pin takes the arm pulse with the tile's write bit,
-# and its write pin the write bit without the arm pulse, each from one
-# NOR2 on the row registers' inverted outputs and the arm net.
+# and its write pin the write bit without the arm pulse. The gates
+# stand at the tile's pins and take the nets that reached them, whose
+# drivers were sized for the way across the SRAM pair; the row
+# registers' own outputs would have to go round the pair.
 set tile_pins {}
 for {set patch 0} {$patch < 8} {incr patch} {
     set tile [$block findInst u_tile_$patch]
     if {$tile eq "NULL"} { error "tile_mask.tcl: no tile u_tile_$patch" }
-    set row [expr {$patch / 2}]
-    set bit [expr {$patch % 2}]
-    dict set tile_pins $patch [list [$tile findITerm seq_arm] [$tile findITerm cfg_write] [pin_net $tile seq_arm] \
-        [pin_net [register "u_row_$row\\.arm_q.*"] QN] [pin_net [register "u_row_$row\\.cfg_write_q\\\[$bit\\\].*"] QN]]
+    dict set tile_pins $patch [list [$tile findITerm seq_arm] [$tile findITerm cfg_write] \
+                                    [pin_net $tile seq_arm] [pin_net $tile cfg_write]]
 }
 
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -180,9 +184,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 for {set patch 0} {$patch < 8} {incr patch} {
-    lassign [dict get $tile_pins $patch] arm_pin write_pin arm_net arm_inverted write_inverted
-    spare_gate tile_arm_$patch NOR2 [list $arm_inverted $write_inverted] [list $arm_pin]
-    spare_gate tile_write_$patch NOR2 [list $write_inverted $arm_net] [list $write_pin]
+    lassign [dict get $tile_pins $patch] arm_pin write_pin arm_net write_net
+    set arm_inverted [spare_gate arm_n_$patch INV [list $arm_net] {} [list $arm_pin]]
+    spare_gate tile_arm_$patch AND2 [list $arm_net $write_net] [list $arm_pin]
+    spare_gate tile_write_$patch AND2 [list $write_net $arm_inverted] [list $write_pin]
 }
 
 set touched [lsort -unique $touched]
