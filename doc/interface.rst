@@ -60,7 +60,9 @@ The element bus and ``core_rst_n`` enter on the south edge. The sample bus, the 
 
 The ports of ``rbf_tile`` are listed below. Every tile port is clocked by ``core_clk`` and is
 registered inside the tile with no logic between the pin and its register. The top registers
-every signal on its side of the boundary too.
+every signal on its side of the boundary too. Between the top's register and the pin there is
+no logic, except the AND2 gate at each tile's ``seq_arm`` and ``cfg_write`` pins, which applies
+the tile mask of a line command.
 
 ============ ==== ===== ===== ============================================================
 Port         Dir  Width Reset Meaning
@@ -95,8 +97,9 @@ scan_out     out  2     \-    tile scan chain outputs
 ============ ==== ===== ===== ============================================================
 
 The read addresses are not reset and are used only while ``rd_en`` = 1. The top applies the
-tile mask of every write packet before ``cfg_write`` reaches the tile, so a tile sees only the
-writes meant for it. ``seq_arm`` reaches every tile.
+tile mask of every packet before ``cfg_write`` and ``seq_arm`` reach the tile, so a tile sees
+only the writes and the arm pulses meant for it. A tile never sees ``seq_arm`` and ``cfg_write``
+in the same cycle.
 
 ``seq_reset`` is sampled like every other input. If edge k is the first edge that samples
 ``seq_reset`` = 1, edge k + 1 drives ``rd_en``, ``out_valid``, ``out_beam`` and ``out_data``
@@ -232,8 +235,9 @@ Bits    Field     Values
 ======= ========= ==========================================================================
 
 A write carries 1 to 4 payload words, which go to the addresses a, a + 1, ... (mod 64), where a
-is the header's address. A line command carries no payload, and its tile mask and address
-fields are not used.
+is the header's address. A line command carries no payload. From release 1.3 its tile mask
+selects the tiles whose armed bank it loads (section 8.1), so a line command for every tile
+carries 0xFF. Its address field is not used.
 Bits 7:0 of the CRC word hold the CRC-8 of the header and payload words (section 6.3), and bits
 15:8 are 0.
 
@@ -257,7 +261,8 @@ Word   Value     CRC     Content
 2      0x00D7    \-      CRC word, 0x82 XOR 0x55
 ====== ========= ======= ===============================================
 
-A line command to all tiles is the two words 0x7FC0 and 0x007A.
+A line command to all tiles is the two words 0x7FC0 and 0x007A. One with tile mask 0x00 is
+0x4000 and 0x000E.
 
 6.4 Drop rules
 --------------
@@ -335,14 +340,16 @@ Each register exists in three banks, which the table below describes.
 ========= ======================================== ==========================================
 Bank      Written by                               Used by
 ========= ======================================== ==========================================
-pending   a register write                         the next line command
-armed     a line command, all 48 registers, in     the next line start
-          every tile
+pending   a register write                         the next line command that selects the
+                                                   tile
+armed     a line command whose tile mask selects   every line start until a line command
+          the tile, all 48 registers               selects the tile again
 active    the line start, all 48 registers         the running line, from block 0 to its end
 ========= ======================================== ==========================================
 
-A write therefore never changes the running line or a line that is armed. It takes effect in
-the first line whose line command is delivered after it.
+A write therefore never changes the running line or a line that is armed. In a tile it takes
+effect in the first line that starts after a line command that selects the tile and is
+delivered after the write.
 
 8 Line commands and line start
 ==============================
@@ -351,10 +358,11 @@ the first line whose line command is delivered after it.
 --------------------
 
 The controller writes the next line's parameters and then sends a line command. The line
-command copies the pending banks into the armed banks of every tile and sets the
+command copies the pending bank into the armed bank in each tile whose tile mask bit is set,
+and every other tile keeps its armed bank. Whatever its mask, the line command sets the
 sequencer's armed flag, which is one flag for all tiles, because a line always starts in every
-tile at once. The line starts at the next ``elem_line`` that the
-sequencer sees while armed.
+tile at once. A tile outside the mask therefore runs the next line with the bank it armed last.
+The line starts at the next ``elem_line`` that the sequencer sees while armed.
 
 The sequencer sees ``elem_line`` one cycle after the element pins sample it. When it sees the
 mark on the patch-0 beat of tick tL while armed, it rounds tL up to the next multiple of 8,
@@ -393,6 +401,7 @@ beat, or later, arms the next line. In between, the phase of the two clocks deci
 way the sequencer decides once, so every tile starts the same line, and each tile runs it with
 one complete parameter set. The same bounds hold for a second line command while a line is
 armed (section 8.3). It either gives the marked line its parameters or arms the line after it.
+The tile mask does not change these bounds.
 
 8.3 Special cases
 -----------------
@@ -401,14 +410,20 @@ From the cycle in which the sequencer sees an armed mark, it takes no entry from
 8w + 19 cycles, where w is the line's wait (19 to 75 cycles). The hold ends when the tiles have
 copied the armed banks into the active banks. A write entry that the sequencer has already
 taken goes on into the pending banks. A line command that has not armed the sequencer by the
-mark therefore arms the next line, and it reaches the armed banks only after the tiles have
-copied them for this line. Packets that arrive during the hold wait in the FIFO and are taken
-in the order sent once it ends, so a long hold can fill the FIFO (section 11).
+mark therefore arms the next line, and it reaches the armed banks of its tiles only after the
+tiles have copied them for this line. Packets that arrive during the hold wait in the FIFO and
+are taken in the order sent once it ends, so a long hold can fill the FIFO (section 11).
 
-A second line command while armed copies the pending banks into the armed banks again, and the
-armed flag stays set, so the line runs with the parameters complete at the later command. An
-``elem_line`` seen while not armed, including a second mark before the line's ``seq_start``,
-is ignored, and the running line goes on.
+A second line command while armed copies the pending bank into the armed bank of the tiles in
+its own mask, and the armed flag stays set. Each tile then runs the line with the parameters
+that were complete at the later command that selected it, or with its earlier armed bank if
+neither did. A line command with tile mask 0x00 loads no armed bank, so the next line runs
+every tile on the bank it armed last. An ``elem_line`` seen while not armed, including a second
+mark before the line's ``seq_start``, is ignored, and the running line goes on.
+
+A core reset leaves every armed bank at 0, whose delays lie below the legal range. A tile that
+no line command has selected since the last core reset therefore gives unspecified samples
+(specification, section 4.5, Legal delay range).
 
 9 Reset
 =======
@@ -432,8 +447,9 @@ already in the merge chain can still leave on the edges before, with its tag and
 The reset also clears the packet FIFO on both sides, because the command side sees the core
 reset through a synchronizer, so packets in the FIFO or checked while the command side sees the
 reset are lost. A write that is being issued into the pending banks ends with them, because the
-reset clears every bank. After the release the design clears the delay memories and becomes
-ready for the element bus (section 4.2).
+reset clears every bank. The armed banks are cleared too, so each tile's samples are specified
+again only after a line command that selects it (section 8.3). After the release the design
+clears the delay memories and becomes ready for the element bus (section 4.2).
 
 9.3 Command reset alone
 -----------------------
@@ -531,7 +547,7 @@ address or other resource.
      - Outcome
    * - A write packet and a line command in flight
      - They are applied in the order sent. A write sent before the line command is in the
-       armed bank, and one sent after it is not.
+       armed bank of every tile that both select, and one sent after it is not.
    * - A line command arriving around ``elem_line``
      - It arms this line or the next as section 8.2 gives, and the outcome is the same in every
        tile.
@@ -540,10 +556,11 @@ address or other resource.
    * - A write while a line is armed
      - It lands in the pending bank and never affects the armed line.
    * - Two line commands before ``elem_line``
-     - The line runs with the pending banks as they were at the second command.
+     - Each tile runs the line with its pending bank as it was at the later command that
+       selects it, and keeps its earlier armed bank if neither does.
    * - A second line command arriving around ``elem_line`` while armed
-     - It gives the marked line its parameters or arms the next line, with the bounds of
-       section 8.2, and the outcome is the same in every tile.
+     - It loads the armed banks of its tiles for the marked line or for the next line, with
+       the bounds of section 8.2, and the outcome is the same in every tile of its mask.
    * - A packet during a line-start hold
      - It waits in the FIFO and is taken after the hold, in the order sent. A line command
        among them arms the next line.
@@ -566,7 +583,8 @@ address or other resource.
      - The packet is lost. No bank is left half written, because the reset clears every bank.
    * - A core reset while a line runs
      - The line stops, and the sample bus is driven to 0 by edge 10 after ``core_rst_n`` falls
-       (section 9.2). An armed line is forgotten, and the next line needs a new line command.
+       (section 9.2). An armed line is forgotten, every armed bank is 0, and the next line
+       needs a new line command.
    * - A command reset while a packet crosses
      - The packet is applied whole or lost whole, as section 9.3 gives for the first
        ``cmd_clk`` edge that samples the reset.
@@ -580,7 +598,9 @@ address or other resource.
 The releases of the block are listed below. Release 1.1 was made as an ECO on the routed top of
 release 1.0, and its ports, registers, timing and reset behaviour are those of release 1.0.
 Release 1.2 was built again from its RTL at both levels. Its ports, registers, command set,
-timing windows and reset behaviour are those of release 1.1.
+timing windows and reset behaviour are those of release 1.1. Release 1.3 adds spare cells at
+both levels and makes its change as a metal-only ECO on the top's spares, with the tile
+unchanged. Its ports, registers, timing windows and reset behaviour are those of release 1.2.
 
 ======= =====================================================================================
 Release Change
@@ -593,4 +613,8 @@ Release Change
         memories' figures rest on their typical-only model). The chip's clock and bus
         windows are as before. The block's constraints now hold the neighbours' launch and
         capture at their own insertion at every corner.
+1.3     A line command copies the pending bank into the armed bank only in the tiles whose
+        tile mask bit is set, and every other tile keeps its armed bank (sections 6.2 and
+        8.1). A mask of 0xFF behaves as in release 1.2. A controller that sent mask 0 in line
+        commands before must now send 0xFF, or no tile takes the new parameters.
 ======= =====================================================================================

@@ -521,16 +521,22 @@ c[2m - 5] to c[2m + 1], seven 14-bit values per beam.
 =========================
 
 Configuration packets are checked with CRC-8 in the ``cmd_clk`` domain and crossed whole, as one
-entry of a 4-entry asynchronous FIFO, so a packet lands completely or not at all. The
-sequencer takes the entries at the south end and issues one register write per cycle into the
-pending banks. A line command copies every pending bank into its armed bank, and the line start
-copies the armed bank into the active bank. A running line therefore uses one parameter set
-from its first block to its last, and the next line's parameters can be written while it runs.
-From seeing ``elem_line`` until the tiles have copied the armed bank into the active bank,
-10 cycles after ``seq_start``, the sequencer takes no FIFO entry, and all timing starts at the
-south end, so every row starts the same line with one complete parameter set. The packet
-format, the drop rules and the register map are given in the Parrot-RBF Interface datasheet,
-sections 6 to 8.
+entry of a 4-entry asynchronous FIFO, so a packet lands completely or not at all. The sequencer
+takes the entries at the south end and issues one register write per cycle into the pending
+banks. A line command copies the pending bank into the armed bank in the tiles that its tile
+mask selects, every other tile keeps its armed bank, and the line start copies the armed bank
+into the active bank in every tile. A running line therefore uses one parameter set from its
+first block to its last, and the next line's parameters can be written while it runs. The armed
+flag is one for all tiles, and a line command sets it whatever its mask, so a line always starts
+in every tile at once. The mask travels up the spine on the write bits in the cycle of the arm
+pulse. At each tile one gate passes the pulse only with the tile's bit, and another keeps that
+bit from being taken as a register write (section 9.5). The armed banks reset to 0, below the
+legal delay range, so a tile that no line command has selected since the core reset gives
+unspecified samples (Parrot-RBF Interface datasheet, section 8.3). From seeing ``elem_line``
+until the tiles have copied the armed bank into the active bank, 10 cycles after ``seq_start``,
+the sequencer takes no FIFO entry, and all timing starts at the south end, so every row starts
+the same line with one complete parameter set. The packet format, the drop rules and the
+register map are given in the Parrot-RBF Interface datasheet, sections 6 to 8.
 
 The FIFO's read side at the north end and the sequencer at the south end lie about 390 um
 apart, and a one-cycle path from the read multiplexer to the take logic missed setup on the
@@ -715,18 +721,20 @@ Function                    Cell    Count Inputs
 =========================== ======= ===== ====================================================
 sequencer write bit i       AO21    8     next state of ``seq_arm``, of ``entry_mask[i]`` and
                                           of ``cfg_write[i]``
-tile t's ``seq_arm``        NOR2    8     inverted outputs of the row's ``arm_q`` and of the
-                                          tile's ``cfg_write_q`` bit
-tile t's ``cfg_write``      NOR2    8     inverted output of the tile's ``cfg_write_q`` bit,
-                                          and the row's arm net
+inverted arm at tile t      INV     8     the net at tile t's ``seq_arm`` pin
+tile t's ``seq_arm``        AND2    8     the nets at tile t's ``seq_arm`` and ``cfg_write``
+                                          pins
+tile t's ``cfg_write``      AND2    8     the net at tile t's ``cfg_write`` pin and the
+                                          inverted arm
 =========================== ======= ===== ====================================================
 
 The sequencer's AO21 ORs the take of a line command into each write bit's next state, because
-a take never meets a write entry in progress. The two NOR2 at each tile take the row
-registers' QN outputs, so one gate stands between the spine's registers and each tile pin.
-The 24 gates route again at most 117 nets. That is 24 output nets, the 37 nets that their
-inputs join (17 at the sequencer, 12 row register outputs and 8 arm nets at the tile pins),
-the 8 write nets that lose their tile pin, and at most two tie nets per gate (48). The
+a take never meets a write entry in progress. The gates at each tile stand at its pins and take
+the nets that reached them, whose drivers were sized for the way across the SRAM pair. Gates at
+the row registers' own outputs would need those outputs taken round the pair, which broke the
+slew limit by 43 ps in a first build of the change (run 19). The 32 gates route again at most
+129 nets. That is 32 output nets, the 33 nets that their inputs join (17 at the sequencer and
+the 16 nets that reached the tile pins), and at most two tie nets per gate (64). The
 change adds, removes, moves and resizes no cell.
 
 10 Clocking
@@ -916,7 +924,11 @@ budget per stage inside a tile                  650
 =============================================== ==========
 
 Between the levels the skew is 100 ps, which leaves about 608 ps after the derate, so every
-path between a tile and the spine goes register to register with no logic.
+path between a tile and the spine goes register to register with no logic. The one exception
+is the path into each tile's ``seq_arm`` and ``cfg_write`` pins, which from release 1.3 passes
+an AND2 gate at the pin, and on the write pin an inverter of the arm before it (section 9.5).
+On the ECO'd top of run 19 the worst path through the change keeps 322.9 ps of setup slack at
+SS and 42.2 ps of hold slack at FF.
 
 13.2 Element bus and sample bus
 -------------------------------
@@ -958,12 +970,14 @@ requires.
 13.3 Other boundaries
 ---------------------
 
-The tile ports are registered on both sides with no logic, so a tile-to-spine path is one
-wire of at most a channel's width plus the spine strip, well inside the period. The packet FIFO's
-crossings are bounded by one ``core_clk`` period. The entry stage splits the path from the FIFO's
-read multiplexer to the sequencer's take logic into two paths (section 8). The registered take runs back north to the entry stage and to the FIFO's read
-pointer, with one gate before the stage and the pointer's increment before the FIFO. The SRAM
-paths are given in section 10.2.
+The tile ports are registered on both sides, so a tile-to-spine path is one wire of at most a
+channel's width plus the spine strip, well inside the period. It holds no logic, except the
+gates of the tile mask before each tile's ``seq_arm`` and ``cfg_write`` pins (section 13.1).
+The packet FIFO's crossings are bounded by one ``core_clk`` period. The entry stage splits the
+path from the FIFO's read multiplexer to the sequencer's take logic into two paths (section 8).
+The registered take runs back north to the entry stage and to the FIFO's read pointer, with one
+gate before the stage and the pointer's increment before the FIFO. The SRAM paths are given in
+section 10.2.
 
 14 Sizes and margins
 ====================
