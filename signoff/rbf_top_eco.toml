@@ -29,8 +29,8 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "a metal-only change on the spare cells of the base layout"
 
-# Targets of the change, from its gates (specification, section 14):
-# 24 spare cells and no other cell, and at most 117 nets routed again.
+# Targets of the change, from its gates (specification, section 9.5):
+# 32 spare cells and no other cell, and at most 129 nets routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -49,4 +49,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 117
+max = 129
