@@ -51,6 +51,13 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                5,090 um²
 16   71516a5   top   sign-off, release,   +79.2 / 0, +4.1  -14.5 / -25.3,   76       0   21,021 cells,     249.5
                      PASS                                  -1.7                          4,222 um²
+17   71516a5   top   timing checks (g)    +79.2 / 0, +4.1  \-               \-       \-  \-
+18   f9ebfe3   tile  sign-off, PASS       +42.0 / 0, +7.1  \-               \-       0   24,643 cells,     12.72
+                                                                                         5,063 um²
+18   f9ebfe3   top   sign-off, PASS (h)   +78.8 / 0, +4.0  +45.8 / 0, +2.1  14       0   22,393 cells,     250.5
+                                                                                         4,348 um²
+19   f9ebfe3   top   ECO, sign-off,       +78.7 / 0, +4.0  \-               \-       0   22,393 cells      \-
+                     PASS (i)
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -58,7 +65,10 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
 (d) A repeat of run 09's build on another machine failed in the mutant proofs; the record
 gives the cause, the fix and three repeats of the proofs. (e) Killed for memory beside the
 ECO's sign-off and run again on the same build. (f) The RTL of f339a59 in a scratch clone of
-f1f0185; the flow's figures, not sign-off's.
+f1f0185; the flow's figures, not sign-off's. (g) On run 16's database, the neighbours' clock
+as a virtual clock; the baseline's figures. (h) The build with the repair's hold margin at
+5 ps; at 6 ps the same build read +4.7 ps. (i) The ECO's 32 spares are cells of the base, so
+the count is the base's.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
@@ -71,3 +81,8 @@ Release 1.1 (run 11) is an ECO on the routed top of release 1.0. Its RTL change 
 patch in ``eco/``, and release 1.0's RTL stayed frozen. Release 1.2 folds that patch into the
 sources and changes the tile's element history for power (runs 12 to 15), with the reason in
 the README's RTL freeze section.
+
+Release 1.3 (runs 18 to 20) adds spare cells to both levels and makes its change, the tile
+mask of the line command, as a metal-only ECO on the top's spares. Main's RTL stays that of
+release 1.2, and the change's patch is in ``eco/``.
+
