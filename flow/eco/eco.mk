@@ -108,8 +108,9 @@ signoff-quick-eco: $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rbf_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/quick-rbf_top_eco
 
 # The tile's report is the evidence for the level below, as it is for
-# the base top.
-signoff-eco: signoff-tile eco-top views-eco $(ECO_NETLIST) $(ECO_DESIGN)
+# the base top; make signoff writes it before this runs, so the tile is
+# not signed off a second time here.
+signoff-eco: eco-top views-eco $(ECO_NETLIST) $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rbf_top_eco.toml -j $(SIGNOFF_JOBS)
 
 # The base top's checks, on the ECO'd database, its patched RTL and
