@@ -1,31 +1,47 @@
 name,figure,value
 rbf_tile,bench_beams,8
 rbf_tile,bench_samples_per_kcycle,1000
-rbf_tile,cell_area_um2,5031.6
+rbf_tile,cell_area_um2,5063.09
 rbf_tile,core_area_um2,8957.95
 rbf_tile,die_area_um2,9373.19
 rbf_tile,excepted_endpoints,0
 rbf_tile,exceptions,1
-rbf_tile,hold_slack_ns,0.006885
+rbf_tile,hold_slack_ns,0.007108
 rbf_tile,period_ns,0.8888
-rbf_tile,power_mw,12.7134
-rbf_tile,setup_slack_ns,0.039799
-rbf_tile,synth_cells,21368
-rbf_tile,timed_endpoints,45375
-rbf_tile,wire_length_um,115660
+rbf_tile,power_mw,12.7163
+rbf_tile,setup_slack_ns,0.042046
+rbf_tile,synth_cells,21585
+rbf_tile,timed_endpoints,45439
+rbf_tile,wire_length_um,116016
 rbf_top,bench_beams,8
 rbf_top,bench_samples_per_kcycle,1000
-rbf_top,cell_area_um2,4222.31
+rbf_top,cell_area_um2,4347.55
 rbf_top,core_area_um2,101219
 rbf_top,die_area_um2,104039
 rbf_top,excepted_endpoints,403
 rbf_top,exceptions,13
-rbf_top,hold_slack_ns,0.004086
+rbf_top,hold_slack_ns,0.004698
 rbf_top,max_delays_ns,5.8888
 rbf_top,period_ns,0.8888
-rbf_top,power_mw,249.526
+rbf_top,power_mw,250.491
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.079249
-rbf_top,synth_cells,14414
+rbf_top,setup_slack_ns,0.078761
+rbf_top,synth_cells,14411
 rbf_top,timed_endpoints,38545
-rbf_top,wire_length_um,282508
+rbf_top,wire_length_um,302569
+rbf_top_eco,bench_beams,8
+rbf_top_eco,bench_samples_per_kcycle,1000
+rbf_top_eco,cell_area_um2,4347.55
+rbf_top_eco,core_area_um2,101219
+rbf_top_eco,die_area_um2,104039
+rbf_top_eco,excepted_endpoints,403
+rbf_top_eco,exceptions,13
+rbf_top_eco,hold_slack_ns,0.004698
+rbf_top_eco,max_delays_ns,5.8888
+rbf_top_eco,period_ns,0.8888
+rbf_top_eco,power_mw,250.496
+rbf_top_eco,samples_per_kcycle_at_8_beams,1000
+rbf_top_eco,setup_slack_ns,0.078728
+rbf_top_eco,synth_cells,14440
+rbf_top_eco,timed_endpoints,38545
+rbf_top_eco,wire_length_um,303856
