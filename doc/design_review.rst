@@ -653,3 +653,17 @@ pins. The four-state reset check passes on the copy with line commands of mask 0
        the inverters.
      - Sign-off ``slack`` (setup at SS, hold at FF) on the ECO'd top, and ``make
        flat-timing`` across the boundary.
+
+The patch and the ECO then took the findings as follows (runs 18 and 19). The datasheet and the
+specification describe the mask (TM-1, TM-2), and the chip team must confirm the controller's
+mask. The phase of TM-3 is in ``+test=param_bank``. The patched copy passes it, and main's RTL
+fails it where tiles 6 and 7 run the bank of the line marked at tick 810 in place of the one
+they armed. The armed-bank gate's mutant survives the bench, as TM-4 shows it must, and the
+patched copy's four-state reset check, with its line command of mask 0, fails on it in all
+2,100 cycles (``make eco-reset-mutant``). Both levels were laid out again with spare cells
+before the ECO (TM-5), and the ECO changes connections only. The NOR2 gates of TM-6 took the
+row registers' QN outputs round the SRAM pairs on M2 to M5, which broke the slew limit at
+seven pins by up to 43 ps, so the ECO puts an AND2 at each tile pin on the nets that reached
+it, with an inverter of the arm before the write pin's AND2. The specification's rule now
+names those gates, and sign-off's slack check and the flat timing check pass on the ECO'd
+top.
