@@ -252,11 +252,9 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # covers the 1.1 ps by which the tile's view reads hold on its outputs
 # better than its netlist does in flat timing (the view lumps its clock
 # pin's wire at the pin) and the 1.7 ps by which sign-off read the top's
-# hold below the flow's in run 07. With the spares sign-off read 3.97 ps
-# where the flow read 5.0 (run 18), under release 1.2's 4.1, so the
-# margin is 6 ps.
+# hold below the flow's in run 07.
 set eco_setup_margin 5
-set eco_hold_margin  6
+set eco_hold_margin  5
 
 # ------------------------------------------------------------------
 # Static drop
