@@ -20,12 +20,12 @@ rbf_top,core_area_um2,101219
 rbf_top,die_area_um2,104039
 rbf_top,excepted_endpoints,403
 rbf_top,exceptions,13
-rbf_top,hold_slack_ns,0.004698
+rbf_top,hold_slack_ns,0.003972
 rbf_top,max_delays_ns,5.8888
 rbf_top,period_ns,0.8888
 rbf_top,power_mw,250.491
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.078761
+rbf_top,setup_slack_ns,0.07876
 rbf_top,synth_cells,14411
 rbf_top,timed_endpoints,38545
 rbf_top,wire_length_um,302569
@@ -36,12 +36,12 @@ rbf_top_eco,core_area_um2,101219
 rbf_top_eco,die_area_um2,104039
 rbf_top_eco,excepted_endpoints,403
 rbf_top_eco,exceptions,13
-rbf_top_eco,hold_slack_ns,0.004698
+rbf_top_eco,hold_slack_ns,0.003972
 rbf_top_eco,max_delays_ns,5.8888
 rbf_top_eco,period_ns,0.8888
 rbf_top_eco,power_mw,250.496
 rbf_top_eco,samples_per_kcycle_at_8_beams,1000
-rbf_top_eco,setup_slack_ns,0.078728
+rbf_top_eco,setup_slack_ns,0.078687
 rbf_top_eco,synth_cells,14440
 rbf_top_eco,timed_endpoints,38545
 rbf_top_eco,wire_length_um,303856
