@@ -97,5 +97,6 @@ flow's repair on extracted wires had left at +5.0 ps, its margin::
     u_packet_fifo.g_entry[3].stored[11]$_DFF_P_/QN -> hold7526 .. hold7528 -> stored[52]/SI
     slack (MET) 0.0040
 
-The margin is 6 ps since commit 89ab196. On the same build that gave +4.70 ps in sign-off's
-slack check, for 80 more hold buffers, with setup unchanged at +78.8 ps; run 20 confirms it.
+With a 6 ps margin (commit 89ab196) the same build read +4.70 ps in sign-off's slack check,
+for 80 more hold buffers, but its release run failed the top's DRC among those buffers
+(run 20). The margin is 5 ps again (commit d4e19ff), and the shortfall of 0.13 ps stays open.

@@ -85,8 +85,19 @@ within the bound of 129 that the specification derives (section 9.5). The flow's
 through the spares, on extracted wires, keeps 322.9 ps of setup slack at SS and 42.2 ps of
 hold slack at FF.
 
+The ECO'd top passed every check of its sign-off (``SIGNOFF PASS rbf_top_eco: 30 passed``),
+equivalence against the patched RTL and DRC included. Its figures against the base top's of
+the same build (run 18) are listed below.
+
 ================================== ================== ==================
 Figure, sign-off                   Base top           ECO'd top
 ================================== ================== ==================
-setup at SS / hold at FF           see run 20         +78.7 / +4.0 ps
+setup at SS / hold at FF           +78.8 / +3.97 ps   +78.7 / +3.97 ps
+block power at TT (estimate)       250.49 mW          250.50 mW
+IR drop (estimate)                 0.84%              0.84%
+synthesized cells (reference)      14,411             14,440
 ================================== ================== ==================
+
+The ECO'd top's synthesized reference is the patched copy's netlist, which is the change's
+logic over the base's. The worst hold is the same command FIFO scan hop as the base's, so the
+ECO took no hold and no clock insertion.
