@@ -6,10 +6,13 @@ Parrot-RBF Hand-off Views
 =======
 
 Both levels, the tile ``rbf_tile`` and the top ``rbf_top``, are delivered as the same set of
-views, each level in a folder of its own. ``make handoff`` collects them from the routed
-layouts and writes a manifest beside them. The chip needs only the top's views, and the tile's
-serve checks inside the block. Release 1.2 rebuilt both levels from its RTL, so both sets of
-views are new. Release 1.1's views were those of an ECO on the routed top of release 1.0.
+views, each level in a folder of its own. ``make handoff`` collects them from the routed tile
+and from the ECO'd top (``build/eco/top``), and writes a manifest beside them. The chip needs
+only the top's views, and the tile's serve checks inside the block. Release 1.3 laid out both
+levels again with spare cells from release 1.2's RTL, and made its change as a metal-only ECO
+on the routed top's spares, so the tile's views are those of the new layout and the top's
+views those of the ECO'd top. The base top, from which the ECO starts, is not delivered.
+Release 1.2's views were those of both levels built again from its RTL.
 
 The views of one level are listed below, with ``L`` for the level's name.
 
@@ -76,10 +79,11 @@ The timing views are written in the functional mode, with ``scan_en`` and ``test
 4 Netlists
 ==========
 
-The two netlists of a level list the same instances. Taps, decaps and fillers have no function
-and no timing view, so they appear in the GDS alone. The netlist with supply pins connects
-``VDD`` and ``VSS`` of the tiles and the memories too. The memory's Liberty declares no supply
-pins, so a timer reports those two pins of each memory as unmatched when it links that netlist.
+The two netlists of a level list the same instances, the spare cells and their tie cells
+among them (section 7). Taps, decaps and fillers have no function and no timing view, so they
+appear in the GDS alone. The netlist with supply pins connects ``VDD`` and ``VSS`` of the
+tiles and the memories too. The memory's Liberty declares no supply pins, so a timer reports
+those two pins of each memory as unmatched when it links that netlist.
 
 5 Delay memory
 ==============

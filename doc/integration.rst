@@ -14,35 +14,54 @@ bus, the command stream, ``cmd_clk`` and ``cmd_rst_n`` use the north edge. The t
 M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the protocols and the
 reset outcomes are given in the Parrot-RBF Interface datasheet.
 
-These notes describe release 1.2. Its ports, registers, command set, timing windows and reset
-behaviour are those of release 1.1 (Parrot-RBF Interface datasheet, section 12). It differs
-from release 1.1 in the points below.
+These notes describe release 1.3. Its ports, registers, timing windows and reset behaviour are
+those of release 1.2, and a line command now acts only on the tiles in its tile mask
+(Parrot-RBF Interface datasheet, section 12). It differs from release 1.2 in the points below.
 
-* The command receiver's CRC of release 1.1 (Interface datasheet, section 6.3), which
-  release 1.1 made as an ECO on release 1.0's routed top, now stands in the sources.
-* Each tile's element history is clock-gated. It is held as 8 columns of 8 stages, and each
-  column is written once in 8 cycles (Parrot-RBF Specification, section 6). At TT on the
-  workload this lowered the tile from 16.84 to 12.71 mW and the block from 282.7 to 249.5 mW.
-  The block's figures count the memories, so they are estimates (section 7.3).
-* Both levels were built again from the RTL, so the top's clock tree, its placement and every
-  figure in these notes are new. The outline, the pins, the bump sites and the floorplan are
-  those of release 1.1.
-* The constraints place the launch of the front-end block and the capture of the link block
-  at their own insertion at every corner, where release 1.1 put them a fixed 15 ps after the
-  reference register. Sign-off therefore checks the element bus's setup and the sample bus's
-  hold against the chip's own windows (section 5.2).
+* Both levels carry spare cells for metal-only changes, in groups of 20 cells and three tie
+  cells (Parrot-RBF Specification, section 9.4). The tile holds 12 groups on a grid of 4 by 3.
+  The top holds 18: one in each feeder strip at its tile's ``seq_arm`` and ``cfg_write``
+  pins, four beside the sequencer under row 0's memory pairs, one at the command receiver,
+  one at the packet FIFO and one at each output merge stage. Each group's flop is on the
+  clock tree and on no scan chain. Both levels were laid out again with the spares from
+  release 1.2's RTL, so the clock trees, the placement and every figure in these notes are
+  new. The outline, the pins, the bump sites and the floorplan are those of release 1.2.
+* A line command copies the pending bank into the armed bank only in the tiles whose tile
+  mask bit is set, and every other tile keeps its armed bank (Interface datasheet, section
+  8.1). A mask of 0xFF behaves as in release 1.2. A link controller that sent mask 0 in line
+  commands, which the datasheet called unused up to release 1.2, now arms no tile and must
+  send 0xFF, so the chip team must confirm the controller's mask. In the layout the change
+  is an AND2 gate at each tile's ``seq_arm`` pin and at its ``cfg_write`` pin, with an
+  inverter of the arm before the second, and an AO21 gate on each write bit in the sequencer
+  (specification, section 9.5). The paths into each tile's ``seq_arm`` and ``cfg_write``
+  pins are thus the only paths between a tile and the spine that pass logic (specification,
+  section 13.1).
+* The change is a metal-only ECO on the top's spares, made on the routed base top of the
+  same build. It connects 32 spare cells and adds, removes, moves or resizes no cell. It
+  routes 89 nets again, the 79 that it touches and 10 that the router moved beside them, on
+  M2 to M5 and, for 14 nets on M6 and 6 on M7, where the nets at the tile pins crossed the
+  memory columns. M8, M9, V7 and V8 are as in the base top, and
+  the tile is left as it is.
+* The chip receives the ECO'd top, beside the tile, and a list of the spare cells of each
+  level with their places and their use (section 2). Figures in these notes are those of
+  the ECO'd top unless they name the base top.
+* The element bus's 68 port buffers stay in the sequencer's fence beside their registers,
+  where release 1.2 placed them at the top of the fence's arm in row 0's centre channel. The
+  global route's overflow there fell from 76 to 14 tracks, which the detailed router clears,
+  and the element bus's setup slack at SS rose from +79.2 to +136.3 ps (section 5.2).
 
-Each figure below names the run that produced it. Run 16 is the rebuild and sign-off of
-release 1.2 from a clean clone of commit 71516a5 under the release bars, and run 11 that of
-release 1.1, which is quoted for comparison. A figure that rests on the delay memory's
-typical-only model is an estimate and is marked so.
+Each figure below names the run that produced it. Run 21 is the rebuild and sign-off of
+release 1.3 from a clean clone under the release bars, and run 16 that of release 1.2, which
+is quoted for comparison. A figure that rests on the delay memory's typical-only model is an
+estimate and is marked so.
 
 2 Hand-off views
 ================
 
-The chip needs only the top's views, and the tile's views serve checks inside the block. The
-Parrot-RBF Hand-off Views datasheet lists every file with its corner, mode and run, and the
-read-back check that is run on them. The views of the top are summarized below.
+The chip needs only the top's views, which are those of the ECO'd top, and the tile's views
+serve checks inside the block. The Parrot-RBF Hand-off Views datasheet lists every file with
+its corner, mode and run, and the read-back check that is run on them. The views of the top
+are summarized below.
 
 ============== =============================================================================
 View           Content
@@ -54,6 +73,8 @@ netlist        the routed netlist, once without and once with supply pins on eve
 SPEF           one extraction, which serves every corner
 SDC            the source constraints of both modes, for reference; written constraints for
                the netlist in each mode; written constraints for each corner's timing view
+spare list     the 414 spare cells and tie cells, with their places, and the 32 cells that
+               the ECO uses, with the nets that they drive
 ============== =============================================================================
 
 The corners are listed below. Setup is judged at SS and hold at FF, and TT serves power and
@@ -67,14 +88,14 @@ FF     0.77 V   0 °C          hold
 TT     0.70 V   25 °C         power, static drop
 ====== ======== ============= ==========================
 
-Run 16 wrote the top's LEF and its three timing views. The collected hand-off, with the
-written constraints and the netlist with supply pins, is a separate build step (``make
-handoff``), and ``make handoff-readback`` reads it back. Both were run on the build of run 16.
-The written constraints source nothing. They keep the driving cells of the source
-constraints, a ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock
-pin, which the chip must replace by its own drivers so that they are not counted twice. The
-timing views hold ``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on the
-netlist alone.
+Run 21 wrote the ECO'd top's LEF and its three timing views. The collected hand-off, with
+the written constraints, the netlist with supply pins and the spare lists, is a separate
+build step (``make handoff``), and ``make handoff-readback`` reads it back. Both were run on
+the build of run 21. The written constraints source nothing. They keep the driving cells of
+the source constraints, a ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on
+each clock pin, which the chip must replace by its own drivers so that they are not counted
+twice. The timing views hold ``scan_en`` and ``test_mode`` at 0, so the shift mode is timed
+on the netlist alone.
 
 3 Clocks
 ========
@@ -91,27 +112,29 @@ cmd_clk    4.0 ns    100 ps                  asynchronous to ``core_clk``
 The front-end and link blocks are balanced to 595 ps of insertion at SS, the specification's
 limit, so the chip's tree must deliver ``core_clk`` to the clock pins of the three blocks at
 the same time. The insertion of this block from its ``core_clk`` pin to every flop and memory
-clock pin of both levels is listed below, as the project's flat timing of run 16 measured it.
-The figures count from the pin, without derates and without the driver that the constraints
-place in front of the pin. They include the memories' clock pins, so they are estimates.
+clock pin of both levels is listed below, as the project's flat timing of run 21 measured it
+on the ECO'd top. The figures count from the pin, without derates and without the driver that
+the constraints place in front of the pin. They include the memories' clock pins, so they are
+estimates.
 
 ====== ========== ============== ============== ========== =====================
 Corner Run        Latest sink    Earliest sink  Skew       Specification's limit
 ====== ========== ============== ============== ========== =====================
-SS     16         585.2 ps       517.5 ps       67.7 ps    595 ps, skew 100 ps
-FF     16         367.9 ps       334.6 ps       33.3 ps    skew 100 ps
-TT     16         442.6 ps       398.1 ps       44.5 ps    skew 100 ps
+SS     21         576.3 ps       511.1 ps       65.2 ps    595 ps, skew 100 ps
+FF     21         367.0 ps       333.8 ps       33.2 ps    skew 100 ps
+TT     21         438.0 ps       395.5 ps       42.5 ps    skew 100 ps
 ====== ========== ============== ============== ========== =====================
 
-At SS the latest sink is a falling-edge register at a delay memory's inputs, 9.8 ps inside
-the limit, and the earliest is a feeder register. Release 1.1 reached 588.5 ps with a skew of
-75.3 ps at SS (run 11). The registers at each tile's ports arrive within 12.9 ps of one
-another at SS, 16.2 ps at FF and 12.8 ps at TT in run 16. The flow's own clock report of
-run 16 takes every register at its rising clock edge and places the tiles' registers by their
-timing views. It reads a smaller spread, because the falling clock edge reaches the
-falling-edge registers at the memories later than the rising one. By that report the top's
-registers, the memories' clock pins and the tiles' registers span 47.3 ps at SS and 30.2 ps
-at FF.
+At SS the latest sink is a falling-edge register at a delay memory's inputs, 18.7 ps inside
+the limit, and the earliest is a feeder register. The ECO leaves the clock tree as it is, and
+the base top reads within 0.1 ps of these figures (576.2 ps at SS). Release 1.2 reached
+585.2 ps with a skew of 67.7 ps at SS (run 16). The registers at each tile's ports and the
+spine registers facing them arrive within 12.1 ps of one another at SS, 17.6 ps at FF and
+14.6 ps at TT in run 21. The flow's own clock report of the base top takes every register at
+its rising clock edge and places the tiles' registers by their timing views. It reads a
+smaller spread, because the falling clock edge reaches the falling-edge registers at the
+memories later than the rising one. By that report the top's registers, the memories' clock
+pins and the tiles' registers span 35.5 ps at SS and 29.1 ps at FF (run 21).
 
 ``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
 section 5.2 gives.
@@ -137,8 +160,8 @@ synchronizers with its raw pin. The chains are described in section 9.
 
 Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge. Pins stand 0.384 um
 apart within a group and 1.536 um apart between groups, and both clock pins lie on the
-spine's centre line. The pin centres are listed below, from the routed layout of run 16. They
-are those of release 1.1.
+spine's centre line. The pin centres are listed below, from the routed layout of run 21. They
+have not moved since release 1.1.
 
 ================================ ======= ========================================================
 Pins                             Edge    x (um)
@@ -197,18 +220,19 @@ sample bus's setup are checked as if the neighbours launched and captured at R, 
 harsher than the chip by d. Release 1.1 took a fixed d of 15 ps where its layout gave 69.0 ps
 at SS.
 
-The figures of run 16 are listed below in ps. Each slack is sign-off's worst at that corner in
+The figures of run 21 are listed below in ps. Each slack is sign-off's worst at that corner in
 the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to the
-``smp_*`` outputs. The element bus's setup at SS (``elem_data[32]``) is the top's worst setup
-path in run 16.
+``smp_*`` outputs. The element bus's setup at SS was the top's worst setup path in release 1.2
+(+79.2 ps in run 16). With its port buffers beside its registers it gained 57.1 ps, and the
+top's worst setup path is now a delay memory's write data (section 12).
 
 ====== ======= ============ ======= ================ ================
 Corner N       R, from pin  d       Element bus      Sample bus
                                     setup / hold     setup / hold
 ====== ======= ============ ======= ================ ================
-SS     595.0   531.3        63.7    +79.2 / +46.1    +209.1 / +100.1
-FF     373.3   347.8        25.5    +291.9 / +11.5   +312.8 / +53.9
-TT     449.4   411.3        38.1    +217.8 / +25.5   +274.4 / +72.8
+SS     595.0   521.1        73.9    +136.3 / +48.6   +192.2 / +95.7
+FF     373.3   342.2        31.1    +317.1 / +15.6   +306.0 / +50.5
+TT     449.4   403.9        45.5    +254.9 / +27.6   +265.4 / +70.7
 ====== ======= ============ ======= ================ ================
 
 With the neighbours at N, the chip's slacks on the buses are those listed below, in ps. The
@@ -218,15 +242,15 @@ the sample bus's setup gain d.
 ============ ============ ============ ============ ============
 Bus          Slack        SS           FF           TT
 ============ ============ ============ ============ ============
-element bus  setup        +79.2        +291.9       +217.8
-element bus  hold         +109.8       +37.0        +63.6
-sample bus   setup        +272.8       +338.3       +312.5
-sample bus   hold         +100.1       +53.9        +72.8
+element bus  setup        +136.3       +317.1       +254.9
+element bus  hold         +122.5       +46.7        +73.2
+sample bus   setup        +266.1       +337.0       +310.9
+sample bus   hold         +95.7        +50.5        +70.7
 ============ ============ ============ ============ ============
 
 A later launch by the front end takes from the element bus's setup slack and adds to its hold
 slack. A later capture by the link block adds to the sample bus's setup slack and takes from
-its hold slack. The slacks of run 16 therefore bound the insertion that each neighbour may
+its hold slack. The slacks of run 21 therefore bound the insertion that each neighbour may
 have from its own clock pin, as listed below in ps. The front end may lie between R less the
 element bus's hold slack and N plus its setup slack, and the link block between R less the
 sample bus's setup slack and N plus its hold slack.
@@ -234,50 +258,50 @@ sample bus's setup slack and N plus its hold slack.
 ====== ================ ================
 Corner Front end        Link block
 ====== ================ ================
-SS     485.2 to 674.2   322.2 to 695.1
-FF     336.3 to 665.2   35.0 to 427.2
-TT     385.8 to 667.2   136.9 to 522.2
+SS     472.5 to 731.3   328.9 to 690.7
+FF     326.6 to 690.4   36.3 to 423.8
+TT     376.2 to 704.3   138.5 to 520.1
 ====== ================ ================
 
 The specification gives no insertion for the neighbours at FF and TT beyond its scaling of
 595 ps, and the chip must keep them inside these windows there too. The least room is at FF,
-where the front end may come at most 37.0 ps before N and the link block at most 53.9 ps
+where the front end may come at most 46.7 ps before N and the link block at most 50.5 ps
 after N.
 
 The written constraints of the hand-off come from a session with the three corners loaded,
 in which one reference register serves every corner (Parrot-RBF Hand-off Views datasheet,
 section 3). It is not sign-off's register at any corner, so d differs by a few ps. The
-constraints for the netlist hold the element bus at d of SS, 65.9 ps, and the sample bus at d
-of FF, 29.0 ps, at every corner. The constraints of each timing view hold that corner's d for
-both buses, 65.9 ps at SS, 29.0 ps at FF and 40.8 ps at TT (hand-off of the build of run 16).
-Read back with these constraints, the hand-off's views give the element bus's setup at SS as
-+67.9 ps on the netlist and +67.8 ps on the SS timing view, about 11 ps below sign-off's
-+79.2 ps, because sign-off extracts its own parasitics (Parrot-RBF Hand-off Views datasheet,
-section 6) and counts from its own reference register. A chip team that times the block by
-these views should expect that figure.
+constraints for the netlist hold the element bus at d of SS and the sample bus at d of FF at
+every corner, and the constraints of each timing view hold that corner's d for both buses.
+Sign-off's d is 73.9 ps at SS, 31.1 ps at FF and 45.5 ps at TT in run 21, and the written
+constraints of run 21's hand-off hold 76.1, 34.1 and 48.0 ps. Read back with them, the SS
+timing view gives the element bus's setup at SS as +133.1 ps, about 3 ps below sign-off's
++136.3 ps, because the written d at SS is 2.2 ps larger and sign-off extracts its own
+parasitics (Parrot-RBF Hand-off Views datasheet, section 6). A chip team that times the block
+by these views should therefore expect about 3 ps less than sign-off on the element bus.
 
-The bus registers stand close together, as listed below for run 16 in ps. The arrivals are
+The bus registers stand close together, as listed below for run 21 in ps. The arrivals are
 sign-off's, with the constraints' driver and without derates, on the same basis as the
 reference's arrival.
 
 ========================== ======= ============== ============== ==============
 Registers                  Count   SS             FF             TT
 ========================== ======= ============== ============== ==============
-reference register         1       553.3          360.1          427.1
-element bus inputs         68      569.4 to 571.7 366.9 to 369.2 437.8 to 439.9
-sample bus outputs         23      564.8 to 565.2 365.0 to 365.6 435.0 to 435.5
+reference register         1       539.4          352.6          417.2
+element bus inputs         68      549.7 to 552.1 355.8 to 358.2 423.5 to 425.8
+sample bus outputs         23      549.3 to 550.0 355.5 to 356.3 423.4 to 424.2
 ========================== ======= ============== ============== ==============
 
 Sign-off holds every port register within 5% of the period (44.4 ps) of the mean arrival of
-the top's registers. In run 16 the 94 port registers stood within 18.4 ps of it at SS,
-12.8 ps at TT and 9.1 ps at FF.
+the top's registers. In run 21 the 94 port registers stood within 12.7 ps of it at SS,
+8.6 ps at TT and 6.4 ps at FF.
 
 The command stream counts from a ``cmd_clk`` reference register that sign-off read at
-175.4 ps at SS, 110.1 ps at FF and 132.6 ps at TT, driver included. Its setup slack at SS is
-+1,709 ps, and its hold slack is +106.2 ps at SS, +8.7 ps at FF and +44.0 ps at TT (run 16).
+186.9 ps at SS, 120.3 ps at FF and 143.3 ps at TT, driver included. Its setup slack at SS is
++1,701 ps, and its hold slack is +112.4 ps at SS, +10.6 ps at FF and +47.6 ps at TT (run 21).
 A cable-link controller that is timed against ``cmd_clk`` at this block's pin must therefore
 hold ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion less that
-slack, at most 101.4 ps at FF, 88.6 ps at TT and 69.2 ps at SS.
+slack, at most 109.8 ps at FF, 95.7 ps at TT and 74.6 ps at SS.
 
 6 Abstract and blockages
 ========================
@@ -332,49 +356,50 @@ site y         21.600, 71.280, 120.960, 170.640, 220.320, 270.000, 319.680, 369.
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top,
 with the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures of run 16 are listed below. They count about 8.2 mW for each delay memory
-(its Liberty's energy and the specification's 2 mW), so they are estimates. Release 1.1 gave
-0.42% in the tile and 0.85% at the top on its worse rail (run 11).
+counted. The figures of run 21 are listed below. They count about 8.2 mW for each delay memory
+(its Liberty's energy and the specification's 2 mW), so they are estimates. Release 1.2 gave
+0.31% in the tile and 0.84% at the top on its worse rail (run 16).
 
 ========== ============================ ============================ ==========
 Level      ``VDD``                      ``VSS``                      Limit
 ========== ============================ ============================ ==========
-tile       0.31% (2.15 mV)              0.31% (2.18 mV)              0.5%
-top        0.69% (4.83 mV)              0.84% (5.87 mV)              1.5%
+tile       0.37% (2.56 mV)              0.31% (2.19 mV)              0.5%
+top        0.68% (4.78 mV)              0.84% (5.87 mV)              1.5%
 ========== ============================ ============================ ==========
 
 7.3 Power
 ---------
 
 Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
-workload run annotated on every pin, 84,814 at the top and 102,837 in the tile (100% at both
-levels, run 16). The activity comes from a simulation without cell delays, so glitch power is
+workload run annotated on every pin, 87,571 at the top and 102,817 in the tile (100% at both
+levels, run 21). The activity comes from a simulation without cell delays, so glitch power is
 left out. The top's sign-off counts each tile with the figure of the tile's own run, and each
 delay memory with the energy of its typical-only Liberty and the specification's 2 mW, so
-every figure that includes the memories is an estimate. The figures of run 16 are listed
-below, beside those of release 1.1 (run 09, which run 11 repeated).
+every figure that includes the memories is an estimate. The figures of run 21 are listed
+below, beside those of release 1.2 (run 16).
 
 ================================ ========= =========== ==========================================
-Part                             Power     Release 1.1 Split
+Part                             Power     Release 1.2 Split
 ================================ ========= =========== ==========================================
-one tile                         12.71 mW  16.84 mW    internal 8.45, switching 4.14, leakage
-                                                       0.12 mW; clock 2.84, sequential 6.22,
-                                                       combinational 3.65 mW
-eight tiles                      101.71 mW 134.75 mW   \-
-top's own cells                  16.70 mW  16.83 mW    clock 5.33, sequential 7.31,
-                                                       combinational 4.06 mW
+one tile                         12.72 mW  12.71 mW    internal 8.47, switching 4.14, leakage
+                                                       0.11 mW; clock 2.89, sequential 6.22,
+                                                       combinational 3.61 mW
+eight tiles                      101.73 mW 101.71 mW   \-
+top's own cells                  17.65 mW  16.70 mW    clock 5.90, sequential 7.36,
+                                                       combinational 4.38 mW
 16 delay memories (estimate)     131.11 mW 131.11 mW   99.11 mW from their Liberty and 32.00 mW
                                                        from the specification's 2 mW each,
                                                        about 8.2 mW per memory
-top without its tiles (estimate) 147.82 mW 147.93 mW   \-
-block (estimate)                 249.53 mW 282.69 mW   internal 106.95, switching 6.71 and
+top without its tiles (estimate) 148.77 mW 147.82 mW   \-
+block (estimate)                 250.50 mW 249.53 mW   internal 107.67, switching 6.93 and
                                                        leakage 2.16 mW for the top's cells and
                                                        the memories' Liberty energy
 ================================ ========= =========== ==========================================
 
-The saving is the tiles', 4.13 mW in each, from the element history's flops and the clock
-tree that feeds them. The memories now draw more than half of the block's power, about 33 mW
-in each row of the spine, and the spine's straps and bump sites are sized for that column.
+The top's own cells draw 0.95 mW more than in release 1.2, 0.57 mW of it in the clock tree,
+which also drives the 18 spare flops, and 0.32 mW in combinational cells. The ECO's gates add
+less than 0.01 mW. The memories draw more than half of the block's power, about 33 mW in each
+row of the spine, and the spine's straps and bump sites are sized for that column.
 
 8 Delay memory
 ==============
@@ -396,9 +421,11 @@ with its real layout.
 ======
 
 The block has 20 scan chains, each on one clock, as listed below from the stitched layout of
-run 16. Scan shift runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode``
+run 21. Scan shift runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode``
 = 1. Every flop of both levels is a scan flop except the four flops of the two reset
-synchronizers, which ``test_mode`` bypasses.
+synchronizers, which ``test_mode`` bypasses, and the spare flops, 12 in each tile and 18 at
+the top. A spare flop is on the clock tree with its D input tied low, holds no function state
+and is on no chain.
 
 ============ ============================= ========== ============ ===============================
 Chain        Ports                         Clock      Flops        Contents
@@ -418,11 +445,11 @@ The tile's two chains run through its own scan pins, which the top joins to its 
 top's chains are ordered by clock leaf after the tree is built, falling-edge flops first, so
 that the half-cycle hop from the last falling-edge flop to the first rising-edge one is short.
 Each scan flop passes its inverted output to the next flop's scan input, so a chain inverts its
-data once for every flop. Each tile gained 8 flops in release 1.2, the column pointer of its
-element history, so its chains hold 4,497 and 4,498 flops where those of release 1.1 held 4,493
-and 4,494, and the block holds 79,730 scan flops. The project's scan shift simulation passed a
-pattern through every chain of the routed netlists of run 16, and the shift mode is signed off
-at 5.0 ns with the scan budgets of section 5.2.
+data once for every flop. The spares left the chains as they were in release 1.2, and the
+block holds 79,730 scan flops. The ECO touches no scan flop and no chain. The project's scan
+shift simulation passed a pattern through every chain of the routed netlists of run 21, the
+ECO'd top with the tile, and the shift mode is signed off at 5.0 ns with the scan budgets of
+section 5.2.
 
 10 Accuracy of the tile's timing view
 =====================================
@@ -431,19 +458,22 @@ The top's flow and its sign-off time the tiles by the tile's Liberty views, and 
 flat timing reads both levels as netlists with their parasitics. On the tile's outputs the FF
 view reads hold up to 1.1 ps better than the netlist does in flat timing, because the view
 lumps the wire of the tile's clock pin at the pin (run 08). The top's repair on extracted
-wires keeps 5 ps of hold in hand for this, and for the 1.7 ps by which sign-off read the top's
-hold below the flow's in run 07. Flat hold across the tile edge at FF was +32.6 ps in run 16,
-and the top's own hold at FF was +4.1 ps in the sign-off of run 16. A chip team that times the
-block by the top's own views should keep a similar margin on hold, because the top's views
-were not compared with its netlist in this way.
+wires keeps 5 ps of hold in hand, as in release 1.2, for this and for the amount by which
+sign-off reads the top's hold below the flow's, 1.7 ps in run 07 and 1.0 ps once the spares
+were placed (run 18). Flat hold across the tile edge at FF was +33.4 ps in run 21, and flat
+hold over both levels +5.0 ps. The top's own hold at FF was +3.97 ps in the sign-off of run 21,
+0.13 ps under release 1.2's +4.1 ps (run 16), and that shortfall stays open. A chip team that
+times the block by the top's own views should keep a similar margin on hold, because the top's
+views were not compared with its netlist in this way.
 
 11 What was not checked
 =======================
 
 The checks below were not made, or were made only in part.
 
-* DRC ran on 216 of the top die's 1,080 windows and on 36 of the tile's 99, as sign-off
-  samples them (run 16). Markers of the rules that stock blocks break too were not judged.
+* DRC ran on 216 of the top die's 1,080 windows, for the base top and for the ECO'd top, and
+  on 36 of the tile's 99, as sign-off samples them (run 21). Markers of the rules that stock
+  blocks break too were not judged.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it traced the tiles and the memories to their pins only.
 * The delay memory has an empty GDS cell and a typical-only model. Its timing, power and the
@@ -455,18 +485,25 @@ The checks below were not made, or were made only in part.
   ideal supplies at the bump sites. Dynamic drop and electromigration were not analysed.
 * Equivalence was proved with ``scan_en`` = 0, without the scan outputs. The chains were
   checked by simulation of a shift through every chain.
+* The spare cells that the ECO leaves free were checked for their number, places and tied
+  inputs only, and were not simulated.
 * The crossings between the clocks were checked for their structure. Gray coding, pulse widths
   and the stability of the FIFO's data were left to the testbench.
 * ASAP7 has one set of extraction rules, so one extraction serves every corner.
+* The neighbours' insertion at FF and TT is the specification's scaling of 595 ps at SS
+  (section 5.2). Whether the front-end and link blocks scale alike was not checked.
 
 12 Sign-off status
 ==================
 
-In run 16 the tile and the top passed sign-off under the release bars (``SIGNOFF PASS``), the
-top with the tile's report of the same run as its lower level. The top met setup by +79.2 ps
-at SS, on the element bus (section 5.2), and hold by +4.1 ps at FF. The tile met setup by
-+47.2 ps at SS and hold by +6.9 ps at FF. Release 1.1's top met +76.2 ps and +4.2 ps, and its
-tile +39.8 ps and +6.9 ps (run 11). The scan shift simulation of the routed netlists, the
-four-state reset simulation, the flat timing at SS, FF and TT, the Vt mix, the floorplan
-checks and the mutant proofs passed on the build of run 16. The README and the run records
-keep the current status and the open items.
+In run 21 the tile, the base top and the ECO'd top passed sign-off under the release bars
+(``SIGNOFF PASS``), each top with the tile's report of the same run as its lower level. The
+ECO'd top's sign-off also holds its base layers, pins, pin order, outline, M8, M9, V7 and V8 to
+the base top, and counts no cell added, removed, moved or resized and 89 nets routed again. The
+ECO'd top met setup by +78.7 ps at SS, on a delay memory's write data, and hold by +3.97 ps at
+FF. The base top met +78.8 ps and +3.97 ps. The tile met setup by +42.0 ps at SS and hold by
++7.1 ps at FF. Release 1.2's top met +79.2 ps and +4.1 ps, and its tile +47.2 ps and +6.9 ps
+(run 16). The scan shift simulation of the routed netlists, the four-state reset simulation,
+the flat timing at SS, FF and TT, the Vt mix, the floorplan and spare checks, the mutant proofs
+and the gate-reset proofs passed on the build of run 21. The README and the run records keep
+the current status and the open items.

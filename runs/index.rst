@@ -62,6 +62,12 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                5,063 um²
 20   c3ee1c0   top   sign-off, release    +78.8 / 0, +4.7  \-               \-       0   \-                \-
                      (b)
+21   ceaf619   tile  sign-off, release,   +42.0 / 0, +7.1  \-               \-       0   24,643 cells,     12.72
+                     PASS                                                                5,063 um²
+21   ceaf619   top   sign-off, release,   +78.8 / 0, +4.0  +45.8 / 0, +2.1  14       0   22,393 cells,     250.5
+                     PASS                                                                4,348 um²
+21   ceaf619   top   ECO, sign-off,       +78.7 / 0, +4.0  \-               \-       0   22,393 cells      250.5
+                     release, PASS (h)
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -85,7 +91,7 @@ patch in ``eco/``, and release 1.0's RTL stayed frozen. Release 1.2 folds that p
 sources and changes the tile's element history for power (runs 12 to 15), with the reason in
 the README's RTL freeze section.
 
-Release 1.3 (runs 18 to 20) adds spare cells to both levels and makes its change, the tile
+Release 1.3 (runs 18 to 21) adds spare cells to both levels and makes its change, the tile
 mask of the line command, as a metal-only ECO on the top's spares. Main's RTL stays that of
 release 1.2, and the change's patch is in ``eco/``.
 
