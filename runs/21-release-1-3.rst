@@ -6,11 +6,7 @@ A clean clone of commit ceaf619, with the locked limits beside it, ran ``make -j
 SIGNOFF_JOBS="6 --release"``. The run rebuilt both levels from the RTL with their spare
 cells, signed off the tile and the base top, made the ECO on the base top's routed database
 and signed it off, and ran every own check on the base and on the ECO'd top. It took
-98 min (5,885 s) and ended with exit code 0. ``make handoff ``make handoff`` wrote the tile's and the ECO'd top's views with their spare lists (the top's
-lists 360 spare cells, 32 used, and 54 tie cells), and the read-back passed at every corner
-and mode. The top's written neighbours' offset is 76.08, 34.07 and 47.96 ps at SS, FF and TT.
-Read back, the top's netlist gives setup +77.5 ps at SS and hold +5.1 ps at FF against sign-off's
-+78.7 and +3.97 ps, and the SS view the element bus's setup at +133.1 ps._RUN=21`` and ``make
+98 min (5,885 s) and ended with exit code 0. ``make handoff HANDOFF_RUN=21`` and ``make
 handoff-readback`` ran on the same build.
 
 Sign-off
