@@ -40,21 +40,6 @@ $(TOP_NETLIST): tools/synth.tcl flow/common/platform.tcl constraints/rbf_top.sdc
 	$(SYNTH) tools/synth.tcl rbf_top $(@D) $(RTL_LIST) $(TILE_LIB) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
-# Release 1.3: the top again from the ECO's patched copy of the RTL,
-# as the reference of the ECO'd netlist
-ECO_DIR     ?= build/eco
-ECO_DESIGN   = $(ECO_DIR)/designs/rbf_top.json
-ECO_FILES    = $(ECO_DIR)/files.f
-ECO_NETLIST  = $(ECO_DIR)/synth/rbf_top/rbf_top.v
-
-.PHONY: synth-eco
-synth-eco: $(ECO_NETLIST)
-
-$(ECO_NETLIST): tools/synth.tcl flow/common/platform.tcl constraints/rbf_top.sdc $(ECO_FILES) $(TILE_LIB)
-	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl rbf_top $(@D) $(ECO_FILES) $(TILE_LIB) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
-	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
-
 vt-mix-tile: $(TILE_NETLIST)
 	python3 scripts/vt_mix.py $<
 
