@@ -19,7 +19,6 @@ TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
-include flow/eco/eco.mk
 
 # ------------------------------------------------------------------
 # Tests
@@ -99,14 +98,10 @@ signoff-tile: tile
 signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
-# Both levels are signed off, then the ECO'd top, then the own checks
-# run on the same build, the ECO'd top's included. One top sign-off
-# runs at a time, since two side by side went over the machine's 47 GB
-# (run 11).
+# Both levels are signed off, then the own checks run on the same build.
 signoff: signoff-top
-	$(MAKE) -k signoff-eco own-checks vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
-	    check-floorplan-bad-top check-floorplan-bad-tile mutant-proofs gate-reset gate-reset-bad \
-	    eco-checks eco-gate-reset eco-reset-mutant
+	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
+	    check-floorplan-bad-top check-floorplan-bad-tile mutant-proofs gate-reset gate-reset-bad
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -146,16 +141,15 @@ define handoff_level
 	    --output $(HANDOFF)/$(1)/$(1)_spares.txt
 endef
 
-# Release 1.3 hands off the tile and the ECO'd top.
-handoff: tile eco-top views-eco
+handoff: tile top views-top
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)/views
 	mkdir -p $(HANDOFF)/rbf_tile $(HANDOFF)/rbf_top $(HANDOFF_WORK)/views
 	cp $(TILE_FINAL)/rbf_tile.gds $(TILE_FINAL)/rbf_tile.v $(TILE_FINAL)/rbf_tile.spef \
 	    $(TILE_DIR)/views/rbf_tile.lef $(TILE_VIEWS) constraints/rbf_tile.sdc $(HANDOFF)/rbf_tile/
-	cp $(ECO_FINAL)/rbf_top.gds $(ECO_FINAL)/rbf_top.v $(ECO_FINAL)/rbf_top.spef \
-	    $(ECO_TOP)/views/rbf_top.lef $(ECO_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
+	cp $(TOP_FINAL)/rbf_top.gds $(TOP_FINAL)/rbf_top.v $(TOP_FINAL)/rbf_top.spef \
+	    $(TOP_DIR)/views/rbf_top.lef $(TOP_VIEWS) constraints/rbf_top.sdc $(HANDOFF)/rbf_top/
 	$(call handoff_level,rbf_tile,$(TILE_FINAL),)
-	$(call handoff_level,rbf_top,$(ECO_FINAL),$(HANDOFF_TOP_ENV))
+	$(call handoff_level,rbf_top,$(TOP_FINAL),$(HANDOFF_TOP_ENV))
 	$(PYTHON) scripts/handoff_manifest.py --run '$(HANDOFF_RUN)' $(HANDOFF)
 	cat $(HANDOFF)/manifest.rst
 
@@ -165,7 +159,7 @@ handoff: tile eco-top views-eco
 
 # The sign-off reports whose slacks stand beside the read-back ones
 HANDOFF_SIGNOFF_TILE ?= build/signoff/rbf_tile/report.json
-HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top_eco/report.json
+HANDOFF_SIGNOFF_TOP  ?= build/signoff/rbf_top/report.json
 HANDOFF_READBACK      = $(HANDOFF_WORK)/readback
 HANDOFF_FIGURES       = $(HANDOFF_READBACK)/figures.tsv
 
@@ -218,4 +212,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state history-bad tile-reset gate-reset gate-reset-bad signoff-quick signoff-quick-eco place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state history-bad tile-reset gate-reset gate-reset-bad reset-mutant signoff-quick place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top

@@ -84,6 +84,54 @@ def packet_line(mask=0xFF):
 
 
 # ----------------------------------------------------------------------------
+# Parameter banks
+# ----------------------------------------------------------------------------
+
+def zero_bank():
+    """Registers [tile][beam][param] as a core reset leaves them."""
+    return [[[0] * 6 for _ in range(BEAMS)] for _ in range(TILES)]
+
+
+def copy_bank(bank):
+    return [[list(regs) for regs in tile] for tile in bank]
+
+
+class Banks:
+    """Pending and armed banks of every tile, and the sequencer's armed flag."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.pending = zero_bank()
+        self.armed = zero_bank()
+        self.flag = False
+
+    def write(self, mask, addr, values):
+        for k, value in enumerate(values):
+            beam, param = divmod((addr + k) % 64, 8)
+            if param > PARAM_F_INC:
+                continue
+            for tile in range(TILES):
+                if mask >> tile & 1:
+                    self.pending[tile][beam][param] = value & 0xFFFF
+
+    def line(self, mask):
+        # mask 0 still sets the flag, so the next line reruns every tile's armed bank
+        for tile in range(TILES):
+            if mask >> tile & 1:
+                self.armed[tile] = [list(regs) for regs in self.pending[tile]]
+        self.flag = True
+
+    def start(self):
+        """Banks of the line that a mark starts, or None with nothing armed."""
+        if not self.flag:
+            return None
+        self.flag = False
+        return copy_bank(self.armed)
+
+
+# ----------------------------------------------------------------------------
 # Element ticks
 # ----------------------------------------------------------------------------
 

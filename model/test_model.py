@@ -73,6 +73,7 @@ def test_packet_layout():
     line = model.packet_line()
     assert line[0] == 0x7FC0 and len(line) == 2
     assert model.packet_line(0x01)[0] == 0x4040
+    assert model.packet_line(0x00) == [0x4000, 0x000E]
 
 
 def test_datasheet_examples():
@@ -92,6 +93,81 @@ def test_packet_payload_limits():
         except ValueError:
             continue
         raise AssertionError("payload of %d words accepted" % count)
+
+
+# ----------------------------------------------------------------------------
+# Parameter banks
+# ----------------------------------------------------------------------------
+
+def armed_c(bank):
+    """C of beam 0 in every tile."""
+    return [tile[0][model.PARAM_C] for tile in bank]
+
+
+def write_each_tile(banks, base):
+    for tile in range(model.TILES):
+        banks.write(1 << tile, 0x00, [base + tile])
+
+
+def test_banks_every_tile():
+    banks = model.Banks()
+    assert banks.start() is None
+    banks.write(0xFF, 0x00, [0x1000])
+    banks.write(0x80, 0x00, [0x1700])
+    banks.line(0xFF)
+    banks.write(0xFF, 0x00, [0x2000])
+    assert armed_c(banks.start()) == [0x1000] * 7 + [0x1700]
+    assert banks.start() is None
+
+
+def test_banks_write_addresses():
+    banks = model.Banks()
+    banks.write(0x04, 0x3E, [1, 2, 3, 4])
+    assert banks.pending[2][0] == [3, 4, 0, 0, 0, 0]
+    assert banks.pending[2][7] == [0] * 6
+    assert banks.pending[1] == banks.pending[3] == model.zero_bank()[0]
+
+
+def test_banks_mask_zero():
+    # the flag is set and every tile keeps its armed bank, zero after reset
+    banks = model.Banks()
+    banks.write(0xFF, 0x00, [0x1000])
+    banks.line(0x00)
+    assert armed_c(banks.start()) == [0] * 8
+    banks.line(0xFF)
+    assert armed_c(banks.start()) == [0x1000] * 8
+    banks.write(0xFF, 0x00, [0x2000])
+    banks.line(0x00)
+    assert armed_c(banks.start()) == [0x1000] * 8
+    banks.line(0x00)
+    assert armed_c(banks.start()) == [0x1000] * 8
+
+
+def test_banks_partial_mask_after_reset():
+    banks = model.Banks()
+    write_each_tile(banks, 0x1000)
+    banks.line(0xFF)
+    banks.reset()
+    assert banks.start() is None
+    write_each_tile(banks, 0x2000)
+    banks.line(0x0F)
+    assert armed_c(banks.start()) == [0x2000, 0x2001, 0x2002, 0x2003, 0, 0, 0, 0]
+
+
+def test_banks_second_line_while_armed():
+    banks = model.Banks()
+    write_each_tile(banks, 0x1000)
+    banks.line(0xFF)
+    assert armed_c(banks.start()) == [0x1000 + tile for tile in range(8)]
+    write_each_tile(banks, 0x2000)
+    banks.line(0x33)
+    banks.write(0x11, 0x00, [0x3000])
+    banks.line(0x0F)
+    mixed = [0x3000, 0x2001, 0x2002, 0x2003, 0x2004, 0x2005, 0x1006, 0x1007]
+    assert armed_c(banks.start()) == mixed
+    write_each_tile(banks, 0x4000)
+    banks.line(0x00)
+    assert armed_c(banks.start()) == mixed
 
 
 # ----------------------------------------------------------------------------

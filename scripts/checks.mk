@@ -62,6 +62,24 @@ RESET_XCHECK ?= scripts/reset_xcheck.py
 reset-xcheck:
 	$(PYTHON) $(RESET_XCHECK) --simulator "$(SIM)" --files $(CHECK_RTL_LIST) --work $(CHECKS_DIR)/reset_xcheck
 
+# The check must fail on an RTL copy whose armed-bank clock gates leave
+# the reset out. The line command of mask 0 arms no tile, so the unknown
+# banks must reach the outputs in every cycle checked; a pass, or a
+# failure of any other kind, fails the target.
+RESET_MUTANT_DIR = $(CHECKS_DIR)/reset_mutant
+RESET_MUTANT_RTL = rtl/tile/rbf_tile_config.sv
+
+.PHONY: reset-mutant
+reset-mutant:
+	rm -rf $(RESET_MUTANT_DIR)
+	mkdir -p $(RESET_MUTANT_DIR)
+	sed '/u_armed_gate/,/GCLK/s/(arm | reset)/(arm)/' $(RESET_MUTANT_RTL) > $(RESET_MUTANT_DIR)/rbf_tile_config.sv
+	! cmp -s $(RESET_MUTANT_RTL) $(RESET_MUTANT_DIR)/rbf_tile_config.sv
+	! $(PYTHON) $(RESET_XCHECK) --simulator "$(SIM)" --files $(CHECK_RTL_LIST) \
+	    --replace $(RESET_MUTANT_RTL)=$(RESET_MUTANT_DIR)/rbf_tile_config.sv \
+	    --work $(RESET_MUTANT_DIR)/xcheck > $(RESET_MUTANT_DIR)/xcheck.log
+	grep -E ' ([0-9]+) cycles checked, \1 with an unknown output' $(RESET_MUTANT_DIR)/xcheck.log
+
 # ------------------------------------------------------------------
 # Flat timing and clock insertion
 # ------------------------------------------------------------------

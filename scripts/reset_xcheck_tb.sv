@@ -75,9 +75,10 @@ module reset_xcheck_tb;
   // ------------------------------------------------------------------
 
   // The patches turn from time 0. After the release one line command
-  // to every tile goes out with no register written before it, and the
-  // next patch-0 beat after LINE_CYCLE marks the line, so the line runs
-  // on the banks exactly as the reset left them.
+  // of tile mask 0 goes out with no register written before it, and the
+  // next patch-0 beat after LINE_CYCLE marks the line. Mask 0 arms no
+  // tile, so every tile runs on its armed bank exactly as the reset left
+  // it, and a gate that misses the reset leaves that bank unknown.
   int core_cycles_after_release = -1;
 
   always @(negedge core_clk) begin
@@ -91,9 +92,9 @@ module reset_xcheck_tb;
     wait (cmd_rst_n === 1'b1);
     repeat (COMMAND_CYCLE) @(negedge cmd_clk);
     cmd_valid = 1'b1;
-    cmd_data = 16'h7FC0;
+    cmd_data = 16'h4000;
     @(negedge cmd_clk);
-    cmd_data = 16'h007A;
+    cmd_data = 16'h000E;
     @(negedge cmd_clk);
     cmd_valid = 1'b0;
     cmd_data = '0;

@@ -175,9 +175,9 @@ module rbf_sequencer (
   // Packet entries
   // ------------------------------------------------------------------
 
-  // A line command acts on every tile when it is taken. A write entry
-  // is copied and then issued one word per cycle, so a FIFO reset that
-  // follows the take cannot split it.
+  // A line command arms the tiles of its mask when it is taken. A write
+  // entry is copied and then issued one word per cycle, so a FIFO reset
+  // that follows the take cannot split it.
   logic        busy;
   logic [1:0]  word;
   logic        take_now;
@@ -258,6 +258,8 @@ module rbf_sequencer (
     cfg_data <= entry_payload[16*word +: 16];
   end
 
+  // The write bits carry a line command's mask in the cycle of its arm
+  // pulse, up the spine with it.
   always_ff @(posedge clock) begin
     if (reset) begin
       entry_take <= 1'b0;
@@ -276,7 +278,7 @@ module rbf_sequencer (
       seq_frame <= frame_now;
       seq_start <= start_now;
       seq_arm <= take_line;
-      cfg_write <= busy ? entry_mask : 8'd0;
+      cfg_write <= busy ? entry_mask : take_line ? entry_data[79:72] : 8'd0;
     end
   end
 

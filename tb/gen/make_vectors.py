@@ -212,8 +212,36 @@ def line_race(table):
     return sc
 
 
+class MaskScenario(Scenario):
+    """A scenario with marks whose lines must run given banks, and in which every tile's
+    samples tell its bank from the same tile's bank in each of the others."""
+
+    def __init__(self, name, table, table_offset=0):
+        super().__init__(name, table, table_offset)
+        self.mask_checks = []
+
+    def runs(self, tick, ran, others):
+        self.mask_checks.append((tick, ran, others))
+
+    def build(self):
+        super().build()
+        started = dict(self.run_segment(0, set()))
+        blocks = 6
+        for tick, ran, others in self.mask_checks:
+            assert bank_key(started[tick]) == bank_key(ran), \
+                "%s: the line at tick %d runs other banks" % (self.name, tick)
+            first, _ = model.line_start(tick)
+            ticks = self.ticks_of(0, first + 8 * blocks + 8)
+            for tile in range(model.TILES):
+                own = model.tile_line(ticks, tile, ran[tile], tick, blocks)
+                for other in others:
+                    if other[tile] != ran[tile]:
+                        assert model.tile_line(ticks, tile, other[tile], tick, blocks) != own, \
+                            "%s: tile %d runs two banks alike at tick %d" % (self.name, tile, tick)
+
+
 def param_bank(table):
-    sc = Scenario("param_bank", table, 71)
+    sc = MaskScenario("param_bank", table, 71)
     rng = random.Random(303)
     shadow = Shadow()
     rel = configure(sc, shadow, 0, -140, random_bank(rng, 50, 150, 14))
@@ -251,8 +279,62 @@ def param_bank(table):
     rel = sc.send(0, 8 * third + 100, [line_command()])
     fourth = max(third + 14 * 8, rel // 8 + 13) + 6
     sc.mark(0, fourth)
-    sc.finish(tl.ceil8(fourth) + 8 * 12)
+
+    # tile masks: every tile armed with a bank of its own
+    first_bank = random_bank(rng, 50, 150, 14)
+    rel = configure(sc, shadow, 0, 8 * fourth + 100, first_bank)
+    rel = sc.send(0, rel + 4, [line_command(0xFF)])
+    fifth = max(fourth + 14 * 8, rel // 8 + 13) + 2
+    sc.mark(0, fifth)
+
+    # masks 0x33 and 0x0F with a write to tiles 0 and 4 between them, so that tile 0 runs
+    # the second copy with the write, tile 4 the first without it and tiles 6 and 7 the bank
+    # of the line before
+    every = range(model.TILES)
+    second_bank = moved_c(rng, first_bank, every, range(model.BEAMS), [first_bank], 14)
+    rel = configure(sc, shadow, 0, 8 * fifth + 100, second_bank)
+    rel = sc.send(0, rel + 4, [line_command(0x33)])
+    beam = rng.randrange(model.BEAMS)
+    written = moved_c(rng, second_bank, (0, 4), (beam,), [first_bank, second_bank], 14, same=True)
+    packets = shadow.to(written)
+    assert [p.words[0] for p in packets] == [model.header(model.KIND_WRITE, 0x11, 8 * beam)]
+    rel = sc.send(0, rel + 4, packets)
+    rel = sc.send(0, rel + 4, [line_command(0x0F)])
+    sixth = max(fifth + 14 * 8, rel // 8 + 13) + 7
+    sc.mark(0, sixth)
+    mixed = [written[0]] + second_bank[1:6] + first_bank[6:]
+
+    # mask 0 after new writes in every tile: the same mix again
+    banks = [first_bank, second_bank, written]
+    third_bank = moved_c(rng, written, every, range(model.BEAMS), banks, 14)
+    rel = configure(sc, shadow, 0, 8 * sixth + 100, third_bank)
+    rel = sc.send(0, rel + 4, [line_command(0x00)])
+    seventh = max(sixth + 14 * 8, rel // 8 + 13) + 4
+    sc.mark(0, seventh)
+    sc.finish(tl.ceil8(seventh) + 8 * 12)
+    sc.runs(sixth, mixed, banks + [third_bank])
+    sc.runs(seventh, mixed, banks + [third_bank])
     return sc
+
+
+def moved_c(rng, bank, tiles, beams, others, blocks, same=False):
+    """The bank with C of the beams moved by 2 to 5 ticks in the tiles, legal, and at least
+    2 ticks from C of the same tile and beam in each of the others. With same, every tile
+    takes the first tile's new value."""
+    steps = (-5, -4, -3, -2, 2, 3, 4, 5)
+    groups = [tiles] if same else [[tile] for tile in tiles]
+    while True:
+        result = tl.copy_bank(bank)
+        for b in beams:
+            for group in groups:
+                while True:
+                    value = (bank[group[0]][b][0] + 256 * rng.choice(steps)) & 0xFFFF
+                    if all(abs(value - other[t][b][0]) >= 512 for other in others for t in group):
+                        break
+                for tile in group:
+                    result[tile][b][0] = value
+        if legal(result, blocks):
+            return result
 
 
 def exact_bank(c_values, sx=1.0, c_inc=0, f=0.0, f_inc=0):

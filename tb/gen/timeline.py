@@ -69,12 +69,8 @@ def ceil8(value):
     return -(-value // 8) * 8
 
 
-def zero_bank():
-    return [[[0] * 6 for _ in range(model.BEAMS)] for _ in range(model.TILES)]
-
-
-def copy_bank(bank):
-    return [[list(regs) for regs in tile] for tile in bank]
+zero_bank = model.zero_bank
+copy_bank = model.copy_bank
 
 
 def bank_key(bank):
@@ -509,18 +505,17 @@ class Scenario:
 
     def run_segment(self, seg, flipped):
         marks = self.marks_of(seg)
-        pending = zero_bank()
-        armed = None
+        banks = model.Banks()
         started = []
         next_mark = 0
         slot_floor = 0
 
         def start_marks(limit):
-            nonlocal next_mark, armed
+            nonlocal next_mark
             while next_mark < min(limit, len(marks)):
-                if armed is not None:
-                    started.append((marks[next_mark], armed))
-                    armed = None
+                bank = banks.start()
+                if bank is not None:
+                    started.append((marks[next_mark], bank))
                 next_mark += 1
 
         for packet in self.delivered[seg]:
@@ -537,16 +532,9 @@ class Scenario:
                 slot = max(slot, slot_floor)
                 slot_floor = slot
                 start_marks(slot)
-                armed = copy_bank(pending)
+                banks.line(packet["mask"])
             else:
-                for k, value in enumerate(packet["payload"]):
-                    addr = (packet["addr"] + k) % 64
-                    beam, param = addr >> 3, addr & 7
-                    if param > 5:
-                        continue
-                    for tile in range(model.TILES):
-                        if packet["mask"] >> tile & 1:
-                            pending[tile][beam][param] = value
+                banks.write(packet["mask"], packet["addr"], packet["payload"])
         start_marks(len(marks))
         return started
 
