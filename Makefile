@@ -19,6 +19,7 @@ TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include tb/gen/vectors.mk
 
 # ------------------------------------------------------------------
 # Tests
@@ -212,4 +213,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state history-bad tile-reset gate-reset gate-reset-bad reset-mutant signoff-quick place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top
+ci: bench-4state history-bad vectors-check vectors-check-bad tile-reset gate-reset gate-reset-bad reset-mutant signoff-quick place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top

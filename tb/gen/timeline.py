@@ -3,8 +3,10 @@
 # timeline.py    Scenario timeline, command parser and expected streams
 # ============================================================================
 
+import json
 import math
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -16,8 +18,8 @@ import rbf_model as model
 # Bench constants (the testbench reads them from the stimulus file)
 # ----------------------------------------------------------------------------
 
-# core_clk period of the design description, which the bench is run with
-CORE_NS = 0.8888
+# core_clk period, set from the design description before a scenario is built
+CORE_NS = None
 CMD_NS = 4.0
 CMD_PHASE_NS = 1.371
 START_N = 168
@@ -69,12 +71,46 @@ def ceil8(value):
     return -(-value // 8) * 8
 
 
+# ----------------------------------------------------------------------------
+# Core period
+# ----------------------------------------------------------------------------
+
+def design_period(path):
+    """period_ns of core_clk in a design description."""
+    with open(path) as handle:
+        design = json.load(handle)
+    for clock in design.get("clocks") or []:
+        if clock.get("port") == "core_clk":
+            return float(clock["period_ns"])
+    raise ValueError("%s: no core_clk in clocks" % path)
+
+
+def set_core_period(period_ns):
+    global CORE_NS
+    CORE_NS = period_ns
+
+
 zero_bank = model.zero_bank
 copy_bank = model.copy_bank
 
 
 def bank_key(bank):
     return tuple(tuple(tuple(regs) for regs in tile) for tile in bank)
+
+
+def waiting_fate(first_edge, take):
+    """Fate of a write that waits for its take at time take, when the first cmd_clk edge
+    that samples cmd_rst_n = 0 comes at first_edge: lost, taken, or either."""
+    first_core = (math.floor(first_edge / CORE_NS + 0.5) + 0.5) * CORE_NS
+    if first_core <= first_edge:
+        first_core += CORE_NS
+    early = first_core + CORE_NS
+    late = first_core + 2 * CORE_NS
+    if late <= take - CORE_NS + 1e-6:
+        return "lost"
+    if early >= take - 1e-6:
+        return "taken"
+    return "either"
 
 
 # ----------------------------------------------------------------------------
@@ -113,6 +149,7 @@ class Scenario:
         self.table = table
         self.core_init_ns = 40.3
         self.cmd_init_ns = 41.7
+        self.cmd_phase_ns = CMD_PHASE_NS
         self.segments = [{"offset": table_offset}]
         self.lines = []          # (seg, rel)
         self.resets = []         # (seg, rel, offset_ns, length_ns)
@@ -166,12 +203,31 @@ class Scenario:
         info = self.core[seg]
         j = 0
         while True:
-            t = CMD_PHASE_NS + 2.0 + CMD_NS * j
+            t = self.cmd_phase_ns + 2.0 + CMD_NS * j
             if t > self.cmd_init_ns and t >= (info["first"] - 1) * CORE_NS \
                     and math.floor(t / CORE_NS + 0.5) - info["base"] >= rel:
                 break
             j += 1
-        return CMD_PHASE_NS + CMD_NS * (j + index + 1)
+        return self.cmd_phase_ns + CMD_NS * (j + index + 1)
+
+    def command_ready(self):
+        """Earliest anchor of segment 0 whose first word the receiver takes as a header, on
+        the fifth cmd_clk edge that samples cmd_rst_n high."""
+        self.core_timeline()
+        info = self.core[0]
+        high = max(1, math.ceil((self.cmd_init_ns - self.cmd_phase_ns) / CMD_NS))
+        before = self.cmd_phase_ns + 2.0 + CMD_NS * (high + 2)
+        return math.floor(before / CORE_NS + 0.5) - info["base"] + 1
+
+    def clear_mark(self, seg, tick):
+        """tick, or the first tick whole blocks later whose marked beat comes after every
+        packet sent so far has reached the sequencer."""
+        self.core_timeline()
+        self.cmd_timeline()
+        last = max(t for t, _, valid, _ in self.cmd_samples if valid)
+        while last + ARRIVE_HI >= self.beat_time(seg, 8 * tick):
+            tick += 8
+        return tick
 
     def fifo_window(self, seg, rel_low, rel_high):
         """Packets past the FIFO's depth in this window may find it full."""
@@ -234,7 +290,7 @@ class Scenario:
     def cmd_timeline(self):
         """Cycle list of (rst_n, valid, data) sampled at every cmd_clk rising edge."""
         T = CORE_NS
-        negedge = lambda j: CMD_PHASE_NS + 2.0 + CMD_NS * j
+        negedge = lambda j: self.cmd_phase_ns + 2.0 + CMD_NS * j
         cursor = 0
         driven = {}
         self.group_start = []
@@ -262,7 +318,7 @@ class Scenario:
         self.cmd_cycles = cursor + 8
         samples = []
         for p in range(1, self.cmd_cycles + 1):
-            t = CMD_PHASE_NS + CMD_NS * p
+            t = self.cmd_phase_ns + CMD_NS * p
             rst_n, valid, data = driven.get(p - 1, (1, 0, 0))
             if t < self.cmd_init_ns:
                 rst_n = 0
@@ -412,16 +468,12 @@ class Scenario:
         is lost, and one shown in the reset's first cycle is taken and applied whole."""
         if first_edge < packet["crc_time"] or first_edge > take + 40.0:
             return status
-        first_core = (math.floor(first_edge / CORE_NS + 0.5) + 0.5) * CORE_NS
-        if first_core <= first_edge:
-            first_core += CORE_NS
-        early = first_core + CORE_NS
-        late = first_core + 2 * CORE_NS
         packet["held"] = first_edge - take
-        if late <= take - CORE_NS + 1e-6:
+        fate = waiting_fate(first_edge, take)
+        if fate == "lost":
             packet["why"] = "waits in the entry stage when cmd_rst_n reaches the FIFO"
             return "lost"
-        if early >= take - 1e-6:
+        if fate == "taken":
             return status
         packet["fork_reason"] = "cmd_rst_n first sampled %.2f ns from the take of a waiting write" \
             % (first_edge - take)
@@ -729,7 +781,7 @@ class Scenario:
                   (CFG_CMD_INIT_PS, round(self.cmd_init_ns * 1000)),
                   (CFG_MAX_CYCLES, self.max_cycles()), (CFG_FIGURE_FRAMES, self.figure_frames),
                   (CFG_SEGMENTS, len(self.segments)),
-                  (CFG_CMD_PHASE_PS, round(CMD_PHASE_NS * 1000)),
+                  (CFG_CMD_PHASE_PS, round(self.cmd_phase_ns * 1000)),
                   (CFG_TABLE_TICKS, TABLE_TICKS), (CFG_SAMPLES, len(self.expected)),
                   (CFG_CORE_PERIOD_FS, round(CORE_NS * 1e6))]
         for key, value in config:
@@ -772,6 +824,58 @@ class Scenario:
             out.write(banner + "\n")
             out.write("".join("%04X\n" % value for _, _, value in self.alternates))
             out.write("0000\n")
+
+    def cases(self):
+        """What the scenario tests at any period: its marks and packets, the sides on which
+        line commands race marks, and the fates of packets that meet a reset or a fork."""
+        races = set()
+        marks = []
+        starts = []
+        for seg in range(len(self.segments)):
+            ticks = self.marks_of(seg)
+            raced = set()
+            for packet in self.delivered[seg]:
+                if packet["kind"] != 1:
+                    continue
+                # a line command races a mark whose beat comes within ARRIVE_HI of its CRC word
+                for index, tick in enumerate(ticks):
+                    if 0 <= self.beat_time(seg, 8 * tick) - packet["arrival"] < ARRIVE_HI:
+                        raced.add(tick)
+                        if packet["slot_near"] == index:
+                            races.add("either")
+                        elif packet["slot_sure"] == index:
+                            races.add("this")
+                        else:
+                            races.add("next")
+            marks.append(sum(1 for s, _ in self.lines if s == seg))
+            starts.append(sum(1 for tick in self.starts[seg] if tick not in raced))
+
+        packets = []
+        fates = set()
+        for packet in self.packets:
+            packets.append(" ".join("%04X" % word for word in packet["words"]))
+            if "held" in packet:
+                fates.add("waiting write")
+            elif not packet["ok"]:
+                fates.add("dropped: " + packet["why"])
+            elif packet["status"] == "fork":
+                fates.add("either: " + re.sub(r"[-+]?[0-9]+(\.[0-9]+)?", "N", packet["fork_reason"]))
+            else:
+                fates.add("delivered")
+        waiting = {"lost" if not p["ok"] else "either" if p["status"] == "fork" else "taken"
+                   for p in self.packets if "held" in p}
+        return {"segments": len(self.segments),
+                "cmd_resets": len(self.cmd_resets),
+                "marks": marks,
+                "unraced_starts": starts,
+                "races": sorted(races),
+                "packets": packets,
+                "fates": sorted(fates),
+                "waiting": sorted(waiting),
+                "forks": sorted({fork["kind"] for fork in self.forks}),
+                "queues": [["".join("x" if v else "." for v in lost),
+                            "".join("x" if v else "." for v in repeated)]
+                           for lost, repeated in self.queue_report]}
 
     def summary(self):
         accepted = sum(1 for p in self.packets if p["ok"])
