@@ -202,6 +202,23 @@ cell-classes-tile:
 	$(PYTHON) scripts/cell_classes.py --netlist $(CHECK_TILE_SYNTH) \
 	    --output $(CELL_CLASSES_DIR)/rbf_tile.txt routed=$(CHECK_TILE_DIR)/final/rbf_tile.def
 
+# Hold buffers of the routed top by capture clock, mode and path
+# class; the bad copy has every hold buffer renamed, so that none is
+# found, which must fail.
+HOLD_BREAKDOWN = $(PYTHON) scripts/hold_breakdown.py --cells $(CELL_MODELS) \
+                 --lef $(CHECK_TILE_DIR)/views/rbf_tile.lef --lef $(CHECK_TOP_DIR)/macro/fakeregfile_128x64.lef
+
+.PHONY: hold-breakdown-top hold-breakdown-bad
+hold-breakdown-top: $(CELL_MODELS)
+	@mkdir -p $(CELL_CLASSES_DIR)
+	$(HOLD_BREAKDOWN) --netlist $(CHECK_TOP_DIR)/final/rbf_top.v --output $(CELL_CLASSES_DIR)/rbf_top_hold.txt
+
+hold-breakdown-bad: $(CELL_MODELS)
+	@mkdir -p $(CELL_CLASSES_DIR)/bad
+	sed -E 's/\bhold([0-9]+)\b/delay\1/g' $(CHECK_TOP_DIR)/final/rbf_top.v > $(CELL_CLASSES_DIR)/bad/rbf_top_renamed.v
+	! $(HOLD_BREAKDOWN) --netlist $(CELL_CLASSES_DIR)/bad/rbf_top_renamed.v > $(CELL_CLASSES_DIR)/bad/hold.log 2>&1
+	grep '^hold breakdown: FAIL: no hold buffer found' $(CELL_CLASSES_DIR)/bad/hold.log
+
 cell-classes-stages-top: TOOL_THREADS = $(CHECK_THREADS)
 cell-classes-stages-top:
 	@mkdir -p $(CELL_CLASS_STAGES)
