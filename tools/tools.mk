@@ -60,8 +60,10 @@ KLAYOUT     = klayout
 PYTHON     ?= python3
 ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-              $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-CELL_GDS    = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+CELL_GDS    = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+              $(ASAP7_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 .PHONY: floorplan-tile scan-tile place-tile picture-tile check-floorplan-tile cts-tile grt-tile \
         route-tile final-tile eco-tile gds-tile timing-tile views-tile picture-final-tile tile
