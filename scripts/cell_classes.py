@@ -45,7 +45,7 @@ RULES = [
     ("clock tree", "SRAM clock buffers", "name", r"clk_ram_"),
     ("clock tree", "placed trunk, taps, feeds and roots", "name", r"clk_"),
     ("clock tree", "tree builder buffers", "name", r"(clkbuf_|.*_gclk_buf$)"),
-    ("hold buffers", "hold buffers", "name", r"hold\d+$"),
+    ("hold buffers", "hold buffers", "name", r"hold(_driver)?\d+$"),
     ("port buffers", "port buffers", "name", r"(input|output)\d+$"),
     ("repeaters on long nets", "repeaters on long nets", "name", r"(rebuffer|split|wire|max_length)\d+$"),
     ("load and slew repair", "load and slew repair", "name", r"(load_slew|max_cap|max_fanout|fanout)\d+$"),

@@ -215,9 +215,22 @@ hold-breakdown-top: $(CELL_MODELS)
 
 hold-breakdown-bad: $(CELL_MODELS)
 	@mkdir -p $(CELL_CLASSES_DIR)/bad
-	sed -E 's/\bhold([0-9]+)\b/delay\1/g' $(CHECK_TOP_DIR)/final/rbf_top.v > $(CELL_CLASSES_DIR)/bad/rbf_top_renamed.v
+	sed -E 's/\bhold(_driver)?([0-9]+)\b/delay\2/g' $(CHECK_TOP_DIR)/final/rbf_top.v > $(CELL_CLASSES_DIR)/bad/rbf_top_renamed.v
 	! $(HOLD_BREAKDOWN) --netlist $(CELL_CLASSES_DIR)/bad/rbf_top_renamed.v > $(CELL_CLASSES_DIR)/bad/hold.log 2>&1
 	grep '^hold breakdown: FAIL: no hold buffer found' $(CELL_CLASSES_DIR)/bad/hold.log
+
+# Threshold mix of the routed top, with its delay cells and flops of
+# the SRAM flavour; a copy with one inverter of that flavour must fail.
+.PHONY: vt-mix-routed-top vt-mix-routed-bad
+vt-mix-routed-top:
+	$(PYTHON) scripts/vt_mix.py $(CHECK_TOP_DIR)/final/rbf_top.v
+
+vt-mix-routed-bad:
+	@mkdir -p $(CELL_CLASSES_DIR)/bad
+	sed -E '0,/^(\s*)INVx1_ASAP7_75t_L /s//\1INVx1_ASAP7_75t_SRAM /' $(CHECK_TOP_DIR)/final/rbf_top.v > $(CELL_CLASSES_DIR)/bad/rbf_top_vt.v
+	! cmp -s $(CHECK_TOP_DIR)/final/rbf_top.v $(CELL_CLASSES_DIR)/bad/rbf_top_vt.v
+	! $(PYTHON) scripts/vt_mix.py $(CELL_CLASSES_DIR)/bad/rbf_top_vt.v > $(CELL_CLASSES_DIR)/bad/vt.log
+	grep '^vt_mix: FAIL SRAM-flavour cells other than delay cells and scan flops: INVx1' $(CELL_CLASSES_DIR)/bad/vt.log
 
 cell-classes-stages-top: TOOL_THREADS = $(CHECK_THREADS)
 cell-classes-stages-top:

@@ -11,7 +11,7 @@ from collections import Counter, defaultdict
 
 import netlist
 
-HOLD_NAME = re.compile(r"hold\d+$")
+HOLD_NAME = re.compile(r"hold(_driver)?\d+$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 CLOCK_PINS = {"CLK"}
 SCAN_PINS = {"SI"}

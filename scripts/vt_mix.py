@@ -5,8 +5,9 @@
 # ==================================================================
 """Count the standard cells of a gate netlist by threshold flavour.
 
-Fails when the SLVT share exceeds the limit, when any RVT or SRAM-flavour
-cell is present, or when no standard cell is found at all.
+Fails when the SLVT share exceeds the limit, when any RVT cell is
+present, when an SRAM-flavour cell is other than a delay cell or a scan
+flop, or when no standard cell is found at all.
 """
 
 import argparse
@@ -18,10 +19,15 @@ CELL = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)_ASAP7_75t_(L|SL|R|SRAM)\s+(\\\S+
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
+# The layout uses the SRAM flavour for hold delay cells and the command
+# clock's scan flops alone.
+SRAM_ALLOWED = re.compile(r"^(HB[1-4]xp67|SDF[HL]x[1-4])$")
+
 
 def count(paths):
     cells = {name: 0 for name in FLAVOURS.values()}
     flops = 0
+    sram_other = set()
     for path in paths:
         with open(path, encoding="utf-8") as netlist:
             text = netlist.read()
@@ -30,9 +36,11 @@ def count(paths):
             if base.startswith(PHYSICAL):
                 continue
             cells[FLAVOURS[suffix]] += 1
+            if suffix == "SRAM" and not SRAM_ALLOWED.match(base):
+                sram_other.add(base)
             if base.startswith(("DFF", "SDF")):
                 flops += 1
-    return cells, flops
+    return cells, flops, sram_other
 
 
 def main():
@@ -41,7 +49,7 @@ def main():
     parser.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share in percent")
     args = parser.parse_args()
 
-    cells, flops = count(args.netlists)
+    cells, flops, sram_other = count(args.netlists)
     total = sum(cells.values())
     if total == 0:
         print("vt_mix: FAIL no ASAP7 standard cell found in " + " ".join(args.netlists))
@@ -57,9 +65,10 @@ def main():
     faults = []
     if slvt > args.max_slvt:
         faults.append(f"SLVT share {slvt:.2f}% over {args.max_slvt:.2f}%")
-    for name in ("RVT", "SRAM"):
-        if cells[name]:
-            faults.append(f"{cells[name]} {name} cells")
+    if cells["RVT"]:
+        faults.append(f"{cells['RVT']} RVT cells")
+    if sram_other:
+        faults.append("SRAM-flavour cells other than delay cells and scan flops: " + ", ".join(sorted(sram_other)))
     if faults:
         print("vt_mix: FAIL " + "; ".join(faults))
         return 1

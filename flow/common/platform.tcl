@@ -13,7 +13,8 @@ set lib_dir      $platform_dir/lib/NLDM
 set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef]
 set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
 set rc_file   $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -34,6 +35,16 @@ foreach flavour $flavours {
         lappend typical_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavour}_TT_nldm_*.lib*]] 0]
     }
 }
+
+# The SRAM flavour, the highest threshold, is barred but for two uses at
+# the top: delay cells for hold repair, which give the most delay for
+# their area (an HB3xp67 36 ps at FF against 24 ps in LVT), and the
+# command clock's flops, whose clock-to-output is 15 ps slower.
+foreach {library_corner library_list} {SS slow_libs FF fast_libs TT typical_libs} {
+    foreach family {INVBUF SEQ} {
+        lappend $library_list [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_SRAM_${library_corner}_nldm_*.lib*]] 0]
+    }
+}
 set macro_lib $lib_dir/fakeregfile_128x64.lib
 
 # ------------------------------------------------------------------
@@ -47,7 +58,7 @@ set macro_lib $lib_dir/fakeregfile_128x64.lib
 set dont_use_cells {
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_*
-    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_SRAM
 }
 
 # Synthesis maps to the x1 flops of each edge, whose scan twins

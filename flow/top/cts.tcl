@@ -408,6 +408,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # The delay cells serve hold repair alone. Free for the repairs of
 # slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
 unset_dont_use $hold_cells
+source flow/top/driver_delays.tcl
 repair_timing -hold -hold_margin $cts_hold_margin
 
 # Shift paths are not timed in func, where scan_en is tied low.

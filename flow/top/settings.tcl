@@ -197,13 +197,22 @@ set tile_route_allowance  22
 set clock_route_allowance 15
 
 # The delay cells are freed for hold repair at the top alone. Every
-# cmd_clk path between registers carries 100 ps of hold uncertainty,
-# which took about 4,000 plain buffers, and the spine has room for
-# the longer cells.
+# cmd_clk path between registers carries 100 ps of hold uncertainty.
+# The SRAM flavour's HB3xp67 gives the most delay for its area of the
+# cells the router reaches cleanly, 40 ps at FF against 24 ps for the
+# LVT cell, so a scan hop between command flops takes two cells where
+# the LVT cells took three or four (runs 21 and 23).
 # HB4xp67 stays barred: the router reached its input pin only with a
 # corner spacing marker on M1 inside the cell, the last marker of two
 # otherwise clean routes.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set hold_cells {HB3xp67_ASAP7_75t_SRAM}
+
+# Delay cells at the output of each cmd_clk flop whose endpoints, up
+# to three gates on, are all cmd_clk registers: two give the 64 ps that
+# a scan hop between these flops needs at FF.
+set driver_delay_cell  HB3xp67_ASAP7_75t_SRAM
+set driver_delay_count 2
+set driver_delay_depth 3
 
 # Share of the slew limit kept in hand by every repair, in percent:
 # sign-off read 251 ps against the 250 ps limit on three nets that
@@ -214,9 +223,15 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 # on them and on the gates behind them.
 set slew_margin 10
 
-# Margins that the repair behind the tree aims for, in ps.
+# Margins that the repair behind the tree aims for, in ps. Behind the
+# tree the hold repair reads clock skew and wires from the placement,
+# and chains that it completed there kept 20 to 50 ps of hold slack on
+# the routes, about one delay cell each. It therefore leaves misses of
+# up to 40 ps to the repairs on global and extracted routes, which
+# read them closer (run 23: 1,994 hold cells with a 5 ps margin here,
+# 1,795 with -40).
 set cts_setup_margin 15
-set cts_hold_margin  5
+set cts_hold_margin  -40
 
 # ------------------------------------------------------------------
 # Global route
@@ -251,10 +266,11 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Margins of the repair on extracted wires, in ps. The hold margin
 # covers the 1.1 ps by which the tile's view reads hold on its outputs
 # better than its netlist does in flat timing (the view lumps its clock
-# pin's wire at the pin) and the 1.7 ps by which sign-off read the top's
-# hold below the flow's in run 07.
+# pin's wire at the pin), and the 1.0 to 1.5 ps by which sign-off read
+# the top's hold below the flow's (runs 21 and 23), with the 5.0 ps
+# that sign-off must read.
 set eco_setup_margin 5
-set eco_hold_margin  5
+set eco_hold_margin  7
 
 # ------------------------------------------------------------------
 # Static drop

@@ -80,7 +80,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/4_cts.odb: TOOL_THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def flow/top/cts.tcl flow/top/groups.tcl flow/top/clock_sinks.tcl flow/top/clock_report.tcl \
-                      flow/top/scan_restitch.tcl flow/top/scan_clock.tcl flow/common/scan_order.tcl flow/common/dead_cells.tcl \
+                      flow/top/scan_restitch.tcl flow/top/driver_delays.tcl flow/top/scan_clock.tcl flow/common/scan_order.tcl flow/common/dead_cells.tcl \
                       flow/common/report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/cts.tcl > $(@D)/4_cts.log 2>&1 || (tail -30 $(@D)/4_cts.log; exit 1)
 
