@@ -27,7 +27,7 @@ CHECK_RTL_LIST     ?= rtl/files.f
 # Zero-delay models of every cell in the timing views, the delay
 # memory reading zeros
 CELL_MODELS    = $(CHECKS_DIR)/cells/asap7_cells.v
-CELL_LIBRARIES = $(filter-out %fakeregfile_128x64.lib,$(shell tclsh flow/common/libraries.tcl))
+CELL_LIBRARIES = $(filter-out %fakeregfile_128x64.lib,$(shell tclsh flow/common/libraries.tcl sram))
 
 $(CELL_MODELS): scripts/cell_models.py flow/common/platform.tcl flow/common/libraries.tcl
 	@mkdir -p $(@D)

@@ -70,6 +70,7 @@ foreach path $inputs {
 # Libraries and netlists
 # ------------------------------------------------------------------
 
+set use_sram_flavour 1
 source flow/common/platform.tcl
 set libraries [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
 foreach library $libraries { read_liberty $library }

@@ -13,8 +13,7 @@ set lib_dir      $platform_dir/lib/NLDM
 set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
 set rc_file   $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -36,15 +35,23 @@ foreach flavour $flavours {
     }
 }
 
-# The SRAM flavour, the highest threshold, is barred but for two uses at
-# the top: delay cells for hold repair, which give the most delay for
-# their area (an HB3xp67 36 ps at FF against 24 ps in LVT), and the
-# command clock's flops, whose clock-to-output is 15 ps slower.
-foreach {library_corner library_list} {SS slow_libs FF fast_libs TT typical_libs} {
-    foreach family {INVBUF SEQ} {
-        lappend $library_list [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_SRAM_${library_corner}_nldm_*.lib*]] 0]
+# The SRAM flavour, the highest threshold, serves the top alone, which
+# sets use_sram_flavour before it sources this file: delay cells for
+# hold repair, which give the most delay for their area (an HB3xp67 40
+# ps at FF against 24 ps in LVT), and the command clock's flops, whose
+# clock-to-output is 15 ps slower. Only its buffer and flop libraries
+# are read, and every cell of it stays barred but where the top's
+# scripts place one. The tile's flow reads none of it, so its layout
+# stays as it was.
+if {[info exists use_sram_flavour] && $use_sram_flavour} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+    foreach {corner list} {SS slow_libs FF fast_libs TT typical_libs} {
+        foreach family {INVBUF SEQ} {
+            lappend $list [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_SRAM_${corner}_nldm_*.lib*]] 0]
+        }
     }
 }
+
 set macro_lib $lib_dir/fakeregfile_128x64.lib
 
 # ------------------------------------------------------------------

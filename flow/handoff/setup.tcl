@@ -5,6 +5,7 @@
 
 # DESIGN names the level. The top also needs RAM_LEF, TILE_LEF and the
 # tile's view of each corner (TILE_LIB, TILE_LIB_FAST, TILE_LIB_TYPICAL).
+set use_sram_flavour 1
 source flow/common/platform.tcl
 
 set design $::env(DESIGN)

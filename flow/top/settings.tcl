@@ -9,6 +9,10 @@ set thread_count 5
 set tile_master  rbf_tile
 set ram_master   fakeregfile_128x64
 
+# The top's delay cells and command clock flops are of the SRAM
+# flavour, whose views the platform then adds.
+set use_sram_flavour 1
+
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
