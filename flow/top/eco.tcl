@@ -48,9 +48,13 @@ foreach mode {func shift} {
 # read 259.5 ps against 250 on one net that they had passed.
 
 # The fillers go for the rounds and come back after them. Each round
-# routes the changed nets again and extracts afresh. Shift is repaired
-# for hold alone, since its 5 ns cycle leaves setup far in hand.
-set route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+# routes the changed nets again and extracts afresh, from M2 up as the
+# detailed route does: with M1 allowed the reroute left 278 wires on
+# M1, and a wire on M1 over a cell's pin is what broke V0.M1.AUX.3 (a
+# V0 as wide as its M1) at the hold buffers of run 20. Shift is
+# repaired for hold alone, since its 5 ns cycle leaves setup far in
+# hand.
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set repaired 0
 foreach mode {func shift} {
     lassign [dict get $before $mode] setup hold slews
