@@ -45,9 +45,9 @@ foreach flavour $flavours {
 # stays as it was.
 if {[info exists use_sram_flavour] && $use_sram_flavour} {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
-    foreach {corner list} {SS slow_libs FF fast_libs TT typical_libs} {
+    foreach {library_corner library_list} {SS slow_libs FF fast_libs TT typical_libs} {
         foreach family {INVBUF SEQ} {
-            lappend $list [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_SRAM_${corner}_nldm_*.lib*]] 0]
+            lappend $library_list [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_SRAM_${library_corner}_nldm_*.lib*]] 0]
         }
     }
 }
