@@ -270,11 +270,12 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Margins of the repair on extracted wires, in ps. The hold margin
 # covers the 1.1 ps by which the tile's view reads hold on its outputs
 # better than its netlist does in flat timing (the view lumps its clock
-# pin's wire at the pin), and the 1.0 to 1.5 ps by which sign-off read
-# the top's hold below the flow's (runs 21 and 23), with the 5.0 ps
-# that sign-off must read.
+# pin's wire at the pin), and the 1.0 to 2.2 ps by which sign-off read
+# the top's hold below the flow's (runs 21 and 23; the 2.2 ps on a
+# command receiver self-loop behind a 14 fF wire), with the 5.0 ps that
+# sign-off must read and 2 ps beside.
 set eco_setup_margin 5
-set eco_hold_margin  7
+set eco_hold_margin  9
 
 # ------------------------------------------------------------------
 # Static drop
