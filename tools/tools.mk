@@ -95,7 +95,7 @@ $(TILE_DIR)/3_place.def: $(TILE_DIR)/2_scan.odb flow/tile/place.tcl flow/tile/sc
 	$(TILE_STAGE_ENV) $(LAYOUT) flow/tile/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 	$(UNMATCHED_CONSTRAINTS) $(@D)/3_place.log
 
-$(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.def flow/common/picture.tcl
+$(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.def flow/common/picture.tcl flow/common/spare_outline.tcl
 	DEF=$< PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/3_place_picture.log 2>&1
 	@test -s $@
 
@@ -150,7 +150,7 @@ $(TILE_DIR)/views/rbf_tile_TT.lib: $(TILE_FINAL)/rbf_tile.def flow/tile/views.tc
 
 $(TILE_DIR)/views/rbf_tile.lef: $(TILE_DIR)/views/rbf_tile_SS.lib
 
-$(TILE_FINAL)/rbf_tile.png: $(TILE_FINAL)/rbf_tile.def flow/common/picture.tcl
+$(TILE_FINAL)/rbf_tile.png: $(TILE_FINAL)/rbf_tile.def flow/common/picture.tcl flow/common/spare_outline.tcl
 	DEF=$< PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(TILE_DIR)/6_picture.log 2>&1
 	@test -s $@
 
