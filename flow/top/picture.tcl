@@ -3,7 +3,9 @@
 # Layout picture of the placed top
 # ==================================================================
 
+set use_sram_flavour 1
 source flow/common/platform.tcl
+source flow/common/spare_outline.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -22,7 +24,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible true
-save_image -width 1200 $::env(PICTURE)
+# Signal wires hidden too, so that the spine's cells and the spare
+# groups show.
+spare_picture $::env(PICTURE) 1200 {
+    Layers/*             visible true
+    Nets/*               visible false
+    Instances/Physical/* visible true
+}

@@ -59,7 +59,7 @@ $(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/common/guards.tcl flow/common
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 	$(UNMATCHED_CONSTRAINTS) $(@D)/3_place.log
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl flow/common/spare_outline.tcl
 	DEF=$< PICTURE=$@ TILE_LEF=$(TILE_LEF) RAM_LEF=$(RAM_LEF) $(PICTURE) flow/top/picture.tcl > $(@D)/3_place_picture.log 2>&1
 	@test -s $@
 
@@ -148,7 +148,7 @@ $(TOP_DIR)/reports/timing/%.summary.txt: $(TOP_FINAL)/rbf_top.def flow/top/timin
 	SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	    $(TOP_STAGE_ENV) $(LAYOUT) flow/top/timing.tcl > $(TOP_DIR)/timing_$*.log 2>&1 || (tail -30 $(TOP_DIR)/timing_$*.log; exit 1)
 
-$(TOP_FINAL)/rbf_top.png: $(TOP_FINAL)/rbf_top.def flow/top/picture.tcl
+$(TOP_FINAL)/rbf_top.png: $(TOP_FINAL)/rbf_top.def flow/top/picture.tcl flow/common/spare_outline.tcl
 	DEF=$< PICTURE=$@ TILE_LEF=$(TILE_LEF) RAM_LEF=$(RAM_LEF) $(PICTURE) flow/top/picture.tcl > $(TOP_DIR)/6_picture.log 2>&1
 	@test -s $@
 
