@@ -19,6 +19,7 @@ TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/grade.mk
 include tb/gen/vectors.mk
 
 # ------------------------------------------------------------------
@@ -101,8 +102,10 @@ signoff-top: signoff-tile top views-top
 
 # Both levels are signed off, then the own checks run on the same build.
 signoff: signoff-top
-	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top check-floorplan-tile check-floorplan-top \
-	    check-floorplan-bad-top check-floorplan-bad-tile mutant-proofs gate-reset gate-reset-bad
+	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-top vt-mix-routed-bad \
+	    check-floorplan-tile check-floorplan-top check-floorplan-bad-top check-floorplan-bad-tile \
+	    mutant-proofs gate-reset gate-reset-bad cell-classes-top hold-breakdown-top hold-breakdown-bad \
+	    grade-bench grade-cases grade-cases-bad grade-timing-tile grade-timing-top grade-summary-bad
 
 # ------------------------------------------------------------------
 # Hand-off views
