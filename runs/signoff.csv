@@ -15,20 +15,20 @@ rbf_tile,timed_endpoints,45439
 rbf_tile,wire_length_um,116016
 rbf_top,bench_beams,8
 rbf_top,bench_samples_per_kcycle,1000
-rbf_top,cell_area_um2,4347.55
+rbf_top,cell_area_um2,4110.51
 rbf_top,core_area_um2,101219
 rbf_top,die_area_um2,104039
 rbf_top,excepted_endpoints,403
 rbf_top,exceptions,13
-rbf_top,hold_slack_ns,0.003972
+rbf_top,hold_slack_ns,0.007998
 rbf_top,max_delays_ns,5.8888
 rbf_top,period_ns,0.8888
 rbf_top,power_mw,250.491
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.07876
-rbf_top,synth_cells,14411
+rbf_top,setup_slack_ns,0.066192
+rbf_top,synth_cells,14440
 rbf_top,timed_endpoints,38545
-rbf_top,wire_length_um,302569
+rbf_top,wire_length_um,275538
 rbf_top_eco,bench_beams,8
 rbf_top_eco,bench_samples_per_kcycle,1000
 rbf_top_eco,cell_area_um2,4347.55
