@@ -68,6 +68,16 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                4,348 um²
 21   ceaf619   top   ECO, sign-off,       +78.7 / 0, +4.0  \-               \-       0   22,393 cells      250.5
                      release, PASS (h)
+22   d24d169   top   routed (i)           +63.1 / 0, +5.2  \-               \-       0   21,597 cells      \-
+23   91d4dd1   top   trial builds (l),    +66.2 / 0, +8.0  +49.5 / 0, -3.1  24       0   20,144 cells,     \-
+                     partial sign-off                                                    4,111 um²
+24   551620f   top   DRC (j)              \-               \-               \-       0   \-                \-
+25   6b427ba   tile  sign-off, release,   +42.0 / 0, +7.1  \-               \-       0   24,643 cells,     12.72
+                     PASS                                                                5,063 um²
+25   6b427ba   top   sign-off, release,   +66.2 / 0, +8.0  +49.5 / 0, -3.1  24       0   20,144 cells,     249.8
+                     PASS                                                                4,111 um²
+26   6b427ba   both  timing at 833.3 ps   -18.1 / -2,090,  \-               \-       \-  \-                \-
+                     (k)                  +7.4 (flat)
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -77,7 +87,11 @@ gives the cause, the fix and three repeats of the proofs. (e) Killed for memory 
 ECO's sign-off and run again on the same build. (f) The RTL of f339a59 in a scratch clone of
 f1f0185; the flow's figures, not sign-off's. (g) On run 16's database, the neighbours' clock
 as a virtual clock; the baseline's figures. (h) The ECO's 32 spares are cells of the base, so
-the count is the base's.
+the count is the base's. (i) Release 1.3's flow on the folded RTL; the flow's figures on
+extracted wires. (j) Commit c3ee1c0 built again, before and after the fix of 551620f, and the
+trial of run 23 routed from M2. (k) Routed tile and top of run 25 at a core_clk of 833.3 ps,
+without a new layout; a negative slack is a figure here. (l) The last trial, the top alone
+on run 22's tile; sign-off's slack figures, and the record lists every trial.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
@@ -95,3 +109,6 @@ Release 1.3 (runs 18 to 21) adds spare cells to both levels and makes its change
 mask of the line command, as a metal-only ECO on the top's spares. Main's RTL stays that of
 release 1.2, and the change's patch is in ``eco/``.
 
+Release 1.4 (runs 22 to 26) folds release 1.3's patch into the top's RTL, so the tile mask is
+in the base layout and every spare is free, and cuts the top's hold buffers at their causes.
+The reason for this RTL change after the freeze is in the README's RTL freeze section.
