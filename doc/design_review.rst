@@ -667,3 +667,9 @@ seven pins by up to 43 ps, so the ECO puts an AND2 at each tile pin on the nets 
 it, with an inverter of the arm before the write pin's AND2. The specification's rule now
 names those gates, and sign-off's slack check and the flat timing check pass on the ECO'd
 top.
+
+From release 1.4 the mask is part of main's RTL, model and vector generator, in place of the
+patch and the ECO. The phase of TM-3 runs in ``+test=param_bank`` on main, the four-state
+check of TM-4 fails on the armed-bank gate mutant on main (``make reset-mutant``, in CI and in
+``make signoff``), and the gates of TM-6 are synthesized, placed and timed with the top's own
+logic, so sign-off's slack check and the flat timing check of the top cover them.

@@ -7,12 +7,20 @@ Parrot-RBF Hand-off Views
 
 Both levels, the tile ``rbf_tile`` and the top ``rbf_top``, are delivered as the same set of
 views, each level in a folder of its own. ``make handoff`` collects them from the routed tile
-and from the ECO'd top (``build/eco/top``), and writes a manifest beside them. The chip needs
-only the top's views, and the tile's serve checks inside the block. Release 1.3 laid out both
-levels again with spare cells from release 1.2's RTL, and made its change as a metal-only ECO
-on the routed top's spares, so the tile's views are those of the new layout and the top's
-views those of the ECO'd top. The base top, from which the ECO starts, is not delivered.
-Release 1.2's views were those of both levels built again from its RTL.
+and the routed top (``build/top``), and writes a manifest beside them. The chip needs only the
+top's views, and the tile's serve checks inside the block. From release 1.4 the tile mask of
+the line command is in the top's RTL, so the delivered top is the base top, and every spare
+cell of both levels is free.
+
+Release 1.3 made the tile mask as a metal-only ECO on the routed top's spares and delivered the
+ECO'd top in place of the base top, beside the tile. Release 1.2's views were those of both
+levels built again from its RTL.
+
+The manifest has one row for each view, with its level, corner, mode, the commit at which it
+was collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a
+file that is no known view, stops ``make handoff``. Release 1.4's views are collected from the
+build of release run 25 (``make handoff HANDOFF_RUN=25``). The kit's cell views are not part of
+the hand-off, and those that the views need are listed in section 4.
 
 The views of one level are listed below, with ``L`` for the level's name.
 
@@ -72,9 +80,10 @@ corner alone. An input's delay is moved later and an output's earlier by the ref
 arrival, late for ``-max`` and early for ``-min``. The top's element bus ``-max`` and sample bus
 ``-min`` also take the neighbours' offset of that corner, where the session with three corners
 loaded holds the offset at SS for the first and at FF for the second (specification, section
-13.2). The arrivals and the offset used are listed in each file's heading. The memory's own derate is left out, because the memory lies inside the top's view.
-The timing views are written in the functional mode, with ``scan_en`` and ``test_mode`` held at
-0 at the top, so the shift mode is timed on the netlist alone.
+13.2). The arrivals and the offset used are listed in each file's heading. The memory's own
+derate is left out, because the memory lies inside the top's view. The timing views are written
+in the functional mode, with ``scan_en`` and ``test_mode`` held at 0 at the top, so the shift
+mode is timed on the netlist alone.
 
 4 Netlists
 ==========
@@ -84,6 +93,26 @@ among them (section 7). Taps, decaps and fillers have no function and no timing 
 appear in the GDS alone. The netlist with supply pins connects ``VDD`` and ``VSS`` of the
 tiles and the memories too. The memory's Liberty declares no supply pins, so a timer reports
 those two pins of each memory as unmatched when it links that netlist.
+
+The netlists name cells of the ASAP7 7.5-track library in three threshold flavours, as listed
+below. The GDS holds the layout of every cell, but reading the netlists, timing them with the
+SPEF or checking the layout against its cells needs the kit's views. The read-back of section
+6 reads the LEF and the Liberty of all three flavours.
+
+======== ===== ================================================================================
+Flavour  Level Kit views
+======== ===== ================================================================================
+LVT      both  ``asap7sc7p5t_28_L_1x_220121a.lef``, ``asap7sc7p5t_28_L_220121a.gds``, the AO,
+               INVBUF, OA, SEQ and SIMPLE Liberty at SS, FF and TT
+SLVT     both  ``asap7sc7p5t_28_SL_1x_220121a.lef``, ``asap7sc7p5t_28_SL_220121a.gds``, the AO,
+               INVBUF, OA, SEQ and SIMPLE Liberty at SS, FF and TT
+SRAM     top   ``asap7sc7p5t_28_SRAM_1x_220121a.lef``, ``asap7sc7p5t_28_SRAM_220121a.gds``, the
+               INVBUF and SEQ Liberty at SS, FF and TT
+======== ===== ================================================================================
+
+The SRAM flavour is new in release 1.4. The top uses it for its hold delay cells
+(``HB3xp67_ASAP7_75t_SRAM``) and for the scan flops of the ``cmd_clk`` chain, and for no
+other cell.
 
 5 Delay memory
 ==============
@@ -179,10 +208,12 @@ state        ``free``, ``used`` (an output drives a load) or ``tie``
 drives       the nets that a used cell or a tie cell drives, otherwise ``-``
 ============ ==================================================================================
 
-For each gate of a change, the free cell of that function nearest to its drivers and loads is
-taken from the list. Each input that the gate needs is taken off its tie net and connected to
-the functional net, the inputs left over stay on the tie net, and the output is routed to the
-loads. A flop needs only D and QN, because its clock pin is already on the tree, behind a leaf
-buffer of the routed layout. Cells must never be moved, since the change keeps every base
-layer. The list written from the changed layout must show each cell taken as used, with the
-nets that it drives.
+In release 1.4 no change uses a spare, so the list of each level must show every spare as
+``free``. Release 1.3's list of the top showed the 32 spares that its ECO took. For each gate of
+a later change, the free cell of that function nearest to its drivers and loads is taken from
+the list. Each input that the gate needs is taken off its tie net and connected to the
+functional net, the inputs left over stay on the tie net, and the output is routed to the loads.
+A flop needs only D and QN, because its clock pin is already on the tree, behind a leaf buffer
+of the routed layout. Cells must never be moved, since the change keeps every base layer. The
+list written from the changed layout must show each cell taken as used, with the nets that it
+drives.

@@ -14,54 +14,59 @@ bus, the command stream, ``cmd_clk`` and ``cmd_rst_n`` use the north edge. The t
 M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the protocols and the
 reset outcomes are given in the Parrot-RBF Interface datasheet.
 
-These notes describe release 1.3. Its ports, registers, timing windows and reset behaviour are
-those of release 1.2, and a line command now acts only on the tiles in its tile mask
-(Parrot-RBF Interface datasheet, section 12). It differs from release 1.2 in the points below.
+These notes describe release 1.4. Its ports, registers, command set, timing windows and reset
+behaviour are those of release 1.3 (Parrot-RBF Interface datasheet, section 12). It differs
+from release 1.3 in the points below.
+
+* The tile mask of the line command is in the top's RTL and is laid out with the base top, in
+  place of release 1.3's metal-only ECO on the top's spare cells. A line command copies the
+  pending bank into the armed bank only in the tiles whose mask bit is set (Interface
+  datasheet, section 8.1), as in release 1.3. Gates before each tile's ``seq_arm`` and
+  ``cfg_write`` pins combine the row's arm pulse with the tile's mask bit, and these are the
+  only paths between a tile and the spine that pass logic (Parrot-RBF Specification, sections
+  9.5 and 13.1). The tile's RTL is unchanged.
+* The chip receives the tile and the base top. No ECO'd top is made, and every spare cell of
+  both levels is free, so the spare list of each level shows none used (section 2).
+* The top's hold buffers are cut at their causes (specification, section 9.3). Its delay
+  cells (HB3xp67) and the 465 flops of the ``cmd_clk`` scan chain are cells of the ASAP7 SRAM
+  flavour, the kit's highest threshold, so the top's netlist needs that flavour's views
+  beside those of LVT and SLVT (section 2). Two delay cells stand at the output of each of
+  90 ``cmd_clk`` flops and serve all its loads, and the repair on extracted wires aims 9 ps
+  of hold in place of 5 ps (section 10). The top holds 1,631 hold buffers among 20,144 cells,
+  against 3,644 among 22,393 in release 1.3 (runs 25 and 21).
+
+The points below came with release 1.3 and stay in release 1.4.
 
 * Both levels carry spare cells for metal-only changes, in groups of 20 cells and three tie
-  cells (Parrot-RBF Specification, section 9.4). The tile holds 12 groups on a grid of 4 by 3.
-  The top holds 18: one in each feeder strip at its tile's ``seq_arm`` and ``cfg_write``
-  pins, four beside the sequencer under row 0's memory pairs, one at the command receiver,
-  one at the packet FIFO and one at each output merge stage. Each group's flop is on the
-  clock tree and on no scan chain. Both levels were laid out again with the spares from
-  release 1.2's RTL, so the clock trees, the placement and every figure in these notes are
-  new. The outline, the pins, the bump sites and the floorplan are those of release 1.2.
-* A line command copies the pending bank into the armed bank only in the tiles whose tile
-  mask bit is set, and every other tile keeps its armed bank (Interface datasheet, section
-  8.1). A mask of 0xFF behaves as in release 1.2. A link controller that sent mask 0 in line
-  commands, which the datasheet called unused up to release 1.2, now arms no tile and must
-  send 0xFF, so the chip team must confirm the controller's mask. In the layout the change
-  is an AND2 gate at each tile's ``seq_arm`` pin and at its ``cfg_write`` pin, with an
-  inverter of the arm before the second, and an AO21 gate on each write bit in the sequencer
-  (specification, section 9.5). The paths into each tile's ``seq_arm`` and ``cfg_write``
-  pins are thus the only paths between a tile and the spine that pass logic (specification,
-  section 13.1).
-* The change is a metal-only ECO on the top's spares, made on the routed base top of the
-  same build. It connects 32 spare cells and adds, removes, moves or resizes no cell. It
-  routes 89 nets again, the 79 that it touches and 10 that the router moved beside them, on
-  M2 to M5 and, for 14 nets on M6 and 6 on M7, where the nets at the tile pins crossed the
-  memory columns. M8, M9, V7 and V8 are as in the base top, and
-  the tile is left as it is.
-* The chip receives the ECO'd top, beside the tile, and a list of the spare cells of each
-  level with their places and their use (section 2). Figures in these notes are those of
-  the ECO'd top unless they name the base top.
-* The element bus's 68 port buffers stay in the sequencer's fence beside their registers,
-  where release 1.2 placed them at the top of the fence's arm in row 0's centre channel. The
-  global route's overflow there fell from 76 to 14 tracks, which the detailed router clears,
-  and the element bus's setup slack at SS rose from +79.2 to +136.3 ps (section 5.2).
+  cells (specification, section 9.4). The tile holds 12 groups on a grid of 4 by 3. The top
+  holds 18: one in each feeder strip at its tile's ``seq_arm`` and ``cfg_write`` pins, four
+  beside the sequencer under row 0's memory pairs, one at the command receiver, one at the
+  packet FIFO and one at each output merge stage. Each group's flop is on the clock tree and
+  on no scan chain. The outline, the pins, the bump sites and the floorplan are those of
+  release 1.2.
+* A mask of 0xFF behaves as in release 1.2. A link controller that sent mask 0 in line
+  commands, which the datasheet called unused up to release 1.2, arms no tile and must send
+  0xFF, so the chip team must confirm the controller's mask.
 
-Each figure below names the run that produced it. Run 21 is the rebuild and sign-off of
-release 1.3 from a clean clone under the release bars, and run 16 that of release 1.2, which
-is quoted for comparison. A figure that rests on the delay memory's typical-only model is an
-estimate and is marked so.
+Release 1.4 is signed off in run 25, a clean build of commit 6b427ba under the release bars.
+Figures below that name run 25 are release 1.4's. The tile of run 25 is bit for bit that of
+release 1.3, so its figures of run 21 hold for it. Figures of the top that name run 21 are
+release 1.3's, of its ECO'd top unless they name its base top, and were not measured again
+where run 25 gives none; run 21 is the rebuild and sign-off of release 1.3 from a clean clone
+under the release bars. Run 16, that of release 1.2, is quoted for comparison. In release 1.3 the element bus's 68
+port buffers stayed in the sequencer's fence beside their registers, where release 1.2 had
+placed them at the top of the fence's arm in row 0's centre channel. The global route's
+overflow there fell from 76 to 14 tracks, which the detailed router clears, and the element
+bus's setup slack at SS rose from +79.2 to +136.3 ps (section 5.2). A figure that rests on the
+delay memory's typical-only model is an estimate and is marked so.
 
 2 Hand-off views
 ================
 
-The chip needs only the top's views, which are those of the ECO'd top, and the tile's views
-serve checks inside the block. The Parrot-RBF Hand-off Views datasheet lists every file with
-its corner, mode and run, and the read-back check that is run on them. The views of the top
-are summarized below.
+The chip needs only the top's views, which from release 1.4 are those of the base top, and the
+tile's views serve checks inside the block. The Parrot-RBF Hand-off Views datasheet lists every
+file with its corner, mode and run, and the read-back check that is run on them. The views of
+the top are summarized below.
 
 ============== =============================================================================
 View           Content
@@ -73,8 +78,7 @@ netlist        the routed netlist, once without and once with supply pins on eve
 SPEF           one extraction, which serves every corner
 SDC            the source constraints of both modes, for reference; written constraints for
                the netlist in each mode; written constraints for each corner's timing view
-spare list     the 414 spare cells and tie cells, with their places, and the 32 cells that
-               the ECO uses, with the nets that they drive
+spare list     the 414 spare cells and tie cells with their places, every spare free
 ============== =============================================================================
 
 The corners are listed below. Setup is judged at SS and hold at FF, and TT serves power and
@@ -88,14 +92,31 @@ FF     0.77 V   0 °C          hold
 TT     0.70 V   25 °C         power, static drop
 ====== ======== ============= ==========================
 
-Run 21 wrote the ECO'd top's LEF and its three timing views. The collected hand-off, with
-the written constraints, the netlist with supply pins and the spare lists, is a separate
-build step (``make handoff``), and ``make handoff-readback`` reads it back. Both were run on
-the build of run 21. The written constraints source nothing. They keep the driving cells of
-the source constraints, a ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on
-each clock pin, which the chip must replace by its own drivers so that they are not counted
-twice. The timing views hold ``scan_en`` and ``test_mode`` at 0, so the shift mode is timed
-on the netlist alone.
+The flow writes the top's LEF and its three timing views. The collected hand-off, with the
+written constraints, the netlist with supply pins and the spare lists, is a separate build step
+(``make handoff``), and ``make handoff-readback`` reads it back. ``make handoff`` also writes a
+manifest with one row for each view, its corner, mode, commit and run. Release 1.4's hand-off
+is collected from the build of release run 25 (``make handoff HANDOFF_RUN=25``). For
+release 1.3 both steps were run on the build of run 21, with the ECO'd top in place of the base
+top. The written constraints source nothing. They keep the driving cells of the source
+constraints, a ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock
+pin, which the chip must replace by its own drivers so that they are not counted twice. The
+timing views hold ``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on the netlist
+alone.
+
+The netlists name cells of the ASAP7 7.5-track library in the threshold flavours listed below.
+The GDS holds the layout of every cell, but a flow that reads the netlists, or checks the
+layout against its cells, needs the kit's LEF, GDS and Liberty of each flavour, which the
+Hand-off Views datasheet names (section 4). The SRAM flavour is new in release 1.4.
+
+======== ==================== ====== ========================================================
+Flavour  Cell suffix          Level  Cells
+======== ==================== ====== ========================================================
+LVT      ``_ASAP7_75t_L``     both   most cells, the spares among them
+SLVT     ``_ASAP7_75t_SL``    both   faster cells where timing needs them, mostly in the tile
+SRAM     ``_ASAP7_75t_SRAM``  top    the HB3xp67 delay cells of hold repair and the scan
+                                     flops of chain 19 (``cmd_clk``)
+======== ==================== ====== ========================================================
 
 3 Clocks
 ========
@@ -110,12 +131,12 @@ cmd_clk    4.0 ns    100 ps                  asynchronous to ``core_clk``
 ========== ========= ======================= ===============================================
 
 The front-end and link blocks are balanced to 595 ps of insertion at SS, the specification's
-limit, so the chip's tree must deliver ``core_clk`` to the clock pins of the three blocks at
-the same time. The insertion of this block from its ``core_clk`` pin to every flop and memory
-clock pin of both levels is listed below, as the project's flat timing of run 21 measured it
-on the ECO'd top. The figures count from the pin, without derates and without the driver that
-the constraints place in front of the pin. They include the memories' clock pins, so they are
-estimates.
+limit, so the chip's tree must deliver ``core_clk`` to the clock pins of the three blocks at the
+same time. The insertion of this block from its ``core_clk`` pin to every flop and memory clock
+pin of both levels is listed below, as the project's flat timing of run 21 measured it on
+release 1.3's ECO'd top. The figures count from the pin, without derates and without the driver
+that the constraints place in front of the pin. They include the memories' clock pins, so they
+are estimates.
 
 ====== ========== ============== ============== ========== =====================
 Corner Run        Latest sink    Earliest sink  Skew       Specification's limit
@@ -126,8 +147,8 @@ TT     21         438.0 ps       395.5 ps       42.5 ps    skew 100 ps
 ====== ========== ============== ============== ========== =====================
 
 At SS the latest sink is a falling-edge register at a delay memory's inputs, 18.7 ps inside
-the limit, and the earliest is a feeder register. The ECO leaves the clock tree as it is, and
-the base top reads within 0.1 ps of these figures (576.2 ps at SS). Release 1.2 reached
+the limit, and the earliest is a feeder register. Release 1.3's ECO left the clock tree as it
+was, and its base top read within 0.1 ps of these figures (576.2 ps at SS). Release 1.2 reached
 585.2 ps with a skew of 67.7 ps at SS (run 16). The registers at each tile's ports and the
 spine registers facing them arrive within 12.1 ps of one another at SS, 17.6 ps at FF and
 14.6 ps at TT in run 21. The flow's own clock report of the base top takes every register at
@@ -160,8 +181,8 @@ synchronizers with its raw pin. The chains are described in section 9.
 
 Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge. Pins stand 0.384 um
 apart within a group and 1.536 um apart between groups, and both clock pins lie on the
-spine's centre line. The pin centres are listed below, from the routed layout of run 21. They
-have not moved since release 1.1.
+spine's centre line. The pin centres are listed below, from release 1.3's routed layout
+(run 21). They have not moved since release 1.1.
 
 ================================ ======= ========================================================
 Pins                             Edge    x (um)
@@ -220,11 +241,11 @@ sample bus's setup are checked as if the neighbours launched and captured at R, 
 harsher than the chip by d. Release 1.1 took a fixed d of 15 ps where its layout gave 69.0 ps
 at SS.
 
-The figures of run 21 are listed below in ps. Each slack is sign-off's worst at that corner in
-the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to the
-``smp_*`` outputs. The element bus's setup at SS was the top's worst setup path in release 1.2
-(+79.2 ps in run 16). With its port buffers beside its registers it gained 57.1 ps, and the
-top's worst setup path is now a delay memory's write data (section 12).
+The figures of release 1.3 (run 21) are listed below in ps. Each slack is sign-off's worst at
+that corner in the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to
+the ``smp_*`` outputs. The element bus's setup at SS was the top's worst setup path in release
+1.2 (+79.2 ps in run 16). With its port buffers beside its registers it gained 57.1 ps in
+release 1.3, where the top's worst setup path was a delay memory's write data (section 12).
 
 ====== ======= ============ ======= ================ ================
 Corner N       R, from pin  d       Element bus      Sample bus
@@ -354,11 +375,11 @@ site y         21.600, 71.280, 120.960, 170.640, 220.320, 270.000, 319.680, 369.
 ``VSS`` strap  the strap centred 2.500 um west of the site
 ============== ==========================================================================
 
-The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top,
-with the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures of run 21 are listed below. They count about 8.2 mW for each delay memory
-(its Liberty's energy and the specification's 2 mW), so they are estimates. Release 1.2 gave
-0.31% in the tile and 0.84% at the top on its worse rail (run 16).
+The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top, with
+the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
+counted. The figures of release 1.3 (run 21) are listed below. They count about 8.2 mW for each
+delay memory (its Liberty's energy and the specification's 2 mW), so they are estimates. Release
+1.2 gave 0.31% in the tile and 0.84% at the top on its worse rail (run 16).
 
 ========== ============================ ============================ ==========
 Level      ``VDD``                      ``VSS``                      Limit
@@ -375,8 +396,8 @@ workload run annotated on every pin, 87,571 at the top and 102,817 in the tile (
 levels, run 21). The activity comes from a simulation without cell delays, so glitch power is
 left out. The top's sign-off counts each tile with the figure of the tile's own run, and each
 delay memory with the energy of its typical-only Liberty and the specification's 2 mW, so
-every figure that includes the memories is an estimate. The figures of run 21 are listed
-below, beside those of release 1.2 (run 16).
+every figure that includes the memories is an estimate. The figures of release 1.3 (run 21)
+are listed below, beside those of release 1.2 (run 16).
 
 ================================ ========= =========== ==========================================
 Part                             Power     Release 1.2 Split
@@ -396,10 +417,10 @@ block (estimate)                 250.50 mW 249.53 mW   internal 107.67, switchin
                                                        the memories' Liberty energy
 ================================ ========= =========== ==========================================
 
-The top's own cells draw 0.95 mW more than in release 1.2, 0.57 mW of it in the clock tree,
-which also drives the 18 spare flops, and 0.32 mW in combinational cells. The ECO's gates add
-less than 0.01 mW. The memories draw more than half of the block's power, about 33 mW in each
-row of the spine, and the spine's straps and bump sites are sized for that column.
+In release 1.3 the top's own cells drew 0.95 mW more than in release 1.2, 0.57 mW of it in the
+clock tree, which also drives the 18 spare flops, and 0.32 mW in combinational cells. The ECO's
+gates added less than 0.01 mW. The memories draw more than half of the block's power, about
+33 mW in each row of the spine, and the spine's straps and bump sites are sized for that column.
 
 8 Delay memory
 ==============
@@ -420,11 +441,11 @@ with its real layout.
 9 Scan
 ======
 
-The block has 20 scan chains, each on one clock, as listed below from the stitched layout of
-run 21. Scan shift runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode``
-= 1. Every flop of both levels is a scan flop except the four flops of the two reset
-synchronizers, which ``test_mode`` bypasses, and the spare flops, 12 in each tile and 18 at
-the top. A spare flop is on the clock tree with its D input tied low, holds no function state
+The block has 20 scan chains, each on one clock, as listed below from release 1.3's stitched
+layout (run 21). Scan shift runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and
+``test_mode`` = 1. Every flop of both levels is a scan flop except the four flops of the two
+reset synchronizers, which ``test_mode`` bypasses, and the spare flops, 12 in each tile and 18
+at the top. A spare flop is on the clock tree with its D input tied low, holds no function state
 and is on no chain.
 
 ============ ============================= ========== ============ ===============================
@@ -445,11 +466,12 @@ The tile's two chains run through its own scan pins, which the top joins to its 
 top's chains are ordered by clock leaf after the tree is built, falling-edge flops first, so
 that the half-cycle hop from the last falling-edge flop to the first rising-edge one is short.
 Each scan flop passes its inverted output to the next flop's scan input, so a chain inverts its
-data once for every flop. The spares left the chains as they were in release 1.2, and the
-block holds 79,730 scan flops. The ECO touches no scan flop and no chain. The project's scan
-shift simulation passed a pattern through every chain of the routed netlists of run 21, the
-ECO'd top with the tile, and the shift mode is signed off at 5.0 ns with the scan budgets of
-section 5.2.
+data once for every flop. The spares left the chains as they were in release 1.2, and the block
+holds 79,730 scan flops. From release 1.4 the 465 flops of chain 19 are scan flops of the SRAM
+flavour (section 2), with the same function and pins as before. The tile mask's gates hold no
+flop. The project's scan shift simulation passed a pattern through every chain of release 1.3's
+routed netlists (run 21, the ECO'd top with the tile), and the shift mode is signed off at
+5.0 ns with the scan budgets of section 5.2.
 
 10 Accuracy of the tile's timing view
 =====================================
@@ -457,22 +479,25 @@ section 5.2.
 The top's flow and its sign-off time the tiles by the tile's Liberty views, and the project's
 flat timing reads both levels as netlists with their parasitics. On the tile's outputs the FF
 view reads hold up to 1.1 ps better than the netlist does in flat timing, because the view
-lumps the wire of the tile's clock pin at the pin (run 08). The top's repair on extracted
-wires keeps 5 ps of hold in hand, as in release 1.2, for this and for the amount by which
-sign-off reads the top's hold below the flow's, 1.7 ps in run 07 and 1.0 ps once the spares
-were placed (run 18). Flat hold across the tile edge at FF was +33.4 ps in run 21, and flat
-hold over both levels +5.0 ps. The top's own hold at FF was +3.97 ps in the sign-off of run 21,
-0.13 ps under release 1.2's +4.1 ps (run 16), and that shortfall stays open. A chip team that
-times the block by the top's own views should keep a similar margin on hold, because the top's
-views were not compared with its netlist in this way.
+lumps the wire of the tile's clock pin at the pin (run 08). In release 1.3 the top's repair on
+extracted wires kept 5 ps of hold in hand, as in release 1.2, for this and for the amount by
+which sign-off reads the top's hold below the flow's, 1.7 ps in run 07 and 1.0 ps once the
+spares were placed (run 18). Flat hold across the tile edge at FF was +33.4 ps in run 21, and
+flat hold over both levels +5.0 ps. The top's own hold at FF was +3.97 ps in the sign-off of
+run 21, 0.13 ps under release 1.2's +4.1 ps (run 16). Sign-off read the top's hold up to
+2.2 ps below the flow's in runs 21 and 23, so release 1.4's repair on extracted wires aims
+9 ps. Sign-off of release 1.4 reads the top's hold at +8.0 ps at FF and its setup at +66.2 ps
+at SS, and flat hold over both levels +7.4 ps (run 25). A chip team that times the block by the top's own views
+should keep a similar margin on hold, because the top's views were not compared with its
+netlist in this way.
 
 11 What was not checked
 =======================
 
 The checks below were not made, or were made only in part.
 
-* DRC ran on 216 of the top die's 1,080 windows, for the base top and for the ECO'd top, and
-  on 36 of the tile's 99, as sign-off samples them (run 21). Markers of the rules that stock
+* DRC ran on 216 of the top die's 1,080 windows and on 36 of the tile's 99, as sign-off
+  samples them (run 25). Markers of the rules that stock
   blocks break too were not judged.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it traced the tiles and the memories to their pins only.
@@ -485,8 +510,8 @@ The checks below were not made, or were made only in part.
   ideal supplies at the bump sites. Dynamic drop and electromigration were not analysed.
 * Equivalence was proved with ``scan_en`` = 0, without the scan outputs. The chains were
   checked by simulation of a shift through every chain.
-* The spare cells that the ECO leaves free were checked for their number, places and tied
-  inputs only, and were not simulated.
+* The spare cells were checked for their number, places and tied inputs only, and were not
+  simulated.
 * The crossings between the clocks were checked for their structure. Gray coding, pulse widths
   and the stability of the FIFO's data were left to the testbench.
 * ASAP7 has one set of extraction rules, so one extraction serves every corner.
@@ -496,14 +521,23 @@ The checks below were not made, or were made only in part.
 12 Sign-off status
 ==================
 
-In run 21 the tile, the base top and the ECO'd top passed sign-off under the release bars
-(``SIGNOFF PASS``), each top with the tile's report of the same run as its lower level. The
-ECO'd top's sign-off also holds its base layers, pins, pin order, outline, M8, M9, V7 and V8 to
-the base top, and counts no cell added, removed, moved or resized and 89 nets routed again. The
-ECO'd top met setup by +78.7 ps at SS, on a delay memory's write data, and hold by +3.97 ps at
-FF. The base top met +78.8 ps and +3.97 ps. The tile met setup by +42.0 ps at SS and hold by
-+7.1 ps at FF. Release 1.2's top met +79.2 ps and +4.1 ps, and its tile +47.2 ps and +6.9 ps
-(run 16). The scan shift simulation of the routed netlists, the four-state reset simulation,
-the flat timing at SS, FF and TT, the Vt mix, the floorplan and spare checks, the mutant proofs
-and the gate-reset proofs passed on the build of run 21. The README and the run records keep
-the current status and the open items.
+Release 1.4 is signed off. Its release run, run 25, gave SIGNOFF PASS under the release bars
+for the tile (28 checks) and the top (31 checks), the top with the tile's report of the same
+run as its lower level, and every own check passed on the same build. These include the
+four-state reset simulation with its armed-bank gate mutant (``make reset-mutant``) and the
+gate-reset proofs, all on the RTL of both levels (specification, section 10.4), and the Vt
+count of the routed top, which admits the SRAM flavour in delay cells and scan flops alone.
+The top met setup by +66.2 ps at SS and hold by +8.0 ps at FF, and the tile +42.0 ps and
++7.1 ps.
+
+In run 21 the tile, the base top and the ECO'd top of release 1.3 passed sign-off under the
+release bars (``SIGNOFF PASS``), each top with the tile's report of the same run as its lower
+level. The ECO'd top's sign-off also held its base layers, pins, pin order, outline, M8, M9, V7
+and V8 to the base top, and counted no cell added, removed, moved or resized and 89 nets
+routed again. The ECO'd top met setup by +78.7 ps at SS, on a delay memory's write data, and
+hold by +3.97 ps at FF. The base top met +78.8 ps and +3.97 ps. The tile met setup by +42.0 ps
+at SS and hold by +7.1 ps at FF. Release 1.2's top met +79.2 ps and +4.1 ps, and its tile
++47.2 ps and +6.9 ps (run 16). The scan shift simulation of the routed netlists, the
+four-state reset simulation, the flat timing at SS, FF and TT, the Vt mix, the floorplan and
+spare checks, the mutant proofs and the gate-reset proofs passed on the build of run 21. The
+README and the run records keep the current status and the open items.

@@ -61,8 +61,8 @@ The element bus and ``core_rst_n`` enter on the south edge. The sample bus, the 
 The ports of ``rbf_tile`` are listed below. Every tile port is clocked by ``core_clk`` and is
 registered inside the tile with no logic between the pin and its register. The top registers
 every signal on its side of the boundary too. Between the top's register and the pin there is
-no logic, except the AND2 gate at each tile's ``seq_arm`` and ``cfg_write`` pins, which applies
-the tile mask of a line command.
+no logic, except the gates of the tile mask before each tile's ``seq_arm`` and ``cfg_write``
+pins, which combine the row's arm pulse with the tile's mask bit.
 
 ============ ==== ===== ===== ============================================================
 Port         Dir  Width Reset Meaning
@@ -598,23 +598,40 @@ address or other resource.
 The releases of the block are listed below. Release 1.1 was made as an ECO on the routed top of
 release 1.0, and its ports, registers, timing and reset behaviour are those of release 1.0.
 Release 1.2 was built again from its RTL at both levels. Its ports, registers, command set,
-timing windows and reset behaviour are those of release 1.1. Release 1.3 adds spare cells at
-both levels and makes its change as a metal-only ECO on the top's spares, with the tile
+timing windows and reset behaviour are those of release 1.1. Release 1.3 added spare cells at
+both levels and made its change as a metal-only ECO on the top's spares, with the tile
 unchanged. Its ports, registers, timing windows and reset behaviour are those of release 1.2.
+Each release is rebuilt from its own commit, with the copy of the limits that the commit holds.
 
-======= =====================================================================================
-Release Change
-======= =====================================================================================
-1.0     First release.
-1.1     The CRC word carries the CRC-8 of ITU-T I.432.1, with a final XOR of 0x55 (section
-        6.3). A packet with the plain CRC-8 of release 1.0 is dropped.
-1.2     Lower power. Each tile's element history is clocked only where it is written, which
-        takes the block from 282.7 to 249.5 mW at TT on the workload (estimates, since the
-        memories' figures rest on their typical-only model). The chip's clock and bus
-        windows are as before. The block's constraints now hold the neighbours' launch and
-        capture at their own insertion at every corner.
-1.3     A line command copies the pending bank into the armed bank only in the tiles whose
-        tile mask bit is set, and every other tile keeps its armed bank (sections 6.2 and
-        8.1). A mask of 0xFF behaves as in release 1.2. A controller that sent mask 0 in line
-        commands before must now send 0xFF, or no tile takes the new parameters.
-======= =====================================================================================
+Release 1.4 builds the top again from RTL that holds release 1.3's tile mask, so the mask is in
+the base layout, no ECO is made and every spare cell is free. The tile's RTL is unchanged. The
+ports, registers, command set, timing windows and reset behaviour are those of release 1.3.
+The top holds 1,631 hold buffers against release 1.3's 3,644 (run 25), mainly because its delay
+cells (HB3xp67) and the 465 scan flops of ``cmd_clk`` are now cells of the
+ASAP7 SRAM flavour, the kit's highest threshold. A chip flow that reads the top's netlist, or
+checks its layout against the cells, therefore needs the kit's views of the SRAM flavour (LEF,
+GDS and Liberty) beside those of LVT and SLVT. The tile uses LVT and SLVT alone.
+
+======= ======= ===== =======================================================================
+Release Commit  Run   Change
+======= ======= ===== =======================================================================
+1.0     819d867 09    First release.
+1.1     761acd5 11    The CRC word carries the CRC-8 of ITU-T I.432.1, with a final XOR of
+                      0x55 (section 6.3). A packet with the plain CRC-8 of release 1.0 is
+                      dropped.
+1.2     71516a5 16    Lower power. Each tile's element history is clocked only where it is
+                      written, which takes the block from 282.7 to 249.5 mW at TT on the
+                      workload (estimates, since the memories' figures rest on their
+                      typical-only model). The chip's clock and bus windows are as before.
+                      The block's constraints now hold the neighbours' launch and capture at
+                      their own insertion at every corner.
+1.3     ceaf619 21    A line command copies the pending bank into the armed bank only in the
+                      tiles whose tile mask bit is set, and every other tile keeps its armed
+                      bank (sections 6.2 and 8.1). A mask of 0xFF behaves as in release 1.2.
+                      A controller that sent mask 0 in line commands before must now send
+                      0xFF, or no tile takes the new parameters.
+1.4     6b427ba 25    The tile mask of release 1.3 is part of the top's RTL and base layout,
+                      in place of the ECO on spare cells, and every spare cell is free again.
+                      The function at the ports is that of release 1.3. The top's netlist
+                      holds cells of the SRAM flavour.
+======= ======= ===== =======================================================================

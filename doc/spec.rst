@@ -648,6 +648,79 @@ nets take 2,133, the one-cycle hops between rows and the buses along the spine. 
 takes 1,034. The top's chains are ordered by clock leaf after the tree, as the tile's are, and
 no buffer is left without a load; together these took 2,600 cells out of run 07's top.
 
+Release 1.4 cuts the top's hold buffers at their causes. Release 1.3's top held 3,644 hold
+buffers among 22,393 cells (run 21), and the first build of release 1.4 on the same flow 3,255
+among 21,597 (run 22, commit d24d169). Counts here leave out taps, end caps, the macros and the
+tiles. In run 22 the ``cmd_clk`` paths took 2,494 of the hold buffers. The command clock's
+100 ps of uncertainty holds every path between its flops at FF in both modes, and an LVT delay
+cell gives 24 ps there, so most scan hops on that clock took three or four cells. The measures
+are listed below in the order in which the trial builds of run 23 added them, each with the
+hold buffers of its build.
+
+========================================================================= ============
+Build                                                                     Hold buffers
+========================================================================= ============
+run 22, release 1.3's flow                                                3,255
+delay cells HB1xp67 to HB3xp67 of the SRAM flavour, not LVT               2,506
+HB3xp67 of the SRAM flavour alone                                         2,332
+the 465 ``cmd_clk`` scan flops of the SRAM flavour                        1,994
+repair behind the tree leaves misses up to 20 ps, 5 ps on extracted wires 1,742
+the same with 7 ps on extracted wires                                     1,825
+repair behind the tree leaves misses up to 40 ps, 7 ps on extracted wires 1,795
+two shared delay cells at the output of 90 ``cmd_clk`` flops              1,568
+the repair on extracted wires routed from M2, at 9 ps (run 25)            1,631
+========================================================================= ============
+
+The SRAM flavour is the kit's highest threshold. Its HB3xp67 delays 40 ps at FF, against 24 ps
+for the LVT cell of the same size, and it is the only delay cell that the repair takes. With
+HB1xp67 and HB2xp67 of that flavour freed as well the repair used more cells, and HB4xp67 stays
+barred, because the router reached its input pin only with a spacing marker on M1 inside the
+cell. The 465 ``cmd_clk`` flops are swapped to scan flops of the SRAM flavour after scan
+insertion. Their clock to output is 15 ps slower at FF, about a third of a delay cell on every
+path that they launch, and the 4 ns cycle leaves room for it at SS. The repair behind the clock
+tree reads skew and wires from the placement, and chains that it completed there kept 20 to
+50 ps of hold slack on the routes, so it leaves misses under 40 ps to the repairs on the global
+and extracted routes. Where every endpoint within three gates of a ``cmd_clk`` flop's output is
+a ``cmd_clk`` register, and one of them is functional, two delay cells go at that output and
+serve every load, which covers the 64 ps that a scan hop between these flops needs at FF. That
+applies to 90 flops (180 cells). The repair on extracted wires aims 9 ps in place of 5 ps,
+because sign-off read the top's hold up to 2.2 ps below the flow's (runs 21 and 23), and it
+routes the nets that it changes from M2, as the detailed route does (run 24).
+
+The hold buffers of run 22 and of release 1.4 (run 25) are listed below three
+times, by the clock that captures them and the path that they delay, by mode and by cell, and
+each of the three adds up to the total. A chain that serves a scan hop and a functional path
+counts as a path between registers, and a port path starts or ends at a port.
+
+=================================== ====== ======
+Hold buffers                        Run 22 Run 25
+=================================== ====== ======
+``cmd_clk``, scan hops              1,644  719
+``cmd_clk``, between registers      745    323
+``cmd_clk``, port paths             105    67
+``core_clk``, scan hops             267    240
+``core_clk``, between registers     254    211
+``core_clk``, port paths            205    68
+output ports and the crossing       35     3
+shift mode alone                    1,924  971
+``func`` mode alone                 1,241  418
+both modes                          90     242
+LVT delay cells, HB1xp67 to HB3xp67 3,235  \-
+HB3xp67 of the SRAM flavour         \-     1,612
+buffers, BUFx2 and BUFx4            20     19
+total                               3,255  1,631
+=================================== ====== ======
+
+Release 1.4's top has 20,144 cells, about a quarter over the estimate, with 1,631 hold
+buffers against run 21's 3,644. Its sign-off reads hold +8.0 ps at FF and setup +66.2 ps at SS,
+and the flat timing a ``core_clk`` insertion of 585.4 ps from the pin at SS (run 25). The SRAM
+flavour serves these delay cells and flops alone. The requirements bound only the SLVT share,
+and the Vt count of the routed top (``make vt-mix-routed-top``) fails on any other cell of
+that flavour, as it does on a copy with one such inverter (``make vt-mix-routed-bad``). The
+SRAM flavour is slow at SS: the one delay cell on the path from the FIFO's read pointer to the
+entry stage takes 290 ps there, and at a 833.3 ps period that path misses setup by 1.5 ps
+(run 25).
+
 9.4 Spare cells
 ---------------
 
@@ -706,36 +779,39 @@ every row (8). Two groups stand on each side under the bottom SRAM pairs, beside
 and the element input stage, clear of the centre channel (4). One stands at the command
 receiver and one at the packet FIFO (2), and one at each output merge stage (4). No group
 stands in row 0's centre channel, where the buses from the south end turn north and the global
-route is fullest. The 18 groups take 414 cells and 40.4 um².
+route is fullest. The 18 groups take 414 cells and 40.4 um². In release 1.4 every spare of both
+levels is free, because the tile mask is part of the RTL (section 9.5).
 
-9.5 Release 1.3 change on spare cells
--------------------------------------
+9.5 Tile mask
+-------------
 
-From release 1.3 a line command arms only the tiles in its mask (interface datasheet, section
-8.1). The sequencer's write bits carry the line command's mask in the cycle of its arm pulse,
-and they travel up the spine with it, one register per row, so no register is added. The
-logic of the change, as it is built on the spares of the routed top, is listed below.
+A line command arms only the tiles in its mask (interface datasheet, section 8.1). The
+sequencer's write bits carry the mask in the cycle of the arm pulse and travel up the spine with
+it, one register per row, so the mask needs no register of its own. At each tile the top
+combines the row's arm and write bits before the tile's pins, as listed below for tile t.
 
-=========================== ======= ===== ====================================================
-Function                    Cell    Count Inputs
-=========================== ======= ===== ====================================================
-sequencer write bit i       AO21    8     next state of ``seq_arm``, of ``entry_mask[i]`` and
-                                          of ``cfg_write[i]``
-inverted arm at tile t      INV     8     the net at tile t's ``seq_arm`` pin
-tile t's ``seq_arm``        AND2    8     the nets at tile t's ``seq_arm`` and ``cfg_write``
-                                          pins
-tile t's ``cfg_write``      AND2    8     the net at tile t's ``cfg_write`` pin and the
-                                          inverted arm
-=========================== ======= ===== ====================================================
+=========================== ===================================================================
+Signal                      Logic
+=========================== ===================================================================
+sequencer write bit i       ``entry_mask[i]`` while a write entry is issued, bit i of the mask
+                            while a line command is taken, 0 otherwise
+tile t's ``seq_arm``        the row's arm AND tile t's write bit
+tile t's ``cfg_write``      tile t's write bit AND NOT the row's arm
+=========================== ===================================================================
 
-The sequencer's AO21 ORs the take of a line command into each write bit's next state, because
-a take never meets a write entry in progress. The gates at each tile stand at its pins and take
-the nets that reached them, whose drivers were sized for the way across the SRAM pair. Gates at
-the row registers' own outputs would need those outputs taken round the pair, which broke the
-slew limit by 43 ps in a first build of the change (run 19). The 32 gates route again at most
-129 nets. That is 32 output nets, the 33 nets that their inputs join (17 at the sequencer and
-the 16 nets that reached the tile pins), and at most two tie nets per gate (64). The
-change adds, removes, moves and resizes no cell.
+A line command is taken only while no write entry is issued, so the two sources of a write bit
+never meet. The second gate keeps a mask bit that rides with the arm pulse from being taken as a
+register write. The gates are part of the top's RTL and are placed, sized and timed with the
+rest of its logic. They are the only logic between the spine's registers and a tile's pins
+(section 13.1).
+
+Release 1.3 added the tile mask to a routed top as a metal-only ECO on the spares of section
+9.4, with the RTL change kept as a patch. It used 32 spares (an AO21 on each write bit in the
+sequencer, an AND2 at each tile's ``seq_arm`` and ``cfg_write`` pins and an inverter of the arm
+before each write pin's AND2) and routed at most 129 nets again: 32 output nets, the 33 nets
+that their inputs join and at most two tie nets per gate (run 19). From release 1.4 the mask is
+in the RTL and the base layout, and every spare is free. The ECO stage and the patch stay in
+release 1.3's commit.
 
 10 Clocking
 ===========
@@ -816,6 +892,11 @@ while its pointer crosses and is loaded into the entry stage only while the sync
 shows it, and the resets of each domain into the other. Every crossing is bounded in the
 constraints by a maximum delay of one ``core_clk`` period, with no hold check.
 
+The command clock's 100 ps of uncertainty applies to hold as well as to setup, in both modes.
+Every path between two ``cmd_clk`` flops therefore needs delay at FF, and a scan hop 64 ps with
+the flops of the SRAM flavour. The top gives it with the delay cells and the shared cells at
+the flops' outputs of section 9.3.
+
 10.4 Scan and clock gating
 --------------------------
 
@@ -834,9 +915,21 @@ in the tiles, so the gates are open while the chains shift and ``test_mode`` doe
 bypass the reset synchronizers. In the tile every gate's enable includes the synchronized
 reset, so the gated flops take their reset. The top's gates serve flops that hold data and
 take no reset (the feeder buffers, the packet FIFO's entries, the entry stage's data and the
-sequencer's entry fields), and their enables leave the reset out. The four-state reset
-simulation finds no control output unknown after reset. A gate at the top whose flops take a
-reset must include it in its enable.
+sequencer's entry fields), and their enables leave the reset out. A gate at the top whose flops
+take a reset must include it in its enable.
+
+Two checks hold these rules on the RTL of both levels. The gate-reset proof (``make
+gate-reset``) sorts every clock gate by the flops that it clocks and requires every gate of the
+tile, and every gate of the top whose flops take the reset, to be open while its clock's reset
+is held for the minimum length of section 11. Its verdict on the top's data gates rests on a
+three-valued run of that reset, not on a two-valued proof. It must fail on a tile copy whose
+history gates leave the reset out and on a top copy whose sequencer entry fields and FIFO
+entries take a reset that their gates leave out (``make gate-reset-bad``). The four-state
+reset simulation (``make reset-xcheck``) releases both resets, sends one line command of tile
+mask 0 with no register written before it and marks a line, so every tile runs on its armed
+bank as the reset left it. No control output may be unknown after reset. The simulation must
+fail in every checked cycle on a copy whose armed-bank gates leave the reset out (``make
+reset-mutant``), a mutant that the testbench cannot see (design review, TM-4).
 
 11 Resets
 =========
@@ -925,10 +1018,11 @@ budget per stage inside a tile                  650
 
 Between the levels the skew is 100 ps, which leaves about 608 ps after the derate, so every
 path between a tile and the spine goes register to register with no logic. The one exception
-is the path into each tile's ``seq_arm`` and ``cfg_write`` pins, which from release 1.3 passes
-an AND2 gate at the pin, and on the write pin an inverter of the arm before it (section 9.5).
-On the ECO'd top of run 19 the worst path through the change keeps 322.9 ps of setup slack at
-SS and 42.2 ps of hold slack at FF.
+is the tile mask. The paths into each tile's ``seq_arm`` and ``cfg_write`` pins pass one AND
+gate of the row's arm and the tile's write bit, the write pin's with the arm inverted (section
+9.5). An AND2 costs about 37 to 52 ps at SS and an inverter about 20 ps (design review, TM-6),
+far inside the 608 ps. Release 1.3's gates, on spares at the tile pins of its ECO'd top, kept
+322.9 ps of setup slack at SS and 42.2 ps of hold slack at FF (run 19).
 
 13.2 Element bus and sample bus
 -------------------------------
@@ -1003,6 +1097,7 @@ logic per stage                     650 ps                          665 ps      
 element bus window                  439.8 ps                        \-             13.2
 sample bus window                   487.8 ps                        \-             13.2
 SRAM input hold                     about 390 ps                    50 ps          10.2
+``cmd_clk`` scan hop, hold at FF    two HB3xp67 (SRAM), 80 ps       64 ps          9.3
 reset pulse                         20 ns                           16 ns          11
 IR drop, tile and top               0.5% and 1.5%                   2%             12
 macro power                         about 8 mW each                 \-             12
