@@ -15,28 +15,29 @@ eight beams, so the block delivers 64 beam streams on one sample bus at one samp
 The configuration of every beam and the start of every receive line arrive as packets on a
 command stream in a clock domain of its own.
 
-The block is built in ASAP7 at 1.125 GHz as one hardened tile placed eight times under the
-top level ``rbf_top``. The top holds the 16 delay memories, the feeders that write them, the
-sequencer, the command receiver and the output merge. The ports, the packet format, the
-register map and the reset outcomes seen at the ports are given in the Parrot-RBF Interface
-datasheet. This document gives the architecture, the arithmetic and the physical plan, and
-derives the main sizes and margins.
+The block is built in ASAP7 for a core clock of 1.2 GHz as one hardened tile placed eight times
+under the top level ``rbf_top``. Release 1.4 was closed at 1.125 GHz, and parts of that grade
+come from the same build (section 15). The top holds the 16 delay memories, the feeders that
+write them, the sequencer, the command receiver and the output merge. The ports, the packet
+format, the register map and the reset outcomes seen at the ports are given in the Parrot-RBF
+Interface datasheet. This document gives the architecture, the arithmetic and the physical plan,
+and derives the main sizes and margins.
 
 The main figures are listed below.
 
 ======================== =====================================================================
 Item                     Value
 ======================== =====================================================================
-core clock               ``core_clk``, 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C
+core clock               ``core_clk``, 833.3 ps (1.2 GHz) at SS, 0.63 V, 100 C
 command clock            ``cmd_clk``, 4.0 ns (250 MHz), asynchronous to ``core_clk``
-tick rate                140.625 MHz per element (one tick every 8 cycles, 7.11 ns)
-delay memory             256 ticks per element (1.82 us), 16 macros of 128 x 64 bits
-legal delay              12 to 240 ticks (85 ns to 1.71 us), spread over the beams of one
+tick rate                150 MHz per element (one tick every 8 cycles, 6.67 ns)
+delay memory             256 ticks per element (1.707 us), 16 macros of 128 x 64 bits
+legal delay              12 to 240 ticks (80 ns to 1.60 us), spread over the beams of one
                          element at most 56 ticks
 beams                    8 per tile, 64 streams in all
 decimation               8 (CIC by 4, halfband by 2), one sample per block of 8 ticks
 sample                   16-bit two's complement, 2 fractional bits, magnitude at most 19,456
-stream rate              17.58 MS/s per stream, 1 sample per cycle on the sample bus
+stream rate              18.75 MS/s per stream, 1 sample per cycle on the sample bus
 cells                    21,400 per tile and 14,300 at the top in synthesis, about 186,000 in
                          all; 24,300 and 23,400 once placed, routed and repaired, about
                          218,000 in all
@@ -157,11 +158,10 @@ Frame cycle    Change at the announced line
                and the first-block flag travels with every element down to the filters
 ============== ===============================================================================
 
-The round trip from the tile's address register to
-its input register is 3 cycles, half of the 6 cycles that the architecture allows. The
-evaluator passes each beam's 7-bit window
-offset and step flag down a delay line that matches the round trip, so they meet the data in
-the extractor.
+The round trip from the tile's address register to its input register is 3 cycles (2.5 ns at
+833.3 ps), half of the 6 cycles (5.0 ns) that the architecture allows. The evaluator passes
+each beam's 7-bit window offset and step flag down a delay line that matches the round trip,
+so they meet the data in the extractor.
 
 The extractor keeps the 128-tick window in a register duplicated for the two halves of the
 beams, to halve its fan-out. Each beam's funnel shifter takes 8 consecutive ticks at the beam's
@@ -554,11 +554,11 @@ A line command arms a mark only if the sequencer took it two cycles or more befo
 mark. The command side pushes a packet 8 ns after it samples the CRC word, the write pointer
 takes two ``core_clk`` edges to cross and the entry stage one more, so the sequencer takes an
 entry in the third core cycle after the push at the earliest. A line command whose CRC word is
-sampled 8 ns + 4 x 888.8 ps = 11.55 ns or less before the element pins sample the marked beat
-therefore never arms that mark, 1.5 ns beyond the datasheet's 10 ns. With the FIFO otherwise
+sampled 8 ns + 4 x 833.3 ps = 11.33 ns or less before the element pins sample the marked beat
+therefore never arms that mark, 1.3 ns beyond the datasheet's 10 ns. With the FIFO otherwise
 empty, the crossing takes at most one more cycle, and an earlier write still being issued holds
-the take for at most two, so a line command whose CRC word is sampled 14.3 ns or more before the
-beat arms it, inside the datasheet's 20 ns.
+the take for at most two, so a line command whose CRC word is sampled 8 ns + 7 x 833.3 ps =
+13.9 ns or more before the beat arms it, inside the datasheet's 20 ns.
 
 9 Floorplan
 ===========
@@ -601,7 +601,8 @@ and the end stages give a die of about 250 x 375 um. With the tile's synthesized
 element input stage and the sequencer, beside the clock pin. The north end holds the command
 receiver, the packet FIFO and the output stage. The entry stage belongs to neither end. Placement puts its data registers about a third of
 the way up the spine and its valid register and clock gate beside the sequencer, and both of
-its paths meet timing on the global routes.
+its paths met timing on the global routes at 888.8 ps. Section 15 gives the one that needs
+care at 833.3 ps.
 
 The pins are placed by edge as listed below.
 
@@ -712,14 +713,15 @@ total                               3,255  1,631
 =================================== ====== ======
 
 Release 1.4's top has 20,144 cells, about a quarter over the estimate, with 1,631 hold
-buffers against run 21's 3,644. Its sign-off reads hold +8.0 ps at FF and setup +66.2 ps at SS,
-and the flat timing a ``core_clk`` insertion of 585.4 ps from the pin at SS (run 25). The SRAM
-flavour serves these delay cells and flops alone. The requirements bound only the SLVT share,
-and the Vt count of the routed top (``make vt-mix-routed-top``) fails on any other cell of
-that flavour, as it does on a copy with one such inverter (``make vt-mix-routed-bad``). The
-SRAM flavour is slow at SS: the one delay cell on the path from the FIFO's read pointer to the
-entry stage takes 290 ps there, and at a 833.3 ps period that path misses setup by 1.5 ps
-(run 25).
+buffers against run 21's 3,644. Its sign-off reads hold +8.0 ps at FF and setup +66.2 ps at SS
+at 888.8 ps, and the flat timing a ``core_clk`` insertion of 585.4 ps from the pin at SS (run
+25). The SRAM flavour serves these delay cells and flops alone. The requirements bound only the
+SLVT share, and the Vt count of the routed top (``make vt-mix-routed-top``) fails on any other
+cell of that flavour, as it does on a copy with one such inverter (``make
+vt-mix-routed-bad``). The SRAM flavour is slow at SS: the one delay cell on the path from the
+FIFO's read pointer to the entry stage takes 290 ps there, and at a 833.3 ps period that path
+misses setup by 1.5 ps (runs 25 and 26). Section 15 keeps such cells off paths without setup
+margin.
 
 9.4 Spare cells
 ---------------
@@ -854,6 +856,15 @@ The skew over every flop and SRAM clock pin of both levels stays within 100 ps, 
 the spine registers facing them stay within 20 ps of each other at every corner, so the about
 1,500 boundary bits need few hold buffers, and those that remain are counted in the top's size.
 
+These limits are absolute and stay as they are at 833.3 ps. The 595 ps cap is now 71% of the
+period and the 100 ps skew 12% of it. Launch and capture share the tree up to their last common
+buffer, so the insertion itself costs a path between registers nothing. The shorter period feels
+the skew and the 5% OCV on the unshared part of the clock path, which section 13.1 counts, and
+at the ports the neighbours' insertion, which section 13.2 counts through d. None of release
+1.4's clock figures depends on the period (585.4 ps of insertion from the pin at SS, skew
+76.2 ps at SS and 41.8 ps at FF, port-register spread 11.1, 13.7 and 10.8 ps at SS, FF and TT,
+run 25), so the tree is kept for the grade.
+
 The front-end and link blocks are balanced to 595 ps of insertion at SS, and the chip's
 tree reaches their clock pins at the same time as this block's ``core_clk`` pin. The
 specification gives no insertion for them at FF and TT. There the 595 ps is scaled by the
@@ -873,14 +884,18 @@ TT     444.5 ps             0.7553       449.4 ps
 10.2 SRAM inputs
 ----------------
 
-Every SRAM input (addresses, enables, write data and mask, 144 pins per macro and 2,304 in
-all) is launched by a falling-edge flop next to the macro. The launch is half a period
-(444 ps) before the macro's rising edge, which leaves about 444 - 50 ps against the macro's
-50 ps hold with no delay cell, and still about 300 ps for the flop, the short wire and the
-50 ps setup. A rising-edge launch would need about five hold buffers on each of the 2,304
-pins. The read data (218 ps after ``rclk`` in the macro's model) is captured by a rising-edge
-register in the spine one cycle later. The macro figures come from a typical-only abstract
-model and are estimates.
+Every SRAM input (addresses, enables, write data and mask, 144 pins per macro and 2,304 in all)
+is launched by a falling-edge flop next to the macro. The launch is half a period (416.7 ps)
+before the macro's rising edge. Against the macro's 50 ps hold this leaves 416.7 - 50 = 367 ps
+with no delay cell. For setup it leaves 416.7 - 25 = 392 ps after the uncertainty, less the skew
+between the flop and the macro's clock pin, for the flop's clock to output, the short wire and
+the 50 ps setup. Run 26 timed these paths at 833.3 ps without a miss. A rising-edge launch would
+need about five hold buffers on each of the 2,304 pins. The read data (218 ps after ``rclk`` in
+the macro's model, 240 ps with the constraints' 10% derate of the macro) is captured by a
+rising-edge register in the spine one cycle later, which leaves 833.3 - 25 - 240 = 568 ps for
+the wire and the setup. The read address and enable reach these flops from the tile's
+rising-edge output register, so that path also has half a period (section 13.3). The macro
+figures come from a typical-only abstract model and are estimates.
 
 10.3 Command clock and crossings
 --------------------------------
@@ -890,7 +905,30 @@ the packet FIFO. The only signals that cross between the clocks are the FIFO's G
 each through a two-flop synchronizer (``rbf_sync``), the FIFO's entry data, which is stable
 while its pointer crosses and is loaded into the entry stage only while the synchronized pointer
 shows it, and the resets of each domain into the other. Every crossing is bounded in the
-constraints by a maximum delay of one ``core_clk`` period, with no hold check.
+constraints by a maximum delay of one ``core_clk`` period (833.3 ps), with no hold check.
+
+A synchronizer on ``core_clk`` has one period to resolve a metastable first stage, less the
+first flop's clock to output, the second flop's setup and the uncertainty: 833.3 - 90 - 25 -
+25 = 693 ps at SS, 55.5 ps less than at 888.8 ps. Its mean time between failures is
+exp(t_r / tau) / (T_w f_clk f_data). The kit gives no metastability data, so tau and T_w are
+assumed: tau = 10 ps, about half the kit's fanout-of-four inverter delay of 19 ps at SS, and
+T_w = 30 ps. The write pointer changes once per packet at most, and the shortest packet takes
+three ``cmd_clk`` cycles with its idle cycle, so f_data is at most 83.3 MHz. The MTBF of the
+pointer's synchronizer under back-to-back shortest packets is then listed below.
+
+========== ============ =================== ========================
+Period     t_r at SS    MTBF, tau = 10 ps   MTBF, tau = 20 ps
+========== ============ =================== ========================
+888.8 ps   749 ps       1.2e26 s            6.5e9 s (205 years)
+833.3 ps   693 ps       4.3e23 s            3.8e8 s (12 years)
+========== ============ =================== ========================
+
+The shorter period divides the MTBF by exp(55.5 / tau) x 1.2 / 1.125, 274 at the assumed tau.
+The figure rests on tau, and at twice the assumed value it would no longer be negligible, so
+the kit's tau at SS must be confirmed before the grade is released. The figures also assume no
+delay cell between the two flops, because one SRAM-flavour delay cell there takes 290 ps of the
+resolution time at SS. The synchronizers on ``cmd_clk`` keep their 4.0 ns period and do not
+change.
 
 The command clock's 100 ps of uncertainty applies to hold as well as to setup, in both modes.
 Every path between two ``cmd_clk`` flops therefore needs delay at FF, and a scan hop 64 ps with
@@ -944,17 +982,17 @@ only what the read side shows, so it is also empty from the cycle after a comman
 reaches the read side. In the first cycle of that reset the sequencer can still take the entry
 that the stage shows, and that entry counts as taken.
 
-Each reset must be held low for at least 20 ns, 23 ``core_clk`` cycles or 5 ``cmd_clk`` cycles.
-The longest chain that a reset must clear is the core reset into the command side. The
-synchronizer asserts at once, and the distribution register and the four row stages take
-5 cycles (4.4 ns) to the FIFO's read side. Up to one ``cmd_clk`` period (4 ns) passes until a
-``cmd_clk`` edge samples it, a second edge passes it through the synchronizer, and a third clears
-the FIFO's write side (8 ns more), 16.4 ns in all. The other chains are shorter. The core reset
-reaches the last tile flops after the distribution register, four row stages, the tile's port
-register and one edge (7 cycles, 6.2 ns). The command reset reaches its distribution register
-at the first ``cmd_clk`` edge and clears the receiver at the second (8 ns), and the FIFO's read
-side three ``core_clk`` edges after the first. The 20 ns minimum covers the longest chain with
-3.6 ns to spare.
+Each reset must be held low for at least 20 ns, 25 ``core_clk`` cycles of 833.3 ps or 5
+``cmd_clk`` cycles. The longest chain that a reset must clear is the core reset into the command
+side. The synchronizer asserts at once, and the distribution register and the four row stages
+take 5 cycles (4.2 ns) to the FIFO's read side. Up to one ``cmd_clk`` period (4 ns) passes until
+a ``cmd_clk`` edge samples it, a second edge passes it through the synchronizer, and a third
+clears the FIFO's write side (8 ns more), 16.2 ns in all. The other chains are shorter. The core
+reset reaches the last tile flops after the distribution register, four row stages, the tile's
+port register and one edge (7 cycles, 5.8 ns). The command reset reaches its distribution
+register at the first ``cmd_clk`` edge and clears the receiver at the second (8 ns), and the
+FIFO's read side three ``core_clk`` edges after the first. The 20 ns minimum covers the longest
+chain with 3.8 ns to spare.
 
 What a reset of one domain alone does is listed below.
 
@@ -980,19 +1018,39 @@ command side sees the core reset.
 ====================
 
 Each macro's Liberty charges 1.345 pJ on each edge of ``rclk`` and ``wclk``. Both clocks run at
-1.125 GHz, so the macro draws 4 x 1.345 pJ x 1.125 GHz = 6.05 mW, and sign-off adds 2 mW per
-macro, about 8 mW in all. The 16 macros draw about 129 mW, and each spine row (four macros,
-two feeders and the spine registers) about 33 mW in about 50 x 95 um, far above the tiles'
-average density. The logic's own power is measured from the workload run at sign-off.
+1.2 GHz, so the macro draws 4 x 1.345 pJ x 1.2 GHz = 6.46 mW, and sign-off adds 2 mW per macro,
+about 8.5 mW in all. The 16 macros draw about 135 mW, and each spine row (four macros, two
+feeders and the spine registers) about 35 mW in about 50 x 95 um, far above the tiles' average
+density. The logic's own power is measured from the workload run at sign-off.
 
-The static drop limit of 2% per rail is shared between the levels, because their drops add.
-The tile gets 0.5% (3.5 mV at 0.7 V) and the top 1.5% (10.5 mV). The top is fed at the chip's
-bump sites over the block, on M9, and not along whole straps. The sites lie on a grid of 50 um
-across (five columns, the middle one over the spine's centre line, at x = 33.056, 83.056,
-133.056, 183.056 and 233.056 um on the 266.112 um die) and about 50 um along the spine (two
-per row, a quarter of the row pitch either side of the row's middle), and each site feeds VDD
-and VSS on their own nearest M9 straps. The straps and sites over the spine are sized for its
-33 mW per row, not for the tile average.
+The goals at TT on the workload are 14.4 mW per tile and 273.0 mW for the block, release 1.2's
+13.5 and 256.0 mW at 1.125 GHz scaled by 1.2 / 1.125, the same energy per sample. The
+workload's activity per cycle does not depend on the period, because the front end's ticks come
+at one eighth of the core clock, so the dynamic power scales with the clock. Release 1.4's
+figures at 1.125 GHz (run 25) scaled in this way give the estimates listed below. The block's
+estimate scales all but the 32 mW that sign-off adds for the macros, and scales the leakage
+with the rest, which errs high.
+
+========== ===================== ===================== ========== ===============
+Level      1.125 GHz, run 25     1.2 GHz, estimate     Goal       Margin
+========== ===================== ===================== ========== ===============
+tile       12.72 mW              13.57 mW              14.4 mW    0.83 mW (5.8%)
+block      249.8 mW (est.)       264.3 mW (est.)       273.0 mW   8.7 mW (3.2%)
+========== ===================== ===================== ========== ===============
+
+The block's estimate is (249.8 - 32) x 1.2 / 1.125 + 32 = 264.3 mW. The margins must also
+cover the cells that the grade's timing fixes add (section 15).
+
+The static drop limit of 2% per rail is shared between the levels, because their drops add. The
+tile gets 0.5% (3.5 mV at 0.7 V) and the top 1.5% (10.5 mV). The top is fed at the chip's bump
+sites over the block, on M9, and not along whole straps. The sites lie on a grid of 50 um across
+(five columns, the middle one over the spine's centre line, at x = 33.056, 83.056, 133.056,
+183.056 and 233.056 um on the 266.112 um die) and about 50 um along the spine (two per row, a
+quarter of the row pitch either side of the row's middle), and each site feeds VDD and VSS on
+their own nearest M9 straps. The straps and sites over the spine are sized for its hot column of
+about 35 mW per row, not for the tile average. The static drop scales with the current, so
+release 1.4's 0.37% in the tile and 0.84% (est.) at the top (run 25) become about 0.39% and at
+most 0.90% (est.) at 1.2 GHz, inside the 0.5% and 1.5% shares.
 
 13 Timing budgets
 =================
@@ -1005,24 +1063,31 @@ The logic that fits in one register stage at SS is derived below.
 =============================================== ==========
 Item                                            ps
 =============================================== ==========
-period                                          888.8
+period                                          833.3
 setup uncertainty                               -25
 skew inside a tile                              -40
 clock OCV, 5% of the unshared clock path        -10
 scan flop clock to output (SDFHx1, derated)     -90
 setup                                           -25
-left for logic and wire                         698.8
-after the 5% data derate                        665
-budget per stage inside a tile                  650
+left for logic and wire                         643.3
+after the 5% data derate                        613
+budget per stage inside a tile                  600
 =============================================== ==========
 
-Between the levels the skew is 100 ps, which leaves about 608 ps after the derate, so every
-path between a tile and the spine goes register to register with no logic. The one exception
-is the tile mask. The paths into each tile's ``seq_arm`` and ``cfg_write`` pins pass one AND
-gate of the row's arm and the tile's write bit, the write pin's with the arm inverted (section
-9.5). An AND2 costs about 37 to 52 ps at SS and an inverter about 20 ps (design review, TM-6),
-far inside the 608 ps. Release 1.3's gates, on spares at the tile pins of its ECO'd top, kept
-322.9 ps of setup slack at SS and 42.2 ps of hold slack at FF (run 19).
+The budget keeps about 13 ps below the derated figure, as release 1.4's 650 ps kept 15 ps.
+Run 26 found the tile's carry chains of 8 to 11 full adders at 705 to 732 ps of logic and wire,
+beyond this budget. They met 888.8 ps but missed 833.3 ps by up to 20.5 ps, and section 15
+gives their fixes.
+
+Between the levels the skew is 100 ps, which leaves (833.3 - 25 - 100 - 10 - 90 - 25) / 1.05 =
+556 ps after the derate, so every path between a tile and the spine goes register to register
+with no logic. The one exception is the tile mask. The paths into each tile's ``seq_arm`` and
+``cfg_write`` pins pass one AND gate of the row's arm and the tile's write bit, the write pin's
+with the arm inverted (section 9.5). An AND2 costs about 37 to 52 ps at SS and an inverter about
+20 ps (design review, TM-6), far inside the 556 ps. Release 1.3's gates, on spares at the tile
+pins of its ECO'd top, kept 322.9 ps of setup slack at SS at 888.8 ps and 42.2 ps of hold slack
+at FF (run 19). At 833.3 ps the paths across the tile edge of release 1.4's layout keep +91.1 ps
+(run 26).
 
 13.2 Element bus and sample bus
 -------------------------------
@@ -1037,15 +1102,16 @@ buffer on the ``core_clk`` net, and take 69 ps, the figure at SS of the layout o
 element bus takes d at SS, where its setup is judged, and the sample bus d at FF, where its hold
 is judged.
 
-The windows that follow are listed below (888.8 ps period, 25 ps setup and 8 ps hold
-uncertainty).
+The windows that follow are listed below (833.3 ps period, 25 ps setup and 8 ps hold
+uncertainty). Before the uncertainty the element bus has 833.3 - 355 = 478 ps of the period
+inside the block and the sample bus 833.3 - 445 = 388 ps.
 
 ================ ========== ================================= ============== ==============
 Port group       Outside    Inside window                     At d = 0       At d = 69 ps
 ================ ========== ================================= ============== ==============
-``elem_*``       355 ps     888.8 - 25 - 355 - d, pin to      508.8 ps       439.8 ps
+``elem_*``       355 ps     833.3 - 25 - 355 - d, pin to      453.3 ps       384.3 ps
                             register, setup included
-``smp_*``        445 ps     888.8 - 25 - 445 + d, register    418.8 ps       487.8 ps
+``smp_*``        445 ps     833.3 - 25 - 445 + d, register    363.3 ps       432.3 ps
                             clock to pin
 ``cmd_*``        1.8 ns     4,000 - 100 - 1,800, pin to       2.1 ns         2.1 ns
                             register
@@ -1058,53 +1124,215 @@ checks the chip's windows. The element bus's hold (``-min`` 0) and the sample bu
 the chip by d. On the sample bus hold binds. Data launched at R must not reach the link block
 before its capture at N plus 8 ps, so the path from the output register's clock to the pin must
 take at least d + 8 ps, 77 ps at SS, and hold repair adds delay cells where it falls short. The
-port registers sit within 5% of the period of the mean arrival at every corner, as sign-off
-requires.
+port registers sit within 5% of the period (41.7 ps at 833.3 ps) of the mean arrival at every
+corner, as sign-off requires.
+
+The windows of both buses are 55.5 ps smaller than at 888.8 ps, because the outside delays are
+absolute. Run 26 timed both buses at 833.3 ps on release 1.4's layout without a miss.
 
 13.3 Other boundaries
 ---------------------
 
 The tile ports are registered on both sides, so a tile-to-spine path is one wire of at most a
 channel's width plus the spine strip, well inside the period. It holds no logic, except the
-gates of the tile mask before each tile's ``seq_arm`` and ``cfg_write`` pins (section 13.1).
+gates of the tile mask before each tile's ``seq_arm`` and ``cfg_write`` pins (section 13.1). The
+tile's constraints give its ports budgets that follow the period. The spine side needs about
+200 ps (its clock to output or setup and up to 60 um of wire with one repeater) and the tile
+side about 80 ps, and what is left after the 25 ps uncertainty and 20 ps of port skew is shared
+evenly. The spine side therefore gets 200 + (833.3 - 45 - 280) / 2 = 454 ps in both directions,
+and the tile side the other 334 ps. The read address and enable (``rd_addr_0``, ``rd_addr_1``,
+``rd_en``) are captured by the spine's falling-edge flops (section 10.2), so at the top their
+path from the tile's output register has half a period, 416.7 ps. A tile that used all of its
+output budget (833.3 - 25 - 454 = 354 ps) would leave the spine side of that path
+416.7 - 25 - 354 = 38 ps, about the same as at 888.8 ps, so the tile's own budget does not cover
+it, and the top and the flat timing judge it. Across the tile edge of release 1.4's layout the
+paths keep +91.1 ps at 833.3 ps (run 26).
+
 The packet FIFO's crossings are bounded by one ``core_clk`` period. The entry stage splits the
 path from the FIFO's read multiplexer to the sequencer's take logic into two paths (section 8).
 The registered take runs back north to the entry stage and to the FIFO's read pointer, with one
-gate before the stage and the pointer's increment before the FIFO. The SRAM paths are given in
-section 10.2.
+gate before the stage and the pointer's increment before the FIFO. The path from the FIFO's read
+pointer through the read multiplexer to the stage's data register missed 833.3 ps by 1.5 ps
+once the hold repair had put a delay cell on it (run 26, section 15). The SRAM paths are given
+in section 10.2.
 
 14 Sizes and margins
 ====================
 
-The main sizes and margins are collected below, each with the section that derives it.
+The main sizes and margins at 833.3 ps are collected below, each with the section that derives
+it.
 
-=================================== =============================== ============== =========
-Item                                Size or margin                  Limit          Section
-=================================== =============================== ============== =========
-minimum delay                       12 ticks                        8 ticks        4.5
-maximum delay                       240 ticks                       248 ticks      4.5
-beam spread per element             56 ticks                        57 ticks       5.4
-read round trip                     3 cycles                        6 cycles       3.2
-accumulator                         8 bits, ±64                     ±127           7.2
-CIC                                 14 bits, ±4,096                 ±8,191         7.3
-halfband coefficients               12 bits, 11 fractional          \-             7.4
-halfband error                      1.45% (-36.8 dB)                \-             7.4
-sample                              ±19,456                         ±32,767        7.4
-compensation state                  2,048 bits per tile             \-             6
-clock insertion                     350 + 200 ps                    595 ps         10.1
-clock skew                          40 + 60 ps                      100 ps         10.1
-logic per stage                     650 ps                          665 ps         13.1
-element bus window                  439.8 ps                        \-             13.2
-sample bus window                   487.8 ps                        \-             13.2
-SRAM input hold                     about 390 ps                    50 ps          10.2
-``cmd_clk`` scan hop, hold at FF    two HB3xp67 (SRAM), 80 ps       64 ps          9.3
-reset pulse                         20 ns                           16 ns          11
-IR drop, tile and top               0.5% and 1.5%                   2%             12
-macro power                         about 8 mW each                 \-             12
-tile outline                        105.8 x 88.6 um                 52%, 1.2:1     9.1
-=================================== =============================== ============== =========
+=================================== ================================ ================== =========
+Item                                Size or margin                   Limit              Section
+=================================== ================================ ================== =========
+minimum delay                       12 ticks                         8 ticks            4.5
+maximum delay                       240 ticks                        248 ticks          4.5
+beam spread per element             56 ticks                         57 ticks           5.4
+read round trip                     3 cycles (2.5 ns)                6 cycles (5.0 ns)  3.2
+accumulator                         8 bits, ±64                      ±127               7.2
+CIC                                 14 bits, ±4,096                  ±8,191             7.3
+halfband coefficients               12 bits, 11 fractional           \-                 7.4
+halfband error                      1.45% (-36.8 dB)                 \-                 7.4
+sample                              ±19,456                          ±32,767            7.4
+compensation state                  2,048 bits per tile              \-                 6
+clock insertion                     350 + 200 ps                     595 ps             10.1
+clock skew                          40 + 60 ps                       100 ps             10.1
+SRAM input hold                     367 ps                           50 ps              10.2
+synchronizer MTBF, ``core_clk``     4.3e23 s at tau = 10 ps          \-                 10.3
+``cmd_clk`` scan hop, hold at FF    two HB3xp67 (SRAM), 80 ps        64 ps              9.3
+reset pulse                         20 ns                            16.2 ns            11
+IR drop, tile and top               0.5% and 1.5%                    2%                 12
+macro power                         about 8.5 mW each                \-                 12
+power, tile and block               13.57 and 264.3 mW (est.)        14.4 and 273.0 mW  12
+logic per stage                     600 ps                           613 ps             13.1
+element bus window                  384.3 ps                         \-                 13.2
+sample bus window                   432.3 ps                         \-                 13.2
+tile port budget, spine side        454 ps                           \-                 13.3
+hold repair setup margin            30 ps                            \-                 15.3
+tile outline                        105.8 x 88.6 um                  52%, 1.2:1         9.1
+=================================== ================================ ================== =========
 
-15 Reference model
+15 Speed grades
+===============
+
+15.1 Grades
+-----------
+
+The block has two grades of ``core_clk`` from one build: 1.2 GHz (833.3 ps at SS), which this
+specification describes, and 1.125 GHz (888.8 ps), at which release 1.4 was signed off. Only
+``core_clk`` moves. The front end's tick rate stays one eighth of it (150 MHz), every beam gives
+16-bit samples at 18.75 MS/s, and the block still emits one sample per cycle on the sample bus.
+Every figure counted in cycles, ticks or bits stays as it is, among them the frame, the read
+round trip of 3 cycles (limit 6), the latencies of sections 3 and 8, the legal delay range in
+ticks and the formats.
+
+The targets that stay are listed below.
+
+=================================== ==========================================================
+Target                              Value at both grades
+=================================== ==========================================================
+``cmd_clk``                         4.0 ns (250 MHz), asynchronous, 100 ps uncertainty
+shift mode                          both clocks at 5.0 ns (200 MHz)
+corners and uncertainty             setup at SS with 25 ps and 5% OCV, hold at FF with 8 ps
+port delays outside                 element bus 355 ps, command stream 1.8 ns, sample bus
+                                    445 ps, absolute and not scaled with the period
+neighbours' insertion               595 ps at SS (373.3 ps at FF, 449.4 ps at TT)
+clock insertion                     at most 595 ps from the block's pin to any flop or SRAM
+                                    clock pin at SS
+clock skew and tile-edge spread     100 ps, and 20 ps at every corner
+Vt mix                              SLVT at most 32% of cells
+IR drop                             0.5% in the tile and 1.5% at the top
+top's hold buffers                  at most 1,822
+=================================== ==========================================================
+
+15.2 Derived budgets
+--------------------
+
+The budgets that follow from the period are listed below at both grades.
+
+=========================================== =============== =============== =========
+Budget                                      888.8 ps        833.3 ps        Section
+=========================================== =============== =============== =========
+tick period, tick rate                      7.11 ns,        6.67 ns,        1
+                                            140.625 MHz     150 MHz
+stream rate per beam                        17.58 MS/s      18.75 MS/s      1
+delay memory, 256 ticks                     1.82 us         1.707 us        1
+legal delay, 12 to 240 ticks                85 ns to        80 ns to        4.5
+                                            1.71 us         1.60 us
+read round trip, 3 cycles (limit 6)         2.67 ns         2.5 ns          3.2
+                                            (5.33 ns)       (5.0 ns)
+line command never arms, at or below        11.55 ns        11.33 ns        8
+line command arms, at or above              14.3 ns         13.9 ns         8
+logic per stage in a tile, after derate     665 ps          613 ps          13.1
+budget per stage in a tile                  650 ps          600 ps          13.1
+tile to spine, after derate                 608 ps          556 ps          13.1
+element bus window at d = 69 ps             439.8 ps        384.3 ps        13.2
+sample bus window at d = 69 ps              487.8 ps        432.3 ps        13.2
+port registers to mean arrival, 5%          44.4 ps         41.7 ps         13.2
+tile port budget, spine and tile side       482 / 362 ps    454 / 334 ps    13.3
+SRAM inputs and ``rd_`` pins, half period   444.4 ps        416.7 ps        10.2
+SRAM input hold                             394 ps          367 ps          10.2
+crossing and reset pin bound                888.8 ps        833.3 ps        10.3
+synchronizer resolution time at SS          749 ps          693 ps          10.3
+test pin budget, a third of the period      296.3 ps        277.8 ps        15.2
+reset minimum, 20 ns                        23 cycles       25 cycles       11
+longest reset chain                         16.4 ns         16.2 ns         11
+macro power, with sign-off's 2 mW           8.05 mW         8.46 mW         12
+power goal, tile and block, TT              13.5, 256.0 mW  14.4, 273.0 mW  12
+=========================================== =============== =============== =========
+
+The test pin budget is the constraints' own, a third of the period outside for ``scan_en``,
+``test_mode`` and the ``core_clk`` scan pins.
+
+15.3 Closure at 833.3 ps
+------------------------
+
+Run 26 timed release 1.4's routed levels at 833.3 ps without a new layout. The tile missed
+setup by 20.5 ps at 40 endpoints, the top alone by 1.5 ps at two endpoints, and both levels
+flat by 18.1 ps at 298 endpoints, 37 in each tile and the two of the top. Hold met at FF (tile
++7.4 ps, top +9.0 ps, flat +7.4 ps), because it does not depend on the period. The misses and
+their causes are listed below.
+
+================== ======================================= ====================================
+Unit               Worst path at SS, 833.3 ps (run 26)     Cause
+================== ======================================= ====================================
+``u_delay_eval``   ``product_x`` to ``whole``, -20.5 ps,   the delay sum D of section 5.2, four
+                   19 endpoints, 8 FAx1 of 310 ps          operands of 27 bits in one stage,
+                                                           ends in a ripple carry
+``u_config``       ``active_focus_step`` to                F_acc += F_INC, 24 bits with its
+                   ``focus_value``, -18.1 ps, 12           wrap flag, as one carry chain
+                   endpoints, 11 FAx1 of 369 ps
+``u_cic``          ``sample_read`` to ``state_3``,         the integrators' sum I3 + I2 + I1 +
+                   -12.7 ps, 9 endpoints, 8 FAx1 of        A behind the 8-to-1 read of the
+                   267 ps                                  beam's state
+``u_entry_stage``  the FIFO's ``read_pointer`` to          the hold repair put one SRAM-flavour
+                   ``entry_data``, -1.5 ps, 2 endpoints    HB3xp67 of 290 ps at SS on the path
+================== ======================================= ====================================
+
+Each chain is fixed at its cause, either by the adder structure that synthesis builds where the
+chain is critical (a parallel-prefix or carry-select final adder in place of the ripple) or by
+the RTL's arithmetic (a precomputed increment, carry-save terms, or a pipeline stage where
+latency is free). The accumulator update stays at one cycle, the read round trip at six cycles
+or less, and the model and the testbench stay bit-exact with the vectors unchanged. No path
+gets a timing exception.
+
+Of the three units, latency is free in the parameter accumulators alone. They advance once per
+64-cycle frame (frame cycles 60 and 61), so F_acc + F_INC and C_acc + C_INC can be registered in
+the cycle after every change of their operands and only loaded at the advance, together with the
+wrap flag. A stage in the delay evaluator would move the line changeover of section 3.2 one
+cycle earlier, and one in the CIC would move OUT_OFFSET = 8 and with it the output slots and the
+bus latency of section 3.3, so their fixes keep the cycle count. In the delay evaluator the
+steering sum X SX + Y SY can move into the product stage, which leaves a three-operand sum, or
+the final adder can take a prefix structure. The CIC reads its input tick-major, one beam per
+cycle, so a beam's state is written eight cycles before it is read again, and the state can be
+read one cycle early, in the cycle in which the accumulators' buffer is read, leaving the CIC's
+stage the four-operand sum alone.
+
+At the top the hold repair keeps SRAM-flavour delay cells off every path whose setup slack at
+833.3 ps they would take below the repair setup margin. The entry stage's fan-in from the FIFO's
+read pointer had none to spare. With its delay cell it missed 833.3 ps by 1.5 ps, so it had
+54.0 ps at 888.8 ps, which the repair, timed at 888.8 ps, accepted. The hold buffers stay
+within the limit of 1,822 (1,631 in run 25).
+
+The repair setup margin is 30 ps. The top's hold repair behind the clock tree and on the global
+routes inserts no delay cell where the latest path through it would keep less than 30 ps of
+setup slack at SS at 833.3 ps. A path that the repair leaves at the margin must
+still pass sign-off, so the margin must cover the difference between the flow's timing at the
+repair and sign-off's. On release 1.4's top they read the worst setup up to 16.7 ps apart:
++49.5 ps on the global routes and +54.1 ps on the routed netlist in the flow's timer, against
++66.2 ps at sign-off (run 25). The margin covers that spread with 13.3 ps to spare.
+
+15.4 The 1.125 GHz grade
+------------------------
+
+A part that ships at 1.125 GHz comes from the same build, and is shown to meet that grade on
+it. The testbench must pass all 12 runs at 0.8888 ns, and the routed levels are timed at
+888.8 ps at SS and FF, the top both alone and flat with the tiles. Hold gets no harder at the
+longer period, every path between registers gains 55.5 ps of setup, and every budget that the
+constraints derive from the period grows with it, so the build that meets 833.3 ps is expected
+to meet 888.8 ps. The runs show it rather than assume it.
+
+16 Reference model
 ==================
 
 The reference model (``model/rbf_model.py``, Python 3, standard library only) is bit-exact at
