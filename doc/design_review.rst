@@ -673,3 +673,316 @@ patch and the ECO. The phase of TM-3 runs in ``+test=param_bank`` on main, the f
 check of TM-4 fails on the armed-bank gate mutant on main (``make reset-mutant``, in CI and in
 ``make signoff``), and the gates of TM-6 are synthesized, placed and timed with the top's own
 logic, so sign-off's slack check and the flat timing check of the top cover them.
+
+7 Release 2.0: the 1.2 GHz grade
+================================
+
+Release 2.0 moves ``core_clk`` from 888.8 ps to 833.3 ps at SS, 0.63 V and 100 C. The front
+end's ticks follow at one eighth of it (150 MHz), every beam gives 16-bit samples at
+18.75 MS/s, the block still emits one sample per cycle and ``cmd_clk`` stays at 4.0 ns. The
+plan is the specification's clocking, budgets and derived sizes at 833.3 ps with its section 15
+(Speed grades), the constraints of both levels with a ``func`` period of 833.3 ps, and the
+sign-off configurations with their port budgets and limits. It was reviewed against the
+requirements' targets, the RTL of both levels, release 1.4's Parrot-RBF Interface datasheet and
+integration notes, the top's flow settings and the records of runs 21 to 26. Every figure of
+the specification's section 15.2 and of the cases below was recomputed by hand. Nothing was
+synthesized, laid out, timed, simulated or signed off for this review, so the measured figures
+below are those of the runs they name, on release 1.3's or 1.4's layouts, at 888.8 ps or timed
+at 833.3 ps without a new layout (run 26).
+
+The following cases hold as planned, or hold but for the findings that they name.
+
+Inside the block the element bus keeps 833.3 - 355 = 478.3 ps of the period and the sample bus
+833.3 - 445 = 388.3 ps. After the 25 ps uncertainty and the neighbours' offset d the element
+bus has 833.3 - 25 - 355 - d from pin to register, 384.3 ps at the plan's d of 69 ps and
+379.4 ps at the 73.9 ps that run 21's layout gave at SS. The sample bus's setup is checked
+against an output ``-max`` of 445 ps without d, which leaves 363.3 ps from the register's
+clock to the pin, and its hold asks the same path for d + 8 ps at FF (39.1 ps with run 21's
+31.1 ps), which the period does not touch. Run 21's sign-off slacks at SS, +136.3 ps on the
+element bus and +192.2 ps on the sample bus, less 55.5 ps leave +80.8 ps and +136.7 ps, and run
+26 found no miss on either bus. The tile's constraints give the spine side
+200 + (833.3 - 25 - 20 - 200 - 80) / 2 = 454.15 ps, which the tile's sign-off configuration
+states as 0.454 ns, and leave the tile 833.3 - 25 - 454.15 = 354.15 ps, its own 80 ps, its half
+of the 508.3 ps and the 20 ps of port skew. Run 25's tile-edge spread (11.1, 13.7 and 10.8 ps
+at SS, FF and TT) does not depend on the period and lies inside the 20 ps. The top's test pins
+(GR-1) and the half-cycle read pins (GR-7) do not hold.
+
+The read round trip passes five registers in the RTL, all in the tile's own row. They are the
+tile's output register (``rd_en``, ``rd_addr_0`` and ``rd_addr_1``, launched by the edge that
+starts frame cycle e + 2), the falling-edge flops of ``rbf_delay_ram`` half a cycle later, the
+macro's read on the edge that starts e + 3, the data register ``read_data`` of
+``rbf_delay_ram`` at e + 4 and the tile's window registers at e + 5. From the address register
+to the input register that is three cycles, 2.5 ns, against the limit of six cycles, 5.0 ns.
+Tile t connects only to ``u_ram_p<t>_m0`` and ``u_ram_p<t>_m1`` of its own row, so no part of
+the round trip runs along the spine. A tile of row 3 has the same stages and wire lengths as one
+of row 0 and is clocked from its own tap of the H-tree, so the farthest tile is no different.
+From the tile's output register to the falling-edge flop there are 416.7 - 25 = 391.7 ps for
+the tile's clock to pin, the channel and the flop's setup (GR-7). From the falling-edge flop to
+the macro there are the same 391.7 ps less the flop's clock to output, a short wire, the skew
+to the macro's clock pin and the 50 ps setup, and 416.7 - 50 = 366.7 ps of hold margin before
+the 8 ps hold uncertainty. From the macro to the data register there are
+833.3 - 25 - 240 = 568.3 ps for the wire and the setup, with the 218 ps access of the
+typical-only model (an estimate) derated by 10%. From the data register to the window register
+there is a full cycle across the tile edge, under the split of 454 and 334 ps. The feeders'
+write controls reach the same falling-edge flops from rising-edge staging registers with no
+logic between, also in half a cycle. Run 26 timed all of these at 833.3 ps without a miss, and
+the paths across the tile edge kept +91.1 ps.
+
+Every path between the clocks is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period, 833.3 ps, with no hold check. The bound serves four kinds of path: the write pointer's
+Gray bits into the core side's synchronizer, the FIFO's entries through the read multiplexer
+into the entry stage, the read pointer into the command side's synchronizer, and each side's
+reset into the other side's synchronizer. The entry stage loads an entry on the second core
+edge after the synchronizer's first stage has taken the new pointer, so the entry data needs
+less than two periods less skew and setup, and a bound of one period leaves it a whole cycle.
+The paths into ``cmd_clk`` need less than its 4.0 ns. The bounds hold at 833.3 ps. In the MTBF
+of the specification's section 10.3 the resolution time is 833.3 - 90 - 25 - 25 = 693.3 ps,
+T_w f_clk f_data is 30 ps x 1.2 GHz x 83.3 MHz = 3.0e6 per second and exp(693.3 / 10) is
+1.3e30, so the MTBF is 4.3e23 s at tau = 10 ps and 3.8e8 s (12.0 years) at tau = 20 ps, and
+the ratio to 888.8 ps is exp(5.55) x 1.2 / 1.125 = 274. These figures are right for one
+synchronizer of one block at the highest packet rate. On ``cmd_clk`` the 100 ps hold
+uncertainty puts delay cells between every two flops, the synchronizers' stages among them,
+and the 4.0 ns period absorbs them. On ``core_clk`` the figures rest on no cell between the
+stages and on the assumed tau (GR-2).
+
+The longest chain that a reset must clear is still the core reset into the command side. The
+distribution register and the four row registers take 5 cycles (4.2 ns) to ``bus_reset[4]``,
+the command side's synchronizer takes up to 4 ns to sample it and two more edges (8 ns) to
+clear the FIFO's write side, 16.2 ns in all, so the 20 ns minimum keeps 3.8 ns. 20 ns is just
+over 24 cycles of 833.3 ps (24.001), so 25 whole ``core_clk`` cycles. The command reset clears
+the receiver on its second ``cmd_clk`` edge (8 ns) and the FIFO's read side three core edges
+after its first (at most 4 + 2.5 = 6.5 ns), inside 20 ns and 5 ``cmd_clk`` cycles. A core
+reset of 20 ns
+holds ``core_reset``, and with it every tile's ``seq_reset``, for at least 25 cycles, because
+the synchronizer releases it two edges after the pin rises and the distribution register
+follows one edge later, against one edge after the fall. The tile needs three. Its pending bank
+is cleared on the first edge after its input register takes the reset, the armed bank copies
+the cleared pending bank on the second, and the active bank and the delay accumulators copy
+the armed bank on the third (``rbf_tile_config``). The minimums hold, and two statements about
+them do not (GR-6 and GR-8).
+
+A line command arms the marked line only if its CRC word is sampled more than
+8 ns + 4 x 833.3 ps = 11.33 ns before the element pins sample the marked beat, and with the
+FIFO otherwise empty it arms it when sampled 8 ns + 7 x 833.3 ps = 13.83 ns or more before
+(11.56 and 14.22 ns at 888.8 ps). Both lie between the datasheet's 10 and 20 ns (section 8.2),
+with 1.33 and 6.17 ns beside, so those statements stay. After a core reset the FIFO's read
+side leaves reset on core edge 7 after the pin rises, or 8 when the release misses edge 1,
+between 5.0 and 6.7 ns, and a packet is kept only if ``bus_reset[4]`` is 0 before the
+``cmd_clk`` edge that samples its CRC word. A CRC word on ``cmd_clk`` edge 1 (at most 4 ns) is
+therefore always dropped, one on edge 2 (4 to 8 ns) as the phase decides, and one on edge 3
+(after 8 ns) is kept, as the datasheet's section 9.5 states. The drop on edge 1 rests on six
+core cycles lasting longer than one ``cmd_clk`` cycle, 5.0 against 4.0 ns here, and would fail
+below 667 ps. The command reset's table of section 9.3, the hold of 8w + 19 cycles of section
+8.3, the 10 edges to a quiet sample bus and the 131 edges to tick 0 are counted in edges and
+do not change. The interval of 5 to 17 ns after which the command side sees a freed FIFO entry
+(section 11) begins with two core cycles (the registered take and the pointer's update) and the
+command side's synchronizer, at least 5.7 ns at 833.3 ps, and its later end can only come
+earlier, so it holds. The statements that change are listed under GR-6.
+
+At 150 MHz a tick lasts 8 x 833.3 ps = 6.67 ns, so the 256 ticks of the delay memory span
+1.707 us and the legal delays of 12 to 240 ticks 80.0 ns to 1.600 us, against 1.820 us,
+85.3 ns and 1.706 us at 888.8 ps. The beam spread of 56 ticks per element is 373 ns, against
+398 ns. The arithmetic of section 15.2 is right, and its consequence for the delay registers
+is GR-5.
+
+The 595 ps insertion cap is 71.4% of 833.3 ps and the 100 ps skew 12.0%. A path between
+registers shares the tree up to its last common buffer, so the insertion costs it nothing, and
+the shorter period feels only the skew and the OCV of the unshared part, which section 13.1
+counts as 40 + 10 ps inside a tile and 100 + 10 ps between the levels (556 ps after the
+derate, for paths that hold no logic). The half-cycle paths see the falling edge through the
+same tree, and the timer propagates it (at SS the fall reaches the SRAM control flops about
+45 ps after the rise, as the top's clock settings record), but not a duty-cycle error ahead of
+the block's pin (GR-7). At the ports the insertion enters only through d = N - R. The
+neighbours stay at 595 ps at SS, so every picosecond by which the port registers come earlier
+than planned costs the element bus's setup and the sample bus's hold alike, at either period.
+Run 25 met the cap by 9.6 ps (585.4 ps), but that tree does not carry over to the grade
+(GR-3).
+
+The macro's Liberty energy gives 4 x 1.345 pJ x 1.2 GHz = 6.46 mW, 8.46 mW with the 2 mW of
+sign-off, 135 mW for the 16 macros and about 35 mW in a spine row (estimates). Scaled by
+1.2 / 1.125, run 25's 12.72 mW per tile becomes 13.57 mW against the goal of 14.4 mW, 0.83 mW
+(5.8%) beside, and the block's 249.8 mW becomes (249.8 - 32) x 1.0667 + 32 = 264.3 mW against
+273.0 mW, 8.7 mW (3.2%) beside (estimates). The scaling is sound, because the activity per
+cycle does not depend on the period, and scaling the leakage too (about 3 mW in the block at
+TT, run 21) errs high by about 0.2 mW. Release 1.4's sign-off figures in ``runs/signoff.csv``
+hold 250.49 mW for the top, which gives 265.1 mW and 7.9 mW beside. The two margins are tied. Eight tiles that each use
+their whole 0.83 mW take 6.6 mW of the block's 8.7 mW and leave about 2 mW for the top's own
+growth (its cells drew 17.65 mW in run 21, 18.8 mW at 1.2 GHz), so the fixes of section 15.3
+must stay within about 0.8 mW per tile and 2 mW at the top. The static drop scales with the
+current, to 0.37% x 1.0667 = 0.39% in the tile and 0.84% x 1.0667 = 0.90% at the top (an
+estimate), inside the shares of 0.5% and 1.5% and 1.29% together. The flow's own drop stage
+still charges each macro 8 mW, not 8.46 mW, so only sign-off's figure counts. These cases hold,
+as estimates.
+
+Run 26's entry-stage case was worked through the proposed margin. The path from the FIFO's read
+pointer through the read multiplexer and one SRAM-flavour HB3xp67 (290 ps at SS) to
+``entry_data`` read -1.5 ps at 833.3 ps in the flow's timer, so +54.0 ps at 888.8 ps, where the
+repairs' setup margins were 15 ps behind the tree and 10 ps on the global routes. A margin of
+30 ps at 833.3 ps refuses that cell, and without it the path keeps about 288 ps of setup slack
+from which its hold can be bought. Sign-off read the top's worst setup at +66.2 ps at 888.8 ps
+(run 25), so it reads this path at +10.7 ps or more at 833.3 ps, at least 12.2 ps above the
+flow's timer. The margin holds for this case, but not as derived and implemented (GR-4).
+
+The findings are listed below in the format of section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - GR-1
+     - The top's sign-off configuration asks for test-pin delays in ``func`` (``scan_*``, in
+       and out) of at least 0.278 ns, and the top's constraints give a third of the period,
+       833.3 / 3 = 277.77 ps. Sign-off's ``sdc`` check takes the constraints' ``-max`` to be
+       at least the configured figure, so, unless it rounds, it fails at the top on
+       ``scan_en``, ``scan_in[18:0]`` and ``scan_out[18:0]``. The tile's 0.454 ns against
+       454.15 ps and release 1.4's 0.296 ns against 296.27 ps were rounded down.
+     - medium
+     - 0.277 ns in the top's sign-off configuration, rounded down like the others.
+     - Sign-off ``sdc`` at the top.
+   * - GR-2
+     - The MTBF of section 10.3 assumes no cell between the two stages of a ``core_clk``
+       synchronizer (the write pointer's and the command reset's ``rbf_sync``, and the core
+       reset's ``rbf_reset_sync``), but neither the flow nor a check keeps the hold repair off
+       that path, which is an ordinary path between two ``core_clk`` flops. One SRAM-flavour
+       HB3xp67 there (290 ps at SS) leaves 403 ps to resolve, and the MTBF falls from 4.3e23 s
+       to 1.1e11 s at tau = 10 ps and to about 190 s at tau = 20 ps. The figures are also for
+       one block. The chip carries eight, so at tau = 20 ps and the highest packet rate its
+       pointer synchronizers fail once in about 1.5 years with no cell between the stages, and
+       the kit's tau at 0.63 V is not known.
+     - medium
+     - Keep every cell off the nets between the stages of ``rbf_sync`` and ``rbf_reset_sync``
+       on ``core_clk``, and add an own check on the routed top that fails when a cell lies
+       there, seen to fail on a copy with a buffer put in. State the MTBF for eight blocks. If
+       the kit's tau at SS exceeds about 17 ps, where the chip's MTBF at the highest rate falls
+       under 1,000 years, use three stages on the core side. That adds one core cycle to the
+       pointer's crossing, so the line command's bounds become 12.17 and 14.67 ns, still
+       inside the datasheet's 10 and 20 ns, and the cycle counts of its sections 8.2 and 9.3
+       move by one.
+     - The new check on the routed top and sign-off ``crossings``. With three stages, also
+       ``+test=line_race`` and ``+test=reset_cmd`` at 0.8333 ns.
+   * - GR-3
+     - Section 10.1 keeps release 1.4's clock tree for the grade, because none of its figures
+       depends on the period. The grade needs a new tile (section 15.3 changes its adders or
+       its RTL), and both levels are laid out again. The top's facing trees are matched to the
+       tile's port registers, so a tile whose tree grows moves the top's latest sinks with it.
+       Run 25 met the 595 ps cap by 9.6 ps, and the top's clock settings record the
+       falling-edge SRAM control flops at 593.8 ps in a build whose tree was aimed 7 ps later.
+       Sign-off's port-register rule also follows the period (5%, 44.4 ps at 888.8 ps and
+       41.7 ps at 833.3 ps), and the same settings record sample-bus registers 48 and 49 ps
+       from the mean in builds that failed the 44 ps.
+     - medium
+     - The specification drops the claim and takes the clock figures from the grade's own
+       builds. The rebuilt tile keeps the mean arrival of its port registers at SS within a
+       few ps of release 1.4's, or the top's arrival targets are derived again from its views.
+       The top's clock settings take 41.7 ps for the port rule.
+     - Sign-off ``clocks`` at both levels, and the flat insertion and skew script (``make
+       flat-timing``) at SS, FF and TT on the rebuilt levels.
+   * - GR-4
+     - Section 15.3 sizes the hold repair's setup margin of 30 ps from a spread of 16.7 ps
+       between worst setup slacks (+49.5 ps on the global routes and +54.1 ps against +66.2 ps
+       at sign-off, run 25). These are worst slacks of possibly different paths at 888.8 ps,
+       the flow reads lower than sign-off, which is the safe side, and the +54.1 ps is the
+       hand-off's read-back with the written constraints, not a repair's timing. The margin
+       must cover the setup that a repaired path loses after its repair. Chains that the
+       repair behind the tree completed kept 20 to 50 ps of hold slack on the routes (run 23,
+       specification section 9.3), so their paths came out up to about 45 ps slower than the
+       placement estimate, and a path that gains hold slack loses about as much setup slack.
+       A delay cell accepted behind the tree at 30 ps of setup can therefore reach sign-off
+       about 15 ps short. The plan also falls back on LVT delay cells, which the flow bars (it
+       frees the SRAM-flavour HB3xp67 alone), and claims the margin at both levels, while the
+       flow as changed for the grade passes it only to the top's repairs behind the tree and
+       on the global routes. The repair on extracted wires keeps 5 ps and the tile's repairs
+       none. In run 23 that repair met hold on the element bus inputs with SRAM-flavour cells
+       and left the top's setup at +14.5 ps at 888.8 ps, which is -41.0 ps at 833.3 ps. The
+       new report of setup through the delay cells fails on none below the margin.
+     - medium
+     - Take the margin from the flow's setup slack at each repair stage against sign-off's on
+       the same endpoints. Until that comparison exists, use at least 50 ps behind the tree
+       and 30 ps on the global and extracted routes, at both levels. Name the fallback that the
+       flow allows (buffers), or free the LVT delay cells. Make the report fail when a delay
+       cell's latest path lies below the margin, seen to fail on a bad copy. Say that run 26's
+       -1.5 ps is the flow's timer.
+     - Sign-off ``slack`` (setup at SS) at both levels at 833.3 ps, the failing report of
+       setup through the delay cells, and the top's hold buffers against 1,822 (``make
+       hold-breakdown-top``).
+   * - GR-5
+     - The delay registers count ticks, and a tick lasts 6.67 ns at the grade against 7.11 ns.
+       For the same probe geometry C, SX, SY and F must be 16/15 larger, while C_INC and
+       F_INC, which count ticks per block of 8 ticks, keep their values. A controller that
+       keeps release 1.4's values steers and focuses every beam 6.25% short in time. The legal
+       range shrinks in time from 85 ns to 1.71 us to 80 ns to 1.60 us, and the spread per
+       element from 398 to 373 ns, so a delay of 1.65 us (232 ticks, legal at 1.125 GHz) is
+       247.5 ticks at 1.2 GHz, beyond 240, and gives unspecified samples. The memory's 256
+       ticks hold 1.707 us, not the 1.82 us of the requirements.
+     - medium
+     - The datasheet's register section gives the legal range and the spread in time at each
+       grade, and says which parameters scale with the grade (C, SX, SY and F by 16/15) and
+       which do not (C_INC and F_INC). The integration notes ask the chip team to confirm that
+       the probe's largest delay fits 1.60 us and that the controller's values follow the
+       grade.
+     - ``+test=delay_limits`` at 0.8333 ns and the model's own checks of the legal range, for
+       the limits in ticks. The rest is the documents.
+   * - GR-6
+     - Release 1.4's datasheet gives ``core_clk`` as 888.8 ps (section 1), ticks at
+       140.625 MHz (section 4.1), streams at 17.58 MS/s with the first sample 150 ns after
+       tick B0 (section 5, 18.75 MS/s and 140.8 ns at the grade) and a reset of 23
+       ``core_clk`` cycles (section 9.1, 25 at the grade). The integration notes give the
+       period (section 3), port registers within 44.4 ps of the mean (section 5.2, 41.7 ps at
+       the grade) and the neighbours' windows. With 55.5 ps less setup on both buses, those
+       windows on run 21's slacks narrow on their setup side. The front end's latest launch
+       falls from 731.3 to 675.8 ps at SS (634.9 ps at FF, 648.8 ps at TT), and the link
+       block's earliest capture rises from 328.9 to 384.4 ps at SS (91.8 ps at FF, 194.0 ps at
+       TT), while the hold sides stay. The README gives 1.125 GHz and 17.58 MS/s.
+     - medium
+     - Rewrite these for the grade, with the windows from the grade's own sign-off. The
+       datasheet's sections 8.2, 9.2 to 9.5 and 11 hold as written.
+     - The documents read against section 15.2 at the release, and sign-off's bus slacks of
+       the grade's build.
+   * - GR-7
+     - Every half-cycle path (from the tile's ``rd_`` pins and the feeders' staging registers
+       to the falling-edge flops, and from those to the macros) takes exactly half a period,
+       because the constraints give ``core_clk`` no duty-cycle term and the chip's tree ahead
+       of the pin is not modelled. The tile's full-cycle budget leaves the spine side of the
+       ``rd_`` path 416.7 - 25 - 354.15 = 37.5 ps if the tile uses all of it, and a duty cycle
+       of 48 to 52% at the pin takes 16.7 ps of that. The tile's own sign-off cannot show that
+       a new tile keeps the half cycle.
+     - low
+     - The specification gives the duty cycle that the chip must deliver at the ``core_clk``
+       pin, and the constraints take it from the half-cycle paths as an uncertainty between
+       rising and falling edges. The tile's constraints give ``rd_en`` and ``rd_addr_*`` an
+       output ``-max`` of half a period plus the spine side's 200 ps (616.7 ps), so that the
+       tile keeps them within 191.7 ps.
+     - Sign-off ``slack`` (setup at SS) at the tile with the half-cycle budget and at the top,
+       and flat timing across the tile edge (``make flat-timing``).
+   * - GR-8
+     - Section 11 counts 7 cycles (5.8 ns) from the core reset to the last tile flops. The
+       armed bank is cleared through the pending bank, and the active bank and the delay
+       accumulators through the armed bank, so row 3's tiles finish on edge 9 (7.5 ns). The
+       tile's own minimum, three cycles of ``seq_reset``, is stated nowhere, and the
+       datasheet's section 3.1 gives the tile's reset outcome but not its length.
+     - low
+     - Section 11 counts 9 cycles (7.5 ns), still far inside 20 ns. The datasheet's section
+       3.1 states that ``seq_reset`` must stay high for at least three cycles, and that the top
+       holds it for at least 25 at 833.3 ps.
+     - ``+test=reset_core`` and ``+test=reset_both`` at 0.8333 ns, the four-state reset
+       simulation (``make reset-xcheck``) and the tile's own bench.
+   * - GR-9
+     - Figures of the specification that are wrong as written. Section 8 gives
+       8 ns + 7 x 833.3 ps = 13.9 ns, which is 13.83 ns, and section 15.2 lists 13.9 ns and,
+       at 888.8 ps, 14.3 ns for 14.22 ns (TR-4's 14.2 ns). Section 13.1 sets run 26's 705 to
+       732 ps against the 600 ps left for logic and wire, but they are the delays of paths of
+       21 to 28 stages from the launching register, its clock to output included. Section
+       15.3 says that hold met because it does not depend on the period, and section 15.4 that
+       every path between registers gains 55.5 ps at 888.8 ps, but a half-cycle path's hold
+       and setup move by half of that, as the SRAM input hold of 394 and 367 ps in section
+       15.2 shows.
+     - low
+     - Write 13.83 and 14.22 ns, or keep the rounded figures as bounds ("13.9 ns or more").
+       Call the 705 to 732 ps path delays. Say that hold met because the half-cycle paths keep
+       over 350 ps, and that they gain 27.8 ps at 888.8 ps.
+     - None needed.
