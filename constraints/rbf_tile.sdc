@@ -19,7 +19,7 @@ if {[info exists ::env(SDC_NO_DRIVERS)]} { set drivers [expr {!$::env(SDC_NO_DRI
 if {[info exists ::SDC_NO_DRIVERS]} { set drivers [expr {!$::SDC_NO_DRIVERS}] }
 
 switch -- $mode {
-    func    { set core_period 888.8 }
+    func    { set core_period 833.3 }
     shift   { set core_period 5000.0 }
     default { error "rbf_tile.sdc: unknown mode '$mode'" }
 }
@@ -92,8 +92,8 @@ set_max_fanout      32 [current_design]
 # clock-to-output or setup, and up to 60 um of M4/M5 with one repeater),
 # the tile side about 80 ps (port buffer and wire to the port register).
 # The cycle less 25 ps uncertainty and 20 ps port skew leaves
-# 888.8 - 45 - 280 = 563.8 ps over both, shared evenly, so the spine
-# side gets 200 + 282 = 482 ps in both directions. -min is 0, since the
+# 833.3 - 45 - 280 = 508.3 ps over both, shared evenly, so the spine
+# side gets 200 + 254 = 454 ps in both directions. -min is 0, since the
 # spine register may be clocked with the tile's own registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

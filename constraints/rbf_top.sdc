@@ -19,7 +19,7 @@ if {[info exists ::env(SDC_NO_DRIVERS)]} { set drivers [expr {!$::env(SDC_NO_DRI
 if {[info exists ::SDC_NO_DRIVERS]} { set drivers [expr {!$::SDC_NO_DRIVERS}] }
 
 switch -- $mode {
-    func    { set core_period 888.8  ; set command_period 4000.0 }
+    func    { set core_period 833.3  ; set command_period 4000.0 }
     shift   { set core_period 5000.0 ; set command_period 5000.0 }
     default { error "rbf_top.sdc: unknown mode '$mode'" }
 }
@@ -73,7 +73,7 @@ if {$mode eq "shift"} {
     # func: reset synchronizers in use
     set_case_analysis 0 [get_ports test_mode]
     # func: scan_en is tied low by the chip in functional operation. Left
-    # free, its 296 ps budget would reach the falling-edge SRAM launch flops
+    # free, its 278 ps budget would reach the falling-edge SRAM launch flops
     # with half a cycle; the shift paths are timed in the shift mode.
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -16,7 +16,7 @@ top_supply_layer = "M6"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.8889
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -34,9 +34,10 @@ figure = "die_area_um2"
 max = 9400
 
 # ------------------------------------------------------------------
-# Power at TT on the workload, release 1.2
+# Power at TT on the workload at 1.2 GHz: release 1.2's 13.5 mW at
+# 1.125 GHz, at the same energy per sample
 # ------------------------------------------------------------------
 
 [[goal]]
 figure = "power_mw"
-max = 13.5
+max = 14.4

@@ -34,8 +34,8 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+input_ns = [0.0, 0.454]
+output_ns = [0.0, 0.454]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
 

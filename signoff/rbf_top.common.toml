@@ -117,8 +117,8 @@ output_ns = [0.0, 1.333]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.296]
-output_ns = [0.0, 0.296]
+input_ns = [0.0, 0.278]
+output_ns = [0.0, 0.278]
 
 [[timing.port]]
 name = "elem_*"

@@ -19,7 +19,7 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.8889
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -74,10 +74,10 @@ figure = "die_area_um2"
 max = 105000
 
 # ------------------------------------------------------------------
-# Block power at TT on the workload, release 1.2: eight tiles at
-# 13.5 mW, the top's own cells and the memories' estimate
+# Block power at TT on the workload at 1.2 GHz: release 1.2's
+# 256.0 mW at 1.125 GHz, at the same energy per sample
 # ------------------------------------------------------------------
 
 [[goal]]
 figure = "power_mw"
-max = 256.0
+max = 273.0

@@ -71,7 +71,7 @@ def main():
                    if name.startswith("rtl/common/") and pathlib.Path(name).stem in tile_text]
     tile_files = tile_common + tile_sources
     rest = [name for name in files if name not in tile_files]
-    core_clock = {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888}
+    core_clock = {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333}
     command_clock = {"port": "cmd_clk", "period_ns": 4.0, "target_ns": 4.0}
     runs = bench_runs()
     top_bench = {"top": "rbf_top_tb", "files": bench_files(), "inc": [], "data": ["tb/vectors"],

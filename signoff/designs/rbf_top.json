@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.8888,
-      "target_ns": 0.8888
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     },
     {
       "port": "cmd_clk",
