@@ -44,8 +44,12 @@ foreach inst [$block getInsts] {
 set core_area   [expr {$cell_area / $core_utilisation}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width  [expr {$core_height * $aspect_ratio}]
-set die_width   [expr {$die_step_x * round(($core_width  + 2 * $core_margin) / $die_step_x)}]
-set die_height  [expr {$die_step_y * round(($core_height + 2 * $core_margin) / $die_step_y)}]
+# Rounded down to the steps, so that the utilisation never falls below
+# its setting and the die stays within its area limit. Rounded to the
+# nearest step, the cells of the 833.3 ps netlist gave 106.272 um across
+# and 9,411 um2 against 9,400.
+set die_width   [expr {$die_step_x * floor(($core_width  + 2 * $core_margin) / $die_step_x + 1e-6)}]
+set die_height  [expr {$die_step_y * floor(($core_height + 2 * $core_margin) / $die_step_y + 1e-6)}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

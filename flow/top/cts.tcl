@@ -409,12 +409,12 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
 unset_dont_use $hold_cells
 source flow/top/driver_delays.tcl
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin
 
 # Shift paths are not timed in func, where scan_en is tied low.
 set ::SIGNOFF_MODE shift
 source $sdc_file
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin
 set ::SIGNOFF_MODE func
 source $sdc_file
 

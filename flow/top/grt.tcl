@@ -86,12 +86,12 @@ repair_timing -setup -setup_margin $grt_setup_margin
 # The delay cells serve hold repair alone. Free for the repairs of
 # slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin -hold_missed_only
 
 # Shift paths are not timed in func, where scan_en is tied low.
 set ::SIGNOFF_MODE shift
 source $sdc_file
-repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin -hold_missed_only
 set ::SIGNOFF_MODE func
 source $sdc_file
 

@@ -237,6 +237,14 @@ set slew_margin 10
 set cts_setup_margin 15
 set cts_hold_margin  -40
 
+# Hold repair behind the tree and on the global routes inserts no
+# delay cell where the latest path through it would keep less setup
+# slack than this, in ps. Release 1.4's repair put a 290 ps delay cell
+# on the entry stage's fan-in from the packet FIFO's read pointer,
+# which then missed 833.3 ps by 1.5 ps (run 26). The margin covers the
+# 16.7 ps by which the flow read setup below sign-off on that top.
+set hold_setup_margin 30
+
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------

@@ -56,3 +56,59 @@ close $summary
 # Clock figures without derates, for this corner alone.
 set clock_corners [list max $corner $tile_lib]
 source flow/top/clock_report.tcl
+
+# ------------------------------------------------------------------
+# Setup through the hold delay cells
+# ------------------------------------------------------------------
+
+# Hold repair must not spend setup slack that the period needs, so the
+# slow corner lists the setup slack of the latest path through each
+# delay cell that the repairs added.
+if {$corner eq "slow"} {
+    set through [list]
+    foreach master $hold_cells {
+        foreach inst [get_cells -filter "ref_name == $master"] {
+            set pin [get_pins -of_objects $inst -filter "direction == output"]
+            set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+            if {![llength $paths]} continue
+            lappend through [list [sta::time_sta_ui [[lindex $paths 0] slack]] [get_full_name $inst]]
+        }
+    }
+    if {![llength $through]} { error "timing.tcl: no hold delay cell found on a timed path" }
+    set through [lsort -real -index 0 $through]
+    set below 0
+    foreach entry $through {
+        if {[lindex $entry 0] < $hold_setup_margin} { incr below }
+    }
+    set report [open $prefix.hold_cells_setup.txt w]
+    puts $report [format "%-24s %10d" delay_cells [llength $through]]
+    puts $report [format "%-24s %10.1f" worst_setup_slack_ps [lindex $through 0 0]]
+    puts $report [format "%-24s %10.1f" margin_ps $hold_setup_margin]
+    puts $report [format "%-24s %10d" below_margin $below]
+    puts $report ""
+    foreach entry [lrange $through 0 19] {
+        puts $report [format "%10.1f  %s" {*}$entry]
+    }
+    close $report
+}
+
+# ------------------------------------------------------------------
+# Synchronizer resolution
+# ------------------------------------------------------------------
+
+# The setup slack from each synchronizer's first stage to its second is
+# the time that a metastable first stage has to resolve, which sets the
+# synchronizer's MTBF.
+if {$corner eq "slow"} {
+    set stages [get_cells -hierarchical -filter "is_sequential == 1" {*_sync.first_stage* u_*_reset_sync.stages\[0\]*}]
+    if {![llength $stages]} { error "timing.tcl: no synchronizer first stage found" }
+    set report [open $prefix.synchronizers.txt w]
+    foreach stage $stages {
+        set paths [find_timing_paths -path_delay max -from $stage -group_path_count 1]
+        if {![llength $paths]} { error "timing.tcl: no timed path from [get_full_name $stage]" }
+        set path [lindex $paths 0]
+        puts $report [format "%8.1f  %s -> %s" [sta::time_sta_ui [$path slack]] [get_full_name $stage] \
+                          [get_full_name [get_property $path endpoint]]]
+    }
+    close $report
+}
