@@ -219,6 +219,31 @@ hold-breakdown-bad: $(CELL_MODELS)
 	! $(HOLD_BREAKDOWN) --netlist $(CELL_CLASSES_DIR)/bad/rbf_top_renamed.v > $(CELL_CLASSES_DIR)/bad/hold.log 2>&1
 	grep '^hold breakdown: FAIL: no hold buffer found' $(CELL_CLASSES_DIR)/bad/hold.log
 
+# Setup at SS through the routed top's delay cells against the hold
+# repair's setup margin, from the flow's timing report; copies with a
+# cell below the margin and with the summary cut off must fail.
+HOLD_CELLS_REPORT = $(CHECK_TOP_DIR)/reports/timing/func_slow.hold_cells_setup.txt
+hold_cells_verdict = awk '/^delay_cells/ {cells = $$2} /^worst_setup_slack_ps/ {worst = $$2} \
+    /^margin_ps/ {margin = $$2} /^below_margin/ {below = $$2} \
+    END { if (cells == "" || worst == "" || margin == "" || below == "") { print "hold cells setup: FAIL: " FILENAME " lacks its summary"; exit 1 } \
+          if (below > 0 || worst < margin) { printf "hold cells setup: FAIL: %d of %d delay cells below %s ps, worst %s ps\n", below, cells, margin, worst; exit 1 } \
+          printf "hold cells setup: PASS: %d delay cells, worst setup %s ps against a margin of %s ps\n", cells, worst, margin }' $(1)
+
+.PHONY: hold-cells-setup-top hold-cells-setup-bad
+hold-cells-setup-top:
+	@$(call hold_cells_verdict,$(HOLD_CELLS_REPORT))
+
+hold-cells-setup-bad:
+	@mkdir -p $(CELL_CLASSES_DIR)/bad
+	sed -E 's/^(below_margin +)0$$/\13/; s/^(worst_setup_slack_ps +).*/\112.0/' $(HOLD_CELLS_REPORT) > $(CELL_CLASSES_DIR)/bad/hold_cells_below.txt
+	head -n 2 $(HOLD_CELLS_REPORT) > $(CELL_CLASSES_DIR)/bad/hold_cells_cut.txt
+	for case in below cut; do \
+	    ! { $(call hold_cells_verdict,$(CELL_CLASSES_DIR)/bad/hold_cells_$$case.txt); } > $(CELL_CLASSES_DIR)/bad/hold_cells_$$case.log || \
+	        { echo "hold-cells-setup-bad: FAIL the $$case copy was taken"; exit 1; }; \
+	done
+	grep '^hold cells setup: FAIL: 3 of [0-9]* delay cells below' $(CELL_CLASSES_DIR)/bad/hold_cells_below.log
+	grep '^hold cells setup: FAIL: .* lacks its summary' $(CELL_CLASSES_DIR)/bad/hold_cells_cut.log
+
 # Threshold mix of the routed top, with its delay cells and flops of
 # the SRAM flavour; a copy with one inverter of that flavour must fail.
 .PHONY: vt-mix-routed-top vt-mix-routed-bad

@@ -11,7 +11,9 @@ paths with their main delays. The unit is the first level of the
 endpoint's instance name below any block, with a generate block's index
 kept. Block and macro pins count under their instance, and ports and
 each level's own cells apart. A report that is missing, has a section
-missing or holds a line that is not understood fails the run."""
+missing, holds a line that is not understood or was timed at another
+period fails the run, and so does a negative setup slack at slow or
+hold slack at fast, once the tables are written."""
 
 import argparse
 import re
@@ -22,6 +24,7 @@ SECTIONS = ("figures", "groups", "endpoints", "paths", "end")
 FIGURES = ("design", "build", "mode", "corner", "check", "sdc_period_ps", "period_ps",
            "setup_wns_ps", "setup_tns_ps", "setup_failing", "hold_wns_ps", "hold_tns_ps", "hold_failing")
 WORST_PATHS = 5
+CORNER_CHECKS = {"slow": "setup", "fast": "hold"}
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 GROUP_LINE = re.compile(r"^(max_delay/setup|min_delay/hold) group (.+)$")
@@ -231,7 +234,7 @@ def contributors(path):
     return "; ".join(words)
 
 
-def read_report(path):
+def read_report(path, period):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -240,6 +243,11 @@ def read_report(path):
     sections = split_sections(path, lines)
     figures = read_figures(path, sections["figures"])
     check = figures["check"]
+    if CORNER_CHECKS.get(figures["corner"]) != check:
+        raise ReportError(f"{path}: {check} at the {figures['corner']} corner, where the grade takes "
+                          "setup at slow and hold at fast")
+    if abs(figures["period_ps"] - period) > 0.05:
+        raise ReportError(f"{path}: timed at {figures['period_ps']:.1f} ps, not at the grade's {period:.1f} ps")
     groups = read_endpoints(path, sections["groups"], check)
     endpoints = read_endpoints(path, sections["endpoints"], check)
     paths = read_paths(path, sections["paths"])
@@ -256,7 +264,8 @@ def read_report(path):
     if abs(total - figures[f"{check}_tns_ps"]) > 0.01 * len(worst) + 0.1:
         raise ReportError(f"{path}: listed endpoints sum to {total:.1f} ps, the timer's TNS is "
                           f"{figures[f'{check}_tns_ps']:.1f} ps")
-    return {"path": path, "figures": figures, "groups": groups, "worst": worst, "paths": paths}
+    return {"path": path, "figures": figures, "groups": groups, "worst": worst, "paths": paths,
+            "slack": figures[f"{check}_wns_ps"]}
 
 
 def table(rows, header):
@@ -269,6 +278,10 @@ def table(rows, header):
         lines.append("  ".join(cells).rstrip())
     lines.insert(1, "  ".join("-" * width for width in widths))
     return lines
+
+
+def missed(report):
+    return report["slack"] < 0 or bool(report["worst"])
 
 
 def summary(reports):
@@ -285,9 +298,10 @@ def summary(reports):
     for report in reports:
         figures = report["figures"]
         check = figures["check"]
-        rows.append([figures["design"], figures["corner"], check, f"{figures[f'{check}_wns_ps']:.1f}",
-                     f"{figures[f'{check}_tns_ps']:.1f}", f"{figures[f'{check}_failing']:.0f}", figures["build"]])
-    out += table(rows, ["level", "corner", "check", "WNS ps", "TNS ps", "failing", "build"])
+        rows.append([figures["design"], figures["corner"], check, f"{report['slack']:.1f}",
+                     f"{figures[f'{check}_tns_ps']:.1f}", f"{figures[f'{check}_failing']:.0f}",
+                     "missed" if missed(report) else "met", figures["build"]])
+    out += table(rows, ["level", "corner", "check", "WNS ps", "TNS ps", "failing", "grade", "build"])
 
     for report in reports:
         figures = report["figures"]
@@ -317,10 +331,11 @@ def summary(reports):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="reports of grade_timing.tcl")
+    parser.add_argument("--period", type=float, required=True, help="the grade's core_clk period in ps")
     parser.add_argument("--output", help="file for the tables, beside the standard output")
     args = parser.parse_args()
     try:
-        reports = [read_report(path) for path in args.reports]
+        reports = [read_report(path, args.period) for path in args.reports]
     except ReportError as error:
         sys.exit(f"grade_summary: FAIL {error}")
     text = "\n".join(summary(reports)) + "\n"
@@ -328,6 +343,19 @@ def main():
         with open(args.output, "w") as handle:
             handle.write(text)
     sys.stdout.write(text)
+
+    # Verdict
+    failures = [report for report in reports if missed(report)]
+    for report in failures:
+        figures = report["figures"]
+        check = figures["check"]
+        print(f"grade_summary: FAIL {figures['design']} {check} at {figures['corner']}: WNS {report['slack']:.1f} ps, "
+              f"{len(report['worst'])} failing endpoints at {args.period:.1f} ps ({report['path']})")
+    if failures:
+        sys.exit(1)
+    names = ", ".join(f"{report['figures']['design']} {report['figures']['check']} at {report['figures']['corner']}"
+                      for report in reports)
+    print(f"grade_summary: PASS {names} met at {args.period:.1f} ps")
 
 
 if __name__ == "__main__":

@@ -95,9 +95,10 @@ class Design:
                         continue
                     net = root(net)
                     self.pins[name][pin_bit] = net
-                    if bit_base(pin_bit) in outputs:
+                    # LEF views name each bit of a bus as a pin of its own
+                    if pin_bit in outputs or bit_base(pin_bit) in outputs:
                         self.driver[net] = (name, pin_bit)
-                    elif bit_base(pin_bit) in inputs:
+                    elif pin_bit in inputs or bit_base(pin_bit) in inputs:
                         self.loads[net].append((name, pin_bit))
         self.cells = cells
         self.macros = macros

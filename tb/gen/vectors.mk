@@ -12,7 +12,7 @@ GEN_JOBS      ?= 4
 GENERATOR      = tb/gen/make_vectors.py
 GENERATOR_ALL  = $(GENERATOR) tb/gen/timeline.py model/rbf_model.py
 
-.PHONY: vectors-check vectors-check-bad grade-bench grade-cases grade-cases-bad
+.PHONY: vectors-check vectors-check-bad grade-bench grade-bench-bad grade-cases grade-cases-bad
 
 # Generator run into folder $(1), with options $(2) and log $(3)
 define generate
@@ -58,20 +58,49 @@ vectors-check-bad: vectors-check
 # The testbench takes its period from the design descriptions and its
 # vectors from tb/vectors under its own root, so it runs from a scratch
 # root that holds copies of both for the grade.
-GRADE_BENCH_PERIOD ?= 0.8333
+GRADE_BENCH_PERIOD ?= 0.8888
 GRADE_BENCH_ROOT    = $(GEN_DIR)/grade/root
+
+# The grade's vectors must equal those of the release signed off at
+# 1.125 GHz, taken from its commit. GRADE_BENCH_RELEASE= leaves the
+# comparison out, for a run at another period.
+GRADE_BENCH_RELEASE   ?= fc63a5b
+GRADE_BENCH_REFERENCE = $(GEN_DIR)/grade/release
 
 grade-bench:
 	$(PYTHON) scripts/grade_bench.py --period $(GRADE_BENCH_PERIOD) --root $(GRADE_BENCH_ROOT)
 	$(call generate,$(GRADE_BENCH_ROOT)/tb/vectors,--design $(GRADE_BENCH_ROOT)/signoff/designs/rbf_top.json,$(GEN_DIR)/grade/vectors.log)
+ifneq ($(GRADE_BENCH_RELEASE),)
+	rm -rf $(GRADE_BENCH_REFERENCE) && mkdir -p $(GRADE_BENCH_REFERENCE)
+	git archive $(GRADE_BENCH_RELEASE) tb/vectors | tar -x -C $(GRADE_BENCH_REFERENCE)
+	@$(call compare_vectors,$(GRADE_BENCH_ROOT)/tb/vectors,$(GRADE_BENCH_REFERENCE)/tb/vectors,grade-bench)
+else
+	@echo "grade-bench: vectors at $(GRADE_BENCH_PERIOD) ns not compared with a release"
+endif
 	cd $(GRADE_BENCH_ROOT) && $(PYTHON) tb/run.py --jobs $(GEN_JOBS)
+
+# The comparison against a copy of the release's vectors whose workload
+# stimulus is the design period's must fail and name that file.
+GRADE_BENCH_BAD = $(GEN_DIR)/grade/release-bad
+
+grade-bench-bad:
+	@test -d $(GRADE_BENCH_ROOT)/tb/vectors && test -d $(GRADE_BENCH_REFERENCE)/tb/vectors || \
+	    { echo "grade-bench-bad: FAIL no vectors of grade-bench, run make grade-bench first"; exit 1; }
+	rm -rf $(GRADE_BENCH_BAD) && cp -r $(GRADE_BENCH_REFERENCE)/tb/vectors $(GRADE_BENCH_BAD)
+	cp tb/vectors/workload_stim.hex $(GRADE_BENCH_BAD)/workload_stim.hex
+	! cmp -s $(GRADE_BENCH_REFERENCE)/tb/vectors/workload_stim.hex $(GRADE_BENCH_BAD)/workload_stim.hex
+	@! { $(call compare_vectors,$(GRADE_BENCH_ROOT)/tb/vectors,$(GRADE_BENCH_BAD),grade-bench); } > $(GEN_DIR)/grade-bench-bad.log || \
+	    { cat $(GEN_DIR)/grade-bench-bad.log; echo "grade-bench-bad: FAIL the edited copy was taken"; exit 1; }
+	cat $(GEN_DIR)/grade-bench-bad.log
+	grep -q "^Files .*/workload_stim.hex and .*/workload_stim.hex differ" $(GEN_DIR)/grade-bench-bad.log
+	@echo "grade-bench-bad: PASS the copy with the design period's workload stimulus was refused"
 
 # ------------------------------------------------------------------
 # Scenario cases across the grades
 # ------------------------------------------------------------------
 
-# Periods in ns, the design's first
-GRADE_CASE_PERIODS ?= 0.8888 0.8611 0.8333
+# Periods in ns, the design's first and the 1.125 GHz grade last
+GRADE_CASE_PERIODS ?= 0.8333 0.8611 0.8888
 GRADE_CASES         = $(GEN_DIR)/cases
 GRADE_CASE_FILES    = $(foreach period,$(GRADE_CASE_PERIODS),$(GRADE_CASES)/$(period).json)
 
@@ -84,9 +113,9 @@ $(GRADE_CASES)/%.json: $(GENERATOR_ALL)
 grade-cases: $(GRADE_CASE_FILES)
 	$(PYTHON) tb/gen/compare_cases.py $^
 
-# Copies of the last period's cases, one without the waiting write that
-# either outcome may follow and one without the line race that either
-# side may take, must both be refused.
+# Copies of the grade's cases, one without the waiting write that either
+# outcome may follow and one without the line race that either side may
+# take, must both be refused.
 GRADE_CASES_BAD  = $(GRADE_CASES)/bad
 GRADE_CASES_LAST = $(lastword $(GRADE_CASE_FILES))
 
