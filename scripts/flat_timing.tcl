@@ -221,6 +221,43 @@ proc drive_delay {} {
     return $delay
 }
 
+# A sink's tree by stage: the spine from the block's pin to the first
+# clock cell in a tile, the root from there (or from the pin, for a
+# top sink) to the input of the buffer that drives the sink, and that
+# leaf buffer. Times count from the clock edge that the sink takes.
+proc clock_stages {title sink sink_pin drive_delay} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -from $sink_pin -format full_clock_expanded -digits 3
+    set text [sta::redirect_string_end]
+    set edge ""
+    set cells {}
+    foreach line [split $text \n] {
+        if {$edge eq "" && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock core_clk \((rise|fall) edge\)} $line -> edge]} continue
+        if {$edge ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time pin master]} {
+            lappend cells [list $pin $master $delay [expr {$time - $edge}]]
+            if {$pin eq $sink} break
+        }
+    }
+    if {[llength $cells] < 3 || [lindex $cells end 0] ne $sink} {
+        finish 1 "FAIL: $::mode $::corner: no clock path found to the sink $sink"
+    }
+    set leaf      [lindex $cells end-1]
+    set leaf_time [expr {[lindex $leaf 3] - [lindex $leaf 2]}]
+    set sink_time [lindex $cells end 3]
+    puts $::report [format "  %s, %s, by stage" $title $sink]
+    set root_start $drive_delay
+    foreach cell $cells {
+        if {[regexp {^u_tile_[0-9]+/} [lindex $cell 0]]} {
+            set root_start [expr {[lindex $cell 3] - [lindex $cell 2]}]
+            puts $::report [format "    %-52s %7.1f ps" "spine, pin to [file dirname [lindex $cell 0]]" [expr {$root_start - $drive_delay}]]
+            break
+        }
+    }
+    puts $::report [format "    %-52s %7.1f ps" "root, to the input of [file dirname [lindex $leaf 0]]" [expr {$leaf_time - $root_start}]]
+    puts $::report [format "    %-52s %7.1f ps" "leaf, to the sink" [expr {$sink_time - $leaf_time}]]
+    puts $::report [format "    %-52s %7.1f ps" "from the pin" [expr {$sink_time - $drive_delay}]]
+}
+
 set clock_figures {}
 set port_figures {}
 if {$mode eq "func"} {
@@ -230,6 +267,7 @@ if {$mode eq "func"} {
     set flops {}
     set macros {}
     set latest ""
+    set latest_tile ""
     set earliest ""
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set cell [get_property [$pin instance] ref_name]
@@ -237,11 +275,15 @@ if {$mode eq "func"} {
         set time [insertion $pin $core_period]
         if {$time eq "" || $time > 1e20} continue
         if {[string match fakeregfile* $cell]} { lappend macros $time } else { lappend flops $time }
-        if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time [get_full_name $pin]] }
+        if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time [get_full_name $pin] $pin] }
+        if {[string match u_tile_* [get_full_name $pin]] && ($latest_tile eq "" || $time > [lindex $latest_tile 0])} {
+            set latest_tile [list $time [get_full_name $pin] $pin]
+        }
         if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time [get_full_name $pin]] }
     }
     progress "insertion done"
     if {![llength $flops]} { finish 1 "FAIL: $mode $corner: no clocked flop found" }
+    if {$latest_tile eq ""} { finish 1 "FAIL: $mode $corner: no clocked flop found in a tile" }
 
     set all [concat $flops $macros]
     set maximum [tcl::mathfunc::max {*}$all]
@@ -259,8 +301,10 @@ if {$mode eq "func"} {
     puts $report [format "  SRAM clock pins %5d   %s" [llength $macros] $macro_text]
     puts $report [format "  all sinks      %6d   max %7.1f ps (limit %.0f), %.1f ps from the pin, skew %6.1f ps (limit %.0f)" \
                       [llength $all] $maximum $insertion_limit [expr {$maximum - $drive_delay}] $skew $skew_limit]
-    puts $report [format "  latest         %7.1f ps  %s" {*}$latest]
+    puts $report [format "  latest         %7.1f ps  %s" {*}[lrange $latest 0 1]]
     puts $report [format "  earliest       %7.1f ps  %s" {*}$earliest]
+    clock_stages "latest sink" {*}[lrange $latest 1 2] $drive_delay
+    clock_stages "latest tile sink" {*}[lrange $latest_tile 1 2] $drive_delay
     if {[llength $macros]} {
         puts $report "  figures that include SRAM clock pins rest on the typical-only SRAM view and are estimates"
     }
