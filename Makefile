@@ -106,7 +106,7 @@ signoff-top: signoff-tile top views-top
 # these run once the rest is done.
 signoff: signoff-top
 	@status=0; \
-	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-top vt-mix-routed-bad \
+	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-tile vt-mix-routed-top vt-mix-routed-bad \
 	    check-floorplan-tile check-floorplan-top check-floorplan-bad-top check-floorplan-bad-tile \
 	    mutant-proofs gate-reset gate-reset-bad cell-classes-top hold-breakdown-top hold-breakdown-bad \
 	    hold-cells-setup-top hold-cells-setup-bad \

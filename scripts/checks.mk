@@ -246,9 +246,12 @@ hold-cells-setup-bad:
 
 # Threshold mix of the routed top, with its delay cells and flops of
 # the SRAM flavour; a copy with one inverter of that flavour must fail.
-.PHONY: vt-mix-routed-top vt-mix-routed-bad
+.PHONY: vt-mix-routed-top vt-mix-routed-tile vt-mix-routed-bad
 vt-mix-routed-top:
 	$(PYTHON) scripts/vt_mix.py $(CHECK_TOP_DIR)/final/rbf_top.v
+
+vt-mix-routed-tile:
+	$(PYTHON) scripts/vt_mix.py $(CHECK_TILE_NETLIST)
 
 vt-mix-routed-bad:
 	@mkdir -p $(CELL_CLASSES_DIR)/bad
