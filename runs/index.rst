@@ -78,6 +78,14 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                4,111 um²
 26   6b427ba   both  timing at 833.3 ps   -18.1 / -2,090,  \-               \-       \-  \-                \-
                      (k)                  +7.4 (flat)
+27   935d046   tile  trial builds at      +34.5 / 0, +6.1  +29.5 / 0, +2.2  1        0   25,556 cells      \-
+                     833.3 ps (m)
+27   935d046   top   trial builds at      +49.4 / 0, +9.0  +41.9 / 0, -5.9  31       0   20,085 cells      \-
+                     833.3 ps (m)
+28   935d046   tile  sign-off, PASS       +41.7 / 0, +6.0  +29.5 / 0, +2.2  1        0   25,556 cells,     14.00
+                                                                                         5,177 um²
+28   935d046   top   sign-off, PASS       +56.7 / 0, +7.9  +41.9 / 0, -5.9  31       0   20,061 cells,     267.8
+                                                                                         4,090 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -92,6 +100,8 @@ extracted wires. (j) Commit c3ee1c0 built again, before and after the fix of 551
 trial of run 23 routed from M2. (k) Routed tile and top of run 25 at a core_clk of 833.3 ps,
 without a new layout; a negative slack is a figure here. (l) The last trial, the top alone
 on run 22's tile; sign-off's slack figures, and the record lists every trial.
+(m) The last trial, F, with the flow's figures; the record lists every trial, and run 28
+signed off the same build.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
@@ -112,3 +122,7 @@ release 1.2, and the change's patch is in ``eco/``.
 Release 1.4 (runs 22 to 26) folds release 1.3's patch into the top's RTL, so the tile mask is
 in the base layout and every spare is free, and cuts the top's hold buffers at their causes.
 The reason for this RTL change after the freeze is in the README's RTL freeze section.
+
+Release 2.0 (runs 27 to 29) moves ``core_clk`` to 833.3 ps, the 1.2 GHz grade, with the
+locked limits of that grade. The RTL is release 1.4's, and the same build meets the 1.125 GHz
+grade.
