@@ -243,7 +243,7 @@ The findings are listed below in the format of section 2.
        four takes, because the fifth finds the FIFO full. Correct, takes are three cycles
        apart at the least and the stage adds no capacity, as the specification states.
      - none
-     - None needed.
+     - None needed. The specification is corrected.
      - ``+test=commands`` (seven packets during a hold, a full FIFO with the write pointer
        on each entry).
    * - TR-4
@@ -259,7 +259,7 @@ The findings are listed below in the format of section 2.
        ahead a lead of 12.44 ns still missed it. Correct. The specification's 11.55 and
        14.3 ns and the datasheet's 10 and 20 ns hold, and every tile starts the same line.
      - none
-     - None needed.
+     - None needed. The specification is corrected.
      - ``+test=line_race`` checks the datasheet's 10 and 20 ns and accepts either line in
        between. No bench run checks the 11.55 or 14.3 ns figures.
    * - TR-5
@@ -270,7 +270,7 @@ The findings are listed below in the format of section 2.
        been issued. Correct, the write is in the armed bank only when it was sent before
        the line command (SR-4, DR-2).
      - none
-     - None needed.
+     - None needed. The specification is corrected.
      - ``+test=param_bank`` (writes after a line command, two line commands, a write that
        meets the mark) and ``+test=commands`` (a write and three line commands in a hold).
    * - TR-6
@@ -282,7 +282,7 @@ The findings are listed below in the format of section 2.
        split the write or took it twice. Correct, as the specification's reset section
        states (DR-6).
      - none
-     - None needed.
+     - None needed. The specification is corrected.
      - ``+test=reset_cmd``: a four-word write waits in the stage through a hold (w = 7),
        and ``cmd_rst_n`` is first sampled from 30 ns before its take to 8 ns after, in
        eleven lines. The write must be lost when the read side's reset can come before the
@@ -298,7 +298,7 @@ The findings are listed below in the format of section 2.
        cycles before the stage, and the stage showed no entry in the cycles after release.
        Correct, a packet is applied whole or the reset clears every bank.
      - none
-     - None needed.
+     - None needed. The specification is corrected.
      - ``+test=reset_core`` (a line command in the first ``cmd_clk`` cycle after release),
        ``+test=reset_cross`` (a write's CRC word in each of 24 cycles around the reset),
        ``+test=reset_both`` and ``+test=cleared_memory``.
@@ -842,8 +842,8 @@ The findings are listed below in the format of section 4.
        ``scan_en``, ``scan_in[18:0]`` and ``scan_out[18:0]``. The tile's 0.454 ns against
        454.15 ps and release 1.4's 0.296 ns against 296.27 ps were rounded down.
      - medium
-     - 0.277 ns in the top's sign-off configuration, rounded down like the others.
-     - Sign-off ``sdc`` at the top.
+     - None needed. The specification is corrected. Sign-off's ``sdc`` check took 0.278 ns against 277.77 ps.
+     - Sign-off ``sdc`` at the top, 21 of 21 (run 28).
    * - GR-2
      - The MTBF of section 10.3 assumes no cell between the two stages of a ``core_clk``
        synchronizer (the write pointer's and the command reset's ``rbf_sync``, and the core
@@ -863,8 +863,10 @@ The findings are listed below in the format of section 4.
        pointer's crossing, so the line command's bounds become 12.17 and 14.67 ns, still
        inside the datasheet's 10 and 20 ns, and the cycle counts of its sections 8.2 and 9.3
        move by one.
-     - The new check on the routed top and sign-off ``crossings``. With three stages, also
-       ``+test=line_race`` and ``+test=reset_cmd`` at 0.8333 ns.
+     - Open. The flow's timing now lists each synchronizer's resolution slack at SS. On the
+       grade's build the least is 567.2 ps, on a write pointer bit whose stages hang on two
+       rows' trees and carry one delay cell (specification, section 10.3; run 28). Clocking
+       both stages from one leaf, and the kit's tau, are open in the README.
    * - GR-3
      - Section 10.1 keeps release 1.4's clock tree for the grade, because none of its figures
        depends on the period. The grade needs a new tile (section 15.3 changes its adders or
@@ -880,8 +882,9 @@ The findings are listed below in the format of section 4.
        builds. The rebuilt tile keeps the mean arrival of its port registers at SS within a
        few ps of release 1.4's, or the top's arrival targets are derived again from its views.
        The top's clock settings take 41.7 ps for the port rule.
-     - Sign-off ``clocks`` at both levels, and the flat insertion and skew script (``make
-       flat-timing``) at SS, FF and TT on the rebuilt levels.
+     - Sign-off ``clocks`` at both levels, and ``make flat-timing`` at SS, FF and TT: 580.9 ps
+       from the pin, skew 68.4 ps, spread 11.6, 15.4 and 11.5 ps (run 28). The specification
+       no longer claims the tree is kept.
    * - GR-4
      - Section 15.3 sizes the hold repair's setup margin of 30 ps from a spread of 16.7 ps
        between worst setup slacks (+49.5 ps on the global routes and +54.1 ps against +66.2 ps
@@ -907,9 +910,11 @@ The findings are listed below in the format of section 4.
        flow allows (buffers), or free the LVT delay cells. Make the report fail when a delay
        cell's latest path lies below the margin, seen to fail on a bad copy. Say that run 26's
        -1.5 ps is the flow's timer.
-     - Sign-off ``slack`` (setup at SS) at both levels at 833.3 ps, the failing report of
-       setup through the delay cells, and the top's hold buffers against 1,822 (``make
-       hold-breakdown-top``).
+     - Sign-off ``slack`` at both levels at 833.3 ps (top +56.7 ps), ``make
+       hold-cells-setup-top`` (1,729 delay cells, worst +49.4 ps against 30 ps, with two
+       refused copies) and ``make hold-breakdown-top`` (1,622 against 1,822), run 28. The
+       margin stays 30 ps, judged on the routed top by that check, and the specification's
+       section 15.3 names the fallback and the stages it covers.
    * - GR-5
      - The delay registers count ticks, and a tick lasts 6.67 ns at the grade against 7.11 ns.
        For the same probe geometry C, SX, SY and F must be 16/15 larger, while C_INC and
@@ -926,7 +931,8 @@ The findings are listed below in the format of section 4.
        the probe's largest delay fits 1.60 us and that the controller's values follow the
        grade.
      - ``+test=delay_limits`` at 0.8333 ns and the model's own checks of the legal range, for
-       the limits in ticks. The rest is the documents.
+       the limits in ticks. The datasheet's section 7.1 gives the scaling and both grades'
+       ranges.
    * - GR-6
      - Release 1.4's datasheet gives ``core_clk`` as 888.8 ps (section 1), ticks at
        140.625 MHz (section 4.1), streams at 17.58 MS/s with the first sample 150 ns after
@@ -957,8 +963,9 @@ The findings are listed below in the format of section 4.
        rising and falling edges. The tile's constraints give ``rd_en`` and ``rd_addr_*`` an
        output ``-max`` of half a period plus the spine side's 200 ps (616.7 ps), so that the
        tile keeps them within 191.7 ps.
-     - Sign-off ``slack`` (setup at SS) at the tile with the half-cycle budget and at the top,
-       and flat timing across the tile edge (``make flat-timing``).
+     - Not changed in this release. The top's sign-off and the flat timing time the half-cycle
+       paths with the tile's layout (run 28), and the duty cycle at the pin stays open in the
+       README.
    * - GR-8
      - Section 11 counts 7 cycles (5.8 ns) from the core reset to the last tile flops. The
        armed bank is cleared through the pending bank, and the active bank and the delay
@@ -970,7 +977,8 @@ The findings are listed below in the format of section 4.
        3.1 states that ``seq_reset`` must stay high for at least three cycles, and that the top
        holds it for at least 25 at 833.3 ps.
      - ``+test=reset_core`` and ``+test=reset_both`` at 0.8333 ns, the four-state reset
-       simulation (``make reset-xcheck``) and the tile's own bench.
+       simulation (``make reset-xcheck``) and the tile's own bench. The specification's
+       section 11 and the datasheet's section 3.1 are corrected.
    * - GR-9
      - Figures of the specification that are wrong as written. Section 8 gives
        8 ns + 7 x 833.3 ps = 13.9 ns, which is 13.83 ns, and section 15.2 lists 13.9 ns and,
@@ -985,4 +993,4 @@ The findings are listed below in the format of section 4.
      - Write 13.83 and 14.22 ns, or keep the rounded figures as bounds ("13.9 ns or more").
        Call the 705 to 732 ps path delays. Say that hold met because the half-cycle paths keep
        over 350 ps, and that they gain 27.8 ps at 888.8 ps.
-     - None needed.
+     - None needed. The specification is corrected.

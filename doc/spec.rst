@@ -38,9 +38,9 @@ beams                    8 per tile, 64 streams in all
 decimation               8 (CIC by 4, halfband by 2), one sample per block of 8 ticks
 sample                   16-bit two's complement, 2 fractional bits, magnitude at most 19,456
 stream rate              18.75 MS/s per stream, 1 sample per cycle on the sample bus
-cells                    21,400 per tile and 14,300 at the top in synthesis, about 186,000 in
-                         all; 24,300 and 23,400 once placed, routed and repaired, about
-                         218,000 in all
+cells                    21,839 per tile and 14,440 at the top in synthesis, about 189,000 in
+                         all; 25,556 and 20,061 once placed, routed and repaired, about
+                         224,500 in all (run 28)
 tile outline             105.8 x 88.6 um
 die                      266.1 x 391.0 um
 ======================== =====================================================================
@@ -558,7 +558,7 @@ sampled 8 ns + 4 x 833.3 ps = 11.33 ns or less before the element pins sample th
 therefore never arms that mark, 1.3 ns beyond the datasheet's 10 ns. With the FIFO otherwise
 empty, the crossing takes at most one more cycle, and an earlier write still being issued holds
 the take for at most two, so a line command whose CRC word is sampled 8 ns + 7 x 833.3 ps =
-13.9 ns or more before the beat arms it, inside the datasheet's 20 ns.
+13.83 ns or more before the beat arms it, inside the datasheet's 20 ns.
 
 9 Floorplan
 ===========
@@ -571,10 +571,12 @@ of flops and small gates in ASAP7), 26,000 cells take about 4,320 um². At 52% u
 core is about 8,300 um², and with an aspect of 1.2:1 (width across the spine to height along
 it) the outline is about 100 um wide and 83 um high. The floorplan script derives the outline
 again from the synthesized netlist's cell area, with every flop priced as its scan twin. With
-eight beams the tile synthesizes to 21,585 cells (4,672.6 um² as scan flops), which gives a die
-of 105.84 x 88.56 um. The die is rounded to 0.432 um across and 2.16 um along the spine, so it
-stays the same for cell areas from 4,638.75 to 4,677.56 um². The count is below the 26,000
-estimate with eight beams, so eight beams are kept and this is the planned size.
+eight beams the tile synthesizes to 21,839 cells at 833.3 ps (4,695.0 um² as scan flops, 21,585
+and 4,672.6 um² at 888.8 ps). The die is rounded down to 0.432 um across and 2.16 um along the
+spine, which gives 105.84 x 88.56 um (9,373 um², at most 9,400) and 52.4% for every cell area
+from 4,658.1 to 4,697.0 um², so the netlist has 2.0 um² in hand. Rounded to the nearest step,
+the 833.3 ps netlist would have taken 106.272 um across and 9,411 um². The count is below the 26,000 estimate with eight beams, so
+eight beams are kept and this is the planned size.
 
 The tile's own floorplan follows its data. The port registers lie along the edge that faces
 the spine, with the ``rd_data`` pins lined up with the SRAM pins. The delay evaluator and the
@@ -723,6 +725,11 @@ FIFO's read pointer to the entry stage takes 290 ps there, and at a 833.3 ps per
 misses setup by 1.5 ps (runs 25 and 26). Section 15 keeps such cells off paths without setup
 margin.
 
+Release 2.0's top, laid out at 833.3 ps, has 20,061 cells with 1,622 hold buffers, all of them
+SRAM-flavour HB3xp67 cells but for 4 buffers, and 1,729 delay cells in all with the element
+bus's input cells. Its sign-off reads hold +7.9 ps at FF and setup +56.7 ps at SS at 833.3 ps,
+and the flat timing an insertion of 580.9 ps from the pin at SS (run 28).
+
 9.4 Spare cells
 ---------------
 
@@ -860,10 +867,9 @@ These limits are absolute and stay as they are at 833.3 ps. The 595 ps cap is no
 period and the 100 ps skew 12% of it. Launch and capture share the tree up to their last common
 buffer, so the insertion itself costs a path between registers nothing. The shorter period feels
 the skew and the 5% OCV on the unshared part of the clock path, which section 13.1 counts, and
-at the ports the neighbours' insertion, which section 13.2 counts through d. None of release
-1.4's clock figures depends on the period (585.4 ps of insertion from the pin at SS, skew
-76.2 ps at SS and 41.8 ps at FF, port-register spread 11.1, 13.7 and 10.8 ps at SS, FF and TT,
-run 25), so the tree is kept for the grade.
+at the ports the neighbours' insertion, which section 13.2 counts through d. The tree is built as in
+release 1.4, but both levels are laid out again at the grade, so its figures are the grade's
+own builds' (section 15.3). The port-register rule follows the period, 41.7 ps at 833.3 ps.
 
 The front-end and link blocks are balanced to 595 ps of insertion at SS, and the chip's
 tree reaches their clock pins at the same time as this block's ``core_clk`` pin. The
@@ -925,9 +931,15 @@ Period     t_r at SS    MTBF, tau = 10 ps   MTBF, tau = 20 ps
 
 The shorter period divides the MTBF by exp(55.5 / tau) x 1.2 / 1.125, 274 at the assumed tau.
 The figure rests on tau, and at twice the assumed value it would no longer be negligible, so
-the kit's tau at SS must be confirmed before the grade is released. The figures also assume no
-delay cell between the two flops, because one SRAM-flavour delay cell there takes 290 ps of the
-resolution time at SS. The synchronizers on ``cmd_clk`` keep their 4.0 ns period and do not
+the kit's tau at SS must be confirmed before the grade is released. The figures assume no cell
+between the two flops. On the routed top the flow's timing lists the setup slack at SS from each
+synchronizer's first stage to its second, which is the resolution time that the layout leaves.
+In the grade's build (run 27, F) the least is 567.2 ps, on bit 2 of the write pointer, whose stages
+hang on the trees of rows 3 and 2 and whose path carries an inverter and one delay cell of the
+hold repair. That gives 1.4e18 s at tau = 10 ps and 6.9e5 s (8 days) at tau = 20 ps for one
+synchronizer, and eight blocks on the chip divide it by eight. Without the delay cell the path
+keeps +0.7 ps of hold at FF, below the repair's hold margin of 9 ps. Clocking both stages from
+one leaf would take the delay cell out, and is open with the kit's tau. The synchronizers on ``cmd_clk`` keep their 4.0 ns period and do not
 change.
 
 The command clock's 100 ps of uncertainty applies to hold as well as to setup, in both modes.
@@ -988,8 +1000,10 @@ side. The synchronizer asserts at once, and the distribution register and the fo
 take 5 cycles (4.2 ns) to the FIFO's read side. Up to one ``cmd_clk`` period (4 ns) passes until
 a ``cmd_clk`` edge samples it, a second edge passes it through the synchronizer, and a third
 clears the FIFO's write side (8 ns more), 16.2 ns in all. The other chains are shorter. The core
-reset reaches the last tile flops after the distribution register, four row stages, the tile's
-port register and one edge (7 cycles, 5.8 ns). The command reset reaches its distribution
+reset reaches the last tile flops after the distribution register, four row stages and the
+tile's port register, and the tile clears its pending, armed and active banks on three edges in
+turn, so row 3's tiles finish on edge 9 (7.5 ns). The tile needs ``seq_reset`` high for at
+least three cycles, and the top holds it for at least 25. The command reset reaches its distribution
 register at the first ``cmd_clk`` edge and clears the receiver at the second (8 ns), and the
 FIFO's read side three ``core_clk`` edges after the first. The 20 ns minimum covers the longest
 chain with 3.8 ns to spare.
@@ -1075,8 +1089,8 @@ budget per stage inside a tile                  600
 =============================================== ==========
 
 The budget keeps about 13 ps below the derated figure, as release 1.4's 650 ps kept 15 ps.
-Run 26 found the tile's carry chains of 8 to 11 full adders at 705 to 732 ps of logic and wire,
-beyond this budget. They met 888.8 ps but missed 833.3 ps by up to 20.5 ps, and section 15
+Run 26 found the tile's carry chains of 8 to 11 full adders on paths of 705 to 732 ps from
+the launching register, its clock to output included, beyond this budget. They met 888.8 ps but missed 833.3 ps by up to 20.5 ps, and section 15
 gives their fixes.
 
 Between the levels the skew is 100 ps, which leaves (833.3 - 25 - 100 - 10 - 90 - 25) / 1.05 =
@@ -1241,8 +1255,8 @@ legal delay, 12 to 240 ticks                85 ns to        80 ns to        4.5
                                             1.71 us         1.60 us
 read round trip, 3 cycles (limit 6)         2.67 ns         2.5 ns          3.2
                                             (5.33 ns)       (5.0 ns)
-line command never arms, at or below        11.55 ns        11.33 ns        8
-line command arms, at or above              14.3 ns         13.9 ns         8
+line command never arms, at or below        11.56 ns        11.33 ns        8
+line command arms, at or above              14.22 ns        13.83 ns        8
 logic per stage in a tile, after derate     665 ps          613 ps          13.1
 budget per stage in a tile                  650 ps          600 ps          13.1
 tile to spine, after derate                 608 ps          556 ps          13.1
@@ -1270,7 +1284,8 @@ The test pin budget is the constraints' own, a third of the period outside for `
 Run 26 timed release 1.4's routed levels at 833.3 ps without a new layout. The tile missed
 setup by 20.5 ps at 40 endpoints, the top alone by 1.5 ps at two endpoints, and both levels
 flat by 18.1 ps at 298 endpoints, 37 in each tile and the two of the top. Hold met at FF (tile
-+7.4 ps, top +9.0 ps, flat +7.4 ps), because it does not depend on the period. The misses and
++7.4 ps, top +9.0 ps, flat +7.4 ps). Hold between rising edges does not depend on the period,
+and the half-cycle SRAM paths keep over 350 ps of it. The misses and
 their causes are listed below.
 
 ================== ======================================= ====================================
@@ -1288,6 +1303,12 @@ Unit               Worst path at SS, 833.3 ps (run 26)     Cause
 ``u_entry_stage``  the FIFO's ``read_pointer`` to          the hold repair put one SRAM-flavour
                    ``entry_data``, -1.5 ps, 2 endpoints    HB3xp67 of 290 ps at SS on the path
 ================== ======================================= ====================================
+
+Synthesized for 833.3 ps, the tile met the period without an RTL change, and the adder structure
+that synthesis builds was the fix (run 27). The three chains keep their full adders, but their
+sums arrive 50 to 64 ps sooner, and the routed tile's worst paths in the three units keep +38.8,
++34.5 and +42.7 ps at SS. The tile's die stays within 9,400 um² because it is now rounded down
+to its steps (section 9.1). The plan below stands for a later change that needs more.
 
 Each chain is fixed at its cause, either by the adder structure that synthesis builds where the
 chain is critical (a parallel-prefix or carry-select final adder in place of the ripple) or by
@@ -1316,11 +1337,16 @@ within the limit of 1,822 (1,631 in run 25).
 
 The repair setup margin is 30 ps. The top's hold repair behind the clock tree and on the global
 routes inserts no delay cell where the latest path through it would keep less than 30 ps of
-setup slack at SS at 833.3 ps. A path that the repair leaves at the margin must
-still pass sign-off, so the margin must cover the difference between the flow's timing at the
-repair and sign-off's. On release 1.4's top they read the worst setup up to 16.7 ps apart:
-+49.5 ps on the global routes and +54.1 ps on the routed netlist in the flow's timer, against
-+66.2 ps at sign-off (run 25). The margin covers that spread with 13.3 ps to spare.
+setup slack at SS at 833.3 ps. Where the margin bars a delay cell, the repair sizes cells or
+leaves the end to the later repairs, and the flow frees no other delay cell. On release 1.4's
+top the flow read the worst setup 16.7 ps below sign-off (+49.5 ps on the global routes against
++66.2 ps at sign-off, run 25), and a chain completed behind the tree can come out up to about
+45 ps slower on the routes (design review, GR-4), so the margin is judged on the routed top.
+The flow's timing lists the setup slack at SS of the latest path through every delay cell, and
+``make hold-cells-setup-top`` fails a build in which one lies below 30 ps, which also covers
+the repair on extracted wires and its own margin of 5 ps. The tile's hold repair takes
+buffers and no such margin, and none of its 1,455 buffers lies on the tile's ten worst setup
+paths at SS (run 27).
 
 15.4 The 1.125 GHz grade
 ------------------------
@@ -1328,7 +1354,8 @@ repair and sign-off's. On release 1.4's top they read the worst setup up to 16.7
 A part that ships at 1.125 GHz comes from the same build, and is shown to meet that grade on
 it. The testbench must pass all 12 runs at 0.8888 ns, and the routed levels are timed at
 888.8 ps at SS and FF, the top both alone and flat with the tiles. Hold gets no harder at the
-longer period, every path between registers gains 55.5 ps of setup, and every budget that the
+longer period, every full-cycle path between registers gains 55.5 ps of setup and every
+half-cycle path 27.8 ps, and every budget that the
 constraints derive from the period grows with it, so the build that meets 833.3 ps is expected
 to meet 888.8 ps. The runs show it rather than assume it.
 
