@@ -86,6 +86,10 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                                                                                          5,177 um²
 28   935d046   top   sign-off, PASS       +56.7 / 0, +7.9  +41.9 / 0, -5.9  31       0   20,061 cells,     267.8
                                                                                          4,090 um²
+29   7b48dcd   tile  sign-off, release,   +41.7 / 0, +6.0  +29.5 / 0, +2.2  1        0   25,556 cells,     14.00
+                     PASS                                                                5,177 um²
+29   7b48dcd   top   sign-off, release,   +56.7 / 0, +7.9  +41.9 / 0, -5.9  31       0   20,061 cells,     267.8
+                     PASS                                                                4,090 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
