@@ -12,15 +12,26 @@ top's views, and the tile's serve checks inside the block. From release 1.4 the 
 the line command is in the top's RTL, so the delivered top is the base top, and every spare
 cell of both levels is free.
 
+Release 2.0 is the 1.2 GHz grade. ``core_clk`` runs at 833.3 ps in place of release 1.4's
+888.8 ps, the front end's ticks at 150 MHz and every beam at 18.75 MS/s, and the power goals at
+TT on the workload are 14.4 mW per tile and 273.0 mW for the block. The RTL, ports and register
+map are release 1.4's. Both levels are laid out again. The tile's outline is rounded down to
+the placement steps, which keeps the tile at 105.84 x 88.56 um and the top's outline as it was,
+and the top's hold repair inserts no delay cell where the latest path through it would keep
+less than 30 ps of setup slack at 833.3 ps. The views of both levels are written again from the
+new layouts, with the files and pins of release 1.4. The same build meets the 1.125 GHz grade
+(section 3).
+
 Release 1.3 made the tile mask as a metal-only ECO on the routed top's spares and delivered the
 ECO'd top in place of the base top, beside the tile. Release 1.2's views were those of both
 levels built again from its RTL.
 
-The manifest has one row for each view, with its level, corner, mode, the commit at which it
-was collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a
-file that is no known view, stops ``make handoff``. Release 1.4's views are collected from the
-build of release run 25 (``make handoff HANDOFF_RUN=25``). The kit's cell views are not part of
-the hand-off, and those that the views need are listed in section 4.
+The manifest has one row for each view, with its level, corner, mode, the commit at which it was
+collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a file
+that is no known view, stops ``make handoff``. Release 2.0's views are collected from the build
+of its release run (``make handoff HANDOFF_RUN=29``), and release 1.4's were collected from run
+25. The kit's cell views are not part of the hand-off, and those that the views need are listed
+in section 4.
 
 The views of one level are listed below, with ``L`` for the level's name.
 
@@ -84,6 +95,14 @@ loaded holds the offset at SS for the first and at FF for the second (specificat
 derate is left out, because the memory lies inside the top's view. The timing views are written
 in the functional mode, with ``scan_en`` and ``test_mode`` held at 0 at the top, so the shift
 mode is timed on the netlist alone.
+
+The source and written constraints of release 2.0 hold ``core_clk`` at 833.3 ps in the
+functional mode. A chip that runs a part at the 1.125 GHz grade uses the same views with
+``core_clk`` at 888.8 ps. The arcs of the timing views do not depend on the period, and the
+port delays outside the block are absolute, so only the bounds that the constraints derive from
+the period follow it: the crossings and the reset pins at one period, the test pins at a third
+of it and the tile's port budgets. Timed with the 833.3 ps constraints, the block is therefore
+judged more harshly than at 888.8 ps.
 
 4 Netlists
 ==========

@@ -14,17 +14,39 @@ bus, the command stream, ``cmd_clk`` and ``cmd_rst_n`` use the north edge. The t
 M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the protocols and the
 reset outcomes are given in the Parrot-RBF Interface datasheet.
 
-These notes describe release 1.4. Its ports, registers, command set, timing windows and reset
-behaviour are those of release 1.3 (Parrot-RBF Interface datasheet, section 12). It differs
-from release 1.3 in the points below.
+These notes describe release 2.0, the 1.2 GHz grade. Its RTL, ports, registers, command set
+and reset behaviour are those of release 1.4 (Parrot-RBF Interface datasheet, section 12), and
+so is every timing counted in cycles. It differs from release 1.4 in the points below.
+
+* ``core_clk`` runs at 833.3 ps (1.2 GHz) at SS, 0.63 V and 100 C, in place of 888.8 ps. The
+  front end's ticks follow at one eighth of it (150 MHz), every beam gives 16-bit samples at
+  18.75 MS/s, and the block still emits one sample per cycle. ``cmd_clk`` stays at 4.0 ns, and
+  so do the port delays outside the block, the insertion and skew limits (section 3), the Vt
+  mix and the static drop limits. The port delays are absolute, so the bus windows inside the
+  block are 55.5 ps shorter than in release 1.4 (section 5.2).
+* The power goals at TT on the workload are 14.4 mW per tile and 273.0 mW for the block, the
+  goals of 1.125 GHz scaled by 1.2 / 1.125 (section 7.3).
+* Both levels are synthesized and laid out again at 833.3 ps. The tile's outline is rounded
+  down to the placement steps in place of to the nearest step, so that its utilization never
+  falls below 52%. This keeps the tile at 105.84 x 88.56 um, and with it the top's outline,
+  pins and bump sites.
+* The top's hold repair inserts no delay cell where the latest path through it would keep less
+  than 30 ps of setup slack at SS at 833.3 ps (Parrot-RBF Specification, section 15.3). The top
+  holds 1,622 hold buffers among 20,061 cells, against a limit of 1,822 hold buffers and release
+  1.4's 1,631 among 20,144 (run 25).
+* A part of release 2.0 may ship at the 1.125 GHz grade, with ``core_clk`` at 888.8 ps. The
+  same build is shown to meet that grade, by the testbench at 0.8888 ns and by the routed
+  levels timed at 888.8 ps at SS and FF, the top alone and flat with the tiles (section 12).
+
+The points below came with release 1.4 and stay in release 2.0.
 
 * The tile mask of the line command is in the top's RTL and is laid out with the base top, in
   place of release 1.3's metal-only ECO on the top's spare cells. A line command copies the
   pending bank into the armed bank only in the tiles whose mask bit is set (Interface
   datasheet, section 8.1), as in release 1.3. Gates before each tile's ``seq_arm`` and
   ``cfg_write`` pins combine the row's arm pulse with the tile's mask bit, and these are the
-  only paths between a tile and the spine that pass logic (Parrot-RBF Specification, sections
-  9.5 and 13.1). The tile's RTL is unchanged.
+  only paths between a tile and the spine that pass logic (specification, sections 9.5 and
+  13.1).
 * The chip receives the tile and the base top. No ECO'd top is made, and every spare cell of
   both levels is free, so the spare list of each level shows none used (section 2).
 * The top's hold buffers are cut at their causes (specification, section 9.3). Its delay
@@ -32,10 +54,10 @@ from release 1.3 in the points below.
   flavour, the kit's highest threshold, so the top's netlist needs that flavour's views
   beside those of LVT and SLVT (section 2). Two delay cells stand at the output of each of
   90 ``cmd_clk`` flops and serve all its loads, and the repair on extracted wires aims 9 ps
-  of hold in place of 5 ps (section 10). The top holds 1,631 hold buffers among 20,144 cells,
-  against 3,644 among 22,393 in release 1.3 (runs 25 and 21).
+  of hold in place of 5 ps (section 10). Release 1.4's top held 1,631 hold buffers among
+  20,144 cells, against 3,644 among 22,393 in release 1.3 (runs 25 and 21).
 
-The points below came with release 1.3 and stay in release 1.4.
+The points below came with release 1.3 and stay in release 2.0.
 
 * Both levels carry spare cells for metal-only changes, in groups of 20 cells and three tie
   cells (specification, section 9.4). The tile holds 12 groups on a grid of 4 by 3. The top
@@ -48,17 +70,11 @@ The points below came with release 1.3 and stay in release 1.4.
   commands, which the datasheet called unused up to release 1.2, arms no tile and must send
   0xFF, so the chip team must confirm the controller's mask.
 
-Release 1.4 is signed off in run 25, a clean build of commit 6b427ba under the release bars.
-Figures below that name run 25 are release 1.4's. The tile of run 25 is bit for bit that of
-release 1.3, so its figures of run 21 hold for it. Figures of the top that name run 21 are
-release 1.3's, of its ECO'd top unless they name its base top, and were not measured again
-where run 25 gives none; run 21 is the rebuild and sign-off of release 1.3 from a clean clone
-under the release bars. Run 16, that of release 1.2, is quoted for comparison. In release 1.3 the element bus's 68
-port buffers stayed in the sequencer's fence beside their registers, where release 1.2 had
-placed them at the top of the fence's arm in row 0's centre channel. The global route's
-overflow there fell from 76 to 14 tracks, which the detailed router clears, and the element
-bus's setup slack at SS rose from +79.2 to +136.3 ps (section 5.2). A figure that rests on the
-delay memory's typical-only model is an estimate and is marked so.
+Release 2.0's figures come from run 29, a clean build of commit 7b48dcd under the release
+bars. Figures below that name that run are release 2.0's, and those of release 1.4 (run 25) are
+quoted beside them for comparison. Release 1.4 was signed off at 888.8 ps, so its slacks are not
+those of the grade. A figure that rests on the delay memory's typical-only model is an estimate
+and is marked so.
 
 2 Hand-off views
 ================
@@ -95,14 +111,14 @@ TT     0.70 V   25 °C         power, static drop
 The flow writes the top's LEF and its three timing views. The collected hand-off, with the
 written constraints, the netlist with supply pins and the spare lists, is a separate build step
 (``make handoff``), and ``make handoff-readback`` reads it back. ``make handoff`` also writes a
-manifest with one row for each view, its corner, mode, commit and run. Release 1.4's hand-off
-is collected from the build of release run 25 (``make handoff HANDOFF_RUN=25``). For
-release 1.3 both steps were run on the build of run 21, with the ECO'd top in place of the base
-top. The written constraints source nothing. They keep the driving cells of the source
-constraints, a ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock
-pin, which the chip must replace by its own drivers so that they are not counted twice. The
-timing views hold ``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on the netlist
-alone.
+manifest with one row for each view, its corner, mode, commit and run. Release 2.0's hand-off is
+collected from the build of its release run (``make handoff HANDOFF_RUN=29``), and release 1.4's
+from run 25. For release 1.3 both steps were run on the build of run 21, with the ECO'd top in
+place of the base top. The written constraints hold ``core_clk`` at 833.3 ps in the ``func``
+mode and source nothing. They keep the driving cells of the source constraints, a
+``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock pin, which the
+chip must replace by its own drivers so that they are not counted twice. The timing views hold
+``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on the netlist alone.
 
 The netlists name cells of the ASAP7 7.5-track library in the threshold flavours listed below.
 The GDS holds the layout of every cell, but a flow that reads the netlists, or checks the
@@ -126,36 +142,40 @@ The clocks are listed below.
 ========== ========= ======================= ===============================================
 Clock      Period    Uncertainty             Relation
 ========== ========= ======================= ===============================================
-core_clk   888.8 ps  25 ps setup, 8 ps hold  in phase with the front-end and link blocks
+core_clk   833.3 ps  25 ps setup, 8 ps hold  1.2 GHz, in phase with the front-end and link
+                                             blocks
 cmd_clk    4.0 ns    100 ps                  asynchronous to ``core_clk``
 ========== ========= ======================= ===============================================
 
+A part of the 1.125 GHz grade runs ``core_clk`` at 888.8 ps, with ``cmd_clk`` and every limit
+of this section as they are. The chip then runs the front-end and link blocks at that rate
+too, because the front end's ticks come at one eighth of ``core_clk``.
+
 The front-end and link blocks are balanced to 595 ps of insertion at SS, the specification's
 limit, so the chip's tree must deliver ``core_clk`` to the clock pins of the three blocks at the
-same time. The insertion of this block from its ``core_clk`` pin to every flop and memory clock
-pin of both levels is listed below, as the project's flat timing of run 21 measured it on
-release 1.3's ECO'd top. The figures count from the pin, without derates and without the driver
-that the constraints place in front of the pin. They include the memories' clock pins, so they
-are estimates.
+same time. The insertion and skew limits are absolute and do not follow the period, so the
+595 ps is now 71% of a cycle. The insertion of this block from its ``core_clk`` pin to every
+flop and memory clock pin of both levels is listed below, as the project's flat timing
+measured it. The figures count from the pin, without derates and without the driver that the
+constraints place in front of the pin. They include the memories' clock pins, so they are
+estimates.
 
-====== ========== ============== ============== ========== =====================
-Corner Run        Latest sink    Earliest sink  Skew       Specification's limit
-====== ========== ============== ============== ========== =====================
-SS     21         576.3 ps       511.1 ps       65.2 ps    595 ps, skew 100 ps
-FF     21         367.0 ps       333.8 ps       33.2 ps    skew 100 ps
-TT     21         438.0 ps       395.5 ps       42.5 ps    skew 100 ps
-====== ========== ============== ============== ========== =====================
+====== =========== ======================== ========================== ==========================
+Corner Run         Latest sink              Earliest sink              Skew
+====== =========== ======================== ========================== ==========================
+SS     29          580.9 ps                 512.5 ps                   68.4 ps
+FF     29          366.3 ps                 332.0 ps                   34.3 ps
+TT     29          440.3 ps                 394.7 ps                   45.6 ps
+====== =========== ======================== ========================== ==========================
 
-At SS the latest sink is a falling-edge register at a delay memory's inputs, 18.7 ps inside
-the limit, and the earliest is a feeder register. Release 1.3's ECO left the clock tree as it
-was, and its base top read within 0.1 ps of these figures (576.2 ps at SS). Release 1.2 reached
-585.2 ps with a skew of 67.7 ps at SS (run 16). The registers at each tile's ports and the
-spine registers facing them arrive within 12.1 ps of one another at SS, 17.6 ps at FF and
-14.6 ps at TT in run 21. The flow's own clock report of the base top takes every register at
-its rising clock edge and places the tiles' registers by their timing views. It reads a
-smaller spread, because the falling clock edge reaches the falling-edge registers at the
-memories later than the rising one. By that report the top's registers, the memories' clock
-pins and the tiles' registers span 35.5 ps at SS and 29.1 ps at FF (run 21).
+The limits are 595 ps for the latest sink at SS and 100 ps of skew at every corner. Release 1.4
+reached 585.4 ps at SS, with a skew of 76.2 ps at SS and 41.8 ps at FF (run 25), and release 1.3
+576.3 ps (run 21). The registers at each tile's ports and the spine registers facing them arrive
+within 11.6 ps of one another at SS, 15.4 ps at FF and 11.5 ps at TT, against a limit of 20 ps
+(release 1.4: 11.1, 13.7 and 10.8 ps). The flow's own clock report of the base top takes every
+register at its rising clock edge and places the tiles' registers by their timing views. It
+reads a smaller spread, because the falling clock edge reaches the falling-edge registers at the
+memories later than the rising one.
 
 ``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
 section 5.2 gives.
@@ -165,8 +185,8 @@ section 5.2 gives.
 
 Both resets are asserted asynchronously and released through synchronizers inside the block,
 so their edges need no timing relation to either clock. The constraints bound each reset pin
-to one ``core_clk`` period with no hold check. Each reset must stay low for at least 20 ns
-with both clocks running.
+to one ``core_clk`` period (833.3 ps) with no hold check. Each reset must stay low for at least
+20 ns with both clocks running, which is 25 ``core_clk`` cycles or 5 ``cmd_clk`` cycles.
 
 ``scan_en`` and ``test_mode`` must be held at 0 in function. ``scan_en`` is the shift enable
 of every scan flop and the test enable of every clock gate at both levels, so every gate is
@@ -182,7 +202,8 @@ synchronizers with its raw pin. The chains are described in section 9.
 Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge. Pins stand 0.384 um
 apart within a group and 1.536 um apart between groups, and both clock pins lie on the
 spine's centre line. The pin centres are listed below, from release 1.3's routed layout
-(run 21). They have not moved since release 1.1.
+(run 21). They have not moved since release 1.1, and release 2.0 places them with the same
+script on the same die.
 
 ================================ ======= ========================================================
 Pins                             Edge    x (um)
@@ -232,6 +253,11 @@ Port group                         Max                Min          Clock
                                    period
 ================================== ================== ============ ====================
 
+The delays outside are absolute and do not follow the period. At 833.3 ps the element bus
+therefore has 478 ps of the cycle inside the block after its 355 ps outside, and the sample bus
+388 ps after its 445 ps, both before the 25 ps uncertainty and d and both 55.5 ps less than at
+888.8 ps (specification, section 13.2).
+
 The constraints compute d at each corner from the layout, with R counted from the first
 buffer on the ``core_clk`` net, so the driver that the constraints place in front of the pin
 is left out of it. The element bus's maximum thus puts the front end's launch at N, and the
@@ -241,88 +267,90 @@ sample bus's setup are checked as if the neighbours launched and captured at R, 
 harsher than the chip by d. Release 1.1 took a fixed d of 15 ps where its layout gave 69.0 ps
 at SS.
 
-The figures of release 1.3 (run 21) are listed below in ps. Each slack is sign-off's worst at
+The figures of release 2.0 (run 29) are listed below in ps. Each slack is sign-off's worst at
 that corner in the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to
-the ``smp_*`` outputs. The element bus's setup at SS was the top's worst setup path in release
-1.2 (+79.2 ps in run 16). With its port buffers beside its registers it gained 57.1 ps in
-release 1.3, where the top's worst setup path was a delay memory's write data (section 12).
+the ``smp_*`` outputs.
 
-====== ======= ============ ======= ================ ================
-Corner N       R, from pin  d       Element bus      Sample bus
-                                    setup / hold     setup / hold
-====== ======= ============ ======= ================ ================
-SS     595.0   521.1        73.9    +136.3 / +48.6   +192.2 / +95.7
-FF     373.3   342.2        31.1    +317.1 / +15.6   +306.0 / +50.5
-TT     449.4   403.9        45.5    +254.9 / +27.6   +265.4 / +70.7
-====== ======= ============ ======= ================ ================
+=================== ========================== ========================== ==========================
+Figure              SS                         FF                         TT
+=================== ========================== ========================== ==========================
+N                   595.0                      373.3                      449.4
+R, from pin         522.8                      342.0                      404.5
+d                   72.2                       31.3                       44.9
+element bus setup   +63.7                      +275.1                     +202.8
+element bus hold    +70.0                      +10.2                      +30.7
+sample bus setup    +81.9                      +239.1                     +183.3
+sample bus hold     +132.2                     +55.1                      +83.9
+=================== ========================== ========================== ==========================
 
 With the neighbours at N, the chip's slacks on the buses are those listed below, in ps. The
 element bus's setup and the sample bus's hold are sign-off's, and the element bus's hold and
 the sample bus's setup gain d.
 
-============ ============ ============ ============ ============
-Bus          Slack        SS           FF           TT
-============ ============ ============ ============ ============
-element bus  setup        +136.3       +317.1       +254.9
-element bus  hold         +122.5       +46.7        +73.2
-sample bus   setup        +266.1       +337.0       +310.9
-sample bus   hold         +95.7        +50.5        +70.7
-============ ============ ============ ============ ============
+============ ====== ========================== ========================== ==========================
+Bus          Slack  SS                         FF                         TT
+============ ====== ========================== ========================== ==========================
+element bus  setup  +63.7                      +275.1                     +202.8
+element bus  hold   +142.2                     +41.5                      +75.6
+sample bus   setup  +154.1                     +270.4                     +228.2
+sample bus   hold   +132.2                     +55.1                      +83.9
+============ ====== ========================== ========================== ==========================
 
 A later launch by the front end takes from the element bus's setup slack and adds to its hold
 slack. A later capture by the link block adds to the sample bus's setup slack and takes from
-its hold slack. The slacks of run 21 therefore bound the insertion that each neighbour may
-have from its own clock pin, as listed below in ps. The front end may lie between R less the
-element bus's hold slack and N plus its setup slack, and the link block between R less the
-sample bus's setup slack and N plus its hold slack.
+its hold slack. The slacks therefore bound the insertion that each neighbour may have from its
+own clock pin, as listed below in ps. The front end may lie between R less the element bus's
+hold slack and N plus its setup slack, and the link block between R less the sample bus's
+setup slack and N plus its hold slack.
 
-====== ================ ================
-Corner Front end        Link block
-====== ================ ================
-SS     472.5 to 731.3   328.9 to 690.7
-FF     326.6 to 690.4   36.3 to 423.8
-TT     376.2 to 704.3   138.5 to 520.1
-====== ================ ================
+====== ====================================== ======================================
+Corner Front end                              Link block
+====== ====================================== ======================================
+SS     452.8 to 658.7                         440.9 to 727.2
+FF     331.8 to 648.4                         102.9 to 428.4
+TT     373.8 to 652.2                         221.2 to 533.3
+====== ====================================== ======================================
 
 The specification gives no insertion for the neighbours at FF and TT beyond its scaling of
 595 ps, and the chip must keep them inside these windows there too. The least room is at FF,
-where the front end may come at most 46.7 ps before N and the link block at most 50.5 ps
-after N.
+where the front end may come at most 41.5 ps before N and the link block at most 55.1 ps after
+N.
 
-The written constraints of the hand-off come from a session with the three corners loaded,
-in which one reference register serves every corner (Parrot-RBF Hand-off Views datasheet,
-section 3). It is not sign-off's register at any corner, so d differs by a few ps. The
-constraints for the netlist hold the element bus at d of SS and the sample bus at d of FF at
-every corner, and the constraints of each timing view hold that corner's d for both buses.
-Sign-off's d is 73.9 ps at SS, 31.1 ps at FF and 45.5 ps at TT in run 21, and the written
-constraints of run 21's hand-off hold 76.1, 34.1 and 48.0 ps. Read back with them, the SS
-timing view gives the element bus's setup at SS as +133.1 ps, about 3 ps below sign-off's
-+136.3 ps, because the written d at SS is 2.2 ps larger and sign-off extracts its own
-parasitics (Parrot-RBF Hand-off Views datasheet, section 6). A chip team that times the block
-by these views should therefore expect about 3 ps less than sign-off on the element bus.
+The written constraints of the hand-off come from a session with the three corners loaded, in
+which one reference register serves every corner (Parrot-RBF Hand-off Views datasheet, section
+3). It is not sign-off's register at any corner, so d differs by a few ps. The constraints for
+the netlist hold the element bus at d of SS and the sample bus at d of FF at every corner, and
+the constraints of each timing view hold that corner's d for both buses. The written constraints
+of release 2.0's hand-off hold d of 73.1, 33.5 and
+46.6 ps at SS, FF and TT. Read back with them, the SS timing view gives the
+element bus's setup at SS as +62.6 ps, against sign-off's +63.7 ps,
+because the written d differs from sign-off's and sign-off extracts its own parasitics
+(Parrot-RBF Hand-off Views datasheet, section 6). A chip team that times the block by these
+views should allow for that difference on the element bus. In release 1.3 it was about 3 ps (run
+21).
 
-The bus registers stand close together, as listed below for run 21 in ps. The arrivals are
-sign-off's, with the constraints' driver and without derates, on the same basis as the
-reference's arrival.
+The bus registers stand close together, as listed below in ps. The arrivals are sign-off's,
+with the constraints' driver and without derates, on the same basis as the reference's
+arrival.
 
-========================== ======= ============== ============== ==============
-Registers                  Count   SS             FF             TT
-========================== ======= ============== ============== ==============
-reference register         1       539.4          352.6          417.2
-element bus inputs         68      549.7 to 552.1 355.8 to 358.2 423.5 to 425.8
-sample bus outputs         23      549.3 to 550.0 355.5 to 356.3 423.4 to 424.2
-========================== ======= ============== ============== ==============
+==================== ===== ==================== ==================== ====================
+Registers            Count SS                   FF                   TT
+==================== ===== ==================== ==================== ====================
+reference register   1     540.9                352.4                417.8
+element bus inputs   68    551.6 to 553.8       356.3 to 358.5       424.4 to 426.6
+sample bus outputs   23    550.9 to 551.1       356.0 to 356.6       424.3 to 424.8
+==================== ===== ==================== ==================== ====================
 
-Sign-off holds every port register within 5% of the period (44.4 ps) of the mean arrival of
-the top's registers. In run 21 the 94 port registers stood within 12.7 ps of it at SS,
-8.6 ps at TT and 6.4 ps at FF.
+Sign-off holds every port register within 5% of the period (41.7 ps at 833.3 ps) of the mean
+arrival of the top's registers. The 94 port registers stand within 12.8 ps of it at SS, 8.8 ps
+at TT and 6.1 ps at FF.
 
-The command stream counts from a ``cmd_clk`` reference register that sign-off read at
-186.9 ps at SS, 120.3 ps at FF and 143.3 ps at TT, driver included. Its setup slack at SS is
-+1,701 ps, and its hold slack is +112.4 ps at SS, +10.6 ps at FF and +47.6 ps at TT (run 21).
-A cable-link controller that is timed against ``cmd_clk`` at this block's pin must therefore
-hold ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion less that
-slack, at most 109.8 ps at FF, 95.7 ps at TT and 74.6 ps at SS.
+The command stream counts from a ``cmd_clk`` reference register that sign-off read at 180.4 ps
+at SS, 113.4 ps at FF and 136.2 ps at TT, driver included. Its setup slack at SS is +1,562 ps,
+and its hold slack is +172.6 ps at SS, +13.5 ps at FF and +68.6 ps at TT. A cable-link
+controller that is timed against ``cmd_clk`` at this block's pin must therefore hold
+``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion less that slack, at
+most 99.9 ps at FF, 67.6 ps at TT and 7.8 ps at SS.
 
 6 Abstract and blockages
 ========================
@@ -377,50 +405,58 @@ site y         21.600, 71.280, 120.960, 170.640, 220.320, 270.000, 319.680, 369.
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top, with
 the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures of release 1.3 (run 21) are listed below. They count about 8.2 mW for each
-delay memory (its Liberty's energy and the specification's 2 mW), so they are estimates. Release
-1.2 gave 0.31% in the tile and 0.84% at the top on its worse rail (run 16).
+counted. The figures of release 2.0 (run 29) are listed below. They count about 8.6 mW for each
+delay memory at 1.2 GHz (its Liberty's energy and the specification's 2 mW), so they are
+estimates. Release 1.4 gave 0.37% in the tile and 0.84% at the top on its worse rail (run 25),
+which the specification scales to about 0.39% and at most 0.90% at 1.2 GHz (section 12).
 
-========== ============================ ============================ ==========
-Level      ``VDD``                      ``VSS``                      Limit
-========== ============================ ============================ ==========
-tile       0.37% (2.56 mV)              0.31% (2.19 mV)              0.5%
-top        0.68% (4.78 mV)              0.84% (5.87 mV)              1.5%
-========== ============================ ============================ ==========
+========== ================================== ================================== ==========
+Level      ``VDD``                            ``VSS``                            Limit
+========== ================================== ================================== ==========
+tile       0.37% (2.58 mV)                    0.35% (2.45 mV)                    0.5%
+top        0.67% (4.70 mV)                    0.88% (6.18 mV)                    1.5%
+========== ================================== ================================== ==========
 
 7.3 Power
 ---------
 
+The goals at TT on the workload are at most 14.4 mW per tile and 273.0 mW for the block. They
+are the goals of 1.125 GHz (13.5 and 256.0 mW) scaled by 1.2 / 1.125, the same energy per
+sample, because the workload's activity per cycle does not depend on the period.
+
 Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
-workload run annotated on every pin, 87,571 at the top and 102,817 in the tile (100% at both
-levels, run 21). The activity comes from a simulation without cell delays, so glitch power is
-left out. The top's sign-off counts each tile with the figure of the tile's own run, and each
-delay memory with the energy of its typical-only Liberty and the specification's 2 mW, so
-every figure that includes the memories is an estimate. The figures of release 1.3 (run 21)
-are listed below, beside those of release 1.2 (run 16).
+workload run annotated on every pin, 82,928 at the top and 104,790 in the tile (100% at both
+levels). The activity comes from a simulation without cell delays, so glitch power is left out.
+The top's sign-off counts each tile with the figure of the tile's own run, and each delay memory
+with the energy of its typical-only Liberty and the specification's 2 mW, so every figure that
+includes the memories is an estimate. The figures of release 2.0 (run 29) are listed below in
+mW, beside the goals and release 1.4's figures at 1.125 GHz (run 25).
 
-================================ ========= =========== ==========================================
-Part                             Power     Release 1.2 Split
-================================ ========= =========== ==========================================
-one tile                         12.72 mW  12.71 mW    internal 8.47, switching 4.14, leakage
-                                                       0.11 mW; clock 2.89, sequential 6.22,
-                                                       combinational 3.61 mW
-eight tiles                      101.73 mW 101.71 mW   \-
-top's own cells                  17.65 mW  16.70 mW    clock 5.90, sequential 7.36,
-                                                       combinational 4.38 mW
-16 delay memories (estimate)     131.11 mW 131.11 mW   99.11 mW from their Liberty and 32.00 mW
-                                                       from the specification's 2 mW each,
-                                                       about 8.2 mW per memory
-top without its tiles (estimate) 148.77 mW 147.82 mW   \-
-block (estimate)                 250.50 mW 249.53 mW   internal 107.67, switching 6.93 and
-                                                       leakage 2.16 mW for the top's cells and
-                                                       the memories' Liberty energy
-================================ ========= =========== ==========================================
+========================= ======================= ===== =========== =========================
+Part                      Power                   Goal  Release 1.4 Split
+========================= ======================= ===== =========== =========================
+one tile                  14.00                   14.4  12.72       internal 9.39, switching
+                                                                    4.48, leakage 0.13 mW; clock
+                                                                    3.39, sequential 6.66,
+                                                                    combinational 3.96 mW
+eight tiles               112.02                  \-    101.73      \-
+top's own cells           18.18                   \-    \-          clock 6.14, sequential 7.88,
+                                                                    combinational 4.16 mW
+16 memories (estimate)    137.58                  \-    \-          105.58 mW from their Liberty
+                                                                    and 32.00 mW from the
+                                                                    specification's 2 mW each,
+                                                                    about 8.6 mW per memory
+top without tiles (est.)  155.75                  \-    \-          \-
+block (estimate)          267.78                  273.0 249.8       internal 114.45, switching
+                                                                    7.14 and leakage 2.16 mW for
+                                                                    the top's cells and the
+                                                                    memories' Liberty energy
+========================= ======================= ===== =========== =========================
 
-In release 1.3 the top's own cells drew 0.95 mW more than in release 1.2, 0.57 mW of it in the
-clock tree, which also drives the 18 spare flops, and 0.32 mW in combinational cells. The ECO's
-gates added less than 0.01 mW. The memories draw more than half of the block's power, about
-33 mW in each row of the spine, and the spine's straps and bump sites are sized for that column.
+The specification expects 13.57 mW per tile and 264.3 mW for the block from release 1.4's
+figures scaled by 1.2 / 1.125 (section 12), before the cells that the grade's timing fixes
+add. The memories draw more than half of the block's power, about 35 mW in each row of the
+spine at 1.2 GHz, and the spine's straps and bump sites are sized for that column.
 
 8 Delay memory
 ==============
@@ -442,11 +478,11 @@ with its real layout.
 ======
 
 The block has 20 scan chains, each on one clock, as listed below from release 1.3's stitched
-layout (run 21). Scan shift runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and
-``test_mode`` = 1. Every flop of both levels is a scan flop except the four flops of the two
-reset synchronizers, which ``test_mode`` bypasses, and the spare flops, 12 in each tile and 18
-at the top. A spare flop is on the clock tree with its D input tied low, holds no function state
-and is on no chain.
+layout (run 21). Release 2.0 keeps the RTL and the chain assignment. Scan shift runs both
+clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. Every flop of both
+levels is a scan flop except the four flops of the two reset synchronizers, which
+``test_mode`` bypasses, and the spare flops, 12 in each tile and 18 at the top. A spare flop is
+on the clock tree with its D input tied low, holds no function state and is on no chain.
 
 ============ ============================= ========== ============ ===============================
 Chain        Ports                         Clock      Flops        Contents
@@ -462,16 +498,16 @@ Chain        Ports                         Clock      Flops        Contents
              ``scan_out[19]``                                      packet FIFO's write side
 ============ ============================= ========== ============ ===============================
 
-The tile's two chains run through its own scan pins, which the top joins to its ports. The
-top's chains are ordered by clock leaf after the tree is built, falling-edge flops first, so
-that the half-cycle hop from the last falling-edge flop to the first rising-edge one is short.
-Each scan flop passes its inverted output to the next flop's scan input, so a chain inverts its
-data once for every flop. The spares left the chains as they were in release 1.2, and the block
-holds 79,730 scan flops. From release 1.4 the 465 flops of chain 19 are scan flops of the SRAM
-flavour (section 2), with the same function and pins as before. The tile mask's gates hold no
-flop. The project's scan shift simulation passed a pattern through every chain of release 1.3's
-routed netlists (run 21, the ECO'd top with the tile), and the shift mode is signed off at
-5.0 ns with the scan budgets of section 5.2.
+The tile's two chains run through its own scan pins, which the top joins to its ports. The top's
+chains are ordered by clock leaf after the tree is built, falling-edge flops first, so that the
+half-cycle hop from the last falling-edge flop to the first rising-edge one is short. Each scan
+flop passes its inverted output to the next flop's scan input, so a chain inverts its data once
+for every flop. The spares left the chains as they were in release 1.2. From release 1.4 the 465
+flops of chain 19 are scan flops of the SRAM flavour (section 2), with the same function and
+pins as before. The tile mask's gates hold no flop. The project's scan shift simulation shifts a
+pattern through every chain of the routed netlists, 79,730 scan flops in release 2.0 (run 29)
+and 79,730 in release 1.4 (run 25). The shift mode keeps its 5.0 ns at both speed grades and is
+signed off with the scan budgets of section 5.2.
 
 10 Accuracy of the tile's timing view
 =====================================
@@ -482,23 +518,27 @@ view reads hold up to 1.1 ps better than the netlist does in flat timing, becaus
 lumps the wire of the tile's clock pin at the pin (run 08). In release 1.3 the top's repair on
 extracted wires kept 5 ps of hold in hand, as in release 1.2, for this and for the amount by
 which sign-off reads the top's hold below the flow's, 1.7 ps in run 07 and 1.0 ps once the
-spares were placed (run 18). Flat hold across the tile edge at FF was +33.4 ps in run 21, and
-flat hold over both levels +5.0 ps. The top's own hold at FF was +3.97 ps in the sign-off of
-run 21, 0.13 ps under release 1.2's +4.1 ps (run 16). Sign-off read the top's hold up to
-2.2 ps below the flow's in runs 21 and 23, so release 1.4's repair on extracted wires aims
-9 ps. Sign-off of release 1.4 reads the top's hold at +8.0 ps at FF and its setup at +66.2 ps
-at SS, and flat hold over both levels +7.4 ps (run 25). A chip team that times the block by the top's own views
-should keep a similar margin on hold, because the top's views were not compared with its
-netlist in this way.
+spares were placed (run 18). Sign-off read the top's hold up to 2.2 ps below the flow's in
+runs 21 and 23, so from release 1.4 the repair on extracted wires aims 9 ps. Sign-off of
+release 1.4 read the top's hold at +8.0 ps at FF and its setup at +66.2 ps at SS at 888.8 ps,
+and flat hold over both levels +7.4 ps (run 25).
+
+Setup differs between the flow and sign-off too. On release 1.4's top the flow's timer read the
+worst setup at +49.5 ps on the global routes and +54.1 ps on the routed netlist, against
++66.2 ps at sign-off (run 25). The hold repair's setup margin of 30 ps in release 2.0 covers
+that spread (specification, section 15.3). Sign-off of release 2.0 reads the top's hold at
++7.9 ps at FF and its setup at +56.7 ps at SS at 833.3 ps. Flat hold across the tile edge at FF
+is +31.0 ps, and flat hold over both levels +6.0 ps (run 29). A chip team that times the block
+by the top's own views should keep a similar margin on hold, because the top's views were not
+compared with its netlist in this way.
 
 11 What was not checked
 =======================
 
 The checks below were not made, or were made only in part.
 
-* DRC ran on 216 of the top die's 1,080 windows and on 36 of the tile's 99, as sign-off
-  samples them (run 25). Markers of the rules that stock
-  blocks break too were not judged.
+* DRC ran on 216 of the top die's 1,080 windows and on 36 of the tile's 99, as sign-off samples
+  them (run 29). Markers of the rules that stock blocks break too were not judged.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it traced the tiles and the memories to their pins only.
 * The delay memory has an empty GDS cell and a typical-only model. Its timing, power and the
@@ -517,18 +557,38 @@ The checks below were not made, or were made only in part.
 * ASAP7 has one set of extraction rules, so one extraction serves every corner.
 * The neighbours' insertion at FF and TT is the specification's scaling of 595 ps at SS
   (section 5.2). Whether the front-end and link blocks scale alike was not checked.
+* The kit gives no metastability data. The mean time between failures of the ``core_clk``
+  synchronizers at 833.3 ps rests on an assumed time constant, and the kit's figure at SS must
+  be confirmed before the grade is released (specification, section 10.3).
+* Sign-off, power and static drop run at 833.3 ps alone. The 1.125 GHz grade is shown by the
+  testbench at 0.8888 ns and by timing the routed levels at 888.8 ps at SS and FF in the
+  ``func`` mode, the top alone and flat with the tiles (specification, section 15.4).
 
 12 Sign-off status
 ==================
 
-Release 1.4 is signed off. Its release run, run 25, gave SIGNOFF PASS under the release bars
-for the tile (28 checks) and the top (31 checks), the top with the tile's report of the same
-run as its lower level, and every own check passed on the same build. These include the
-four-state reset simulation with its armed-bank gate mutant (``make reset-mutant``) and the
+Release 2.0's release run, run 29, gave SIGNOFF PASS for the tile and SIGNOFF PASS for the top
+under the release bars at 833.3 ps, the top with the tile's report of the same run as its lower
+level. The top met setup by +56.7 ps at SS and hold by +7.9 ps at FF, and the tile +41.7 ps and
++6.0 ps. At the 1.125 GHz grade the same build gave 12 of the testbench's 12
+runs at 0.8888 ns, and setup slacks at 888.8 ps of +89.3 ps in the tile, +80.7 ps at the top and
++89.2 ps flat, with hold at FF +6.0 ps flat. The project's own checks on the same build gave a
+pass in the scan shift simulation through all 20 chains (79,730 flops), the four-state reset
+simulation (796 samples, none unknown), the flat timing at SS, FF and TT, the Vt mix (SLVT
+14.65% of the routed tile's cells and 15.04% of the routed top's), the floorplan checks of both
+levels, the hold breakdown (1,622 hold buffers, all traced to a clock) and the setup slack
+through the top's 1,729 delay cells (worst +49.4 ps against the margin of 30 ps).
+
+Release 1.4 was signed off at 888.8 ps. Its release run, run 25, gave SIGNOFF PASS under the
+release bars for the tile (28 checks) and the top (31 checks), the top with the tile's report
+of the same run as its lower level, and every own check passed on the same build. These include
+the four-state reset simulation with its armed-bank gate mutant (``make reset-mutant``) and the
 gate-reset proofs, all on the RTL of both levels (specification, section 10.4), and the Vt
 count of the routed top, which admits the SRAM flavour in delay cells and scan flops alone.
 The top met setup by +66.2 ps at SS and hold by +8.0 ps at FF, and the tile +42.0 ps and
-+7.1 ps.
++7.1 ps. Timed at 833.3 ps without a new layout, release 1.4's tile missed setup by 20.5 ps and
+its top by 1.5 ps (run 26), the misses that release 2.0 is built to close (specification,
+section 15.3).
 
 In run 21 the tile, the base top and the ECO'd top of release 1.3 passed sign-off under the
 release bars (``SIGNOFF PASS``), each top with the tile's report of the same run as its lower

@@ -7,18 +7,23 @@ Parrot-RBF Interface Datasheet
 
 Parrot-RBF is the receive micro-beamformer of one 512-element sub-array. The top level
 ``rbf_top`` takes one 8 x 8 patch of sigma-delta ticks per core cycle on the element bus,
-keeps the last 256 ticks of every element in 16 delay memories, and holds eight tiles
+keeps the last 256 ticks (1.707 us) of every element in 16 delay memories, and holds eight tiles
 (``rbf_tile``, instances ``u_tile_0`` to ``u_tile_7``). Tile t serves patch t and forms eight
 beams. Every beam gives one 16-bit sample per block of 8 ticks, and the top merges the 64
 streams onto one sample bus at one sample per cycle. Delay parameters and line commands arrive
 as packets on the command stream.
 
-The block has two clocks. ``core_clk`` (888.8 ps, 1.125 GHz) clocks the element bus, the
+The block has two clocks. ``core_clk`` (833.3 ps, 1.2 GHz) clocks the element bus, the
 sample bus and all processing. ``cmd_clk`` (4.0 ns, 250 MHz) is asynchronous to it and clocks
 the command stream only. Every port is sampled or driven on the rising edge of its clock. Edge
 N after a reset pin rises or falls is the Nth rising edge of that domain's clock after the
 change, and a value sampled on edge N is the one present at the pin just before it. The
 specification derives the delay law, the filters and the sample format.
+
+Times and rates in this datasheet are given at 833.3 ps. A part of the 1.125 GHz grade runs
+``core_clk`` at 888.8 ps from the same build. Everything counted in cycles, edges, ticks or
+bits is the same at both grades, and the specification lists the figures of both (section 15,
+Speed grades).
 
 2 Top-level ports
 =================
@@ -105,7 +110,8 @@ in the same cycle.
 ``seq_reset`` = 1, edge k + 1 drives ``rd_en``, ``out_valid``, ``out_beam`` and ``out_data``
 to 0, and they stay 0 until a line starts. A ``cfg_write`` sampled on an edge that also samples
 ``seq_reset`` = 1 is lost, and one sampled on the first edge with ``seq_reset`` = 0 is
-written.
+written. ``seq_reset`` must stay 1 for at least three edges, which clear the pending, armed and
+active banks in turn. The top holds it for at least 25 cycles after a 20 ns core reset.
 
 3.2 Frames and line starts
 --------------------------
@@ -159,8 +165,8 @@ since reset, and ``out_beam`` and ``out_data`` are 0 whenever ``out_valid`` is 0
 ------------------
 
 The front end presents the patches in the order 0, 1, 2, ..., 7, 0, 1, ... with one patch per
-core cycle, so every element gets one tick every 8 cycles (140.625 MHz). ``elem_data`` bit e
-is element e of the patch.
+core cycle, so every element gets one tick every 8 cycles (150 MHz, one tick every 6.67 ns).
+``elem_data`` bit e is element e of the patch.
 
 4.2 Tick 0
 ----------
@@ -200,13 +206,13 @@ Cycle k  ``smp_tag``                 Sample
 Blocks follow each other with no bubble, within a line and from one line to the next. The
 bus therefore carries 1,000 samples per 1,000 cycles while lines run, the figure that the
 testbench reports as ``samples_per_kcycle``, and each of the 64 streams runs at
-1.125 GHz / 64 = 17.58 MS/s. While no sample is emitted, ``smp_valid``, ``smp_tag`` and
+1.2 GHz / 64 = 18.75 MS/s. While no sample is emitted, ``smp_valid``, ``smp_tag`` and
 ``smp_data`` are all 0.
 
 ``smp_data`` is sample y[m] of block m of the line, and its magnitude never exceeds 19,456.
 Cycle k = 0 of block m is sampled at the north pins on edge Q + 169 + 64m, where Q is the
 edge on which the element pins sample the patch-0 beat of tick B0, the line's first block
-boundary (section 8). The first sample of a line therefore leaves 169 cycles (150 ns) after
+boundary (section 8). The first sample of a line therefore leaves 169 cycles (140.8 ns) after
 tick B0 enters.
 
 6 Command stream
@@ -314,7 +320,8 @@ Beam   C      C_INC  SX     SY     F      F_INC  Reserved
 
 The parameters are listed below, with their effect once they are in the active bank. Every
 register of every bank resets to 0. The specification derives the delay of each element from
-them (section 5, Delay law) and gives the legal delay range (section 4.5, Legal delay range).
+them (section 5, Delay law) and gives the legal delay range, 12 to 240 ticks (80 ns to
+1.60 us), with the outcome outside it (section 4.5, Legal delay range).
 
 ===== ====== ================================= ==============================================
 Param Name   Format                            Effect
@@ -331,6 +338,12 @@ Param Name   Format                            Effect
              per block                         after block 0
 6, 7  \-     \-                                reserved, writes ignored
 ===== ====== ================================= ==============================================
+
+The parameters count ticks, and a tick lasts 6.67 ns at 1.2 GHz against 7.11 ns at 1.125 GHz.
+For the same probe geometry the controller must therefore scale C, SX, SY and F by 16/15 at
+1.2 GHz. C_INC and F_INC count ticks per block of 8 ticks and keep their values. The legal
+range is 80 ns to 1.60 us at 1.2 GHz and 85 ns to 1.71 us at 1.125 GHz, so a delay of 1.65 us
+is legal only at 1.125 GHz.
 
 7.2 Banks
 ---------
@@ -401,7 +414,7 @@ beat, or later, arms the next line. In between, the phase of the two clocks deci
 way the sequencer decides once, so every tile starts the same line, and each tile runs it with
 one complete parameter set. The same bounds hold for a second line command while a line is
 armed (section 8.3). It either gives the marked line its parameters or arms the line after it.
-The tile mask does not change these bounds.
+The tile mask does not change these bounds, and they hold at both speed grades.
 
 8.3 Special cases
 -----------------
@@ -432,7 +445,7 @@ no line command has selected since the last core reset therefore gives unspecifi
 --------------
 
 Both resets are active low, asserted asynchronously and released inside the block through
-two-flop reset synchronizers. Each must be held low for at least 20 ns (23 ``core_clk`` or
+two-flop reset synchronizers. Each must be held low for at least 20 ns (25 ``core_clk`` or
 5 ``cmd_clk`` cycles) with both clocks running, as the specification derives (section 11,
 Resets). The outcome of a shorter pulse is not specified. The resets may be asserted and
 released in any order and at any time.
@@ -612,26 +625,46 @@ ASAP7 SRAM flavour, the kit's highest threshold. A chip flow that reads the top'
 checks its layout against the cells, therefore needs the kit's views of the SRAM flavour (LEF,
 GDS and Liberty) beside those of LVT and SLVT. The tile uses LVT and SLVT alone.
 
-======= ======= ===== =======================================================================
-Release Commit  Run   Change
-======= ======= ===== =======================================================================
-1.0     819d867 09    First release.
-1.1     761acd5 11    The CRC word carries the CRC-8 of ITU-T I.432.1, with a final XOR of
-                      0x55 (section 6.3). A packet with the plain CRC-8 of release 1.0 is
-                      dropped.
-1.2     71516a5 16    Lower power. Each tile's element history is clocked only where it is
-                      written, which takes the block from 282.7 to 249.5 mW at TT on the
-                      workload (estimates, since the memories' figures rest on their
-                      typical-only model). The chip's clock and bus windows are as before.
-                      The block's constraints now hold the neighbours' launch and capture at
-                      their own insertion at every corner.
-1.3     ceaf619 21    A line command copies the pending bank into the armed bank only in the
-                      tiles whose tile mask bit is set, and every other tile keeps its armed
-                      bank (sections 6.2 and 8.1). A mask of 0xFF behaves as in release 1.2.
-                      A controller that sent mask 0 in line commands before must now send
-                      0xFF, or no tile takes the new parameters.
-1.4     6b427ba 25    The tile mask of release 1.3 is part of the top's RTL and base layout,
-                      in place of the ECO on spare cells, and every spare cell is free again.
-                      The function at the ports is that of release 1.3. The top's netlist
-                      holds cells of the SRAM flavour.
-======= ======= ===== =======================================================================
+Release 2.0 is the 1.2 GHz grade. ``core_clk`` runs at 833.3 ps in place of 888.8 ps, so the
+front end delivers its ticks at 150 MHz, every beam gives 18.75 MS/s, and the block still emits
+one sample per cycle. ``cmd_clk`` stays at 4.0 ns. The power goals at TT on the
+workload become 14.4 mW per tile and 273.0 mW for the block, the goals of 1.125 GHz scaled by
+1.2 / 1.125. Both levels are laid out again at the new period. The tile's outline is rounded
+down to the placement steps, which keeps the tile at 105.84 x 88.56 um and the top's die as it
+was, and the top's hold repair inserts no delay cell on a path that would keep less than 30 ps
+of setup slack at 833.3 ps. The RTL, ports and register map are release 1.4's, and so are the
+command set and the reset behaviour. Every timing counted in cycles, edges or ticks is
+unchanged, and the times and rates of sections 1, 4.1, 5, 7.1 and 9.1 follow the new period.
+A part of release 2.0 may ship at the 1.125 GHz grade. The same build meets that grade, as
+the testbench at 0.8888 ns and the routed levels timed at 888.8 ps show.
+
+=========== ============== =========== =============================================================
+Release     Commit         Run         Change
+=========== ============== =========== =============================================================
+1.0         819d867        09          First release.
+1.1         761acd5        11          The CRC word carries the CRC-8 of ITU-T I.432.1, with a final
+                                       XOR of 0x55 (section 6.3). A packet with the plain CRC-8 of
+                                       release 1.0 is dropped.
+1.2         71516a5        16          Lower power. Each tile's element history is clocked only
+                                       where it is written, which takes the block from 282.7 to
+                                       249.5 mW at TT on the workload (estimates, since the
+                                       memories' figures rest on their typical-only model). The
+                                       chip's clock and bus windows are as before. The block's
+                                       constraints now hold the neighbours' launch and capture at
+                                       their own insertion at every corner.
+1.3         ceaf619        21          A line command copies the pending bank into the armed bank
+                                       only in the tiles whose tile mask bit is set, and every other
+                                       tile keeps its armed bank (sections 6.2 and 8.1). A mask of
+                                       0xFF behaves as in release 1.2. A controller that sent mask 0
+                                       in line commands before must now send 0xFF, or no tile takes
+                                       the new parameters.
+1.4         6b427ba        25          The tile mask of release 1.3 is part of the top's RTL and
+                                       base layout, in place of the ECO on spare cells, and every
+                                       spare cell is free again. The function at the ports is that
+                                       of release 1.3. The top's netlist holds cells of the SRAM
+                                       flavour.
+2.0         7b48dcd        29          The 1.2 GHz grade: ``core_clk`` at 833.3 ps, ticks at
+                                       150 MHz and 18.75 MS/s per beam. The function at the ports
+                                       is that of release 1.4. The 1.125 GHz grade is met on the
+                                       same build.
+=========== ============== =========== =============================================================
