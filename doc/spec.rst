@@ -913,34 +913,7 @@ while its pointer crosses and is loaded into the entry stage only while the sync
 shows it, and the resets of each domain into the other. Every crossing is bounded in the
 constraints by a maximum delay of one ``core_clk`` period (833.3 ps), with no hold check.
 
-A synchronizer on ``core_clk`` has one period to resolve a metastable first stage, less the
-first flop's clock to output, the second flop's setup and the uncertainty: 833.3 - 90 - 25 -
-25 = 693 ps at SS, 55.5 ps less than at 888.8 ps. Its mean time between failures is
-exp(t_r / tau) / (T_w f_clk f_data). The kit gives no metastability data, so tau and T_w are
-assumed: tau = 10 ps, about half the kit's fanout-of-four inverter delay of 19 ps at SS, and
-T_w = 30 ps. The write pointer changes once per packet at most, and the shortest packet takes
-three ``cmd_clk`` cycles with its idle cycle, so f_data is at most 83.3 MHz. The MTBF of the
-pointer's synchronizer under back-to-back shortest packets is then listed below.
-
-========== ============ =================== ========================
-Period     t_r at SS    MTBF, tau = 10 ps   MTBF, tau = 20 ps
-========== ============ =================== ========================
-888.8 ps   749 ps       1.2e26 s            6.5e9 s (205 years)
-833.3 ps   693 ps       4.3e23 s            3.8e8 s (12 years)
-========== ============ =================== ========================
-
-The shorter period divides the MTBF by exp(55.5 / tau) x 1.2 / 1.125, 274 at the assumed tau.
-The figure rests on tau, and at twice the assumed value it would no longer be negligible, so
-the kit's tau at SS must be confirmed before the grade is released. The figures assume no cell
-between the two flops. On the routed top the flow's timing lists the setup slack at SS from each
-synchronizer's first stage to its second, which is the resolution time that the layout leaves.
-In the grade's build (run 27, F) the least is 567.2 ps, on bit 2 of the write pointer, whose stages
-hang on the trees of rows 3 and 2 and whose path carries an inverter and one delay cell of the
-hold repair. That gives 1.4e18 s at tau = 10 ps and 6.9e5 s (8 days) at tau = 20 ps for one
-synchronizer, and eight blocks on the chip divide it by eight. Without the delay cell the path
-keeps +0.7 ps of hold at FF, below the repair's hold margin of 9 ps. Clocking both stages from
-one leaf would take the delay cell out, and is open with the kit's tau. The synchronizers on ``cmd_clk`` keep their 4.0 ns period and do not
-change.
+Section 10.5 gives the synchronizers, their placement and their MTBF.
 
 The command clock's 100 ps of uncertainty applies to hold as well as to setup, in both modes.
 Every path between two ``cmd_clk`` flops therefore needs delay at FF, and a scan hop 64 ps with
@@ -980,6 +953,134 @@ mask 0 with no register written before it and marks a line, so every tile runs o
 bank as the reset left it. No control output may be unknown after reset. The simulation must
 fail in every checked cycle on a copy whose armed-bank gates leave the reset out (``make
 reset-mutant``), a mutant that the testbench cannot see (design review, TM-4).
+
+10.5 Synchronizers
+------------------
+
+The block has ten synchronizer bits, listed below. Each is a chain of flops of one clock, and
+the first stage takes a signal of the other clock or an asynchronous reset pin. The pointer
+synchronizers and the FIFO's reset crossings are ``rbf_sync`` instances of scan flops
+(``SDFHx1_ASAP7_75t_L``). The reset synchronizers (``rbf_reset_sync``) release the pins
+``core_rst_n`` and ``cmd_rst_n`` and are built of ``DFFASRHQNx1_ASAP7_75t_L``, whose D is tied
+high. Both flops have only an inverted output, so one inverter stands between two stages.
+
+=========================================== ========== ==== ===================================
+Instance                                    Clock      Bits Data rate at most
+=========================================== ========== ==== ===================================
+``u_packet_fifo.u_write_pointer_sync``      core_clk   3    41.67, 20.83, 20.83 MHz
+``u_packet_fifo.u_write_reset_sync``        core_clk   1    50 MHz
+``u_core_reset_sync``                       core_clk   1    25 MHz
+``u_packet_fifo.u_read_pointer_sync``       cmd_clk    3    41.67, 20.83, 20.83 MHz
+``u_packet_fifo.u_read_reset_sync``         cmd_clk    1    50 MHz
+``u_cmd_reset_sync``                        cmd_clk    1    25 MHz
+=========================================== ========== ==== ===================================
+
+The FIFO takes at most one packet per three ``cmd_clk`` cycles (83.3 MHz), and its 3-bit Gray
+pointers step through 000, 001, 011, 010, 110, 111, 101 and 100, so bit 0 changes on four
+transfers of eight and bits 1 and 2 on two. The read pointer cannot run ahead of the write
+pointer, so both have the same rates. A reset pulse is at least 20 ns long, so the rates of the
+reset crossings are bounded by one reset per 40 ns. An ``rbf_sync`` reset crossing sees both
+edges of the other side's reset, an ``rbf_reset_sync`` only the release.
+
+**Metastability figures.** The kit gives no metastability data, so tau and the window T_w were
+measured in the kit's SS transistor models at 0.63 V and 100 C on the kit's extracted netlists
+of the flops (run 30). The data edge was moved against the clock edge around the point where
+the flop stops capturing, the clock-to-output delay was recorded over offsets from 1e-19 to
+1e-11 s, and t_cq = t_0 - tau ln(delta) was fitted over the range where it is logarithmic. For
+the reset synchronizers' flop the asynchronous event is the release of ``RESETN`` with D high,
+which was swept in the same way. T_w is referred to the Liberty view's clock to output, so
+that a resolution time measured as a setup slack pairs with it. The largest tau and T_w of a
+flop's cases count. The figures are listed below, with the SLVT flop for comparison.
+
+=========================== ======== ======== ====================== =============
+Flop                        tau      T_w      Fit range (delta)      Residual, rms
+=========================== ======== ======== ====================== =============
+``SDFHx1_ASAP7_75t_L``      11.9 ps  2.7 ps   2e-17 to 4.6e-14 s     0.47 ps
+``DFFASRHQNx1_ASAP7_75t_L`` 15.0 ps  3.9 ps   2e-17 to 1.0e-13 s     0.41 ps
+``SDFHx1_ASAP7_75t_SL``     10.0 ps  2.6 ps   2e-17 to 4.6e-14 s     0.45 ps
+=========================== ======== ======== ====================== =============
+
+**Target.** The chip carries eight blocks, and their synchronizers together must have an MTBF of
+at least 1,000 years, that is at most 114 failures in 10^9 device hours (FIT). A synchronizer
+failure can corrupt a FIFO pointer and with it a line's parameters without any sign, so it must
+stay a small share of the probe's failure budget. The figure is summed over every bit of the
+table at its highest rate, MTBF = exp(t_r / tau) / (T_w f_clk f_data) for each, with t_r the
+resolution time that the routed top leaves at SS.
+
+**Placement and clocking.** The stages of each bit stand side by side in one row, with the
+inverter between them, and are clocked from one leaf net of the clock tree, so their skew is
+zero and the hold between them is met at FF without delay. The last stage stays where the
+placer put it, next to the logic that reads it, and the first stage lies beside it on the side
+of the signal's source. The flow finds the stages by query (every flop of an instance whose
+name ends in ``_sync``, chained output to D), sets them in their row before the first
+legalization and keeps them fixed, puts every later stage on the first stage's clock net once
+the trees are built, and orders the scan chains so that a bit's stages follow each other. On
+``core_clk`` the repairs leave the stages before the last, the inverter and the nets between
+them alone, so no buffer or delay cell lies there. On ``cmd_clk`` the 100 ps hold uncertainty of
+the specification needs about 100 ps of delay between any two flops at FF, so the hold repair
+puts delay cells between the stages there (section 10.3). The 4.0 ns period leaves more than
+3.3 ns to resolve all the same.
+
+**Stage count.** With two stages side by side on one leaf, a ``core_clk`` bit keeps about
+700 ps of resolution time at SS, against 567.2 ps in release 2.0, and a ``cmd_clk`` bit about
+3.47 ns (run 31). With the measured figures the MTBF of one block's bits is listed below.
+
+=========================== ========== ======== ============== =====================
+Bit                         t_r at SS  tau      Data rate      MTBF, one block
+=========================== ========== ======== ============== =====================
+write pointer, bit 0        699.5 ps   11.9 ps  41.67 MHz      6.7e12 years
+FIFO write-side reset       704.7 ps   11.9 ps  50 MHz         8.6e12 years
+core reset                  711.0 ps   15.0 ps  25 MHz         1.1e8 years
+``cmd_clk`` bits, worst     3,467 ps   11.9 ps  50 MHz         1.3e114 years
+=========================== ========== ======== ============== =====================
+
+Summed over the ten bits and the eight blocks, the chip's MTBF is 1.4e7 years, and the core
+reset's synchronizer sets it. The least margin of a bit over its equal share of the target is
+108 ps. A third stage would be needed only if tau were above about 17 ps with a window of
+20 ps, the case for which the design review's GR-2 asked for it. ``rbf_sync`` and
+``rbf_reset_sync`` therefore keep two stages, and the RTL does not change.
+
+**Check.** ``make synchronizers`` lists, on the routed top, every bit's stages with their
+distance, their clock nets and drivers, the cells between them, the resolution time at SS, the
+hold between the stages at FF and the MTBF, and sums the chip's MTBF. It fails on a buffer or
+delay cell between ``core_clk`` stages, on anything but the inverter and hold delay cells
+between ``cmd_clk`` stages, on stages on different clock nets, on a bit whose resolution time is
+below its equal share of the target, on a chip MTBF under 1,000 years and on a hold miss between
+stages. It runs in ``make signoff``.
+
+10.6 Clock duty cycle
+---------------------
+
+The block requires ``core_clk`` at its pin to be high for 48 to 52% of the period at every
+corner. The SRAM inputs of section 10.2 and the read pins of section 13.3 have half a period, and
+either half of the cycle may then be 2% of the period short, 16.7 ps at 833.3 ps and 17.8 ps at
+888.8 ps. A wider band takes the margin of the worst half-cycle path. In release 2.0's layout
+(run 29) that path kept +52.9 ps at SS, from a falling-edge flop at a scan chain's head to the
+SI pin of a sequencer register. 48 to 52% leaves it +36.3 ps, and 45 to 55% would leave 11 ps.
+
+The constraints of both levels give every path between opposite edges of ``core_clk`` in the
+func mode an uncertainty of 25 + 16.7 = 41.7 ps for setup and 8 + 16.7 = 24.7 ps for hold, in
+place of the clock's own 25 and 8 ps. The term is 2% of whatever period is timed, so the grade's
+timing at 888.8 ps takes 17.8 ps. The shift mode, at 5.0 ns, leaves it out. The half-cycle
+budgets are listed below at 833.3 ps.
+
+=========================================== ============ ============ ==============================
+Path                                        Half period  Uncertainty  Left for the path
+=========================================== ============ ============ ==============================
+tile read pins to the SRAM launch flops     416.7 ps     41.7 ps      375.0 ps, 175 in the tile and
+                                                                      200 in the spine
+feeder registers to the launch flops        416.7 ps     41.7 ps      375.0 ps
+launch flops to the macros                  416.7 ps     41.7 ps      375.0 ps, less the macro's
+                                                                      50 ps setup
+launch flops from the macros, hold          416.7 ps     24.7 ps      392.0 ps, less the 50 ps hold
+=========================================== ============ ============ ==============================
+
+The tile's constraints give ``rd_en``, ``rd_addr_0`` and ``rd_addr_1`` an output delay of half a
+period, the spine side's 200 ps and the duty term, 416.7 + 200 + 16.7 = 633.3 ps against the
+rising edge, so that the tile keeps them within 833.3 - 25 - 633.3 = 175 ps of its mean clock
+arrival and a new tile cannot take the spine's share. Release 2.0's tile used 136.7 ps of it
+(run 29).
+
 
 11 Resets
 =========
@@ -1156,11 +1257,10 @@ side about 80 ps, and what is left after the 25 ps uncertainty and 20 ps of port
 evenly. The spine side therefore gets 200 + (833.3 - 45 - 280) / 2 = 454 ps in both directions,
 and the tile side the other 334 ps. The read address and enable (``rd_addr_0``, ``rd_addr_1``,
 ``rd_en``) are captured by the spine's falling-edge flops (section 10.2), so at the top their
-path from the tile's output register has half a period, 416.7 ps. A tile that used all of its
-output budget (833.3 - 25 - 454 = 354 ps) would leave the spine side of that path
-416.7 - 25 - 354 = 38 ps, about the same as at 888.8 ps, so the tile's own budget does not cover
-it, and the top and the flat timing judge it. Across the tile edge of release 1.4's layout the
-paths keep +91.1 ps at 833.3 ps (run 26).
+path from the tile's output register has half a period, 416.7 ps. The full-cycle budget
+(833.3 - 25 - 454 = 354 ps) would let a tile leave the spine side of that path only 38 ps, so
+these three outputs have a budget of their own, half a period plus the spine side's 200 ps and
+the duty-cycle term of section 10.6, which leaves the tile 175 ps.
 
 The packet FIFO's crossings are bounded by one ``core_clk`` period. The entry stage splits the
 path from the FIFO's read multiplexer to the sequencer's take logic into two paths (section 8).
@@ -1192,7 +1292,7 @@ compensation state                  2,048 bits per tile              \-         
 clock insertion                     350 + 200 ps                     595 ps             10.1
 clock skew                          40 + 60 ps                       100 ps             10.1
 SRAM input hold                     367 ps                           50 ps              10.2
-synchronizer MTBF, ``core_clk``     4.3e23 s at tau = 10 ps          \-                 10.3
+synchronizer MTBF, chip             1.4e7 years (measured tau)       1,000 years        10.5
 ``cmd_clk`` scan hop, hold at FF    two HB3xp67 (SRAM), 80 ps        64 ps              9.3
 reset pulse                         20 ns                            16.2 ns            11
 IR drop, tile and top               0.5% and 1.5%                    2%                 12
@@ -1202,6 +1302,8 @@ logic per stage                     600 ps                           613 ps     
 element bus window                  384.3 ps                         \-                 13.2
 sample bus window                   432.3 ps                         \-                 13.2
 tile port budget, spine side        454 ps                           \-                 13.3
+tile read pins, tile side           175 ps                           \-                 10.6
+``core_clk`` duty cycle at the pin  48 to 52%                        \-                 10.6
 hold repair setup margin            30 ps                            \-                 15.3
 tile outline                        105.8 x 88.6 um                  52%, 1.2:1         9.1
 =================================== ================================ ================== =========
@@ -1267,7 +1369,8 @@ tile port budget, spine and tile side       482 / 362 ps    454 / 334 ps    13.3
 SRAM inputs and ``rd_`` pins, half period   444.4 ps        416.7 ps        10.2
 SRAM input hold                             394 ps          367 ps          10.2
 crossing and reset pin bound                888.8 ps        833.3 ps        10.3
-synchronizer resolution time at SS          749 ps          693 ps          10.3
+synchronizer resolution time at SS          755 ps (est.)   700 ps          10.5
+duty-cycle term, 2% of the period           17.8 ps         16.7 ps         10.6
 test pin budget, a third of the period      296.3 ps        277.8 ps        15.2
 reset minimum, 20 ns                        23 cycles       25 cycles       11
 longest reset chain                         16.4 ns         16.2 ns         11
