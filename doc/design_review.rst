@@ -994,3 +994,256 @@ The findings are listed below in the format of section 4.
        Call the 705 to 732 ps path delays. Say that hold met because the half-cycle paths keep
        over 350 ps, and that they gain 27.8 ps at 888.8 ps.
      - None needed. The specification is corrected.
+
+8 Release 2.1: synchronizers and duty cycle
+============================================
+
+Release 2.1 keeps the RTL and changes the layout and the constraints. The stages of every
+synchronizer are placed side by side in one row and clocked from one leaf, the repairs are kept
+off the nets between the ``core_clk`` stages, the scan chains take a bit's stages in order, and
+``core_clk`` gets a duty cycle of 48 to 52% at the pin, carried as 2% of the period on the
+uncertainty of every path between opposite edges in ``func`` and on the tile's ``rd_`` budget.
+The plan is the specification's sections 10.2, 10.3, 10.5, 10.6, 11, 13.3, 14 and 15.2, both
+levels' constraints, the flow's synchronizer scripts and their use in placement, clock tree and
+scan, the RTL of ``rbf_sync``, ``rbf_reset_sync`` and ``rbf_packet_fifo``, the project's checks
+of synchronizers, half-cycle paths and metastability, and run 30. The evidence is the trial
+build t3 laid out with the plan (tile and top, routed and extracted), run 30's fit
+(``build/metastability/final/fit.json``), the synchronizer check's output on t3, the sweeps
+of the reset flop's release that were run while this review was made (``build/metastability/release``
+and the full run ``build/metastability/with-release``, whose other cases match run 30) and the
+half-cycle listing of the earlier trial t1. The half-cycle paths of t3 were timed for this review with the
+project's half-cycle script in sta, for the tile, the top with the tile's views and both levels
+flat, at SS and FF, at 833.3 ps and, with the constraints' period replaced as the SDC sets it,
+at 888.8 ps. The synchronizer stage pairs, their scan hops and the read-pin paths were timed on
+t3's routed top in openroad in both modes. The MTBF figures and the Liberty sums below were
+worked by hand from those figures and the kit's Liberty. Nothing was built, simulated or signed
+off for this review.
+
+The following cases hold as planned, or hold but for the findings that they name.
+
+The MTBF of a bit is exp(t_r / tau) / (T_w f_clk f_data), with t_r the setup slack at SS
+between its stages, f_clk the receiving clock and f_data the rate of its input's changes. The
+FIFO takes at most one packet per three ``cmd_clk`` cycles, because the shortest packet is a
+line command of two words and every burst is followed by an idle cycle (datasheet, sections 6.1
+and 6.2), so 83.3 MHz. Bit 0 of the 3-bit Gray pointer changes on 4 of 8 steps and bits 1 and
+2 on 2, which gives 41.67, 20.83 and 20.83 MHz, and the read pointer cannot step faster than
+the write pointer on average. With run 30's scan flop (tau 11.94 ps, T_w 2.66 ps against the
+Liberty's clock to output) and t3's resolution times, write pointer bit 0 gives
+exp(699.5 / 11.94) / (2.66 ps x 1.2 GHz x 41.67 MHz) = 2.1e20 s, 6.7e12 years, bits 1 and 2
+give 1.4e13 years (699.9 and 700.3 ps at 20.83 MHz) and the write-side reset 8.6e12 years
+(704.7 ps at 50 MHz). The core reset's synchronizer, at tau 14.98 ps and T_w 3.88 ps, gives
+exp(711.0 / 14.98) / (3.88 ps x 1.2 GHz x 25 MHz) = 3.5e15 s, 1.1e8 years. The ``cmd_clk``
+bits keep 3,467.3 to 3,495.7 ps and lie beyond 1e89 years. The failure rates add to
+2.9e-16 per second in a block and 2.3e-15 in the chip's eight blocks, an MTBF of 1.38e7
+years against the 1,000 years (3.2e-11 per second). These figures agree with the check's
+table on t3. Run at the grade's 888.8 ps, each ``core_clk`` bit gains 55.5 ps and the chip
+reaches 6.0e8 years. With every ``core_clk`` bit at t_r of about 700 ps and tau alone moved,
+the chip falls to 1,000 years at tau 17.8 ps with T_w 2.7 ps, 17.5 ps with twice that window
+and 17.0 ps with 20 ps, so a third stage is needed only above about 17 ps. The core reset's
+bit alone, with the others as measured, reaches the target at 18.8 ps (T_w 3.9 ps) or 18.1 ps
+(T_w 13.9 ps). The formula, the rates of the pointers and the equal share per bit hold. The
+figure of the reset synchronizers (SD-1), the check's fit (SD-2), the one-sided window (SD-3)
+and the reset rates (SD-4) do not.
+
+Referring T_w to the Liberty's clock to output is right. The Liberty's SS delay of the scan
+flop at run 30's slew and load is 64.6 to 65.4 ps against 67.3 to 67.9 ps simulated, so the
+Liberty-referred window (2.66 ps) is larger than the simulated one (2.02 ps). The resolution
+time is a setup slack that already subtracts the Liberty's delay with the 5% late derate and
+the 25 ps uncertainty, so the pair errs about 28 ps on the safe side.
+
+At FF the kit's Liberty gives ``SDFHx1_ASAP7_75t_L`` 30.8 to 32.6 ps from clock to QN at a
+10 ps clock and 1.44 fF, ``INVx1_ASAP7_75t_L`` 4.0 to 6.1 ps and a hold on D of at most 4.9 to
+6.8 ps for falling data. With the 5% early derate, no skew on one leaf and the 8 ps hold
+uncertainty, the pair keeps about 31 + 4 - 7 - 8 = 20 ps. ``DFFASRHQNx1_ASAP7_75t_L`` has
+32.1 to 34.6 ps to QN and up to 12.3 ps of hold for falling data, about 15 ps left. On t3
+the pointer and write-reset pairs keep +21.7 to +23.4 ps and the core reset's pair +14.4 ps,
+in both modes. The scan hop between the stages, QN straight to SI on the same leaf, keeps
++15.4 to +16.2 ps, because SI has up to 6.9 ps of hold and no inverter stands before it. The
+hold between ``core_clk`` stages therefore holds without a delay cell, but with no repair
+possible on the kept nets (SD-7). On ``cmd_clk`` the 100 ps of hold uncertainty asks for about
+72 ps more, and the hold repair put three ``HB3xp67_ASAP7_75t_SRAM`` on every pair of t3, two
+at the first stage's output shared with the scan hop and one after the inverter. The pairs
+keep +34.1 to +40.7 ps of hold at FF. At SS the three cells of the FIFO's read-reset pair take
+106.5 + 126.3 + 91.3 = 324.1 ps, so the bit resolves in 3,467.3 ps of the 3,791.4 ps that it
+would have without them, and exp(324.1 / 11.94) leaves its MTBF above 1e114 years. The delay
+cells only wait while the first stage resolves, so the answer is sound and costs 9% of the
+resolution time.
+
+The duty-cycle term was read back on t3 in every session. Paths between the same edges keep
+25 ps of setup and 8 ps of hold uncertainty, those between opposite edges take 41.7 and
+24.7 ps at 833.3 ps and 42.8 and 25.8 ps at 888.8 ps, the tile's only half-cycle paths are its
+read outputs, and ``cmd_clk`` and the shift mode have no term. The half-cycle groups of t3 are
+listed below with the term, worst slack in ps (setup at SS, hold at FF).
+
+======= ========= ======================= ======================= =========================
+Level   Period    rise to fall, SS        fall to rise, SS        hold at FF, r-f / f-r
+======= ========= ======================= ======================= =========================
+tile    833.3 ps  +77.2 (15 ``rd_`` pins) none                    +35.2 / none
+tile    888.8 ps  +103.9                  none                    +35.2 / none
+top     833.3 ps  +198.6 (592 ends)       +40.5 (2,305 ends)      +352.3 / +352.8
+top     888.8 ps  +225.2                  +67.1                   +378.9 / +379.5
+flat    833.3 ps  +198.6                  +40.5                   +354.0 / +352.8
+flat    888.8 ps  +225.2                  +67.1                   +380.7 / +379.5
+======= ========= ======================= ======================= =========================
+
+Without the term the tile keeps +93.9 ps and the top +215.2 and +57.2 ps at 833.3 ps, exactly
+16.7 ps more. The worst fall-to-rise end is the scan hop from ``u_ram_p*_m*.write_enable_q``
+to ``u_elem_input.data_q[13]/SI``. The worst functional ones are the macros' write mask and
+data inputs at +101.1 and +101.6 ps and, rising to falling, the feeders' write mask at
++198.6 ps and the tiles' ``rd_en`` and ``rd_addr_*`` at +217.3 and +234.7 ps (+218.7 and
++235.5 ps flat). Every group meets both periods with the term, and it is applied where it
+should be and nowhere else. The band and its reason are SD-5.
+
+The tile's read outputs have an output ``-max`` of 416.7 + 200 + 16.7 = 633.3 ps against the
+rising edge, which leaves the tile 833.3 - 25 - 633.3 = 175 ps. At the top the same path has
+416.7 - 41.7 = 375 ps, so the spine keeps exactly its 200 ps. At 888.8 ps the constraints give
+444.4 + 200 + 17.8 = 662.2 ps, the tile gets 201.6 ps and the spine again 200 ps of
+444.4 - 42.8 = 401.6 ps, so the figure follows the period as it should. The t3 tile uses
+175 - 77.2 = 97.8 ps, against 136.7 ps in release 2.0. Sign-off's port limit of 0.454 ns
+remains below the 633.3 ps, so the tile's ``sdc`` check still passes. At the top the worst
+``rd_en`` path leaves the tile pin 106.5 ps after the tile's mean register arrival and reaches
+the falling-edge flop through one buffer 43 ps later, and that flop's falling clock comes 31 ps
+before the tile's mean arrival (SD-6).
+
+No stage is added, and the stages keep their edges, so the cycle counts do not move. The line
+command never arms when its CRC word is sampled 8 ns + 4 x 833.3 ps = 11.33 ns or less before
+the marked beat and arms with the FIFO otherwise empty at 8 ns + 7 x 833.3 ps = 13.83 ns (11.56
+and 14.22 ns at 888.8 ps), inside the datasheet's 10 and 20 ns of section 8.2. The reset
+minimum of 20 ns is 25 ``core_clk`` and 5 ``cmd_clk`` cycles, the longest chain is
+4.2 + 4 + 8 = 16.2 ns, the command side's table of section 9.3 and the edges of section 9.5
+count synchronizer edges, and all of them hold. The core reset's assertion reaches the
+distribution register asynchronously through the synchronizer, which can leave that register
+unresolved for one cycle, but the reset stays low for at least 24 more cycles and every
+register it clears is cleared again, so this needs no stage.
+
+The placement rule puts the first stage on the source's side of the last. On t3 the stages lie
+1.5 to 1.6 um apart, and the read pointer's bit 2 has its first stage at x = 147.96 um, west of
+its last (149.47 um), while the inverter that drives it stands at 150.34 um, east of both. The
+crossing into the first stage is bounded by one ``core_clk`` period without clock latency, so
+1.5 um changes nothing that is timed, and for the reset synchronizers, whose stages share the
+reset pin and whose D is tied high, the rule has no meaning. The rule holds in effect and needs
+no fix, but the specification should not claim it. The scan order change and the chain ends
+work on t3 (the write pointer's chain runs through first stage 0, last stage 0, first stage 2,
+last stage 2, first stage 1 and last stage 1), and the guards left no cell between the
+``core_clk`` stages.
+
+The findings are listed below in the format of section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SD-1
+     - Section 10.5 states that the reset synchronizers' flop was swept by releasing
+       ``RESETN`` with D high and gives it tau 15.0 ps and T_w 3.9 ps over 2e-17 to 1.0e-13 s.
+       These are run 30's figures for a falling D edge (14.98 ps, 3.88 ps). In
+       ``rbf_reset_sync`` D is tied high, so the first stage never sees a D edge, and its only
+       asynchronous event is the release. The release sweeps that have since been made do not
+       fit: its clock to output stays between 133.0 and 126.2 ps from 1e-19 to 1e-14 s, and
+       the fit over 2e-14 to 4.6e-12 s gives tau 8.06 ps and T_w 13.9 ps and fails. Only data
+       earlier than the bisected point was swept, so a balance on the side where the flop
+       stays reset was never looked for. The core reset's bit sets the chip's MTBF (1.1e8
+       years a block) and keeps the least margin, 108 ps, and the chip misses its target if
+       the release's tau exceeds about 18.1 to 18.8 ps.
+     - medium
+     - Characterize the release on both sides of the point where the verdict flips, with the
+       verdict taken from the master latch or from a settling rule rather than QN's final
+       value. Take the reset synchronizers' figure from the release alone, and drop the D
+       edges from it. Correct section 10.5 and the table of section 14 to the release's
+       figures, or state that the release has no metastable point with the bound found.
+     - ``make metastability`` with the release case holding, and ``make synchronizers`` on
+       that fit. Open.
+   * - SD-2
+     - The check passed on t3 (``synchronizers: PASS``, 1.38e7 years) only because its fit
+       marked the reset flop's rising D case as no balance point, with the reason
+       "preview". ``fit.py`` never writes such a mark. On the fit that ``make metastability``
+       writes (``build/metastability/fit.json`` and ``final/fit.json``) ``sync_mtbf.py``
+       stops on "the fit of DFFASRHQNx1_ASAP7_75t_L_rise does not hold" and fails all ten
+       bits, so ``make signoff`` fails on t3 as the plan stands. The mark also lets any case
+       that fails be left out by hand, although section 10.5 says that the largest tau of a
+       flop's cases counts.
+     - medium
+     - Remove the mark from ``sync_mtbf.py``. Let ``flops.json`` name the events that count
+       for each flop (the release for the reset flop, both D edges for the scan flop), let
+       ``fit.py`` fit only those, and fail on any listed case that does not hold. Add a fit
+       with a failed case to ``make synchronizers-bad``.
+     - ``make synchronizers`` on the fit of ``make metastability``, and the new bad case.
+   * - SD-3
+     - The window is one-sided. ``characterize.py`` moves the data edge only earlier than the
+       bisected point, and ``fit.py`` takes T_w = exp((t_0 - t_ref) / tau) from that side.
+       Data just later than the point leaves the master latch near balance too, and the
+       stage then shows an unresolved QN before it falls back, so the window is about twice
+       the one fitted. The chip's MTBF halves to 6.9e6 years and each margin shrinks by
+       tau ln 2, 8.3 ps for the scan flop and 10.4 ps for the reset flop.
+     - low
+     - Sweep the later side as well and add the two windows, or double T_w and say why.
+     - ``make metastability`` and ``make synchronizers``.
+   * - SD-4
+     - The reset rates of 25 and 50 MHz rest on one reset per 40 ns, but the datasheet gives
+       only the 20 ns low time and lets the resets be released "at any time". Pulses of
+       20 ns with 1 ns between them give 47.6 MHz of releases and 95 MHz of edges into the
+       FIFO's reset crossings, so the rates are not bounds as written. At these rates the
+       core reset's bit still gives 5.8e7 years a block.
+     - low
+     - The datasheet's section 9.1 gives a least time between resets (20 ns released), or the
+       rates file and section 10.5 state the rate as an assumption with its source.
+     - None needed beyond the documents. The check reads the corrected rates.
+   * - SD-5
+     - The band of 48 to 52% is argued from the worst half-cycle path, which is a scan hop. On
+       t3 that hop (``write_enable_q`` to ``u_elem_input.data_q[13]/SI``) keeps +40.5 ps at
+       SS, but in ``func`` ``scan_en`` is tied low and SI is never captured. The worst
+       functional half-cycle paths keep +101.1 ps. With a band of 45 to 55% (41.7 ps) they
+       would keep +76.1 ps, the scan hop +15.5 ps and the tile 150 ps for its read pins, of
+       which t3 uses 97.8 ps. A duty error of at most 16.7 ps at the pin, after the chip's
+       tree of about 595 ps, is a tight demand, and neither the integration notes nor the
+       shift mode's duty cycle is stated.
+     - low
+     - Keep 48 to 52% only if the chip team confirms it, and otherwise relax the term to the
+       band the chip can give, which t3 shows to hold up to 45 to 55%. Give the reason from
+       the functional paths, and state the shift mode's duty cycle (its half-cycle paths keep
+       over 2 ns).
+     - ``make half-cycle`` with the chosen term, and the integration notes.
+   * - SD-6
+     - The full-cycle budget reserves 20 ps for port skew, but the ``rd_`` budget splits the
+       375 ps of the half cycle as 175 for the tile and 200 for the spine with none. On t3
+       the falling edge reaches ``u_ram_p5_m1.read_enable_q`` 31 ps before the mean rising
+       arrival at tile 5's registers, which comes out of the spine's 200 ps. The path still
+       keeps +217.3 ps.
+     - low
+     - None needed now. Say that the spine's 200 ps includes the spread between the tile's
+       port registers and the falling-edge flops.
+     - ``make half-cycle`` (``rd_`` groups at the top and flat).
+   * - SD-7
+     - After the scan order change the first stage's QN drives the next stage's SI directly,
+       and that net is kept from the repairs on ``core_clk``. A hold miss on the scan hop can
+       therefore not be repaired, and ``make synchronizers`` times only the D path. On t3 the
+       hop keeps +15.4 to +16.2 ps at FF in both modes, 6 to 8 ps less than the D path.
+     - low
+     - List the scan hop's hold at FF in both modes in the check and fail on a miss.
+     - ``make synchronizers``, with a bad copy whose hop misses hold.
+   * - SD-8
+     - Figures of section 10.5 that are wrong as written. The row "``cmd_clk`` bits, worst"
+       gives the read-side reset (3,467 ps, 11.9 ps, 50 MHz, 1.3e114 years), but the
+       ``cmd_clk`` bit of least MTBF is the command reset's, 3,495.7 ps at tau 15.0 ps and
+       25 MHz, 2.7e89 years. The resolution times are cited as run 31, which has no record.
+       The placement paragraph claims the first stage lies on the source's side, which t3's
+       read pointer bit 2 does not keep (see above). In section 10.6 the table's last row
+       reads "launch flops from the macros, hold" for the hold at the macros' inputs.
+     - low
+     - Correct the row, cite the trial build or add its run record, describe the placement
+       as set before legalization, and write "launch flops to the macros, hold".
+     - None needed. The specification is corrected.
+   * - SD-9
+     - The hold between two ``core_clk`` stages on one leaf, the delay cells between
+       ``cmd_clk`` stages, the duty term's reach, the ``rd_`` budget at both periods, the
+       threshold tau of about 17 ps for a third stage and the unchanged line-command bounds,
+       reset lengths and cycle counts were worked above.
+     - \-
+     - None needed. They hold.
+     - The half-cycle and synchronizer timing of t3 made for this review, and ``make
+       half-cycle`` and ``make synchronizers`` at the release.
