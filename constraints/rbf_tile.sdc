@@ -11,12 +11,15 @@ set_units -time ps -capacitance fF
 
 # SIGNOFF_MODE picks the mode (func by default). SDC_NO_DRIVERS = 1
 # leaves out the driving cells, for the timing views of the tile.
+# SDC_NO_DUTY = 1 leaves out the duty-cycle term, for comparison only.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 set drivers 1
 if {[info exists ::env(SDC_NO_DRIVERS)]} { set drivers [expr {!$::env(SDC_NO_DRIVERS)}] }
 if {[info exists ::SDC_NO_DRIVERS]} { set drivers [expr {!$::SDC_NO_DRIVERS}] }
+set duty 1
+if {[info exists ::env(SDC_NO_DUTY)]} { set duty [expr {!$::env(SDC_NO_DUTY)}] }
 
 switch -- $mode {
     func    { set core_period 833.3 }
@@ -31,6 +34,18 @@ switch -- $mode {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
+
+# The chip delivers core_clk 48 to 52% high at the pin, so either half
+# of the cycle may be 2% of the period short. The tile has no path
+# between opposite edges, and the read outputs below take the term in
+# their budget.
+set duty_ps [expr {0.02 * $core_period}]
+if {$mode eq "func" && $duty} {
+    foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
+        set_clock_uncertainty $from [get_clocks core_clk] $to [get_clocks core_clk] -setup [expr {25 + $duty_ps}]
+        set_clock_uncertainty $from [get_clocks core_clk] $to [get_clocks core_clk] -hold  [expr {8 + $duty_ps}]
+    }
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks core_clk]
 }
@@ -46,14 +61,15 @@ if {$mode eq "shift"} {
 
 # func: scan_en stays free, so the shift paths get their setup and hold
 # checks, and their repair, together with the capture paths. The tile
-# has no falling-edge flop, so its full-cycle budget is easy to meet.
+# has no falling-edge flop.
 
 # ------------------------------------------------------------------
 # Port groups
 # ------------------------------------------------------------------
 
 set spine_inputs  [get_ports {seq_* cfg_* rd_data_*}]
-set spine_outputs [get_ports {rd_en rd_addr_* out_*}]
+set spine_outputs [get_ports {out_*}]
+set read_outputs  [get_ports {rd_en rd_addr_*}]
 set test_inputs   [get_ports {scan_en scan_in*}]
 set test_outputs  [get_ports {scan_out*}]
 
@@ -107,6 +123,16 @@ set_input_delay  {*}$outside -max $boundary $spine_inputs
 set_input_delay  {*}$outside -min 0         $spine_inputs
 set_output_delay {*}$outside -max $boundary $spine_outputs
 set_output_delay {*}$outside -min 0         $spine_outputs
+
+# The read enable and addresses are taken by the spine's SRAM launch
+# flops on the falling edge, half a cycle after the tile's output
+# register. The spine side keeps its 200 ps and the duty-cycle term
+# comes off the tile's share, which leaves the tile
+# 833.3 - 25 - (416.7 + 200 + 16.7) = 175 ps after its mean clock
+# arrival. The budget counts from the rising edge, as the other ports'.
+set read_boundary [expr {0.5 * $core_period + $spine_ps + ($mode eq "func" && $duty ? $duty_ps : 0.0)}]
+set_output_delay {*}$outside -max $read_boundary $read_outputs
+set_output_delay {*}$outside -min 0              $read_outputs
 
 # Test pins come from the top's pins over its scan_en tree, which the
 # same figure covers.

@@ -10,13 +10,16 @@ set_units -time ps -capacitance fF
 # ------------------------------------------------------------------
 
 # SIGNOFF_MODE picks the mode (func by default). SDC_NO_DRIVERS = 1
-# leaves out the driving cells.
+# leaves out the driving cells. SDC_NO_DUTY = 1 leaves out the
+# duty-cycle term, for comparison only.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 set drivers 1
 if {[info exists ::env(SDC_NO_DRIVERS)]} { set drivers [expr {!$::env(SDC_NO_DRIVERS)}] }
 if {[info exists ::SDC_NO_DRIVERS]} { set drivers [expr {!$::SDC_NO_DRIVERS}] }
+set duty 1
+if {[info exists ::env(SDC_NO_DUTY)]} { set duty [expr {!$::env(SDC_NO_DUTY)}] }
 
 switch -- $mode {
     func    { set core_period 833.3  ; set command_period 4000.0 }
@@ -31,6 +34,18 @@ switch -- $mode {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
+
+# The chip delivers core_clk 48 to 52% high at the pin, so either half
+# of the cycle may be 2% of the period short. Paths between opposite
+# edges (the SRAM launch flops' inputs and outputs) carry that on top
+# of the uncertainty. Shift, at 5.0 ns, leaves the term out.
+set duty_ps [expr {0.02 * $core_period}]
+if {$mode eq "func" && $duty} {
+    foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
+        set_clock_uncertainty $from [get_clocks core_clk] $to [get_clocks core_clk] -setup [expr {25 + $duty_ps}]
+        set_clock_uncertainty $from [get_clocks core_clk] $to [get_clocks core_clk] -hold  [expr {8 + $duty_ps}]
+    }
+}
 
 # ------------------------------------------------------------------
 # cmd_clk

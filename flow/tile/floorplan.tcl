@@ -51,6 +51,14 @@ set core_width  [expr {$core_height * $aspect_ratio}]
 set die_width   [expr {$die_step_x * floor(($core_width  + 2 * $core_margin) / $die_step_x + 1e-6)}]
 set die_height  [expr {$die_step_y * floor(($core_height + 2 * $core_margin) / $die_step_y + 1e-6)}]
 
+# A netlist just over a step still lands above the area limit, as the
+# netlist with the tile's half-cycle read budget did (9,411 um2). The
+# width then steps back, which keeps the utilisation a fraction of a
+# percent over its setting.
+while {$die_width * $die_height > $die_area_limit + 1e-6} {
+    set die_width [expr {$die_width - $die_step_x}]
+}
+
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin \

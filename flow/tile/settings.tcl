@@ -12,9 +12,10 @@ set thread_count 6
 # ------------------------------------------------------------------
 
 # Core sized from the scan netlist's cells at 52%, 1.2 wide (across
-# the spine, x) to 1 high (along it, y).
+# the spine, x) to 1 high (along it, y), within the die area limit.
 set core_utilisation 0.52
 set aspect_ratio     1.2
+set die_area_limit   9400.0
 
 # Die steps: 0.432 um is a whole number of sites (0.054) and M5 tracks
 # (0.048), 2.16 um of row pairs (0.54) and M4 tracks (0.048), so that

@@ -256,6 +256,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $facing_max_skew -max_slew $clock_max_slew \
     -clk_nets [lmap net [dict values $facing_roots] {$net getName}]
 
+source flow/top/synchronizers.tcl
+puts "cts: [share_sync_leaves $block] synchronizer stages moved to their first stage's leaf"
+
 # ------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------
@@ -381,6 +384,7 @@ write_db $build_dir/4_1_cts.odb
 # ------------------------------------------------------------------
 
 source flow/top/scan_restitch.tcl
+puts "cts: [guard_synchronizers $block core_clk] core_clk synchronizers kept from the repairs"
 
 # ------------------------------------------------------------------
 # Constraints behind the tree

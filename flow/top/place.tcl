@@ -267,6 +267,8 @@ write_db $build_dir/3_2_repair.odb
 # sequencer's fence to the centre channel 40 um north of their pins,
 # and each bit ran up the channel and back down to its input register.
 puts "place: [join_groups $block $strip_join_passes $strip_join_fanout] port and repair buffers joined the fenced groups"
+source flow/top/synchronizers.tcl
+puts "place: [place_synchronizers $block] synchronizers placed stage beside stage"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

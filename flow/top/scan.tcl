@@ -23,9 +23,11 @@ source flow/common/scan_swap.tcl
 # for about a third of a delay cell on each path; the 4 ns cycle, and
 # over 100 ps of setup slack on the crossings, leave room for the
 # slower flops at SS.
+# The synchronizers keep the flavour whose metastability was measured.
 set command_flops 0
 foreach cell [all_registers -clock cmd_clk -edge_triggered] {
     set inst [$block findInst [get_full_name $cell]]
+    if {[regexp {_sync\.} [$inst getName]]} continue
     set name [[$inst getMaster] getName]
     if {![regexp {^(SDF[HL]x[0-9])_ASAP7_75t_(L|SL)$} $name -> base]} continue
     $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SRAM]

@@ -11,6 +11,7 @@
 # that clock's chains in equal parts. The chains keep their ports.
 source flow/top/scan_clock.tcl
 source flow/common/scan_order.tcl
+source flow/top/synchronizers.tcl
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -85,6 +86,7 @@ foreach clock $chain_clocks {
             }
         }
     }
+    set flops [sync_scan_order $block $flops]
     set inputs [lmap {port port_clock} $top_chains { expr {$port_clock eq $clock ? $port : [continue]} }]
     set heads [lmap port $inputs {chain_head $port}]
     set tails [lmap port $inputs {chain_tail [string map {scan_in scan_out} $port]}]
@@ -92,7 +94,7 @@ foreach clock $chain_clocks {
     set chains [llength $inputs]
     set first 0
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set last [sync_chain_end $block $flops [expr {($chain + 1) * $count / $chains - 1}]]
         set chain_flops [lrange $flops $first $last]
 
         # A chain must not end on a synchronizer's first stage.

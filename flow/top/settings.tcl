@@ -13,6 +13,10 @@ set ram_master   fakeregfile_128x64
 # flavour, whose views the platform then adds.
 set use_sram_flavour 1
 
+# The synchronizers' flops, whose metastability was measured at SS.
+set sync_scan_flop  SDFHx1_ASAP7_75t_L
+set sync_reset_flop DFFASRHQNx1_ASAP7_75t_L
+
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
