@@ -19,6 +19,9 @@ TILE_LIB ?= build/tile/views/rbf_tile_SS.lib
 include tools/tools.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/synchronizers.mk
+include scripts/half_cycle.mk
+include scripts/metastability.mk
 include scripts/grade.mk
 include tb/gen/vectors.mk
 
@@ -101,17 +104,19 @@ signoff-top: signoff-tile top views-top
 	$(SIGNOFF) run signoff/rbf_top.toml -j $(SIGNOFF_JOBS)
 
 # Both levels are signed off, then the own checks run on the same build.
-# The flat grade timing reads what flat-timing wrote, and the bad copies
-# of the grade's tables and vectors read what the grade checks wrote, so
-# these run once the rest is done.
+# The flat grade timing reads what flat-timing wrote, the bad copies of
+# the grade's tables and vectors read what the grade checks wrote, and
+# the synchronizers' MTBF reads the metastability fit, so these run once
+# the rest is done.
 signoff: signoff-top
 	@status=0; \
 	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-tile vt-mix-routed-top vt-mix-routed-bad \
 	    check-floorplan-tile check-floorplan-top check-floorplan-bad-top check-floorplan-bad-tile \
 	    mutant-proofs gate-reset gate-reset-bad cell-classes-top hold-breakdown-top hold-breakdown-bad \
 	    hold-cells-setup-top hold-cells-setup-bad \
-	    grade-bench grade-cases grade-cases-bad grade-timing-tile grade-timing-top || status=1; \
-	$(MAKE) -k grade-timing-flat grade-summary-bad grade-bench-bad || status=1; \
+	    grade-bench grade-cases grade-cases-bad grade-timing-tile grade-timing-top \
+	    metastability metastability-bad half-cycle half-cycle-bad || status=1; \
+	$(MAKE) -k grade-timing-flat grade-summary-bad grade-bench-bad synchronizers synchronizers-bad || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
