@@ -90,6 +90,12 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                5,177 um²
 29   7b48dcd   top   sign-off, release,   +56.7 / 0, +7.9  +41.9 / 0, -5.9  31       0   20,061 cells,     267.8
                      PASS                                                                4,090 um²
+30   5e2445c   cells metastability at SS  \-               \-               \-       \-  \-                \-
+                     (n)
+31   11cbb7f   tile  trial builds and     +40.0 / 0, +6.4  +29.8 / 0, +3.1  16       0   25,121 cells,     13.72
+                     sign-off (b) (o)                                                    5,112 um²
+31   11cbb7f   top   trial builds and     +40.6 / 0, +7.8  +5.9 / 0, -7.8   14       0   20,216 cells,     265.7
+                     sign-off (b) (o)                                                    4,138 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -106,6 +112,9 @@ without a new layout; a negative slack is a figure here. (l) The last trial, the
 on run 22's tile; sign-off's slack figures, and the record lists every trial.
 (m) The last trial, F, with the flow's figures; the record lists every trial, and run 28
 signed off the same build.
+(n) Tau and window of the synchronizer flops in the kit's SS models, with the circuit
+simulator; no layout. (o) S3, the last trial, built from the flow of commit 11cbb7f and signed
+off at each level; the record lists the trials before it.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
@@ -130,3 +139,7 @@ The reason for this RTL change after the freeze is in the README's RTL freeze se
 Release 2.0 (runs 27 to 29) moves ``core_clk`` to 833.3 ps, the 1.2 GHz grade, with the
 locked limits of that grade. The RTL is release 1.4's, and the same build meets the 1.125 GHz
 grade.
+
+Release 2.1 (runs 30 to 32) keeps release 2.0's RTL and limits. It measures the synchronizer
+flops' metastability, sets every synchronizer's stages side by side on one clock leaf, and adds
+the duty cycle of ``core_clk`` to the constraints of both levels.

@@ -8,7 +8,7 @@ rbf_tile,excepted_endpoints,0
 rbf_tile,exceptions,1
 rbf_tile,hold_slack_ns,0.005952
 rbf_tile,period_ns,0.8333
-rbf_tile,power_mw,14.0031
+rbf_tile,power_mw,13.7206
 rbf_tile,setup_slack_ns,0.041662
 rbf_tile,synth_cells,21839
 rbf_tile,timed_endpoints,45439
