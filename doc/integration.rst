@@ -147,6 +147,13 @@ core_clk   833.3 ps  25 ps setup, 8 ps hold  1.2 GHz, in phase with the front-en
 cmd_clk    4.0 ns    100 ps                  asynchronous to ``core_clk``
 ========== ========= ======================= ===============================================
 
+The chip must deliver ``core_clk`` at the block's pin high for 48 to 52% of the period, at
+every corner and at both grades. The SRAM launch flops of the spine take their inputs and drive
+the macros in half a period, and the constraints of both levels charge every path between
+opposite edges with 2% of the period on top of the uncertainty, 16.7 ps at 833.3 ps and
+17.8 ps at 888.8 ps (specification, section 10.6). The hand-off constraints carry the term as
+an uncertainty between the rising and falling edges of ``core_clk`` in the ``func`` mode.
+
 A part of the 1.125 GHz grade runs ``core_clk`` at 888.8 ps, with ``cmd_clk`` and every limit
 of this section as they are. The chip then runs the front-end and link blocks at that rate
 too, because the front end's ticks come at one eighth of ``core_clk``.
@@ -186,7 +193,9 @@ section 5.2 gives.
 Both resets are asserted asynchronously and released through synchronizers inside the block,
 so their edges need no timing relation to either clock. The constraints bound each reset pin
 to one ``core_clk`` period (833.3 ps) with no hold check. Each reset must stay low for at least
-20 ns with both clocks running, which is 25 ``core_clk`` cycles or 5 ``cmd_clk`` cycles.
+20 ns with both clocks running, which is 25 ``core_clk`` cycles or 5 ``cmd_clk`` cycles, and
+must stay high for at least 20 ns after each release. The second rule bounds how often the
+reset synchronizers see a release, which their MTBF counts (specification, section 10.5).
 
 ``scan_en`` and ``test_mode`` must be held at 0 in function. ``scan_en`` is the shift enable
 of every scan flop and the test enable of every clock gate at both levels, so every gate is

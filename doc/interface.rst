@@ -447,8 +447,9 @@ no line command has selected since the last core reset therefore gives unspecifi
 Both resets are active low, asserted asynchronously and released inside the block through
 two-flop reset synchronizers. Each must be held low for at least 20 ns (25 ``core_clk`` or
 5 ``cmd_clk`` cycles) with both clocks running, as the specification derives (section 11,
-Resets). The outcome of a shorter pulse is not specified. The resets may be asserted and
-released in any order and at any time.
+Resets), and must stay high for at least 20 ns after each release, which bounds the rate at
+which the synchronizers see a release (specification, section 10.5). The outcome of a shorter
+pulse is not specified. The resets may be asserted and released in any order.
 
 9.2 Core reset alone
 --------------------

@@ -978,27 +978,40 @@ Instance                                    Clock      Bits Data rate at most
 The FIFO takes at most one packet per three ``cmd_clk`` cycles (83.3 MHz), and its 3-bit Gray
 pointers step through 000, 001, 011, 010, 110, 111, 101 and 100, so bit 0 changes on four
 transfers of eight and bits 1 and 2 on two. The read pointer cannot run ahead of the write
-pointer, so both have the same rates. A reset pulse is at least 20 ns long, so the rates of the
-reset crossings are bounded by one reset per 40 ns. An ``rbf_sync`` reset crossing sees both
+pointer, so both have the same rates. A reset is held low for at least 20 ns and, once released, stays
+high for at least 20 ns (section 11), so the rates of the reset crossings are bounded by one
+reset per 40 ns. An ``rbf_sync`` reset crossing sees both
 edges of the other side's reset, an ``rbf_reset_sync`` only the release.
 
 **Metastability figures.** The kit gives no metastability data, so tau and the window T_w were
 measured in the kit's SS transistor models at 0.63 V and 100 C on the kit's extracted netlists
-of the flops (run 30). The data edge was moved against the clock edge around the point where
-the flop stops capturing, the clock-to-output delay was recorded over offsets from 1e-19 to
-1e-11 s, and t_cq = t_0 - tau ln(delta) was fitted over the range where it is logarithmic. For
-the reset synchronizers' flop the asynchronous event is the release of ``RESETN`` with D high,
-which was swept in the same way. T_w is referred to the Liberty view's clock to output, so
-that a resolution time measured as a setup slack pairs with it. The largest tau and T_w of a
-flop's cases count. The figures are listed below, with the SLVT flop for comparison.
+of the flops (run 30). An input edge was moved against the clock edge around the point where
+the flop stops capturing, the delay was recorded over offsets from 1e-19 to 1e-11 s, and
+t = t_0 - tau ln(delta) was fitted over the range where it is logarithmic. The scan flop was
+measured at QN for both data edges. The reset flop's asynchronous event is the release of
+``RESETN`` with D high. There, and for its rising D, QN falls after a fixed delay while the master
+latch is still balanced, so the time at which the master latch's two nodes part by 80% of the
+supply was fitted instead, on both sides of the balance point. The same method on the falling D
+edge agrees with the QN figure within 0.2 ps. T_w is referred to the Liberty view's clock to
+output, so that a resolution time measured as a setup slack pairs with it. The largest tau of a
+flop's cases and sides counts, and the largest window, doubled because the flop goes metastable
+on either side of the balance point. The figures are listed below, with the SLVT scan flop for
+comparison.
 
-=========================== ======== ======== ====================== =============
-Flop                        tau      T_w      Fit range (delta)      Residual, rms
-=========================== ======== ======== ====================== =============
-``SDFHx1_ASAP7_75t_L``      11.9 ps  2.7 ps   2e-17 to 4.6e-14 s     0.47 ps
-``DFFASRHQNx1_ASAP7_75t_L`` 15.0 ps  3.9 ps   2e-17 to 1.0e-13 s     0.41 ps
-``SDFHx1_ASAP7_75t_SL``     10.0 ps  2.6 ps   2e-17 to 4.6e-14 s     0.45 ps
-=========================== ======== ======== ====================== =============
+==================================== ================ ======== ====================== =============
+Flop and event                       tau              T_w      Fit range (delta)      Residual, rms
+==================================== ================ ======== ====================== =============
+``SDFHx1_ASAP7_75t_L``, D            11.9 ps          2.7 ps   2e-17 to 4.6e-14 s     0.47 ps
+``DFFASRHQNx1_ASAP7_75t_L``, release 15.1 and 15.8 ps 18.3 ps  2e-17 to 1.0e-12 s     0.30 ps
+``DFFASRHQNx1_ASAP7_75t_L``, D rise  15.0 and 15.3 ps 12.4 ps  1e-16 to 4.6e-13 s     0.46 ps
+``SDFHx1_ASAP7_75t_SL``, D           10.0 ps          2.6 ps   2e-17 to 4.6e-14 s     0.45 ps
+==================================== ================ ======== ====================== =============
+
+Where two figures of tau are given, the first is from the side on which the flop captures and
+the second from the other side. T_w and the fit range are the capturing side's.
+The release's master latch parts 24 to 144 ps before its QN settles, so its window, referred to
+the output, is not fixed. Referred to the clock edge, with any delay up to a whole clock to
+output, it is at most 1.97 ns, which is the bound used below.
 
 **Target.** The chip carries eight blocks, and their synchronizers together must have an MTBF of
 at least 1,000 years, that is at most 114 failures in 10^9 device hours (FIT). A synchronizer
@@ -1010,8 +1023,8 @@ resolution time that the routed top leaves at SS.
 **Placement and clocking.** The stages of each bit stand side by side in one row, with the
 inverter between them, and are clocked from one leaf net of the clock tree, so their skew is
 zero and the hold between them is met at FF without delay. The last stage stays where the
-placer put it, next to the logic that reads it, and the first stage lies beside it on the side
-of the signal's source. The flow finds the stages by query (every flop of an instance whose
+global placement put it, next to the logic that reads it, and the first stage is set beside it
+on the side where the signal's source stood at that point. The flow finds the stages by query (every flop of an instance whose
 name ends in ``_sync``, chained output to D), sets them in their row before the first
 legalization and keeps them fixed, puts every later stage on the first stage's clock net once
 the trees are built, and orders the scan chains so that a bit's stages follow each other. On
@@ -1023,22 +1036,24 @@ puts delay cells between the stages there (section 10.3). The 4.0 ns period leav
 
 **Stage count.** With two stages side by side on one leaf, a ``core_clk`` bit keeps about
 700 ps of resolution time at SS, against 567.2 ps in release 2.0, and a ``cmd_clk`` bit about
-3.47 ns (run 31). With the measured figures the MTBF of one block's bits is listed below.
+3.47 ns (run 31). With the figures above and the doubled windows, the MTBF of one block's bits is
+listed below.
 
-=========================== ========== ======== ============== =====================
-Bit                         t_r at SS  tau      Data rate      MTBF, one block
-=========================== ========== ======== ============== =====================
-write pointer, bit 0        699.5 ps   11.9 ps  41.67 MHz      6.7e12 years
-FIFO write-side reset       704.7 ps   11.9 ps  50 MHz         8.6e12 years
-core reset                  711.0 ps   15.0 ps  25 MHz         1.1e8 years
-``cmd_clk`` bits, worst     3,467 ps   11.9 ps  50 MHz         1.3e114 years
-=========================== ========== ======== ============== =====================
+=========================== ========== ======== ======== ========== ===============
+Bit                         t_r at SS  tau      2 T_w    Data rate  MTBF, one block
+=========================== ========== ======== ======== ========== ===============
+write pointer, bit 0        699.5 ps   11.9 ps  5.3 ps   41.67 MHz  3.3e12 years
+FIFO write-side reset       704.7 ps   11.9 ps  5.3 ps   50 MHz     4.3e12 years
+core reset                  711.0 ps   15.8 ps  36.7 ps  25 MHz     1.1e6 years
+command reset               3,496 ps   15.8 ps  36.7 ps  25 MHz     2.3e83 years
+=========================== ========== ======== ======== ========== ===============
 
-Summed over the ten bits and the eight blocks, the chip's MTBF is 1.4e7 years, and the core
-reset's synchronizer sets it. The least margin of a bit over its equal share of the target is
-108 ps. A third stage would be needed only if tau were above about 17 ps with a window of
-20 ps, the case for which the design review's GR-2 asked for it. ``rbf_sync`` and
-``rbf_reset_sync`` therefore keep two stages, and the RTL does not change.
+Summed over the ten bits and the eight blocks, the chip's MTBF is 1.3e5 years, and the core
+reset's synchronizer sets it with 40.9 ps of resolution time over its equal share of the
+target. With the release's window at its bound of 1.97 ns, the chip keeps about 1,200 years. A
+third stage would be needed on the pointers only above about 17 ps of tau, the case for which
+the design review's GR-2 asked for it, so ``rbf_sync`` and ``rbf_reset_sync`` keep two stages,
+and the RTL does not change.
 
 **Check.** ``make synchronizers`` lists, on the routed top, every bit's stages with their
 distance, their clock nets and drivers, the cells between them, the resolution time at SS, the
@@ -1057,6 +1072,10 @@ either half of the cycle may then be 2% of the period short, 16.7 ps at 833.3 ps
 888.8 ps. A wider band takes the margin of the worst half-cycle path. In release 2.0's layout
 (run 29) that path kept +52.9 ps at SS, from a falling-edge flop at a scan chain's head to the
 SI pin of a sequencer register. 48 to 52% leaves it +36.3 ps, and 45 to 55% would leave 11 ps.
+That SI pin is timed in the func mode, and by sign-off, although ``scan_en`` keeps it from
+being captured there. The worst functional half-cycle path of the trial build (run 31) keeps
++101.1 ps with the term, from a launch flop to a macro's mask input, so the band leaves room for the tree that the chip puts ahead of
+the pin.
 
 The constraints of both levels give every path between opposite edges of ``core_clk`` in the
 func mode an uncertainty of 25 + 16.7 = 41.7 ps for setup and 8 + 16.7 = 24.7 ps for hold, in
@@ -1072,7 +1091,7 @@ tile read pins to the SRAM launch flops     416.7 ps     41.7 ps      375.0 ps, 
 feeder registers to the launch flops        416.7 ps     41.7 ps      375.0 ps
 launch flops to the macros                  416.7 ps     41.7 ps      375.0 ps, less the macro's
                                                                       50 ps setup
-launch flops from the macros, hold          416.7 ps     24.7 ps      392.0 ps, less the 50 ps hold
+launch flops to the macros, hold            416.7 ps     24.7 ps      392.0 ps, less the 50 ps hold
 =========================================== ============ ============ ==============================
 
 The tile's constraints give ``rd_en``, ``rd_addr_0`` and ``rd_addr_1`` an output delay of half a
@@ -1096,7 +1115,8 @@ reaches the read side. In the first cycle of that reset the sequencer can still 
 that the stage shows, and that entry counts as taken.
 
 Each reset must be held low for at least 20 ns, 25 ``core_clk`` cycles of 833.3 ps or 5
-``cmd_clk`` cycles. The longest chain that a reset must clear is the core reset into the command
+``cmd_clk`` cycles, and stay high for at least 20 ns after each release, which bounds the
+rates of section 10.5. The longest chain that a reset must clear is the core reset into the command
 side. The synchronizer asserts at once, and the distribution register and the four row stages
 take 5 cycles (4.2 ns) to the FIFO's read side. Up to one ``cmd_clk`` period (4 ns) passes until
 a ``cmd_clk`` edge samples it, a second edge passes it through the synchronizer, and a third
@@ -1292,7 +1312,7 @@ compensation state                  2,048 bits per tile              \-         
 clock insertion                     350 + 200 ps                     595 ps             10.1
 clock skew                          40 + 60 ps                       100 ps             10.1
 SRAM input hold                     367 ps                           50 ps              10.2
-synchronizer MTBF, chip             1.4e7 years (measured tau)       1,000 years        10.5
+synchronizer MTBF, chip             1.3e5 years (measured tau)       1,000 years        10.5
 ``cmd_clk`` scan hop, hold at FF    two HB3xp67 (SRAM), 80 ps        64 ps              9.3
 reset pulse                         20 ns                            16.2 ns            11
 IR drop, tile and top               0.5% and 1.5%                    2%                 12
