@@ -40,8 +40,9 @@ synchronizers:
 
 # Each bad case must fail with its own message. Copies with a buffer
 # between two core_clk stages and with a later stage on another leaf
-# come from the routed top; a fit with tau at 40 ps and a missing fit
-# are judged on the tables of the top as it is.
+# come from the routed top; a fit with tau at 40 ps, a fit with a case
+# that does not hold and a missing fit are judged on the tables of the
+# top as it is.
 sync_expect = grep '^synchronizers: FAIL' $(1) | grep -qF -- "$(2)"
 
 synchronizers-bad:
@@ -57,11 +58,13 @@ synchronizers-bad:
 	done
 	@echo "missing metastability fit $(SYNC_BAD_DIR)/absent/fit.json" > $(SYNC_BAD_DIR)/absent.expect
 	@echo "that its share of the chip's target needs (tau 40.0 ps" > $(SYNC_BAD_DIR)/tau.expect
+	@echo "the fit of DFFASRHQNx1_ASAP7_75t_L_rise does not hold" > $(SYNC_BAD_DIR)/unfit.expect
 	@status=0; \
-	for case in buffer leaf tau absent; do \
+	for case in buffer leaf tau unfit absent; do \
 	    case $$case in \
 	        buffer|leaf) tables=$(SYNC_BAD_DIR)/$$case; fit=$(SYNC_CASES)/fit_fixture.json ;; \
 	        tau)         tables=$(SYNC_BAD_DIR)/base; fit=$(SYNC_CASES)/fit_slow_tau.json ;; \
+	        unfit)       tables=$(SYNC_BAD_DIR)/base; fit=$(SYNC_CASES)/fit_not_holding.json ;; \
 	        absent)      tables=$(SYNC_BAD_DIR)/base; fit=$(SYNC_BAD_DIR)/absent/fit.json ;; \
 	    esac; \
 	    log=$(SYNC_BAD_DIR)/$$case.log; \
