@@ -36,7 +36,7 @@ STEPS = {
     "launch": re.compile(r"^clock network delay \((propagated|ideal)\)$"),
     "edge": re.compile(r"^clock \S+ \((rise|fall) edge\)$"),
     "source": re.compile(r"^clock source latency$"),
-    "uncertainty": re.compile(r"^clock uncertainty$"),
+    "uncertainty": re.compile(r"^(inter-)?clock uncertainty$"),
     "pessimism": re.compile(r"^clock reconvergence pessimism$"),
     "input": re.compile(r"^input external delay$"),
     "output": re.compile(r"^output external delay$"),
