@@ -110,7 +110,7 @@ grade-summary-bad:
 	    { echo "grade-summary-bad: FAIL no $(GRADE_SAMPLE) or $(GRADE_SAMPLE_HOLD), run make grade-timing-tile first"; exit 1; }
 	rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)
 	head -n $$(( $$(wc -l < $(GRADE_SAMPLE)) / 2 )) $(GRADE_SAMPLE) > $(GRADE_BAD)/truncated.txt
-	sed '0,/library setup time/s//library set-up time/' $(GRADE_SAMPLE) > $(GRADE_BAD)/renamed_step.txt
+	sed '0,/data arrival time/s//data arrival moment/' $(GRADE_SAMPLE) > $(GRADE_BAD)/renamed_step.txt
 	sed 's/^setup_wns_ps .*/setup_wns_ps   -0.500/' $(GRADE_SAMPLE) > $(GRADE_BAD)/setup_missed.txt
 	sed 's/^hold_wns_ps .*/hold_wns_ps    -0.500/' $(GRADE_SAMPLE_HOLD) > $(GRADE_BAD)/hold_missed.txt
 	for case in renamed_step setup_missed; do ! cmp -s $(GRADE_SAMPLE) $(GRADE_BAD)/$$case.txt || exit 1; done
@@ -120,6 +120,6 @@ grade-summary-bad:
 	        { echo "grade-summary-bad: FAIL the tables took $$case.txt"; exit 1; }; \
 	done
 	grep -E '^grade_summary: FAIL .*sections missing: (.*, )?end ' $(GRADE_BAD)/truncated.log
-	grep "^grade_summary: FAIL .*path step not understood: 'library set-up time'" $(GRADE_BAD)/renamed_step.log
+	grep "^grade_summary: FAIL .*path step not understood: 'data arrival moment'" $(GRADE_BAD)/renamed_step.log
 	grep "^grade_summary: FAIL rbf_tile setup at slow: WNS -0.5 ps, .* at $(GRADE_PERIOD) ps" $(GRADE_BAD)/setup_missed.log
 	grep "^grade_summary: FAIL rbf_tile hold at fast: WNS -0.5 ps, .* at $(GRADE_PERIOD) ps" $(GRADE_BAD)/hold_missed.log
