@@ -96,6 +96,10 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      sign-off (b) (o)                                                    5,112 um²
 31   11cbb7f   top   trial builds and     +40.6 / 0, +7.8  +5.9 / 0, -7.8   14       0   20,216 cells,     265.7
                      sign-off (b) (o)                                                    4,138 um²
+32   f300ed5   tile  sign-off, release,   +40.0 / 0, +6.4  +29.8 / 0, +3.1  16       0   25,121 cells,     13.72
+                     PASS (p)                                                            5,112 um²
+32   f300ed5   top   sign-off, release,   +40.6 / 0, +7.8  +5.9 / 0, -7.8   14       0   20,216 cells,     265.7
+                     PASS (p)                                                            4,138 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -114,7 +118,8 @@ on run 22's tile; sign-off's slack figures, and the record lists every trial.
 signed off the same build.
 (n) Tau and window of the synchronizer flops in the kit's SS models, with the circuit
 simulator; no layout. (o) S3, the last trial, built from the flow of commit 11cbb7f and signed
-off at each level; the record lists the trials before it.
+off at each level; the record lists the trials before it. (p) SIGNOFF PASS at both levels; three own checks
+of the 1.125 GHz grade stopped on their scripts, fixed in 55e8bf2 and 8192607.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
