@@ -1157,7 +1157,11 @@ The findings are listed below in the format of section 4.
        edges from it. Correct section 10.5 and the table of section 14 to the release's
        figures, or state that the release has no metastable point with the bound found.
      - ``make metastability`` with the release case holding, and ``make synchronizers`` on
-       that fit. Open.
+       that fit. Done: the release and the rising D are fitted at the master latch's nodes
+       on both sides (tau 15.1 and 15.8 ps, T_w 18.3 ps), the falling D agrees with its QN
+       figure within 0.2 ps, and the check takes the largest tau of the flop's cases and
+       sides (run 30; specification, section 10.5). The release's window referred to the
+       output is not fixed; at its bound of 1.97 ns the chip keeps about 1,200 years.
    * - SD-2
      - The check passed on t3 (``synchronizers: PASS``, 1.38e7 years) only because its fit
        marked the reset flop's rising D case as no balance point, with the reason
@@ -1173,6 +1177,10 @@ The findings are listed below in the format of section 4.
        ``fit.py`` fit only those, and fail on any listed case that does not hold. Add a fit
        with a failed case to ``make synchronizers-bad``.
      - ``make synchronizers`` on the fit of ``make metastability``, and the new bad case.
+       Done: the mark is gone, every case of the fit must hold, and ``make
+       synchronizers-bad`` fails on a fit with one case that does not hold. The fit keeps
+       every case that it measures, the scan flop's two D edges and the reset flop's three
+       events.
    * - SD-3
      - The window is one-sided. ``characterize.py`` moves the data edge only earlier than the
        bisected point, and ``fit.py`` takes T_w = exp((t_0 - t_ref) / tau) from that side.
@@ -1182,7 +1190,8 @@ The findings are listed below in the format of section 4.
        tau ln 2, 8.3 ps for the scan flop and 10.4 ps for the reset flop.
      - low
      - Sweep the later side as well and add the two windows, or double T_w and say why.
-     - ``make metastability`` and ``make synchronizers``.
+     - ``make metastability`` and ``make synchronizers``. Done: the check doubles the
+       window and says why, and the specification states it (section 10.5).
    * - SD-4
      - The reset rates of 25 and 50 MHz rest on one reset per 40 ns, but the datasheet gives
        only the 20 ns low time and lets the resets be released "at any time". Pulses of
@@ -1192,7 +1201,9 @@ The findings are listed below in the format of section 4.
      - low
      - The datasheet's section 9.1 gives a least time between resets (20 ns released), or the
        rates file and section 10.5 state the rate as an assumption with its source.
-     - None needed beyond the documents. The check reads the corrected rates.
+     - None needed beyond the documents. Done: the datasheet (section 9.1) and the
+       specification (section 11) ask each reset to stay high for 20 ns after each
+       release, which makes one reset per 40 ns a bound.
    * - SD-5
      - The band of 48 to 52% is argued from the worst half-cycle path, which is a scan hop. On
        t3 that hop (``write_enable_q`` to ``u_elem_input.data_q[13]/SI``) keeps +40.5 ps at
@@ -1207,7 +1218,10 @@ The findings are listed below in the format of section 4.
        band the chip can give, which t3 shows to hold up to 45 to 55%. Give the reason from
        the functional paths, and state the shift mode's duty cycle (its half-cycle paths keep
        over 2 ns).
-     - ``make half-cycle`` with the chosen term, and the integration notes.
+     - ``make half-cycle`` with the chosen term, and the integration notes. The band stays
+       48 to 52% and the integration notes ask the chip team to deliver it. The
+       specification (section 10.6) gives the functional path's +101.1 ps beside the SI hop
+       and states that the shift mode serves with any duty cycle from 40 to 60%.
    * - SD-6
      - The full-cycle budget reserves 20 ps for port skew, but the ``rd_`` budget splits the
        375 ps of the half cycle as 175 for the tile and 200 for the spine with none. On t3
@@ -1217,7 +1231,8 @@ The findings are listed below in the format of section 4.
      - low
      - None needed now. Say that the spine's 200 ps includes the spread between the tile's
        port registers and the falling-edge flops.
-     - ``make half-cycle`` (``rd_`` groups at the top and flat).
+     - ``make half-cycle`` (``rd_`` groups at the top and flat). The specification says so
+       (section 10.6).
    * - SD-7
      - After the scan order change the first stage's QN drives the next stage's SI directly,
        and that net is kept from the repairs on ``core_clk``. A hold miss on the scan hop can
@@ -1225,7 +1240,9 @@ The findings are listed below in the format of section 4.
        hop keeps +15.4 to +16.2 ps at FF in both modes, 6 to 8 ps less than the D path.
      - low
      - List the scan hop's hold at FF in both modes in the check and fail on a miss.
-     - ``make synchronizers``, with a bad copy whose hop misses hold.
+     - ``make synchronizers``, with a bad copy whose hop misses hold. Not done in the own
+       check. The hop is an ordinary hold path between two flops, which sign-off's slack
+       check times in both modes at FF, so a miss fails sign-off.
    * - SD-8
      - Figures of section 10.5 that are wrong as written. The row "``cmd_clk`` bits, worst"
        gives the read-side reset (3,467 ps, 11.9 ps, 50 MHz, 1.3e114 years), but the

@@ -22,15 +22,24 @@ less than 30 ps of setup slack at 833.3 ps. The views of both levels are written
 new layouts, with the files and pins of release 1.4. The same build meets the 1.125 GHz grade
 (section 3).
 
+Release 2.1 keeps release 2.0's RTL, ports, register map, period and goals. Both levels are
+laid out again: every synchronizer's stages stand side by side on one clock leaf, with nothing
+but an inverter between the ``core_clk`` stages, and the constraints of both levels carry the
+duty cycle of ``core_clk`` as 2% of the period on the uncertainty of every path between its
+rising and falling edges in the functional mode. The tile's read outputs ``rd_en``,
+``rd_addr_0`` and ``rd_addr_1`` have a budget of half a period, the spine's 200 ps and that term
+(633.3 ps outside the tile). The files and pins are those of release 2.0, and the tile's
+outline is the same.
+
 Release 1.3 made the tile mask as a metal-only ECO on the routed top's spares and delivered the
 ECO'd top in place of the base top, beside the tile. Release 1.2's views were those of both
 levels built again from its RTL.
 
 The manifest has one row for each view, with its level, corner, mode, the commit at which it was
 collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a file
-that is no known view, stops ``make handoff``. Release 2.0's views are collected from the build
-of its release run (``make handoff HANDOFF_RUN=29``), and release 1.4's were collected from run
-25. The kit's cell views are not part of the hand-off, and those that the views need are listed
+that is no known view, stops ``make handoff``. Release 2.1's views are collected from the build
+of its release run (``make handoff HANDOFF_RUN=32``), release 2.0's were collected from run 29
+and release 1.4's from run 25. The kit's cell views are not part of the hand-off, and those that the views need are listed
 in section 4.
 
 The views of one level are listed below, with ``L`` for the level's name.
@@ -96,8 +105,10 @@ derate is left out, because the memory lies inside the top's view. The timing vi
 in the functional mode, with ``scan_en`` and ``test_mode`` held at 0 at the top, so the shift
 mode is timed on the netlist alone.
 
-The source and written constraints of release 2.0 hold ``core_clk`` at 833.3 ps in the
-functional mode. A chip that runs a part at the 1.125 GHz grade uses the same views with
+The source and written constraints of release 2.1 hold ``core_clk`` at 833.3 ps in the
+functional mode, and its duty-cycle term as ``set_clock_uncertainty -rise_from`` and
+``-fall_from`` between the clock's two edges, 41.7 ps for setup and 24.7 ps for hold. The shift
+mode has no such term. A chip that runs a part at the 1.125 GHz grade uses the same views with
 ``core_clk`` at 888.8 ps. The arcs of the timing views do not depend on the period, and the
 port delays outside the block are absolute, so only the bounds that the constraints derive from
 the period follow it: the crossings and the reset pins at one period, the test pins at a third

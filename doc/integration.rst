@@ -70,9 +70,12 @@ The points below came with release 1.3 and stay in release 2.0.
   commands, which the datasheet called unused up to release 1.2, arms no tile and must send
   0xFF, so the chip team must confirm the controller's mask.
 
-Release 2.0's figures come from run 29, a clean build of commit 7b48dcd under the release
-bars. Figures below that name that run are release 2.0's, and those of release 1.4 (run 25) are
-quoted beside them for comparison. Release 1.4 was signed off at 888.8 ps, so its slacks are not
+Release 2.1's figures come from run 32, a clean build of commit f300ed5 under the release
+bars, and are given for the clock tree, the static drop, the power and the sign-off status.
+The port slacks of section 5 and the figures of sections 9 to 11 that name run 29 are release
+2.0's, a clean build of commit 7b48dcd; release 2.1 rebuilt both levels, so its own figures for
+those are in run 32's sign-off reports and were not copied here. Those of release 1.4 (run 25)
+are quoted for comparison. Release 1.4 was signed off at 888.8 ps, so its slacks are not
 those of the grade. A figure that rests on the delay memory's typical-only model is an estimate
 and is marked so.
 
@@ -170,16 +173,16 @@ estimates.
 ====== =========== ======================== ========================== ==========================
 Corner Run         Latest sink              Earliest sink              Skew
 ====== =========== ======================== ========================== ==========================
-SS     29          580.9 ps                 512.5 ps                   68.4 ps
-FF     29          366.3 ps                 332.0 ps                   34.3 ps
-TT     29          440.3 ps                 394.7 ps                   45.6 ps
+SS     32          575.6 ps                 509.0 ps                   66.6 ps
+FF     32          366.6 ps                 329.2 ps                   37.3 ps
+TT     32          437.8 ps                 391.6 ps                   46.1 ps
 ====== =========== ======================== ========================== ==========================
 
-The limits are 595 ps for the latest sink at SS and 100 ps of skew at every corner. Release 1.4
-reached 585.4 ps at SS, with a skew of 76.2 ps at SS and 41.8 ps at FF (run 25), and release 1.3
-576.3 ps (run 21). The registers at each tile's ports and the spine registers facing them arrive
-within 11.6 ps of one another at SS, 15.4 ps at FF and 11.5 ps at TT, against a limit of 20 ps
-(release 1.4: 11.1, 13.7 and 10.8 ps). The flow's own clock report of the base top takes every
+The limits are 595 ps for the latest sink at SS and 100 ps of skew at every corner. Release 2.0
+reached 580.9 ps at SS with a skew of 68.4 ps (run 29), and release 1.4 585.4 ps (run 25). The
+registers at each tile's ports and the spine registers facing them arrive within 19.9 ps of one
+another at SS, 17.2 ps at FF and 17.8 ps at TT, against a limit of 20 ps (release 2.0: 11.6,
+15.4 and 11.5 ps). The spread at SS keeps 0.1 ps of the limit. The flow's own clock report of the base top takes every
 register at its rising clock edge and places the tiles' registers by their timing views. It
 reads a smaller spread, because the falling clock edge reaches the falling-edge registers at the
 memories later than the rising one.
@@ -414,7 +417,7 @@ site y         21.600, 71.280, 120.960, 170.640, 220.320, 270.000, 319.680, 369.
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top, with
 the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures of release 2.0 (run 29) are listed below. They count about 8.6 mW for each
+counted. The figures of release 2.1 (run 32) are listed below. They count about 8.6 mW for each
 delay memory at 1.2 GHz (its Liberty's energy and the specification's 2 mW), so they are
 estimates. Release 1.4 gave 0.37% in the tile and 0.84% at the top on its worse rail (run 25),
 which the specification scales to about 0.39% and at most 0.90% at 1.2 GHz (section 12).
@@ -422,8 +425,8 @@ which the specification scales to about 0.39% and at most 0.90% at 1.2 GHz (sect
 ========== ================================== ================================== ==========
 Level      ``VDD``                            ``VSS``                            Limit
 ========== ================================== ================================== ==========
-tile       0.37% (2.58 mV)                    0.35% (2.45 mV)                    0.5%
-top        0.67% (4.70 mV)                    0.88% (6.18 mV)                    1.5%
+tile       0.35% (2.42 mV)                    0.38% (2.66 mV)                    0.5%
+top        0.67% (4.69 mV)                    0.88% (6.19 mV)                    1.5%
 ========== ================================== ================================== ==========
 
 7.3 Power
@@ -438,26 +441,26 @@ workload run annotated on every pin, 82,928 at the top and 104,790 in the tile (
 levels). The activity comes from a simulation without cell delays, so glitch power is left out.
 The top's sign-off counts each tile with the figure of the tile's own run, and each delay memory
 with the energy of its typical-only Liberty and the specification's 2 mW, so every figure that
-includes the memories is an estimate. The figures of release 2.0 (run 29) are listed below in
-mW, beside the goals and release 1.4's figures at 1.125 GHz (run 25).
+includes the memories is an estimate. The figures of release 2.1 (run 32) are listed below in
+mW, beside the goals and release 2.0's figures (run 29).
 
 ========================= ======================= ===== =========== =========================
-Part                      Power                   Goal  Release 1.4 Split
+Part                      Power                   Goal  Release 2.0 Split
 ========================= ======================= ===== =========== =========================
-one tile                  14.00                   14.4  12.72       internal 9.39, switching
-                                                                    4.48, leakage 0.13 mW; clock
-                                                                    3.39, sequential 6.66,
-                                                                    combinational 3.96 mW
-eight tiles               112.02                  \-    101.73      \-
-top's own cells           18.18                   \-    \-          clock 6.14, sequential 7.88,
-                                                                    combinational 4.16 mW
-16 memories (estimate)    137.58                  \-    \-          105.58 mW from their Liberty
+one tile                  13.72                   14.4  14.00       internal 9.21, switching
+                                                                    4.40, leakage 0.12 mW; clock
+                                                                    3.23, sequential 6.61,
+                                                                    combinational 3.88 mW
+eight tiles               109.76                  \-    112.02      \-
+top's own cells           18.32                   \-    18.18       clock 6.11, sequential 8.06,
+                                                                    combinational 4.15 mW
+16 memories (estimate)    137.58                  \-    137.58      105.58 mW from their Liberty
                                                                     and 32.00 mW from the
                                                                     specification's 2 mW each,
                                                                     about 8.6 mW per memory
-top without tiles (est.)  155.75                  \-    \-          \-
-block (estimate)          267.78                  273.0 249.8       internal 114.45, switching
-                                                                    7.14 and leakage 2.16 mW for
+top without tiles (est.)  155.90                  \-    155.75      \-
+block (estimate)          265.66                  273.0 267.78      internal 114.54, switching
+                                                                    7.19 and leakage 2.17 mW for
                                                                     the top's cells and the
                                                                     memories' Liberty energy
 ========================= ======================= ===== =========== =========================
@@ -566,15 +569,29 @@ The checks below were not made, or were made only in part.
 * ASAP7 has one set of extraction rules, so one extraction serves every corner.
 * The neighbours' insertion at FF and TT is the specification's scaling of 595 ps at SS
   (section 5.2). Whether the front-end and link blocks scale alike was not checked.
-* The kit gives no metastability data. The mean time between failures of the ``core_clk``
-  synchronizers at 833.3 ps rests on an assumed time constant, and the kit's figure at SS must
-  be confirmed before the grade is released (specification, section 10.3).
+* The kit gives no metastability data. The synchronizer flops were characterized in the kit's
+  SS models at 0.63 V and 100 C with ideal input ramps and one load (run 30). The reset
+  synchronizers' flop was fitted at its master latch, and its window referred to the output is
+  bounded, not fixed; at the bound the chip's MTBF is about 1,200 years (specification, section
+  10.5).
+* The duty cycle of 48 to 52% at the ``core_clk`` pin is the block's demand on the chip and was
+  not checked against the chip's clock source and tree (specification, section 10.6).
 * Sign-off, power and static drop run at 833.3 ps alone. The 1.125 GHz grade is shown by the
   testbench at 0.8888 ns and by timing the routed levels at 888.8 ps at SS and FF in the
   ``func`` mode, the top alone and flat with the tiles (specification, section 15.4).
 
 12 Sign-off status
 ==================
+
+Release 2.1's release run, run 32, gave SIGNOFF PASS for the tile and SIGNOFF PASS for the top
+under the release bars at 833.3 ps. The top met setup by +40.6 ps at SS and hold by +7.8 ps at
+FF, and the tile +40.0 ps and +6.4 ps; the top's worst setup path is now a half-cycle path with
+the duty-cycle term. The synchronizers' check gave an MTBF of 1.33e5 years for eight blocks,
+with every ``core_clk`` synchronizer's stages on one clock net and only an inverter between
+them, and the half-cycle listing passed at both levels alone and flat. Every own check passed
+on that build except three of the 1.125 GHz grade, whose summary scripts did not read the new
+reports; read with the fixed scripts, the tile, the top and both levels flat meet 888.8 ps
+(flat +67.1 ps and +7.0 ps).
 
 Release 2.0's release run, run 29, gave SIGNOFF PASS for the tile and SIGNOFF PASS for the top
 under the release bars at 833.3 ps, the top with the tile's report of the same run as its lower

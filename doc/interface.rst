@@ -15,7 +15,9 @@ as packets on the command stream.
 
 The block has two clocks. ``core_clk`` (833.3 ps, 1.2 GHz) clocks the element bus, the
 sample bus and all processing. ``cmd_clk`` (4.0 ns, 250 MHz) is asynchronous to it and clocks
-the command stream only. Every port is sampled or driven on the rising edge of its clock. Edge
+the command stream only. ``core_clk`` must be high for 48 to 52% of its period at the pin,
+because the delay memories' inputs are launched on its falling edge; ``cmd_clk`` has no duty
+cycle limit. Every port is sampled or driven on the rising edge of its clock. Edge
 N after a reset pin rises or falls is the Nth rising edge of that domain's clock after the
 change, and a value sampled on edge N is the one present at the pin just before it. The
 specification derives the delay law, the filters and the sample format.
@@ -450,6 +452,12 @@ two-flop reset synchronizers. Each must be held low for at least 20 ns (25 ``cor
 Resets), and must stay high for at least 20 ns after each release, which bounds the rate at
 which the synchronizers see a release (specification, section 10.5). The outcome of a shorter
 pulse is not specified. The resets may be asserted and released in any order.
+
+Every signal that crosses between the clocks, and each reset pin's release, passes a
+synchronizer of two flops side by side on one clock leaf. With the kit's measured
+metastability figures, the highest packet rate and a reset cycle of at most one per 40 ns, the
+synchronizers of eight blocks together have an MTBF of 1.3e5 years at SS (specification,
+section 10.5; run 32).
 
 9.2 Core reset alone
 --------------------

@@ -1080,7 +1080,8 @@ the pin.
 The constraints of both levels give every path between opposite edges of ``core_clk`` in the
 func mode an uncertainty of 25 + 16.7 = 41.7 ps for setup and 8 + 16.7 = 24.7 ps for hold, in
 place of the clock's own 25 and 8 ps. The term is 2% of whatever period is timed, so the grade's
-timing at 888.8 ps takes 17.8 ps. The shift mode, at 5.0 ns, leaves it out. The half-cycle
+timing at 888.8 ps takes 17.8 ps. The shift mode, at 5.0 ns, leaves it out, because its paths
+between opposite edges keep over 2 ns, so any duty cycle from 40 to 60% serves there. The half-cycle
 budgets are listed below at 833.3 ps.
 
 =========================================== ============ ============ ==============================
@@ -1097,7 +1098,8 @@ launch flops to the macros, hold            416.7 ps     24.7 ps      392.0 ps, 
 The tile's constraints give ``rd_en``, ``rd_addr_0`` and ``rd_addr_1`` an output delay of half a
 period, the spine side's 200 ps and the duty term, 416.7 + 200 + 16.7 = 633.3 ps against the
 rising edge, so that the tile keeps them within 833.3 - 25 - 633.3 = 175 ps of its mean clock
-arrival and a new tile cannot take the spine's share. Release 2.0's tile used 136.7 ps of it
+arrival and a new tile cannot take the spine's share. The spine's 200 ps also covers the
+spread between the tile's port registers and the falling-edge flops, 31 ps in the trial build. Release 2.0's tile used 136.7 ps of it
 (run 29).
 
 
