@@ -38,7 +38,7 @@ levels built again from its RTL.
 The manifest has one row for each view, with its level, corner, mode, the commit at which it was
 collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a file
 that is no known view, stops ``make handoff``. Release 2.1's views are collected from the build
-of its release run (``make handoff HANDOFF_RUN=32``), release 2.0's were collected from run 29
+of its release run (``make handoff HANDOFF_RUN=33``; run 32 gave the same views), release 2.0's were collected from run 29
 and release 1.4's from run 25. The kit's cell views are not part of the hand-off, and those that the views need are listed
 in section 4.
 

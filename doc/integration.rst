@@ -591,7 +591,8 @@ with every ``core_clk`` synchronizer's stages on one clock net and only an inver
 them, and the half-cycle listing passed at both levels alone and flat. Every own check passed
 on that build except three of the 1.125 GHz grade, whose summary scripts did not read the new
 reports; read with the fixed scripts, the tile, the top and both levels flat meet 888.8 ps
-(flat +67.1 ps and +7.0 ps).
+(flat +67.1 ps and +7.0 ps). Run 33, the clean build of the release commit 8192607 with those
+scripts fixed, repeated every figure and passed every own check.
 
 Release 2.0's release run, run 29, gave SIGNOFF PASS for the tile and SIGNOFF PASS for the top
 under the release bars at 833.3 ps, the top with the tile's report of the same run as its lower

@@ -100,6 +100,10 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS (p)                                                            5,112 um²
 32   f300ed5   top   sign-off, release,   +40.6 / 0, +7.8  +5.9 / 0, -7.8   14       0   20,216 cells,     265.7
                      PASS (p)                                                            4,138 um²
+33   8192607   tile  sign-off, release,   +40.0 / 0, +6.4  +29.8 / 0, +3.1  16       0   25,121 cells,     13.72
+                     PASS                                                                5,112 um²
+33   8192607   top   sign-off, release,   +40.6 / 0, +7.8  +5.9 / 0, -7.8   14       0   20,216 cells,     265.7
+                     PASS                                                                4,138 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -145,6 +149,6 @@ Release 2.0 (runs 27 to 29) moves ``core_clk`` to 833.3 ps, the 1.2 GHz grade, w
 locked limits of that grade. The RTL is release 1.4's, and the same build meets the 1.125 GHz
 grade.
 
-Release 2.1 (runs 30 to 32) keeps release 2.0's RTL and limits. It measures the synchronizer
+Release 2.1 (runs 30 to 33) keeps release 2.0's RTL and limits. It measures the synchronizer
 flops' metastability, sets every synchronizer's stages side by side on one clock leaf, and adds
 the duty cycle of ``core_clk`` to the constraints of both levels.
