@@ -66,12 +66,13 @@ value = "bench_samples_per_kcycle * 8 / bench_beams"
 min = 999.9
 
 # ------------------------------------------------------------------
-# Outline from eight tiles, the spine and channels of 12 um at most
+# Outline after area recovery: eight tiles, a spine of the SRAM pairs,
+# feeder strips and centre channel, and channels of 12 um at most
 # ------------------------------------------------------------------
 
 [[goal]]
 figure = "die_area_um2"
-max = 105000
+max = 98000
 
 # ------------------------------------------------------------------
 # Block power at TT on the workload at 1.2 GHz: release 1.2's
