@@ -589,22 +589,76 @@ tile mirrored (MY).
 -------
 
 The top has two columns of four tiles, the west column in R0 and the east column in MY, with
-channels of at most 12 um between tiles. The spine runs between the columns and is about
-50 um wide. In each row it holds the west SRAM pair (R0, pins facing west), a 6 um centre
-channel for the clock trunk and the north-south buses, the east SRAM pair (MY, pins facing
-east), and a strip of feeder and spine logic between each pair and its tile. A macro is
-8.36 um wide and 33.6 um high with all its pins on M4 along one long edge, so the two macros of
-a pair are stacked along the spine (67.2 um in a row) with their pins towards the tile. The two
-pairs and the centre channel take about 23 um of the spine's width, which leaves about 13 um
-for each strip. The row pitch is about 95 um (an 83 um tile and a 12 um channel), so four rows
-and the end stages give a die of about 250 x 375 um. With the tile's synthesized outline of
-105.8 x 88.6 um and 10.8 um row channels the floorplan script derives a die of
-266.1 x 391.0 um. The south end of the spine holds the
-element input stage and the sequencer, beside the clock pin. The north end holds the command
-receiver, the packet FIFO and the output stage. The entry stage belongs to neither end. Placement puts its data registers about a third of
-the way up the spine and its valid register and clock gate beside the sequencer, and both of
-its paths met timing on the global routes at 888.8 ps. Section 15 gives the one that needs
-care at 833.3 ps.
+channels of at most 12 um between tiles. The spine runs between the columns. In each row it
+holds the west SRAM pair (R0, pins facing west), a centre channel for the clock trunk and the
+north-south buses, the east SRAM pair (MY, pins facing east), and a feeder strip between each
+pair and its tile. A macro is 8.36 um wide and 33.6 um high with all its pins on M4 along one
+long edge, so the two macros of a pair are stacked along the spine (67.2 um in a row) with their
+pins towards the tile. The south end of the spine holds the element input stage and the
+sequencer, beside the clock pin. The north end holds the command receiver, the packet FIFO and
+the output stage. The entry stage belongs to neither end. Placement puts its data registers
+about a third of the way up the spine and its valid register and clock gate beside the
+sequencer. Section 15 gives the path that needs care at 833.3 ps.
+
+The floorplan script derives the die from the tile's abstract, the macros and four widths:
+the feeder strip, the centre channel, the row channel and the margin. Every width is a whole
+number of die steps (0.432 um across, 2.16 um along the spine), so the mirrored column keeps
+its rails and pin tracks. Release 2.1 used strips of 13.5 um, a 6 um centre channel, row
+channels of 10.8 um and margins of 2.16 um, which gave a die of 266.1 x 391.0 um
+(104,039 um²). Release 2.2 sets each width from what its region holds in release 2.1's routed
+top (run 33, ``flow/top/regions.tcl``), listed below. Cell areas leave out fill and decap.
+
+================ ======== ========== ========== ======= ==================================================
+Region           Width    Free area  Cells      Density Contents
+                 (um)     (um²)      (um²)
+================ ======== ========== ========== ======= ==================================================
+feeder strip,    13.5     5,220      1,708      0.33    four feeders, the SRAM pairs' launch and capture
+west column                                             registers, facing clock leaves, 614 repeaters,
+                                                        411 hold buffers, four spare groups
+centre channel   6.4      2,471      554        0.22    clock trunk and taps, north-south buses, row hops,
+                                                        803 repeaters, 417 hold buffers
+row channels,    10.8     6,858      52         0.01    78 row hop registers near the spine, 30 repeaters,
+all six                                                 600 taps, no spare group
+margin           2.16     2,820      0          0       south and north pins on M5
+================ ======== ========== ========== ======= ==================================================
+
+The plan for release 2.2 follows from these figures.
+
+* **Feeder strip, 12.15 um.** A patch's strip holds 427 um² of cells over the tile's height of
+  88.56 um. At the placement density of 0.60 they need 8.0 um, and the keep-outs at the tile
+  and at the SRAM pair (1.08 um each) add 2.16 um, which gives 10.2 um. Every tile net and all
+  128 read-data bits cross the strip, on M4 and M5 for the most part. At 12.15 um the strip
+  keeps 1.9 um over that need for the hold buffers and repeaters that a narrower spine moves
+  into it, and its cells fill 0.48 of the room between the keep-outs. At 10.8 um only 0.6 um
+  would be left.
+* **Centre channel, 6.0 um.** It carries the trunk on M7, the H-tree's buffers, the row taps
+  and the local roots, and the buses from the sequencer and the entry stage. The global route
+  overflows in it, at the north end of the sequencer fence's 4.2 um arm in row 0
+  (``tb/pending``), so it is not narrowed. The spine's rounding to the die step goes to it.
+* **Row channel, 4.32 um.** No spare group and no power shape needs it: the tiles' supply
+  pins are joined on M7 over the tiles, and the M8 and M9 mesh and the bump sites lie over the
+  whole die. Two steps of 2.16 um hold the two tiles' keep-outs and eight rows between them
+  for taps and the few row hop registers that settle there. The rest of those registers, and
+  the command side's fence between rows 2 and 3, take the gap between two rows' SRAM pairs
+  (23.9 um high at this row pitch, from strip to strip). The row pitch falls from 99.36 to
+  92.88 um.
+* **Margin, 2.16 um.** One step on both axes, which holds the pins on M5. It is unchanged.
+
+With release 2.1's tile these widths give a spine of 47.09 um and a die of
+263.088 x 371.520 um (97,743 um²). A smaller tile (section 9.1) takes the die lower still,
+by about 8 um² of die for every um² of tile die in each column, since every tile width and
+height enters the die twice and four times. The shorter trunk between rows and the narrower
+strips change four figures that the layout must hold, and the review in the design review,
+section 9, works each one through:
+
+* the clock's insertion falls by the trunk's shorter runs, while the neighbours stay at
+  595 ps at SS, so the element and sample bus registers must still be clocked at their target
+  (563 ps at SS) for the port budgets and hold at the buses;
+* the port-register spread across each tile edge (at most 20 ps at every corner) depends on
+  the facing trees, which the narrower strips crowd;
+* the hold buffers (at most 1,822) move with the shorter wires between the spine and the tiles;
+* the static drop in the spine's hot column (about 35 mW a row), with the bump sites and the
+  M9 straps derived again for the new outline.
 
 The pins are placed by edge as listed below.
 

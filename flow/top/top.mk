@@ -110,14 +110,20 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_STAGE_
 TOP_FINAL  = $(TOP_DIR)/final
 TOP_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
 
-.PHONY: final-top eco-top gds-top timing-top ir-top picture-final-top top
+.PHONY: final-top eco-top gds-top timing-top ir-top regions-top picture-final-top top
 final-top:         $(TOP_DIR)/6_final.odb
 eco-top:           $(TOP_FINAL)/rbf_top.def
 gds-top:           $(TOP_FINAL)/rbf_top.gds
 timing-top:        $(TOP_TIMING)
 ir-top:            $(TOP_DIR)/reports/ir.txt
+regions-top:       $(TOP_DIR)/reports/regions.txt
 picture-final-top: $(TOP_FINAL)/rbf_top.png
-top:               gds-top timing-top ir-top picture-final-top
+top:               gds-top timing-top ir-top regions-top picture-final-top
+
+# Cell area by floorplan region and class, from which the strips and
+# channels are sized
+$(TOP_DIR)/reports/regions.txt: $(TOP_FINAL)/rbf_top.def flow/top/regions.tcl
+	DB=$(TOP_DIR)/6_eco.odb OUT=$@ $(LAYOUT) flow/top/regions.tcl > $(TOP_DIR)/regions.log 2>&1 || (tail -20 $(TOP_DIR)/regions.log; exit 1)
 
 $(TOP_DIR)/6_final.odb $(TOP_FINAL)/rbf_top.def $(TOP_TIMING) $(TOP_DIR)/reports/ir.txt \
 $(TOP_FINAL)/rbf_top.png: TOOL_THREADS = $(TOP_THREADS)
