@@ -365,6 +365,11 @@ foreach group {south north} {
         delay_ahead $root
         incr stages
     }
+
+    # The root's size takes up part of what is left of a stage. Whole
+    # stages alone left the sample bus registers 13 ps short of the aim
+    # on a row pitch of 92.9 um, and the largest root took 5 ps of it.
+    size_to_gap $root $facing_root_sizes [list apply {{insts aim} {expr {[sink_mean $insts] - $aim}}} $insts $port_aim]
     puts $delay_report [format "%-10s %10s %10s %10.1f %10.1f %8d %8s" port_$group - - $port_aim \
         [sink_mean $insts] $stages -]
 }
@@ -385,6 +390,17 @@ write_db $build_dir/4_1_cts.odb
 
 source flow/top/scan_restitch.tcl
 puts "cts: [guard_synchronizers $block core_clk] core_clk synchronizers kept from the repairs"
+
+# The reset ports keep their buffers. The repair behind the tree once
+# took the one on cmd_rst_n, and sign-off wants a buffer at every port.
+foreach port {core_rst_n cmd_rst_n} {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+        error "cts.tcl: $port does not drive one buffer"
+    }
+    $inst setDoNotTouch 1
+}
 
 # ------------------------------------------------------------------
 # Constraints behind the tree

@@ -54,18 +54,30 @@ foreach mode {func shift} {
 # V0 as wide as its M1) at the hold buffers of run 20. Shift is
 # repaired for hold alone, since its 5 ns cycle leaves setup far in
 # hand.
+#
+# The shift round aims no higher for hold than the func round reached.
+# The paths that both modes share, the element bus inputs among them,
+# were left there by the func round for their setup, which the shift
+# round does not see: aimed at the full margin, it turned 49 element
+# input buffers into delay cells and the bus missed setup by 57 ps.
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set repaired 0
+set hold_aim $eco_hold_margin
 foreach mode {func shift} {
     lassign [dict get $before $mode] setup hold slews
-    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0} continue
+    if {$setup >= $eco_setup_margin && $hold >= $hold_aim && $slews == 0} continue
     if {!$repaired} { remove_fillers }
     set ::SIGNOFF_MODE $mode
     source $sdc_file
-    repair_on_routes -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    repair_on_routes -setup_margin $eco_setup_margin -hold_margin $hold_aim \
         -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args \
         -design_args [list -slew_margin $slew_margin -case_ports]
     set repaired 1
+    if {$mode eq "func"} {
+        lassign [mode_slacks func] -> func_hold
+        set hold_aim [expr {min($eco_hold_margin, max($func_hold, 0.0))}]
+        puts [format "eco: func hold %.1f ps after its round, shift aims at %.1f ps" $func_hold $hold_aim]
+    }
 }
 if {$repaired} {
     filler_placement $filler_cells

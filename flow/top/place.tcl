@@ -67,6 +67,19 @@ if {[dict size $strips] != [dict size $tile_boxes]} {
     error "place.tcl: feeders of [dict size $strips] patches found for [dict size $tile_boxes] tiles"
 }
 
+# Lowest and highest edge of the SRAM macros of the patches given
+proc pair_span {block patches} {
+    set low  [[$block getCoreArea] yMax]
+    set high [[$block getCoreArea] yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::ram_master || ![regexp {^u_ram_p(\d+)_m} [$inst getName] -> patch]} continue
+        if {$patch ni $patches} continue
+        set low  [expr {min($low, [[$inst getBBox] yMin])}]
+        set high [expr {max($high, [[$inst getBBox] yMax])}]
+    }
+    return [list $low $high]
+}
+
 # ------------------------------------------------------------------
 # Command side at the north end
 # ------------------------------------------------------------------
@@ -87,6 +100,17 @@ set north_region [odb::dbRegion_create $block command_side]
 $north_region setRegionType EXCLUSIVE
 odb::dbBox_create $north_region [$north_box xMax] [$below_box yMax] \
     [[dict get $tile_boxes [expr {$top_row + 1}]] xMin] [$north_box yMin]
+
+# With narrow row channels the fence also takes the gap between the
+# two rows' SRAM pairs, from strip to strip.
+lassign [pair_span $block [list [expr {$top_row - 2}] [expr {$top_row - 1}]]] -> pair_top
+lassign [pair_span $block [list $top_row [expr {$top_row + 1}]]] pair_bottom
+if {$pair_top + $halo < [$below_box yMax]} {
+    odb::dbBox_create $north_region [$west_ram xMin] [expr {$pair_top + $halo}] [$east_ram xMax] [$below_box yMax]
+}
+if {$pair_bottom - $halo > [$north_box yMin]} {
+    odb::dbBox_create $north_region [$west_ram xMin] [$north_box yMin] [$east_ram xMax] [expr {$pair_bottom - $halo}]
+}
 set tap_box [[[$block findInst u_tile_$top_row] findITerm core_clk] getBBox]
 set tap_clear [expr {[$tap_box yMax] + round($command_tap_clearance * [$block getDbUnitsPerMicron])}]
 odb::dbBox_create $north_region [expr {[$west_ram xMax] + $halo}] $tap_clear \
@@ -106,14 +130,7 @@ if {!$command_cells} { error "place.tcl: no command receiver or packet FIFO cell
 # strips, and up the centre channel to below that row's clock tap.
 # Stretched between the south and the fenced command side, the
 # sequencer's own paths missed setup by 386 ps on the global routes.
-set ram_bottom [[$block getCoreArea] yMax]
-foreach patch {0 1} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $ram_master && [regexp "^u_ram_p${patch}_m" [$inst getName]]} {
-            set ram_bottom [expr {min($ram_bottom, [[$inst getBBox] yMin])}]
-        }
-    }
-}
+lassign [pair_span $block {0 1}] ram_bottom
 set west_ram [dict get $ram_boxes 0]
 set east_ram [dict get $ram_boxes 1]
 set south_region [odb::dbRegion_create $block sequencer_side]

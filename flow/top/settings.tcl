@@ -24,17 +24,20 @@ set sync_reset_flop DFFASRHQNx1_ASAP7_75t_L
 # The die follows from the tile's abstract: two columns of four tiles
 # beside the spine, a channel between rows and a margin all round.
 # Row channels are a whole number of 2.16 um steps (row pairs and M4
-# tracks), so every tile stays on its rails and tracks.
+# tracks), so every tile stays on its rails and tracks. A row channel
+# holds the two tiles' keep-outs and eight rows for taps.
 set die_margin     2.16
-set row_channel    10.8
+set row_channel    4.32
 set rows           4
 set die_step_x     0.432
 set die_step_y     2.16
 set site           asap7sc7p5t
 
 # Spine across, west to east: strip, SRAM pair, centre channel, SRAM
-# pair, strip. The strips hold the feeders and the spine registers.
-set spine_strip    13.5
+# pair, strip. The strips hold the feeders and the spine registers,
+# 8 um of cells at the placement density, the keep-outs and 1.9 um
+# for repair.
+set spine_strip    12.15
 set centre_channel 6.0
 
 # The SRAM's M4 supply stripes start this far in from its pin edge in
@@ -312,6 +315,6 @@ set scan_band       2.16
 set top_chains      {scan_in[16] core_clk scan_in[17] core_clk scan_in[18] core_clk scan_in[19] cmd_clk}
 set chain_end_avoid *first_stage*
 
-# After the tree the chains are ordered by clock leaf, in bands of one
-# channel's height across the spine.
+# After the tree the chains are ordered by clock leaf, in bands of
+# 10.8 um across the spine (release 2.1's row channel).
 set scan_leaf_band  10.8

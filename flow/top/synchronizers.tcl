@@ -197,21 +197,51 @@ proc place_synchronizers {block} {
 
 # Every later stage takes the first stage's clock net, so that the
 # stages see no skew between them.
-proc share_sync_leaves {block} {
+#
+# A full leaf gives the stage's old leaf one of its other registers in
+# exchange, the nearest to that leaf's buffer, so that no leaf passes
+# the fanout limit (a cmd_clk leaf once reached 33 loads).
+proc share_sync_leaves {block {fanout_limit 32}} {
     set moved 0
     foreach chain [sync_chains $block] {
         lassign $chain prefix stages between
         set leaf [[[lindex $stages 0] findITerm CLK] getNet]
         foreach stage [lrange $stages 1 end] {
             set pin [$stage findITerm CLK]
-            if {[$pin getNet] ne $leaf} {
-                $pin disconnect
-                $pin connect $leaf
-                incr moved
+            set old [$pin getNet]
+            if {$old eq $leaf} continue
+            $pin disconnect
+            $pin connect $leaf
+            incr moved
+            if {[llength [$leaf getITerms]] - 1 > $fanout_limit} {
+                set other [nearest_free_load $leaf $old $stages]
+                $other disconnect
+                $other connect $old
             }
         }
     }
     return $moved
+}
+
+# The register clock pin on LEAF, not a stage of STAGES, nearest to the
+# driver of TARGET
+proc nearest_free_load {leaf target stages} {
+    lassign [[[$target getFirstOutput] getInst] getLocation] x y
+    set best ""
+    set best_distance 1e30
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        if {$inst in $stages || ![[$inst getMaster] isSequential]} continue
+        lassign [$inst getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $iterm
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "synchronizers.tcl: no register to exchange on [$leaf getName]" }
+    return $best
 }
 
 # A synchronizer's scan flops follow each other in their chain, first
