@@ -1264,3 +1264,198 @@ The findings are listed below in the format of section 4.
      - None needed. They hold.
      - The half-cycle and synchronizer timing of t3 made for this review, and ``make
        half-cycle`` and ``make synchronizers`` at the release.
+
+9 Release 2.2: area recovery
+============================
+
+Release 2.2 keeps the RTL, the constraints and the tile of release 2.1 and narrows the top. The
+feeder strips go from 13.5 to 12.15 um and the row channels from 10.8 to 4.32 um, the centre
+channel and the margins stay, and the command side's fence between rows 2 and 3 also takes the
+gap between the two rows' SRAM pairs. With release 2.1's tile the die is 263.088 x 371.520 um
+(97,743 um²) against the goal of 98,000 um². The plan is the specification's section 9.2, with
+sections 9.1, 9.3, 9.4, 10.5 and 15 as background. The evidence is release 2.1's build (run 33),
+the trial tops of run 34, laid out on the plan's widths with release 2.1's tile, and the region report of
+``flow/top/regions.tcl`` on run 33 and on the trials. Trial T1 has strips of 10.8 um. Trial T2c
+has the plan's widths, and its clock tree, routes and repair were built again after the fixes of
+the bus register roots (``flow/top/cts.tcl``) and of the shift-mode hold aim
+(``flow/top/eco.tcl``). Trial T2d was built again from the floorplan on the flow that also keeps
+the reset ports' buffers and exchanges a register when a synchronizer stage joins a full leaf.
+Sign-off's timing and electrical checks were run on T2c and T2d. For this review the flat
+timing of ``scripts/flat_timing.tcl`` was run on T2d at SS, FF and TT, the global route guides
+of run 33 and T2d were counted across the centre channel, and the fences, the synchronizer
+stages and the clock path of the earliest sink were read from the routed databases. Sign-off's
+IR, power and physical checks were not run on any trial.
+
+The following cases hold as planned, or hold but for the findings that they name.
+
+**Strips and the overflow.** Run 33's west strips hold 1,707.8 um² of cells in the region
+report, 427 um² a patch. At the placement density of 0.60 over the tile's 88.56 um that is
+427 / 0.60 / 88.56 = 8.0 um, and with the two keep-outs of 1.08 um it is 10.2 um, so 12.15 um
+keeps 1.95 um in hand and the cells fill 427 / ((12.15 - 2.16) x 88.56) = 0.48 of the room
+between the keep-outs, as the plan states. On T2d the strip fences hold 373.0 to 382.3 um² in
+1,076.0 um² (0.35), against 377.4 to 387.0 um² in 1,195.6 um² (0.32) in run 33. The centre
+channel is not kept, however. The spine is rounded up to the die step of 0.432 um, and the
+rounding went to the centre channel in both builds: 2 x 13.5 + 2 x 8.36 + 6.0 = 49.72 um became
+50.112 um in run 33, a channel of 6.392 um, and 2 x 12.15 + 16.72 + 6.0 = 47.02 um becomes
+47.088 um, a channel of 6.068 um. The sequencer fence's arm in row 0, the channel less two
+keep-outs, narrows from 4.23 to 3.91 um, and the fence's density rises from 0.571 (190.9 um² of
+cells in 334.4 um²) to 0.590 (189.5 in 321.3 um²) against the placement density of 0.60 (AR-1).
+The global route guides that cross a line along the channel at y = 36.5 to 41.3 um, on M3, M5
+and M7, number 243 to 263 in run 33 and 233 to 255 on T2d, which is 41.1 and 42.0 crossings
+per um of channel at the worst line. The demand per um is therefore unchanged, and the trials'
+overflow stays at the same place, the north end of the arm (x 128.8 to 133.4 um, y 38.2 to
+41.0 um on T2d). It was 4 tracks after the first pass and 9 after the repair on T2d, 3 and 2
+on T2c, and 25 and 14 in run 33. Trial T1 with 10.8 um strips reached 27 and 54, and before
+the command fence took the gap between the pairs its placement found no room in the row for the
+write pointer's synchronizer.
+
+**Static drop.** The bump sites follow the outline, since ``flow/top/pdn.tcl`` derives them:
+five columns 50 um apart about the spine's centre line (x = 131.544 um on T2d, the spine's
+middle), and two sites a row at a quarter of the row pitch, 92.88 / 4 = 23.22 um, either side
+of the row's middle. The flow's drop analysis reads 1.28% on VDD and 1.23% on VSS on T2d,
+against 1.29% and 1.33% in run 33, where sign-off read 0.88%. The worst nodes on both builds are
+the clock leaves at the north end of row 0's arm (y = 41.6 to 41.9 um), now 18.6 um from the
+nearest bump row against 20.3 um. The limit of 1.5% holds with 0.22% in hand on the flow's
+figure. The tile is unchanged, so its 0.38% stands.
+
+**Clock.** The flat timing of T2d reads the insertion at 574.0 ps from the pin at SS (575.6 ps
+in run 32) and 591.9 ps with the driver's 18.0 ps, against 595 ps. The port-register spread is
+9.2 ps at SS, 18.5 ps at FF (tile 6) and 14.1 ps at TT, against 19.9, 17.2 and 17.8 ps in run
+32, so 20 ps holds at every corner, with 1.5 ps in hand at FF. The skew is 83.2 ps at SS,
+42.7 ps at FF and 56.8 ps at TT, against 66.6 and 37.3 ps in run 32. It holds against 100 ps,
+but the margin at SS halves, because the earliest sink,
+``g_feeder[7].u_feeder.g_half[0].g_position[1].stored[1]``, arrives at 508.8 ps against run
+32's earliest at 528.9 ps. That register is clocked through ``clk_local_3``, which the tree
+build left 13.1 ps short of its aim (517.9 ps against 531.0 ps in ``4_cts.delays.txt``),
+because the local roots still take whole delay stages of 14.8 ps (AR-3). The element and sample
+bus registers reach 562.9 and 562.2 ps at SS against the aim of 563 ps, so the fix of the bus
+roots works.
+
+**Port budgets.** The neighbours' offset follows this block's own arrival. Sign-off's
+constraints on T2d give the element bus an input ``-max`` of 429.8 ps at SS (355 + 74.8,
+against 355 + 68.6 in run 33) and the sample bus an output ``-min`` of -35.5 ps at FF (28.2 ps
+in run 33), so both budgets tighten by about 6 to 7 ps. The element bus keeps +55.6 ps of setup
+at SS (+58.1 ps in run 33) and the sample bus +57.4 ps of hold at FF, and the element inputs'
+hold is no worse than the block's +6.5 ps at FF. The sample bus's setup at SS falls from +102.0
+to +77.6 ps, a change whose cause was not traced but which leaves the 445 ps budget met.
+Sign-off's slack, clocks, constraint and exception checks pass on T2d, with setup +54.8 ps at
+SS and hold +6.5 ps at FF (+40.6 and +7.8 ps in run 33).
+
+**Hold buffers and repeaters.** The region report counts 1,722 hold buffers on T2d, against 1,794 in run 33 and the limit of 1,822. Those in the strips fall from 747 to 465
+and those beside the SRAM columns and in the centre channel rise from 1,044 to 1,252, so the
+shorter wires between the spine and the tiles do not add hold buffers. The repeaters fall from
+2,572 to 2,500, with 73 in the row channels against 30, where the row hop registers now sit
+closer to the taps. The flow's repair on the routes reached func hold of +7.5 ps, short of its
+9 ps aim, and the shift round then aimed at 7.5 ps as well (AR-4).
+
+**Synchronizers.** All ten synchronizers are placed stage beside stage on T2d, 1.5 um apart,
+and each bit's two stages share one leaf. The write pointer's bits sit in the command fence's
+new box between the row 2 and row 3 pairs (y = 274.3 to 279.5 um). The least ``core_clk``
+resolution time falls from 699.5 to 694.9 ps, now on the FIFO's write-side reset (704.7 ps in
+run 33), and the core reset's from 711.0 to 710.9 ps. With the figures of section 10.5 the core
+reset's bit keeps 1.1e6 years a block (exp(-0.1 / 15.8) = 0.99), write pointer bit 0 falls by
+exp(-4.4 / 11.9) = 0.69 to 2.3e12 years and the write-side reset by exp(-9.8 / 11.9) = 0.44 to
+1.9e12 years. The core reset sets the chip's figure, which stays at about 1.3e5 years against
+1,000. On T2c the exchange of leaves
+had left ``clkbuf_leaf_3_cmd_clk`` with 33 loads and the repair had taken the buffer on
+``cmd_rst_n``, so sign-off's electrical check failed there. Both are fixed in the flow, and
+T2d passes that check with at most 32 loads on any leaf.
+
+**Tile pins.** ``flow/tile/pins.tcl`` puts ``core_clk`` at the middle, 64 ``rd_data_0`` pins at
+0.144 um below it after a gap of 0.96 um, and 13 groups of 53 pins at 0.192 um, each after a
+gap of 0.96 um, below those. The lowest pin therefore lies
+0.96 + 64 x 0.144 + 13 x 0.96 + 52 x 0.192 = 32.64 um below the middle (``seq_reset`` at
+11.628 um on the 88.56 um tile), and the north side, with 64 ``rd_data_1`` pins and 25 others
+in 6 groups, ends 20.54 um above it. The script needs the next pin place, 0.192 um lower, inside
+the die, so a tile holds every pin down to a height of 2 x 32.83 = 65.7 um, 66.96 um on the die
+step of 2.16 um. The SRAM pairs bind earlier. Each pair is aligned to the tile's read pins and
+spans 69.0 um about the middle, so the gap between two rows' pairs is H + 4.32 - 69.0 um for a
+tile of height H, and the fences that the spine needs under the bottom pairs and between rows 2
+and 3 shrink with H (AR-2).
+
+**Power.** The top's own power at TT in the flow's drop analysis falls from 140 to 137 mW, of
+which the clock falls from 13.7 to 10.9 mW, although sign-off reads 44.5 pF of wire on T2d
+against 42.6 pF in run 33. The tile is unchanged at 13.72 mW, so the block's 265.7 mW of run 32
+would fall by about 3 mW, against 273.0 mW (estimates, sign-off's power not run).
+
+**Fences and spares.** The command side's fence grows from 711.7 to 757.3 um² on T2d, holding
+365.7 um² of cells (0.48, against 0.55 in run 33). The 18 spare groups keep their 414 cells,
+and 16 of the cells that stood in the centre channel now stand beside the SRAM columns. The row
+channels keep the two keep-outs and their taps (168 on T2d). The die is 263.088 x 371.520 um,
+97,743 um², as the plan gives.
+
+The findings are listed below in the format of section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - AR-1
+     - Section 9.2 says the centre channel is kept at 6.0 um and is not narrowed, because the
+       global route overflows in it. Release 2.1's channel was 6.392 um, since the spine's
+       rounding to the die step went to it, and the plan's widths give 6.068 um. The
+       sequencer fence's arm narrows from 4.23 to 3.91 um, and the fence fills 0.590 of its
+       area against the placement density of 0.60. The trials route with less overflow than
+       run 33 (9 tracks after the repair on T2d), but the demand per um of channel is the
+       same, and the margin of the fence that holds the overflow's place is 10 um².
+     - low
+     - State the channel's width as built (6.068 um) and the fence's room in section 9.2, or
+       take the next die step: a channel of 6.5 um gives a spine of 47.52 um and a die of
+       263.52 x 371.52 um (97,903 um²), which keeps the goal and restores an arm of 4.34 um.
+     - The global route's overflow in ``5_1_grt.congestion.rpt`` and ``make
+       check-floorplan-top`` in the release run.
+   * - AR-2
+     - Section 9.2 says a smaller tile takes the die lower by about 8 um² for every um² of
+       tile. In height the factor is 4 x 263.088 / 105.84 = 9.9 (in width 2 x 371.52 / 88.56
+       = 8.4), but the height cannot fall. The sequencer fence is a box under the bottom SRAM
+       pairs, H / 2 - 35.59 um high for a tile of height H, and the arm of 3.91 x 31.59 um.
+       At 88.56 um that is 321.3 um² for 189.5 um² of cells. One die step lower (86.40 um)
+       gives 123.4 + 22.79 x 7.61 = 296.8 um², a density of 0.64 against 0.60, so the
+       sequencer needs H of at least 88.06 um. The command side's boxes between the row 2 and
+       row 3 pairs allow about 6.5 um less. ``flow/top/floorplan.tcl`` checks neither, nor
+       that two rows' pairs (69.0 um each) stay clear of each other.
+     - medium
+     - Take the tile's recovery in width, or derive the sequencer fence from its cells (a
+       box widened into the strips' south ends, or the bottom row's pairs placed higher)
+       before the tile is shortened. Make the floorplan fail when a fence's area is below
+       its cells' area over the placement density, and when two pairs' keep-outs overlap.
+       Give both factors in section 9.2.
+     - ``make check-floorplan-top`` with a bad case of a fence below its cells' need, and the
+       trial of the shorter tile.
+   * - AR-3
+     - The local roots of the rows still take whole delay stages of 14.8 ps and stop short of
+       their aim, as the bus roots did. On T2d ``clk_local_3`` reaches 517.9 ps against
+       531.0 ps, the earliest sink (a feeder register of row 3) arrives at 508.8 ps against
+       528.9 ps in run 32, and the skew at SS rises from 66.6 to 83.2 ps, half of the margin
+       to 100 ps gone.
+     - low
+     - Size each local root to take up the rest of a stage after its whole stages, as
+       ``cts.tcl`` now does for the bus roots, and report the gap in ``4_cts.delays.txt``.
+     - ``make flat-timing`` (skew at SS) in the release run, with the local roots' gaps
+       within half a stage in ``4_cts.delays.txt``.
+   * - AR-4
+     - The shift round of the repair on extracted wires now aims no higher than the func
+       round reached, on every path, not only on those that the two modes share. On T2d the
+       func round reached +7.5 ps, so paths timed in shift alone were repaired to 7.5 ps
+       rather than 9 ps. The 9 ps covers sign-off reading the top's hold up to 2.2 ps below
+       the flow's (section 9.3), so a func round that ends under 2.2 ps leaves the shift-only
+       hops (971 of the hold buffers in run 25) open to a miss at sign-off.
+     - low
+     - Aim the shift round at the full 9 ps and keep it off the cells of paths that the func
+       round left short of its setup margin (the element bus's input cells among them), or
+       aim the lower figure only at endpoints that func times too.
+     - Sign-off's hold in the shift mode at FF (``hold/shift/FF``) in the release run.
+   * - AR-5
+     - The strips' density, the overflow's place, the static drop with the bump sites
+       derived again, the insertion, the port-register spread, the port budgets with the
+       larger neighbour offset, the hold buffers, the repeaters, the synchronizers' placement
+       and MTBF, the tile's pins, the power, the command side's fence and the spare groups
+       were worked above.
+     - \-
+     - None needed. They hold on T2d.
+     - The release run's sign-off, ``make flat-timing`` and ``make synchronizers``.

@@ -634,7 +634,8 @@ The plan for release 2.2 follows from these figures.
 * **Centre channel, 6.0 um.** It carries the trunk on M7, the H-tree's buffers, the row taps
   and the local roots, and the buses from the sequencer and the entry stage. The global route
   overflows in it, at the north end of the sequencer fence's 4.2 um arm in row 0
-  (``tb/pending``), so it is not narrowed. The spine's rounding to the die step goes to it.
+  (``tb/pending``), so it is not narrowed. The spine's rounding to the die step goes to it,
+  which makes it 6.07 um (6.39 um in release 2.1) and the sequencer fence's arm 3.91 um.
 * **Row channel, 4.32 um.** No spare group and no power shape needs it: the tiles' supply
   pins are joined on M7 over the tiles, and the M8 and M9 mesh and the bump sites lie over the
   whole die. Two steps of 2.16 um hold the two tiles' keep-outs and eight rows between them
@@ -645,9 +646,10 @@ The plan for release 2.2 follows from these figures.
 * **Margin, 2.16 um.** One step on both axes, which holds the pins on M5. It is unchanged.
 
 With release 2.1's tile these widths give a spine of 47.09 um and a die of
-263.088 x 371.520 um (97,743 um²). A smaller tile (section 9.1) takes the die lower still,
-by about 8 um² of die for every um² of tile die in each column, since every tile width and
-height enters the die twice and four times. The shorter trunk between rows and the narrower
+263.088 x 371.520 um (97,743 um²). A smaller tile (section 9.1) takes the die lower still: a
+tile step of 2.16 um in height takes 8.64 um off the die's height, and a step of 0.432 um in
+width 0.864 um off its width. A lower tile also lowers its SRAM pair, and with it the sequencer
+fence under the bottom pairs, which is H / 2 - 35.6 um high for a tile of height H. The shorter trunk between rows and the narrower
 strips change four figures that the layout must hold, and the review in the design review,
 section 9, works each one through:
 

@@ -104,6 +104,8 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                5,112 um²
 33   8192607   top   sign-off, release,   +40.6 / 0, +7.8  +5.9 / 0, -7.8   14       0   20,216 cells,     265.7
                      PASS                                                                4,138 um²
+34   210d17e   top   trial builds (b) (q) +54.8 / 0, +6.5  +36.4 / 0, -3.7  9        0   19,775 cells,     \-
+                                                                                         4,033 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -124,6 +126,8 @@ signed off the same build.
 simulator; no layout. (o) S3, the last trial, built from the flow of commit 11cbb7f and signed
 off at each level; the record lists the trials before it. (p) SIGNOFF PASS at both levels; three own checks
 of the 1.125 GHz grade stopped on their scripts, fixed in 55e8bf2 and 8192607.
+(q) T2d, the last trial top on release 2.2's outline with release 2.1's tile; sign-off's
+timing and electrical checks alone, and the record lists every trial.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
@@ -152,3 +156,6 @@ grade.
 Release 2.1 (runs 30 to 33) keeps release 2.0's RTL and limits. It measures the synchronizer
 flops' metastability, sets every synchronizer's stages side by side on one clock leaf, and adds
 the duty cycle of ``core_clk`` to the constraints of both levels.
+
+Release 2.2 (from run 34) recovers area: the top's outline is cut to at most 98,000 um² with
+every target of release 2.1 kept.
