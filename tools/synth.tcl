@@ -24,6 +24,9 @@ set_dont_use $synthesis_dont_use
 if {$level eq "rbf_top"} {
     # the reset synchronizers at the top need the flop with a clear
     unset_dont_use DFFASRHQNx1_ASAP7_75t_L
+} else {
+    unset_dont_use $tile_fractional_cells
+    set_dont_use $tile_fractional_barred
 }
 
 read_lef $tech_lef
@@ -80,7 +83,10 @@ read_sdc -read_dir /opt/signoff constraints/$level.sdc
 # Synthesis
 # ------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# The tile keeps the best of three builds by the estimate (about 20 s);
+# the top stays at the default effort.
+set effort [expr {$level eq "rbf_tile" ? "max" : "medium"}]
+synthesize -stages $out_dir/stages -effort $effort
 
 write_netlist $out_dir/$level.v
 report_results                > $out_dir/results.txt
