@@ -260,6 +260,42 @@ vt-mix-routed-bad:
 	! $(PYTHON) scripts/vt_mix.py $(CELL_CLASSES_DIR)/bad/rbf_top_vt.v > $(CELL_CLASSES_DIR)/bad/vt.log
 	grep '^vt_mix: FAIL SRAM-flavour cells other than delay cells and scan flops: INVx1' $(CELL_CLASSES_DIR)/bad/vt.log
 
+# Cell area of the tile by unit, class and flavour, for the scan
+# netlist and the routed tile, with each unit's worst setup at SS.
+# Each bad case must fail with the fault that its expect lines name.
+TILE_AREA       = $(PYTHON) scripts/tile_area.py $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+TILE_AREA_CASES = tests/cases/tile_area
+TILE_AREA_BAD   = $(CELL_CLASSES_DIR)/bad/tile_area
+TILE_AREA_ENDS  = $(CHECK_TILE_DIR)/reports/timing/func_slow.setup_every_end.txt
+
+.PHONY: tile-area tile-area-bad
+tile-area:
+	@mkdir -p $(CELL_CLASSES_DIR)
+	$(TILE_AREA) --synth $(CHECK_TILE_SYNTH) --routed $(CHECK_TILE_NETLIST) --def $(CHECK_TILE_DIR)/final/rbf_tile.def \
+	    --timing $(TILE_AREA_ENDS) --output $(CELL_CLASSES_DIR)/rbf_tile_area.txt
+
+tile-area-bad:
+	@rm -rf $(TILE_AREA_BAD) && mkdir -p $(TILE_AREA_BAD)
+	@status=0; \
+	for case in unknown_class.v hold_only.txt cut_line.txt; do \
+	    case $$case in \
+	        *.v) inputs="--synth $(TILE_AREA_CASES)/$$case" ;; \
+	        *)   inputs="--synth $(CHECK_TILE_SYNTH) --timing $(TILE_AREA_CASES)/$$case" ;; \
+	    esac; \
+	    ! $(TILE_AREA) $$inputs > $(TILE_AREA_BAD)/$$case.log 2>&1 || \
+	        { echo "$$case: FAIL the bad input was taken"; status=1; continue; }; \
+	    sed -n 's@^\(#\|//\) expect  *@@p' $(TILE_AREA_CASES)/$$case > $(TILE_AREA_BAD)/$$case.expect; \
+	    result=PASS; \
+	    test -s $(TILE_AREA_BAD)/$$case.expect || { echo "$$case: the case expects no fault"; result=FAIL; }; \
+	    while read -r expected; do \
+	        grep '^tile_area: FAIL' $(TILE_AREA_BAD)/$$case.log | grep -q -F -- "$$expected" || \
+	            { echo "$$case: no fault '$$expected'"; result=FAIL; }; \
+	    done < $(TILE_AREA_BAD)/$$case.expect; \
+	    echo "$$case: $$result, the script failed on the bad input"; \
+	    test $$result = PASS || status=1; \
+	done; \
+	exit $$status
+
 cell-classes-stages-top: TOOL_THREADS = $(CHECK_THREADS)
 cell-classes-stages-top:
 	@mkdir -p $(CELL_CLASS_STAGES)

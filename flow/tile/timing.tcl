@@ -39,6 +39,10 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.hold_paths.txt
 report_checks -path_delay max -group_path_count 50 -format end > $prefix.setup_ends.txt
 report_checks -path_delay min -group_path_count 50 -format end > $prefix.hold_ends.txt
+
+# Every endpoint once, for the slack of each unit
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end > $prefix.setup_every_end.txt
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
 report_clock_min_period -include_port_paths > $prefix.min_period.txt
 
