@@ -578,6 +578,43 @@ from 4,658.1 to 4,697.0 um², so the netlist has 2.0 um² in hand. Rounded to th
 the 833.3 ps netlist would have taken 106.272 um across and 9,411 um². The count is below the 26,000 estimate with eight beams, so
 eight beams are kept and this is the planned size.
 
+Release 2.2 recovers the tile's area. The die only shrinks by a step when the scan netlist
+falls below the area of the step's core at 52%: 4,658.1 um² for 86.40 um along the spine,
+41.4 um² under release 2.1's 4,699.5 um². The scan netlist's area by cell class is listed
+below (``make tile-area``, run 35).
+
+=============================== ============= =============
+Cell class                      Release 2.1   Release 2.2
+                                (um²)         (um²)
+=============================== ============= =============
+flops, priced as scan twins     3,278.7       3,278.7
+clock gates                     35.7          35.7
+full adders and majority gates  385.6         374.5
+XOR and XNOR                    88.7          45.0
+inverters and buffers           154.2         131.1
+AND and OR                      168.7         47.5
+NAND and NOR                    70.7          160.0
+AO, OA, AOI and OAI             517.2         413.3
+total, with ties                4,699.5       4,485.9
+=============================== ============= =============
+
+The flops take 70% and are fixed by the RTL: all 8,995 registers are real, and the clock gates
+already leave almost no flop with an enable multiplexer. Timing slack buys little. The
+synthesized area is 4,043.7 um² at 833.3 ps and 4,040.2 um² at 900 ps, because the only
+structures built for speed, the delay evaluator's products and sums and the parameter banks'
+accumulators, stay so up to about 1,000 ps, and their paths keep only about 36 ps at sign-off.
+The synthesizer's area goal and highest effort gave 24.8 um² together, short of the step, and
+resizing on the global routes for power found nothing to take. The recoverable part is in the
+cell choice. The platform bars the fractional sizes of the logic cells, which are a third to a
+half smaller than the x1 cells (NAND3xp33 0.073 um² against 0.160 um² for NAND3x1), so the
+gates came out larger than their loads need. The tile's synthesis now takes them, the
+fractional inverters and the delay cells still barred, and the layout's repairs choose from the
+platform's cells as before. The scan netlist is 4,485.9 um², and the die follows at 52% and
+1.2:1 on the steps: 103.68 x 86.40 um (8,958 um²), core 101.52 x 84.24 um, 52.45%. No RTL
+changes. The next steps would need 4,466.1 um² across or 4,428.1 um² along the spine. The
+largest further lever, a plain shift register for the element history's 2,048 flops without
+scan, would break section 10.4's scan rule and is not taken.
+
 The tile's own floorplan follows its data. The port registers lie along the edge that faces
 the spine, with the ``rd_data`` pins lined up with the SRAM pins. The delay evaluator and the
 window registers lie behind them, the extractor at the centre, the accumulators next to it,
@@ -648,8 +685,16 @@ The plan for release 2.2 follows from these figures.
 With release 2.1's tile these widths give a spine of 47.09 um and a die of
 263.088 x 371.520 um (97,743 um²). A smaller tile (section 9.1) takes the die lower still: a
 tile step of 2.16 um in height takes 8.64 um off the die's height, and a step of 0.432 um in
-width 0.864 um off its width. A lower tile also lowers its SRAM pair, and with it the sequencer
-fence under the bottom pairs, which is H / 2 - 35.6 um high for a tile of height H. The shorter trunk between rows and the narrower
+width 0.864 um off its width. With release 2.2's tile of 103.68 x 86.40 um the die is
+258.768 x 362.880 um (93,902 um²).
+
+A lower tile also lowers its SRAM pair, and with it the sequencer fence under the bottom pairs,
+which is H / 2 - 35.6 um high for a tile of height H, 7.6 um for release 2.2's tile. Between
+the strips that box held too few cells, and the sequencer's cells climbed the fence's arm up
+the centre channel, where the global route overflowed by 53 tracks (run 36). The fence
+therefore spans the spine under the bottom pairs, from tile to tile, and the bottom row's strips
+start above their pairs. That box is 358 um², 43% full, and the fence has no arm, so the
+centre channel of row 0 is left to the buses that run north. The shorter trunk between rows and the narrower
 strips change four figures that the layout must hold, and the review in the design review,
 section 9, works each one through:
 

@@ -55,8 +55,7 @@ foreach mode {func shift} {
 # repaired for hold alone, since its 5 ns cycle leaves setup far in
 # hand.
 #
-# The shift round aims no higher for hold than the func round reached,
-# nor lower than the floor.
+# The shift round aims no higher for hold than the func round reached.
 # The paths that both modes share, the element bus inputs among them,
 # were left there by the func round for their setup, which the shift
 # round does not see: aimed at the full margin, it turned 49 element
@@ -76,7 +75,7 @@ foreach mode {func shift} {
     set repaired 1
     if {$mode eq "func"} {
         lassign [mode_slacks func] -> func_hold
-        set hold_aim [expr {min($eco_hold_margin, max($func_hold, $eco_hold_floor))}]
+        set hold_aim [expr {min($eco_hold_margin, max($func_hold, 0.0))}]
         puts [format "eco: func hold %.1f ps after its round, shift aims at %.1f ps" $func_hold $hold_aim]
     }
 }

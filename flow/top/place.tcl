@@ -40,6 +40,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Lowest and highest edge of the SRAM macros of the patches given
+proc pair_span {block patches} {
+    set low  [[$block getCoreArea] yMax]
+    set high [[$block getCoreArea] yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::ram_master || ![regexp {^u_ram_p(\d+)_m} [$inst getName] -> patch]} continue
+        if {$patch ni $patches} continue
+        set low  [expr {min($low, [[$inst getBBox] yMin])}]
+        set high [expr {max($high, [[$inst getBBox] yMax])}]
+    }
+    return [list $low $high]
+}
+
+# The bottom row's strips start above its SRAM pairs, and the room
+# below them across the spine goes to the sequencer's fence.
+lassign [pair_span $block {0 1}] ram_bottom
+set south_top [expr {$ram_bottom - round($ram_halo * [$block getDbUnitsPerMicron])}]
+
 set strips {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} continue
@@ -56,28 +74,16 @@ foreach inst [$block getInsts] {
             set x0 [$ram_box xMax]
             set x1 [$tile_box xMin]
         }
+        set y0 [expr {$patch < 2 ? max([$tile_box yMin], $south_top) : [$tile_box yMin]}]
         set region [odb::dbRegion_create $block strip_$patch]
         $region setRegionType EXCLUSIVE
-        odb::dbBox_create $region $x0 [$tile_box yMin] $x1 [$tile_box yMax]
+        odb::dbBox_create $region $x0 $y0 $x1 [$tile_box yMax]
         dict set strips $patch [odb::dbGroup_create $region strip_$patch]
     }
     [dict get $strips $patch] addInst $inst
 }
 if {[dict size $strips] != [dict size $tile_boxes]} {
     error "place.tcl: feeders of [dict size $strips] patches found for [dict size $tile_boxes] tiles"
-}
-
-# Lowest and highest edge of the SRAM macros of the patches given
-proc pair_span {block patches} {
-    set low  [[$block getCoreArea] yMax]
-    set high [[$block getCoreArea] yMin]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::ram_master || ![regexp {^u_ram_p(\d+)_m} [$inst getName] -> patch]} continue
-        if {$patch ni $patches} continue
-        set low  [expr {min($low, [[$inst getBBox] yMin])}]
-        set high [expr {max($high, [[$inst getBBox] yMax])}]
-    }
-    return [list $low $high]
 }
 
 # ------------------------------------------------------------------
@@ -126,19 +132,19 @@ foreach inst [$block getInsts] {
 if {!$command_cells} { error "place.tcl: no command receiver or packet FIFO cells found" }
 
 # The sequencer and the element input stage are fenced into the south
-# end in the same way: under the bottom row's SRAM pairs, between the
-# strips, and up the centre channel to below that row's clock tap.
+# end in the same way: under the bottom row's SRAM pairs, across the
+# spine, and up the centre channel to below that row's clock tap.
 # Stretched between the south and the fenced command side, the
 # sequencer's own paths missed setup by 386 ps on the global routes.
-lassign [pair_span $block {0 1}] ram_bottom
+# Held between the strips under a tile of 86.4 um, the fence's box was
+# 7.6 um high, its cells climbed the arm, and the global route there
+# overflowed by 53 tracks.
 set west_ram [dict get $ram_boxes 0]
 set east_ram [dict get $ram_boxes 1]
 set south_region [odb::dbRegion_create $block sequencer_side]
 $south_region setRegionType EXCLUSIVE
-odb::dbBox_create $south_region [$west_ram xMin] [[$block getCoreArea] yMin] [$east_ram xMax] [expr {$ram_bottom - $halo}]
-set tap_box [[[$block findInst u_tile_0] findITerm core_clk] getBBox]
-odb::dbBox_create $south_region [expr {[$west_ram xMax] + $halo}] [expr {$ram_bottom - $halo}] [expr {[$east_ram xMin] - $halo}] \
-    [expr {[$tap_box yMin] - round($command_tap_clearance * [$block getDbUnitsPerMicron])}]
+odb::dbBox_create $south_region [[dict get $tile_boxes 0] xMax] [[$block getCoreArea] yMin] \
+    [[dict get $tile_boxes 1] xMin] $south_top
 set sequencer_side [odb::dbGroup_create $south_region sequencer_side]
 set sequencer_cells 0
 foreach inst [$block getInsts] {

@@ -292,10 +292,6 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set eco_setup_margin 5
 set eco_hold_margin  9
 
-# The shift round's least hold aim: the 2.2 ps by which sign-off read
-# hold below the flow, and 2.8 ps beside.
-set eco_hold_floor   5
-
 # ------------------------------------------------------------------
 # Static drop
 # ------------------------------------------------------------------

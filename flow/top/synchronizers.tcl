@@ -110,6 +110,23 @@ proc sync_source_x {flop} {
     return [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
 }
 
+# The point of REGION's boxes nearest to (X, Y) whose row of HEIGHT
+# lies wholly inside the box, since the boxes need not end on rows
+proc nearest_in_region {region x y height} {
+    set best [list $x $y]
+    set best_distance 1e30
+    foreach box [$region getBoundaries] {
+        set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+        set inside_y [expr {min(max($y, [$box yMin] + $height), [$box yMax] - $height)}]
+        set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $inside_x $inside_y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 proc place_synchronizers {block} {
     set db [ord::get_db]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -131,6 +148,15 @@ proc place_synchronizers {block} {
         set source_x [sync_source_x [lindex $stages 0]]
         set sign [expr {$source_x ne "" && $source_x > $anchor_x ? 1 : -1}]
 
+        # A fenced stage that global placement left between the fence's
+        # boxes, or on a row that crosses a box's edge, is taken to the
+        # nearest row inside a box.
+        set group [$last getGroup]
+        if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+            set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+            lassign [nearest_in_region [$group getRegion] $anchor_x $anchor_y $row_height] anchor_x anchor_y
+        }
+
         set row ""
         foreach candidate [$block getRows] {
             set box [$candidate getBBox]
@@ -144,15 +170,28 @@ proc place_synchronizers {block} {
         set origin_x [lindex [$row getOrigin] 0]
         set y [lindex [$row getOrigin] 1]
 
+        # A fenced synchronizer stays inside the fence's box that holds
+        # its last stage.
+        set low  [$row_box xMin]
+        set high [$row_box xMax]
+        if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+            foreach box [[$group getRegion] getBoundaries] {
+                if {$anchor_x >= [$box xMin] && $anchor_x < [$box xMax] && $anchor_y >= [$box yMin] && $anchor_y < [$box yMax]} {
+                    set low  [expr {max($low, [$box xMin])}]
+                    set high [expr {min($high, [$box xMax])}]
+                }
+            }
+        }
+
         # Cells from the last stage back to the first
         set width [tcl::mathop::+ {*}[lmap cell $cells {[$cell getMaster] getWidth}]]
         set start [expr {$origin_x + round(double($anchor_x - $origin_x) / $site_width) * $site_width}]
         if {$sign < 0} { set start [expr {$start - $width + [[$last getMaster] getWidth]}] }
-        set start [expr {max([$row_box xMin], min($start, [$row_box xMax] - $width))}]
+        set start [expr {max($low, min($start, $high - $width))}]
 
         # Fixed cells of the row, taps and chains placed before, are
         # stepped over towards the row's middle.
-        set step [expr {$start - [$row_box xMin] < [$row_box xMax] - $start - $width ? 1 : -1}]
+        set step [expr {$start - $low < $high - $start - $width ? 1 : -1}]
         for {set tries 0} {$tries < 100} {incr tries} {
             set blocker ""
             foreach inst [$block getInsts] {
@@ -167,7 +206,7 @@ proc place_synchronizers {block} {
             if {$blocker eq ""} break
             set start [expr {$step > 0 ? [$blocker xMax] : [$blocker xMin] - $width}]
         }
-        if {$blocker ne "" || $start < [$row_box xMin] || $start + $width > [$row_box xMax]} {
+        if {$blocker ne "" || $start < $low || $start + $width > $high} {
             error "synchronizers.tcl: no room in the row for $prefix"
         }
         set x $start
