@@ -97,7 +97,18 @@ source $sdc_file
 
 puts "grt: [join_groups $block $strip_join_passes $strip_join_fanout] repair cells joined the fenced groups"
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
+set congestion_report $build_dir/reports/5_1_grt.congestion.rpt
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# The router writes the report only where gcell edges overflow.
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set overflow_edges [regexp -all {violation type} [read $handle]]
+    close $handle
+}
+puts "grt: $overflow_edges gcell edges over capacity after the repair"
 
 check_placement -verbose
 write_db $build_dir/5_1_grt.odb
