@@ -16,6 +16,18 @@ source $sdc_file
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 
+# The nets from the tiles' outputs to the spine registers are kept from
+# the repair. On the recovered tile it put a delay cell on 122 of them
+# whose hold its own timing read at +22 ps, against the 9 ps aim.
+set tile_output_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tile_output_nets [[$iterm getNet] getName] }
+    }
+}
+set_dont_touch [get_nets $tile_output_nets]
+
 # ------------------------------------------------------------------
 # Timing on extracted wires, both modes
 # ------------------------------------------------------------------
