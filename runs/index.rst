@@ -106,6 +106,10 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                4,138 um²
 34   210d17e   top   trial builds (b) (q) +54.8 / 0, +6.5  +36.4 / 0, -3.7  9        0   19,775 cells,     \-
                                                                                          4,033 um²
+35   70ed354   tile  trial builds and     +42.8 / 0, +7.1  +30.8 / 0, +4.3  21       0   25,667 cells,     12.62
+                     sign-off (b) (r)                                                    4,905 um²
+36   cc0e370   top   trial builds (b) (s) +56.4 / 0, +7.9  +36.9 / 0, -0.1  0        0   20,096 cells,     \-
+                                                                                         4,058 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -128,6 +132,9 @@ off at each level; the record lists the trials before it. (p) SIGNOFF PASS at bo
 of the 1.125 GHz grade stopped on their scripts, fixed in 55e8bf2 and 8192607.
 (q) T2d, the last trial top on release 2.2's outline with release 2.1's tile; sign-off's
 timing and electrical checks alone, and the record lists every trial.
+(r) The candidate tile, with the fractional logic cells in synthesis; signed off in full, every
+check passed but ``record``. (s) I4, the top alone on the recovered tile; sign-off's timing and
+electrical checks, and the record lists every trial.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
