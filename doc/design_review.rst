@@ -1459,3 +1459,16 @@ The findings are listed below in the format of section 4.
      - \-
      - None needed. They hold on T2d.
      - The release run's sign-off, ``make flat-timing`` and ``make synchronizers``.
+
+The findings were taken up as follows. AR-1: section 9.2 gives the centre channel as built
+(6.07 um), and the sequencer fence no longer has an arm in it. AR-2: the tile's recovery came
+in both directions (103.68 x 86.40 um, run 35), so the sequencer fence now spans the spine under
+the bottom SRAM pairs from tile to tile, 358 um² at 43% with no arm, and the bottom row's
+strips start above their pairs (run 36). Section 9.2 gives both factors. The floorplan check
+for a fence's room was not added, so a fence below its cells' need is seen only in the
+placer's density report. AR-3: every local root is sized after its whole stages, and the
+flow's skew at SS fell from 66.0 to 54.1 ps on T2d's outline. AR-4: a floor of 5 ps on the
+shift round's aim made the shift round reopen the element and sample bus paths when func ended
+at 4.5 ps, and the sample bus missed setup by 74.2 ps (run 36). The floor was dropped. Paths
+that both modes time have the same hold slack in both, so a shift round at func's level
+touches only shift's own paths, and sign-off's ``hold/shift/FF`` covers them.
