@@ -669,10 +669,10 @@ The plan for release 2.2 follows from these figures.
   into it, and its cells fill 0.48 of the room between the keep-outs. At 10.8 um only 0.6 um
   would be left.
 * **Centre channel, 6.0 um.** It carries the trunk on M7, the H-tree's buffers, the row taps
-  and the local roots, and the buses from the sequencer and the entry stage. The global route
-  overflows in it, at the north end of the sequencer fence's 4.2 um arm in row 0
-  (``tb/pending``), so it is not narrowed. The spine's rounding to the die step goes to it,
-  which makes it 6.07 um (6.39 um in release 2.1) and the sequencer fence's arm 3.91 um.
+  and the local roots, and the buses from the sequencer and the entry stage. Release 2.1's
+  global route overflowed in it, at the north end of the sequencer fence's arm in row 0, so it
+  is not narrowed. The spine's rounding to the die step goes to it, which makes it 6.07 um
+  (6.39 um in release 2.1).
 * **Row channel, 4.32 um.** No spare group and no power shape needs it: the tiles' supply
   pins are joined on M7 over the tiles, and the M8 and M9 mesh and the bump sites lie over the
   whole die. Two steps of 2.16 um hold the two tiles' keep-outs and eight rows between them
