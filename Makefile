@@ -113,7 +113,7 @@ signoff: signoff-top
 	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-tile vt-mix-routed-top vt-mix-routed-bad \
 	    check-floorplan-tile check-floorplan-top check-floorplan-bad-top check-floorplan-bad-tile \
 	    mutant-proofs gate-reset gate-reset-bad cell-classes-top hold-breakdown-top hold-breakdown-bad \
-	    hold-cells-setup-top hold-cells-setup-bad tile-area tile-area-bad \
+	    hold-cells-setup-top hold-cells-setup-bad tile-area tile-area-bad power-sources power-sources-bad \
 	    grade-bench grade-cases grade-cases-bad grade-timing-tile grade-timing-top \
 	    metastability metastability-bad half-cycle half-cycle-bad || status=1; \
 	$(MAKE) -k grade-timing-flat grade-summary-bad grade-bench-bad synchronizers synchronizers-bad || status=1; \
@@ -228,4 +228,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state history-bad vectors-check vectors-check-bad tile-reset gate-reset gate-reset-bad reset-mutant signoff-quick place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top tile-area-bad
+ci: bench-4state history-bad vectors-check vectors-check-bad tile-reset gate-reset gate-reset-bad reset-mutant signoff-quick place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top tile-area-bad power-sources power-sources-bad

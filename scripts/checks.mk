@@ -323,3 +323,30 @@ own-checks:
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Bump sites in the sign-off configuration
+# ------------------------------------------------------------------
+
+# Sign-off's static drop is fed at the bump sites that the top's grid
+# script writes to its bump report; the configuration holds a copy,
+# which must equal the build's. The bad case moves one site.
+POWER_SOURCES_REPORT = $(CHECK_TOP_DIR)/reports/bump_sites.txt
+POWER_SOURCES_CONFIG = signoff/rbf_top.common.toml
+POWER_SOURCES_BAD    = $(CHECKS_DIR)/power_sources_bad
+
+.PHONY: power-sources power-sources-bad
+power-sources:
+	@test -s $(POWER_SOURCES_REPORT) || { echo "power-sources: FAIL no bump report $(POWER_SOURCES_REPORT)"; exit 1; }
+	@test $$(grep -c '^sources\.V' $(POWER_SOURCES_REPORT)) = 2 || { echo "power-sources: FAIL the bump report has no two source lines"; exit 1; }
+	@diff <(grep '^sources\.V' $(POWER_SOURCES_REPORT)) <(grep '^sources\.V' $(POWER_SOURCES_CONFIG)) > /dev/null || \
+	    { echo "power-sources: FAIL $(POWER_SOURCES_CONFIG) differs from $(POWER_SOURCES_REPORT)"; exit 1; }
+	@echo "power-sources: PASS $$(grep -o '"M9"' $(POWER_SOURCES_REPORT) | wc -l) sources equal the bump report"
+
+power-sources-bad:
+	@mkdir -p $(POWER_SOURCES_BAD)
+	sed -E '0,/\["M9", ([0-9]+)\./s//["M9", 1\1./' $(POWER_SOURCES_REPORT) > $(POWER_SOURCES_BAD)/bump_sites.txt
+	! cmp -s $(POWER_SOURCES_REPORT) $(POWER_SOURCES_BAD)/bump_sites.txt
+	! $(MAKE) --no-print-directory power-sources POWER_SOURCES_REPORT=$(POWER_SOURCES_BAD)/bump_sites.txt > $(POWER_SOURCES_BAD)/check.log 2>&1
+	grep -q '^power-sources: FAIL .* differs from' $(POWER_SOURCES_BAD)/check.log
+	@echo "power-sources-bad: PASS, the check failed on a moved site"

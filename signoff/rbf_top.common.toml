@@ -90,8 +90,8 @@ reason = "scan data into the tiles' chains, which move only in the shift mode, w
 # along each pad (flow/top/pdn.tcl places them and writes this list to
 # its bump report).
 [power]
-sources.VDD = [["M9", 33.556, 15.600], ["M9", 33.556, 21.600], ["M9", 33.556, 27.600], ["M9", 83.556, 15.600], ["M9", 83.556, 21.600], ["M9", 83.556, 27.600], ["M9", 133.556, 15.600], ["M9", 133.556, 21.600], ["M9", 133.556, 27.600], ["M9", 183.556, 15.600], ["M9", 183.556, 21.600], ["M9", 183.556, 27.600], ["M9", 233.556, 15.600], ["M9", 233.556, 21.600], ["M9", 233.556, 27.600], ["M9", 33.556, 65.280], ["M9", 33.556, 71.280], ["M9", 33.556, 77.280], ["M9", 83.556, 65.280], ["M9", 83.556, 71.280], ["M9", 83.556, 77.280], ["M9", 133.556, 65.280], ["M9", 133.556, 71.280], ["M9", 133.556, 77.280], ["M9", 183.556, 65.280], ["M9", 183.556, 71.280], ["M9", 183.556, 77.280], ["M9", 233.556, 65.280], ["M9", 233.556, 71.280], ["M9", 233.556, 77.280], ["M9", 33.556, 114.960], ["M9", 33.556, 120.960], ["M9", 33.556, 126.960], ["M9", 83.556, 114.960], ["M9", 83.556, 120.960], ["M9", 83.556, 126.960], ["M9", 133.556, 114.960], ["M9", 133.556, 120.960], ["M9", 133.556, 126.960], ["M9", 183.556, 114.960], ["M9", 183.556, 120.960], ["M9", 183.556, 126.960], ["M9", 233.556, 114.960], ["M9", 233.556, 120.960], ["M9", 233.556, 126.960], ["M9", 33.556, 164.640], ["M9", 33.556, 170.640], ["M9", 33.556, 176.640], ["M9", 83.556, 164.640], ["M9", 83.556, 170.640], ["M9", 83.556, 176.640], ["M9", 133.556, 164.640], ["M9", 133.556, 170.640], ["M9", 133.556, 176.640], ["M9", 183.556, 164.640], ["M9", 183.556, 170.640], ["M9", 183.556, 176.640], ["M9", 233.556, 164.640], ["M9", 233.556, 170.640], ["M9", 233.556, 176.640], ["M9", 33.556, 214.320], ["M9", 33.556, 220.320], ["M9", 33.556, 226.320], ["M9", 83.556, 214.320], ["M9", 83.556, 220.320], ["M9", 83.556, 226.320], ["M9", 133.556, 214.320], ["M9", 133.556, 220.320], ["M9", 133.556, 226.320], ["M9", 183.556, 214.320], ["M9", 183.556, 220.320], ["M9", 183.556, 226.320], ["M9", 233.556, 214.320], ["M9", 233.556, 220.320], ["M9", 233.556, 226.320], ["M9", 33.556, 264.000], ["M9", 33.556, 270.000], ["M9", 33.556, 276.000], ["M9", 83.556, 264.000], ["M9", 83.556, 270.000], ["M9", 83.556, 276.000], ["M9", 133.556, 264.000], ["M9", 133.556, 270.000], ["M9", 133.556, 276.000], ["M9", 183.556, 264.000], ["M9", 183.556, 270.000], ["M9", 183.556, 276.000], ["M9", 233.556, 264.000], ["M9", 233.556, 270.000], ["M9", 233.556, 276.000], ["M9", 33.556, 313.680], ["M9", 33.556, 319.680], ["M9", 33.556, 325.680], ["M9", 83.556, 313.680], ["M9", 83.556, 319.680], ["M9", 83.556, 325.680], ["M9", 133.556, 313.680], ["M9", 133.556, 319.680], ["M9", 133.556, 325.680], ["M9", 183.556, 313.680], ["M9", 183.556, 319.680], ["M9", 183.556, 325.680], ["M9", 233.556, 313.680], ["M9", 233.556, 319.680], ["M9", 233.556, 325.680], ["M9", 33.556, 363.360], ["M9", 33.556, 369.360], ["M9", 33.556, 375.360], ["M9", 83.556, 363.360], ["M9", 83.556, 369.360], ["M9", 83.556, 375.360], ["M9", 133.556, 363.360], ["M9", 133.556, 369.360], ["M9", 133.556, 375.360], ["M9", 183.556, 363.360], ["M9", 183.556, 369.360], ["M9", 183.556, 375.360], ["M9", 233.556, 363.360], ["M9", 233.556, 369.360], ["M9", 233.556, 375.360]]
-sources.VSS = [["M9", 30.556, 15.600], ["M9", 30.556, 21.600], ["M9", 30.556, 27.600], ["M9", 80.556, 15.600], ["M9", 80.556, 21.600], ["M9", 80.556, 27.600], ["M9", 130.556, 15.600], ["M9", 130.556, 21.600], ["M9", 130.556, 27.600], ["M9", 180.556, 15.600], ["M9", 180.556, 21.600], ["M9", 180.556, 27.600], ["M9", 230.556, 15.600], ["M9", 230.556, 21.600], ["M9", 230.556, 27.600], ["M9", 30.556, 65.280], ["M9", 30.556, 71.280], ["M9", 30.556, 77.280], ["M9", 80.556, 65.280], ["M9", 80.556, 71.280], ["M9", 80.556, 77.280], ["M9", 130.556, 65.280], ["M9", 130.556, 71.280], ["M9", 130.556, 77.280], ["M9", 180.556, 65.280], ["M9", 180.556, 71.280], ["M9", 180.556, 77.280], ["M9", 230.556, 65.280], ["M9", 230.556, 71.280], ["M9", 230.556, 77.280], ["M9", 30.556, 114.960], ["M9", 30.556, 120.960], ["M9", 30.556, 126.960], ["M9", 80.556, 114.960], ["M9", 80.556, 120.960], ["M9", 80.556, 126.960], ["M9", 130.556, 114.960], ["M9", 130.556, 120.960], ["M9", 130.556, 126.960], ["M9", 180.556, 114.960], ["M9", 180.556, 120.960], ["M9", 180.556, 126.960], ["M9", 230.556, 114.960], ["M9", 230.556, 120.960], ["M9", 230.556, 126.960], ["M9", 30.556, 164.640], ["M9", 30.556, 170.640], ["M9", 30.556, 176.640], ["M9", 80.556, 164.640], ["M9", 80.556, 170.640], ["M9", 80.556, 176.640], ["M9", 130.556, 164.640], ["M9", 130.556, 170.640], ["M9", 130.556, 176.640], ["M9", 180.556, 164.640], ["M9", 180.556, 170.640], ["M9", 180.556, 176.640], ["M9", 230.556, 164.640], ["M9", 230.556, 170.640], ["M9", 230.556, 176.640], ["M9", 30.556, 214.320], ["M9", 30.556, 220.320], ["M9", 30.556, 226.320], ["M9", 80.556, 214.320], ["M9", 80.556, 220.320], ["M9", 80.556, 226.320], ["M9", 130.556, 214.320], ["M9", 130.556, 220.320], ["M9", 130.556, 226.320], ["M9", 180.556, 214.320], ["M9", 180.556, 220.320], ["M9", 180.556, 226.320], ["M9", 230.556, 214.320], ["M9", 230.556, 220.320], ["M9", 230.556, 226.320], ["M9", 30.556, 264.000], ["M9", 30.556, 270.000], ["M9", 30.556, 276.000], ["M9", 80.556, 264.000], ["M9", 80.556, 270.000], ["M9", 80.556, 276.000], ["M9", 130.556, 264.000], ["M9", 130.556, 270.000], ["M9", 130.556, 276.000], ["M9", 180.556, 264.000], ["M9", 180.556, 270.000], ["M9", 180.556, 276.000], ["M9", 230.556, 264.000], ["M9", 230.556, 270.000], ["M9", 230.556, 276.000], ["M9", 30.556, 313.680], ["M9", 30.556, 319.680], ["M9", 30.556, 325.680], ["M9", 80.556, 313.680], ["M9", 80.556, 319.680], ["M9", 80.556, 325.680], ["M9", 130.556, 313.680], ["M9", 130.556, 319.680], ["M9", 130.556, 325.680], ["M9", 180.556, 313.680], ["M9", 180.556, 319.680], ["M9", 180.556, 325.680], ["M9", 230.556, 313.680], ["M9", 230.556, 319.680], ["M9", 230.556, 325.680], ["M9", 30.556, 363.360], ["M9", 30.556, 369.360], ["M9", 30.556, 375.360], ["M9", 80.556, 363.360], ["M9", 80.556, 369.360], ["M9", 80.556, 375.360], ["M9", 130.556, 363.360], ["M9", 130.556, 369.360], ["M9", 130.556, 375.360], ["M9", 180.556, 363.360], ["M9", 180.556, 369.360], ["M9", 180.556, 375.360], ["M9", 230.556, 363.360], ["M9", 230.556, 369.360], ["M9", 230.556, 375.360]]
+sources.VDD = [["M9", 29.884, 16.680], ["M9", 29.884, 22.680], ["M9", 29.884, 28.680], ["M9", 79.884, 16.680], ["M9", 79.884, 22.680], ["M9", 79.884, 28.680], ["M9", 129.884, 16.680], ["M9", 129.884, 22.680], ["M9", 129.884, 28.680], ["M9", 179.884, 16.680], ["M9", 179.884, 22.680], ["M9", 179.884, 28.680], ["M9", 229.884, 16.680], ["M9", 229.884, 22.680], ["M9", 229.884, 28.680], ["M9", 29.884, 62.040], ["M9", 29.884, 68.040], ["M9", 29.884, 74.040], ["M9", 79.884, 62.040], ["M9", 79.884, 68.040], ["M9", 79.884, 74.040], ["M9", 129.884, 62.040], ["M9", 129.884, 68.040], ["M9", 129.884, 74.040], ["M9", 179.884, 62.040], ["M9", 179.884, 68.040], ["M9", 179.884, 74.040], ["M9", 229.884, 62.040], ["M9", 229.884, 68.040], ["M9", 229.884, 74.040], ["M9", 29.884, 107.400], ["M9", 29.884, 113.400], ["M9", 29.884, 119.400], ["M9", 79.884, 107.400], ["M9", 79.884, 113.400], ["M9", 79.884, 119.400], ["M9", 129.884, 107.400], ["M9", 129.884, 113.400], ["M9", 129.884, 119.400], ["M9", 179.884, 107.400], ["M9", 179.884, 113.400], ["M9", 179.884, 119.400], ["M9", 229.884, 107.400], ["M9", 229.884, 113.400], ["M9", 229.884, 119.400], ["M9", 29.884, 152.760], ["M9", 29.884, 158.760], ["M9", 29.884, 164.760], ["M9", 79.884, 152.760], ["M9", 79.884, 158.760], ["M9", 79.884, 164.760], ["M9", 129.884, 152.760], ["M9", 129.884, 158.760], ["M9", 129.884, 164.760], ["M9", 179.884, 152.760], ["M9", 179.884, 158.760], ["M9", 179.884, 164.760], ["M9", 229.884, 152.760], ["M9", 229.884, 158.760], ["M9", 229.884, 164.760], ["M9", 29.884, 198.120], ["M9", 29.884, 204.120], ["M9", 29.884, 210.120], ["M9", 79.884, 198.120], ["M9", 79.884, 204.120], ["M9", 79.884, 210.120], ["M9", 129.884, 198.120], ["M9", 129.884, 204.120], ["M9", 129.884, 210.120], ["M9", 179.884, 198.120], ["M9", 179.884, 204.120], ["M9", 179.884, 210.120], ["M9", 229.884, 198.120], ["M9", 229.884, 204.120], ["M9", 229.884, 210.120], ["M9", 29.884, 243.480], ["M9", 29.884, 249.480], ["M9", 29.884, 255.480], ["M9", 79.884, 243.480], ["M9", 79.884, 249.480], ["M9", 79.884, 255.480], ["M9", 129.884, 243.480], ["M9", 129.884, 249.480], ["M9", 129.884, 255.480], ["M9", 179.884, 243.480], ["M9", 179.884, 249.480], ["M9", 179.884, 255.480], ["M9", 229.884, 243.480], ["M9", 229.884, 249.480], ["M9", 229.884, 255.480], ["M9", 29.884, 288.840], ["M9", 29.884, 294.840], ["M9", 29.884, 300.840], ["M9", 79.884, 288.840], ["M9", 79.884, 294.840], ["M9", 79.884, 300.840], ["M9", 129.884, 288.840], ["M9", 129.884, 294.840], ["M9", 129.884, 300.840], ["M9", 179.884, 288.840], ["M9", 179.884, 294.840], ["M9", 179.884, 300.840], ["M9", 229.884, 288.840], ["M9", 229.884, 294.840], ["M9", 229.884, 300.840], ["M9", 29.884, 334.200], ["M9", 29.884, 340.200], ["M9", 29.884, 346.200], ["M9", 79.884, 334.200], ["M9", 79.884, 340.200], ["M9", 79.884, 346.200], ["M9", 129.884, 334.200], ["M9", 129.884, 340.200], ["M9", 129.884, 346.200], ["M9", 179.884, 334.200], ["M9", 179.884, 340.200], ["M9", 179.884, 346.200], ["M9", 229.884, 334.200], ["M9", 229.884, 340.200], ["M9", 229.884, 346.200]]
+sources.VSS = [["M9", 26.884, 16.680], ["M9", 26.884, 22.680], ["M9", 26.884, 28.680], ["M9", 76.884, 16.680], ["M9", 76.884, 22.680], ["M9", 76.884, 28.680], ["M9", 126.884, 16.680], ["M9", 126.884, 22.680], ["M9", 126.884, 28.680], ["M9", 176.884, 16.680], ["M9", 176.884, 22.680], ["M9", 176.884, 28.680], ["M9", 226.884, 16.680], ["M9", 226.884, 22.680], ["M9", 226.884, 28.680], ["M9", 26.884, 62.040], ["M9", 26.884, 68.040], ["M9", 26.884, 74.040], ["M9", 76.884, 62.040], ["M9", 76.884, 68.040], ["M9", 76.884, 74.040], ["M9", 126.884, 62.040], ["M9", 126.884, 68.040], ["M9", 126.884, 74.040], ["M9", 176.884, 62.040], ["M9", 176.884, 68.040], ["M9", 176.884, 74.040], ["M9", 226.884, 62.040], ["M9", 226.884, 68.040], ["M9", 226.884, 74.040], ["M9", 26.884, 107.400], ["M9", 26.884, 113.400], ["M9", 26.884, 119.400], ["M9", 76.884, 107.400], ["M9", 76.884, 113.400], ["M9", 76.884, 119.400], ["M9", 126.884, 107.400], ["M9", 126.884, 113.400], ["M9", 126.884, 119.400], ["M9", 176.884, 107.400], ["M9", 176.884, 113.400], ["M9", 176.884, 119.400], ["M9", 226.884, 107.400], ["M9", 226.884, 113.400], ["M9", 226.884, 119.400], ["M9", 26.884, 152.760], ["M9", 26.884, 158.760], ["M9", 26.884, 164.760], ["M9", 76.884, 152.760], ["M9", 76.884, 158.760], ["M9", 76.884, 164.760], ["M9", 126.884, 152.760], ["M9", 126.884, 158.760], ["M9", 126.884, 164.760], ["M9", 176.884, 152.760], ["M9", 176.884, 158.760], ["M9", 176.884, 164.760], ["M9", 226.884, 152.760], ["M9", 226.884, 158.760], ["M9", 226.884, 164.760], ["M9", 26.884, 198.120], ["M9", 26.884, 204.120], ["M9", 26.884, 210.120], ["M9", 76.884, 198.120], ["M9", 76.884, 204.120], ["M9", 76.884, 210.120], ["M9", 126.884, 198.120], ["M9", 126.884, 204.120], ["M9", 126.884, 210.120], ["M9", 176.884, 198.120], ["M9", 176.884, 204.120], ["M9", 176.884, 210.120], ["M9", 226.884, 198.120], ["M9", 226.884, 204.120], ["M9", 226.884, 210.120], ["M9", 26.884, 243.480], ["M9", 26.884, 249.480], ["M9", 26.884, 255.480], ["M9", 76.884, 243.480], ["M9", 76.884, 249.480], ["M9", 76.884, 255.480], ["M9", 126.884, 243.480], ["M9", 126.884, 249.480], ["M9", 126.884, 255.480], ["M9", 176.884, 243.480], ["M9", 176.884, 249.480], ["M9", 176.884, 255.480], ["M9", 226.884, 243.480], ["M9", 226.884, 249.480], ["M9", 226.884, 255.480], ["M9", 26.884, 288.840], ["M9", 26.884, 294.840], ["M9", 26.884, 300.840], ["M9", 76.884, 288.840], ["M9", 76.884, 294.840], ["M9", 76.884, 300.840], ["M9", 126.884, 288.840], ["M9", 126.884, 294.840], ["M9", 126.884, 300.840], ["M9", 176.884, 288.840], ["M9", 176.884, 294.840], ["M9", 176.884, 300.840], ["M9", 226.884, 288.840], ["M9", 226.884, 294.840], ["M9", 226.884, 300.840], ["M9", 26.884, 334.200], ["M9", 26.884, 340.200], ["M9", 26.884, 346.200], ["M9", 76.884, 334.200], ["M9", 76.884, 340.200], ["M9", 76.884, 346.200], ["M9", 126.884, 334.200], ["M9", 126.884, 340.200], ["M9", 126.884, 346.200], ["M9", 176.884, 334.200], ["M9", 176.884, 340.200], ["M9", 176.884, 346.200], ["M9", 226.884, 334.200], ["M9", 226.884, 340.200], ["M9", 226.884, 346.200]]
 
 # Port budgets beside the specification's: drivers and loads of every
 # port, the test pins (a third of the period outside), and the bus
