@@ -1,34 +1,34 @@
 name,figure,value
 rbf_tile,bench_beams,8
 rbf_tile,bench_samples_per_kcycle,1000
-rbf_tile,cell_area_um2,5177.31
-rbf_tile,core_area_um2,8957.95
-rbf_tile,die_area_um2,9373.19
+rbf_tile,cell_area_um2,4904.57
+rbf_tile,core_area_um2,8552.04
+rbf_tile,die_area_um2,8957.95
 rbf_tile,excepted_endpoints,0
 rbf_tile,exceptions,1
-rbf_tile,hold_slack_ns,0.005952
+rbf_tile,hold_slack_ns,0.00712
 rbf_tile,period_ns,0.8333
-rbf_tile,power_mw,13.7206
-rbf_tile,setup_slack_ns,0.041662
-rbf_tile,synth_cells,21839
+rbf_tile,power_mw,12.6199
+rbf_tile,setup_slack_ns,0.042763
+rbf_tile,synth_cells,21995
 rbf_tile,timed_endpoints,45439
-rbf_tile,wire_length_um,116155
+rbf_tile,wire_length_um,111677
 rbf_top,bench_beams,8
 rbf_top,bench_samples_per_kcycle,1000
-rbf_top,cell_area_um2,4090.39
-rbf_top,core_area_um2,101219
-rbf_top,die_area_um2,104039
+rbf_top,cell_area_um2,4047.54
+rbf_top,core_area_um2,91234.9
+rbf_top,die_area_um2,93901.7
 rbf_top,excepted_endpoints,403
 rbf_top,exceptions,13
-rbf_top,hold_slack_ns,0.007888
+rbf_top,hold_slack_ns,0.007869
 rbf_top,max_delays_ns,5.8333
 rbf_top,period_ns,0.8333
-rbf_top,power_mw,267.777
+rbf_top,power_mw,254.932
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.056699
-rbf_top,synth_cells,14440
+rbf_top,setup_slack_ns,0.056377
+rbf_top,synth_cells,14436
 rbf_top,timed_endpoints,38545
-rbf_top,wire_length_um,274439
+rbf_top,wire_length_um,269415
 rbf_top_eco,bench_beams,8
 rbf_top_eco,bench_samples_per_kcycle,1000
 rbf_top_eco,cell_area_um2,4347.55
