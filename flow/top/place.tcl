@@ -131,6 +131,19 @@ foreach inst [$block getInsts] {
 }
 if {!$command_cells} { error "place.tcl: no command receiver or packet FIFO cells found" }
 
+# The top row's hop registers face its tiles and join the fence, which
+# holds the gap below that row's SRAM pairs. Kept out of it, they
+# settled 80 um south by row 2, and their leaf of the facing tree came
+# 20 ps after the rest, past the 20 ps spread across the tile edge.
+set top_hop 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {![string match "u_row_[expr {$rows - 1}].*" [$inst getName]]} continue
+    $command_side addInst $inst
+    incr top_hop
+}
+if {!$top_hop} { error "place.tcl: no hop registers of the top row found" }
+
 # The sequencer and the element input stage are fenced into the south
 # end in the same way: under the bottom row's SRAM pairs, across the
 # spine, and up the centre channel to below that row's clock tap.
@@ -241,15 +254,17 @@ foreach patch [lsort -integer [dict keys $strips]] {
 }
 
 # South end, two groups a side under the bottom SRAM pairs, clear of
-# the centre channel
+# the centre channel. They stand one above the other at the middle of
+# each SRAM column: side by side they took 7.5 of the column's 8.36 um,
+# and legalisation among the sequencer's cells pushed the outer ones
+# past the column's edge.
 set band_y [expr {([[$block getCoreArea] yMin] + $ram_bottom - $halo) / 2}]
-set centre_x [expr {([[dict get $ram_boxes 0] xMax] + [[dict get $ram_boxes 1] xMin]) / 2}]
-set step [expr {round(($spare_row_width + $spare_gap) * $micron)}]
-set offset [expr {round(($centre_channel / 2 + $spare_gap) * $micron) + $step / 2}]
-foreach {side sign} {west -1 east 1} {
-    foreach index {0 1} {
-        set x [expr {$centre_x + $sign * ($offset + $index * $step)}]
-        lappend spare_sites [spare_site $block spare_south_${side}_$index $x $band_y]
+set stack [expr {round($spare_stack_pitch * $micron / 2)}]
+foreach {side patch} {west 0 east 1} {
+    set column [dict get $ram_boxes $patch]
+    set x [expr {([$column xMin] + [$column xMax]) / 2}]
+    foreach index {0 1} sign {1 -1} {
+        lappend spare_sites [spare_site $block spare_south_${side}_$index $x [expr {$band_y + $sign * $stack}]]
     }
 }
 

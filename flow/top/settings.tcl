@@ -146,9 +146,9 @@ set command_tap_clearance 4.0
 set strip_join_passes 2
 set strip_join_fanout 64
 
-# Spare groups under the south SRAM pairs stand this far apart and
-# this far outside the centre channel, in um.
-set spare_gap 1.0
+# Spare groups under the south SRAM pairs stand one above the other
+# this far apart, in um: a group is six rows (1.62 um) high.
+set spare_stack_pitch 2.7
 
 # ------------------------------------------------------------------
 # Clock tree
