@@ -20,15 +20,15 @@ rbf_top,core_area_um2,91234.9
 rbf_top,die_area_um2,93901.7
 rbf_top,excepted_endpoints,403
 rbf_top,exceptions,13
-rbf_top,hold_slack_ns,0.007869
+rbf_top,hold_slack_ns,0.005027
 rbf_top,max_delays_ns,5.8333
 rbf_top,period_ns,0.8333
 rbf_top,power_mw,254.932
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.056377
+rbf_top,setup_slack_ns,0.061869
 rbf_top,synth_cells,14436
 rbf_top,timed_endpoints,38545
-rbf_top,wire_length_um,269415
+rbf_top,wire_length_um,266393
 rbf_top_eco,bench_beams,8
 rbf_top_eco,bench_samples_per_kcycle,1000
 rbf_top_eco,cell_area_um2,4347.55
