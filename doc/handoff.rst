@@ -31,16 +31,29 @@ rising and falling edges in the functional mode. The tile's read outputs ``rd_en
 (633.3 ps outside the tile). The files and pins are those of release 2.0, and the tile's
 outline is the same.
 
+Release 2.2 keeps release 2.1's RTL, ports, register map, period, power goals and constraints,
+and recovers area. The tile is synthesized with the kit's fractional logic sizes, and its LEF
+shrinks from 105.84 x 88.56 um to 103.68 x 86.40 um. The top is laid out again on the smaller
+tile with narrower feeder strips and row channels, and its LEF shrinks from 266.112 x 390.960 um
+to 258.768 x 362.880 um (run 37, a clean build of commit cc0e370). The files, the pin names,
+their layers and their order are those of release 2.1. The top's signal pins stand 3.696 um
+further west, and its M9 supply pins are 40 straps of each net up to y = 360.729 um, in place of
+41 and 42 up to y = 388.809 um (Parrot-RBF Integration Notes, sections 1.1, 5.1 and 7.1). The
+tile's pins keep their order on its east edge.
+
 Release 1.3 made the tile mask as a metal-only ECO on the routed top's spares and delivered the
 ECO'd top in place of the base top, beside the tile. Release 1.2's views were those of both
 levels built again from its RTL.
 
 The manifest has one row for each view, with its level, corner, mode, the commit at which it was
 collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a file
-that is no known view, stops ``make handoff``. Release 2.1's views are collected from the build
-of its release run (``make handoff HANDOFF_RUN=33``; run 32 gave the same views), release 2.0's were collected from run 29
-and release 1.4's from run 25. The kit's cell views are not part of the hand-off, and those that the views need are listed
-in section 4.
+that is no known view, stops ``make handoff``. Each release's views are collected from the build
+of its release run, with ``HANDOFF_RUN`` set to that run. Run 37, a clean build of commit
+cc0e370, wrote both levels' LEF and timing views, but its top did not pass sign-off and the
+hand-off was not collected from it (Parrot-RBF Integration Notes, section 12). Release 2.1's
+were collected from run 33 (run 32 gave the same views), release 2.0's from run 29 and
+release 1.4's from run 25. The kit's cell views are not part of the hand-off, and those that the
+views need are listed in section 4.
 
 The views of one level are listed below, with ``L`` for the level's name.
 
@@ -105,8 +118,8 @@ derate is left out, because the memory lies inside the top's view. The timing vi
 in the functional mode, with ``scan_en`` and ``test_mode`` held at 0 at the top, so the shift
 mode is timed on the netlist alone.
 
-The source and written constraints of release 2.1 hold ``core_clk`` at 833.3 ps in the
-functional mode, and its duty-cycle term as ``set_clock_uncertainty -rise_from`` and
+The source and written constraints of releases 2.1 and 2.2 hold ``core_clk`` at 833.3 ps in
+the functional mode, and its duty-cycle term as ``set_clock_uncertainty -rise_from`` and
 ``-fall_from`` between the clock's two edges, 41.7 ps for setup and 24.7 ps for hold. The shift
 mode has no such term. A chip that runs a part at the 1.125 GHz grade uses the same views with
 ``core_clk`` at 888.8 ps. The arcs of the timing views do not depend on the period, and the
@@ -238,7 +251,7 @@ state        ``free``, ``used`` (an output drives a load) or ``tie``
 drives       the nets that a used cell or a tie cell drives, otherwise ``-``
 ============ ==================================================================================
 
-In release 1.4 no change uses a spare, so the list of each level must show every spare as
+No change has used a spare since release 1.4, so the list of each level must show every spare as
 ``free``. Release 1.3's list of the top showed the 32 spares that its ECO took. For each gate of
 a later change, the free cell of that function nearest to its drivers and loads is taken from
 the list. Each input that the gate needs is taken off its tie net and connected to the

@@ -8,15 +8,59 @@ Parrot-RBF Integration Notes
 Parrot-RBF is hardened at two levels. The tile ``rbf_tile`` is placed eight times, in two
 columns of four with the east column mirrored, beside a spine of 16 delay memories
 (``fakeregfile_128x64``) and their feeders. The top ``rbf_top`` is the block that the chip
-places, once for every 512 elements, on an outline of 266.112 x 390.960 um. The element bus
+places, once for every 512 elements, on an outline of 258.768 x 362.880 um. The element bus
 and ``core_rst_n`` enter on the south edge with the ``core_clk`` pin at its centre. The sample
 bus, the command stream, ``cmd_clk`` and ``cmd_rst_n`` use the north edge. The tiles route on
 M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the protocols and the
 reset outcomes are given in the Parrot-RBF Interface datasheet.
 
-These notes describe release 2.0, the 1.2 GHz grade. Its RTL, ports, registers, command set
-and reset behaviour are those of release 1.4 (Parrot-RBF Interface datasheet, section 12), and
-so is every timing counted in cycles. It differs from release 1.4 in the points below.
+These notes describe release 2.2. Its RTL, ports, registers, command set and reset behaviour
+are those of release 1.4 (Parrot-RBF Interface datasheet, section 12), and so is every timing
+counted in cycles. ``core_clk`` runs at 833.3 ps (1.2 GHz) at SS, as from release 2.0, and at
+888.8 ps in a part of the 1.125 GHz grade (section 3).
+
+1.1 Floorplan of release 2.2
+----------------------------
+
+Release 2.2 cuts the top's outline from 104,039 to 93,902 um². The tile is synthesized with the
+kit's fractional logic sizes, which takes it from 105.84 x 88.56 um to 103.68 x 86.40 um, and
+the feeder strips and the channels between rows are narrowed (Parrot-RBF Specification,
+sections 9.1 and 9.2). The block's function and its ports are unchanged, but the chip's
+floorplan must follow the points listed below, which compare release 2.1's build (run 33) with
+release 2.2's (run 37, a clean build of commit cc0e370).
+
+========================== =================================== ===================================
+Item                       Release 2.1                         Release 2.2
+========================== =================================== ===================================
+outline                    266.112 x 390.960 um (104,039 um²)  258.768 x 362.880 um (93,902 um²)
+tile                       105.84 x 88.56 um                   103.68 x 86.40 um
+row pitch of the tiles     99.36 um                            90.72 um
+``core_clk``, ``cmd_clk``  x = 133.068 um                      x = 129.372 um
+south pins                 x = 117.324 to 157.644 um           x = 113.628 to 153.948 um
+north pins                 x = 114.252 to 142.668 um           x = 110.556 to 138.972 um
+bump site columns          x = 33.056 to 233.056 um            x = 29.384 to 229.384 um
+bump site rows             y = 21.600 to 369.360 um,           y = 22.680 to 340.200 um,
+                           49.68 um apart                      45.36 um apart
+M9 supply pins             41 of ``VDD`` and 42 of ``VSS``,    40 of ``VDD`` and 40 of ``VSS``,
+                           y = 2.151 to 388.809 um             y = 2.151 to 360.729 um
+========================== =================================== ===================================
+
+The die is 7.344 um narrower, and the pins, the M9 straps and the bump sites are all placed from
+the spine's centre line, which moves 3.672 um west. Every signal pin moves 3.696 um west to the
+nearest pin track and keeps its edge, its layer, its order and its spacing, and the south and
+north pins keep their distance from the die's edges (section 5.1). The bump sites stay in five
+columns and two rows for each row of tiles, so the shorter row pitch moves the rows of sites
+with it (section 7.2). The top keeps its 18 spare groups, 414 spare and tie cells in all
+(run 37).
+
+1.2 Earlier releases
+--------------------
+
+Release 2.1 keeps release 2.0's RTL, outline, pins and bump sites. Every synchronizer's stages
+stand side by side on one clock leaf, and the constraints of both levels carry the duty cycle
+of ``core_clk``, which the chip must deliver 48 to 52% high at the pin (section 3).
+
+Release 2.0, the 1.2 GHz grade, differs from release 1.4 in the points below.
 
 * ``core_clk`` runs at 833.3 ps (1.2 GHz) at SS, 0.63 V and 100 C, in place of 888.8 ps. The
   front end's ticks follow at one eighth of it (150 MHz), every beam gives 16-bit samples at
@@ -38,7 +82,7 @@ so is every timing counted in cycles. It differs from release 1.4 in the points 
   same build is shown to meet that grade, by the testbench at 0.8888 ns and by the routed
   levels timed at 888.8 ps at SS and FF, the top alone and flat with the tiles (section 12).
 
-The points below came with release 1.4 and stay in release 2.0.
+The points below came with release 1.4 and stay in release 2.2.
 
 * The tile mask of the line command is in the top's RTL and is laid out with the base top, in
   place of release 1.3's metal-only ECO on the top's spare cells. A line command copies the
@@ -57,27 +101,27 @@ The points below came with release 1.4 and stay in release 2.0.
   of hold in place of 5 ps (section 10). Release 1.4's top held 1,631 hold buffers among
   20,144 cells, against 3,644 among 22,393 in release 1.3 (runs 25 and 21).
 
-The points below came with release 1.3 and stay in release 2.0.
+The points below came with release 1.3 and stay in release 2.2.
 
 * Both levels carry spare cells for metal-only changes, in groups of 20 cells and three tie
   cells (specification, section 9.4). The tile holds 12 groups on a grid of 4 by 3. The top
   holds 18: one in each feeder strip at its tile's ``seq_arm`` and ``cfg_write`` pins, four
   beside the sequencer under row 0's memory pairs, one at the command receiver, one at the
   packet FIFO and one at each output merge stage. Each group's flop is on the clock tree and
-  on no scan chain. The outline, the pins, the bump sites and the floorplan are those of
-  release 1.2.
+  on no scan chain. Release 1.3 kept the outline, the pins, the bump sites and the floorplan
+  of release 1.2.
 * A mask of 0xFF behaves as in release 1.2. A link controller that sent mask 0 in line
   commands, which the datasheet called unused up to release 1.2, arms no tile and must send
   0xFF, so the chip team must confirm the controller's mask.
 
-Release 2.1's figures come from run 32, a clean build of commit f300ed5 under the release
-bars, and are given for the clock tree, the static drop, the power and the sign-off status.
-The port slacks of section 5 and the figures of sections 9 to 11 that name run 29 are release
-2.0's, a clean build of commit 7b48dcd; release 2.1 rebuilt both levels, so its own figures for
-those are in run 32's sign-off reports and were not copied here. Those of release 1.4 (run 25)
-are quoted for comparison. Release 1.4 was signed off at 888.8 ps, so its slacks are not
-those of the grade. A figure that rests on the delay memory's typical-only model is an estimate
-and is marked so.
+Release 2.2's figures come from run 37, a clean build of commit cc0e370 with ``make signoff``,
+and are given for the outline, the pins, the bump sites, the port timing, the tile's static
+drop, the power and the sign-off status. Run 37 stopped before the project's own checks
+(section 12), so the clock tree's flat figures, the scan and reset simulations and the
+synchronizers' MTBF are release 2.1's. Release 2.1's figures are quoted from run 32, which its
+release run 33 repeated figure for figure, and those of earlier releases name their runs.
+Release 1.4 was signed off at 888.8 ps, so its slacks are not those of the grade. A figure that
+rests on the delay memory's typical-only model is an estimate and is marked so.
 
 2 Hand-off views
 ================
@@ -114,14 +158,18 @@ TT     0.70 V   25 °C         power, static drop
 The flow writes the top's LEF and its three timing views. The collected hand-off, with the
 written constraints, the netlist with supply pins and the spare lists, is a separate build step
 (``make handoff``), and ``make handoff-readback`` reads it back. ``make handoff`` also writes a
-manifest with one row for each view, its corner, mode, commit and run. Release 2.0's hand-off is
-collected from the build of its release run (``make handoff HANDOFF_RUN=29``), and release 1.4's
-from run 25. For release 1.3 both steps were run on the build of run 21, with the ECO'd top in
-place of the base top. The written constraints hold ``core_clk`` at 833.3 ps in the ``func``
-mode and source nothing. They keep the driving cells of the source constraints, a
-``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock pin, which the
-chip must replace by its own drivers so that they are not counted twice. The timing views hold
-``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on the netlist alone.
+manifest with one row for each view, its corner, mode, commit and run. Each release's hand-off
+is collected from the build of its release run (``make handoff HANDOFF_RUN=<run>``):
+release 2.1's from run 33, release 2.0's from run 29 and release 1.4's from run 25. Release
+2.2's views are collected in the same way from the build of its release run. Run 37 built
+release 2.2's layout and wrote its LEF and timing views, but its top did not pass sign-off
+(section 12) and the hand-off was not collected from it. For release 1.3 both steps were run on
+the build of run 21, with the ECO'd top in place of the base top. The written constraints hold
+``core_clk`` at 833.3 ps in the ``func`` mode and source nothing. They keep the driving cells of
+the source constraints, a ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on
+each clock pin, which the chip must replace by its own drivers so that they are not counted
+twice. The timing views hold ``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on
+the netlist alone.
 
 The netlists name cells of the ASAP7 7.5-track library in the threshold flavours listed below.
 The GDS holds the layout of every cell, but a flow that reads the netlists, or checks the
@@ -178,14 +226,21 @@ FF     32          366.6 ps                 329.2 ps                   37.3 ps
 TT     32          437.8 ps                 391.6 ps                   46.1 ps
 ====== =========== ======================== ========================== ==========================
 
-The limits are 595 ps for the latest sink at SS and 100 ps of skew at every corner. Release 2.0
-reached 580.9 ps at SS with a skew of 68.4 ps (run 29), and release 1.4 585.4 ps (run 25). The
-registers at each tile's ports and the spine registers facing them arrive within 19.9 ps of one
-another at SS, 17.2 ps at FF and 17.8 ps at TT, against a limit of 20 ps (release 2.0: 11.6,
-15.4 and 11.5 ps). The spread at SS keeps 0.1 ps of the limit. The flow's own clock report of the base top takes every
-register at its rising clock edge and places the tiles' registers by their timing views. It
-reads a smaller spread, because the falling clock edge reaches the falling-edge registers at the
-memories later than the rising one.
+The figures above are release 2.1's (run 32). Run 37 stopped before the project's own checks
+(section 12), so the flat timing has not measured release 2.2's tree. The limits are 595 ps for
+the latest sink at SS and 100 ps of skew at every corner. Release 2.0 reached 580.9 ps at SS
+with a skew of 68.4 ps (run 29), and release 1.4 585.4 ps (run 25). The registers at each
+tile's ports and the spine registers facing them arrive within 19.9 ps of one another at SS,
+17.2 ps at FF and 17.8 ps at TT in release 2.1, against a limit of 20 ps (release 2.0: 11.6,
+15.4 and 11.5 ps).
+
+The flow's own clock report of the base top takes every register at its rising clock edge and
+places the tiles' registers by their timing views. It reads a smaller spread, because the
+falling clock edge reaches the falling-edge registers at the memories later than the rising one.
+On release 2.2's build it reads the latest sink of both levels at 563.7 ps at SS and 357.1 ps at
+FF, with a skew of 53.0 and 40.4 ps (run 37), where release 2.1's build read 572.9 and 360.8 ps,
+with 44.1 and 32.1 ps (run 33). Sign-off of run 37 reads the mean arrival of the top's registers
+at 531.9 ps at SS, driver included.
 
 ``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
 section 5.2 gives.
@@ -211,33 +266,35 @@ synchronizers with its raw pin. The chains are described in section 9.
 5.1 Pin positions
 -----------------
 
-Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge. Pins stand 0.384 um
-apart within a group and 1.536 um apart between groups, and both clock pins lie on the
-spine's centre line. The pin centres are listed below, from release 1.3's routed layout
-(run 21). They have not moved since release 1.1, and release 2.0 places them with the same
-script on the same die.
+Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge, centred 0.096 um in
+from it: at y = 0.096 um on the south edge and y = 362.784 um on the north edge. Pins stand
+0.384 um apart within a group and 1.536 um apart between groups, and both clock pins lie on the
+spine's centre line. The pin centres are listed below, from release 2.2's routed layout (run
+37). Their edges, order and spacing have not changed since release 1.1. Every pin stands
+3.696 um west of its place in releases 1.1 to 2.1, because the die is 7.344 um narrower and
+the pins are placed from the spine's centre line (section 1.1).
 
 ================================ ======= ========================================================
 Pins                             Edge    x (um)
 ================================ ======= ========================================================
-``core_clk``                     south   133.068
-``elem_data[31:0]``              south   131.532 (bit 0) down to 119.628 (bit 31)
-``elem_data[63:32]``             south   134.604 (bit 32) up to 146.508 (bit 63)
-``elem_patch[2:0]``              south   148.044 (bit 0) up to 148.812 (bit 2)
-``elem_line``                    south   149.196
-``core_rst_n``                   south   118.092
-``scan_en``                      south   117.708
-``test_mode``                    south   117.324
-``scan_in[18:0]``                south   150.732 (bit 0) up to 157.644 (bit 18)
-``cmd_clk``                      north   133.068
-``smp_valid``                    north   131.532
-``smp_tag[5:0]``                 north   131.148 (bit 0) down to 129.228 (bit 5)
-``smp_data[15:0]``               north   128.844 (bit 0) down to 123.084 (bit 15)
-``cmd_valid``                    north   134.604
-``cmd_data[15:0]``               north   134.988 (bit 0) up to 140.748 (bit 15)
-``cmd_rst_n``                    north   141.132
-``scan_in[19]``                  north   142.668
-``scan_out[19:0]``               north   121.548 (bit 0) down to 114.252 (bit 19)
+``core_clk``                     south   129.372
+``elem_data[31:0]``              south   127.836 (bit 0) down to 115.932 (bit 31)
+``elem_data[63:32]``             south   130.908 (bit 32) up to 142.812 (bit 63)
+``elem_patch[2:0]``              south   144.348 (bit 0) up to 145.116 (bit 2)
+``elem_line``                    south   145.500
+``core_rst_n``                   south   114.396
+``scan_en``                      south   114.012
+``test_mode``                    south   113.628
+``scan_in[18:0]``                south   147.036 (bit 0) up to 153.948 (bit 18)
+``cmd_clk``                      north   129.372
+``smp_valid``                    north   127.836
+``smp_tag[5:0]``                 north   127.452 (bit 0) down to 125.532 (bit 5)
+``smp_data[15:0]``               north   125.148 (bit 0) down to 119.388 (bit 15)
+``cmd_valid``                    north   130.908
+``cmd_data[15:0]``               north   131.292 (bit 0) up to 137.052 (bit 15)
+``cmd_rst_n``                    north   137.436
+``scan_in[19]``                  north   138.972
+``scan_out[19:0]``               north   117.852 (bit 0) down to 110.556 (bit 19)
 ================================ ======= ========================================================
 
 5.2 Port timing
@@ -279,7 +336,7 @@ sample bus's setup are checked as if the neighbours launched and captured at R, 
 harsher than the chip by d. Release 1.1 took a fixed d of 15 ps where its layout gave 69.0 ps
 at SS.
 
-The figures of release 2.0 (run 29) are listed below in ps. Each slack is sign-off's worst at
+The figures of release 2.2 (run 37) are listed below in ps. Each slack is sign-off's worst at
 that corner in the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to
 the ``smp_*`` outputs.
 
@@ -287,12 +344,12 @@ the ``smp_*`` outputs.
 Figure              SS                         FF                         TT
 =================== ========================== ========================== ==========================
 N                   595.0                      373.3                      449.4
-R, from pin         522.8                      342.0                      404.5
-d                   72.2                       31.3                       44.9
-element bus setup   +63.7                      +275.1                     +202.8
-element bus hold    +70.0                      +10.2                      +30.7
-sample bus setup    +81.9                      +239.1                     +183.3
-sample bus hold     +132.2                     +55.1                      +83.9
+R, from pin         526.5                      344.4                      407.4
+d                   68.5                       28.9                       42.0
+element bus setup   +62.8                      +276.7                     +205.5
+element bus hold    +73.7                      +9.5                       +34.0
+sample bus setup    +82.2                      +234.9                     +179.5
+sample bus hold     +141.1                     +69.3                      +97.1
 =================== ========================== ========================== ==========================
 
 With the neighbours at N, the chip's slacks on the buses are those listed below, in ps. The
@@ -302,10 +359,10 @@ the sample bus's setup gain d.
 ============ ====== ========================== ========================== ==========================
 Bus          Slack  SS                         FF                         TT
 ============ ====== ========================== ========================== ==========================
-element bus  setup  +63.7                      +275.1                     +202.8
-element bus  hold   +142.2                     +41.5                      +75.6
-sample bus   setup  +154.1                     +270.4                     +228.2
-sample bus   hold   +132.2                     +55.1                      +83.9
+element bus  setup  +62.8                      +276.7                     +205.5
+element bus  hold   +142.2                     +38.4                      +76.0
+sample bus   setup  +150.7                     +263.9                     +221.5
+sample bus   hold   +141.1                     +69.3                      +97.1
 ============ ====== ========================== ========================== ==========================
 
 A later launch by the front end takes from the element bus's setup slack and adds to its hold
@@ -318,59 +375,62 @@ setup slack and N plus its hold slack.
 ====== ====================================== ======================================
 Corner Front end                              Link block
 ====== ====================================== ======================================
-SS     452.8 to 658.7                         440.9 to 727.2
-FF     331.8 to 648.4                         102.9 to 428.4
-TT     373.8 to 652.2                         221.2 to 533.3
+SS     452.8 to 657.8                         444.3 to 736.1
+FF     334.9 to 650.0                         109.4 to 442.6
+TT     373.4 to 654.9                         227.9 to 546.5
 ====== ====================================== ======================================
 
 The specification gives no insertion for the neighbours at FF and TT beyond its scaling of
 595 ps, and the chip must keep them inside these windows there too. The least room is at FF,
-where the front end may come at most 41.5 ps before N and the link block at most 55.1 ps after
-N.
+where the front end may come at most 38.4 ps before N and the link block at most 69.3 ps after
+N. Release 2.1 left 40.6 and 59.4 ps there (run 32).
 
 The written constraints of the hand-off come from a session with the three corners loaded, in
 which one reference register serves every corner (Parrot-RBF Hand-off Views datasheet, section
 3). It is not sign-off's register at any corner, so d differs by a few ps. The constraints for
 the netlist hold the element bus at d of SS and the sample bus at d of FF at every corner, and
-the constraints of each timing view hold that corner's d for both buses. The written constraints
-of release 2.0's hand-off hold d of 73.1, 33.5 and
-46.6 ps at SS, FF and TT. Read back with them, the SS timing view gives the
-element bus's setup at SS as +62.6 ps, against sign-off's +63.7 ps,
-because the written d differs from sign-off's and sign-off extracts its own parasitics
-(Parrot-RBF Hand-off Views datasheet, section 6). A chip team that times the block by these
-views should allow for that difference on the element bus. In release 1.3 it was about 3 ps (run
-21).
+the constraints of each timing view hold that corner's d for both buses. The written
+constraints of release 2.0's hand-off held d of 73.1, 33.5 and 46.6 ps at SS, FF and TT (run
+29). Read back with them, the SS timing view gave the element bus's setup at SS as +62.6 ps,
+against sign-off's +63.7 ps, because the written d differs from sign-off's and sign-off
+extracts its own parasitics (Parrot-RBF Hand-off Views datasheet, section 6). A chip team that
+times the block by these views should allow for that difference on the element bus. In release
+1.3 it was about 3 ps (run 21). Release 2.2's written d is that of its own hand-off, which run
+37 did not collect.
 
-The bus registers stand close together, as listed below in ps. The arrivals are sign-off's,
-with the constraints' driver and without derates, on the same basis as the reference's
-arrival.
+The bus registers stand close together, as listed below in ps (run 37). The arrivals are
+sign-off's, with the constraints' driver and without derates, on the same basis as the
+reference's arrival.
 
 ==================== ===== ==================== ==================== ====================
 Registers            Count SS                   FF                   TT
 ==================== ===== ==================== ==================== ====================
-reference register   1     540.9                352.4                417.8
-element bus inputs   68    551.6 to 553.8       356.3 to 358.5       424.4 to 426.6
-sample bus outputs   23    550.9 to 551.1       356.0 to 356.6       424.3 to 424.8
+reference register   1     531.9                347.3                411.3
+element bus inputs   68    552.9 to 555.8       357.3 to 360.0       425.8 to 428.4
+sample bus outputs   23    558.0 to 558.3       362.5 to 362.9       431.1 to 431.4
 ==================== ===== ==================== ==================== ====================
 
 Sign-off holds every port register within 5% of the period (41.7 ps at 833.3 ps) of the mean
-arrival of the top's registers. The 94 port registers stand within 12.8 ps of it at SS, 8.8 ps
-at TT and 6.1 ps at FF.
+arrival of the top's registers. The 94 port registers stand within 26.4 ps of it at SS, 20.2 ps
+at TT and 15.6 ps at FF (run 37), the latest being the sample bus registers. In release 2.1 they
+stood within 12.2, 8.4 and 5.5 ps (run 32).
 
-The command stream counts from a ``cmd_clk`` reference register that sign-off read at 180.4 ps
-at SS, 113.4 ps at FF and 136.2 ps at TT, driver included. Its setup slack at SS is +1,562 ps,
-and its hold slack is +172.6 ps at SS, +13.5 ps at FF and +68.6 ps at TT. A cable-link
-controller that is timed against ``cmd_clk`` at this block's pin must therefore hold
+The command stream counts from a ``cmd_clk`` reference register that sign-off read at 158.6 ps
+at SS, 95.3 ps at FF and 117.6 ps at TT, driver included (run 37). Its setup slack at SS is
++1,568 ps, and its hold slack is +194.9 ps at SS, +13.7 ps at FF and +78.6 ps at TT. A
+cable-link controller that is timed against ``cmd_clk`` at this block's pin must therefore hold
 ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion less that slack, at
-most 99.9 ps at FF, 67.6 ps at TT and 7.8 ps at SS.
+most 81.6 ps at FF and 39.0 ps at TT. At SS the slack exceeds the insertion, so no hold time is
+needed there. Release 2.1 needed at most 91.7 ps at FF (run 32).
 
 6 Abstract and blockages
 ========================
 
-The top's LEF is a block of 266.112 x 390.960 um. It blocks every routing layer from M1 to M9,
-and the threshold-voltage layers, over the whole outline, so the chip routes nothing across
-the block. The chip joins it at its signal pins on M5 (section 5.1) and at its supply pins on
-M9 (section 7). The tile's LEF, which the top's own flow uses, blocks M1 to M6 over the tile.
+The top's LEF is a block of 258.768 x 362.880 um (run 37). It blocks every routing layer from M1
+to M9, and the threshold-voltage layers, over the whole outline, so the chip routes nothing
+across the block. The chip joins it at its signal pins on M5 (section 5.1) and at its supply
+pins on M9 (section 7). The tile's LEF, which the top's own flow uses, blocks M1 to M6 over the
+tile.
 
 7 Power
 =======
@@ -378,10 +438,12 @@ M9 (section 7). The tile's LEF, which the top's own flow uses, blocks M1 to M6 o
 7.1 Supply pins and grid
 ------------------------
 
-The block has one supply, ``VDD``, and its ground ``VSS``. Its supply pins are straps on M9,
-2.0 um wide and running from y = 2.151 to 388.809 um: 41 of ``VDD`` and 42 of
-``VSS``, each net at a pitch of 6.25 um. The block carries its own grid below them, as listed
-below, so the chip provides no grid over the block.
+The block has one supply, ``VDD``, and its ground ``VSS``. Its supply pins are vertical straps
+on M9, 2.0 um wide and running from y = 2.151 to 360.729 um: 40 of ``VDD``, centred from
+x = 11.134 to 254.884 um, and 40 of ``VSS``, centred from x = 8.134 to 251.884 um, each net at
+a pitch of 6.25 um (run 37). Each ``VSS`` strap stands 3.0 um west of a ``VDD`` strap. In
+release 2.1 there were 41 of ``VDD`` and 42 of ``VSS`` up to y = 388.809 um. The block carries
+its own grid below them, as listed below, so the chip provides no grid over the block.
 
 ========== ============================================================================
 Layer      Content
@@ -398,36 +460,51 @@ M9         vertical straps at 6.25 um pitch, the block's supply pins
 7.2 Bump sites
 --------------
 
-The block is fed at the chip's bump sites over it, and not along whole straps. The static
-drop analysis of sign-off assumed the 40 sites listed below: five columns 50 um apart, the
-middle one on the spine's centre line, and two rows for each row of tiles, a quarter of the
-row pitch either side of the row's middle. Each site feeds the nearest ``VDD`` strap and the
-nearest ``VSS`` strap on M9, at three points 6 um apart along a pad of about 12 um, with
-ideal supplies at those points. The chip must land a bump on each site with both nets, or give
-the block the same or a stiffer supply.
+The block is fed at the chip's bump sites over it, and not along whole straps. Release 2.2
+has 40 sites, as listed below (run 37): five columns 50 um apart, the middle one on the
+spine's centre line, and two rows for each row of tiles, a quarter of the row pitch either side
+of the row's middle. Each site feeds the nearest ``VDD`` strap and the nearest ``VSS`` strap
+on M9, at three points 6 um apart along a pad of about 12 um, so each net has 120 source
+points. The chip must land a bump on each site with both nets, or give the block the same or a
+stiffer supply.
 
 ============== ==========================================================================
 Item           Positions (um)
 ============== ==========================================================================
-site x         33.056, 83.056, 133.056, 183.056, 233.056
-site y         21.600, 71.280, 120.960, 170.640, 220.320, 270.000, 319.680, 369.360
-``VDD`` strap  the strap centred 0.500 um east of the site
-``VSS`` strap  the strap centred 2.500 um west of the site
+site x         29.384, 79.384, 129.384, 179.384, 229.384
+site y         22.680, 68.040, 113.400, 158.760, 204.120, 249.480, 294.840, 340.200
+``VDD`` points on M9 at x = 29.884, 79.884, 129.884, 179.884 and 229.884 (the strap
+               centred 0.500 um east of the site), each at the site's y and 6 um below and
+               above it
+``VSS`` points on M9 at x = 26.884, 76.884, 126.884, 176.884 and 226.884 (the strap
+               centred 2.500 um west of the site), at the same y as the ``VDD`` points
 ============== ==========================================================================
+
+In release 2.1 the columns stood at x = 33.056 to 233.056 um and the rows at y = 21.600 to
+369.360 um, 49.68 um apart (run 33). The sites move with the spine's centre line and the row
+pitch of 90.72 um, and their count and their place on the straps are unchanged.
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top, with
 the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures of release 2.1 (run 32) are listed below. They count about 8.6 mW for each
-delay memory at 1.2 GHz (its Liberty's energy and the specification's 2 mW), so they are
-estimates. Release 1.4 gave 0.37% in the tile and 0.84% at the top on its worse rail (run 25),
-which the specification scales to about 0.39% and at most 0.90% at 1.2 GHz (section 12).
+counted. The figures are listed below. The top's figures count about 8.6 mW for each delay
+memory at 1.2 GHz (its Liberty's energy and the specification's 2 mW), so they are estimates.
+Release 1.4 gave 0.37% in the tile and 0.84% at the top on its worse rail (run 25), which the
+specification scales to about 0.39% and at most 0.90% at 1.2 GHz (section 12).
 
-========== ================================== ================================== ==========
-Level      ``VDD``                            ``VSS``                            Limit
-========== ================================== ================================== ==========
-tile       0.35% (2.42 mV)                    0.38% (2.66 mV)                    0.5%
-top        0.67% (4.69 mV)                    0.88% (6.19 mV)                    1.5%
-========== ================================== ================================== ==========
+========== ====== ================================== ================================== ==========
+Level      Run    ``VDD``                            ``VSS``                            Limit
+========== ====== ================================== ================================== ==========
+tile       37     0.47% (3.31 mV)                    0.48% (3.36 mV)                    0.5%
+tile       32     0.35% (2.42 mV)                    0.38% (2.66 mV)                    0.5%
+top        32     0.67% (4.69 mV)                    0.88% (6.19 mV)                    1.5%
+========== ====== ================================== ================================== ==========
+
+Release 2.2's tile keeps 0.02% of its share, where release 2.1's kept 0.12%. Sign-off did not
+analyse the top's drop in run 37: its configuration still held release 2.1's 120 source points
+per net, which lie on no strap of their net on release 2.2's die, so the check stopped with an
+error (section 12). The flow's own estimate, which feeds each net at the 40 site centres alone,
+reads 1.15% on ``VDD`` and 1.24% on ``VSS`` at the top on release 2.2's build (run 37), against
+1.29% and 1.33% on release 2.1's (run 33), where sign-off read 0.67% and 0.88%.
 
 7.3 Power
 ---------
@@ -437,33 +514,37 @@ are the goals of 1.125 GHz (13.5 and 256.0 mW) scaled by 1.2 / 1.125, the same e
 sample, because the workload's activity per cycle does not depend on the period.
 
 Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
-workload run annotated on every pin, 82,928 at the top and 104,790 in the tile (100% at both
-levels). The activity comes from a simulation without cell delays, so glitch power is left out.
-The top's sign-off counts each tile with the figure of the tile's own run, and each delay memory
-with the energy of its typical-only Liberty and the specification's 2 mW, so every figure that
-includes the memories is an estimate. The figures of release 2.1 (run 32) are listed below in
-mW, beside the goals and release 2.0's figures (run 29).
+workload run annotated on every pin, 82,944 at the top and 102,499 in the tile in run 37 (100%
+at both levels). The activity comes from a simulation without cell delays, so glitch power is
+left out. The top's sign-off counts each tile with the figure of the tile's own run, and each
+delay memory with the energy of its typical-only Liberty and the specification's 2 mW, so every
+figure that includes the memories is an estimate. The figures of release 2.2 (run 37) are
+listed below in mW, beside the goals and release 2.1's figures (run 32).
 
 ========================= ======================= ===== =========== =========================
-Part                      Power                   Goal  Release 2.0 Split
+Part                      Power                   Goal  Release 2.1 Split
 ========================= ======================= ===== =========== =========================
-one tile                  13.72                   14.4  14.00       internal 9.21, switching
-                                                                    4.40, leakage 0.12 mW; clock
-                                                                    3.23, sequential 6.61,
-                                                                    combinational 3.88 mW
-eight tiles               109.76                  \-    112.02      \-
-top's own cells           18.32                   \-    18.18       clock 6.11, sequential 8.06,
-                                                                    combinational 4.15 mW
-16 memories (estimate)    137.58                  \-    137.58      105.58 mW from their Liberty
+one tile                  12.62                   14.4  13.72       internal 8.44, switching
+                                                                    4.07, leakage 0.10 mW; clock
+                                                                    3.05, sequential 6.58,
+                                                                    combinational 2.99 mW
+eight tiles               100.96                  \-    109.76      \-
+top's own cells           16.42                   \-    18.32       clock 4.27, sequential 8.02,
+                                                                    combinational 4.13 mW
+16 memories (estimate)    137.55                  \-    137.58      105.55 mW from their Liberty
                                                                     and 32.00 mW from the
                                                                     specification's 2 mW each,
                                                                     about 8.6 mW per memory
-top without tiles (est.)  155.90                  \-    155.75      \-
-block (estimate)          265.66                  273.0 267.78      internal 114.54, switching
-                                                                    7.19 and leakage 2.17 mW for
+top without tiles (est.)  153.97                  \-    155.90      \-
+block (estimate)          254.93                  273.0 265.66      internal 113.16, switching
+                                                                    6.66 and leakage 2.15 mW for
                                                                     the top's cells and the
                                                                     memories' Liberty energy
 ========================= ======================= ===== =========== =========================
+
+The block falls by 10.73 mW from release 2.1, by 8.80 mW in the tiles, most of it in their
+combinational cells (2.99 against 3.88 mW per tile), and by 1.90 mW in the top's own cells, most
+of it in the clock tree (4.27 against 6.11 mW).
 
 The specification expects 13.57 mW per tile and 264.3 mW for the block from release 1.4's
 figures scaled by 1.2 / 1.125 (section 12), before the cells that the grade's timing fixes
@@ -490,7 +571,7 @@ with its real layout.
 ======
 
 The block has 20 scan chains, each on one clock, as listed below from release 1.3's stitched
-layout (run 21). Release 2.0 keeps the RTL and the chain assignment. Scan shift runs both
+layout (run 21). Releases 2.0 to 2.2 keep the RTL and the chain assignment. Scan shift runs both
 clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. Every flop of both
 levels is a scan flop except the four flops of the two reset synchronizers, which
 ``test_mode`` bypasses, and the spare flops, 12 in each tile and 18 at the top. A spare flop is
@@ -517,9 +598,11 @@ flop passes its inverted output to the next flop's scan input, so a chain invert
 for every flop. The spares left the chains as they were in release 1.2. From release 1.4 the 465
 flops of chain 19 are scan flops of the SRAM flavour (section 2), with the same function and
 pins as before. The tile mask's gates hold no flop. The project's scan shift simulation shifts a
-pattern through every chain of the routed netlists, 79,730 scan flops in release 2.0 (run 29)
-and 79,730 in release 1.4 (run 25). The shift mode keeps its 5.0 ns at both speed grades and is
-signed off with the scan budgets of section 5.2.
+pattern through every chain of the routed netlists, 79,730 scan flops in release 2.1 (run 32),
+release 2.0 (run 29) and release 1.4 (run 25). Release 2.2's stitched chains hold the same
+79,730 flops in the lengths listed above, as the flow's scan reports give them (run 37), but the
+shift simulation did not run on that build (section 12). The shift mode keeps its 5.0 ns at both
+speed grades and is signed off with the scan budgets of section 5.2.
 
 10 Accuracy of the tile's timing view
 =====================================
@@ -540,17 +623,24 @@ worst setup at +49.5 ps on the global routes and +54.1 ps on the routed netlist,
 +66.2 ps at sign-off (run 25). The hold repair's setup margin of 30 ps in release 2.0 covers
 that spread (specification, section 15.3). Sign-off of release 2.0 reads the top's hold at
 +7.9 ps at FF and its setup at +56.7 ps at SS at 833.3 ps. Flat hold across the tile edge at FF
-is +31.0 ps, and flat hold over both levels +6.0 ps (run 29). A chip team that times the block
-by the top's own views should keep a similar margin on hold, because the top's views were not
-compared with its netlist in this way.
+is +31.0 ps, and flat hold over both levels +6.0 ps (run 29). Sign-off of release 2.2 reads the
+top's hold at +7.9 ps at FF and its setup at +56.4 ps at SS (run 37), and that of release 2.1
++7.8 ps and +40.6 ps, with flat hold +35.0 ps across the tile edge and +7.0 ps over both levels
+(run 32). A chip team that times the block by the top's own views should keep a similar margin
+on hold, because the top's views were not compared with its netlist in this way.
 
 11 What was not checked
 =======================
 
 The checks below were not made, or were made only in part.
 
-* DRC ran on 216 of the top die's 1,080 windows and on 36 of the tile's 99, as sign-off samples
-  them (run 29). Markers of the rules that stock blocks break too were not judged.
+* DRC ran on 193 of the top die's 962 windows and on 36 of the tile's 99, as sign-off samples
+  them (run 37). Markers of the rules that stock blocks break too were not judged.
+* Release 2.2's build (run 37) has no static drop of the top at sign-off, and the project's own
+  checks did not run on it: the scan shift and reset simulations, the flat timing, the
+  synchronizers' MTBF, the half-cycle paths, the metastability sweep and the 1.125 GHz grade.
+  ``make signoff`` stops when the top's sign-off fails (section 12). Figures of those checks are
+  release 2.1's and name its runs.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it traced the tiles and the memories to their pins only.
 * The delay memory has an empty GDS cell and a typical-only model. Its timing, power and the
@@ -583,16 +673,30 @@ The checks below were not made, or were made only in part.
 12 Sign-off status
 ==================
 
-Release 2.1's release run, run 32, gave SIGNOFF PASS for the tile and SIGNOFF PASS for the top
-under the release bars at 833.3 ps. The top met setup by +40.6 ps at SS and hold by +7.8 ps at
-FF, and the tile +40.0 ps and +6.4 ps; the top's worst setup path is now a half-cycle path with
-the duty-cycle term. The synchronizers' check gave an MTBF of 1.33e5 years for eight blocks,
-with every ``core_clk`` synchronizer's stages on one clock net and only an inverter between
-them, and the half-cycle listing passed at both levels alone and flat. Every own check passed
-on that build except three of the 1.125 GHz grade, whose summary scripts did not read the new
-reports; read with the fixed scripts, the tile, the top and both levels flat meet 888.8 ps
-(flat +67.1 ps and +7.0 ps). Run 33, the clean build of the release commit 8192607 with those
-scripts fixed, repeated every figure and passed every own check.
+Release 2.2's layout was built from RTL to GDS and run through sign-off in run 37, a clean build
+of commit cc0e370 with ``make signoff``, which records the figures and does not apply the
+release bars. The tile gave SIGNOFF PASS in 27 checks, with setup +42.8 ps at SS and hold
++7.1 ps at FF, 12.62 mW at TT on the workload and a die of 8,958 um². The top passed 29 checks,
+with setup +56.4 ps at SS and hold +7.9 ps at FF, a die of 93,902 um² against the goal of at
+most 98,000 um², 254.93 mW for the block against 273.0 mW (an estimate) and 20,072 cells (20,216
+in release 2.1). It gave SIGNOFF FAIL on the static drop check alone, which stopped before its
+analysis because the sign-off configuration still held release 2.1's bump points, and those lie
+on no strap of their net on the narrower die (section 7.2). ``make signoff`` stops when a level
+fails, so the project's own checks did not run on that build. Release 2.2 is signed off when its
+release run gives SIGNOFF PASS for both levels under the release bars and every own check
+passes.
+
+Release 2.1's release run, run 33, a clean build of the release commit 8192607, gave SIGNOFF
+PASS for the tile and SIGNOFF PASS for the top under the release bars at 833.3 ps, and every
+own check passed on its build. It repeated every figure of run 32, the clean build of commit
+f300ed5, which these notes quote. The top met setup by +40.6 ps at SS and hold by +7.8 ps at
+FF, and the tile +40.0 ps and +6.4 ps. The top's worst setup path is a half-cycle path with the
+duty-cycle term. The synchronizers' check gave an MTBF of 1.33e5 years for eight blocks, with
+every ``core_clk`` synchronizer's stages on one clock net and only an inverter between them,
+and the half-cycle listing passed at both levels alone and flat. In run 32 every own check
+passed except three of the 1.125 GHz grade, whose summary scripts did not read the new
+reports. The release commit fixed those scripts, and with them the tile, the top and both
+levels flat meet 888.8 ps (flat +67.1 ps and +7.0 ps).
 
 Release 2.0's release run, run 29, gave SIGNOFF PASS for the tile and SIGNOFF PASS for the top
 under the release bars at 833.3 ps, the top with the tile's report of the same run as its lower

@@ -457,7 +457,7 @@ Every signal that crosses between the clocks, and each reset pin's release, pass
 synchronizer of two flops side by side on one clock leaf. With the kit's measured
 metastability figures, the highest packet rate and a reset cycle of at most one per 40 ns, the
 synchronizers of eight blocks together have an MTBF of 1.3e5 years at SS (specification,
-section 10.5; run 32).
+section 10.5; release 2.1's layout, run 32).
 
 9.2 Core reset alone
 --------------------
@@ -647,6 +647,17 @@ unchanged, and the times and rates of sections 1, 4.1, 5, 7.1 and 9.1 follow the
 A part of release 2.0 may ship at the 1.125 GHz grade. The same build meets that grade, as
 the testbench at 0.8888 ns and the routed levels timed at 888.8 ps show.
 
+Release 2.1 keeps release 2.0's RTL, ports, registers, command set, timing windows and reset
+behaviour. Both levels are laid out again so that every synchronizer's two flops stand side by
+side on one clock leaf, which gives the synchronizers of eight blocks an MTBF of 1.3e5 years at
+SS (section 9.1). The datasheet now states the duty cycle that ``core_clk`` must keep at the
+pin, 48 to 52% (section 1), which the constraints of both levels time.
+
+Release 2.2 recovers area. The tile is synthesized with smaller cells, and the block is laid
+out again on a smaller outline. Its ports, registers, command set, timing windows and reset
+behaviour are those of release 2.1. The pins keep their edges and order at the positions that
+the Parrot-RBF Integration Notes give (section 5.1).
+
 =========== ============== =========== =============================================================
 Release     Commit         Run         Change
 =========== ============== =========== =============================================================
@@ -676,4 +687,9 @@ Release     Commit         Run         Change
                                        150 MHz and 18.75 MS/s per beam. The function at the ports
                                        is that of release 1.4. The 1.125 GHz grade is met on the
                                        same build.
+2.1         8192607        33          Synchronizers side by side on one clock leaf, with an MTBF
+                                       of 1.3e5 years for eight blocks, and the duty cycle of
+                                       ``core_clk`` at the pin (48 to 52%). No port changes.
+2.2         cc0e370        37          Area recovery: a smaller tile and a smaller outline. No
+                                       port or behaviour changes.
 =========== ============== =========== =============================================================
