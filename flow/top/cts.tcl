@@ -350,7 +350,6 @@ dict for {row item} $matched {
         delay_ahead $root
         incr stages
     }
-    size_to_gap $root $facing_root_sizes [list apply {{insts facing} {expr {[sink_mean $insts] - [sink_mean $facing]}}} $insts $facing]
     puts $delay_report [format "%-10s %10s %10.1f %10.1f %8d %8s" local_$row - [sink_mean $facing] [sink_mean $insts] $stages -]
 }
 

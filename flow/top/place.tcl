@@ -278,6 +278,14 @@ lappend spare_sites [spare_site $block spare_fifo $x $y]
 # Output merge stages
 for {set stage 0} {$stage < $rows} {incr stage} {
     lassign [cell_centre $block "^g_merge\\\\?\\\[$stage\\\\?\\\]\\."] x y
+    # Row 0's centre channel stays clear of spares: its buses from the
+    # south end turn north there. The first stage's cells end at the
+    # channel's north end on a row pitch of 90.72 um, so its group
+    # stands in the row channel just above.
+    set clear_y [expr {[[dict get $tile_boxes 0] yMax] + round($spare_clearance * $micron)}]
+    if {$x > [[dict get $ram_boxes 0] xMax] && $x < [[dict get $ram_boxes 1] xMin] && $y < $clear_y} {
+        set y $clear_y
+    }
     lappend spare_sites [spare_site $block spare_merge_$stage $x $y]
 }
 place_spares $spare_sites core_clk

@@ -146,6 +146,10 @@ set command_tap_clearance 4.0
 set strip_join_passes 2
 set strip_join_fanout 64
 
+# A spare group kept out of row 0's centre channel stands this far
+# above it, in um: its site is 0.405 um above its lowest row.
+set spare_clearance 1.08
+
 # Spare groups under the south SRAM pairs stand one above the other
 # this far apart, in um: a group is six rows (1.62 um) high.
 set spare_stack_pitch 2.7
