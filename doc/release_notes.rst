@@ -213,5 +213,60 @@ every own check.
 7 Release 2.2
 =============
 
-Release 2.2 recovers area, with the block's outline cut to at most 98,000 um² and every other
-target of release 2.1 kept.
+7.1 Plan
+--------
+
+Release 2.2 recovers area. The top's outline goal is at most 98,000 um², and every other
+target of release 2.1 is kept. The testbench, its vectors and the RTL are release 2.1's. The
+plan was written into the specification first (sections 9.1 and 9.2), with each width of the
+floorplan taken from what its region held in release 2.1's routed top, and worked through by
+a review on the first trial tops (design review, section 9, AR-1 to AR-5).
+
+7.2 The top's outline
+---------------------
+
+The feeder strips went from 13.5 to 12.15 um and the row channels from 10.8 to 4.32 um. The
+centre channel, which carried release 2.1's overflow, and the margins were kept. With release
+2.1's tile this gave 263.088 x 371.520 um (97,743 um², run 34). The trials found four flow
+faults, each fixed before the release. The bus registers' roots now take the rest of a delay
+stage by their size, and the rows' local roots likewise. The shift round of the repair on
+extracted wires aims no higher than the func round reached. A synchronizer stage that joins a
+full leaf trades a register with its old leaf. The reset ports keep their buffers.
+
+The sequencer's fence now spans the spine under the bottom SRAM pairs, without its arm up row
+0's centre channel. That removed the cause of the global route overflow of releases 2.0 and 2.1
+(run 36). The top row's hop registers join the command side's fence, which keeps the
+port-register spread across row 3's tile edges within 20 ps (run 37). The top's global route
+now ends 3 tracks over at the north end of that fence's arm, where 14 and 25 were over in
+release 2.1 (``tb/pending``).
+
+7.3 The tile
+------------
+
+The tile's scan netlist took 4,699.5 um², 70% of it in flops that the RTL fixes. Slack bought no
+area, since synthesis builds only the delay evaluator's and the parameter banks' arithmetic for
+speed, and does so up to about 1,000 ps. The platform barred the fractional sizes of the logic
+cells, a third to a half smaller than the x1 cells. The tile's synthesis now takes them, with
+the fractional inverters and the delay cells still barred, at the synthesizer's highest effort.
+The scan netlist is 4,485.9 um², and the die follows one step smaller each way, 103.68 x
+86.40 um (8,958 um², run 35). No RTL changed. On the recovered tile the top's die is
+258.768 x 362.880 um (93,902 um²).
+
+Two effects at the top were closed. The recovered tile's output registers stand beside their
+pins, and the repair on extracted wires put a delay cell on 122 nets from the tiles' outputs
+whose hold the flow's own timing read at +22 ps, so those nets are now kept from it (run 36).
+The tile's lower SRAM pairs shortened the sequencer fence's box, which led to the fence across
+the spine described above.
+
+7.4 Checks and release runs
+---------------------------
+
+``make tile-area`` lists the tile's area by unit, cell class and flavour with each unit's worst
+setup, and ``make power-sources`` compares the sign-off configuration's bump sites with the
+build's bump report. Both have bad inputs that must fail, and both run in ``make signoff``, the
+second also in CI.
+
+Run 37, a clean build of commit cc0e370, recorded release 2.2's figures, but the top failed
+sign-off's static drop on release 2.1's bump sites, and two own checks failed on the south spare
+groups and on the port-register spread. Run 38 is the release run, a clean build of the release
+commit 1dd9f1c.

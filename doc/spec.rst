@@ -694,7 +694,10 @@ the strips that box held too few cells, and the sequencer's cells climbed the fe
 the centre channel, where the global route overflowed by 53 tracks (run 36). The fence
 therefore spans the spine under the bottom pairs, from tile to tile, and the bottom row's strips
 start above their pairs. That box is 358 um², 43% full, and the fence has no arm, so the
-centre channel of row 0 is left to the buses that run north. The shorter trunk between rows and the narrower
+centre channel of row 0 is left to the buses that run north. At the north end the command
+side's fence holds the gap between the SRAM pairs of rows 2 and 3, and the top row's hop
+registers, which face tiles 6 and 7, join it, so that they stay beside their tiles' pins and
+on a short leaf of their facing tree (run 37). The shorter trunk between rows and the narrower
 strips change four figures that the layout must hold, and the review in the design review,
 section 9, works each one through:
 

@@ -73,7 +73,7 @@ across the spine, no arm     \- / 1   +36.2 / +2.0   1,758     \-         \-
                                       (flow)
 ============================ ======== ============== ========= ========== ===========
 
-Slacks are sign-off's, the last row's the flow's. The second row is the flow of the release
+Slacks are sign-off's, the third row's the flow's. The second row is the flow of the release
 (commit 973e3f7). Its hop registers crowd the command side's fence, and the global route now
 ends 3 tracks over at the north end of that fence's arm (``tb/pending``). The third row removed
 the arm, as run 36 removed the sequencer's, with a box across the spine above row 3's SRAM
@@ -81,3 +81,23 @@ pairs. It left 1 track, but setup missed by 28.8 ps before the repair on extract
 hold ended at +2.0 ps, so it was not taken. The insertion of the second row is 3.6 ps under
 its limit of 595 ps. Its latest sink is a falling-edge SRAM control register of row 3, whose
 leaf takes 74.9 ps.
+
+A first release run on commit 1dd9f1c was stopped after 22 minutes, at the top's sign-off. CI on
+the same commit failed ``check-floorplan-top``: at the flow's own thread count of 5 the first
+merge stage's spare group stood in row 0's centre channel (y 88.155 um, against the channel's
+end at 88.560 um), where the trials at 6 threads had put it outside. A trial at 5 threads also
+read the insertion at 596.0 ps from the pin, over the 595 ps limit, on the leaf of row 3's local
+tree whose root had been sized up to its facing tree (design review, AR-3). The group now stands
+1.08 um above the channel whenever its stage's cells end in it, and the local roots again take
+whole stages only. A trial of that flow at 5 threads gave the figures below, and run 38 repeated
+its global route exactly.
+
+=================================== ==========================================================
+Figure                              Trial of commit e6a19a2's flow
+=================================== ==========================================================
+sign-off setup at SS, hold at FF    +56.7 ps, +5.5 ps
+flat insertion from the pin at SS   593.4 ps, skew 88.6 ps
+port-register spread, SS / FF / TT  15.5 / 17.3 / 15.6 ps
+hold buffers, repeaters             1,692, 2,593
+global route overflow               1 track after the first pass, 1 after the repair
+=================================== ==========================================================
