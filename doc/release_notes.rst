@@ -268,5 +268,9 @@ second also in CI.
 
 Run 37, a clean build of commit cc0e370, recorded release 2.2's figures, but the top failed
 sign-off's static drop on release 2.1's bump sites, and two own checks failed on the south spare
-groups and on the port-register spread. Run 38 is the release run, a clean build of the release
-commit 1dd9f1c.
+groups and on the port-register spread. A first release run on commit 1dd9f1c was stopped when
+CI on that commit failed the top's floorplan check at the flow's thread count. Run 38, the clean
+build of the release commit e6a19a2 under the release bars, gave SIGNOFF PASS for the tile and
+the top, and every own check passed on it. The top's die is 93,902 um², setup at SS +56.7 ps and
+hold at FF +5.5 ps, the block's power 254.9 mW (estimate), and the hand-off and its read-back
+passed on the same build.

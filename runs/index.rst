@@ -110,6 +110,14 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      sign-off (b) (r)                                                    4,905 um²
 36   cc0e370   top   trial builds (b) (s) +56.4 / 0, +7.9  +36.9 / 0, -0.1  0        0   20,096 cells,     \-
                                                                                          4,058 um²
+37   cc0e370   tile  sign-off (b) (t)     +42.8 / 0, +7.1  +30.8 / 0, +4.3  21       0   25,667 cells,     12.62
+                                                                                         4,905 um²
+37   cc0e370   top   sign-off (b) (t)     +56.4 / 0, +7.9  +36.9 / 0, -0.1  0        0   20,072 cells,     254.9
+                                                                                         4,048 um²
+38   e6a19a2   tile  sign-off, release,   +42.8 / 0, +7.1  +30.8 / 0, +4.3  21       0   25,667 cells,     12.62
+                     PASS                                                                4,905 um²
+38   e6a19a2   top   sign-off, release,   +56.7 / 0, +5.5  +35.1 / 0, +0.1  1        0   19,775 cells,     254.9
+                     PASS                                                                4,049 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -135,6 +143,8 @@ timing and electrical checks alone, and the record lists every trial.
 (r) The candidate tile, with the fractional logic cells in synthesis; signed off in full, every
 check passed but ``record``. (s) I4, the top alone on the recovered tile; sign-off's timing and
 electrical checks, and the record lists every trial.
+(t) Recorded release 2.2's figures; the top failed the static drop on release 2.1's bump sites,
+and two own checks failed, as the record lists.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
