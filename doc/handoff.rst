@@ -35,11 +35,11 @@ Release 2.2 keeps release 2.1's RTL, ports, register map, period, power goals an
 and recovers area. The tile is synthesized with the kit's fractional logic sizes, and its LEF
 shrinks from 105.84 x 88.56 um to 103.68 x 86.40 um. The top is laid out again on the smaller
 tile with narrower feeder strips and row channels, and its LEF shrinks from 266.112 x 390.960 um
-to 258.768 x 362.880 um (run 37, a clean build of commit cc0e370). The files, the pin names,
-their layers and their order are those of release 2.1. The top's signal pins stand 3.696 um
-further west, and its M9 supply pins are 40 straps of each net up to y = 360.729 um, in place of
-41 and 42 up to y = 388.809 um (Parrot-RBF Integration Notes, sections 1.1, 5.1 and 7.1). The
-tile's pins keep their order on its east edge.
+to 258.768 x 362.880 um (run 38, a clean build of the release commit e6a19a2). The files, the
+pin names, their layers and their order are those of release 2.1. The top's signal pins stand
+3.696 um further west, and its M9 supply pins are 40 straps of each net up to y = 360.729 um, in
+place of 41 and 42 up to y = 388.809 um (Parrot-RBF Integration Notes, sections 1.1, 5.1 and
+7.1). The tile's pins keep their order on its east edge.
 
 Release 1.3 made the tile mask as a metal-only ECO on the routed top's spares and delivered the
 ECO'd top in place of the base top, beside the tile. Release 1.2's views were those of both
@@ -48,12 +48,11 @@ levels built again from its RTL.
 The manifest has one row for each view, with its level, corner, mode, the commit at which it was
 collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a file
 that is no known view, stops ``make handoff``. Each release's views are collected from the build
-of its release run, with ``HANDOFF_RUN`` set to that run. Run 37, a clean build of commit
-cc0e370, wrote both levels' LEF and timing views, but its top did not pass sign-off and the
-hand-off was not collected from it (Parrot-RBF Integration Notes, section 12). Release 2.1's
-were collected from run 33 (run 32 gave the same views), release 2.0's from run 29 and
-release 1.4's from run 25. The kit's cell views are not part of the hand-off, and those that the
-views need are listed in section 4.
+of its release run, with ``HANDOFF_RUN`` set to that run. Release 2.2's views were
+collected from its release run, run 38, a clean build of the release commit e6a19a2, and read
+back there (Parrot-RBF Integration Notes, section 12). Release 2.1's were collected from run 33
+(run 32 gave the same views), release 2.0's from run 29 and release 1.4's from run 25. The kit's
+cell views are not part of the hand-off, and those that the views need are listed in section 4.
 
 The views of one level are listed below, with ``L`` for the level's name.
 

@@ -27,7 +27,7 @@ kit's fractional logic sizes, which takes it from 105.84 x 88.56 um to 103.68 x 
 the feeder strips and the channels between rows are narrowed (Parrot-RBF Specification,
 sections 9.1 and 9.2). The block's function and its ports are unchanged, but the chip's
 floorplan must follow the points listed below, which compare release 2.1's build (run 33) with
-release 2.2's (run 37, a clean build of commit cc0e370).
+release 2.2's (run 38, a clean build of the release commit e6a19a2).
 
 ========================== =================================== ===================================
 Item                       Release 2.1                         Release 2.2
@@ -51,7 +51,7 @@ nearest pin track and keeps its edge, its layer, its order and its spacing, and 
 north pins keep their distance from the die's edges (section 5.1). The bump sites stay in five
 columns and two rows for each row of tiles, so the shorter row pitch moves the rows of sites
 with it (section 7.2). The top keeps its 18 spare groups, 414 spare and tie cells in all
-(run 37).
+(run 38).
 
 1.2 Earlier releases
 --------------------
@@ -114,14 +114,12 @@ The points below came with release 1.3 and stay in release 2.2.
   commands, which the datasheet called unused up to release 1.2, arms no tile and must send
   0xFF, so the chip team must confirm the controller's mask.
 
-Release 2.2's figures come from run 37, a clean build of commit cc0e370 with ``make signoff``,
-and are given for the outline, the pins, the bump sites, the port timing, the tile's static
-drop, the power and the sign-off status. Run 37 stopped before the project's own checks
-(section 12), so the clock tree's flat figures, the scan and reset simulations and the
-synchronizers' MTBF are release 2.1's. Release 2.1's figures are quoted from run 32, which its
-release run 33 repeated figure for figure, and those of earlier releases name their runs.
-Release 1.4 was signed off at 888.8 ps, so its slacks are not those of the grade. A figure that
-rests on the delay memory's typical-only model is an estimate and is marked so.
+Release 2.2's figures come from its release run, run 38, a clean build of the release commit
+e6a19a2 with ``make signoff`` under the release bars, on whose build the project's own checks
+were run. Release 2.1's figures are quoted from run 32, which its release
+run 33 repeated figure for figure, and those of earlier releases name their runs. Release 1.4
+was signed off at 888.8 ps, so its slacks are not those of the grade. A figure that rests on the
+delay memory's typical-only model is an estimate and is marked so.
 
 2 Hand-off views
 ================
@@ -159,17 +157,14 @@ The flow writes the top's LEF and its three timing views. The collected hand-off
 written constraints, the netlist with supply pins and the spare lists, is a separate build step
 (``make handoff``), and ``make handoff-readback`` reads it back. ``make handoff`` also writes a
 manifest with one row for each view, its corner, mode, commit and run. Each release's hand-off
-is collected from the build of its release run (``make handoff HANDOFF_RUN=<run>``):
-release 2.1's from run 33, release 2.0's from run 29 and release 1.4's from run 25. Release
-2.2's views are collected in the same way from the build of its release run. Run 37 built
-release 2.2's layout and wrote its LEF and timing views, but its top did not pass sign-off
-(section 12) and the hand-off was not collected from it. For release 1.3 both steps were run on
-the build of run 21, with the ECO'd top in place of the base top. The written constraints hold
-``core_clk`` at 833.3 ps in the ``func`` mode and source nothing. They keep the driving cells of
-the source constraints, a ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on
-each clock pin, which the chip must replace by its own drivers so that they are not counted
-twice. The timing views hold ``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on
-the netlist alone.
+is collected from the build of its release run (``make handoff HANDOFF_RUN=<run>``) and read
+back there: release 2.1's from run 33, release 2.0's from run 29 and release 1.4's from run 25.
+Release 2.2's hand-off was collected from run 38's build and read back there (section 12). For release 1.3 both steps were run on the build of run 21, with
+the ECO'd top in place of the base top. The written constraints hold ``core_clk`` at 833.3 ps in
+the ``func`` mode and source nothing. They keep the driving cells of the source constraints, a
+``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock pin, which the
+chip must replace by its own drivers so that they are not counted twice. The timing views hold
+``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on the netlist alone.
 
 The netlists name cells of the ASAP7 7.5-track library in the threshold flavours listed below.
 The GDS holds the layout of every cell, but a flow that reads the netlists, or checks the
@@ -221,26 +216,33 @@ estimates.
 ====== =========== ======================== ========================== ==========================
 Corner Run         Latest sink              Earliest sink              Skew
 ====== =========== ======================== ========================== ==========================
+SS     38          593.4 ps                 504.8 ps                   88.6 ps
+FF     38          377.8 ps                 328.2 ps                   49.6 ps
+TT     38          452.6 ps                 389.7 ps                   62.9 ps
 SS     32          575.6 ps                 509.0 ps                   66.6 ps
 FF     32          366.6 ps                 329.2 ps                   37.3 ps
 TT     32          437.8 ps                 391.6 ps                   46.1 ps
 ====== =========== ======================== ========================== ==========================
 
-The figures above are release 2.1's (run 32). Run 37 stopped before the project's own checks
-(section 12), so the flat timing has not measured release 2.2's tree. The limits are 595 ps for
-the latest sink at SS and 100 ps of skew at every corner. Release 2.0 reached 580.9 ps at SS
-with a skew of 68.4 ps (run 29), and release 1.4 585.4 ps (run 25). The registers at each
-tile's ports and the spine registers facing them arrive within 19.9 ps of one another at SS,
-17.2 ps at FF and 17.8 ps at TT in release 2.1, against a limit of 20 ps (release 2.0: 11.6,
-15.4 and 11.5 ps).
+The limits are 595 ps for the latest sink at SS and 100 ps of skew at every corner. Release
+2.2's latest sink is a falling-edge register at the inputs of a delay memory in row 3
+(``u_ram_p7_m0``), 1.6 ps inside the limit at SS, and its skew has grown from release 2.1's
+66.6 ps to 88.6 ps there. Release 2.0 reached 580.9 ps at SS with a skew of 68.4 ps (run 29),
+and release 1.4 585.4 ps (run 25). The registers at each tile's ports and the spine registers
+facing them arrive within 15.5 ps of one another at SS, 17.3 ps at FF and 15.6 ps at TT in
+release 2.2 (run 38), against a limit of 20 ps (release 2.1: 19.9, 17.2 and 17.8 ps,
+release 2.0: 11.6, 15.4 and 11.5 ps). On release 2.2's outline with the top row's hop registers
+(``u_row_3``) outside the command side's placement region they spread 20.8, 22.7 and 21.7 ps
+(run 37), so release 2.2 keeps those registers in that region, beside tiles 6 and 7, which they
+face.
 
 The flow's own clock report of the base top takes every register at its rising clock edge and
 places the tiles' registers by their timing views. It reads a smaller spread, because the
 falling clock edge reaches the falling-edge registers at the memories later than the rising one.
-On release 2.2's build it reads the latest sink of both levels at 563.7 ps at SS and 357.1 ps at
-FF, with a skew of 53.0 and 40.4 ps (run 37), where release 2.1's build read 572.9 and 360.8 ps,
-with 44.1 and 32.1 ps (run 33). Sign-off of run 37 reads the mean arrival of the top's registers
-at 531.9 ps at SS, driver included.
+On release 2.2's build it reads the latest sink of both levels at 570.1 ps at SS and 357.2 ps at
+FF, with a skew of 60.1 and 37.1 ps (run 38), where release 2.1's build read 572.9 and 360.8 ps,
+with 44.1 and 32.1 ps (run 33). Sign-off's timing of run 38 reads the mean arrival of the top's
+registers at 534.2 ps at SS, driver included.
 
 ``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
 section 5.2 gives.
@@ -270,7 +272,7 @@ Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge, centred 
 from it: at y = 0.096 um on the south edge and y = 362.784 um on the north edge. Pins stand
 0.384 um apart within a group and 1.536 um apart between groups, and both clock pins lie on the
 spine's centre line. The pin centres are listed below, from release 2.2's routed layout (run
-37). Their edges, order and spacing have not changed since release 1.1. Every pin stands
+38). Their edges, order and spacing have not changed since release 1.1. Every pin stands
 3.696 um west of its place in releases 1.1 to 2.1, because the die is 7.344 um narrower and
 the pins are placed from the spine's centre line (section 1.1).
 
@@ -336,7 +338,7 @@ sample bus's setup are checked as if the neighbours launched and captured at R, 
 harsher than the chip by d. Release 1.1 took a fixed d of 15 ps where its layout gave 69.0 ps
 at SS.
 
-The figures of release 2.2 (run 37) are listed below in ps. Each slack is sign-off's worst at
+The figures of release 2.2 (run 38) are listed below in ps. Each slack is sign-off's worst at
 that corner in the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to
 the ``smp_*`` outputs.
 
@@ -344,12 +346,12 @@ the ``smp_*`` outputs.
 Figure              SS                         FF                         TT
 =================== ========================== ========================== ==========================
 N                   595.0                      373.3                      449.4
-R, from pin         526.5                      344.4                      407.4
-d                   68.5                       28.9                       42.0
-element bus setup   +62.8                      +276.7                     +205.5
-element bus hold    +73.7                      +9.5                       +34.0
-sample bus setup    +82.2                      +234.9                     +179.5
-sample bus hold     +141.1                     +69.3                      +97.1
+R, from pin         529.2                      346.8                      409.8
+d                   65.8                       26.5                       39.6
+element bus setup   +67.9                      +279.5                     +209.3
+element bus hold    +62.5                      +7.2                       +28.6
+sample bus setup    +85.6                      +235.2                     +181.4
+sample bus hold     +133.3                     +66.1                      +90.3
 =================== ========================== ========================== ==========================
 
 With the neighbours at N, the chip's slacks on the buses are those listed below, in ps. The
@@ -359,10 +361,10 @@ the sample bus's setup gain d.
 ============ ====== ========================== ========================== ==========================
 Bus          Slack  SS                         FF                         TT
 ============ ====== ========================== ========================== ==========================
-element bus  setup  +62.8                      +276.7                     +205.5
-element bus  hold   +142.2                     +38.4                      +76.0
-sample bus   setup  +150.7                     +263.9                     +221.5
-sample bus   hold   +141.1                     +69.3                      +97.1
+element bus  setup  +67.9                      +279.5                     +209.3
+element bus  hold   +128.2                     +33.7                      +68.1
+sample bus   setup  +151.4                     +261.7                     +220.9
+sample bus   hold   +133.3                     +66.1                      +90.3
 ============ ====== ========================== ========================== ==========================
 
 A later launch by the front end takes from the element bus's setup slack and adds to its hold
@@ -375,58 +377,58 @@ setup slack and N plus its hold slack.
 ====== ====================================== ======================================
 Corner Front end                              Link block
 ====== ====================================== ======================================
-SS     452.8 to 657.8                         444.3 to 736.1
-FF     334.9 to 650.0                         109.4 to 442.6
-TT     373.4 to 654.9                         227.9 to 546.5
+SS     466.8 to 662.9                         443.6 to 728.4
+FF     339.6 to 652.8                         111.6 to 439.4
+TT     381.3 to 658.7                         228.5 to 539.7
 ====== ====================================== ======================================
 
 The specification gives no insertion for the neighbours at FF and TT beyond its scaling of
 595 ps, and the chip must keep them inside these windows there too. The least room is at FF,
-where the front end may come at most 38.4 ps before N and the link block at most 69.3 ps after
+where the front end may come at most 33.7 ps before N and the link block at most 66.1 ps after
 N. Release 2.1 left 40.6 and 59.4 ps there (run 32).
 
 The written constraints of the hand-off come from a session with the three corners loaded, in
-which one reference register serves every corner (Parrot-RBF Hand-off Views datasheet, section
-3). It is not sign-off's register at any corner, so d differs by a few ps. The constraints for
-the netlist hold the element bus at d of SS and the sample bus at d of FF at every corner, and
-the constraints of each timing view hold that corner's d for both buses. The written
-constraints of release 2.0's hand-off held d of 73.1, 33.5 and 46.6 ps at SS, FF and TT (run
-29). Read back with them, the SS timing view gave the element bus's setup at SS as +62.6 ps,
-against sign-off's +63.7 ps, because the written d differs from sign-off's and sign-off
-extracts its own parasitics (Parrot-RBF Hand-off Views datasheet, section 6). A chip team that
-times the block by these views should allow for that difference on the element bus. In release
-1.3 it was about 3 ps (run 21). Release 2.2's written d is that of its own hand-off, which run
-37 did not collect.
+which one reference register serves every corner (Parrot-RBF Hand-off Views datasheet,
+section 3). It is not sign-off's register at any corner, so d differs by a few ps. The
+constraints for the netlist hold the element bus at d of SS and the sample bus at d of FF at
+every corner, and the constraints of each timing view hold that corner's d for both buses. The
+written constraints of release 2.0's hand-off held d of 73.1, 33.5 and 46.6 ps at SS, FF and TT
+(run 29). Read back with them, the SS timing view gave the element bus's setup at SS as
++62.6 ps, against sign-off's +63.7 ps, because the written d differs from sign-off's and
+sign-off extracts its own parasitics (Parrot-RBF Hand-off Views datasheet, section 6). A chip
+team that times the block by these views should allow for that difference on the element bus. In
+release 1.3 it was about 3 ps (run 21). Release 2.2's read-back of the top's netlist reads
++62.5 ps of setup at SS and +6.9 ps of hold at FF against sign-off's +56.7 and +5.5 ps (run 38).
 
-The bus registers stand close together, as listed below in ps (run 37). The arrivals are
+The bus registers stand close together, as listed below in ps (run 38). The arrivals are
 sign-off's, with the constraints' driver and without derates, on the same basis as the
 reference's arrival.
 
 ==================== ===== ==================== ==================== ====================
 Registers            Count SS                   FF                   TT
 ==================== ===== ==================== ==================== ====================
-reference register   1     531.9                347.3                411.3
-element bus inputs   68    552.9 to 555.8       357.3 to 360.0       425.8 to 428.4
-sample bus outputs   23    558.0 to 558.3       362.5 to 362.9       431.1 to 431.4
+reference register   1     534.2                349.4                413.4
+element bus inputs   68    560.2 to 563.0       363.0 to 365.0       432.1 to 434.4
+sample bus outputs   23    558.2 to 558.5       362.5 to 362.8       431.1 to 431.4
 ==================== ===== ==================== ==================== ====================
 
 Sign-off holds every port register within 5% of the period (41.7 ps at 833.3 ps) of the mean
-arrival of the top's registers. The 94 port registers stand within 26.4 ps of it at SS, 20.2 ps
-at TT and 15.6 ps at FF (run 37), the latest being the sample bus registers. In release 2.1 they
-stood within 12.2, 8.4 and 5.5 ps (run 32).
+arrival of the top's registers. The 93 port registers that it counts stand within 28.8 ps of it
+at SS, 21.0 ps at TT and 15.6 ps at FF (run 38), the latest being the element bus registers. In release 2.1 they stood
+within 12.2, 8.4 and 5.5 ps (run 32).
 
-The command stream counts from a ``cmd_clk`` reference register that sign-off read at 158.6 ps
-at SS, 95.3 ps at FF and 117.6 ps at TT, driver included (run 37). Its setup slack at SS is
-+1,568 ps, and its hold slack is +194.9 ps at SS, +13.7 ps at FF and +78.6 ps at TT. A
+The command stream counts from a ``cmd_clk`` reference register that sign-off read at 138.3 ps
+at SS, 83.6 ps at FF and 102.8 ps at TT, driver included (run 38). Its setup slack at SS is
++1,548 ps, and its hold slack is +183.7 ps at SS, +21.7 ps at FF and +77.9 ps at TT. A
 cable-link controller that is timed against ``cmd_clk`` at this block's pin must therefore hold
 ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion less that slack, at
-most 81.6 ps at FF and 39.0 ps at TT. At SS the slack exceeds the insertion, so no hold time is
+most 61.9 ps at FF and 24.9 ps at TT. At SS the slack exceeds the insertion, so no hold time is
 needed there. Release 2.1 needed at most 91.7 ps at FF (run 32).
 
 6 Abstract and blockages
 ========================
 
-The top's LEF is a block of 258.768 x 362.880 um (run 37). It blocks every routing layer from M1
+The top's LEF is a block of 258.768 x 362.880 um (run 38). It blocks every routing layer from M1
 to M9, and the threshold-voltage layers, over the whole outline, so the chip routes nothing
 across the block. The chip joins it at its signal pins on M5 (section 5.1) and at its supply
 pins on M9 (section 7). The tile's LEF, which the top's own flow uses, blocks M1 to M6 over the
@@ -441,7 +443,7 @@ tile.
 The block has one supply, ``VDD``, and its ground ``VSS``. Its supply pins are vertical straps
 on M9, 2.0 um wide and running from y = 2.151 to 360.729 um: 40 of ``VDD``, centred from
 x = 11.134 to 254.884 um, and 40 of ``VSS``, centred from x = 8.134 to 251.884 um, each net at
-a pitch of 6.25 um (run 37). Each ``VSS`` strap stands 3.0 um west of a ``VDD`` strap. In
+a pitch of 6.25 um (run 38). Each ``VSS`` strap stands 3.0 um west of a ``VDD`` strap. In
 release 2.1 there were 41 of ``VDD`` and 42 of ``VSS`` up to y = 388.809 um. The block carries
 its own grid below them, as listed below, so the chip provides no grid over the block.
 
@@ -461,7 +463,7 @@ M9         vertical straps at 6.25 um pitch, the block's supply pins
 --------------
 
 The block is fed at the chip's bump sites over it, and not along whole straps. Release 2.2
-has 40 sites, as listed below (run 37): five columns 50 um apart, the middle one on the
+has 40 sites, as listed below (run 38): five columns 50 um apart, the middle one on the
 spine's centre line, and two rows for each row of tiles, a quarter of the row pitch either side
 of the row's middle. Each site feeds the nearest ``VDD`` strap and the nearest ``VSS`` strap
 on M9, at three points 6 um apart along a pad of about 12 um, so each net has 120 source
@@ -494,17 +496,17 @@ specification scales to about 0.39% and at most 0.90% at 1.2 GHz (section 12).
 ========== ====== ================================== ================================== ==========
 Level      Run    ``VDD``                            ``VSS``                            Limit
 ========== ====== ================================== ================================== ==========
-tile       37     0.47% (3.31 mV)                    0.48% (3.36 mV)                    0.5%
+tile       38     0.47% (3.31 mV)                    0.48% (3.36 mV)                    0.5%
 tile       32     0.35% (2.42 mV)                    0.38% (2.66 mV)                    0.5%
+top        38     0.78% (5.49 mV)                    0.71% (4.99 mV)                    1.5%
 top        32     0.67% (4.69 mV)                    0.88% (6.19 mV)                    1.5%
 ========== ====== ================================== ================================== ==========
 
-Release 2.2's tile keeps 0.02% of its share, where release 2.1's kept 0.12%. Sign-off did not
-analyse the top's drop in run 37: its configuration still held release 2.1's 120 source points
-per net, which lie on no strap of their net on release 2.2's die, so the check stopped with an
-error (section 12). The flow's own estimate, which feeds each net at the 40 site centres alone,
-reads 1.15% on ``VDD`` and 1.24% on ``VSS`` at the top on release 2.2's build (run 37), against
-1.29% and 1.33% on release 2.1's (run 33), where sign-off read 0.67% and 0.88%.
+Release 2.2's tile keeps 0.02% of its share, where release 2.1's kept 0.12%, and its top keeps
+0.72%, where release 2.1's kept 0.62%. Sign-off fed the top at release 2.2's 120 source points
+of each net. The flow's own estimate, which feeds each net at the 40 site centres alone, reads
+1.12% on ``VDD`` and 1.17% on ``VSS`` at the top on release 2.2's build (run 38), against 1.29%
+and 1.33% on release 2.1's (run 33).
 
 7.3 Power
 ---------
@@ -514,12 +516,12 @@ are the goals of 1.125 GHz (13.5 and 256.0 mW) scaled by 1.2 / 1.125, the same e
 sample, because the workload's activity per cycle does not depend on the period.
 
 Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
-workload run annotated on every pin, 82,944 at the top and 102,499 in the tile in run 37 (100%
+workload run annotated on every pin, 82,350 at the top and 102,499 in the tile in run 38 (100%
 at both levels). The activity comes from a simulation without cell delays, so glitch power is
 left out. The top's sign-off counts each tile with the figure of the tile's own run, and each
 delay memory with the energy of its typical-only Liberty and the specification's 2 mW, so every
-figure that includes the memories is an estimate. The figures of release 2.2 (run 37) are
-listed below in mW, beside the goals and release 2.1's figures (run 32).
+figure that includes the memories is an estimate. The figures of release 2.2 (run 38) are listed
+below in mW, beside the goals and release 2.1's figures (run 32).
 
 ========================= ======================= ===== =========== =========================
 Part                      Power                   Goal  Release 2.1 Split
@@ -529,22 +531,22 @@ one tile                  12.62                   14.4  13.72       internal 8.4
                                                                     3.05, sequential 6.58,
                                                                     combinational 2.99 mW
 eight tiles               100.96                  \-    109.76      \-
-top's own cells           16.42                   \-    18.32       clock 4.27, sequential 8.02,
-                                                                    combinational 4.13 mW
-16 memories (estimate)    137.55                  \-    137.58      105.55 mW from their Liberty
+top's own cells           16.38                   \-    18.32       clock 4.24, sequential 8.02,
+                                                                    combinational 4.11 mW
+16 memories (estimate)    137.54                  \-    137.58      105.54 mW from their Liberty
                                                                     and 32.00 mW from the
                                                                     specification's 2 mW each,
                                                                     about 8.6 mW per memory
-top without tiles (est.)  153.97                  \-    155.90      \-
-block (estimate)          254.93                  273.0 265.66      internal 113.16, switching
-                                                                    6.66 and leakage 2.15 mW for
+top without tiles (est.)  153.92                  \-    155.90      \-
+block (estimate)          254.88                  273.0 265.66      internal 113.21, switching
+                                                                    6.56 and leakage 2.14 mW for
                                                                     the top's cells and the
                                                                     memories' Liberty energy
 ========================= ======================= ===== =========== =========================
 
-The block falls by 10.73 mW from release 2.1, by 8.80 mW in the tiles, most of it in their
-combinational cells (2.99 against 3.88 mW per tile), and by 1.90 mW in the top's own cells, most
-of it in the clock tree (4.27 against 6.11 mW).
+The block falls by 10.78 mW from release 2.1, by 8.80 mW in the tiles, most of it in their
+combinational cells (2.99 against 3.88 mW per tile), and by 1.94 mW in the top's own cells, most
+of it in the clock tree (4.24 against 6.11 mW).
 
 The specification expects 13.57 mW per tile and 264.3 mW for the block from release 1.4's
 figures scaled by 1.2 / 1.125 (section 12), before the cells that the grade's timing fixes
@@ -598,11 +600,9 @@ flop passes its inverted output to the next flop's scan input, so a chain invert
 for every flop. The spares left the chains as they were in release 1.2. From release 1.4 the 465
 flops of chain 19 are scan flops of the SRAM flavour (section 2), with the same function and
 pins as before. The tile mask's gates hold no flop. The project's scan shift simulation shifts a
-pattern through every chain of the routed netlists, 79,730 scan flops in release 2.1 (run 32),
-release 2.0 (run 29) and release 1.4 (run 25). Release 2.2's stitched chains hold the same
-79,730 flops in the lengths listed above, as the flow's scan reports give them (run 37), but the
-shift simulation did not run on that build (section 12). The shift mode keeps its 5.0 ns at both
-speed grades and is signed off with the scan budgets of section 5.2.
+pattern through every chain of the routed netlists, 79,730 scan flops in release 2.2 (run 38),
+release 2.1 (run 32), release 2.0 (run 29) and release 1.4 (run 25). The shift mode keeps its
+5.0 ns at both speed grades and is signed off with the scan budgets of section 5.2.
 
 10 Accuracy of the tile's timing view
 =====================================
@@ -624,10 +624,11 @@ worst setup at +49.5 ps on the global routes and +54.1 ps on the routed netlist,
 that spread (specification, section 15.3). Sign-off of release 2.0 reads the top's hold at
 +7.9 ps at FF and its setup at +56.7 ps at SS at 833.3 ps. Flat hold across the tile edge at FF
 is +31.0 ps, and flat hold over both levels +6.0 ps (run 29). Sign-off of release 2.2 reads the
-top's hold at +7.9 ps at FF and its setup at +56.4 ps at SS (run 37), and that of release 2.1
-+7.8 ps and +40.6 ps, with flat hold +35.0 ps across the tile edge and +7.0 ps over both levels
-(run 32). A chip team that times the block by the top's own views should keep a similar margin
-on hold, because the top's views were not compared with its netlist in this way.
+top's hold at +5.5 ps at FF and its setup at +56.7 ps at SS, with flat hold +17.6 ps across the
+tile edge and +7.9 ps over both levels (run 38). Sign-off of release 2.1 reads +7.8 ps and
++40.6 ps, with flat hold +35.0 ps across the tile edge and +7.0 ps over both levels (run 32). A
+chip team that times the block by the top's own views should keep a similar margin on hold,
+because the top's views were not compared with its netlist in this way.
 
 11 What was not checked
 =======================
@@ -635,12 +636,10 @@ on hold, because the top's views were not compared with its netlist in this way.
 The checks below were not made, or were made only in part.
 
 * DRC ran on 193 of the top die's 962 windows and on 36 of the tile's 99, as sign-off samples
-  them (run 37). Markers of the rules that stock blocks break too were not judged.
-* Release 2.2's build (run 37) has no static drop of the top at sign-off, and the project's own
-  checks did not run on it: the scan shift and reset simulations, the flat timing, the
-  synchronizers' MTBF, the half-cycle paths, the metastability sweep and the 1.125 GHz grade.
-  ``make signoff`` stops when the top's sign-off fails (section 12). Figures of those checks are
-  release 2.1's and name its runs.
+  them (run 38). Markers of the rules that stock blocks break too were not judged.
+* The release script's second ``make handoff``, after the sign-off, was stopped and removed the
+  collected views from the build folder; the views of the first collection were read back and
+  are written again by ``make handoff`` from the same build.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it traced the tiles and the memories to their pins only.
 * The delay memory has an empty GDS cell and a typical-only model. Its timing, power and the
@@ -673,18 +672,42 @@ The checks below were not made, or were made only in part.
 12 Sign-off status
 ==================
 
-Release 2.2's layout was built from RTL to GDS and run through sign-off in run 37, a clean build
-of commit cc0e370 with ``make signoff``, which records the figures and does not apply the
-release bars. The tile gave SIGNOFF PASS in 27 checks, with setup +42.8 ps at SS and hold
-+7.1 ps at FF, 12.62 mW at TT on the workload and a die of 8,958 um². The top passed 29 checks,
-with setup +56.4 ps at SS and hold +7.9 ps at FF, a die of 93,902 um² against the goal of at
-most 98,000 um², 254.93 mW for the block against 273.0 mW (an estimate) and 20,072 cells (20,216
-in release 2.1). It gave SIGNOFF FAIL on the static drop check alone, which stopped before its
-analysis because the sign-off configuration still held release 2.1's bump points, and those lie
-on no strap of their net on the narrower die (section 7.2). ``make signoff`` stops when a level
-fails, so the project's own checks did not run on that build. Release 2.2 is signed off when its
-release run gives SIGNOFF PASS for both levels under the release bars and every own check
-passes.
+Release 2.2's release run, run 38, is a clean build of the release commit e6a19a2 with
+``make signoff`` under the release bars. The tile gave SIGNOFF PASS in 28 checks, with setup
++42.8 ps at SS and hold +7.1 ps at FF, 12.62 mW at TT on the workload and a die of 8,958 um².
+The top gave SIGNOFF PASS in 31 checks, with setup +56.7 ps at SS and hold +5.5 ps at FF, a die
+of 93,902 um² against the goal of at most 98,000 um², 254.88 mW for the block against 273.0 mW
+and a static drop of 0.78% on its worse rail (both estimates), and 19,775 cells (20,216 in
+release 2.1).
+
+The project's own checks on the same build passed in the scan shift simulation through all 20
+chains (79,730 flops), the four-state reset simulation (796 samples, none unknown), the flat
+timing at SS, FF and TT (section 3), the half-cycle listing at both levels alone and flat, the
+floorplan checks of both levels, the Vt mix (SLVT 13.99% of the routed tile's cells and 8.31% of
+the routed top's), the hold breakdown (1,692 hold buffers against a limit of 1,822, all traced
+to a clock) and the setup slack through the top's 1,711 delay cells (worst +44.2 ps against the
+margin of 30 ps). The synchronizers' check gave an MTBF of 7.73e4 years for eight blocks against
+a target of 1,000 years (release 2.1: 1.33e5 years). At the 1.125 GHz grade the testbench passed
+all 12 of its runs at 0.8888 ns, and at 888.8 ps the tile met setup by +71.8 ps at SS and hold
+by +7.9 ps at FF, the top +75.7 ps and +5.7 ps, and both levels flat +86.1 ps and +7.9 ps.
+
+``make handoff HANDOFF_RUN=38`` collected release 2.2's hand-off from run 38's build once its layout was complete, and ``make handoff-readback`` read every view back after the top's sign-off; both passed. Release 2.2 is signed off.
+
+A first release run on commit 1dd9f1c was stopped after CI failed the top's floorplan check on
+that commit, which found a spare group in row 0's centre channel, and commit e6a19a2 moves that
+group and brings the latest clock sink, which a trial read at 596.0 ps, back inside 595 ps.
+
+Run 37, a clean build of commit cc0e370 with ``make signoff``, which records the figures and does
+not apply the release bars, was the rehearsal for release 2.2. Its tile gave SIGNOFF PASS in 27
+checks. Its top passed 29 checks, with setup +56.4 ps at SS and hold +7.9 ps at FF, 254.93 mW for
+the block against 273.0 mW (an estimate) and 20,072 cells (20,216 in release 2.1), and gave
+SIGNOFF FAIL on the static drop check alone. The sign-off configuration still held release 2.1's
+bump points, which lie on no strap of their net on the narrower die (section 7.2). The
+configuration now holds release 2.2's points. The project's own checks, run afterwards on the
+same build, passed but for the top's floorplan check, which found the outer south spare groups
+outside their band, and the flat timing's port-register spread (section 3). Release 2.2's flow
+stacks the south spare groups of each side at the middle of their memory column and keeps the
+top row's hop registers in the command side's placement region.
 
 Release 2.1's release run, run 33, a clean build of the release commit 8192607, gave SIGNOFF
 PASS for the tile and SIGNOFF PASS for the top under the release bars at 833.3 ps, and every

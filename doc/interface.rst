@@ -456,8 +456,8 @@ pulse is not specified. The resets may be asserted and released in any order.
 Every signal that crosses between the clocks, and each reset pin's release, passes a
 synchronizer of two flops side by side on one clock leaf. With the kit's measured
 metastability figures, the highest packet rate and a reset cycle of at most one per 40 ns, the
-synchronizers of eight blocks together have an MTBF of 1.3e5 years at SS (specification,
-section 10.5; release 2.1's layout, run 32).
+synchronizers of eight blocks together have an MTBF of 7.7e4 years at SS (specification,
+section 10.5; release 2.2's layout, run 38). Release 2.1's layout gave 1.3e5 years (run 32).
 
 9.2 Core reset alone
 --------------------
@@ -653,10 +653,12 @@ side on one clock leaf, which gives the synchronizers of eight blocks an MTBF of
 SS (section 9.1). The datasheet now states the duty cycle that ``core_clk`` must keep at the
 pin, 48 to 52% (section 1), which the constraints of both levels time.
 
-Release 2.2 recovers area. The tile is synthesized with smaller cells, and the block is laid
-out again on a smaller outline. Its ports, registers, command set, timing windows and reset
+Release 2.2 recovers area. The tile is synthesized with smaller cells, and the block is laid out
+again on a smaller outline. Its ports, registers, command set, timing windows and reset
 behaviour are those of release 2.1. The pins keep their edges and order at the positions that
-the Parrot-RBF Integration Notes give (section 5.1).
+the Parrot-RBF Integration Notes give (section 5.1). Its release run, run 38, a clean build of
+commit e6a19a2, gave SIGNOFF PASS for the tile and the top under the release bars, and its
+hand-off was collected and read back (Parrot-RBF Integration Notes, section 12).
 
 =========== ============== =========== =============================================================
 Release     Commit         Run         Change
@@ -690,6 +692,6 @@ Release     Commit         Run         Change
 2.1         8192607        33          Synchronizers side by side on one clock leaf, with an MTBF
                                        of 1.3e5 years for eight blocks, and the duty cycle of
                                        ``core_clk`` at the pin (48 to 52%). No port changes.
-2.2         cc0e370        37          Area recovery: a smaller tile and a smaller outline. No
+2.2         e6a19a2        38          Area recovery: a smaller tile and a smaller outline. No
                                        port or behaviour changes.
 =========== ============== =========== =============================================================
