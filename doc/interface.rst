@@ -24,8 +24,8 @@ specification derives the delay law, the filters and the sample format.
 
 Times and rates in this datasheet are given at 833.3 ps. A part of the 1.125 GHz grade runs
 ``core_clk`` at 888.8 ps from the same build. Everything counted in cycles, edges, ticks or
-bits is the same at both grades, and the specification lists the figures of both (section 15,
-Speed grades).
+bits is the same at both grades, except the core cycles that the 20 ns reset minimum spans
+(section 9.1). The specification lists the figures of both grades (section 15, Speed grades).
 
 2 Top-level ports
 =================
@@ -113,7 +113,8 @@ in the same cycle.
 to 0, and they stay 0 until a line starts. A ``cfg_write`` sampled on an edge that also samples
 ``seq_reset`` = 1 is lost, and one sampled on the first edge with ``seq_reset`` = 0 is
 written. ``seq_reset`` must stay 1 for at least three edges, which clear the pending, armed and
-active banks in turn. The top holds it for at least 25 cycles after a 20 ns core reset.
+active banks in turn. The top holds it for at least 24 cycles after a 20 ns core reset at
+either grade.
 
 3.2 Frames and line starts
 --------------------------
@@ -287,6 +288,12 @@ leaves no trace at the ports or registers.
 * The packet FIFO has a free entry, as the command side sees it, when the packet is checked.
 * The command side does not see the core domain in reset (section 9).
 
+The FIFO fills only during a line-start hold (section 8.3). No packet is dropped when the CRC
+words of successive packets are sampled at least 20 ns apart (24 ns at 888.8 ps) and marks that
+start lines are at least two blocks (16 ticks) apart, and a faster stream can lose a packet
+during a line-start hold, whole. The specification derives both figures (section 8,
+Configuration and lines).
+
 6.5 Delivery
 ------------
 
@@ -321,9 +328,9 @@ Beam   C      C_INC  SX     SY     F      F_INC  Reserved
 ====== ====== ====== ====== ====== ====== ====== ==========
 
 The parameters are listed below, with their effect once they are in the active bank. Every
-register of every bank resets to 0. The specification derives the delay of each element from
-them (section 5, Delay law) and gives the legal delay range, 12 to 240 ticks (80 ns to
-1.60 us), with the outcome outside it (section 4.5, Legal delay range).
+register of every bank resets to 0. The specification derives the delay n of each element from
+them (section 5, Delay law) and gives the legal delay range with the outcome outside it
+(section 4.5, Legal delay range).
 
 ===== ====== ================================= ==============================================
 Param Name   Format                            Effect
@@ -344,8 +351,10 @@ Param Name   Format                            Effect
 The parameters count ticks, and a tick lasts 6.67 ns at 1.2 GHz against 7.11 ns at 1.125 GHz.
 For the same probe geometry the controller must therefore scale C, SX, SY and F by 16/15 at
 1.2 GHz. C_INC and F_INC count ticks per block of 8 ticks and keep their values. The legal
-range is 80 ns to 1.60 us at 1.2 GHz and 85 ns to 1.71 us at 1.125 GHz, so a delay of 1.65 us
-is legal only at 1.125 GHz.
+range, 12 to 240 ticks, bounds n + w, the delay counted from the line's first block boundary,
+where w is the line's wait (section 8.1). A delay n is therefore legal at every phase of the
+mark from 12 to 233 ticks (80 ns to 1.55 us at 1.2 GHz, 85 ns to 1.66 us at 1.125 GHz), so a
+delay of 1.65 us is legal only at 1.125 GHz.
 
 7.2 Banks
 ---------
@@ -405,18 +414,19 @@ no gap.
 8.2 Timing of a line command
 ----------------------------
 
-The command side pushes a packet two ``cmd_clk`` cycles after it samples the CRC word. The
-entry then crosses into ``core_clk`` and passes one register stage on its way south, and the
-sequencer takes it in the third core cycle after the push at the earliest. After a take the
-sequencer takes the next entry three cycles later at the earliest. A line command counts for a
-mark only if the sequencer took it two cycles or more before it sees the mark. With the FIFO
-otherwise empty, a line command whose CRC word is sampled 20 ns or more before the element pins
-sample the marked beat arms this line. One whose CRC word is sampled less than 10 ns before that
-beat, or later, arms the next line. In between, the phase of the two clocks decides. Either
-way the sequencer decides once, so every tile starts the same line, and each tile runs it with
-one complete parameter set. The same bounds hold for a second line command while a line is
-armed (section 8.3). It either gives the marked line its parameters or arms the line after it.
-The tile mask does not change these bounds, and they hold at both speed grades.
+The command side pushes a packet two ``cmd_clk`` cycles after it samples the CRC word. The entry
+then crosses into ``core_clk`` and passes one register stage on its way south, and the sequencer
+takes it in the third core cycle after the push at the earliest. After a take the sequencer
+takes the next entry three cycles later at the earliest. A line command counts for a mark only
+if the sequencer took it two cycles or more before it sees the mark, or one cycle or more for a
+second line command while a line is armed. With the FIFO otherwise empty, a line command whose
+CRC word is sampled 20 ns or more before the element pins sample the marked beat arms this line.
+One whose CRC word is sampled less than 10 ns before that beat, or later, arms the next line. In
+between, the phase of the two clocks decides. Either way the sequencer decides once, so every
+tile starts the same line, and each tile runs it with one complete parameter set. The same
+bounds hold for a second line command while a line is armed (section 8.3). It either gives the
+marked line its parameters or arms the line after it. The tile mask does not change these
+bounds, and they hold at both speed grades.
 
 8.3 Special cases
 -----------------
@@ -447,11 +457,12 @@ no line command has selected since the last core reset therefore gives unspecifi
 --------------
 
 Both resets are active low, asserted asynchronously and released inside the block through
-two-flop reset synchronizers. Each must be held low for at least 20 ns (25 ``core_clk`` or
-5 ``cmd_clk`` cycles) with both clocks running, as the specification derives (section 11,
-Resets), and must stay high for at least 20 ns after each release, which bounds the rate at
-which the synchronizers see a release (specification, section 10.5). The outcome of a shorter
-pulse is not specified. The resets may be asserted and released in any order.
+two-flop reset synchronizers. Each must be held low for at least 20 ns (25 ``core_clk`` cycles
+at 833.3 ps, 23 at 888.8 ps, or 5 ``cmd_clk`` cycles) with both clocks running, as the
+specification derives (section 11, Resets), and must stay high for at least 20 ns after each
+release, which bounds the rate at which the synchronizers see a release (specification, section
+10.5). The outcome of a shorter pulse is not specified. The resets may be asserted and released
+in any order.
 
 Every signal that crosses between the clocks, and each reset pin's release, passes a
 synchronizer of two flops side by side on one clock leaf. With the kit's measured
@@ -590,9 +601,11 @@ address or other resource.
      - It is ignored, and a running line goes on.
    * - A packet into a full FIFO
      - The packet is dropped whole. The FIFO fills only during a line-start hold, with four
-       packets. Its core side frees an entry when the sequencer takes a packet after the hold,
-       and the command side sees the free entry 5 to 17 ns later, so a packet checked in that
-       interval is kept or dropped.
+       packets. No packet is dropped when the stream keeps the spacing of section 6.4, and a
+       faster stream can lose a packet during a line-start hold, whole. The FIFO's core side
+       frees an entry when the sequencer takes a packet after the hold. A packet checked
+       5.7 ns or less after that take still finds the FIFO full, one checked 6.5 ns or more
+       after it finds the entry free, and in between the phase of the clocks decides.
    * - A write to a reserved address
      - It is ignored.
    * - A write and a line start in one cycle

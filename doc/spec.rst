@@ -551,14 +551,54 @@ taken twice, and none is skipped, because the FIFO moves on only for a take. The
 copy of the head entry and no entry of its own, so the FIFO still holds 4 packets.
 
 A line command arms a mark only if the sequencer took it two cycles or more before it sees the
-mark. The command side pushes a packet 8 ns after it samples the CRC word, the write pointer
-takes two ``core_clk`` edges to cross and the entry stage one more, so the sequencer takes an
-entry in the third core cycle after the push at the earliest. A line command whose CRC word is
-sampled 8 ns + 4 x 833.3 ps = 11.33 ns or less before the element pins sample the marked beat
-therefore never arms that mark, 1.3 ns beyond the datasheet's 10 ns. With the FIFO otherwise
-empty, the crossing takes at most one more cycle, and an earlier write still being issued holds
-the take for at most two, so a line command whose CRC word is sampled 8 ns + 7 x 833.3 ps =
-13.83 ns or more before the beat arms it, inside the datasheet's 20 ns.
+mark, because the mark also needs the armed flag of the cycle before. A second line command
+while a line is armed counts for the mark if the sequencer took it one cycle or more before.
+The flag is already set, and the command's arm pulse reaches the tiles by frame cycle 39 of the
+announcing frame, long before they copy the armed banks at the end of frame cycle 60. The marked
+line then runs the second command's parameters in every tile of its mask, and the mark clears
+the flag, so the next mark is not armed. The command side pushes a packet 8 ns after it samples
+the CRC word, the write pointer takes two ``core_clk`` edges to cross and the entry stage one
+more, so the sequencer takes an entry in the third core cycle after the push at the earliest. A
+line command whose CRC word is sampled 8 ns + 4 x 833.3 ps = 11.33 ns or less before the element
+pins sample the marked beat therefore never arms that mark, 1.3 ns beyond the datasheet's 10 ns.
+A second line command sampled 8 ns + 3 x 833.3 ps = 10.5 ns or less before the beat never gives
+the marked line its parameters, 0.5 ns beyond. With the FIFO otherwise empty, the crossing takes
+at most one more cycle, and an earlier write still being issued holds the take for at most two,
+so a line command whose CRC word is sampled 8 ns + 7 x 833.3 ps = 13.83 ns or more before the
+beat arms it, inside the datasheet's 20 ns.
+
+The FIFO fills only while the sequencer holds its takes for a line start. Outside a hold the
+sequencer takes an entry in the third or fourth core cycle after its push, and the next packet
+comes 12 ns later at the earliest, so entries do not pile up. A hold lasts 8w + 19 cycles from
+the cycle in which the sequencer sees the mark (Parrot-RBF Interface datasheet, section 8.3), at
+most 75 cycles (62.5 ns) for w = 7. An entry waits if its take would fall in that first cycle or
+later. The earliest entry that waits therefore has its CRC word sampled 8 ns + 3 x 833.3 ps
+before that cycle starts, or up to 833.3 ps earlier when the write pointer's crossing takes its
+full bound (section 10.3). The sequencer takes it in the first cycle after the hold, and the
+read pointer moves at the end of the next cycle, 77 cycles after the mark. A packet finds the
+entry free only if the command side samples its CRC word after the read pointer has crossed,
+which takes up to another 833.3 ps. A packet checked 2 x 833.3 ps + 4 ns = 5.7 ns or less after
+the take therefore still finds the FIFO full, and one checked 6.5 ns or more after it finds the
+entry free (5.8 and 6.6 ns at 888.8 ps). The waiting entry and the next three packets fill the
+FIFO, so the fourth packet after the waiting entry is the first that can be dropped. With CRC
+words sampled N apart it is kept when 4N exceeds 8 ns + 3 x 833.3 ps + 77 x 833.3 ps +
+2 x 833.3 ps = 76.3 ns, that is N > 19.1 ns. At 888.8 ps, where the crossings keep their bound
+of 833.3 ps, 4N must exceed 8 ns + 80 x 888.8 ps + 1.67 ns = 80.8 ns, and N > 20.2 ns. CRC words
+are sampled on ``cmd_clk`` edges 4 ns apart, so the datasheet gives 20 ns, and 24 ns at
+888.8 ps. Once the hold ends, the sequencer takes an entry every three cycles, or every five
+behind a write of four words, and the FIFO empties long before the next packet comes.
+
+Lines that start back to back drain the FIFO far more slowly. The sequencer can take the next
+line command in the first cycle after a hold, and a mark seen two cycles later or after starts
+the next line. Marks are seen on patch-0 beats only, so when the next mark falls on the tick
+three after the line's first block boundary, only 5 cycles lie between the two holds. The
+sequencer takes one or two entries in them, while the 64 cycles of a block bring 2.7 packets at
+20 ns, and the FIFO fills within a few lines. A mark at least two blocks (16 ticks) after the
+last mark that started a line leaves at least 8 x (16 - 7) - 19 = 53 cycles between the holds.
+The sequencer takes the four waiting entries in at most 20 of them and every later packet within
+four cycles of its push, so each hold starts with at most one entry waiting, as above. The
+datasheet therefore asks for marks that start lines at least two blocks apart as well
+(Parrot-RBF Interface datasheet, section 6.4).
 
 9 Floorplan
 ===========
@@ -1230,10 +1270,10 @@ clears the FIFO's write side (8 ns more), 16.2 ns in all. The other chains are s
 reset reaches the last tile flops after the distribution register, four row stages and the
 tile's port register, and the tile clears its pending, armed and active banks on three edges in
 turn, so row 3's tiles finish on edge 9 (7.5 ns). The tile needs ``seq_reset`` high for at
-least three cycles, and the top holds it for at least 25. The command reset reaches its distribution
-register at the first ``cmd_clk`` edge and clears the receiver at the second (8 ns), and the
-FIFO's read side three ``core_clk`` edges after the first. The 20 ns minimum covers the longest
-chain with 3.8 ns to spare.
+least three cycles, and the top holds it for at least 24 at either grade. The command reset
+reaches its distribution register at the first ``cmd_clk`` edge and clears the receiver at the
+second (8 ns), and the FIFO's read side three ``core_clk`` edges after the first. The 20 ns
+minimum covers the longest chain with 3.8 ns to spare.
 
 What a reset of one domain alone does is listed below.
 
@@ -1485,6 +1525,8 @@ read round trip, 3 cycles (limit 6)         2.67 ns         2.5 ns          3.2
                                             (5.33 ns)       (5.0 ns)
 line command never arms, at or below        11.56 ns        11.33 ns        8
 line command arms, at or above              14.22 ns        13.83 ns        8
+second command never counts, at or below    10.67 ns        10.5 ns         8
+packet spacing with no drop, at least       24 ns           20 ns           8
 logic per stage in a tile, after derate     665 ps          613 ps          13.1
 budget per stage in a tile                  650 ps          600 ps          13.1
 tile to spine, after derate                 608 ps          556 ps          13.1
