@@ -151,8 +151,8 @@ the first element that it handles for the line, as listed below.
 Frame cycle    Change at the announced line
 ============== ===============================================================================
 48             ``seq_start`` and ``seq_wait`` at the tile pins (frame before the line)
-60             the armed bank is copied into the active bank and F_acc is loaded
-61             C_acc is loaded
+60             the armed bank, C included, is copied into the active bank and F_acc is loaded
+61             C_acc is loaded from the active bank's C
 62             the legal-range limits of the read window take the line's wait (section 5.4)
 1              the line's first frame: ``seq_wait`` and the read enable apply from element 0,
                and the first-block flag travels with every element down to the filters

@@ -45,6 +45,7 @@ module rbf_tile_config #(
         logic [PARAMS-1:0][15:0] pending;
         logic [PARAMS-1:0][15:0] armed;
         logic [PARAMS-1:0][15:0] armed_inverted;
+        logic [15:0]             active_base;
         logic [15:0]             active_base_step;
         logic [15:0]             active_steer_x_value;
         logic [15:0]             active_steer_y_value;
@@ -113,8 +114,10 @@ module rbf_tile_config #(
         // Active bank
         // ------------------------------------------------------------------
 
-        // C and F live on in their accumulators, so only the slopes and
-        // increments are copied, together with the reload of F.
+        // C is copied with the rest at the edge that reloads F, and its
+        // accumulator loads it a cycle later from this copy. The armed bank
+        // can change at that edge, when a line command is taken in the
+        // first cycle after a line-start hold.
         logic active_clock;
 
         rbf_clock_gate u_active_gate (
@@ -125,6 +128,7 @@ module rbf_tile_config #(
         );
 
         always_ff @(posedge active_clock) begin
+            active_base          <= armed[PARAM_BASE];
             active_base_step     <= armed[PARAM_BASE_STEP];
             active_steer_x_value <= armed[PARAM_STEER_X];
             active_steer_y_value <= armed[PARAM_STEER_Y];
@@ -180,7 +184,7 @@ module rbf_tile_config #(
 
         always_ff @(posedge base_clock) begin
             if (load_base || reset) begin
-                base_value      <= {armed[PARAM_BASE], 8'd0};
+                base_value      <= {active_base, 8'd0};
                 base_hold_value <= 1'b1;
             end else begin
                 base_value      <= base_sum[23:0];
