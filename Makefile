@@ -31,13 +31,24 @@ include tb/gen/vectors.mk
 
 .PHONY: test model-test bench history history-bad tile-reset gate-reset gate-reset-bad vectors designs mutant-proofs
 
-test: model-test bench history
+test: model-test bench line-hold history
 
 model-test:
 	$(PYTHON) model/test_model.py
 
 bench:
 	$(PYTHON) tb/run.py
+
+# The top's bench on its own case of a line command pushed inside a
+# line-start hold, at both grades, and on a copy of the RTL that loads
+# C from the armed bank at the line start, which must fail
+.PHONY: line-hold line-hold-bad
+
+line-hold:
+	$(PYTHON) tests/cases/line_hold/run.py --out build/line_hold $(LINE_HOLD_PERIODS)
+
+line-hold-bad:
+	$(PYTHON) tests/cases/line_hold/run.py --bad --out build/line_hold_bad $(LINE_HOLD_PERIODS)
 
 # The element history's unit bench and proof, and the same on broken
 # copies, each of which must fail
@@ -110,7 +121,7 @@ signoff-top: signoff-tile top views-top
 # the rest is done.
 signoff: signoff-top
 	@status=0; \
-	$(MAKE) -k own-checks reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-tile vt-mix-routed-top vt-mix-routed-bad \
+	$(MAKE) -k own-checks line-hold reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-tile vt-mix-routed-top vt-mix-routed-bad \
 	    check-floorplan-tile check-floorplan-top check-floorplan-bad-top check-floorplan-bad-tile \
 	    mutant-proofs gate-reset gate-reset-bad cell-classes-top hold-breakdown-top hold-breakdown-bad \
 	    hold-cells-setup-top hold-cells-setup-bad tile-area tile-area-bad power-sources power-sources-bad \
@@ -228,4 +239,4 @@ handoff-readback:
 
 .PHONY: ci
 
-ci: bench-4state history-bad vectors-check vectors-check-bad tile-reset gate-reset gate-reset-bad reset-mutant signoff-quick place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top tile-area-bad power-sources power-sources-bad
+ci: bench-4state history-bad vectors-check vectors-check-bad line-hold-check line-hold-bad tile-reset gate-reset gate-reset-bad reset-mutant signoff-quick place-tile check-floorplan-tile check-floorplan-bad-tile equivalence-tile equivalence-tile-placed early-tile early-top check-floorplan-top check-floorplan-bad-top tile-area-bad power-sources power-sources-bad

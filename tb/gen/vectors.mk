@@ -12,7 +12,7 @@ GEN_JOBS      ?= 4
 GENERATOR      = tb/gen/make_vectors.py
 GENERATOR_ALL  = $(GENERATOR) tb/gen/timeline.py model/rbf_model.py
 
-.PHONY: vectors-check vectors-check-bad grade-bench grade-bench-bad grade-cases grade-cases-bad
+.PHONY: vectors-check vectors-check-bad line-hold-check grade-bench grade-bench-bad grade-cases grade-cases-bad
 
 # Generator run into folder $(1), with options $(2) and log $(3)
 define generate
@@ -50,6 +50,27 @@ vectors-check-bad: vectors-check
 	grep -q "^vectors-check: FAIL" $(GEN_DIR)/vectors-check-bad.log
 	grep -q "^Files .*/workload_exp.hex and .*/workload_exp.hex differ" $(GEN_DIR)/vectors-check-bad.log
 	@echo "vectors-check-bad: PASS the copy with one flipped bit was refused"
+
+# ------------------------------------------------------------------
+# Own case of the line command pushed inside a line-start hold
+# ------------------------------------------------------------------
+
+# The design's period and the 1.125 GHz grade, a vector folder each
+LINE_HOLD_PERIODS ?= 0.8333 0.8888
+LINE_HOLD_CASE     = tests/cases/line_hold
+LINE_HOLD_OUT      = $(GEN_DIR)/line_hold
+LINE_HOLD_CHECKS   = $(addprefix line-hold-check-,$(LINE_HOLD_PERIODS))
+
+.PHONY: $(LINE_HOLD_CHECKS)
+
+line-hold-check: $(LINE_HOLD_CHECKS)
+
+$(LINE_HOLD_CHECKS): line-hold-check-%:
+	rm -rf $(LINE_HOLD_OUT)/$* && mkdir -p $(LINE_HOLD_OUT)/$*
+	$(PYTHON) $(LINE_HOLD_CASE)/make_case.py --period $* --out $(LINE_HOLD_OUT)/$* > $(LINE_HOLD_OUT)/$*.log 2>&1 || \
+	    { tail -20 $(LINE_HOLD_OUT)/$*.log; exit 1; }
+	sed -n 2p $(LINE_HOLD_OUT)/$*.log
+	@$(call compare_vectors,$(LINE_HOLD_OUT)/$*,$(LINE_HOLD_CASE)/$*,line-hold-check-$*)
 
 # ------------------------------------------------------------------
 # Testbench at the second grade
