@@ -459,54 +459,69 @@ M8         horizontal straps at 6.25 um pitch
 M9         vertical straps at 6.25 um pitch, the block's supply pins
 ========== ============================================================================
 
-7.2 Bump sites
---------------
+7.2 Bump map
+------------
 
-The block is fed at the chip's bump sites over it, and not along whole straps. Release 2.2
-has 40 sites, as listed below (run 38): five columns 50 um apart, the middle one on the
-spine's centre line, and two rows for each row of tiles, a quarter of the row pitch either side
-of the row's middle. Each site feeds the nearest ``VDD`` strap and the nearest ``VSS`` strap
-on M9, at three points 6 um apart along a pad of about 12 um, so each net has 120 source
-points. The chip must land a bump on each site with both nets, or give the block the same or a
-stiffer supply.
+The block is fed at the chip's bumps over it, and not along whole straps. Each bump carries one
+net. The map has 40 sites, which follow the outline: five columns 50 um apart, the middle one
+on the spine's centre line, and two rows for each row of tiles, a quarter of the row pitch
+either side of the row's middle, so that the rows stand 45.36 um apart. ``VDD`` and ``VSS``
+alternate along both axes, with ``VDD`` at the south-west site, which gives each net 20 bumps.
+The smallest bump pitch is 45.36 um, along the spine, and a bump's nearest neighbour of the
+same net is 67.5 um away on the diagonal. The chip must land a bump of the listed net on each
+site, on a pad of at least 12 x 12 um centred on the site and joined to every M9 strap of its
+net under it, or give the block the same or a stiffer supply.
 
-============== ==========================================================================
-Item           Positions (um)
-============== ==========================================================================
-site x         29.384, 79.384, 129.384, 179.384, 229.384
-site y         22.680, 68.040, 113.400, 158.760, 204.120, 249.480, 294.840, 340.200
-``VDD`` points on M9 at x = 29.884, 79.884, 129.884, 179.884 and 229.884 (the strap
-               centred 0.500 um east of the site), each at the site's y and 6 um below and
-               above it
-``VSS`` points on M9 at x = 26.884, 76.884, 126.884, 176.884 and 226.884 (the strap
-               centred 2.500 um west of the site), at the same y as the ``VDD`` points
-============== ==========================================================================
+The net of each site is listed below, by the site's y (rows) and x (columns) in um.
 
-In release 2.1 the columns stood at x = 33.056 to 233.056 um and the rows at y = 21.600 to
-369.360 um, 49.68 um apart (run 33). The sites move with the spine's centre line and the row
-pitch of 90.72 um, and their count and their place on the straps are unchanged.
+============ ========== ========== ========== ========== ==========
+y            29.384     79.384     129.384    179.384    229.384
+============ ========== ========== ========== ========== ==========
+340.200      ``VSS``    ``VDD``    ``VSS``    ``VDD``    ``VSS``
+294.840      ``VDD``    ``VSS``    ``VDD``    ``VSS``    ``VDD``
+249.480      ``VSS``    ``VDD``    ``VSS``    ``VDD``    ``VSS``
+204.120      ``VDD``    ``VSS``    ``VDD``    ``VSS``    ``VDD``
+158.760      ``VSS``    ``VDD``    ``VSS``    ``VDD``    ``VSS``
+113.400      ``VDD``    ``VSS``    ``VDD``    ``VSS``    ``VDD``
+68.040       ``VSS``    ``VDD``    ``VSS``    ``VDD``    ``VSS``
+22.680       ``VDD``    ``VSS``    ``VDD``    ``VSS``    ``VDD``
+============ ========== ========== ========== ========== ==========
+
+A pad of 12 um covers two M9 straps of its net, since each net's straps lie 6.25 um apart
+(section 7.1). The analysis feeds each of them at three points, at the site's y and 6 um below
+and above it, so each net has 120 source points. The straps are listed below.
+
+========= ==========================================================================
+Net       M9 straps fed by a bump
+========= ==========================================================================
+``VDD``   centred 5.750 um west and 0.500 um east of the site (x = 23.634 and
+          29.884 um at the south-west site)
+``VSS``   centred 2.500 um west and 3.750 um east of the site (x = 76.884 and
+          83.134 um at the site x = 79.384, y = 22.680 um)
+========= ==========================================================================
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top, with
 the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures are listed below. The top's figures count about 8.6 mW for each delay
-memory at 1.2 GHz (its Liberty's energy and the specification's 2 mW), so they are estimates.
-Release 1.4 gave 0.37% in the tile and 0.84% at the top on its worse rail (run 25), which the
-specification scales to about 0.39% and at most 0.90% at 1.2 GHz (section 12).
+counted. The figures are listed below. The top's were read on run 38's layout, built again from
+commit ceb333e and fed at this map, and count about 8.6 mW for each delay memory at 1.2 GHz (its
+Liberty's energy and the specification's 2 mW), so they are estimates.
 
 ========== ====== ================================== ================================== ==========
 Level      Run    ``VDD``                            ``VSS``                            Limit
 ========== ====== ================================== ================================== ==========
 tile       38     0.47% (3.31 mV)                    0.48% (3.36 mV)                    0.5%
-tile       32     0.35% (2.42 mV)                    0.38% (2.66 mV)                    0.5%
-top        38     0.78% (5.49 mV)                    0.71% (4.99 mV)                    1.5%
-top        32     0.67% (4.69 mV)                    0.88% (6.19 mV)                    1.5%
+top        38     1.13% (7.89 mV)                    1.13% (7.91 mV)                    1.5%
 ========== ====== ================================== ================================== ==========
 
-Release 2.2's tile keeps 0.02% of its share, where release 2.1's kept 0.12%, and its top keeps
-0.72%, where release 2.1's kept 0.62%. Sign-off fed the top at release 2.2's 120 source points
-of each net. The flow's own estimate, which feeds each net at the 40 site centres alone, reads
-1.12% on ``VDD`` and 1.17% on ``VSS`` at the top on release 2.2's build (run 38), against 1.29%
-and 1.33% on release 2.1's (run 33).
+The top keeps 0.37% of its share, and the block drops at most 1.61% of its 2%. Each net has half
+as many bumps as sites, so the top's drop is higher than the 0.78% and 0.71% that run 38 read
+with both nets fed at every site, a map that no package can build. The worst nodes lie at the
+ends of the spine, where its column of sites carries the other net: on ``VDD`` the delay memory
+``u_ram_p6_m1`` at the north end, and on ``VSS`` a cell of the centre channel at the south
+end. The flow's
+own analysis feeds the same 120 points of each net, with 17 mW for each tile and the top's
+cells at an activity of 0.2, and reads 1.23% on ``VDD`` and 1.29% on ``VSS`` on the same
+layout.
 
 7.3 Power
 ---------

@@ -1323,15 +1323,28 @@ The block's estimate is (249.8 - 32) x 1.2 / 1.125 + 32 = 264.3 mW. The margins 
 cover the cells that the grade's timing fixes add (section 15).
 
 The static drop limit of 2% per rail is shared between the levels, because their drops add. The
-tile gets 0.5% (3.5 mV at 0.7 V) and the top 1.5% (10.5 mV). The top is fed at the chip's bump
-sites over the block, on M9, and not along whole straps. The sites lie on a grid of 50 um across
-(five columns, the middle one over the spine's centre line, at x = 33.056, 83.056, 133.056,
-183.056 and 233.056 um on the 266.112 um die) and about 50 um along the spine (two per row, a
-quarter of the row pitch either side of the row's middle), and each site feeds VDD and VSS on
-their own nearest M9 straps. The straps and sites over the spine are sized for its hot column of
-about 35 mW per row, not for the tile average. The static drop scales with the current, so
-release 1.4's 0.37% in the tile and 0.84% (est.) at the top (run 25) become about 0.39% and at
-most 0.90% (est.) at 1.2 GHz, inside the 0.5% and 1.5% shares.
+tile gets 0.5% (3.5 mV at 0.7 V) and the top 1.5% (10.5 mV). The top is fed at the chip's bumps
+over the block, on M9, and not along whole straps. A bump carries one net, and the map is
+derived from the outline as listed below.
+
+* **Sites.** Five columns 50 um apart (eight M9 strap pitches), the middle one over the spine's
+  centre line, and two rows for each row of tiles, a quarter of the row pitch either side of the
+  row's middle. The rows then stand half a row pitch apart, 45.36 um at the row pitch of
+  90.72 um, which is the smallest bump pitch. The die of 258.768 x 362.880 um holds 40 sites.
+* **Nets.** ``VDD`` and ``VSS`` alternate along both axes, from ``VDD`` at the south-west
+  site, 20 bumps each. Each spine row has one bump of each net on the centre line, and the
+  nearest bumps of the same net stand 67.5 um away on the diagonals, over the tiles.
+* **Pads.** A pad of 12 um square covers two M9 straps of its net, whose straps lie 6.25 um
+  apart. M9 is thin (0.4 ohm a square), so the pad's size counts, and each of those straps is
+  fed at the pad's centre and at both its ends.
+
+At the block's 254.9 mW (run 38) each net carries 364 mA at 0.70 V, 18 mA a bump on average. A
+spine row draws about 38 mW (55 mA), three bumps' worth, in under a fifth of the die's width,
+with one bump of each net over it, so the straps and sites over the spine are sized for that hot
+column and not for the tile average. On run 38's layout the map gives the top 1.13% on both
+rails (estimate), inside its 1.5%, and with the tile's 0.48% the block drops at most 1.61%. The
+worst nodes lie at the ends of the spine, where its column carries the other net (Parrot-RBF
+Integration Notes, section 7.2).
 
 13 Timing budgets
 =================

@@ -86,12 +86,12 @@ from = ["scan_in"]
 to = ["u_tile_*.scan_in"]
 reason = "scan data into the tiles' chains, which move only in the shift mode, where the tile's own run times them"
 
-# Power comes in at the chip's bumps over the block, on M9, three points
-# along each pad (flow/top/pdn.tcl places them and writes this list to
-# its bump report).
+# Power comes in at the chip's bumps over the block, one net to a bump,
+# on M9 at three points along each strap under a pad (flow/top/bumps.tcl
+# places them and writes this list to its bump report).
 [power]
-sources.VDD = [["M9", 29.884, 16.680], ["M9", 29.884, 22.680], ["M9", 29.884, 28.680], ["M9", 79.884, 16.680], ["M9", 79.884, 22.680], ["M9", 79.884, 28.680], ["M9", 129.884, 16.680], ["M9", 129.884, 22.680], ["M9", 129.884, 28.680], ["M9", 179.884, 16.680], ["M9", 179.884, 22.680], ["M9", 179.884, 28.680], ["M9", 229.884, 16.680], ["M9", 229.884, 22.680], ["M9", 229.884, 28.680], ["M9", 29.884, 62.040], ["M9", 29.884, 68.040], ["M9", 29.884, 74.040], ["M9", 79.884, 62.040], ["M9", 79.884, 68.040], ["M9", 79.884, 74.040], ["M9", 129.884, 62.040], ["M9", 129.884, 68.040], ["M9", 129.884, 74.040], ["M9", 179.884, 62.040], ["M9", 179.884, 68.040], ["M9", 179.884, 74.040], ["M9", 229.884, 62.040], ["M9", 229.884, 68.040], ["M9", 229.884, 74.040], ["M9", 29.884, 107.400], ["M9", 29.884, 113.400], ["M9", 29.884, 119.400], ["M9", 79.884, 107.400], ["M9", 79.884, 113.400], ["M9", 79.884, 119.400], ["M9", 129.884, 107.400], ["M9", 129.884, 113.400], ["M9", 129.884, 119.400], ["M9", 179.884, 107.400], ["M9", 179.884, 113.400], ["M9", 179.884, 119.400], ["M9", 229.884, 107.400], ["M9", 229.884, 113.400], ["M9", 229.884, 119.400], ["M9", 29.884, 152.760], ["M9", 29.884, 158.760], ["M9", 29.884, 164.760], ["M9", 79.884, 152.760], ["M9", 79.884, 158.760], ["M9", 79.884, 164.760], ["M9", 129.884, 152.760], ["M9", 129.884, 158.760], ["M9", 129.884, 164.760], ["M9", 179.884, 152.760], ["M9", 179.884, 158.760], ["M9", 179.884, 164.760], ["M9", 229.884, 152.760], ["M9", 229.884, 158.760], ["M9", 229.884, 164.760], ["M9", 29.884, 198.120], ["M9", 29.884, 204.120], ["M9", 29.884, 210.120], ["M9", 79.884, 198.120], ["M9", 79.884, 204.120], ["M9", 79.884, 210.120], ["M9", 129.884, 198.120], ["M9", 129.884, 204.120], ["M9", 129.884, 210.120], ["M9", 179.884, 198.120], ["M9", 179.884, 204.120], ["M9", 179.884, 210.120], ["M9", 229.884, 198.120], ["M9", 229.884, 204.120], ["M9", 229.884, 210.120], ["M9", 29.884, 243.480], ["M9", 29.884, 249.480], ["M9", 29.884, 255.480], ["M9", 79.884, 243.480], ["M9", 79.884, 249.480], ["M9", 79.884, 255.480], ["M9", 129.884, 243.480], ["M9", 129.884, 249.480], ["M9", 129.884, 255.480], ["M9", 179.884, 243.480], ["M9", 179.884, 249.480], ["M9", 179.884, 255.480], ["M9", 229.884, 243.480], ["M9", 229.884, 249.480], ["M9", 229.884, 255.480], ["M9", 29.884, 288.840], ["M9", 29.884, 294.840], ["M9", 29.884, 300.840], ["M9", 79.884, 288.840], ["M9", 79.884, 294.840], ["M9", 79.884, 300.840], ["M9", 129.884, 288.840], ["M9", 129.884, 294.840], ["M9", 129.884, 300.840], ["M9", 179.884, 288.840], ["M9", 179.884, 294.840], ["M9", 179.884, 300.840], ["M9", 229.884, 288.840], ["M9", 229.884, 294.840], ["M9", 229.884, 300.840], ["M9", 29.884, 334.200], ["M9", 29.884, 340.200], ["M9", 29.884, 346.200], ["M9", 79.884, 334.200], ["M9", 79.884, 340.200], ["M9", 79.884, 346.200], ["M9", 129.884, 334.200], ["M9", 129.884, 340.200], ["M9", 129.884, 346.200], ["M9", 179.884, 334.200], ["M9", 179.884, 340.200], ["M9", 179.884, 346.200], ["M9", 229.884, 334.200], ["M9", 229.884, 340.200], ["M9", 229.884, 346.200]]
-sources.VSS = [["M9", 26.884, 16.680], ["M9", 26.884, 22.680], ["M9", 26.884, 28.680], ["M9", 76.884, 16.680], ["M9", 76.884, 22.680], ["M9", 76.884, 28.680], ["M9", 126.884, 16.680], ["M9", 126.884, 22.680], ["M9", 126.884, 28.680], ["M9", 176.884, 16.680], ["M9", 176.884, 22.680], ["M9", 176.884, 28.680], ["M9", 226.884, 16.680], ["M9", 226.884, 22.680], ["M9", 226.884, 28.680], ["M9", 26.884, 62.040], ["M9", 26.884, 68.040], ["M9", 26.884, 74.040], ["M9", 76.884, 62.040], ["M9", 76.884, 68.040], ["M9", 76.884, 74.040], ["M9", 126.884, 62.040], ["M9", 126.884, 68.040], ["M9", 126.884, 74.040], ["M9", 176.884, 62.040], ["M9", 176.884, 68.040], ["M9", 176.884, 74.040], ["M9", 226.884, 62.040], ["M9", 226.884, 68.040], ["M9", 226.884, 74.040], ["M9", 26.884, 107.400], ["M9", 26.884, 113.400], ["M9", 26.884, 119.400], ["M9", 76.884, 107.400], ["M9", 76.884, 113.400], ["M9", 76.884, 119.400], ["M9", 126.884, 107.400], ["M9", 126.884, 113.400], ["M9", 126.884, 119.400], ["M9", 176.884, 107.400], ["M9", 176.884, 113.400], ["M9", 176.884, 119.400], ["M9", 226.884, 107.400], ["M9", 226.884, 113.400], ["M9", 226.884, 119.400], ["M9", 26.884, 152.760], ["M9", 26.884, 158.760], ["M9", 26.884, 164.760], ["M9", 76.884, 152.760], ["M9", 76.884, 158.760], ["M9", 76.884, 164.760], ["M9", 126.884, 152.760], ["M9", 126.884, 158.760], ["M9", 126.884, 164.760], ["M9", 176.884, 152.760], ["M9", 176.884, 158.760], ["M9", 176.884, 164.760], ["M9", 226.884, 152.760], ["M9", 226.884, 158.760], ["M9", 226.884, 164.760], ["M9", 26.884, 198.120], ["M9", 26.884, 204.120], ["M9", 26.884, 210.120], ["M9", 76.884, 198.120], ["M9", 76.884, 204.120], ["M9", 76.884, 210.120], ["M9", 126.884, 198.120], ["M9", 126.884, 204.120], ["M9", 126.884, 210.120], ["M9", 176.884, 198.120], ["M9", 176.884, 204.120], ["M9", 176.884, 210.120], ["M9", 226.884, 198.120], ["M9", 226.884, 204.120], ["M9", 226.884, 210.120], ["M9", 26.884, 243.480], ["M9", 26.884, 249.480], ["M9", 26.884, 255.480], ["M9", 76.884, 243.480], ["M9", 76.884, 249.480], ["M9", 76.884, 255.480], ["M9", 126.884, 243.480], ["M9", 126.884, 249.480], ["M9", 126.884, 255.480], ["M9", 176.884, 243.480], ["M9", 176.884, 249.480], ["M9", 176.884, 255.480], ["M9", 226.884, 243.480], ["M9", 226.884, 249.480], ["M9", 226.884, 255.480], ["M9", 26.884, 288.840], ["M9", 26.884, 294.840], ["M9", 26.884, 300.840], ["M9", 76.884, 288.840], ["M9", 76.884, 294.840], ["M9", 76.884, 300.840], ["M9", 126.884, 288.840], ["M9", 126.884, 294.840], ["M9", 126.884, 300.840], ["M9", 176.884, 288.840], ["M9", 176.884, 294.840], ["M9", 176.884, 300.840], ["M9", 226.884, 288.840], ["M9", 226.884, 294.840], ["M9", 226.884, 300.840], ["M9", 26.884, 334.200], ["M9", 26.884, 340.200], ["M9", 26.884, 346.200], ["M9", 76.884, 334.200], ["M9", 76.884, 340.200], ["M9", 76.884, 346.200], ["M9", 126.884, 334.200], ["M9", 126.884, 340.200], ["M9", 126.884, 346.200], ["M9", 176.884, 334.200], ["M9", 176.884, 340.200], ["M9", 176.884, 346.200], ["M9", 226.884, 334.200], ["M9", 226.884, 340.200], ["M9", 226.884, 346.200]]
+sources.VDD = [["M9", 23.634, 16.680], ["M9", 23.634, 22.680], ["M9", 23.634, 28.680], ["M9", 29.884, 16.680], ["M9", 29.884, 22.680], ["M9", 29.884, 28.680], ["M9", 123.634, 16.680], ["M9", 123.634, 22.680], ["M9", 123.634, 28.680], ["M9", 129.884, 16.680], ["M9", 129.884, 22.680], ["M9", 129.884, 28.680], ["M9", 223.634, 16.680], ["M9", 223.634, 22.680], ["M9", 223.634, 28.680], ["M9", 229.884, 16.680], ["M9", 229.884, 22.680], ["M9", 229.884, 28.680], ["M9", 73.634, 62.040], ["M9", 73.634, 68.040], ["M9", 73.634, 74.040], ["M9", 79.884, 62.040], ["M9", 79.884, 68.040], ["M9", 79.884, 74.040], ["M9", 173.634, 62.040], ["M9", 173.634, 68.040], ["M9", 173.634, 74.040], ["M9", 179.884, 62.040], ["M9", 179.884, 68.040], ["M9", 179.884, 74.040], ["M9", 23.634, 107.400], ["M9", 23.634, 113.400], ["M9", 23.634, 119.400], ["M9", 29.884, 107.400], ["M9", 29.884, 113.400], ["M9", 29.884, 119.400], ["M9", 123.634, 107.400], ["M9", 123.634, 113.400], ["M9", 123.634, 119.400], ["M9", 129.884, 107.400], ["M9", 129.884, 113.400], ["M9", 129.884, 119.400], ["M9", 223.634, 107.400], ["M9", 223.634, 113.400], ["M9", 223.634, 119.400], ["M9", 229.884, 107.400], ["M9", 229.884, 113.400], ["M9", 229.884, 119.400], ["M9", 73.634, 152.760], ["M9", 73.634, 158.760], ["M9", 73.634, 164.760], ["M9", 79.884, 152.760], ["M9", 79.884, 158.760], ["M9", 79.884, 164.760], ["M9", 173.634, 152.760], ["M9", 173.634, 158.760], ["M9", 173.634, 164.760], ["M9", 179.884, 152.760], ["M9", 179.884, 158.760], ["M9", 179.884, 164.760], ["M9", 23.634, 198.120], ["M9", 23.634, 204.120], ["M9", 23.634, 210.120], ["M9", 29.884, 198.120], ["M9", 29.884, 204.120], ["M9", 29.884, 210.120], ["M9", 123.634, 198.120], ["M9", 123.634, 204.120], ["M9", 123.634, 210.120], ["M9", 129.884, 198.120], ["M9", 129.884, 204.120], ["M9", 129.884, 210.120], ["M9", 223.634, 198.120], ["M9", 223.634, 204.120], ["M9", 223.634, 210.120], ["M9", 229.884, 198.120], ["M9", 229.884, 204.120], ["M9", 229.884, 210.120], ["M9", 73.634, 243.480], ["M9", 73.634, 249.480], ["M9", 73.634, 255.480], ["M9", 79.884, 243.480], ["M9", 79.884, 249.480], ["M9", 79.884, 255.480], ["M9", 173.634, 243.480], ["M9", 173.634, 249.480], ["M9", 173.634, 255.480], ["M9", 179.884, 243.480], ["M9", 179.884, 249.480], ["M9", 179.884, 255.480], ["M9", 23.634, 288.840], ["M9", 23.634, 294.840], ["M9", 23.634, 300.840], ["M9", 29.884, 288.840], ["M9", 29.884, 294.840], ["M9", 29.884, 300.840], ["M9", 123.634, 288.840], ["M9", 123.634, 294.840], ["M9", 123.634, 300.840], ["M9", 129.884, 288.840], ["M9", 129.884, 294.840], ["M9", 129.884, 300.840], ["M9", 223.634, 288.840], ["M9", 223.634, 294.840], ["M9", 223.634, 300.840], ["M9", 229.884, 288.840], ["M9", 229.884, 294.840], ["M9", 229.884, 300.840], ["M9", 73.634, 334.200], ["M9", 73.634, 340.200], ["M9", 73.634, 346.200], ["M9", 79.884, 334.200], ["M9", 79.884, 340.200], ["M9", 79.884, 346.200], ["M9", 173.634, 334.200], ["M9", 173.634, 340.200], ["M9", 173.634, 346.200], ["M9", 179.884, 334.200], ["M9", 179.884, 340.200], ["M9", 179.884, 346.200]]
+sources.VSS = [["M9", 76.884, 16.680], ["M9", 76.884, 22.680], ["M9", 76.884, 28.680], ["M9", 83.134, 16.680], ["M9", 83.134, 22.680], ["M9", 83.134, 28.680], ["M9", 176.884, 16.680], ["M9", 176.884, 22.680], ["M9", 176.884, 28.680], ["M9", 183.134, 16.680], ["M9", 183.134, 22.680], ["M9", 183.134, 28.680], ["M9", 26.884, 62.040], ["M9", 26.884, 68.040], ["M9", 26.884, 74.040], ["M9", 33.134, 62.040], ["M9", 33.134, 68.040], ["M9", 33.134, 74.040], ["M9", 126.884, 62.040], ["M9", 126.884, 68.040], ["M9", 126.884, 74.040], ["M9", 133.134, 62.040], ["M9", 133.134, 68.040], ["M9", 133.134, 74.040], ["M9", 226.884, 62.040], ["M9", 226.884, 68.040], ["M9", 226.884, 74.040], ["M9", 233.134, 62.040], ["M9", 233.134, 68.040], ["M9", 233.134, 74.040], ["M9", 76.884, 107.400], ["M9", 76.884, 113.400], ["M9", 76.884, 119.400], ["M9", 83.134, 107.400], ["M9", 83.134, 113.400], ["M9", 83.134, 119.400], ["M9", 176.884, 107.400], ["M9", 176.884, 113.400], ["M9", 176.884, 119.400], ["M9", 183.134, 107.400], ["M9", 183.134, 113.400], ["M9", 183.134, 119.400], ["M9", 26.884, 152.760], ["M9", 26.884, 158.760], ["M9", 26.884, 164.760], ["M9", 33.134, 152.760], ["M9", 33.134, 158.760], ["M9", 33.134, 164.760], ["M9", 126.884, 152.760], ["M9", 126.884, 158.760], ["M9", 126.884, 164.760], ["M9", 133.134, 152.760], ["M9", 133.134, 158.760], ["M9", 133.134, 164.760], ["M9", 226.884, 152.760], ["M9", 226.884, 158.760], ["M9", 226.884, 164.760], ["M9", 233.134, 152.760], ["M9", 233.134, 158.760], ["M9", 233.134, 164.760], ["M9", 76.884, 198.120], ["M9", 76.884, 204.120], ["M9", 76.884, 210.120], ["M9", 83.134, 198.120], ["M9", 83.134, 204.120], ["M9", 83.134, 210.120], ["M9", 176.884, 198.120], ["M9", 176.884, 204.120], ["M9", 176.884, 210.120], ["M9", 183.134, 198.120], ["M9", 183.134, 204.120], ["M9", 183.134, 210.120], ["M9", 26.884, 243.480], ["M9", 26.884, 249.480], ["M9", 26.884, 255.480], ["M9", 33.134, 243.480], ["M9", 33.134, 249.480], ["M9", 33.134, 255.480], ["M9", 126.884, 243.480], ["M9", 126.884, 249.480], ["M9", 126.884, 255.480], ["M9", 133.134, 243.480], ["M9", 133.134, 249.480], ["M9", 133.134, 255.480], ["M9", 226.884, 243.480], ["M9", 226.884, 249.480], ["M9", 226.884, 255.480], ["M9", 233.134, 243.480], ["M9", 233.134, 249.480], ["M9", 233.134, 255.480], ["M9", 76.884, 288.840], ["M9", 76.884, 294.840], ["M9", 76.884, 300.840], ["M9", 83.134, 288.840], ["M9", 83.134, 294.840], ["M9", 83.134, 300.840], ["M9", 176.884, 288.840], ["M9", 176.884, 294.840], ["M9", 176.884, 300.840], ["M9", 183.134, 288.840], ["M9", 183.134, 294.840], ["M9", 183.134, 300.840], ["M9", 26.884, 334.200], ["M9", 26.884, 340.200], ["M9", 26.884, 346.200], ["M9", 33.134, 334.200], ["M9", 33.134, 340.200], ["M9", 33.134, 346.200], ["M9", 126.884, 334.200], ["M9", 126.884, 340.200], ["M9", 126.884, 346.200], ["M9", 133.134, 334.200], ["M9", 133.134, 340.200], ["M9", 133.134, 346.200], ["M9", 226.884, 334.200], ["M9", 226.884, 340.200], ["M9", 226.884, 346.200], ["M9", 233.134, 334.200], ["M9", 233.134, 340.200], ["M9", 233.134, 346.200]]
 
 # Port budgets beside the specification's: drivers and loads of every
 # port, the test pins (a third of the period outside), and the bus

@@ -206,5 +206,6 @@ source flow/top/pins.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $ram_halo -halo_width_y $ram_halo
 source flow/top/pdn.tcl
+source flow/top/bumps.tcl
 
 write_db $build_dir/2_floorplan.odb

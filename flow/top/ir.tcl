@@ -46,19 +46,17 @@ foreach inst [$block getInsts] {
 # Sources at the bump sites
 # ------------------------------------------------------------------
 
-# The floorplan's list of bump sites gives each site's nearest VDD and
-# VSS strap on M9; each is fed there as a point.
+# The floorplan's bump report gives every feed point of each net on its
+# M9 straps, the same points that sign-off is fed at.
 set supply $ir_supply
 set sites [open $build_dir/reports/bump_sites.txt]
 gets $sites
 set feeds {VDD {} VSS {}}
 set sources {VDD {} VSS {}}
-while {[gets $sites line] >= 0 && [llength $line] == 5} {
-    lassign $line site x y vdd_x vss_x
-    dict lappend feeds VDD "$vdd_x, $y, 1, $supply"
-    dict lappend feeds VSS "$vss_x, $y, 1, 0"
-    dict lappend sources VDD [format {["M9", %.3f, %.3f]} $vdd_x $y]
-    dict lappend sources VSS [format {["M9", %.3f, %.3f]} $vss_x $y]
+while {[gets $sites line] >= 0 && [llength $line] == 6} {
+    lassign $line site net pad_x pad_y x y
+    dict lappend feeds $net "$x, $y, 1, [expr {$net eq "VDD" ? $supply : 0}]"
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} $x $y]
 }
 close $sites
 
@@ -67,8 +65,9 @@ close $sites
 # ------------------------------------------------------------------
 
 set report [open $build_dir/reports/ir.txt w]
-puts $report [format "%-6s %10s %10s %10s %8s %8s" net supply_v worst_mv percent sites rams_tiles]
+puts $report [format "%-6s %10s %10s %10s %8s %8s" net supply_v worst_mv percent points rams_tiles]
 foreach net {VDD VSS} {
+    if {[llength [dict get $feeds $net]] == 0} { error "ir.tcl: the bump report feeds $net at no point" }
     set vsrc $build_dir/reports/ir_$net.vsrc
     set handle [open $vsrc w]
     puts $handle [join [dict get $feeds $net] \n]

@@ -1,6 +1,6 @@
 # ==================================================================
 # pdn.tcl
-# Beamformer top power grid and bump sites
+# Beamformer top power grid
 # ==================================================================
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -61,66 +61,3 @@ define_pdn_grid -macro -name tile -cells $tile_master -voltage_domains CORE -hal
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
-
-# ------------------------------------------------------------------
-# Bump sites
-# ------------------------------------------------------------------
-
-# Each site feeds VDD and VSS on their own nearest M9 straps.
-set columns [expr {int(floor(($die_width / 2.0 - $bump_pitch_x / 2.5) / $bump_pitch_x))}]
-set bump_sites {}
-for {set row 0} {$row < $rows} {incr row} {
-    set middle [expr {$die_margin + $row * $row_pitch + $tile_height / 2.0}]
-    foreach y [list [expr {$middle - $row_pitch / 4.0}] [expr {$middle + $row_pitch / 4.0}]] {
-        for {set column -$columns} {$column <= $columns} {incr column} {
-            lappend bump_sites [list [expr {$spine_centre + $column * $bump_pitch_x}] $y]
-        }
-    }
-}
-
-proc strap_centres {block net_name layer_name} {
-    set centres {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
-            lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::micron}]
-        }
-    }
-    return [lsort -real -unique $centres]
-}
-
-proc nearest {values target} {
-    set best [lindex $values 0]
-    foreach value $values {
-        if {abs($value - $target) < abs($best - $target)} { set best $value }
-    }
-    return $best
-}
-
-# A bump's pad lies on its strap over about 12 um, and M9 is thin
-# enough that the pad's length counts: each bump feeds its strap at
-# three points along the pad, not at its centre alone.
-set bump_contact_offsets {-6.0 0.0 6.0}
-
-set bumps [open $build_dir/reports/bump_sites.txt w]
-puts $bumps [format "%-6s %10s %10s %10s %10s" site x_um y_um vdd_x_um vss_x_um]
-set vdd_straps [strap_centres $block VDD M9]
-set vss_straps [strap_centres $block VSS M9]
-set vdd_sources {}
-set vss_sources {}
-set index 0
-foreach site $bump_sites {
-    lassign $site x y
-    set vdd_x [nearest $vdd_straps $x]
-    set vss_x [nearest $vss_straps $x]
-    puts $bumps [format "%-6d %10.3f %10.3f %10.3f %10.3f" $index $x $y $vdd_x $vss_x]
-    foreach offset $bump_contact_offsets {
-        lappend vdd_sources [format {["M9", %.3f, %.3f]} $vdd_x [expr {$y + $offset}]]
-        lappend vss_sources [format {["M9", %.3f, %.3f]} $vss_x [expr {$y + $offset}]]
-    }
-    incr index
-}
-puts $bumps ""
-puts $bumps "sources.VDD = \[[join $vdd_sources {, }]\]"
-puts $bumps "sources.VSS = \[[join $vss_sources {, }]\]"
-close $bumps

@@ -395,8 +395,8 @@ close $utilisation
 
 # Each SRAM draws the 8 mW that sign-off charges it, each tile the
 # assumed figure below, and the top's cells their own power at the
-# default activity. Every bump site of the floorplan feeds its two
-# straps as a point.
+# default activity. Each net is fed at the points of its bumps that
+# the floorplan's bump report lists.
 set tile_power_estimate 0.030
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
@@ -412,10 +412,9 @@ set supply 0.63
 set sites [open $build_dir/reports/bump_sites.txt]
 gets $sites
 set feeds {VDD {} VSS {}}
-while {[gets $sites line] >= 0 && [llength $line] == 5} {
-    lassign $line site x y vdd_x vss_x
-    dict lappend feeds VDD "$vdd_x, $y, 1, $supply"
-    dict lappend feeds VSS "$vss_x, $y, 1, 0"
+while {[gets $sites line] >= 0 && [llength $line] == 6} {
+    lassign $line site net pad_x pad_y x y
+    dict lappend feeds $net "$x, $y, 1, [expr {$net eq "VDD" ? $supply : 0}]"
 }
 close $sites
 

@@ -110,9 +110,10 @@ set m9_resistance    8.9e-3
 
 # Bump sites on M9: columns 50 um apart about the spine's centre line,
 # two per row at a quarter of the row pitch either side of the row's
-# middle, over the SRAM pairs. Eight M9 pairs run per bump column, so
-# each site has a strap of either net within about 3 um.
+# middle, over the SRAM pairs. Each bump carries one net on a pad of
+# 12 um, which covers two straps of its net.
 set bump_pitch_x     50.0
+set bump_pad         12.0
 
 # ------------------------------------------------------------------
 # Routing layers

@@ -48,7 +48,7 @@ $(RAM_LEF): $(RAM_LEF_IN) flow/top/ram_lef.tcl flow/top/settings.tcl
 	RAM_LEF_IN=$< RAM_LEF=$@ $(LAYOUT) flow/top/ram_lef.tcl > $(@D)/ram_lef.log 2>&1 || (tail -5 $(@D)/ram_lef.log; exit 1)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(RAM_LEF) $(TOP_COMMON) \
-                            flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+                            flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/bumps.tcl
 	@mkdir -p $(@D)/reports
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(@D)/2_floorplan.log 2>&1 || (tail -30 $(@D)/2_floorplan.log; exit 1)
 
