@@ -90,8 +90,8 @@ reason = "scan data into the tiles' chains, which move only in the shift mode, w
 # on M9 at three points along each strap under a pad (flow/top/bumps.tcl
 # places them and writes this list to its bump report).
 [power]
-sources.VDD = [["M9", 23.634, 16.680], ["M9", 23.634, 22.680], ["M9", 23.634, 28.680], ["M9", 29.884, 16.680], ["M9", 29.884, 22.680], ["M9", 29.884, 28.680], ["M9", 123.634, 16.680], ["M9", 123.634, 22.680], ["M9", 123.634, 28.680], ["M9", 129.884, 16.680], ["M9", 129.884, 22.680], ["M9", 129.884, 28.680], ["M9", 223.634, 16.680], ["M9", 223.634, 22.680], ["M9", 223.634, 28.680], ["M9", 229.884, 16.680], ["M9", 229.884, 22.680], ["M9", 229.884, 28.680], ["M9", 73.634, 62.040], ["M9", 73.634, 68.040], ["M9", 73.634, 74.040], ["M9", 79.884, 62.040], ["M9", 79.884, 68.040], ["M9", 79.884, 74.040], ["M9", 173.634, 62.040], ["M9", 173.634, 68.040], ["M9", 173.634, 74.040], ["M9", 179.884, 62.040], ["M9", 179.884, 68.040], ["M9", 179.884, 74.040], ["M9", 23.634, 107.400], ["M9", 23.634, 113.400], ["M9", 23.634, 119.400], ["M9", 29.884, 107.400], ["M9", 29.884, 113.400], ["M9", 29.884, 119.400], ["M9", 123.634, 107.400], ["M9", 123.634, 113.400], ["M9", 123.634, 119.400], ["M9", 129.884, 107.400], ["M9", 129.884, 113.400], ["M9", 129.884, 119.400], ["M9", 223.634, 107.400], ["M9", 223.634, 113.400], ["M9", 223.634, 119.400], ["M9", 229.884, 107.400], ["M9", 229.884, 113.400], ["M9", 229.884, 119.400], ["M9", 73.634, 152.760], ["M9", 73.634, 158.760], ["M9", 73.634, 164.760], ["M9", 79.884, 152.760], ["M9", 79.884, 158.760], ["M9", 79.884, 164.760], ["M9", 173.634, 152.760], ["M9", 173.634, 158.760], ["M9", 173.634, 164.760], ["M9", 179.884, 152.760], ["M9", 179.884, 158.760], ["M9", 179.884, 164.760], ["M9", 23.634, 198.120], ["M9", 23.634, 204.120], ["M9", 23.634, 210.120], ["M9", 29.884, 198.120], ["M9", 29.884, 204.120], ["M9", 29.884, 210.120], ["M9", 123.634, 198.120], ["M9", 123.634, 204.120], ["M9", 123.634, 210.120], ["M9", 129.884, 198.120], ["M9", 129.884, 204.120], ["M9", 129.884, 210.120], ["M9", 223.634, 198.120], ["M9", 223.634, 204.120], ["M9", 223.634, 210.120], ["M9", 229.884, 198.120], ["M9", 229.884, 204.120], ["M9", 229.884, 210.120], ["M9", 73.634, 243.480], ["M9", 73.634, 249.480], ["M9", 73.634, 255.480], ["M9", 79.884, 243.480], ["M9", 79.884, 249.480], ["M9", 79.884, 255.480], ["M9", 173.634, 243.480], ["M9", 173.634, 249.480], ["M9", 173.634, 255.480], ["M9", 179.884, 243.480], ["M9", 179.884, 249.480], ["M9", 179.884, 255.480], ["M9", 23.634, 288.840], ["M9", 23.634, 294.840], ["M9", 23.634, 300.840], ["M9", 29.884, 288.840], ["M9", 29.884, 294.840], ["M9", 29.884, 300.840], ["M9", 123.634, 288.840], ["M9", 123.634, 294.840], ["M9", 123.634, 300.840], ["M9", 129.884, 288.840], ["M9", 129.884, 294.840], ["M9", 129.884, 300.840], ["M9", 223.634, 288.840], ["M9", 223.634, 294.840], ["M9", 223.634, 300.840], ["M9", 229.884, 288.840], ["M9", 229.884, 294.840], ["M9", 229.884, 300.840], ["M9", 73.634, 334.200], ["M9", 73.634, 340.200], ["M9", 73.634, 346.200], ["M9", 79.884, 334.200], ["M9", 79.884, 340.200], ["M9", 79.884, 346.200], ["M9", 173.634, 334.200], ["M9", 173.634, 340.200], ["M9", 173.634, 346.200], ["M9", 179.884, 334.200], ["M9", 179.884, 340.200], ["M9", 179.884, 346.200]]
-sources.VSS = [["M9", 76.884, 16.680], ["M9", 76.884, 22.680], ["M9", 76.884, 28.680], ["M9", 83.134, 16.680], ["M9", 83.134, 22.680], ["M9", 83.134, 28.680], ["M9", 176.884, 16.680], ["M9", 176.884, 22.680], ["M9", 176.884, 28.680], ["M9", 183.134, 16.680], ["M9", 183.134, 22.680], ["M9", 183.134, 28.680], ["M9", 26.884, 62.040], ["M9", 26.884, 68.040], ["M9", 26.884, 74.040], ["M9", 33.134, 62.040], ["M9", 33.134, 68.040], ["M9", 33.134, 74.040], ["M9", 126.884, 62.040], ["M9", 126.884, 68.040], ["M9", 126.884, 74.040], ["M9", 133.134, 62.040], ["M9", 133.134, 68.040], ["M9", 133.134, 74.040], ["M9", 226.884, 62.040], ["M9", 226.884, 68.040], ["M9", 226.884, 74.040], ["M9", 233.134, 62.040], ["M9", 233.134, 68.040], ["M9", 233.134, 74.040], ["M9", 76.884, 107.400], ["M9", 76.884, 113.400], ["M9", 76.884, 119.400], ["M9", 83.134, 107.400], ["M9", 83.134, 113.400], ["M9", 83.134, 119.400], ["M9", 176.884, 107.400], ["M9", 176.884, 113.400], ["M9", 176.884, 119.400], ["M9", 183.134, 107.400], ["M9", 183.134, 113.400], ["M9", 183.134, 119.400], ["M9", 26.884, 152.760], ["M9", 26.884, 158.760], ["M9", 26.884, 164.760], ["M9", 33.134, 152.760], ["M9", 33.134, 158.760], ["M9", 33.134, 164.760], ["M9", 126.884, 152.760], ["M9", 126.884, 158.760], ["M9", 126.884, 164.760], ["M9", 133.134, 152.760], ["M9", 133.134, 158.760], ["M9", 133.134, 164.760], ["M9", 226.884, 152.760], ["M9", 226.884, 158.760], ["M9", 226.884, 164.760], ["M9", 233.134, 152.760], ["M9", 233.134, 158.760], ["M9", 233.134, 164.760], ["M9", 76.884, 198.120], ["M9", 76.884, 204.120], ["M9", 76.884, 210.120], ["M9", 83.134, 198.120], ["M9", 83.134, 204.120], ["M9", 83.134, 210.120], ["M9", 176.884, 198.120], ["M9", 176.884, 204.120], ["M9", 176.884, 210.120], ["M9", 183.134, 198.120], ["M9", 183.134, 204.120], ["M9", 183.134, 210.120], ["M9", 26.884, 243.480], ["M9", 26.884, 249.480], ["M9", 26.884, 255.480], ["M9", 33.134, 243.480], ["M9", 33.134, 249.480], ["M9", 33.134, 255.480], ["M9", 126.884, 243.480], ["M9", 126.884, 249.480], ["M9", 126.884, 255.480], ["M9", 133.134, 243.480], ["M9", 133.134, 249.480], ["M9", 133.134, 255.480], ["M9", 226.884, 243.480], ["M9", 226.884, 249.480], ["M9", 226.884, 255.480], ["M9", 233.134, 243.480], ["M9", 233.134, 249.480], ["M9", 233.134, 255.480], ["M9", 76.884, 288.840], ["M9", 76.884, 294.840], ["M9", 76.884, 300.840], ["M9", 83.134, 288.840], ["M9", 83.134, 294.840], ["M9", 83.134, 300.840], ["M9", 176.884, 288.840], ["M9", 176.884, 294.840], ["M9", 176.884, 300.840], ["M9", 183.134, 288.840], ["M9", 183.134, 294.840], ["M9", 183.134, 300.840], ["M9", 26.884, 334.200], ["M9", 26.884, 340.200], ["M9", 26.884, 346.200], ["M9", 33.134, 334.200], ["M9", 33.134, 340.200], ["M9", 33.134, 346.200], ["M9", 126.884, 334.200], ["M9", 126.884, 340.200], ["M9", 126.884, 346.200], ["M9", 133.134, 334.200], ["M9", 133.134, 340.200], ["M9", 133.134, 346.200], ["M9", 226.884, 334.200], ["M9", 226.884, 340.200], ["M9", 226.884, 346.200], ["M9", 233.134, 334.200], ["M9", 233.134, 340.200], ["M9", 233.134, 346.200]]
+sources.VDD = [["M9", 24.066, 16.680], ["M9", 24.066, 22.680], ["M9", 24.066, 28.680], ["M9", 30.316, 16.680], ["M9", 30.316, 22.680], ["M9", 30.316, 28.680], ["M9", 124.066, 16.680], ["M9", 124.066, 22.680], ["M9", 124.066, 28.680], ["M9", 130.316, 16.680], ["M9", 130.316, 22.680], ["M9", 130.316, 28.680], ["M9", 224.066, 16.680], ["M9", 224.066, 22.680], ["M9", 224.066, 28.680], ["M9", 230.316, 16.680], ["M9", 230.316, 22.680], ["M9", 230.316, 28.680], ["M9", 74.066, 62.040], ["M9", 74.066, 68.040], ["M9", 74.066, 74.040], ["M9", 80.316, 62.040], ["M9", 80.316, 68.040], ["M9", 80.316, 74.040], ["M9", 174.066, 62.040], ["M9", 174.066, 68.040], ["M9", 174.066, 74.040], ["M9", 180.316, 62.040], ["M9", 180.316, 68.040], ["M9", 180.316, 74.040], ["M9", 24.066, 107.400], ["M9", 24.066, 113.400], ["M9", 24.066, 119.400], ["M9", 30.316, 107.400], ["M9", 30.316, 113.400], ["M9", 30.316, 119.400], ["M9", 124.066, 107.400], ["M9", 124.066, 113.400], ["M9", 124.066, 119.400], ["M9", 130.316, 107.400], ["M9", 130.316, 113.400], ["M9", 130.316, 119.400], ["M9", 224.066, 107.400], ["M9", 224.066, 113.400], ["M9", 224.066, 119.400], ["M9", 230.316, 107.400], ["M9", 230.316, 113.400], ["M9", 230.316, 119.400], ["M9", 74.066, 152.760], ["M9", 74.066, 158.760], ["M9", 74.066, 164.760], ["M9", 80.316, 152.760], ["M9", 80.316, 158.760], ["M9", 80.316, 164.760], ["M9", 174.066, 152.760], ["M9", 174.066, 158.760], ["M9", 174.066, 164.760], ["M9", 180.316, 152.760], ["M9", 180.316, 158.760], ["M9", 180.316, 164.760], ["M9", 24.066, 198.120], ["M9", 24.066, 204.120], ["M9", 24.066, 210.120], ["M9", 30.316, 198.120], ["M9", 30.316, 204.120], ["M9", 30.316, 210.120], ["M9", 124.066, 198.120], ["M9", 124.066, 204.120], ["M9", 124.066, 210.120], ["M9", 130.316, 198.120], ["M9", 130.316, 204.120], ["M9", 130.316, 210.120], ["M9", 224.066, 198.120], ["M9", 224.066, 204.120], ["M9", 224.066, 210.120], ["M9", 230.316, 198.120], ["M9", 230.316, 204.120], ["M9", 230.316, 210.120], ["M9", 74.066, 243.480], ["M9", 74.066, 249.480], ["M9", 74.066, 255.480], ["M9", 80.316, 243.480], ["M9", 80.316, 249.480], ["M9", 80.316, 255.480], ["M9", 174.066, 243.480], ["M9", 174.066, 249.480], ["M9", 174.066, 255.480], ["M9", 180.316, 243.480], ["M9", 180.316, 249.480], ["M9", 180.316, 255.480], ["M9", 24.066, 288.840], ["M9", 24.066, 294.840], ["M9", 24.066, 300.840], ["M9", 30.316, 288.840], ["M9", 30.316, 294.840], ["M9", 30.316, 300.840], ["M9", 124.066, 288.840], ["M9", 124.066, 294.840], ["M9", 124.066, 300.840], ["M9", 130.316, 288.840], ["M9", 130.316, 294.840], ["M9", 130.316, 300.840], ["M9", 224.066, 288.840], ["M9", 224.066, 294.840], ["M9", 224.066, 300.840], ["M9", 230.316, 288.840], ["M9", 230.316, 294.840], ["M9", 230.316, 300.840], ["M9", 74.066, 334.200], ["M9", 74.066, 340.200], ["M9", 74.066, 346.200], ["M9", 80.316, 334.200], ["M9", 80.316, 340.200], ["M9", 80.316, 346.200], ["M9", 174.066, 334.200], ["M9", 174.066, 340.200], ["M9", 174.066, 346.200], ["M9", 180.316, 334.200], ["M9", 180.316, 340.200], ["M9", 180.316, 346.200]]
+sources.VSS = [["M9", 77.316, 16.680], ["M9", 77.316, 22.680], ["M9", 77.316, 28.680], ["M9", 83.566, 16.680], ["M9", 83.566, 22.680], ["M9", 83.566, 28.680], ["M9", 177.316, 16.680], ["M9", 177.316, 22.680], ["M9", 177.316, 28.680], ["M9", 183.566, 16.680], ["M9", 183.566, 22.680], ["M9", 183.566, 28.680], ["M9", 27.316, 62.040], ["M9", 27.316, 68.040], ["M9", 27.316, 74.040], ["M9", 33.566, 62.040], ["M9", 33.566, 68.040], ["M9", 33.566, 74.040], ["M9", 127.316, 62.040], ["M9", 127.316, 68.040], ["M9", 127.316, 74.040], ["M9", 133.566, 62.040], ["M9", 133.566, 68.040], ["M9", 133.566, 74.040], ["M9", 227.316, 62.040], ["M9", 227.316, 68.040], ["M9", 227.316, 74.040], ["M9", 233.566, 62.040], ["M9", 233.566, 68.040], ["M9", 233.566, 74.040], ["M9", 77.316, 107.400], ["M9", 77.316, 113.400], ["M9", 77.316, 119.400], ["M9", 83.566, 107.400], ["M9", 83.566, 113.400], ["M9", 83.566, 119.400], ["M9", 177.316, 107.400], ["M9", 177.316, 113.400], ["M9", 177.316, 119.400], ["M9", 183.566, 107.400], ["M9", 183.566, 113.400], ["M9", 183.566, 119.400], ["M9", 27.316, 152.760], ["M9", 27.316, 158.760], ["M9", 27.316, 164.760], ["M9", 33.566, 152.760], ["M9", 33.566, 158.760], ["M9", 33.566, 164.760], ["M9", 127.316, 152.760], ["M9", 127.316, 158.760], ["M9", 127.316, 164.760], ["M9", 133.566, 152.760], ["M9", 133.566, 158.760], ["M9", 133.566, 164.760], ["M9", 227.316, 152.760], ["M9", 227.316, 158.760], ["M9", 227.316, 164.760], ["M9", 233.566, 152.760], ["M9", 233.566, 158.760], ["M9", 233.566, 164.760], ["M9", 77.316, 198.120], ["M9", 77.316, 204.120], ["M9", 77.316, 210.120], ["M9", 83.566, 198.120], ["M9", 83.566, 204.120], ["M9", 83.566, 210.120], ["M9", 177.316, 198.120], ["M9", 177.316, 204.120], ["M9", 177.316, 210.120], ["M9", 183.566, 198.120], ["M9", 183.566, 204.120], ["M9", 183.566, 210.120], ["M9", 27.316, 243.480], ["M9", 27.316, 249.480], ["M9", 27.316, 255.480], ["M9", 33.566, 243.480], ["M9", 33.566, 249.480], ["M9", 33.566, 255.480], ["M9", 127.316, 243.480], ["M9", 127.316, 249.480], ["M9", 127.316, 255.480], ["M9", 133.566, 243.480], ["M9", 133.566, 249.480], ["M9", 133.566, 255.480], ["M9", 227.316, 243.480], ["M9", 227.316, 249.480], ["M9", 227.316, 255.480], ["M9", 233.566, 243.480], ["M9", 233.566, 249.480], ["M9", 233.566, 255.480], ["M9", 77.316, 288.840], ["M9", 77.316, 294.840], ["M9", 77.316, 300.840], ["M9", 83.566, 288.840], ["M9", 83.566, 294.840], ["M9", 83.566, 300.840], ["M9", 177.316, 288.840], ["M9", 177.316, 294.840], ["M9", 177.316, 300.840], ["M9", 183.566, 288.840], ["M9", 183.566, 294.840], ["M9", 183.566, 300.840], ["M9", 27.316, 334.200], ["M9", 27.316, 340.200], ["M9", 27.316, 346.200], ["M9", 33.566, 334.200], ["M9", 33.566, 340.200], ["M9", 33.566, 346.200], ["M9", 127.316, 334.200], ["M9", 127.316, 340.200], ["M9", 127.316, 346.200], ["M9", 133.566, 334.200], ["M9", 133.566, 340.200], ["M9", 133.566, 346.200], ["M9", 227.316, 334.200], ["M9", 227.316, 340.200], ["M9", 227.316, 346.200], ["M9", 233.566, 334.200], ["M9", 233.566, 340.200], ["M9", 233.566, 346.200]]
 
 # Port budgets beside the specification's: drivers and loads of every
 # port, the test pins (a third of the period outside), and the bus
