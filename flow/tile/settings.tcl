@@ -48,6 +48,7 @@ set strap_m5_width   0.12
 set strap_m5_spacing 0.072
 set strap_m5_pitch   5.4
 set strap_m5_offset  0.300
+set m5_track         0.048
 set strap_m6_width   0.288
 set strap_m6_spacing 0.096
 set strap_m6_pitch   5.4
