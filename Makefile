@@ -142,6 +142,10 @@ HANDOFF_TIMER    = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_LAYOUT   = klayout -b
 HANDOFF_CORNERS  = slow:SS fast:FF typical:TT
 
+# Modes of each level's written constraints. The tile's func mode
+# leaves scan_en free, so it has no capture mode of its own.
+HANDOFF_MODES    = rbf_tile:func rbf_tile:shift rbf_top:func rbf_top:shift rbf_top:capture
+
 # The top's sessions read the memory's copy of the abstract and the
 # tile's views, the build's for writing and the hand-off's for reading.
 HANDOFF_TOP_ENV  = RAM_LEF=$(RAM_LEF) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
@@ -152,11 +156,11 @@ HANDOFF_READ_ENV = RAM_LEF=$(RAM_LEF) TILE_LEF=$(HANDOFF)/rbf_tile/rbf_tile.lef 
 
 .PHONY: handoff handoff-readback
 
-# Written constraints of both modes, the netlist with supply pins and
+# Written constraints of every mode, the netlist with supply pins and
 # the spare cell list of level $(1), from its final folder $(2), with
 # the environment $(3)
 define handoff_level
-	for mode in func shift; do \
+	for mode in $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_MODES))); do \
 	    DESIGN=$(1) MODE=$$mode SDC=constraints/$(1).sdc DEF=$(2)/$(1).def SPEF=$(2)/$(1).spef \
 	        OUT=$(HANDOFF)/$(1) WORK=$(HANDOFF_WORK)/views $(3) $(HANDOFF_TIMER) flow/handoff/constraints.tcl \
 	        > $(HANDOFF_WORK)/views/$(1)_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views/$(1)_$$mode.log; exit 1; }; \
@@ -213,12 +217,14 @@ handoff-readback:
 	    done; \
 	done
 
+	for pair in $(HANDOFF_MODES); do \
+	    level=$${pair%%:*}; mode=$${pair##*:}; dir=$(HANDOFF)/$$level; \
+	    $(call handoff_read,$$level,$${level}_$$mode,VIEW=netlist MODE=$$mode NETLIST=$$dir/$$level.v \
+	        SPEF=$$dir/$$level.spef SDC=$$dir/$${level}_$$mode.sdc $(HANDOFF_READ_ENV)); \
+	done
+
 	for level in rbf_tile rbf_top; do \
 	    dir=$(HANDOFF)/$$level; \
-	    for mode in func shift; do \
-	        $(call handoff_read,$$level,$${level}_$$mode,VIEW=netlist MODE=$$mode NETLIST=$$dir/$$level.v \
-	            SPEF=$$dir/$$level.spef SDC=$$dir/$${level}_$$mode.sdc $(HANDOFF_READ_ENV)); \
-	    done; \
 	    $(call handoff_read,$$level,$${level}_supply,VIEW=netlist MODE=func NETLIST=$$dir/$${level}_supply.v \
 	        SPEF=$$dir/$$level.spef SDC=$$dir/$${level}_func.sdc $(HANDOFF_READ_ENV)); \
 	done

@@ -1,6 +1,6 @@
 # ==================================================================
 # rbf_top.sdc
-# Beamformer top constraints, modes func and shift
+# Beamformer top constraints, modes func, shift and capture
 # ==================================================================
 
 set_units -time ps -capacitance fF
@@ -23,7 +23,8 @@ if {[info exists ::env(SDC_NO_DUTY)]} { set duty [expr {!$::env(SDC_NO_DUTY)}] }
 
 switch -- $mode {
     func    { set core_period 833.3  ; set command_period 4000.0 }
-    shift   { set core_period 5000.0 ; set command_period 5000.0 }
+    shift   -
+    capture { set core_period 5000.0 ; set command_period 5000.0 }
     default { error "rbf_top.sdc: unknown mode '$mode'" }
 }
 
@@ -38,9 +39,12 @@ set_clock_uncertainty -hold   8 [get_clocks core_clk]
 # The chip delivers core_clk 48 to 52% high at the pin, so either half
 # of the cycle may be 2% of the period short. Paths between opposite
 # edges (the SRAM launch flops' inputs and outputs) carry that on top
-# of the uncertainty. Shift, at 5.0 ns, leaves the term out.
+# of the uncertainty. Shift leaves the term out, since its paths
+# between opposite edges keep over 2 ns of the 5.0 ns cycle. Capture
+# keeps it, because scan_en reaches the falling-edge flops with half
+# the cycle less its budget.
 set duty_ps [expr {0.02 * $core_period}]
-if {$mode eq "func" && $duty} {
+if {$mode in {func capture} && $duty} {
     foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
         set_clock_uncertainty $from [get_clocks core_clk] $to [get_clocks core_clk] -setup [expr {25 + $duty_ps}]
         set_clock_uncertainty $from [get_clocks core_clk] $to [get_clocks core_clk] -hold  [expr {8 + $duty_ps}]
@@ -79,18 +83,27 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cmd_clk]
 # Test mode
 # ------------------------------------------------------------------
 
-if {$mode eq "shift"} {
-    # shift: every flop loads its scan input, clock gates held open
-    set_case_analysis 1 [get_ports scan_en]
-    # shift: reset synchronizers bypassed
-    set_case_analysis 1 [get_ports test_mode]
-} else {
-    # func: reset synchronizers in use
-    set_case_analysis 0 [get_ports test_mode]
-    # func: scan_en is tied low by the chip in functional operation. Left
-    # free, its 278 ps budget would reach the falling-edge SRAM launch flops
-    # with half a cycle; the shift paths are timed in the shift mode.
-    set_case_analysis 0 [get_ports scan_en]
+switch -- $mode {
+    shift {
+        # shift: every flop loads its scan input, clock gates held open
+        set_case_analysis 1 [get_ports scan_en]
+        # shift: reset synchronizers bypassed
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # capture: reset synchronizers bypassed, scan_en free, so that its
+        # paths to the SE pins, the clock gates' test enables and the
+        # tiles' scan_en pins are timed where it changes
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    func {
+        # func: reset synchronizers in use
+        set_case_analysis 0 [get_ports test_mode]
+        # func: scan_en is tied low by the chip in functional operation. Left
+        # free, its 278 ps budget would reach the falling-edge SRAM launch
+        # flops with half a cycle; the capture mode times it at 5.0 ns.
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # ------------------------------------------------------------------
@@ -259,12 +272,20 @@ set_input_delay  {*}$command_outside -max 1800 $command_inputs
 set_input_delay  {*}$command_outside -min 0    $command_inputs
 
 # Test pins get a third of the cycle outside, enough for the tester's
-# pad and wire. scan_en and test_mode are timed on core_clk alone; the
+# pad and wire. scan_en and test_mode are timed on core_clk, and the
 # crossing bound above covers their paths into cmd_clk.
 set test_budget [expr {$core_period / 3.0}]
 set command_test_budget [expr {$command_period / 3.0}]
 set_input_delay  {*}$core_outside -max $test_budget $test_inputs
 set_input_delay  {*}$core_outside -min 0            $test_inputs
+if {$mode eq "capture"} {
+    # capture: scan_en also reaches the command receiver's and the packet
+    # FIFO's SE pins and the FIFO's four clock gates, so it takes the same
+    # budget on cmd_clk, which gives those pins setup and hold checks of
+    # their own in place of the crossing bound alone.
+    set_input_delay {*}$command_outside -add_delay -max $command_test_budget [get_ports scan_en]
+    set_input_delay {*}$command_outside -add_delay -min 0                    [get_ports scan_en]
+}
 set_input_delay  {*}$core_outside -max $test_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0            $core_scan_in
 if {$mode eq "func"} {

@@ -65,9 +65,11 @@ File                    Content                                                 
 ``L.v``                 routed netlist without supply pins                          all
 ``L_supply.v``          routed netlist with ``VDD`` and ``VSS`` on every cell       all
 ``L.spef``              parasitics of the routed netlist                            all
-``L.sdc``               source constraints, as signed off                           func, shift
+``L.sdc``               source constraints, as signed off                           func, shift;
+                                                                                    top: capture
 ``L_func.sdc``          written constraints for the netlist                         func
 ``L_shift.sdc``         written constraints for the netlist                         shift
+``L_capture.sdc``       written constraints for the netlist, the top alone          capture
 ``L_SS_func.sdc`` ...   written constraints for the timing view of that corner      func
 ``L_spares.txt``        spare cells, their places and whether a change used them    all
 ``manifest.rst``        one row per view, with corner, mode, commit and run         \-
@@ -115,17 +117,18 @@ loaded holds the offset at SS for the first and at FF for the second (specificat
 13.2). The arrivals and the offset used are listed in each file's heading. The memory's own
 derate is left out, because the memory lies inside the top's view. The timing views are written
 in the functional mode, with ``scan_en`` and ``test_mode`` held at 0 at the top, so the shift
-mode is timed on the netlist alone.
+and capture modes are timed on the netlist alone.
 
 The source and written constraints of releases 2.1 and 2.2 hold ``core_clk`` at 833.3 ps in
 the functional mode, and its duty-cycle term as ``set_clock_uncertainty -rise_from`` and
 ``-fall_from`` between the clock's two edges, 41.7 ps for setup and 24.7 ps for hold. The shift
-mode has no such term. A chip that runs a part at the 1.125 GHz grade uses the same views with
-``core_clk`` at 888.8 ps. The arcs of the timing views do not depend on the period, and the
-port delays outside the block are absolute, so only the bounds that the constraints derive from
-the period follow it: the crossings and the reset pins at one period, the test pins at a third
-of it and the tile's port budgets. Timed with the 833.3 ps constraints, the block is therefore
-judged more harshly than at 888.8 ps.
+mode has no such term. The top's capture mode carries it at 2% of its 5.0 ns, 100 ps, because
+``scan_en`` reaches the falling-edge flops there in half a cycle. A chip that runs a part at the
+1.125 GHz grade uses the same views with ``core_clk`` at 888.8 ps. The arcs of the timing views
+do not depend on the period, and the port delays outside the block are absolute, so only the
+bounds that the constraints derive from the period follow it: the crossings and the reset pins
+at one period, the test pins at a third of it and the tile's port budgets. Timed with the
+833.3 ps constraints, the block is therefore judged more harshly than at 888.8 ps.
 
 4 Netlists
 ==========

@@ -137,8 +137,9 @@ LEF            outline, signal pins on M5, supply pins on M9, every layer blocke
 Liberty        one timing view at each of SS, FF and TT, in the ``func`` mode
 netlist        the routed netlist, once without and once with supply pins on every cell
 SPEF           one extraction, which serves every corner
-SDC            the source constraints of both modes, for reference; written constraints for
-               the netlist in each mode; written constraints for each corner's timing view
+SDC            the source constraints of the ``func``, ``shift`` and ``capture`` modes, for
+               reference; written constraints for the netlist in each mode; written
+               constraints for each corner's timing view
 spare list     the 414 spare cells and tie cells with their places, every spare free
 ============== =============================================================================
 
@@ -164,7 +165,8 @@ the ECO'd top in place of the base top. The written constraints hold ``core_clk`
 the ``func`` mode and source nothing. They keep the driving cells of the source constraints, a
 ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock pin, which the
 chip must replace by its own drivers so that they are not counted twice. The timing views hold
-``scan_en`` and ``test_mode`` at 0, so the shift mode is timed on the netlist alone.
+``scan_en`` and ``test_mode`` at 0, so the shift and capture modes are timed on the netlist
+alone.
 
 The netlists name cells of the ASAP7 7.5-track library in the threshold flavours listed below.
 The GDS holds the layout of every cell, but a flow that reads the netlists, or checks the
@@ -259,8 +261,9 @@ reset synchronizers see a release, which their MTBF counts (specification, secti
 
 ``scan_en`` and ``test_mode`` must be held at 0 in function. ``scan_en`` is the shift enable
 of every scan flop and the test enable of every clock gate at both levels, so every gate is
-open while it is 1. ``test_mode`` = 1 replaces the output of each of the two reset
-synchronizers with its raw pin. The chains are described in section 9.
+open while it is 1. It may change only while both clocks run at 5.0 ns with ``test_mode`` = 1,
+the capture mode, in which section 5.2 gives its budget. ``test_mode`` = 1 replaces the output
+of each of the two reset synchronizers with its raw pin. The chains are described in section 9.
 
 5 Pins and port timing
 ======================
@@ -317,11 +320,14 @@ Port group                         Max                Min          Clock
 ``elem_*`` (input)                 355 ps + d         0            ``core_clk``
 ``smp_*`` (output)                 445 ps             -d           ``core_clk``
 ``cmd_valid``, ``cmd_data``        1.8 ns             0            ``cmd_clk``
-``scan_in[18:0]``, ``scan_en``,    a third of the     0            ``core_clk``
+``scan_in[18:0]``,                 a third of the     0            ``core_clk``
 ``test_mode`` (input),             period
 ``scan_out[18:0]`` (output)
 ``scan_in[19]``, ``scan_out[19]``  a third of the     0            ``cmd_clk``
                                    period
+``scan_en`` (input)                a third of 5.0 ns, 0            ``core_clk`` and
+                                   1.667 ns, capture               ``cmd_clk``
+                                   mode
 ================================== ================== ============ ====================
 
 The delays outside are absolute and do not follow the period. At 833.3 ps the element bus
@@ -616,8 +622,9 @@ for every flop. The spares left the chains as they were in release 1.2. From rel
 flops of chain 19 are scan flops of the SRAM flavour (section 2), with the same function and
 pins as before. The tile mask's gates hold no flop. The project's scan shift simulation shifts a
 pattern through every chain of the routed netlists, 79,730 scan flops in release 2.2 (run 38),
-release 2.1 (run 32), release 2.0 (run 29) and release 1.4 (run 25). The shift mode keeps its
-5.0 ns at both speed grades and is signed off with the scan budgets of section 5.2.
+release 2.1 (run 32), release 2.0 (run 29) and release 1.4 (run 25). The shift and capture
+modes keep their 5.0 ns at both speed grades and are signed off with the scan budgets of section
+5.2.
 
 10 Accuracy of the tile's timing view
 =====================================

@@ -554,7 +554,10 @@ the first edge after each reset ends.
 =======
 
 In shift mode both clocks run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and
-``test_mode`` = 1 replaces each reset synchronizer's output by its raw pin. Every flop except
+``test_mode`` = 1 replaces each reset synchronizer's output by its raw pin. ``scan_en`` may
+change only while both clocks run at 5.0 ns with ``test_mode`` = 1, and then no earlier than a
+rising edge of either clock and no later than 1.667 ns, a third of the period, after it (the
+capture mode, Parrot-RBF Integration Notes, section 5.2). Every flop except
 those of the reset synchronizers is on a chain, and the chains are assigned as listed below.
 Until the chains are stitched after the first placement, ``scan_out`` is tied low in the RTL.
 

@@ -1059,7 +1059,7 @@ constraints by a maximum delay of one ``core_clk`` period (833.3 ps), with no ho
 
 Section 10.5 gives the synchronizers, their placement and their MTBF.
 
-The command clock's 100 ps of uncertainty applies to hold as well as to setup, in both modes.
+The command clock's 100 ps of uncertainty applies to hold as well as to setup, in every mode.
 Every path between two ``cmd_clk`` flops therefore needs delay at FF, and a scan hop 64 ps with
 the flops of the SRAM flavour. The top gives it with the delay cells and the shared cells at
 the flops' outputs of section 9.3.
@@ -1072,7 +1072,11 @@ asynchronous reset. There are 20 chains: two per tile, three on ``core_clk`` at 
 on ``cmd_clk``, each on one clock. The chains are stitched by location after the first
 placement, with the falling-edge flops at the head of their chains. In shift mode both clocks
 run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` replaces each reset
-synchronizer's output with its raw pin.
+synchronizer's output with its raw pin. ``scan_en`` changes only in the capture mode of the top's
+constraints, in which both clocks run at 5.0 ns, ``test_mode`` = 1 and ``scan_en`` is free, so
+that its paths to every SE pin, to the test enable of every clock gate and to the tiles'
+``scan_en`` pins are timed (section 15.2). The tile's own ``func`` mode leaves ``scan_en`` free,
+and its timing views carry the pin's setup and hold.
 
 Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``) serve the feeder buffers, whose
 bits are written once every 32 cycles, the parameter banks, the per-beam filter state where
@@ -1225,8 +1229,10 @@ The constraints of both levels give every path between opposite edges of ``core_
 func mode an uncertainty of 25 + 16.7 = 41.7 ps for setup and 8 + 16.7 = 24.7 ps for hold, in
 place of the clock's own 25 and 8 ps. The term is 2% of whatever period is timed, so the grade's
 timing at 888.8 ps takes 17.8 ps. The shift mode, at 5.0 ns, leaves it out, because its paths
-between opposite edges keep over 2 ns, so any duty cycle from 40 to 60% serves there. The half-cycle
-budgets are listed below at 833.3 ps.
+between opposite edges keep over 2 ns, so any duty cycle from 40 to 60% serves there. The top's
+capture mode keeps it, 100 ps at 5.0 ns, because ``scan_en`` reaches the falling-edge flops in
+half the cycle less its budget (section 15.2). The half-cycle budgets are listed below at
+833.3 ps.
 
 =========================================== ============ ============ ==============================
 Path                                        Half period  Uncertainty  Left for the path
@@ -1507,7 +1513,7 @@ The targets that stay are listed below.
 Target                              Value at both grades
 =================================== ==========================================================
 ``cmd_clk``                         4.0 ns (250 MHz), asynchronous, 100 ps uncertainty
-shift mode                          both clocks at 5.0 ns (200 MHz)
+shift and capture modes             both clocks at 5.0 ns (200 MHz)
 corners and uncertainty             setup at SS with 25 ps and 5% OCV, hold at FF with 8 ps
 port delays outside                 element bus 355 ps, command stream 1.8 ns, sample bus
                                     445 ps, absolute and not scaled with the period
@@ -1553,14 +1559,21 @@ crossing and reset pin bound                888.8 ps        833.3 ps        10.3
 synchronizer resolution time at SS          755 ps (est.)   700 ps          10.5
 duty-cycle term, 2% of the period           17.8 ps         16.7 ps         10.6
 test pin budget, a third of the period      296.3 ps        277.8 ps        15.2
+``scan_en`` budget, capture mode            1,666.7 ps      1,666.7 ps      15.2
+``scan_en`` to the falling-edge flops       708.3 ps        708.3 ps        15.2
 reset minimum, 20 ns                        23 cycles       25 cycles       11
 longest reset chain                         16.4 ns         16.2 ns         11
 macro power, with sign-off's 2 mW           8.05 mW         8.46 mW         12
 power goal, tile and block, TT              13.5, 256.0 mW  14.4, 273.0 mW  12
 =========================================== =============== =============== =========
 
-The test pin budget is the constraints' own, a third of the period outside for ``scan_en``,
-``test_mode`` and the ``core_clk`` scan pins.
+The test pin budget is the constraints' own, a third of the period outside. In the ``func``
+mode it bounds the ``core_clk`` scan outputs and the hold of the scan inputs, since ``scan_en``
+and ``test_mode`` are held at 0 there and the scan inputs take no setup check. ``scan_en`` is
+timed in the capture mode (section 10.4), where its budget is a third of 5.0 ns outside, on
+``core_clk`` and on ``cmd_clk``, at both grades. Its paths to the falling-edge SRAM launch flops
+then keep half the cycle less that budget, the 25 ps uncertainty and the 100 ps duty term, which
+the tree, its wires and the flop's setup share.
 
 15.3 Closure at 833.3 ps
 ------------------------

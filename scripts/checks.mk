@@ -85,9 +85,10 @@ reset-mutant:
 # ------------------------------------------------------------------
 
 # One timer session for each mode and corner: setup at slow, hold at
-# fast, insertion and skew at all three in the func mode.
+# fast, insertion and skew at all three in the func mode. Capture times
+# scan_en into the tiles' own flops and clock gates.
 FLAT_DIR  = $(CHECKS_DIR)/flat
-FLAT_RUNS = func_slow func_fast func_typical shift_slow shift_fast
+FLAT_RUNS = func_slow func_fast func_typical shift_slow shift_fast capture_slow capture_fast
 FLAT_ENV  = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
             FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
             FLAT_OUT=$(FLAT_DIR) FLAT_BOUNDARY=$(FLAT_DIR)/boundary_registers.txt \

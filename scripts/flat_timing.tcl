@@ -4,7 +4,7 @@
 # ==================================================================
 
 # Run in sta from the repository's root, one mode and corner a session:
-#   MODE=func|shift CORNER=slow|fast|typical sta -exit scripts/flat_timing.tcl
+#   MODE=func|shift|capture CORNER=slow|fast|typical sta -exit scripts/flat_timing.tcl
 # Inputs come from FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_TILE_NETLIST,
 # FLAT_TILE_SPEF and FLAT_OUT, with the final views as defaults.
 
@@ -45,8 +45,8 @@ set tiles            8
 # Inputs
 # ------------------------------------------------------------------
 
-if {$mode ni {func shift} || $corner ni {slow fast typical}} {
-    finish 1 "FAIL: MODE must be func or shift and CORNER slow, fast or typical (got $mode, $corner)"
+if {$mode ni {func shift capture} || $corner ni {slow fast typical}} {
+    finish 1 "FAIL: MODE must be func, shift or capture and CORNER slow, fast or typical (got $mode, $corner)"
 }
 
 # FLAT_TOP_SPEF=none times a top that has no extraction yet, such as

@@ -15,6 +15,7 @@ import subprocess
 import sys
 
 LEVELS = ("rbf_tile", "rbf_top")
+MODES = {"rbf_tile": ("func", "shift"), "rbf_top": ("func", "shift", "capture")}
 CORNERS = {
     "SS": "SS (0.63 V, 100 C)",
     "FF": "FF (0.77 V, 0 C)",
@@ -38,9 +39,9 @@ def views(level):
         (f"{level}.v", "all", "all", "routed netlist without supply pins"),
         (f"{level}_supply.v", "all", "all", "routed netlist with supply pins"),
         (f"{level}.spef", "one RC set: SS setup, FF hold", "all", "parasitics of the routed netlist"),
-        (f"{level}.sdc", "all", "func, shift", "source constraints, as signed off"),
+        (f"{level}.sdc", "all", ", ".join(MODES[level]), "source constraints, as signed off"),
     ]
-    for mode in ("func", "shift"):
+    for mode in MODES[level]:
         rows.append((f"{level}_{mode}.sdc", "all", mode, "written constraints, for the netlist"))
     for suffix, corner in CORNERS.items():
         rows.append((f"{level}_{suffix}_func.sdc", corner, "func", f"written constraints, for {level}_{suffix}.lib"))

@@ -18,6 +18,7 @@ import re
 import sys
 
 LEVELS = ("rbf_tile", "rbf_top")
+MODES = {"rbf_tile": ("func", "shift"), "rbf_top": ("func", "shift", "capture")}
 CORNERS = ("SS", "FF", "TT")
 COLUMNS = ("level", "view", "mode", "corner", "instances",
            "input_setup", "input_hold", "output_setup", "output_hold", "setup", "hold")
@@ -26,7 +27,7 @@ SIGNOFF = ("output_setup", "output_hold", "setup", "hold")
 
 def expected_rows(level):
     rows = []
-    for mode in ("func", "shift"):
+    for mode in MODES[level]:
         rows += [(f"{level}.v", mode, corner) for corner in CORNERS]
     rows += [(f"{level}_supply.v", "func", corner) for corner in CORNERS]
     rows += [(f"{level}_{corner}.lib", "func", corner) for corner in CORNERS]

@@ -15,6 +15,7 @@ HOLD_NAME = re.compile(r"hold(_driver)?\d+$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 CLOCK_PINS = {"CLK"}
 SCAN_PINS = {"SI"}
+SCAN_ENABLE_PINS = {"SE", "scan_en"}
 CONE_LIMIT = 400
 
 
@@ -245,13 +246,15 @@ def path_class(design, starts, endpoints, clocks, scan_hop):
 def mode_of(endpoints, design):
     modes = set()
     for cell, pin in endpoints:
-        if pin in SCAN_PINS or "scan" in pin:
+        if pin in SCAN_ENABLE_PINS:
+            modes.add("capture")
+        elif pin in SCAN_PINS or "scan" in pin:
             modes.add("shift")
         else:
             modes.add("func")
     if modes == {"shift", "func"}:
         return "both"
-    return modes.pop() if modes else "none"
+    return ", ".join(sorted(modes)) if modes else "none"
 
 
 def main():

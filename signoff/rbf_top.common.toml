@@ -14,6 +14,24 @@ sdc = ["constraints/rbf_top.sdc"]
 name = "shift"
 sdc = ["constraints/rbf_top.sdc"]
 
+# scan_en free, timed where it changes between shift and capture
+[[mode]]
+name = "capture"
+sdc = ["constraints/rbf_top.sdc"]
+
+# The capture mode runs both clocks at the shift mode's 5.0 ns.
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "cmd_clk"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.1, 0.1]
+
 # The kit's abstract starts its M4 supply stripes 24 nm from the signal
 # pins; the layout uses a copy whose stripes start inside the macro's
 # own M4 obstruction (flow/top/ram_lef.tcl).
@@ -64,6 +82,20 @@ to = ["u_cmd_reset_sync.stages"]
 reason = "the command reset pin, released through its two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stages"]
+reason = "the core reset pin into its synchronizer's stages, whose output test_mode = 1 bypasses in the capture mode"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["cmd_rst_n"]
+to = ["u_cmd_reset_sync.stages"]
+reason = "the command reset pin into its synchronizer's stages, whose output test_mode = 1 bypasses in the capture mode"
+
+[[crossing]]
 scheme = "reset"
 from = ["cmd_reset", "u_row_3.reset_q"]
 reason = "each side's reset into the other side's synchronizer, which clears the packet FIFO from both domains"
@@ -95,7 +127,7 @@ sources.VSS = [["M9", 77.316, 16.680], ["M9", 77.316, 22.680], ["M9", 77.316, 28
 
 # Port budgets beside the specification's: drivers and loads of every
 # port, the test pins (a third of the period outside), and the bus
-# budgets again in the shift mode.
+# budgets again in the shift and capture modes.
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx4_ASAP7_75t_L"
@@ -122,22 +154,22 @@ output_ns = [0.0, 0.278]
 
 [[timing.port]]
 name = "elem_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.355]
 
 [[timing.port]]
 name = "cmd_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 1.8]
 
 [[timing.port]]
 name = "smp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 1.666]
 output_ns = [0.0, 1.666]
 

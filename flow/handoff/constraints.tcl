@@ -3,16 +3,17 @@
 # Hand-off constraints of one mode, written by the timer
 # ==================================================================
 
-# Run from the repository's root with DESIGN, MODE (func or shift),
-# SDC, DEF, SPEF, OUT and WORK, besides what setup.tcl reads. Writes
-# OUT/DESIGN_MODE.sdc and, in the functional mode, the constraints of
-# each corner's timing view, OUT/DESIGN_SS_func.sdc and so on.
+# Run from the repository's root with DESIGN, MODE (func, shift, or
+# capture at the top), SDC, DEF, SPEF, OUT and WORK, besides what
+# setup.tcl reads. Writes OUT/DESIGN_MODE.sdc and, in the functional
+# mode, the constraints of each corner's timing view,
+# OUT/DESIGN_SS_func.sdc and so on.
 source flow/handoff/setup.tcl
 
 set mode $::env(MODE)
 set out_dir $::env(OUT)
 set work_dir $::env(WORK)
-if {$mode ni {func shift}} { error "constraints.tcl: unknown mode '$mode'" }
+if {$mode ni {func shift capture}} { error "constraints.tcl: unknown mode '$mode'" }
 
 # ------------------------------------------------------------------
 # Routed design

@@ -391,9 +391,10 @@ write_db $build_dir/4_1_cts.odb
 source flow/top/scan_restitch.tcl
 puts "cts: [guard_synchronizers $block core_clk] core_clk synchronizers kept from the repairs"
 
-# The reset ports keep their buffers. The repair behind the tree once
-# took the one on cmd_rst_n, and sign-off wants a buffer at every port.
-foreach port {core_rst_n cmd_rst_n} {
+# The reset ports and scan_en keep their buffers. The repair behind the
+# tree once took the one on cmd_rst_n, and sign-off wants a buffer at
+# every port that switches.
+foreach port {core_rst_n cmd_rst_n scan_en} {
     set loads [[[$block findBTerm $port] getNet] getITerms]
     set inst [[lindex $loads 0] getInst]
     if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
@@ -411,7 +412,7 @@ set ::clock_tree_built 1
 source $sdc_file
 
 # ------------------------------------------------------------------
-# Timing repair: setup at SS, hold at FF, in both modes
+# Timing repair: setup at SS, hold at FF, in every mode
 # ------------------------------------------------------------------
 
 # Sign-off counts no crosstalk, and the router's cures for nets into
@@ -425,16 +426,32 @@ source $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 
+# scan_en is tied low in func and timed in capture, where its tree
+# reaches the falling-edge SRAM launch flops with half the 5.0 ns cycle
+# less its budget. The constraints add to those of the mode before, so
+# func's case analysis of scan_en is lifted first.
+set ::SIGNOFF_MODE capture
+unset_case_analysis [get_ports scan_en]
+source $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+set ::SIGNOFF_MODE func
+source $sdc_file
+
 # The delay cells serve hold repair alone. Free for the repairs of
 # slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
 unset_dont_use $hold_cells
 source flow/top/driver_delays.tcl
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin
 
-# Shift paths are not timed in func, where scan_en is tied low.
-set ::SIGNOFF_MODE shift
-source $sdc_file
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin
+# The paths from scan_en are timed in capture, and the shift paths in
+# shift, since func ties scan_en low.
+foreach mode {capture shift} {
+    set ::SIGNOFF_MODE $mode
+    unset_case_analysis [get_ports scan_en]
+    source $sdc_file
+    repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin
+}
 set ::SIGNOFF_MODE func
 source $sdc_file
 

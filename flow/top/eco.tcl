@@ -29,13 +29,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_touch [get_nets $tile_output_nets]
 
 # ------------------------------------------------------------------
-# Timing on extracted wires, both modes
+# Timing on extracted wires, every mode
 # ------------------------------------------------------------------
 
 # The port budgets' neighbour offset is read from the tree's arrivals,
-# so the constraints are read again on the extracted wires.
+# so the constraints are read again on the extracted wires. They add to
+# those of the mode before, so func's case analysis of scan_en is
+# lifted first.
 proc mode_slacks {mode} {
     set ::SIGNOFF_MODE $mode
+    unset_case_analysis [get_ports scan_en]
     source $::sdc_file
     extract_parasitics -for_timing -ext_model_file $::rcx_rules
     source $::sdc_file
@@ -45,7 +48,7 @@ proc mode_slacks {mode} {
 }
 
 set before {}
-foreach mode {func shift} {
+foreach mode {func capture shift} {
     lassign [mode_slacks $mode] setup hold slews
     dict set before $mode [list $setup $hold $slews]
     puts [format "eco: before, %s setup %.1f ps, hold %.1f ps, %d slews over" $mode $setup $hold $slews]
@@ -63,23 +66,25 @@ foreach mode {func shift} {
 # routes the changed nets again and extracts afresh, from M2 up as the
 # detailed route does: with M1 allowed the reroute left 278 wires on
 # M1, and a wire on M1 over a cell's pin is what broke V0.M1.AUX.3 (a
-# V0 as wide as its M1) at the hold buffers of run 20. Shift is
-# repaired for hold alone, since its 5 ns cycle leaves setup far in
-# hand.
+# V0 as wide as its M1) at the hold buffers of run 20. Capture, at
+# 5.0 ns, has setup to repair only on the paths from scan_en, and shift
+# only hold.
 #
-# The shift round aims no higher for hold than the func round reached.
-# The paths that both modes share, the element bus inputs among them,
-# were left there by the func round for their setup, which the shift
-# round does not see: aimed at the full margin, it turned 49 element
-# input buffers into delay cells and the bus missed setup by 57 ps.
+# The capture and shift rounds aim no higher for hold than the func
+# round reached. The paths that they share with func, the element bus
+# inputs among them, were left there by the func round for their
+# setup, which the later rounds do not see: aimed at the full margin,
+# the shift round turned 49 element input buffers into delay cells and
+# the bus missed setup by 57 ps.
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set repaired 0
 set hold_aim $eco_hold_margin
-foreach mode {func shift} {
+foreach mode {func capture shift} {
     lassign [dict get $before $mode] setup hold slews
     if {$setup >= $eco_setup_margin && $hold >= $hold_aim && $slews == 0} continue
     if {!$repaired} { remove_fillers }
     set ::SIGNOFF_MODE $mode
+    unset_case_analysis [get_ports scan_en]
     source $sdc_file
     repair_on_routes -setup_margin $eco_setup_margin -hold_margin $hold_aim \
         -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args \
@@ -88,7 +93,7 @@ foreach mode {func shift} {
     if {$mode eq "func"} {
         lassign [mode_slacks func] -> func_hold
         set hold_aim [expr {min($eco_hold_margin, max($func_hold, 0.0))}]
-        puts [format "eco: func hold %.1f ps after its round, shift aims at %.1f ps" $func_hold $hold_aim]
+        puts [format "eco: func hold %.1f ps after its round, capture and shift aim at %.1f ps" $func_hold $hold_aim]
     }
 }
 if {$repaired} {
@@ -96,9 +101,9 @@ if {$repaired} {
     global_connect
     check_placement -verbose
 } else {
-    puts "eco: every end meets its margin in both modes, the database is kept as routed"
+    puts "eco: every end meets its margin in every mode, the database is kept as routed"
 }
-foreach mode {func shift} {
+foreach mode {func capture shift} {
     lassign [mode_slacks $mode] setup hold slews
     puts [format "eco: after, %s setup %.1f ps, hold %.1f ps, %d slews over" $mode $setup $hold $slews]
 }

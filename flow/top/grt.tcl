@@ -83,15 +83,30 @@ source $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin
 
+# The paths from scan_en, timed in capture alone. The constraints add
+# to those of the mode before, so func's case analysis of scan_en is
+# lifted first.
+set ::SIGNOFF_MODE capture
+unset_case_analysis [get_ports scan_en]
+source $sdc_file
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin
+set ::SIGNOFF_MODE func
+source $sdc_file
+
 # The delay cells serve hold repair alone. Free for the repairs of
 # slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin -hold_missed_only
 
-# Shift paths are not timed in func, where scan_en is tied low.
-set ::SIGNOFF_MODE shift
-source $sdc_file
-repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin -hold_missed_only
+# The paths from scan_en are timed in capture, and the shift paths in
+# shift, since func ties scan_en low.
+foreach mode {capture shift} {
+    set ::SIGNOFF_MODE $mode
+    unset_case_analysis [get_ports scan_en]
+    source $sdc_file
+    repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin -hold_missed_only
+}
 set ::SIGNOFF_MODE func
 source $sdc_file
 

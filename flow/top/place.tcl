@@ -294,6 +294,11 @@ place_spares $spare_sites core_clk
 # first flop or a tile's scan pin directly.
 buffer_ports
 
+# buffer_ports leaves out the inputs under case analysis. scan_en
+# switches in the capture mode, so it gets its buffer here.
+insert_buffer -buffer_cell $scan_enable_buffer -net [[[$block findBTerm scan_en] getNet] getName] \
+    -buffer_name input
+
 # ------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------
@@ -327,9 +332,7 @@ estimate_parasitics -placement
 set stage 3_place
 source flow/common/report.tcl
 
-# In func mode scan_en keeps its test budget and reaches the SE pins of
-# the falling-edge flops in half a cycle, so those paths are listed
-# apart from the paths that start at a register.
+# Setup from the registers alone, apart from the port budgets
 set register_report [open $build_dir/reports/$stage.setup_from_registers.txt w]
 foreach group {core_clk cmd_clk} {
     set ends [find_timing_paths -path_delay max -from [all_registers -clock_pins] -path_group $group -group_path_count 1]

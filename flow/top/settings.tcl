@@ -135,6 +135,9 @@ set bottom_layer  M2
 set place_density 0.60
 set place_seed    1
 
+# The scan_en port's buffer, the cell that buffer_ports gives the others
+set scan_enable_buffer BUFx3_ASAP7_75t_SL
+
 # The command side's fence starts this far above the top row's clock
 # tap, and the sequencer side's ends this far below the bottom row's,
 # in um.
@@ -234,9 +237,9 @@ set driver_delay_depth 3
 # sign-off read 251 ps against the 250 ps limit on three nets that
 # the repair had left at 250, and later 259.5 ps on a net that the
 # flow's own extraction read under 240. The electrical repairs lift the case
-# analysis of scan_en and test_mode, which both modes hold, because
-# the timer gives their nets no slew while sign-off reads up to 354 ps
-# on them and on the gates behind them.
+# analysis of scan_en and test_mode, which the func and shift modes
+# hold, because the timer gives their nets no slew while sign-off reads
+# up to 354 ps on them and on the gates behind them.
 set slew_margin 10
 
 # Margins that the repair behind the tree aims for, in ps. Behind the

@@ -3,9 +3,9 @@
 # Beamformer top timing on extracted wires, one corner and mode
 # ==================================================================
 
-# CORNER (slow or fast) and SIGNOFF_MODE (func or shift) come from the
-# environment; each pair runs in a session of its own, with the tile's
-# view of that corner.
+# CORNER (slow or fast) and SIGNOFF_MODE (func, shift or capture) come
+# from the environment; each pair runs in a session of its own, with
+# the tile's view of that corner.
 source flow/top/settings.tcl
 source flow/common/platform.tcl
 source flow/top/clock_sinks.tcl

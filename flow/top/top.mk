@@ -108,7 +108,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_STAGE_
 # ------------------------------------------------------------------
 
 TOP_FINAL  = $(TOP_DIR)/final
-TOP_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
+TOP_TIMING = $(foreach mode,func shift capture,$(foreach corner,slow fast,$(TOP_DIR)/reports/timing/$(mode)_$(corner).summary.txt))
 
 .PHONY: final-top eco-top gds-top timing-top ir-top regions-top picture-final-top top
 final-top:         $(TOP_DIR)/6_final.odb
