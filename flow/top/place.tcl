@@ -303,9 +303,17 @@ insert_buffer -buffer_cell $scan_enable_buffer -net [[[$block findBTerm scan_en]
 # Electrical repair
 # ------------------------------------------------------------------
 
+# The nets between the core_clk synchronizers' stages are kept from the
+# electrical repair, which once put a slew buffer between two stages
+# before they were placed side by side, where only an inverter may
+# stand. They are freed again for the scan chains' restitching.
+source flow/top/synchronizers.tcl
+puts "place: [guard_synchronizers $block core_clk 0] core_clk synchronizers' nets kept from the repair"
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -case_ports
+guard_synchronizers $block core_clk 0 0
 read_sdc $sdc_file
 write_db $build_dir/3_2_repair.odb
 
@@ -318,7 +326,6 @@ write_db $build_dir/3_2_repair.odb
 # sequencer's fence to the centre channel 40 um north of their pins,
 # and each bit ran up the channel and back down to its input register.
 puts "place: [join_groups $block $strip_join_passes $strip_join_fanout] port and repair buffers joined the fenced groups"
-source flow/top/synchronizers.tcl
 puts "place: [place_synchronizers $block] synchronizers placed stage beside stage"
 detailed_placement
 optimize_mirroring

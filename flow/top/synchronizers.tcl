@@ -325,19 +325,20 @@ proc sync_chain_end {block flops last} {
 # stage stays free, since the repairs stop on a kept driver. On cmd_clk
 # the 100 ps hold uncertainty needs delay between any two flops, and
 # the hold repair adds it there. The scan chains are stitched before,
-# because a kept cell's pins can't be reconnected.
-proc guard_synchronizers {block clock} {
+# because a kept cell's pins can't be reconnected. With with_cells 0
+# only the nets are kept, and keep 0 frees them again.
+proc guard_synchronizers {block clock {with_cells 1} {keep 1}} {
     set guarded 0
     foreach chain [sync_chains $block] {
         lassign $chain prefix stages between
         if {[sync_clock_port [lindex $stages 0]] ne $clock} continue
         foreach stage [lrange $stages 0 end-1] cells $between {
-            $stage setDoNotTouch 1
-            [[$stage findITerm QN] getNet] setDoNotTouch 1
+            if {$with_cells} { $stage setDoNotTouch $keep }
+            [[$stage findITerm QN] getNet] setDoNotTouch $keep
             foreach cell $cells {
-                $cell setDoNotTouch 1
+                if {$with_cells} { $cell setDoNotTouch $keep }
                 foreach iterm [$cell getITerms] {
-                    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+                    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch $keep }
                 }
             }
         }
