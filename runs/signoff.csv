@@ -1,34 +1,34 @@
 name,figure,value
 rbf_tile,bench_beams,8
 rbf_tile,bench_samples_per_kcycle,1000
-rbf_tile,cell_area_um2,4904.57
-rbf_tile,core_area_um2,8552.04
-rbf_tile,die_area_um2,8957.95
+rbf_tile,cell_area_um2,5004.07
+rbf_tile,core_area_um2,8588.44
+rbf_tile,die_area_um2,8995.28
 rbf_tile,excepted_endpoints,0
 rbf_tile,exceptions,1
-rbf_tile,hold_slack_ns,0.00712
+rbf_tile,hold_slack_ns,0.006732
 rbf_tile,period_ns,0.8333
-rbf_tile,power_mw,12.6199
-rbf_tile,setup_slack_ns,0.042763
-rbf_tile,synth_cells,21995
-rbf_tile,timed_endpoints,45439
-rbf_tile,wire_length_um,111677
+rbf_tile,power_mw,13.1172
+rbf_tile,setup_slack_ns,0.041044
+rbf_tile,synth_cells,22001
+rbf_tile,timed_endpoints,46079
+rbf_tile,wire_length_um,113229
 rbf_top,bench_beams,8
 rbf_top,bench_samples_per_kcycle,1000
-rbf_top,cell_area_um2,4047.54
-rbf_top,core_area_um2,91234.9
-rbf_top,die_area_um2,93901.7
-rbf_top,excepted_endpoints,403
-rbf_top,exceptions,13
-rbf_top,hold_slack_ns,0.005027
+rbf_top,cell_area_um2,4071.65
+rbf_top,core_area_um2,91544.7
+rbf_top,die_area_um2,94215.3
+rbf_top,excepted_endpoints,16289
+rbf_top,exceptions,14
+rbf_top,hold_slack_ns,0.005686
 rbf_top,max_delays_ns,5.8333
 rbf_top,period_ns,0.8333
-rbf_top,power_mw,254.932
+rbf_top,power_mw,258.882
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.061869
+rbf_top,setup_slack_ns,0.055284
 rbf_top,synth_cells,14436
-rbf_top,timed_endpoints,38545
-rbf_top,wire_length_um,266393
+rbf_top,timed_endpoints,65674
+rbf_top,wire_length_um,268196
 rbf_top_eco,bench_beams,8
 rbf_top_eco,bench_samples_per_kcycle,1000
 rbf_top_eco,cell_area_um2,4347.55
