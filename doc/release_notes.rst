@@ -274,3 +274,58 @@ build of the release commit e6a19a2 under the release bars, gave SIGNOFF PASS fo
 the top, and every own check passed on it. The top's die is 93,902 um², setup at SS +56.7 ps and
 hold at FF +5.5 ps, the block's power 254.9 mW (estimate), and the hand-off and its read-back
 passed on the same build.
+
+8 Release 2.3
+=============
+
+8.1 C at a line start
+---------------------
+
+A line command that waits through a line-start hold is taken in the first cycle after it, frame
+cycle 59, and each tile of its mask loads its armed bank at the end of frame cycle 60. The tile
+copied the slopes and increments into the active bank at that edge, but loaded the C
+accumulator a cycle later from the armed bank, which by then held the next line's C. The marked
+line then ran the next set's C with the armed set's other registers in every tile of the mask.
+C is now copied into the active bank with the rest of the set, and the accumulator loads it from
+that copy (run 39). The hold of 8w + 19 cycles and the tile's rule of frame cycles 58 and 59 are
+unchanged. The own case ``make line-hold`` runs the top-level testbench on four such line
+commands at both grades and fails on the RTL before the change.
+
+The copy adds 128 flops to each tile, and the tile's die steps to 104.112 x 86.40 um
+(8,995 um²) at its rule of 52%. On that die the last M5 straps stood 4.3 um from the core's
+east edge, and the tile's static drop read 0.615% against its 0.5% share at a clock buffer in
+that strip. The M5 straps are now centred across the core (run 39).
+
+8.2 scan_en at the top
+----------------------
+
+The top held ``scan_en`` constant in both of its modes, so no path from the pin was timed. The
+capture mode runs both clocks at 5.0 ns with ``test_mode`` = 1 and ``scan_en`` free, with a
+third of the period outside on both clocks, and the flow repairs its setup and hold beside the
+other modes. The pin now has a buffer of its own and a tree to every SE pin, clock gate and
+tile (specification, section 10.4).
+
+8.3 Bump map
+------------
+
+Each bump site fed both supply nets, which no package can build. The 40 sites now carry one net
+each, alternating along both axes, and each pad feeds the two M9 straps of its net under it.
+Sign-off's static drop at the top rose from 0.78% to 1.13% on release 2.2's layout, inside the
+1.5% share (Parrot-RBF Integration Notes, section 7.2).
+
+8.4 Documents and release runs
+------------------------------
+
+The datasheet and the specification now give the packet spacing at which no packet is dropped
+during a line-start hold, a second line command's cutoff before a mark, the delay that the legal
+range bounds, and the reset minimum in cycles at 888.8 ps.
+
+Run 40, a clean build of commit d6fccaf, recorded the figures of both levels, and both passed
+sign-off. Two own checks failed: a slew buffer of the placement's repair stood between two
+stages of a synchronizer, and a floorplan bad case no longer landed in its channel. The top also
+held 1,876 hold buffers against 1,822, and the trials that followed brought it to 1,847 with
+every other target kept, which stands in ``tb/pending``. Run 41, the clean build of the release
+commit 83a541d under the release bars, gave SIGNOFF PASS for the tile and the top, and every
+own check passed on it. The top's die is 94,215 um², setup at SS +55.3 ps and hold at FF
++5.7 ps, the block's power 258.9 mW (estimate), and the hand-off and its read-back passed on the
+same build.

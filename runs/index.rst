@@ -118,6 +118,15 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                4,905 um²
 38   e6a19a2   top   sign-off, release,   +56.7 / 0, +5.5  +35.1 / 0, +0.1  1        0   19,775 cells,     254.9
                      PASS                                                                4,049 um²
+39   749211f   top   trial builds (b) (u) +12.2 / 0, +3.1  \-               \-       \-  \-                \-
+40   d6fccaf   tile  sign-off (b) (v)     +41.0 / 0, +6.7  +28.6 / 0, +2.4  0        0   26,050 cells,     13.12
+                                                                                         5,004 um²
+40   d6fccaf   top   sign-off (b) (v)     +21.3 / 0, +7.1  -11.6 / -11.6,   2        0   20,118 cells,     259.5
+                                                           -0.3                          4,135 um²
+41   83a541d   tile  sign-off, release,   +41.0 / 0, +6.7  +28.6 / 0, +2.4  0        0   26,050 cells,     13.12
+                     PASS                                                                5,004 um²
+41   83a541d   top   sign-off, release,   +55.3 / 0, +5.7  +34.9 / 0, -2.5  0        0   20,119 cells,     258.9
+                     PASS                                                                4,072 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -145,6 +154,10 @@ check passed but ``record``. (s) I4, the top alone on the recovered tile; sign-o
 electrical checks, and the record lists every trial.
 (t) Recorded release 2.2's figures; the top failed the static drop on release 2.1's bump sites,
 and two own checks failed, as the record lists.
+(u) The C copy's tile under release 2.2's top flow, sign-off's timing alone; the record lists
+the tile's, the bump map's and the capture mode's trials. (v) Recorded release 2.3's figures;
+both levels passed, two own checks failed and the top held 1,876 hold buffers, as the record
+lists with the trials that followed.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
@@ -174,5 +187,9 @@ Release 2.1 (runs 30 to 33) keeps release 2.0's RTL and limits. It measures the 
 flops' metastability, sets every synchronizer's stages side by side on one clock leaf, and adds
 the duty cycle of ``core_clk`` to the constraints of both levels.
 
-Release 2.2 (from run 34) recovers area: the top's outline is cut to at most 98,000 um² with
+Release 2.2 (runs 34 to 38) recovers area: the top's outline is cut to at most 98,000 um² with
 every target of release 2.1 kept.
+
+Release 2.3 (from run 39) mends the tile's C at a line start after a line-start hold, times
+``scan_en`` at the top in a capture mode, and feeds the top from a bump map with one net per
+bump. The RTL change after the freeze has its reason in the README's RTL freeze section.
