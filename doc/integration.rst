@@ -8,14 +8,14 @@ Parrot-RBF Integration Notes
 Parrot-RBF is hardened at two levels. The tile ``rbf_tile`` is placed eight times, in two
 columns of four with the east column mirrored, beside a spine of 16 delay memories
 (``fakeregfile_128x64``) and their feeders. The top ``rbf_top`` is the block that the chip
-places, once for every 512 elements, on an outline of 258.768 x 362.880 um. The element bus
+places, once for every 512 elements, on an outline of 259.632 x 362.880 um. The element bus
 and ``core_rst_n`` enter on the south edge with the ``core_clk`` pin at its centre. The sample
 bus, the command stream, ``cmd_clk`` and ``cmd_rst_n`` use the north edge. The tiles route on
 M1 to M6 and the top on M1 to M7, and M8 and M9 carry power. The ports, the protocols and the
 reset outcomes are given in the Parrot-RBF Interface datasheet.
 
-These notes describe release 2.2. Its RTL, ports, registers, command set and reset behaviour
-are those of release 1.4 (Parrot-RBF Interface datasheet, section 12), and so is every timing
+These notes describe release 2.3. Its ports, registers, command set and reset behaviour are
+those of release 1.4 (Parrot-RBF Interface datasheet, section 12), and so is every timing
 counted in cycles. ``core_clk`` runs at 833.3 ps (1.2 GHz) at SS, as from release 2.0, and at
 888.8 ps in a part of the 1.125 GHz grade (section 3).
 
@@ -82,7 +82,7 @@ Release 2.0, the 1.2 GHz grade, differs from release 1.4 in the points below.
   same build is shown to meet that grade, by the testbench at 0.8888 ns and by the routed
   levels timed at 888.8 ps at SS and FF, the top alone and flat with the tiles (section 12).
 
-The points below came with release 1.4 and stay in release 2.2.
+The points below came with release 1.4 and stay in release 2.3.
 
 * The tile mask of the line command is in the top's RTL and is laid out with the base top, in
   place of release 1.3's metal-only ECO on the top's spare cells. A line command copies the
@@ -101,7 +101,7 @@ The points below came with release 1.4 and stay in release 2.2.
   of hold in place of 5 ps (section 10). Release 1.4's top held 1,631 hold buffers among
   20,144 cells, against 3,644 among 22,393 in release 1.3 (runs 25 and 21).
 
-The points below came with release 1.3 and stay in release 2.2.
+The points below came with release 1.3 and stay in release 2.3.
 
 * Both levels carry spare cells for metal-only changes, in groups of 20 cells and three tie
   cells (specification, section 9.4). The tile holds 12 groups on a grid of 4 by 3. The top
@@ -114,8 +114,8 @@ The points below came with release 1.3 and stay in release 2.2.
   commands, which the datasheet called unused up to release 1.2, arms no tile and must send
   0xFF, so the chip team must confirm the controller's mask.
 
-Release 2.2's figures come from its release run, run 38, a clean build of the release commit
-e6a19a2 with ``make signoff`` under the release bars, on whose build the project's own checks
+Release 2.3's figures come from its release run, run 41, a clean build of the release commit
+83a541d with ``make signoff`` under the release bars, on whose build the project's own checks
 were run. Release 2.1's figures are quoted from run 32, which its release
 run 33 repeated figure for figure, and those of earlier releases name their runs. Release 1.4
 was signed off at 888.8 ps, so its slacks are not those of the grade. A figure that rests on the
@@ -159,8 +159,9 @@ written constraints, the netlist with supply pins and the spare lists, is a sepa
 (``make handoff``), and ``make handoff-readback`` reads it back. ``make handoff`` also writes a
 manifest with one row for each view, its corner, mode, commit and run. Each release's hand-off
 is collected from the build of its release run (``make handoff HANDOFF_RUN=<run>``) and read
-back there: release 2.1's from run 33, release 2.0's from run 29 and release 1.4's from run 25.
-Release 2.2's hand-off was collected from run 38's build and read back there (section 12). For release 1.3 both steps were run on the build of run 21, with
+back there: release 2.3's from run 41 (section 12), release 2.2's from run 38, release 2.1's
+from run 33, release 2.0's from run 29 and release 1.4's from run 25. For release 1.3 both steps
+were run on the build of run 21, with
 the ECO'd top in place of the base top. The written constraints hold ``core_clk`` at 833.3 ps in
 the ``func`` mode and source nothing. They keep the driving cells of the source constraints, a
 ``BUFx2_ASAP7_75t_L`` on every input and a ``BUFx4_ASAP7_75t_L`` on each clock pin, which the
@@ -218,21 +219,21 @@ estimates.
 ====== =========== ======================== ========================== ==========================
 Corner Run         Latest sink              Earliest sink              Skew
 ====== =========== ======================== ========================== ==========================
-SS     38          593.4 ps                 504.8 ps                   88.6 ps
-FF     38          377.8 ps                 328.2 ps                   49.6 ps
-TT     38          452.6 ps                 389.7 ps                   62.9 ps
+SS     41          587.9 ps                 511.8 ps                   76.1 ps
+FF     41          368.3 ps                 331.7 ps                   36.6 ps
+TT     41          444.6 ps                 394.2 ps                   50.4 ps
 SS     32          575.6 ps                 509.0 ps                   66.6 ps
 FF     32          366.6 ps                 329.2 ps                   37.3 ps
 TT     32          437.8 ps                 391.6 ps                   46.1 ps
 ====== =========== ======================== ========================== ==========================
 
 The limits are 595 ps for the latest sink at SS and 100 ps of skew at every corner. Release
-2.2's latest sink is a falling-edge register at the inputs of a delay memory in row 3
-(``u_ram_p7_m0``), 1.6 ps inside the limit at SS, and its skew has grown from release 2.1's
-66.6 ps to 88.6 ps there. Release 2.0 reached 580.9 ps at SS with a skew of 68.4 ps (run 29),
+2.3's latest sink is a falling-edge register at the inputs of a delay memory in row 2
+(``u_ram_p5_m1``), 7.1 ps inside the limit at SS, and its skew has grown from release 2.1's
+66.6 ps to 76.1 ps there. Release 2.0 reached 580.9 ps at SS with a skew of 68.4 ps (run 29),
 and release 1.4 585.4 ps (run 25). The registers at each tile's ports and the spine registers
-facing them arrive within 15.5 ps of one another at SS, 17.3 ps at FF and 15.6 ps at TT in
-release 2.2 (run 38), against a limit of 20 ps (release 2.1: 19.9, 17.2 and 17.8 ps,
+facing them arrive within 11.8 ps of one another at SS, 17.8 ps at FF and 13.3 ps at TT in
+release 2.3 (run 41), against a limit of 20 ps (release 2.1: 19.9, 17.2 and 17.8 ps,
 release 2.0: 11.6, 15.4 and 11.5 ps). On release 2.2's outline with the top row's hop registers
 (``u_row_3``) outside the command side's placement region they spread 20.8, 22.7 and 21.7 ps
 (run 37), so release 2.2 keeps those registers in that region, beside tiles 6 and 7, which they
@@ -241,10 +242,10 @@ face.
 The flow's own clock report of the base top takes every register at its rising clock edge and
 places the tiles' registers by their timing views. It reads a smaller spread, because the
 falling clock edge reaches the falling-edge registers at the memories later than the rising one.
-On release 2.2's build it reads the latest sink of both levels at 570.1 ps at SS and 357.2 ps at
-FF, with a skew of 60.1 and 37.1 ps (run 38), where release 2.1's build read 572.9 and 360.8 ps,
-with 44.1 and 32.1 ps (run 33). Sign-off's timing of run 38 reads the mean arrival of the top's
-registers at 534.2 ps at SS, driver included.
+On release 2.3's build it reads the latest sink of both levels at 565.9 ps at SS and 355.7 ps at
+FF, with a skew of 48.2 and 34.6 ps (run 41), where release 2.1's build read 572.9 and 360.8 ps,
+with 44.1 and 32.1 ps (run 33). Sign-off's timing of run 41 reads the mean arrival of the top's
+registers at 533.1 ps at SS, driver included.
 
 ``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
 section 5.2 gives.
@@ -274,32 +275,33 @@ of each of the two reset synchronizers with its raw pin. The chains are describe
 Every signal pin is a 0.024 x 0.192 um rectangle on M5 at the die edge, centred 0.096 um in
 from it: at y = 0.096 um on the south edge and y = 362.784 um on the north edge. Pins stand
 0.384 um apart within a group and 1.536 um apart between groups, and both clock pins lie on the
-spine's centre line. The pin centres are listed below, from release 2.2's routed layout (run
-38). Their edges, order and spacing have not changed since release 1.1. Every pin stands
-3.696 um west of its place in releases 1.1 to 2.1, because the die is 7.344 um narrower and
-the pins are placed from the spine's centre line (section 1.1).
+spine's centre line. The pin centres are listed below, from release 2.3's routed layout (run
+41). Their edges, order and spacing have not changed since release 1.1. Every pin stands
+3.264 um west of its place in releases 1.1 to 2.1 and 0.432 um east of its place in release
+2.2, because the die is 6.480 um narrower than release 2.1's and 0.864 um wider than release
+2.2's, and the pins are placed from the spine's centre line (section 1.1).
 
 ================================ ======= ========================================================
 Pins                             Edge    x (um)
 ================================ ======= ========================================================
-``core_clk``                     south   129.372
-``elem_data[31:0]``              south   127.836 (bit 0) down to 115.932 (bit 31)
-``elem_data[63:32]``             south   130.908 (bit 32) up to 142.812 (bit 63)
-``elem_patch[2:0]``              south   144.348 (bit 0) up to 145.116 (bit 2)
-``elem_line``                    south   145.500
-``core_rst_n``                   south   114.396
-``scan_en``                      south   114.012
-``test_mode``                    south   113.628
-``scan_in[18:0]``                south   147.036 (bit 0) up to 153.948 (bit 18)
-``cmd_clk``                      north   129.372
-``smp_valid``                    north   127.836
-``smp_tag[5:0]``                 north   127.452 (bit 0) down to 125.532 (bit 5)
-``smp_data[15:0]``               north   125.148 (bit 0) down to 119.388 (bit 15)
-``cmd_valid``                    north   130.908
-``cmd_data[15:0]``               north   131.292 (bit 0) up to 137.052 (bit 15)
-``cmd_rst_n``                    north   137.436
-``scan_in[19]``                  north   138.972
-``scan_out[19:0]``               north   117.852 (bit 0) down to 110.556 (bit 19)
+``core_clk``                     south   129.804
+``elem_data[31:0]``              south   128.268 (bit 0) down to 116.364 (bit 31)
+``elem_data[63:32]``             south   131.340 (bit 32) up to 143.244 (bit 63)
+``elem_patch[2:0]``              south   144.780 (bit 0) up to 145.548 (bit 2)
+``elem_line``                    south   145.932
+``core_rst_n``                   south   114.828
+``scan_en``                      south   114.444
+``test_mode``                    south   114.060
+``scan_in[18:0]``                south   147.468 (bit 0) up to 154.380 (bit 18)
+``cmd_clk``                      north   129.804
+``smp_valid``                    north   128.268
+``smp_tag[5:0]``                 north   127.884 (bit 0) down to 125.964 (bit 5)
+``smp_data[15:0]``               north   125.580 (bit 0) down to 119.820 (bit 15)
+``cmd_valid``                    north   131.340
+``cmd_data[15:0]``               north   131.724 (bit 0) up to 137.484 (bit 15)
+``cmd_rst_n``                    north   137.868
+``scan_in[19]``                  north   139.404
+``scan_out[19:0]``               north   118.284 (bit 0) down to 110.988 (bit 19)
 ================================ ======= ========================================================
 
 5.2 Port timing
@@ -344,7 +346,7 @@ sample bus's setup are checked as if the neighbours launched and captured at R, 
 harsher than the chip by d. Release 1.1 took a fixed d of 15 ps where its layout gave 69.0 ps
 at SS.
 
-The figures of release 2.2 (run 38) are listed below in ps. Each slack is sign-off's worst at
+The figures of release 2.3 (run 41) are listed below in ps. Each slack is sign-off's worst at
 that corner in the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to
 the ``smp_*`` outputs.
 
@@ -352,12 +354,12 @@ the ``smp_*`` outputs.
 Figure              SS                         FF                         TT
 =================== ========================== ========================== ==========================
 N                   595.0                      373.3                      449.4
-R, from pin         529.2                      346.8                      409.8
-d                   65.8                       26.5                       39.6
-element bus setup   +67.9                      +279.5                     +209.3
-element bus hold    +62.5                      +7.2                       +28.6
-sample bus setup    +85.6                      +235.2                     +181.4
-sample bus hold     +133.3                     +66.1                      +90.3
+R, from pin         527.5                      344.1                      407.4
+d                   67.5                       29.2                       42.0
+element bus setup   +58.6                      +270.7                     +200.0
+element bus hold    +70.6                      +8.7                       +31.3
+sample bus setup    +81.2                      +235.9                     +179.4
+sample bus hold     +144.0                     +64.9                      +92.8
 =================== ========================== ========================== ==========================
 
 With the neighbours at N, the chip's slacks on the buses are those listed below, in ps. The
@@ -367,10 +369,10 @@ the sample bus's setup gain d.
 ============ ====== ========================== ========================== ==========================
 Bus          Slack  SS                         FF                         TT
 ============ ====== ========================== ========================== ==========================
-element bus  setup  +67.9                      +279.5                     +209.3
-element bus  hold   +128.2                     +33.7                      +68.1
-sample bus   setup  +151.4                     +261.7                     +220.9
-sample bus   hold   +133.3                     +66.1                      +90.3
+element bus  setup  +58.6                      +270.7                     +200.0
+element bus  hold   +138.1                     +37.9                      +73.2
+sample bus   setup  +148.7                     +265.1                     +221.4
+sample bus   hold   +144.0                     +64.9                      +92.8
 ============ ====== ========================== ========================== ==========================
 
 A later launch by the front end takes from the element bus's setup slack and adds to its hold
@@ -383,14 +385,14 @@ setup slack and N plus its hold slack.
 ====== ====================================== ======================================
 Corner Front end                              Link block
 ====== ====================================== ======================================
-SS     466.8 to 662.9                         443.6 to 728.4
-FF     339.6 to 652.8                         111.6 to 439.4
-TT     381.3 to 658.7                         228.5 to 539.7
+SS     456.9 to 653.6                         446.3 to 739.0
+FF     335.4 to 644.0                         108.2 to 438.2
+TT     376.2 to 649.4                         228.0 to 542.2
 ====== ====================================== ======================================
 
 The specification gives no insertion for the neighbours at FF and TT beyond its scaling of
 595 ps, and the chip must keep them inside these windows there too. The least room is at FF,
-where the front end may come at most 33.7 ps before N and the link block at most 66.1 ps after
+where the front end may come at most 37.9 ps before N and the link block at most 64.9 ps after
 N. Release 2.1 left 40.6 and 59.4 ps there (run 32).
 
 The written constraints of the hand-off come from a session with the three corners loaded, in
@@ -403,38 +405,38 @@ written constraints of release 2.0's hand-off held d of 73.1, 33.5 and 46.6 ps a
 +62.6 ps, against sign-off's +63.7 ps, because the written d differs from sign-off's and
 sign-off extracts its own parasitics (Parrot-RBF Hand-off Views datasheet, section 6). A chip
 team that times the block by these views should allow for that difference on the element bus. In
-release 1.3 it was about 3 ps (run 21). Release 2.2's read-back of the top's netlist reads
-+62.5 ps of setup at SS and +6.9 ps of hold at FF against sign-off's +56.7 and +5.5 ps (run 38).
+release 1.3 it was about 3 ps (run 21). Release 2.3's read-back of the top's netlist reads
++55.9 ps of setup at SS and +8.1 ps of hold at FF against sign-off's +55.3 and +5.7 ps (run 41).
 
-The bus registers stand close together, as listed below in ps (run 38). The arrivals are
+The bus registers stand close together, as listed below in ps (run 41). The arrivals are
 sign-off's, with the constraints' driver and without derates, on the same basis as the
 reference's arrival.
 
 ==================== ===== ==================== ==================== ====================
 Registers            Count SS                   FF                   TT
 ==================== ===== ==================== ==================== ====================
-reference register   1     534.2                349.4                413.4
-element bus inputs   68    560.2 to 563.0       363.0 to 365.0       432.1 to 434.4
-sample bus outputs   23    558.2 to 558.5       362.5 to 362.8       431.1 to 431.4
+reference register   1     533.1                347.0                411.4
+element bus inputs   68    549.1 to 550.9       354.5 to 356.3       422.5 to 424.2
+sample bus outputs   23    551.7 to 552.2       358.2 to 358.8       426.0 to 426.5
 ==================== ===== ==================== ==================== ====================
 
 Sign-off holds every port register within 5% of the period (41.7 ps at 833.3 ps) of the mean
-arrival of the top's registers. The 93 port registers that it counts stand within 28.8 ps of it
-at SS, 21.0 ps at TT and 15.6 ps at FF (run 38), the latest being the element bus registers. In release 2.1 they stood
-within 12.2, 8.4 and 5.5 ps (run 32).
+arrival of the top's registers. The 93 port registers that it counts stand within 19.1 ps of it
+at SS, 15.1 ps at TT and 11.7 ps at FF (run 41), the latest being the sample bus registers. In
+release 2.1 they stood within 12.2, 8.4 and 5.5 ps (run 32).
 
-The command stream counts from a ``cmd_clk`` reference register that sign-off read at 138.3 ps
-at SS, 83.6 ps at FF and 102.8 ps at TT, driver included (run 38). Its setup slack at SS is
-+1,548 ps, and its hold slack is +183.7 ps at SS, +21.7 ps at FF and +77.9 ps at TT. A
+The command stream counts from a ``cmd_clk`` reference register that sign-off read at 148.6 ps
+at SS, 90.5 ps at FF and 110.8 ps at TT, driver included (run 41). Its setup slack at SS is
++1,532 ps, and its hold slack is +187.3 ps at SS, +22.5 ps at FF and +81.6 ps at TT. A
 cable-link controller that is timed against ``cmd_clk`` at this block's pin must therefore hold
 ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion less that slack, at
-most 61.9 ps at FF and 24.9 ps at TT. At SS the slack exceeds the insertion, so no hold time is
+most 68.1 ps at FF and 29.2 ps at TT. At SS the slack exceeds the insertion, so no hold time is
 needed there. Release 2.1 needed at most 91.7 ps at FF (run 32).
 
 6 Abstract and blockages
 ========================
 
-The top's LEF is a block of 258.768 x 362.880 um (run 38). It blocks every routing layer from M1
+The top's LEF is a block of 259.632 x 362.880 um (run 41). It blocks every routing layer from M1
 to M9, and the threshold-voltage layers, over the whole outline, so the chip routes nothing
 across the block. The chip joins it at its signal pins on M5 (section 5.1) and at its supply
 pins on M9 (section 7). The tile's LEF, which the top's own flow uses, blocks M1 to M6 over the
@@ -447,9 +449,9 @@ tile.
 ------------------------
 
 The block has one supply, ``VDD``, and its ground ``VSS``. Its supply pins are vertical straps
-on M9, 2.0 um wide and running from y = 2.151 to 360.729 um: 40 of ``VDD``, centred from
-x = 11.134 to 254.884 um, and 40 of ``VSS``, centred from x = 8.134 to 251.884 um, each net at
-a pitch of 6.25 um (run 38). Each ``VSS`` strap stands 3.0 um west of a ``VDD`` strap. In
+on M9, 2.0 um wide and running from y = 2.151 to 360.729 um: 41 of ``VDD``, centred from
+x = 5.316 to 255.316 um, and 41 of ``VSS``, centred from x = 2.316 to 252.316 um, each net at
+a pitch of 6.25 um (run 41). Each ``VSS`` strap stands 3.0 um west of a ``VDD`` strap. In
 release 2.1 there were 41 of ``VDD`` and 42 of ``VSS`` up to y = 388.809 um. The block carries
 its own grid below them, as listed below, so the chip provides no grid over the block.
 
@@ -481,7 +483,7 @@ net under it, or give the block the same or a stiffer supply.
 The net of each site is listed below, by the site's y (rows) and x (columns) in um.
 
 ============ ========== ========== ========== ========== ==========
-y            29.384     79.384     129.384    179.384    229.384
+y            29.816     79.816     129.816    179.816    229.816
 ============ ========== ========== ========== ========== ==========
 340.200      ``VSS``    ``VDD``    ``VSS``    ``VDD``    ``VSS``
 294.840      ``VDD``    ``VSS``    ``VDD``    ``VSS``    ``VDD``
@@ -500,33 +502,33 @@ and above it, so each net has 120 source points. The straps are listed below.
 ========= ==========================================================================
 Net       M9 straps fed by a bump
 ========= ==========================================================================
-``VDD``   centred 5.750 um west and 0.500 um east of the site (x = 23.634 and
-          29.884 um at the south-west site)
-``VSS``   centred 2.500 um west and 3.750 um east of the site (x = 76.884 and
-          83.134 um at the site x = 79.384, y = 22.680 um)
+``VDD``   centred 5.750 um west and 0.500 um east of the site (x = 24.066 and
+          30.316 um at the south-west site)
+``VSS``   centred 2.500 um west and 3.750 um east of the site (x = 77.316 and
+          83.566 um at the site x = 79.816, y = 22.680 um)
 ========= ==========================================================================
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top, with
 the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures are listed below. The top's were read on run 38's layout, built again from
-commit ceb333e and fed at this map, and count about 8.6 mW for each delay memory at 1.2 GHz (its
-Liberty's energy and the specification's 2 mW), so they are estimates.
+counted. The figures are listed below. The top's were read on run 41's layout, fed at this
+map, and count about 8.6 mW for each delay memory at 1.2 GHz (its Liberty's energy and the
+specification's 2 mW), so they are estimates.
 
 ========== ====== ================================== ================================== ==========
 Level      Run    ``VDD``                            ``VSS``                            Limit
 ========== ====== ================================== ================================== ==========
-tile       38     0.47% (3.31 mV)                    0.48% (3.36 mV)                    0.5%
-top        38     1.13% (7.89 mV)                    1.13% (7.91 mV)                    1.5%
+tile       41     0.34% (2.36 mV)                    0.40% (2.78 mV)                    0.5%
+top        41     1.13% (7.92 mV)                    1.15% (8.04 mV)                    1.5%
 ========== ====== ================================== ================================== ==========
 
-The top keeps 0.37% of its share, and the block drops at most 1.61% of its 2%. Each net has half
+The top keeps 0.35% of its share, and the block drops at most 1.55% of its 2%. Each net has half
 as many bumps as sites, so the top's drop is higher than the 0.78% and 0.71% that run 38 read
 with both nets fed at every site, a map that no package can build. The worst nodes lie at the
 ends of the spine, where its column of sites carries the other net: on ``VDD`` the delay memory
-``u_ram_p6_m1`` at the north end, and on ``VSS`` a cell of the centre channel at the south
+``u_ram_p7_m1`` at the north end, and on ``VSS`` a cell of the centre channel at the south
 end. The flow's
 own analysis feeds the same 120 points of each net, with 17 mW for each tile and the top's
-cells at an activity of 0.2, and reads 1.23% on ``VDD`` and 1.29% on ``VSS`` on the same
+cells at an activity of 0.2, and reads 1.23% on ``VDD`` and 1.32% on ``VSS`` on the same
 layout.
 
 7.3 Power
@@ -537,37 +539,37 @@ are the goals of 1.125 GHz (13.5 and 256.0 mW) scaled by 1.2 / 1.125, the same e
 sample, because the workload's activity per cycle does not depend on the period.
 
 Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
-workload run annotated on every pin, 82,350 at the top and 102,499 in the tile in run 38 (100%
+workload run annotated on every pin, 83,040 at the top and 103,508 in the tile in run 41 (100%
 at both levels). The activity comes from a simulation without cell delays, so glitch power is
 left out. The top's sign-off counts each tile with the figure of the tile's own run, and each
 delay memory with the energy of its typical-only Liberty and the specification's 2 mW, so every
-figure that includes the memories is an estimate. The figures of release 2.2 (run 38) are listed
+figure that includes the memories is an estimate. The figures of release 2.3 (run 41) are listed
 below in mW, beside the goals and release 2.1's figures (run 32).
 
 ========================= ======================= ===== =========== =========================
 Part                      Power                   Goal  Release 2.1 Split
 ========================= ======================= ===== =========== =========================
-one tile                  12.62                   14.4  13.72       internal 8.44, switching
-                                                                    4.07, leakage 0.10 mW; clock
-                                                                    3.05, sequential 6.58,
-                                                                    combinational 2.99 mW
-eight tiles               100.96                  \-    109.76      \-
-top's own cells           16.38                   \-    18.32       clock 4.24, sequential 8.02,
-                                                                    combinational 4.11 mW
+one tile                  13.12                   14.4  13.72       internal 8.83, switching
+                                                                    4.18, leakage 0.11 mW; clock
+                                                                    3.52, sequential 6.60,
+                                                                    combinational 3.00 mW
+eight tiles               104.94                  \-    109.76      \-
+top's own cells           16.40                   \-    18.32       clock 4.18, sequential 8.08,
+                                                                    combinational 4.14 mW
 16 memories (estimate)    137.54                  \-    137.58      105.54 mW from their Liberty
                                                                     and 32.00 mW from the
                                                                     specification's 2 mW each,
                                                                     about 8.6 mW per memory
-top without tiles (est.)  153.92                  \-    155.90      \-
-block (estimate)          254.88                  273.0 265.66      internal 113.21, switching
-                                                                    6.56 and leakage 2.14 mW for
+top without tiles (est.)  153.94                  \-    155.90      \-
+block (estimate)          258.88                  273.0 265.66      internal 113.16, switching
+                                                                    6.63 and leakage 2.16 mW for
                                                                     the top's cells and the
                                                                     memories' Liberty energy
 ========================= ======================= ===== =========== =========================
 
-The block falls by 10.78 mW from release 2.1, by 8.80 mW in the tiles, most of it in their
-combinational cells (2.99 against 3.88 mW per tile), and by 1.94 mW in the top's own cells, most
-of it in the clock tree (4.24 against 6.11 mW).
+The block falls by 6.78 mW from release 2.1, by 4.82 mW in the tiles, whose combinational
+cells draw 3.00 against 3.88 mW per tile, and by 1.92 mW in the top's own cells, most of it in
+the clock tree (4.18 against 6.11 mW).
 
 The specification expects 13.57 mW per tile and 264.3 mW for the block from release 1.4's
 figures scaled by 1.2 / 1.125 (section 12), before the cells that the grade's timing fixes
@@ -593,8 +595,8 @@ with its real layout.
 9 Scan
 ======
 
-The block has 20 scan chains, each on one clock, as listed below from release 1.3's stitched
-layout (run 21). Releases 2.0 to 2.2 keep the RTL and the chain assignment. Scan shift runs both
+The block has 20 scan chains, each on one clock, as listed below from release 2.3's stitched
+layout (run 41). The chain assignment is that of release 1.3. Scan shift runs both
 clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. Every flop of both
 levels is a scan flop except the four flops of the two reset synchronizers, which
 ``test_mode`` bypasses, and the spare flops, 12 in each tile and 18 at the top. A spare flop is
@@ -603,8 +605,8 @@ on the clock tree with its D input tied low, holds no function state and is on n
 ============ ============================= ========== ============ ===============================
 Chain        Ports                         Clock      Flops        Contents
 ============ ============================= ========== ============ ===============================
-0 to 15      ``scan_in[i]``,               core_clk   4,497 or     chain i mod 2 of tile i div 2
-             ``scan_out[i]``                          4,498
+0 to 15      ``scan_in[i]``,               core_clk   4,561 or     chain i mod 2 of tile i div 2
+             ``scan_out[i]``                          4,562
 16           ``scan_in[16]``,              core_clk   2,435        the 592 falling-edge flops at
              ``scan_out[16]``                                      the memories' inputs first,
                                                                    then rising-edge flops
@@ -621,10 +623,10 @@ flop passes its inverted output to the next flop's scan input, so a chain invert
 for every flop. The spares left the chains as they were in release 1.2. From release 1.4 the 465
 flops of chain 19 are scan flops of the SRAM flavour (section 2), with the same function and
 pins as before. The tile mask's gates hold no flop. The project's scan shift simulation shifts a
-pattern through every chain of the routed netlists, 79,730 scan flops in release 2.2 (run 38),
-release 2.1 (run 32), release 2.0 (run 29) and release 1.4 (run 25). The shift and capture
-modes keep their 5.0 ns at both speed grades and are signed off with the scan budgets of section
-5.2.
+pattern through every chain of the routed netlists, 80,754 scan flops in release 2.3 (run 41),
+and 79,730 in release 2.2 (run 38), release 2.1 (run 32), release 2.0 (run 29) and release 1.4
+(run 25). The shift and capture modes keep their 5.0 ns at both speed grades and are signed off
+with the scan budgets of section 5.2.
 
 10 Accuracy of the tile's timing view
 =====================================
@@ -645,9 +647,9 @@ worst setup at +49.5 ps on the global routes and +54.1 ps on the routed netlist,
 +66.2 ps at sign-off (run 25). The hold repair's setup margin of 30 ps in release 2.0 covers
 that spread (specification, section 15.3). Sign-off of release 2.0 reads the top's hold at
 +7.9 ps at FF and its setup at +56.7 ps at SS at 833.3 ps. Flat hold across the tile edge at FF
-is +31.0 ps, and flat hold over both levels +6.0 ps (run 29). Sign-off of release 2.2 reads the
-top's hold at +5.5 ps at FF and its setup at +56.7 ps at SS, with flat hold +17.6 ps across the
-tile edge and +7.9 ps over both levels (run 38). Sign-off of release 2.1 reads +7.8 ps and
+is +31.0 ps, and flat hold over both levels +6.0 ps (run 29). Sign-off of release 2.3 reads the
+top's hold at +5.7 ps at FF and its setup at +55.3 ps at SS, with flat hold +30.4 ps across the
+tile edge and +7.0 ps over both levels (run 41). Sign-off of release 2.1 reads +7.8 ps and
 +40.6 ps, with flat hold +35.0 ps across the tile edge and +7.0 ps over both levels (run 32). A
 chip team that times the block by the top's own views should keep a similar margin on hold,
 because the top's views were not compared with its netlist in this way.
@@ -658,10 +660,7 @@ because the top's views were not compared with its netlist in this way.
 The checks below were not made, or were made only in part.
 
 * DRC ran on 193 of the top die's 962 windows and on 36 of the tile's 99, as sign-off samples
-  them (run 38). Markers of the rules that stock blocks break too were not judged.
-* The release script's second ``make handoff``, after the sign-off, was stopped and removed the
-  collected views from the build folder; the views of the first collection were read back and
-  are written again by ``make handoff`` from the same build.
+  them (run 41). Markers of the rules that stock blocks break too were not judged.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it traced the tiles and the memories to their pins only.
 * The delay memory has an empty GDS cell and a typical-only model. Its timing, power and the
@@ -693,6 +692,35 @@ The checks below were not made, or were made only in part.
 
 12 Sign-off status
 ==================
+
+Release 2.3's release run, run 41, is a clean build of the release commit 83a541d with
+``make signoff`` under the release bars. The tile gave SIGNOFF PASS in 28 checks, with setup
++41.0 ps at SS and hold +6.7 ps at FF, 13.12 mW at TT on the workload and a die of 8,995 um².
+The top gave SIGNOFF PASS in 31 checks, with setup +55.3 ps at SS and hold +5.7 ps at FF,
++86.4 ps and +5.7 ps in the capture mode, a die of 94,215 um² against the goal of at most
+98,000 um², 258.88 mW for the block against 273.0 mW and a static drop of 1.15% on its worse
+rail (both estimates), and 20,119 cells (20,216 in release 2.1).
+
+The project's own checks on the same build passed in the scan shift simulation through all 20
+chains (80,754 flops), the four-state reset simulation (796 samples, none unknown), the
+line-hold case at both periods, the flat timing at SS, FF and TT (section 3), the half-cycle
+listing at both levels alone and flat, the floorplan checks of both levels, the Vt mix (SLVT
+13.67% of the routed tile's cells and 10.05% of the routed top's), the hold breakdown (1,847
+hold buffers, all traced to a clock) and the setup slack through the top's 1,882 delay cells
+(worst +32.5 ps against the margin of 30 ps). The synchronizers' check gave an MTBF of 8.24e4
+years for eight blocks against a target of 1,000 years (release 2.1: 1.33e5 years). At the
+1.125 GHz grade the testbench passed all 12 of its runs at 0.8888 ns, and at 888.8 ps the tile
+met setup by +73.3 ps at SS and hold by +7.1 ps at FF, the top +75.4 ps and +7.2 ps, and both
+levels flat +84.5 ps and +7.0 ps.
+
+The top's 1,847 hold buffers exceed the target of at most 1,822. Three attempts did not bring
+them under it (run 40), and the miss stands in ``tb/pending`` with its figure and cause. With
+that target missed, release 2.3 is not signed off, although both levels pass sign-off and
+every own check passes.
+
+``make handoff HANDOFF_RUN=41`` collected release 2.3's hand-off from run 41's build once its
+layout was complete, and ``make handoff-readback`` read every view back after the top's
+sign-off. Both passed.
 
 Release 2.2's release run, run 38, is a clean build of the release commit e6a19a2 with
 ``make signoff`` under the release bars. The tile gave SIGNOFF PASS in 28 checks, with setup

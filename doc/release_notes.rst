@@ -328,4 +328,4 @@ every other target kept, which stands in ``tb/pending``. Run 41, the clean build
 commit 83a541d under the release bars, gave SIGNOFF PASS for the tile and the top, and every
 own check passed on it. The top's die is 94,215 um², setup at SS +55.3 ps and hold at FF
 +5.7 ps, the block's power 258.9 mW (estimate), and the hand-off and its read-back passed on the
-same build.
+same build. With the hold buffer target missed, release 2.3 is not signed off.

@@ -655,6 +655,10 @@ changes. The next steps would need 4,466.1 um² across or 4,428.1 um² along the
 largest further lever, a plain shift register for the element history's 2,048 flops without
 scan, would break section 10.4's scan rule and is not taken.
 
+Release 2.3 copies C into the active bank with the rest of the parameter set, which adds 128
+flops to the tile. Its scan netlist is 4,526.2 um², and the die follows at 52% and 1.2:1 on
+the steps: 104.112 x 86.40 um (8,995 um²), core 101.952 x 84.24 um, 52.70% (run 41).
+
 The tile's own floorplan follows its data. The port registers lie along the edge that faces
 the spine, with the ``rd_data`` pins lined up with the SRAM pins. The delay evaluator and the
 window registers lie behind them, the extractor at the centre, the accumulators next to it,
@@ -726,7 +730,8 @@ With release 2.1's tile these widths give a spine of 47.09 um and a die of
 263.088 x 371.520 um (97,743 um²). A smaller tile (section 9.1) takes the die lower still: a
 tile step of 2.16 um in height takes 8.64 um off the die's height, and a step of 0.432 um in
 width 0.864 um off its width. With release 2.2's tile of 103.68 x 86.40 um the die is
-258.768 x 362.880 um (93,902 um²).
+258.768 x 362.880 um (93,902 um²), and with release 2.3's tile of 104.112 x 86.40 um it is
+259.632 x 362.880 um (94,215 um²).
 
 A lower tile also lowers its SRAM pair, and with it the sequencer fence under the bottom pairs,
 which is H / 2 - 35.6 um high for a tile of height H, 7.6 um for release 2.2's tile. Between
@@ -917,7 +922,7 @@ The group's flop is on the clock tree (``core_clk``, and ``cmd_clk`` in the grou
 command receiver), and its D input is tied. A flop with a tied clock pin is a register that
 the timer counts as unclocked, which the placement guards and the sign-off's constraint check
 refuse. On the tree it is timed like any other register, and a change that uses it needs no
-new clock wiring. It adds one sink per group, 12 to a tile's 9,007 and 18 to the top's
+new clock wiring. It adds one sink per group, 12 to a tile's 9,135 and 18 to the top's
 clock trees. The spare flops hold no function state and are on no scan chain.
 
 The tile has a grid of 4 by 3 groups, each centred on a point of a 25.92 by 28.8 um grid over
@@ -1336,7 +1341,7 @@ derived from the outline as listed below.
 * **Sites.** Five columns 50 um apart (eight M9 strap pitches), the middle one over the spine's
   centre line, and two rows for each row of tiles, a quarter of the row pitch either side of the
   row's middle. The rows then stand half a row pitch apart, 45.36 um at the row pitch of
-  90.72 um, which is the smallest bump pitch. The die of 258.768 x 362.880 um holds 40 sites.
+  90.72 um, which is the smallest bump pitch. The die of 259.632 x 362.880 um holds 40 sites.
 * **Nets.** ``VDD`` and ``VSS`` alternate along both axes, from ``VDD`` at the south-west
   site, 20 bumps each. Each spine row has one bump of each net on the centre line, and the
   nearest bumps of the same net stand 67.5 um away on the diagonals, over the tiles.
@@ -1344,13 +1349,13 @@ derived from the outline as listed below.
   apart. M9 is thin (0.4 ohm a square), so the pad's size counts, and each of those straps is
   fed at the pad's centre and at both its ends.
 
-At the block's 254.9 mW (run 38) each net carries 364 mA at 0.70 V, 18 mA a bump on average. A
-spine row draws about 38 mW (55 mA), three bumps' worth, in under a fifth of the die's width,
-with one bump of each net over it, so the straps and sites over the spine are sized for that hot
-column and not for the tile average. On run 38's layout the map gives the top 1.13% on both
-rails (estimate), inside its 1.5%, and with the tile's 0.48% the block drops at most 1.61%. The
-worst nodes lie at the ends of the spine, where its column carries the other net (Parrot-RBF
-Integration Notes, section 7.2).
+At the block's estimated 258.9 mW (run 41) each net carries 370 mA at 0.70 V, 18 mA a bump on
+average. A spine row draws about 38 mW (55 mA), three bumps' worth, in under a fifth of the
+die's width, with one bump of each net over it, so the straps and sites over the spine are sized
+for that hot column and not for the tile average. On run 41's layout the map gives the top 1.13%
+on ``VDD`` and 1.15% on ``VSS`` (estimates), inside its 1.5%, and with the tile's 0.40% the
+block drops at most 1.55%. The worst nodes lie at the ends of the spine, where its column
+carries the other net (Parrot-RBF Integration Notes, section 7.2).
 
 13 Timing budgets
 =================
@@ -1629,8 +1634,9 @@ stage the four-operand sum alone.
 At the top the hold repair keeps SRAM-flavour delay cells off every path whose setup slack at
 833.3 ps they would take below the repair setup margin. The entry stage's fan-in from the FIFO's
 read pointer had none to spare. With its delay cell it missed 833.3 ps by 1.5 ps, so it had
-54.0 ps at 888.8 ps, which the repair, timed at 888.8 ps, accepted. The hold buffers stay
-within the limit of 1,822 (1,631 in run 25).
+54.0 ps at 888.8 ps, which the repair, timed at 888.8 ps, accepted. The limit of the hold
+buffers is 1,822 (1,631 in run 25). Release 2.3 misses it with 1,847, because the capture
+mode's setup repair behind the clock tree resizes cells throughout the top.
 
 The repair setup margin is 30 ps. The top's hold repair behind the clock tree and on the global
 routes inserts no delay cell where the latest path through it would keep less than 30 ps of

@@ -35,8 +35,9 @@ spine's column of bumps carries the other net.
 Own checks
 ==========
 
-Every own check passed on the same build, each with its bad inputs refused. Their figures are
-listed below.
+Every own check passed on the same build, each with its bad inputs refused. The top's hold
+buffers miss their target, which no own check bounds, so the release is not signed off. The
+figures are listed below.
 
 =================================== ==========================================================
 Check                               Run 41
