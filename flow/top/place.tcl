@@ -299,6 +299,14 @@ buffer_ports
 insert_buffer -buffer_cell $scan_enable_buffer -net [[[$block findBTerm scan_en] getNet] getName] \
     -buffer_name input
 
+# The falling-edge flops' pins take a shallow branch of their own.
+source flow/top/scan_enable.tcl
+set scan_enable_root [scan_enable_root $block scan_en]
+lassign [falling_scan_enable $block $scan_enable_root $falling_scan_flops $falling_scan_cells \
+    $falling_scan_leaf_fanout $falling_scan_branch_fanout] pins leaves branches removed
+puts "place: scan_en reaches $pins falling-edge flops through $branches branches and $leaves leaves; $removed idle buffers removed"
+global_connect
+
 # ------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------

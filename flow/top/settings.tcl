@@ -138,6 +138,13 @@ set place_seed    1
 # The scan_en port's buffer, the cell that buffer_ports gives the others
 set scan_enable_buffer BUFx3_ASAP7_75t_SL
 
+# The falling-edge flops, and the cells and fanouts of their scan_en
+# branch (flow/top/scan_enable.tcl)
+set falling_scan_flops         SDFL*
+set falling_scan_cells         {trunk BUFx12f_ASAP7_75t_SL branch BUFx6f_ASAP7_75t_SL leaf BUFx4f_ASAP7_75t_SL}
+set falling_scan_leaf_fanout   20
+set falling_scan_branch_fanout 8
+
 # The command side's fence starts this far above the top row's clock
 # tap, and the sequencer side's ends this far below the bottom row's,
 # in um.

@@ -55,7 +55,8 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(RAM_LEF) $(
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/top/scan.tcl flow/common/scan_swap.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -30 $(@D)/2_scan.log; exit 1)
 
-$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/common/guards.tcl flow/common/spares.tcl flow/top/place.tcl flow/top/groups.tcl flow/top/scan_stitch.tcl flow/top/scan_clock.tcl flow/common/report.tcl
+$(TOP_DIR)/3_place.def: $(TOP_DIR)/2_scan.odb flow/common/guards.tcl flow/common/spares.tcl flow/top/place.tcl flow/top/groups.tcl flow/top/scan_stitch.tcl flow/top/scan_clock.tcl flow/common/report.tcl \
+                        flow/top/scan_enable.tcl flow/top/synchronizers.tcl flow/top/settings.tcl
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || (tail -30 $(@D)/3_place.log; exit 1)
 	$(UNMATCHED_CONSTRAINTS) $(@D)/3_place.log
 
