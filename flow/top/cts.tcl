@@ -426,17 +426,11 @@ source $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 
-# scan_en is tied low in func and timed in capture, where its tree
-# reaches the falling-edge SRAM launch flops with half the 5.0 ns cycle
-# less its budget. The constraints add to those of the mode before, so
-# func's case analysis of scan_en is lifted first.
-set ::SIGNOFF_MODE capture
-unset_case_analysis [get_ports scan_en]
-source $sdc_file
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts_setup_margin
-set ::SIGNOFF_MODE func
-source $sdc_file
+# Capture gets no setup repair here, since the falling-edge flops'
+# scan_en branch meets it. The repair sizes every cell together, and
+# for 8 ends short of its margin it resized 1,660 cells, after which
+# the hold repair needed more delay cells. The repair on extracted
+# wires still covers capture.
 
 # The delay cells serve hold repair alone. Free for the repairs of
 # slew and setup, one of them drove a 40 fF wire at a 746 ps slew.

@@ -83,16 +83,7 @@ source $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin
 
-# The paths from scan_en, timed in capture alone. The constraints add
-# to those of the mode before, so func's case analysis of scan_en is
-# lifted first.
-set ::SIGNOFF_MODE capture
-unset_case_analysis [get_ports scan_en]
-source $sdc_file
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $grt_setup_margin
-set ::SIGNOFF_MODE func
-source $sdc_file
+# Capture gets no setup repair, as behind the tree.
 
 # The delay cells serve hold repair alone. Free for the repairs of
 # slew and setup, one of them drove a 40 fF wire at a 746 ps slew.
