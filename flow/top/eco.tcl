@@ -76,9 +76,36 @@ foreach mode {func capture shift} {
 # setup, which the later rounds do not see: aimed at the full margin,
 # the shift round turned 49 element input buffers into delay cells and
 # the bus missed setup by 57 ps.
+
+# The element bus, from each pin to its input register, is kept from
+# the capture and shift rounds as well. A capture round once turned one
+# of its port buffers into a delay cell, and the bus then missed setup
+# by 26.7 ps.
+set element_nets {}
+set element_cells {}
+foreach port [get_ports elem_*] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+        lappend element_nets [$net getName]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        set next "NULL"
+        if {[llength $loads] == 1} {
+            set inst [[lindex $loads 0] getInst]
+            if {![[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"} {
+                lappend element_cells [$inst getName]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { set next [$output getNet] }
+                }
+            }
+        }
+        set net $next
+    }
+}
+
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set repaired 0
 set hold_aim $eco_hold_margin
+puts "eco: [llength $element_nets] element bus nets and [llength $element_cells] cells kept from the capture and shift rounds"
 foreach mode {func capture shift} {
     lassign [dict get $before $mode] setup hold slews
     if {$setup >= $eco_setup_margin && $hold >= $hold_aim && $slews == 0} continue
@@ -86,9 +113,11 @@ foreach mode {func capture shift} {
     set ::SIGNOFF_MODE $mode
     unset_case_analysis [get_ports scan_en]
     source $sdc_file
+    if {$mode ne "func"} { set_dont_touch [concat [get_nets $element_nets] [get_cells $element_cells]] }
     repair_on_routes -setup_margin $eco_setup_margin -hold_margin $hold_aim \
         -extract_args [list -ext_model_file $rcx_rules] -route_args $route_args \
         -design_args [list -slew_margin $slew_margin -case_ports]
+    if {$mode ne "func"} { unset_dont_touch [concat [get_nets $element_nets] [get_cells $element_cells]] }
     set repaired 1
     if {$mode eq "func"} {
         lassign [mode_slacks func] -> func_hold
