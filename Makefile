@@ -123,7 +123,7 @@ signoff: signoff-top
 	@status=0; \
 	$(MAKE) -k own-checks line-hold reset-mutant vt-mix-tile vt-mix-top vt-mix-routed-tile vt-mix-routed-top vt-mix-routed-bad \
 	    check-floorplan-tile check-floorplan-top check-floorplan-bad-top check-floorplan-bad-tile \
-	    mutant-proofs gate-reset gate-reset-bad cell-classes-top hold-breakdown-top hold-breakdown-bad \
+	    mutant-proofs gate-reset gate-reset-bad cell-classes-top hold-breakdown-top hold-breakdown-bad hold-breakdown-over \
 	    hold-cells-setup-top hold-cells-setup-bad tile-area tile-area-bad power-sources power-sources-bad \
 	    grade-bench grade-cases grade-cases-bad grade-timing-tile grade-timing-top \
 	    metastability metastability-bad half-cycle half-cycle-bad || status=1; \

@@ -204,15 +204,25 @@ cell-classes-tile:
 	    --output $(CELL_CLASSES_DIR)/rbf_tile.txt routed=$(CHECK_TILE_DIR)/final/rbf_tile.def
 
 # Hold buffers of the routed top by capture clock, mode and path
-# class; the bad copy has every hold buffer renamed, so that none is
-# found, which must fail.
+# class, against the target of half of release 1.3's 3,644. The bad
+# copy has every hold buffer renamed, so that none is found, and the
+# over case sets the target one below the count; both must fail.
 HOLD_BREAKDOWN = $(PYTHON) scripts/hold_breakdown.py --cells $(CELL_MODELS) \
                  --lef $(CHECK_TILE_DIR)/views/rbf_tile.lef --lef $(CHECK_TOP_DIR)/macro/fakeregfile_128x64.lef
+HOLD_BUFFER_TARGET = 1822
 
-.PHONY: hold-breakdown-top hold-breakdown-bad
+.PHONY: hold-breakdown-top hold-breakdown-bad hold-breakdown-over
 hold-breakdown-top: $(CELL_MODELS)
 	@mkdir -p $(CELL_CLASSES_DIR)
-	$(HOLD_BREAKDOWN) --netlist $(CHECK_TOP_DIR)/final/rbf_top.v --output $(CELL_CLASSES_DIR)/rbf_top_hold.txt
+	$(HOLD_BREAKDOWN) --netlist $(CHECK_TOP_DIR)/final/rbf_top.v --most $(HOLD_BUFFER_TARGET) \
+	    --output $(CELL_CLASSES_DIR)/rbf_top_hold.txt
+
+hold-breakdown-over: hold-breakdown-top
+	@mkdir -p $(CELL_CLASSES_DIR)/bad
+	count=$$(sed -n 's/^hold buffers: \([0-9]*\) on .*/\1/p' $(CELL_CLASSES_DIR)/rbf_top_hold.txt); \
+	test -n "$$count" || { echo "hold-breakdown-over: no count in $(CELL_CLASSES_DIR)/rbf_top_hold.txt"; exit 1; }; \
+	! $(HOLD_BREAKDOWN) --netlist $(CHECK_TOP_DIR)/final/rbf_top.v --most $$((count - 1)) > $(CELL_CLASSES_DIR)/bad/hold_over.log 2>&1
+	grep '^hold breakdown: FAIL: [0-9]* hold buffers (target at most [0-9]*)' $(CELL_CLASSES_DIR)/bad/hold_over.log
 
 hold-breakdown-bad: $(CELL_MODELS)
 	@mkdir -p $(CELL_CLASSES_DIR)/bad

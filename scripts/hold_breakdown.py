@@ -264,6 +264,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF view of a macro or tile")
     parser.add_argument("--macro-clock", default="core_clk", help="clock of macro and tile pins")
     parser.add_argument("--output", help="report file")
+    parser.add_argument("--most", type=int, help="target: at most this many hold buffers")
     arguments = parser.parse_args()
 
     try:
@@ -355,14 +356,17 @@ def main():
     for size in sorted(loads):
         lines.append(f"  {size:<30d} {loads[size]:8d}")
     unclocked = table["clock"].get("unclocked", 0)
+    over = arguments.most is not None and len(holds) > arguments.most
+    target = f" (target at most {arguments.most})" if arguments.most is not None else ""
     lines.append("")
-    lines.append(f"hold breakdown: {'FAIL' if unclocked else 'PASS'}: {len(holds)} hold buffers, {unclocked} with no clock traced")
+    lines.append(f"hold breakdown: {'FAIL' if unclocked or over else 'PASS'}: {len(holds)} hold buffers{target}, "
+                 f"{unclocked} with no clock traced")
     text = "\n".join(lines) + "\n"
     if arguments.output:
         with open(arguments.output, "w", encoding="utf-8") as report:
             report.write(text)
     sys.stdout.write(text)
-    return 1 if unclocked else 0
+    return 1 if unclocked or over else 0
 
 
 if __name__ == "__main__":
