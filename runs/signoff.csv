@@ -15,20 +15,20 @@ rbf_tile,timed_endpoints,46079
 rbf_tile,wire_length_um,113229
 rbf_top,bench_beams,8
 rbf_top,bench_samples_per_kcycle,1000
-rbf_top,cell_area_um2,4071.65
+rbf_top,cell_area_um2,4069.38
 rbf_top,core_area_um2,91544.7
 rbf_top,die_area_um2,94215.3
 rbf_top,excepted_endpoints,16289
 rbf_top,exceptions,14
-rbf_top,hold_slack_ns,0.005686
+rbf_top,hold_slack_ns,0.005329
 rbf_top,max_delays_ns,5.8333
 rbf_top,period_ns,0.8333
-rbf_top,power_mw,258.882
+rbf_top,power_mw,258.731
 rbf_top,samples_per_kcycle_at_8_beams,1000
-rbf_top,setup_slack_ns,0.055284
+rbf_top,setup_slack_ns,0.048344
 rbf_top,synth_cells,14436
 rbf_top,timed_endpoints,65674
-rbf_top,wire_length_um,268196
+rbf_top,wire_length_um,268632
 rbf_top_eco,bench_beams,8
 rbf_top_eco,bench_samples_per_kcycle,1000
 rbf_top_eco,cell_area_um2,4347.55
