@@ -38,6 +38,7 @@ RULES = [
     ("clock tree", "clock gates", "master", r"ICG"),
     ("synthesized logic", None, "name", None),
     ("scan-chain cells", "scan-chain cells", "name", r"(scan_tie_low|scan_out_buffer_\d+)$"),
+    ("scan-chain cells", "scan_en branch to falling-edge flops", "name", r"scan_en_fall_(trunk|branch_\d+|leaf_\d+)$"),
     ("spare cells", "spare tie cells", "name", r"spare_\w+_tie_\d+$"),
     ("spare cells", "spare cells", "name", r"spare_\w+_\d+$"),
     ("tie cells", "tie cells", "master", r"TIE(HI|LO)"),
