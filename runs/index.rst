@@ -127,6 +127,16 @@ Run  Commit    Level Stage reached        Routed WNS / TNS Global route WNS Over
                      PASS                                                                5,004 um²
 41   83a541d   top   sign-off, release,   +55.3 / 0, +5.7  +34.9 / 0, -2.5  0        0   20,119 cells,     258.9
                      PASS                                                                4,072 um²
+42   a5a1226   top   sign-off (w)         +48.3 / 0, +5.3  +32.2 / 0, -3.3  0        0   20,040 cells,     258.7
+                                                                                         4,069 um²
+43   a5a1226   tile  sign-off, release,   +41.0 / 0, +6.7  +28.6 / 0, +2.4  0        0   26,050 cells,     13.12
+                     PASS (x)                                                            5,004 um²
+43   a5a1226   top   sign-off, release,   +48.3 / 0, +5.3  +32.2 / 0, -3.3  0        0   20,040 cells,     258.7
+                     PASS (x)                                                            4,069 um²
+44   573e462   tile  sign-off, release,   +41.0 / 0, +6.7  +28.6 / 0, +2.4  0        0   26,050 cells,     13.12
+                     PASS                                                                5,004 um²
+44   573e462   top   sign-off, release,   +48.3 / 0, +5.3  +32.2 / 0, -3.3  0        0   20,040 cells,     258.7
+                     PASS                                                                4,069 um²
 ==== ========= ===== ==================== ================ ================ ======== === ================= ======
 
 (a) Before the clock tree and hold repair. (b) With failing checks, listed in the record.
@@ -158,6 +168,10 @@ and two own checks failed, as the record lists.
 the tile's, the bump map's and the capture mode's trials. (v) Recorded release 2.3's figures;
 both levels passed, two own checks failed and the top held 1,876 hold buffers, as the record
 lists with the trials that followed.
+(w) S4, the last trial top on run 41's tile, recorded by sign-off in every check but DRC, LVS,
+coverage, mutants, gate simulation and faults; the record lists every trial.
+(x) Both levels passed sign-off, and one own check, the cell classes, failed on the new
+``scan_en`` branch's buffers, as the record lists.
 
 The power is the sign-off's power check at TT on the workload run. A top's figure is the
 block's, with its eight tiles and the memories' estimate, and rests on the memories'
@@ -190,6 +204,8 @@ the duty cycle of ``core_clk`` to the constraints of both levels.
 Release 2.2 (runs 34 to 38) recovers area: the top's outline is cut to at most 98,000 um² with
 every target of release 2.1 kept.
 
-Release 2.3 (from run 39) mends the tile's C at a line start after a line-start hold, times
+Release 2.3 (runs 39 to 44) mends the tile's C at a line start after a line-start hold, times
 ``scan_en`` at the top in a capture mode, and feeds the top from a bump map with one net per
-bump. The RTL change after the freeze has its reason in the README's RTL freeze section.
+bump. The RTL change after the freeze has its reason in the README's RTL freeze section. Its
+first release commit (run 41) held more hold buffers at the top than the target allows, and the
+second (run 44) is signed off.
