@@ -44,7 +44,7 @@ place of 41 and 42 up to y = 388.809 um (Parrot-RBF Integration Notes, sections 
 Release 2.3 keeps release 2.2's ports, register map, period and power goals, and adds the top's
 written constraints of the capture mode. The tile copies C into the active bank with the rest of
 the parameter set, 128 flops more, and its LEF grows to 104.112 x 86.40 um. The top's LEF grows
-to 259.632 x 362.880 um (run 41, a clean build of the release commit 83a541d). Its signal pins
+to 259.632 x 362.880 um (run 44, a clean build of the release commit 573e462). Its signal pins
 stand 0.432 um east of release 2.2's, and its M9 supply pins are 41 straps of each net up to
 y = 360.729 um (Parrot-RBF Integration Notes, sections 5.1 and 7.1).
 
@@ -56,7 +56,7 @@ The manifest has one row for each view, with its level, corner, mode, the commit
 collected and the run that ``HANDOFF_RUN`` names. A view that is missing or empty, or a file
 that is no known view, stops ``make handoff``. Each release's views are collected from the build
 of its release run, with ``HANDOFF_RUN`` set to that run. Release 2.3's views were
-collected from its release run, run 41, a clean build of the release commit 83a541d, and read
+collected from its release run, run 44, a clean build of the release commit 573e462, and read
 back there (Parrot-RBF Integration Notes, section 12). Release 2.2's were collected from run 38,
 release 2.1's from run 33 (run 32 gave the same views), release 2.0's from run 29 and release
 1.4's from run 25. The kit's cell views are not part of the hand-off, and those that the views

@@ -114,8 +114,8 @@ The points below came with release 1.3 and stay in release 2.3.
   commands, which the datasheet called unused up to release 1.2, arms no tile and must send
   0xFF, so the chip team must confirm the controller's mask.
 
-Release 2.3's figures come from its release run, run 41, a clean build of the release commit
-83a541d with ``make signoff`` under the release bars, on whose build the project's own checks
+Release 2.3's figures come from its release run, run 44, a clean build of the release commit
+573e462 with ``make signoff`` under the release bars, on whose build the project's own checks
 were run. Release 2.1's figures are quoted from run 32, which its release
 run 33 repeated figure for figure, and those of earlier releases name their runs. Release 1.4
 was signed off at 888.8 ps, so its slacks are not those of the grade. A figure that rests on the
@@ -159,7 +159,7 @@ written constraints, the netlist with supply pins and the spare lists, is a sepa
 (``make handoff``), and ``make handoff-readback`` reads it back. ``make handoff`` also writes a
 manifest with one row for each view, its corner, mode, commit and run. Each release's hand-off
 is collected from the build of its release run (``make handoff HANDOFF_RUN=<run>``) and read
-back there: release 2.3's from run 41 (section 12), release 2.2's from run 38, release 2.1's
+back there: release 2.3's from run 44 (section 12), release 2.2's from run 38, release 2.1's
 from run 33, release 2.0's from run 29 and release 1.4's from run 25. For release 1.3 both steps
 were run on the build of run 21, with
 the ECO'd top in place of the base top. The written constraints hold ``core_clk`` at 833.3 ps in
@@ -219,9 +219,9 @@ estimates.
 ====== =========== ======================== ========================== ==========================
 Corner Run         Latest sink              Earliest sink              Skew
 ====== =========== ======================== ========================== ==========================
-SS     41          587.9 ps                 511.8 ps                   76.1 ps
-FF     41          368.3 ps                 331.7 ps                   36.6 ps
-TT     41          444.6 ps                 394.2 ps                   50.4 ps
+SS     43          589.9 ps                 512.2 ps                   77.7 ps
+FF     43          369.7 ps                 332.6 ps                   37.1 ps
+TT     43          446.3 ps                 394.7 ps                   51.6 ps
 SS     32          575.6 ps                 509.0 ps                   66.6 ps
 FF     32          366.6 ps                 329.2 ps                   37.3 ps
 TT     32          437.8 ps                 391.6 ps                   46.1 ps
@@ -229,11 +229,11 @@ TT     32          437.8 ps                 391.6 ps                   46.1 ps
 
 The limits are 595 ps for the latest sink at SS and 100 ps of skew at every corner. Release
 2.3's latest sink is a falling-edge register at the inputs of a delay memory in row 2
-(``u_ram_p5_m1``), 7.1 ps inside the limit at SS, and its skew has grown from release 2.1's
-66.6 ps to 76.1 ps there. Release 2.0 reached 580.9 ps at SS with a skew of 68.4 ps (run 29),
+(``u_ram_p5_m1``), 5.1 ps inside the limit at SS, and its skew has grown from release 2.1's
+66.6 ps to 77.7 ps there. Release 2.0 reached 580.9 ps at SS with a skew of 68.4 ps (run 29),
 and release 1.4 585.4 ps (run 25). The registers at each tile's ports and the spine registers
-facing them arrive within 11.8 ps of one another at SS, 17.8 ps at FF and 13.3 ps at TT in
-release 2.3 (run 41), against a limit of 20 ps (release 2.1: 19.9, 17.2 and 17.8 ps,
+facing them arrive within 12.2 ps of one another at SS, 18.7 ps at FF and 14.4 ps at TT in
+release 2.3 (run 44), against a limit of 20 ps (release 2.1: 19.9, 17.2 and 17.8 ps,
 release 2.0: 11.6, 15.4 and 11.5 ps). On release 2.2's outline with the top row's hop registers
 (``u_row_3``) outside the command side's placement region they spread 20.8, 22.7 and 21.7 ps
 (run 37), so release 2.2 keeps those registers in that region, beside tiles 6 and 7, which they
@@ -242,10 +242,10 @@ face.
 The flow's own clock report of the base top takes every register at its rising clock edge and
 places the tiles' registers by their timing views. It reads a smaller spread, because the
 falling clock edge reaches the falling-edge registers at the memories later than the rising one.
-On release 2.3's build it reads the latest sink of both levels at 565.9 ps at SS and 355.7 ps at
-FF, with a skew of 48.2 and 34.6 ps (run 41), where release 2.1's build read 572.9 and 360.8 ps,
-with 44.1 and 32.1 ps (run 33). Sign-off's timing of run 41 reads the mean arrival of the top's
-registers at 533.1 ps at SS, driver included.
+On release 2.3's build it reads the latest sink of both levels at 567.3 ps at SS and 357.1 ps at
+FF, with a skew of 49.3 and 35.2 ps (run 44), where release 2.1's build read 572.9 and 360.8 ps,
+with 44.1 and 32.1 ps (run 33). Sign-off's timing of run 44 reads the mean arrival of the top's
+registers at 534.7 ps at SS, driver included.
 
 ``cmd_clk`` needs no relation to ``core_clk``. The command stream is timed against it as
 section 5.2 gives.
@@ -346,7 +346,7 @@ sample bus's setup are checked as if the neighbours launched and captured at R, 
 harsher than the chip by d. Release 1.1 took a fixed d of 15 ps where its layout gave 69.0 ps
 at SS.
 
-The figures of release 2.3 (run 41) are listed below in ps. Each slack is sign-off's worst at
+The figures of release 2.3 (run 44) are listed below in ps. Each slack is sign-off's worst at
 that corner in the ``func`` mode, over the paths from the ``elem_*`` inputs or over the paths to
 the ``smp_*`` outputs.
 
@@ -354,12 +354,12 @@ the ``smp_*`` outputs.
 Figure              SS                         FF                         TT
 =================== ========================== ========================== ==========================
 N                   595.0                      373.3                      449.4
-R, from pin         527.5                      344.1                      407.4
-d                   67.5                       29.2                       42.0
-element bus setup   +58.6                      +270.7                     +200.0
-element bus hold    +70.6                      +8.7                       +31.3
-sample bus setup    +81.2                      +235.9                     +179.4
-sample bus hold     +144.0                     +64.9                      +92.8
+R, from pin         529.3                      345.1                      408.7
+d                   65.7                       28.2                       40.7
+element bus setup   +60.7                      +274.1                     +202.1
+element bus hold    +62.1                      +5.3                       +25.1
+sample bus setup    +85.3                      +237.3                     +182.7
+sample bus hold     +145.3                     +64.4                      +93.9
 =================== ========================== ========================== ==========================
 
 With the neighbours at N, the chip's slacks on the buses are those listed below, in ps. The
@@ -369,10 +369,10 @@ the sample bus's setup gain d.
 ============ ====== ========================== ========================== ==========================
 Bus          Slack  SS                         FF                         TT
 ============ ====== ========================== ========================== ==========================
-element bus  setup  +58.6                      +270.7                     +200.0
-element bus  hold   +138.1                     +37.9                      +73.2
-sample bus   setup  +148.7                     +265.1                     +221.4
-sample bus   hold   +144.0                     +64.9                      +92.8
+element bus  setup  +60.7                      +274.1                     +202.1
+element bus  hold   +127.9                     +33.6                      +65.7
+sample bus   setup  +151.0                     +265.5                     +223.4
+sample bus   hold   +145.3                     +64.4                      +93.9
 ============ ====== ========================== ========================== ==========================
 
 A later launch by the front end takes from the element bus's setup slack and adds to its hold
@@ -385,14 +385,14 @@ setup slack and N plus its hold slack.
 ====== ====================================== ======================================
 Corner Front end                              Link block
 ====== ====================================== ======================================
-SS     456.9 to 653.6                         446.3 to 739.0
-FF     335.4 to 644.0                         108.2 to 438.2
-TT     376.2 to 649.4                         228.0 to 542.2
+SS     467.1 to 655.7                         444.0 to 740.3
+FF     339.7 to 647.4                         107.8 to 437.7
+TT     383.7 to 651.5                         226.0 to 543.3
 ====== ====================================== ======================================
 
 The specification gives no insertion for the neighbours at FF and TT beyond its scaling of
 595 ps, and the chip must keep them inside these windows there too. The least room is at FF,
-where the front end may come at most 37.9 ps before N and the link block at most 64.9 ps after
+where the front end may come at most 33.6 ps before N and the link block at most 64.4 ps after
 N. Release 2.1 left 40.6 and 59.4 ps there (run 32).
 
 The written constraints of the hand-off come from a session with the three corners loaded, in
@@ -406,37 +406,37 @@ written constraints of release 2.0's hand-off held d of 73.1, 33.5 and 46.6 ps a
 sign-off extracts its own parasitics (Parrot-RBF Hand-off Views datasheet, section 6). A chip
 team that times the block by these views should allow for that difference on the element bus. In
 release 1.3 it was about 3 ps (run 21). Release 2.3's read-back of the top's netlist reads
-+55.9 ps of setup at SS and +8.1 ps of hold at FF against sign-off's +55.3 and +5.7 ps (run 41).
++53.6 ps of setup at SS and +4.8 ps of hold at FF against sign-off's +55.9 and +5.3 ps (run 44).
 
-The bus registers stand close together, as listed below in ps (run 41). The arrivals are
+The bus registers stand close together, as listed below in ps (run 44). The arrivals are
 sign-off's, with the constraints' driver and without derates, on the same basis as the
 reference's arrival.
 
 ==================== ===== ==================== ==================== ====================
 Registers            Count SS                   FF                   TT
 ==================== ===== ==================== ==================== ====================
-reference register   1     533.1                347.0                411.4
-element bus inputs   68    549.1 to 550.9       354.5 to 356.3       422.5 to 424.2
-sample bus outputs   23    551.7 to 552.2       358.2 to 358.8       426.0 to 426.5
+reference register   1     534.7                347.9                412.6
+element bus inputs   68    550.8 to 553.8       356.4 to 358.7       424.5 to 426.9
+sample bus outputs   23    551.9 to 552.3       358.1 to 358.5       426.0 to 426.5
 ==================== ===== ==================== ==================== ====================
 
 Sign-off holds every port register within 5% of the period (41.7 ps at 833.3 ps) of the mean
 arrival of the top's registers. The 93 port registers that it counts stand within 19.1 ps of it
-at SS, 15.1 ps at TT and 11.7 ps at FF (run 41), the latest being the sample bus registers. In
+at SS, 14.3 ps at TT and 10.8 ps at FF (run 44), the latest being the element bus registers. In
 release 2.1 they stood within 12.2, 8.4 and 5.5 ps (run 32).
 
-The command stream counts from a ``cmd_clk`` reference register that sign-off read at 148.6 ps
-at SS, 90.5 ps at FF and 110.8 ps at TT, driver included (run 41). Its setup slack at SS is
-+1,532 ps, and its hold slack is +187.3 ps at SS, +22.5 ps at FF and +81.6 ps at TT. A
+The command stream counts from a ``cmd_clk`` reference register that sign-off read at 148.4 ps
+at SS, 91.4 ps at FF and 111.2 ps at TT, driver included (run 44). Its setup slack at SS is
++1,533 ps, and its hold slack is +182.4 ps at SS, +21.0 ps at FF and +78.5 ps at TT. A
 cable-link controller that is timed against ``cmd_clk`` at this block's pin must therefore hold
 ``cmd_valid`` and ``cmd_data`` after each edge for the reference's insertion less that slack, at
-most 68.1 ps at FF and 29.2 ps at TT. At SS the slack exceeds the insertion, so no hold time is
+most 70.5 ps at FF and 32.6 ps at TT. At SS the slack exceeds the insertion, so no hold time is
 needed there. Release 2.1 needed at most 91.7 ps at FF (run 32).
 
 6 Abstract and blockages
 ========================
 
-The top's LEF is a block of 259.632 x 362.880 um (run 41). It blocks every routing layer from M1
+The top's LEF is a block of 259.632 x 362.880 um (run 44). It blocks every routing layer from M1
 to M9, and the threshold-voltage layers, over the whole outline, so the chip routes nothing
 across the block. The chip joins it at its signal pins on M5 (section 5.1) and at its supply
 pins on M9 (section 7). The tile's LEF, which the top's own flow uses, blocks M1 to M6 over the
@@ -451,7 +451,7 @@ tile.
 The block has one supply, ``VDD``, and its ground ``VSS``. Its supply pins are vertical straps
 on M9, 2.0 um wide and running from y = 2.151 to 360.729 um: 41 of ``VDD``, centred from
 x = 5.316 to 255.316 um, and 41 of ``VSS``, centred from x = 2.316 to 252.316 um, each net at
-a pitch of 6.25 um (run 41). Each ``VSS`` strap stands 3.0 um west of a ``VDD`` strap. In
+a pitch of 6.25 um (run 44). Each ``VSS`` strap stands 3.0 um west of a ``VDD`` strap. In
 release 2.1 there were 41 of ``VDD`` and 42 of ``VSS`` up to y = 388.809 um. The block carries
 its own grid below them, as listed below, so the chip provides no grid over the block.
 
@@ -510,25 +510,25 @@ Net       M9 straps fed by a bump
 
 The static drop limit of 2% per rail is shared as 0.5% inside the tile and 1.5% at the top, with
 the analysis starting at the bumps. The drop in the chip's bumps, package and board is not
-counted. The figures are listed below. The top's were read on run 41's layout, fed at this
+counted. The figures are listed below. The top's were read on run 44's layout, fed at this
 map, and count about 8.6 mW for each delay memory at 1.2 GHz (its Liberty's energy and the
 specification's 2 mW), so they are estimates.
 
 ========== ====== ================================== ================================== ==========
 Level      Run    ``VDD``                            ``VSS``                            Limit
 ========== ====== ================================== ================================== ==========
-tile       41     0.34% (2.36 mV)                    0.40% (2.78 mV)                    0.5%
-top        41     1.13% (7.92 mV)                    1.15% (8.04 mV)                    1.5%
+tile       43     0.34% (2.36 mV)                    0.40% (2.78 mV)                    0.5%
+top        43     1.13% (7.91 mV)                    1.16% (8.15 mV)                    1.5%
 ========== ====== ================================== ================================== ==========
 
-The top keeps 0.35% of its share, and the block drops at most 1.55% of its 2%. Each net has half
+The top keeps 0.34% of its share, and the block drops at most 1.56% of its 2%. Each net has half
 as many bumps as sites, so the top's drop is higher than the 0.78% and 0.71% that run 38 read
 with both nets fed at every site, a map that no package can build. The worst nodes lie at the
 ends of the spine, where its column of sites carries the other net: on ``VDD`` the delay memory
 ``u_ram_p7_m1`` at the north end, and on ``VSS`` a cell of the centre channel at the south
 end. The flow's
 own analysis feeds the same 120 points of each net, with 17 mW for each tile and the top's
-cells at an activity of 0.2, and reads 1.23% on ``VDD`` and 1.32% on ``VSS`` on the same
+cells at an activity of 0.2, and reads 1.23% on ``VDD`` and 1.35% on ``VSS`` on the same
 layout.
 
 7.3 Power
@@ -539,11 +539,11 @@ are the goals of 1.125 GHz (13.5 and 256.0 mW) scaled by 1.2 / 1.125, the same e
 sample, because the workload's activity per cycle does not depend on the period.
 
 Power is measured by sign-off at TT in the ``func`` mode, with the activity of the testbench's
-workload run annotated on every pin, 83,040 at the top and 103,508 in the tile in run 41 (100%
+workload run annotated on every pin, 82,882 at the top and 103,508 in the tile in run 44 (100%
 at both levels). The activity comes from a simulation without cell delays, so glitch power is
 left out. The top's sign-off counts each tile with the figure of the tile's own run, and each
 delay memory with the energy of its typical-only Liberty and the specification's 2 mW, so every
-figure that includes the memories is an estimate. The figures of release 2.3 (run 41) are listed
+figure that includes the memories is an estimate. The figures of release 2.3 (run 44) are listed
 below in mW, beside the goals and release 2.1's figures (run 32).
 
 ========================= ======================= ===== =========== =========================
@@ -554,21 +554,21 @@ one tile                  13.12                   14.4  13.72       internal 8.8
                                                                     3.52, sequential 6.60,
                                                                     combinational 3.00 mW
 eight tiles               104.94                  \-    109.76      \-
-top's own cells           16.40                   \-    18.32       clock 4.18, sequential 8.08,
-                                                                    combinational 4.14 mW
+top's own cells           16.25                   \-    18.32       clock 4.18, sequential 7.90,
+                                                                    combinational 4.18 mW
 16 memories (estimate)    137.54                  \-    137.58      105.54 mW from their Liberty
                                                                     and 32.00 mW from the
                                                                     specification's 2 mW each,
                                                                     about 8.6 mW per memory
-top without tiles (est.)  153.94                  \-    155.90      \-
-block (estimate)          258.88                  273.0 265.66      internal 113.16, switching
-                                                                    6.63 and leakage 2.16 mW for
+top without tiles (est.)  153.79                  \-    155.90      \-
+block (estimate)          258.73                  273.0 265.66      internal 113.01, switching
+                                                                    6.64 and leakage 2.14 mW for
                                                                     the top's cells and the
                                                                     memories' Liberty energy
 ========================= ======================= ===== =========== =========================
 
-The block falls by 6.78 mW from release 2.1, by 4.82 mW in the tiles, whose combinational
-cells draw 3.00 against 3.88 mW per tile, and by 1.92 mW in the top's own cells, most of it in
+The block falls by 6.93 mW from release 2.1, by 4.82 mW in the tiles, whose combinational
+cells draw 3.00 against 3.88 mW per tile, and by 2.07 mW in the top's own cells, most of it in
 the clock tree (4.18 against 6.11 mW).
 
 The specification expects 13.57 mW per tile and 264.3 mW for the block from release 1.4's
@@ -596,7 +596,7 @@ with its real layout.
 ======
 
 The block has 20 scan chains, each on one clock, as listed below from release 2.3's stitched
-layout (run 41). The chain assignment is that of release 1.3. Scan shift runs both
+layout (run 44). The chain assignment is that of release 1.3. Scan shift runs both
 clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. Every flop of both
 levels is a scan flop except the four flops of the two reset synchronizers, which
 ``test_mode`` bypasses, and the spare flops, 12 in each tile and 18 at the top. A spare flop is
@@ -623,7 +623,7 @@ flop passes its inverted output to the next flop's scan input, so a chain invert
 for every flop. The spares left the chains as they were in release 1.2. From release 1.4 the 465
 flops of chain 19 are scan flops of the SRAM flavour (section 2), with the same function and
 pins as before. The tile mask's gates hold no flop. The project's scan shift simulation shifts a
-pattern through every chain of the routed netlists, 80,754 scan flops in release 2.3 (run 41),
+pattern through every chain of the routed netlists, 80,754 scan flops in release 2.3 (run 44),
 and 79,730 in release 2.2 (run 38), release 2.1 (run 32), release 2.0 (run 29) and release 1.4
 (run 25). The shift and capture modes keep their 5.0 ns at both speed grades and are signed off
 with the scan budgets of section 5.2.
@@ -648,8 +648,8 @@ worst setup at +49.5 ps on the global routes and +54.1 ps on the routed netlist,
 that spread (specification, section 15.3). Sign-off of release 2.0 reads the top's hold at
 +7.9 ps at FF and its setup at +56.7 ps at SS at 833.3 ps. Flat hold across the tile edge at FF
 is +31.0 ps, and flat hold over both levels +6.0 ps (run 29). Sign-off of release 2.3 reads the
-top's hold at +5.7 ps at FF and its setup at +55.3 ps at SS, with flat hold +30.4 ps across the
-tile edge and +7.0 ps over both levels (run 41). Sign-off of release 2.1 reads +7.8 ps and
+top's hold at +5.3 ps at FF and its setup at +55.9 ps at SS, with flat hold +30.1 ps across the
+tile edge and +7.0 ps over both levels (run 44). Sign-off of release 2.1 reads +7.8 ps and
 +40.6 ps, with flat hold +35.0 ps across the tile edge and +7.0 ps over both levels (run 32). A
 chip team that times the block by the top's own views should keep a similar margin on hold,
 because the top's views were not compared with its netlist in this way.
@@ -660,7 +660,7 @@ because the top's views were not compared with its netlist in this way.
 The checks below were not made, or were made only in part.
 
 * DRC ran on 193 of the top die's 962 windows and on 36 of the tile's 99, as sign-off samples
-  them (run 41). Markers of the rules that stock blocks break too were not judged.
+  them (run 44). Markers of the rules that stock blocks break too were not judged.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it traced the tiles and the memories to their pins only.
 * The delay memory has an empty GDS cell and a typical-only model. Its timing, power and the
@@ -693,32 +693,34 @@ The checks below were not made, or were made only in part.
 12 Sign-off status
 ==================
 
-Release 2.3's release run, run 41, is a clean build of the release commit 83a541d with
+Release 2.3's release run, run 44, is a clean build of the release commit 573e462 with
 ``make signoff`` under the release bars. The tile gave SIGNOFF PASS in 28 checks, with setup
 +41.0 ps at SS and hold +6.7 ps at FF, 13.12 mW at TT on the workload and a die of 8,995 um².
-The top gave SIGNOFF PASS in 31 checks, with setup +55.3 ps at SS and hold +5.7 ps at FF,
-+86.4 ps and +5.7 ps in the capture mode, a die of 94,215 um² against the goal of at most
-98,000 um², 258.88 mW for the block against 273.0 mW and a static drop of 1.15% on its worse
-rail (both estimates), and 20,119 cells (20,216 in release 2.1).
+The top gave SIGNOFF PASS in 31 checks, with setup +55.9 ps at SS and hold +5.3 ps at FF,
++48.3 ps and +5.3 ps in the capture mode, a die of 94,215 um² against the goal of at most
+98,000 um², 258.73 mW for the block against 273.0 mW and a static drop of 1.16% on its worse
+rail (both estimates), and 20,040 cells (20,216 in release 2.1).
 
 The project's own checks on the same build passed in the scan shift simulation through all 20
 chains (80,754 flops), the four-state reset simulation (796 samples, none unknown), the
 line-hold case at both periods, the flat timing at SS, FF and TT (section 3), the half-cycle
 listing at both levels alone and flat, the floorplan checks of both levels, the Vt mix (SLVT
-13.67% of the routed tile's cells and 10.05% of the routed top's), the hold breakdown (1,847
-hold buffers, all traced to a clock) and the setup slack through the top's 1,882 delay cells
-(worst +32.5 ps against the margin of 30 ps). The synchronizers' check gave an MTBF of 8.24e4
-years for eight blocks against a target of 1,000 years (release 2.1: 1.33e5 years). At the
-1.125 GHz grade the testbench passed all 12 of its runs at 0.8888 ns, and at 888.8 ps the tile
-met setup by +73.3 ps at SS and hold by +7.1 ps at FF, the top +75.4 ps and +7.2 ps, and both
-levels flat +84.5 ps and +7.0 ps.
+13.67% of the routed tile's cells and 9.61% of the routed top's), the hold breakdown (1,773
+hold buffers against the target of at most 1,822, all traced to a clock) and the setup slack
+through the top's 1,837 delay cells (worst +35.5 ps against the margin of 30 ps). The
+synchronizers' check gave an MTBF of 8.13e4 years for eight blocks against a target of 1,000
+years (release 2.1: 1.33e5 years). At the 1.125 GHz grade the testbench passed all 12 of its
+runs at 0.8888 ns, and at 888.8 ps the tile met setup by +73.3 ps at SS and hold by +7.1 ps at
+FF, the top +67.0 ps and +4.1 ps, and both levels flat +80.2 ps and +7.0 ps.
 
-The top's 1,847 hold buffers exceed the target of at most 1,822. Three attempts did not bring
-them under it (run 40), and the miss stands in ``tb/pending`` with its figure and cause. With
-that target missed, release 2.3 is not signed off, although both levels pass sign-off and
-every own check passes.
+Release 2.3's first release run, run 41 on commit 83a541d, passed sign-off at both levels and
+every own check, but its top held 1,847 hold buffers against the target of 1,822, so that
+commit was not signed off. The release commit gives the falling-edge SRAM launch flops their
+own branch of ``scan_en`` and drops the capture mode's setup repair behind the clock tree
+(run 42). Run 43, on commit a5a1226, gave the same layout and figures as run 44, and failed
+only the cell classes, which did not yet know the branch's buffers.
 
-``make handoff HANDOFF_RUN=41`` collected release 2.3's hand-off from run 41's build once its
+``make handoff HANDOFF_RUN=44`` collected release 2.3's hand-off from run 44's build once its
 layout was complete, and ``make handoff-readback`` read every view back after the top's
 sign-off. Both passed.
 

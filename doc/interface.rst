@@ -467,8 +467,8 @@ in any order.
 Every signal that crosses between the clocks, and each reset pin's release, passes a
 synchronizer of two flops side by side on one clock leaf. With the kit's measured
 metastability figures, the highest packet rate and a reset cycle of at most one per 40 ns, the
-synchronizers of eight blocks together have an MTBF of 8.2e4 years at SS (specification,
-section 10.5; release 2.3's layout, run 41). Release 2.1's layout gave 1.3e5 years (run 32).
+synchronizers of eight blocks together have an MTBF of 8.1e4 years at SS (specification,
+section 10.5; release 2.3's layout, run 44). Release 2.1's layout gave 1.3e5 years (run 32).
 
 9.2 Core reset alone
 --------------------

@@ -303,7 +303,10 @@ The top held ``scan_en`` constant in both of its modes, so no path from the pin 
 capture mode runs both clocks at 5.0 ns with ``test_mode`` = 1 and ``scan_en`` free, with a
 third of the period outside on both clocks, and the flow repairs its setup and hold beside the
 other modes. The pin now has a buffer of its own and a tree to every SE pin, clock gate and
-tile (specification, section 10.4).
+tile (specification, section 10.4). The 592 falling-edge SRAM launch flops take their SE pins
+from a branch of that tree of their own, a trunk, four branch buffers and 32 leaf buffers, each
+leaf in one feeder strip. On the electrical repair's single tree they missed the capture mode's
+setup by up to 338 ps behind the clock tree (run 42).
 
 8.3 Bump map
 ------------
@@ -324,8 +327,18 @@ Run 40, a clean build of commit d6fccaf, recorded the figures of both levels, an
 sign-off. Two own checks failed: a slew buffer of the placement's repair stood between two
 stages of a synchronizer, and a floorplan bad case no longer landed in its channel. The top also
 held 1,876 hold buffers against 1,822, and the trials that followed brought it to 1,847 with
-every other target kept, which stands in ``tb/pending``. Run 41, the clean build of the release
-commit 83a541d under the release bars, gave SIGNOFF PASS for the tile and the top, and every
-own check passed on it. The top's die is 94,215 um², setup at SS +55.3 ps and hold at FF
-+5.7 ps, the block's power 258.9 mW (estimate), and the hand-off and its read-back passed on the
-same build. With the hold buffer target missed, release 2.3 is not signed off.
+every other target kept. Run 41, the clean build of the first release commit 83a541d under the
+release bars, gave SIGNOFF PASS for the tile and the top, and every own check passed on it, but
+with the hold buffer target missed that commit was not signed off.
+
+The capture mode's setup repair behind the clock tree had 304 ends to mend, all at the
+falling-edge flops' SE pins, and sized cells throughout the top for them. With those flops on
+a ``scan_en`` branch of their own the repair had nothing left to do and was dropped, and the
+repair on extracted wires now keeps the element bus from the capture and shift rounds, one of
+which had put a delay cell on the bus and cost it its setup. The top then held 1,773 hold
+buffers (run 42), and the hold breakdown now fails a top above the target. Run 43, on commit
+a5a1226, passed sign-off at both levels, and one own check, the cell classes, failed on the new
+branch's buffers. Run 44, the clean build of the release commit 573e462 under the release bars,
+gave SIGNOFF PASS for the tile and the top, and every own check passed on it. The top's die is
+94,215 um², setup at SS +55.9 ps and hold at FF +5.3 ps, capture setup +48.3 ps, the block's
+power 258.7 mW (estimate), and the hand-off and its read-back passed on the same build.

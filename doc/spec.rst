@@ -657,7 +657,7 @@ scan, would break section 10.4's scan rule and is not taken.
 
 Release 2.3 copies C into the active bank with the rest of the parameter set, which adds 128
 flops to the tile. Its scan netlist is 4,526.2 um², and the die follows at 52% and 1.2:1 on
-the steps: 104.112 x 86.40 um (8,995 um²), core 101.952 x 84.24 um, 52.70% (run 41).
+the steps: 104.112 x 86.40 um (8,995 um²), core 101.952 x 84.24 um, 52.70% (run 44).
 
 The tile's own floorplan follows its data. The port registers lie along the edge that faces
 the spine, with the ``rd_data`` pins lined up with the SRAM pins. The delay evaluator and the
@@ -1080,8 +1080,11 @@ run at 5.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` repl
 synchronizer's output with its raw pin. ``scan_en`` changes only in the capture mode of the top's
 constraints, in which both clocks run at 5.0 ns, ``test_mode`` = 1 and ``scan_en`` is free, so
 that its paths to every SE pin, to the test enable of every clock gate and to the tiles'
-``scan_en`` pins are timed (section 15.2). The tile's own ``func`` mode leaves ``scan_en`` free,
-and its timing views carry the pin's setup and hold.
+``scan_en`` pins are timed (section 15.2). The falling-edge SRAM launch flops have only 708.3 ps of the
+pin's cycle (section 15.2), so at the top their SE pins take a branch of their own from the
+pin's buffer, a trunk, four branch buffers and 32 leaf buffers, each leaf in one feeder strip.
+The tile's own ``func`` mode leaves ``scan_en`` free, and its timing views carry the pin's setup
+and hold.
 
 Clock gates (``rbf_clock_gate`` around ``ICGx1_ASAP7_75t_L``) serve the feeder buffers, whose
 bits are written once every 32 cycles, the parameter banks, the per-beam filter state where
@@ -1349,12 +1352,12 @@ derived from the outline as listed below.
   apart. M9 is thin (0.4 ohm a square), so the pad's size counts, and each of those straps is
   fed at the pad's centre and at both its ends.
 
-At the block's estimated 258.9 mW (run 41) each net carries 370 mA at 0.70 V, 18 mA a bump on
+At the block's estimated 258.7 mW (run 44) each net carries 370 mA at 0.70 V, 18 mA a bump on
 average. A spine row draws about 38 mW (55 mA), three bumps' worth, in under a fifth of the
 die's width, with one bump of each net over it, so the straps and sites over the spine are sized
-for that hot column and not for the tile average. On run 41's layout the map gives the top 1.13%
-on ``VDD`` and 1.15% on ``VSS`` (estimates), inside its 1.5%, and with the tile's 0.40% the
-block drops at most 1.55%. The worst nodes lie at the ends of the spine, where its column
+for that hot column and not for the tile average. On run 44's layout the map gives the top 1.13%
+on ``VDD`` and 1.16% on ``VSS`` (estimates), inside its 1.5%, and with the tile's 0.40% the
+block drops at most 1.56%. The worst nodes lie at the ends of the spine, where its column
 carries the other net (Parrot-RBF Integration Notes, section 7.2).
 
 13 Timing budgets
@@ -1635,8 +1638,7 @@ At the top the hold repair keeps SRAM-flavour delay cells off every path whose s
 833.3 ps they would take below the repair setup margin. The entry stage's fan-in from the FIFO's
 read pointer had none to spare. With its delay cell it missed 833.3 ps by 1.5 ps, so it had
 54.0 ps at 888.8 ps, which the repair, timed at 888.8 ps, accepted. The limit of the hold
-buffers is 1,822 (1,631 in run 25). Release 2.3 misses it with 1,847, because the capture
-mode's setup repair behind the clock tree resizes cells throughout the top.
+buffers is 1,822 (1,631 in run 25), and release 2.3 holds 1,773 (run 44).
 
 The repair setup margin is 30 ps. The top's hold repair behind the clock tree and on the global
 routes inserts no delay cell where the latest path through it would keep less than 30 ps of
