@@ -15,11 +15,8 @@ In the capture mode ``scan_en`` has a third of the 5.0 ns cycle outside, and rea
 falling-edge SRAM launch flops with the rest of the half cycle. The placement's electrical
 repair had built one tree for all 7,848 pins of the net, up to 11 levels deep at placement, and
 behind the clock tree the capture repair found 304 ends short, all of them SE pins of those
-flops::
-
-    [INFO RSZ-0094] Found 304 endpoints with setup violations.
-            0 |       0 |       0 |        0 |      0 |     0 |    +0.0% | -337.784 |   -63112.0 |    304 | u_ram_p6_m0.write_address_q\[5\]$_DFF_N_/SE
-    [INFO RSZ-0051] Resized 1957 instances: 650 up, 0 up match, 506 down, 801 VT
+flops, the worst by 337.8 ps at ``u_ram_p6_m0.write_address_q[5]``. It resized 1,957 cells for
+them, 650 up, 506 down and 801 to another threshold voltage.
 
 The repair sizes every cell together, so a few hundred short ends moved cells all over the top.
 The falling-edge flops now take a branch of ``scan_en`` of their own from the port buffer, of a
